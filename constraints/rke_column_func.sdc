@@ -1,0 +1,62 @@
+# rke_column, functional mode (ps, fF)
+
+# core clock
+create_clock -name clk -period 714 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan is off, so only functional data passes the scan flops and the clock gates' test enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical only, so their cells take 10% in place of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# Every port faces the top's logic in the strip: a buffer drives each input, and each output sees
+# a strip wire and a few inputs.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+
+# top registers to the partition
+# Beat slot, active configuration and reset tree are top registers under the partition. Their clock to
+# output, the chunk select and the strip wire take 40% of the period (286 ps), and the partition keeps 60%.
+set from_registers [get_ports {rst_n column_config[*] feed_valid feed_data[*] feed_bytes[*] feed_kind[*] feed_beat_end feed_slice_end feed_batch_end}]
+set_input_delay {*}$core_edge -max 286 $from_registers
+set_input_delay {*}$core_edge -min 0 $from_registers
+
+# handshakes from the top's logic
+# The gather derives seg_ready and len_ready from its window state, so they arrive at half the period (357 ps).
+set from_logic [get_ports {seg_ready len_ready}]
+set_input_delay {*}$core_edge -max 357 $from_logic
+set_input_delay {*}$core_edge -min 0 $from_logic
+
+# partition registers to the top
+# Segments, lengths and faults leave from the partition's output registers and enter the gather's window
+# fill and the ingress, so the top takes 60% of the period (428 ps) and the partition keeps the clock to
+# output and its pin buffers.
+set to_registers [get_ports {seg_valid seg_data[*] seg_bytes[*] seg_last seg_flag len_valid len_bytes[*] fault[*]}]
+set_output_delay {*}$core_edge -max 428 $to_registers
+set_output_delay {*}$core_edge -min 0 $to_registers
+
+# handshake to the top's logic
+# feed_ready frees the beat slot in the ingress's admission logic, so each side takes half the period (357 ps).
+set_output_delay {*}$core_edge -max 357 [get_ports feed_ready]
+set_output_delay {*}$core_edge -min 0 [get_ports feed_ready]
+
+# scan ports
+# The top gives a fifth of the period outside its pins, and its wire to the farthest partition takes about as
+# much again, so 45% of the period (321 ps) lies outside each partition scan port.
+set_input_delay {*}$core_edge -max 321 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max 321 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
