@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Writes the pin files of the block and the partition: tclsh constraints/make_pins.tcl
+# Writes the block's pin file: tclsh constraints/make_pins.tcl
 
 set here [file dirname [file normalize [info script]]]
 
@@ -73,20 +73,3 @@ write_pin_file $here/rke.pins [list \
   west M4 0.02 0.18 [group "APB, in the strip's south and middle bands" $apb] \
   west M4 0.22 0.28 [group "core clock and reset, level with the strip's north band" $core] \
   west M4 0.34 0.96 [group "scan, beside the partitions" $scan]]
-
-# partition: south edge between its SRAM columns, feed bus west, segment and length streams east
-set feed {feed_valid feed_ready feed_kind[0:1] feed_bytes[0:5] feed_beat_end feed_slice_end feed_batch_end}
-for {set byte 0} {$byte < 32} {incr byte} {
-  lappend feed "feed_data\[[expr {8 * $byte}]:[expr {8 * $byte + 7}]\]"
-}
-set control {column_config[0:7] rst_n clk scan_en scan_in[0:7] scan_out[0:7]}
-set output {fault[0:2] len_valid len_ready len_bytes[0:12] seg_valid seg_ready seg_last seg_flag seg_bytes[0:4]}
-for {set byte 0} {$byte < 16} {incr byte} {
-  lappend output "seg_data\[[expr {8 * $byte}]:[expr {8 * $byte + 7}]\]"
-}
-
-write_pin_file $here/rke_column.pins [list \
-  south M5 0.20 0.80 [concat \
-    [group "feed bus" $feed] \
-    [group "configuration, clock, reset and scan" $control] \
-    [group "faults, lengths and segments" $output]]]

@@ -27,6 +27,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# sharp edges at the outputs for the receiving side
+set_max_transition 80 [all_outputs]
+
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
