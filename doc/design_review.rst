@@ -1,0 +1,201 @@
+==============================
+findlay-rke design review
+==============================
+
+Before design work the plan was reviewed by reviewers who had no part in it and
+had only the requirements and the plan. They worked concrete cases through it
+and reported the faults they could show, each with its failing case. The plan
+was fixed as below, and the fixes are part of the specification. A second
+review of the fixed plan found five more cases (SR-1 to SR-5). No requirement
+was eased. Bench runs are named by their ``+test`` name. The table records the
+fix and where it is covered, and the results go into the run records as the
+runs are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 31 21
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - high
+     - With a rule of "no column more than one slice ahead", a string column
+       of 16 to 40-byte strings sent a whole slice ahead of an INT64 column
+       encodes 9.7 to 22 KB into an 8 KB segment buffer. The gather can use
+       none of it, the partition stops, the single ``in_tready`` is held for
+       that column and the other column never arrives. INT64 alone hangs the
+       same way with 1,016 rows of lead.
+     - The next beat comes from the column with the fewest rows delivered,
+       so the lead is one beat of rows. A sender that leads by two slices or
+       more sets the sticky ``STATUS.LEAD``.
+     - strings (long strings against INT64, full slices), rule_break
+   * - DR-02
+     - high
+     - A legal but column-after-column order runs one partition at a time,
+       and the plan batch takes about 860 cycles from its first key against
+       450.
+     - The interleave rule is part of the interface and the throughput is
+       stated for it.
+     - workload, ``FIGURE batch_cycles`` at most 450
+   * - DR-03
+     - high
+     - A gather that merges two rows a cycle is too slow for short keys. With
+       four INT8 columns the last row of a 64-row beat leaves at edge 42,
+       with INT16 at 26, and with INT32 at 18 plus queueing.
+     - The gather merges up to 64 / K fixed-width rows a cycle, fixed-width
+       offsets are a stride, keys do not wait for offsets, and the latency is
+       given per width (INT8 is the worst at 19 of 20). The offset stream's
+       limit of four rows a cycle for keys under 16 bytes is stated.
+     - latency (INT8, INT16, INT32, INT64, FLOAT32, FLOAT64, alone and
+       mixed, 20 cycles on every row), short_keys (offset rate)
+   * - DR-04
+     - high
+     - Under sustained load the input offers 64 bytes a cycle while the
+       partitions drain about 57. Slots, feed and encoders fill and the
+       workload's last rows leave 22 to 24 cycles after their beat. A
+       single-column INT64 run gives 21.
+     - Admission control. A beat is taken only when its partition can start
+       it at most one cycle later than an idle one, and the key and offset
+       paths have room for its rows.
+     - workload, ``FIGURE key_latency_cycles`` at most 20, and latency
+       (single-column runs)
+   * - DR-05
+     - high
+     - A toggle handshake between APB and the core breaks under a one-sided
+       reset. A write during ``rst_n`` completes OKAY without reaching the
+       core, the core replays the last access after ``rst_n``, a phantom
+       access runs after ``presetn``, and with ``presetn`` released first the
+       bus hangs for the whole core reset.
+     - A four-phase handshake. ``presetn`` resets only the APB side. In reset
+       the core side's acknowledge follows the synchronized request and
+       answers with an error, so no extra crossing is needed. Register
+       accesses are repeatable without harm.
+     - apb_reset (each reset in each phase of the handshake, both together,
+       minimum lengths, random start state, an access in the first cycle
+       after each reset), resets
+   * - DR-06
+     - high
+     - A configuration applied at the next batch start while beats of the
+       earlier batch are still in the pipeline cuts that batch's last
+       segments at the new width (column 0 changed from INT64 to INT32 during
+       batch A).
+     - The pending configuration takes effect only once the block holds no
+       beat of an earlier batch. The ingress holds ``in_tready`` low until
+       then.
+     - config_change (type, order and null placement changed between
+       back-to-back batches, both batches checked)
+   * - DR-07
+     - medium
+     - "While either reset is active, ``key_tvalid`` is low". ``presetn`` in
+       a stalled transfer would drop ``key_tvalid`` without a handshake and
+       needs a crossing the plan did not list, and ``rst_n`` reaches the
+       stream registers only after the synchronizer and the reset tree.
+     - ``presetn`` does nothing to the streams. A core reset aborts the batch
+       at stated edge counts after ``rst_n`` falls and rises.
+     - resets (``tvalid`` held under ``presetn``, the edge counts under
+       ``rst_n``)
+   * - DR-08
+     - medium
+     - An offset staging of 512 entries cannot hold a 512-row slice's 513
+       offsets. The last offset beat waits for bytes that sit behind it and
+       the stream hangs. Writing two offsets an access also limits strings to
+       0.67 rows a cycle.
+     - The slice's first offset in a register, then 16-bit lengths four a
+       word, 1,024 of them, so the next slice loads while this one is
+       encoded. A string over 65,535 bytes is an input error.
+     - strings (full 512-row slices back to back), errors (over-long string)
+   * - DR-09
+     - medium
+     - A 90 um top strip with the 16 key-staging SRAMs under the key pins
+       needs two rows of macros (84 um) and leaves no room for the gather,
+       the slots or the port registers. M6 over them cannot carry the
+       broadcast and the gather wires.
+     - The strip has three bands: port registers south, one row of mirrored
+       SRAM pairs, slots and gather north. Crossings over the row use M5 and
+       M7. The fallback is a 110 um strip (block about 460 x 307 um) before
+       the outline is frozen.
+     - first top placement: congestion map, layout picture and overflow
+       figures in its run record
+   * - DR-10
+     - low
+     - Utilization read with the macros counted, as sign-off reports it, is
+       65% for the planned partition outline, above the 63% start target.
+     - The 63% is standard-cell area over the core less the SRAM footprints
+       and halos, measured by the project's floorplan check.
+     - floorplan check in CI on each partition placement
+   * - DR-11
+     - low
+     - Reading "negative" as x < 0 puts -0.0 below -inf, and NaNs of either
+       sign land at either end.
+     - A set sign bit means invert. The order is the IEEE total order, with
+       no canonicalization.
+     - floats (+0, -0, both infinities, subnormals, NaNs of both signs, both
+       orders)
+   * - DR-12
+     - low
+     - "All bytes are inverted for descending order" conflicts with a marker
+       that was never inverted.
+     - Every byte is inverted, the marker included. The marker is chosen
+       before the inversion so that nulls land where the column asks.
+     - floats and strings (every order and null placement with nulls
+       present)
+   * - DR-13
+     - note
+     - The kit's SRAM views state 1.345 pJ a clock edge, about 3.8 mW at
+       1.40 GHz, above the 2 mW per SRAM that the requirements count.
+     - None needed. Power and IR use the Liberty energy, which is on the safe
+       side, and SRAM clocks are never gated. No extra macro power is added.
+     - sign-off power and IR figures at both levels
+   * - DR-14
+     - note
+     - The SRAM views ask for 50 ps of hold on every input at every corner,
+       which needs a few thousand hold buffers per level (about 6,700 at the
+       top).
+     - Counted in the cell estimates, and the flow leaves room next to the
+       SRAM pins.
+     - cell counts at synthesis and after hold repair, in the run table
+   * - SR-1
+     - high
+     - A packer that sends only full beats holds finished INT8 keys while it
+       fills a beat. With four INT8 columns, an 8-row first slice and full
+       beats after it, rows finish out of step with the beat boundaries, and
+       a beat waits for the next column's beat, so rows leave 21 to 22 cycles
+       after their last input beat.
+     - A key beat leaves partly full, at a row boundary, whenever a full one
+       cannot leave.
+     - latency
+   * - SR-2
+     - medium
+     - The fewest-rows order alone runs long string columns one after
+       another. Four columns of 256-byte strings tie on rows, so the lowest
+       column sends its whole row before the next column starts, and the
+       block gives about 20 key bytes a cycle.
+     - Ties go to the column that has sent the fewest bytes of its unfinished
+       row, then to the lower column, so equal string columns take turns beat
+       by beat.
+     - strings
+   * - SR-3
+     - medium
+     - After a stall on the offset stream, keys of 16 to 31 bytes stay below
+       full rate, because the offset FIFO moves two offsets a cycle while the
+       stream needs up to four.
+     - Fixed-width batches queue no offsets. Their offsets are generated from
+       the stride at the output.
+     - backpressure, short_keys
+   * - SR-4
+     - high
+     - A batch that starts between two configuration writes runs with a mix
+       of old and new column settings.
+     - A ``COMMIT`` bit in ``CONTROL``. The ``COLUMN`` registers are pending
+       copies that take effect together at the first batch boundary after a
+       commit.
+     - config_change
+   * - SR-5
+     - medium
+     - A string slice with no string bytes (every row null or empty) has no
+       defined last beat.
+     - Such a slice ends on its last offsets beat, with ``in_tlast`` there.
+     - strings, empty_and_pause

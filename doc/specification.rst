@@ -1,0 +1,1202 @@
+===========================
+findlay-rke specification
+===========================
+
+findlay-rke is a normalized sort-key row encoder. It takes up to four Arrow key
+columns on a 512-bit AXI4-Stream and turns every row into one byte string, the
+row's key, so that comparing two keys with memcmp gives the order of their rows
+under the per-column order and null placement set over APB. The keys leave on a
+512-bit AXI4-Stream and their 32-bit offsets on a 128-bit AXI4-Stream. The chip
+has two of these blocks, one ahead of each sort engine.
+
+The block runs on the 1.40 GHz core clock ``clk`` in ASAP7. It is built as four
+identical column-encoder partitions (``rke_column``, instances ``u_column0`` to
+``u_column3``) under a top (``rke``). Each partition unpacks and encodes one
+column into a stream of segments. The top feeds the partitions, gathers each
+row's segments into one key, packs keys into output beats and computes the
+offsets. The APB slave runs on ``pclk`` (100 MHz, asynchronous to ``clk``).
+
+The ports and registers are specified in the interface document. This document
+covers the function, the micro-architecture, the memories, the errors, clocks
+and resets, and the floorplan with its clock and power plan.
+
+Parameters
+==========
+
+``LANES`` is the number of encoder byte lanes per partition, a constant in
+``rke_pkg``. The accepted range is 8 to 16 and the design uses 16. Every figure
+below is for ``LANES`` = 16. The partitions are instantiated without parameter
+overrides, so a change of ``LANES`` is a change of the package.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 16
+     - segment bytes a partition produces per cycle
+   * - ``CHUNK_BYTES``
+     - 32
+     - bytes per chunk from the ingress to a partition (2 x ``LANES``)
+   * - ``SLICE_ROWS``
+     - 512
+     - most rows in one slice of a column
+   * - ``MAX_SEGMENT_BYTES``
+     - 4,096
+     - longest encoded string segment
+   * - ``MAX_STRING_BYTES``
+     - 65,535
+     - longest string the block accepts
+
+Only ``LANES`` = 16 meets both block targets. The INT8 latency below is
+``2 + ceil(128 / LANES) + 9`` cycles with the admission cycle, which is 20 at
+``LANES`` = 15 and 21 at 14. The plan batch needs 6,912 segment bytes from each
+partition, which takes 432 cycles at 16 lanes and 461 cycles at 15, against
+450 allowed.
+
+Encoding
+========
+
+Segments and markers
+--------------------
+
+Each enabled column gives one segment per row. A segment is a marker byte
+followed by the value bytes. A key is the segments of the enabled columns in
+column order (column 0 first). The column's configuration has four fields:
+``enable``, ``nullable``, ``descending`` and ``nulls_last``, plus its type.
+
+The marker is chosen so that nulls sort where the column asks, whatever the
+order. The values below are the final bytes on the key stream.
+
+=============  ===============  ===============
+Row            nulls first      nulls last
+=============  ===============  ===============
+null           0x00             0xFF
+not null       0x01             0xFE
+=============  ===============  ===============
+
+A column that is not nullable still carries the marker (0x01 or 0xFE).
+
+Descending order inverts every byte of the segment, the marker, escapes and
+terminator included. The marker is therefore written as the complement of the
+table above before that inversion, so it lands as in the table.
+
+Fixed-width values
+------------------
+
+Fixed-width values come in Arrow's little-endian layout and are written
+big-endian. Signed integers get their sign bit flipped. Unsigned integers are
+copied. A float whose sign bit is set is inverted in full, and any other float
+gets its sign bit flipped. This gives the IEEE total order (-NaN, -inf, ...,
+-0.0, +0.0, ..., +inf, +NaN). NaNs and zeros are not canonicalized, so -0.0
+sorts below +0.0 and NaNs with different payloads stay distinct. A fixed-width
+segment is always 1 + w bytes long, where w is 1, 2, 4 or 8. A null fixed-width
+row is the null marker followed by w zero bytes before the descending inversion
+(w bytes of 0xFF in a descending column). Its value bytes in the input are
+ignored.
+
+The examples are for a not-null row with nulls first. Input bytes are in
+stream order (lane 0 first).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 25 25
+
+   * - Type and value
+     - Input bytes
+     - Ascending segment
+     - Descending segment
+   * - INT8 -128
+     - 80
+     - 01 00
+     - 01 FF
+   * - INT8 -1
+     - FF
+     - 01 7F
+     - 01 80
+   * - INT8 0
+     - 00
+     - 01 80
+     - 01 7F
+   * - INT8 127
+     - 7F
+     - 01 FF
+     - 01 00
+   * - INT16 -2
+     - FE FF
+     - 01 7F FE
+     - 01 80 01
+   * - INT16 300
+     - 2C 01
+     - 01 81 2C
+     - 01 7E D3
+   * - INT32 -1
+     - FF FF FF FF
+     - 01 7F FF FF FF
+     - 01 80 00 00 00
+   * - INT32 1
+     - 01 00 00 00
+     - 01 80 00 00 01
+     - 01 7F FF FF FE
+   * - INT64 -2
+     - FE FF FF FF FF FF FF FF
+     - 01 7F FF FF FF FF FF FF FE
+     - 01 80 00 00 00 00 00 00 01
+   * - INT64 2^40
+     - 00 00 00 00 00 01 00 00
+     - 01 80 00 01 00 00 00 00 00
+     - 01 7F FF FE FF FF FF FF FF
+   * - UINT8 200
+     - C8
+     - 01 C8
+     - 01 37
+   * - UINT16 0x1234
+     - 34 12
+     - 01 12 34
+     - 01 ED CB
+   * - UINT32 7
+     - 07 00 00 00
+     - 01 00 00 00 07
+     - 01 FF FF FF F8
+   * - UINT64 2^63
+     - 00 00 00 00 00 00 00 80
+     - 01 80 00 00 00 00 00 00 00
+     - 01 7F FF FF FF FF FF FF FF
+
+FLOAT32, ascending, not null, nulls first, listed in key order. The
+descending segment is the byte-wise complement of the value bytes and sorts in
+the reverse order.
+
+===================  ==========  ================  ================
+Value                Bits        Ascending         Descending
+===================  ==========  ================  ================
+-NaN (quiet)         FFC00000    01 00 3F FF FF    01 FF C0 00 00
+-inf                 FF800000    01 00 7F FF FF    01 FF 80 00 00
+-1.0                 BF800000    01 40 7F FF FF    01 BF 80 00 00
+-smallest subnormal  80000001    01 7F FF FF FE    01 80 00 00 01
+-0.0                 80000000    01 7F FF FF FF    01 80 00 00 00
++0.0                 00000000    01 80 00 00 00    01 7F FF FF FF
++smallest subnormal  00000001    01 80 00 00 01    01 7F FF FF FE
++1.0                 3F800000    01 BF 80 00 00    01 40 7F FF FF
++inf                 7F800000    01 FF 80 00 00    01 00 7F FF FF
++NaN (quiet)         7FC00000    01 FF C0 00 00    01 00 3F FF FF
+===================  ==========  ================  ================
+
+FLOAT64, ascending, not null, nulls first, in key order:
+
+===================  ================  ============================
+Value                Bits              Ascending segment
+===================  ================  ============================
+-NaN (quiet)         FFF8000000000000  01 00 07 FF FF FF FF FF FF
+-inf                 FFF0000000000000  01 00 0F FF FF FF FF FF FF
+-smallest subnormal  8000000000000001  01 7F FF FF FF FF FF FF FE
+-0.0                 8000000000000000  01 7F FF FF FF FF FF FF FF
++0.0                 0000000000000000  01 80 00 00 00 00 00 00 00
++smallest subnormal  0000000000000001  01 80 00 00 00 00 00 00 01
++1.0                 3FF0000000000000  01 BF F0 00 00 00 00 00 00
++inf                 7FF0000000000000  01 FF F0 00 00 00 00 00 00
++NaN (quiet)         7FF8000000000000  01 FF F8 00 00 00 00 00 00
+===================  ================  ============================
+
+INT32 value 5 and a null row in every combination of order and null
+placement:
+
+============  ============  ==================  ==================
+Order         Nulls         Null row            Value 5
+============  ============  ==================  ==================
+ascending     first         00 00 00 00 00      01 80 00 00 05
+ascending     last          FF 00 00 00 00      FE 80 00 00 05
+descending    first         00 FF FF FF FF      01 7F FF FF FA
+descending    last          FF FF FF FF FF      FE 7F FF FF FA
+============  ============  ==================  ==================
+
+Strings
+-------
+
+A string segment is the marker, then each input byte b as b, except that 0x00
+becomes the pair 0x00 0xFF, then the terminator 0x00 0x00. A null string is the
+marker alone (one byte), whatever its offsets say. Bytes that a null row spans
+in the input are taken and ignored. The escape keeps the order of strings that
+contain 0x00 and makes a shorter string that is a prefix of a longer one sort
+first.
+
+=================  ===========================  ===========================
+String             Ascending, nulls first       Descending, nulls first
+=================  ===========================  ===========================
+null               00                           00
+"" (empty)         01 00 00                     01 FF FF
+"ab"               01 61 62 00 00               01 9E 9D FF FF
+"a", 0x00          01 61 00 FF 00 00            01 9E FF 00 FF FF
+"a", 0x00, "b"     01 61 00 FF 62 00 00         01 9E FF 00 9D FF FF
+0x00, 0x00         01 00 FF 00 FF 00 00         01 FF 00 FF 00 FF FF
+=================  ===========================  ===========================
+
+An encoded string segment is at most 4,096 bytes. When the full segment would
+be longer, it is cut to the marker, the longest run of whole escaped input
+bytes that fits in 4,093 bytes, and the terminator. An escape pair is never
+split, so a cut segment is 4,095 or 4,096 bytes. A cut sets ``STATUS.TRUNCATED``
+and ``key_tuser[0]`` on the batch's last key beat. The cut only shortens keys
+that already agree in their first 4,093 encoded bytes of that column, so the
+order stays correct up to ties between such keys.
+
+==========================  ===============  ===========  =========
+String (input bytes)        Full length      Segment      Cut
+==========================  ===============  ===========  =========
+4,093 x 0x41                4,096            4,096        no
+4,094 x 0x41                4,097            4,096        yes
+4,092 x 0x41, then 0x00     4,097            4,095        yes
+2,046 x 0x00, then 0x41     4,096            4,096        no
+2,047 x 0x00                4,097            4,095        yes
+==========================  ===============  ===========  =========
+
+A string of more than 65,535 input bytes, null or not, is a fatal input error
+(``STATUS.LONG_STRING``), because the offset staging keeps 16-bit lengths.
+
+Keys and offsets
+----------------
+
+The offsets of a batch of n rows are n + 1 little-endian 32-bit values. The
+first is 0 and each next one adds the previous key's length, modulo 2^32. When
+a batch's key bytes exceed 2^32 - 1, the offsets wrap and the batch is flagged
+(``STATUS.OVERFLOW`` and ``key_tuser[0]``).
+
+As an example, take column 0 as a nullable INT32, ascending with nulls first,
+and column 1 as a nullable string, descending with nulls last. Columns 2 and 3
+are disabled. The batch has three rows: (5, "ab"), (null, null) and (-1, "").
+
+======  ==============================  ======  ========
+Row     Key                             Length  Offset
+======  ==============================  ======  ========
+0       01 80 00 00 05 FE 9E 9D FF FF   10      0
+1       00 00 00 00 00 FF               6       10
+2       01 7F FF FF FF FE FF FF         8       16
+end                                             24
+======  ==============================  ======  ========
+
+The input for this batch is five beats, in this order (the interleave rule
+below picks it):
+
+============  ========  ===================================================
+``tdest``     Kind      Content
+============  ========  ===================================================
+0             validity  byte 0 = 0x05 (rows 0 and 2 valid), all lanes kept
+0             values    05 00 00 00, any 4 bytes, FF FF FF FF (12 lanes),
+                        ``tlast``, ``tuser[2]``
+1             validity  byte 0 = 0x05
+1             offsets   0, 2, 2, 2 (16 lanes)
+1             bytes     61 62 (2 lanes), ``tlast``, ``tuser[2]``
+============  ========  ===================================================
+
+The key stream carries 24 bytes and the offset stream one beat holding 0, 10,
+16 and 24 with ``off_tlast``. Because a string column is enabled, every key
+starts a new key beat (see the gather below), so the key stream gives three
+beats of 10, 6 and 8 bytes, the last with ``key_tlast``.
+
+Input framing
+=============
+
+Beats
+-----
+
+The input stream carries Arrow buffers. Byte lane i is ``in_tdata[8i+7:8i]``
+with ``in_tkeep[i]``, and ``in_tkeep`` is contiguous from lane 0 on every beat.
+``in_tdest`` names the column. ``in_tuser[1:0]`` is the buffer kind (0
+validity, 1 fixed-width values, 2 string offsets, 3 string bytes) and
+``in_tuser[2]``, only on a beat with ``in_tlast``, ends the column's part of the
+batch.
+
+A column's data go in slices of 1 to 512 rows. Every enabled column of a batch
+is cut into slices at the same rows. A slice is, in this order:
+
+#. a validity beat, only for a nullable column. Bit i of the beat is row i of
+   the slice, 1 for valid and 0 for null, as in Arrow. Bits past the slice's
+   rows and ``in_tkeep`` of this beat are ignored.
+#. for a string column, the slice's offsets, n + 1 little-endian 32-bit values
+   for n rows, 16 a beat, with ``in_tkeep`` set in groups of four lanes. The
+   first offset may be any value. Offsets may not decrease within a slice.
+#. for a fixed-width column, the values, n x w bytes packed, every beat full
+   but the last. For a string column, the string bytes from the first offset to
+   the last, packed, every beat full but the last.
+
+``in_tlast`` is on the slice's last beat. A string slice that spans no string
+bytes (all rows null or empty) ends on its last offsets beat, and no bytes beat
+follows. A batch ends when every enabled column has sent its ``in_tuser[2]``
+beat, and the next beat starts the next batch.
+
+An empty batch has no rows. Each enabled column sends one slice of 0 rows: its
+validity beat if nullable, then one values beat with ``in_tkeep`` = 0 for a
+fixed-width column, or one offsets beat holding one offset for a string column,
+with ``in_tlast`` and ``in_tuser[2]`` on that last beat. A slice of 0 rows in a
+batch with rows is treated as a slice that adds no rows and is not flagged.
+
+The rows of a slice are counted from its values (bytes divided by the width) or
+from its offsets (offsets less one). Every enabled column must carry the same
+number of rows in a batch.
+
+Interleave rule
+---------------
+
+The block has one ``in_tready`` for all four columns, so the sender's order
+decides whether the four partitions run together. The order is part of the
+interface, and the throughput and latency figures are stated for it.
+
+A row of a column is delivered once its value has been sent, or for a string
+column once its end offset and all of its string bytes have been sent. The next
+beat comes from the enabled column, among those that have not ended the batch,
+that has delivered the fewest rows of the batch. A tie goes to the column that
+has sent the fewest string bytes of its first undelivered row (always 0 for a
+fixed-width column, and 0 for a column whose next beat is a validity or offsets
+beat), and a remaining tie goes to the lower column. A validity beat or an
+offsets beat goes out when its column is picked. Within a column, beats follow
+the slice order above.
+
+The rule keeps every column within one beat of rows of the others, so no
+partition buffer fills while another column's beat is needed, and all four
+partitions encode at once. The byte tie-break makes string columns of equal row
+count take turns beat by beat, instead of running one whole long string after
+another.
+
+The first beats of the example batch above are the two beats of column 0
+because both columns have 0 rows and 0 bytes, and column 0 is lower. A longer
+example has column 0 as a nullable INT32 and column 1 as a string column of
+forty 10-byte strings, one slice:
+
+======  ======  ============  =====================  ================
+Step    Column  Beat          Rows delivered after   Bytes of next row
+======  ======  ============  =====================  ================
+1       0       validity      0                      0
+2       0       values 1      16                     0
+3       1       offsets 1     0                      0
+4       1       offsets 2     0                      0
+5       1       offsets 3     0                      0
+6       1       bytes 1       6                      4
+7       1       bytes 2       12                     8
+8       1       bytes 3       19                     2
+9       0       values 2      32                     0
+10      1       bytes 4       25                     6
+11      1       bytes 5       32                     0
+12      0       values 3      40 (ends)              0
+13      1       bytes 6       38                     4
+14      1       bytes 7       40 (ends)              0
+======  ======  ============  =====================  ================
+
+With two string columns of 100-byte strings, the bytes beats alternate between
+the columns (column 0 bytes 1, column 1 bytes 1, column 0 bytes 2, and so on),
+because after each beat the other column has sent fewer bytes of its row.
+
+A sender that breaks the rule is flagged when a column that has completed two
+or more slices more than another enabled column, which has not ended the
+batch, sends a beat (``STATUS.LEAD``, see Errors).
+
+Output streams
+==============
+
+The key stream carries the keys of a batch as one byte stream. A key beat is
+full (64 bytes) or partly full with ``key_tkeep`` contiguous from lane 0. A
+beat that is not full ends at the end of a key. It leaves partly full whenever
+a full beat cannot leave, so a paused sender never holds a finished key back.
+With a string column enabled, every key starts a new beat. A beat never holds
+bytes of two batches. The beat that holds a batch's last key byte carries
+``key_tlast``, with ``key_tuser[0]`` set when the batch had a cut string or an
+offset overflow. An empty batch gives one key beat with ``key_tkeep`` = 0 and
+``key_tlast``.
+
+The offset stream carries four offsets a beat, offset k of the beat in
+``off_tdata[32k+31:32k]`` with four ``off_tkeep`` bits each, contiguous from
+lane 0. A beat holds one to four offsets of one batch, and the batch's last
+offset beat carries ``off_tlast``. An empty batch gives one beat with the
+single offset 0.
+
+The two streams are independent. Keys never wait for their offsets, and either
+stream may run ahead of the other. The block holds up to 32 KB of keys and
+1,024 offsets ahead of the sink, so a sink must take both streams
+concurrently.
+
+Throughput and latency
+======================
+
+Throughput
+----------
+
+A partition produces ``LANES`` segment bytes a cycle, so four fixed-width
+columns give 4 x ``LANES`` = 64 key bytes a cycle. The offset stream gives four
+offsets a cycle, which is four rows. Keys never wait for offsets until the
+offset stream is 1,024 offsets behind, so below 16 key bytes a row the
+sustained rate is four rows a cycle. The input stream delivers 64 bytes a
+cycle, more than any column mix needs, and a validity beat takes no encoder
+cycle because the partition's validity register is double-buffered.
+
+With four fixed-width columns of width w, the key is K = 4 (w + 1) bytes:
+
+=========  ====  =================  ==============  ===================
+Type       K     Rows a cycle,      Rows a cycle,   Sustained key bytes
+                 encoders           offsets         a cycle
+=========  ====  =================  ==============  ===================
+INT8       8     8.0                4               32
+INT16      12    5.3                4               48
+INT32      20    3.2                4               64
+INT64      36    1.78               4               64
+=========  ====  =================  ==============  ===================
+
+For four INT8 columns, the first 2,048 rows of a batch can leave at 8 rows a
+cycle while the offset stream falls up to 1,024 offsets behind, after which
+the keys leave at the offset rate. With mixed widths, column c supplies L_c of
+every K key bytes, so the rate is the smallest of 64, ``LANES`` x K / L_c for
+every enabled column, and 4 x K bytes a cycle. A single enabled column gives
+``LANES`` bytes a cycle at most, and four rows a cycle at most.
+
+A string column gives at most ``LANES`` segment bytes and one row a cycle,
+because its offset staging and length FIFO take one access a cycle. With a
+string column enabled the gather moves one row a cycle at most and starts each
+key in a new beat, so keys shorter than 64 bytes leave at their own length per
+cycle.
+
+The plan batch is 768 rows of four nullable INT64 columns. Each key is 36
+bytes, the batch is 27,648 bytes or 432 full beats, and the limit is 450
+cycles from the first key beat to the last, inclusive. Each partition must
+produce 768 x 9 = 6,912 bytes, which is 432 cycles at 16 bytes a cycle, so
+the four partitions and the gather (1.78 rows a cycle) run at full rate from
+the first key to the last and may lose at most 18 cycles over the batch. The
+input is two slices per column (512 and 256 rows), 98 beats per column and 392
+in all, fewer than the 432 output cycles, so the input never limits the rate.
+
+Latency
+-------
+
+A fixed-width row must leave as a complete key at most 20 cycles after its
+last input beat is taken, when neither output stream is back-pressured. The
+count runs from the clock edge that takes the row's last input beat (the latest
+beat of any enabled column that carries the row) to the edge at which the sink
+takes the key beat holding the row's last byte.
+
+A partition encodes ``LANES`` segment bytes a cycle, so the last row of a full
+values beat leaves the encoder 2 + ceil(64 (w + 1) / ``LANES``) edges after the
+beat is taken. The table counts the last row of a full beat, which is the
+worst row of that width. UINT and FLOAT types take the edges of the integer
+type of the same width.
+
+==============================================  ====  =====  =====  =====
+Register holding the beat's last row (edge)     INT8  INT16  INT32  INT64
+==============================================  ====  =====  =====  =====
+input register slice, beat taken                0     0      0      0
+beat slot under the partition                   1     1      1      1
+first chunk in the partition's feed register    2     2      2      2
+encoder output, first bytes of the beat         3     3      3      3
+encoder output, beat's last row                 10    8      7      7
+compaction                                      11    9      8      8
+fill-pointer append                             12    10     9      9
+partition output register                       13    11     10     10
+gather window                                   14    12     11     11
+merge                                           15    13     12     12
+rotator and packer                              16    14     13     13
+output register (key staging head)              17    15     14     14
+beat taken by the sink                          18    16     15     15
+with one admission cycle                        19    17     16     16
+==============================================  ====  =====  =====  =====
+
+The encoder rows are 64 rows x 2 bytes / 16 = 8 cycles for INT8, 32 x 3 / 16 =
+6 for INT16, 16 x 5 / 16 = 5 for INT32, and 8 x 9 / 16 = 4.5, rounded up to 5,
+for INT64. Admission adds at most one cycle. The ingress takes a beat only
+when every row in it can still leave in time. Its partition must be able to
+start encoding the beat at most one cycle later than an idle partition would,
+and the key and offset paths must have room for its rows. Otherwise the
+ingress holds ``in_tready`` low, and the wait before the beat is taken does
+not count.
+A row whose columns arrive in different beats is counted from its last beat,
+and its earlier segments are already in the gather's windows, so the table's
+worst case also holds for mixed keys. INT8 keeps one cycle of margin against
+the 20 allowed.
+
+Units and pipelines
+===================
+
+Partition ``rke_column``
+------------------------
+
+The ingress sends the partition each input beat as one or two chunks of up to
+32 bytes (bytes 0 to 31, then 32 to 63 if present, and always two chunks for a
+validity beat). The partition returns its column's segments as one byte stream
+of up to ``LANES`` bytes a word, and for a string column one length per row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Unit
+     - Job
+     - Estimate (cells)
+   * - ``rke_column_feed``
+     - feed register and a chunk queue of one beat, double-buffered validity
+       register, slice and row counts, buffer-kind checks
+     - 7,000
+   * - ``rke_fixed_encoder``
+     - takes up to 32 value bytes a cycle, byte swap, sign and float
+       transforms, marker, null fill, descending inversion
+     - 9,000
+   * - ``rke_string_encoder``
+     - offset staging (the slice's first offset in a register, then 16-bit
+       string lengths four a word, 1,024 of them), string boundaries, escapes,
+       terminators, the cut at 4,096 bytes, at most ``LANES`` bytes and one
+       row a cycle
+     - 14,000
+   * - ``rke_compactor``
+     - compacts up to 32 expanded bytes a cycle with a prefix count and a wide
+       byte shifter, then appends at the fill pointer
+     - 20,000
+   * - ``rke_segment_buffer``
+     - segment FIFO in SRAM with a one-word write buffer and a flop head,
+       ``LANES`` bytes a cycle to the top
+     - 10,000
+   * - ``rke_length_fifo``
+     - string segment lengths, two 16-bit fields a word, flop head
+     - 3,000
+   * - control, scan, clock gates
+     -
+     - 2,000
+
+The compactor's fill pointer is a one-cycle loop. The prefix count and the
+shifter sit one stage ahead of it, so the loop holds only the pointer update
+and the append select. The fixed-width path never needs a compaction shift,
+but it goes through the same two stages to keep one path for both types.
+
+An SRAM FIFO's flop head takes the data directly while the SRAM part is empty,
+so data only go through the SRAM under back-pressure or column skew. SRAM words
+are full ``LANES``-byte words. A partly full word only passes through the head.
+
+Top ``rke``
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Unit
+     - Job
+     - Estimate (cells)
+   * - ``rke_ingress``
+     - input register slice, four beat slots (one under each partition), chunk
+       feed, admission, batch tracking, the lead check, commit, halting
+     - 9,000
+   * - ``rke_gather``
+     - a byte window on each partition's segment stream, merge of each row's
+       segments in column order, 64-byte rotator and beat packer
+     - 15,000
+   * - ``rke_offsets``
+     - running prefix sum of key lengths, four offsets a beat, offset FIFO in
+       SRAM with a flop head
+     - 4,000
+   * - ``rke_key_staging``
+     - key FIFO in SRAM, one beat a word, write buffer of one beat, flop head
+       that is the output register
+     - 5,000
+   * - ``rke_apb``, ``rke_reset``
+     - APB slave, handshake, registers, synchronizers, reset tree
+     - 2,000
+
+Gather
+------
+
+The gather works in one of two layouts, chosen by the active configuration.
+
+With only fixed-width columns enabled (the fixed layout) every key is K bytes
+and column c owns the key bytes S_c to S_c + L_c - 1. The gather keeps a window
+of at least 64 + ``LANES`` bytes on each column's segment stream and the phase
+of the next output byte within a key. For each output lane it knows the owning
+column and whether the lane ends a row. These patterns are built once per
+configuration by a lane-serial generator (about 40 cycles) and shifted by the
+phase each beat. Lane j takes the byte of its column's window whose rank equals
+the count of that column's lanes below j, which is the inverse of the
+compactor. A beat leaves full when all 64 lanes' bytes are present. Otherwise it
+leaves with the lanes up to the last row end whose bytes are all present, and
+the phase returns to 0, or it does not leave. Up to 64 / K rows end in one
+beat. The window fill, availability check and consumption form a one-cycle
+loop, so everything that depends on the phase is computed one cycle ahead for
+the two possible next phases (after a full beat, and 0).
+
+With a string column enabled (the row layout) the gather moves one row at a
+time. String lengths come from the partitions' length streams, fixed-width
+lengths from the configuration, and a row's bytes go out only once every
+string length of the row is known. A beat ends at the row's end or after 64
+bytes, so every key starts a new beat.
+
+Fixed-layout offsets are generated at the output from the stride K and a row
+count, with no stored offsets. Row-layout offsets go through the offset FIFO.
+The gather starts no beat while the offsets unit has no room for four more
+beats of rows. A batch ends where every enabled column's segment stream marks
+its last word, and the gather counts the batch's key bytes in 33 bits to detect
+an offset overflow.
+
+Memories
+========
+
+All SRAMs are single-port and sit behind the wrappers ``rke_sram_256x64`` and
+``rke_sram_256x32`` (one-cycle read). The kit's 256x128 (``fakeram_256x128``)
+is withdrawn by the current memory release and dropped from the macro list by
+the flow's setup step, so a netlist that uses it does not build.
+
+Every architected 256x128 is built as two ``fakeram_256x64`` side by side on
+the same address and enables, the low one holding data bits 63:0 and the high
+one bits 127:64. Capacity, read latency (one cycle) and throughput are
+unchanged, and no bank multiplexer enters a read path, because the two halves
+are always read together. The 26 architected memories become 42 macros.
+
+==================================  ===========  ===================  =====
+Use                                 Architected  Implemented          Count
+==================================  ===========  ===================  =====
+segment buffer, per partition       2 x 256x128  4 x fakeram_256x64   16
+offset staging, per partition       1 x 256x64   1 x fakeram_256x64   4
+length FIFO, per partition          1 x 256x32   1 x fakeram7_256x32  4
+key staging, top                    8 x 256x128  16 x fakeram_256x64  16
+offset buffer, top                  2 x 256x64   2 x fakeram_256x64   2
+total                               26           42                   42
+==================================  ===========  ===================  =====
+
+The macro shapes come from the kit's LEF views.
+
+====================  ========  ================  ==========  =====================
+Macro                 Words     Size (um)         Area (um2)  Pins
+====================  ========  ================  ==========  =====================
+fakeram_256x64        256 x 64  16.72 x 42.00     702.2       M4, west edge in R0
+fakeram7_256x32       256 x 32  8.36 x 42.00      351.1       M4, west edge in R0
+fakeram_256x128       256x128   16.72 x 84.00     1,404.5     withdrawn
+====================  ========  ================  ==========  =====================
+
+Banking
+-------
+
+Each pair of architected banks carries a streaming write and a streaming read
+in the same cycle, ordered as in the RISE paper (RISE: RISC-V SoC for
+En/decryption Acceleration on the Edge for Homomorphic Encryption, section V-B,
+memory reordering). Consecutive FIFO words alternate between the two banks. A
+read and a write in one cycle go to different banks when they can, and a write
+that meets a read in its bank waits one cycle in a one-word write buffer. A
+FIFO word is 16 bytes in the segment buffer, one 64-byte beat in the key
+staging (a group of four 256x128, so eight macros) and two offsets in the
+offset buffer. The single-bank offset staging and length FIFO take one access
+a cycle.
+
+=========================  ==================  =============  ===================
+Memory                     Capacity            Word           Derived need
+=========================  ==================  =============  ===================
+segment buffer             8 KB (512 words)    16 bytes       two 4,096-byte
+                                                              string segments
+offset staging             1,024 lengths       4 x 16 bits    two 512-row slices
+length FIFO                512 lengths         2 x 16 bits    queue to the gather
+key staging                32 KB (512 beats)   64 bytes       sink skew
+offset buffer              1,024 offsets       2 x 32 bits    sink skew
+=========================  ==================  =============  ===================
+
+The gather cannot start a string row before the row's whole segment has been
+encoded, because it needs the length first. The segment buffer therefore holds
+two of the longest segments, one being gathered and the next being encoded. The
+offset staging holds two slices of lengths, so the next slice's offsets load
+while this slice's bytes are encoded.
+
+Rebank record
+-------------
+
+Instance paths are below ``u_columnc`` (c = 0 to 3) for a partition and below
+the top for the key staging and offset buffer. Each implemented path names a
+wrapper, whose macro is ``u_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 40 12
+
+   * - Architected instance
+     - Shape
+     - Implemented instances
+     - Macro
+   * - ``u_segment_buffer`` bank 0 (each partition)
+     - 256x128
+     - ``u_segment_buffer/u_bank0_low``, ``u_segment_buffer/u_bank0_high``
+     - 256x64
+   * - ``u_segment_buffer`` bank 1 (each partition)
+     - 256x128
+     - ``u_segment_buffer/u_bank1_low``, ``u_segment_buffer/u_bank1_high``
+     - 256x64
+   * - ``u_string_encoder`` offset staging (each partition)
+     - 256x64
+     - ``u_string_encoder/u_offset_staging`` (unchanged)
+     - 256x64
+   * - ``u_length_fifo`` (each partition)
+     - 256x32
+     - ``u_length_fifo/u_memory`` (unchanged)
+     - 256x32
+   * - ``u_key_staging`` group g, bank b (g = 0, 1; b = 0 to 3), beat bits
+       128b + 127 to 128b
+     - 256x128
+     - ``u_key_staging/u_group<g>_lane<2b>`` (bits 128b + 63 to 128b) and
+       ``u_key_staging/u_group<g>_lane<2b+1>`` (bits 128b + 127 to 128b + 64)
+     - 256x64
+   * - ``u_offsets`` bank 0 and bank 1
+     - 256x64
+     - ``u_offsets/u_bank0``, ``u_offsets/u_bank1`` (unchanged)
+     - 256x64
+
+Written out, the key staging's eight architected banks are group 0 banks 0 to
+3 and group 1 banks 0 to 3, and they become ``u_group0_lane0`` to
+``u_group0_lane7`` and ``u_group1_lane0`` to ``u_group1_lane7``. Lane k of a
+group holds key bytes 8k to 8k + 7 of its beat. In all, the partitions hold 16
+segment-buffer macros, 4 offset-staging macros and 4 length-FIFO macros, and
+the top holds 16 key-staging and 2 offset-buffer macros.
+
+SRAM timing and power
+---------------------
+
+The kit's SRAM views are typical only. They give 218 ps from clock to read
+data, 50 ps setup and 50 ps hold on every input, and 1.345 pJ on each clock
+edge. Read data go to a register in the same cycle, which leaves about 430 ps
+of the 714 ps period, after the uncertainty and a 10% derate on the views, for
+wires and the read-side multiplexing. The 50 ps of
+hold costs hold buffers on every SRAM input, a few thousand per level (about
+6,700 at the top), which the cell estimates include. Timing and power figures
+that rest on these views are estimates.
+
+At 1.345 pJ per edge and two edges a cycle, each SRAM draws about 3.8 mW at
+1.40 GHz with its clock running every cycle. That is above the 2 mW per SRAM
+that the block's power budget counts, so power and IR drop are taken from the
+Liberty energy, on the safe side, and no further macro power is added. SRAM
+clocks are never gated.
+
+Errors
+======
+
+Fatal errors set their ``STATUS`` bit and ``STATUS.HALTED``. The block then
+holds ``in_tready`` low, discards any beat taken after the offending one, lets
+the key and offset streams send what they already hold, and stays idle. The
+batch in flight gets no last beat. Only ``rst_n`` recovers the block.
+Non-fatal errors set a sticky ``STATUS`` bit and the batch goes on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 14 34
+
+   * - Case
+     - Detected by
+     - STATUS bit
+     - Outcome
+   * - beat for a disabled column (also every beat while no column is
+       enabled)
+     - ingress, as the beat is admitted
+     - KIND
+     - fatal
+   * - a beat whose buffer kind the slice order does not allow at that point
+       (for example offsets or bytes for a fixed-width column, values for a
+       string column, a validity beat for a column that is not nullable, or a
+       values, offsets or bytes beat where a nullable column's slice must start
+       with its validity beat)
+     - partition feed
+     - KIND
+     - fatal
+   * - values beat whose byte count is not a multiple of the width, slice of
+       more than 512 rows, more than 513 offsets in a slice, a string slice
+       whose bytes beats carry more or fewer bytes than its offsets span
+     - partition feed
+     - KIND
+     - fatal
+   * - offsets that decrease within a slice
+     - partition string encoder
+     - OFFSETS
+     - fatal
+   * - string of more than 65,535 bytes (null or not)
+     - partition string encoder
+     - LONG_STRING
+     - fatal
+   * - enabled columns of one batch with different row counts
+     - gather, when one column has ended the batch and another still has a
+       row
+     - ROWS
+     - fatal
+   * - string whose segment would exceed 4,096 bytes
+     - partition string encoder
+     - TRUNCATED
+     - segment cut as above, ``key_tuser[0]`` on the batch's last key beat,
+       batch goes on
+   * - key bytes of a batch over 2^32 - 1
+     - gather, 33-bit count
+     - OVERFLOW
+     - offsets wrap modulo 2^32, ``key_tuser[0]`` on the last key beat, batch
+       goes on
+   * - sender breaks the interleave rule (a column that has completed two or
+       more slices more than another enabled column, which has not ended the
+       batch, sends a beat)
+     - ingress
+     - LEAD
+     - flagged when the beat is admitted, batch goes on and is encoded
+       correctly while the partitions' buffers hold the lead. A larger lead
+       can fill a partition's segment buffer, and then ``in_tready`` stays low
+       until ``rst_n``
+   * - empty batch
+     - normal operation
+     - none
+     - one key beat with ``key_tkeep`` = 0 and ``key_tlast``, one offset beat
+       holding 0 with ``off_tlast``, ``BATCHES`` counts it
+   * - batch end after a pause
+     - normal operation
+     - none
+     - the rows complete before the pause leave in partly full beats. The beat
+       that completes the last row carries ``key_tlast``, and no key beat
+       with ``key_tlast`` and no bytes is sent for a batch with rows
+
+The segment buffer holds 8 KB, so the lead that is tolerated depends on the
+column types. Four INT8 columns of 2,048 rows sent one column after another
+(4 KB of segments per column) are flagged and still encoded correctly.
+
+Clocks, modes and resets
+========================
+
+Clocks and budgets
+------------------
+
+===========  ===============  =========  ==============  ====================
+Clock        Mode             Period     Uncertainty     Domain
+===========  ===============  =========  ==============  ====================
+``clk``      func             714 ps     21 setup, 8     everything but the
+                                         hold            APB side of the slave
+``clk``      shift            10 ns      21 setup, 8     core scan chains
+                                         hold
+``pclk``     func and shift   10 ns      300 setup       APB side of the slave
+                                                         and its chain
+===========  ===============  =========  ==============  ====================
+
+The corner is SS, 0.63 V, 100 C with 5% OCV on cells and nets, and hold is also
+checked at FF. The SRAM views get a 10% derate because they are typical only.
+The constraints are in ps and fF.
+
+The input stream has 290 ps of input delay (the neighbor is adjacent), which
+leaves 714 - 290 - 21 = 403 ps from the pin to the input register slice. The
+key and offset streams have 320 ps of output delay, which leaves 373 ps from
+the clock at the output register to the pin. Both registers therefore sit in
+the strip's south band at the pins. APB has 5 ns of input and output delay,
+leaving 4.7 ns on ``pclk``. A clock-domain crossing is a two-flop synchronizer
+or data held stable by the sending side while its qualifying level passes a
+synchronizer. The held data get a data-path-only maximum delay of one ``clk``
+period, which is less than the two synchronizer stages the level takes.
+
+Modes
+-----
+
+In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1 and
+``clk`` and ``pclk`` run at 100 MHz. The clock gates are ICGs behind
+``rke_clock_gate``, with the test enable on ``scan_en``, so every gate is open
+in shift. Each gate is also held open while the reset of its domain is
+asserted, so a synchronous reset reaches every flop behind a gate.
+
+Scan chains hold at most 2,000 flops each, within one level and one clock
+domain. Each partition has 8 chains (``scan_in[8c+7:8c]``), and the top has 7
+chains in the ``clk`` domain and one in the ``pclk`` domain
+(``scan_in[39:32]``, chain 39 on ``pclk``). ASAP7's scan flop has only a QN
+output, so chains invert. A chain never ends on a synchronizer's first stage.
+Until scan insertion, ``scan_out`` is tied low.
+
+Reset structure
+---------------
+
+ASAP7's scan flops have no asynchronous reset, so every reset is synchronous
+and comes from a synchronizer. The clock of a domain must run while its reset
+is asserted.
+
+* ``rst_n`` passes a two-flop synchronizer on ``clk`` (``reset_early_n``), then
+  one register (``reset_top_n``, the top's logic reset), then one register per
+  partition (the partition's ``rst_n``).
+* ``presetn`` passes a two-flop synchronizer on ``pclk`` and resets only the APB
+  side of the slave.
+* The handshake synchronizers have no reset, so each side always sees the
+  other's true level.
+
+The counts below number the ``clk`` edges from edge 1, the first edge that
+samples ``rst_n`` at its new level. A synchronizer that goes metastable can add
+one edge. These counts follow from the reset structure above and are to be
+confirmed against the RTL.
+
+=================================================================  ====
+When ``rst_n`` falls                                               Edge
+=================================================================  ====
+synchronizer output ``reset_early_n`` low after                    2
+``in_tready`` low after (it is cleared by ``reset_early_n``)       3
+top logic reset at (``key_tvalid``, ``off_tvalid`` low after it,   4
+APB core side answers with errors from here)
+partition logic reset at                                           5
+=================================================================  ====
+
+=================================================================  ====
+When ``rst_n`` rises                                               Edge
+=================================================================  ====
+synchronizer output ``reset_early_n`` high after                   2
+last edge that resets the top logic                                3
+top logic runs normally from (APB core side performs accesses)     4
+``in_tready`` may rise after                                       4
+first input beat can be taken at                                   5
+last edge that resets the partitions                               4
+partition logic runs normally from                                 5
+=================================================================  ====
+
+For ``presetn``, the APB side is reset from the third ``pclk`` edge that
+samples ``presetn`` low, and it runs normally from the third edge that samples
+it high.
+
+Minimum reset lengths
+---------------------
+
+``rst_n`` must stay low for at least 64 ``clk`` cycles (45.7 ns in func mode).
+The reset must reach every flop, which takes the synchronizer (2 cycles) and
+the reset tree (2 cycles). It must also clear an APB access that is in flight
+when it starts. That access's request reaches the core side, which answers
+with an error, the APB side sees the acknowledge through its synchronizer and
+completes, drops its request, and the core side's acknowledge follows it down.
+The ``pclk`` side of this takes up to four ``pclk`` cycles, 40 ns or 56
+``clk`` cycles. 2 + 2 + 56 = 60, rounded up to 64, so neither side leaves
+reset with a request or an acknowledge pending. Every pipeline register and
+SRAM FIFO pointer has a synchronous reset, so the pipelines need one edge
+once the reset has arrived, and the clock gates are open during reset.
+
+``presetn`` must stay low for at least 4 ``pclk`` cycles (40 ns). Two cycles
+are for its synchronizer, since a one-cycle pulse can be lost to
+metastability. At the first reset edge the APB side drops its request. The
+core side's acknowledge follows within four ``clk`` cycles (2.9 ns), inside
+the next ``pclk`` cycle, and the acknowledge synchronizer has passed the low
+level by the time the APB side leaves reset. The APB side also starts no
+access while the synchronized acknowledge is high, so even a shorter reset
+cannot replay an access.
+
+Each reset alone and both together
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - What it does, and an access in flight
+     - First cycle after it
+   * - ``rst_n`` alone
+     - Resets every core register, the partitions and the pipelines, and
+       aborts the batch in flight. ``in_tready``, ``key_tvalid`` and
+       ``off_tvalid`` fall at the edges above, without a handshake, and the
+       sink must treat this as a reset of both streams. Beats already taken
+       are lost, and the next batch starts from the first beat after the
+       reset. An APB access whose request reaches the core side while it is
+       in reset ends with ``pslverr`` and has no effect. An access that the
+       core side performed just before the reset arrived ends normally, and
+       the reset then clears its effect. ``presetn`` is not needed.
+     - A beat offered from the first cycle after ``rst_n`` rises waits until
+       ``in_tready`` rises (edge 5 above) and is then taken. The
+       configuration is back at reset (no column enabled), so that beat is a
+       KIND error unless a commit has taken effect in between, which takes
+       several APB accesses. An APB access whose setup phase starts after
+       ``rst_n`` rises is performed normally. The core side runs from edge 4,
+       within about 4 ns of the release, and the request of such an access
+       rises a full ``pclk`` cycle after its setup phase starts.
+   * - ``presetn`` alone
+     - Resets the APB side only. It does nothing to the streams, the
+       registers or a batch in flight, and ``key_tvalid`` stays as AXI4-Stream
+       requires. ``pready`` is low while the APB side is in reset. An access
+       cut by it is forgotten by the APB side, and the core side may or may
+       not have performed it (one access at most).
+     - An access whose setup phase is in the first ``pclk`` cycle after
+       ``presetn`` rises is held with ``pready`` low until the APB side
+       leaves reset two edges later, then performed normally.
+   * - both together
+     - Each does as above. The release order is free. If ``presetn`` is
+       released first, accesses reach a core side in reset and end with
+       ``pslverr``. If ``rst_n`` is released first, the core side waits for
+       requests.
+     - As for each reset alone.
+
+Every register access is repeatable without a different result (status bits
+are write-one-to-clear and no read has a side effect), so an access that takes
+effect once more than the APB side saw is harmless.
+
+Floorplan
+=========
+
+The outline below is the first plan's, corrected from the first synthesis, and
+it is fixed at RTL freeze.
+
+Sizes
+-----
+
+A partition is estimated at 65,000 cells. At an average of about 0.13 um2 per
+cell in ASAP7's 7.5-track library (flops 0.29 to 0.36 um2, two-input gates
+0.06 to 0.09 um2), that is about 8,500 um2 of standard cells. At the 63%
+starting utilization they need 13,500 um2 of core. The utilization is measured
+as logic standard-cell area over the core less the SRAM footprints and their
+halos, which is what the project's floorplan check reads.
+
+The six SRAMs take 5 x 702.2 + 351.1 = 3,862 um2. They stand in two columns of
+three on the partition's west and east edges, and each column with a 2 um halo
+towards the logic and between macros is about 18.7 x 134 um, or 2,510 um2, so
+5,020 um2 for both. The core is then 13,500 + 5,020 = 18,520 um2, and a 1 um
+core margin gives the 19,000 um2 partition outline.
+
+The block is a rectangle of about 1.5:1 with its long side south. With a top
+strip of 90 um, a 3 um north margin, 10 um channels and 4 um margins at the west
+and east, a partition of width w and height h must satisfy w h = 19,000 and
+4 w + 38 = 1.5 (h + 93). This gives w = 98 um and h = 194 um, and the block is
+430 x 287 um.
+
+=========================  =========================================
+Item                       First plan
+=========================  =========================================
+block                      430 x 287 um, long side south
+partitions                 98 x 194 um each, four in a row along the
+                           north edge, all R0, at x = 4, 112, 220 and
+                           328 um, y = 90 to 284 um
+channels                   10 um, plain (routing and supply only)
+partition utilization      63% at start (8,500 um2 of cells)
+top strip                  south 90 um across the width, three bands
+fallback                   strip of 110 um, block about 460 x 307 um
+=========================  =========================================
+
+Partition floorplan
+-------------------
+
+The SRAMs stand on the partition's west and east edges, with the segment buffer
+banks nearest the south edge, where the segment stream leaves. The west column
+holds ``u_bank0_low``, ``u_bank0_high`` and the offset staging, the east column
+``u_bank1_low``, ``u_bank1_high`` and the length FIFO. The macros on the west
+edge are mirrored (MY) so that their M4 pins face the logic, and those on the
+east edge are R0. The partition's pins are on its south edge on M5, with the
+feed bus towards the west, ``clk``, ``rst_n``, the configuration and scan in
+the middle, and the segment, length and fault outputs towards the east. At
+about 0.19 um pitch (four M5 tracks) the 451 pins take about 87 um of the
+98 um edge.
+
+Top strip
+---------
+
+The strip is the south 90 um of the block, across its width, in three bands.
+
+=============  ======  =====================================================
+Band           Height  Contents
+=============  ======  =====================================================
+south          8 um    input register slice under the input pins, key and
+                       offset output registers under their pins
+middle         46 um   one row of 18 SRAMs (42 um plus 2 um halos)
+north          36 um   the four beat slots, each under its partition, the
+                       gather and packer under partitions 1 and 2, the
+                       offsets unit and the rest of the top's logic
+=============  ======  =====================================================
+
+The SRAM row holds nine mirrored pairs, each pair's pins facing a shared 8 um
+channel. Key-staging pair k (k = 0 to 7, west to east) is ``u_group0_lane<k>``
+and ``u_group1_lane<k>``, which take the same beat bits on alternate words, so
+their write data run once down the shared channel. The offset-buffer pair is at
+the east end, near the offset pins. Nine pairs of 33.4 um plus nine channels of
+8 um and eight 4 um gaps make about 405 um of the 430 um width.
+
+The south band's registers are about 1,300 flops, about 480 um2 with scan
+flops in 3,400 um2. The top's 35,000 cells (about 4,550 um2) fit in the south
+and north bands (18,600 um2) at about 25%. The low density is deliberate, since
+the strip's limit is wiring.
+
+About 1,300 signals cross the SRAM row (the input beat north to the slots, the
+packed key beats and offsets south to the staging and output registers). The
+macros block M1 to M4, so these crossings use the vertical layers M5 and M7,
+which give about 14,000 tracks over the row's length. East-west wiring in the
+north band (the beat broadcast to four slots and the segment streams into the
+gather) uses M4 and M6, and is estimated at about half of the band's
+horizontal tracks at the middle cut. This strip is the congestion risk of the
+block, so the first top placement is judged by its congestion map before
+anything else. If it overflows, the strip grows to about 110 um before the
+outline is frozen.
+
+Pins
+----
+
+The block's stream pins are on the south edge on M5, in the neighbor's order
+from west to east: input byte lanes 0 to 63 with their sideband (584 pins),
+key byte lanes 0 to 63 with their sideband (580), then the offset stream
+(147). At a 0.288 um pitch (six M5 tracks) the 1,311 pins take about 378 um of
+the 430 um edge, so the input pins lie under partitions 0 and 1, the key pins
+under partitions 2 and 3, and the offset pins at the east end. The west edge
+carries APB, ``pclk``, ``presetn``, ``clk``, ``rst_n`` and the scan ports on
+M4.
+
+Layers
+------
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+supply.
+
+Clock and power plan
+====================
+
+Clock
+-----
+
+``clk`` enters on the west edge, a trunk runs east along the strip's north
+band, and each partition's ``clk`` pin, on its south edge, is fed from it. The
+top's flops are balanced to the partitions' insertion delay, which flat timing
+across the hierarchy checks. The SRAM clock pins hang on the register tree,
+with no separate macro tree, and are never gated, so every SRAM is active
+every cycle. ``pclk`` drives only the APB side of the slave, a few hundred
+flops near the west edge. Cells are mostly LVT, with SLVT at most 25% of the
+cells of each level.
+
+Power
+-----
+
+A partition's grid is M1 rails with M5 and M6 straps, and its supply pins are
+its M6 straps. The M5 straps also land on the SRAMs' M4 supply pins. The top
+adds M7 straps that land on the partitions' M6 straps, and an M8 and M9 mesh
+whose M9 straps are the block's supply pins, where the chip grid lands. The
+strip's cells take M1 rails strapped up to the mesh.
+
+The 3% static IR drop per rail is split between the levels, whose drops add:
+1.0% inside a partition (6.3 mV at 0.63 V) and 2.0% from the block pins to the
+partition pins (12.6 mV). The SRAMs count at their Liberty energy, about
+3.8 mW each, which is 22.6 mW per partition (six macros) and 67.8 mW in the
+top (eighteen), 158 mW for the block. The logic's power comes from the
+activity of the sustained workload run and is not estimated here.
+
+Verification
+============
+
+The self-checking testbench ``rke_tb`` checks every key and offset against a
+reference model written from this document. Each run is selected by
+``+test=NAME`` and ends in ``BENCH PASS``. Every run without back-pressure
+fails on a fixed-width row over 20 cycles.
+
+==================  ======================================================
+Run                 What it covers
+==================  ======================================================
+workload            the plan batch in the interleave order, printing
+                    ``FIGURE batch_cycles N`` (at most 450) and
+                    ``FIGURE key_latency_cycles N`` (at most 20), and the
+                    activity for power
+latency             worst row of INT8, INT16, INT32, INT64, FLOAT32 and
+                    FLOAT64, alone and in mixed keys, in the interleave
+                    order and in single-column runs, and short first slices
+strings             long strings against INT64, full 512-row slices back to
+                    back, four long string columns, 0x00 bytes, cuts at
+                    4,096 bytes, slices without string bytes
+backpressure        random stalls on both output streams, then full rate
+config_change       type, order and null placement changed between batches
+                    through COMMIT, and writes against a batch in flight
+rule_break          column-after-column sender, ``STATUS.LEAD`` and correct
+                    keys
+floats              zeros, infinities, subnormals and NaNs of both signs,
+                    every order and null placement with nulls present
+resets              ``rst_n`` alone in mid-traffic and at its minimum length,
+                    the edge counts above, a beat in the first cycle after
+                    it, ``tvalid`` held under ``presetn``
+apb_reset           each reset in each phase of the APB handshake, both
+                    together, from a random start state, an access in the
+                    first cycle after each reset
+errors              every fatal error, TRUNCATED, HALTED and recovery by
+                    ``rst_n``
+empty_and_pause     empty batches, pauses before a batch's last beat,
+                    batches back to back
+short_keys          keys of 8 to 31 bytes (four INT8, four INT16, two INT16
+                    and two INT32 columns), the offset rate, and 16 to
+                    31-byte keys back at full rate after a stall on the
+                    offset stream
+==================  ======================================================
+
+OVERFLOW needs 4 GiB of keys in one batch, which is 67 million cycles at full
+rate, so no bench run reaches it and it is not covered by simulation.
