@@ -8,6 +8,7 @@
     "rtl/rke_sram_256x32.sv",
     "rtl/rke_column_feed.sv",
     "rtl/rke_fixed_encoder.sv",
+    "rtl/rke_offset_staging.sv",
     "rtl/rke_string_encoder.sv",
     "rtl/rke_compactor.sv",
     "rtl/rke_segment_buffer.sv",
@@ -53,7 +54,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/rke_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "rke_column"],
   "platform": "asap7",
   "flow": {"config": "flow/rke/setup.tcl", "sdc": ["constraints/rke_func.sdc", "constraints/rke_shift.sdc"]},
   "goal": {"figure": "bench_batch_cycles", "claimed": null},

@@ -7,6 +7,7 @@
     "rtl/rke_sram_256x32.sv",
     "rtl/rke_column_feed.sv",
     "rtl/rke_fixed_encoder.sv",
+    "rtl/rke_offset_staging.sv",
     "rtl/rke_string_encoder.sv",
     "rtl/rke_compactor.sv",
     "rtl/rke_segment_buffer.sv",
