@@ -373,8 +373,9 @@ one resource, with the outcome, or the statement that the order is free.
      - ``in_tready`` falls. No beat is taken that cannot leave within the
        latency bound when neither output stream is back-pressured.
    * - fatal error against beats taken after the offending beat
-     - Those beats are discarded. ``in_tready`` falls and stays low until
-       ``rst_n``.
+     - Those beats may or may not be encoded, and the output beats after the
+       error are not specified beyond the specification, section Errors.
+       ``in_tready`` falls within a few cycles and stays low until ``rst_n``.
    * - ``rst_n`` against an APB access in flight
      - An access whose request reaches the core side while it is in reset ends
        with ``pslverr`` and no effect. One performed before the reset arrived

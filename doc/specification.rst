@@ -3,7 +3,7 @@ findlay-rke specification
 ===========================
 
 findlay-rke is a normalized sort-key row encoder. It takes up to four Arrow key
-columns on a 512-bit AXI4-Stream and turns every row into one byte string, the
+columns on a 512-bit AXI4-Stream and turns each row into one byte string, the
 row's key, so that comparing two keys with memcmp gives the order of their rows
 under the per-column order and null placement set over APB. The keys leave on a
 512-bit AXI4-Stream and their 32-bit offsets on a 128-bit AXI4-Stream. The chip
@@ -24,8 +24,8 @@ Parameters
 ==========
 
 ``LANES`` is the number of encoder byte lanes per partition, a constant in
-``rke_pkg``. The accepted range is 8 to 16 and the design uses 16. Every figure
-below is for ``LANES`` = 16. The partitions are instantiated without parameter
+``rke_pkg``. The accepted range is 8 to 16 and the design uses 16. The figures
+below are for ``LANES`` = 16. The partitions are instantiated without parameter
 overrides, so a change of ``LANES`` is a change of the package.
 
 .. list-table::
@@ -51,11 +51,12 @@ overrides, so a change of ``LANES`` is a change of the package.
      - 65,535
      - longest string the block accepts
 
-Only ``LANES`` = 16 meets both block targets. The INT8 latency below is
-``2 + ceil(128 / LANES) + 9`` cycles with the admission cycle, which is 20 at
-``LANES`` = 15 and 21 at 14. The plan batch needs 6,912 segment bytes from each
-partition, which takes 432 cycles at 16 lanes and 461 cycles at 15, against
-450 allowed.
+Only ``LANES`` = 16 meets both of the block's performance targets. The INT8
+latency (see Latency below) is ``2 + ceil(128 / LANES) + 9`` cycles with the
+admission cycle, which is 20 at ``LANES`` = 15 and 21 at 14, against 20
+allowed. The plan batch (768 rows of four nullable INT64 columns) needs 6,912
+segment bytes from each partition, which takes 432 cycles at 16 lanes and 461
+at 15, against 450 allowed.
 
 Encoding
 ========
@@ -201,7 +202,7 @@ Value                Bits              Ascending segment
 +NaN (quiet)         7FF8000000000000  01 FF F8 00 00 00 00 00 00
 ===================  ================  ============================
 
-INT32 value 5 and a null row in every combination of order and null
+INT32 value 5 and a null row in the four combinations of order and null
 placement:
 
 ============  ============  ==================  ==================
@@ -238,9 +239,9 @@ An encoded string segment is at most 4,096 bytes. When the full segment would
 be longer, it is cut to the marker, the longest run of whole escaped input
 bytes that fits in 4,093 bytes, and the terminator. An escape pair is never
 split, so a cut segment is 4,095 or 4,096 bytes. A cut sets ``STATUS.TRUNCATED``
-and ``key_tuser[0]`` on the batch's last key beat. The cut only shortens keys
-that already agree in their first 4,093 encoded bytes of that column, so the
-order stays correct up to ties between such keys.
+and ``key_tuser[0]`` on the batch's last key beat. Only rows whose strings in
+that column agree in their first 4,093 encoded bytes can sort differently from
+their full strings.
 
 ==========================  ===============  ===========  =========
 String (input bytes)        Full length      Segment      Cut
@@ -291,7 +292,7 @@ below picks it):
 ============  ========  ===================================================
 
 The key stream carries 24 bytes and the offset stream one beat holding 0, 10,
-16 and 24 with ``off_tlast``. Because a string column is enabled, every key
+16 and 24 with ``off_tlast``. Because a string column is enabled, each key
 starts a new key beat (see the gather below), so the key stream gives three
 beats of 10, 6 and 8 bytes, the last with ``key_tlast``.
 
@@ -302,14 +303,14 @@ Beats
 -----
 
 The input stream carries Arrow buffers. Byte lane i is ``in_tdata[8i+7:8i]``
-with ``in_tkeep[i]``, and ``in_tkeep`` is contiguous from lane 0 on every beat.
+with ``in_tkeep[i]``, and ``in_tkeep`` is contiguous from lane 0 on all beats.
 ``in_tdest`` names the column. ``in_tuser[1:0]`` is the buffer kind (0
 validity, 1 fixed-width values, 2 string offsets, 3 string bytes) and
 ``in_tuser[2]``, only on a beat with ``in_tlast``, ends the column's part of the
 batch.
 
-A column's data go in slices of 1 to 512 rows. Every enabled column of a batch
-is cut into slices at the same rows. A slice is, in this order:
+A column's data go in slices of 1 to 512 rows. All enabled columns of a batch
+are cut into slices at the same rows. A slice is, in this order:
 
 #. a validity beat, only for a nullable column. Bit i of the beat is row i of
    the slice, 1 for valid and 0 for null, as in Arrow. Bits past the slice's
@@ -317,9 +318,9 @@ is cut into slices at the same rows. A slice is, in this order:
 #. for a string column, the slice's offsets, n + 1 little-endian 32-bit values
    for n rows, 16 a beat, with ``in_tkeep`` set in groups of four lanes. The
    first offset may be any value. Offsets may not decrease within a slice.
-#. for a fixed-width column, the values, n x w bytes packed, every beat full
-   but the last. For a string column, the string bytes from the first offset to
-   the last, packed, every beat full but the last.
+#. for a fixed-width column, the values, n x w bytes packed, with all beats
+   full but the last. For a string column, the string bytes from the first
+   offset to the last, packed, with all beats full but the last.
 
 ``in_tlast`` is on the slice's last beat. A string slice that spans no string
 bytes (all rows null or empty) ends on its last offsets beat, and no bytes beat
@@ -333,7 +334,7 @@ with ``in_tlast`` and ``in_tuser[2]`` on that last beat. A slice of 0 rows in a
 batch with rows is treated as a slice that adds no rows and is not flagged.
 
 The rows of a slice are counted from its values (bytes divided by the width) or
-from its offsets (offsets less one). Every enabled column must carry the same
+from its offsets (offsets less one). The enabled columns must carry the same
 number of rows in a batch.
 
 Interleave rule
@@ -353,7 +354,7 @@ beat), and a remaining tie goes to the lower column. A validity beat or an
 offsets beat goes out when its column is picked. Within a column, beats follow
 the slice order above.
 
-The rule keeps every column within one beat of rows of the others, so no
+The rule keeps each column within one beat of rows of the others, so no
 partition buffer fills while another column's beat is needed, and all four
 partitions encode at once. The byte tie-break makes string columns of equal row
 count take turns beat by beat, instead of running one whole long string after
@@ -398,8 +399,8 @@ The key stream carries the keys of a batch as one byte stream. A key beat is
 full (64 bytes) or partly full with ``key_tkeep`` contiguous from lane 0. A
 beat that is not full ends at the end of a key. It leaves partly full whenever
 a full beat cannot leave, so a paused sender never holds a finished key back.
-With a string column enabled, every key starts a new beat. A beat never holds
-bytes of two batches. The beat that holds a batch's last key byte carries
+With a string column enabled, each key starts a new beat. No beat holds bytes
+of two batches. The beat that holds a batch's last key byte carries
 ``key_tlast``, with ``key_tuser[0]`` set when the batch had a cut string or an
 offset overflow. An empty batch gives one key beat with ``key_tkeep`` = 0 and
 ``key_tlast``.
@@ -423,7 +424,7 @@ Throughput
 
 A partition produces ``LANES`` segment bytes a cycle, so four fixed-width
 columns give 4 x ``LANES`` = 64 key bytes a cycle. The offset stream gives four
-offsets a cycle, which is four rows. Keys never wait for offsets until the
+offsets a cycle, which is four rows. Keys do not wait for offsets until the
 offset stream is 1,024 offsets behind, so below 16 key bytes a row the
 sustained rate is four rows a cycle. The input stream delivers 64 bytes a
 cycle, more than any column mix needs, and a validity beat takes no encoder
@@ -441,11 +442,11 @@ INT32      20    3.2                4               64
 INT64      36    1.78               4               64
 =========  ====  =================  ==============  ===================
 
-For four INT8 columns, the first 2,048 rows of a batch can leave at 8 rows a
-cycle while the offset stream falls up to 1,024 offsets behind, after which
+For four INT8 columns, about the first 2,000 rows of a batch can leave at 8
+rows a cycle while the offset stream falls up to 1,024 offsets behind, after which
 the keys leave at the offset rate. With mixed widths, column c supplies L_c of
-every K key bytes, so the rate is the smallest of 64, ``LANES`` x K / L_c for
-every enabled column, and 4 x K bytes a cycle. A single enabled column gives
+each K key bytes, so the rate is the smallest of 64, ``LANES`` x K / L_c over
+the enabled columns, and 4 x K bytes a cycle. A single enabled column gives
 ``LANES`` bytes a cycle at most, and four rows a cycle at most.
 
 A string column gives at most ``LANES`` segment bytes and one row a cycle,
@@ -461,7 +462,8 @@ produce 768 x 9 = 6,912 bytes, which is 432 cycles at 16 bytes a cycle, so
 the four partitions and the gather (1.78 rows a cycle) run at full rate from
 the first key to the last and may lose at most 18 cycles over the batch. The
 input is two slices per column (512 and 256 rows), 98 beats per column and 392
-in all, fewer than the 432 output cycles, so the input never limits the rate.
+in all, fewer than the 432 output cycles, so the input does not limit the
+rate.
 
 Latency
 -------
@@ -505,6 +507,7 @@ start encoding the beat at most one cycle later than an idle partition would,
 and the key and offset paths must have room for its rows. Otherwise the
 ingress holds ``in_tready`` low, and the wait before the beat is taken does
 not count.
+
 A row whose columns arrive in different beats is counted from its last beat,
 and its earlier segments are already in the gather's windows, so the table's
 worst case also holds for mixed keys. INT8 keeps one cycle of margin against
@@ -559,7 +562,7 @@ of up to ``LANES`` bytes a word, and for a string column one length per row.
 
 The compactor's fill pointer is a one-cycle loop. The prefix count and the
 shifter sit one stage ahead of it, so the loop holds only the pointer update
-and the append select. The fixed-width path never needs a compaction shift,
+and the append select. The fixed-width path needs no compaction shift,
 but it goes through the same two stages to keep one path for both types.
 
 An SRAM FIFO's flop head takes the data directly while the SRAM part is empty,
@@ -601,7 +604,7 @@ Gather
 
 The gather works in one of two layouts, chosen by the active configuration.
 
-With only fixed-width columns enabled (the fixed layout) every key is K bytes
+With only fixed-width columns enabled (the fixed layout) each key is K bytes
 and column c owns the key bytes S_c to S_c + L_c - 1. The gather keeps a window
 of at least 64 + ``LANES`` bytes on each column's segment stream and the phase
 of the next output byte within a key. For each output lane it knows the owning
@@ -618,14 +621,14 @@ the two possible next phases (after a full beat, and 0).
 
 With a string column enabled (the row layout) the gather moves one row at a
 time. String lengths come from the partitions' length streams, fixed-width
-lengths from the configuration, and a row's bytes go out only once every
-string length of the row is known. A beat ends at the row's end or after 64
-bytes, so every key starts a new beat.
+lengths from the configuration, and a row's bytes go out only once all string
+lengths of the row are known. A beat ends at the row's end or after 64 bytes,
+so each key starts a new beat.
 
 Fixed-layout offsets are generated at the output from the stride K and a row
 count, with no stored offsets. Row-layout offsets go through the offset FIFO.
 The gather starts no beat while the offsets unit has no room for four more
-beats of rows. A batch ends where every enabled column's segment stream marks
+beats of rows. A batch ends where each enabled column's segment stream marks
 its last word, and the gather counts the batch's key bytes in 33 bits to detect
 an offset overflow.
 
@@ -637,7 +640,7 @@ All SRAMs are single-port and sit behind the wrappers ``rke_sram_256x64`` and
 is withdrawn by the current memory release and dropped from the macro list by
 the flow's setup step, so a netlist that uses it does not build.
 
-Every architected 256x128 is built as two ``fakeram_256x64`` side by side on
+Each architected 256x128 is built as two ``fakeram_256x64`` side by side on
 the same address and enables, the low one holding data bits 63:0 and the high
 one bits 127:64. Capacity, read latency (one cycle) and throughput are
 unchanged, and no bank multiplexer enters a read path, because the two halves
@@ -698,62 +701,157 @@ while this slice's bytes are encoded.
 Rebank record
 -------------
 
-Instance paths are below ``u_columnc`` (c = 0 to 3) for a partition and below
-the top for the key staging and offset buffer. Each implemented path names a
-wrapper, whose macro is ``u_macro``.
+The record lists the 26 architected memories and the 42 macros that implement
+them. Each implemented path names a wrapper (``rke_sram_256x64`` or
+``rke_sram_256x32``) whose macro instance is ``u_macro``. The halves of one
+architected bank share address, enables and clock, and the bits in
+parentheses are the architected word's bits or the key beat's bytes that each
+half holds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 40 12
+   :widths: 30 10 44 16
 
-   * - Architected instance
+   * - Architected memory
      - Shape
      - Implemented instances
      - Macro
-   * - ``u_segment_buffer`` bank 0 (each partition)
+   * - ``u_column0`` segment buffer bank 0
      - 256x128
-     - ``u_segment_buffer/u_bank0_low``, ``u_segment_buffer/u_bank0_high``
-     - 256x64
-   * - ``u_segment_buffer`` bank 1 (each partition)
+     - ``u_column0/u_segment_buffer/u_bank0_low`` (bits 63:0),
+       ``u_column0/u_segment_buffer/u_bank0_high`` (bits 127:64)
+     - fakeram_256x64
+   * - ``u_column0`` segment buffer bank 1
      - 256x128
-     - ``u_segment_buffer/u_bank1_low``, ``u_segment_buffer/u_bank1_high``
+     - ``u_column0/u_segment_buffer/u_bank1_low`` (bits 63:0),
+       ``u_column0/u_segment_buffer/u_bank1_high`` (bits 127:64)
+     - fakeram_256x64
+   * - ``u_column0`` offset staging
      - 256x64
-   * - ``u_string_encoder`` offset staging (each partition)
-     - 256x64
-     - ``u_string_encoder/u_offset_staging`` (unchanged)
-     - 256x64
-   * - ``u_length_fifo`` (each partition)
+     - ``u_column0/u_string_encoder/u_offset_staging``
+     - fakeram_256x64
+   * - ``u_column0`` length FIFO
      - 256x32
-     - ``u_length_fifo/u_memory`` (unchanged)
-     - 256x32
-   * - ``u_key_staging`` group g, bank b (g = 0, 1; b = 0 to 3), beat bits
-       128b + 127 to 128b
+     - ``u_column0/u_length_fifo/u_memory``
+     - fakeram7_256x32
+   * - ``u_column1`` segment buffer bank 0
      - 256x128
-     - ``u_key_staging/u_group<g>_lane<2b>`` (bits 128b + 63 to 128b) and
-       ``u_key_staging/u_group<g>_lane<2b+1>`` (bits 128b + 127 to 128b + 64)
+     - ``u_column1/u_segment_buffer/u_bank0_low`` (bits 63:0),
+       ``u_column1/u_segment_buffer/u_bank0_high`` (bits 127:64)
+     - fakeram_256x64
+   * - ``u_column1`` segment buffer bank 1
+     - 256x128
+     - ``u_column1/u_segment_buffer/u_bank1_low`` (bits 63:0),
+       ``u_column1/u_segment_buffer/u_bank1_high`` (bits 127:64)
+     - fakeram_256x64
+   * - ``u_column1`` offset staging
      - 256x64
-   * - ``u_offsets`` bank 0 and bank 1
+     - ``u_column1/u_string_encoder/u_offset_staging``
+     - fakeram_256x64
+   * - ``u_column1`` length FIFO
+     - 256x32
+     - ``u_column1/u_length_fifo/u_memory``
+     - fakeram7_256x32
+   * - ``u_column2`` segment buffer bank 0
+     - 256x128
+     - ``u_column2/u_segment_buffer/u_bank0_low`` (bits 63:0),
+       ``u_column2/u_segment_buffer/u_bank0_high`` (bits 127:64)
+     - fakeram_256x64
+   * - ``u_column2`` segment buffer bank 1
+     - 256x128
+     - ``u_column2/u_segment_buffer/u_bank1_low`` (bits 63:0),
+       ``u_column2/u_segment_buffer/u_bank1_high`` (bits 127:64)
+     - fakeram_256x64
+   * - ``u_column2`` offset staging
      - 256x64
-     - ``u_offsets/u_bank0``, ``u_offsets/u_bank1`` (unchanged)
+     - ``u_column2/u_string_encoder/u_offset_staging``
+     - fakeram_256x64
+   * - ``u_column2`` length FIFO
+     - 256x32
+     - ``u_column2/u_length_fifo/u_memory``
+     - fakeram7_256x32
+   * - ``u_column3`` segment buffer bank 0
+     - 256x128
+     - ``u_column3/u_segment_buffer/u_bank0_low`` (bits 63:0),
+       ``u_column3/u_segment_buffer/u_bank0_high`` (bits 127:64)
+     - fakeram_256x64
+   * - ``u_column3`` segment buffer bank 1
+     - 256x128
+     - ``u_column3/u_segment_buffer/u_bank1_low`` (bits 63:0),
+       ``u_column3/u_segment_buffer/u_bank1_high`` (bits 127:64)
+     - fakeram_256x64
+   * - ``u_column3`` offset staging
      - 256x64
+     - ``u_column3/u_string_encoder/u_offset_staging``
+     - fakeram_256x64
+   * - ``u_column3`` length FIFO
+     - 256x32
+     - ``u_column3/u_length_fifo/u_memory``
+     - fakeram7_256x32
+   * - key staging group 0 bank 0 (beat bytes 0 to 15)
+     - 256x128
+     - ``u_key_staging/u_group0_lane0`` (bytes 0 to 7),
+       ``u_key_staging/u_group0_lane1`` (bytes 8 to 15)
+     - fakeram_256x64
+   * - key staging group 0 bank 1 (beat bytes 16 to 31)
+     - 256x128
+     - ``u_key_staging/u_group0_lane2`` (bytes 16 to 23),
+       ``u_key_staging/u_group0_lane3`` (bytes 24 to 31)
+     - fakeram_256x64
+   * - key staging group 0 bank 2 (beat bytes 32 to 47)
+     - 256x128
+     - ``u_key_staging/u_group0_lane4`` (bytes 32 to 39),
+       ``u_key_staging/u_group0_lane5`` (bytes 40 to 47)
+     - fakeram_256x64
+   * - key staging group 0 bank 3 (beat bytes 48 to 63)
+     - 256x128
+     - ``u_key_staging/u_group0_lane6`` (bytes 48 to 55),
+       ``u_key_staging/u_group0_lane7`` (bytes 56 to 63)
+     - fakeram_256x64
+   * - key staging group 1 bank 0 (beat bytes 0 to 15)
+     - 256x128
+     - ``u_key_staging/u_group1_lane0`` (bytes 0 to 7),
+       ``u_key_staging/u_group1_lane1`` (bytes 8 to 15)
+     - fakeram_256x64
+   * - key staging group 1 bank 1 (beat bytes 16 to 31)
+     - 256x128
+     - ``u_key_staging/u_group1_lane2`` (bytes 16 to 23),
+       ``u_key_staging/u_group1_lane3`` (bytes 24 to 31)
+     - fakeram_256x64
+   * - key staging group 1 bank 2 (beat bytes 32 to 47)
+     - 256x128
+     - ``u_key_staging/u_group1_lane4`` (bytes 32 to 39),
+       ``u_key_staging/u_group1_lane5`` (bytes 40 to 47)
+     - fakeram_256x64
+   * - key staging group 1 bank 3 (beat bytes 48 to 63)
+     - 256x128
+     - ``u_key_staging/u_group1_lane6`` (bytes 48 to 55),
+       ``u_key_staging/u_group1_lane7`` (bytes 56 to 63)
+     - fakeram_256x64
+   * - offset buffer bank 0
+     - 256x64
+     - ``u_offsets/u_bank0``
+     - fakeram_256x64
+   * - offset buffer bank 1
+     - 256x64
+     - ``u_offsets/u_bank1``
+     - fakeram_256x64
 
-Written out, the key staging's eight architected banks are group 0 banks 0 to
-3 and group 1 banks 0 to 3, and they become ``u_group0_lane0`` to
-``u_group0_lane7`` and ``u_group1_lane0`` to ``u_group1_lane7``. Lane k of a
-group holds key bytes 8k to 8k + 7 of its beat. In all, the partitions hold 16
-segment-buffer macros, 4 offset-staging macros and 4 length-FIFO macros, and
-the top holds 16 key-staging and 2 offset-buffer macros.
+In all, the partitions hold 16 segment-buffer, 4 offset-staging and 4
+length-FIFO macros, and the top holds 16 key-staging and 2 offset-buffer
+macros. Sixteen 256x128 became 32 ``fakeram_256x64``, and the six 256x64 and
+four 256x32 memories are unchanged.
 
 SRAM timing and power
 ---------------------
 
 The kit's SRAM views are typical only. They give 218 ps from clock to read
-data, 50 ps setup and 50 ps hold on every input, and 1.345 pJ on each clock
+data, 50 ps setup and 50 ps hold on each input, and 1.345 pJ on each clock
 edge. Read data go to a register in the same cycle, which leaves about 430 ps
 of the 714 ps period, after the uncertainty and a 10% derate on the views, for
-wires and the read-side multiplexing. The 50 ps of
-hold costs hold buffers on every SRAM input, a few thousand per level (about
-6,700 at the top), which the cell estimates include. Timing and power figures
+wires and the read-side multiplexing. The 50 ps of hold costs hold buffers
+on the SRAM inputs, a few thousand per level (about 6,700 at the top), which
+the cell estimates include. Timing and power figures
 that rest on these views are estimates.
 
 At 1.345 pJ per edge and two edges a cycle, each SRAM draws about 3.8 mW at
@@ -765,11 +863,12 @@ clocks are never gated.
 Errors
 ======
 
-Fatal errors set their ``STATUS`` bit and ``STATUS.HALTED``. The block then
-holds ``in_tready`` low, discards any beat taken after the offending one, lets
-the key and offset streams send what they already hold, and stays idle. The
-batch in flight gets no last beat. Only ``rst_n`` recovers the block.
-Non-fatal errors set a sticky ``STATUS`` bit and the batch goes on.
+Fatal errors set their ``STATUS`` bit and ``STATUS.HALTED``. ``in_tready``
+then falls within a few cycles and stays low. Beats taken after the offending
+one may or may not be encoded, and the key and offset beats that follow the
+error are not specified, except that no beat of a later batch is sent and both
+streams go idle once the block's staging is empty. Only ``rst_n`` recovers the
+block. Non-fatal errors set a sticky ``STATUS`` bit and the batch goes on.
 
 .. list-table::
    :header-rows: 1
@@ -807,8 +906,8 @@ Non-fatal errors set a sticky ``STATUS`` bit and the batch goes on.
      - LONG_STRING
      - fatal
    * - enabled columns of one batch with different row counts
-     - gather, when one column has ended the batch and another still has a
-       row
+     - gather, when it completes a row at which some but not all enabled
+       columns end their batch
      - ROWS
      - fatal
    * - string whose segment would exceed 4,096 bytes
@@ -882,9 +981,9 @@ Modes
 
 In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1 and
 ``clk`` and ``pclk`` run at 100 MHz. The clock gates are ICGs behind
-``rke_clock_gate``, with the test enable on ``scan_en``, so every gate is open
+``rke_clock_gate``, with the test enable on ``scan_en``, so all gates are open
 in shift. Each gate is also held open while the reset of its domain is
-asserted, so a synchronous reset reaches every flop behind a gate.
+asserted, so a synchronous reset reaches the flops behind a gate.
 
 Scan chains hold at most 2,000 flops each, within one level and one clock
 domain. Each partition has 8 chains (``scan_in[8c+7:8c]``), and the top has 7
@@ -896,8 +995,8 @@ Until scan insertion, ``scan_out`` is tied low.
 Reset structure
 ---------------
 
-ASAP7's scan flops have no asynchronous reset, so every reset is synchronous
-and comes from a synchronizer. The clock of a domain must run while its reset
+ASAP7's scan flops have no asynchronous reset, so all resets are synchronous
+and come from a synchronizer. The clock of a domain must run while its reset
 is asserted.
 
 * ``rst_n`` passes a two-flop synchronizer on ``clk`` (``reset_early_n``), then
@@ -943,15 +1042,15 @@ Minimum reset lengths
 ---------------------
 
 ``rst_n`` must stay low for at least 64 ``clk`` cycles (45.7 ns in func mode).
-The reset must reach every flop, which takes the synchronizer (2 cycles) and
+The reset must reach all flops, which takes the synchronizer (2 cycles) and
 the reset tree (2 cycles). It must also clear an APB access that is in flight
 when it starts. That access's request reaches the core side, which answers
 with an error, the APB side sees the acknowledge through its synchronizer and
 completes, drops its request, and the core side's acknowledge follows it down.
 The ``pclk`` side of this takes up to four ``pclk`` cycles, 40 ns or 56
 ``clk`` cycles. 2 + 2 + 56 = 60, rounded up to 64, so neither side leaves
-reset with a request or an acknowledge pending. Every pipeline register and
-SRAM FIFO pointer has a synchronous reset, so the pipelines need one edge
+reset with a request or an acknowledge pending. The pipeline valid bits and
+the SRAM FIFO pointers have a synchronous reset, so the pipelines need one edge
 once the reset has arrived, and the clock gates are open during reset.
 
 ``presetn`` must stay low for at least 4 ``pclk`` cycles (40 ns). Two cycles
@@ -974,7 +1073,7 @@ Each reset alone and both together
      - What it does, and an access in flight
      - First cycle after it
    * - ``rst_n`` alone
-     - Resets every core register, the partitions and the pipelines, and
+     - Resets the core registers, the partitions and the pipelines, and
        aborts the batch in flight. ``in_tready``, ``key_tvalid`` and
        ``off_tvalid`` fall at the edges above, without a handshake, and the
        sink must treat this as a reset of both streams. Beats already taken
@@ -983,8 +1082,8 @@ Each reset alone and both together
        in reset ends with ``pslverr`` and has no effect. An access that the
        core side performed just before the reset arrived ends normally, and
        the reset then clears its effect. ``presetn`` is not needed.
-     - A beat offered from the first cycle after ``rst_n`` rises waits until
-       ``in_tready`` rises (edge 5 above) and is then taken. The
+     - A beat offered from the first cycle after ``rst_n`` rises waits for
+       ``in_tready`` and is taken at edge 5 above. The
        configuration is back at reset (no column enabled), so that beat is a
        KIND error unless a commit has taken effect in between, which takes
        several APB accesses. An APB access whose setup phase starts after
@@ -1007,15 +1106,17 @@ Each reset alone and both together
        requests.
      - As for each reset alone.
 
-Every register access is repeatable without a different result (status bits
+A register access is repeatable without a different result (status bits
 are write-one-to-clear and no read has a side effect), so an access that takes
 effect once more than the APB side saw is harmless.
 
 Floorplan
 =========
 
-The outline below is the first plan's, corrected from the first synthesis, and
-it is fixed at RTL freeze.
+The outline below is the first plan's. It is corrected from the first
+synthesis and fixed at RTL freeze. The flow computes the partition's width from
+the synthesized cell area and snaps the sizes to the placement and track grids,
+so its figures differ from these by a fraction of a micron.
 
 Sizes
 -----
@@ -1056,15 +1157,20 @@ Partition floorplan
 -------------------
 
 The SRAMs stand on the partition's west and east edges, with the segment buffer
-banks nearest the south edge, where the segment stream leaves. The west column
-holds ``u_bank0_low``, ``u_bank0_high`` and the offset staging, the east column
-``u_bank1_low``, ``u_bank1_high`` and the length FIFO. The macros on the west
-edge are mirrored (MY) so that their M4 pins face the logic, and those on the
-east edge are R0. The partition's pins are on its south edge on M5, with the
-feed bus towards the west, ``clk``, ``rst_n``, the configuration and scan in
-the middle, and the segment, length and fault outputs towards the east. At
-about 0.19 um pitch (four M5 tracks) the 451 pins take about 87 um of the
-98 um edge.
+banks nearest the south edge, where the segment stream leaves. From south to
+north, the west column holds the two halves of segment bank 0 and the offset
+staging, and the east column the two halves of segment bank 1 and the length
+FIFO. The columns start about 8 um above the core's south edge, which leaves a
+strip for the wires from the pins to the logic. The macros on the west edge are
+mirrored (MY) so that their M4 pins face the logic, and those on the east edge
+are R0.
+
+The partition's 451 pins are on its south edge on M5, at about 0.2 um. The feed
+bus, the configuration and the scan inputs are towards the west, ``clk``,
+``rst_n`` and ``scan_en`` in the middle at a wider pitch, and the segment,
+length and fault outputs and the scan outputs towards the east. The feed pins
+then face the beat slot below the partition, and the output pins face the
+gather.
 
 Top strip
 ---------
@@ -1082,12 +1188,15 @@ north          36 um   the four beat slots, each under its partition, the
                        offsets unit and the rest of the top's logic
 =============  ======  =====================================================
 
-The SRAM row holds nine mirrored pairs, each pair's pins facing a shared 8 um
-channel. Key-staging pair k (k = 0 to 7, west to east) is ``u_group0_lane<k>``
-and ``u_group1_lane<k>``, which take the same beat bits on alternate words, so
-their write data run once down the shared channel. The offset-buffer pair is at
-the east end, near the offset pins. Nine pairs of 33.4 um plus nine channels of
-8 um and eight 4 um gaps make about 405 um of the 430 um width.
+The SRAM row holds nine mirrored pairs at an even pitch, each pair's pins
+facing a shared channel of about 8 um. The key-staging macros pair up in name
+order, so each pair is the low and high half of one architected bank
+(``u_group<g>_lane<2b>`` and ``u_group<g>_lane<2b+1>``). The halves share
+address and enables, which therefore run once down the channel. From west to
+east the pairs are group 0 banks 0 to 3, group 1 banks 0 to 3, and the
+offset-buffer pair at the east end, near the offset pins. The nine pairs share
+the core's width at about 47.6 um each, of which two macros and the channel
+take about 41 um and the rest is halo.
 
 The south band's registers are about 1,300 flops, about 480 um2 with scan
 flops in 3,400 um2. The top's 35,000 cells (about 4,550 um2) fit in the south
@@ -1111,11 +1220,13 @@ Pins
 The block's stream pins are on the south edge on M5, in the neighbor's order
 from west to east: input byte lanes 0 to 63 with their sideband (584 pins),
 key byte lanes 0 to 63 with their sideband (580), then the offset stream
-(147). At a 0.288 um pitch (six M5 tracks) the 1,311 pins take about 378 um of
-the 430 um edge, so the input pins lie under partitions 0 and 1, the key pins
-under partitions 2 and 3, and the offset pins at the east end. The west edge
-carries APB, ``pclk``, ``presetn``, ``clk``, ``rst_n`` and the scan ports on
-M4.
+(147). Each byte's keep bit follows its eight data bits. The 1,311 pins are
+spread evenly from 1% to 99% of the edge, about 0.32 um apart, so the input
+pins lie under partitions 0 and 1, the key pins under partitions 2 and 3, and
+the offset pins at the east end. The west edge carries, on M4 and from south to
+north, APB with ``pclk`` and ``presetn`` beside the strip's south and middle
+bands, ``rst_n`` and ``clk`` level with its north band, and the scan ports
+beside the partitions.
 
 Layers
 ------
@@ -1129,13 +1240,14 @@ Clock and power plan
 Clock
 -----
 
-``clk`` enters on the west edge, a trunk runs east along the strip's north
-band, and each partition's ``clk`` pin, on its south edge, is fed from it. The
-top's flops are balanced to the partitions' insertion delay, which flat timing
-across the hierarchy checks. The SRAM clock pins hang on the register tree,
-with no separate macro tree, and are never gated, so every SRAM is active
-every cycle. ``pclk`` drives only the APB side of the slave, a few hundred
-flops near the west edge. Cells are mostly LVT, with SLVT at most 25% of the
+``clk`` enters on the west edge level with the strip's north band, a trunk
+runs east along that band, and each partition's ``clk`` pin, in the middle of
+its south edge, is fed from it. Clock wires use M5 and above. The top's flops
+are balanced to the partitions' insertion delay, which flat timing across the
+hierarchy checks. The SRAM clock pins hang on the register tree, with no
+separate macro tree, and are never gated, so each SRAM is active every cycle.
+``pclk`` drives only the APB side of the slave, about sixty flops near the
+west edge. Cells are mostly LVT, with SLVT at most 25% of the
 cells of each level.
 
 Power
@@ -1145,7 +1257,8 @@ A partition's grid is M1 rails with M5 and M6 straps, and its supply pins are
 its M6 straps. The M5 straps also land on the SRAMs' M4 supply pins. The top
 adds M7 straps that land on the partitions' M6 straps, and an M8 and M9 mesh
 whose M9 straps are the block's supply pins, where the chip grid lands. The
-strip's cells take M1 rails strapped up to the mesh.
+strip has M1 rails under M5 and M6 straps, which also land on the top SRAMs'
+M4 supply pins.
 
 The 3% static IR drop per rail is split between the levels, whose drops add:
 1.0% inside a partition (6.3 mV at 0.63 V) and 2.0% from the block pins to the
@@ -1157,7 +1270,7 @@ activity of the sustained workload run and is not estimated here.
 Verification
 ============
 
-The self-checking testbench ``rke_tb`` checks every key and offset against a
+The self-checking testbench ``rke_tb`` checks all keys and offsets against a
 reference model written from this document. Each run is selected by
 ``+test=NAME`` and ends in ``BENCH PASS``. Every run without back-pressure
 fails on a fixed-width row over 20 cycles.
@@ -1188,7 +1301,7 @@ resets              ``rst_n`` alone in mid-traffic and at its minimum length,
 apb_reset           each reset in each phase of the APB handshake, both
                     together, from a random start state, an access in the
                     first cycle after each reset
-errors              every fatal error, TRUNCATED, HALTED and recovery by
+errors              each fatal error, TRUNCATED, HALTED and recovery by
                     ``rst_n``
 empty_and_pause     empty batches, pauses before a batch's last beat,
                     batches back to back
