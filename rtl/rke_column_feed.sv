@@ -1,0 +1,358 @@
+// The feed takes the ingress chunks, checks each against its place in the slice and keeps the
+// slice's validity bitmap, so a validity beat costs the encoders no cycle. Fixed-width values are
+// expanded here into whole segments (marker, big-endian value, sign and float transforms, descending
+// inversion), and the fixed encoder behind only cuts that byte stream into words. String chunks pass
+// raw with a zero flag per byte. The queue holds one beat, two chunks, entry 0 first.
+module rke_column_feed
+  import rke_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  column_config_t column_config,
+  input  logic halted,
+
+  input  logic feed_valid,
+  output logic feed_ready,
+  input  logic [CHUNK_BYTES*8-1:0] feed_data,
+  input  logic [CHUNK_COUNT_BITS-1:0] feed_bytes,
+  input  logic [1:0] feed_kind,
+  input  logic feed_beat_end,
+  input  logic feed_slice_end,
+  input  logic feed_batch_end,
+
+  // chunk queue
+  output logic [1:0] chunk_valid,
+  output logic [2*CHUNK_BYTES*8-1:0] chunk_data0,
+  output logic [LANES*8-1:0] chunk_head1,
+  output logic [$clog2(2*CHUNK_BYTES+1)-1:0] chunk_length0,
+  output logic [$clog2(2*CHUNK_BYTES+1)-1:0] chunk_length1,
+  output logic [CHUNK_BYTES-1:0] chunk_zeros0,
+  output logic [1:0] chunk_kind0,
+  output logic chunk_slice_end0,
+  output logic [1:0] chunk_batch_end,
+  input  logic [1:0] chunk_pop,
+
+  // string validity, handed over whole
+  output logic [SLICE_ROWS-1:0] pending_validity,
+  output logic pending_full,
+  input  logic pending_take,
+
+  output logic fault_kind
+);
+
+  localparam int EXPANDED_BYTES = 2 * CHUNK_BYTES;
+  localparam int LENGTH_BITS = $clog2(EXPANDED_BYTES + 1);
+  localparam int VALIDITY_CHUNKS = BEAT_BYTES / CHUNK_BYTES;
+  localparam int VALIDITY_PART_BITS = CHUNK_BYTES * 8;
+  localparam int SLICE_COUNT_BITS = $clog2(SLICE_ROWS + 2);
+
+  // column type
+  logic is_string;
+  logic is_signed;
+  logic is_float;
+  logic [1:0] width_log2;
+
+  assign is_string = type_is_string(column_config.column_type);
+  assign is_signed = column_config.column_type <= TYPE_INT64;
+  assign is_float = column_config.column_type == TYPE_FLOAT32 || column_config.column_type == TYPE_FLOAT64;
+  assign width_log2 = type_width_log2(column_config.column_type);
+
+  // slice position
+  logic slice_validity_seen;
+  logic [$clog2(VALIDITY_CHUNKS+1)-1:0] validity_chunks;
+  logic slice_data_seen;
+  logic slice_bytes_seen;
+  logic [SLICE_COUNT_BITS-1:0] slice_count;
+  logic expect_validity;
+
+  assign expect_validity = column_config.nullable && !slice_validity_seen;
+
+  // queue state
+  logic [1:0] entry_valid;
+  logic accept;
+  logic chunk_ok;
+  logic to_queue;
+
+  // String validity waits for the encoder to take the previous bitmap; the slice start is the only
+  // place a validity beat may come, so the stall uses registered state alone.
+  assign feed_ready = !entry_valid[1] && !halted && !(is_string && pending_full && expect_validity);
+  assign accept = feed_valid && feed_ready;
+
+  // kind checks
+  logic [SLICE_COUNT_BITS-1:0] chunk_count;
+  logic width_fault;
+  logic validity_second;
+
+  assign validity_second = validity_chunks != '0;
+
+  always_comb begin
+    chunk_count = '0;
+    width_fault = 1'b0;
+    if (feed_kind == KIND_OFFSETS) begin
+      chunk_count = SLICE_COUNT_BITS'(feed_bytes >> 2);
+      width_fault = feed_bytes[1:0] != 2'b00;
+    end else if (feed_kind == KIND_VALUES) begin
+      chunk_count = SLICE_COUNT_BITS'(feed_bytes >> width_log2);
+      case (width_log2)
+        2'd1: width_fault = feed_bytes[0];
+        2'd2: width_fault = feed_bytes[1:0] != 2'b00;
+        2'd3: width_fault = feed_bytes[2:0] != 3'b000;
+        default: width_fault = 1'b0;
+      endcase
+    end
+  end
+
+  always_comb begin
+    chunk_ok = 1'b0;
+    if (!column_config.enable) begin
+      chunk_ok = 1'b0;
+    end else if (validity_second) begin
+      chunk_ok = feed_kind == KIND_VALIDITY && !feed_slice_end;
+      chunk_ok = chunk_ok && feed_beat_end == (int'(validity_chunks) == VALIDITY_CHUNKS - 1);
+    end else begin
+      case (feed_kind)
+        KIND_VALIDITY: chunk_ok = expect_validity && !slice_data_seen && !feed_beat_end && !feed_slice_end;
+        KIND_VALUES: chunk_ok = !is_string && !expect_validity && !width_fault && slice_count + chunk_count <= SLICE_COUNT_BITS'(SLICE_ROWS);
+        KIND_OFFSETS: chunk_ok = is_string && !expect_validity && !slice_bytes_seen && !width_fault && slice_count + chunk_count <= SLICE_COUNT_BITS'(SLICE_ROWS + 1);
+        default: chunk_ok = is_string && slice_data_seen;
+      endcase
+    end
+  end
+
+  assign to_queue = accept && chunk_ok && feed_kind != KIND_VALIDITY;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_kind <= 1'b0;
+    end else begin
+      fault_kind <= accept && !chunk_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_validity_seen <= 1'b0;
+      validity_chunks <= '0;
+      slice_data_seen <= 1'b0;
+      slice_bytes_seen <= 1'b0;
+      slice_count <= '0;
+    end else if (accept && chunk_ok) begin
+      if (feed_slice_end) begin
+        slice_validity_seen <= 1'b0;
+        slice_data_seen <= 1'b0;
+        slice_bytes_seen <= 1'b0;
+        slice_count <= '0;
+      end else if (feed_kind == KIND_VALIDITY) begin
+        slice_validity_seen <= feed_beat_end;
+        validity_chunks <= feed_beat_end ? '0 : validity_chunks + 1'b1;
+      end else begin
+        slice_data_seen <= 1'b1;
+        slice_bytes_seen <= slice_bytes_seen || feed_kind == KIND_BYTES;
+        slice_count <= slice_count + chunk_count;
+      end
+    end
+  end
+
+  // validity bitmap
+  logic [SLICE_ROWS-1:0] validity;
+  logic validity_shift;
+  logic [SLICE_ROWS-1:0] validity_shifted;
+
+  assign validity_shift = to_queue && !is_string && column_config.nullable;
+
+  always_comb begin
+    case (width_log2)
+      2'd0: validity_shifted = validity >> CHUNK_BYTES;
+      2'd1: validity_shifted = validity >> (CHUNK_BYTES / 2);
+      2'd2: validity_shifted = validity >> (CHUNK_BYTES / 4);
+      default: validity_shifted = validity >> (CHUNK_BYTES / 8);
+    endcase
+  end
+
+  for (genvar part = 0; part < VALIDITY_CHUNKS; part++) begin : g_validity
+    logic load;
+    logic gated_clk;
+
+    assign load = accept && chunk_ok && feed_kind == KIND_VALIDITY && validity_chunks == part;
+
+    rke_clock_gate u_gate (
+      .clk(clk),
+      .enable(load || validity_shift),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    logic [VALIDITY_PART_BITS-1:0] bits;
+
+    always_ff @(posedge gated_clk) begin
+      if (load) begin
+        bits <= feed_data;
+      end else begin
+        bits <= validity_shifted[part*VALIDITY_PART_BITS +: VALIDITY_PART_BITS];
+      end
+    end
+
+    assign validity[part*VALIDITY_PART_BITS +: VALIDITY_PART_BITS] = bits;
+  end
+
+  assign pending_validity = validity;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_full <= 1'b0;
+    end else if (accept && chunk_ok && feed_kind == KIND_VALIDITY && feed_beat_end && is_string) begin
+      pending_full <= 1'b1;
+    end else if (pending_take) begin
+      pending_full <= 1'b0;
+    end
+  end
+
+  // segment expansion
+  logic [CHUNK_BYTES-1:0] row_valid;
+  logic [7:0] value_marker;
+  logic [7:0] null_marker;
+  logic [7:0] invert;
+  logic [EXPANDED_BYTES*8-1:0] expanded [4];
+
+  assign row_valid = column_config.nullable ? validity[CHUNK_BYTES-1:0] : '1;
+  assign value_marker = column_config.nulls_last ? 8'hFE : 8'h01;
+  assign null_marker = column_config.nulls_last ? 8'hFF : 8'h00;
+  assign invert = {8{column_config.descending}};
+
+  for (genvar log2 = 0; log2 < 4; log2++) begin : g_width
+    localparam int WIDTH = 1 << log2;
+    localparam int SEGMENT = WIDTH + 1;
+
+    for (genvar position = 0; position < EXPANDED_BYTES; position++) begin : g_position
+      localparam int ROW = position / SEGMENT;
+      localparam int PLACE = position % SEGMENT;
+
+      if (ROW >= CHUNK_BYTES / WIDTH) begin : g_spare
+        assign expanded[log2][position*8 +: 8] = 8'h00;
+      end else if (PLACE == 0) begin : g_marker
+        assign expanded[log2][position*8 +: 8] = row_valid[ROW] ? value_marker : null_marker;
+      end else begin : g_value
+        localparam int SOURCE = ROW * WIDTH + WIDTH - PLACE;
+        localparam int TOP = ROW * WIDTH + WIDTH - 1;
+        logic negative;
+        logic [7:0] flip;
+
+        // negative floats invert whole, others flip the sign bit
+        assign negative = is_float && feed_data[TOP*8+7];
+        assign flip = negative ? 8'hFF : {PLACE == 1 && (is_signed || is_float), 7'b0};
+        assign expanded[log2][position*8 +: 8] = row_valid[ROW] ? feed_data[SOURCE*8 +: 8] ^ flip ^ invert : invert;
+      end
+    end
+  end
+
+  // entry contents
+  logic [EXPANDED_BYTES*8-1:0] entry_data_in;
+  logic [LENGTH_BITS-1:0] entry_length_in;
+  logic [CHUNK_BYTES-1:0] entry_zeros_in;
+  logic [CHUNK_COUNT_BITS-1:0] row_count;
+
+  assign row_count = feed_bytes >> width_log2;
+
+  always_comb begin
+    for (int i = 0; i < CHUNK_BYTES; i++) begin
+      entry_zeros_in[i] = feed_data[i*8 +: 8] == 8'h00;
+    end
+  end
+
+  always_comb begin
+    if (is_string) begin
+      entry_data_in = {{CHUNK_BYTES*8{1'b0}}, feed_data};
+      entry_length_in = LENGTH_BITS'(feed_bytes);
+    end else begin
+      entry_data_in = expanded[width_log2];
+      entry_length_in = LENGTH_BITS'(row_count) * LENGTH_BITS'((1 << width_log2) + 1);
+    end
+  end
+
+  // queue
+  logic [1:0] remaining;
+  logic load0;
+  logic load1;
+  logic from_entry1;
+  logic gated_clk0;
+  logic gated_clk1;
+  logic [EXPANDED_BYTES*8-1:0] data0;
+  logic [EXPANDED_BYTES*8-1:0] data1;
+  logic [LENGTH_BITS-1:0] length0;
+  logic [LENGTH_BITS-1:0] length1;
+  logic [CHUNK_BYTES-1:0] zeros0;
+  logic [CHUNK_BYTES-1:0] zeros1;
+  logic [1:0] kind0;
+  logic [1:0] kind1;
+  logic slice_end0;
+  logic slice_end1;
+  logic batch_end0;
+  logic batch_end1;
+
+  assign remaining = 2'(entry_valid[0]) + 2'(entry_valid[1]) - chunk_pop;
+  assign from_entry1 = chunk_pop == 2'd1 && entry_valid[1];
+  assign load0 = from_entry1 || (to_queue && remaining == 2'd0);
+  assign load1 = to_queue && remaining == 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 2'b00;
+    end else begin
+      entry_valid[0] <= remaining != 2'd0 || to_queue;
+      entry_valid[1] <= remaining == 2'd2 || (remaining == 2'd1 && to_queue);
+    end
+  end
+
+  rke_clock_gate u_gate0 (
+    .clk(clk),
+    .enable(load0),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk0)
+  );
+
+  rke_clock_gate u_gate1 (
+    .clk(clk),
+    .enable(load1),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk1)
+  );
+
+  always_ff @(posedge gated_clk0) begin
+    if (from_entry1) begin
+      data0 <= data1;
+      length0 <= length1;
+      zeros0 <= zeros1;
+      kind0 <= kind1;
+      slice_end0 <= slice_end1;
+      batch_end0 <= batch_end1;
+    end else begin
+      data0 <= entry_data_in;
+      length0 <= entry_length_in;
+      zeros0 <= entry_zeros_in;
+      kind0 <= feed_kind;
+      slice_end0 <= feed_slice_end;
+      batch_end0 <= feed_batch_end;
+    end
+  end
+
+  always_ff @(posedge gated_clk1) begin
+    data1 <= entry_data_in;
+    length1 <= entry_length_in;
+    zeros1 <= entry_zeros_in;
+    kind1 <= feed_kind;
+    slice_end1 <= feed_slice_end;
+    batch_end1 <= feed_batch_end;
+  end
+
+  assign chunk_valid = entry_valid;
+  assign chunk_data0 = data0;
+  assign chunk_head1 = data1[LANES*8-1:0];
+  assign chunk_length0 = length0;
+  assign chunk_length1 = length1;
+  assign chunk_zeros0 = zeros0;
+  assign chunk_kind0 = kind0;
+  assign chunk_slice_end0 = slice_end0;
+  assign chunk_batch_end = {batch_end1, batch_end0};
+
+endmodule

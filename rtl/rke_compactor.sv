@@ -1,0 +1,210 @@
+// The compactor packs the escape stage's slots (marker, each data byte with its escape slot, the
+// terminator) into a contiguous byte run. The first stage counts the empty slots below each slot, the
+// second moves every byte down by that count, one power of two at a time, and the third appends the
+// run at the fill pointer and sends LANES-byte words. Only the fill pointer is a one-cycle loop; the
+// shift amount of the append is that pointer less the word that leaves.
+module rke_compactor
+  import rke_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic advance,
+  output logic accept_ok,
+
+  input  logic in_valid,
+  input  logic [(2*LANES+3)*8-1:0] in_slots,
+  input  logic [2*LANES+2:0] in_mask,
+  input  logic in_last,
+  input  logic in_flag,
+
+  output logic word_valid,
+  output logic [LANES*8-1:0] word_data,
+  output logic [SEG_COUNT_BITS-1:0] word_bytes,
+  output logic word_last,
+  output logic word_flag,
+  input  logic word_ready,
+  input  logic word_partial_ok
+);
+
+  localparam int SLOTS = 2 * LANES + 3;
+  localparam int SLOT_BITS = $clog2(SLOTS + 1);
+  localparam int LEVELS = $clog2(SLOTS);
+  localparam int ACC_BYTES = LANES + SLOTS;
+  localparam int FILL_BITS = $clog2(ACC_BYTES + 1);
+
+  // empty slots below each slot
+  logic [SLOT_BITS-1:0] prefix [LEVELS+1][SLOTS];
+  logic [SLOT_BITS-1:0] displacement [SLOTS];
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      prefix[0][slot] = SLOT_BITS'(!in_mask[slot]);
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot >= (1 << level)) begin
+          prefix[level+1][slot] = prefix[level][slot] + prefix[level][slot-(1<<level)];
+        end else begin
+          prefix[level+1][slot] = prefix[level][slot];
+        end
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      displacement[slot] = prefix[LEVELS][slot] - SLOT_BITS'(!in_mask[slot]);
+    end
+  end
+
+  // count stage
+  logic count_valid;
+  logic [SLOTS*8-1:0] count_slots;
+  logic [SLOTS-1:0] count_mask;
+  logic [SLOT_BITS-1:0] count_shift [SLOTS];
+  logic [SLOT_BITS-1:0] count_bytes;
+  logic count_last;
+  logic count_flag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+    end else if (advance) begin
+      count_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && in_valid) begin
+      count_slots <= in_slots;
+      count_mask <= in_mask;
+      count_shift <= displacement;
+      count_bytes <= SLOT_BITS'(SLOTS) - prefix[LEVELS][SLOTS-1];
+      count_last <= in_last;
+      count_flag <= in_flag;
+    end
+  end
+
+  // Bytes move down by their displacement, low bit first. Displacements never fall along the run,
+  // so two bytes never meet in one slot.
+  logic [7:0] network_data [LEVELS+1][SLOTS];
+  logic network_valid [LEVELS+1][SLOTS];
+  logic [SLOT_BITS-1:0] network_shift [LEVELS+1][SLOTS];
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      network_data[0][slot] = count_slots[slot*8 +: 8];
+      network_valid[0][slot] = count_mask[slot];
+      network_shift[0][slot] = count_shift[slot];
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        network_data[level+1][slot] = network_data[level][slot];
+        network_valid[level+1][slot] = network_valid[level][slot] && !network_shift[level][slot][level];
+        network_shift[level+1][slot] = network_shift[level][slot];
+        if (slot + (1 << level) < SLOTS) begin
+          if (network_valid[level][slot+(1<<level)] && network_shift[level][slot+(1<<level)][level]) begin
+            network_data[level+1][slot] = network_data[level][slot+(1<<level)];
+            network_valid[level+1][slot] = 1'b1;
+            network_shift[level+1][slot] = network_shift[level][slot+(1<<level)];
+          end
+        end
+      end
+    end
+  end
+
+  // shift stage
+  logic run_valid;
+  logic [SLOTS*8-1:0] run_data;
+  logic [SLOT_BITS-1:0] run_bytes;
+  logic run_last;
+  logic run_flag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_valid <= 1'b0;
+    end else if (advance) begin
+      run_valid <= count_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && count_valid) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        run_data[slot*8 +: 8] <= network_data[LEVELS][slot];
+      end
+      run_bytes <= count_bytes;
+      run_last <= count_last;
+      run_flag <= count_flag;
+    end
+  end
+
+  // append at the fill pointer
+  logic [ACC_BYTES*8-1:0] acc_data;
+  logic [FILL_BITS-1:0] fill;
+  logic last_pending;
+  logic flag_pending;
+  logic full_word;
+  logic last_word;
+  logic partial_word;
+  logic emit;
+  logic emit_full;
+  logic emit_last;
+  logic [FILL_BITS-1:0] fill_rest;
+  logic append;
+  logic [ACC_BYTES*8-1:0] kept;
+  logic [ACC_BYTES*8-1:0] incoming;
+
+  assign full_word = fill > FILL_BITS'(LANES) || (fill == FILL_BITS'(LANES) && !last_pending);
+  assign last_word = last_pending && fill <= FILL_BITS'(LANES);
+  assign partial_word = !last_pending && fill != '0 && fill < FILL_BITS'(LANES);
+  assign word_valid = full_word || ((last_word || partial_word) && word_partial_ok);
+  assign emit = word_valid && word_ready;
+  assign emit_full = emit && full_word;
+  assign emit_last = emit && last_word;
+
+  always_comb begin
+    if (emit_full) begin
+      fill_rest = fill - FILL_BITS'(LANES);
+    end else if (emit) begin
+      fill_rest = '0;
+    end else begin
+      fill_rest = fill;
+    end
+  end
+
+  assign accept_ok = !run_valid || ((!last_pending || emit_last) && (FILL_BITS+1)'(fill_rest) + (FILL_BITS+1)'(run_bytes) <= (FILL_BITS+1)'(ACC_BYTES));
+  assign append = advance && run_valid;
+  assign kept = emit_full ? acc_data >> (LANES * 8) : acc_data;
+  assign incoming = {{LANES*8{1'b0}}, run_data} << {fill_rest, 3'b000};
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < ACC_BYTES; position++) begin
+      if (append && position >= fill_rest) begin
+        acc_data[position*8 +: 8] <= incoming[position*8 +: 8];
+      end else if (emit_full && position < fill_rest) begin
+        acc_data[position*8 +: 8] <= kept[position*8 +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= '0;
+      last_pending <= 1'b0;
+      flag_pending <= 1'b0;
+    end else begin
+      fill <= fill_rest + (append ? FILL_BITS'(run_bytes) : '0);
+      if (append && run_last) begin
+        last_pending <= 1'b1;
+        flag_pending <= run_flag;
+      end else if (emit_last) begin
+        last_pending <= 1'b0;
+        flag_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign word_data = acc_data[LANES*8-1:0];
+  assign word_bytes = full_word ? SEG_COUNT_BITS'(LANES) : SEG_COUNT_BITS'(fill);
+  assign word_last = last_word;
+  assign word_flag = flag_pending && last_word;
+
+endmodule

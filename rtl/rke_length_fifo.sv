@@ -1,0 +1,149 @@
+// The length FIFO keeps string segment lengths, two to an SRAM word, behind a flop head of four.
+// Lengths go straight to the head while the SRAM path is empty. Otherwise they are paired in a
+// register and written as a word, which always wins the single port over a read; a lone length
+// left in the pair register moves to the head once the SRAM has drained.
+module rke_length_fifo
+  import rke_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic in_valid,
+  input  logic [SEGMENT_LENGTH_BITS-1:0] in_length,
+  output logic in_room,
+
+  output logic len_valid,
+  input  logic len_ready,
+  output logic [SEGMENT_LENGTH_BITS-1:0] len_bytes
+);
+
+  localparam int HEAD_LENGTHS = 4;
+  localparam int POINTER_BITS = 9;
+
+  // head
+  logic [SEGMENT_LENGTH_BITS-1:0] head_length [HEAD_LENGTHS];
+  logic [2:0] head_count;
+  logic [2:0] head_after_pop;
+  logic pop;
+  logic [1:0] push_count;
+  logic [SEGMENT_LENGTH_BITS-1:0] push_first;
+  logic [SEGMENT_LENGTH_BITS-1:0] push_second;
+
+  // SRAM path
+  logic [POINTER_BITS-1:0] tail;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] stored;
+  logic read_inflight;
+  logic half_valid;
+  logic [SEGMENT_LENGTH_BITS-1:0] half_length;
+  logic path_empty;
+  logic head_has_room;
+  logic to_head;
+  logic to_half;
+  logic write_word;
+  logic flush_half;
+  logic read_issue;
+  // each half word carries three bits of padding
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign pop = len_valid && len_ready;
+  assign head_after_pop = head_count - 3'(pop);
+  assign stored = tail - read_pointer;
+  assign path_empty = stored == '0 && !read_inflight && !half_valid;
+  assign head_has_room = head_after_pop != 3'(HEAD_LENGTHS);
+
+  assign to_head = in_valid && path_empty && head_has_room;
+  assign to_half = in_valid && !to_head && !half_valid;
+  assign write_word = in_valid && !to_head && half_valid;
+  assign flush_half = !in_valid && half_valid && stored == '0 && !read_inflight && head_has_room;
+  assign read_issue = stored != '0 && !write_word && 3'(head_count) + {read_inflight, 1'b0} <= 3'd2;
+
+  rke_sram_256x32 u_sram (
+    .clk(clk),
+    .enable(write_word || read_issue),
+    .write(write_word),
+    .address(write_word ? tail[POINTER_BITS-2:0] : read_pointer[POINTER_BITS-2:0]),
+    .write_data({3'b000, in_length, 3'b000, half_length}),
+    .read_data(read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= '0;
+      read_pointer <= '0;
+      read_inflight <= 1'b0;
+      half_valid <= 1'b0;
+      in_room <= 1'b0;
+    end else begin
+      tail <= tail + POINTER_BITS'(write_word);
+      read_pointer <= read_pointer + POINTER_BITS'(read_issue);
+      read_inflight <= read_issue;
+      half_valid <= to_half || (half_valid && !write_word && !flush_half);
+      in_room <= stored < POINTER_BITS'(2 ** (POINTER_BITS - 1) - 4);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_half) begin
+      half_length <= in_length;
+    end
+  end
+
+  // head queue
+  always_comb begin
+    push_count = 2'd0;
+    push_first = in_length;
+    push_second = read_data[16 +: SEGMENT_LENGTH_BITS];
+    if (read_inflight) begin
+      push_count = 2'd2;
+      push_first = read_data[SEGMENT_LENGTH_BITS-1:0];
+    end else if (flush_half) begin
+      push_count = 2'd1;
+      push_first = half_length;
+    end else if (to_head) begin
+      push_count = 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_count <= '0;
+    end else begin
+      head_count <= head_after_pop + 3'(push_count);
+    end
+  end
+
+  for (genvar entry = 0; entry < HEAD_LENGTHS; entry++) begin : g_head
+    logic load_first;
+    logic load_second;
+
+    assign load_first = push_count != 2'd0 && head_after_pop == entry;
+    assign load_second = push_count == 2'd2 && head_after_pop + 3'd1 == entry;
+
+    if (entry < HEAD_LENGTHS - 1) begin : g_shift
+      always_ff @(posedge clk) begin
+        if (load_first) begin
+          head_length[entry] <= push_first;
+        end else if (load_second) begin
+          head_length[entry] <= push_second;
+        end else if (pop) begin
+          head_length[entry] <= head_length[entry+1];
+        end
+      end
+    end else begin : g_end
+      always_ff @(posedge clk) begin
+        if (load_first) begin
+          head_length[entry] <= push_first;
+        end else if (load_second) begin
+          head_length[entry] <= push_second;
+        end
+      end
+    end
+  end
+
+  assign len_valid = head_count != '0;
+  assign len_bytes = head_length[0];
+
+endmodule

@@ -1,0 +1,212 @@
+// The segment buffer is a FIFO of LANES-byte words in two SRAM banks, with a flop head of three
+// words whose first entry is the partition's output register. While the SRAM path is empty the words
+// pass straight to the head. Consecutive SRAM words alternate banks, so a streaming write and read
+// meet in one bank only when out of step, and then the write waits one cycle in the write buffer.
+// Only complete words enter the SRAM; partial and last words are sent only while they go to the head.
+module rke_segment_buffer
+  import rke_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic in_valid,
+  output logic in_ready,
+  output logic in_partial_ok,
+  input  logic [LANES*8-1:0] in_data,
+  input  logic [SEG_COUNT_BITS-1:0] in_bytes,
+  input  logic in_last,
+  input  logic in_flag,
+
+  output logic seg_valid,
+  input  logic seg_ready,
+  output logic [LANES*8-1:0] seg_data,
+  output logic [SEG_COUNT_BITS-1:0] seg_bytes,
+  output logic seg_last,
+  output logic seg_flag
+);
+
+  localparam int WORD_BITS = LANES * 8;
+  localparam int MACROS = WORD_BITS / 64;
+  localparam int HEAD_WORDS = 3;
+  localparam int POINTER_BITS = 9;
+
+  // head
+  logic [WORD_BITS-1:0] head_data [HEAD_WORDS];
+  logic [SEG_COUNT_BITS-1:0] head_bytes [HEAD_WORDS];
+  logic [HEAD_WORDS-1:0] head_last;
+  logic [HEAD_WORDS-1:0] head_flag;
+  logic [1:0] head_count;
+  logic pop;
+  logic push;
+  logic [1:0] push_place;
+  logic [WORD_BITS-1:0] push_data;
+  logic [SEG_COUNT_BITS-1:0] push_bytes;
+  logic push_last;
+  logic push_flag;
+
+  // SRAM path
+  logic [POINTER_BITS-1:0] tail;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] stored;
+  logic bypass;
+  logic nearly_full;
+  logic read_inflight;
+  logic read_bank;
+  logic buffer_valid;
+  logic buffer_bank;
+  logic [7:0] buffer_row;
+  logic [WORD_BITS-1:0] buffer_data;
+
+  logic take;
+  logic to_head;
+  logic to_sram;
+  logic read_issue;
+  logic direct_write;
+  logic [1:0] bank_read;
+  logic [1:0] bank_write;
+  logic [7:0] bank_address [2];
+  logic [WORD_BITS-1:0] bank_write_data [2];
+  logic [WORD_BITS-1:0] bank_read_data [2];
+
+  assign stored = tail - read_pointer;
+  assign bypass = tail == read_pointer && !read_inflight;
+  assign in_ready = !nearly_full;
+  assign in_partial_ok = bypass && head_count <= 2'd1;
+
+  assign pop = seg_valid && seg_ready;
+  assign take = in_valid && !nearly_full;
+  assign to_head = take && bypass && (head_count != 2'd3 || pop);
+  assign to_sram = take && !to_head;
+
+  // read ahead into the head
+  assign read_issue = stored != POINTER_BITS'(buffer_valid) && 3'(head_count) + 3'(read_inflight) <= 3'd2;
+
+  // A new word meeting the read in its bank waits in the write buffer; the buffered word's bank is
+  // never the one read in the next cycle, because reads advance one word a cycle.
+  assign direct_write = to_sram && !(read_issue && read_pointer[0] == tail[0]);
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_read[bank] = read_issue && read_pointer[0] == bank[0];
+      bank_write[bank] = (buffer_valid && buffer_bank == bank[0]) || (direct_write && tail[0] == bank[0]);
+      if (buffer_valid && buffer_bank == bank[0]) begin
+        bank_address[bank] = buffer_row;
+        bank_write_data[bank] = buffer_data;
+      end else if (bank_write[bank]) begin
+        bank_address[bank] = tail[POINTER_BITS-1:1];
+        bank_write_data[bank] = in_data;
+      end else begin
+        bank_address[bank] = read_pointer[POINTER_BITS-1:1];
+        bank_write_data[bank] = in_data;
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar part = 0; part < MACROS; part++) begin : g_part
+      rke_sram_256x64 u_sram (
+        .clk(clk),
+        .enable(bank_read[bank] || bank_write[bank]),
+        .write(bank_write[bank]),
+        .address(bank_address[bank]),
+        .write_data(bank_write_data[bank][part*64 +: 64]),
+        .read_data(bank_read_data[bank][part*64 +: 64])
+      );
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= '0;
+      read_pointer <= '0;
+      read_inflight <= 1'b0;
+      buffer_valid <= 1'b0;
+      nearly_full <= 1'b0;
+    end else begin
+      tail <= tail + POINTER_BITS'(to_sram);
+      read_pointer <= read_pointer + POINTER_BITS'(read_issue);
+      read_inflight <= read_issue;
+      buffer_valid <= to_sram && !direct_write;
+      nearly_full <= stored + POINTER_BITS'(to_sram) >= POINTER_BITS'(2 ** POINTER_BITS - 3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read_bank <= read_pointer[0];
+    end
+    if (to_sram && !direct_write) begin
+      buffer_bank <= tail[0];
+      buffer_row <= tail[POINTER_BITS-1:1];
+      buffer_data <= in_data;
+    end
+  end
+
+  // head queue
+  assign push = to_head || read_inflight;
+  assign push_place = head_count - 2'(pop);
+
+  always_comb begin
+    if (read_inflight) begin
+      push_data = bank_read_data[read_bank];
+      push_bytes = SEG_COUNT_BITS'(LANES);
+      push_last = 1'b0;
+      push_flag = 1'b0;
+    end else begin
+      push_data = in_data;
+      push_bytes = in_bytes;
+      push_last = in_last;
+      push_flag = in_flag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_count <= '0;
+    end else begin
+      head_count <= head_count - 2'(pop) + 2'(push);
+    end
+  end
+
+  for (genvar entry = 0; entry < HEAD_WORDS; entry++) begin : g_head
+    logic load_push;
+
+    assign load_push = push && push_place == entry;
+
+    if (entry < HEAD_WORDS - 1) begin : g_shift
+      logic load_shift;
+
+      assign load_shift = pop && head_count > entry + 1;
+
+      always_ff @(posedge clk) begin
+        if (load_push) begin
+          head_data[entry] <= push_data;
+          head_bytes[entry] <= push_bytes;
+          head_last[entry] <= push_last;
+          head_flag[entry] <= push_flag;
+        end else if (load_shift) begin
+          head_data[entry] <= head_data[entry+1];
+          head_bytes[entry] <= head_bytes[entry+1];
+          head_last[entry] <= head_last[entry+1];
+          head_flag[entry] <= head_flag[entry+1];
+        end
+      end
+    end else begin : g_end
+      always_ff @(posedge clk) begin
+        if (load_push) begin
+          head_data[entry] <= push_data;
+          head_bytes[entry] <= push_bytes;
+          head_last[entry] <= push_last;
+          head_flag[entry] <= push_flag;
+        end
+      end
+    end
+  end
+
+  assign seg_valid = head_count != '0;
+  assign seg_data = head_data[0];
+  assign seg_bytes = head_bytes[0];
+  assign seg_last = head_last[0];
+  assign seg_flag = head_flag[0];
+
+endmodule

@@ -1,0 +1,504 @@
+// The string encoder turns a slice's offsets into 16-bit string lengths, four to a word, in the offset
+// staging, and keeps the slice's row count and batch end in a descriptor. Each slice starts on a new
+// word, and at most two slices are staged, so the next slice's offsets load while this one's bytes are
+// encoded. The row stage then takes one row and up to LANES string bytes a cycle, and the escape stage
+// lays out marker, bytes with their escape slots and terminator for the compactor, cutting the segment
+// at 4,096 bytes and sending each row's segment length to the length FIFO.
+module rke_string_encoder
+  import rke_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic nullable,
+  input  logic descending,
+  input  logic nulls_last,
+  input  logic enable,
+  input  logic advance,
+
+  // queue head
+  input  logic chunk_valid0,
+  input  logic [CHUNK_BYTES*8-1:0] chunk_data0,
+  input  logic [$clog2(2*CHUNK_BYTES+1)-1:0] chunk_length0,
+  input  logic [CHUNK_BYTES-1:0] chunk_zeros0,
+  input  logic [1:0] chunk_kind0,
+  input  logic chunk_slice_end0,
+  input  logic chunk_batch_end0,
+  output logic chunk_pop,
+
+  input  logic [SLICE_ROWS-1:0] pending_validity,
+  input  logic pending_full,
+  output logic pending_take,
+
+  // slots to the compactor
+  output logic slot_valid,
+  output logic [(2*LANES+3)*8-1:0] slot_data,
+  output logic [2*LANES+2:0] slot_mask,
+  output logic slot_last,
+  output logic slot_flag,
+
+  output logic length_valid,
+  output logic [SEGMENT_LENGTH_BITS-1:0] length_bytes,
+
+  output logic fault_kind,
+  output logic fault_offsets,
+  output logic fault_long_string
+);
+
+  localparam int LENGTH_BITS = $clog2(2 * CHUNK_BYTES + 1);
+  localparam int OFFSETS_PER_CHUNK = CHUNK_BYTES / 4;
+  localparam int HALVES = OFFSETS_PER_CHUNK / 4;
+  localparam int ROW_BITS = $clog2(SLICE_ROWS + 1);
+  localparam int POINTER_BITS = $clog2(CHUNK_BYTES);
+  localparam int SLOTS = 2 * LANES + 3;
+  localparam int WINDOW_BITS = LANES * 8;
+  localparam int ROOM_BITS = 12;
+  localparam logic [ROOM_BITS-1:0] ROW_ROOM = ROOM_BITS'(MAX_SEGMENT_BYTES - 3);
+
+  logic offsets_head;
+  logic bytes_head;
+  logic lengths_valid;
+  logic [63:0] lengths_word;
+  logic lengths_pop;
+
+  assign offsets_head = enable && chunk_valid0 && chunk_kind0 == KIND_OFFSETS;
+  assign bytes_head = enable && chunk_valid0 && chunk_kind0 == KIND_BYTES;
+
+  // descriptors
+  logic [1:0] descriptor_count;
+  logic [ROW_BITS-1:0] descriptor_rows [2];
+  logic [1:0] descriptor_batch_end;
+  logic descriptor_push;
+  logic descriptor_pop;
+  logic [ROW_BITS-1:0] slice_rows;
+  logic slice_batch_end;
+
+  // offset intake
+  logic [$clog2(HALVES+1)-1:0] half;
+  logic slice_open;
+  logic close_pending;
+  logic close_batch_end;
+  logic have_previous;
+  logic [31:0] previous_offset;
+  logic [ROW_BITS-1:0] intake_rows;
+  logic [15:0] pack [4];
+  logic [2:0] pack_count;
+
+  logic [3:0] chunk_offsets;
+  logic [2:0] half_offsets;
+  logic [31:0] offset [4];
+  logic [32:0] difference [4];
+  logic [3:0] length_present;
+  logic [15:0] new_length [4];
+  logic [2:0] new_count;
+  logic [3:0] pack_total;
+  logic word_complete;
+  logic intake_step;
+  logic close_step;
+  logic staging_push;
+  logic [63:0] staging_word;
+  logic staging_ready;
+  logic intake_pop;
+  logic last_half;
+
+  assign chunk_offsets = 4'(chunk_length0 >> 2);
+  assign half_offsets = chunk_offsets - {half, 2'b00} >= 4'd4 ? 3'd4 : 3'(chunk_offsets - {half, 2'b00});
+  assign last_half = chunk_offsets <= {half, 2'b00} + 4'd4;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      offset[i] = chunk_data0[(4*half+i)*32 +: 32];
+    end
+    difference[0] = {1'b0, offset[0]} - {1'b0, previous_offset};
+    for (int i = 1; i < 4; i++) begin
+      difference[i] = {1'b0, offset[i]} - {1'b0, offset[i-1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      length_present[i] = 3'(i) < half_offsets && (i != 0 || have_previous);
+    end
+  end
+
+  // the slice's first offset gives no length
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      new_length[i] = have_previous ? difference[i][15:0] : (i < 3 ? difference[i+1][15:0] : 16'd0);
+    end
+    new_count = 3'(length_present[0]) + 3'(length_present[1]) + 3'(length_present[2]) + 3'(length_present[3]);
+  end
+
+  assign pack_total = 4'(pack_count) + 4'(new_count);
+  assign word_complete = pack_total >= 4'd4;
+
+  // an intake step works on one half chunk of offsets
+  assign close_step = enable && (close_pending || (bytes_head && slice_open)) && descriptor_count != 2'd2 && (pack_count == '0 || staging_ready);
+  assign intake_step = offsets_head && !close_pending && (slice_open || descriptor_count != 2'd2) && (!word_complete || staging_ready);
+  assign intake_pop = intake_step && last_half;
+
+  always_comb begin
+    staging_push = 1'b0;
+    staging_word = {pack[3], pack[2], pack[1], pack[0]};
+    if (close_step) begin
+      staging_push = pack_count != '0;
+    end else if (intake_step && word_complete) begin
+      staging_push = 1'b1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (3'(lane) >= pack_count) begin
+          staging_word[lane*16 +: 16] = new_length[lane-int'(pack_count)];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half <= '0;
+      slice_open <= 1'b0;
+      close_pending <= 1'b0;
+      close_batch_end <= 1'b0;
+      have_previous <= 1'b0;
+      pack_count <= '0;
+      intake_rows <= '0;
+    end else if (close_step) begin
+      slice_open <= 1'b0;
+      close_pending <= 1'b0;
+      close_batch_end <= 1'b0;
+      have_previous <= 1'b0;
+      pack_count <= '0;
+      intake_rows <= '0;
+    end else if (intake_step) begin
+      half <= last_half ? '0 : half + 1'b1;
+      slice_open <= 1'b1;
+      close_pending <= last_half && chunk_slice_end0;
+      close_batch_end <= chunk_batch_end0;
+      have_previous <= have_previous || half_offsets != '0;
+      pack_count <= word_complete ? 3'(pack_total - 4'd4) : 3'(pack_total);
+      intake_rows <= intake_rows + ROW_BITS'(new_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (intake_step) begin
+      if (half_offsets != '0) begin
+        previous_offset <= offset[2'(half_offsets - 3'd1)];
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (word_complete) begin
+          if (4'(lane) + 4'd4 < pack_total) begin
+            pack[lane] <= new_length[lane+4-int'(pack_count)];
+          end
+        end else if (4'(lane) >= 4'(pack_count) && 4'(lane) < pack_total) begin
+          pack[lane] <= new_length[lane-int'(pack_count)];
+        end
+      end
+    end
+  end
+
+  assign descriptor_push = close_step;
+  assign slice_rows = intake_rows;
+  assign slice_batch_end = close_pending && close_batch_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_offsets <= 1'b0;
+      fault_long_string <= 1'b0;
+    end else begin
+      fault_offsets <= 1'b0;
+      fault_long_string <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        if (intake_step && length_present[i]) begin
+          if (difference[i][32]) begin
+            fault_offsets <= 1'b1;
+          end else if (difference[i][31:16] != '0) begin
+            fault_long_string <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  rke_offset_staging u_staging (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push_valid(staging_push),
+    .push_ready(staging_ready),
+    .push_data(staging_word),
+    .head_valid(lengths_valid),
+    .head_data(lengths_word),
+    .pop(lengths_pop)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      descriptor_count <= '0;
+    end else begin
+      descriptor_count <= descriptor_count + 2'(descriptor_push) - 2'(descriptor_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (descriptor_pop) begin
+      descriptor_rows[0] <= descriptor_rows[1];
+      descriptor_batch_end[0] <= descriptor_batch_end[1];
+    end
+    if (descriptor_push) begin
+      if (descriptor_count - 2'(descriptor_pop) == 2'd0) begin
+        descriptor_rows[0] <= slice_rows;
+        descriptor_batch_end[0] <= slice_batch_end;
+      end else begin
+        descriptor_rows[1] <= slice_rows;
+        descriptor_batch_end[1] <= slice_batch_end;
+      end
+    end
+  end
+
+  // row validity
+  logic [SLICE_ROWS-1:0] active_validity;
+  logic validity_loaded;
+  logic validity_shift;
+  logic validity_clk;
+
+  assign pending_take = enable && nullable && !validity_loaded && pending_full;
+
+  rke_clock_gate u_validity_gate (
+    .clk(clk),
+    .enable(pending_take || validity_shift),
+    .scan_en(scan_en),
+    .gated_clk(validity_clk)
+  );
+
+  always_ff @(posedge validity_clk) begin
+    if (pending_take) begin
+      active_validity <= pending_validity;
+    end else begin
+      active_validity <= active_validity >> 1;
+    end
+  end
+
+  // row stage
+  logic row_active;
+  logic [15:0] row_remaining;
+  logic [1:0] lane;
+  logic [ROW_BITS-1:0] rows_done;
+  logic [POINTER_BITS-1:0] byte_pointer;
+  logic batch_end_seen;
+  logic slice_ready;
+  logic slice_done;
+  logic start_row;
+  logic in_row;
+  logic row_null;
+  logic [15:0] current_length;
+  logic [LENGTH_BITS-1:0] chunk_rest;
+  logic [SEG_COUNT_BITS-1:0] available;
+  logic [SEG_COUNT_BITS-1:0] take;
+  logic row_end;
+  logic last_row;
+  logic batch_token;
+  logic bytes_pop;
+  logic bytes_missing;
+
+  assign slice_ready = enable && descriptor_count != '0 && (validity_loaded || !nullable);
+  assign slice_done = slice_ready && !row_active && rows_done == descriptor_rows[0];
+  assign start_row = slice_ready && !row_active && rows_done != descriptor_rows[0] && lengths_valid;
+  assign in_row = row_active || start_row;
+  assign row_null = nullable && !active_validity[0];
+  assign current_length = row_active ? row_remaining : lengths_word[lane*16 +: 16];
+  assign chunk_rest = chunk_length0 - LENGTH_BITS'(byte_pointer);
+  assign available = !bytes_head ? '0 : chunk_rest >= LENGTH_BITS'(LANES) ? SEG_COUNT_BITS'(LANES) : SEG_COUNT_BITS'(chunk_rest);
+  assign take = !in_row ? '0 : current_length < 16'(available) ? SEG_COUNT_BITS'(current_length) : available;
+  assign row_end = in_row && current_length == 16'(take);
+  assign last_row = rows_done + 1'b1 == descriptor_rows[0];
+  assign batch_token = slice_done && (descriptor_batch_end[0] || batch_end_seen);
+  assign bytes_pop = advance && bytes_head && take != '0 && LENGTH_BITS'(byte_pointer) + LENGTH_BITS'(take) == chunk_length0;
+  assign bytes_missing = in_row && current_length != '0 && chunk_valid0 && chunk_kind0 != KIND_BYTES;
+
+  assign chunk_pop = intake_pop || bytes_pop;
+  assign lengths_pop = advance && row_end && (lane == 2'd3 || last_row);
+  assign descriptor_pop = advance && slice_done;
+  assign validity_shift = advance && row_end && nullable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      validity_loaded <= 1'b0;
+      row_active <= 1'b0;
+      row_remaining <= '0;
+      lane <= '0;
+      rows_done <= '0;
+      byte_pointer <= '0;
+      batch_end_seen <= 1'b0;
+      fault_kind <= 1'b0;
+    end else begin
+      fault_kind <= advance && (bytes_missing || (slice_done && byte_pointer != '0));
+      if (pending_take) begin
+        validity_loaded <= 1'b1;
+      end else if (descriptor_pop) begin
+        validity_loaded <= 1'b0;
+      end
+      if (advance) begin
+        if (slice_done) begin
+          rows_done <= '0;
+          lane <= '0;
+          batch_end_seen <= 1'b0;
+        end else if (bytes_pop && chunk_batch_end0) begin
+          batch_end_seen <= 1'b1;
+        end
+        if (in_row) begin
+          row_active <= !row_end;
+          row_remaining <= current_length - 16'(take);
+        end
+        if (row_end) begin
+          rows_done <= rows_done + 1'b1;
+          lane <= lane + 1'b1;
+        end
+        if (bytes_pop) begin
+          byte_pointer <= '0;
+        end else begin
+          byte_pointer <= byte_pointer + POINTER_BITS'(take);
+        end
+      end
+    end
+  end
+
+  // window register
+  logic [LANES*8-1:0] window_shifted;
+  logic [LANES-1:0] zeros_shifted;
+  logic window_valid;
+  logic [LANES*8-1:0] window_data;
+  logic [LANES-1:0] window_zeros;
+  logic [SEG_COUNT_BITS-1:0] window_take;
+  logic window_start;
+  logic window_end;
+  logic window_null;
+  logic window_last;
+
+  assign window_shifted = WINDOW_BITS'(chunk_data0 >> {byte_pointer, 3'b000});
+  assign zeros_shifted = LANES'(chunk_zeros0 >> byte_pointer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
+    end else if (advance) begin
+      window_valid <= start_row || take != '0 || row_end || batch_token;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      window_data <= window_shifted;
+      window_zeros <= zeros_shifted;
+      window_take <= take;
+      window_start <= start_row;
+      window_end <= row_end;
+      window_null <= row_null;
+      window_last <= batch_token;
+    end
+  end
+
+  // escape stage
+  logic [ROOM_BITS-1:0] room;
+  logic [ROOM_BITS-1:0] row_room;
+  logic [ROOM_BITS-1:0] room_next;
+  logic [5:0] expanded_end [LANES];
+  logic [LANES-1:0] taken;
+  logic [LANES-1:0] accepted;
+  logic [5:0] expanded_count;
+  logic truncated;
+  logic batch_truncated;
+  logic row_open;
+  logic row_cut;
+  logic [7:0] invert;
+  logic [7:0] marker;
+
+  assign row_room = window_start ? ROW_ROOM : room;
+  assign row_open = window_start || !row_cut;
+  assign invert = {8{descending}};
+
+  always_comb begin
+    marker = nulls_last ? 8'hFE : 8'h01;
+    if (window_null) begin
+      marker = nulls_last ? 8'hFF : 8'h00;
+    end
+  end
+
+  // bytes of the window up to each lane, escapes counted twice
+  logic [5:0] prefix [5][LANES];
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      prefix[0][i] = 6'd1 + 6'(window_zeros[i]);
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (i >= (1 << level)) begin
+          prefix[level+1][i] = prefix[level][i] + prefix[level][i-(1<<level)];
+        end else begin
+          prefix[level+1][i] = prefix[level][i];
+        end
+      end
+    end
+  end
+
+  // An escape pair is kept whole or dropped whole at the cut, and once a byte is dropped the rest of
+  // the string is dropped too. Kept bytes are a prefix of the window,
+  // so the expanded count is the running count at the last kept byte.
+  always_comb begin
+    expanded_count = '0;
+    for (int i = 0; i < LANES; i++) begin
+      expanded_end[i] = prefix[4][i];
+      taken[i] = 5'(i) < window_take && !window_null;
+      accepted[i] = taken[i] && row_open && (row_room[ROOM_BITS-1:6] != '0 || expanded_end[i] <= row_room[5:0]);
+    end
+    for (int i = 0; i < LANES; i++) begin
+      if (accepted[i] && (i == LANES - 1 || !accepted[(i+1)%LANES])) begin
+        expanded_count = expanded_count | expanded_end[i];
+      end
+    end
+  end
+
+  assign truncated = |(taken & ~accepted);
+
+  assign room_next = row_room - ROOM_BITS'(expanded_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= ROW_ROOM;
+      row_cut <= 1'b0;
+      batch_truncated <= 1'b0;
+    end else if (advance && window_valid) begin
+      room <= room_next;
+      row_cut <= !row_open || truncated;
+      batch_truncated <= !window_last && (batch_truncated || truncated);
+    end
+  end
+
+  assign length_valid = advance && window_valid && window_end;
+  assign length_bytes = window_null ? SEGMENT_LENGTH_BITS'(1) : SEGMENT_LENGTH_BITS'(MAX_SEGMENT_BYTES) - SEGMENT_LENGTH_BITS'(room_next);
+
+  // slot layout
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+    end else if (advance) begin
+      slot_valid <= window_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      slot_data[7:0] <= marker;
+      slot_mask[0] <= window_start;
+      for (int i = 0; i < LANES; i++) begin
+        slot_data[(1+2*i)*8 +: 8] <= window_data[i*8 +: 8] ^ invert;
+        slot_data[(2+2*i)*8 +: 8] <= ~invert;
+        slot_mask[1+2*i] <= accepted[i];
+        slot_mask[2+2*i] <= accepted[i] && window_zeros[i];
+      end
+      slot_data[(SLOTS-2)*8 +: 8] <= invert;
+      slot_data[(SLOTS-1)*8 +: 8] <= invert;
+      slot_mask[SLOTS-2] <= window_end && !window_null;
+      slot_mask[SLOTS-1] <= window_end && !window_null;
+      slot_last <= window_last;
+      slot_flag <= batch_truncated || truncated;
+    end
+  end
+
+endmodule
