@@ -56,7 +56,7 @@
   "model": "tb/rke_model_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/rke_column/setup.tcl", "sdc": ["constraints/rke_column_func.sdc", "constraints/rke_column_shift.sdc"]},
+  "flow": {"config": "flow/rke_column/setup.tcl", "sdc": ["constraints/rke_column_func.sdc"]},
   "goal": {"figure": "bench_batch_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

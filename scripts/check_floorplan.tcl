@@ -761,6 +761,7 @@ if {$chains == 0} {
 
 # verdict, with the pending list's rows for this level
 set failed 0
+set open 0
 dict for {key outcome} $results {
   lassign $outcome passed text
   if {$passed && [dict exists $pending $key]} {
@@ -770,6 +771,7 @@ dict for {key outcome} $results {
     puts "PASS $key: $text"
   } elseif {[dict exists $pending $key]} {
     puts "OPEN $key: $text \[pending: [dict get $pending $key]\]"
+    incr open
   } else {
     puts "FAIL $key: $text"
     incr failed
@@ -784,6 +786,10 @@ dict for {key reason} $pending {
 if {$failed} {
   puts "FLOORPLAN CHECK FAIL $level: $failed items"
   exit 1
+}
+if {$open} {
+  puts "FLOORPLAN CHECK OPEN $level: $open items pending"
+  exit 0
 }
 puts "FLOORPLAN CHECK PASS $level"
 exit 0
