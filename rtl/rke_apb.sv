@@ -97,6 +97,8 @@ module rke_apb
 
   // status inputs
   logic [STATUS_BITS-1:0] status_set;
+  logic [STATUS_BITS-1:0] status_event_q;
+  logic batch_event_q;
   logic [STATUS_BITS-1:0] status_clear;
   logic fatal;
 
@@ -248,15 +250,26 @@ module rke_apb
     end
   end
 
+  // events from the partitions and the output path are registered first
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      status_event_q <= '0;
+      batch_event_q <= 1'b0;
+    end else begin
+      status_event_q <= status_set;
+      batch_event_q <= batch_done;
+    end
+  end
+
   assign status_clear = (register_write && select_status) ? write_data_q[STATUS_BITS-1:0] : '0;
-  assign fatal = status_set[STATUS_KIND] || status_set[STATUS_OFFSETS] || status_set[STATUS_LONG_STRING] || status_set[STATUS_ROWS];
+  assign fatal = status_event_q[STATUS_KIND] || status_event_q[STATUS_OFFSETS] || status_event_q[STATUS_LONG_STRING] || status_event_q[STATUS_ROWS];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       status_q <= '0;
       halted_q <= 1'b0;
     end else begin
-      status_q <= (status_q & ~status_clear) | status_set;
+      status_q <= (status_q & ~status_clear) | status_event_q;
       halted_q <= halted_q || fatal;
     end
   end
@@ -265,7 +278,7 @@ module rke_apb
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       batches_q <= '0;
-    end else if (batch_done) begin
+    end else if (batch_event_q) begin
       batches_q <= batches_q + 32'd1;
     end
   end

@@ -56,6 +56,10 @@ module rke_ingress
   localparam int OUTSTANDING_BITS = 5;
   localparam int OUTSTANDING_LIMIT = 16;
   localparam int PAIRS = 6;
+  localparam int ROW_BITS = 13;
+  localparam int WORK_BITS = 10;
+  localparam int WORK_LIMIT = 2 ** WORK_BITS - 1;
+  localparam int PACE_BYTES = 6 * LANES;
 
   // column pairs of the lead check
   localparam logic [1:0] PAIR_FIRST [PAIRS] = '{2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd2};
@@ -127,10 +131,52 @@ module rke_ingress
   logic commit_hold_next;
   logic outstanding_open;
   logic admit_enable_next;
-  logic head_valid_next;
-  logic [1:0] head_dest_next;
   logic [3:0] slot_empty_next;
   logic ready_next;
+
+  // pacing by the sender's order
+  logic [3:0][ROW_BITS-1:0] take_rows_q;
+  logic [3:0] take_done_q;
+  logic [3:0][WORK_BITS-1:0] work_q;
+  logic [3:0][WORK_BITS-1:0] encoding_q;
+  logic [3:0][WORK_BITS-1:0] handoff_q;
+  logic [3:0] pace_base_q;
+  logic [3:0] pace_plus_q;
+  logic pace_off_q;
+  logic [3:0][ROW_BITS-1:0] beat_rows_q;
+  logic [3:0][WORK_BITS-1:0] beat_work_q;
+  logic [3:0] pace_one_q;
+  logic [3:0] pace_two_q;
+  logic [3:0][WORK_BITS-1:0] threshold_one_q;
+  logic [3:0][WORK_BITS-1:0] threshold_two_q;
+  logic head_new_q;
+  logic correct_q;
+  logic correct_rows_q;
+  logic [1:0] correct_column_q;
+  logic [ROW_BITS-1:0] correct_row_count_q;
+  logic [WORK_BITS-1:0] correct_work_q;
+  logic [3:0][1:0] width_log2;
+  logic take_clear_q;
+  logic [3:0][ROW_BITS-1:0] take_rows_now;
+  logic [3:0] take_open_now;
+  logic [3:0] take_done_now;
+  logic [3:0] take_end_others;
+  logic take_values;
+  logic take_batch_end;
+  logic take_batch_complete;
+  logic [3:0] take_column;
+  logic [3:0] take_end;
+  logic [6:0] head_count;
+  logic [6:0] head_missing;
+  logic [3:0][WORK_BITS-1:0] encoding_drain;
+  logic [3:0][WORK_BITS-1:0] work_less;
+  logic [3:0][WORK_BITS-1:0] work_idle;
+  logic [1:0] pick_none;
+  logic [3:0][1:0] pick_after;
+  logic [3:0] pace_after;
+  logic [3:0] ready_take_values;
+  logic [3:0] ready_take_other;
+  logic ready_idle;
 
   // bytes set in one chunk of a contiguous keep
   function automatic logic [CHUNK_COUNT_BITS-1:0] count_bytes(input logic [CHUNK_BYTES-1:0] keep);
@@ -140,6 +186,34 @@ module rke_ingress
       count = count + CHUNK_COUNT_BITS'(keep[i]);
     end
     return count;
+  endfunction
+
+  // first open column with the fewest rows, ties to the lower column
+  function automatic logic [1:0] next_column(input logic [3:0][ROW_BITS-1:0] rows, input logic [3:0] open);
+    logic [3:0] first;
+    logic [1:0] column;
+    logic [ROW_BITS-1:0] difference;
+    for (int c = 0; c < 4; c++) begin
+      first[c] = open[c];
+      for (int d = 0; d < 4; d++) begin
+        difference = rows[c] - rows[d];
+        if (d != c && open[d]) begin
+          if (d < c && !difference[ROW_BITS-1]) begin
+            first[c] = 1'b0;
+          end
+          if (d > c && !difference[ROW_BITS-1] && difference != '0) begin
+            first[c] = 1'b0;
+          end
+        end
+      end
+    end
+    column = 2'd0;
+    for (int c = 3; c >= 0; c--) begin
+      if (first[c]) begin
+        column = 2'(c);
+      end
+    end
+    return column;
   endfunction
 
   // handshakes
@@ -172,8 +246,10 @@ module rke_ingress
     end
   end
 
+  // The data load on in_tready alone: the register is empty or leaving then,
+  // and a cycle without in_tvalid loads nothing that is ever read.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (in_ready_q) begin
       head_data_q <= in_tdata;
       head_keep_q <= in_tkeep;
       head_last_q <= in_tlast;
@@ -348,15 +424,186 @@ module rke_ingress
     end
   end
 
-  // in_tready: the input register is empty next cycle or its beat surely leaves
-  assign head_valid_next = take || (head_valid_q && !head_leave);
-  assign head_dest_next = take ? in_tdest : head_dest_q;
+  // Pacing. A fixed-width beat is taken only when the partition that the
+  // sender's order picks next has at most PACE_BYTES of encoding left, so the
+  // beat starts as the one before it finishes instead of queueing behind it.
+  // Rows and work are counted at the take as for a full beat, and a short
+  // beat is corrected from the input register two cycles later.
+  assign take_done_now = take_clear_q ? '0 : take_done_q;
 
-  for (genvar c = 0; c < 4; c++) begin : g_slot_next
-    assign slot_empty_next[c] = slot_accept[c] && !slot_load[c];
+  for (genvar c = 0; c < 4; c++) begin : g_pace_config
+    assign width_log2[c] = type_width_log2(active_q[c].column_type);
+    assign take_end_others[c] = &(take_done_now | ~enabled | (4'b0001 << c));
   end
 
-  assign ready_next = !halted_next && (!head_valid_next || (admit_enable_next && (!enabled[head_dest_next] || slot_empty_next[head_dest_next])));
+  // per-column constants, registered since the active configuration only changes under a commit hold
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      beat_rows_q[c] <= ROW_BITS'(BEAT_BYTES >> width_log2[c]);
+      beat_work_q[c] <= WORK_BITS'(BEAT_BYTES + (BEAT_BYTES >> width_log2[c]));
+      pace_one_q[c] <= PACE_BYTES >= BEAT_BYTES + (BEAT_BYTES >> width_log2[c]);
+      pace_two_q[c] <= PACE_BYTES >= 2 * (BEAT_BYTES + (BEAT_BYTES >> width_log2[c]));
+      threshold_one_q[c] <= WORK_BITS'(PACE_BYTES - BEAT_BYTES - (BEAT_BYTES >> width_log2[c]));
+      threshold_two_q[c] <= WORK_BITS'(PACE_BYTES - 2 * (BEAT_BYTES + (BEAT_BYTES >> width_log2[c])));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pace_off_q <= 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      if (enabled[c] && type_is_string(active_q[c].column_type)) begin
+        pace_off_q <= 1'b1;
+      end
+    end
+  end
+
+  assign take_values = in_tuser[1:0] == KIND_VALUES;
+  assign take_batch_end = in_tlast && in_tuser[2];
+  assign take_batch_complete = take && take_batch_end && take_end_others[in_tdest];
+
+  for (genvar c = 0; c < 4; c++) begin : g_take_column
+    assign take_column[c] = take && take_values && in_tdest == 2'(c);
+    assign take_end[c] = take && take_batch_end && in_tdest == 2'(c);
+  end
+
+  // correction of a short values beat, two cycles after its take
+  always_comb begin
+    head_count = '0;
+    for (int i = 0; i < BEAT_BYTES; i++) begin
+      head_count = head_count + 7'(head_keep_q[i]);
+    end
+  end
+
+  assign head_missing = 7'(BEAT_BYTES) - head_count;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_new_q <= 1'b0;
+      correct_q <= 1'b0;
+      correct_rows_q <= 1'b0;
+    end else begin
+      head_new_q <= take;
+      correct_q <= head_new_q && head_user_q[1:0] == KIND_VALUES;
+      correct_rows_q <= head_new_q && head_user_q[1:0] == KIND_VALUES && !head_batch_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    correct_column_q <= head_dest_q;
+    correct_row_count_q <= ROW_BITS'(head_missing >> width_log2[head_dest_q]);
+    correct_work_q <= WORK_BITS'(head_missing) + WORK_BITS'(head_missing >> width_log2[head_dest_q]);
+  end
+
+  // rows taken in the batch, cleared in the cycle after its last take
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      take_clear_q <= 1'b0;
+    end else begin
+      take_clear_q <= take_batch_complete;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_take_rows
+    assign take_rows_now[c] = take_clear_q ? '0 : take_rows_q[c];
+    assign take_open_now[c] = enabled[c] && (take_clear_q || !take_done_q[c]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        take_rows_q[c] <= '0;
+        take_done_q[c] <= 1'b0;
+      end else begin
+        if (take_column[c]) begin
+          take_rows_q[c] <= take_rows_now[c] + beat_rows_q[c];
+        end else if (correct_rows_q && correct_column_q == 2'(c) && !take_clear_q) begin
+          take_rows_q[c] <= take_rows_now[c] - correct_row_count_q;
+        end else begin
+          take_rows_q[c] <= take_rows_now[c];
+        end
+        take_done_q[c] <= take_end[c] || (take_done_q[c] && !take_clear_q);
+      end
+    end
+  end
+
+  // Work of each partition, in segment bytes, from the take until the
+  // encoder is estimated to be through it. Handed-over chunks leave at LANES
+  // bytes a cycle, and a partition slower than that holds its chunks back in
+  // the slot, where they still count in full.
+  for (genvar c = 0; c < 4; c++) begin : g_handoff
+    always_ff @(posedge clk) begin
+      if (!reset_n || !slot_taken[c] || slot_kind_q[c] != KIND_VALUES) begin
+        handoff_q[c] <= '0;
+      end else begin
+        handoff_q[c] <= WORK_BITS'(slot_bytes_q[c][0]) + WORK_BITS'(slot_bytes_q[c][0] >> width_log2[c]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      encoding_drain[c] = encoding_q[c] > WORK_BITS'(LANES) ? WORK_BITS'(LANES) : encoding_q[c];
+      work_less[c] = encoding_drain[c];
+      if (correct_q && correct_column_q == 2'(c)) begin
+        work_less[c] = encoding_drain[c] + correct_work_q;
+      end
+      work_idle[c] = work_q[c] > work_less[c] ? work_q[c] - work_less[c] : '0;
+    end
+  end
+
+  // pace bits for the next cycle, the take selects among precomputed compares
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      work_q <= '0;
+      encoding_q <= '0;
+      pace_base_q <= '1;
+      pace_plus_q <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        encoding_q[c] <= encoding_q[c] - encoding_drain[c] + handoff_q[c];
+        if (take_column[c]) begin
+          work_q[c] <= work_idle[c] + beat_work_q[c];
+          pace_base_q[c] <= pace_one_q[c] && work_idle[c] <= threshold_one_q[c];
+          pace_plus_q[c] <= pace_two_q[c] && work_idle[c] <= threshold_two_q[c];
+        end else begin
+          work_q[c] <= work_idle[c];
+          pace_base_q[c] <= work_idle[c] <= WORK_BITS'(PACE_BYTES);
+          pace_plus_q[c] <= pace_one_q[c] && work_idle[c] <= threshold_one_q[c];
+        end
+      end
+    end
+  end
+
+  // the column after the beat on the input, for each column it may be from
+  always_comb begin
+    logic [3:0][ROW_BITS-1:0] rows_after;
+    pick_none = next_column(take_rows_now, take_open_now);
+    for (int d = 0; d < 4; d++) begin
+      rows_after = take_rows_now;
+      rows_after[d] = take_rows_now[d] + beat_rows_q[d];
+      pick_after[d] = next_column(rows_after, take_open_now);
+      pace_after[d] = pick_after[d] == 2'(d) ? pace_plus_q[d] : pace_base_q[pick_after[d]];
+    end
+  end
+
+  // in_tready: admission is open and the input register is empty next cycle
+  // or its beat surely leaves. Every case is prepared from registers, and the
+  // beat on the input only selects among them.
+  for (genvar c = 0; c < 4; c++) begin : g_slot_next
+    assign slot_empty_next[c] = slot_accept[c] && !slot_load[c];
+    assign ready_take_values[c] = admit_enable_next && (pace_off_q || pace_after[c]) && (!enabled[c] || slot_empty_next[c]);
+    assign ready_take_other[c] = admit_enable_next && (pace_off_q || pace_base_q[c]) && (!enabled[c] || slot_empty_next[c]);
+  end
+
+  assign ready_idle = admit_enable_next && (pace_off_q || pace_base_q[pick_none]) && (!head_valid_q || head_leave || !head_enabled || slot_empty_next[head_dest_q]);
+
+  always_comb begin
+    if (!take) begin
+      ready_next = ready_idle;
+    end else if (take_values) begin
+      ready_next = ready_take_values[in_tdest];
+    end else begin
+      ready_next = ready_take_other[in_tdest];
+    end
+  end
 
   // the early reset drops in_tready in the cycle before the top reset starts
   always_ff @(posedge clk) begin
