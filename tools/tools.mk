@@ -1,0 +1,17 @@
+# Tool command lines of the flow, included by the Makefile
+#
+# gatesyn synthesizes, and laypnr floorplans, places and writes the partition's views.
+
+SYNTH_VERSION = $(shell gatesyn --version 2>/dev/null | head -1)
+LAYOUT_VERSION = $(shell laypnr --version 2>/dev/null | head -1)
+
+# $(call run_synthesis,LOG)
+# The constraints source sign-off's helper, which lies outside the SDC's own folder.
+run_synthesis = SDC_HELPER_DIR=/opt/signoff gatesyn tools/synth.tcl > $(1) 2>&1
+
+# $(call run_layout,SCRIPT,LOG)
+run_layout = laypnr -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# scripts that hold tool commands, inputs of every stage they run
+SYNTH_SCRIPTS = tools/tools.mk tools/synth.tcl
+LAYOUT_SCRIPTS = tools/tools.mk
