@@ -1,0 +1,163 @@
+# Helpers shared by the floorplans of both levels
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc to_microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+# Standard-cell area of the netlist in um2
+proc standard_cell_area {} {
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# Instances of a master, in name order, optionally only those whose name holds a word
+proc instances_of {master_name {word ""}} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && ($word eq "" || [string first $word [$inst getName]] >= 0)} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  return [list [to_microns [$master getWidth]] [to_microns [$master getHeight]]]
+}
+
+# Ports of a pin list entry: a port, one bit, or a range written as name[from:to] in placing order
+proc expand_ports {entry} {
+  if {[regexp {^(.+)\[(\d+):(\d+)\]$} $entry -> name from to]} {
+    set step [expr {$from <= $to ? 1 : -1}]
+    set ports {}
+    for {set i $from} {$i != $to + $step} {incr i $step} {
+      lappend ports "$name\[$i\]"
+    }
+    return $ports
+  }
+  if {[$::block findBTerm $entry] ne "NULL"} {
+    return [list $entry]
+  }
+  set bits {}
+  set prefix "$entry\["
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {[string first $prefix $name] == 0 && [regexp {\[(\d+)\]$} $name -> index]} {
+      lappend bits [list $index $name]
+    }
+  }
+  if {[llength $bits] == 0} {
+    error "pin list names $entry, which is no port of [$::block getName]"
+  }
+  set ports {}
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend ports [lindex $bit 1]
+  }
+  return $ports
+}
+
+# Places ports in order, spread evenly along an edge between two distances from its start
+# (the west end of the south and north edges, the south end of the west and east edges).
+proc spread_pins {ports edge layer from to} {
+  set die [$::block getDieArea]
+  set width [to_microns [$die dx]]
+  set height [to_microns [$die dy]]
+  set count [llength $ports]
+  if {$count == 0} {
+    return
+  }
+  set pitch [expr {($to - $from) / $count}]
+  set index 0
+  foreach port $ports {
+    if {[$::block findBTerm $port] eq "NULL"} {
+      error "no port $port in [$::block getName]"
+    }
+    set along [expr {$from + ($index + 0.5) * $pitch}]
+    switch $edge {
+      south {set location [list $along 0]}
+      north {set location [list $along $height]}
+      west {set location [list 0 $along]}
+      east {set location [list $width $along]}
+      default {error "unknown edge $edge"}
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# Pin file: "edge SIDE LAYER FROM TO" opens a group whose ports follow, one entry or more a line,
+# placed in order along the edge between the shares FROM and TO of its length.
+proc place_pin_file {path} {
+  set die [$::block getDieArea]
+  set lengths [dict create south [to_microns [$die dx]] north [to_microns [$die dx]] \
+    west [to_microns [$die dy]] east [to_microns [$die dy]]]
+  set groups {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    set line [string trim [regsub {#.*} $line ""]]
+    if {$line eq ""} {
+      continue
+    }
+    if {[lindex $line 0] eq "edge"} {
+      lassign $line -> edge layer from to
+      lappend groups [list $edge $layer $from $to {}]
+      continue
+    }
+    if {[llength $groups] == 0} {
+      error "$path: ports before the first edge line"
+    }
+    set group [lindex $groups end]
+    set ports [lindex $group 4]
+    foreach entry $line {
+      lappend ports {*}[expand_ports $entry]
+    }
+    lset groups end 4 $ports
+  }
+  close $file
+  set placed 0
+  foreach group $groups {
+    lassign $group edge layer from to ports
+    set length [dict get $lengths $edge]
+    spread_pins $ports $edge $layer [expr {$from * $length}] [expr {$to * $length}]
+    incr placed [llength $ports]
+  }
+  set total [llength [$::block getBTerms]]
+  if {$placed != $total} {
+    error "$path places $placed of the $total ports"
+  }
+}
+
+# Cells may fill a strip beside an SRAM's pin edge, past its halo, only to the given density, which
+# leaves room there for the hold buffers on its inputs. Returns the blockage.
+proc hold_buffer_room {inst_name halo width density} {
+  set inst [$::block findInst $inst_name]
+  set box [$inst getBBox]
+  set ly [to_microns [$box yMin]]
+  set uy [to_microns [$box yMax]]
+  if {[$inst getOrient] in {MY R180}} {
+    set from [expr {[to_microns [$box xMax]] + $halo}]
+    set to [expr {$from + $width}]
+  } else {
+    set to [expr {[to_microns [$box xMin]] - $halo}]
+    set from [expr {$to - $width}]
+  }
+  return [create_blockage -region [list $from $ly $to $uy] -max_density $density]
+}

@@ -1,0 +1,29 @@
+# Placement stage: timing-driven global placement, repair of slew and load, legal rows
+
+source $::env(FLOW_DIR)/common/setup.tcl
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+read_constraints
+
+source $flow_dir/common/floorplan_procs.tcl
+source $flow_dir/$design/setup.tcl
+source $flow_dir/$design/place.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+global_placement -timing_driven -density $placement_density \
+  -pad_left $cell_padding -pad_right $cell_padding
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+foreach room $hold_buffer_rooms {
+  odb::dbBlockage_destroy $room
+}
+check_placement -verbose
+
+source $flow_dir/common/reports.tcl
+report_stage 3_place
+write_db $results/3_place.odb
+write_def $results/3_place.def
+
+# Congestion as the router will find it, for the stage report only
+global_route -allow_congestion -verbose -congestion_report_file $results/reports/3_place.congestion.rpt

@@ -1,0 +1,31 @@
+# Block plan shared by the floorplans of the partition and the top
+
+# The block is about 1.5 times as wide as high, its long side south.
+set block_aspect 1.5
+set partition_count 4
+
+# The top's south strip: port registers, one row of SRAM pairs, beat slots and gather
+set south_band 8.0
+set sram_band 46.0
+set north_band 36.0
+set strip_height [expr {$south_band + $sram_band + $north_band}]
+
+# The strip's SRAM row: eight key staging pairs and the offset pair, each pair's pins facing a
+# shared channel. It sets the least width of the block.
+set sram_pairs 9
+set least_pair_channel 8.0
+set pair_outer 3.0
+set least_block_width [expr {2 * 1.08 + $sram_pairs * (2 * [lindex [master_size fakeram_256x64] 0] \
+  + $least_pair_channel + 2 * $pair_outer)}]
+
+# Plain channels between the partitions, and the margins round them
+set channel 10.368
+set side_margin 4.32
+set north_margin 2.16
+
+# Die to core in both levels
+set core_margin 1.08
+
+# Corners of the partitions on the site (0.054 um), M5 track (0.048 um) and row (0.27 um) grids
+set x_grid 0.432
+set y_grid 2.16

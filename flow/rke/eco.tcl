@@ -1,0 +1,1 @@
+# ECO edits of the top, applied to its routed database

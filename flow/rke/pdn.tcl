@@ -1,0 +1,18 @@
+# Top grid: M5 and M6 straps over the strip, M7 straps that land on the partitions' M6 pins,
+# and an M8 and M9 mesh whose M9 straps are the block's supply pins. Via cut pitches keep V6 and
+# V8 arrays apart as the deck asks.
+
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partition supply pins are their M6 straps, reached from the M7 straps above.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells {rke_column} -halo $macro_halo
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078

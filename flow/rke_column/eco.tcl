@@ -1,0 +1,1 @@
+# ECO edits of the partition, applied to its routed database

@@ -1,0 +1,101 @@
+# Partition floorplan: outline from the start utilization, SRAM columns on the west and east
+# edges with their pins facing the logic, and the ports on the south edge.
+
+source $flow_dir/common/plan.tcl
+set site_width 0.054
+
+# SRAMs by unit, each column bottom up, segment buffer banks nearest the south edge
+set segment_srams [instances_of fakeram_256x64 segment_buffer]
+set staging_srams [instances_of fakeram_256x64 string_encoder]
+set length_srams [instances_of fakeram7_256x32 length_fifo]
+if {[llength $segment_srams] != 4 || [llength $staging_srams] != 1 || [llength $length_srams] != 1} {
+  error "SRAMs found: segment $segment_srams, staging $staging_srams, length $length_srams"
+}
+set west_column [concat [lrange $segment_srams 0 1] $staging_srams]
+set east_column [concat [lrange $segment_srams 2 3] $length_srams]
+
+# Core area: standard cells fill 63% of the core less the SRAMs and their halos.
+set start_utilization 0.63
+set sram_area 0.0
+foreach sram [concat $west_column $east_column] {
+  lassign [master_size [[[$block findInst $sram] getMaster] getName]] width height
+  set sram_area [expr {$sram_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
+}
+set cell_area [standard_cell_area]
+set core_area [expr {$cell_area / $start_utilization + $sram_area}]
+
+# Core height such that four partitions in a row over the strip make the block 1.5 times as wide
+# as high. The partition is never narrower than its share of the top's SRAM row, nor lower than
+# an SRAM column over the port strip.
+set column_base 8.1
+set sram_pitch [expr {[lindex [master_size fakeram_256x64] 1] + 2 * $macro_halo}]
+set least_height [expr {$column_base + 3 * $sram_pitch}]
+set fixed_height [expr {2 * $core_margin + [snap_up $strip_height $y_grid] + $north_margin}]
+set fixed_width [expr {2 * $partition_count * $core_margin + ($partition_count - 1) * $channel + 2 * $side_margin}]
+set least_width [expr {($least_block_width - $fixed_width) / $partition_count}]
+set linear [expr {$block_aspect * $fixed_height - $fixed_width}]
+set core_height [expr {(-$linear + sqrt($linear ** 2 + 4 * $block_aspect * $partition_count * $core_area)) \
+  / (2 * $block_aspect)}]
+set core_width [expr {max($core_area / $core_height, $least_width)}]
+set core_height [expr {max($core_area / $core_width, $least_height)}]
+set die_height [snap_up [expr {$core_height + 2 * $core_margin}] $y_grid]
+set die_width [snap_up [expr {$core_width + 2 * $core_margin}] $x_grid]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+puts [format "partition: start utilization %.1f%%" \
+  [expr {100 * $cell_area / ($core_width * $core_height - $sram_area)}]]
+puts [format "partition: cells %.0f um2, SRAMs with halos %.0f um2, die %.3f x %.3f um" \
+  $cell_area $sram_area $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# The strip under the columns carries the wires from the ports to the logic.
+set west_x [expr {$core_margin + $macro_halo}]
+set y [expr {$core_margin + $column_base}]
+foreach sram $west_column {
+  place_macro -macro_name $sram -location [list $west_x $y] -orientation MY
+  set y [expr {$y + $sram_pitch}]
+}
+set y [expr {$core_margin + $column_base}]
+foreach sram $east_column {
+  lassign [master_size [[[$block findInst $sram] getMaster] getName]] width height
+  set east_x [snap_down [expr {$die_width - $core_margin - $macro_halo - $width}] $site_width]
+  place_macro -macro_name $sram -location [list $east_x $y] -orientation R0
+  set y [expr {$y + $sram_pitch}]
+}
+foreach sram [concat $west_column $east_column] {
+  [$block findInst $sram] setPlacementStatus FIRM
+}
+
+# Ports on the south edge: the feed towards the west, segment and length streams towards the east,
+# clock and reset between them with room on either side.
+set feed_ports {}
+set output_ports {}
+set middle_ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[regexp {^(clk|rst_n|scan_en)$} $name]} {
+    lappend middle_ports $name
+  } elseif {[regexp {^(seg_|len_|fault|scan_out)} $name]} {
+    lappend output_ports $name
+  } else {
+    lappend feed_ports $name
+  }
+}
+set feed_ports [lsort -dictionary $feed_ports]
+set output_ports [lsort -dictionary $output_ports]
+set edge_start [expr {2 * $core_margin}]
+set edge_end [expr {$die_width - 2 * $core_margin}]
+set slots [expr {[llength $feed_ports] + [llength $output_ports] + 3 * [llength $middle_ports]}]
+set pitch [expr {($edge_end - $edge_start) / $slots}]
+set feed_end [expr {$edge_start + [llength $feed_ports] * $pitch}]
+set middle_end [expr {$feed_end + 3 * [llength $middle_ports] * $pitch}]
+spread_pins $feed_ports south M5 $edge_start $feed_end
+spread_pins $middle_ports south M5 $feed_end $middle_end
+spread_pins $output_ports south M5 $middle_end $edge_end
