@@ -12,7 +12,26 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 global_placement -timing_driven -density $placement_density \
   -pad_left $cell_padding -pad_right $cell_padding
+
+# A buffer at every port that switches. Inputs under case analysis get none from buffer_ports,
+# so they get one here; inputs that drive nothing yet (scan before insertion) stay bare.
 estimate_parasitics -placement
+set port_buffer BUFx4_ASAP7_75t_L
+buffer_ports -buffer_cell $port_buffer
+set index 0
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $port_buffer} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -buffer_name port_buffer_$index -net_name port_net_$index
+  incr index
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 foreach room $hold_buffer_rooms {
