@@ -15,7 +15,9 @@ module rke_reset (
 );
 
   logic reset_top_q;
-  logic [3:0] reset_column_q;
+
+  // one register for each partition, kept apart so each can sit at its partition
+  (* keep *) logic [3:0] reset_column_q;
 
   // The synchronizers take the reset pins as data and have no reset of their own.
   rke_sync u_core_sync (
