@@ -10,8 +10,9 @@ LAYOUT_VERSION = $(shell laypnr --version 2>/dev/null | head -1)
 run_synthesis = SDC_HELPER_DIR=/opt/signoff gatesyn tools/synth.tcl > $(1) 2>&1
 
 # $(call run_layout,SCRIPT,LOG)
-run_layout = laypnr -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+# Stage reports end with the hook's own account of the failing paths.
+run_layout = REPORT_HOOK=tools/hooks/report.tcl laypnr -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
 # scripts that hold tool commands, inputs of every stage they run
 SYNTH_SCRIPTS = tools/tools.mk tools/synth.tcl
-LAYOUT_SCRIPTS = tools/tools.mk
+LAYOUT_SCRIPTS = tools/tools.mk tools/hooks/report.tcl
