@@ -9,6 +9,7 @@ proc report_stage {stage} {
   puts $file "wns_ps [format %.1f [sta::worst_slack -max]]"
   puts $file "tns_ps [format %.1f [sta::total_negative_slack -max]]"
   set cells 0
+  set slvt_cells 0
   set area 0.0
   set macro_area 0.0
   foreach inst [$::block getInsts] {
@@ -19,6 +20,9 @@ proc report_stage {stage} {
     } elseif {![string match TAPCELL* [$master getName]]} {
       incr cells
       set area [expr {$area + $size}]
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+      }
     }
   }
   set core [$::block getCoreArea]
@@ -31,6 +35,7 @@ proc report_stage {stage} {
     set row_area [expr {$row_area + [to_microns [$box dx]] * [to_microns [$box dy]]}]
   }
   puts $file "cells $cells"
+  puts $file "slvt_pct [format %.1f [expr {100.0 * $slvt_cells / max(1, $cells)}]]"
   puts $file "cell_area_um2 [format %.1f $area]"
   puts $file "macro_area_um2 [format %.1f $macro_area]"
   puts $file "core_area_um2 [format %.1f $core_area]"
@@ -38,9 +43,15 @@ proc report_stage {stage} {
   puts $file "utilization_pct [format %.1f [expr {100.0 * $area / $row_area}]]"
   close $file
 
-  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/$stage.setup.txt
-  report_checks -path_delay max -group_path_count 200 -format end > $reports/$stage.endpoints.txt
+  report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > $reports/$stage.endpoints.txt
+  report_checks -path_delay min -group_path_count 50 -sort_by_slack -format end > $reports/$stage.hold.txt
   report_design_area > $reports/$stage.area.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.txt
+
+  # The flow's tools may add reports of their own.
+  if {[info exists ::env(REPORT_HOOK)]} {
+    source $::env(REPORT_HOOK)
+  }
 }
