@@ -39,17 +39,23 @@ foreach row [$block getRows] {
   }
 }
 
-# SRAM row: key staging pairs in name order, the offset pair at the east end. Each pair is a
-# mirrored couple whose pins face a shared channel.
+# SRAM row: mirrored couples whose pins face a shared channel. Name order gives the key staging
+# as two groups of eight with the two halves of each 128-bit bank together. The couples of both
+# groups that hold the same byte lanes sit side by side, lanes from the west as at the key pins,
+# and the offset couple takes the east end.
 set key_srams [instances_of fakeram_256x64 key_staging]
 set offset_srams [instances_of fakeram_256x64 offsets]
 if {[llength $key_srams] != 16 || [llength $offset_srams] != 2} {
   error "SRAMs found: key staging $key_srams, offsets $offset_srams"
 }
 set pairs {}
-foreach {west east} [concat $key_srams $offset_srams] {
-  lappend pairs [list $west $east]
+for {set lane_pair 0} {$lane_pair < 4} {incr lane_pair} {
+  foreach group {0 1} {
+    set first [expr {8 * $group + 2 * $lane_pair}]
+    lappend pairs [lrange $key_srams $first [expr {$first + 1}]]
+  }
 }
+lappend pairs $offset_srams
 lassign [master_size fakeram_256x64] sram_width sram_height
 set core_width [expr {$die_width - 2 * $margin}]
 set pair_pitch [expr {$core_width / [llength $pairs]}]
