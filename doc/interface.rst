@@ -192,9 +192,24 @@ Input stream
 The beat format, the slice order, the empty batch and the interleave rule are
 in the specification, section Input framing. The block takes one beat at a
 time for all columns, so a beat that waits for its partition holds back every
-column. ``in_tready`` falls when the partitions, the key path or the offset
-path cannot take the next beat in time, while a commit is taking effect at a
-batch boundary, after a fatal error, and during a core reset.
+column. ``in_tready`` comes from a register. It is high only when all of these
+hold:
+
+* the ingress is out of reset and no fatal error has occurred,
+* no commit is being applied at a batch boundary (``COMMIT`` pending before
+  the next batch's first beat, or the gather rebuilding its tables),
+* the key staging and the offsets unit have room,
+* fewer than 16 finished batches are still inside the block, which matters
+  only for many empty or very short batches,
+* the input register is empty or its beat is sure to move to its slot,
+* with only fixed-width columns enabled, the partition that the interleave
+  rule picks next is close enough to the end of its current work to start the
+  beat in time.
+
+A sender that follows the interleave order therefore has its beats taken when
+their partition can start them. A sender that does not is still served
+correctly, only later. A beat for a disabled column is dropped, raises KIND
+and halts the block, and ``in_tready`` is low from the cycle after it.
 
 Key and offset streams
 ----------------------
@@ -209,10 +224,14 @@ offsets in order by ``off_tkeep``. ``off_tkeep`` is set in groups of four bits.
 APB
 ---
 
-The slave is APB3. Each access is
-carried to the core domain and back by a four-phase handshake, so ``pready``
-rises at the earliest in the fourth cycle of the access phase (three wait
-states). The exact count depends on the phase of the two clocks and is not
+The slave is APB3. Each access is carried to the core domain and back by a
+four-phase handshake. The request rises at the ``pclk`` edge that ends the
+setup phase, the core side performs the access three ``clk`` edges later, and
+the acknowledge passes two ``pclk`` flops. A single access therefore takes
+five ``pclk`` cycles (three wait states), and an access that follows directly
+takes six, because no request starts while the previous acknowledge is still
+seen high. ``pready`` is a register, high for one cycle with ``prdata`` and
+``pslverr``. The exact count depends on the phase of the two clocks and is not
 part of the interface. Only ``pwdata[7:0]`` is used. An access ends with
 ``pslverr`` at an address that is not in the map, on a write to a ``COLUMN``
 register with a type above 10, and while the core domain is in reset. An
@@ -257,8 +276,8 @@ clears in the same cycle, and the gather rebuilds its layout tables (about 40
 cycles) before the ingress takes the next batch's first beat. A commit
 therefore clears without waiting for the next batch's first beat. Batches with
 no commit pending run back to back. A commit with unchanged values still
-drains the block and rebuilds the tables. After a fatal error a pending commit
-never takes effect.
+drains the block and rebuilds the tables. After a fatal error, a pending
+commit may or may not take effect.
 
 STATUS
 ------
@@ -377,9 +396,11 @@ one resource, with the outcome, or the statement that the order is free.
        error are not specified beyond the specification, section Errors.
        ``in_tready`` falls within a few cycles and stays low until ``rst_n``.
    * - ``rst_n`` against an APB access in flight
-     - An access whose request reaches the core side while it is in reset ends
-       with ``pslverr`` and no effect. One performed before the reset arrived
-       ends normally, and the reset clears its effect.
+     - The access always completes and is never replayed. One whose request
+       the core side sees while in reset ends with ``pslverr`` and no effect.
+       One performed before the reset arrived ends normally, and the reset
+       clears its effect. One whose request arrives after the reset has ended
+       is performed normally.
    * - ``rst_n`` against stream transfers in flight
      - The batch is aborted. ``in_tready``, ``key_tvalid`` and ``off_tvalid``
        fall at the edges in the specification, section Reset structure,
@@ -392,12 +413,13 @@ one resource, with the outcome, or the statement that the order is free.
      - No effect. ``key_tvalid`` and ``off_tvalid`` behave as AXI4-Stream
        requires.
    * - access in the first cycle after ``rst_n``
-     - An input beat waits for ``in_tready`` (taken at edge 5 at the
+     - An input beat waits for ``in_tready`` (taken at edge 6 at the
        earliest) and meets the reset configuration. An APB access whose setup
        phase starts after ``rst_n`` rises is performed normally.
    * - access in the first cycle after ``presetn``
-     - The APB access is held with ``pready`` low for two more ``pclk`` edges
-       and then performed normally.
+     - The APB access is performed normally. It completes 5 to 7 ``pclk``
+       cycles after its setup phase starts, later when a cut access's
+       acknowledge was still high.
    * - both resets, released in either order
      - The order is free. While the core side is still in reset, APB accesses
        end with ``pslverr``.

@@ -335,7 +335,15 @@ batch with rows is treated as a slice that adds no rows and is not flagged.
 
 The rows of a slice are counted from its values (bytes divided by the width) or
 from its offsets (offsets less one). The enabled columns must carry the same
-number of rows in a batch.
+number of rows in a batch. ``in_tuser[2]`` on a beat without ``in_tlast`` is
+ignored.
+
+Some sender faults are outside the interface and are not checked: ``in_tkeep``
+with a gap, a partly full beat before a slice's last beat, offsets beats whose
+``in_tkeep`` is not set in groups of four lanes, and columns of one batch cut
+into slices at different rows. The block's output after such a beat is not
+specified, and ``rst_n`` recovers it. The last case can also set
+``STATUS.LEAD``.
 
 Interleave rule
 ---------------
@@ -1008,59 +1016,84 @@ is asserted.
   other's true level.
 
 The counts below number the ``clk`` edges from edge 1, the first edge that
-samples ``rst_n`` at its new level. A synchronizer that goes metastable can add
-one edge. These counts follow from the reset structure above and are to be
-confirmed against the RTL.
+samples ``rst_n`` at its new level with its setup time met. A synchronizer that
+goes metastable can add one edge to every count. The counts are those of the
+RTL and its simulations.
 
 =================================================================  ====
 When ``rst_n`` falls                                               Edge
 =================================================================  ====
 synchronizer output ``reset_early_n`` low after                    2
 ``in_tready`` low after (it is cleared by ``reset_early_n``)       3
-top logic reset at (``key_tvalid``, ``off_tvalid`` low after it,   4
-APB core side answers with errors from here)
-partition logic reset at                                           5
+last edge at which an input beat can be taken                      3
+``reset_top_n`` low after                                          3
+first edge that resets the top logic                               4
+``key_tvalid`` and ``off_tvalid`` low after                        4
+APB core side answers with ``pslverr`` for an access performed at  4 and later
+partition reset registers low after                                4
+first edge that resets the partitions                              5
 =================================================================  ====
+
+``in_tready`` falls one edge ahead of the top reset, so that no beat is taken
+at an edge where the ingress is already in reset. The beat taken at edge 3 and
+every beat in the pipeline are lost with the batch.
 
 =================================================================  ====
 When ``rst_n`` rises                                               Edge
 =================================================================  ====
 synchronizer output ``reset_early_n`` high after                   2
 last edge that resets the top logic                                3
-top logic runs normally from (APB core side performs accesses)     4
-``in_tready`` may rise after                                       4
-first input beat can be taken at                                   5
+top logic runs normally from                                       4
 last edge that resets the partitions                               4
-partition logic runs normally from                                 5
+partitions run normally from                                       5
+room signals of the key staging and the offsets unit high after    4
+``in_tready`` may rise after                                       5
+first input beat can be taken at                                   6
 =================================================================  ====
 
-For ``presetn``, the APB side is reset from the third ``pclk`` edge that
-samples ``presetn`` low, and it runs normally from the third edge that samples
-it high.
+Nothing can raise ``key_tvalid`` or ``off_tvalid`` before the top logic runs
+at edge 4. In practice neither rises until a commit and a batch have gone
+through, because the reset configuration enables no column.
+
+=================================================================  ====
+When ``presetn`` falls or rises                                    Edge
+=================================================================  ====
+synchronizer output low after, when it falls                       2
+first edge that resets the APB side                                3
+``pready`` and ``pslverr`` low, request level dropped, after       3
+synchronizer output high after, when it rises                      2
+APB side runs normally from                                        3
+=================================================================  ====
 
 Minimum reset lengths
 ---------------------
 
 ``rst_n`` must stay low for at least 64 ``clk`` cycles (45.7 ns in func mode).
-The reset must reach all flops, which takes the synchronizer (2 cycles) and
-the reset tree (2 cycles). It must also clear an APB access that is in flight
-when it starts. That access's request reaches the core side, which answers
-with an error, the APB side sees the acknowledge through its synchronizer and
-completes, drops its request, and the core side's acknowledge follows it down.
-The ``pclk`` side of this takes up to four ``pclk`` cycles, 40 ns or 56
-``clk`` cycles. 2 + 2 + 56 = 60, rounded up to 64, so neither side leaves
-reset with a request or an acknowledge pending. The pipeline valid bits and
-the SRAM FIFO pointers have a synchronous reset, so the pipelines need one edge
-once the reset has arrived, and the clock gates are open during reset.
+The logic itself needs little. Every core register is cleared at one edge of
+its synchronous reset, the pipeline valid bits and the SRAM FIFO pointers
+included, and the clock gates are open during reset. So two cycles, enough to
+be sampled low once despite metastability, would reset the logic once the
+reset has passed the synchronizer (2 edges) and the reset tree (2 edges). The
+length is set by the APB handshake instead. We want an access that is in
+flight when the reset starts to have finished before the core side leaves
+reset. Its request reaches the core side, which answers with an error, the APB
+side sees the acknowledge through its synchronizer and completes, drops its
+request, and the core side's acknowledge follows it down. The ``pclk`` side of
+this takes up to four ``pclk`` cycles, 40 ns or 56 ``clk`` cycles. 2 + 2 + 56 =
+60, rounded up to 64, so neither side leaves reset with a request or an
+acknowledge pending. The handshake would not fail with a shorter reset,
+because its synchronizers are not reset and the core side's acknowledge
+follows the request during reset, but the 64 cycles make the state at the
+release known.
 
 ``presetn`` must stay low for at least 4 ``pclk`` cycles (40 ns). Two cycles
 are for its synchronizer, since a one-cycle pulse can be lost to
 metastability. At the first reset edge the APB side drops its request. The
-core side's acknowledge follows within four ``clk`` cycles (2.9 ns), inside
-the next ``pclk`` cycle, and the acknowledge synchronizer has passed the low
-level by the time the APB side leaves reset. The APB side also starts no
-access while the synchronized acknowledge is high, so even a shorter reset
-cannot replay an access.
+core side's acknowledge follows within three ``clk`` edges of seeing the
+request low (under 3 ns), inside the next ``pclk`` cycle, and the acknowledge
+synchronizer has passed the low level by the time the APB side leaves reset.
+The APB side also starts no access while the synchronized acknowledge is high,
+so even a shorter reset cannot replay an access.
 
 Each reset alone and both together
 ----------------------------------
@@ -1078,33 +1111,41 @@ Each reset alone and both together
        ``off_tvalid`` fall at the edges above, without a handshake, and the
        sink must treat this as a reset of both streams. Beats already taken
        are lost, and the next batch starts from the first beat after the
-       reset. An APB access whose request reaches the core side while it is
-       in reset ends with ``pslverr`` and has no effect. An access that the
-       core side performed just before the reset arrived ends normally, and
-       the reset then clears its effect. ``presetn`` is not needed.
+       reset. An APB access in flight always completes, and is never
+       replayed. If the core side performed it before the reset reached the
+       top logic, it ends normally and the reset then clears its effect. If
+       its request is seen at an edge with the top logic in reset, it ends
+       with ``pslverr`` and has no effect. If the reset ends before its
+       request reaches the core side, it is performed normally. ``presetn``
+       is not needed.
      - A beat offered from the first cycle after ``rst_n`` rises waits for
-       ``in_tready`` and is taken at edge 5 above. The
-       configuration is back at reset (no column enabled), so that beat is a
-       KIND error unless a commit has taken effect in between, which takes
-       several APB accesses. An APB access whose setup phase starts after
-       ``rst_n`` rises is performed normally. The core side runs from edge 4,
-       within about 4 ns of the release, and the request of such an access
-       rises a full ``pclk`` cycle after its setup phase starts.
+       ``in_tready`` and is taken at edge 6 above. The configuration is back
+       at reset (no column enabled), so that beat is a KIND error unless a
+       commit has taken effect in between, which takes several APB accesses.
+       An APB access whose setup phase starts at or after the rise of
+       ``rst_n`` is performed normally. Its request rises a full ``pclk``
+       cycle (14 ``clk`` cycles) after the setup phase starts, and the core
+       side performs accesses from edge 4.
    * - ``presetn`` alone
      - Resets the APB side only. It does nothing to the streams, the
        registers or a batch in flight, and ``key_tvalid`` stays as AXI4-Stream
-       requires. ``pready`` is low while the APB side is in reset. An access
-       cut by it is forgotten by the APB side, and the core side may or may
-       not have performed it (one access at most).
+       requires. ``pready`` is low while the APB side is in reset, and the
+       master abandons the access in flight. The core side may or may not
+       have performed it (one access at most), and if it did, a write stands.
      - An access whose setup phase is in the first ``pclk`` cycle after
-       ``presetn`` rises is held with ``pready`` low until the APB side
-       leaves reset two edges later, then performed normally.
+       ``presetn`` rises is performed normally. It waits for the APB side to
+       leave reset and for the synchronized acknowledge of a cut access to
+       fall, and completes 5 to 7 ``pclk`` cycles after its setup phase
+       starts (7 when a cut access's acknowledge was still high). No phantom
+       access is made, because the APB side starts a request only with both
+       handshake levels low.
    * - both together
      - Each does as above. The release order is free. If ``presetn`` is
        released first, accesses reach a core side in reset and end with
        ``pslverr``. If ``rst_n`` is released first, the core side waits for
-       requests.
-     - As for each reset alone.
+       requests. The registers hold their reset values.
+     - The first access after both is performed normally once the core side
+       runs.
 
 A register access is repeatable without a different result (status bits
 are write-one-to-clear and no read has a side effect), so an access that takes
