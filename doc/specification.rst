@@ -1165,21 +1165,26 @@ Sizes
 A partition is estimated at 65,000 cells. At an average of about 0.13 um2 per
 cell in ASAP7's 7.5-track library (flops 0.29 to 0.36 um2, two-input gates
 0.06 to 0.09 um2), that is about 8,500 um2 of standard cells. At the 63%
-starting utilization they need 13,500 um2 of core. The utilization is measured
+starting utilization they need 13,490 um2 of core. The utilization is measured
 as logic standard-cell area over the core less the SRAM footprints and their
 halos, which is what the project's floorplan check reads.
 
-The six SRAMs take 5 x 702.2 + 351.1 = 3,862 um2. They stand in two columns of
-three on the partition's west and east edges, and each column with a 2 um halo
-towards the logic and between macros is about 18.7 x 134 um, or 2,510 um2, so
-5,020 um2 for both. The core is then 13,500 + 5,020 = 18,520 um2, and a 1 um
-core margin gives the 19,000 um2 partition outline.
+The six SRAMs take 5 x 702.2 + 351.1 = 3,862 um2. Grown by their 2 um halos,
+as the floorplan check counts them, they take 5 x 20.72 x 46 + 12.36 x 46 =
+5,330 um2. The core is then 13,490 + 5,330 = 18,820 um2, and the outline adds
+a 1.08 um margin on each side. The SRAMs stand in two columns of three on the
+partition's west and east edges, 8 um above the core's south edge, so a column
+is 8 + 3 x 46 = 146 um tall, well inside the partition's height.
 
-The block is a rectangle of about 1.5:1 with its long side south. With a top
-strip of 90 um, a 3 um north margin, 10 um channels and 4 um margins at the west
-and east, a partition of width w and height h must satisfy w h = 19,000 and
-4 w + 38 = 1.5 (h + 93). This gives w = 98 um and h = 194 um, and the block is
-430 x 287 um.
+The block is a rectangle of about 1.5:1 with its long side south. The top
+strip is 90.7 um, the north margin 2.2 um, the three channels 10.4 um and the
+west and east margins 4.3 um each. A partition of width w and height h then
+satisfies (w - 2.16) (h - 2.16) = 18,820 and 4 w + 39.7 = 1.5 (h + 92.9),
+which gives about 99 x 197 um and a block of about 435 x 290 um. The first plan
+takes 98 x 194 um and 430 x 287 um, 1.5% smaller, since the cell estimate is
+itself approximate. The flow fixes the partition's height at 194.4 um and
+computes its width from the synthesized cell area, so the outline follows the
+real cell count until RTL freeze.
 
 =========================  =========================================
 Item                       First plan
@@ -1188,7 +1193,8 @@ block                      430 x 287 um, long side south
 partitions                 98 x 194 um each, four in a row along the
                            north edge, all R0, at x = 4, 112, 220 and
                            328 um, y = 90 to 284 um
-channels                   10 um, plain (routing and supply only)
+channels                   10 um (10.4 on the grid), plain, routing
+                           and supply only
 partition utilization      63% at start (8,500 um2 of cells)
 top strip                  south 90 um across the width, three bands
 fallback                   strip of 110 um, block about 460 x 307 um
