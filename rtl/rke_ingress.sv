@@ -1,11 +1,11 @@
-// Input stream front end of the block.
-// A beat is taken into the input register, then admitted into the beat slot
-// of its column once that slot is empty or hands over its last chunk, and the
-// slot feeds the partition one chunk of 2 x LANES bytes at a time. in_tready
-// is a register set only when the input register will be empty or its beat
-// is sure to be admitted in the next cycle, so a taken beat never waits for
-// a slot that might stay full. The unit also tracks batch ends, applies a
-// commit at a batch start, checks the sender's lead and halts on faults.
+// Input stream front end of the block. A beat is taken into the input
+// register, moves into the beat slot of its column once that slot is free or
+// freeing, and the slot feeds the partition one chunk of 2 x LANES bytes at a
+// time. in_tready is a register, raised only when the input register will be
+// free and, for fixed-width columns, when the partition that the sender's
+// order picks next is about to finish its work, so a taken beat starts on
+// time instead of queueing. The unit also tracks batch ends, applies a commit
+// at a batch start, checks the sender's lead and halts on faults.
 module rke_ingress
   import rke_pkg::*;
 (
@@ -58,8 +58,8 @@ module rke_ingress
   localparam int PAIRS = 6;
   localparam int ROW_BITS = 13;
   localparam int WORK_BITS = 10;
-  localparam int WORK_LIMIT = 2 ** WORK_BITS - 1;
   localparam int PACE_BYTES = 6 * LANES;
+  localparam int VALIDITY_WORK = CHUNKS * LANES;
 
   // column pairs of the lead check
   localparam logic [1:0] PAIR_FIRST [PAIRS] = '{2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd2};
@@ -165,6 +165,7 @@ module rke_ingress
   logic take_batch_end;
   logic take_batch_complete;
   logic [3:0] take_column;
+  logic [3:0] take_bitmap;
   logic [3:0] take_end;
   logic [6:0] head_count;
   logic [6:0] head_missing;
@@ -463,6 +464,7 @@ module rke_ingress
 
   for (genvar c = 0; c < 4; c++) begin : g_take_column
     assign take_column[c] = take && take_values && in_tdest == 2'(c);
+    assign take_bitmap[c] = take && in_tuser[1:0] == KIND_VALIDITY && in_tdest == 2'(c);
     assign take_end[c] = take && take_batch_end && in_tdest == 2'(c);
   end
 
@@ -530,10 +532,14 @@ module rke_ingress
   // the slot, where they still count in full.
   for (genvar c = 0; c < 4; c++) begin : g_handoff
     always_ff @(posedge clk) begin
-      if (!reset_n || !slot_taken[c] || slot_kind_q[c] != KIND_VALUES) begin
+      if (!reset_n || !slot_taken[c]) begin
         handoff_q[c] <= '0;
-      end else begin
+      end else if (slot_kind_q[c] == KIND_VALIDITY) begin
+        handoff_q[c] <= WORK_BITS'(LANES);
+      end else if (slot_kind_q[c] == KIND_VALUES) begin
         handoff_q[c] <= WORK_BITS'(slot_bytes_q[c][0]) + WORK_BITS'(slot_bytes_q[c][0] >> width_log2[c]);
+      end else begin
+        handoff_q[c] <= '0;
       end
     end
   end
@@ -563,6 +569,10 @@ module rke_ingress
           work_q[c] <= work_idle[c] + beat_work_q[c];
           pace_base_q[c] <= pace_one_q[c] && work_idle[c] <= threshold_one_q[c];
           pace_plus_q[c] <= pace_two_q[c] && work_idle[c] <= threshold_two_q[c];
+        end else if (take_bitmap[c]) begin
+          work_q[c] <= work_idle[c] + WORK_BITS'(VALIDITY_WORK);
+          pace_base_q[c] <= work_idle[c] <= WORK_BITS'(PACE_BYTES - VALIDITY_WORK);
+          pace_plus_q[c] <= pace_one_q[c] && work_idle[c] + WORK_BITS'(VALIDITY_WORK) <= threshold_one_q[c];
         end else begin
           work_q[c] <= work_idle[c];
           pace_base_q[c] <= work_idle[c] <= WORK_BITS'(PACE_BYTES);
