@@ -36,6 +36,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
+
+# Clock gates of the RTL stay, also one whose enable is constant.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+puts "clock gates kept: [llength $clock_gates]"
+if {[llength $clock_gates] > 0} {
+  set_dont_touch $clock_gates
+}
 synthesize
 report_results
 report_cell_usage
