@@ -40,21 +40,27 @@ module rke_column
 );
 /* verilator lint_on UNUSEDSIGNAL */
 
-  localparam int EXPANDED_BYTES = 2 * CHUNK_BYTES;
-  localparam int LENGTH_BITS = $clog2(EXPANDED_BYTES + 1);
+  localparam int LENGTH_BITS = $clog2(2 * CHUNK_BYTES + 1);
   localparam int SLOTS = 2 * LANES + 3;
 
   logic is_string;
   logic halted;
+  column_config_t config_q;
 
-  assign is_string = type_is_string(column_config.column_type);
+  // The configuration only changes between batches, ahead of the first chunk, so a local copy keeps
+  // the ingress's configuration wires off every path inside.
+  always_ff @(posedge clk) begin
+    config_q <= column_config;
+  end
+
+  assign is_string = type_is_string(config_q.column_type);
 
   // scan chains are stitched at insertion
   assign scan_out = '0;
 
   // feed
   logic [1:0] chunk_valid;
-  logic [EXPANDED_BYTES*8-1:0] chunk_data0;
+  logic [CHUNK_BYTES*8-1:0] chunk_data0;
   logic [LANES*8-1:0] chunk_head1;
   logic [LENGTH_BITS-1:0] chunk_length0;
   logic [LENGTH_BITS-1:0] chunk_length1;
@@ -64,6 +70,9 @@ module rke_column
   logic [1:0] chunk_batch_end;
   logic [1:0] chunk_pop;
   logic [1:0] fixed_pop;
+  logic fixed_wanted;
+  logic fixed_advance;
+  logic [$clog2(LANES)-1:0] fixed_used;
   logic string_pop;
   logic [SLICE_ROWS-1:0] pending_validity;
   logic pending_full;
@@ -74,8 +83,9 @@ module rke_column
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .column_config(column_config),
+    .column_config(config_q),
     .halted(halted),
+    .fixed_wanted(fixed_wanted),
     .feed_valid(feed_valid),
     .feed_ready(feed_ready),
     .feed_data(feed_data),
@@ -94,6 +104,8 @@ module rke_column
     .chunk_slice_end0(chunk_slice_end0),
     .chunk_batch_end(chunk_batch_end),
     .chunk_pop(chunk_pop),
+    .chunk_advance(fixed_advance),
+    .chunk_used(fixed_used),
     .pending_validity(pending_validity),
     .pending_full(pending_full),
     .pending_take(pending_take),
@@ -111,16 +123,17 @@ module rke_column
   logic buffer_partial_ok;
 
   rke_fixed_encoder u_fixed_encoder (
-    .clk(clk),
-    .rst_n(rst_n),
     .enable(!is_string),
     .chunk_valid(chunk_valid),
-    .chunk_data0(chunk_data0),
+    .chunk_data0(chunk_data0[LANES*8-1:0]),
     .chunk_head1(chunk_head1),
     .chunk_length0(chunk_length0),
     .chunk_length1(chunk_length1),
     .chunk_batch_end(chunk_batch_end),
     .chunk_pop(fixed_pop),
+    .chunk_advance(fixed_advance),
+    .chunk_used(fixed_used),
+    .chunk_wanted(fixed_wanted),
     .word_valid(fixed_valid),
     .word_data(fixed_data),
     .word_bytes(fixed_bytes),
@@ -151,13 +164,13 @@ module rke_column
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .nullable(column_config.nullable),
-    .descending(column_config.descending),
-    .nulls_last(column_config.nulls_last),
+    .nullable(config_q.nullable),
+    .descending(config_q.descending),
+    .nulls_last(config_q.nulls_last),
     .enable(is_string),
     .advance(advance),
     .chunk_valid0(chunk_valid[0]),
-    .chunk_data0(chunk_data0[CHUNK_BYTES*8-1:0]),
+    .chunk_data0(chunk_data0),
     .chunk_length0(chunk_length0),
     .chunk_zeros0(chunk_zeros0),
     .chunk_kind0(chunk_kind0),

@@ -11,6 +11,7 @@ module rke_column_feed
   input  logic scan_en,
   input  column_config_t column_config,
   input  logic halted,
+  input  logic fixed_wanted,
 
   input  logic feed_valid,
   output logic feed_ready,
@@ -23,7 +24,7 @@ module rke_column_feed
 
   // chunk queue
   output logic [1:0] chunk_valid,
-  output logic [2*CHUNK_BYTES*8-1:0] chunk_data0,
+  output logic [CHUNK_BYTES*8-1:0] chunk_data0,
   output logic [LANES*8-1:0] chunk_head1,
   output logic [$clog2(2*CHUNK_BYTES+1)-1:0] chunk_length0,
   output logic [$clog2(2*CHUNK_BYTES+1)-1:0] chunk_length1,
@@ -32,6 +33,8 @@ module rke_column_feed
   output logic chunk_slice_end0,
   output logic [1:0] chunk_batch_end,
   input  logic [1:0] chunk_pop,
+  input  logic chunk_advance,
+  input  logic [$clog2(LANES)-1:0] chunk_used,
 
   // string validity, handed over whole
   output logic [SLICE_ROWS-1:0] pending_validity,
@@ -65,6 +68,7 @@ module rke_column_feed
   logic slice_bytes_seen;
   logic [SLICE_COUNT_BITS-1:0] slice_count;
   logic expect_validity;
+  logic validity_next;
 
   assign expect_validity = column_config.nullable && !slice_validity_seen;
 
@@ -74,9 +78,22 @@ module rke_column_feed
   logic chunk_ok;
   logic to_queue;
 
-  // String validity waits for the encoder to take the previous bitmap; the slice start is the only
-  // place a validity beat may come, so the stall uses registered state alone.
-  assign feed_ready = !entry_valid[1] && !halted && !(is_string && pending_full && expect_validity);
+  // A validity chunk can only come at the slice start or after the first half of the bitmap, so it
+  // is taken without a queue entry. String validity waits for the encoder to take the previous
+  // bitmap. Fixed-width chunks are taken only when the encoder will reach them within a cycle, so a
+  // beat waits in the ingress slot and not behind a full queue, which keeps the latency budget.
+  assign validity_next = expect_validity || validity_second;
+
+  always_comb begin
+    if (halted) begin
+      feed_ready = 1'b0;
+    end else if (validity_next) begin
+      feed_ready = !(is_string && pending_full);
+    end else begin
+      feed_ready = !entry_valid[1] && (is_string || fixed_wanted);
+    end
+  end
+
   assign accept = feed_valid && feed_ready;
 
   // kind checks
@@ -120,7 +137,8 @@ module rke_column_feed
     end
   end
 
-  assign to_queue = accept && chunk_ok && feed_kind != KIND_VALIDITY;
+  // A chunk that fails its check still loads; the fault halts the partition.
+  assign to_queue = accept && feed_kind != KIND_VALIDITY;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,7 +192,7 @@ module rke_column_feed
     logic load;
     logic gated_clk;
 
-    assign load = accept && chunk_ok && feed_kind == KIND_VALIDITY && validity_chunks == part;
+    assign load = accept && feed_kind == KIND_VALIDITY && validity_chunks == part;
 
     rke_clock_gate u_gate (
       .clk(clk),
@@ -201,7 +219,7 @@ module rke_column_feed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_full <= 1'b0;
-    end else if (accept && chunk_ok && feed_kind == KIND_VALIDITY && feed_beat_end && is_string) begin
+    end else if (accept && feed_kind == KIND_VALIDITY && feed_beat_end && is_string) begin
       pending_full <= 1'b1;
     end else if (pending_take) begin
       pending_full <= 1'b0;
@@ -260,12 +278,19 @@ module rke_column_feed
     end
   end
 
+  // one level of and-or picks the layout
+  logic [4:0] layout;
+
+  assign layout = {is_string, !is_string && width_log2 == 2'd3, !is_string && width_log2 == 2'd2, !is_string && width_log2 == 2'd1, !is_string && width_log2 == 2'd0};
+
   always_comb begin
+    entry_data_in = {{CHUNK_BYTES*8{1'b0}}, feed_data & {CHUNK_BYTES*8{layout[4]}}};
+    for (int log2 = 0; log2 < 4; log2++) begin
+      entry_data_in = entry_data_in | (expanded[log2] & {EXPANDED_BYTES*8{layout[log2]}});
+    end
     if (is_string) begin
-      entry_data_in = {{CHUNK_BYTES*8{1'b0}}, feed_data};
       entry_length_in = LENGTH_BITS'(feed_bytes);
     end else begin
-      entry_data_in = expanded[width_log2];
       entry_length_in = LENGTH_BITS'(row_count) * LENGTH_BITS'((1 << width_log2) + 1);
     end
   end
@@ -275,6 +300,7 @@ module rke_column_feed
   logic load0;
   logic load1;
   logic from_entry1;
+  logic load_input0;
   logic gated_clk0;
   logic gated_clk1;
   logic [EXPANDED_BYTES*8-1:0] data0;
@@ -292,7 +318,8 @@ module rke_column_feed
 
   assign remaining = 2'(entry_valid[0]) + 2'(entry_valid[1]) - chunk_pop;
   assign from_entry1 = chunk_pop == 2'd1 && entry_valid[1];
-  assign load0 = from_entry1 || (to_queue && remaining == 2'd0);
+  assign load_input0 = to_queue && remaining == 2'd0;
+  assign load0 = from_entry1 || load_input0 || chunk_advance;
   assign load1 = to_queue && remaining == 2'd1;
 
   always_ff @(posedge clk) begin
@@ -318,21 +345,26 @@ module rke_column_feed
     .gated_clk(gated_clk1)
   );
 
+  // For fixed-width columns entry 0 is kept aligned to its next unread byte: it moves down a word
+  // after each word, and the second chunk moves in less the bytes that the spanning word took.
   always_ff @(posedge gated_clk0) begin
-    if (from_entry1) begin
-      data0 <= data1;
-      length0 <= length1;
-      zeros0 <= zeros1;
-      kind0 <= kind1;
-      slice_end0 <= slice_end1;
-      batch_end0 <= batch_end1;
-    end else begin
+    if (load_input0) begin
       data0 <= entry_data_in;
       length0 <= entry_length_in;
       zeros0 <= entry_zeros_in;
       kind0 <= feed_kind;
       slice_end0 <= feed_slice_end;
       batch_end0 <= feed_batch_end;
+    end else if (from_entry1) begin
+      data0 <= data1 >> {chunk_used, 3'b000};
+      length0 <= length1 - LENGTH_BITS'(chunk_used);
+      zeros0 <= zeros1;
+      kind0 <= kind1;
+      slice_end0 <= slice_end1;
+      batch_end0 <= batch_end1;
+    end else begin
+      data0 <= data0 >> (LANES * 8);
+      length0 <= length0 - LENGTH_BITS'(LANES);
     end
   end
 
@@ -346,7 +378,7 @@ module rke_column_feed
   end
 
   assign chunk_valid = entry_valid;
-  assign chunk_data0 = data0;
+  assign chunk_data0 = data0[CHUNK_BYTES*8-1:0];
   assign chunk_head1 = data1[LANES*8-1:0];
   assign chunk_length0 = length0;
   assign chunk_length1 = length1;

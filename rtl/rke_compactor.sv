@@ -149,8 +149,9 @@ module rke_compactor
   logic emit_last;
   logic [FILL_BITS-1:0] fill_rest;
   logic append;
-  logic [ACC_BYTES*8-1:0] kept;
-  logic [ACC_BYTES*8-1:0] incoming;
+  logic fits_kept;
+  logic fits_after_word;
+  logic fits;
 
   assign full_word = fill > FILL_BITS'(LANES) || (fill == FILL_BITS'(LANES) && !last_pending);
   assign last_word = last_pending && fill <= FILL_BITS'(LANES);
@@ -170,17 +171,53 @@ module rke_compactor
     end
   end
 
-  assign accept_ok = !run_valid || ((!last_pending || emit_last) && (FILL_BITS+1)'(fill_rest) + (FILL_BITS+1)'(run_bytes) <= (FILL_BITS+1)'(ACC_BYTES));
+  // The room checks for each emit case run beside the emit decision.
+  assign fits_kept = (FILL_BITS+1)'(fill) + (FILL_BITS+1)'(run_bytes) <= (FILL_BITS+1)'(ACC_BYTES);
+  assign fits_after_word = (FILL_BITS+1)'(fill) + (FILL_BITS+1)'(run_bytes) <= (FILL_BITS+1)'(ACC_BYTES + LANES);
+  assign fits = emit_full ? fits_after_word : emit || fits_kept;
+  assign accept_ok = !run_valid || ((!last_pending || emit_last) && fits);
   assign append = advance && run_valid;
-  assign kept = emit_full ? acc_data >> (LANES * 8) : acc_data;
-  assign incoming = {{LANES*8{1'b0}}, run_data} << {fill_rest, 3'b000};
+
+  // The run is placed at the fill pointer and at the pointer less a word, both from registers, and
+  // the word that leaves only picks between them.
+  logic [ACC_BYTES-1:0] below_fill;
+  logic [(ACC_BYTES+LANES)*8-1:0] at_fill;
+  logic [ACC_BYTES*8-1:0] at_fill_less_word;
+  logic [ACC_BYTES*8-1:0] run_padded;
+
+  // the run may pass the end of the buffer by up to a word when a word leaves
+  assign run_padded = {{LANES*8{1'b0}}, run_data};
+  assign at_fill = {{LANES*8{1'b0}}, run_padded} << {fill, 3'b000};
+  assign at_fill_less_word = at_fill[(ACC_BYTES+LANES)*8-1:LANES*8];
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < ACC_BYTES; position++) begin
-      if (append && position >= fill_rest) begin
-        acc_data[position*8 +: 8] <= incoming[position*8 +: 8];
-      end else if (emit_full && position < fill_rest) begin
-        acc_data[position*8 +: 8] <= kept[position*8 +: 8];
+      if (emit_full) begin
+        if (position + LANES < ACC_BYTES && below_fill[(position+LANES)%ACC_BYTES]) begin
+          acc_data[position*8 +: 8] <= acc_data[(position+LANES)*8 % (ACC_BYTES*8) +: 8];
+        end else if (append) begin
+          acc_data[position*8 +: 8] <= at_fill_less_word[position*8 +: 8];
+        end
+      end else if (emit) begin
+        if (append) begin
+          acc_data[position*8 +: 8] <= run_padded[position*8 +: 8];
+        end
+      end else if (!below_fill[position] && append) begin
+        acc_data[position*8 +: 8] <= at_fill[position*8 +: 8];
+      end
+    end
+  end
+
+  logic [FILL_BITS-1:0] fill_next;
+
+  assign fill_next = fill_rest + (append ? FILL_BITS'(run_bytes) : '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      below_fill <= '0;
+    end else begin
+      for (int position = 0; position < ACC_BYTES; position++) begin
+        below_fill[position] <= FILL_BITS'(position) < fill_next;
       end
     end
   end
@@ -191,7 +228,7 @@ module rke_compactor
       last_pending <= 1'b0;
       flag_pending <= 1'b0;
     end else begin
-      fill <= fill_rest + (append ? FILL_BITS'(run_bytes) : '0);
+      fill <= fill_next;
       if (append && run_last) begin
         last_pending <= 1'b1;
         flag_pending <= run_flag;

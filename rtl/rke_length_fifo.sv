@@ -23,7 +23,6 @@ module rke_length_fifo
   // head
   logic [SEGMENT_LENGTH_BITS-1:0] head_length [HEAD_LENGTHS];
   logic [2:0] head_count;
-  logic [2:0] head_after_pop;
   logic pop;
   logic [1:0] push_count;
   logic [SEGMENT_LENGTH_BITS-1:0] push_first;
@@ -49,10 +48,9 @@ module rke_length_fifo
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign pop = len_valid && len_ready;
-  assign head_after_pop = head_count - 3'(pop);
   assign stored = tail - read_pointer;
   assign path_empty = stored == '0 && !read_inflight && !half_valid;
-  assign head_has_room = head_after_pop != 3'(HEAD_LENGTHS);
+  assign head_has_room = head_count != 3'(HEAD_LENGTHS);
 
   assign to_head = in_valid && path_empty && head_has_room;
   assign to_half = in_valid && !to_head && !half_valid;
@@ -111,22 +109,29 @@ module rke_length_fifo
     if (!rst_n) begin
       head_count <= '0;
     end else begin
-      head_count <= head_after_pop + 3'(push_count);
+      head_count <= head_count - 3'(pop) + 3'(push_count);
     end
   end
 
+  // The output's ready only picks between two next states worked out ahead of it.
   for (genvar entry = 0; entry < HEAD_LENGTHS; entry++) begin : g_head
-    logic load_first;
-    logic load_second;
+    logic first_stay;
+    logic second_stay;
 
-    assign load_first = push_count != 2'd0 && head_after_pop == entry;
-    assign load_second = push_count == 2'd2 && head_after_pop + 3'd1 == entry;
+    assign first_stay = push_count != 2'd0 && head_count == entry;
+    assign second_stay = push_count == 2'd2 && head_count + 3'd1 == entry;
 
     if (entry < HEAD_LENGTHS - 1) begin : g_shift
+      logic first_move;
+      logic second_move;
+
+      assign first_move = push_count != 2'd0 && head_count == entry + 1;
+      assign second_move = push_count == 2'd2 && head_count == entry;
+
       always_ff @(posedge clk) begin
-        if (load_first) begin
+        if (pop ? first_move : first_stay) begin
           head_length[entry] <= push_first;
-        end else if (load_second) begin
+        end else if (pop ? second_move : second_stay) begin
           head_length[entry] <= push_second;
         end else if (pop) begin
           head_length[entry] <= head_length[entry+1];
@@ -134,9 +139,9 @@ module rke_length_fifo
       end
     end else begin : g_end
       always_ff @(posedge clk) begin
-        if (load_first) begin
+        if (!pop && first_stay) begin
           head_length[entry] <= push_first;
-        end else if (load_second) begin
+        end else if (!pop && second_stay) begin
           head_length[entry] <= push_second;
         end
       end

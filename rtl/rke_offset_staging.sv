@@ -28,7 +28,6 @@ module rke_offset_staging (
   logic [63:0] read_data;
   logic [63:0] entry [HEAD_WORDS];
   logic [1:0] head_count;
-  logic [1:0] head_after_pop;
   logic push;
   logic [63:0] push_word;
 
@@ -63,23 +62,22 @@ module rke_offset_staging (
   // head
   assign push = to_head || read_inflight;
   assign push_word = read_inflight ? read_data : push_data;
-  assign head_after_pop = head_count - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_count <= '0;
     end else begin
-      head_count <= head_after_pop + 2'(push);
+      head_count <= head_count - 2'(pop) + 2'(push);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push && head_after_pop == 2'd0) begin
+    if (push && head_count == (pop ? 2'd1 : 2'd0)) begin
       entry[0] <= push_word;
     end else if (pop) begin
       entry[0] <= entry[1];
     end
-    if (push && head_after_pop == 2'd1) begin
+    if (push && head_count == (pop ? 2'd2 : 2'd1)) begin
       entry[1] <= push_word;
     end
   end

@@ -2,7 +2,8 @@
 // words whose first entry is the partition's output register. While the SRAM path is empty the words
 // pass straight to the head. Consecutive SRAM words alternate banks, so a streaming write and read
 // meet in one bank only when out of step, and then the write waits one cycle in the write buffer.
-// Only complete words enter the SRAM; partial and last words are sent only while they go to the head.
+// Only complete words enter the SRAM; partial and last words are sent only while they go to the head,
+// which the registered partial_ok promises.
 module rke_segment_buffer
   import rke_pkg::*;
 (
@@ -36,9 +37,9 @@ module rke_segment_buffer
   logic [HEAD_WORDS-1:0] head_last;
   logic [HEAD_WORDS-1:0] head_flag;
   logic [1:0] head_count;
+  logic [1:0] head_count_next;
   logic pop;
   logic push;
-  logic [1:0] push_place;
   logic [WORD_BITS-1:0] push_data;
   logic [SEG_COUNT_BITS-1:0] push_bytes;
   logic push_last;
@@ -46,22 +47,33 @@ module rke_segment_buffer
 
   // SRAM path
   logic [POINTER_BITS-1:0] tail;
+  logic [POINTER_BITS-1:0] tail_next;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_pointer_next;
   logic [POINTER_BITS-1:0] stored;
+  logic [POINTER_BITS-1:0] stored_next;
   logic bypass;
+  logic bypass_next;
   logic nearly_full;
   logic read_inflight;
   logic read_bank;
-  logic buffer_valid;
-  logic buffer_bank;
-  logic [7:0] buffer_row;
-  logic [WORD_BITS-1:0] buffer_data;
-
   logic take;
   logic to_head;
   logic to_sram;
   logic read_issue;
-  logic direct_write;
+
+  // Words for the SRAM wait in a staging register, and one that meets the read in its bank moves on
+  // to the write buffer. The buffered word's bank is never the one read in the next cycle, because
+  // reads advance one word a cycle.
+  logic staged_valid;
+  logic [WORD_BITS-1:0] staged_data;
+  logic [POINTER_BITS-1:0] staged_index;
+  logic staged_write;
+  logic buffer_valid;
+  logic [WORD_BITS-1:0] buffer_data;
+  logic [POINTER_BITS-1:0] buffer_index;
+  logic [1:0] pending;
+
   logic [1:0] bank_read;
   logic [1:0] bank_write;
   logic [7:0] bank_address [2];
@@ -69,35 +81,31 @@ module rke_segment_buffer
   logic [WORD_BITS-1:0] bank_read_data [2];
 
   assign stored = tail - read_pointer;
-  assign bypass = tail == read_pointer && !read_inflight;
+  assign pending = 2'(staged_valid) + 2'(buffer_valid);
   assign in_ready = !nearly_full;
-  assign in_partial_ok = bypass && head_count <= 2'd1;
 
   assign pop = seg_valid && seg_ready;
   assign take = in_valid && !nearly_full;
-  assign to_head = take && bypass && (head_count != 2'd3 || pop);
+  assign to_head = take && bypass && head_count != 2'd3;
   assign to_sram = take && !to_head;
 
   // read ahead into the head
-  assign read_issue = stored != POINTER_BITS'(buffer_valid) && 3'(head_count) + 3'(read_inflight) <= 3'd2;
-
-  // A new word meeting the read in its bank waits in the write buffer; the buffered word's bank is
-  // never the one read in the next cycle, because reads advance one word a cycle.
-  assign direct_write = to_sram && !(read_issue && read_pointer[0] == tail[0]);
+  assign read_issue = stored > POINTER_BITS'(pending) && 3'(head_count) + 3'(read_inflight) <= 3'd2;
+  assign staged_write = staged_valid && !(read_issue && read_pointer[0] == staged_index[0]);
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       bank_read[bank] = read_issue && read_pointer[0] == bank[0];
-      bank_write[bank] = (buffer_valid && buffer_bank == bank[0]) || (direct_write && tail[0] == bank[0]);
-      if (buffer_valid && buffer_bank == bank[0]) begin
-        bank_address[bank] = buffer_row;
+      bank_write[bank] = (buffer_valid && buffer_index[0] == bank[0]) || (staged_write && staged_index[0] == bank[0]);
+      if (buffer_valid && buffer_index[0] == bank[0]) begin
+        bank_address[bank] = buffer_index[POINTER_BITS-1:1];
         bank_write_data[bank] = buffer_data;
-      end else if (bank_write[bank]) begin
-        bank_address[bank] = tail[POINTER_BITS-1:1];
-        bank_write_data[bank] = in_data;
+      end else if (staged_write && staged_index[0] == bank[0]) begin
+        bank_address[bank] = staged_index[POINTER_BITS-1:1];
+        bank_write_data[bank] = staged_data;
       end else begin
         bank_address[bank] = read_pointer[POINTER_BITS-1:1];
-        bank_write_data[bank] = in_data;
+        bank_write_data[bank] = staged_data;
       end
     end
   end
@@ -115,19 +123,31 @@ module rke_segment_buffer
     end
   end
 
+  assign tail_next = tail + POINTER_BITS'(to_sram);
+  assign read_pointer_next = read_pointer + POINTER_BITS'(read_issue);
+  assign stored_next = tail_next - read_pointer_next;
+  assign bypass_next = stored_next == '0 && !read_issue;
+  assign head_count_next = head_count - 2'(pop) + 2'(push);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= '0;
       read_pointer <= '0;
       read_inflight <= 1'b0;
+      staged_valid <= 1'b0;
       buffer_valid <= 1'b0;
       nearly_full <= 1'b0;
+      bypass <= 1'b1;
+      in_partial_ok <= 1'b0;
     end else begin
-      tail <= tail + POINTER_BITS'(to_sram);
-      read_pointer <= read_pointer + POINTER_BITS'(read_issue);
+      tail <= tail_next;
+      read_pointer <= read_pointer_next;
       read_inflight <= read_issue;
-      buffer_valid <= to_sram && !direct_write;
-      nearly_full <= stored + POINTER_BITS'(to_sram) >= POINTER_BITS'(2 ** POINTER_BITS - 3);
+      staged_valid <= to_sram;
+      buffer_valid <= staged_valid && !staged_write;
+      nearly_full <= stored_next >= POINTER_BITS'(2 ** POINTER_BITS - 4);
+      bypass <= bypass_next;
+      in_partial_ok <= bypass_next && head_count_next <= 2'd1;
     end
   end
 
@@ -135,16 +155,18 @@ module rke_segment_buffer
     if (read_issue) begin
       read_bank <= read_pointer[0];
     end
-    if (to_sram && !direct_write) begin
-      buffer_bank <= tail[0];
-      buffer_row <= tail[POINTER_BITS-1:1];
-      buffer_data <= in_data;
+    if (to_sram) begin
+      staged_data <= in_data;
+      staged_index <= tail;
+    end
+    if (staged_valid && !staged_write) begin
+      buffer_data <= staged_data;
+      buffer_index <= staged_index;
     end
   end
 
   // head queue
   assign push = to_head || read_inflight;
-  assign push_place = head_count - 2'(pop);
 
   always_comb begin
     if (read_inflight) begin
@@ -164,27 +186,28 @@ module rke_segment_buffer
     if (!rst_n) begin
       head_count <= '0;
     end else begin
-      head_count <= head_count - 2'(pop) + 2'(push);
+      head_count <= head_count_next;
     end
   end
 
+  // The output's ready only picks between two next states worked out ahead of it.
   for (genvar entry = 0; entry < HEAD_WORDS; entry++) begin : g_head
-    logic load_push;
+    logic load_stay;
 
-    assign load_push = push && push_place == entry;
+    assign load_stay = push && head_count == entry;
 
     if (entry < HEAD_WORDS - 1) begin : g_shift
-      logic load_shift;
+      logic load_move;
 
-      assign load_shift = pop && head_count > entry + 1;
+      assign load_move = push && head_count == entry + 1;
 
       always_ff @(posedge clk) begin
-        if (load_push) begin
+        if (pop ? load_move : load_stay) begin
           head_data[entry] <= push_data;
           head_bytes[entry] <= push_bytes;
           head_last[entry] <= push_last;
           head_flag[entry] <= push_flag;
-        end else if (load_shift) begin
+        end else if (pop) begin
           head_data[entry] <= head_data[entry+1];
           head_bytes[entry] <= head_bytes[entry+1];
           head_last[entry] <= head_last[entry+1];
@@ -193,7 +216,7 @@ module rke_segment_buffer
       end
     end else begin : g_end
       always_ff @(posedge clk) begin
-        if (load_push) begin
+        if (!pop && load_stay) begin
           head_data[entry] <= push_data;
           head_bytes[entry] <= push_bytes;
           head_last[entry] <= push_last;

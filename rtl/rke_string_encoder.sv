@@ -48,6 +48,7 @@ module rke_string_encoder
   localparam int LENGTH_BITS = $clog2(2 * CHUNK_BYTES + 1);
   localparam int OFFSETS_PER_CHUNK = CHUNK_BYTES / 4;
   localparam int HALVES = OFFSETS_PER_CHUNK / 4;
+  localparam int HALF_BITS = HALVES > 1 ? $clog2(HALVES) : 1;
   localparam int ROW_BITS = $clog2(SLICE_ROWS + 1);
   localparam int POINTER_BITS = $clog2(CHUNK_BYTES);
   localparam int SLOTS = 2 * LANES + 3;
@@ -74,7 +75,8 @@ module rke_string_encoder
   logic slice_batch_end;
 
   // offset intake
-  logic [$clog2(HALVES+1)-1:0] half;
+  logic [HALF_BITS-1:0] half;
+  logic [3:0] half_base;
   logic slice_open;
   logic close_pending;
   logic close_batch_end;
@@ -102,12 +104,13 @@ module rke_string_encoder
   logic last_half;
 
   assign chunk_offsets = 4'(chunk_length0 >> 2);
-  assign half_offsets = chunk_offsets - {half, 2'b00} >= 4'd4 ? 3'd4 : 3'(chunk_offsets - {half, 2'b00});
-  assign last_half = chunk_offsets <= {half, 2'b00} + 4'd4;
+  assign half_base = 4'({half, 2'b00});
+  assign half_offsets = chunk_offsets - half_base >= 4'd4 ? 3'd4 : 3'(chunk_offsets - half_base);
+  assign last_half = chunk_offsets <= half_base + 4'd4;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      offset[i] = chunk_data0[(4*half+i)*32 +: 32];
+      offset[i] = chunk_data0[(int'(half_base)+i)*32 +: 32];
     end
     difference[0] = {1'b0, offset[0]} - {1'b0, previous_offset};
     for (int i = 1; i < 4; i++) begin
@@ -129,6 +132,18 @@ module rke_string_encoder
   assign pack_total = 4'(pack_count) + 4'(new_count);
   assign word_complete = pack_total >= 4'd4;
 
+  // new lengths placed after the packed ones, spilling into a second word
+  logic [127:0] placed;
+  logic [63:0] pack_kept;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      pack_kept[lane*16 +: 16] = 3'(lane) < pack_count ? pack[lane] : 16'd0;
+    end
+  end
+
+  assign placed = {64'd0, pack_kept} | ({64'd0, new_length[3], new_length[2], new_length[1], new_length[0]} << {pack_count, 4'b0000});
+
   // an intake step works on one half chunk of offsets
   assign close_step = enable && (close_pending || (bytes_head && slice_open)) && descriptor_count != 2'd2 && (pack_count == '0 || staging_ready);
   assign intake_step = offsets_head && !close_pending && (slice_open || descriptor_count != 2'd2) && (!word_complete || staging_ready);
@@ -141,11 +156,7 @@ module rke_string_encoder
       staging_push = pack_count != '0;
     end else if (intake_step && word_complete) begin
       staging_push = 1'b1;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (3'(lane) >= pack_count) begin
-          staging_word[lane*16 +: 16] = new_length[lane-int'(pack_count)];
-        end
-      end
+      staging_word = placed[63:0];
     end
   end
 
@@ -182,13 +193,7 @@ module rke_string_encoder
         previous_offset <= offset[2'(half_offsets - 3'd1)];
       end
       for (int lane = 0; lane < 4; lane++) begin
-        if (word_complete) begin
-          if (4'(lane) + 4'd4 < pack_total) begin
-            pack[lane] <= new_length[lane+4-int'(pack_count)];
-          end
-        end else if (4'(lane) >= 4'(pack_count) && 4'(lane) < pack_total) begin
-          pack[lane] <= new_length[lane-int'(pack_count)];
-        end
+        pack[lane] <= word_complete ? placed[64+lane*16 +: 16] : placed[lane*16 +: 16];
       end
     end
   end
@@ -470,8 +475,20 @@ module rke_string_encoder
     end
   end
 
-  assign length_valid = advance && window_valid && window_end;
-  assign length_bytes = window_null ? SEGMENT_LENGTH_BITS'(1) : SEGMENT_LENGTH_BITS'(MAX_SEGMENT_BYTES) - SEGMENT_LENGTH_BITS'(room_next);
+  // The length leaves a cycle after its row's last slots, still well ahead of the segment's last byte.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      length_valid <= 1'b0;
+    end else begin
+      length_valid <= advance && window_valid && window_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && window_valid && window_end) begin
+      length_bytes <= window_null ? SEGMENT_LENGTH_BITS'(1) : SEGMENT_LENGTH_BITS'(MAX_SEGMENT_BYTES) - SEGMENT_LENGTH_BITS'(room_next);
+    end
+  end
 
   // slot layout
   always_ff @(posedge clk) begin
