@@ -32,9 +32,9 @@ VIEW_CORNERS := slow fast typical
 COLUMN_VIEWS := $(VIEWS)/$(COLUMN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(COLUMN)_$(corner).lib)
 
 FLOW_SETUP := flow/common/libraries.tcl flow/common/setup.tcl
-FLOORPLAN_SCRIPTS := $(FLOW_SETUP) flow/common/floorplan.tcl flow/common/floorplan_procs.tcl \
+FLOORPLAN_SCRIPTS := $(FLOW_SETUP) flow/common/floorplan.tcl flow/common/helpers.tcl \
   flow/common/pdn.tcl flow/common/reports.tcl flow/common/plan.tcl
-PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/place.tcl flow/common/floorplan_procs.tcl flow/common/reports.tcl
+PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/place.tcl flow/common/helpers.tcl flow/common/reports.tcl
 
 MEASURE = /usr/bin/time -f '%e s, %M kB' -o
 
