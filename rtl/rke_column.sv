@@ -72,7 +72,6 @@ module rke_column
   logic [1:0] fixed_pop;
   logic fixed_wanted;
   logic fixed_advance;
-  logic [$clog2(LANES)-1:0] fixed_used;
   logic string_pop;
   logic [SLICE_ROWS-1:0] pending_validity;
   logic pending_full;
@@ -105,7 +104,6 @@ module rke_column
     .chunk_batch_end(chunk_batch_end),
     .chunk_pop(chunk_pop),
     .chunk_advance(fixed_advance),
-    .chunk_used(fixed_used),
     .pending_validity(pending_validity),
     .pending_full(pending_full),
     .pending_take(pending_take),
@@ -132,7 +130,6 @@ module rke_column
     .chunk_batch_end(chunk_batch_end),
     .chunk_pop(fixed_pop),
     .chunk_advance(fixed_advance),
-    .chunk_used(fixed_used),
     .chunk_wanted(fixed_wanted),
     .word_valid(fixed_valid),
     .word_data(fixed_data),

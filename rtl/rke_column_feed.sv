@@ -34,7 +34,6 @@ module rke_column_feed
   output logic [1:0] chunk_batch_end,
   input  logic [1:0] chunk_pop,
   input  logic chunk_advance,
-  input  logic [$clog2(LANES)-1:0] chunk_used,
 
   // string validity, handed over whole
   output logic [SLICE_ROWS-1:0] pending_validity,
@@ -69,6 +68,7 @@ module rke_column_feed
   logic [SLICE_COUNT_BITS-1:0] slice_count;
   logic expect_validity;
   logic validity_next;
+  logic out_of_reset;
 
   assign expect_validity = column_config.nullable && !slice_validity_seen;
 
@@ -84,8 +84,13 @@ module rke_column_feed
   // beat waits in the ingress slot and not behind a full queue, which keeps the latency budget.
   assign validity_next = expect_validity || validity_second;
 
+  // Nothing is taken while the partition is in reset, nor in the first cycle after.
+  always_ff @(posedge clk) begin
+    out_of_reset <= rst_n;
+  end
+
   always_comb begin
-    if (halted) begin
+    if (halted || !out_of_reset) begin
       feed_ready = 1'b0;
     end else if (validity_next) begin
       feed_ready = !(is_string && pending_full);
@@ -155,7 +160,7 @@ module rke_column_feed
       slice_data_seen <= 1'b0;
       slice_bytes_seen <= 1'b0;
       slice_count <= '0;
-    end else if (accept && chunk_ok) begin
+    end else if (accept) begin
       if (feed_slice_end) begin
         slice_validity_seen <= 1'b0;
         slice_data_seen <= 1'b0;
@@ -194,14 +199,14 @@ module rke_column_feed
 
     assign load = accept && feed_kind == KIND_VALIDITY && validity_chunks == part;
 
+    logic [VALIDITY_PART_BITS-1:0] bits;
+
     rke_clock_gate u_gate (
       .clk(clk),
       .enable(load || validity_shift),
       .scan_en(scan_en),
       .gated_clk(gated_clk)
     );
-
-    logic [VALIDITY_PART_BITS-1:0] bits;
 
     always_ff @(posedge gated_clk) begin
       if (load) begin
@@ -301,6 +306,7 @@ module rke_column_feed
   logic load1;
   logic from_entry1;
   logic load_input0;
+  logic [$clog2(LANES)-1:0] chunk_used;
   logic gated_clk0;
   logic gated_clk1;
   logic [EXPANDED_BYTES*8-1:0] data0;
@@ -317,6 +323,10 @@ module rke_column_feed
   logic batch_end1;
 
   assign remaining = 2'(entry_valid[0]) + 2'(entry_valid[1]) - chunk_pop;
+
+  // A fixed-width word that runs into the second chunk takes what the first lacks of a word, so the
+  // second chunk moves in less that many bytes (none after a batch's last chunk, or for strings).
+  assign chunk_used = is_string || batch_end0 ? '0 : $clog2(LANES)'(LENGTH_BITS'(LANES) - length0);
   assign from_entry1 = chunk_pop == 2'd1 && entry_valid[1];
   assign load_input0 = to_queue && remaining == 2'd0;
   assign load0 = from_entry1 || load_input0 || chunk_advance;

@@ -16,7 +16,6 @@ module rke_fixed_encoder
   input  logic [1:0] chunk_batch_end,
   output logic [1:0] chunk_pop,
   output logic chunk_advance,
-  output logic [$clog2(LANES)-1:0] chunk_used,
   output logic chunk_wanted,
 
   output logic word_valid,
@@ -81,7 +80,6 @@ module rke_fixed_encoder
   end
 
   assign chunk_advance = produce && full_from_first && rest != LENGTH_BITS'(LANES);
-  assign chunk_used = produce && span && !next_done ? $clog2(LANES)'(from_next) : '0;
 
   // word from the two chunks
   logic [LANES*8-1:0] second_part;

@@ -50,7 +50,6 @@ module rke_segment_buffer
   logic [POINTER_BITS-1:0] tail_next;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] read_pointer_next;
-  logic [POINTER_BITS-1:0] stored;
   logic [POINTER_BITS-1:0] stored_next;
   logic bypass;
   logic bypass_next;
@@ -72,7 +71,8 @@ module rke_segment_buffer
   logic buffer_valid;
   logic [WORD_BITS-1:0] buffer_data;
   logic [POINTER_BITS-1:0] buffer_index;
-  logic [1:0] pending;
+  logic [1:0] pending_next;
+  logic readable;
 
   logic [1:0] bank_read;
   logic [1:0] bank_write;
@@ -80,8 +80,6 @@ module rke_segment_buffer
   logic [WORD_BITS-1:0] bank_write_data [2];
   logic [WORD_BITS-1:0] bank_read_data [2];
 
-  assign stored = tail - read_pointer;
-  assign pending = 2'(staged_valid) + 2'(buffer_valid);
   assign in_ready = !nearly_full;
 
   assign pop = seg_valid && seg_ready;
@@ -90,7 +88,7 @@ module rke_segment_buffer
   assign to_sram = take && !to_head;
 
   // read ahead into the head
-  assign read_issue = stored > POINTER_BITS'(pending) && 3'(head_count) + 3'(read_inflight) <= 3'd2;
+  assign read_issue = readable && 3'(head_count) + 3'(read_inflight) <= 3'd2;
   assign staged_write = staged_valid && !(read_issue && read_pointer[0] == staged_index[0]);
 
   always_comb begin
@@ -127,6 +125,7 @@ module rke_segment_buffer
   assign read_pointer_next = read_pointer + POINTER_BITS'(read_issue);
   assign stored_next = tail_next - read_pointer_next;
   assign bypass_next = stored_next == '0 && !read_issue;
+  assign pending_next = 2'(to_sram) + 2'(staged_valid && !staged_write);
   assign head_count_next = head_count - 2'(pop) + 2'(push);
 
   always_ff @(posedge clk) begin
@@ -139,6 +138,7 @@ module rke_segment_buffer
       nearly_full <= 1'b0;
       bypass <= 1'b1;
       in_partial_ok <= 1'b0;
+      readable <= 1'b0;
     end else begin
       tail <= tail_next;
       read_pointer <= read_pointer_next;
@@ -148,6 +148,7 @@ module rke_segment_buffer
       nearly_full <= stored_next >= POINTER_BITS'(2 ** POINTER_BITS - 4);
       bypass <= bypass_next;
       in_partial_ok <= bypass_next && head_count_next <= 2'd1;
+      readable <= stored_next > POINTER_BITS'(pending_next);
     end
   end
 

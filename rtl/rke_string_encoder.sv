@@ -129,7 +129,15 @@ module rke_string_encoder
     new_count = 3'(length_present[0]) + 3'(length_present[1]) + 3'(length_present[2]) + 3'(length_present[3]);
   end
 
-  assign pack_total = 4'(pack_count) + 4'(new_count);
+  // lengths of one half chunk, registered ahead of packing
+  logic lengths_ready;
+  logic [15:0] ready_length [4];
+  logic [2:0] ready_count;
+  logic ready_close;
+  logic ready_batch_end;
+  logic pack_step;
+
+  assign pack_total = 4'(pack_count) + 4'(ready_count);
   assign word_complete = pack_total >= 4'd4;
 
   // new lengths placed after the packed ones, spilling into a second word
@@ -142,11 +150,13 @@ module rke_string_encoder
     end
   end
 
-  assign placed = {64'd0, pack_kept} | ({64'd0, new_length[3], new_length[2], new_length[1], new_length[0]} << {pack_count, 4'b0000});
+  assign placed = {64'd0, pack_kept} | ({64'd0, ready_length[3], ready_length[2], ready_length[1], ready_length[0]} << {pack_count, 4'b0000});
 
-  // an intake step works on one half chunk of offsets
-  assign close_step = enable && (close_pending || (bytes_head && slice_open)) && descriptor_count != 2'd2 && (pack_count == '0 || staging_ready);
-  assign intake_step = offsets_head && !close_pending && (slice_open || descriptor_count != 2'd2) && (!word_complete || staging_ready);
+  // An intake step takes one half chunk of offsets, and a pack step adds its lengths to the word.
+  // A slice closes with its last word, partial or not, and its descriptor.
+  assign pack_step = lengths_ready && !close_pending && (!word_complete || staging_ready);
+  assign close_step = enable && (close_pending || (bytes_head && slice_open && !lengths_ready)) && descriptor_count != 2'd2 && (pack_count == '0 || staging_ready);
+  assign intake_step = offsets_head && !close_pending && !(lengths_ready && ready_close) && (!lengths_ready || pack_step) && (slice_open || descriptor_count != 2'd2);
   assign intake_pop = intake_step && last_half;
 
   always_comb begin
@@ -154,7 +164,7 @@ module rke_string_encoder
     staging_word = {pack[3], pack[2], pack[1], pack[0]};
     if (close_step) begin
       staging_push = pack_count != '0;
-    end else if (intake_step && word_complete) begin
+    end else if (pack_step && word_complete) begin
       staging_push = 1'b1;
       staging_word = placed[63:0];
     end
@@ -164,26 +174,25 @@ module rke_string_encoder
     if (!rst_n) begin
       half <= '0;
       slice_open <= 1'b0;
-      close_pending <= 1'b0;
-      close_batch_end <= 1'b0;
       have_previous <= 1'b0;
-      pack_count <= '0;
       intake_rows <= '0;
-    end else if (close_step) begin
-      slice_open <= 1'b0;
-      close_pending <= 1'b0;
-      close_batch_end <= 1'b0;
-      have_previous <= 1'b0;
-      pack_count <= '0;
-      intake_rows <= '0;
-    end else if (intake_step) begin
-      half <= last_half ? '0 : half + 1'b1;
-      slice_open <= 1'b1;
-      close_pending <= last_half && chunk_slice_end0;
-      close_batch_end <= chunk_batch_end0;
-      have_previous <= have_previous || half_offsets != '0;
-      pack_count <= word_complete ? 3'(pack_total - 4'd4) : 3'(pack_total);
-      intake_rows <= intake_rows + ROW_BITS'(new_count);
+      lengths_ready <= 1'b0;
+    end else begin
+      if (close_step) begin
+        slice_open <= 1'b0;
+        have_previous <= 1'b0;
+        intake_rows <= '0;
+      end else if (intake_step) begin
+        half <= last_half ? '0 : half + 1'b1;
+        slice_open <= 1'b1;
+        have_previous <= have_previous || half_offsets != '0;
+        intake_rows <= intake_rows + ROW_BITS'(new_count);
+      end
+      if (intake_step) begin
+        lengths_ready <= 1'b1;
+      end else if (pack_step) begin
+        lengths_ready <= 1'b0;
+      end
     end
   end
 
@@ -192,6 +201,31 @@ module rke_string_encoder
       if (half_offsets != '0) begin
         previous_offset <= offset[2'(half_offsets - 3'd1)];
       end
+      ready_length <= new_length;
+      ready_count <= new_count;
+      ready_close <= last_half && chunk_slice_end0;
+      ready_batch_end <= chunk_batch_end0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_pending <= 1'b0;
+      close_batch_end <= 1'b0;
+      pack_count <= '0;
+    end else if (close_step) begin
+      close_pending <= 1'b0;
+      close_batch_end <= 1'b0;
+      pack_count <= '0;
+    end else if (pack_step) begin
+      close_pending <= ready_close;
+      close_batch_end <= ready_batch_end;
+      pack_count <= word_complete ? 3'(pack_total - 4'd4) : 3'(pack_total);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pack_step) begin
       for (int lane = 0; lane < 4; lane++) begin
         pack[lane] <= word_complete ? placed[64+lane*16 +: 16] : placed[lane*16 +: 16];
       end
