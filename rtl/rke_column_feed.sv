@@ -68,6 +68,7 @@ module rke_column_feed
   logic [SLICE_COUNT_BITS-1:0] slice_count;
   logic expect_validity;
   logic validity_next;
+  logic validity_second;
   logic out_of_reset;
 
   assign expect_validity = column_config.nullable && !slice_validity_seen;
@@ -104,7 +105,6 @@ module rke_column_feed
   // kind checks
   logic [SLICE_COUNT_BITS-1:0] chunk_count;
   logic width_fault;
-  logic validity_second;
 
   assign validity_second = validity_chunks != '0;
 
