@@ -483,7 +483,7 @@ module rke_string_encoder
     expanded_count = '0;
     for (int i = 0; i < LANES; i++) begin
       expanded_end[i] = prefix[4][i];
-      taken[i] = 5'(i) < window_take && !window_null;
+      taken[i] = SEG_COUNT_BITS'(i) < window_take && !window_null;
       accepted[i] = taken[i] && row_open && (row_room[ROOM_BITS-1:6] != '0 || expanded_end[i] <= row_room[5:0]);
     end
     for (int i = 0; i < LANES; i++) begin
