@@ -198,6 +198,8 @@ module rke_column
   rke_compactor u_compactor (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .enable(is_string),
     .advance(advance),
     .accept_ok(compactor_ok),
     .in_valid(slot_valid),

@@ -8,6 +8,8 @@ module rke_compactor
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
+  input  logic enable,
   input  logic advance,
   output logic accept_ok,
 
@@ -31,6 +33,16 @@ module rke_compactor
   localparam int LEVELS = $clog2(SLOTS);
   localparam int ACC_BYTES = LANES + SLOTS;
   localparam int FILL_BITS = $clog2(ACC_BYTES + 1);
+
+  // clock only in a string column, and in reset
+  logic pipeline_clk;
+
+  rke_clock_gate u_pipeline_gate (
+    .clk(clk),
+    .enable(enable || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(pipeline_clk)
+  );
 
   // empty slots below each slot
   logic [SLOT_BITS-1:0] prefix [LEVELS+1][SLOTS];
@@ -63,7 +75,7 @@ module rke_compactor
   logic count_last;
   logic count_flag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       count_valid <= 1'b0;
     end else if (advance) begin
@@ -71,7 +83,7 @@ module rke_compactor
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance && in_valid) begin
       count_slots <= in_slots;
       count_mask <= in_mask;
@@ -117,7 +129,7 @@ module rke_compactor
   logic run_last;
   logic run_flag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       run_valid <= 1'b0;
     end else if (advance) begin
@@ -125,7 +137,7 @@ module rke_compactor
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance && count_valid) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         run_data[slot*8 +: 8] <= network_data[LEVELS][slot];
@@ -190,7 +202,7 @@ module rke_compactor
   assign at_fill = {{LANES*8{1'b0}}, run_padded} << {fill, 3'b000};
   assign at_fill_less_word = at_fill[(ACC_BYTES+LANES)*8-1:LANES*8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     for (int position = 0; position < ACC_BYTES; position++) begin
       if (emit_full) begin
         if (position + LANES < ACC_BYTES && below_fill[(position+LANES)%ACC_BYTES]) begin
@@ -212,7 +224,7 @@ module rke_compactor
 
   assign fill_next = fill_rest + (append ? FILL_BITS'(run_bytes) : '0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       below_fill <= '0;
     end else begin
@@ -222,7 +234,7 @@ module rke_compactor
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       fill <= '0;
       last_pending <= 1'b0;

@@ -3,6 +3,7 @@
 // port first, and a write then waits.
 module rke_offset_staging (
   input  logic clk,
+  input  logic sram_clk,
   input  logic rst_n,
 
   input  logic push_valid,
@@ -39,7 +40,7 @@ module rke_offset_staging (
   assign write = push_valid && push_ready && !bypass;
 
   rke_sram_256x64 u_sram (
-    .clk(clk),
+    .clk(sram_clk),
     .enable(write || read_issue),
     .write(write),
     .address(write ? tail[POINTER_BITS-2:0] : read_pointer[POINTER_BITS-2:0]),

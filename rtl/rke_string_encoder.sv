@@ -56,6 +56,17 @@ module rke_string_encoder
   localparam int ROOM_BITS = 12;
   localparam logic [ROOM_BITS-1:0] ROW_ROOM = ROOM_BITS'(MAX_SEGMENT_BYTES - 3);
 
+  // The string pipeline's clock runs only in a string column, and in reset. The staging SRAM keeps
+  // the free-running clock.
+  logic pipeline_clk;
+
+  rke_clock_gate u_pipeline_gate (
+    .clk(clk),
+    .enable(enable || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(pipeline_clk)
+  );
+
   logic offsets_head;
   logic bytes_head;
   logic lengths_valid;
@@ -170,7 +181,7 @@ module rke_string_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       half <= '0;
       slice_open <= 1'b0;
@@ -196,7 +207,7 @@ module rke_string_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (intake_step) begin
       if (half_offsets != '0) begin
         previous_offset <= offset[2'(half_offsets - 3'd1)];
@@ -208,7 +219,7 @@ module rke_string_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       close_pending <= 1'b0;
       close_batch_end <= 1'b0;
@@ -224,7 +235,7 @@ module rke_string_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (pack_step) begin
       for (int lane = 0; lane < 4; lane++) begin
         pack[lane] <= word_complete ? placed[64+lane*16 +: 16] : placed[lane*16 +: 16];
@@ -236,7 +247,7 @@ module rke_string_encoder
   assign slice_rows = intake_rows;
   assign slice_batch_end = close_pending && close_batch_end;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       fault_offsets <= 1'b0;
       fault_long_string <= 1'b0;
@@ -256,7 +267,8 @@ module rke_string_encoder
   end
 
   rke_offset_staging u_staging (
-    .clk(clk),
+    .clk(pipeline_clk),
+    .sram_clk(clk),
     .rst_n(rst_n),
     .push_valid(staging_push),
     .push_ready(staging_ready),
@@ -266,7 +278,7 @@ module rke_string_encoder
     .pop(lengths_pop)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       descriptor_count <= '0;
     end else begin
@@ -274,7 +286,7 @@ module rke_string_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (descriptor_pop) begin
       descriptor_rows[0] <= descriptor_rows[1];
       descriptor_batch_end[0] <= descriptor_batch_end[1];
@@ -355,7 +367,7 @@ module rke_string_encoder
   assign descriptor_pop = advance && slice_done;
   assign validity_shift = advance && row_end && nullable;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       validity_loaded <= 1'b0;
       row_active <= 1'b0;
@@ -412,7 +424,7 @@ module rke_string_encoder
   assign window_shifted = WINDOW_BITS'(chunk_data0 >> {byte_pointer, 3'b000});
   assign zeros_shifted = LANES'(chunk_zeros0 >> byte_pointer);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
     end else if (advance) begin
@@ -420,7 +432,7 @@ module rke_string_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       window_data <= window_shifted;
       window_zeros <= zeros_shifted;
@@ -497,7 +509,7 @@ module rke_string_encoder
 
   assign room_next = row_room - ROOM_BITS'(expanded_count);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       room <= ROW_ROOM;
       row_cut <= 1'b0;
@@ -510,7 +522,7 @@ module rke_string_encoder
   end
 
   // The length leaves a cycle after its row's last slots, still well ahead of the segment's last byte.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       length_valid <= 1'b0;
     end else begin
@@ -518,14 +530,14 @@ module rke_string_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance && window_valid && window_end) begin
       length_bytes <= window_null ? SEGMENT_LENGTH_BITS'(1) : SEGMENT_LENGTH_BITS'(MAX_SEGMENT_BYTES) - SEGMENT_LENGTH_BITS'(room_next);
     end
   end
 
   // slot layout
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
     end else if (advance) begin
@@ -533,7 +545,7 @@ module rke_string_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       slot_data[7:0] <= marker;
       slot_mask[0] <= window_start;
