@@ -53,6 +53,13 @@ module rke_column
     config_q <= column_config;
   end
 
+  // a copy with a single reader keeps the feed's ready off the wide fan-out of the column type
+  logic ready_string;
+
+  always_ff @(posedge clk) begin
+    ready_string <= type_is_string(column_config.column_type);
+  end
+
   assign is_string = type_is_string(config_q.column_type);
 
   // scan chains are stitched at insertion
@@ -84,6 +91,7 @@ module rke_column
     .scan_en(scan_en),
     .column_config(config_q),
     .halted(halted),
+    .ready_string(ready_string),
     .fixed_wanted(fixed_wanted),
     .feed_valid(feed_valid),
     .feed_ready(feed_ready),

@@ -11,6 +11,7 @@ module rke_column_feed
   input  logic scan_en,
   input  column_config_t column_config,
   input  logic halted,
+  input  logic ready_string,
   input  logic fixed_wanted,
 
   input  logic feed_valid,
@@ -94,9 +95,9 @@ module rke_column_feed
     if (halted || !out_of_reset) begin
       feed_ready = 1'b0;
     end else if (validity_next) begin
-      feed_ready = !(is_string && pending_full);
+      feed_ready = !(ready_string && pending_full);
     end else begin
-      feed_ready = !entry_valid[1] && (is_string || fixed_wanted);
+      feed_ready = !entry_valid[1] && (ready_string || fixed_wanted);
     end
   end
 
@@ -104,23 +105,74 @@ module rke_column_feed
 
   // kind checks
   logic [SLICE_COUNT_BITS-1:0] chunk_count;
-  logic width_fault;
 
   assign validity_second = validity_chunks != '0;
 
   always_comb begin
     chunk_count = '0;
-    width_fault = 1'b0;
     if (feed_kind == KIND_OFFSETS) begin
       chunk_count = SLICE_COUNT_BITS'(feed_bytes >> 2);
-      width_fault = feed_bytes[1:0] != 2'b00;
     end else if (feed_kind == KIND_VALUES) begin
       chunk_count = SLICE_COUNT_BITS'(feed_bytes >> width_log2);
+    end
+  end
+
+  // A chunk that fails its check still loads; the fault halts the partition.
+  assign to_queue = accept && feed_kind != KIND_VALIDITY;
+
+  // The check of a chunk runs a cycle after it is taken, on a copy of the chunk's fields and of
+  // the slice position it met.
+  logic check_valid;
+  logic [1:0] check_kind;
+  logic [CHUNK_COUNT_BITS-1:0] check_bytes;
+  logic check_beat_end;
+  logic check_slice_end;
+  logic check_expect_validity;
+  logic [$clog2(VALIDITY_CHUNKS+1)-1:0] check_validity_chunks;
+  logic check_data_seen;
+  logic check_bytes_seen;
+  logic [SLICE_COUNT_BITS-1:0] check_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      fault_kind <= 1'b0;
+    end else begin
+      check_valid <= accept;
+      fault_kind <= check_valid && !chunk_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      check_kind <= feed_kind;
+      check_bytes <= feed_bytes;
+      check_beat_end <= feed_beat_end;
+      check_slice_end <= feed_slice_end;
+      check_expect_validity <= expect_validity;
+      check_validity_chunks <= validity_chunks;
+      check_data_seen <= slice_data_seen;
+      check_bytes_seen <= slice_bytes_seen;
+      check_count <= slice_count;
+    end
+  end
+
+  logic [SLICE_COUNT_BITS-1:0] check_chunk_count;
+  logic check_width_fault;
+
+  always_comb begin
+    check_chunk_count = '0;
+    check_width_fault = 1'b0;
+    if (check_kind == KIND_OFFSETS) begin
+      check_chunk_count = SLICE_COUNT_BITS'(check_bytes >> 2);
+      check_width_fault = check_bytes[1:0] != 2'b00;
+    end else if (check_kind == KIND_VALUES) begin
+      check_chunk_count = SLICE_COUNT_BITS'(check_bytes >> width_log2);
       case (width_log2)
-        2'd1: width_fault = feed_bytes[0];
-        2'd2: width_fault = feed_bytes[1:0] != 2'b00;
-        2'd3: width_fault = feed_bytes[2:0] != 3'b000;
-        default: width_fault = 1'b0;
+        2'd1: check_width_fault = check_bytes[0];
+        2'd2: check_width_fault = check_bytes[1:0] != 2'b00;
+        2'd3: check_width_fault = check_bytes[2:0] != 3'b000;
+        default: check_width_fault = 1'b0;
       endcase
     end
   end
@@ -129,27 +181,16 @@ module rke_column_feed
     chunk_ok = 1'b0;
     if (!column_config.enable) begin
       chunk_ok = 1'b0;
-    end else if (validity_second) begin
-      chunk_ok = feed_kind == KIND_VALIDITY && !feed_slice_end;
-      chunk_ok = chunk_ok && feed_beat_end == (int'(validity_chunks) == VALIDITY_CHUNKS - 1);
+    end else if (check_validity_chunks != '0) begin
+      chunk_ok = check_kind == KIND_VALIDITY && !check_slice_end;
+      chunk_ok = chunk_ok && check_beat_end == (int'(check_validity_chunks) == VALIDITY_CHUNKS - 1);
     end else begin
-      case (feed_kind)
-        KIND_VALIDITY: chunk_ok = expect_validity && !slice_data_seen && !feed_beat_end && !feed_slice_end;
-        KIND_VALUES: chunk_ok = !is_string && !expect_validity && !width_fault && slice_count + chunk_count <= SLICE_COUNT_BITS'(SLICE_ROWS);
-        KIND_OFFSETS: chunk_ok = is_string && !expect_validity && !slice_bytes_seen && !width_fault && slice_count + chunk_count <= SLICE_COUNT_BITS'(SLICE_ROWS + 1);
-        default: chunk_ok = is_string && slice_data_seen;
+      case (check_kind)
+        KIND_VALIDITY: chunk_ok = check_expect_validity && !check_data_seen && !check_beat_end && !check_slice_end;
+        KIND_VALUES: chunk_ok = !is_string && !check_expect_validity && !check_width_fault && check_count + check_chunk_count <= SLICE_COUNT_BITS'(SLICE_ROWS);
+        KIND_OFFSETS: chunk_ok = is_string && !check_expect_validity && !check_bytes_seen && !check_width_fault && check_count + check_chunk_count <= SLICE_COUNT_BITS'(SLICE_ROWS + 1);
+        default: chunk_ok = is_string && check_data_seen;
       endcase
-    end
-  end
-
-  // A chunk that fails its check still loads; the fault halts the partition.
-  assign to_queue = accept && feed_kind != KIND_VALIDITY;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fault_kind <= 1'b0;
-    end else begin
-      fault_kind <= accept && !chunk_ok;
     end
   end
 
@@ -302,12 +343,10 @@ module rke_column_feed
 
   // queue
   logic [1:0] remaining;
-  logic load0;
-  logic load1;
+  logic arrive1;
   logic from_entry1;
   logic load_input0;
   logic [$clog2(LANES)-1:0] chunk_used;
-  logic gated_clk0;
   logic gated_clk1;
   logic [EXPANDED_BYTES*8-1:0] data0;
   logic [EXPANDED_BYTES*8-1:0] data1;
@@ -329,8 +368,7 @@ module rke_column_feed
   assign chunk_used = is_string || batch_end0 ? '0 : $clog2(LANES)'(LENGTH_BITS'(LANES) - length0);
   assign from_entry1 = chunk_pop == 2'd1 && entry_valid[1];
   assign load_input0 = to_queue && remaining == 2'd0;
-  assign load0 = from_entry1 || load_input0 || chunk_advance;
-  assign load1 = to_queue && remaining == 2'd1;
+  assign arrive1 = to_queue && entry_valid[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,23 +379,19 @@ module rke_column_feed
     end
   end
 
-  rke_clock_gate u_gate0 (
-    .clk(clk),
-    .enable(load0),
-    .scan_en(scan_en),
-    .gated_clk(gated_clk0)
-  );
-
+  // Entry 1 only ever loads a new chunk, and one that arrives while entry 0 is busy opens its clock
+  // gate; it also loads when entry 0 takes that chunk instead, which is harmless as entry 1 stays
+  // empty. Entry 0 moves on nearly every cycle of a fixed-width column and takes plain enables.
   rke_clock_gate u_gate1 (
     .clk(clk),
-    .enable(load1),
+    .enable(arrive1),
     .scan_en(scan_en),
     .gated_clk(gated_clk1)
   );
 
   // For fixed-width columns entry 0 is kept aligned to its next unread byte: it moves down a word
   // after each word, and the second chunk moves in less the bytes that the spanning word took.
-  always_ff @(posedge gated_clk0) begin
+  always_ff @(posedge clk) begin
     if (load_input0) begin
       data0 <= entry_data_in;
       length0 <= entry_length_in;
@@ -372,7 +406,7 @@ module rke_column_feed
       kind0 <= kind1;
       slice_end0 <= slice_end1;
       batch_end0 <= batch_end1;
-    end else begin
+    end else if (chunk_advance) begin
       data0 <= data0 >> (LANES * 8);
       length0 <= length0 - LENGTH_BITS'(LANES);
     end

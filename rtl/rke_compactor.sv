@@ -1,7 +1,7 @@
 // The compactor packs the escape stage's slots (marker, each data byte with its escape slot, the
-// terminator) into a contiguous byte run. The first stage counts the empty slots below each slot, the
-// second moves every byte down by that count, one power of two at a time, and the third appends the
-// run at the fill pointer and sends LANES-byte words. Only the fill pointer is a one-cycle loop; the
+// terminator) into a contiguous byte run. The first two stages count the empty slots below each slot
+// (within groups of eight, then across groups), the third moves every byte down by that count, one
+// power of two at a time, and the last appends the run at the fill pointer and sends LANES-byte words. Only the fill pointer is a one-cycle loop; the
 // shift amount of the append is that pointer less the word that leaves.
 module rke_compactor
   import rke_pkg::*;
@@ -33,6 +33,7 @@ module rke_compactor
   localparam int LEVELS = $clog2(SLOTS);
   localparam int ACC_BYTES = LANES + SLOTS;
   localparam int FILL_BITS = $clog2(ACC_BYTES + 1);
+  localparam int GROUPS = (SLOTS + 7) / 8;
 
   // clock only in a string column, and in reset
   logic pipeline_clk;
@@ -44,25 +45,61 @@ module rke_compactor
     .gated_clk(pipeline_clk)
   );
 
-  // empty slots below each slot
-  logic [SLOT_BITS-1:0] prefix [LEVELS+1][SLOTS];
-  logic [SLOT_BITS-1:0] displacement [SLOTS];
+  // empty slots below each slot within its group of eight, and each group's empty slots
+  logic [3:0] group_below [SLOTS];
+  logic [3:0] group_total [GROUPS];
 
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      prefix[0][slot] = SLOT_BITS'(!in_mask[slot]);
-    end
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (slot >= (1 << level)) begin
-          prefix[level+1][slot] = prefix[level][slot] + prefix[level][slot-(1<<level)];
-        end else begin
-          prefix[level+1][slot] = prefix[level][slot];
+    for (int group = 0; group < GROUPS; group++) begin
+      group_total[group] = '0;
+      for (int place = 0; place < 8; place++) begin
+        if (group * 8 + place < SLOTS) begin
+          group_below[group*8+place] = group_total[group];
+          group_total[group] = group_total[group] + 4'(!in_mask[group*8+place]);
         end
       end
     end
+  end
+
+  // group stage
+  logic group_valid;
+  logic [SLOTS*8-1:0] group_slots;
+  logic [SLOTS-1:0] group_mask;
+  logic [3:0] group_below_q [SLOTS];
+  logic [3:0] group_total_q [GROUPS];
+  logic group_last;
+  logic group_flag;
+
+  always_ff @(posedge pipeline_clk) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else if (advance) begin
+      group_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    if (advance && in_valid) begin
+      group_slots <= in_slots;
+      group_mask <= in_mask;
+      group_below_q <= group_below;
+      group_total_q <= group_total;
+      group_last <= in_last;
+      group_flag <= in_flag;
+    end
+  end
+
+  // each group's base, added to the count within the group
+  logic [SLOT_BITS-1:0] group_base [GROUPS+1];
+  logic [SLOT_BITS-1:0] displacement [SLOTS];
+
+  always_comb begin
+    group_base[0] = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_base[group+1] = group_base[group] + SLOT_BITS'(group_total_q[group]);
+    end
     for (int slot = 0; slot < SLOTS; slot++) begin
-      displacement[slot] = prefix[LEVELS][slot] - SLOT_BITS'(!in_mask[slot]);
+      displacement[slot] = group_base[slot/8] + SLOT_BITS'(group_below_q[slot]);
     end
   end
 
@@ -79,18 +116,18 @@ module rke_compactor
     if (!rst_n) begin
       count_valid <= 1'b0;
     end else if (advance) begin
-      count_valid <= in_valid;
+      count_valid <= group_valid;
     end
   end
 
   always_ff @(posedge pipeline_clk) begin
-    if (advance && in_valid) begin
-      count_slots <= in_slots;
-      count_mask <= in_mask;
+    if (advance && group_valid) begin
+      count_slots <= group_slots;
+      count_mask <= group_mask;
       count_shift <= displacement;
-      count_bytes <= SLOT_BITS'(SLOTS) - prefix[LEVELS][SLOTS-1];
-      count_last <= in_last;
-      count_flag <= in_flag;
+      count_bytes <= SLOT_BITS'(SLOTS) - group_base[GROUPS];
+      count_last <= group_last;
+      count_flag <= group_flag;
     end
   end
 

@@ -72,7 +72,6 @@ module rke_segment_buffer
   logic [WORD_BITS-1:0] buffer_data;
   logic [POINTER_BITS-1:0] buffer_index;
   logic [1:0] pending_next;
-  logic readable;
 
   logic [1:0] bank_read;
   logic [1:0] bank_write;
@@ -87,8 +86,7 @@ module rke_segment_buffer
   assign to_head = take && bypass && head_count != 2'd3;
   assign to_sram = take && !to_head;
 
-  // read ahead into the head
-  assign read_issue = readable && 3'(head_count) + 3'(read_inflight) <= 3'd2;
+  // The read ahead into the head is decided a cycle early, so the bank address comes from a register.
   assign staged_write = staged_valid && !(read_issue && read_pointer[0] == staged_index[0]);
 
   always_comb begin
@@ -138,7 +136,7 @@ module rke_segment_buffer
       nearly_full <= 1'b0;
       bypass <= 1'b1;
       in_partial_ok <= 1'b0;
-      readable <= 1'b0;
+      read_issue <= 1'b0;
     end else begin
       tail <= tail_next;
       read_pointer <= read_pointer_next;
@@ -148,7 +146,7 @@ module rke_segment_buffer
       nearly_full <= stored_next >= POINTER_BITS'(2 ** POINTER_BITS - 4);
       bypass <= bypass_next;
       in_partial_ok <= bypass_next && head_count_next <= 2'd1;
-      readable <= stored_next > POINTER_BITS'(pending_next);
+      read_issue <= stored_next > POINTER_BITS'(pending_next) && 3'(head_count_next) + 3'(read_issue) <= 3'd2;
     end
   end
 

@@ -119,13 +119,26 @@ module rke_string_encoder
   assign half_offsets = chunk_offsets - half_base >= 4'd4 ? 3'd4 : 3'(chunk_offsets - half_base);
   assign last_half = chunk_offsets <= half_base + 4'd4;
 
+  // Differences are worked out for the whole chunk from its register and then picked by half.
+  logic [32:0] inner_difference [1:OFFSETS_PER_CHUNK-1];
+  logic [32:0] lead_difference [HALVES];
+
+  always_comb begin
+    for (int j = 1; j < OFFSETS_PER_CHUNK; j++) begin
+      inner_difference[j] = {1'b0, chunk_data0[j*32 +: 32]} - {1'b0, chunk_data0[(j-1)*32 +: 32]};
+    end
+    for (int h = 0; h < HALVES; h++) begin
+      lead_difference[h] = {1'b0, chunk_data0[h*128 +: 32]} - {1'b0, previous_offset};
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       offset[i] = chunk_data0[(int'(half_base)+i)*32 +: 32];
     end
-    difference[0] = {1'b0, offset[0]} - {1'b0, previous_offset};
+    difference[0] = lead_difference[int'(half) % HALVES];
     for (int i = 1; i < 4; i++) begin
-      difference[i] = {1'b0, offset[i]} - {1'b0, offset[i-1]};
+      difference[i] = inner_difference[int'(half_base)+i];
     end
     for (int i = 0; i < 4; i++) begin
       length_present[i] = 3'(i) < half_offsets && (i != 0 || have_previous);
