@@ -1,4 +1,8 @@
-// Key beat FIFO in SRAM whose flop head is the key stream's output register
+// Key beat FIFO in SRAM whose flop head is the key stream's output register.
+// Two groups of eight 256x64 macros hold one beat a word, consecutive words
+// alternate groups, and a write that meets a read in its group waits one
+// cycle in the write buffer. A head and a prefetch register sit behind the
+// SRAM, and beats bypass straight to them while the SRAM path is empty.
 module rke_key_staging
   import rke_pkg::*;
 (
@@ -22,5 +26,257 @@ module rke_key_staging
   output logic key_tlast,
   output logic [0:0] key_tuser
 );
+
+  localparam int WORDS = 512;
+  localparam int INDEX_BITS = 9;
+  localparam int COUNT_BITS = $clog2(BEAT_BYTES + 1);
+
+  // Side information of a stored word. A partial beat keeps its byte count,
+  // last and user in the unused lane 63, so a word needs only two flag bits.
+  localparam logic [1:0] SIDE_FULL = 2'd0;
+  localparam logic [1:0] SIDE_FULL_LAST = 2'd1;
+  localparam logic [1:0] SIDE_FULL_LAST_USER = 2'd2;
+  localparam logic [1:0] SIDE_PARTIAL = 2'd3;
+
+  typedef struct packed {
+    logic [BEAT_BYTES*8-1:0] data;
+    logic [COUNT_BITS-1:0] bytes;
+    logic last;
+    logic user;
+  } beat_t;
+
+  beat_t incoming;
+  beat_t prefetch;
+  logic prefetch_valid;
+  beat_t from_sram;
+
+  logic [INDEX_BITS-1:0] allocate_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS-1:0] flight_index;
+  logic flight_valid;
+
+  logic buffer_valid;
+  logic [INDEX_BITS-1:0] buffer_index;
+  logic [BEAT_BYTES*8-1:0] buffer_data;
+
+  logic [1:0] side_flags [WORDS];
+
+  logic take;
+  logic accept;
+  logic sram_empty;
+  logic readable;
+  logic read_issue;
+  logic [1:0] queue_after_take;
+  logic bypass;
+  logic store;
+  logic store_direct;
+  logic buffer_drain;
+  logic [BEAT_BYTES*8-1:0] store_data;
+  logic [1:0] store_side;
+  logic [INDEX_BITS-1:0] allocate_next;
+  logic [INDEX_BITS-1:0] read_next;
+
+  logic [1:0] group_enable;
+  logic [1:0] group_write;
+  logic [1:0][7:0] group_address;
+  logic [1:0][BEAT_BYTES*8-1:0] group_write_data;
+  logic [1:0][BEAT_BYTES*8-1:0] group_read_data;
+
+  logic head_load;
+  beat_t head_source;
+  logic prefetch_load;
+  beat_t prefetch_source;
+  logic head_from_prefetch;
+
+  assign incoming.data = beat_data;
+  assign incoming.bytes = beat_bytes;
+  assign incoming.last = beat_last;
+  assign incoming.user = beat_user;
+
+  assign take = key_tvalid & key_tready;
+  assign accept = beat_valid & beat_ready;
+
+  // queue state
+  assign sram_empty = (read_index == allocate_index) & !buffer_valid & !flight_valid;
+  assign readable = (read_index != allocate_index) & !(buffer_valid & (buffer_index == read_index));
+  assign queue_after_take = 2'(key_tvalid & !take) + 2'(prefetch_valid) + 2'(flight_valid);
+
+  // A read is issued only if its word finds a free register one cycle later
+  assign read_issue = readable & (queue_after_take <= 2'd1);
+
+  // bypass or store
+  assign bypass = accept & sram_empty & (queue_after_take <= 2'd1);
+  assign store = accept & !bypass;
+
+  // The read group alternates, so a buffered write always drains next cycle
+  assign buffer_drain = buffer_valid;
+  assign store_direct = store & !(read_issue & (read_index[0] == allocate_index[0]));
+
+  // lane 63 carries the side information of a partial beat
+  always_comb begin
+    store_data = beat_data;
+    store_side = SIDE_FULL;
+    if (beat_bytes != 7'(BEAT_BYTES)) begin
+      store_data[BEAT_BYTES*8-1 -: 8] = {beat_user, beat_last, beat_bytes[5:0]};
+      store_side = SIDE_PARTIAL;
+    end else if (beat_last) begin
+      store_side = beat_user ? SIDE_FULL_LAST_USER : SIDE_FULL_LAST;
+    end
+  end
+
+  // group accesses
+  always_comb begin
+    for (int group = 0; group < 2; group++) begin
+      group_enable[group] = 1'b0;
+      group_write[group] = 1'b0;
+      group_address[group] = read_index[INDEX_BITS-1:1];
+      group_write_data[group] = store_data;
+      if (read_issue & (read_index[0] == 1'(group))) begin
+        group_enable[group] = 1'b1;
+      end
+      if (buffer_drain & (buffer_index[0] == 1'(group))) begin
+        group_enable[group] = 1'b1;
+        group_write[group] = 1'b1;
+        group_address[group] = buffer_index[INDEX_BITS-1:1];
+        group_write_data[group] = buffer_data;
+      end
+      if (store_direct & (allocate_index[0] == 1'(group))) begin
+        group_enable[group] = 1'b1;
+        group_write[group] = 1'b1;
+        group_address[group] = allocate_index[INDEX_BITS-1:1];
+        group_write_data[group] = store_data;
+      end
+    end
+  end
+
+  for (genvar group = 0; group < 2; group++) begin : g_group
+    for (genvar macro = 0; macro < 8; macro++) begin : g_macro
+      rke_sram_256x64 u_sram (
+        .clk(clk),
+        .enable(group_enable[group]),
+        .write(group_write[group]),
+        .address(group_address[group]),
+        .write_data(group_write_data[group][64*macro +: 64]),
+        .read_data(group_read_data[group][64*macro +: 64])
+      );
+    end
+  end
+
+  // side flags
+  always_ff @(posedge clk) begin
+    if (store) begin
+      side_flags[allocate_index] <= store_side;
+    end
+  end
+
+  // word read back
+  always_comb begin
+    logic [1:0] side;
+    side = side_flags[flight_index];
+    from_sram.data = group_read_data[flight_index[0]];
+    from_sram.bytes = 7'(BEAT_BYTES);
+    from_sram.last = (side == SIDE_FULL_LAST) | (side == SIDE_FULL_LAST_USER);
+    from_sram.user = (side == SIDE_FULL_LAST_USER);
+    if (side == SIDE_PARTIAL) begin
+      from_sram.bytes = {1'b0, from_sram.data[BEAT_BYTES*8-3 -: 6]};
+      from_sram.last = from_sram.data[BEAT_BYTES*8-2];
+      from_sram.user = from_sram.data[BEAT_BYTES*8-1];
+      from_sram.data[BEAT_BYTES*8-1 -: 8] = 8'd0;
+    end
+  end
+
+  // head and prefetch loading, in order: prefetch, SRAM word, bypassed beat
+  always_comb begin
+    logic head_free;
+    head_free = !key_tvalid | take;
+    head_from_prefetch = head_free & prefetch_valid;
+    head_load = 1'b0;
+    head_source = prefetch;
+    prefetch_load = 1'b0;
+    prefetch_source = from_sram;
+    if (head_from_prefetch) begin
+      head_load = 1'b1;
+      if (flight_valid) begin
+        prefetch_load = 1'b1;
+        prefetch_source = from_sram;
+      end else if (bypass) begin
+        prefetch_load = 1'b1;
+        prefetch_source = incoming;
+      end
+    end else if (head_free) begin
+      if (flight_valid) begin
+        head_load = 1'b1;
+        head_source = from_sram;
+      end else if (bypass) begin
+        head_load = 1'b1;
+        head_source = incoming;
+      end
+    end else begin
+      if (flight_valid) begin
+        prefetch_load = 1'b1;
+        prefetch_source = from_sram;
+      end else if (bypass) begin
+        prefetch_load = 1'b1;
+        prefetch_source = incoming;
+      end
+    end
+  end
+
+  // pointers
+  assign allocate_next = allocate_index + INDEX_BITS'(store);
+  assign read_next = read_index + INDEX_BITS'(read_issue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocate_index <= '0;
+      read_index <= '0;
+      flight_valid <= 1'b0;
+      buffer_valid <= 1'b0;
+      beat_ready <= 1'b0;
+      staging_room <= 1'b0;
+    end else begin
+      allocate_index <= allocate_next;
+      read_index <= read_next;
+      flight_valid <= read_issue;
+      buffer_valid <= store & !store_direct;
+      beat_ready <= (allocate_next - read_next) < INDEX_BITS'(WORDS - 2);
+      staging_room <= (allocate_next - read_next) < INDEX_BITS'(WORDS - 64);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      flight_index <= read_index;
+    end
+    if (store & !store_direct) begin
+      buffer_index <= allocate_index;
+      buffer_data <= store_data;
+    end
+  end
+
+  // head register is the key stream's output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_tvalid <= 1'b0;
+      prefetch_valid <= 1'b0;
+    end else begin
+      key_tvalid <= head_load | (key_tvalid & !take);
+      prefetch_valid <= prefetch_load | (prefetch_valid & !head_from_prefetch);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      key_tdata <= head_source.data;
+      key_tlast <= head_source.last;
+      key_tuser <= head_source.user;
+      for (int lane = 0; lane < 64; lane++) begin
+        key_tkeep[lane] <= 7'(lane) < head_source.bytes;
+      end
+    end
+    if (prefetch_load) begin
+      prefetch <= prefetch_source;
+    end
+  end
 
 endmodule

@@ -1,4 +1,9 @@
-// Key offsets of each batch, four 32-bit offsets a beat
+// Key offsets of each batch, four 32-bit offsets a beat.
+// The gather reports each key beat as a run of rows of one length, so fixed-width
+// batches are expanded from their stride and string batches carry one row a run.
+// Runs queue in two 256x64 banks, two runs a word, behind a flop queue that they
+// bypass to while the banks are empty; the generator turns one run a cycle into
+// up to four offsets and emits n+1 offsets per batch starting at 0.
 module rke_offsets
 (
   input  logic clk,
@@ -18,5 +23,360 @@ module rke_offsets
   input  logic off_tready,
   output logic off_tlast
 );
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int INDEX_BITS = 9;
+  localparam int HELD_BITS = 11;
+  localparam int HELD_LIMIT = 1024 - 160;
+
+  typedef struct packed {
+    logic [5:0] count;
+    logic [14:0] length;
+    logic batch_end;
+  } run_t;
+
+  localparam int RUN_BITS = $bits(run_t);
+
+  // input run
+  run_t incoming;
+  assign incoming.count = row_count;
+  assign incoming.length = row_length;
+  assign incoming.batch_end = row_batch_end;
+
+  // pairing register, SRAM words and flop queue, in that order towards the output
+  run_t pair_run;
+  logic pair_valid;
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic flight_valid;
+  logic flight_bank;
+  run_t queue [QUEUE_DEPTH];
+  run_t next_queue [QUEUE_DEPTH];
+  logic [2:0] queue_count;
+
+  logic [1:0] bank_enable;
+  logic [1:0] bank_write;
+  logic [1:0][7:0] bank_address;
+  logic [63:0] word_write_data;
+  logic [1:0][63:0] bank_read_data;
+  // the pad bits above each run are never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] word_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  run_t word_low;
+  run_t word_high;
+
+  logic sram_empty;
+  logic word_write;
+  logic read_issue;
+  logic to_queue_pair;
+  logic to_queue_incoming;
+  logic pair_load;
+  logic [2:0] queue_pop;
+  logic [2:0] queue_push;
+  run_t push_first;
+  run_t push_second;
+  logic [2:0] queue_free;
+
+  // generator
+  logic [5:0] current_count;
+  logic current_end;
+  logic current_valid;
+  logic [16:0] length_times [5];
+  logic [31:0] base;
+  logic fresh;
+  logic [31:0] held [3];
+  logic [1:0] held_count;
+  logic flush_pending;
+  logic [HELD_BITS-1:0] offsets_held;
+
+  logic output_free;
+  logic generate_step;
+  logic [2:0] available;
+  logic [2:0] produce;
+  logic [31:0] sums [5];
+  logic [31:0] produced [4];
+  logic [31:0] combined [7];
+  logic [2:0] combined_count;
+  logic run_done;
+  logic batch_done;
+  logic emit;
+  logic emit_last;
+  logic [2:0] emit_count;
+  logic load_current;
+
+  // word path state
+  assign sram_empty = (write_index == read_index) & !flight_valid;
+  assign queue_free = 3'(QUEUE_DEPTH) - queue_count + queue_pop;
+
+  // Runs skip the banks while they hold nothing; otherwise they pair up
+  always_comb begin
+    to_queue_pair = 1'b0;
+    to_queue_incoming = 1'b0;
+    word_write = 1'b0;
+    if (sram_empty & pair_valid & (queue_free >= 3'd1)) begin
+      to_queue_pair = 1'b1;
+      if (row_valid & (queue_free >= 3'd2)) begin
+        to_queue_incoming = 1'b1;
+      end
+    end else if (sram_empty & !pair_valid & row_valid & (queue_free >= 3'd1)) begin
+      to_queue_incoming = 1'b1;
+    end else if (pair_valid & row_valid) begin
+      word_write = 1'b1;
+    end
+  end
+
+  // Writes take priority; a read only waits one cycle for its bank
+  assign read_issue = !sram_empty & !flight_valid & (write_index != read_index)
+                    & (queue_count <= 3'(QUEUE_DEPTH - 2))
+                    & !(word_write & (write_index[0] == read_index[0]));
+
+  assign word_write_data = {10'd0, incoming, 10'd0, pair_run};
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_enable[bank] = 1'b0;
+      bank_write[bank] = 1'b0;
+      bank_address[bank] = read_index[INDEX_BITS-1:1];
+      if (read_issue & (read_index[0] == 1'(bank))) begin
+        bank_enable[bank] = 1'b1;
+      end
+      if (word_write & (write_index[0] == 1'(bank))) begin
+        bank_enable[bank] = 1'b1;
+        bank_write[bank] = 1'b1;
+        bank_address[bank] = write_index[INDEX_BITS-1:1];
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    rke_sram_256x64 u_sram (
+      .clk(clk),
+      .enable(bank_enable[bank]),
+      .write(bank_write[bank]),
+      .address(bank_address[bank]),
+      .write_data(word_write_data),
+      .read_data(bank_read_data[bank])
+    );
+  end
+
+  assign word_read_data = bank_read_data[flight_bank];
+  assign word_low = word_read_data[RUN_BITS-1:0];
+  assign word_high = word_read_data[32 +: RUN_BITS];
+
+  // queue pushes, oldest first
+  always_comb begin
+    queue_push = 3'd0;
+    push_first = incoming;
+    push_second = incoming;
+    if (flight_valid) begin
+      queue_push = 3'd2;
+      push_first = word_low;
+      push_second = word_high;
+    end else if (to_queue_pair) begin
+      queue_push = to_queue_incoming ? 3'd2 : 3'd1;
+      push_first = pair_run;
+      push_second = incoming;
+    end else if (to_queue_incoming) begin
+      queue_push = 3'd1;
+      push_first = incoming;
+    end
+  end
+
+  // incoming run into the pairing register
+  assign pair_load = row_valid & !to_queue_incoming & (to_queue_pair | !word_write);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      write_index <= '0;
+      read_index <= '0;
+      flight_valid <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      pair_valid <= pair_load | (pair_valid & !to_queue_pair & !word_write);
+      write_index <= write_index + INDEX_BITS'(word_write);
+      read_index <= read_index + INDEX_BITS'(read_issue);
+      flight_valid <= read_issue;
+      queue_count <= queue_count - queue_pop + queue_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_load) begin
+      pair_run <= incoming;
+    end
+    if (read_issue) begin
+      flight_bank <= read_index[0];
+    end
+  end
+
+  // queue storage, shifting towards entry 0
+  always_comb begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      next_queue[entry] = queue[entry];
+    end
+    if (queue_pop != 3'd0) begin
+      for (int entry = 0; entry < QUEUE_DEPTH - 1; entry++) begin
+        next_queue[entry] = queue[entry + 1];
+      end
+    end
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if ((queue_push != 3'd0) & (3'(entry) == queue_count - queue_pop)) begin
+        next_queue[entry] = push_first;
+      end
+      if ((queue_push == 3'd2) & (3'(entry) == queue_count - queue_pop + 3'd1)) begin
+        next_queue[entry] = push_second;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queue[entry] <= next_queue[entry];
+    end
+  end
+
+  // generator step
+  assign output_free = !off_tvalid | off_tready;
+  assign available = 3'(current_count > 6'd4 ? 6'd4 : current_count) + 3'(fresh);
+  assign produce = available > 3'd4 ? 3'd4 : available;
+  assign generate_step = current_valid & !flush_pending & (output_free | ((combined_count < 3'd4) & !batch_done));
+
+  always_comb begin
+    for (int step = 0; step < 5; step++) begin
+      sums[step] = base + 32'(length_times[step]);
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      produced[slot] = fresh ? sums[slot] : sums[slot + 1];
+    end
+    for (int slot = 0; slot < 7; slot++) begin
+      combined[slot] = 32'd0;
+    end
+    for (int slot = 0; slot < 3; slot++) begin
+      if (2'(slot) < held_count) begin
+        combined[slot] = held[slot];
+      end
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int position = 0; position < 7; position++) begin
+        if ((3'(slot) < produce) & (3'(position) == 3'(held_count) + 3'(slot))) begin
+          combined[position] = produced[slot];
+        end
+      end
+    end
+  end
+
+  assign combined_count = 3'(held_count) + produce;
+  assign run_done = 6'(produce) - 6'(fresh) == current_count;
+  assign batch_done = run_done & current_end;
+
+  // emission: a full beat, the batch's last beat, or the rest after a flush
+  always_comb begin
+    emit = 1'b0;
+    emit_last = 1'b0;
+    emit_count = 3'd4;
+    if (flush_pending) begin
+      emit = output_free;
+      emit_last = 1'b1;
+      emit_count = 3'(held_count);
+    end else if (generate_step) begin
+      if (batch_done & (combined_count <= 3'd4)) begin
+        emit = 1'b1;
+        emit_last = 1'b1;
+        emit_count = combined_count;
+      end else if (combined_count >= 3'd4) begin
+        emit = 1'b1;
+      end
+    end
+  end
+
+  assign load_current = (!current_valid | (generate_step & run_done)) & (queue_count != 3'd0);
+  assign queue_pop = 3'(load_current);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      base <= '0;
+      fresh <= 1'b1;
+      held_count <= '0;
+      flush_pending <= 1'b0;
+      off_tvalid <= 1'b0;
+      offsets_held <= '0;
+      offsets_room <= 1'b0;
+    end else begin
+      if (load_current) begin
+        current_valid <= 1'b1;
+      end else if (generate_step & run_done) begin
+        current_valid <= 1'b0;
+      end
+
+      if (generate_step) begin
+        if (batch_done) begin
+          base <= '0;
+          fresh <= 1'b1;
+        end else if (produce != 3'd0) begin
+          base <= produced[2'(produce - 3'd1)];
+          fresh <= 1'b0;
+        end
+      end
+
+      if (flush_pending) begin
+        if (emit) begin
+          held_count <= '0;
+          flush_pending <= 1'b0;
+        end
+      end else if (generate_step) begin
+        if (emit) begin
+          held_count <= emit_last ? 2'd0 : 2'(combined_count - 3'd4);
+        end else begin
+          held_count <= 2'(combined_count);
+        end
+        flush_pending <= batch_done & (combined_count > 3'd4);
+      end
+
+      if (emit) begin
+        off_tvalid <= 1'b1;
+      end else if (off_tready) begin
+        off_tvalid <= 1'b0;
+      end
+
+      offsets_held <= offsets_held
+                    + (row_valid ? HELD_BITS'(row_count) : '0)
+                    - (generate_step ? HELD_BITS'(produce) - HELD_BITS'(fresh) : '0);
+      offsets_room <= offsets_held < HELD_BITS'(HELD_LIMIT);
+    end
+  end
+
+  // current run and its multiples
+  always_ff @(posedge clk) begin
+    if (load_current) begin
+      current_count <= queue[0].count;
+      current_end <= queue[0].batch_end;
+      length_times[0] <= 17'd0;
+      length_times[1] <= 17'(queue[0].length);
+      length_times[2] <= 17'(queue[0].length) << 1;
+      length_times[3] <= 17'(queue[0].length) + (17'(queue[0].length) << 1);
+      length_times[4] <= 17'(queue[0].length) << 2;
+    end else if (generate_step) begin
+      current_count <= current_count - (6'(produce) - 6'(fresh));
+    end
+  end
+
+  // leftover offsets and the output register
+  always_ff @(posedge clk) begin
+    if (generate_step & !flush_pending) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        held[slot] <= emit ? combined[slot + 4] : combined[slot];
+      end
+    end
+    if (emit) begin
+      off_tlast <= emit_last;
+      for (int slot = 0; slot < 4; slot++) begin
+        off_tdata[32*slot +: 32] <= flush_pending ? (2'(slot) < held_count ? held[slot] : 32'd0) : ((3'(slot) < emit_count) ? combined[slot] : 32'd0);
+        off_tkeep[4*slot +: 4] <= {4{3'(slot) < emit_count}};
+      end
+    end
+  end
 
 endmodule
