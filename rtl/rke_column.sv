@@ -73,13 +73,15 @@ module rke_column
   logic [LENGTH_BITS-1:0] chunk_length1;
   logic [CHUNK_BYTES-1:0] chunk_zeros0;
   logic [1:0] chunk_kind0;
+  logic [1:0] chunk_kind1;
+  logic [LANES-1:0] chunk_zeros_head1;
   logic chunk_slice_end0;
   logic [1:0] chunk_batch_end;
   logic [1:0] chunk_pop;
   logic [1:0] fixed_pop;
   logic fixed_wanted;
   logic fixed_advance;
-  logic string_pop;
+  logic [1:0] string_pop;
   logic [SLICE_ROWS-1:0] pending_validity;
   logic pending_full;
   logic pending_take;
@@ -107,7 +109,9 @@ module rke_column
     .chunk_length0(chunk_length0),
     .chunk_length1(chunk_length1),
     .chunk_zeros0(chunk_zeros0),
+    .chunk_zeros_head1(chunk_zeros_head1),
     .chunk_kind0(chunk_kind0),
+    .chunk_kind1(chunk_kind1),
     .chunk_slice_end0(chunk_slice_end0),
     .chunk_batch_end(chunk_batch_end),
     .chunk_pop(chunk_pop),
@@ -118,7 +122,7 @@ module rke_column
     .fault_kind(feed_fault_kind)
   );
 
-  assign chunk_pop = is_string ? {1'b0, string_pop} : fixed_pop;
+  assign chunk_pop = is_string ? string_pop : fixed_pop;
 
   // fixed-width path
   logic fixed_valid;
@@ -181,6 +185,12 @@ module rke_column
     .chunk_kind0(chunk_kind0),
     .chunk_slice_end0(chunk_slice_end0),
     .chunk_batch_end0(chunk_batch_end[0]),
+    .chunk_valid1(chunk_valid[1]),
+    .chunk_head1(chunk_head1),
+    .chunk_length1(chunk_length1),
+    .chunk_zeros_head1(chunk_zeros_head1),
+    .chunk_kind1(chunk_kind1),
+    .chunk_batch_end1(chunk_batch_end[1]),
     .chunk_pop(string_pop),
     .pending_validity(pending_validity),
     .pending_full(pending_full),

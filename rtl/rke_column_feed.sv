@@ -30,7 +30,9 @@ module rke_column_feed
   output logic [$clog2(2*CHUNK_BYTES+1)-1:0] chunk_length0,
   output logic [$clog2(2*CHUNK_BYTES+1)-1:0] chunk_length1,
   output logic [CHUNK_BYTES-1:0] chunk_zeros0,
+  output logic [LANES-1:0] chunk_zeros_head1,
   output logic [1:0] chunk_kind0,
+  output logic [1:0] chunk_kind1,
   output logic chunk_slice_end0,
   output logic [1:0] chunk_batch_end,
   input  logic [1:0] chunk_pop,
@@ -428,6 +430,8 @@ module rke_column_feed
   assign chunk_length1 = length1;
   assign chunk_zeros0 = zeros0;
   assign chunk_kind0 = kind0;
+  assign chunk_zeros_head1 = zeros1[LANES-1:0];
+  assign chunk_kind1 = kind1;
   assign chunk_slice_end0 = slice_end0;
   assign chunk_batch_end = {batch_end1, batch_end0};
 

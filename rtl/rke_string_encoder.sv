@@ -24,7 +24,13 @@ module rke_string_encoder
   input  logic [1:0] chunk_kind0,
   input  logic chunk_slice_end0,
   input  logic chunk_batch_end0,
-  output logic chunk_pop,
+  input  logic chunk_valid1,
+  input  logic [LANES*8-1:0] chunk_head1,
+  input  logic [$clog2(2*CHUNK_BYTES+1)-1:0] chunk_length1,
+  input  logic [LANES-1:0] chunk_zeros_head1,
+  input  logic [1:0] chunk_kind1,
+  input  logic chunk_batch_end1,
+  output logic [1:0] chunk_pop,
 
   input  logic [SLICE_ROWS-1:0] pending_validity,
   input  logic pending_full,
@@ -121,14 +127,14 @@ module rke_string_encoder
 
   // Differences are worked out for the whole chunk from its register and then picked by half.
   logic [32:0] inner_difference [1:OFFSETS_PER_CHUNK-1];
-  logic [32:0] lead_difference [HALVES];
+  logic [32:0] lead_difference [2**HALF_BITS];
 
   always_comb begin
     for (int j = 1; j < OFFSETS_PER_CHUNK; j++) begin
       inner_difference[j] = {1'b0, chunk_data0[j*32 +: 32]} - {1'b0, chunk_data0[(j-1)*32 +: 32]};
     end
-    for (int h = 0; h < HALVES; h++) begin
-      lead_difference[h] = {1'b0, chunk_data0[h*128 +: 32]} - {1'b0, previous_offset};
+    for (int h = 0; h < 2 ** HALF_BITS; h++) begin
+      lead_difference[h] = {1'b0, chunk_data0[(h%HALVES)*128 +: 32]} - {1'b0, previous_offset};
     end
   end
 
@@ -136,7 +142,7 @@ module rke_string_encoder
     for (int i = 0; i < 4; i++) begin
       offset[i] = chunk_data0[(int'(half_base)+i)*32 +: 32];
     end
-    difference[0] = lead_difference[int'(half) % HALVES];
+    difference[0] = lead_difference[half];
     for (int i = 1; i < 4; i++) begin
       difference[i] = inner_difference[int'(half_base)+i];
     end
@@ -352,7 +358,12 @@ module rke_string_encoder
   logic row_null;
   logic [15:0] current_length;
   logic [LENGTH_BITS-1:0] chunk_rest;
+  logic [LENGTH_BITS-1:0] second_room;
+  logic [LENGTH_BITS-1:0] second_available;
   logic [SEG_COUNT_BITS-1:0] available;
+  logic span;
+  logic [LENGTH_BITS-1:0] taken_second;
+  logic second_pop;
   logic [SEG_COUNT_BITS-1:0] take;
   logic row_end;
   logic last_row;
@@ -367,15 +378,21 @@ module rke_string_encoder
   assign row_null = nullable && !active_validity[0];
   assign current_length = row_active ? row_remaining : lengths_word[lane*16 +: 16];
   assign chunk_rest = chunk_length0 - LENGTH_BITS'(byte_pointer);
-  assign available = !bytes_head ? '0 : chunk_rest >= LENGTH_BITS'(LANES) ? SEG_COUNT_BITS'(LANES) : SEG_COUNT_BITS'(chunk_rest);
+  // A window runs on into the second chunk when that holds more bytes of the slice.
+  assign span = bytes_head && chunk_rest < LENGTH_BITS'(LANES) && chunk_valid1 && chunk_kind1 == KIND_BYTES;
+  assign second_room = LENGTH_BITS'(LANES) - chunk_rest;
+  assign second_available = !span ? '0 : chunk_length1 < second_room ? chunk_length1 : second_room;
+  assign available = !bytes_head ? '0 : chunk_rest >= LENGTH_BITS'(LANES) ? SEG_COUNT_BITS'(LANES) : SEG_COUNT_BITS'(chunk_rest + second_available);
   assign take = !in_row ? '0 : current_length < 16'(available) ? SEG_COUNT_BITS'(current_length) : available;
   assign row_end = in_row && current_length == 16'(take);
   assign last_row = rows_done + 1'b1 == descriptor_rows[0];
   assign batch_token = slice_done && (descriptor_batch_end[0] || batch_end_seen);
-  assign bytes_pop = advance && bytes_head && take != '0 && LENGTH_BITS'(byte_pointer) + LENGTH_BITS'(take) == chunk_length0;
+  assign bytes_pop = advance && bytes_head && take != '0 && LENGTH_BITS'(take) >= chunk_rest;
+  assign taken_second = LENGTH_BITS'(take) - chunk_rest;
+  assign second_pop = bytes_pop && span && taken_second == chunk_length1;
   assign bytes_missing = in_row && current_length != '0 && chunk_valid0 && chunk_kind0 != KIND_BYTES;
 
-  assign chunk_pop = intake_pop || bytes_pop;
+  assign chunk_pop = {second_pop, intake_pop || (bytes_pop && !second_pop)};
   assign lengths_pop = advance && row_end && (lane == 2'd3 || last_row);
   assign descriptor_pop = advance && slice_done;
   assign validity_shift = advance && row_end && nullable;
@@ -402,7 +419,7 @@ module rke_string_encoder
           rows_done <= '0;
           lane <= '0;
           batch_end_seen <= 1'b0;
-        end else if (bytes_pop && chunk_batch_end0) begin
+        end else if ((bytes_pop && chunk_batch_end0) || (second_pop && chunk_batch_end1)) begin
           batch_end_seen <= 1'b1;
         end
         if (in_row) begin
@@ -413,8 +430,10 @@ module rke_string_encoder
           rows_done <= rows_done + 1'b1;
           lane <= lane + 1'b1;
         end
-        if (bytes_pop) begin
+        if (second_pop) begin
           byte_pointer <= '0;
+        end else if (bytes_pop) begin
+          byte_pointer <= POINTER_BITS'(taken_second);
         end else begin
           byte_pointer <= byte_pointer + POINTER_BITS'(take);
         end
@@ -434,8 +453,27 @@ module rke_string_encoder
   logic window_null;
   logic window_last;
 
-  assign window_shifted = WINDOW_BITS'(chunk_data0 >> {byte_pointer, 3'b000});
-  assign zeros_shifted = LANES'(chunk_zeros0 >> byte_pointer);
+  logic [LANES*8-1:0] window_second;
+  logic [LANES-1:0] zeros_second;
+  logic [LANES*8-1:0] window_first;
+  logic [LANES-1:0] zeros_first;
+
+  assign window_first = WINDOW_BITS'(chunk_data0 >> {byte_pointer, 3'b000});
+  assign zeros_first = LANES'(chunk_zeros0 >> byte_pointer);
+  assign window_second = chunk_head1 << {chunk_rest[$clog2(LANES)-1:0], 3'b000};
+  assign zeros_second = chunk_zeros_head1 << chunk_rest[$clog2(LANES)-1:0];
+
+  always_comb begin
+    for (int position = 0; position < LANES; position++) begin
+      if (LENGTH_BITS'(position) < chunk_rest) begin
+        window_shifted[position*8 +: 8] = window_first[position*8 +: 8];
+        zeros_shifted[position] = zeros_first[position];
+      end else begin
+        window_shifted[position*8 +: 8] = window_second[position*8 +: 8];
+        zeros_shifted[position] = zeros_second[position];
+      end
+    end
+  end
 
   always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
