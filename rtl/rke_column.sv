@@ -79,6 +79,9 @@ module rke_column
   logic [1:0] chunk_batch_end;
   logic [1:0] chunk_pop;
   logic [1:0] fixed_pop;
+  logic [CHUNK_BYTES-1:0] row_valid;
+  logic [2*CHUNK_BYTES*8-1:0] segment_data;
+  logic [LENGTH_BITS-1:0] segment_length;
   logic fixed_wanted;
   logic fixed_advance;
   logic [1:0] string_pop;
@@ -91,10 +94,15 @@ module rke_column
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .column_config(config_q),
+    .column_enable(config_q.enable),
+    .nullable(config_q.nullable),
+    .column_type(config_q.column_type),
     .halted(halted),
     .ready_string(ready_string),
     .fixed_wanted(fixed_wanted),
+    .row_valid(row_valid),
+    .segment_data(segment_data),
+    .segment_length(segment_length),
     .feed_valid(feed_valid),
     .feed_ready(feed_ready),
     .feed_data(feed_data),
@@ -134,6 +142,14 @@ module rke_column
 
   rke_fixed_encoder u_fixed_encoder (
     .enable(!is_string),
+    .column_type(config_q.column_type),
+    .descending(config_q.descending),
+    .nulls_last(config_q.nulls_last),
+    .feed_data(feed_data),
+    .feed_bytes(feed_bytes),
+    .row_valid(row_valid),
+    .segment_data(segment_data),
+    .segment_length(segment_length),
     .chunk_valid(chunk_valid),
     .chunk_data0(chunk_data0[LANES*8-1:0]),
     .chunk_head1(chunk_head1),

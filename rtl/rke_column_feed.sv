@@ -1,18 +1,24 @@
 // The feed takes the ingress chunks, checks each against its place in the slice and keeps the
-// slice's validity bitmap, so a validity beat costs the encoders no cycle. Fixed-width values are
-// expanded here into whole segments (marker, big-endian value, sign and float transforms, descending
-// inversion), and the fixed encoder behind only cuts that byte stream into words. String chunks pass
-// raw with a zero flag per byte. The queue holds one beat, two chunks, entry 0 first.
+// slice's validity bitmap, so a validity beat costs the encoders no cycle. Its queue holds one beat,
+// two chunks, entry 0 first: fixed-width chunks as the whole segments that the fixed encoder expands
+// them into on the way in, string chunks raw with a zero flag per byte.
 module rke_column_feed
   import rke_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  column_config_t column_config,
+  input  logic column_enable,
+  input  logic nullable,
+  input  logic [3:0] column_type,
   input  logic halted,
   input  logic ready_string,
   input  logic fixed_wanted,
+
+  // fixed-width segments of the arriving chunk
+  output logic [CHUNK_BYTES-1:0] row_valid,
+  input  logic [2*CHUNK_BYTES*8-1:0] segment_data,
+  input  logic [$clog2(2*CHUNK_BYTES+1)-1:0] segment_length,
 
   input  logic feed_valid,
   output logic feed_ready,
@@ -54,14 +60,10 @@ module rke_column_feed
 
   // column type
   logic is_string;
-  logic is_signed;
-  logic is_float;
   logic [1:0] width_log2;
 
-  assign is_string = type_is_string(column_config.column_type);
-  assign is_signed = column_config.column_type <= TYPE_INT64;
-  assign is_float = column_config.column_type == TYPE_FLOAT32 || column_config.column_type == TYPE_FLOAT64;
-  assign width_log2 = type_width_log2(column_config.column_type);
+  assign is_string = type_is_string(column_type);
+  assign width_log2 = type_width_log2(column_type);
 
   // slice position
   logic slice_validity_seen;
@@ -74,7 +76,7 @@ module rke_column_feed
   logic validity_second;
   logic out_of_reset;
 
-  assign expect_validity = column_config.nullable && !slice_validity_seen;
+  assign expect_validity = nullable && !slice_validity_seen;
 
   // queue state
   logic [1:0] entry_valid;
@@ -181,7 +183,7 @@ module rke_column_feed
 
   always_comb begin
     chunk_ok = 1'b0;
-    if (!column_config.enable) begin
+    if (!column_enable) begin
       chunk_ok = 1'b0;
     end else if (check_validity_chunks != '0) begin
       chunk_ok = check_kind == KIND_VALIDITY && !check_slice_end;
@@ -225,7 +227,7 @@ module rke_column_feed
   logic validity_shift;
   logic [SLICE_ROWS-1:0] validity_shifted;
 
-  assign validity_shift = to_queue && !is_string && column_config.nullable;
+  assign validity_shift = to_queue && !is_string && nullable;
 
   always_comb begin
     case (width_log2)
@@ -274,51 +276,13 @@ module rke_column_feed
     end
   end
 
-  // segment expansion
-  logic [CHUNK_BYTES-1:0] row_valid;
-  logic [7:0] value_marker;
-  logic [7:0] null_marker;
-  logic [7:0] invert;
-  logic [EXPANDED_BYTES*8-1:0] expanded [4];
-
-  assign row_valid = column_config.nullable ? validity[CHUNK_BYTES-1:0] : '1;
-  assign value_marker = column_config.nulls_last ? 8'hFE : 8'h01;
-  assign null_marker = column_config.nulls_last ? 8'hFF : 8'h00;
-  assign invert = {8{column_config.descending}};
-
-  for (genvar log2 = 0; log2 < 4; log2++) begin : g_width
-    localparam int WIDTH = 1 << log2;
-    localparam int SEGMENT = WIDTH + 1;
-
-    for (genvar position = 0; position < EXPANDED_BYTES; position++) begin : g_position
-      localparam int ROW = position / SEGMENT;
-      localparam int PLACE = position % SEGMENT;
-
-      if (ROW >= CHUNK_BYTES / WIDTH) begin : g_spare
-        assign expanded[log2][position*8 +: 8] = 8'h00;
-      end else if (PLACE == 0) begin : g_marker
-        assign expanded[log2][position*8 +: 8] = row_valid[ROW] ? value_marker : null_marker;
-      end else begin : g_value
-        localparam int SOURCE = ROW * WIDTH + WIDTH - PLACE;
-        localparam int TOP = ROW * WIDTH + WIDTH - 1;
-        logic negative;
-        logic [7:0] flip;
-
-        // negative floats invert whole, others flip the sign bit
-        assign negative = is_float && feed_data[TOP*8+7];
-        assign flip = negative ? 8'hFF : {PLACE == 1 && (is_signed || is_float), 7'b0};
-        assign expanded[log2][position*8 +: 8] = row_valid[ROW] ? feed_data[SOURCE*8 +: 8] ^ flip ^ invert : invert;
-      end
-    end
-  end
+  // validity of the chunk's rows, for the fixed-width expansion
+  assign row_valid = nullable ? validity[CHUNK_BYTES-1:0] : '1;
 
   // entry contents
   logic [EXPANDED_BYTES*8-1:0] entry_data_in;
   logic [LENGTH_BITS-1:0] entry_length_in;
   logic [CHUNK_BYTES-1:0] entry_zeros_in;
-  logic [CHUNK_COUNT_BITS-1:0] row_count;
-
-  assign row_count = feed_bytes >> width_log2;
 
   always_comb begin
     for (int i = 0; i < CHUNK_BYTES; i++) begin
@@ -326,21 +290,10 @@ module rke_column_feed
     end
   end
 
-  // one level of and-or picks the layout
-  logic [4:0] layout;
-
-  assign layout = {is_string, !is_string && width_log2 == 2'd3, !is_string && width_log2 == 2'd2, !is_string && width_log2 == 2'd1, !is_string && width_log2 == 2'd0};
-
+  // raw string chunks, or the fixed encoder's segments
   always_comb begin
-    entry_data_in = {{CHUNK_BYTES*8{1'b0}}, feed_data & {CHUNK_BYTES*8{layout[4]}}};
-    for (int log2 = 0; log2 < 4; log2++) begin
-      entry_data_in = entry_data_in | (expanded[log2] & {EXPANDED_BYTES*8{layout[log2]}});
-    end
-    if (is_string) begin
-      entry_length_in = LENGTH_BITS'(feed_bytes);
-    end else begin
-      entry_length_in = LENGTH_BITS'(row_count) * LENGTH_BITS'((1 << width_log2) + 1);
-    end
+    entry_data_in = {{CHUNK_BYTES*8{1'b0}}, feed_data & {CHUNK_BYTES*8{is_string}}} | (segment_data & {EXPANDED_BYTES*8{!is_string}});
+    entry_length_in = is_string ? LENGTH_BITS'(feed_bytes) : segment_length;
   end
 
   // queue

@@ -1,12 +1,24 @@
-// The fixed encoder cuts the expanded segment bytes of the queued chunks into words of LANES bytes,
-// straight into the segment buffer. A word takes the next bytes of the first chunk and runs on into
-// the second, so the stream leaves at LANES bytes a cycle whatever the segment length. A partial
-// word (a chunk not yet arrived, or a batch's last word) waits until the segment buffer can pass it
-// straight to its output.
+// The fixed encoder works at both ends of the feed's queue. On the way in it expands a chunk of
+// little-endian values into whole segments (marker, big-endian value, sign and float transforms,
+// descending inversion), up to 2 x LANES value bytes a cycle. On the way out it cuts the queued
+// segment bytes into words of LANES bytes, straight into the segment buffer: a word takes the next
+// bytes of the first chunk and runs on into the second, so the stream leaves at LANES bytes a cycle
+// whatever the segment length. A partial word (a chunk not yet arrived, or a batch's last word) waits
+// until the segment buffer can pass it straight to its output.
 module rke_fixed_encoder
   import rke_pkg::*;
 (
   input  logic enable,
+  input  logic [3:0] column_type,
+  input  logic descending,
+  input  logic nulls_last,
+
+  // expansion of the arriving chunk
+  input  logic [CHUNK_BYTES*8-1:0] feed_data,
+  input  logic [CHUNK_COUNT_BITS-1:0] feed_bytes,
+  input  logic [CHUNK_BYTES-1:0] row_valid,
+  output logic [2*CHUNK_BYTES*8-1:0] segment_data,
+  output logic [$clog2(2*CHUNK_BYTES+1)-1:0] segment_length,
 
   input  logic [1:0] chunk_valid,
   input  logic [LANES*8-1:0] chunk_data0,
@@ -26,7 +38,67 @@ module rke_fixed_encoder
   input  logic word_partial_ok
 );
 
-  localparam int LENGTH_BITS = $clog2(2 * CHUNK_BYTES + 1);
+  localparam int EXPANDED_BYTES = 2 * CHUNK_BYTES;
+  localparam int LENGTH_BITS = $clog2(EXPANDED_BYTES + 1);
+
+  // column type
+  logic is_signed;
+  logic is_float;
+  logic [1:0] width_log2;
+
+  assign is_signed = column_type <= TYPE_INT64;
+  assign is_float = column_type == TYPE_FLOAT32 || column_type == TYPE_FLOAT64;
+  assign width_log2 = type_width_log2(column_type);
+
+  // segment expansion
+  logic [7:0] value_marker;
+  logic [7:0] null_marker;
+  logic [7:0] invert;
+  logic [EXPANDED_BYTES*8-1:0] expanded [4];
+
+  assign value_marker = nulls_last ? 8'hFE : 8'h01;
+  assign null_marker = nulls_last ? 8'hFF : 8'h00;
+  assign invert = {8{descending}};
+
+  for (genvar log2 = 0; log2 < 4; log2++) begin : g_width
+    localparam int WIDTH = 1 << log2;
+    localparam int SEGMENT = WIDTH + 1;
+
+    for (genvar position = 0; position < EXPANDED_BYTES; position++) begin : g_position
+      localparam int ROW = position / SEGMENT;
+      localparam int PLACE = position % SEGMENT;
+
+      if (ROW >= CHUNK_BYTES / WIDTH) begin : g_spare
+        assign expanded[log2][position*8 +: 8] = 8'h00;
+      end else if (PLACE == 0) begin : g_marker
+        assign expanded[log2][position*8 +: 8] = row_valid[ROW] ? value_marker : null_marker;
+      end else begin : g_value
+        localparam int SOURCE = ROW * WIDTH + WIDTH - PLACE;
+        localparam int TOP = ROW * WIDTH + WIDTH - 1;
+        logic negative;
+        logic [7:0] flip;
+
+        // negative floats invert whole, others flip the sign bit
+        assign negative = is_float && feed_data[TOP*8+7];
+        assign flip = negative ? 8'hFF : {PLACE == 1 && (is_signed || is_float), 7'b0};
+        assign expanded[log2][position*8 +: 8] = row_valid[ROW] ? feed_data[SOURCE*8 +: 8] ^ flip ^ invert : invert;
+      end
+    end
+  end
+
+  // one level of and-or picks the width
+  logic [CHUNK_COUNT_BITS-1:0] row_count;
+
+  assign row_count = feed_bytes >> width_log2;
+
+  always_comb begin
+    segment_data = '0;
+    for (int log2 = 0; log2 < 4; log2++) begin
+      segment_data = segment_data | (expanded[log2] & {EXPANDED_BYTES*8{width_log2 == 2'(log2)}});
+    end
+    segment_length = LENGTH_BITS'(row_count) * LENGTH_BITS'((1 << width_log2) + 1);
+  end
+
 
   logic [LENGTH_BITS-1:0] rest;
   logic [LENGTH_BITS-1:0] room;
