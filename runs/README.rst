@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder at the commit named. Figures are at the
+slow corner with ideal clocks and 5% derates. They rest on the SRAMs' typical-only views and, at the
+top, on the partition's Liberty view, so they are estimates. Hold is the worst hold slack before
+any clock tree. Overflow counts the global router's gcell edges over capacity after placement. DRC
+is counted once a level is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - First placement
+     - c69446c
+     - rke_column
+     - placement
+     - -145.8
+     - -88.4
+     - 16.7
+     - 0
+     - not routed
+     - 4,747
+     - placement_first.rst
+   * - First placement
+     - c69446c
+     - rke
+     - placement
+     - -180.7
+     - -25.9
+     - 30.5
+     - 5
+     - not routed
+     - 4,761
+     - placement_first.rst
