@@ -108,24 +108,14 @@ module rke_column_feed
   assign accept = feed_valid && feed_ready;
 
   // kind checks
-  logic [SLICE_COUNT_BITS-1:0] chunk_count;
 
   assign validity_second = validity_chunks != '0;
-
-  always_comb begin
-    chunk_count = '0;
-    if (feed_kind == KIND_OFFSETS) begin
-      chunk_count = SLICE_COUNT_BITS'(feed_bytes >> 2);
-    end else if (feed_kind == KIND_VALUES) begin
-      chunk_count = SLICE_COUNT_BITS'(feed_bytes >> width_log2);
-    end
-  end
 
   // A chunk that fails its check still loads; the fault halts the partition.
   assign to_queue = accept && feed_kind != KIND_VALIDITY;
 
   // The check of a chunk runs a cycle after it is taken, on a copy of the chunk's fields and of
-  // the slice position it met.
+  // the slice position it met. The slice's row count is kept at the check, a chunk behind.
   logic check_valid;
   logic [1:0] check_kind;
   logic [CHUNK_COUNT_BITS-1:0] check_bytes;
@@ -135,7 +125,6 @@ module rke_column_feed
   logic [$clog2(VALIDITY_CHUNKS+1)-1:0] check_validity_chunks;
   logic check_data_seen;
   logic check_bytes_seen;
-  logic [SLICE_COUNT_BITS-1:0] check_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,6 +133,14 @@ module rke_column_feed
     end else begin
       check_valid <= accept;
       fault_kind <= check_valid && !chunk_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_count <= '0;
+    end else if (check_valid) begin
+      slice_count <= check_slice_end ? '0 : slice_count + check_chunk_count;
     end
   end
 
@@ -157,7 +154,6 @@ module rke_column_feed
       check_validity_chunks <= validity_chunks;
       check_data_seen <= slice_data_seen;
       check_bytes_seen <= slice_bytes_seen;
-      check_count <= slice_count;
     end
   end
 
@@ -191,8 +187,8 @@ module rke_column_feed
     end else begin
       case (check_kind)
         KIND_VALIDITY: chunk_ok = check_expect_validity && !check_data_seen && !check_beat_end && !check_slice_end;
-        KIND_VALUES: chunk_ok = !is_string && !check_expect_validity && !check_width_fault && check_count + check_chunk_count <= SLICE_COUNT_BITS'(SLICE_ROWS);
-        KIND_OFFSETS: chunk_ok = is_string && !check_expect_validity && !check_bytes_seen && !check_width_fault && check_count + check_chunk_count <= SLICE_COUNT_BITS'(SLICE_ROWS + 1);
+        KIND_VALUES: chunk_ok = !is_string && !check_expect_validity && !check_width_fault && slice_count + check_chunk_count <= SLICE_COUNT_BITS'(SLICE_ROWS);
+        KIND_OFFSETS: chunk_ok = is_string && !check_expect_validity && !check_bytes_seen && !check_width_fault && slice_count + check_chunk_count <= SLICE_COUNT_BITS'(SLICE_ROWS + 1);
         default: chunk_ok = is_string && check_data_seen;
       endcase
     end
@@ -204,20 +200,17 @@ module rke_column_feed
       validity_chunks <= '0;
       slice_data_seen <= 1'b0;
       slice_bytes_seen <= 1'b0;
-      slice_count <= '0;
     end else if (accept) begin
       if (feed_slice_end) begin
         slice_validity_seen <= 1'b0;
         slice_data_seen <= 1'b0;
         slice_bytes_seen <= 1'b0;
-        slice_count <= '0;
       end else if (feed_kind == KIND_VALIDITY) begin
         slice_validity_seen <= feed_beat_end;
         validity_chunks <= feed_beat_end ? '0 : validity_chunks + 1'b1;
       end else begin
         slice_data_seen <= 1'b1;
         slice_bytes_seen <= slice_bytes_seen || feed_kind == KIND_BYTES;
-        slice_count <= slice_count + chunk_count;
       end
     end
   end

@@ -572,7 +572,10 @@ module rke_string_encoder
     end
   end
 
-  // The length leaves a cycle after its row's last slots, still well ahead of the segment's last byte.
+  // The length leaves a cycle after its row's last slots, still well ahead of the segment's last
+  // byte, worked out from the room that the row left.
+  logic length_null;
+
   always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       length_valid <= 1'b0;
@@ -583,9 +586,11 @@ module rke_string_encoder
 
   always_ff @(posedge pipeline_clk) begin
     if (advance && window_valid && window_end) begin
-      length_bytes <= window_null ? SEGMENT_LENGTH_BITS'(1) : SEGMENT_LENGTH_BITS'(MAX_SEGMENT_BYTES) - SEGMENT_LENGTH_BITS'(room_next);
+      length_null <= window_null;
     end
   end
+
+  assign length_bytes = length_null ? SEGMENT_LENGTH_BITS'(1) : SEGMENT_LENGTH_BITS'(MAX_SEGMENT_BYTES) - SEGMENT_LENGTH_BITS'(room);
 
   // slot layout
   always_ff @(posedge pipeline_clk) begin
