@@ -74,23 +74,66 @@ proc expand_ports {entry} {
   return $ports
 }
 
-# Places ports in order, spread evenly along an edge between two distances from its start
-# (the west end of the south and north edges, the south end of the west and east edges).
-proc spread_pins {ports edge layer from to} {
-  set die [$::block getDieArea]
-  set width [to_microns [$die dx]]
-  set height [to_microns [$die dy]]
+# M5 strap columns of the core grid as x intervals, widened by a pin's clearance
+proc strap_columns {} {
+  set core [$::block getCoreArea]
+  set core_lx [to_microns [$core xMin]]
+  set core_ux [to_microns [$core xMax]]
+  set clearance 0.036
+  set columns {}
+  set x [expr {$core_lx + $::m5_strap_offset}]
+  while {$x < $core_ux} {
+    set from [expr {$x - $::m5_strap_width / 2 - $clearance}]
+    set to [expr {$x + 1.5 * $::m5_strap_width + $::m5_strap_spacing + $clearance}]
+    lappend columns [list $from $to]
+    set x [expr {$x + $::strap_pitch}]
+  }
+  return $columns
+}
+
+# Places ports in order, spread evenly over the free tracks of an edge between two distances from
+# its start (the west end of the south and north edges, the south end of the west and east edges).
+# Tracks inside the blocked intervals are skipped.
+proc spread_pins {ports edge layer from to {blocked {}}} {
   set count [llength $ports]
   if {$count == 0} {
     return
   }
-  set pitch [expr {($to - $from) / $count}]
+  set die [$::block getDieArea]
+  set width [to_microns [$die dx]]
+  set height [to_microns [$die dy]]
+  set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$edge in {south north}} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  set free {}
+  foreach track $tracks {
+    set along [to_microns $track]
+    if {$along < $from || $along > $to} {
+      continue
+    }
+    set open 1
+    foreach interval $blocked {
+      if {$along >= [lindex $interval 0] && $along <= [lindex $interval 1]} {
+        set open 0
+        break
+      }
+    }
+    if {$open} {
+      lappend free $along
+    }
+  }
+  if {[llength $free] < 2 * $count} {
+    error "$count ports on the $edge edge find only [llength $free] free $layer tracks"
+  }
   set index 0
   foreach port $ports {
     if {[$::block findBTerm $port] eq "NULL"} {
       error "no port $port in [$::block getName]"
     }
-    set along [expr {$from + ($index + 0.5) * $pitch}]
+    set along [lindex $free [expr {int(($index + 0.5) * [llength $free] / $count)}]]
     switch $edge {
       south {set location [list $along 0]}
       north {set location [list $along $height]}
@@ -136,7 +179,12 @@ proc place_pin_file {path} {
   foreach group $groups {
     lassign $group edge layer from to ports
     set length [dict get $lengths $edge]
-    spread_pins $ports $edge $layer [expr {$from * $length}] [expr {$to * $length}]
+    if {$edge in {south north}} {
+      set blocked [strap_columns]
+    } else {
+      set blocked {}
+    }
+    spread_pins $ports $edge $layer [expr {$from * $length}] [expr {$to * $length}] $blocked
     incr placed [llength $ports]
   }
   set total [llength [$::block getBTerms]]

@@ -29,3 +29,13 @@ set core_margin 1.08
 # Corners of the partitions on the site (0.054 um), M5 track (0.048 um) and row (0.27 um) grids
 set x_grid 0.432
 set y_grid 2.16
+
+# M5 and M6 straps of both levels' grids, VDD and VSS side by side. Pins on the south and north
+# edges keep clear of the M5 columns.
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_offset 0.513

@@ -96,6 +96,7 @@ set slots [expr {[llength $feed_ports] + [llength $output_ports] + 3 * [llength 
 set pitch [expr {($edge_end - $edge_start) / $slots}]
 set feed_end [expr {$edge_start + [llength $feed_ports] * $pitch}]
 set middle_end [expr {$feed_end + 3 * [llength $middle_ports] * $pitch}]
-spread_pins $feed_ports south M5 $edge_start $feed_end
-spread_pins $middle_ports south M5 $feed_end $middle_end
-spread_pins $output_ports south M5 $middle_end $edge_end
+set blocked [strap_columns]
+spread_pins $feed_ports south M5 $edge_start $feed_end $blocked
+spread_pins $middle_ports south M5 $feed_end $middle_end $blocked
+spread_pins $output_ports south M5 $middle_end $edge_end $blocked

@@ -8,6 +8,3 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo 2.0
 set supply_pin_layers {M6}
-
-# M5 and M6 straps of the grid, VDD and VSS side by side
-set strap_pitch 5.4
