@@ -1,4 +1,10 @@
-// Merges the four partitions' segment streams into keys packed in 64-byte beats
+// Merges the four partitions' segment streams into keys packed in 64-byte beats.
+// Each column keeps a byte window, and an expand network per column moves its
+// unsent bytes to their beat lanes, so the beat is the OR of four networks.
+// Fixed-width keys take a full beat at key phase phi, or the complete rows on
+// hand; the lane shifts and byte needs of the next phase are built a cycle ahead
+// from tables made at a configuration change. With a string column the gather
+// builds one row at a time from the segment lengths.
 module rke_gather
   import rke_pkg::*;
 (
@@ -43,5 +49,634 @@ module rke_gather
   output logic truncated,
   output logic overflow
 );
+
+  // A column gives at most ELEMENTS bytes to one beat
+  localparam int ELEMENTS = 24;
+  localparam int TABLE_ENTRIES = ELEMENTS + 9;
+  localparam int BUILD_STEPS = TABLE_ENTRIES;
+
+  logic halted;
+  logic output_free;
+  logic all_ended;
+  logic all_empty;
+  logic running;
+
+  // ---------------------------------------------------------------------------
+  // layout tables
+
+  column_config_t [3:0] built_config;
+  logic built_valid;
+  logic build_active;
+  logic [5:0] build_step;
+
+  logic [3:0] column_enable;
+  logic [3:0] column_string;
+  logic row_layout;
+  logic any_enabled;
+  logic [3:0][3:0] column_length;
+  logic [3:0][5:0] column_start;
+  logic [5:0] key_length;
+  logic [3:0][5:0] column_gap;
+
+  // column c's u-th byte from a row start lands u + table[u] past that row start
+  logic [3:0][TABLE_ENTRIES-1:0][6:0] lane_table;
+  logic [3:0][8:1][6:0] times_length;
+  logic [9:0][7:0] times_key;
+
+  logic [3:0][7:0] table_accumulator;
+  logic [3:0][3:0] table_offset;
+  logic [3:0][6:0] length_accumulator;
+  logic [7:0] key_accumulator;
+
+  function automatic logic [3:0] segment_length(input logic enable, input logic [3:0] column_type);
+    if (!enable | type_is_string(column_type)) begin
+      return 4'd0;
+    end
+    return 4'd1 + (4'd1 << type_width_log2(column_type));
+  endfunction
+
+  assign layout_ready = built_valid & !build_active & (column_config == built_config);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      built_valid <= 1'b0;
+      build_active <= 1'b0;
+      build_step <= '0;
+      built_config <= '0;
+    end else if (!build_active & (!built_valid | (column_config != built_config))) begin
+      build_active <= 1'b1;
+      build_step <= '0;
+      built_config <= column_config;
+    end else if (build_active) begin
+      build_step <= build_step + 6'd1;
+      if (build_step == 6'(BUILD_STEPS + 1)) begin
+        build_active <= 1'b0;
+        built_valid <= 1'b1;
+      end
+    end
+  end
+
+  // static decode, loaded at the first build step
+  always_ff @(posedge clk) begin
+    if (build_active & (build_step == 6'd0)) begin
+      logic [5:0] start;
+      start = 6'd0;
+      for (int column = 0; column < 4; column++) begin
+        column_enable[column] <= built_config[column].enable;
+        column_string[column] <= built_config[column].enable & type_is_string(built_config[column].column_type);
+        column_length[column] <= segment_length(built_config[column].enable, built_config[column].column_type);
+        column_start[column] <= start;
+        start = start + 6'(segment_length(built_config[column].enable, built_config[column].column_type));
+      end
+      key_length <= start;
+    end
+  end
+
+  assign row_layout = |column_string;
+  assign any_enabled = |column_enable;
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      column_gap[column] = key_length - 6'(column_length[column]);
+    end
+  end
+
+  // tables shift in one entry a step, serially
+  always_ff @(posedge clk) begin
+    if (build_active & (build_step == 6'd0)) begin
+      for (int column = 0; column < 4; column++) begin
+        table_offset[column] <= '0;
+        length_accumulator[column] <= '0;
+      end
+      key_accumulator <= '0;
+    end else if (build_active & (build_step <= 6'(BUILD_STEPS))) begin
+      for (int column = 0; column < 4; column++) begin
+        logic [7:0] value;
+        value = (build_step == 6'd1) ? 8'(column_start[column]) : table_accumulator[column];
+        lane_table[column][TABLE_ENTRIES-1] <= value[7] ? 7'd127 : value[6:0];
+        for (int entry = 0; entry < TABLE_ENTRIES - 1; entry++) begin
+          lane_table[column][entry] <= lane_table[column][entry + 1];
+        end
+        if (table_offset[column] + 4'd1 >= column_length[column]) begin
+          table_offset[column] <= '0;
+          table_accumulator[column] <= (value[7] | (value + 8'(column_gap[column]) > 8'd127)) ? 8'd128 : value + 8'(column_gap[column]);
+        end else begin
+          table_offset[column] <= table_offset[column] + 4'd1;
+          table_accumulator[column] <= value;
+        end
+        if (build_step <= 6'd8) begin
+          length_accumulator[column] <= length_accumulator[column] + 7'(column_length[column]);
+          times_length[column][8] <= length_accumulator[column] + 7'(column_length[column]);
+          for (int rows = 1; rows < 8; rows++) begin
+            times_length[column][rows] <= times_length[column][rows + 1];
+          end
+        end
+      end
+      if (build_step <= 6'd10) begin
+        key_accumulator <= (key_accumulator + 8'(key_length) < key_accumulator) ? 8'd255 : key_accumulator + 8'(key_length);
+        times_key[9] <= key_accumulator;
+        for (int rows = 0; rows < 9; rows++) begin
+          times_key[rows] <= times_key[rows + 1];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // fixed-width phase parameters
+
+  typedef struct packed {
+    logic [5:0] phase;
+    logic [5:0] next_phase;
+    logic [3:0] full_rows;
+    logic full_allowed;
+    logic [3:0][4:0] full_need;
+    logic [3:0][8:1][6:0] row_need;
+    logic [8:1][6:0] row_bytes;
+  } phase_t;
+
+  function automatic logic [3:0] rows_within(input logic [6:0] span, input logic [9:0][7:0] multiples);
+    logic [3:0] count;
+    count = 4'd0;
+    for (int rows = 1; rows <= 9; rows++) begin
+      if (multiples[rows] <= 8'(span)) begin
+        count = 4'(rows);
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [3:0] sent_at(input logic [5:0] phase, input logic [5:0] start, input logic [3:0] length);
+    if (phase <= start) begin
+      return 4'd0;
+    end
+    if (phase - start >= 6'(length)) begin
+      return length;
+    end
+    return 4'(phase - start);
+  endfunction
+
+  function automatic phase_t phase_parameters(
+    input logic [5:0] phase,
+    input logic [3:0][5:0] starts,
+    input logic [3:0][3:0] lengths,
+    input logic [3:0][8:1][6:0] length_multiples,
+    input logic [9:0][7:0] key_multiples
+  );
+    phase_t result;
+    logic [6:0] span;
+    logic [3:0] rows;
+    logic [5:0] after;
+    logic [6:0] need;
+    logic [3:0] sent;
+    span = 7'(phase) + 7'd64;
+    rows = rows_within(span, key_multiples);
+    after = 6'(span - 7'(key_multiples[rows]));
+    result.phase = phase;
+    result.next_phase = after;
+    result.full_rows = rows;
+    result.full_allowed = (rows <= 4'd8);
+    for (int column = 0; column < 4; column++) begin
+      sent = sent_at(phase, starts[column], lengths[column]);
+      need = 7'd0;
+      if (rows != 4'd0 & rows <= 4'd8) begin
+        need = length_multiples[column][rows];
+      end
+      need = need + 7'(sent_at(after, starts[column], lengths[column])) - 7'(sent);
+      result.full_need[column] = 5'(need);
+      if (need > 7'(ELEMENTS)) begin
+        result.full_allowed = 1'b0;
+      end
+      for (int count = 1; count <= 8; count++) begin
+        result.row_need[column][count] = length_multiples[column][count] - 7'(sent);
+      end
+    end
+    for (int count = 1; count <= 8; count++) begin
+      result.row_bytes[count] = 7'(key_multiples[count] - 8'(phase));
+    end
+    return result;
+  endfunction
+
+  phase_t current_phase;
+  phase_t full_candidate;
+  phase_t zero_candidate;
+  logic [3:0][ELEMENTS-1:0][6:0] shift;
+  logic [3:0][ELEMENTS-1:0][6:0] full_shift;
+  logic [3:0][ELEMENTS-1:0][6:0] zero_shift;
+  logic [3:0][ELEMENTS-1:0][6:0] current_phase_shift;
+
+  assign full_candidate = phase_parameters(current_phase.next_phase, column_start, column_length, times_length, times_key);
+  assign zero_candidate = phase_parameters(6'd0, column_start, column_length, times_length, times_key);
+
+  // lane shifts of the next phase: table entries past the bytes already sent
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      logic [3:0] sent;
+      sent = sent_at(full_candidate.phase, column_start[column], column_length[column]);
+      for (int element = 0; element < ELEMENTS; element++) begin
+        logic [6:0] entry;
+        logic [7:0] sum;
+        entry = lane_table[column][element + int'(sent)];
+        sum = 8'(entry) + 8'(sent) - 8'(full_candidate.phase);
+        full_shift[column][element] = (sum[7] | (entry == 7'd127)) ? 7'd127 : sum[6:0];
+        zero_shift[column][element] = lane_table[column][element];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // column windows
+
+  logic [3:0] window_enable;
+  logic batch_clear;
+  logic [3:0][4:0] consume;
+  logic [3:0][6:0] available;
+  logic [3:0] ended;
+  logic [3:0] column_truncated;
+  logic [3:0][ELEMENTS-1:0][7:0] elements;
+  logic [3:0][ELEMENTS-1:0] keep;
+  logic [3:0][63:0][7:0] column_lanes;
+
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    rke_gather_window #(
+      .ELEMENTS(ELEMENTS)
+    ) u_window (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(window_enable[column]),
+      .batch_clear(batch_clear),
+      .seg_valid(seg_valid[column]),
+      .seg_ready(seg_ready[column]),
+      .seg_data(seg_data[column]),
+      .seg_bytes(seg_bytes[column]),
+      .seg_last(seg_last[column]),
+      .seg_flag(seg_flag[column]),
+      .consume(consume[column]),
+      .available(available[column]),
+      .ended(ended[column]),
+      .truncated(column_truncated[column]),
+      .elements(elements[column])
+    );
+
+    rke_gather_expand #(
+      .ELEMENTS(ELEMENTS)
+    ) u_expand (
+      .elements(elements[column]),
+      .shift(shift[column]),
+      .keep(keep[column]),
+      .lanes(column_lanes[column])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // row layout: one row at a time
+
+  logic [3:0][SEGMENT_LENGTH_BITS-1:0] pending_length;
+  logic [3:0] pending_valid;
+  logic row_active;
+  logic row_prepared;
+  logic [3:0][SEGMENT_LENGTH_BITS-1:0] row_column_length;
+  logic [3:0][14:0] row_column_start;
+  logic [14:0] row_total;
+  logic [14:0] row_phase;
+  logic row_lengths_ready;
+  logic row_start;
+
+  logic [3:0][4:0] row_take;
+  logic [3:0][6:0] row_shift;
+  logic [6:0] row_beat_bytes;
+  logic row_beat_end;
+
+  assign row_lengths_ready = &(pending_valid | ~column_string);
+  assign row_start = row_layout & !row_active & layout_ready & !halted & row_lengths_ready & !(&(ended | ~column_enable) & all_empty);
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      len_ready[column] = column_string[column] & layout_ready & !pending_valid[column];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= '0;
+    end else begin
+      for (int column = 0; column < 4; column++) begin
+        if (len_valid[column] & len_ready[column]) begin
+          pending_valid[column] <= 1'b1;
+        end else if (row_start) begin
+          pending_valid[column] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 4; column++) begin
+      if (len_valid[column] & len_ready[column]) begin
+        pending_length[column] <= len_bytes[column];
+      end
+    end
+  end
+
+  // row start: column lengths and starts
+  always_ff @(posedge clk) begin
+    if (row_start) begin
+      logic [14:0] start;
+      start = 15'd0;
+      for (int column = 0; column < 4; column++) begin
+        logic [SEGMENT_LENGTH_BITS-1:0] length;
+        length = column_string[column] ? pending_length[column] : SEGMENT_LENGTH_BITS'(column_length[column]);
+        row_column_length[column] <= length;
+        row_column_start[column] <= start;
+        start = start + 15'(length);
+      end
+      row_total <= start;
+    end
+  end
+
+  // beat of the current row at row_phase, prepared a cycle ahead
+  always_ff @(posedge clk) begin
+    logic [14:0] beat_end;
+    logic [14:0] cut;
+    beat_end = row_phase + 15'd64;
+    if (beat_end > row_total) begin
+      beat_end = row_total;
+    end
+    cut = beat_end;
+    for (int column = 3; column >= 0; column--) begin
+      logic [14:0] first_lane;
+      logic [14:0] column_end;
+      first_lane = (row_column_start[column] > row_phase) ? row_column_start[column] : row_phase;
+      column_end = row_column_start[column] + 15'(row_column_length[column]);
+      if ((column_end > first_lane + 15'(ELEMENTS)) & (first_lane + 15'(ELEMENTS) < cut)) begin
+        cut = first_lane + 15'(ELEMENTS);
+      end
+    end
+    for (int column = 0; column < 4; column++) begin
+      logic [14:0] first_lane;
+      logic [14:0] column_end;
+      logic [14:0] last_lane;
+      first_lane = (row_column_start[column] > row_phase) ? row_column_start[column] : row_phase;
+      column_end = row_column_start[column] + 15'(row_column_length[column]);
+      last_lane = (column_end < cut) ? column_end : cut;
+      row_take[column] <= (last_lane > first_lane) ? 5'(last_lane - first_lane) : 5'd0;
+      row_shift[column] <= (first_lane - row_phase < 15'd64) ? 7'(first_lane - row_phase) : 7'd127;
+    end
+    row_beat_bytes <= 7'(cut - row_phase);
+    row_beat_end <= (cut == row_total);
+  end
+
+  // ---------------------------------------------------------------------------
+  // beat decision
+
+  logic [3:0][4:0] capped;
+  logic full_ok;
+  logic [8:1] rows_ok;
+  logic [3:0] partial_rows;
+  logic fixed_go;
+  logic row_go;
+  logic empty_go;
+  logic go;
+  logic [6:0] beat_length;
+  logic [5:0] beat_rows;
+  logic beat_is_last;
+  logic [32:0] batch_bytes;
+  logic fault;
+
+  assign output_free = !beat_valid | beat_ready;
+
+  always_comb begin
+    all_ended = any_enabled;
+    all_empty = 1'b1;
+    for (int column = 0; column < 4; column++) begin
+      if (column_enable[column] & !ended[column]) begin
+        all_ended = 1'b0;
+      end
+      if (column_enable[column] & (available[column] != 7'd0)) begin
+        all_empty = 1'b0;
+      end
+      capped[column] = (available[column] > 7'(ELEMENTS)) ? 5'(ELEMENTS) : available[column][4:0];
+    end
+  end
+
+  always_comb begin
+    full_ok = current_phase.full_allowed;
+    for (int column = 0; column < 4; column++) begin
+      if (capped[column] < current_phase.full_need[column]) begin
+        full_ok = 1'b0;
+      end
+    end
+    for (int count = 1; count <= 8; count++) begin
+      rows_ok[count] = (4'(count) <= current_phase.full_rows);
+      for (int column = 0; column < 4; column++) begin
+        if (7'(capped[column]) < current_phase.row_need[column][count]) begin
+          rows_ok[count] = 1'b0;
+        end
+      end
+    end
+    partial_rows = 4'd0;
+    for (int count = 1; count <= 8; count++) begin
+      if (rows_ok[count]) begin
+        partial_rows = 4'(count);
+      end
+    end
+  end
+
+  assign running = layout_ready & !halted & output_free & offsets_room;
+
+  assign fixed_go = running & !row_layout & any_enabled & (full_ok | (partial_rows != 4'd0));
+  assign empty_go = running & all_ended & all_empty & (row_layout ? !row_active : (current_phase.phase == 6'd0));
+
+  always_comb begin
+    row_go = running & row_layout & row_active & row_prepared;
+    for (int column = 0; column < 4; column++) begin
+      if (available[column] < 7'(row_take[column])) begin
+        row_go = 1'b0;
+      end
+    end
+  end
+
+  assign go = fixed_go | row_go | empty_go;
+
+  // bytes taken from each window
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      consume[column] = 5'd0;
+      if (fixed_go) begin
+        consume[column] = full_ok ? current_phase.full_need[column] : 5'(current_phase.row_need[column][partial_rows]);
+      end else if (row_go) begin
+        consume[column] = row_take[column];
+      end
+      window_enable[column] = column_enable[column] & layout_ready & !halted;
+    end
+  end
+
+  always_comb begin
+    beat_length = 7'd0;
+    beat_rows = 6'd0;
+    if (fixed_go) begin
+      beat_length = full_ok ? 7'd64 : current_phase.row_bytes[partial_rows];
+      beat_rows = full_ok ? 6'(current_phase.full_rows) : 6'(partial_rows);
+    end else if (row_go) begin
+      beat_length = row_beat_bytes;
+      beat_rows = 6'(row_beat_end);
+    end
+    beat_is_last = all_ended & (fixed_go | row_go | empty_go);
+    for (int column = 0; column < 4; column++) begin
+      if (column_enable[column] & (available[column] != 7'(consume[column]))) begin
+        beat_is_last = 1'b0;
+      end
+    end
+    if (row_go & !row_beat_end) begin
+      beat_is_last = 1'b0;
+    end
+  end
+
+  assign batch_clear = go & beat_is_last;
+
+  // lane shifts and kept elements of the beat
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      for (int element = 0; element < ELEMENTS; element++) begin
+        if (row_layout) begin
+          shift[column][element] = row_shift[column];
+          keep[column][element] = 5'(element) < row_take[column];
+        end else begin
+          shift[column][element] = current_phase_shift[column][element];
+          keep[column][element] = column_enable[column];
+        end
+      end
+    end
+  end
+
+  // phase state: next phase after a full beat, zero after a partial one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_phase <= '0;
+      current_phase_shift <= '0;
+    end else if (build_active | !layout_ready) begin
+      current_phase <= zero_candidate;
+      current_phase_shift <= zero_shift;
+    end else if (fixed_go & full_ok & !beat_is_last) begin
+      current_phase <= full_candidate;
+      current_phase_shift <= full_shift;
+    end else if (go) begin
+      current_phase <= zero_candidate;
+      current_phase_shift <= zero_shift;
+    end
+  end
+
+  // row progress
+  always_ff @(posedge clk) begin
+    if (!rst_n | build_active) begin
+      row_active <= 1'b0;
+      row_prepared <= 1'b0;
+      row_phase <= '0;
+    end else if (row_start) begin
+      row_active <= 1'b1;
+      row_prepared <= 1'b0;
+      row_phase <= '0;
+    end else if (row_active & !row_prepared) begin
+      row_prepared <= 1'b1;
+    end else if (row_go) begin
+      row_prepared <= 1'b0;
+      if (row_beat_end) begin
+        row_active <= 1'b0;
+      end else begin
+        row_phase <= row_phase + 15'(row_beat_bytes);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // faults and batch flags
+
+  always_comb begin
+    logic short_column;
+    logic bytes_elsewhere;
+    short_column = 1'b0;
+    bytes_elsewhere = 1'b0;
+    for (int column = 0; column < 4; column++) begin
+      if (column_enable[column] & (available[column] != 7'd0)) begin
+        bytes_elsewhere = 1'b1;
+      end
+      if (column_enable[column] & ended[column]) begin
+        if (!row_layout & (7'(capped[column]) < current_phase.row_need[column][1]) & (available[column] < 7'(ELEMENTS))) begin
+          short_column = 1'b1;
+        end
+        if (row_layout & row_active & row_prepared & (available[column] < 7'(row_take[column]))) begin
+          short_column = 1'b1;
+        end
+      end
+    end
+    fault = layout_ready & !halted & any_enabled & ((short_column & bytes_elsewhere)
+          | (all_ended & all_empty & (row_layout ? row_active : (current_phase.phase != 6'd0))));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      halted <= 1'b0;
+      fault_rows <= 1'b0;
+      batch_bytes <= '0;
+    end else begin
+      fault_rows <= fault;
+      if (fault) begin
+        halted <= 1'b1;
+      end
+      if (go) begin
+        batch_bytes <= beat_is_last ? 33'd0 : batch_bytes + 33'(beat_length);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // beat register
+
+  logic [BEAT_BYTES-1:0][7:0] merged;
+  logic beat_truncated;
+  logic beat_overflow;
+  logic [14:0] beat_row_length;
+
+  always_comb begin
+    for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+      merged[lane] = 8'd0;
+      for (int column = 0; column < 4; column++) begin
+        merged[lane] = merged[lane] | column_lanes[column][lane];
+      end
+      if (7'(lane) >= beat_length) begin
+        merged[lane] = 8'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else if (go) begin
+      beat_valid <= 1'b1;
+    end else if (beat_ready) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      beat_data <= merged;
+      beat_bytes <= beat_length;
+      beat_last <= beat_is_last;
+      beat_truncated <= beat_is_last & (|(column_truncated & column_enable));
+      beat_overflow <= beat_is_last & (batch_bytes + 33'(beat_length) > 33'hffff_ffff);
+      row_count <= beat_rows;
+      beat_row_length <= row_layout ? row_total : 15'(key_length);
+    end
+  end
+
+  assign beat_user = beat_truncated | beat_overflow;
+  assign row_length = beat_row_length;
+  assign row_batch_end = beat_last;
+  assign row_valid = beat_valid & beat_ready & ((row_count != 6'd0) | beat_last);
+  assign batch_done = beat_valid & beat_ready & beat_last;
+  assign truncated = batch_done & beat_truncated;
+  assign overflow = batch_done & beat_overflow;
 
 endmodule

@@ -1,0 +1,113 @@
+// Byte window on one partition's segment stream for the gather
+module rke_gather_window
+  import rke_pkg::*;
+#(
+  parameter int ELEMENTS = 24
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic enable,
+  input  logic batch_clear,
+
+  // segment stream of the partition
+  input  logic seg_valid,
+  output logic seg_ready,
+  input  logic [LANES*8-1:0] seg_data,
+  input  logic [SEG_COUNT_BITS-1:0] seg_bytes,
+  input  logic seg_last,
+  input  logic seg_flag,
+
+  // bytes taken by the beat that leaves this cycle
+  input  logic [4:0] consume,
+
+  output logic [6:0] available,
+  output logic ended,
+  output logic truncated,
+  output logic [ELEMENTS-1:0][7:0] elements
+);
+
+  localparam int WINDOW_BYTES = 64;
+
+  // Whole words drop off the bottom, so the unsent bytes start at the small
+  // offset first within word 0 and appends only rotate within a word.
+  logic [WINDOW_BYTES-1:0][7:0] window;
+  logic [6:0] fill;
+  logic [3:0] first;
+
+  logic append;
+  logic [5:0] position;
+  logic [1:0] drops;
+  logic [6:0] fill_after_drop;
+  logic [LANES-1:0][7:0] rotated;
+  logic [WINDOW_BYTES-1:0][7:0] shifted;
+  logic [WINDOW_BYTES-1:0][7:0] window_next;
+
+  assign seg_ready = enable & !ended & (fill <= 7'(WINDOW_BYTES - LANES));
+  assign append = seg_valid & seg_ready;
+
+  // drop consumed words
+  assign position = 6'(first) + 6'(consume);
+  assign drops = position[5:4];
+  assign fill_after_drop = fill - {1'b0, drops, 4'd0};
+
+  always_comb begin
+    for (int index = 0; index < WINDOW_BYTES; index++) begin
+      shifted[index] = window[index];
+      if (drops == 2'd1) begin
+        shifted[index] = (index + 16 < WINDOW_BYTES) ? window[(index + 16) % WINDOW_BYTES] : 8'd0;
+      end else if (drops == 2'd2) begin
+        shifted[index] = (index + 32 < WINDOW_BYTES) ? window[(index + 32) % WINDOW_BYTES] : 8'd0;
+      end
+    end
+  end
+
+  // append at the fill point, rotated by its place in the word
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      rotated[lane] = seg_data[8*((lane - int'(fill[3:0]) + LANES) % LANES) +: 8];
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < WINDOW_BYTES; index++) begin
+      window_next[index] = shifted[index];
+      if (append & (7'(index) >= fill_after_drop) & (7'(index) < fill_after_drop + 7'(seg_bytes))) begin
+        window_next[index] = rotated[index % LANES];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window <= window_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= '0;
+      first <= '0;
+      available <= '0;
+      ended <= 1'b0;
+      truncated <= 1'b0;
+    end else begin
+      fill <= fill_after_drop + (append ? 7'(seg_bytes) : 7'd0);
+      first <= position[3:0];
+      available <= available - 7'(consume) + (append ? 7'(seg_bytes) : 7'd0);
+      if (batch_clear) begin
+        ended <= 1'b0;
+        truncated <= 1'b0;
+      end else if (append & seg_last) begin
+        ended <= 1'b1;
+        truncated <= seg_flag;
+      end
+    end
+  end
+
+  // unsent bytes from the start
+  always_comb begin
+    for (int element = 0; element < ELEMENTS; element++) begin
+      elements[element] = window[6'(element) + 6'(first)];
+    end
+  end
+
+endmodule
