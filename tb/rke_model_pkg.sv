@@ -110,10 +110,13 @@ package rke_model_pkg;
     // measurement
     longint input_cycle[$];
     bit check_latency;
+    bit started;
     int rows_taken;
     int latency_row;
     longint first_key_cycle;
     longint last_key_cycle;
+    longint first_offset_cycle;
+    longint last_offset_cycle;
     int worst_latency;
 
     function new(int id, column_config_t column_config[4]);
@@ -121,10 +124,13 @@ package rke_model_pkg;
       this.column_config = column_config;
       rows = 0;
       check_latency = 1;
+      started = 0;
       rows_taken = 0;
       latency_row = 0;
       first_key_cycle = -1;
       last_key_cycle = -1;
+      first_offset_cycle = -1;
+      last_offset_cycle = -1;
       worst_latency = -1;
       for (int c = 0; c < 4; c++) begin
         offset[c].push_back(0);
@@ -190,8 +196,10 @@ package rke_model_pkg;
             end
             for (int i = 0; i < length; i++) begin
               bit [7:0] one_byte;
-              one_byte = ($urandom_range(99) < zero_percent) ? 8'h00 : 8'($urandom());
-              if (($urandom_range(99) < zero_percent)) begin
+              one_byte = 8'($urandom_range(255, 1));
+              if ($urandom_range(99) < zero_percent) begin
+                one_byte = 8'h00;
+              end else if ($urandom_range(99) < zero_percent) begin
                 one_byte = 8'hFF;
               end
               bytes.push_back(one_byte);
