@@ -136,7 +136,13 @@ module rke_fixed_encoder
   end
 
   // A short piece waits for the next chunk unless it can leave at once.
-  assign piece_complete = piece_bytes == SEG_COUNT_BITS'(LANES) && !piece_last;
+  always_comb begin
+    if (full_from_first) begin
+      piece_complete = !piece_last;
+    end else begin
+      piece_complete = span && chunk_length1 >= room && !(chunk_length1 == room && chunk_batch_end[1]);
+    end
+  end
   assign word_valid = enable && chunk_valid[0] && !skip_empty && (piece_complete || word_partial_ok);
   assign produce = (word_valid && word_ready) || (enable && chunk_valid[0] && skip_empty);
 

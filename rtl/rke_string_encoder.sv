@@ -448,6 +448,8 @@ module rke_string_encoder
   logic [LANES*8-1:0] window_data;
   logic [LANES-1:0] window_zeros;
   logic [SEG_COUNT_BITS-1:0] window_take;
+  logic [5:0] window_counts [LANES];
+  logic [5:0] window_total;
   logic window_start;
   logic window_end;
   logic window_null;
@@ -475,6 +477,32 @@ module rke_string_encoder
     end
   end
 
+  // Bytes of the window up to each lane, escapes counted twice, and the count over the taken bytes,
+  // are worked out here so that the escape stage's room loop starts from registers.
+  logic [5:0] prefix [5][LANES];
+  logic [5:0] taken_count;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      prefix[0][i] = 6'd1 + 6'(zeros_shifted[i]);
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (i >= (1 << level)) begin
+          prefix[level+1][i] = prefix[level][i] + prefix[level][i-(1<<level)];
+        end else begin
+          prefix[level+1][i] = prefix[level][i];
+        end
+      end
+    end
+    taken_count = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (SEG_COUNT_BITS'(i + 1) == take) begin
+        taken_count = prefix[4][i];
+      end
+    end
+  end
+
   always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
@@ -488,6 +516,8 @@ module rke_string_encoder
       window_data <= window_shifted;
       window_zeros <= zeros_shifted;
       window_take <= take;
+      window_counts <= prefix[4];
+      window_total <= taken_count;
       window_start <= start_row;
       window_end <= row_end;
       window_null <= row_null;
@@ -499,7 +529,6 @@ module rke_string_encoder
   logic [ROOM_BITS-1:0] room;
   logic [ROOM_BITS-1:0] row_room;
   logic [ROOM_BITS-1:0] room_next;
-  logic [5:0] expanded_end [LANES];
   logic [LANES-1:0] taken;
   logic [LANES-1:0] accepted;
   logic [5:0] expanded_count;
@@ -521,38 +550,31 @@ module rke_string_encoder
     end
   end
 
-  // bytes of the window up to each lane, escapes counted twice
-  logic [5:0] prefix [5][LANES];
-
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      prefix[0][i] = 6'd1 + 6'(window_zeros[i]);
-    end
-    for (int level = 0; level < 4; level++) begin
-      for (int i = 0; i < LANES; i++) begin
-        if (i >= (1 << level)) begin
-          prefix[level+1][i] = prefix[level][i] + prefix[level][i-(1<<level)];
-        end else begin
-          prefix[level+1][i] = prefix[level][i];
-        end
-      end
-    end
-  end
-
   // An escape pair is kept whole or dropped whole at the cut, and once a byte is dropped the rest of
-  // the string is dropped too. Kept bytes are a prefix of the window,
-  // so the expanded count is the running count at the last kept byte.
+  // the string is dropped too. Kept bytes are a prefix of the window, so the expanded count is the
+  // running count at the last kept byte, or the whole window's while the row has room to spare.
+  logic room_to_spare;
+  logic [5:0] cut_count;
+
+  assign room_to_spare = row_room[ROOM_BITS-1:6] != '0;
+
   always_comb begin
-    expanded_count = '0;
+    cut_count = '0;
     for (int i = 0; i < LANES; i++) begin
-      expanded_end[i] = prefix[4][i];
       taken[i] = SEG_COUNT_BITS'(i) < window_take && !window_null;
-      accepted[i] = taken[i] && row_open && (row_room[ROOM_BITS-1:6] != '0 || expanded_end[i] <= row_room[5:0]);
+      accepted[i] = taken[i] && row_open && (room_to_spare || window_counts[i] <= row_room[5:0]);
     end
     for (int i = 0; i < LANES; i++) begin
       if (accepted[i] && (i == LANES - 1 || !accepted[(i+1)%LANES])) begin
-        expanded_count = expanded_count | expanded_end[i];
+        cut_count = cut_count | window_counts[i];
       end
+    end
+    if (window_null || !row_open) begin
+      expanded_count = '0;
+    end else if (room_to_spare) begin
+      expanded_count = window_total;
+    end else begin
+      expanded_count = cut_count;
     end
   end
 
