@@ -193,9 +193,9 @@ proc place_pin_file {path} {
   }
 }
 
-# Cells may fill a strip beside an SRAM's pin edge, past its halo, only to the given density, which
-# leaves room there for the hold buffers on its inputs. Returns the blockage.
-proc hold_buffer_room {inst_name halo width density} {
+# A strip beside an SRAM's pin edge, past its halo, stays free of cells while they are placed, and
+# is lifted afterwards for the hold buffers on the SRAM's inputs. Returns the blockage.
+proc hold_buffer_room {inst_name halo width} {
   set inst [$::block findInst $inst_name]
   set box [$inst getBBox]
   set ly [to_microns [$box yMin]]
@@ -207,5 +207,5 @@ proc hold_buffer_room {inst_name halo width density} {
     set to [expr {[to_microns [$box xMin]] - $halo}]
     set from [expr {$to - $width}]
   }
-  return [create_blockage -region [list $from $ly $to $uy] -max_density $density]
+  return [create_blockage -region [list $from $ly $to $uy]]
 }

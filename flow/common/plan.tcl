@@ -1,8 +1,12 @@
 # Block plan shared by the floorplans of the partition and the top
 
-# The block is about 1.5 times as wide as high, its long side south.
-set block_aspect 1.5
+# Die to core in both levels
+set core_margin 1.08
+
+# Partitions stand in a row along the north edge. Their height makes the block 1.5 times as wide as
+# high at the width of the strip's SRAM row, and their width follows their cells.
 set partition_count 4
+set partition_height 194.4
 
 # The top's south strip: port registers, one row of SRAM pairs, beat slots and gather
 set south_band 8.0
@@ -15,16 +19,13 @@ set strip_height [expr {$south_band + $sram_band + $north_band}]
 set sram_pairs 9
 set least_pair_channel 8.0
 set pair_outer 3.0
-set least_block_width [expr {2 * 1.08 + $sram_pairs * (2 * [lindex [master_size fakeram_256x64] 0] \
+set least_block_width [expr {2 * $core_margin + $sram_pairs * (2 * [lindex [master_size fakeram_256x64] 0] \
   + $least_pair_channel + 2 * $pair_outer)}]
 
 # Plain channels between the partitions, and the margins round them
 set channel 10.368
 set side_margin 4.32
 set north_margin 2.16
-
-# Die to core in both levels
-set core_margin 1.08
 
 # Corners of the partitions on the site (0.054 um), M5 track (0.048 um) and row (0.27 um) grids
 set x_grid 0.432

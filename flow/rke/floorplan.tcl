@@ -12,19 +12,22 @@ if {[llength $columns] != $partition_count} {
 }
 lassign [master_size rke_column] column_width column_height
 
-# Partition corners on the site, track and row grids of the top
-set die_width [expr {$partition_count * $column_width + ($partition_count - 1) * $channel + 2 * $side_margin}]
+# The block is as wide as the partitions or the strip's SRAM row, whichever is wider, and the
+# partitions stand in its middle. Their corners sit on the site, track and row grids of the top.
+set row_width [expr {$partition_count * $column_width + ($partition_count - 1) * $channel}]
+set die_width [expr {max($row_width + 2 * $side_margin, [snap_up $least_block_width $x_grid])}]
 set column_y [snap_up $strip_height $y_grid]
 set die_height [expr {$column_y + $column_height + $north_margin}]
 puts [format "top: partitions %.3f x %.3f um, die %.3f x %.3f um" \
   $column_width $column_height $die_width $die_height]
+puts [format "top: %.3f um beside the partitions at each end of the north edge" [expr {($die_width - $row_width) / 2}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-set x $side_margin
+set x [snap_down [expr {($die_width - $row_width) / 2}] $x_grid]
 foreach column $columns {
   place_macro -macro_name $column -location [list $x $column_y] -orientation R0 -exact
   [$block findInst $column] setPlacementStatus FIRM

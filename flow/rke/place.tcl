@@ -5,8 +5,10 @@ set cell_padding 1
 set slew_margin 10
 set cap_margin 10
 
-# Half-density strips beside the SRAM pin edges, lifted after placement for the hold buffers
+# Strips beside the SRAM pin edges, lifted after placement for the hold buffers. A strip of 1.5 um
+# holds about 700 of the smallest buffers, and an SRAM has at most 74 inputs that need about five.
+set hold_buffer_width 1.5
 set hold_buffer_rooms {}
 foreach sram [instances_of fakeram_256x64] {
-  lappend hold_buffer_rooms [hold_buffer_room $sram $macro_halo 3.0 50]
+  lappend hold_buffer_rooms [hold_buffer_room $sram $macro_halo $hold_buffer_width]
 }

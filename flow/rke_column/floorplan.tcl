@@ -24,23 +24,18 @@ foreach sram [concat $west_column $east_column] {
 set cell_area [standard_cell_area]
 set core_area [expr {$cell_area / $start_utilization + $sram_area}]
 
-# Core height such that four partitions in a row over the strip make the block 1.5 times as wide
-# as high. The partition is never narrower than its share of the top's SRAM row, nor lower than
-# an SRAM column over the port strip.
+# Width from the cells at the fixed height, and never narrower than the two SRAM columns with a
+# logic channel of the same width between them
 set column_base 8.1
+set sram_width [expr {[lindex [master_size fakeram_256x64] 0] + 2 * $macro_halo}]
 set sram_pitch [expr {[lindex [master_size fakeram_256x64] 1] + 2 * $macro_halo}]
-set least_height [expr {$column_base + 3 * $sram_pitch}]
-set fixed_height [expr {2 * $core_margin + [snap_up $strip_height $y_grid] + $north_margin}]
-set fixed_width [expr {2 * $partition_count * $core_margin + ($partition_count - 1) * $channel + 2 * $side_margin}]
-set least_width [expr {($least_block_width - $fixed_width) / $partition_count}]
-set linear [expr {$block_aspect * $fixed_height - $fixed_width}]
-set core_height [expr {(-$linear + sqrt($linear ** 2 + 4 * $block_aspect * $partition_count * $core_area)) \
-  / (2 * $block_aspect)}]
-set core_width [expr {max($core_area / $core_height, $least_width)}]
-set core_height [expr {max($core_area / $core_width, $least_height)}]
-set die_height [snap_up [expr {$core_height + 2 * $core_margin}] $y_grid]
-set die_width [snap_up [expr {$core_width + 2 * $core_margin}] $x_grid]
+set die_height $partition_height
 set core_height [expr {$die_height - 2 * $core_margin}]
+if {$column_base + 3 * $sram_pitch > $core_height} {
+  error "SRAM columns of [expr {$column_base + 3 * $sram_pitch}] um do not fit a core of $core_height um"
+}
+set core_width [expr {max($core_area / $core_height, 3 * $sram_width)}]
+set die_width [snap_up [expr {$core_width + 2 * $core_margin}] $x_grid]
 set core_width [expr {$die_width - 2 * $core_margin}]
 puts [format "partition: start utilization %.1f%%" \
   [expr {100 * $cell_area / ($core_width * $core_height - $sram_area)}]]
