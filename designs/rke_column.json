@@ -27,6 +27,8 @@
       "rtl/rke_reset.sv",
       "rtl/rke_apb.sv",
       "rtl/rke_ingress.sv",
+      "rtl/rke_gather_window.sv",
+      "rtl/rke_gather_expand.sv",
       "rtl/rke_gather.sv",
       "rtl/rke_offsets.sv",
       "rtl/rke_key_staging.sv",
