@@ -563,6 +563,32 @@ and a string column at most ``LANES`` bytes and one row a cycle.
 row's encoded segment length in row order (1 for a null string), no later than
 the segment's final byte. A fixed-width column sends no lengths.
 
+Timing at the boundary
+----------------------
+
+The boundary is registered on both sides, so no partition input reaches a
+partition output in the same cycle. The partition's constraints give each side
+a share of the 714 ps period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - Time taken outside the partition
+   * - ``feed_*`` inputs, ``column_config``, ``rst_n`` (from top registers)
+     - 286 ps (40%) before they arrive
+   * - ``seg_ready``, ``len_ready`` (from top logic)
+     - 357 ps (50%) before they arrive
+   * - ``seg_*``, ``len_*`` and ``fault`` outputs (to top registers)
+     - 428 ps (60%) after they leave
+   * - ``feed_ready`` (to top logic)
+     - 357 ps (50%) after it leaves
+
+``feed_ready`` and the other outputs therefore come from registers, or from
+logic on the partition's own registers only, and the partition registers
+``feed_bytes`` before it counts with it.
+
 Faults and reset
 ----------------
 
