@@ -136,13 +136,6 @@ module rke_column_feed
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slice_count <= '0;
-    end else if (check_valid) begin
-      slice_count <= check_slice_end ? '0 : slice_count + check_chunk_count;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -174,6 +167,14 @@ module rke_column_feed
         2'd3: check_width_fault = check_bytes[2:0] != 3'b000;
         default: check_width_fault = 1'b0;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_count <= '0;
+    end else if (check_valid) begin
+      slice_count <= check_slice_end ? '0 : slice_count + check_chunk_count;
     end
   end
 

@@ -1,6 +1,6 @@
 // The compactor packs the escape stage's slots (marker, each data byte with its escape slot, the
 // terminator) into a contiguous byte run. The first two stages count the empty slots below each slot
-// (within groups of eight, then across groups), the third moves every byte down by that count, one
+// (within groups of eight, then across groups), the next two move every byte down by that count, one
 // power of two at a time, and the last appends the run at the fill pointer and sends LANES-byte words. Only the fill pointer is a one-cycle loop; the
 // shift amount of the append is that pointer less the word that leaves.
 module rke_compactor
@@ -34,6 +34,7 @@ module rke_compactor
   localparam int ACC_BYTES = LANES + SLOTS;
   localparam int FILL_BITS = $clog2(ACC_BYTES + 1);
   localparam int GROUPS = (SLOTS + 7) / 8;
+  localparam int SPLIT = LEVELS / 2;
 
   // clock only in a string column, and in reset
   logic pipeline_clk;
@@ -131,19 +132,75 @@ module rke_compactor
     end
   end
 
-  // Bytes move down by their displacement, low bit first. Displacements never fall along the run,
-  // so two bytes never meet in one slot.
-  logic [7:0] network_data [LEVELS+1][SLOTS];
-  logic network_valid [LEVELS+1][SLOTS];
-  logic [SLOT_BITS-1:0] network_shift [LEVELS+1][SLOTS];
+  // Bytes move down by their displacement, low bit first, the low levels in one stage and the high
+  // ones in the next. Displacements never fall along the run, so two bytes never meet in one slot.
+  logic [7:0] low_data [SPLIT+1][SLOTS];
+  logic low_valid [SPLIT+1][SLOTS];
+  logic [SLOT_BITS-1:0] low_shift [SPLIT+1][SLOTS];
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      network_data[0][slot] = count_slots[slot*8 +: 8];
-      network_valid[0][slot] = count_mask[slot];
-      network_shift[0][slot] = count_shift[slot];
+      low_data[0][slot] = count_slots[slot*8 +: 8];
+      low_valid[0][slot] = count_mask[slot];
+      low_shift[0][slot] = count_shift[slot];
     end
-    for (int level = 0; level < LEVELS; level++) begin
+    for (int level = 0; level < SPLIT; level++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        low_data[level+1][slot] = low_data[level][slot];
+        low_valid[level+1][slot] = low_valid[level][slot] && !low_shift[level][slot][level];
+        low_shift[level+1][slot] = low_shift[level][slot];
+        if (slot + (1 << level) < SLOTS) begin
+          if (low_valid[level][slot+(1<<level)] && low_shift[level][slot+(1<<level)][level]) begin
+            low_data[level+1][slot] = low_data[level][slot+(1<<level)];
+            low_valid[level+1][slot] = 1'b1;
+            low_shift[level+1][slot] = low_shift[level][slot+(1<<level)];
+          end
+        end
+      end
+    end
+  end
+
+  // half-shifted stage
+  logic moved_valid;
+  logic [7:0] moved_data [SLOTS];
+  logic [SLOTS-1:0] moved_mask;
+  logic [SLOT_BITS-1:0] moved_shift [SLOTS];
+  logic [SLOT_BITS-1:0] moved_bytes;
+  logic moved_last;
+  logic moved_flag;
+
+  always_ff @(posedge pipeline_clk) begin
+    if (!rst_n) begin
+      moved_valid <= 1'b0;
+    end else if (advance) begin
+      moved_valid <= count_valid;
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    if (advance && count_valid) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        moved_data[slot] <= low_data[SPLIT][slot];
+        moved_mask[slot] <= low_valid[SPLIT][slot];
+        moved_shift[slot] <= low_shift[SPLIT][slot];
+      end
+      moved_bytes <= count_bytes;
+      moved_last <= count_last;
+      moved_flag <= count_flag;
+    end
+  end
+
+  logic [7:0] network_data [SPLIT:LEVELS][SLOTS];
+  logic network_valid [SPLIT:LEVELS][SLOTS];
+  logic [SLOT_BITS-1:0] network_shift [SPLIT:LEVELS][SLOTS];
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      network_data[SPLIT][slot] = moved_data[slot];
+      network_valid[SPLIT][slot] = moved_mask[slot];
+      network_shift[SPLIT][slot] = moved_shift[slot];
+    end
+    for (int level = SPLIT; level < LEVELS; level++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         network_data[level+1][slot] = network_data[level][slot];
         network_valid[level+1][slot] = network_valid[level][slot] && !network_shift[level][slot][level];
@@ -170,18 +227,18 @@ module rke_compactor
     if (!rst_n) begin
       run_valid <= 1'b0;
     end else if (advance) begin
-      run_valid <= count_valid;
+      run_valid <= moved_valid;
     end
   end
 
   always_ff @(posedge pipeline_clk) begin
-    if (advance && count_valid) begin
+    if (advance && moved_valid) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         run_data[slot*8 +: 8] <= network_data[LEVELS][slot];
       end
-      run_bytes <= count_bytes;
-      run_last <= count_last;
-      run_flag <= count_flag;
+      run_bytes <= moved_bytes;
+      run_last <= moved_last;
+      run_flag <= moved_flag;
     end
   end
 
