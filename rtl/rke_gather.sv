@@ -51,12 +51,13 @@ module rke_gather
 );
 
   // A column gives at most ELEMENTS bytes to one beat
-  localparam int ELEMENTS = 24;
+  localparam int ELEMENTS = 20;
   localparam int TABLE_ENTRIES = ELEMENTS + 9;
   localparam int BUILD_STEPS = TABLE_ENTRIES;
 
   logic halted;
   logic output_free;
+  logic offsets_free;
   logic all_ended;
   logic all_empty;
   logic running;
@@ -66,6 +67,7 @@ module rke_gather
 
   column_config_t [3:0] built_config;
   logic built_valid;
+  logic tables_ready;
   logic build_active;
   logic [5:0] build_step;
 
@@ -96,6 +98,15 @@ module rke_gather
   endfunction
 
   assign layout_ready = built_valid & !build_active & (column_config == built_config);
+
+  // Internal logic waits on a registered copy, off the configuration inputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tables_ready <= 1'b0;
+    end else begin
+      tables_ready <= layout_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,11 +199,11 @@ module rke_gather
   typedef struct packed {
     logic [5:0] phase;
     logic [5:0] next_phase;
+    logic [3:0][3:0] next_sent;
     logic [3:0] full_rows;
     logic full_allowed;
     logic [3:0][4:0] full_need;
     logic [3:0][8:1][6:0] row_need;
-    logic [8:1][6:0] row_bytes;
   } phase_t;
 
   function automatic logic [3:0] rows_within(input logic [6:0] span, input logic [9:0][7:0] multiples);
@@ -216,8 +227,11 @@ module rke_gather
     return 4'(phase - start);
   endfunction
 
+  // Parameters of a phase whose sent bytes per column are already known, so a
+  // chain of full beats needs one phase computation a cycle.
   function automatic phase_t phase_parameters(
     input logic [5:0] phase,
+    input logic [3:0][3:0] sent,
     input logic [3:0][5:0] starts,
     input logic [3:0][3:0] lengths,
     input logic [3:0][8:1][6:0] length_multiples,
@@ -226,33 +240,27 @@ module rke_gather
     phase_t result;
     logic [6:0] span;
     logic [3:0] rows;
+    logic [3:0] rows_index;
     logic [5:0] after;
     logic [6:0] need;
-    logic [3:0] sent;
     span = 7'(phase) + 7'd64;
     rows = rows_within(span, key_multiples);
+    rows_index = (rows == 4'd0 | rows > 4'd8) ? 4'd1 : rows;
     after = 6'(span - 7'(key_multiples[rows]));
     result.phase = phase;
     result.next_phase = after;
     result.full_rows = rows;
-    result.full_allowed = (rows <= 4'd8);
+    result.full_allowed = (rows != 4'd0) & (rows <= 4'd8);
     for (int column = 0; column < 4; column++) begin
-      sent = sent_at(phase, starts[column], lengths[column]);
-      need = 7'd0;
-      if (rows != 4'd0 & rows <= 4'd8) begin
-        need = length_multiples[column][rows];
-      end
-      need = need + 7'(sent_at(after, starts[column], lengths[column])) - 7'(sent);
+      result.next_sent[column] = sent_at(after, starts[column], lengths[column]);
+      need = length_multiples[column][rows_index] + 7'(result.next_sent[column]) - 7'(sent[column]);
       result.full_need[column] = 5'(need);
       if (need > 7'(ELEMENTS)) begin
         result.full_allowed = 1'b0;
       end
       for (int count = 1; count <= 8; count++) begin
-        result.row_need[column][count] = length_multiples[column][count] - 7'(sent);
+        result.row_need[column][count] = length_multiples[column][count] - 7'(sent[column]);
       end
-    end
-    for (int count = 1; count <= 8; count++) begin
-      result.row_bytes[count] = 7'(key_multiples[count] - 8'(phase));
     end
     return result;
   endfunction
@@ -265,20 +273,27 @@ module rke_gather
   logic [3:0][ELEMENTS-1:0][6:0] zero_shift;
   logic [3:0][ELEMENTS-1:0][6:0] current_phase_shift;
 
-  assign full_candidate = phase_parameters(current_phase.next_phase, column_start, column_length, times_length, times_key);
-  assign zero_candidate = phase_parameters(6'd0, column_start, column_length, times_length, times_key);
+  assign full_candidate = phase_parameters(current_phase.next_phase, current_phase.next_sent, column_start, column_length, times_length, times_key);
+  assign zero_candidate = phase_parameters(6'd0, '0, column_start, column_length, times_length, times_key);
 
   // lane shifts of the next phase: table entries past the bytes already sent
   always_comb begin
     for (int column = 0; column < 4; column++) begin
       logic [3:0] sent;
+      logic [TABLE_ENTRIES-1:0][6:0] moved;
       sent = sent_at(full_candidate.phase, column_start[column], column_length[column]);
+      moved = lane_table[column];
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        if (sent[bit_index]) begin
+          for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+            moved[entry] = (entry + (1 << bit_index) < TABLE_ENTRIES) ? moved[(entry + (1 << bit_index)) % TABLE_ENTRIES] : 7'd127;
+          end
+        end
+      end
       for (int element = 0; element < ELEMENTS; element++) begin
-        logic [6:0] entry;
         logic [7:0] sum;
-        entry = lane_table[column][element + int'(sent)];
-        sum = 8'(entry) + 8'(sent) - 8'(full_candidate.phase);
-        full_shift[column][element] = (sum[7] | (entry == 7'd127)) ? 7'd127 : sum[6:0];
+        sum = 8'(moved[element]) + 8'(sent) - 8'(current_phase.next_phase);
+        full_shift[column][element] = (sum[7] | (moved[element] == 7'd127)) ? 7'd127 : sum[6:0];
         zero_shift[column][element] = lane_table[column][element];
       end
     end
@@ -348,11 +363,20 @@ module rke_gather
   logic row_beat_end;
 
   assign row_lengths_ready = &(pending_valid | ~column_string);
-  assign row_start = row_layout & !row_active & layout_ready & !halted & row_lengths_ready & !(&(ended | ~column_enable) & all_empty);
+  // Every row has a byte in each column, so a row waits for its first bytes;
+  // a length that arrives early from the next batch then cannot start a row.
+  always_comb begin
+    row_start = row_layout & !row_active & tables_ready & !halted & row_lengths_ready;
+    for (int column = 0; column < 4; column++) begin
+      if (column_enable[column] & (available[column] == 7'd0)) begin
+        row_start = 1'b0;
+      end
+    end
+  end
 
   always_comb begin
     for (int column = 0; column < 4; column++) begin
-      len_ready[column] = column_string[column] & layout_ready & !pending_valid[column];
+      len_ready[column] = column_string[column] & tables_ready & !pending_valid[column];
     end
   end
 
@@ -394,36 +418,39 @@ module rke_gather
     end
   end
 
-  // beat of the current row at row_phase, prepared a cycle ahead
+  // beat of the current row at row_phase, prepared a cycle ahead: first each
+  // column's first lane and remaining bytes, capped to a beat, then the cut
   always_ff @(posedge clk) begin
-    logic [14:0] beat_end;
-    logic [14:0] cut;
-    beat_end = row_phase + 15'd64;
-    if (beat_end > row_total) begin
-      beat_end = row_total;
-    end
-    cut = beat_end;
-    for (int column = 3; column >= 0; column--) begin
-      logic [14:0] first_lane;
+    logic [6:0] row_left;
+    logic [3:0][6:0] first_lane;
+    logic [3:0][6:0] remaining;
+    logic [7:0] cut;
+    row_left = (row_total - row_phase > 15'd64) ? 7'd64 : 7'(row_total - row_phase);
+    for (int column = 0; column < 4; column++) begin
       logic [14:0] column_end;
-      first_lane = (row_column_start[column] > row_phase) ? row_column_start[column] : row_phase;
+      logic [14:0] begin_at;
       column_end = row_column_start[column] + 15'(row_column_length[column]);
-      if ((column_end > first_lane + 15'(ELEMENTS)) & (first_lane + 15'(ELEMENTS) < cut)) begin
-        cut = first_lane + 15'(ELEMENTS);
+      begin_at = (row_column_start[column] > row_phase) ? row_column_start[column] : row_phase;
+      first_lane[column] = (begin_at - row_phase > 15'd64) ? 7'd64 : 7'(begin_at - row_phase);
+      remaining[column] = (column_end <= begin_at) ? 7'd0 : ((column_end - begin_at > 15'd64) ? 7'd64 : 7'(column_end - begin_at));
+    end
+    cut = 8'(row_left);
+    for (int column = 0; column < 4; column++) begin
+      if ((remaining[column] > 7'(ELEMENTS)) & (8'(first_lane[column]) + 8'(ELEMENTS) < cut)) begin
+        cut = 8'(first_lane[column]) + 8'(ELEMENTS);
       end
     end
     for (int column = 0; column < 4; column++) begin
-      logic [14:0] first_lane;
-      logic [14:0] column_end;
-      logic [14:0] last_lane;
-      first_lane = (row_column_start[column] > row_phase) ? row_column_start[column] : row_phase;
-      column_end = row_column_start[column] + 15'(row_column_length[column]);
-      last_lane = (column_end < cut) ? column_end : cut;
-      row_take[column] <= (last_lane > first_lane) ? 5'(last_lane - first_lane) : 5'd0;
-      row_shift[column] <= (first_lane - row_phase < 15'd64) ? 7'(first_lane - row_phase) : 7'd127;
+      logic [7:0] last_lane;
+      last_lane = 8'(first_lane[column]) + 8'(remaining[column]);
+      if (last_lane > cut) begin
+        last_lane = cut;
+      end
+      row_take[column] <= (last_lane > 8'(first_lane[column])) ? 5'(last_lane - 8'(first_lane[column])) : 5'd0;
+      row_shift[column] <= (first_lane[column] < 7'd64) ? first_lane[column] : 7'd127;
     end
-    row_beat_bytes <= 7'(cut - row_phase);
-    row_beat_end <= (cut == row_total);
+    row_beat_bytes <= 7'(cut);
+    row_beat_end <= (15'(cut) == row_total - row_phase);
   end
 
   // ---------------------------------------------------------------------------
@@ -433,6 +460,7 @@ module rke_gather
   logic full_ok;
   logic [8:1] rows_ok;
   logic [3:0] partial_rows;
+  logic [3:0] partial_index;
   logic fixed_go;
   logic row_go;
   logic empty_go;
@@ -443,7 +471,17 @@ module rke_gather
   logic [32:0] batch_bytes;
   logic fault;
 
-  assign output_free = !beat_valid | beat_ready;
+  // The staging takes every beat offered while its ready was high the cycle
+  // before, so the decision sees only registered flow control.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_free <= 1'b0;
+      offsets_free <= 1'b0;
+    end else begin
+      output_free <= beat_ready;
+      offsets_free <= offsets_room;
+    end
+  end
 
   always_comb begin
     all_ended = any_enabled;
@@ -480,9 +518,10 @@ module rke_gather
         partial_rows = 4'(count);
       end
     end
+    partial_index = (partial_rows == 4'd0) ? 4'd1 : partial_rows;
   end
 
-  assign running = layout_ready & !halted & output_free & offsets_room;
+  assign running = tables_ready & !halted & output_free & offsets_free;
 
   assign fixed_go = running & !row_layout & any_enabled & (full_ok | (partial_rows != 4'd0));
   assign empty_go = running & all_ended & all_empty & (row_layout ? !row_active : (current_phase.phase == 6'd0));
@@ -503,11 +542,11 @@ module rke_gather
     for (int column = 0; column < 4; column++) begin
       consume[column] = 5'd0;
       if (fixed_go) begin
-        consume[column] = full_ok ? current_phase.full_need[column] : 5'(current_phase.row_need[column][partial_rows]);
+        consume[column] = full_ok ? current_phase.full_need[column] : 5'(current_phase.row_need[column][partial_index]);
       end else if (row_go) begin
         consume[column] = row_take[column];
       end
-      window_enable[column] = column_enable[column] & layout_ready & !halted;
+      window_enable[column] = column_enable[column] & tables_ready & !halted;
     end
   end
 
@@ -515,7 +554,7 @@ module rke_gather
     beat_length = 7'd0;
     beat_rows = 6'd0;
     if (fixed_go) begin
-      beat_length = full_ok ? 7'd64 : current_phase.row_bytes[partial_rows];
+      beat_length = full_ok ? 7'd64 : 7'(times_key[partial_index] - 8'(current_phase.phase));
       beat_rows = full_ok ? 6'(current_phase.full_rows) : 6'(partial_rows);
     end else if (row_go) begin
       beat_length = row_beat_bytes;
@@ -554,7 +593,7 @@ module rke_gather
     if (!rst_n) begin
       current_phase <= '0;
       current_phase_shift <= '0;
-    end else if (build_active | !layout_ready) begin
+    end else if (build_active | !tables_ready) begin
       current_phase <= zero_candidate;
       current_phase_shift <= zero_shift;
     end else if (fixed_go & full_ok & !beat_is_last) begin
@@ -609,7 +648,7 @@ module rke_gather
         end
       end
     end
-    fault = layout_ready & !halted & any_enabled & ((short_column & bytes_elsewhere)
+    fault = tables_ready & !halted & any_enabled & ((short_column & bytes_elsewhere)
           | (all_ended & all_empty & (row_layout ? row_active : (current_phase.phase != 6'd0))));
   end
 
@@ -652,10 +691,8 @@ module rke_gather
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-    end else if (go) begin
-      beat_valid <= 1'b1;
-    end else if (beat_ready) begin
-      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= go;
     end
   end
 
@@ -674,8 +711,8 @@ module rke_gather
   assign beat_user = beat_truncated | beat_overflow;
   assign row_length = beat_row_length;
   assign row_batch_end = beat_last;
-  assign row_valid = beat_valid & beat_ready & ((row_count != 6'd0) | beat_last);
-  assign batch_done = beat_valid & beat_ready & beat_last;
+  assign row_valid = beat_valid & ((row_count != 6'd0) | beat_last);
+  assign batch_done = beat_valid & beat_last;
   assign truncated = batch_done & beat_truncated;
   assign overflow = batch_done & beat_overflow;
 

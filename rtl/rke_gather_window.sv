@@ -65,7 +65,9 @@ module rke_gather_window
   // append at the fill point, rotated by its place in the word
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      rotated[lane] = seg_data[8*((lane - int'(fill[3:0]) + LANES) % LANES) +: 8];
+      logic [3:0] source;
+      source = 4'(lane) - fill[3:0];
+      rotated[lane] = seg_data[8*source +: 8];
     end
   end
 
@@ -103,10 +105,21 @@ module rke_gather_window
     end
   end
 
-  // unsent bytes from the start
+  // unsent bytes from the start, by a shifter on the offset in word 0
   always_comb begin
+    logic [ELEMENTS+14:0][7:0] moved;
+    for (int index = 0; index < ELEMENTS + 15; index++) begin
+      moved[index] = window[index];
+    end
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+      if (first[bit_index]) begin
+        for (int index = 0; index < ELEMENTS + 15; index++) begin
+          moved[index] = (index + (1 << bit_index) < ELEMENTS + 15) ? moved[(index + (1 << bit_index)) % (ELEMENTS + 15)] : 8'd0;
+        end
+      end
+    end
     for (int element = 0; element < ELEMENTS; element++) begin
-      elements[element] = window[6'(element) + 6'(first)];
+      elements[element] = moved[element];
     end
   end
 

@@ -94,7 +94,9 @@ module rke_key_staging
   assign incoming.user = beat_user;
 
   assign take = key_tvalid & key_tready;
-  assign accept = beat_valid & beat_ready;
+  // The gather offers a beat only after a cycle of ready, and every offered
+  // beat is taken; ready keeps room for the one that may follow it.
+  assign accept = beat_valid;
 
   // queue state
   assign sram_empty = (read_index == allocate_index) & !buffer_valid & !flight_valid;
@@ -239,7 +241,7 @@ module rke_key_staging
       read_index <= read_next;
       flight_valid <= read_issue;
       buffer_valid <= store & !store_direct;
-      beat_ready <= (allocate_next - read_next) < INDEX_BITS'(WORDS - 2);
+      beat_ready <= (allocate_next - read_next) < INDEX_BITS'(WORDS - 3);
       staging_room <= (allocate_next - read_next) < INDEX_BITS'(WORDS - 64);
     end
   end
