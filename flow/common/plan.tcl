@@ -3,15 +3,12 @@
 # Die to core in both levels
 set core_margin 1.08
 
-# Partitions stand in a row along the north edge. Their height makes the block 1.5 times as wide as
-# high at the width of the strip's SRAM row, and their width follows their cells.
-set partition_count 4
-set partition_height 194.4
-
-# The top's south strip: port registers, one row of SRAM pairs, beat slots and gather
+# The top's south strip: port registers, one row of SRAM pairs, beat slots and gather. The north
+# band took the plan's fallback of 20 um more once the gather was placed and overflowed the
+# first 36 um.
 set south_band 8.0
 set sram_band 46.0
-set north_band 36.0
+set north_band 56.0
 set strip_height [expr {$south_band + $sram_band + $north_band}]
 
 # The strip's SRAM row: eight key staging pairs and the offset pair, each pair's pins facing a
@@ -30,6 +27,14 @@ set north_margin 2.16
 # Corners of the partitions on the site (0.054 um), M5 track (0.048 um) and row (0.27 um) grids
 set x_grid 0.432
 set y_grid 2.16
+
+# Four partitions stand in a row along the north edge, over the strip. Their height makes the
+# block 1.5 times as wide as high at the SRAM row's width, and their width follows their cells.
+set partition_count 4
+set block_aspect 1.5
+set column_y [snap_up $strip_height $y_grid]
+set partition_height [snap_down [expr {[snap_up $least_block_width $x_grid] / $block_aspect \
+  - $column_y - $north_margin}] $y_grid]
 
 # M5 and M6 straps of both levels' grids, VDD and VSS side by side. Pins on the south and north
 # edges keep clear of the M5 columns.

@@ -16,7 +16,6 @@ lassign [master_size rke_column] column_width column_height
 # partitions stand in its middle. Their corners sit on the site, track and row grids of the top.
 set row_width [expr {$partition_count * $column_width + ($partition_count - 1) * $channel}]
 set die_width [expr {max($row_width + 2 * $side_margin, [snap_up $least_block_width $x_grid])}]
-set column_y [snap_up $strip_height $y_grid]
 set die_height [expr {$column_y + $column_height + $north_margin}]
 puts [format "top: partitions %.3f x %.3f um, die %.3f x %.3f um" \
   $column_width $column_height $die_width $die_height]
