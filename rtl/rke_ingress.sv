@@ -145,6 +145,8 @@ module rke_ingress
   logic pace_off_q;
   logic [3:0][ROW_BITS-1:0] beat_rows_q;
   logic [3:0][WORK_BITS-1:0] beat_work_q;
+  logic [3:0][WORK_BITS-1:0] pace_limit_q;
+  logic [3:0][WORK_BITS-1:0] threshold_bitmap_q;
   logic [3:0] pace_one_q;
   logic [3:0] pace_two_q;
   logic [3:0][WORK_BITS-1:0] threshold_one_q;
@@ -437,14 +439,26 @@ module rke_ingress
     assign take_end_others[c] = &(take_done_now | ~enabled | (4'b0001 << c));
   end
 
-  // per-column constants, registered since the active configuration only changes under a commit hold
+  // Per-column constants, registered since the active configuration only
+  // changes under a commit hold. A column whose beat holds at least
+  // PACE_BYTES of work paces one cycle tighter, or its next beat would be
+  // taken as soon as the one before it.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       beat_rows_q[c] <= ROW_BITS'(BEAT_BYTES >> width_log2[c]);
       beat_work_q[c] <= WORK_BITS'(BEAT_BYTES + (BEAT_BYTES >> width_log2[c]));
-      pace_one_q[c] <= PACE_BYTES >= BEAT_BYTES + (BEAT_BYTES >> width_log2[c]);
+      if (BEAT_BYTES + (BEAT_BYTES >> width_log2[c]) >= PACE_BYTES) begin
+        pace_limit_q[c] <= WORK_BITS'(PACE_BYTES - LANES);
+        pace_one_q[c] <= PACE_BYTES - LANES >= BEAT_BYTES + (BEAT_BYTES >> width_log2[c]);
+        threshold_one_q[c] <= WORK_BITS'(PACE_BYTES - LANES - BEAT_BYTES - (BEAT_BYTES >> width_log2[c]));
+        threshold_bitmap_q[c] <= WORK_BITS'(PACE_BYTES - LANES - VALIDITY_WORK);
+      end else begin
+        pace_limit_q[c] <= WORK_BITS'(PACE_BYTES);
+        pace_one_q[c] <= 1'b1;
+        threshold_one_q[c] <= WORK_BITS'(PACE_BYTES - BEAT_BYTES - (BEAT_BYTES >> width_log2[c]));
+        threshold_bitmap_q[c] <= WORK_BITS'(PACE_BYTES - VALIDITY_WORK);
+      end
       pace_two_q[c] <= PACE_BYTES >= 2 * (BEAT_BYTES + (BEAT_BYTES >> width_log2[c]));
-      threshold_one_q[c] <= WORK_BITS'(PACE_BYTES - BEAT_BYTES - (BEAT_BYTES >> width_log2[c]));
       threshold_two_q[c] <= WORK_BITS'(PACE_BYTES - 2 * (BEAT_BYTES + (BEAT_BYTES >> width_log2[c])));
     end
   end
@@ -571,11 +585,11 @@ module rke_ingress
           pace_plus_q[c] <= pace_two_q[c] && work_idle[c] <= threshold_two_q[c];
         end else if (take_bitmap[c]) begin
           work_q[c] <= work_idle[c] + WORK_BITS'(VALIDITY_WORK);
-          pace_base_q[c] <= work_idle[c] <= WORK_BITS'(PACE_BYTES - VALIDITY_WORK);
+          pace_base_q[c] <= work_idle[c] <= threshold_bitmap_q[c];
           pace_plus_q[c] <= pace_one_q[c] && work_idle[c] + WORK_BITS'(VALIDITY_WORK) <= threshold_one_q[c];
         end else begin
           work_q[c] <= work_idle[c];
-          pace_base_q[c] <= work_idle[c] <= WORK_BITS'(PACE_BYTES);
+          pace_base_q[c] <= work_idle[c] <= pace_limit_q[c];
           pace_plus_q[c] <= pace_one_q[c] && work_idle[c] <= threshold_one_q[c];
         end
       end
