@@ -470,8 +470,13 @@ produce 768 x 9 = 6,912 bytes, which is 432 cycles at 16 bytes a cycle, so
 the four partitions and the gather (1.78 rows a cycle) run at full rate from
 the first key to the last and may lose at most 18 cycles over the batch. The
 input is two slices per column (512 and 256 rows), 98 beats per column and 392
-in all, fewer than the 432 output cycles, so the input does not limit the
-rate.
+in all, so the input bus is busy 91% of the 432 cycles. At each slice start the
+four columns' validity beats come one after another, and the partitions wait
+for their next values beat while the bus carries them. These two slice starts
+are where most of the 18 cycles go. Early simulations of the partitions, with
+an always-ready sink in place of the gather, give 444 cycles from the first
+segment word to the last, against 432 ideal, so the gather and key path may
+lose at most six more.
 
 Latency
 -------
@@ -515,6 +520,14 @@ start encoding the beat at most one cycle later than an idle partition would,
 and the key and offset paths must have room for its rows. Otherwise the
 ingress holds ``in_tready`` low, and the wait before the beat is taken does
 not count.
+
+The stage counts are the budget. The requirement is the sink edge of the last
+row, so a partition may spend its edges differently as long as the total holds.
+Early simulations of the partitions, with an always-ready sink in place of the
+gather, put the partition output word holding a beat's last byte at edges 10,
+8, 11 and 8 for INT8, INT16, INT32 and INT64 alone, and at 11, 9, 8 and 10 in a
+mixed key. INT32 alone is then one edge over its stage budget, and with the
+top's five edges and the admission cycle it reaches 17, inside the 20 allowed.
 
 A row whose columns arrive in different beats is counted from its last beat,
 and its earlier segments are already in the gather's windows, so the table's
