@@ -449,7 +449,6 @@ module rke_string_encoder
   logic [LANES-1:0] window_zeros;
   logic [SEG_COUNT_BITS-1:0] window_take;
   logic [5:0] window_counts [LANES];
-  logic [5:0] window_total;
   logic window_start;
   logic window_end;
   logic window_null;
@@ -477,10 +476,9 @@ module rke_string_encoder
     end
   end
 
-  // Bytes of the window up to each lane, escapes counted twice, and the count over the taken bytes,
-  // are worked out here so that the escape stage's room loop starts from registers.
+  // Bytes of the window up to each lane, escapes counted twice, are worked out here so that the
+  // escape stage's room loop starts from registers.
   logic [5:0] prefix [5][LANES];
-  logic [5:0] taken_count;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -493,12 +491,6 @@ module rke_string_encoder
         end else begin
           prefix[level+1][i] = prefix[level][i];
         end
-      end
-    end
-    taken_count = '0;
-    for (int i = 0; i < LANES; i++) begin
-      if (SEG_COUNT_BITS'(i + 1) == take) begin
-        taken_count = prefix[4][i];
       end
     end
   end
@@ -517,7 +509,6 @@ module rke_string_encoder
       window_zeros <= zeros_shifted;
       window_take <= take;
       window_counts <= prefix[4];
-      window_total <= taken_count;
       window_start <= start_row;
       window_end <= row_end;
       window_null <= row_null;
@@ -555,10 +546,17 @@ module rke_string_encoder
   // running count at the last kept byte, or the whole window's while the row has room to spare.
   logic room_to_spare;
   logic [5:0] cut_count;
+  logic [5:0] window_total;
 
   assign room_to_spare = row_room[ROOM_BITS-1:6] != '0;
 
   always_comb begin
+    window_total = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (SEG_COUNT_BITS'(i + 1) == window_take) begin
+        window_total = window_counts[i];
+      end
+    end
     cut_count = '0;
     for (int i = 0; i < LANES; i++) begin
       taken[i] = SEG_COUNT_BITS'(i) < window_take && !window_null;
