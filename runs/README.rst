@@ -43,3 +43,25 @@ is counted once a level is routed.
      - not routed
      - 4,761
      - placement_first.rst
+   * - Strip 110 um
+     - b5b138e
+     - rke_column
+     - placement
+     - -208.7
+     - -89.7
+     - 20.3
+     - 5
+     - not routed
+     - 4,845
+     - placement_strip.rst
+   * - Strip 110 um
+     - b5b138e
+     - rke
+     - placement
+     - -502.5
+     - -1,658
+     - 20.4
+     - 2,198
+     - not routed
+     - 12,214
+     - placement_strip.rst
