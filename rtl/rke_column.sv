@@ -77,14 +77,15 @@ module rke_column
   logic [LANES-1:0] chunk_zeros_head1;
   logic chunk_slice_end0;
   logic [1:0] chunk_batch_end;
-  logic [1:0] chunk_pop;
-  logic [1:0] fixed_pop;
+  logic [1:0] chunk_consume;
+  logic [1:0] fixed_consume;
   logic [CHUNK_BYTES-1:0] row_valid;
   logic [2*CHUNK_BYTES*8-1:0] segment_data;
   logic [LENGTH_BITS-1:0] segment_length;
   logic fixed_wanted;
   logic fixed_advance;
-  logic [1:0] string_pop;
+  logic fixed_draw;
+  logic [1:0] string_consume;
   logic [SLICE_ROWS-1:0] pending_validity;
   logic pending_full;
   logic pending_take;
@@ -122,15 +123,16 @@ module rke_column
     .chunk_kind1(chunk_kind1),
     .chunk_slice_end0(chunk_slice_end0),
     .chunk_batch_end(chunk_batch_end),
-    .chunk_pop(chunk_pop),
+    .chunk_consume(chunk_consume),
     .chunk_advance(fixed_advance),
+    .chunk_draw(fixed_draw),
     .pending_validity(pending_validity),
     .pending_full(pending_full),
     .pending_take(pending_take),
     .fault_kind(feed_fault_kind)
   );
 
-  assign chunk_pop = is_string ? string_pop : fixed_pop;
+  assign chunk_consume = is_string ? string_consume : fixed_consume;
 
   // fixed-width path
   logic fixed_valid;
@@ -156,8 +158,9 @@ module rke_column
     .chunk_length0(chunk_length0),
     .chunk_length1(chunk_length1),
     .chunk_batch_end(chunk_batch_end),
-    .chunk_pop(fixed_pop),
+    .chunk_consume(fixed_consume),
     .chunk_advance(fixed_advance),
+    .chunk_draw(fixed_draw),
     .chunk_wanted(fixed_wanted),
     .word_valid(fixed_valid),
     .word_data(fixed_data),
@@ -207,7 +210,7 @@ module rke_column
     .chunk_zeros_head1(chunk_zeros_head1),
     .chunk_kind1(chunk_kind1),
     .chunk_batch_end1(chunk_batch_end[1]),
-    .chunk_pop(string_pop),
+    .chunk_consume(string_consume),
     .pending_validity(pending_validity),
     .pending_full(pending_full),
     .pending_take(pending_take),

@@ -41,8 +41,9 @@ module rke_column_feed
   output logic [1:0] chunk_kind1,
   output logic chunk_slice_end0,
   output logic [1:0] chunk_batch_end,
-  input  logic [1:0] chunk_pop,
+  input  logic [1:0] chunk_consume,
   input  logic chunk_advance,
+  input  logic chunk_draw,
 
   // string validity, handed over whole
   output logic [SLICE_ROWS-1:0] pending_validity,
@@ -291,11 +292,8 @@ module rke_column_feed
   end
 
   // queue
-  logic [1:0] remaining;
-  logic arrive1;
-  logic from_entry1;
-  logic load_input0;
-  logic [$clog2(LANES)-1:0] chunk_used;
+  logic move;
+  logic [$clog2(LANES+1)-1:0] chunk_used;
   logic gated_clk1;
   logic [EXPANDED_BYTES*8-1:0] data0;
   logic [EXPANDED_BYTES*8-1:0] data1;
@@ -310,45 +308,44 @@ module rke_column_feed
   logic batch_end0;
   logic batch_end1;
 
-  assign remaining = 2'(entry_valid[0]) + 2'(entry_valid[1]) - chunk_pop;
+  // Chunks arrive in entry 1 and move on to entry 0 once entry 0 is used up, or empty and a word has
+  // been drawn from entry 1 alone. A fixed-width word that ran into entry 1 took what entry 0 lacked
+  // of a word, so entry 1 moves in less that many bytes (none after a batch's last chunk, or for
+  // strings, whose encoder keeps its own byte pointer).
+  assign move = entry_valid[1] && !chunk_consume[1] && (chunk_consume[0] || (!entry_valid[0] && (is_string || chunk_draw)));
 
-  // A fixed-width word that runs into the second chunk takes what the first lacks of a word, so the
-  // second chunk moves in less that many bytes (none after a batch's last chunk, or for strings).
-  assign chunk_used = is_string || batch_end0 ? '0 : $clog2(LANES)'(LENGTH_BITS'(LANES) - length0);
-  assign from_entry1 = chunk_pop == 2'd1 && entry_valid[1];
-  assign load_input0 = to_queue && remaining == 2'd0;
-  assign arrive1 = to_queue && entry_valid[0];
+  always_comb begin
+    if (is_string || (entry_valid[0] && batch_end0)) begin
+      chunk_used = '0;
+    end else if (!entry_valid[0]) begin
+      chunk_used = $clog2(LANES+1)'(LANES);
+    end else begin
+      chunk_used = $clog2(LANES+1)'($clog2(LANES)'(LENGTH_BITS'(LANES) - length0));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= 2'b00;
     end else begin
-      entry_valid[0] <= remaining != 2'd0 || to_queue;
-      entry_valid[1] <= remaining == 2'd2 || (remaining == 2'd1 && to_queue);
+      entry_valid[0] <= move || (entry_valid[0] && !chunk_consume[0]);
+      entry_valid[1] <= to_queue || (entry_valid[1] && !move && !chunk_consume[1]);
     end
   end
 
-  // Entry 1 only ever loads a new chunk, and one that arrives while entry 0 is busy opens its clock
-  // gate; it also loads when entry 0 takes that chunk instead, which is harmless as entry 1 stays
-  // empty. Entry 0 moves on nearly every cycle of a fixed-width column and takes plain enables.
+  // Entry 1 only ever loads a new chunk, behind a clock gate. Entry 0 moves on nearly every cycle
+  // of a fixed-width column and takes plain enables.
   rke_clock_gate u_gate1 (
     .clk(clk),
-    .enable(arrive1),
+    .enable(to_queue),
     .scan_en(scan_en),
     .gated_clk(gated_clk1)
   );
 
   // For fixed-width columns entry 0 is kept aligned to its next unread byte: it moves down a word
-  // after each word, and the second chunk moves in less the bytes that the spanning word took.
+  // after each word.
   always_ff @(posedge clk) begin
-    if (load_input0) begin
-      data0 <= entry_data_in;
-      length0 <= entry_length_in;
-      zeros0 <= entry_zeros_in;
-      kind0 <= feed_kind;
-      slice_end0 <= feed_slice_end;
-      batch_end0 <= feed_batch_end;
-    end else if (from_entry1) begin
+    if (move) begin
       data0 <= data1 >> {chunk_used, 3'b000};
       length0 <= length1 - LENGTH_BITS'(chunk_used);
       zeros0 <= zeros1;

@@ -26,8 +26,9 @@ module rke_fixed_encoder
   input  logic [$clog2(2*CHUNK_BYTES+1)-1:0] chunk_length0,
   input  logic [$clog2(2*CHUNK_BYTES+1)-1:0] chunk_length1,
   input  logic [1:0] chunk_batch_end,
-  output logic [1:0] chunk_pop,
+  output logic [1:0] chunk_consume,
   output logic chunk_advance,
+  output logic chunk_draw,
   output logic chunk_wanted,
 
   output logic word_valid,
@@ -99,7 +100,6 @@ module rke_fixed_encoder
     segment_length = LENGTH_BITS'(row_count) * LENGTH_BITS'((1 << width_log2) + 1);
   end
 
-
   logic [LENGTH_BITS-1:0] rest;
   logic [LENGTH_BITS-1:0] room;
   logic [LENGTH_BITS-1:0] from_next;
@@ -107,23 +107,26 @@ module rke_fixed_encoder
   logic span;
   logic next_done;
   logic skip_empty;
+  logic have_word;
   logic piece_complete;
   logic produce;
   logic [SEG_COUNT_BITS-1:0] piece_bytes;
   logic piece_last;
 
   // The queue keeps the first chunk aligned to its next unread byte, so a word is its first LANES
-  // bytes, or its rest followed by the start of the second chunk.
-  assign rest = chunk_length0;
+  // bytes, or its rest followed by the start of the second chunk. A chunk arrives in the second
+  // entry, so with the first entry empty a word comes from the second alone.
+  assign rest = chunk_valid[0] ? chunk_length0 : '0;
   assign room = LENGTH_BITS'(LANES) - rest;
-  assign full_from_first = rest >= LENGTH_BITS'(LANES);
-  assign span = !full_from_first && chunk_valid[1] && !chunk_batch_end[0];
+  assign full_from_first = chunk_valid[0] && rest >= LENGTH_BITS'(LANES);
+  assign span = !full_from_first && chunk_valid[1] && !(chunk_valid[0] && chunk_batch_end[0]);
   assign next_done = span && chunk_length1 <= room;
   assign from_next = !span ? '0 : next_done ? chunk_length1 : room;
-  assign skip_empty = rest == '0 && !chunk_batch_end[0];
+  assign skip_empty = chunk_valid[0] && rest == '0 && !chunk_batch_end[0];
+  assign have_word = chunk_valid[0] ? !skip_empty : chunk_valid[1];
 
   // the next chunk is due once the first has less than two words left
-  assign chunk_wanted = !chunk_valid[0] || (!chunk_valid[1] && rest < LENGTH_BITS'(2 * LANES));
+  assign chunk_wanted = !chunk_valid[1] && (!chunk_valid[0] || rest < LENGTH_BITS'(2 * LANES));
 
   always_comb begin
     if (full_from_first) begin
@@ -143,21 +146,15 @@ module rke_fixed_encoder
       piece_complete = span && chunk_length1 >= room && !(chunk_length1 == room && chunk_batch_end[1]);
     end
   end
-  assign word_valid = enable && chunk_valid[0] && !skip_empty && (piece_complete || word_partial_ok);
-  assign produce = (word_valid && word_ready) || (enable && chunk_valid[0] && skip_empty);
 
-  always_comb begin
-    chunk_pop = 2'd0;
-    if (produce) begin
-      if (full_from_first) begin
-        chunk_pop = rest == LENGTH_BITS'(LANES) ? 2'd1 : 2'd0;
-      end else begin
-        chunk_pop = next_done ? 2'd2 : 2'd1;
-      end
-    end
-  end
+  assign word_valid = enable && have_word && (piece_complete || word_partial_ok);
+  assign produce = word_valid && word_ready;
 
+  // what the word used up
+  assign chunk_consume[0] = (produce && chunk_valid[0] && !(full_from_first && rest != LENGTH_BITS'(LANES))) || (enable && skip_empty);
+  assign chunk_consume[1] = produce && next_done;
   assign chunk_advance = produce && full_from_first && rest != LENGTH_BITS'(LANES);
+  assign chunk_draw = produce && !chunk_valid[0];
 
   // word from the two chunks
   logic [LANES*8-1:0] second_part;

@@ -30,7 +30,7 @@ module rke_string_encoder
   input  logic [LANES-1:0] chunk_zeros_head1,
   input  logic [1:0] chunk_kind1,
   input  logic chunk_batch_end1,
-  output logic [1:0] chunk_pop,
+  output logic [1:0] chunk_consume,
 
   input  logic [SLICE_ROWS-1:0] pending_validity,
   input  logic pending_full,
@@ -392,7 +392,7 @@ module rke_string_encoder
   assign second_pop = bytes_pop && span && taken_second == chunk_length1;
   assign bytes_missing = in_row && current_length != '0 && chunk_valid0 && chunk_kind0 != KIND_BYTES;
 
-  assign chunk_pop = {second_pop, intake_pop || (bytes_pop && !second_pop)};
+  assign chunk_consume = {second_pop, intake_pop || bytes_pop};
   assign lengths_pop = advance && row_end && (lane == 2'd3 || last_row);
   assign descriptor_pop = advance && slice_done;
   assign validity_shift = advance && row_end && nullable;
