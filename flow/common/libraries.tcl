@@ -53,3 +53,6 @@ foreach name $macro_names {
 # Small sizes crowd pin access. Scan flops and clock gates come only from the RTL and the scan step,
 # and DFFHQx4 has no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Buffers and inverters that layout adds are LVT, which keeps the SLVT share for logic on late paths.
+set layout_dont_use_cells [concat $dont_use_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}]

@@ -34,5 +34,5 @@ foreach block $::env(BLOCKS) {
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_dont_use $::dont_use_cells
+  set_dont_use $::layout_dont_use_cells
 }
