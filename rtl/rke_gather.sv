@@ -143,8 +143,12 @@ module rke_gather
     end
   end
 
-  assign row_layout = |column_string;
-  assign any_enabled = |column_enable;
+  always_ff @(posedge clk) begin
+    if (build_active) begin
+      row_layout <= |column_string;
+      any_enabled <= |column_enable;
+    end
+  end
 
   always_comb begin
     for (int column = 0; column < 4; column++) begin
@@ -202,6 +206,7 @@ module rke_gather
     logic [3:0][3:0] next_sent;
     logic [3:0] full_rows;
     logic full_allowed;
+    logic [8:1] rows_allowed;
     logic [3:0][4:0] full_need;
     logic [3:0][8:1][6:0] row_need;
   } phase_t;
@@ -251,6 +256,9 @@ module rke_gather
     result.next_phase = after;
     result.full_rows = rows;
     result.full_allowed = (rows != 4'd0) & (rows <= 4'd8);
+    for (int count = 1; count <= 8; count++) begin
+      result.rows_allowed[count] = (4'(count) <= rows);
+    end
     for (int column = 0; column < 4; column++) begin
       result.next_sent[column] = sent_at(after, starts[column], lengths[column]);
       need = length_multiples[column][rows_index] + 7'(result.next_sent[column]) - 7'(sent[column]);
@@ -260,6 +268,9 @@ module rke_gather
       end
       for (int count = 1; count <= 8; count++) begin
         result.row_need[column][count] = length_multiples[column][count] - 7'(sent[column]);
+        if (result.row_need[column][count] > 7'(ELEMENTS)) begin
+          result.rows_allowed[count] = 1'b0;
+        end
       end
     end
     return result;
@@ -276,24 +287,27 @@ module rke_gather
   assign full_candidate = phase_parameters(current_phase.next_phase, current_phase.next_sent, column_start, column_length, times_length, times_key);
   assign zero_candidate = phase_parameters(6'd0, '0, column_start, column_length, times_length, times_key);
 
-  // lane shifts of the next phase: table entries past the bytes already sent
+  // lane shifts of the next phase: table entries past the bytes already sent,
+  // picked by a one-hot count so the adders start early
   always_comb begin
     for (int column = 0; column < 4; column++) begin
-      logic [3:0] sent;
-      logic [TABLE_ENTRIES-1:0][6:0] moved;
-      sent = sent_at(full_candidate.phase, column_start[column], column_length[column]);
-      moved = lane_table[column];
-      for (int bit_index = 0; bit_index < 4; bit_index++) begin
-        if (sent[bit_index]) begin
-          for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
-            moved[entry] = (entry + (1 << bit_index) < TABLE_ENTRIES) ? moved[(entry + (1 << bit_index)) % TABLE_ENTRIES] : 7'd127;
+      logic [9:0] sent_one_hot;
+      logic [7:0] offset;
+      for (int count = 0; count < 10; count++) begin
+        sent_one_hot[count] = (current_phase.next_sent[column] == 4'(count));
+      end
+      offset = 8'(current_phase.next_sent[column]) - 8'(current_phase.next_phase);
+      for (int element = 0; element < ELEMENTS; element++) begin
+        logic [6:0] entry;
+        logic [7:0] sum;
+        entry = 7'd0;
+        for (int count = 0; count < 10; count++) begin
+          if (sent_one_hot[count]) begin
+            entry = entry | lane_table[column][element + count];
           end
         end
-      end
-      for (int element = 0; element < ELEMENTS; element++) begin
-        logic [7:0] sum;
-        sum = 8'(moved[element]) + 8'(sent) - 8'(current_phase.next_phase);
-        full_shift[column][element] = (sum[7] | (moved[element] == 7'd127)) ? 7'd127 : sum[6:0];
+        sum = 8'(entry) + offset;
+        full_shift[column][element] = (sum[7] | (entry == 7'd127)) ? 7'd127 : sum[6:0];
         zero_shift[column][element] = lane_table[column][element];
       end
     end
@@ -349,7 +363,6 @@ module rke_gather
   logic [3:0][SEGMENT_LENGTH_BITS-1:0] pending_length;
   logic [3:0] pending_valid;
   logic row_active;
-  logic row_prepared;
   logic [3:0][SEGMENT_LENGTH_BITS-1:0] row_column_length;
   logic [3:0][14:0] row_column_start;
   logic [14:0] row_total;
@@ -358,7 +371,8 @@ module rke_gather
   logic row_start;
 
   logic [3:0][4:0] row_take;
-  logic [3:0][6:0] row_shift;
+  logic [3:0][ELEMENTS-1:0] current_keep;
+  logic [1:0] row_stage;
   logic [6:0] row_beat_bytes;
   logic row_beat_end;
 
@@ -418,47 +432,65 @@ module rke_gather
     end
   end
 
-  // beat of the current row at row_phase, prepared a cycle ahead: first each
-  // column's first lane and remaining bytes, capped to a beat, then the cut
+  // beat of the current row at row_phase, prepared over two cycles: first
+  // each column's first lane and remaining bytes capped to a beat, then the cut
+  logic [6:0] prepare_row_left;
+  logic prepare_row_fits;
+  logic [3:0][6:0] prepare_first;
+  logic [3:0][6:0] prepare_remaining;
+  logic [3:0][4:0] prepare_take;
+  logic [3:0][6:0] prepare_shift;
+  logic [7:0] prepare_cut;
+
   always_ff @(posedge clk) begin
-    logic [6:0] row_left;
-    logic [3:0][6:0] first_lane;
-    logic [3:0][6:0] remaining;
-    logic [7:0] cut;
-    row_left = (row_total - row_phase > 15'd64) ? 7'd64 : 7'(row_total - row_phase);
+    prepare_row_fits <= (row_total - row_phase <= 15'd64);
+    prepare_row_left <= (row_total - row_phase > 15'd64) ? 7'd64 : 7'(row_total - row_phase);
     for (int column = 0; column < 4; column++) begin
       logic [14:0] column_end;
       logic [14:0] begin_at;
       column_end = row_column_start[column] + 15'(row_column_length[column]);
       begin_at = (row_column_start[column] > row_phase) ? row_column_start[column] : row_phase;
-      first_lane[column] = (begin_at - row_phase > 15'd64) ? 7'd64 : 7'(begin_at - row_phase);
-      remaining[column] = (column_end <= begin_at) ? 7'd0 : ((column_end - begin_at > 15'd64) ? 7'd64 : 7'(column_end - begin_at));
+      prepare_first[column] <= (begin_at - row_phase > 15'd64) ? 7'd64 : 7'(begin_at - row_phase);
+      prepare_remaining[column] <= (column_end <= begin_at) ? 7'd0 : ((column_end - begin_at > 15'd64) ? 7'd64 : 7'(column_end - begin_at));
     end
-    cut = 8'(row_left);
+  end
+
+  always_comb begin
+    logic [3:0][7:0] column_cut;
+    logic [7:0] low_cut;
+    logic [7:0] high_cut;
     for (int column = 0; column < 4; column++) begin
-      if ((remaining[column] > 7'(ELEMENTS)) & (8'(first_lane[column]) + 8'(ELEMENTS) < cut)) begin
-        cut = 8'(first_lane[column]) + 8'(ELEMENTS);
-      end
+      column_cut[column] = (prepare_remaining[column] > 7'(ELEMENTS)) ? 8'(prepare_first[column]) + 8'(ELEMENTS) : 8'd255;
+    end
+    low_cut = (column_cut[0] < column_cut[1]) ? column_cut[0] : column_cut[1];
+    high_cut = (column_cut[2] < column_cut[3]) ? column_cut[2] : column_cut[3];
+    prepare_cut = (low_cut < high_cut) ? low_cut : high_cut;
+    if (8'(prepare_row_left) < prepare_cut) begin
+      prepare_cut = 8'(prepare_row_left);
     end
     for (int column = 0; column < 4; column++) begin
       logic [7:0] last_lane;
-      last_lane = 8'(first_lane[column]) + 8'(remaining[column]);
-      if (last_lane > cut) begin
-        last_lane = cut;
+      last_lane = 8'(prepare_first[column]) + 8'(prepare_remaining[column]);
+      if (last_lane > prepare_cut) begin
+        last_lane = prepare_cut;
       end
-      row_take[column] <= (last_lane > 8'(first_lane[column])) ? 5'(last_lane - 8'(first_lane[column])) : 5'd0;
-      row_shift[column] <= (first_lane[column] < 7'd64) ? first_lane[column] : 7'd127;
+      prepare_take[column] = (last_lane > 8'(prepare_first[column])) ? 5'(last_lane - 8'(prepare_first[column])) : 5'd0;
+      prepare_shift[column] = (prepare_first[column] < 7'd64) ? prepare_first[column] : 7'd127;
     end
-    row_beat_bytes <= 7'(cut);
-    row_beat_end <= (15'(cut) == row_total - row_phase);
+  end
+
+  always_ff @(posedge clk) begin
+    row_take <= prepare_take;
+    row_beat_bytes <= 7'(prepare_cut);
+    row_beat_end <= prepare_row_fits & (prepare_cut == 8'(prepare_row_left));
   end
 
   // ---------------------------------------------------------------------------
   // beat decision
 
-  logic [3:0][4:0] capped;
   logic full_ok;
   logic [8:1] rows_ok;
+  logic [8:1] rows_pick;
   logic [3:0] partial_rows;
   logic [3:0] partial_index;
   logic fixed_go;
@@ -493,24 +525,28 @@ module rke_gather
       if (column_enable[column] & (available[column] != 7'd0)) begin
         all_empty = 1'b0;
       end
-      capped[column] = (available[column] > 7'(ELEMENTS)) ? 5'(ELEMENTS) : available[column][4:0];
     end
   end
 
+  // Needs are compared with what each window holds; the row counts a beat may
+  // take are already limited by the phase record
   always_comb begin
     full_ok = current_phase.full_allowed;
     for (int column = 0; column < 4; column++) begin
-      if (capped[column] < current_phase.full_need[column]) begin
+      if (available[column] < 7'(current_phase.full_need[column])) begin
         full_ok = 1'b0;
       end
     end
     for (int count = 1; count <= 8; count++) begin
-      rows_ok[count] = (4'(count) <= current_phase.full_rows);
+      rows_ok[count] = current_phase.rows_allowed[count];
       for (int column = 0; column < 4; column++) begin
-        if (7'(capped[column]) < current_phase.row_need[column][count]) begin
+        if (available[column] < current_phase.row_need[column][count]) begin
           rows_ok[count] = 1'b0;
         end
       end
+    end
+    for (int count = 1; count <= 8; count++) begin
+      rows_pick[count] = !full_ok & rows_ok[count] & ((count == 8) ? 1'b1 : !rows_ok[(count % 8) + 1]);
     end
     partial_rows = 4'd0;
     for (int count = 1; count <= 8; count++) begin
@@ -527,7 +563,7 @@ module rke_gather
   assign empty_go = running & all_ended & all_empty & (row_layout ? !row_active : (current_phase.phase == 6'd0));
 
   always_comb begin
-    row_go = running & row_layout & row_active & row_prepared;
+    row_go = running & row_layout & row_active & (row_stage == 2'd2);
     for (int column = 0; column < 4; column++) begin
       if (available[column] < 7'(row_take[column])) begin
         row_go = 1'b0;
@@ -542,7 +578,14 @@ module rke_gather
     for (int column = 0; column < 4; column++) begin
       consume[column] = 5'd0;
       if (fixed_go) begin
-        consume[column] = full_ok ? current_phase.full_need[column] : 5'(current_phase.row_need[column][partial_index]);
+        if (full_ok) begin
+          consume[column] = current_phase.full_need[column];
+        end
+        for (int count = 1; count <= 8; count++) begin
+          if (rows_pick[count]) begin
+            consume[column] = 5'(current_phase.row_need[column][count]);
+          end
+        end
       end else if (row_go) begin
         consume[column] = row_take[column];
       end
@@ -573,52 +616,50 @@ module rke_gather
 
   assign batch_clear = go & beat_is_last;
 
-  // lane shifts and kept elements of the beat
-  always_comb begin
-    for (int column = 0; column < 4; column++) begin
-      for (int element = 0; element < ELEMENTS; element++) begin
-        if (row_layout) begin
-          shift[column][element] = row_shift[column];
-          keep[column][element] = 5'(element) < row_take[column];
-        end else begin
-          shift[column][element] = current_phase_shift[column][element];
-          keep[column][element] = column_enable[column];
-        end
-      end
-    end
-  end
+  // lane shifts and kept elements of the beat come straight from registers
+  assign shift = current_phase_shift;
+  assign keep = current_keep;
 
-  // phase state: next phase after a full beat, zero after a partial one
+  // phase state: next phase after a full beat, zero after a partial one; a
+  // batch's last beat ends a row, so its next phase is zero either way
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_phase <= '0;
       current_phase_shift <= '0;
+      current_keep <= '0;
+    end else if (row_layout) begin
+      for (int column = 0; column < 4; column++) begin
+        for (int element = 0; element < ELEMENTS; element++) begin
+          current_phase_shift[column][element] <= prepare_shift[column];
+          current_keep[column][element] <= 5'(element) < prepare_take[column];
+        end
+      end
     end else if (build_active | !tables_ready) begin
       current_phase <= zero_candidate;
       current_phase_shift <= zero_shift;
-    end else if (fixed_go & full_ok & !beat_is_last) begin
-      current_phase <= full_candidate;
-      current_phase_shift <= full_shift;
-    end else if (go) begin
-      current_phase <= zero_candidate;
-      current_phase_shift <= zero_shift;
+      for (int column = 0; column < 4; column++) begin
+        current_keep[column] <= {ELEMENTS{column_enable[column]}};
+      end
+    end else if (fixed_go) begin
+      current_phase <= full_ok ? full_candidate : zero_candidate;
+      current_phase_shift <= full_ok ? full_shift : zero_shift;
     end
   end
 
-  // row progress
+  // row progress: two prepare cycles after each row start or beat
   always_ff @(posedge clk) begin
     if (!rst_n | build_active) begin
       row_active <= 1'b0;
-      row_prepared <= 1'b0;
+      row_stage <= '0;
       row_phase <= '0;
     end else if (row_start) begin
       row_active <= 1'b1;
-      row_prepared <= 1'b0;
+      row_stage <= '0;
       row_phase <= '0;
-    end else if (row_active & !row_prepared) begin
-      row_prepared <= 1'b1;
+    end else if (row_active & (row_stage != 2'd2)) begin
+      row_stage <= row_stage + 2'd1;
     end else if (row_go) begin
-      row_prepared <= 1'b0;
+      row_stage <= '0;
       if (row_beat_end) begin
         row_active <= 1'b0;
       end else begin
@@ -640,10 +681,10 @@ module rke_gather
         bytes_elsewhere = 1'b1;
       end
       if (column_enable[column] & ended[column]) begin
-        if (!row_layout & (7'(capped[column]) < current_phase.row_need[column][1]) & (available[column] < 7'(ELEMENTS))) begin
+        if (!row_layout & (available[column] < current_phase.row_need[column][1])) begin
           short_column = 1'b1;
         end
-        if (row_layout & row_active & row_prepared & (available[column] < 7'(row_take[column]))) begin
+        if (row_layout & row_active & (row_stage == 2'd2) & (available[column] < 7'(row_take[column]))) begin
           short_column = 1'b1;
         end
       end
@@ -662,8 +703,8 @@ module rke_gather
       if (fault) begin
         halted <= 1'b1;
       end
-      if (go) begin
-        batch_bytes <= beat_is_last ? 33'd0 : batch_bytes + 33'(beat_length);
+      if (beat_valid) begin
+        batch_bytes <= beat_last ? 33'd0 : batch_sum;
       end
     end
   end
@@ -674,6 +715,7 @@ module rke_gather
   logic [BEAT_BYTES-1:0][7:0] merged;
   logic beat_truncated;
   logic beat_overflow;
+  logic [32:0] batch_sum;
   logic [14:0] beat_row_length;
 
   always_comb begin
@@ -702,12 +744,14 @@ module rke_gather
       beat_bytes <= beat_length;
       beat_last <= beat_is_last;
       beat_truncated <= beat_is_last & (|(column_truncated & column_enable));
-      beat_overflow <= beat_is_last & (batch_bytes + 33'(beat_length) > 33'hffff_ffff);
       row_count <= beat_rows;
       beat_row_length <= row_layout ? row_total : 15'(key_length);
     end
   end
 
+  // key bytes of the batch so far, counted from the beat register
+  assign batch_sum = batch_bytes + 33'(beat_bytes);
+  assign beat_overflow = beat_last & batch_sum[32];
   assign beat_user = beat_truncated | beat_overflow;
   assign row_length = beat_row_length;
   assign row_batch_end = beat_last;

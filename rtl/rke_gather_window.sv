@@ -2,7 +2,7 @@
 module rke_gather_window
   import rke_pkg::*;
 #(
-  parameter int ELEMENTS = 24
+  parameter int ELEMENTS = 20
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -28,29 +28,28 @@ module rke_gather_window
 );
 
   localparam int WINDOW_BYTES = 64;
+  localparam int REACH = ELEMENTS + 36;
 
-  // Whole words drop off the bottom, so the unsent bytes start at the small
-  // offset first within word 0 and appends only rotate within a word.
+  // The unsent bytes start at first. Words wholly before it drop one cycle
+  // after the beat that consumed them, so the drop is decided by a register
+  // and stays out of the beat decision's loop.
   logic [WINDOW_BYTES-1:0][7:0] window;
   logic [6:0] fill;
-  logic [3:0] first;
+  logic [5:0] first;
 
   logic append;
-  logic [5:0] position;
   logic [1:0] drops;
   logic [6:0] fill_after_drop;
   logic [LANES-1:0][7:0] rotated;
   logic [WINDOW_BYTES-1:0][7:0] shifted;
   logic [WINDOW_BYTES-1:0][7:0] window_next;
 
-  assign seg_ready = enable & !ended & (fill <= 7'(WINDOW_BYTES - LANES));
+  assign drops = first[5:4];
+  assign fill_after_drop = fill - {1'b0, drops, 4'd0};
+  assign seg_ready = enable & !ended & (fill_after_drop <= 7'(WINDOW_BYTES - LANES));
   assign append = seg_valid & seg_ready;
 
   // drop consumed words
-  assign position = 6'(first) + 6'(consume);
-  assign drops = position[5:4];
-  assign fill_after_drop = fill - {1'b0, drops, 4'd0};
-
   always_comb begin
     for (int index = 0; index < WINDOW_BYTES; index++) begin
       shifted[index] = window[index];
@@ -72,9 +71,11 @@ module rke_gather_window
   end
 
   always_comb begin
+    logic [6:0] append_end;
+    append_end = fill_after_drop + 7'(seg_bytes);
     for (int index = 0; index < WINDOW_BYTES; index++) begin
       window_next[index] = shifted[index];
-      if (append & (7'(index) >= fill_after_drop) & (7'(index) < fill_after_drop + 7'(seg_bytes))) begin
+      if (append & (7'(index) >= fill_after_drop) & (7'(index) < append_end)) begin
         window_next[index] = rotated[index % LANES];
       end
     end
@@ -93,7 +94,7 @@ module rke_gather_window
       truncated <= 1'b0;
     end else begin
       fill <= fill_after_drop + (append ? 7'(seg_bytes) : 7'd0);
-      first <= position[3:0];
+      first <= 6'(first[3:0]) + 6'(consume);
       available <= available - 7'(consume) + (append ? 7'(seg_bytes) : 7'd0);
       if (batch_clear) begin
         ended <= 1'b0;
@@ -105,16 +106,16 @@ module rke_gather_window
     end
   end
 
-  // unsent bytes from the start, by a shifter on the offset in word 0
+  // unsent bytes from the start, by a shifter on first
   always_comb begin
-    logic [ELEMENTS+14:0][7:0] moved;
-    for (int index = 0; index < ELEMENTS + 15; index++) begin
+    logic [REACH-1:0][7:0] moved;
+    for (int index = 0; index < REACH; index++) begin
       moved[index] = window[index];
     end
-    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+    for (int bit_index = 5; bit_index >= 0; bit_index--) begin
       if (first[bit_index]) begin
-        for (int index = 0; index < ELEMENTS + 15; index++) begin
-          moved[index] = (index + (1 << bit_index) < ELEMENTS + 15) ? moved[(index + (1 << bit_index)) % (ELEMENTS + 15)] : 8'd0;
+        for (int index = 0; index < REACH; index++) begin
+          moved[index] = (index + (1 << bit_index) < REACH) ? moved[(index + (1 << bit_index)) % REACH] : 8'd0;
         end
       end
     end
