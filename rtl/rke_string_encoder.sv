@@ -448,7 +448,6 @@ module rke_string_encoder
   logic [LANES*8-1:0] window_data;
   logic [LANES-1:0] window_zeros;
   logic [SEG_COUNT_BITS-1:0] window_take;
-  logic [5:0] window_counts [LANES];
   logic window_start;
   logic window_end;
   logic window_null;
@@ -476,25 +475,6 @@ module rke_string_encoder
     end
   end
 
-  // Bytes of the window up to each lane, escapes counted twice, are worked out here so that the
-  // escape stage's room loop starts from registers.
-  logic [5:0] prefix [5][LANES];
-
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      prefix[0][i] = 6'd1 + 6'(zeros_shifted[i]);
-    end
-    for (int level = 0; level < 4; level++) begin
-      for (int i = 0; i < LANES; i++) begin
-        if (i >= (1 << level)) begin
-          prefix[level+1][i] = prefix[level][i] + prefix[level][i-(1<<level)];
-        end else begin
-          prefix[level+1][i] = prefix[level][i];
-        end
-      end
-    end
-  end
-
   always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
@@ -508,11 +488,61 @@ module rke_string_encoder
       window_data <= window_shifted;
       window_zeros <= zeros_shifted;
       window_take <= take;
-      window_counts <= prefix[4];
       window_start <= start_row;
       window_end <= row_end;
       window_null <= row_null;
       window_last <= batch_token;
+    end
+  end
+
+  // tally stage
+  // Bytes of the window up to each lane, escapes counted twice, are counted in a stage of their own,
+  // so that the escape stage's room loop starts from registers.
+  logic [5:0] prefix [5][LANES];
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      prefix[0][i] = 6'd1 + 6'(window_zeros[i]);
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (i >= (1 << level)) begin
+          prefix[level+1][i] = prefix[level][i] + prefix[level][i-(1<<level)];
+        end else begin
+          prefix[level+1][i] = prefix[level][i];
+        end
+      end
+    end
+  end
+
+  logic tally_valid;
+  logic [LANES*8-1:0] tally_data;
+  logic [LANES-1:0] tally_zeros;
+  logic [SEG_COUNT_BITS-1:0] tally_take;
+  logic [5:0] tally_counts [LANES];
+  logic tally_start;
+  logic tally_end;
+  logic tally_null;
+  logic tally_last;
+
+  always_ff @(posedge pipeline_clk) begin
+    if (!rst_n) begin
+      tally_valid <= 1'b0;
+    end else if (advance) begin
+      tally_valid <= window_valid;
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    if (advance) begin
+      tally_data <= window_data;
+      tally_zeros <= window_zeros;
+      tally_take <= window_take;
+      tally_counts <= prefix[4];
+      tally_start <= window_start;
+      tally_end <= window_end;
+      tally_null <= window_null;
+      tally_last <= window_last;
     end
   end
 
@@ -530,13 +560,13 @@ module rke_string_encoder
   logic [7:0] invert;
   logic [7:0] marker;
 
-  assign row_room = window_start ? ROW_ROOM : room;
-  assign row_open = window_start || !row_cut;
+  assign row_room = tally_start ? ROW_ROOM : room;
+  assign row_open = tally_start || !row_cut;
   assign invert = {8{descending}};
 
   always_comb begin
     marker = nulls_last ? 8'hFE : 8'h01;
-    if (window_null) begin
+    if (tally_null) begin
       marker = nulls_last ? 8'hFF : 8'h00;
     end
   end
@@ -553,21 +583,21 @@ module rke_string_encoder
   always_comb begin
     window_total = '0;
     for (int i = 0; i < LANES; i++) begin
-      if (SEG_COUNT_BITS'(i + 1) == window_take) begin
-        window_total = window_counts[i];
+      if (SEG_COUNT_BITS'(i + 1) == tally_take) begin
+        window_total = tally_counts[i];
       end
     end
     cut_count = '0;
     for (int i = 0; i < LANES; i++) begin
-      taken[i] = SEG_COUNT_BITS'(i) < window_take && !window_null;
-      accepted[i] = taken[i] && row_open && (room_to_spare || window_counts[i] <= row_room[5:0]);
+      taken[i] = SEG_COUNT_BITS'(i) < tally_take && !tally_null;
+      accepted[i] = taken[i] && row_open && (room_to_spare || tally_counts[i] <= row_room[5:0]);
     end
     for (int i = 0; i < LANES; i++) begin
       if (accepted[i] && (i == LANES - 1 || !accepted[(i+1)%LANES])) begin
-        cut_count = cut_count | window_counts[i];
+        cut_count = cut_count | tally_counts[i];
       end
     end
-    if (window_null || !row_open) begin
+    if (tally_null || !row_open) begin
       expanded_count = '0;
     end else if (room_to_spare) begin
       expanded_count = window_total;
@@ -585,10 +615,10 @@ module rke_string_encoder
       room <= ROW_ROOM;
       row_cut <= 1'b0;
       batch_truncated <= 1'b0;
-    end else if (advance && window_valid) begin
+    end else if (advance && tally_valid) begin
       room <= room_next;
       row_cut <= !row_open || truncated;
-      batch_truncated <= !window_last && (batch_truncated || truncated);
+      batch_truncated <= !tally_last && (batch_truncated || truncated);
     end
   end
 
@@ -600,13 +630,13 @@ module rke_string_encoder
     if (!rst_n) begin
       length_valid <= 1'b0;
     end else begin
-      length_valid <= advance && window_valid && window_end;
+      length_valid <= advance && tally_valid && tally_end;
     end
   end
 
   always_ff @(posedge pipeline_clk) begin
-    if (advance && window_valid && window_end) begin
-      length_null <= window_null;
+    if (advance && tally_valid && tally_end) begin
+      length_null <= tally_null;
     end
   end
 
@@ -617,25 +647,25 @@ module rke_string_encoder
     if (!rst_n) begin
       slot_valid <= 1'b0;
     end else if (advance) begin
-      slot_valid <= window_valid;
+      slot_valid <= tally_valid;
     end
   end
 
   always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       slot_data[7:0] <= marker;
-      slot_mask[0] <= window_start;
+      slot_mask[0] <= tally_start;
       for (int i = 0; i < LANES; i++) begin
-        slot_data[(1+2*i)*8 +: 8] <= window_data[i*8 +: 8] ^ invert;
+        slot_data[(1+2*i)*8 +: 8] <= tally_data[i*8 +: 8] ^ invert;
         slot_data[(2+2*i)*8 +: 8] <= ~invert;
         slot_mask[1+2*i] <= accepted[i];
-        slot_mask[2+2*i] <= accepted[i] && window_zeros[i];
+        slot_mask[2+2*i] <= accepted[i] && tally_zeros[i];
       end
       slot_data[(SLOTS-2)*8 +: 8] <= invert;
       slot_data[(SLOTS-1)*8 +: 8] <= invert;
-      slot_mask[SLOTS-2] <= window_end && !window_null;
-      slot_mask[SLOTS-1] <= window_end && !window_null;
-      slot_last <= window_last;
+      slot_mask[SLOTS-2] <= tally_end && !tally_null;
+      slot_mask[SLOTS-1] <= tally_end && !tally_null;
+      slot_last <= tally_last;
       slot_flag <= batch_truncated || truncated;
     end
   end
