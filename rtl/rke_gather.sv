@@ -712,6 +712,8 @@ module rke_gather
   // ---------------------------------------------------------------------------
   // beat register
 
+  // Lanes past the byte count may hold the next beat's bytes; the staging
+  // clears them when the beat reaches the key stream
   logic [BEAT_BYTES-1:0][7:0] merged;
   logic beat_truncated;
   logic beat_overflow;
@@ -723,9 +725,6 @@ module rke_gather
       merged[lane] = 8'd0;
       for (int column = 0; column < 4; column++) begin
         merged[lane] = merged[lane] | column_lanes[column][lane];
-      end
-      if (7'(lane) >= beat_length) begin
-        merged[lane] = 8'd0;
       end
     end
   end

@@ -269,11 +269,11 @@ module rke_key_staging
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      key_tdata <= head_source.data;
       key_tlast <= head_source.last;
       key_tuser <= head_source.user;
       for (int lane = 0; lane < 64; lane++) begin
         key_tkeep[lane] <= 7'(lane) < head_source.bytes;
+        key_tdata[8*lane +: 8] <= (7'(lane) < head_source.bytes) ? head_source.data[8*lane +: 8] : 8'd0;
       end
     end
     if (prefetch_load) begin
