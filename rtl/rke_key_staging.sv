@@ -1,8 +1,9 @@
 // Key beat FIFO in SRAM whose flop head is the key stream's output register.
-// Two groups of eight 256x64 macros hold one beat a word, consecutive words
-// alternate groups, and a write that meets a read in its group waits one
-// cycle in the write buffer. A head and a prefetch register sit behind the
-// SRAM, and beats bypass straight to them while the SRAM path is empty.
+// Two groups of eight 256x64 macros hold one beat a word and consecutive words
+// alternate groups. Stored beats are written from a one-beat write buffer,
+// and a read that meets the buffer's group waits a cycle. A head and a
+// prefetch register sit behind the SRAM, and beats bypass straight to them
+// while the SRAM path is empty.
 module rke_key_staging
   import rke_pkg::*;
 (
@@ -52,8 +53,9 @@ module rke_key_staging
 
   logic [INDEX_BITS-1:0] allocate_index;
   logic [INDEX_BITS-1:0] read_index;
-  logic [INDEX_BITS-1:0] flight_index;
+  logic flight_group;
   logic flight_valid;
+  logic [1:0] flight_side;
 
   logic buffer_valid;
   logic [INDEX_BITS-1:0] buffer_index;
@@ -65,16 +67,17 @@ module rke_key_staging
   logic accept;
   logic sram_empty;
   logic readable;
+  logic read_candidate;
   logic read_issue;
   logic [1:0] queue_after_take;
   logic bypass;
   logic store;
-  logic store_direct;
   logic buffer_drain;
   logic [BEAT_BYTES*8-1:0] store_data;
   logic [1:0] store_side;
-  logic [INDEX_BITS-1:0] allocate_next;
-  logic [INDEX_BITS-1:0] read_next;
+  logic [INDEX_BITS:0] stored_count;
+  logic [INDEX_BITS:0] stored_next;
+  logic [INDEX_BITS:0] written_count;
 
   logic [1:0] group_enable;
   logic [1:0] group_write;
@@ -99,20 +102,25 @@ module rke_key_staging
   assign accept = beat_valid;
 
   // queue state
-  assign sram_empty = (read_index == allocate_index) & !buffer_valid & !flight_valid;
-  assign readable = (read_index != allocate_index) & !(buffer_valid & (buffer_index == read_index));
+  // Words are written in order, so a count of written words tells what may be read
+  assign sram_empty = (stored_count == '0) & !flight_valid;
+  assign readable = (written_count != '0);
   assign queue_after_take = 2'(key_tvalid & !take) + 2'(prefetch_valid) + 2'(flight_valid);
 
-  // A read is issued only if its word finds a free register one cycle later
-  assign read_issue = readable & (queue_after_take <= 2'd1);
+  // A read yields to the buffered write in its group, and is issued only if
+  // its word finds a free register one cycle later
+  assign read_candidate = readable & !(buffer_valid & (buffer_index[0] == read_index[0]));
+  assign read_issue = read_candidate & (queue_after_take <= 2'd1);
 
-  // bypass or store
-  assign bypass = accept & sram_empty & (queue_after_take <= 2'd1);
+  // A beat bypasses only into a free prefetch register, so the choice needs
+  // no knowledge of this cycle's take
+  assign bypass = accept & sram_empty & !prefetch_valid;
   assign store = accept & !bypass;
 
-  // The read group alternates, so a buffered write always drains next cycle
+  // Every stored beat passes through the write buffer, so the SRAM pins are
+  // driven from registers; the buffer drains each cycle and a read of the same
+  // group waits, after which the two groups' turns stay apart.
   assign buffer_drain = buffer_valid;
-  assign store_direct = store & !(read_issue & (read_index[0] == allocate_index[0]));
 
   // lane 63 carries the side information of a partial beat
   always_comb begin
@@ -132,7 +140,7 @@ module rke_key_staging
       group_enable[group] = 1'b0;
       group_write[group] = 1'b0;
       group_address[group] = read_index[INDEX_BITS-1:1];
-      group_write_data[group] = store_data;
+      group_write_data[group] = buffer_data;
       if (read_issue & (read_index[0] == 1'(group))) begin
         group_enable[group] = 1'b1;
       end
@@ -141,12 +149,6 @@ module rke_key_staging
         group_write[group] = 1'b1;
         group_address[group] = buffer_index[INDEX_BITS-1:1];
         group_write_data[group] = buffer_data;
-      end
-      if (store_direct & (allocate_index[0] == 1'(group))) begin
-        group_enable[group] = 1'b1;
-        group_write[group] = 1'b1;
-        group_address[group] = allocate_index[INDEX_BITS-1:1];
-        group_write_data[group] = store_data;
       end
     end
   end
@@ -171,11 +173,11 @@ module rke_key_staging
     end
   end
 
-  // word read back
+  // word read back; its flags were read with the SRAM word
   always_comb begin
     logic [1:0] side;
-    side = side_flags[flight_index];
-    from_sram.data = group_read_data[flight_index[0]];
+    side = flight_side;
+    from_sram.data = group_read_data[flight_group];
     from_sram.bytes = 7'(BEAT_BYTES);
     from_sram.last = (side == SIDE_FULL_LAST) | (side == SIDE_FULL_LAST_USER);
     from_sram.user = (side == SIDE_FULL_LAST_USER);
@@ -225,32 +227,36 @@ module rke_key_staging
   end
 
   // pointers
-  assign allocate_next = allocate_index + INDEX_BITS'(store);
-  assign read_next = read_index + INDEX_BITS'(read_issue);
+  assign stored_next = stored_count + (INDEX_BITS+1)'(store) - (INDEX_BITS+1)'(read_issue);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocate_index <= '0;
       read_index <= '0;
+      stored_count <= '0;
+      written_count <= '0;
       flight_valid <= 1'b0;
       buffer_valid <= 1'b0;
       beat_ready <= 1'b0;
       staging_room <= 1'b0;
     end else begin
-      allocate_index <= allocate_next;
-      read_index <= read_next;
+      allocate_index <= allocate_index + INDEX_BITS'(store);
+      read_index <= read_index + INDEX_BITS'(read_issue);
+      stored_count <= stored_next;
+      written_count <= written_count + (INDEX_BITS+1)'(buffer_drain) - (INDEX_BITS+1)'(read_issue);
       flight_valid <= read_issue;
-      buffer_valid <= store & !store_direct;
-      beat_ready <= (allocate_next - read_next) < INDEX_BITS'(WORDS - 3);
-      staging_room <= (allocate_next - read_next) < INDEX_BITS'(WORDS - 64);
+      buffer_valid <= store;
+      beat_ready <= stored_next < (INDEX_BITS+1)'(WORDS - 3);
+      staging_room <= stored_next < (INDEX_BITS+1)'(WORDS - 64);
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      flight_index <= read_index;
+      flight_group <= read_index[0];
+      flight_side <= side_flags[read_index];
     end
-    if (store & !store_direct) begin
+    if (store) begin
       buffer_index <= allocate_index;
       buffer_data <= store_data;
     end
