@@ -47,7 +47,8 @@ runs are made.
        with INT16 at 26, and with INT32 at 18 plus queueing.
      - The gather merges up to 64 / K fixed-width rows a cycle, fixed-width
        offsets are a stride, keys do not wait for offsets, and the latency is
-       given per width (INT8 is the worst at 19 of 20). The offset stream's
+       given per width and stage (INT8 is the worst, 20 of 20 with every worst
+       case at once). The offset stream's
        limit of four rows a cycle for keys under 16 bytes is stated.
      - latency (INT8, INT16, INT32, INT64, FLOAT32, FLOAT64, alone and
        mixed, 20 cycles on every row), short_keys (offset rate)

@@ -52,8 +52,8 @@ overrides, so a change of ``LANES`` is a change of the package.
      - longest string the block accepts
 
 Only ``LANES`` = 16 meets both of the block's performance targets. The INT8
-latency (see Latency below) is ``2 + ceil(128 / LANES) + 9`` cycles with the
-admission cycle, which is 20 at ``LANES`` = 15 and 21 at 14, against 20
+latency budget (see Latency below) is ``2 + ceil(128 / LANES) + 10`` cycles in
+the worst case, which is 20 at ``LANES`` = 16 and 21 at 15, against 20
 allowed. The plan batch (768 rows of four nullable INT64 columns) needs 6,912
 segment bytes from each partition, which takes 432 cycles at 16 lanes and 461
 at 15, against 450 allowed.
@@ -433,7 +433,8 @@ Throughput
 A partition produces ``LANES`` segment bytes a cycle, so four fixed-width
 columns give 4 x ``LANES`` = 64 key bytes a cycle. The offset stream gives four
 offsets a cycle, which is four rows. Keys do not wait for offsets until the
-offset stream is 1,024 offsets behind, so below 16 key bytes a row the
+offset stream is about 860 offsets behind (the 1,024 the offset buffer holds,
+less a margin of 160), so below 16 key bytes a row the
 sustained rate is four rows a cycle. The input stream delivers 64 bytes a
 cycle, more than any column mix needs, and a validity beat takes no encoder
 cycle because the partition's validity register is double-buffered.
@@ -450,8 +451,8 @@ INT32      20    3.2                4               64
 INT64      36    1.78               4               64
 =========  ====  =================  ==============  ===================
 
-For four INT8 columns, about the first 2,000 rows of a batch can leave at 8
-rows a cycle while the offset stream falls up to 1,024 offsets behind, after which
+For four INT8 columns, about the first 1,700 rows of a batch can leave at 8
+rows a cycle while the offset stream falls about 860 offsets behind, after which
 the keys leave at the offset rate. With mixed widths, column c supplies L_c of
 each K key bytes, so the rate is the smallest of 64, ``LANES`` x K / L_c over
 the enabled columns, and 4 x K bytes a cycle. A single enabled column gives
@@ -505,34 +506,40 @@ compaction                                      11    9      8      8
 fill-pointer append                             12    10     9      9
 partition output register                       13    11     10     10
 gather window                                   14    12     11     11
-merge                                           15    13     12     12
-rotator and packer                              16    14     13     13
-output register (key staging head)              17    15     14     14
-beat taken by the sink                          18    16     15     15
-with one admission cycle                        19    17     16     16
+beat register (expand, merge and pack)          15    13     12     12
+output register (key staging head)              16    14     13     13
+beat taken by the sink                          17    15     14     14
+row cut by a full beat, or waiting for a        19    17     16     16
+column (up to two more)
+with one admission cycle                        20    18     17     17
 ==============================================  ====  =====  =====  =====
 
 The encoder rows are 64 rows x 2 bytes / 16 = 8 cycles for INT8, 32 x 3 / 16 =
 6 for INT16, 16 x 5 / 16 = 5 for INT32, and 8 x 9 / 16 = 4.5, rounded up to 5,
-for INT64. Admission adds at most one cycle. The ingress takes a beat only
-when every row in it can still leave in time. Its partition must be able to
-start encoding the beat at most one cycle later than an idle partition would,
-and the key and offset paths must have room for its rows. Otherwise the
-ingress holds ``in_tready`` low, and the wait before the beat is taken does
-not count.
+for INT64. The gather expands, merges and packs in one stage, so the top adds
+four edges after the partition output register when the row fits its key beat.
+A row that a full beat cuts, or whose beat waits for another column's bytes,
+leaves up to two edges later. Admission adds at most one cycle. The ingress
+takes a beat only when every row in it can still leave in time. Its partition
+must be able to start encoding the beat at most one cycle later than an idle
+partition would, and the key and offset paths must have room for its rows.
+Otherwise the ingress holds ``in_tready`` low, and the wait before the beat is
+taken does not count.
 
-The stage counts are the budget. The requirement is the sink edge of the last
-row, so a partition may spend its edges differently as long as the total holds.
-Early simulations of the partitions, with an always-ready sink in place of the
-gather, put the partition output word holding a beat's last byte at edges 10,
-8, 11 and 8 for INT8, INT16, INT32 and INT64 alone, and at 11, 9, 8 and 10 in a
-mixed key. INT32 alone is then one edge over its stage budget, and with the
-top's five edges and the admission cycle it reaches 17, inside the 20 allowed.
+The stage counts are the budget, and with every worst case at once INT8 uses
+all 20 edges. The requirement is the sink edge of the last row, so a partition
+may spend its edges differently as long as the total holds. Early simulations
+of the partitions, with an always-ready sink in place of the gather, put the
+partition output word holding a beat's last byte at edges 10, 8, 11 and 8 for
+INT8, INT16, INT32 and INT64 alone, and at 11, 9, 8 and 10 in a mixed key.
+INT32 alone is then one edge over its stage budget, and with the top's six
+edges at most and the admission cycle it reaches 18. INT8 reaches 17, which
+leaves three edges of margin. The gather's own simulations of the plan
+workload gave at most five edges from a row's window write to the sink.
 
 A row whose columns arrive in different beats is counted from its last beat,
 and its earlier segments are already in the gather's windows, so the table's
-worst case also holds for mixed keys. INT8 keeps one cycle of margin against
-the 20 allowed.
+worst case also holds for mixed keys.
 
 Units and pipelines
 ===================
@@ -630,7 +637,7 @@ and column c owns the key bytes S_c to S_c + L_c - 1. The gather keeps a window
 of at least 64 + ``LANES`` bytes on each column's segment stream and the phase
 of the next output byte within a key. For each output lane it knows the owning
 column and whether the lane ends a row. These patterns are built once per
-configuration by a lane-serial generator (about 40 cycles) and shifted by the
+configuration by a lane-serial generator (about 36 cycles) and shifted by the
 phase each beat. Lane j takes the byte of its column's window whose rank equals
 the count of that column's lanes below j, which is the inverse of the
 compactor. A beat leaves full when all 64 lanes' bytes are present. Otherwise it
