@@ -28,7 +28,7 @@ module rke_gather_window
 );
 
   localparam int WINDOW_BYTES = 64;
-  localparam int REACH = ELEMENTS + 36;
+  localparam int REACH = ELEMENTS + 15;
 
   // The unsent bytes start at first. Words wholly before it drop one cycle
   // after the beat that consumed them, so the drop is decided by a register
@@ -106,13 +106,14 @@ module rke_gather_window
     end
   end
 
-  // unsent bytes from the start, by a shifter on first
+  // unsent bytes from the start: the word drop already moved the window by
+  // whole words, so only the offset within a word is left to shift
   always_comb begin
     logic [REACH-1:0][7:0] moved;
     for (int index = 0; index < REACH; index++) begin
-      moved[index] = window[index];
+      moved[index] = shifted[index];
     end
-    for (int bit_index = 5; bit_index >= 0; bit_index--) begin
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
       if (first[bit_index]) begin
         for (int index = 0; index < REACH; index++) begin
           moved[index] = (index + (1 << bit_index) < REACH) ? moved[(index + (1 << bit_index)) % REACH] : 8'd0;
