@@ -36,9 +36,8 @@ set column_y [snap_up $strip_height $y_grid]
 set partition_height [snap_down [expr {[snap_up $least_block_width $x_grid] / $block_aspect \
   - $column_y - $north_margin}] $y_grid]
 
-# M5 and M6 straps of both levels' grids, VDD and VSS side by side. Pins on the south and north
-# edges keep clear of the M5 columns.
-set strap_pitch 5.4
+# M5 and M6 straps of both levels' grids, VDD and VSS side by side, at each level's strap_pitch.
+# Pins on the south and north edges keep clear of the M5 columns.
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_offset 0.3

@@ -8,3 +8,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo 2.0
 set supply_pin_layers {M6}
+
+# Straps twice as dense as the top's: at 5.4 um the placed partition read 1.4% of static drop
+# against its 1.0% share, at 2.7 um 0.55%.
+set strap_pitch 2.7
