@@ -65,3 +65,25 @@ is counted once a level is routed.
      - not routed
      - 12,214
      - placement_strip.rst
+   * - LVT repair cells, partition straps 2.7 um
+     - 615a039
+     - rke_column
+     - placement
+     - -67.5
+     - -27.5
+     - 16.7
+     - 20
+     - not routed
+     - 4,890
+     - partition_grid.rst
+   * - LVT repair cells, partition straps 2.7 um
+     - 615a039
+     - rke
+     - placement
+     - -468.1
+     - -512.8
+     - 18.0
+     - 2,255
+     - not routed
+     - 12,154
+     - partition_grid.rst
