@@ -38,6 +38,8 @@ PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/place.tcl flow/common/helpers.tcl flo
 
 MEASURE = /usr/bin/time -f '%e s, %M kB' -o
 
+.DEFAULT_GOAL := all
+
 .PHONY: all column top synth-column floorplan-column place-column abstract-column \
   synth-top floorplan-top place-top early early-signoff pictures versions clean FORCE
 .DELETE_ON_ERROR:
