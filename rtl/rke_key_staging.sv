@@ -69,7 +69,7 @@ module rke_key_staging
   logic readable;
   logic read_candidate;
   logic read_issue;
-  logic [1:0] queue_after_take;
+  logic [1:0] occupancy;
   logic bypass;
   logic store;
   logic buffer_drain;
@@ -77,6 +77,12 @@ module rke_key_staging
   logic [1:0] store_side;
   logic [INDEX_BITS:0] stored_count;
   logic [INDEX_BITS:0] stored_next;
+  logic [INDEX_BITS:0] stored_up;
+  logic [INDEX_BITS-1:0] read_up;
+  logic [INDEX_BITS:0] stored_down;
+  logic [INDEX_BITS:0] written_next;
+  logic [INDEX_BITS:0] written_up;
+  logic [INDEX_BITS:0] written_down;
   logic [INDEX_BITS:0] written_count;
 
   logic [1:0] group_enable;
@@ -105,12 +111,12 @@ module rke_key_staging
   // Words are written in order, so a count of written words tells what may be read
   assign sram_empty = (stored_count == '0) & !flight_valid;
   assign readable = (written_count != '0);
-  assign queue_after_take = 2'(key_tvalid & !take) + 2'(prefetch_valid) + 2'(flight_valid);
 
   // A read yields to the buffered write in its group, and is issued only if
   // its word finds a free register one cycle later
   assign read_candidate = readable & !(buffer_valid & (buffer_index[0] == read_index[0]));
-  assign read_issue = read_candidate & (queue_after_take <= 2'd1);
+  assign occupancy = 2'(key_tvalid) + 2'(prefetch_valid) + 2'(flight_valid);
+  assign read_issue = read_candidate & ((occupancy <= 2'd1) | ((occupancy == 2'd2) & take));
 
   // A beat bypasses only into a free prefetch register, so the choice needs
   // no knowledge of this cycle's take
@@ -141,7 +147,9 @@ module rke_key_staging
       group_write[group] = 1'b0;
       group_address[group] = read_index[INDEX_BITS-1:1];
       group_write_data[group] = buffer_data;
-      if (read_issue & (read_index[0] == 1'(group))) begin
+      // The candidate word is read whether or not it is taken; only an
+      // issued read moves the pointer, so the enable stays off the sink's ready
+      if (read_candidate & (read_index[0] == 1'(group))) begin
         group_enable[group] = 1'b1;
       end
       if (buffer_drain & (buffer_index[0] == 1'(group))) begin
@@ -189,46 +197,47 @@ module rke_key_staging
     end
   end
 
-  // head and prefetch loading, in order: prefetch, SRAM word, bypassed beat
+  // head and prefetch loading, in order: prefetch, SRAM word, bypassed beat.
+  // The sources are chosen without the sink's ready, which only decides
+  // whether the registers load.
   always_comb begin
     logic head_free;
+    logic arriving;
     head_free = !key_tvalid | take;
+    arriving = flight_valid | bypass;
+    head_source = prefetch_valid ? prefetch : (flight_valid ? from_sram : incoming);
+    prefetch_source = flight_valid ? from_sram : incoming;
     head_from_prefetch = head_free & prefetch_valid;
-    head_load = 1'b0;
-    head_source = prefetch;
-    prefetch_load = 1'b0;
-    prefetch_source = from_sram;
-    if (head_from_prefetch) begin
-      head_load = 1'b1;
-      if (flight_valid) begin
-        prefetch_load = 1'b1;
-        prefetch_source = from_sram;
-      end else if (bypass) begin
-        prefetch_load = 1'b1;
-        prefetch_source = incoming;
-      end
-    end else if (head_free) begin
-      if (flight_valid) begin
-        head_load = 1'b1;
-        head_source = from_sram;
-      end else if (bypass) begin
-        head_load = 1'b1;
-        head_source = incoming;
-      end
-    end else begin
-      if (flight_valid) begin
-        prefetch_load = 1'b1;
-        prefetch_source = from_sram;
-      end else if (bypass) begin
-        prefetch_load = 1'b1;
-        prefetch_source = incoming;
-      end
-    end
+    head_load = head_free & (prefetch_valid | arriving);
+    prefetch_load = arriving & (head_free ? prefetch_valid : 1'b1);
   end
 
   // pointers
-  assign stored_next = stored_count + (INDEX_BITS+1)'(store) - (INDEX_BITS+1)'(read_issue);
+  // Counts step by one; both neighbours are formed ahead of the late read
+  // decision, which only picks one
+  assign read_up = read_index + 1'b1;
+  assign stored_up = stored_count + 1'b1;
+  assign stored_down = stored_count - 1'b1;
+  assign written_up = written_count + 1'b1;
+  assign written_down = written_count - 1'b1;
 
+  always_comb begin
+    stored_next = stored_count;
+    if (store & !read_issue) begin
+      stored_next = stored_up;
+    end else if (!store & read_issue) begin
+      stored_next = stored_down;
+    end
+    written_next = written_count;
+    if (buffer_drain & !read_issue) begin
+      written_next = written_up;
+    end else if (!buffer_drain & read_issue) begin
+      written_next = written_down;
+    end
+  end
+
+  // Ready and room leave out this cycle's read, which can only free a word,
+  // so they stay off the sink's ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocate_index <= '0;
@@ -241,13 +250,15 @@ module rke_key_staging
       staging_room <= 1'b0;
     end else begin
       allocate_index <= allocate_index + INDEX_BITS'(store);
-      read_index <= read_index + INDEX_BITS'(read_issue);
+      if (read_issue) begin
+        read_index <= read_up;
+      end
       stored_count <= stored_next;
-      written_count <= written_count + (INDEX_BITS+1)'(buffer_drain) - (INDEX_BITS+1)'(read_issue);
+      written_count <= written_next;
       flight_valid <= read_issue;
       buffer_valid <= store;
-      beat_ready <= stored_next < (INDEX_BITS+1)'(WORDS - 3);
-      staging_room <= stored_next < (INDEX_BITS+1)'(WORDS - 64);
+      beat_ready <= (store ? stored_up : stored_count) < (INDEX_BITS+1)'(WORDS - 3);
+      staging_room <= (store ? stored_up : stored_count) < (INDEX_BITS+1)'(WORDS - 64);
     end
   end
 

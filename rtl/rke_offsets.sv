@@ -91,6 +91,12 @@ module rke_offsets
   logic [HELD_BITS-1:0] offsets_held;
 
   logic output_free;
+  logic spare_valid;
+  logic [127:0] spare_data;
+  logic [15:0] spare_keep;
+  logic spare_last;
+  logic [127:0] emit_data;
+  logic [15:0] emit_keep;
   logic generate_step;
   logic [2:0] available;
   logic [2:0] produce;
@@ -238,7 +244,10 @@ module rke_offsets
   end
 
   // generator step
-  assign output_free = !off_tvalid | off_tready;
+  // A spare register behind the output register takes a beat the sink has
+  // not yet taken, so the generator waits on a register and the sink's ready
+  // only moves beats between the two.
+  assign output_free = !spare_valid;
   assign available = 3'(current_count > 6'd4 ? 6'd4 : current_count) + 3'(fresh);
   assign produce = available > 3'd4 ? 3'd4 : available;
   assign generate_step = current_valid & !flush_pending & (output_free | ((combined_count < 3'd4) & !batch_done));
@@ -302,6 +311,7 @@ module rke_offsets
       held_count <= '0;
       flush_pending <= 1'b0;
       off_tvalid <= 1'b0;
+      spare_valid <= 1'b0;
       offsets_held <= '0;
       offsets_room <= 1'b0;
     end else begin
@@ -335,10 +345,11 @@ module rke_offsets
         flush_pending <= batch_done & (combined_count > 3'd4);
       end
 
-      if (emit) begin
-        off_tvalid <= 1'b1;
-      end else if (off_tready) begin
-        off_tvalid <= 1'b0;
+      if (!off_tvalid | off_tready) begin
+        off_tvalid <= spare_valid | emit;
+        spare_valid <= 1'b0;
+      end else if (emit) begin
+        spare_valid <= 1'b1;
       end
 
       offsets_held <= offsets_held
@@ -370,12 +381,31 @@ module rke_offsets
         held[slot] <= emit ? combined[slot + 4] : combined[slot];
       end
     end
-    if (emit) begin
-      off_tlast <= emit_last;
-      for (int slot = 0; slot < 4; slot++) begin
-        off_tdata[32*slot +: 32] <= flush_pending ? (2'(slot) < held_count ? held[slot] : 32'd0) : ((3'(slot) < emit_count) ? combined[slot] : 32'd0);
-        off_tkeep[4*slot +: 4] <= {4{3'(slot) < emit_count}};
+  end
+
+  // beat being emitted
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (flush_pending) begin
+        emit_data[32*slot +: 32] = (2'(slot) < held_count) ? held[slot] : 32'd0;
+      end else begin
+        emit_data[32*slot +: 32] = (3'(slot) < emit_count) ? combined[slot] : 32'd0;
       end
+      emit_keep[4*slot +: 4] = {4{3'(slot) < emit_count}};
+    end
+  end
+
+  // output register and its spare; the data choice does not wait on the sink
+  always_ff @(posedge clk) begin
+    if ((!off_tvalid | off_tready) & (spare_valid | emit)) begin
+      off_tdata <= spare_valid ? spare_data : emit_data;
+      off_tkeep <= spare_valid ? spare_keep : emit_keep;
+      off_tlast <= spare_valid ? spare_last : emit_last;
+    end
+    if (emit & off_tvalid & !off_tready) begin
+      spare_data <= emit_data;
+      spare_keep <= emit_keep;
+      spare_last <= emit_last;
     end
   end
 
