@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Writes the block's pin file: tclsh constraints/make_pins.tcl
+# Writes the block's pin file (tclsh constraints/make_pins.tcl)
 
 set here [file dirname [file normalize [info script]]]
 
@@ -57,7 +57,7 @@ proc group {label entries} {
   return [list $label [count_pins $entries] $entries]
 }
 
-# block: the three streams on the south edge in the neighbor's order, control on the west edge
+# the three streams on the south edge in the neighbor's order, control on the west edge
 set input_stream [concat [byte_lanes in_tdata in_tkeep 64] {in_tvalid in_tready in_tlast in_tdest[0:1] in_tuser[0:2]}]
 set key_stream [concat [byte_lanes key_tdata key_tkeep 64] {key_tvalid key_tready key_tlast key_tuser[0]}]
 set offset_stream [concat [byte_lanes off_tdata off_tkeep 16] {off_tvalid off_tready off_tlast}]

@@ -18,7 +18,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-# Every port faces the top's logic in the strip: a buffer drives each input, and each output sees
+# Every port faces the top's logic in the strip. A buffer drives each input, and each output sees
 # a strip wire and a few inputs.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -18,7 +18,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-# No driving cell here: the view would count its delay into every arc, and the top times its own drivers.
+# No driving cell here, since the view would count its delay into every arc and the top times its own drivers.
 # Each output sees a strip wire and a few inputs.
 set_load 10 [all_outputs]
 

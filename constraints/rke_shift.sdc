@@ -66,7 +66,7 @@ set_input_delay {*}$apb_edge -min 0 $apb_in
 set_output_delay {*}$apb_edge -max 5000 $apb_out
 set_output_delay {*}$apb_edge -min 0 $apb_out
 
-# scan ports, a fifth of the period outside; chain 39 is the APB domain's
+# scan ports, a fifth of the period outside, with chain 39 in the APB domain
 set scan_core_in {}
 set scan_core_out {}
 for {set chain 0} {$chain < 39} {incr chain} {
@@ -95,11 +95,11 @@ set_false_path -hold -from [get_ports presetn]
 # APB handshake
 # The request level and the access it qualifies (address, data, direction) are held from one pclk edge
 # until the acknowledge returns, and the core side reads them only after its two-flop synchronizer.
-# One core cycle bounds their skew, so the data settle before the synchronized request; the clocks are
-# asynchronous, so a hold check between them means nothing.
+# One core cycle bounds their skew, so the data settle before the synchronized request. The clocks are
+# asynchronous, and a hold check between them means nothing.
 set_max_delay 714 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The acknowledge level, read data and response bit are held by the core side until the request falls,
-# and the APB side reads them only after its synchronizer; the same one-cycle bound applies.
+# and the APB side reads them only after its synchronizer. The same one-cycle bound applies.
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

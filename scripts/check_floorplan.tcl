@@ -10,7 +10,7 @@ set partition_master [expr {[info exists ::env(PARTITION_MASTER)] ? $::env(PARTI
 
 # Targets of the specification for each level. The utilization is standard-cell area over the core less
 # the macros and their halos. Its tolerance of 3 points covers the repair buffers that placement adds to
-# the synthesized netlist: below 60% the outline wastes area, above 66% the later tree and hold repair
+# the synthesized netlist. Below 60% the outline wastes area, and above 66% the later tree and hold repair
 # (7 to 10 points) would push the partition past the density that still routes.
 set targets {
   rke_column {signal_layer M6 supply_layer M6 utilization 63.0 tolerance 3.0 pin_edge {south M5} channel {}}
@@ -189,7 +189,7 @@ if {$wanted eq {}} {
   result utilization [expr {abs($utilization - $wanted) <= $tolerance}] "$figure, target $wanted +- $tolerance"
 }
 
-# keep-outs: the ring of one halo round each macro holds no cell and no free row
+# keep-outs, a ring of one halo round each macro with no cell and no free row
 set blocked {}
 foreach blockage [$block getBlockages] {
   set density [$blockage getMaxDensity]
@@ -275,7 +275,7 @@ if {$halo <= 0} {
   }
 }
 
-# pins: edge and layer of each port, and the pin file's order along each edge
+# pins on their edge and layer, in the pin file's order along each edge
 proc is_supply {bterm} {
   return [expr {[$bterm getSigType] in {POWER GROUND}}]
 }
@@ -415,7 +415,7 @@ if {[llength $pin_problems]} {
   result pins 1 "$placed_ports ports on their edges and layers[expr {$pin_file ne {} ? ", in the order of $pin_file" : {}}]"
 }
 
-# macro orientation: the edge that carries a macro's pins faces logic, that is core with no other macro in front
+# The edge that carries a macro's pins must face logic, that is core with no other macro in front.
 proc pin_side {master} {
   set found {}
   foreach mterm [$master getMTerms] {
@@ -491,7 +491,7 @@ if {[llength $macros] == 0} {
   result orientation 1 [format "%d macros with their pins facing %.2f um of free core" [llength $macros] [um $depth]]
 }
 
-# routing layers: flow settings, ports and supply wires
+# routing layers of the flow settings, the ports and the supply wires
 proc layer_number {name} {
   if {![regexp {^M(\d+)$} $name -> number]} {
     error "layer $name is no metal"
@@ -598,8 +598,8 @@ if {$channel_limit ne {}} {
   }
 }
 
-# scan chains: each from scan_in[k] to scan_out[k], at most 2,000 flops of one clock domain, never ending on
-# a synchronizer's first stage
+# Each scan chain runs from scan_in[k] to scan_out[k] and holds at most 2,000 flops of one clock domain,
+# and none ends on a synchronizer's first stage.
 proc is_scan_flop {master} {
   return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
 }

@@ -1,9 +1,9 @@
-# rke: the block, over four hardened rke_column partitions
+# The block rke, over four hardened rke_column partitions
 
 include = "signoff/rke.limits.toml"
 design = "designs/rke.json"
 
-# a large block: every tool gets twice its time-out
+# every tool gets twice its time-out on this large block
 patience = 2
 
 [files]
@@ -19,7 +19,7 @@ sdc = ["constraints/rke_func.sdc"]
 name = "shift"
 sdc = ["constraints/rke_shift.sdc"]
 
-# SRAMs of the current memory release; the kit's model ORs writes, ours writes plainly
+# SRAMs of the current memory release, with models that write plainly where the kit's OR the writes
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
@@ -108,9 +108,9 @@ scheme = "qualified"
 from = ["u_apb.response_data_q", "u_apb.response_error_q"]
 reason = "the response is written as the acknowledge rises and held until the request falls, and the pclk side takes it only after the synchronized acknowledge"
 
-# scan chains are stitched in layout; functional mode holds the enable low
+# scan stitched in layout, with the enable held low in functional mode
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement, while the RTL ties scan_out low"

@@ -1,4 +1,4 @@
-# rke_column: the partition, tested where it stands by the block's testbench
+# The partition rke_column, tested where it stands by the block's testbench
 
 include = "signoff/rke_column.limits.toml"
 design = "designs/rke_column.json"
@@ -16,7 +16,7 @@ sdc = ["constraints/rke_column_func.sdc"]
 name = "shift"
 sdc = ["constraints/rke_column_shift.sdc"]
 
-# SRAMs of the current memory release; the kit's model ORs writes, ours writes plainly
+# SRAMs of the current memory release, with models that write plainly where the kit's OR the writes
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
@@ -25,7 +25,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
-# Port budgets as shares of the period, from the block's floorplan: the SDC gives the reasons.
+# Port budgets as shares of the period, from the block's floorplan, with their reasons in the SDC
 [[timing.port]]
 name = ["clk", "scan_en"]
 driver = "BUFx4_ASAP7_75t_L"
@@ -61,9 +61,9 @@ output_pct = [0.0, 45.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# scan chains are stitched in layout; functional mode holds the enable low
+# scan stitched in layout, with the enable held low in functional mode
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement, while the RTL ties scan_out low"

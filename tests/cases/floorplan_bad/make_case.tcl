@@ -39,14 +39,14 @@ proc port {name direction x y layer} {
   return $net
 }
 
-# SRAM flush with the west core edge, unmirrored, so its pins face the die edge; the rows beside it stay.
+# SRAM flush with the west core edge, unmirrored, so its pins face the die edge, and the rows beside it stay.
 place fakeram_256x64 u_sram_west 1.08 1.08 R0
 place fakeram_256x64 u_sram_east 40.0 1.08 MY
 
 # A buffer inside the west SRAM's halo, and far too few cells for the core.
 place BUFx2_ASAP7_75t_L u_crowded 18.0 1.08
 
-# scan chain 0 of two flops, ending on the wrong scan output; chain 1 never reaches a flop
+# scan chain 0 of two flops ends on the wrong scan output, and chain 1 reaches no flop
 set scan_in0 [port scan_in\[0\] INPUT 30.0 0 M5]
 set scan_in1 [port scan_in\[1\] INPUT 31.0 0 M5]
 set scan_out0 [port scan_out\[0\] OUTPUT 32.0 0 M5]

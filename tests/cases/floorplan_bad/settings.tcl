@@ -1,4 +1,4 @@
-# Flow settings of the bad case: signal routing one layer too high
+# Flow settings of the bad case, with signal routing one layer too high
 
 set signal_layers M2-M7
 set clock_layers M4-M6
