@@ -274,11 +274,11 @@ module rke_apb
     end
   end
 
-  // batch count
+  // batch count, which leaves out a batch that a fatal error stopped
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       batches_q <= '0;
-    end else if (batch_event_q) begin
+    end else if (batch_event_q && !halted_q && !fatal) begin
       batches_q <= batches_q + 32'd1;
     end
   end
