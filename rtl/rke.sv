@@ -1,3 +1,4 @@
+// Block top: reset tree, registers, ingress, the four column partitions and the output path
 module rke
   import rke_pkg::*;
 (
