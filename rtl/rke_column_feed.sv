@@ -76,6 +76,7 @@ module rke_column_feed
   logic validity_next;
   logic validity_second;
   logic out_of_reset;
+  logic stopped;
 
   assign expect_validity = nullable && !slice_validity_seen;
 
@@ -97,7 +98,7 @@ module rke_column_feed
   end
 
   always_comb begin
-    if (halted || !out_of_reset) begin
+    if (halted || stopped || !out_of_reset) begin
       feed_ready = 1'b0;
     end else if (validity_next) begin
       feed_ready = !(ready_string && pending_full);
@@ -112,8 +113,37 @@ module rke_column_feed
 
   assign validity_second = validity_chunks != '0;
 
-  // A chunk that fails its check still loads; the fault halts the partition.
-  assign to_queue = accept && feed_kind != KIND_VALIDITY;
+  // A chunk of the wrong kind for the column or the slice position, or with a byte count that is no
+  // multiple of the width, never enters the queue and stops the feed at once, so nothing of it
+  // reaches the output. The row limit is checked a cycle later and only raises the fault.
+  logic kind_fits;
+  logic width_fits;
+
+  always_comb begin
+    case (width_log2)
+      2'd1: width_fits = !feed_bytes[0];
+      2'd2: width_fits = feed_bytes[1:0] == 2'b00;
+      2'd3: width_fits = feed_bytes[2:0] == 3'b000;
+      default: width_fits = 1'b1;
+    endcase
+    if (!column_enable || validity_next) begin
+      kind_fits = 1'b0;
+    end else if (is_string) begin
+      kind_fits = feed_kind == KIND_BYTES || (feed_kind == KIND_OFFSETS && !slice_bytes_seen);
+    end else begin
+      kind_fits = feed_kind == KIND_VALUES && width_fits;
+    end
+  end
+
+  assign to_queue = accept && kind_fits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stopped <= 1'b0;
+    end else if (accept && feed_kind != KIND_VALIDITY && !kind_fits) begin
+      stopped <= 1'b1;
+    end
+  end
 
   // The check of a chunk runs a cycle after it is taken, on a copy of the chunk's fields and of
   // the slice position it met. The slice's row count is kept at the check, a chunk behind.
