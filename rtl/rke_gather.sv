@@ -50,8 +50,11 @@ module rke_gather
   output logic overflow
 );
 
-  // A column gives at most ELEMENTS bytes to one beat
+  // A column gives at most ELEMENTS bytes to one beat, and at most
+  // ROW_ELEMENTS to a string row's beat, which must wait for all of them: the
+  // window then always has room to fill up to that need.
   localparam int ELEMENTS = 20;
+  localparam int ROW_ELEMENTS = 16;
   localparam int TABLE_ENTRIES = ELEMENTS + 9;
   localparam int BUILD_STEPS = TABLE_ENTRIES;
 
@@ -460,7 +463,7 @@ module rke_gather
     logic [7:0] low_cut;
     logic [7:0] high_cut;
     for (int column = 0; column < 4; column++) begin
-      column_cut[column] = (prepare_remaining[column] > 7'(ELEMENTS)) ? 8'(prepare_first[column]) + 8'(ELEMENTS) : 8'd255;
+      column_cut[column] = (prepare_remaining[column] > 7'(ROW_ELEMENTS)) ? 8'(prepare_first[column]) + 8'(ROW_ELEMENTS) : 8'd255;
     end
     low_cut = (column_cut[0] < column_cut[1]) ? column_cut[0] : column_cut[1];
     high_cut = (column_cut[2] < column_cut[3]) ? column_cut[2] : column_cut[3];
