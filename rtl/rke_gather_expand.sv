@@ -3,7 +3,7 @@
 // first never lands two elements on one lane. Each element carries its
 // remaining shift bits, and empty lanes carry zero so columns merge by OR.
 module rke_gather_expand #(
-  parameter int ELEMENTS = 24
+  parameter int ELEMENTS = 20
 ) (
   input  logic [ELEMENTS-1:0][7:0] elements,
   input  logic [ELEMENTS-1:0][6:0] shift,

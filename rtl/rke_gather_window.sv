@@ -43,6 +43,7 @@ module rke_gather_window
   logic [LANES-1:0][7:0] rotated;
   logic [WINDOW_BYTES-1:0][7:0] shifted;
   logic [WINDOW_BYTES-1:0][7:0] window_next;
+  logic [WINDOW_BYTES+31:0] append_mark;
 
   assign drops = first[5:4];
   assign fill_after_drop = fill - {1'b0, drops, 4'd0};
@@ -70,14 +71,21 @@ module rke_gather_window
     end
   end
 
+  // The bytes to write are marked from the fill register before the drop,
+  // and the mark moves with the words, which keeps the subtraction off the path
   always_comb begin
     logic [6:0] append_end;
-    append_end = fill_after_drop + 7'(seg_bytes);
+    append_end = fill + 7'(seg_bytes);
+    for (int index = 0; index < WINDOW_BYTES + 32; index++) begin
+      append_mark[index] = append & (7'(index) >= fill) & (7'(index) < append_end);
+    end
+  end
+
+  always_comb begin
     for (int index = 0; index < WINDOW_BYTES; index++) begin
-      window_next[index] = shifted[index];
-      if (append & (7'(index) >= fill_after_drop) & (7'(index) < append_end)) begin
-        window_next[index] = rotated[index % LANES];
-      end
+      logic marked;
+      marked = append_mark[index + 16 * int'(drops)];
+      window_next[index] = marked ? rotated[index % LANES] : shifted[index];
     end
   end
 
