@@ -374,6 +374,13 @@ module rke_gather
   logic row_start;
 
   logic [3:0][4:0] row_take;
+  logic [3:0][SEGMENT_LENGTH_BITS-1:0] new_row_length;
+  logic [3:0][14:0] new_row_start;
+  logic [14:0] new_row_total;
+  logic [3:0][SEGMENT_LENGTH_BITS-1:0] prepare_length;
+  logic [3:0][14:0] prepare_start;
+  logic [14:0] prepare_total;
+  logic [14:0] prepare_phase;
   logic [3:0][ELEMENTS-1:0] current_keep;
   logic [1:0] row_stage;
   logic [6:0] row_beat_bytes;
@@ -420,18 +427,39 @@ module rke_gather
   end
 
   // row start: column lengths and starts
+  always_comb begin
+    logic [14:0] start;
+    start = 15'd0;
+    for (int column = 0; column < 4; column++) begin
+      new_row_length[column] = column_string[column] ? pending_length[column] : SEGMENT_LENGTH_BITS'(column_length[column]);
+      new_row_start[column] = start;
+      start = start + 15'(new_row_length[column]);
+    end
+    new_row_total = start;
+  end
+
   always_ff @(posedge clk) begin
     if (row_start) begin
-      logic [14:0] start;
-      start = 15'd0;
-      for (int column = 0; column < 4; column++) begin
-        logic [SEGMENT_LENGTH_BITS-1:0] length;
-        length = column_string[column] ? pending_length[column] : SEGMENT_LENGTH_BITS'(column_length[column]);
-        row_column_length[column] <= length;
-        row_column_start[column] <= start;
-        start = start + 15'(length);
-      end
-      row_total <= start;
+      row_column_length <= new_row_length;
+      row_column_start <= new_row_start;
+      row_total <= new_row_total;
+    end
+  end
+
+  // The first prepare step works on the row being started, or, while a beat
+  // waits to leave, on the beat after it, so a row's beats follow every
+  // second cycle
+  always_comb begin
+    if (row_start) begin
+      prepare_length = new_row_length;
+      prepare_start = new_row_start;
+      prepare_total = new_row_total;
+      prepare_phase = 15'd0;
+    end else begin
+      prepare_length = row_column_length;
+      prepare_start = row_column_start;
+      prepare_total = row_total;
+      prepare_phase = (row_stage == 2'd2) ? row_phase + 15'(row_beat_bytes) : row_phase;
     end
   end
 
@@ -446,14 +474,14 @@ module rke_gather
   logic [7:0] prepare_cut;
 
   always_ff @(posedge clk) begin
-    prepare_row_fits <= (row_total - row_phase <= 15'd64);
-    prepare_row_left <= (row_total - row_phase > 15'd64) ? 7'd64 : 7'(row_total - row_phase);
+    prepare_row_fits <= (prepare_total - prepare_phase <= 15'd64);
+    prepare_row_left <= (prepare_total - prepare_phase > 15'd64) ? 7'd64 : 7'(prepare_total - prepare_phase);
     for (int column = 0; column < 4; column++) begin
       logic [14:0] column_end;
       logic [14:0] begin_at;
-      column_end = row_column_start[column] + 15'(row_column_length[column]);
-      begin_at = (row_column_start[column] > row_phase) ? row_column_start[column] : row_phase;
-      prepare_first[column] <= (begin_at - row_phase > 15'd64) ? 7'd64 : 7'(begin_at - row_phase);
+      column_end = prepare_start[column] + 15'(prepare_length[column]);
+      begin_at = (prepare_start[column] > prepare_phase) ? prepare_start[column] : prepare_phase;
+      prepare_first[column] <= (begin_at - prepare_phase > 15'd64) ? 7'd64 : 7'(begin_at - prepare_phase);
       prepare_remaining[column] <= (column_end <= begin_at) ? 7'd0 : ((column_end - begin_at > 15'd64) ? 7'd64 : 7'(column_end - begin_at));
     end
   end
@@ -483,9 +511,11 @@ module rke_gather
   end
 
   always_ff @(posedge clk) begin
-    row_take <= prepare_take;
-    row_beat_bytes <= 7'(prepare_cut);
-    row_beat_end <= prepare_row_fits & (prepare_cut == 8'(prepare_row_left));
+    if (row_stage == 2'd1) begin
+      row_take <= prepare_take;
+      row_beat_bytes <= 7'(prepare_cut);
+      row_beat_end <= prepare_row_fits & (prepare_cut == 8'(prepare_row_left));
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -631,10 +661,12 @@ module rke_gather
       current_phase_shift <= '0;
       current_keep <= '0;
     end else if (row_layout) begin
-      for (int column = 0; column < 4; column++) begin
-        for (int element = 0; element < ELEMENTS; element++) begin
-          current_phase_shift[column][element] <= prepare_shift[column];
-          current_keep[column][element] <= 5'(element) < prepare_take[column];
+      if (row_stage == 2'd1) begin
+        for (int column = 0; column < 4; column++) begin
+          for (int element = 0; element < ELEMENTS; element++) begin
+            current_phase_shift[column][element] <= prepare_shift[column];
+            current_keep[column][element] <= 5'(element) < prepare_take[column];
+          end
         end
       end
     end else if (build_active | !tables_ready) begin
@@ -649,7 +681,7 @@ module rke_gather
     end
   end
 
-  // row progress: two prepare cycles after each row start or beat
+  // row progress: stage 1 has the first prepare step done, stage 2 the beat
   always_ff @(posedge clk) begin
     if (!rst_n | build_active) begin
       row_active <= 1'b0;
@@ -657,12 +689,12 @@ module rke_gather
       row_phase <= '0;
     end else if (row_start) begin
       row_active <= 1'b1;
-      row_stage <= '0;
+      row_stage <= 2'd1;
       row_phase <= '0;
-    end else if (row_active & (row_stage != 2'd2)) begin
-      row_stage <= row_stage + 2'd1;
+    end else if (row_active & (row_stage == 2'd1)) begin
+      row_stage <= 2'd2;
     end else if (row_go) begin
-      row_stage <= '0;
+      row_stage <= 2'd1;
       if (row_beat_end) begin
         row_active <= 1'b0;
       end else begin
