@@ -250,14 +250,15 @@ module rke_apb
     end
   end
 
-  // events from the partitions and the output path are registered first
+  // Events from the partitions and the output path are registered first. A
+  // batch end that comes once a fatal error is seen is not counted.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       status_event_q <= '0;
       batch_event_q <= 1'b0;
     end else begin
       status_event_q <= status_set;
-      batch_event_q <= batch_done;
+      batch_event_q <= batch_done && !halted_q && !fatal;
     end
   end
 
@@ -274,11 +275,11 @@ module rke_apb
     end
   end
 
-  // batch count, which leaves out a batch that a fatal error stopped
+  // batch count
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       batches_q <= '0;
-    end else if (batch_event_q && !halted_q && !fatal) begin
+    end else if (batch_event_q) begin
       batches_q <= batches_q + 32'd1;
     end
   end
