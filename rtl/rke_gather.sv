@@ -1,8 +1,8 @@
 // Merges the four partitions' segment streams into keys packed in 64-byte beats.
 // Each column keeps a byte window, and an expand network per column moves its
 // unsent bytes to their beat lanes, so the beat is the OR of four networks.
-// Fixed-width keys take a full beat at key phase phi, or the complete rows on
-// hand; the lane shifts and byte needs of the next phase are built a cycle ahead
+// Fixed-width keys leave as a full beat at any key phase or as the complete rows
+// on hand, with the next phase's lane shifts and byte needs built a cycle ahead
 // from tables made at a configuration change. With a string column the gather
 // builds one row at a time from the segment lengths.
 module rke_gather
@@ -264,7 +264,13 @@ module rke_gather
     end
     for (int column = 0; column < 4; column++) begin
       result.next_sent[column] = sent_at(after, starts[column], lengths[column]);
-      need = length_multiples[column][rows_index] + 7'(result.next_sent[column]) - 7'(sent[column]);
+      need = 7'd0;
+      for (int count = 1; count <= 8; count++) begin
+        if (rows_index == 4'(count)) begin
+          need = length_multiples[column][count];
+        end
+      end
+      need = need + 7'(result.next_sent[column]) - 7'(sent[column]);
       result.full_need[column] = 5'(need);
       if (need > 7'(ELEMENTS)) begin
         result.full_allowed = 1'b0;
@@ -387,8 +393,8 @@ module rke_gather
   logic row_beat_end;
 
   assign row_lengths_ready = &(pending_valid | ~column_string);
-  // Every row has a byte in each column, so a row waits for its first bytes;
-  // a length that arrives early from the next batch then cannot start a row.
+  // Every row has a byte in each column, so a row waits for its first bytes.
+  // A length that arrives early from the next batch then cannot start a row.
   always_comb begin
     row_start = row_layout & !row_active & tables_ready & !halted & row_lengths_ready;
     for (int column = 0; column < 4; column++) begin
@@ -463,8 +469,8 @@ module rke_gather
     end
   end
 
-  // beat of the current row at row_phase, prepared over two cycles: first
-  // each column's first lane and remaining bytes capped to a beat, then the cut
+  // prepare steps: each column's first lane and remaining bytes capped to a
+  // beat, then the cut and the bytes each column gives
   logic [6:0] prepare_row_left;
   logic prepare_row_fits;
   logic [3:0][6:0] prepare_first;
@@ -534,6 +540,7 @@ module rke_gather
   logic [5:0] beat_rows;
   logic beat_is_last;
   logic [32:0] batch_bytes;
+  logic [32:0] batch_sum;
   logic fault;
 
   // The staging takes every beat offered while its ready was high the cycle
@@ -561,8 +568,8 @@ module rke_gather
     end
   end
 
-  // Needs are compared with what each window holds; the row counts a beat may
-  // take are already limited by the phase record
+  // Needs are compared with what each window holds. The row counts a beat may
+  // take are already limited by the phase record.
   always_comb begin
     full_ok = current_phase.full_allowed;
     for (int column = 0; column < 4; column++) begin
@@ -653,8 +660,8 @@ module rke_gather
   assign shift = current_phase_shift;
   assign keep = current_keep;
 
-  // phase state: next phase after a full beat, zero after a partial one; a
-  // batch's last beat ends a row, so its next phase is zero either way
+  // phase state: the next phase after a full beat, zero after a partial one.
+  // A batch's last beat ends a row, so its next phase is zero either way.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_phase <= '0;
@@ -752,7 +759,6 @@ module rke_gather
   logic [BEAT_BYTES-1:0][7:0] merged;
   logic beat_truncated;
   logic beat_overflow;
-  logic [32:0] batch_sum;
   logic [14:0] beat_row_length;
 
   always_comb begin

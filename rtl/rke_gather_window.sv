@@ -84,7 +84,13 @@ module rke_gather_window
   always_comb begin
     for (int index = 0; index < WINDOW_BYTES; index++) begin
       logic marked;
-      marked = append_mark[index + 16 * int'(drops)];
+      if (drops == 2'd2) begin
+        marked = append_mark[index + 32];
+      end else if (drops == 2'd1) begin
+        marked = append_mark[index + 16];
+      end else begin
+        marked = append_mark[index];
+      end
       window_next[index] = marked ? rotated[index % LANES] : shifted[index];
     end
   end
