@@ -207,6 +207,7 @@ module rke_gather
     logic [5:0] phase;
     logic [5:0] next_phase;
     logic [3:0][3:0] next_sent;
+    logic [3:0][9:0] next_sent_one_hot;
     logic [3:0] full_rows;
     logic full_allowed;
     logic [8:1] rows_allowed;
@@ -264,6 +265,9 @@ module rke_gather
     end
     for (int column = 0; column < 4; column++) begin
       result.next_sent[column] = sent_at(after, starts[column], lengths[column]);
+      for (int count = 0; count < 10; count++) begin
+        result.next_sent_one_hot[column][count] = (result.next_sent[column] == 4'(count));
+      end
       need = 7'd0;
       for (int count = 1; count <= 8; count++) begin
         if (rows_index == 4'(count)) begin
@@ -297,14 +301,12 @@ module rke_gather
   assign zero_candidate = phase_parameters(6'd0, '0, column_start, column_length, times_length, times_key);
 
   // lane shifts of the next phase: table entries past the bytes already sent,
-  // picked by a one-hot count so the adders start early
+  // picked by a registered one-hot count so the adders start early
   always_comb begin
     for (int column = 0; column < 4; column++) begin
       logic [9:0] sent_one_hot;
       logic [7:0] offset;
-      for (int count = 0; count < 10; count++) begin
-        sent_one_hot[count] = (current_phase.next_sent[column] == 4'(count));
-      end
+      sent_one_hot = current_phase.next_sent_one_hot[column];
       offset = 8'(current_phase.next_sent[column]) - 8'(current_phase.next_phase);
       for (int element = 0; element < ELEMENTS; element++) begin
         logic [6:0] entry;
