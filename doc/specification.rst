@@ -600,6 +600,12 @@ are full ``LANES``-byte words. A partly full word only passes through the head.
 Top ``rke``
 -----------
 
+The estimates are the plan's. Trial synthesis at the slow corner, with the
+units' own constraints, has given 46,027 cells for ``rke_gather`` (its four
+windows and expand networks included), 11,216 for ``rke_key_staging`` and
+3,521 for ``rke_offsets``. The gather's 4,758 registers and its wide select
+networks are what the plan underestimated.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 56 20
@@ -1266,9 +1272,13 @@ the core's width at about 47.6 um each, of which two macros and the channel
 take about 41 um and the rest is halo.
 
 The south band's registers are about 1,300 flops, about 480 um2 with scan
-flops in 3,400 um2. The top's 35,000 cells (about 4,550 um2) fit in the south
-and north bands (18,600 um2) at about 25%. The low density is deliberate, since
-the strip's limit is wiring.
+flops in 3,400 um2. The top's planned 35,000 cells (about 4,550 um2) fit in the
+south and north bands (18,600 um2) at about 25%. Trial synthesis of the gather,
+the key staging and the offsets unit gives 60,800 cells for those three units
+alone, against 24,000 planned, so the top is estimated at about 70,000 cells
+(about 9,100 um2, near 50% of the bands). The low density is deliberate, since
+the strip's limit is wiring, and the first top placement's congestion map
+decides whether the strip keeps its 90 um.
 
 About 1,300 signals cross the SRAM row (the input beat north to the slots, the
 packed key beats and offsets south to the staging and output registers). The
