@@ -603,8 +603,7 @@ Top ``rke``
 The estimates are the plan's. Trial synthesis at the slow corner, with the
 units' own constraints, has given 46,027 cells for ``rke_gather`` (its four
 windows and expand networks included), 11,216 for ``rke_key_staging`` and
-3,521 for ``rke_offsets``. The gather's 4,758 registers and its wide select
-networks are what the plan underestimated.
+3,521 for ``rke_offsets``, so the gather is three times its estimate.
 
 .. list-table::
    :header-rows: 1
