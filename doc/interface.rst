@@ -272,7 +272,7 @@ Bit    Field       Access  Reset  Meaning
 A commit takes effect once no beat of an earlier batch is left in the block
 (the gather has sent the previous batch's last key beat) and no batch is open
 at the ingress. The pending values are then copied to ``ACTIVE``, ``COMMIT``
-clears in the same cycle, and the gather rebuilds its layout tables (about 36
+clears in the same cycle, and the gather rebuilds its layout tables (31
 cycles) before the ingress takes the next batch's first beat. A commit
 therefore clears without waiting for the next batch's first beat. Batches with
 no commit pending run back to back. A commit with unchanged values still

@@ -642,7 +642,7 @@ and column c owns the key bytes S_c to S_c + L_c - 1. The gather keeps a window
 of at least 64 + ``LANES`` bytes on each column's segment stream and the phase
 of the next output byte within a key. For each output lane it knows the owning
 column and whether the lane ends a row. These patterns are built once per
-configuration by a lane-serial generator (about 36 cycles) and shifted by the
+configuration by a lane-serial generator (31 cycles) and shifted by the
 phase each beat. Lane j takes the byte of its column's window whose rank equals
 the count of that column's lanes below j, which is the inverse of the
 compactor. A beat leaves full when all 64 lanes' bytes are present. Otherwise it
