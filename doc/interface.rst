@@ -276,7 +276,7 @@ clears in the same cycle, and the gather rebuilds its layout tables (31
 cycles) before the ingress takes the next batch's first beat. A commit
 therefore clears without waiting for the next batch's first beat. Batches with
 no commit pending run back to back. A commit with unchanged values still
-drains the block and rebuilds the tables. After a fatal error, a pending
+drains the block, but the tables need no rebuild. After a fatal error, a pending
 commit may or may not take effect.
 
 STATUS
