@@ -2,7 +2,7 @@
 // The gather reports each key beat as a run of rows of one length, so fixed-width
 // batches are expanded from their stride and string batches carry one row a run.
 // Runs queue in two 256x64 banks, two runs a word, behind a flop queue that they
-// bypass to while the banks are empty; the generator turns one run a cycle into
+// bypass to while the banks are empty. The generator turns one run a cycle into
 // up to four offsets and emits n+1 offsets per batch starting at 0.
 module rke_offsets
 (
@@ -27,7 +27,10 @@ module rke_offsets
   localparam int QUEUE_DEPTH = 4;
   localparam int INDEX_BITS = 9;
   localparam int HELD_BITS = 11;
+  // Room leaves a margin for the rows of beats the gather has already chosen.
+  // Runs are counted too, since a run of an empty batch holds no row.
   localparam int HELD_LIMIT = 1024 - 160;
+  localparam int RUN_LIMIT = 1024 - 16;
 
   typedef struct packed {
     logic [5:0] count;
@@ -89,6 +92,7 @@ module rke_offsets
   logic [1:0] held_count;
   logic flush_pending;
   logic [HELD_BITS-1:0] offsets_held;
+  logic [HELD_BITS-1:0] runs_held;
 
   logic output_free;
   logic spare_valid;
@@ -313,6 +317,7 @@ module rke_offsets
       off_tvalid <= 1'b0;
       spare_valid <= 1'b0;
       offsets_held <= '0;
+      runs_held <= '0;
       offsets_room <= 1'b0;
     end else begin
       if (load_current) begin
@@ -355,7 +360,8 @@ module rke_offsets
       offsets_held <= offsets_held
                     + (row_valid ? HELD_BITS'(row_count) : '0)
                     - (generate_step ? HELD_BITS'(produce) - HELD_BITS'(fresh) : '0);
-      offsets_room <= offsets_held < HELD_BITS'(HELD_LIMIT);
+      runs_held <= runs_held + HELD_BITS'(row_valid) - HELD_BITS'(load_current);
+      offsets_room <= (offsets_held < HELD_BITS'(HELD_LIMIT)) & (runs_held < HELD_BITS'(RUN_LIMIT));
     end
   end
 
