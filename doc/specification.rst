@@ -433,7 +433,7 @@ Throughput
 A partition produces ``LANES`` segment bytes a cycle, so four fixed-width
 columns give 4 x ``LANES`` = 64 key bytes a cycle. The offset stream gives four
 offsets a cycle, which is four rows. Keys do not wait for offsets until the
-offset stream is about 860 offsets behind (the 1,024 the offset buffer holds,
+offset stream is 864 offsets behind (the 1,024 the offset buffer holds,
 less a margin of 160), so below 16 key bytes a row the
 sustained rate is four rows a cycle. The input stream delivers 64 bytes a
 cycle, more than any column mix needs, and a validity beat takes no encoder
@@ -603,7 +603,7 @@ Top ``rke``
 The estimates are the plan's. Trial synthesis at the slow corner, with the
 units' own constraints, has given 46,027 cells for ``rke_gather`` (its four
 windows and expand networks included), 11,216 for ``rke_key_staging`` and
-3,521 for ``rke_offsets``, so the gather is three times its estimate.
+3,612 for ``rke_offsets``, so the gather is three times its estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1273,7 +1273,7 @@ take about 41 um and the rest is halo.
 The south band's registers are about 1,300 flops, about 480 um2 with scan
 flops in 3,400 um2. The top's planned 35,000 cells (about 4,550 um2) fit in the
 south and north bands (18,600 um2) at about 25%. Trial synthesis of the gather,
-the key staging and the offsets unit gives 60,800 cells for those three units
+the key staging and the offsets unit gives 60,900 cells for those three units
 alone, against 24,000 planned, so the top is estimated at about 70,000 cells
 (about 9,100 um2, near 50% of the bands). The low density is deliberate, since
 the strip's limit is wiring, and the first top placement's congestion map
