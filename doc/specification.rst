@@ -433,9 +433,9 @@ Throughput
 A partition produces ``LANES`` segment bytes a cycle, so four fixed-width
 columns give 4 x ``LANES`` = 64 key bytes a cycle. The offset stream gives four
 offsets a cycle, which is four rows. Keys do not wait for offsets until the
-offset stream is 864 offsets behind (the 1,024 the offset buffer holds,
-less a margin of 160), so below 16 key bytes a row the
-sustained rate is four rows a cycle. The input stream delivers 64 bytes a
+offset stream is 864 offsets behind (the 1,024 the offset buffer holds, less
+a margin of 160), so below 16 key bytes a row the sustained rate is four rows
+a cycle. The input stream delivers 64 bytes a
 cycle, more than any column mix needs, and a validity beat takes no encoder
 cycle because the partition's validity register is double-buffered.
 
@@ -452,7 +452,7 @@ INT64      36    1.78               4               64
 =========  ====  =================  ==============  ===================
 
 For four INT8 columns, about the first 1,700 rows of a batch can leave at 8
-rows a cycle while the offset stream falls about 860 offsets behind, after which
+rows a cycle while the offset stream falls 864 offsets behind, after which
 the keys leave at the offset rate. With mixed widths, column c supplies L_c of
 each K key bytes, so the rate is the smallest of 64, ``LANES`` x K / L_c over
 the enabled columns, and 4 x K bytes a cycle. A single enabled column gives
