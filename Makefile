@@ -1,4 +1,4 @@
-# findlay-rke: synthesis, floorplan and placement of the partition and the top
+# findlay-rke: synthesis, floorplan, placement, clock tree, routing and GDS of the partition and the top
 #
 # Each stage keeps its database under build/LEVEL/ and redoes only when the content of its inputs
 # changes. The tool command lines are in tools/tools.mk.
@@ -35,13 +35,18 @@ FLOW_SETUP := flow/common/libraries.tcl flow/common/setup.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_SETUP) flow/common/floorplan.tcl flow/common/helpers.tcl \
   flow/common/pdn.tcl flow/common/reports.tcl flow/common/plan.tcl
 PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/place.tcl flow/common/helpers.tcl flow/common/reports.tcl
+STAGE_SCRIPTS := $(FLOW_SETUP) flow/common/helpers.tcl flow/common/clocks.tcl flow/common/reports.tcl
+CTS_SCRIPTS := $(STAGE_SCRIPTS) flow/common/cts.tcl
+GRT_SCRIPTS := $(STAGE_SCRIPTS) flow/common/global_route.tcl
+ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/common/route.tcl flow/common/clock_report.tcl
 
 MEASURE = /usr/bin/time -f '%e s, %M kB' -o
 
 .DEFAULT_GOAL := all
 
-.PHONY: all column top synth-column floorplan-column place-column abstract-column \
-  synth-top floorplan-top place-top early early-signoff pictures versions clean FORCE
+.PHONY: all column top synth-column floorplan-column place-column cts-column route-column gds-column \
+  abstract-column synth-top floorplan-top place-top cts-top route-top gds-top early early-signoff pictures \
+  versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-column place-top
@@ -51,10 +56,16 @@ top: place-top
 synth-column: $(BUILD)/$(COLUMN)/1_synth.v
 floorplan-column: $(BUILD)/$(COLUMN)/2_floorplan.odb
 place-column: $(BUILD)/$(COLUMN)/3_place.odb
+cts-column: $(BUILD)/$(COLUMN)/4_cts.odb
+route-column: $(BUILD)/$(COLUMN)/6_final.odb
+gds-column: $(BUILD)/$(COLUMN)/6_final.gds
 abstract-column: $(COLUMN_VIEWS)
 synth-top: $(BUILD)/$(TOP)/1_synth.v
 floorplan-top: $(BUILD)/$(TOP)/2_floorplan.odb
 place-top: $(BUILD)/$(TOP)/3_place.odb
+cts-top: $(BUILD)/$(TOP)/4_cts.odb
+route-top: $(BUILD)/$(TOP)/6_final.odb
+gds-top: $(BUILD)/$(TOP)/6_final.gds
 
 # A stage's key is the hash of its inputs' contents and settings. It is rewritten only when that
 # hash changes, so a stage redoes on content and never on dates alone.
@@ -78,7 +89,10 @@ endef
 level_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" SDC_FILE=$(SDC_$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v \
   BLOCKS="$(BLOCKS_$(1))" BLOCK_VIEWS=$(VIEWS) BLOCK_LIBS="$(BLOCK_LIBS_$(1))" CORNERS="$(CORNERS)"
 
+# Placement times the slow corner. From the clock tree on, setup and hold are repaired at the slow
+# and fast corners together.
 CORNERS := slow
+REPAIR_CORNERS := slow fast
 BLOCKS_rke_column :=
 BLOCKS_rke := $(COLUMN)
 BLOCK_LIBS_rke := $(VIEWS)/$(COLUMN)_slow.lib
@@ -113,16 +127,75 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/keys/place.key
 	$$(call run_stage,$(1),3_place,env $$(call level_env,$(1)) \
 	  $$(call run_layout,flow/common/place.tcl,$(BUILD)/$(1)/logs/3_place.log))
 	@sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD)/$(1)/logs/3_place.log > $(BUILD)/$(1)/reports/3_place.congestion.txt
+
+$(BUILD)/$(1)/keys/cts.key: KEY_SETTINGS = $$(call level_env,$(1)) CORNERS="$(REPAIR_CORNERS)"
+$(BUILD)/$(1)/keys/cts.key: FORCE $(BUILD)/$(1)/3_place.odb $$(SDC_$(1)) $$(LAYOUT_SCRIPTS) \
+  $$(CTS_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(BLOCK_INPUTS_$(1))
+	$$(write_key)
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/keys/cts.key
+	$$(call run_stage,$(1),4_cts,env $$(call level_env,$(1)) CORNERS="$(REPAIR_CORNERS)" \
+	  $$(call run_layout,flow/common/cts.tcl,$(BUILD)/$(1)/logs/4_cts.log))
+
+$(BUILD)/$(1)/keys/grt.key: KEY_SETTINGS = $$(call level_env,$(1)) CORNERS="$(REPAIR_CORNERS)"
+$(BUILD)/$(1)/keys/grt.key: FORCE $(BUILD)/$(1)/4_cts.odb $$(SDC_$(1)) $$(LAYOUT_SCRIPTS) \
+  $$(GRT_SCRIPTS) flow/$(1)/setup.tcl $$(BLOCK_INPUTS_$(1))
+	$$(write_key)
+
+# The global route is judged before detailed routing: the stage stops on overflow, and its report
+# gives the slack that detailed routing starts from.
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/keys/grt.key
+	$$(call run_stage,$(1),5_1_grt,env $$(call level_env,$(1)) CORNERS="$(REPAIR_CORNERS)" \
+	  $$(call run_layout,flow/common/global_route.tcl,$(BUILD)/$(1)/logs/5_1_grt.log))
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD)/$(1)/logs/5_1_grt.log > $(BUILD)/$(1)/reports/5_1_grt.congestion.txt
+
+$(BUILD)/$(1)/keys/route.key: KEY_SETTINGS = $$(call level_env,$(1)) CORNERS="$(REPAIR_CORNERS)"
+$(BUILD)/$(1)/keys/route.key: FORCE $(BUILD)/$(1)/5_1_grt.odb $$(SDC_$(1)) $$(LAYOUT_SCRIPTS) \
+  $$(ROUTE_SCRIPTS) flow/$(1)/setup.tcl $$(BLOCK_INPUTS_$(1))
+	$$(write_key)
+
+# Sign-off reads the clock-pin slew at the typical corner, so a session of its own reads it there.
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/keys/route.key
+	$$(call run_stage,$(1),5_2_route,env $$(call level_env,$(1)) CORNERS="$(REPAIR_CORNERS)" \
+	  $$(call run_layout,flow/common/route.tcl,$(BUILD)/$(1)/logs/5_2_route.log))
+	$$(call run_stage,$(1),6_clocks_typical,env $$(call level_env,$(1)) CORNERS=typical \
+	  $$(call run_layout,flow/common/clock_report.tcl,$(BUILD)/$(1)/logs/6_clocks_typical.log))
+	@ln -sf 6_final.def $(BUILD)/$(1)/final.def
+	@ln -sf 6_final.v $(BUILD)/$(1)/final.v
+
+$(BUILD)/$(1)/keys/gds.key: KEY_SETTINGS = GDS_FILES="$$(GDS_FILES_$(1))" LEF_FILES="$$(LEF_FILES_$(1))"
+$(BUILD)/$(1)/keys/gds.key: FORCE $(BUILD)/$(1)/6_final.odb flow/common/gds.py $$(GDS_FILES_$(1)) $$(LEF_FILES_$(1))
+	$$(write_key)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/keys/gds.key
+	$$(call run_stage,$(1),6_gds,klayout -zz -rd design=$(1) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$$(abspath $(BUILD)/$(1)/6_final.def) -rd lef_files="$$(abspath $$(LEF_FILES_$(1)))" \
+	  -rd gds_files="$$(abspath $$(GDS_FILES_$(1)))" -rd allow_empty='^fakeram' -rd copy_pins=$$(COPY_PINS_$(1)) \
+	  -rd out_file=$$(abspath $$@) -r flow/common/gds.py > $(BUILD)/$(1)/logs/6_gds.log 2>&1)
+	@ln -sf 6_final.gds $(BUILD)/$(1)/final.gds
 endef
+
+# Layouts and abstracts that the GDS merge reads. The SRAMs have none in the kit and stay empty.
+# The partition's pins are copied to the drawing layers, so that the top's wires join them.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+GDS_FILES_rke_column := $(CELL_GDS)
+GDS_FILES_rke := $(CELL_GDS) $(BUILD)/$(COLUMN)/6_final.gds
+LEF_FILES_rke_column := $(KIT_LEFS)
+LEF_FILES_rke := $(KIT_LEFS) $(VIEWS)/$(COLUMN).lef
+COPY_PINS_rke_column := 1
+COPY_PINS_rke := 0
 
 $(eval $(call level_rules,$(COLUMN)))
 $(eval $(call level_rules,$(TOP)))
 
-# Views of the placed partition for the top: its LEF, and each corner's Liberty from a session of
-# its own. Their SDC sets no driving cell, which would count the clock port's driver into every arc
-# and hide hold at the top.
+# Views of the routed partition for the top: its LEF, and each corner's Liberty from a session of its
+# own. Their SDC sets no driving cell, which would count the clock port's driver into every arc and
+# hide hold at the top.
 $(BUILD)/$(COLUMN)/keys/views.key: KEY_SETTINGS = VIEWS_SDC=$(VIEWS_SDC)
-$(BUILD)/$(COLUMN)/keys/views.key: FORCE $(BUILD)/$(COLUMN)/3_place.odb $(VIEWS_SDC) $(LAYOUT_SCRIPTS) \
+$(BUILD)/$(COLUMN)/keys/views.key: FORCE $(BUILD)/$(COLUMN)/6_final.odb $(VIEWS_SDC) $(LAYOUT_SCRIPTS) \
   $(FLOW_SETUP) flow/common/views.tcl
 	$(write_key)
 

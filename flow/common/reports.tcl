@@ -1,13 +1,30 @@
 # Figures of a stage: timing, area, utilization and, once placed, congestion
 
-proc report_stage {stage} {
+# Wires are estimated from the placement or the global routes, or were extracted by the caller.
+proc report_stage {stage {parasitics placement}} {
   set reports $::results/reports
   file mkdir $reports
 
-  estimate_parasitics -placement
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   set file [open $reports/$stage.summary.txt w]
   puts $file "wns_ps [format %.1f [sta::worst_slack -max]]"
   puts $file "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+  puts $file "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+  puts $file "hold_tns_ps [format %.1f [sta::total_negative_slack -min]]"
+
+  # each corner alone, setup and hold
+  if {[llength $::corners] > 1} {
+    foreach scene [sta::scenes] {
+      set corner [$scene name]
+      foreach {side name} {max setup min hold} {
+        puts $file [format "%s_%s_wns_ps %.1f" $name $corner [expr {1e12 * [sta::worst_slack_scene $scene $side]}]]
+        puts $file [format "%s_%s_tns_ps %.1f" $name $corner \
+          [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+      }
+    }
+  }
   set cells 0
   set slvt_cells 0
   set area 0.0
@@ -17,7 +34,7 @@ proc report_stage {stage} {
     set size [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $size}]
-    } elseif {![string match TAPCELL* [$master getName]]} {
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       incr cells
       set area [expr {$area + $size}]
       if {[string match *_ASAP7_75t_SL [$master getName]]} {

@@ -12,3 +12,13 @@ set supply_pin_layers {M6}
 # Straps twice as dense as the top's: at 5.4 um the placed partition read 1.4% of static drop
 # against its 1.0% share, at 2.7 um 0.55%.
 set strap_pitch 2.7
+
+# Repair margins from the clock tree on. The SRAM views ask for 50 ps of hold at every input, and
+# flat timing reads hold inside a block a few picoseconds worse than the block alone.
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0
+set hold_margin 10
+
+# Rows are filled once the routes stand.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

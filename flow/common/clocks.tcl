@@ -1,0 +1,171 @@
+# SRAM clock pins on the register tree, and the clock figures of a stage
+
+proc is_sram {inst} {
+  return [string match fakeram* [[$inst getMaster] getName]]
+}
+
+# Takes every SRAM clock pin off the clock port's net and returns the pins.
+proc detach_sram_clocks {port} {
+  set net [[$::block findBTerm $port] getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[is_sram [$iterm getInst]]} {
+      lappend pins $iterm
+    }
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  puts "clocks: [llength $pins] SRAM clock pins off $port for the tree builder"
+  return $pins
+}
+
+# Nets of the ungated tree below a port whose loads include register clock pins, each with the
+# input net and input pin of its driver. The walk passes buffers only, so a net behind a clock
+# gate is never a leaf here.
+proc register_tree_leaves {port} {
+  set leaves {}
+  set queue [list [list [[$::block findBTerm $port] getNet] NULL NULL]]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net parent driver
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach out [$inst getITerms] {
+          if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+            lappend queue [list [$out getNet] $net $iterm]
+          }
+        }
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && $parent ne "NULL"} {
+      lappend leaves [list $net $parent $driver]
+    }
+  }
+  return $leaves
+}
+
+# Nearest pin of a net to a point: its distance and place, in database units
+proc nearest_pin {net x y} {
+  set best {-1 0 0}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    if {!$ok} {
+      continue
+    }
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {[lindex $best 0] < 0 || $distance < [lindex $best 0]} {
+      set best [list $distance $pin_x $pin_y]
+    }
+  }
+  return $best
+}
+
+# Hangs each SRAM clock pin on the register tree. A clock pin loads as much as fifty registers, so
+# each SRAM gets a leaf buffer of its own, fed from the nearest net that feeds leaves at about the
+# registers' depth. The buffer stands at that net's nearest pin, so that the feed keeps its load
+# and the buffer drives the way to the SRAM.
+proc attach_sram_clocks {port pins buffer} {
+  estimate_parasitics -placement
+  set arrivals {}
+  set parents {}
+  foreach leaf [register_tree_leaves $port] {
+    lassign $leaf net parent driver
+    set arrival [get_property [get_pins [$driver getName]] arrival_max]
+    lappend arrivals $arrival
+    set name [$parent getName]
+    if {![dict exists $parents $name] || [lindex [dict get $parents $name] 1] < $arrival} {
+      dict set parents $name [list $parent $arrival]
+    }
+  }
+  if {[dict size $parents] == 0} {
+    error "no leaf of the register tree under $port"
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set candidates {}
+  dict for {name entry} $parents {
+    lassign $entry net arrival
+    if {abs($arrival - $median) <= $::sram_clock_window} {
+      lappend candidates $net
+    }
+  }
+  puts [format "clocks: %d of %d leaf feeds within %.0f ps of the median leaf input arrival %.1f ps" \
+    [llength $candidates] [dict size $parents] $::sram_clock_window $median]
+
+  set index 0
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    if {!$ok} {
+      error "no pin shape for the clock of [$inst getName]"
+    }
+    set best ""
+    set best_place {-1 0 0}
+    foreach net $candidates {
+      set place [nearest_pin $net $pin_x $pin_y]
+      if {[lindex $place 0] >= 0 && ([lindex $best_place 0] < 0 || [lindex $place 0] < [lindex $best_place 0])} {
+        set best $net
+        set best_place $place
+      }
+    }
+    lassign $best_place best_distance x y
+    $iterm connect $best
+    insert_buffer -buffer_cell $buffer -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list [to_microns $x] [to_microns $y]] -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
+    puts [format "clocks: %s from %s, %.1f um away" [$inst getName] [$best getName] [to_microns $best_distance]]
+    incr index
+  }
+}
+
+# Input pins of the clock network: tree cells, clock gates, registers and SRAMs
+proc clock_network_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Skew, latency and, corner by corner, the largest slew at a pin of the clock network
+proc report_clocks {stage} {
+  set reports $::results/reports
+  report_clock_skew -digits 1 > $reports/$stage.clock_skew.txt
+  report_clock_latency -digits 1 > $reports/$stage.clock_latency.txt
+  set pins [clock_network_pins]
+  set file [open $reports/$stage.clock_slew.txt w]
+  puts $file "clock network input pins [llength $pins]"
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    report_clock_skew -scenes $corner -digits 1 >> $reports/$stage.clock_skew.txt
+    report_clock_latency -scenes $corner -digits 1 >> $reports/$stage.clock_latency.txt
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $pins {
+      with_output_to_variable text [list report_slews -scenes $corner -digits 2 $pin]
+      foreach {-> slew} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+    puts $file [format "%s largest %.1f ps at %s" $corner $worst $worst_pin]
+  }
+  close $file
+}

@@ -1,0 +1,46 @@
+# Detailed route stage: routes on the tracks, repairs timing on extracted wires, fills the rows and
+# writes the final layout and netlist
+
+source $::env(FLOW_DIR)/common/setup.tcl
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+source $flow_dir/common/helpers.tcl
+source $flow_dir/common/clocks.tcl
+source $flow_dir/$design/setup.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+set extraction_rules $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $extraction_rules
+
+detailed_route -output_drc $results/reports/5_2_route.drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $extraction_rules] \
+  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+
+# Filler cells carry only the rails, so they go in after routing.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# The database and DEF are written ahead of the extraction, which drops the router's patches.
+set wiring_faults [check_wiring]
+detailed_route -check_only -output_drc $results/reports/6_final.drc.rpt
+set file [open $results/reports/6_final.drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+source $flow_dir/common/reports.tcl
+report_stage 6_final extracted
+report_clocks 6_final
+set file [open $results/reports/6_final.summary.txt a]
+puts $file "wiring_faults $wiring_faults"
+puts $file "router_violations $drc_count"
+close $file
