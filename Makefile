@@ -46,7 +46,7 @@ MEASURE = /usr/bin/time -f '%e s, %M kB' -o
 
 .PHONY: all column top synth-column floorplan-column place-column cts-column route-column gds-column \
   abstract-column synth-top floorplan-top place-top cts-top route-top gds-top early early-signoff pictures \
-  versions clean FORCE
+  route-pictures versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-column place-top
@@ -216,12 +216,19 @@ early-signoff: early
 	signoff run signoff/$(COLUMN).toml --early $(BUILD)/$(COLUMN)/3_place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/3_place.def
 
-# Pictures of the placed layouts, drawn by OpenROAD from the DEF
+# Pictures of the placed and routed layouts, drawn by OpenROAD from the DEF
 pictures: $(BUILD)/$(COLUMN)/reports/3_place.png $(BUILD)/$(TOP)/reports/3_place.png
+route-pictures: $(BUILD)/$(COLUMN)/reports/6_final.png
+
+picture = DESIGN=$(1) STAGE=$(2) RESOLUTION=$(3) RESULTS_DIR=$(BUILD)/$(1) BLOCKS="$(BLOCKS_$(1))" BLOCK_VIEWS=$(VIEWS) \
+  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads 1 -exit flow/common/picture.tcl \
+  > $(BUILD)/$(1)/logs/picture_$(2).log 2>&1
 
 $(BUILD)/%/reports/3_place.png: $(BUILD)/%/3_place.odb flow/common/picture.tcl
-	DESIGN=$* RESULTS_DIR=$(BUILD)/$* BLOCKS="$(BLOCKS_$*)" BLOCK_VIEWS=$(VIEWS) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -no_init -threads 1 -exit flow/common/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	$(call picture,$*,3_place,0.1)
+
+$(BUILD)/%/reports/6_final.png: $(BUILD)/%/6_final.odb flow/common/picture.tcl
+	$(call picture,$*,6_final,0.3)
 
 versions:
 	@echo "synthesis: $(SYNTH_VERSION)"

@@ -8,6 +8,7 @@ read_constraints
 source $flow_dir/common/helpers.tcl
 source $flow_dir/common/clocks.tcl
 source $flow_dir/$design/setup.tcl
+set_effort $repair_effort
 source $flow_dir/$design/cts.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -26,6 +27,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 
 attach_sram_clocks $clock_port $sram_clock_pins $sram_clock_buffer
 repair_clock_tree -max_slew $clock_max_slew -max_skew $clock_max_skew -no_timing
+
+# Repairs from here on keep the buffer at every port that placement put there, which sign-off asks
+# for. The setting is stored in the database, so the route stages keep it too.
+set_opt_config -keep_port_buffers 1
 
 # Port budgets count from the mean arrival at the registers once the tree stands.
 set ::clock_tree_built 1

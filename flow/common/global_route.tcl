@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 source $flow_dir/common/helpers.tcl
 source $flow_dir/common/clocks.tcl
 source $flow_dir/$design/setup.tcl
+set_effort $repair_effort
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 

@@ -1,4 +1,4 @@
-# Picture of a placed level, drawn from its DEF, with the power grid hidden
+# Picture of a placed or routed level, drawn from its DEF, with the power grid hidden
 
 source $::env(FLOW_DIR)/common/libraries.tcl
 read_lef $tech_lef
@@ -8,8 +8,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach block $::env(BLOCKS) {
   read_lef $::env(BLOCK_VIEWS)/$block.lef
 }
-read_def $::env(RESULTS_DIR)/3_place.def
+set stage $::env(STAGE)
+read_def $::env(RESULTS_DIR)/$stage.def
 
-save_image -resolution 0.1 \
+save_image -resolution $::env(RESOLUTION) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(RESULTS_DIR)/reports/3_place.png
+  $::env(RESULTS_DIR)/reports/$stage.png

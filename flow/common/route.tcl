@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 source $flow_dir/common/helpers.tcl
 source $flow_dir/common/clocks.tcl
 source $flow_dir/$design/setup.tcl
+set_effort $repair_effort
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 set extraction_rules $platform_dir/rcx_patterns.rules
