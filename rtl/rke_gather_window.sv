@@ -27,7 +27,7 @@ module rke_gather_window
   output logic [ELEMENTS-1:0][7:0] elements
 );
 
-  localparam int WINDOW_BYTES = 48;
+  localparam int WINDOW_BYTES = 64;
   localparam int REACH = ELEMENTS + 15;
 
   // The unsent bytes start at first. Words wholly before it drop one cycle
