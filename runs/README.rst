@@ -1,11 +1,14 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build folder at the commit named. Figures are at the
-slow corner with ideal clocks and 5% derates. They rest on the SRAMs' typical-only views and, at the
-top, on the partition's Liberty view, so they are estimates. Hold is the worst hold slack before
-any clock tree. Overflow counts the global router's gcell edges over capacity after placement. DRC
-is counted once a level is routed.
+Each row is one run of the flow at the commit named. Setup figures are at the slow corner with 5%
+derates. They rest on the SRAMs' typical-only views and, at the top, on the partition's Liberty
+view, so they are estimates. Up to placement the clocks are ideal, hold is the worst hold slack
+before any clock tree, and overflow counts the global router's gcell edges over capacity after
+placement. From the clock tree on the clocks are propagated, hold is the worst at the fast corner,
+overflow is that of the global route stage (edges over the capacity that it keeps for detailed
+routing), and a routed level's figures are on extracted wires. DRC is the router's count of
+violations once a level is routed.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +90,36 @@ is counted once a level is routed.
      - not routed
      - 12,154
      - partition_grid.rst
+   * - Partition first routed
+     - afc7138
+     - rke_column
+     - detailed route
+     - +0.7
+     - 0
+     - +13.4
+     - 3
+     - 0
+     - 5,256
+     - partition_route.rst
+   * - Partition routed, port buffers kept, high effort
+     - fc3f39c
+     - rke_column
+     - detailed route
+     - +14.9
+     - 0
+     - +10.0
+     - 4
+     - 0
+     - 5,187
+     - partition_route.rst
+   * - Top on the routed partition
+     - fc3f39c
+     - rke
+     - global route (stopped)
+     - -94.4
+     - -136.5
+     - +10.3
+     - 2,693
+     - not routed
+     - 13,471
+     - top_global_route.rst

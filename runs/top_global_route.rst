@@ -1,0 +1,81 @@
+Top at global route
+===================
+
+We built the top on the routed partition's views up to its global route with
+``make THREADS=4 build/rke/5_1_grt.odb`` at commit fc3f39c, while the offsets RTL was being changed
+in the checkout. The stages are the partition's (high effort, 10 ps setup and hold margins, SRAM
+clocks on the register tree). The run stops there, because neither timing nor congestion is near
+enough for detailed routing. A first run at normal effort gave much the same (-101.3 ps, 1,715
+edges), and we stopped its detailed route.
+
+Clock tree
+----------
+
+The partitions' clock pins are sinks that carry their views' insertion delay (284 to 301 ps at
+the slow corner), so the tree brings the top's registers level with the partitions' registers. The
+partition pins are reached at about 222 ps and the top's registers at up to 516 ps, with 15.7 ps
+of skew between the tree's sinks. The 18 SRAMs hang on the register tree by leaf buffers of their own, as
+in the partition, 4 to 10 um from their feeds. Hold repair added 5,723 buffers over the two stages.
+
+Worst paths at global route
+---------------------------
+
+Setup misses by 94.4 ps at the slow corner, with 136 ns of TNS and 96 registers or ports listed as
+failing. Hold is met (+10.3 ps at FF). The misses are of three kinds, none of which placement or
+repair can close:
+
+::
+
+    register                        start                               slack  launch  logic  buffer  wire  gates  um
+    u_gather.prepare_remaining      u_gather.column_string[0]           -94.4    57.2  473.9   109.1  68.3     23  165
+    u_gather.current_phase          u_gather.current_phase[313]         -83.4    59.4  543.5    77.7  55.4     25   59
+    u_ingress.work_q                u_ingress.encoding_q[29]            -78.8    71.8  646.2     0.0  24.8     23   21
+    u_ingress.lead_difference_q[1]  u_column3/clk                       -84.7   543.4  218.9   186.7  64.2     10  336
+    u_ingress.in_ready_q            u_column3/clk                       -81.9   549.0  221.9   163.0  77.3     10  336
+    u_key_staging.stored_count      key_tready                          -76.3   320.0  165.0   135.7  69.7      7  323
+
+- Logic depth in the gather and the ingress: 23 to 25 gates and 470 to 650 ps of logic between
+  neighbouring registers.
+- ``feed_ready`` of the east partition, which leaves at half the period, crosses 336 um to the
+  ingress's admission logic. The ingress needs it registered on arrival, or its logic beside the
+  partition.
+- ``key_tready`` still reaches the key staging's counters 323 um away through logic, after the
+  input delay of 320 ps.
+
+Congestion
+----------
+
+The global route ends with 2,693 gcell edges over the adjusted capacity, 2,872 tracks, all of them
+with free tracks left, and 1.2% of the die over what detailed routing can fill. The overflow is on
+the horizontal layers (M4 1,382, M6 595, M2 374 tracks), and the tightest gcells (114%) lie in the
+strip's north band at (222, 104) um, under the middle partitions, where the gather and the beat
+slots meet the east-west buses. M5 and M7 are used at 10% and 7%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree
+     - Global route
+   * - Setup WNS / TNS, SS
+     - -94.5 ps / -170.6 ns
+     - -94.4 ps / -136.5 ns
+   * - Setup WNS, FF
+     - +81.1 ps
+     - +99.8 ps
+   * - Hold WNS, SS / FF
+     - +19.3 ps / +10.0 ps
+     - +27.8 ps / +10.3 ps
+   * - Cells (no fill or taps), SLVT share
+     - 102,887, 17.2%
+     - 109,304, 21.7%
+   * - Cell area
+     - 12,857 um2
+     - 13,471 um2
+   * - Overflow
+     -
+     - 2,693 edges over the adjusted capacity
+
+The clock tree took 239 s and 2.12 GB, the global route 57 s. The top is not routed in detail, and
+has no GDS or sign-off figures yet. Its SLVT share, 25.7% at the normal-effort global route, is
+close to the 25% limit.
