@@ -735,15 +735,16 @@ Rebank record
 -------------
 
 The record lists the 26 architected memories and the 42 macros that implement
-them. Each implemented path names a wrapper (``rke_sram_256x64`` or
-``rke_sram_256x32``) whose macro instance is ``u_macro``. The halves of one
+them, with the instance paths of the RTL. Each implemented path names a wrapper
+(``rke_sram_256x64`` or ``rke_sram_256x32``) whose macro instance is
+``u_macro``. The halves of one
 architected bank share address, enables and clock, and the bits in
 parentheses are the architected word's bits or the key beat's bytes that each
 half holds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 44 16
+   :widths: 28 10 46 16
 
    * - Architected memory
      - Shape
@@ -751,123 +752,123 @@ half holds.
      - Macro
    * - ``u_column0`` segment buffer bank 0
      - 256x128
-     - ``u_column0/u_segment_buffer/u_bank0_low`` (bits 63:0),
-       ``u_column0/u_segment_buffer/u_bank0_high`` (bits 127:64)
+     - ``u_column0/u_segment_buffer/g_bank[0].g_part[0].u_sram`` (bits 63:0),
+       ``u_column0/u_segment_buffer/g_bank[0].g_part[1].u_sram`` (bits 127:64)
      - fakeram_256x64
    * - ``u_column0`` segment buffer bank 1
      - 256x128
-     - ``u_column0/u_segment_buffer/u_bank1_low`` (bits 63:0),
-       ``u_column0/u_segment_buffer/u_bank1_high`` (bits 127:64)
+     - ``u_column0/u_segment_buffer/g_bank[1].g_part[0].u_sram`` (bits 63:0),
+       ``u_column0/u_segment_buffer/g_bank[1].g_part[1].u_sram`` (bits 127:64)
      - fakeram_256x64
    * - ``u_column0`` offset staging
      - 256x64
-     - ``u_column0/u_string_encoder/u_offset_staging``
+     - ``u_column0/u_string_encoder/u_staging/u_sram``
      - fakeram_256x64
    * - ``u_column0`` length FIFO
      - 256x32
-     - ``u_column0/u_length_fifo/u_memory``
+     - ``u_column0/u_length_fifo/u_sram``
      - fakeram7_256x32
    * - ``u_column1`` segment buffer bank 0
      - 256x128
-     - ``u_column1/u_segment_buffer/u_bank0_low`` (bits 63:0),
-       ``u_column1/u_segment_buffer/u_bank0_high`` (bits 127:64)
+     - ``u_column1/u_segment_buffer/g_bank[0].g_part[0].u_sram`` (bits 63:0),
+       ``u_column1/u_segment_buffer/g_bank[0].g_part[1].u_sram`` (bits 127:64)
      - fakeram_256x64
    * - ``u_column1`` segment buffer bank 1
      - 256x128
-     - ``u_column1/u_segment_buffer/u_bank1_low`` (bits 63:0),
-       ``u_column1/u_segment_buffer/u_bank1_high`` (bits 127:64)
+     - ``u_column1/u_segment_buffer/g_bank[1].g_part[0].u_sram`` (bits 63:0),
+       ``u_column1/u_segment_buffer/g_bank[1].g_part[1].u_sram`` (bits 127:64)
      - fakeram_256x64
    * - ``u_column1`` offset staging
      - 256x64
-     - ``u_column1/u_string_encoder/u_offset_staging``
+     - ``u_column1/u_string_encoder/u_staging/u_sram``
      - fakeram_256x64
    * - ``u_column1`` length FIFO
      - 256x32
-     - ``u_column1/u_length_fifo/u_memory``
+     - ``u_column1/u_length_fifo/u_sram``
      - fakeram7_256x32
    * - ``u_column2`` segment buffer bank 0
      - 256x128
-     - ``u_column2/u_segment_buffer/u_bank0_low`` (bits 63:0),
-       ``u_column2/u_segment_buffer/u_bank0_high`` (bits 127:64)
+     - ``u_column2/u_segment_buffer/g_bank[0].g_part[0].u_sram`` (bits 63:0),
+       ``u_column2/u_segment_buffer/g_bank[0].g_part[1].u_sram`` (bits 127:64)
      - fakeram_256x64
    * - ``u_column2`` segment buffer bank 1
      - 256x128
-     - ``u_column2/u_segment_buffer/u_bank1_low`` (bits 63:0),
-       ``u_column2/u_segment_buffer/u_bank1_high`` (bits 127:64)
+     - ``u_column2/u_segment_buffer/g_bank[1].g_part[0].u_sram`` (bits 63:0),
+       ``u_column2/u_segment_buffer/g_bank[1].g_part[1].u_sram`` (bits 127:64)
      - fakeram_256x64
    * - ``u_column2`` offset staging
      - 256x64
-     - ``u_column2/u_string_encoder/u_offset_staging``
+     - ``u_column2/u_string_encoder/u_staging/u_sram``
      - fakeram_256x64
    * - ``u_column2`` length FIFO
      - 256x32
-     - ``u_column2/u_length_fifo/u_memory``
+     - ``u_column2/u_length_fifo/u_sram``
      - fakeram7_256x32
    * - ``u_column3`` segment buffer bank 0
      - 256x128
-     - ``u_column3/u_segment_buffer/u_bank0_low`` (bits 63:0),
-       ``u_column3/u_segment_buffer/u_bank0_high`` (bits 127:64)
+     - ``u_column3/u_segment_buffer/g_bank[0].g_part[0].u_sram`` (bits 63:0),
+       ``u_column3/u_segment_buffer/g_bank[0].g_part[1].u_sram`` (bits 127:64)
      - fakeram_256x64
    * - ``u_column3`` segment buffer bank 1
      - 256x128
-     - ``u_column3/u_segment_buffer/u_bank1_low`` (bits 63:0),
-       ``u_column3/u_segment_buffer/u_bank1_high`` (bits 127:64)
+     - ``u_column3/u_segment_buffer/g_bank[1].g_part[0].u_sram`` (bits 63:0),
+       ``u_column3/u_segment_buffer/g_bank[1].g_part[1].u_sram`` (bits 127:64)
      - fakeram_256x64
    * - ``u_column3`` offset staging
      - 256x64
-     - ``u_column3/u_string_encoder/u_offset_staging``
+     - ``u_column3/u_string_encoder/u_staging/u_sram``
      - fakeram_256x64
    * - ``u_column3`` length FIFO
      - 256x32
-     - ``u_column3/u_length_fifo/u_memory``
+     - ``u_column3/u_length_fifo/u_sram``
      - fakeram7_256x32
    * - key staging group 0 bank 0 (beat bytes 0 to 15)
      - 256x128
-     - ``u_key_staging/u_group0_lane0`` (bytes 0 to 7),
-       ``u_key_staging/u_group0_lane1`` (bytes 8 to 15)
+     - ``u_key_staging/g_group[0].g_macro[0].u_sram`` (bytes 0 to 7),
+       ``u_key_staging/g_group[0].g_macro[1].u_sram`` (bytes 8 to 15)
      - fakeram_256x64
    * - key staging group 0 bank 1 (beat bytes 16 to 31)
      - 256x128
-     - ``u_key_staging/u_group0_lane2`` (bytes 16 to 23),
-       ``u_key_staging/u_group0_lane3`` (bytes 24 to 31)
+     - ``u_key_staging/g_group[0].g_macro[2].u_sram`` (bytes 16 to 23),
+       ``u_key_staging/g_group[0].g_macro[3].u_sram`` (bytes 24 to 31)
      - fakeram_256x64
    * - key staging group 0 bank 2 (beat bytes 32 to 47)
      - 256x128
-     - ``u_key_staging/u_group0_lane4`` (bytes 32 to 39),
-       ``u_key_staging/u_group0_lane5`` (bytes 40 to 47)
+     - ``u_key_staging/g_group[0].g_macro[4].u_sram`` (bytes 32 to 39),
+       ``u_key_staging/g_group[0].g_macro[5].u_sram`` (bytes 40 to 47)
      - fakeram_256x64
    * - key staging group 0 bank 3 (beat bytes 48 to 63)
      - 256x128
-     - ``u_key_staging/u_group0_lane6`` (bytes 48 to 55),
-       ``u_key_staging/u_group0_lane7`` (bytes 56 to 63)
+     - ``u_key_staging/g_group[0].g_macro[6].u_sram`` (bytes 48 to 55),
+       ``u_key_staging/g_group[0].g_macro[7].u_sram`` (bytes 56 to 63)
      - fakeram_256x64
    * - key staging group 1 bank 0 (beat bytes 0 to 15)
      - 256x128
-     - ``u_key_staging/u_group1_lane0`` (bytes 0 to 7),
-       ``u_key_staging/u_group1_lane1`` (bytes 8 to 15)
+     - ``u_key_staging/g_group[1].g_macro[0].u_sram`` (bytes 0 to 7),
+       ``u_key_staging/g_group[1].g_macro[1].u_sram`` (bytes 8 to 15)
      - fakeram_256x64
    * - key staging group 1 bank 1 (beat bytes 16 to 31)
      - 256x128
-     - ``u_key_staging/u_group1_lane2`` (bytes 16 to 23),
-       ``u_key_staging/u_group1_lane3`` (bytes 24 to 31)
+     - ``u_key_staging/g_group[1].g_macro[2].u_sram`` (bytes 16 to 23),
+       ``u_key_staging/g_group[1].g_macro[3].u_sram`` (bytes 24 to 31)
      - fakeram_256x64
    * - key staging group 1 bank 2 (beat bytes 32 to 47)
      - 256x128
-     - ``u_key_staging/u_group1_lane4`` (bytes 32 to 39),
-       ``u_key_staging/u_group1_lane5`` (bytes 40 to 47)
+     - ``u_key_staging/g_group[1].g_macro[4].u_sram`` (bytes 32 to 39),
+       ``u_key_staging/g_group[1].g_macro[5].u_sram`` (bytes 40 to 47)
      - fakeram_256x64
    * - key staging group 1 bank 3 (beat bytes 48 to 63)
      - 256x128
-     - ``u_key_staging/u_group1_lane6`` (bytes 48 to 55),
-       ``u_key_staging/u_group1_lane7`` (bytes 56 to 63)
+     - ``u_key_staging/g_group[1].g_macro[6].u_sram`` (bytes 48 to 55),
+       ``u_key_staging/g_group[1].g_macro[7].u_sram`` (bytes 56 to 63)
      - fakeram_256x64
    * - offset buffer bank 0
      - 256x64
-     - ``u_offsets/u_bank0``
+     - ``u_offsets/g_bank[0].u_sram``
      - fakeram_256x64
    * - offset buffer bank 1
      - 256x64
-     - ``u_offsets/u_bank1``
+     - ``u_offsets/g_bank[1].u_sram``
      - fakeram_256x64
 
 In all, the partitions hold 16 segment-buffer, 4 offset-staging and 4
@@ -1263,7 +1264,7 @@ north          36 um   the four beat slots, each under its partition, the
 The SRAM row holds nine mirrored pairs at an even pitch, each pair's pins
 facing a shared channel of about 8 um. The key-staging macros pair up in name
 order, so each pair is the low and high half of one architected bank
-(``u_group<g>_lane<2b>`` and ``u_group<g>_lane<2b+1>``). The halves share
+(``g_group[g].g_macro[2b]`` and ``g_group[g].g_macro[2b+1]``). The halves share
 address and enables, which therefore run once down the channel. From west to
 east the pairs are group 0 banks 0 to 3, group 1 banks 0 to 3, and the
 offset-buffer pair at the east end, near the offset pins. The nine pairs share
