@@ -1,9 +1,9 @@
 // Key offsets of each batch, four 32-bit offsets a beat.
-// The gather reports each key beat as a run of rows of one length, so fixed-width
-// batches are expanded from their stride and string batches carry one row a run.
-// Runs queue in two 256x64 banks, two runs a word, behind a flop queue that they
-// bypass to while the banks are empty. The generator turns one run a cycle into
-// up to four offsets and emits n+1 offsets per batch starting at 0.
+// The gather reports each key beat as a run of rows of one length. A run that
+// continues the newest run of its batch at the same length is added to it, so a
+// fixed-width batch stays one run and leaves at four offsets a cycle from its
+// stride. Other runs queue in two 256x64 banks, two runs a word, behind a flop
+// queue that they bypass to while the banks are empty.
 module rke_offsets
 (
   input  logic clk,
@@ -33,18 +33,30 @@ module rke_offsets
   localparam int RUN_LIMIT = 1024 - 16;
 
   typedef struct packed {
-    logic [5:0] count;
+    logic [HELD_BITS-1:0] count;
     logic [14:0] length;
     logic batch_end;
   } run_t;
 
   localparam int RUN_BITS = $bits(run_t);
+  localparam int PAD_BITS = 32 - RUN_BITS;
 
   // input run
   run_t incoming;
-  assign incoming.count = row_count;
+  assign incoming.count = HELD_BITS'(row_count);
   assign incoming.length = row_length;
   assign incoming.batch_end = row_batch_end;
+
+  // newest run, where the next run of the same length adds its rows
+  run_t tail_run;
+  logic tail_valid;
+  logic tail_merge;
+  logic tail_push;
+  logic tail_load;
+  logic current_merge;
+  logic [HELD_BITS-1:0] tail_sum;
+  logic [HELD_BITS-1:0] step_count;
+  logic [HELD_BITS-1:0] merged_count;
 
   // pairing register, SRAM words and flop queue, in that order towards the output
   run_t pair_run;
@@ -70,6 +82,7 @@ module rke_offsets
   run_t word_high;
 
   logic sram_empty;
+  logic fifo_empty;
   logic word_write;
   logic read_issue;
   logic to_queue_pair;
@@ -82,9 +95,11 @@ module rke_offsets
   logic [2:0] queue_free;
 
   // generator
-  logic [5:0] current_count;
+  logic [HELD_BITS-1:0] current_count;
   logic current_end;
   logic current_valid;
+  logic [14:0] current_length;
+  logic [16:0] current_triple;
   logic [16:0] length_times [5];
   logic [31:0] base;
   logic fresh;
@@ -113,11 +128,50 @@ module rke_offsets
   logic emit;
   logic emit_last;
   logic [2:0] emit_count;
+  logic load_ready;
+  logic queue_load;
   logic load_current;
+  logic load_from_tail;
+  run_t load_run;
+  logic [HELD_BITS-1:0] load_count;
+  logic load_end;
 
   // word path state
   assign sram_empty = (write_index == read_index) & !flight_valid;
+  assign fifo_empty = sram_empty & !pair_valid & (queue_count == 3'd0);
   assign queue_free = 3'(QUEUE_DEPTH) - queue_count + queue_pop;
+
+  // Rows of the same length in one batch only grow the newest run. That is the
+  // current run while nothing else is queued, so a fixed-width batch never
+  // splits, even while the sink stalls.
+  assign current_merge = row_valid & !tail_valid & fifo_empty & current_valid & !current_end
+                       & (current_length == row_length);
+  assign tail_merge = row_valid & tail_valid & !tail_run.batch_end & (tail_run.length == row_length);
+  assign tail_push = row_valid & tail_valid & !tail_merge;
+
+  // sums ahead of the merge choices
+  assign tail_sum = tail_run.count + incoming.count;
+  assign step_count = current_count - (generate_step ? HELD_BITS'(produce) - HELD_BITS'(fresh) : '0);
+  assign merged_count = step_count + incoming.count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_valid <= 1'b0;
+    end else if (tail_load) begin
+      tail_valid <= 1'b0;
+    end else if (row_valid & !current_merge) begin
+      tail_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_merge) begin
+      tail_run.count <= tail_sum;
+      tail_run.batch_end <= incoming.batch_end;
+    end else if (row_valid) begin
+      tail_run <= incoming;
+    end
+  end
 
   // Runs skip the banks while they hold nothing; otherwise they pair up
   always_comb begin
@@ -126,12 +180,12 @@ module rke_offsets
     word_write = 1'b0;
     if (sram_empty & pair_valid & (queue_free >= 3'd1)) begin
       to_queue_pair = 1'b1;
-      if (row_valid & (queue_free >= 3'd2)) begin
+      if (tail_push & (queue_free >= 3'd2)) begin
         to_queue_incoming = 1'b1;
       end
-    end else if (sram_empty & !pair_valid & row_valid & (queue_free >= 3'd1)) begin
+    end else if (sram_empty & !pair_valid & tail_push & (queue_free >= 3'd1)) begin
       to_queue_incoming = 1'b1;
-    end else if (pair_valid & row_valid) begin
+    end else if (pair_valid & tail_push) begin
       word_write = 1'b1;
     end
   end
@@ -141,7 +195,7 @@ module rke_offsets
                     & (queue_count <= 3'(QUEUE_DEPTH - 2))
                     & !(word_write & (write_index[0] == read_index[0]));
 
-  assign word_write_data = {10'd0, incoming, 10'd0, pair_run};
+  assign word_write_data = {PAD_BITS'(0), tail_run, PAD_BITS'(0), pair_run};
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
@@ -177,8 +231,8 @@ module rke_offsets
   // queue pushes, oldest first
   always_comb begin
     queue_push = 3'd0;
-    push_first = incoming;
-    push_second = incoming;
+    push_first = tail_run;
+    push_second = tail_run;
     if (flight_valid) begin
       queue_push = 3'd2;
       push_first = word_low;
@@ -186,15 +240,15 @@ module rke_offsets
     end else if (to_queue_pair) begin
       queue_push = to_queue_incoming ? 3'd2 : 3'd1;
       push_first = pair_run;
-      push_second = incoming;
+      push_second = tail_run;
     end else if (to_queue_incoming) begin
       queue_push = 3'd1;
-      push_first = incoming;
+      push_first = tail_run;
     end
   end
 
-  // incoming run into the pairing register
-  assign pair_load = row_valid & !to_queue_incoming & (to_queue_pair | !word_write);
+  // pushed run into the pairing register
+  assign pair_load = tail_push & !to_queue_incoming & (to_queue_pair | !word_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -214,7 +268,7 @@ module rke_offsets
 
   always_ff @(posedge clk) begin
     if (pair_load) begin
-      pair_run <= incoming;
+      pair_run <= tail_run;
     end
     if (read_issue) begin
       flight_bank <= read_index[0];
@@ -252,7 +306,7 @@ module rke_offsets
   // not yet taken, so the generator waits on a register and the sink's ready
   // only moves beats between the two.
   assign output_free = !spare_valid;
-  assign available = 3'(current_count > 6'd4 ? 6'd4 : current_count) + 3'(fresh);
+  assign available = 3'((current_count > HELD_BITS'(4)) ? HELD_BITS'(4) : current_count) + 3'(fresh);
   assign produce = available > 3'd4 ? 3'd4 : available;
   assign generate_step = current_valid & !flush_pending & (output_free | ((combined_count < 3'd4) & !batch_done));
 
@@ -281,7 +335,7 @@ module rke_offsets
   end
 
   assign combined_count = 3'(held_count) + produce;
-  assign run_done = 6'(produce) - 6'(fresh) == current_count;
+  assign run_done = HELD_BITS'(produce) - HELD_BITS'(fresh) == current_count;
   assign batch_done = run_done & current_end;
 
   // emission: a full beat, the batch's last beat, or the rest after a flush
@@ -304,8 +358,20 @@ module rke_offsets
     end
   end
 
-  assign load_current = (!current_valid | (generate_step & run_done)) & (queue_count != 3'd0);
-  assign queue_pop = 3'(load_current);
+  // The tail is loaded only while the queue is empty and no new run pushes it
+  // down, so its rows can still grow in the same cycle.
+  assign load_ready = !current_valid | (generate_step & run_done);
+  assign queue_load = load_ready & (queue_count != 3'd0);
+  assign tail_load = load_ready & fifo_empty & tail_valid & !tail_push;
+  assign load_current = queue_load | tail_load;
+  assign queue_pop = 3'(queue_load);
+
+  // The load choice looks only at the queue, so the multiples below do not
+  // wait on the tail's decisions.
+  assign load_from_tail = queue_count == 3'd0;
+  assign load_run = load_from_tail ? tail_run : queue[0];
+  assign load_count = (load_from_tail & tail_merge) ? tail_sum : load_run.count;
+  assign load_end = (load_from_tail & tail_merge) ? incoming.batch_end : load_run.batch_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,7 +386,7 @@ module rke_offsets
       runs_held <= '0;
       offsets_room <= 1'b0;
     end else begin
-      if (load_current) begin
+      if (load_current | current_merge) begin
         current_valid <= 1'b1;
       end else if (generate_step & run_done) begin
         current_valid <= 1'b0;
@@ -360,23 +426,31 @@ module rke_offsets
       offsets_held <= offsets_held
                     + (row_valid ? HELD_BITS'(row_count) : '0)
                     - (generate_step ? HELD_BITS'(produce) - HELD_BITS'(fresh) : '0);
-      runs_held <= runs_held + HELD_BITS'(row_valid) - HELD_BITS'(load_current);
+      runs_held <= runs_held + HELD_BITS'(tail_push) - HELD_BITS'(queue_load);
       offsets_room <= (offsets_held < HELD_BITS'(HELD_LIMIT)) & (runs_held < HELD_BITS'(RUN_LIMIT));
     end
   end
 
   // current run and its multiples
+  assign length_times[0] = 17'd0;
+  assign length_times[1] = 17'(current_length);
+  assign length_times[2] = 17'(current_length) << 1;
+  assign length_times[3] = current_triple;
+  assign length_times[4] = 17'(current_length) << 2;
+
   always_ff @(posedge clk) begin
     if (load_current) begin
-      current_count <= queue[0].count;
-      current_end <= queue[0].batch_end;
-      length_times[0] <= 17'd0;
-      length_times[1] <= 17'(queue[0].length);
-      length_times[2] <= 17'(queue[0].length) << 1;
-      length_times[3] <= 17'(queue[0].length) + (17'(queue[0].length) << 1);
-      length_times[4] <= 17'(queue[0].length) << 2;
-    end else if (generate_step) begin
-      current_count <= current_count - (6'(produce) - 6'(fresh));
+      current_count <= load_count;
+      current_end <= load_end;
+      current_length <= load_run.length;
+      current_triple <= 17'(load_run.length) + (17'(load_run.length) << 1);
+    end else begin
+      if (generate_step | current_merge) begin
+        current_count <= current_merge ? merged_count : step_count;
+      end
+      if (current_merge) begin
+        current_end <= incoming.batch_end;
+      end
     end
   end
 
@@ -401,14 +475,16 @@ module rke_offsets
     end
   end
 
-  // output register and its spare; the data choice does not wait on the sink
+  // Output register and its spare. The spare copies every beat while it is
+  // empty, and the output register loads whenever it may, so the sink's ready
+  // reaches only the output register's enable and the spare's valid bit.
   always_ff @(posedge clk) begin
-    if ((!off_tvalid | off_tready) & (spare_valid | emit)) begin
+    if (!off_tvalid | off_tready) begin
       off_tdata <= spare_valid ? spare_data : emit_data;
       off_tkeep <= spare_valid ? spare_keep : emit_keep;
       off_tlast <= spare_valid ? spare_last : emit_last;
     end
-    if (emit & off_tvalid & !off_tready) begin
+    if (!spare_valid) begin
       spare_data <= emit_data;
       spare_keep <= emit_keep;
       spare_last <= emit_last;
