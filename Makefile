@@ -32,10 +32,10 @@ VIEW_CORNERS := slow fast typical
 COLUMN_VIEWS := $(VIEWS)/$(COLUMN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(COLUMN)_$(corner).lib)
 
 FLOW_SETUP := flow/common/libraries.tcl flow/common/setup.tcl
-FLOORPLAN_SCRIPTS := $(FLOW_SETUP) flow/common/floorplan.tcl flow/common/helpers.tcl \
+FLOORPLAN_SCRIPTS := $(FLOW_SETUP) flow/common/floorplan.tcl flow/common/procs.tcl \
   flow/common/pdn.tcl flow/common/reports.tcl flow/common/plan.tcl
-PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/place.tcl flow/common/helpers.tcl flow/common/reports.tcl
-STAGE_SCRIPTS := $(FLOW_SETUP) flow/common/helpers.tcl flow/common/clocks.tcl flow/common/reports.tcl
+PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/place.tcl flow/common/procs.tcl flow/common/reports.tcl
+STAGE_SCRIPTS := $(FLOW_SETUP) flow/common/procs.tcl flow/common/clocks.tcl flow/common/reports.tcl
 CTS_SCRIPTS := $(STAGE_SCRIPTS) flow/common/cts.tcl
 GRT_SCRIPTS := $(STAGE_SCRIPTS) flow/common/global_route.tcl
 ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/common/route.tcl flow/common/clock_report.tcl

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_constraints
 
-source $flow_dir/common/helpers.tcl
+source $flow_dir/common/procs.tcl
 source $flow_dir/common/clocks.tcl
 source $flow_dir/$design/setup.tcl
 set_effort $repair_effort

@@ -5,7 +5,7 @@ read_verilog $::env(NETLIST)
 link_design $design
 read_constraints
 
-source $flow_dir/common/helpers.tcl
+source $flow_dir/common/procs.tcl
 source $flow_dir/$design/setup.tcl
 source $flow_dir/$design/floorplan.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-source $flow_dir/common/helpers.tcl
+source $flow_dir/common/procs.tcl
 source $flow_dir/common/clocks.tcl
 source $flow_dir/$design/setup.tcl
 set_effort $repair_effort

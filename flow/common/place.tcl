@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
 read_constraints
 
-source $flow_dir/common/helpers.tcl
+source $flow_dir/common/procs.tcl
 source $flow_dir/$design/setup.tcl
 source $flow_dir/$design/place.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,4 +1,4 @@
-# Helpers of the layout stages at both levels: units, queries, pins and keep-outs
+# Procedures of the layout stages at both levels: units, queries, pins and keep-outs
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
