@@ -35,7 +35,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
+read_sdc -read_dir $::env(SDC_SOURCE_DIR) $::env(SDC_FILE)
 
 # Clock gates of the RTL stay, also one whose enable is constant.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]

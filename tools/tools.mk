@@ -6,8 +6,8 @@ SYNTH_VERSION = $(shell gatesyn --version 2>/dev/null | head -1)
 LAYOUT_VERSION = $(shell laypnr --version 2>/dev/null | head -1)
 
 # $(call run_synthesis,LOG)
-# The constraints source sign-off's helper, which lies outside the SDC's own folder.
-run_synthesis = SDC_HELPER_DIR=/opt/signoff gatesyn tools/synth.tcl > $(1) 2>&1
+# The constraints source sign-off's port budget procedures, which lie outside the SDC's own folder.
+run_synthesis = SDC_SOURCE_DIR=/opt/signoff gatesyn tools/synth.tcl > $(1) 2>&1
 
 # $(call run_layout,SCRIPT,LOG)
 # Stage reports end with the hook's own account of the failing paths.
