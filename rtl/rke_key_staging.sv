@@ -60,30 +60,47 @@ module rke_key_staging
   logic buffer_valid;
   logic [INDEX_BITS-1:0] buffer_index;
   logic [BEAT_BYTES*8-1:0] buffer_data;
+  logic [5:0] buffer_bytes;
+  logic buffer_partial;
+  logic buffer_last;
+  logic buffer_user;
+  logic [1:0] buffer_side;
 
   logic [1:0] side_flags [WORDS];
 
+  logic [BEAT_BYTES-1:0] incoming_keep;
   logic take;
   logic accept;
   logic sram_empty;
   logic readable;
   logic read_candidate;
-  logic read_issue;
+  logic issue_taken;
+  logic issue_held;
   logic [1:0] occupancy;
   logic bypass;
   logic store;
   logic buffer_drain;
-  logic [BEAT_BYTES*8-1:0] store_data;
-  logic [1:0] store_side;
-  logic [INDEX_BITS:0] stored_count;
-  logic [INDEX_BITS:0] stored_next;
   logic [INDEX_BITS:0] stored_up;
   logic [INDEX_BITS-1:0] read_up;
   logic [INDEX_BITS:0] stored_down;
-  logic [INDEX_BITS:0] written_next;
   logic [INDEX_BITS:0] written_up;
   logic [INDEX_BITS:0] written_down;
+  logic [INDEX_BITS:0] stored_count;
   logic [INDEX_BITS:0] written_count;
+
+  // next queue state with a read issued, and without one
+  logic [INDEX_BITS:0] stored_issue;
+  logic [INDEX_BITS:0] stored_hold;
+  logic [INDEX_BITS:0] written_issue;
+  logic [INDEX_BITS:0] written_hold;
+
+  // next queue state for a sink that takes, and for one that does not
+  logic [INDEX_BITS-1:0] read_index_taken;
+  logic [INDEX_BITS-1:0] read_index_held;
+  logic [INDEX_BITS:0] stored_taken;
+  logic [INDEX_BITS:0] stored_held;
+  logic [INDEX_BITS:0] written_taken;
+  logic [INDEX_BITS:0] written_held;
 
   logic [1:0] group_enable;
   logic [1:0] group_write;
@@ -91,13 +108,22 @@ module rke_key_staging
   logic [1:0][BEAT_BYTES*8-1:0] group_write_data;
   logic [1:0][BEAT_BYTES*8-1:0] group_read_data;
 
+  logic head_free;
+  logic arriving;
   logic head_load;
   beat_t head_source;
   logic prefetch_load;
   beat_t prefetch_source;
   logic head_from_prefetch;
 
-  assign incoming.data = beat_data;
+  // Lanes past the byte count are cleared on the way in, so no stored or
+  // prefetched beat needs its count again before the key register.
+  always_comb begin
+    for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+      incoming_keep[lane] = 7'(lane) < beat_bytes;
+      incoming.data[8*lane +: 8] = incoming_keep[lane] ? beat_data[8*lane +: 8] : 8'd0;
+    end
+  end
   assign incoming.bytes = beat_bytes;
   assign incoming.last = beat_last;
   assign incoming.user = beat_user;
@@ -116,7 +142,8 @@ module rke_key_staging
   // its word finds a free register one cycle later
   assign read_candidate = readable & !(buffer_valid & (buffer_index[0] == read_index[0]));
   assign occupancy = 2'(key_tvalid) + 2'(prefetch_valid) + 2'(flight_valid);
-  assign read_issue = read_candidate & ((occupancy <= 2'd1) | ((occupancy == 2'd2) & take));
+  assign issue_taken = read_candidate & ((occupancy <= 2'd1) | ((occupancy == 2'd2) & key_tvalid));
+  assign issue_held = read_candidate & (occupancy <= 2'd1);
 
   // A beat bypasses only into a free prefetch register, so the choice needs
   // no knowledge of this cycle's take
@@ -130,13 +157,11 @@ module rke_key_staging
 
   // lane 63 carries the side information of a partial beat
   always_comb begin
-    store_data = beat_data;
-    store_side = SIDE_FULL;
-    if (beat_bytes != 7'(BEAT_BYTES)) begin
-      store_data[BEAT_BYTES*8-1 -: 8] = {beat_user, beat_last, beat_bytes[5:0]};
-      store_side = SIDE_PARTIAL;
-    end else if (beat_last) begin
-      store_side = beat_user ? SIDE_FULL_LAST_USER : SIDE_FULL_LAST;
+    buffer_side = SIDE_FULL;
+    if (buffer_partial) begin
+      buffer_side = SIDE_PARTIAL;
+    end else if (buffer_last) begin
+      buffer_side = buffer_user ? SIDE_FULL_LAST_USER : SIDE_FULL_LAST;
     end
   end
 
@@ -145,8 +170,10 @@ module rke_key_staging
     for (int group = 0; group < 2; group++) begin
       group_enable[group] = 1'b0;
       group_write[group] = 1'b0;
-      group_address[group] = read_index[INDEX_BITS-1:1];
       group_write_data[group] = buffer_data;
+      if (buffer_partial) begin
+        group_write_data[group][BEAT_BYTES*8-1 -: 8] = {buffer_user, buffer_last, buffer_bytes[5:0]};
+      end
       // The candidate word is read whether or not it is taken; only an
       // issued read moves the pointer, so the enable stays off the sink's ready
       if (read_candidate & (read_index[0] == 1'(group))) begin
@@ -155,8 +182,22 @@ module rke_key_staging
       if (buffer_drain & (buffer_index[0] == 1'(group))) begin
         group_enable[group] = 1'b1;
         group_write[group] = 1'b1;
-        group_address[group] = buffer_index[INDEX_BITS-1:1];
-        group_write_data[group] = buffer_data;
+      end
+    end
+  end
+
+  // Each group's address is registered a cycle ahead: the buffered write's
+  // word, or else the group's first word from the read pointer on. The
+  // pointer moves at most one word a cycle, and a group just read is not
+  // read again in the next cycle, so this needs no knowledge of the read.
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 2; group++) begin
+      if (store & (allocate_index[0] == 1'(group))) begin
+        group_address[group] <= allocate_index[INDEX_BITS-1:1];
+      end else if (group == 0) begin
+        group_address[group] <= read_index[INDEX_BITS-1:1] + 8'(read_index[0]);
+      end else begin
+        group_address[group] <= read_index[INDEX_BITS-1:1];
       end
     end
   end
@@ -174,10 +215,10 @@ module rke_key_staging
     end
   end
 
-  // side flags
+  // Side flags are written with their word, from the write buffer
   always_ff @(posedge clk) begin
-    if (store) begin
-      side_flags[allocate_index] <= store_side;
+    if (buffer_drain) begin
+      side_flags[buffer_index] <= buffer_side;
     end
   end
 
@@ -199,10 +240,10 @@ module rke_key_staging
 
   // head and prefetch loading, in order: prefetch, SRAM word, bypassed beat.
   // The sources are chosen without the sink's ready, which only decides
-  // whether the registers load.
+  // whether the head loads. A beat arrives only while the prefetch register
+  // is empty, so that register takes every arriving beat and its valid bit
+  // alone says whether the beat stays there.
   always_comb begin
-    logic head_free;
-    logic arriving;
     head_free = !key_tvalid | take;
     arriving = flight_valid | bypass;
     head_source = prefetch_valid ? prefetch : (flight_valid ? from_sram : incoming);
@@ -213,28 +254,25 @@ module rke_key_staging
   end
 
   // pointers
-  // Counts step by one; both neighbours are formed ahead of the late read
-  // decision, which only picks one
+  // Each next state is formed for a sink that takes and for one that does
+  // not, so the sink's ready only picks between registers' inputs.
   assign read_up = read_index + 1'b1;
   assign stored_up = stored_count + 1'b1;
   assign stored_down = stored_count - 1'b1;
   assign written_up = written_count + 1'b1;
   assign written_down = written_count - 1'b1;
 
-  always_comb begin
-    stored_next = stored_count;
-    if (store & !read_issue) begin
-      stored_next = stored_up;
-    end else if (!store & read_issue) begin
-      stored_next = stored_down;
-    end
-    written_next = written_count;
-    if (buffer_drain & !read_issue) begin
-      written_next = written_up;
-    end else if (!buffer_drain & read_issue) begin
-      written_next = written_down;
-    end
-  end
+  assign stored_issue = store ? stored_count : stored_down;
+  assign stored_hold = store ? stored_up : stored_count;
+  assign written_issue = buffer_drain ? written_count : written_down;
+  assign written_hold = buffer_drain ? written_up : written_count;
+
+  assign read_index_taken = issue_taken ? read_up : read_index;
+  assign read_index_held = issue_held ? read_up : read_index;
+  assign stored_taken = issue_taken ? stored_issue : stored_hold;
+  assign stored_held = issue_held ? stored_issue : stored_hold;
+  assign written_taken = issue_taken ? written_issue : written_hold;
+  assign written_held = issue_held ? written_issue : written_hold;
 
   // Ready and room leave out this cycle's read, which can only free a word,
   // so they stay off the sink's ready
@@ -250,26 +288,27 @@ module rke_key_staging
       staging_room <= 1'b0;
     end else begin
       allocate_index <= allocate_index + INDEX_BITS'(store);
-      if (read_issue) begin
-        read_index <= read_up;
-      end
-      stored_count <= stored_next;
-      written_count <= written_next;
-      flight_valid <= read_issue;
+      read_index <= key_tready ? read_index_taken : read_index_held;
+      stored_count <= key_tready ? stored_taken : stored_held;
+      written_count <= key_tready ? written_taken : written_held;
+      flight_valid <= key_tready ? issue_taken : issue_held;
       buffer_valid <= store;
-      beat_ready <= (store ? stored_up : stored_count) < (INDEX_BITS+1)'(WORDS - 3);
-      staging_room <= (store ? stored_up : stored_count) < (INDEX_BITS+1)'(WORDS - 64);
+      beat_ready <= stored_hold < (INDEX_BITS+1)'(WORDS - 3);
+      staging_room <= stored_hold < (INDEX_BITS+1)'(WORDS - 64);
     end
   end
 
+  // Read-side registers that matter only after an issued read load every cycle
   always_ff @(posedge clk) begin
-    if (read_issue) begin
-      flight_group <= read_index[0];
-      flight_side <= side_flags[read_index];
-    end
+    flight_group <= read_index[0];
+    flight_side <= side_flags[read_index];
     if (store) begin
       buffer_index <= allocate_index;
-      buffer_data <= store_data;
+      buffer_data <= incoming.data;
+      buffer_bytes <= beat_bytes[5:0];
+      buffer_partial <= beat_bytes != 7'(BEAT_BYTES);
+      buffer_last <= beat_last;
+      buffer_user <= beat_user;
     end
   end
 
@@ -288,12 +327,12 @@ module rke_key_staging
     if (head_load) begin
       key_tlast <= head_source.last;
       key_tuser <= head_source.user;
+      key_tdata <= head_source.data;
       for (int lane = 0; lane < 64; lane++) begin
         key_tkeep[lane] <= 7'(lane) < head_source.bytes;
-        key_tdata[8*lane +: 8] <= (7'(lane) < head_source.bytes) ? head_source.data[8*lane +: 8] : 8'd0;
       end
     end
-    if (prefetch_load) begin
+    if (arriving) begin
       prefetch <= prefetch_source;
     end
   end
