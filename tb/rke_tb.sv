@@ -118,7 +118,7 @@ module rke_tb;
   string test_name;
   int errors = 0;
   string first_error = "";
-  longint watchdog_cycles = 200000;
+  longint watchdog_cycles = 100000;
 
   // Every failure is printed; the run ends shortly after the first
   function automatic void error(string message);
@@ -744,15 +744,23 @@ module rke_tb;
     monitor_ignore = 0;
   endtask
 
+  // Both resets together from the start state, each at its minimum length
   task automatic power_on_reset();
     rst_n = 0;
     presetn = 0;
     monitor_ignore = 1;
-    wait_cycles(CORE_RESET_CYCLES + 8);
-    @(negedge pclk);
-    presetn = 1;
-    core_reset_release();
-    wait_cycles(16);
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        core_reset_release();
+      end
+      begin
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1;
+      end
+    join
+    wait_cycles(RESET_FIRST_BEAT_EDGE + 4);
   endtask
 
   // ------------------------------------------------------------------
@@ -1897,7 +1905,7 @@ module rke_tb;
     ready_at = -1;
     for (int k = 1; k <= RESET_FIRST_BEAT_EDGE + 30; k++) begin
       @(clk_sample);
-      if (key_tvalid || off_tvalid) begin
+      if (!queue_beat && (key_tvalid || off_tvalid)) begin
         error($sformatf("%s: output valid at edge %0d after rst_n rose, with nothing sent", what, k));
         break;
       end
@@ -1916,7 +1924,7 @@ module rke_tb;
       error($sformatf("%s: beat offered from the first cycle after rst_n taken at edge %0d, expected %0d", what,
                       ready_at, RESET_FIRST_BEAT_EDGE));
     end
-    monitor_ignore = 0;
+    monitor_ignore = queue_beat;
   endtask
 
   // presetn pulse, with pready low while the APB side is in reset
@@ -2007,7 +2015,6 @@ module rke_tb;
 
     // a beat offered from the first cycle after rst_n meets the reset configuration
     core_reset_checked(CORE_RESET_CYCLES, "rst_n with a beat waiting", 1);
-    monitor_ignore = 1;
     wait_cycles(40);
     apb_expect(ADDR_STATUS, (32'h1 << STATUS_KIND) | (32'h1 << STATUS_HALTED), 32'h1FF, "first beat after rst_n");
 
@@ -2153,6 +2160,13 @@ module rke_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    case (test_name)
+      "workload", "rule_break", "floats": watchdog_cycles = 20000;
+      "config_change", "latency", "short_keys", "empty_and_pause": watchdog_cycles = 40000;
+      "strings", "resets": watchdog_cycles = 60000;
+      "backpressure", "errors": watchdog_cycles = 80000;
+      default: watchdog_cycles = 100000;
+    endcase
     power_on_reset();
     case (test_name)
       "workload": run_workload();
