@@ -162,9 +162,17 @@ electrical, parasitics, slack and clocks pass.
 The flow from synthesis to the views took 2 minutes with at most 1.09 GB (the clock tree 55 s,
 global route 11 s, detailed route 11 s, the GDS merge 15 s, the three views 16 s).
 
+GDS
+---
+
+A later build of the same flow (commit 4ea076b, with the partition RTL then in the checkout, +20.9 ps
+routed) passed sign-off's drc, lvs, macros and grid groups on the merged GDS. The deck ran on 36 of
+the die's 144 windows, and its 24,823 markers lie in 12 rules that stock blocks break too. The
+SRAMs have no layout in the kit and were taken as their LEF pins.
+
 Not checked
 -----------
 
-The scan chains are not stitched yet, so the shift mode times only functional paths. DRC and LVS
-on the GDS, the grid, static IR drop, power and the equivalence of the routed netlist were not run.
-The partition's views for the top come from this routed database.
+The scan chains are not stitched yet, so the shift mode times only functional paths. Static IR
+drop, power, antennas (the kit has no rules) and the equivalence of the routed netlist were not
+run. The partition's views for the top come from the routed database.
