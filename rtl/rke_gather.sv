@@ -50,12 +50,13 @@ module rke_gather
   output logic overflow
 );
 
-  // A column gives at most ELEMENTS bytes to one beat, and at most
-  // ROW_ELEMENTS to a string row's beat, which must wait for all of them: the
-  // window then always has room to fill up to that need.
-  localparam int ELEMENTS = 20;
-  localparam int ROW_ELEMENTS = 16;
-  localparam int TABLE_ENTRIES = ELEMENTS + 9;
+  // A column can give a whole beat to a string row, and at most
+  // FIXED_ELEMENTS bytes to a fixed-width beat, which then ends at most
+  // MAX_ROWS rows
+  localparam int ELEMENTS = BEAT_BYTES;
+  localparam int FIXED_ELEMENTS = 20;
+  localparam int MAX_ROWS = 8;
+  localparam int TABLE_ENTRIES = FIXED_ELEMENTS + 9;
   localparam int BUILD_STEPS = TABLE_ENTRIES;
 
   logic halted;
@@ -72,7 +73,7 @@ module rke_gather
   logic built_valid;
   logic tables_ready;
   logic build_active;
-  logic [5:0] build_step;
+  logic [6:0] build_step;
 
   logic [3:0] column_enable;
   logic [3:0] column_string;
@@ -85,8 +86,15 @@ module rke_gather
 
   // column c's u-th byte from a row start lands u + table[u] past that row start
   logic [3:0][TABLE_ENTRIES-1:0][6:0] lane_table;
-  logic [3:0][8:1][6:0] times_length;
-  logic [9:0][7:0] times_key;
+  logic [3:0][MAX_ROWS:1][6:0] times_length;
+  logic [MAX_ROWS:0][7:0] times_key;
+
+  // a full beat from phase p ends step_rows rows and moves to p + step_rest,
+  // or one row more and one key less when that passes the key length
+  logic [6:0] step_rest;
+  logic [3:0] step_rows;
+  logic [3:0][6:0] step_length;
+  logic [3:0][6:0] step_length_more;
 
   logic [3:0][7:0] table_accumulator;
   logic [3:0][3:0] table_offset;
@@ -122,8 +130,8 @@ module rke_gather
       build_step <= '0;
       built_config <= column_config;
     end else if (build_active) begin
-      build_step <= build_step + 6'd1;
-      if (build_step == 6'(BUILD_STEPS + 1)) begin
+      build_step <= build_step + 7'd1;
+      if (build_step == 7'(BUILD_STEPS + 2)) begin
         build_active <= 1'b0;
         built_valid <= 1'b1;
       end
@@ -132,7 +140,7 @@ module rke_gather
 
   // static decode, loaded at the first build step
   always_ff @(posedge clk) begin
-    if (build_active & (build_step == 6'd0)) begin
+    if (build_active & (build_step == 7'd0)) begin
       logic [5:0] start;
       start = 6'd0;
       for (int column = 0; column < 4; column++) begin
@@ -161,19 +169,27 @@ module rke_gather
 
   // tables shift in one entry a step, serially
   always_ff @(posedge clk) begin
-    if (build_active & (build_step == 6'd0)) begin
+    if (build_active & (build_step == 7'd0)) begin
       for (int column = 0; column < 4; column++) begin
         table_offset[column] <= '0;
         length_accumulator[column] <= '0;
       end
       key_accumulator <= '0;
-    end else if (build_active & (build_step <= 6'(BUILD_STEPS))) begin
+      step_rest <= 7'd64;
+      step_rows <= '0;
+    end else if (build_active & (build_step <= 7'(BUILD_STEPS))) begin
+      if ((key_length != 6'd0) & (step_rest >= 7'(key_length)) & (step_rows <= 4'(MAX_ROWS))) begin
+        step_rest <= step_rest - 7'(key_length);
+        step_rows <= step_rows + 4'd1;
+      end
       for (int column = 0; column < 4; column++) begin
         logic [7:0] value;
-        value = (build_step == 6'd1) ? 8'(column_start[column]) : table_accumulator[column];
-        lane_table[column][TABLE_ENTRIES-1] <= value[7] ? 7'd127 : value[6:0];
-        for (int entry = 0; entry < TABLE_ENTRIES - 1; entry++) begin
-          lane_table[column][entry] <= lane_table[column][entry + 1];
+        value = (build_step == 7'd1) ? 8'(column_start[column]) : table_accumulator[column];
+        if (build_step <= 7'(TABLE_ENTRIES)) begin
+          lane_table[column][TABLE_ENTRIES-1] <= value[7] ? 7'd127 : value[6:0];
+          for (int entry = 0; entry < TABLE_ENTRIES - 1; entry++) begin
+            lane_table[column][entry] <= lane_table[column][entry + 1];
+          end
         end
         if (table_offset[column] + 4'd1 >= column_length[column]) begin
           table_offset[column] <= '0;
@@ -182,18 +198,20 @@ module rke_gather
           table_offset[column] <= table_offset[column] + 4'd1;
           table_accumulator[column] <= value;
         end
-        if (build_step <= 6'd8) begin
-          length_accumulator[column] <= length_accumulator[column] + 7'(column_length[column]);
-          times_length[column][8] <= length_accumulator[column] + 7'(column_length[column]);
-          for (int rows = 1; rows < 8; rows++) begin
+        if (build_step <= 7'(MAX_ROWS)) begin
+          logic [7:0] length_sum;
+          length_sum = 8'(length_accumulator[column]) + 8'(column_length[column]);
+          length_accumulator[column] <= length_sum[7] ? 7'd127 : length_sum[6:0];
+          times_length[column][MAX_ROWS] <= length_sum[7] ? 7'd127 : length_sum[6:0];
+          for (int rows = 1; rows < MAX_ROWS; rows++) begin
             times_length[column][rows] <= times_length[column][rows + 1];
           end
         end
       end
-      if (build_step <= 6'd10) begin
+      if (build_step <= 7'(MAX_ROWS + 1)) begin
         key_accumulator <= (key_accumulator + 8'(key_length) < key_accumulator) ? 8'd255 : key_accumulator + 8'(key_length);
-        times_key[9] <= key_accumulator;
-        for (int rows = 0; rows < 9; rows++) begin
+        times_key[MAX_ROWS] <= key_accumulator;
+        for (int rows = 0; rows < MAX_ROWS; rows++) begin
           times_key[rows] <= times_key[rows + 1];
         end
       end
@@ -203,28 +221,22 @@ module rke_gather
   // ---------------------------------------------------------------------------
   // fixed-width phase parameters
 
+  // The record of a phase carries what the lane shifts of the phase after a
+  // full beat need: per column the residue at which a row gap starts, and the
+  // lane offsets without and with that gap.
   typedef struct packed {
     logic [5:0] phase;
     logic [5:0] next_phase;
     logic [3:0][3:0] next_sent;
-    logic [3:0][9:0] next_sent_one_hot;
-    logic [3:0] full_rows;
+    logic [3:0][3:0] next_threshold;
+    logic [3:0][7:0] next_offset;
+    logic [3:0][7:0] next_gap_offset;
+    logic [5:0] full_rows;
     logic full_allowed;
-    logic [8:1] rows_allowed;
-    logic [3:0][4:0] full_need;
-    logic [3:0][8:1][6:0] row_need;
+    logic [MAX_ROWS:1] rows_allowed;
+    logic [3:0][6:0] full_need;
+    logic [3:0][MAX_ROWS:1][6:0] row_need;
   } phase_t;
-
-  function automatic logic [3:0] rows_within(input logic [6:0] span, input logic [9:0][7:0] multiples);
-    logic [3:0] count;
-    count = 4'd0;
-    for (int rows = 1; rows <= 9; rows++) begin
-      if (multiples[rows] <= 8'(span)) begin
-        count = 4'(rows);
-      end
-    end
-    return count;
-  endfunction
 
   function automatic logic [3:0] sent_at(input logic [5:0] phase, input logic [5:0] start, input logic [3:0] length);
     if (phase <= start) begin
@@ -237,51 +249,51 @@ module rke_gather
   endfunction
 
   // Parameters of a phase whose sent bytes per column are already known, so a
-  // chain of full beats needs one phase computation a cycle.
+  // chain of full beats needs one phase computation a cycle. The next phase
+  // comes from the step constants, with no division.
   function automatic phase_t phase_parameters(
     input logic [5:0] phase,
     input logic [3:0][3:0] sent,
     input logic [3:0][5:0] starts,
     input logic [3:0][3:0] lengths,
-    input logic [3:0][8:1][6:0] length_multiples,
-    input logic [9:0][7:0] key_multiples
+    input logic [3:0][5:0] gaps,
+    input logic [5:0] key,
+    input logic [6:0] rest,
+    input logic [3:0] step,
+    input logic [3:0][6:0] step_lengths,
+    input logic [3:0][6:0] step_lengths_more,
+    input logic [3:0][MAX_ROWS:1][6:0] length_multiples
   );
     phase_t result;
-    logic [6:0] span;
-    logic [3:0] rows;
-    logic [3:0] rows_index;
+    logic [6:0] sum;
+    logic wrap;
+    logic [4:0] rows;
     logic [5:0] after;
-    logic [6:0] need;
-    span = 7'(phase) + 7'd64;
-    rows = rows_within(span, key_multiples);
-    rows_index = (rows == 4'd0 | rows > 4'd8) ? 4'd1 : rows;
-    after = 6'(span - 7'(key_multiples[rows]));
+    logic [7:0] need;
+    sum = 7'(phase) + rest;
+    wrap = sum >= 7'(key);
+    after = wrap ? 6'(sum - 7'(key)) : 6'(sum);
+    rows = 5'(step) + 5'(wrap);
     result.phase = phase;
     result.next_phase = after;
-    result.full_rows = rows;
-    result.full_allowed = (rows != 4'd0) & (rows <= 4'd8);
-    for (int count = 1; count <= 8; count++) begin
-      result.rows_allowed[count] = (4'(count) <= rows);
+    result.full_rows = 6'(rows);
+    result.full_allowed = (rows != 5'd0) & (rows <= 5'(MAX_ROWS));
+    for (int count = 1; count <= MAX_ROWS; count++) begin
+      result.rows_allowed[count] = (5'(count) <= rows);
     end
     for (int column = 0; column < 4; column++) begin
       result.next_sent[column] = sent_at(after, starts[column], lengths[column]);
-      for (int count = 0; count < 10; count++) begin
-        result.next_sent_one_hot[column][count] = (result.next_sent[column] == 4'(count));
-      end
-      need = 7'd0;
-      for (int count = 1; count <= 8; count++) begin
-        if (rows_index == 4'(count)) begin
-          need = length_multiples[column][count];
-        end
-      end
-      need = need + 7'(result.next_sent[column]) - 7'(sent[column]);
-      result.full_need[column] = 5'(need);
-      if (need > 7'(ELEMENTS)) begin
+      result.next_threshold[column] = lengths[column] - result.next_sent[column];
+      result.next_offset[column] = 8'(result.next_sent[column]) - 8'(after);
+      result.next_gap_offset[column] = 8'(result.next_sent[column]) - 8'(after) + 8'(gaps[column]);
+      need = 8'(wrap ? step_lengths_more[column] : step_lengths[column]) + 8'(result.next_sent[column]) - 8'(sent[column]);
+      result.full_need[column] = 7'(need);
+      if (need > 8'(FIXED_ELEMENTS)) begin
         result.full_allowed = 1'b0;
       end
-      for (int count = 1; count <= 8; count++) begin
+      for (int count = 1; count <= MAX_ROWS; count++) begin
         result.row_need[column][count] = length_multiples[column][count] - 7'(sent[column]);
-        if (result.row_need[column][count] > 7'(ELEMENTS)) begin
+        if (result.row_need[column][count] > 7'(FIXED_ELEMENTS)) begin
           result.rows_allowed[count] = 1'b0;
         end
       end
@@ -292,44 +304,72 @@ module rke_gather
   phase_t current_phase;
   phase_t full_candidate;
   phase_t zero_candidate;
-  logic [3:0][ELEMENTS-1:0][6:0] shift;
-  logic [3:0][ELEMENTS-1:0][6:0] full_shift;
-  logic [3:0][ELEMENTS-1:0][6:0] zero_shift;
-  logic [3:0][ELEMENTS-1:0][6:0] current_phase_shift;
+  logic [5:0] candidate_phase;
+  logic [3:0][3:0] candidate_sent;
+  logic [3:0][FIXED_ELEMENTS-1:0][6:0] shift;
+  logic [3:0][FIXED_ELEMENTS-1:0][6:0] full_shift;
+  logic [3:0][FIXED_ELEMENTS-1:0][6:0] zero_shift;
+  logic [3:0][FIXED_ELEMENTS-1:0][6:0] current_phase_shift;
+  logic [3:0][6:0] common_shift;
 
-  assign full_candidate = phase_parameters(current_phase.next_phase, current_phase.next_sent, column_start, column_length, times_length, times_key);
-  assign zero_candidate = phase_parameters(6'd0, '0, column_start, column_length, times_length, times_key);
+  // The phase after a full beat is computed every cycle. At the end of a table
+  // build the same logic computes phase zero, which is then held.
+  assign candidate_phase = build_active ? 6'd0 : current_phase.next_phase;
+  assign candidate_sent = build_active ? '0 : current_phase.next_sent;
+  assign full_candidate = phase_parameters(candidate_phase, candidate_sent, column_start, column_length, column_gap,
+                                           key_length, step_rest, step_rows, step_length, step_length_more, times_length);
 
-  // lane shifts of the next phase: table entries past the bytes already sent,
-  // picked by a registered one-hot count so the adders start early
-  always_comb begin
-    for (int column = 0; column < 4; column++) begin
-      logic [9:0] sent_one_hot;
-      logic [7:0] offset;
-      sent_one_hot = current_phase.next_sent_one_hot[column];
-      offset = 8'(current_phase.next_sent[column]) - 8'(current_phase.next_phase);
-      for (int element = 0; element < ELEMENTS; element++) begin
-        logic [6:0] entry;
-        logic [7:0] sum;
-        entry = 7'd0;
-        for (int count = 0; count < 10; count++) begin
-          if (sent_one_hot[count]) begin
-            entry = entry | lane_table[column][element + count];
+  always_ff @(posedge clk) begin
+    if (build_active & (build_step == 7'(BUILD_STEPS + 1))) begin
+      for (int column = 0; column < 4; column++) begin
+        step_length[column] <= 7'd127;
+        step_length_more[column] <= 7'd127;
+        for (int count = 1; count <= MAX_ROWS; count++) begin
+          if (step_rows == 4'(count)) begin
+            step_length[column] <= times_length[column][count];
+          end
+          if (step_rows + 4'd1 == 4'(count)) begin
+            step_length_more[column] <= times_length[column][count];
           end
         end
-        sum = 8'(entry) + offset;
+      end
+    end
+    if (build_active & (build_step == 7'(BUILD_STEPS + 2))) begin
+      zero_candidate <= full_candidate;
+    end
+  end
+
+  // Lane shifts of the next phase. With s bytes of the row sent, byte k lands
+  // where table entry k + s says, which is entry k, one row gap further once
+  // the residue of k reaches the column length less s.
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      for (int element = 0; element < FIXED_ELEMENTS; element++) begin
+        logic [6:0] entry;
+        logic [7:0] sum;
+        logic [3:0] residue;
+        logic gap;
+        entry = lane_table[column][element];
+        case (column_length[column])
+          4'd2: residue = 4'(element % 2);
+          4'd3: residue = 4'(element % 3);
+          4'd5: residue = 4'(element % 5);
+          4'd9: residue = 4'(element % 9);
+          default: residue = 4'd0;
+        endcase
+        gap = residue >= current_phase.next_threshold[column];
+        sum = 8'(entry) + (gap ? current_phase.next_gap_offset[column] : current_phase.next_offset[column]);
         full_shift[column][element] = (sum[7] | (entry == 7'd127)) ? 7'd127 : sum[6:0];
         zero_shift[column][element] = lane_table[column][element];
       end
     end
   end
-
   // ---------------------------------------------------------------------------
   // column windows
 
   logic [3:0] window_enable;
   logic batch_clear;
-  logic [3:0][4:0] consume;
+  logic [3:0][6:0] consume;
   logic [3:0][6:0] available;
   logic [3:0] ended;
   logic [3:0] column_truncated;
@@ -359,10 +399,12 @@ module rke_gather
     );
 
     rke_gather_expand #(
-      .ELEMENTS(ELEMENTS)
+      .ELEMENTS(ELEMENTS),
+      .GENERAL(FIXED_ELEMENTS)
     ) u_expand (
       .elements(elements[column]),
       .shift(shift[column]),
+      .common_shift(common_shift[column]),
       .keep(keep[column]),
       .lanes(column_lanes[column])
     );
@@ -381,7 +423,7 @@ module rke_gather
   logic row_lengths_ready;
   logic row_start;
 
-  logic [3:0][4:0] row_take;
+  logic [3:0][6:0] row_take;
   logic [3:0][SEGMENT_LENGTH_BITS-1:0] new_row_length;
   logic [3:0][14:0] new_row_start;
   logic [14:0] new_row_total;
@@ -390,6 +432,7 @@ module rke_gather
   logic [14:0] prepare_total;
   logic [14:0] prepare_phase;
   logic [3:0][ELEMENTS-1:0] current_keep;
+  logic [3:0][6:0] row_shift;
   logic [1:0] row_stage;
   logic [6:0] row_beat_bytes;
   logic row_beat_end;
@@ -477,7 +520,7 @@ module rke_gather
   logic prepare_row_fits;
   logic [3:0][6:0] prepare_first;
   logic [3:0][6:0] prepare_remaining;
-  logic [3:0][4:0] prepare_take;
+  logic [3:0][6:0] prepare_take;
   logic [3:0][6:0] prepare_shift;
   logic [7:0] prepare_cut;
 
@@ -499,7 +542,7 @@ module rke_gather
     logic [7:0] low_cut;
     logic [7:0] high_cut;
     for (int column = 0; column < 4; column++) begin
-      column_cut[column] = (prepare_remaining[column] > 7'(ROW_ELEMENTS)) ? 8'(prepare_first[column]) + 8'(ROW_ELEMENTS) : 8'd255;
+      column_cut[column] = (prepare_remaining[column] > 7'(ELEMENTS)) ? 8'(prepare_first[column]) + 8'(ELEMENTS) : 8'd255;
     end
     low_cut = (column_cut[0] < column_cut[1]) ? column_cut[0] : column_cut[1];
     high_cut = (column_cut[2] < column_cut[3]) ? column_cut[2] : column_cut[3];
@@ -513,7 +556,7 @@ module rke_gather
       if (last_lane > prepare_cut) begin
         last_lane = prepare_cut;
       end
-      prepare_take[column] = (last_lane > 8'(prepare_first[column])) ? 5'(last_lane - 8'(prepare_first[column])) : 5'd0;
+      prepare_take[column] = (last_lane > 8'(prepare_first[column])) ? 7'(last_lane - 8'(prepare_first[column])) : 7'd0;
       prepare_shift[column] = (prepare_first[column] < 7'd64) ? prepare_first[column] : 7'd127;
     end
   end
@@ -530,10 +573,11 @@ module rke_gather
   // beat decision
 
   logic full_ok;
-  logic [8:1] rows_ok;
-  logic [8:1] rows_pick;
-  logic [3:0] partial_rows;
-  logic [3:0] partial_index;
+  logic [MAX_ROWS:1] rows_ok;
+  logic [MAX_ROWS:1] rows_last;
+  logic [MAX_ROWS:1] rows_pick;
+  logic [5:0] partial_rows;
+  logic [7:0] partial_end;
   logic fixed_go;
   logic row_go;
   logic empty_go;
@@ -579,7 +623,7 @@ module rke_gather
         full_ok = 1'b0;
       end
     end
-    for (int count = 1; count <= 8; count++) begin
+    for (int count = 1; count <= MAX_ROWS; count++) begin
       rows_ok[count] = current_phase.rows_allowed[count];
       for (int column = 0; column < 4; column++) begin
         if (available[column] < current_phase.row_need[column][count]) begin
@@ -587,21 +631,22 @@ module rke_gather
         end
       end
     end
-    for (int count = 1; count <= 8; count++) begin
-      rows_pick[count] = !full_ok & rows_ok[count] & ((count == 8) ? 1'b1 : !rows_ok[(count % 8) + 1]);
+
+    // needs grow with the row count, so the last row count that fits is where
+    // the run of fitting counts ends
+    partial_rows = 6'd0;
+    partial_end = 8'd0;
+    for (int count = 1; count <= MAX_ROWS; count++) begin
+      rows_last[count] = rows_ok[count] & ((count == MAX_ROWS) ? 1'b1 : !rows_ok[(count % MAX_ROWS) + 1]);
+      rows_pick[count] = !full_ok & rows_last[count];
+      partial_rows = partial_rows | (rows_last[count] ? 6'(count) : 6'd0);
+      partial_end = partial_end | (rows_last[count] ? times_key[count] : 8'd0);
     end
-    partial_rows = 4'd0;
-    for (int count = 1; count <= 8; count++) begin
-      if (rows_ok[count]) begin
-        partial_rows = 4'(count);
-      end
-    end
-    partial_index = (partial_rows == 4'd0) ? 4'd1 : partial_rows;
   end
 
   assign running = tables_ready & !halted & output_free & offsets_free;
 
-  assign fixed_go = running & !row_layout & any_enabled & (full_ok | (partial_rows != 4'd0));
+  assign fixed_go = running & !row_layout & any_enabled & (full_ok | rows_ok[1]);
   assign empty_go = running & all_ended & all_empty & (row_layout ? !row_active : (current_phase.phase == 6'd0));
 
   always_comb begin
@@ -618,14 +663,14 @@ module rke_gather
   // bytes taken from each window
   always_comb begin
     for (int column = 0; column < 4; column++) begin
-      consume[column] = 5'd0;
+      consume[column] = 7'd0;
       if (fixed_go) begin
         if (full_ok) begin
           consume[column] = current_phase.full_need[column];
         end
-        for (int count = 1; count <= 8; count++) begin
+        for (int count = 1; count <= MAX_ROWS; count++) begin
           if (rows_pick[count]) begin
-            consume[column] = 5'(current_phase.row_need[column][count]);
+            consume[column] = consume[column] | current_phase.row_need[column][count];
           end
         end
       end else if (row_go) begin
@@ -639,7 +684,7 @@ module rke_gather
     beat_length = 7'd0;
     beat_rows = 6'd0;
     if (fixed_go) begin
-      beat_length = full_ok ? 7'd64 : 7'(times_key[partial_index] - 8'(current_phase.phase));
+      beat_length = full_ok ? 7'd64 : 7'(partial_end - 8'(current_phase.phase));
       beat_rows = full_ok ? 6'(current_phase.full_rows) : 6'(partial_rows);
     end else if (row_go) begin
       beat_length = row_beat_bytes;
@@ -660,6 +705,7 @@ module rke_gather
 
   // lane shifts and kept elements of the beat come straight from registers
   assign shift = current_phase_shift;
+  assign common_shift = row_shift;
   assign keep = current_keep;
 
   // phase state: the next phase after a full beat, zero after a partial one.
@@ -669,12 +715,16 @@ module rke_gather
       current_phase <= '0;
       current_phase_shift <= '0;
       current_keep <= '0;
+      row_shift <= '0;
     end else if (row_layout) begin
       if (row_stage == 2'd1) begin
         for (int column = 0; column < 4; column++) begin
-          for (int element = 0; element < ELEMENTS; element++) begin
+          row_shift[column] <= prepare_shift[column];
+          for (int element = 0; element < FIXED_ELEMENTS; element++) begin
             current_phase_shift[column][element] <= prepare_shift[column];
-            current_keep[column][element] <= 5'(element) < prepare_take[column];
+          end
+          for (int element = 0; element < ELEMENTS; element++) begin
+            current_keep[column][element] <= 7'(element) < prepare_take[column];
           end
         end
       end
@@ -682,7 +732,7 @@ module rke_gather
       current_phase <= zero_candidate;
       current_phase_shift <= zero_shift;
       for (int column = 0; column < 4; column++) begin
-        current_keep[column] <= {ELEMENTS{column_enable[column]}};
+        current_keep[column] <= {{(ELEMENTS - FIXED_ELEMENTS){1'b0}}, {FIXED_ELEMENTS{column_enable[column]}}};
       end
     end else if (fixed_go) begin
       current_phase <= full_ok ? full_candidate : zero_candidate;
@@ -780,9 +830,13 @@ module rke_gather
     end
   end
 
+  // The staging reads the data only with a valid beat, so it loads every cycle
+  always_ff @(posedge clk) begin
+    beat_data <= merged;
+  end
+
   always_ff @(posedge clk) begin
     if (go) begin
-      beat_data <= merged;
       beat_bytes <= beat_length;
       beat_last <= beat_is_last;
       beat_truncated <= beat_is_last & (|(column_truncated & column_enable));

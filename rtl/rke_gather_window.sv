@@ -2,7 +2,7 @@
 module rke_gather_window
   import rke_pkg::*;
 #(
-  parameter int ELEMENTS = 20
+  parameter int ELEMENTS = 64
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -19,7 +19,7 @@ module rke_gather_window
   input  logic seg_flag,
 
   // bytes taken by the beat that leaves this cycle
-  input  logic [4:0] consume,
+  input  logic [6:0] consume,
 
   output logic [6:0] available,
   output logic ended,
@@ -27,37 +27,41 @@ module rke_gather_window
   output logic [ELEMENTS-1:0][7:0] elements
 );
 
-  localparam int WINDOW_BYTES = 64;
-  localparam int REACH = ELEMENTS + 15;
+  // The window holds a beat's bytes at any offset in its first word and one
+  // more word, so a column can give a whole beat.
+  localparam int WINDOW_BYTES = ELEMENTS + 2 * LANES;
+  localparam int WORDS = WINDOW_BYTES / LANES;
+  localparam int REACH = ELEMENTS + LANES - 1;
 
-  // The unsent bytes start at first. Words wholly before it drop one cycle
-  // after the beat that consumed them, so the drop is decided by a register
-  // and stays out of the beat decision's loop.
+  // The unsent bytes start at first, inside the window's first word. Words
+  // that a beat used up drop as the beat leaves, so the register always holds
+  // the unsent bytes from its first word on.
   logic [WINDOW_BYTES-1:0][7:0] window;
   logic [6:0] fill;
-  logic [5:0] first;
+  logic [3:0] first;
 
   logic append;
-  logic [1:0] drops;
-  logic [6:0] fill_after_drop;
+  logic [6:0] used;
+  logic [2:0] drops;
   logic [LANES-1:0][7:0] rotated;
   logic [WINDOW_BYTES-1:0][7:0] shifted;
   logic [WINDOW_BYTES-1:0][7:0] window_next;
-  logic [WINDOW_BYTES+31:0] append_mark;
+  logic [WINDOW_BYTES+LANES*(WORDS-1)-1:0] append_mark;
 
-  assign drops = first[5:4];
-  assign fill_after_drop = fill - {1'b0, drops, 4'd0};
-  assign seg_ready = enable & !ended & (fill_after_drop <= 7'(WINDOW_BYTES - LANES));
+  assign seg_ready = enable & !ended & (fill <= 7'(WINDOW_BYTES - LANES));
   assign append = seg_valid & seg_ready;
 
-  // drop consumed words
+  assign used = 7'(first) + consume;
+  assign drops = used[6:4];
+
+  // drop used words
   always_comb begin
     for (int index = 0; index < WINDOW_BYTES; index++) begin
-      shifted[index] = window[index];
-      if (drops == 2'd1) begin
-        shifted[index] = (index + 16 < WINDOW_BYTES) ? window[(index + 16) % WINDOW_BYTES] : 8'd0;
-      end else if (drops == 2'd2) begin
-        shifted[index] = (index + 32 < WINDOW_BYTES) ? window[(index + 32) % WINDOW_BYTES] : 8'd0;
+      shifted[index] = 8'd0;
+      for (int word = 0; word < WORDS; word++) begin
+        if ((drops == 3'(word)) & (index + LANES * word < WINDOW_BYTES)) begin
+          shifted[index] = window[(index + LANES * word) % WINDOW_BYTES];
+        end
       end
     end
   end
@@ -74,22 +78,21 @@ module rke_gather_window
   // The bytes to write are marked from the fill register before the drop,
   // and the mark moves with the words, which keeps the subtraction off the path
   always_comb begin
-    logic [6:0] append_end;
-    append_end = fill + 7'(seg_bytes);
-    for (int index = 0; index < WINDOW_BYTES + 32; index++) begin
-      append_mark[index] = append & (7'(index) >= fill) & (7'(index) < append_end);
+    logic [7:0] append_end;
+    append_end = 8'(fill) + 8'(seg_bytes);
+    for (int index = 0; index < WINDOW_BYTES + LANES * (WORDS - 1); index++) begin
+      append_mark[index] = append & (8'(index) >= 8'(fill)) & (8'(index) < append_end);
     end
   end
 
   always_comb begin
     for (int index = 0; index < WINDOW_BYTES; index++) begin
       logic marked;
-      if (drops == 2'd2) begin
-        marked = append_mark[index + 32];
-      end else if (drops == 2'd1) begin
-        marked = append_mark[index + 16];
-      end else begin
-        marked = append_mark[index];
+      marked = 1'b0;
+      for (int word = 0; word < WORDS; word++) begin
+        if (drops == 3'(word)) begin
+          marked = append_mark[index + LANES * word];
+        end
       end
       window_next[index] = marked ? rotated[index % LANES] : shifted[index];
     end
@@ -107,9 +110,9 @@ module rke_gather_window
       ended <= 1'b0;
       truncated <= 1'b0;
     end else begin
-      fill <= fill_after_drop + (append ? 7'(seg_bytes) : 7'd0);
-      first <= 6'(first[3:0]) + 6'(consume);
-      available <= available - 7'(consume) + (append ? 7'(seg_bytes) : 7'd0);
+      fill <= fill - {drops, 4'd0} + (append ? 7'(seg_bytes) : 7'd0);
+      first <= used[3:0];
+      available <= available - consume + (append ? 7'(seg_bytes) : 7'd0);
       if (batch_clear) begin
         ended <= 1'b0;
         truncated <= 1'b0;
@@ -120,12 +123,11 @@ module rke_gather_window
     end
   end
 
-  // unsent bytes from the start: the word drop already moved the window by
-  // whole words, so only the offset within a word is left to shift
+  // unsent bytes from the start, shifted by their offset in the first word
   always_comb begin
     logic [REACH-1:0][7:0] moved;
     for (int index = 0; index < REACH; index++) begin
-      moved[index] = shifted[index];
+      moved[index] = window[index];
     end
     for (int bit_index = 3; bit_index >= 0; bit_index--) begin
       if (first[bit_index]) begin
