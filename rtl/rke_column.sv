@@ -45,6 +45,7 @@ module rke_column
 
   logic is_string;
   logic halted;
+  logic halted_next;
   column_config_t config_q;
 
   // The configuration only changes between batches, ahead of the first chunk, so a local copy keeps
@@ -53,14 +54,13 @@ module rke_column
     config_q <= column_config;
   end
 
-  // a copy with a single reader keeps the feed's ready off the wide fan-out of the column type
-  logic ready_string;
+  // The column type's decodes are registered beside the copy, so no path starts with the decode.
+  logic [1:0] width_log2;
 
   always_ff @(posedge clk) begin
-    ready_string <= type_is_string(column_config.column_type);
+    is_string <= type_is_string(column_config.column_type);
+    width_log2 <= type_width_log2(column_config.column_type);
   end
-
-  assign is_string = type_is_string(config_q.column_type);
 
   // scan chains are stitched at insertion
   assign scan_out = '0;
@@ -82,7 +82,6 @@ module rke_column
   logic [CHUNK_BYTES-1:0] row_valid;
   logic [2*CHUNK_BYTES*8-1:0] segment_data;
   logic [LENGTH_BITS-1:0] segment_length;
-  logic fixed_wanted;
   logic fixed_advance;
   logic fixed_draw;
   logic [1:0] string_consume;
@@ -97,10 +96,11 @@ module rke_column
     .scan_en(scan_en),
     .column_enable(config_q.enable),
     .nullable(config_q.nullable),
-    .column_type(config_q.column_type),
-    .halted(halted),
-    .ready_string(ready_string),
-    .fixed_wanted(fixed_wanted),
+    .is_string(is_string),
+    .width_log2(width_log2),
+    .halted_next(halted_next),
+    .nullable_next(column_config.nullable),
+    .string_next(type_is_string(column_config.column_type)),
     .row_valid(row_valid),
     .segment_data(segment_data),
     .segment_length(segment_length),
@@ -161,7 +161,6 @@ module rke_column
     .chunk_consume(fixed_consume),
     .chunk_advance(fixed_advance),
     .chunk_draw(fixed_draw),
-    .chunk_wanted(fixed_wanted),
     .word_valid(fixed_valid),
     .word_data(fixed_data),
     .word_bytes(fixed_bytes),
@@ -302,13 +301,15 @@ module rke_column
   assign fault_pulse[FAULT_OFFSETS] = string_fault_offsets;
   assign fault_pulse[FAULT_LONG_STRING] = string_fault_long;
 
+  assign halted_next = halted || fault_pulse != '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fault <= '0;
       halted <= 1'b0;
     end else begin
       fault <= fault_pulse;
-      halted <= halted || fault_pulse != '0;
+      halted <= halted_next;
     end
   end
 

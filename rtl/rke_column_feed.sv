@@ -10,10 +10,11 @@ module rke_column_feed
   input  logic scan_en,
   input  logic column_enable,
   input  logic nullable,
-  input  logic [3:0] column_type,
-  input  logic halted,
-  input  logic ready_string,
-  input  logic fixed_wanted,
+  input  logic is_string,
+  input  logic [1:0] width_log2,
+  input  logic halted_next,
+  input  logic nullable_next,
+  input  logic string_next,
 
   // fixed-width segments of the arriving chunk
   output logic [CHUNK_BYTES-1:0] row_valid,
@@ -59,13 +60,6 @@ module rke_column_feed
   localparam int VALIDITY_PART_BITS = CHUNK_BYTES * 8;
   localparam int SLICE_COUNT_BITS = $clog2(SLICE_ROWS + 2);
 
-  // column type
-  logic is_string;
-  logic [1:0] width_log2;
-
-  assign is_string = type_is_string(column_type);
-  assign width_log2 = type_width_log2(column_type);
-
   // slice position
   logic slice_validity_seen;
   logic [$clog2(VALIDITY_CHUNKS+1)-1:0] validity_chunks;
@@ -75,7 +69,6 @@ module rke_column_feed
   logic expect_validity;
   logic validity_next;
   logic validity_second;
-  logic out_of_reset;
   logic stopped;
 
   assign expect_validity = nullable && !slice_validity_seen;
@@ -91,21 +84,6 @@ module rke_column_feed
   // bitmap. Fixed-width chunks are taken only when the encoder will reach them within a cycle, so a
   // beat waits in the ingress slot and not behind a full queue, which keeps the latency budget.
   assign validity_next = expect_validity || validity_second;
-
-  // Nothing is taken while the partition is in reset, nor in the first cycle after.
-  always_ff @(posedge clk) begin
-    out_of_reset <= rst_n;
-  end
-
-  always_comb begin
-    if (halted || stopped || !out_of_reset) begin
-      feed_ready = 1'b0;
-    end else if (validity_next) begin
-      feed_ready = !(ready_string && pending_full);
-    end else begin
-      feed_ready = !entry_valid[1] && (ready_string || fixed_wanted);
-    end
-  end
 
   assign accept = feed_valid && feed_ready;
 
@@ -137,12 +115,19 @@ module rke_column_feed
 
   assign to_queue = accept && kind_fits;
 
-  always_ff @(posedge clk) begin
+  logic stopped_next;
+
+  always_comb begin
+    stopped_next = stopped;
     if (!rst_n) begin
-      stopped <= 1'b0;
+      stopped_next = 1'b0;
     end else if (accept && feed_kind != KIND_VALIDITY && !kind_fits) begin
-      stopped <= 1'b1;
+      stopped_next = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stopped <= stopped_next;
   end
 
   // The check of a chunk runs a cycle after it is taken, on a copy of the chunk's fields and of
@@ -226,21 +211,36 @@ module rke_column_feed
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic validity_seen_next;
+  logic [$clog2(VALIDITY_CHUNKS+1)-1:0] validity_chunks_next;
+
+  always_comb begin
+    validity_seen_next = slice_validity_seen;
+    validity_chunks_next = validity_chunks;
     if (!rst_n) begin
-      slice_validity_seen <= 1'b0;
-      validity_chunks <= '0;
+      validity_seen_next = 1'b0;
+      validity_chunks_next = '0;
+    end else if (accept) begin
+      if (feed_slice_end) begin
+        validity_seen_next = 1'b0;
+      end else if (feed_kind == KIND_VALIDITY) begin
+        validity_seen_next = feed_beat_end;
+        validity_chunks_next = feed_beat_end ? '0 : validity_chunks + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_validity_seen <= validity_seen_next;
+    validity_chunks <= validity_chunks_next;
+    if (!rst_n) begin
       slice_data_seen <= 1'b0;
       slice_bytes_seen <= 1'b0;
     end else if (accept) begin
       if (feed_slice_end) begin
-        slice_validity_seen <= 1'b0;
         slice_data_seen <= 1'b0;
         slice_bytes_seen <= 1'b0;
-      end else if (feed_kind == KIND_VALIDITY) begin
-        slice_validity_seen <= feed_beat_end;
-        validity_chunks <= feed_beat_end ? '0 : validity_chunks + 1'b1;
-      end else begin
+      end else if (feed_kind != KIND_VALIDITY) begin
         slice_data_seen <= 1'b1;
         slice_bytes_seen <= slice_bytes_seen || feed_kind == KIND_BYTES;
       end
@@ -291,14 +291,21 @@ module rke_column_feed
 
   assign pending_validity = validity;
 
-  always_ff @(posedge clk) begin
+  logic pending_full_next;
+
+  always_comb begin
+    pending_full_next = pending_full;
     if (!rst_n) begin
-      pending_full <= 1'b0;
+      pending_full_next = 1'b0;
     end else if (accept && feed_kind == KIND_VALIDITY && feed_beat_end && is_string) begin
-      pending_full <= 1'b1;
+      pending_full_next = 1'b1;
     end else if (pending_take) begin
-      pending_full <= 1'b0;
+      pending_full_next = 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_full <= pending_full_next;
   end
 
   // validity of the chunk's rows, for the fixed-width expansion
@@ -354,13 +361,20 @@ module rke_column_feed
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [1:0] entry_valid_next;
+  logic [LENGTH_BITS-1:0] length0_next;
+
+  always_comb begin
     if (!rst_n) begin
-      entry_valid <= 2'b00;
+      entry_valid_next = 2'b00;
     end else begin
-      entry_valid[0] <= move || (entry_valid[0] && !chunk_consume[0]);
-      entry_valid[1] <= to_queue || (entry_valid[1] && !move && !chunk_consume[1]);
+      entry_valid_next[0] = move || (entry_valid[0] && !chunk_consume[0]);
+      entry_valid_next[1] = to_queue || (entry_valid[1] && !move && !chunk_consume[1]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_valid <= entry_valid_next;
   end
 
   // Entry 1 only ever loads a new chunk, behind a clock gate. Entry 0 moves on nearly every cycle
@@ -377,14 +391,45 @@ module rke_column_feed
   always_ff @(posedge clk) begin
     if (move) begin
       data0 <= data1 >> {chunk_used, 3'b000};
-      length0 <= length1 - LENGTH_BITS'(chunk_used);
       zeros0 <= zeros1;
       kind0 <= kind1;
       slice_end0 <= slice_end1;
       batch_end0 <= batch_end1;
     end else if (chunk_advance) begin
       data0 <= data0 >> (LANES * 8);
-      length0 <= length0 - LENGTH_BITS'(LANES);
+    end
+  end
+
+  always_comb begin
+    length0_next = length0;
+    if (move) begin
+      length0_next = length1 - LENGTH_BITS'(chunk_used);
+    end else if (chunk_advance) begin
+      length0_next = length0 - LENGTH_BITS'(LANES);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    length0 <= length0_next;
+  end
+
+  // Ready is registered from the next state of everything it depends on, so
+  // the ingress sees it straight from a register. A validity chunk is taken
+  // when a string column's previous bitmap has gone; any other chunk when
+  // entry 1 will be free and, for fixed-width columns, entry 0 will hold
+  // less than two words. Nothing is taken while the partition is in reset,
+  // nor in the first cycle after.
+  logic validity_expected;
+
+  assign validity_expected = (nullable_next && !validity_seen_next) || validity_chunks_next != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halted_next || stopped_next) begin
+      feed_ready <= 1'b0;
+    end else if (validity_expected) begin
+      feed_ready <= !(string_next && pending_full_next);
+    end else begin
+      feed_ready <= !entry_valid_next[1] && (string_next || !entry_valid_next[0] || length0_next < LENGTH_BITS'(2 * LANES));
     end
   end
 

@@ -29,7 +29,6 @@ module rke_fixed_encoder
   output logic [1:0] chunk_consume,
   output logic chunk_advance,
   output logic chunk_draw,
-  output logic chunk_wanted,
 
   output logic word_valid,
   output logic [LANES*8-1:0] word_data,
@@ -124,9 +123,6 @@ module rke_fixed_encoder
   assign from_next = !span ? '0 : next_done ? chunk_length1 : room;
   assign skip_empty = chunk_valid[0] && rest == '0 && !chunk_batch_end[0];
   assign have_word = chunk_valid[0] ? !skip_empty : chunk_valid[1];
-
-  // the next chunk is due once the first has less than two words left
-  assign chunk_wanted = !chunk_valid[1] && (!chunk_valid[0] || rest < LENGTH_BITS'(2 * LANES));
 
   always_comb begin
     if (full_from_first) begin

@@ -23,6 +23,8 @@ module rke_length_fifo
   // head
   logic [SEGMENT_LENGTH_BITS-1:0] head_length [HEAD_LENGTHS];
   logic [2:0] head_count;
+  logic [2:0] count_held;
+  logic [2:0] count_taken;
   logic pop;
   logic [1:0] push_count;
   logic [SEGMENT_LENGTH_BITS-1:0] push_first;
@@ -105,11 +107,15 @@ module rke_length_fifo
     end
   end
 
+  assign count_held = head_count + 3'(push_count);
+  assign count_taken = len_valid ? count_held - 3'd1 : count_held;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_count <= '0;
     end else begin
-      head_count <= head_count - 3'(pop) + 3'(push_count);
+      // the output's ready only picks one of two counts formed ahead of it
+      head_count <= len_ready ? count_taken : count_held;
     end
   end
 
@@ -117,9 +123,20 @@ module rke_length_fifo
   for (genvar entry = 0; entry < HEAD_LENGTHS; entry++) begin : g_head
     logic first_stay;
     logic second_stay;
+    logic [SEGMENT_LENGTH_BITS-1:0] length_held;
+    logic [SEGMENT_LENGTH_BITS-1:0] length_taken;
 
     assign first_stay = push_count != 2'd0 && head_count == entry;
     assign second_stay = push_count == 2'd2 && head_count + 3'd1 == entry;
+
+    always_comb begin
+      length_held = head_length[entry];
+      if (first_stay) begin
+        length_held = push_first;
+      end else if (second_stay) begin
+        length_held = push_second;
+      end
+    end
 
     if (entry < HEAD_LENGTHS - 1) begin : g_shift
       logic first_move;
@@ -128,23 +145,20 @@ module rke_length_fifo
       assign first_move = push_count != 2'd0 && head_count == entry + 1;
       assign second_move = push_count == 2'd2 && head_count == entry;
 
-      always_ff @(posedge clk) begin
-        if (pop ? first_move : first_stay) begin
-          head_length[entry] <= push_first;
-        end else if (pop ? second_move : second_stay) begin
-          head_length[entry] <= push_second;
-        end else if (pop) begin
-          head_length[entry] <= head_length[entry+1];
+      always_comb begin
+        length_taken = head_length[entry+1];
+        if (first_move) begin
+          length_taken = push_first;
+        end else if (second_move) begin
+          length_taken = push_second;
         end
       end
     end else begin : g_end
-      always_ff @(posedge clk) begin
-        if (!pop && first_stay) begin
-          head_length[entry] <= push_first;
-        end else if (!pop && second_stay) begin
-          head_length[entry] <= push_second;
-        end
-      end
+      assign length_taken = head_length[entry];
+    end
+
+    always_ff @(posedge clk) begin
+      head_length[entry] <= pop ? length_taken : length_held;
     end
   end
 

@@ -38,6 +38,8 @@ module rke_segment_buffer
   logic [HEAD_WORDS-1:0] head_flag;
   logic [1:0] head_count;
   logic [1:0] head_count_next;
+  logic [1:0] head_count_held;
+  logic [1:0] head_count_taken;
   logic pop;
   logic push;
   logic [WORD_BITS-1:0] push_data;
@@ -60,6 +62,10 @@ module rke_segment_buffer
   logic to_head;
   logic to_sram;
   logic read_issue;
+  logic issue_held;
+  logic issue_taken;
+  logic partial_held;
+  logic partial_taken;
 
   // Words for the SRAM wait in a staging register, and one that meets the read in its bank moves on
   // to the write buffer. The buffered word's bank is never the one read in the next cycle, because
@@ -124,7 +130,16 @@ module rke_segment_buffer
   assign stored_next = tail_next - read_pointer_next;
   assign bypass_next = stored_next == '0 && !read_issue;
   assign pending_next = 2'(to_sram) + 2'(staged_valid && !staged_write);
-  assign head_count_next = head_count - 2'(pop) + 2'(push);
+  assign head_count_next = seg_ready ? head_count_taken : head_count_held;
+
+  // The output's ready only picks between the head counts, and the decisions
+  // made from them, for a taken and a held word.
+  assign head_count_held = head_count + 2'(push);
+  assign head_count_taken = seg_valid ? head_count_held - 2'd1 : head_count_held;
+  assign issue_held = stored_next > POINTER_BITS'(pending_next) && 3'(head_count_held) + 3'(read_issue) <= 3'd2;
+  assign issue_taken = stored_next > POINTER_BITS'(pending_next) && 3'(head_count_taken) + 3'(read_issue) <= 3'd2;
+  assign partial_held = bypass_next && head_count_held <= 2'd1;
+  assign partial_taken = bypass_next && head_count_taken <= 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,8 +160,8 @@ module rke_segment_buffer
       buffer_valid <= staged_valid && !staged_write;
       nearly_full <= stored_next >= POINTER_BITS'(2 ** POINTER_BITS - 4);
       bypass <= bypass_next;
-      in_partial_ok <= bypass_next && head_count_next <= 2'd1;
-      read_issue <= stored_next > POINTER_BITS'(pending_next) && 3'(head_count_next) + 3'(read_issue) <= 3'd2;
+      in_partial_ok <= seg_ready ? partial_taken : partial_held;
+      read_issue <= seg_ready ? issue_taken : issue_held;
     end
   end
 
