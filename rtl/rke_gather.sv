@@ -413,57 +413,125 @@ module rke_gather
   // ---------------------------------------------------------------------------
   // row layout: one row at a time
 
-  logic [3:0][SEGMENT_LENGTH_BITS-1:0] pending_length;
-  logic [3:0] pending_valid;
-  logic row_active;
-  logic [3:0][SEGMENT_LENGTH_BITS-1:0] row_column_length;
-  logic [3:0][14:0] row_column_start;
-  logic [14:0] row_total;
-  logic [14:0] row_phase;
-  logic row_lengths_ready;
-  logic row_start;
+  // Each string column queues two lengths, so one can be taken every cycle
+  // with a ready that only counts them.
+  logic [3:0][1:0][SEGMENT_LENGTH_BITS-1:0] pending_length;
+  logic [3:0][1:0] pending_count;
+  logic pending_ready;
 
+  // the next row, its segments placed, while the current one is sent
+  logic next_valid;
+  logic [3:0][14:0] next_start;
+  logic [3:0][14:0] next_end;
+  logic [14:0] next_total;
+  logic next_load;
+
+  // the current row and its beat
+  logic row_active;
+  logic [3:0][14:0] row_start_at;
+  logic [3:0][14:0] row_end_at;
+  logic [14:0] row_total;
+  logic [14:0] row_next_phase;
   logic [3:0][6:0] row_take;
-  logic [3:0][SEGMENT_LENGTH_BITS-1:0] new_row_length;
-  logic [3:0][14:0] new_row_start;
-  logic [14:0] new_row_total;
-  logic [3:0][SEGMENT_LENGTH_BITS-1:0] prepare_length;
-  logic [3:0][14:0] prepare_start;
-  logic [14:0] prepare_total;
-  logic [14:0] prepare_phase;
-  logic [3:0][ELEMENTS-1:0] current_keep;
-  logic [3:0][6:0] row_shift;
-  logic [1:0] row_stage;
   logic [6:0] row_beat_bytes;
   logic row_beat_end;
+  logic [3:0][ELEMENTS-1:0] current_keep;
+  logic [3:0][6:0] row_shift;
 
-  assign row_lengths_ready = &(pending_valid | ~column_string);
-  // Every row has a byte in each column, so a row waits for its first bytes.
-  // A length that arrives early from the next batch then cannot start a row.
-  always_comb begin
-    row_start = row_layout & !row_active & tables_ready & !halted & row_lengths_ready;
+  logic row_start;
+  logic row_chain;
+  logic row_continue;
+  logic row_load;
+  logic row_more;
+
+  typedef struct packed {
+    logic [3:0][6:0] take;
+    logic [3:0][6:0] shift;
+    logic [6:0] bytes;
+    logic last;
+  } row_beat_t;
+
+  row_beat_t continue_beat;
+  row_beat_t first_beat;
+  row_beat_t load_beat;
+
+  // A beat at row offset phase takes from each column the bytes of its
+  // segment inside [phase, phase + 64), placed from the segment's first lane.
+  function automatic row_beat_t row_beat_at(
+    input logic [14:0] phase,
+    input logic [3:0][14:0] starts,
+    input logic [3:0][14:0] ends,
+    input logic [14:0] total
+  );
+    row_beat_t result;
+    logic [14:0] phase_end;
+    phase_end = phase + 15'd64;
     for (int column = 0; column < 4; column++) begin
-      if (column_enable[column] & (available[column] == 7'd0)) begin
-        row_start = 1'b0;
+      logic [14:0] begin_at;
+      logic [14:0] stop_at;
+      begin_at = (starts[column] > phase) ? starts[column] : phase;
+      stop_at = (ends[column] < phase_end) ? ends[column] : phase_end;
+      result.take[column] = (stop_at > begin_at) ? 7'(stop_at - begin_at) : 7'd0;
+      result.shift[column] = (stop_at > begin_at) ? 7'(begin_at - phase) : 7'd127;
+    end
+    result.bytes = (total - phase >= 15'd64) ? 7'd64 : 7'(total - phase);
+    result.last = (total - phase <= 15'd64);
+    return result;
+  endfunction
+
+  assign continue_beat = row_beat_at(row_next_phase, row_start_at, row_end_at, row_total);
+  assign first_beat = row_beat_at(15'd0, next_start, next_end, next_total);
+
+  always_comb begin
+    pending_ready = 1'b1;
+    for (int column = 0; column < 4; column++) begin
+      len_ready[column] = column_string[column] & tables_ready & (pending_count[column] != 2'd2);
+      if (column_string[column] & (pending_count[column] == 2'd0)) begin
+        pending_ready = 1'b0;
       end
     end
   end
 
+  // Every row has a byte in each column, so a row starts only once each
+  // window holds a byte past the beat before. A length that arrives early
+  // from the next batch then cannot start a row.
   always_comb begin
+    logic bytes_ahead;
+    logic bytes_present;
+    bytes_ahead = 1'b1;
+    bytes_present = 1'b1;
     for (int column = 0; column < 4; column++) begin
-      len_ready[column] = column_string[column] & tables_ready & !pending_valid[column];
+      if (column_enable[column] & (available[column] <= row_take[column])) begin
+        bytes_ahead = 1'b0;
+      end
+      if (column_enable[column] & (available[column] == 7'd0)) begin
+        bytes_present = 1'b0;
+      end
     end
+    row_more = bytes_ahead;
+    row_start = row_layout & !row_active & tables_ready & !halted & next_valid & bytes_present;
   end
 
+  assign row_chain = row_go & row_beat_end & next_valid & row_more;
+  assign row_continue = row_go & !row_beat_end;
+  assign row_load = row_start | row_chain;
+  assign load_beat = row_load ? first_beat : continue_beat;
+  assign next_load = pending_ready & (!next_valid | row_load);
+
+  // length queues
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_valid <= '0;
+      pending_count <= '0;
     end else begin
       for (int column = 0; column < 4; column++) begin
-        if (len_valid[column] & len_ready[column]) begin
-          pending_valid[column] <= 1'b1;
-        end else if (row_start) begin
-          pending_valid[column] <= 1'b0;
+        logic push;
+        logic pop;
+        push = len_valid[column] & len_ready[column];
+        pop = next_load & column_string[column];
+        if (push & !pop) begin
+          pending_count[column] <= pending_count[column] + 2'd1;
+        end else if (pop & !push) begin
+          pending_count[column] <= pending_count[column] - 2'd1;
         end
       end
     end
@@ -471,101 +539,73 @@ module rke_gather
 
   always_ff @(posedge clk) begin
     for (int column = 0; column < 4; column++) begin
-      if (len_valid[column] & len_ready[column]) begin
-        pending_length[column] <= len_bytes[column];
+      logic push;
+      logic pop;
+      push = len_valid[column] & len_ready[column];
+      pop = next_load & column_string[column];
+      if (pop) begin
+        pending_length[column][0] <= pending_length[column][1];
+      end
+      if (push) begin
+        if (pending_count[column] == 2'd0 | (pending_count[column] == 2'd1 & pop)) begin
+          pending_length[column][0] <= len_bytes[column];
+        end else begin
+          pending_length[column][1] <= len_bytes[column];
+        end
       end
     end
   end
 
-  // row start: column lengths and starts
-  always_comb begin
-    logic [14:0] start;
-    start = 15'd0;
-    for (int column = 0; column < 4; column++) begin
-      new_row_length[column] = column_string[column] ? pending_length[column] : SEGMENT_LENGTH_BITS'(column_length[column]);
-      new_row_start[column] = start;
-      start = start + 15'(new_row_length[column]);
+  // next row: segment starts and ends from the queued lengths
+  always_ff @(posedge clk) begin
+    if (!rst_n | build_active) begin
+      next_valid <= 1'b0;
+    end else if (next_load) begin
+      next_valid <= 1'b1;
+    end else if (row_load) begin
+      next_valid <= 1'b0;
     end
-    new_row_total = start;
   end
 
   always_ff @(posedge clk) begin
-    if (row_start) begin
-      row_column_length <= new_row_length;
-      row_column_start <= new_row_start;
-      row_total <= new_row_total;
-    end
-  end
-
-  // The first prepare step works on the row being started, or, while a beat
-  // waits to leave, on the beat after it, so a row's beats follow every
-  // second cycle
-  always_comb begin
-    if (row_start) begin
-      prepare_length = new_row_length;
-      prepare_start = new_row_start;
-      prepare_total = new_row_total;
-      prepare_phase = 15'd0;
-    end else begin
-      prepare_length = row_column_length;
-      prepare_start = row_column_start;
-      prepare_total = row_total;
-      prepare_phase = (row_stage == 2'd2) ? row_phase + 15'(row_beat_bytes) : row_phase;
-    end
-  end
-
-  // prepare steps: each column's first lane and remaining bytes capped to a
-  // beat, then the cut and the bytes each column gives
-  logic [6:0] prepare_row_left;
-  logic prepare_row_fits;
-  logic [3:0][6:0] prepare_first;
-  logic [3:0][6:0] prepare_remaining;
-  logic [3:0][6:0] prepare_take;
-  logic [3:0][6:0] prepare_shift;
-  logic [7:0] prepare_cut;
-
-  always_ff @(posedge clk) begin
-    prepare_row_fits <= (prepare_total - prepare_phase <= 15'd64);
-    prepare_row_left <= (prepare_total - prepare_phase > 15'd64) ? 7'd64 : 7'(prepare_total - prepare_phase);
-    for (int column = 0; column < 4; column++) begin
-      logic [14:0] column_end;
-      logic [14:0] begin_at;
-      column_end = prepare_start[column] + 15'(prepare_length[column]);
-      begin_at = (prepare_start[column] > prepare_phase) ? prepare_start[column] : prepare_phase;
-      prepare_first[column] <= (begin_at - prepare_phase > 15'd64) ? 7'd64 : 7'(begin_at - prepare_phase);
-      prepare_remaining[column] <= (column_end <= begin_at) ? 7'd0 : ((column_end - begin_at > 15'd64) ? 7'd64 : 7'(column_end - begin_at));
-    end
-  end
-
-  always_comb begin
-    logic [3:0][7:0] column_cut;
-    logic [7:0] low_cut;
-    logic [7:0] high_cut;
-    for (int column = 0; column < 4; column++) begin
-      column_cut[column] = (prepare_remaining[column] > 7'(ELEMENTS)) ? 8'(prepare_first[column]) + 8'(ELEMENTS) : 8'd255;
-    end
-    low_cut = (column_cut[0] < column_cut[1]) ? column_cut[0] : column_cut[1];
-    high_cut = (column_cut[2] < column_cut[3]) ? column_cut[2] : column_cut[3];
-    prepare_cut = (low_cut < high_cut) ? low_cut : high_cut;
-    if (8'(prepare_row_left) < prepare_cut) begin
-      prepare_cut = 8'(prepare_row_left);
-    end
-    for (int column = 0; column < 4; column++) begin
-      logic [7:0] last_lane;
-      last_lane = 8'(prepare_first[column]) + 8'(prepare_remaining[column]);
-      if (last_lane > prepare_cut) begin
-        last_lane = prepare_cut;
+    if (next_load) begin
+      logic [14:0] start;
+      start = 15'd0;
+      for (int column = 0; column < 4; column++) begin
+        logic [14:0] length;
+        length = column_string[column] ? 15'(pending_length[column][0]) : 15'(column_length[column]);
+        next_start[column] <= start;
+        next_end[column] <= start + length;
+        start = start + length;
       end
-      prepare_take[column] = (last_lane > 8'(prepare_first[column])) ? 7'(last_lane - 8'(prepare_first[column])) : 7'd0;
-      prepare_shift[column] = (prepare_first[column] < 7'd64) ? prepare_first[column] : 7'd127;
+      next_total <= start;
+    end
+  end
+
+  // current row and its beat
+  always_ff @(posedge clk) begin
+    if (!rst_n | build_active) begin
+      row_active <= 1'b0;
+    end else if (row_load) begin
+      row_active <= 1'b1;
+    end else if (row_go & row_beat_end) begin
+      row_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_stage == 2'd1) begin
-      row_take <= prepare_take;
-      row_beat_bytes <= 7'(prepare_cut);
-      row_beat_end <= prepare_row_fits & (prepare_cut == 8'(prepare_row_left));
+    if (row_load) begin
+      row_start_at <= next_start;
+      row_end_at <= next_end;
+      row_total <= next_total;
+      row_next_phase <= 15'd64;
+    end else if (row_continue) begin
+      row_next_phase <= row_next_phase + 15'd64;
+    end
+    if (row_load | row_continue) begin
+      row_take <= load_beat.take;
+      row_beat_bytes <= load_beat.bytes;
+      row_beat_end <= load_beat.last;
     end
   end
 
@@ -580,6 +620,8 @@ module rke_gather
   logic [7:0] partial_end;
   logic fixed_go;
   logic row_go;
+  logic row_drains;
+  logic [1:0] row_wait;
   logic empty_go;
   logic go;
   logic [6:0] beat_length;
@@ -650,11 +692,28 @@ module rke_gather
   assign empty_go = running & all_ended & all_empty & (row_layout ? !row_active : (current_phase.phase == 6'd0));
 
   always_comb begin
-    row_go = running & row_layout & row_active & (row_stage == 2'd2);
+    row_drains = row_beat_end & !all_ended;
+    row_go = running & row_layout & row_active;
     for (int column = 0; column < 4; column++) begin
-      if (available[column] < 7'(row_take[column])) begin
+      if (available[column] < row_take[column]) begin
         row_go = 1'b0;
       end
+      if (column_enable[column] & (available[column] != row_take[column])) begin
+        row_drains = 1'b0;
+      end
+    end
+    row_go = row_go & (!row_drains | (row_wait == 2'd3));
+  end
+
+  // A partition may mark its batch end in a word of no bytes that follows the
+  // last bytes, so a row's last beat that empties every window before all
+  // columns have ended waits up to three cycles for that word, and the beat
+  // that completes a batch then carries its end.
+  always_ff @(posedge clk) begin
+    if (!rst_n | row_go | !row_active) begin
+      row_wait <= '0;
+    end else if (row_drains & (row_wait != 2'd3)) begin
+      row_wait <= row_wait + 2'd1;
     end
   end
 
@@ -717,14 +776,14 @@ module rke_gather
       current_keep <= '0;
       row_shift <= '0;
     end else if (row_layout) begin
-      if (row_stage == 2'd1) begin
+      if (row_load | row_continue) begin
         for (int column = 0; column < 4; column++) begin
-          row_shift[column] <= prepare_shift[column];
+          row_shift[column] <= load_beat.shift[column];
           for (int element = 0; element < FIXED_ELEMENTS; element++) begin
-            current_phase_shift[column][element] <= prepare_shift[column];
+            current_phase_shift[column][element] <= load_beat.shift[column];
           end
           for (int element = 0; element < ELEMENTS; element++) begin
-            current_keep[column][element] <= 7'(element) < prepare_take[column];
+            current_keep[column][element] <= 7'(element) < load_beat.take[column];
           end
         end
       end
@@ -737,28 +796,6 @@ module rke_gather
     end else if (fixed_go) begin
       current_phase <= full_ok ? full_candidate : zero_candidate;
       current_phase_shift <= full_ok ? full_shift : zero_shift;
-    end
-  end
-
-  // row progress: stage 1 has the first prepare step done, stage 2 the beat
-  always_ff @(posedge clk) begin
-    if (!rst_n | build_active) begin
-      row_active <= 1'b0;
-      row_stage <= '0;
-      row_phase <= '0;
-    end else if (row_start) begin
-      row_active <= 1'b1;
-      row_stage <= 2'd1;
-      row_phase <= '0;
-    end else if (row_active & (row_stage == 2'd1)) begin
-      row_stage <= 2'd2;
-    end else if (row_go) begin
-      row_stage <= 2'd1;
-      if (row_beat_end) begin
-        row_active <= 1'b0;
-      end else begin
-        row_phase <= row_phase + 15'(row_beat_bytes);
-      end
     end
   end
 
@@ -778,7 +815,7 @@ module rke_gather
         if (!row_layout & (available[column] < current_phase.row_need[column][1])) begin
           short_column = 1'b1;
         end
-        if (row_layout & row_active & (row_stage == 2'd2) & (available[column] < 7'(row_take[column]))) begin
+        if (row_layout & row_active & (available[column] < row_take[column])) begin
           short_column = 1'b1;
         end
       end
