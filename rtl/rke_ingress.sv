@@ -160,7 +160,7 @@ module rke_ingress
   logic [3:0][1:0] width_log2;
   logic take_clear_q;
   logic [3:0][ROW_BITS-1:0] take_rows_now;
-  logic [3:0] take_open_now;
+  logic [3:0] take_open_held;
   logic [3:0] take_done_now;
   logic [3:0] take_end_others;
   logic take_values;
@@ -171,7 +171,8 @@ module rke_ingress
   logic [3:0] take_end;
   logic [6:0] head_count;
   logic [6:0] head_missing;
-  logic [3:0][WORK_BITS-1:0] encoding_drain;
+  logic [3:0][WORK_BITS-1:0] encoding_drain_q;
+  logic [3:0][WORK_BITS-1:0] encoding_next;
   logic [3:0][WORK_BITS-1:0] work_less;
   logic [3:0][WORK_BITS-1:0] work_idle;
   logic [1:0] pick_none;
@@ -275,30 +276,64 @@ module rke_ingress
     end
   end
 
-  // beat slots, the current chunk always sits at the bottom
+  // Beat slots, the current chunk always sits at the bottom. Each slot's
+  // next state is formed for a partition that takes its chunk and for one
+  // that does not, so the partition's ready only picks between them.
   for (genvar c = 0; c < 4; c++) begin : g_slot
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        slot_valid_q[c] <= 1'b0;
-      end else if (slot_load[c]) begin
-        slot_valid_q[c] <= 1'b1;
-      end else if (slot_freeing[c]) begin
-        slot_valid_q[c] <= 1'b0;
+    logic offer;
+    logic load_taken;
+    logic load_held;
+    logic shift_taken;
+    logic valid_taken;
+    logic valid_held;
+    logic [PADDED_BYTES*8-1:0] data_taken;
+    logic [PADDED_BYTES*8-1:0] data_held;
+    logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] bytes_taken;
+    logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] bytes_held;
+    logic [REMAINING_BITS-1:0] remaining_taken;
+    logic [REMAINING_BITS-1:0] remaining_held;
+
+    assign offer = head_valid_q && admit_enable_q && head_enabled && head_dest_q == 2'(c);
+    assign load_taken = offer && (!slot_valid_q[c] || slot_remaining_q[c] == '0);
+    assign load_held = offer && !slot_valid_q[c];
+    assign shift_taken = slot_valid_q[c] && slot_remaining_q[c] != '0;
+
+    always_comb begin
+      valid_taken = load_taken || shift_taken;
+      valid_held = load_held || slot_valid_q[c];
+      data_held = load_held ? head_data_padded : slot_data_q[c];
+      bytes_held = load_held ? head_chunk_bytes : slot_bytes_q[c];
+      remaining_held = load_held ? head_remaining : slot_remaining_q[c];
+      data_taken = slot_data_q[c];
+      bytes_taken = slot_bytes_q[c];
+      remaining_taken = slot_remaining_q[c];
+      if (load_taken) begin
+        data_taken = head_data_padded;
+        bytes_taken = head_chunk_bytes;
+        remaining_taken = head_remaining;
+      end else if (shift_taken) begin
+        data_taken = slot_data_q[c] >> (CHUNK_BYTES * 8);
+        bytes_taken = slot_bytes_q[c] >> CHUNK_COUNT_BITS;
+        remaining_taken = slot_remaining_q[c] - 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        slot_valid_q[c] <= 1'b0;
+      end else begin
+        slot_valid_q[c] <= feed_ready[c] ? valid_taken : valid_held;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      slot_data_q[c] <= feed_ready[c] ? data_taken : data_held;
+      slot_bytes_q[c] <= feed_ready[c] ? bytes_taken : bytes_held;
+      slot_remaining_q[c] <= feed_ready[c] ? remaining_taken : remaining_held;
       if (slot_load[c]) begin
-        slot_data_q[c] <= head_data_padded;
-        slot_bytes_q[c] <= head_chunk_bytes;
-        slot_remaining_q[c] <= head_remaining;
         slot_kind_q[c] <= head_user_q[1:0];
         slot_last_q[c] <= head_last_q;
         slot_batch_end_q[c] <= head_batch_end;
-      end else if (slot_taken[c] && slot_remaining_q[c] != '0) begin
-        slot_data_q[c] <= slot_data_q[c] >> (CHUNK_BYTES * 8);
-        slot_bytes_q[c] <= slot_bytes_q[c] >> CHUNK_COUNT_BITS;
-        slot_remaining_q[c] <= slot_remaining_q[c] - 1'b1;
       end
     end
 
@@ -521,7 +556,7 @@ module rke_ingress
 
   for (genvar c = 0; c < 4; c++) begin : g_take_rows
     assign take_rows_now[c] = take_clear_q ? '0 : take_rows_q[c];
-    assign take_open_now[c] = enabled[c] && (take_clear_q || !take_done_q[c]);
+    assign take_open_held[c] = enabled[c] && !take_done_q[c];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -558,12 +593,14 @@ module rke_ingress
     end
   end
 
+  // The encoder's drain in a cycle, at most LANES bytes, is registered with
+  // the work it drains, so the pacing starts from a register.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      encoding_drain[c] = encoding_q[c] > WORK_BITS'(LANES) ? WORK_BITS'(LANES) : encoding_q[c];
-      work_less[c] = encoding_drain[c];
+      encoding_next[c] = encoding_q[c] - encoding_drain_q[c] + handoff_q[c];
+      work_less[c] = encoding_drain_q[c];
       if (correct_q && correct_column_q == 2'(c)) begin
-        work_less[c] = encoding_drain[c] + correct_work_q;
+        work_less[c] = encoding_drain_q[c] + correct_work_q;
       end
       work_idle[c] = work_q[c] > work_less[c] ? work_q[c] - work_less[c] : '0;
     end
@@ -574,11 +611,13 @@ module rke_ingress
     if (!reset_n) begin
       work_q <= '0;
       encoding_q <= '0;
+      encoding_drain_q <= '0;
       pace_base_q <= '1;
       pace_plus_q <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        encoding_q[c] <= encoding_q[c] - encoding_drain[c] + handoff_q[c];
+        encoding_q[c] <= encoding_next[c];
+        encoding_drain_q[c] <= encoding_next[c] > WORK_BITS'(LANES) ? WORK_BITS'(LANES) : encoding_next[c];
         if (take_column[c]) begin
           work_q[c] <= work_idle[c] + beat_work_q[c];
           pace_base_q[c] <= pace_one_q[c] && work_idle[c] <= threshold_one_q[c];
@@ -596,14 +635,20 @@ module rke_ingress
     end
   end
 
-  // the column after the beat on the input, for each column it may be from
+  // The column after the beat on the input, for each column it may be from.
+  // Each pick is formed for the batch going on and for one just cleared,
+  // where every count is zero and every enabled column is open, and the
+  // clear only selects between them.
   always_comb begin
     logic [3:0][ROW_BITS-1:0] rows_after;
-    pick_none = next_column(take_rows_now, take_open_now);
+    logic [3:0][ROW_BITS-1:0] rows_cleared;
+    pick_none = take_clear_q ? next_column('0, enabled) : next_column(take_rows_q, take_open_held);
     for (int d = 0; d < 4; d++) begin
-      rows_after = take_rows_now;
-      rows_after[d] = take_rows_now[d] + beat_rows_q[d];
-      pick_after[d] = next_column(rows_after, take_open_now);
+      rows_after = take_rows_q;
+      rows_after[d] = take_rows_q[d] + beat_rows_q[d];
+      rows_cleared = '0;
+      rows_cleared[d] = beat_rows_q[d];
+      pick_after[d] = take_clear_q ? next_column(rows_cleared, enabled) : next_column(rows_after, take_open_held);
       pace_after[d] = pick_after[d] == 2'(d) ? pace_plus_q[d] : pace_base_q[pick_after[d]];
     end
   end
