@@ -131,7 +131,7 @@ module rke_gather
       built_config <= column_config;
     end else if (build_active) begin
       build_step <= build_step + 7'd1;
-      if (build_step == 7'(BUILD_STEPS + 2)) begin
+      if (build_step == 7'(BUILD_STEPS + 1)) begin
         build_active <= 1'b0;
         built_valid <= 1'b1;
       end
@@ -320,7 +320,7 @@ module rke_gather
                                            key_length, step_rest, step_rows, step_length, step_length_more, times_length);
 
   always_ff @(posedge clk) begin
-    if (build_active & (build_step == 7'(BUILD_STEPS + 1))) begin
+    if (build_active & (build_step == 7'(BUILD_STEPS))) begin
       for (int column = 0; column < 4; column++) begin
         step_length[column] <= 7'd127;
         step_length_more[column] <= 7'd127;
@@ -334,7 +334,7 @@ module rke_gather
         end
       end
     end
-    if (build_active & (build_step == 7'(BUILD_STEPS + 2))) begin
+    if (build_active & (build_step == 7'(BUILD_STEPS + 1))) begin
       zero_candidate <= full_candidate;
     end
   end

@@ -46,7 +46,9 @@ module rke_gather_window
   logic [LANES-1:0][7:0] rotated;
   logic [WINDOW_BYTES-1:0][7:0] shifted;
   logic [WINDOW_BYTES-1:0][7:0] window_next;
-  logic [WINDOW_BYTES+LANES*(WORDS-1)-1:0] append_mark;
+  logic [LANES-1:0] low_mark;
+  logic [LANES-1:0] high_mark;
+  logic [2:0] append_word;
 
   assign seg_ready = enable & !ended & (fill <= 7'(WINDOW_BYTES - LANES));
   assign append = seg_valid & seg_ready;
@@ -75,25 +77,24 @@ module rke_gather_window
     end
   end
 
-  // The bytes to write are marked from the fill register before the drop,
-  // and the mark moves with the words, which keeps the subtraction off the path
+  // The bytes to write are marked within their two words from the fill
+  // register, and only the word they land in after the drop waits for it
   always_comb begin
-    logic [7:0] append_end;
-    append_end = 8'(fill) + 8'(seg_bytes);
-    for (int index = 0; index < WINDOW_BYTES + LANES * (WORDS - 1); index++) begin
-      append_mark[index] = append & (8'(index) >= 8'(fill)) & (8'(index) < append_end);
+    logic [4:0] append_end;
+    append_end = 5'(fill[3:0]) + 5'(seg_bytes);
+    for (int lane = 0; lane < LANES; lane++) begin
+      low_mark[lane] = append & (5'(lane) >= 5'(fill[3:0])) & (5'(lane) < append_end);
+      high_mark[lane] = append & (5'(lane + LANES) < append_end);
     end
   end
+
+  assign append_word = fill[6:4] - drops;
 
   always_comb begin
     for (int index = 0; index < WINDOW_BYTES; index++) begin
       logic marked;
-      marked = 1'b0;
-      for (int word = 0; word < WORDS; word++) begin
-        if (drops == 3'(word)) begin
-          marked = append_mark[index + LANES * word];
-        end
-      end
+      marked = ((append_word == 3'(index / LANES)) & low_mark[index % LANES])
+             | ((append_word + 3'd1 == 3'(index / LANES)) & high_mark[index % LANES]);
       window_next[index] = marked ? rotated[index % LANES] : shifted[index];
     end
   end
