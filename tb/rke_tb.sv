@@ -116,6 +116,8 @@ module rke_tb;
 
   // run state
   string test_name;
+  bit run_go = 0;
+  bit run_done = 0;
   int errors = 0;
   string first_error = "";
   longint watchdog_cycles = 100000;
@@ -135,9 +137,13 @@ module rke_tb;
     $display("NOTE cycle %0d: %s", cycle, message);
   endfunction
 
+  // +keep_going runs to the end for more evidence; the run still fails
   initial begin
     longint stop_cycle;
     wait (errors > 0);
+    if ($test$plusargs("keep_going")) begin
+      wait (run_done);
+    end
     stop_cycle = cycle + 40;
     wait (cycle >= stop_cycle);
     $display("BENCH FAIL %s: %s", test_name, first_error);
@@ -620,51 +626,78 @@ module rke_tb;
   bit apb_busy = 0;
   int apb_timeout_cycles = 400;
 
+  // The bus is driven by one process; a transfer hands it a request and waits
+  bit apb_go = 0;
+  bit apb_request_write;
+  bit [11:0] apb_request_address;
+  bit [31:0] apb_request_data;
+  bit apb_request_at_once;
+  bit [31:0] apb_result_data;
+  bit apb_result_error;
+  bit apb_result_completed;
+
+  initial begin
+    int waited;
+    forever begin
+      wait (apb_go);
+      apb_result_completed = 0;
+      apb_result_error = 0;
+      apb_result_data = '0;
+      if (!apb_request_at_once) begin
+        @(negedge pclk);
+      end
+      if (presetn) begin
+        psel = 1;
+        penable = 0;
+        pwrite = apb_request_write;
+        paddr = apb_request_address;
+        pwdata = apb_request_data;
+        @(negedge pclk);
+        penable = presetn;
+        waited = 0;
+        while (presetn) begin
+          @(pclk_sample);
+          if (!presetn) begin
+            break;
+          end
+          if (psel && penable && pready) begin
+            apb_result_data = prdata;
+            apb_result_error = pslverr;
+            apb_result_completed = 1;
+            break;
+          end
+          waited++;
+          if (waited > apb_timeout_cycles) begin
+            error($sformatf("APB %s at %h: no pready after %0d pclk cycles", apb_request_write ? "write" : "read",
+                            apb_request_address, waited));
+            break;
+          end
+        end
+        @(negedge pclk);
+        psel = 0;
+        penable = 0;
+      end
+      apb_go = 0;
+    end
+  end
+
   // One transfer. completed is 0 when presetn cut it.
   task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
                               output bit [31:0] read_data, output bit slave_error, output bit completed,
                               input bit at_once = 0);
-    int waited;
     while (apb_busy) begin
       @(pclk_sample);
     end
     apb_busy = 1;
-    completed = 0;
-    slave_error = 0;
-    read_data = '0;
-    if (!at_once) begin
-      @(negedge pclk);
-    end
-    if (presetn) begin
-      psel = 1;
-      penable = 0;
-      pwrite = write;
-      paddr = address;
-      pwdata = write_data;
-      @(negedge pclk);
-      penable = presetn;
-      waited = 0;
-      while (presetn) begin
-        @(pclk_sample);
-        if (!presetn) begin
-          break;
-        end
-        if (psel && penable && pready) begin
-          read_data = prdata;
-          slave_error = pslverr;
-          completed = 1;
-          break;
-        end
-        waited++;
-        if (waited > apb_timeout_cycles) begin
-          error($sformatf("APB %s at %h: no pready after %0d pclk cycles", write ? "write" : "read", address, waited));
-          break;
-        end
-      end
-      @(negedge pclk);
-      psel = 0;
-      penable = 0;
-    end
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = write_data;
+    apb_request_at_once = at_once;
+    apb_go = 1;
+    wait (!apb_go);
+    read_data = apb_result_data;
+    slave_error = apb_result_error;
+    completed = apb_result_completed;
     apb_busy = 0;
   endtask
 
@@ -1549,11 +1582,13 @@ module rke_tb;
     bit [31:0] status;
     int polls;
     longint start;
+    int good_batch;
     core_reset_pulse();
     wait_cycles(RESET_FIRST_BEAT_EDGE);
     expect_status(0, {name, ": after reset"});
     configure(column_config);
-    if (column_config[0].enable || column_config[1].enable || column_config[2].enable || column_config[3].enable) begin
+    good_batch = column_config[0].enable || column_config[1].enable || column_config[2].enable || column_config[3].enable;
+    if (good_batch) begin
       simple_batch(column_config, 20, 10, 0, 8, 0);
       wait_drained(4000, {name, ": good batch"});
     end
@@ -1588,7 +1623,7 @@ module rke_tb;
     if (send_queue.size() == 0 && !current_valid) begin
       error($sformatf("%s: every beat was taken after the error", name));
     end
-    apb_expect(ADDR_BATCHES, 1, 32'hFFFF_FFFF, {name, ": BATCHES"});
+    apb_expect(ADDR_BATCHES, good_batch, 32'hFFFF_FFFF, {name, ": BATCHES"});
     apb_expect(ADDR_STATUS, status, 32'h1FF, {name, ": STATUS held"});
     apb_write(ADDR_STATUS, 32'h1FF);
     apb_expect(ADDR_STATUS, 32'h1 << STATUS_HALTED, 32'h1FF, {name, ": after a write to clear STATUS"});
@@ -2154,6 +2189,113 @@ module rke_tb;
     expect_status(0, "apb_reset");
   endtask
 
+  // Each run in a process of its own, which keeps the simulator's build of each one small
+
+  initial begin
+    wait (run_go);
+    if (test_name inside {"workload", "latency", "strings", "backpressure", "config_change", "rule_break", "floats", "resets", "apb_reset", "errors", "empty_and_pause", "short_keys"}) begin
+    end else begin
+      error($sformatf("unknown run %s", test_name));
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "latency") begin
+      run_latency();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "strings") begin
+      run_strings();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "config_change") begin
+      run_config_change();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "rule_break") begin
+      run_rule_break();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "floats") begin
+      run_floats();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "resets") begin
+      run_resets();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "apb_reset") begin
+      run_apb_reset();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "errors") begin
+      run_errors();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "empty_and_pause") begin
+      run_empty_and_pause();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "short_keys") begin
+      run_short_keys();
+      run_done = 1;
+    end
+  end
+
   // ------------------------------------------------------------------
 
   initial begin
@@ -2168,22 +2310,13 @@ module rke_tb;
       default: watchdog_cycles = 100000;
     endcase
     power_on_reset();
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "strings": run_strings();
-      "backpressure": run_backpressure();
-      "config_change": run_config_change();
-      "rule_break": run_rule_break();
-      "floats": run_floats();
-      "resets": run_resets();
-      "apb_reset": run_apb_reset();
-      "errors": run_errors();
-      "empty_and_pause": run_empty_and_pause();
-      "short_keys": run_short_keys();
-      default: error($sformatf("unknown run %s", test_name));
-    endcase
+    run_go = 1;
+    wait (run_done);
     wait_cycles(20);
+    if (errors > 0) begin
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
+      $finish;
+    end
     if (errors == 0) begin
       $display("NOTE %s: %0d batches, %0d input beats, %0d key beats, %0d offset beats, %0d cycles", test_name,
                batches_done, input_beats_taken, key_beats_taken, offset_beats_taken, cycle);
