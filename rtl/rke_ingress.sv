@@ -125,14 +125,18 @@ module rke_ingress
 
   // next state
   logic apply;
-  commit_state_t commit_state_next;
+  commit_state_t commit_state_laid;
+  commit_state_t commit_state_wait;
   logic batch_open_next;
   logic halted_next;
-  logic commit_hold_next;
+  logic commit_hold_laid;
+  logic commit_hold_wait;
+  logic admit_enable_laid;
+  logic admit_enable_wait;
   logic outstanding_open;
   logic admit_enable_next;
   logic [3:0] slot_empty_next;
-  logic ready_next;
+  logic ready_open;
 
   // pacing by the sender's order
   logic [3:0][ROW_BITS-1:0] take_rows_q;
@@ -422,12 +426,16 @@ module rke_ingress
   // commit at a batch start, once the earlier batches have left the gather
   assign apply = commit_state_q == COMMIT_IDLE && commit_pending && !batch_open_q && !head_admit && outstanding_q == '0;
 
+  // The gather's layout_ready comes late, so the next state is formed for a
+  // layout that is ready and for one that is not, and it only picks one.
   always_comb begin
-    commit_state_next = commit_state_q;
+    commit_state_laid = commit_state_q;
+    commit_state_wait = commit_state_q;
     if (apply) begin
-      commit_state_next = COMMIT_LAYOUT;
-    end else if (commit_state_q == COMMIT_LAYOUT && layout_ready) begin
-      commit_state_next = COMMIT_IDLE;
+      commit_state_laid = COMMIT_LAYOUT;
+      commit_state_wait = COMMIT_LAYOUT;
+    end else if (commit_state_q == COMMIT_LAYOUT) begin
+      commit_state_laid = COMMIT_IDLE;
     end
   end
 
@@ -436,7 +444,7 @@ module rke_ingress
       commit_state_q <= COMMIT_IDLE;
       active_q <= '0;
     end else begin
-      commit_state_q <= commit_state_next;
+      commit_state_q <= layout_ready ? commit_state_laid : commit_state_wait;
       if (apply) begin
         active_q <= pending_config;
       end
@@ -448,9 +456,12 @@ module rke_ingress
 
   // admission for the next cycle
   assign halted_next = halted_q || halted || head_drop;
-  assign commit_hold_next = !batch_open_next && ((commit_pending && !apply) || commit_state_next != COMMIT_IDLE);
+  assign commit_hold_laid = !batch_open_next && ((commit_pending && !apply) || commit_state_laid != COMMIT_IDLE);
+  assign commit_hold_wait = !batch_open_next && ((commit_pending && !apply) || commit_state_wait != COMMIT_IDLE);
   assign outstanding_open = batch_open_next || outstanding_q < OUTSTANDING_BITS'(OUTSTANDING_LIMIT);
-  assign admit_enable_next = !halted_next && !commit_hold_next && staging_room && offsets_room && outstanding_open;
+  assign admit_enable_laid = !halted_next && !commit_hold_laid && staging_room && offsets_room && outstanding_open;
+  assign admit_enable_wait = !halted_next && !commit_hold_wait && staging_room && offsets_room && outstanding_open;
+  assign admit_enable_next = layout_ready ? admit_enable_laid : admit_enable_wait;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -658,19 +669,19 @@ module rke_ingress
   // beat on the input only selects among them.
   for (genvar c = 0; c < 4; c++) begin : g_slot_next
     assign slot_empty_next[c] = slot_accept[c] && !slot_load[c];
-    assign ready_take_values[c] = admit_enable_next && (pace_off_q || pace_after[c]) && (!enabled[c] || slot_empty_next[c]);
-    assign ready_take_other[c] = admit_enable_next && (pace_off_q || pace_base_q[c]) && (!enabled[c] || slot_empty_next[c]);
+    assign ready_take_values[c] = (pace_off_q || pace_after[c]) && (!enabled[c] || slot_empty_next[c]);
+    assign ready_take_other[c] = (pace_off_q || pace_base_q[c]) && (!enabled[c] || slot_empty_next[c]);
   end
 
-  assign ready_idle = admit_enable_next && (pace_off_q || pace_base_q[pick_none]) && (!head_valid_q || head_leave || !head_enabled || slot_empty_next[head_dest_q]);
+  assign ready_idle = (pace_off_q || pace_base_q[pick_none]) && (!head_valid_q || head_leave || !head_enabled || slot_empty_next[head_dest_q]);
 
   always_comb begin
     if (!take) begin
-      ready_next = ready_idle;
+      ready_open = ready_idle;
     end else if (take_values) begin
-      ready_next = ready_take_values[in_tdest];
+      ready_open = ready_take_values[in_tdest];
     end else begin
-      ready_next = ready_take_other[in_tdest];
+      ready_open = ready_take_other[in_tdest];
     end
   end
 
@@ -679,7 +690,7 @@ module rke_ingress
     if (!reset_early_n || !reset_n) begin
       in_ready_q <= 1'b0;
     end else begin
-      in_ready_q <= ready_next;
+      in_ready_q <= ready_open && (layout_ready ? admit_enable_laid : admit_enable_wait);
     end
   end
 
