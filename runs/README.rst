@@ -123,3 +123,14 @@ violations once a level is routed.
      - not routed
      - 13,471
      - top_global_route.rst
+   * - Top with the 64-byte gather windows
+     - fb92747
+     - rke
+     - global route (stopped by the router)
+     - -253.5 (tree)
+     - -876.0 (tree)
+     - +7.4 (tree)
+     - 76,203
+     - not routed
+     - 17,166
+     - top_global_route.rst

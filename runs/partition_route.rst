@@ -153,6 +153,10 @@ Result
 .. image:: rke_column_routed.png
    :alt: Routed partition, SRAM columns on the west and east edges, ports on the south edge
 
+The flow counts the router's violations on the final layout from the router's own check. On a copy
+of the routed partition with a 2 um obstruction laid over its M3 wires, that count read 105, as the
+router's log did.
+
 Sign-off's clock figures on the routed partition: mean register latency 266.6 ps at SS, 199.3 ps at
 TT and 160.5 ps at FF, register skew 20.6 ps, registers on port paths within 13.1 ps of the mean
 (limit 35.7 ps), and at most 36.4 ps of clock-pin slew at TT (limit 60 ps) over 6,167 pins. The

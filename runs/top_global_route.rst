@@ -76,6 +76,40 @@ slots meet the east-west buses. M5 and M7 are used at 10% and 7%.
      -
      - 2,693 edges over the adjusted capacity
 
-The clock tree took 239 s and 2.12 GB, the global route 57 s. The top is not routed in detail, and
+The clock tree took 239 s and 2.12 GB, the global route 57 s.
+
+At commit fb92747
+-----------------
+
+The gather's windows went back to 64 bytes in 2e07a6a. We built the same stages from a clean build
+folder on an export of fb92747 (``make BUILD=... route-column`` and the top's ``5_1_grt.odb``). The
+partition came out as at fc3f39c. The top grew to 102,732 cells after synthesis and 138,282 after
+the tree, and the placement already asked for more than detailed routing can fill on 17% of the die,
+up to 142% at (220, 7) um, under the key pins in the strip's south band. The global route then
+stopped the flow during its repair (GRT-0232, routing congestion too high) with 76,203 gcell edges
+over the adjusted capacity, 15.8% of the die over 100% and the tightest gcells at 145% near
+(218, 56) um in the SRAM row. At the tree setup missed by 253.5 ps (TNS -876 ns), with the worst
+paths in the gather (``current_phase``, ``zero_candidate`` and the window fill from
+``build_active`` and ``available``, 20 to 23 gates and up to 300 ps of buffers) and the ingress
+(``correct_work_q`` from ``head_keep_q``, ``in_ready_q`` at 28 gates). Hold held at +7.4 ps at FF,
+under the 10 ps margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Cells after the tree
+     - WNS / TNS at the tree
+     - Global route
+   * - fc3f39c
+     - 102,887
+     - -94.5 ps / -170.6 ns
+     - -94.4 ps, 2,693 edges over the adjusted capacity
+   * - fb92747
+     - 138,282
+     - -253.5 ps / -876.0 ns
+     - stopped on congestion, 76,203 edges
+
+The clock tree took 253 s and 2.72 GB at fb92747. The top is not routed in detail, and
 has no GDS or sign-off figures yet. Its SLVT share, 25.7% at the normal-effort global route, is
 close to the 25% limit.
