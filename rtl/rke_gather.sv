@@ -52,7 +52,8 @@ module rke_gather
 
   // A column can give a whole beat to a string row, and at most
   // FIXED_ELEMENTS bytes to a fixed-width beat, which then ends at most
-  // MAX_ROWS rows
+  // MAX_ROWS rows. A single fixed-width column has no gaps between its rows,
+  // so its full beat takes 64 bytes and ends up to 32 rows.
   localparam int ELEMENTS = BEAT_BYTES;
   localparam int FIXED_ELEMENTS = 20;
   localparam int MAX_ROWS = 8;
@@ -78,6 +79,7 @@ module rke_gather
   logic [3:0] column_enable;
   logic [3:0] column_string;
   logic row_layout;
+  logic single_column;
   logic any_enabled;
   logic [3:0][3:0] column_length;
   logic [3:0][5:0] column_start;
@@ -92,7 +94,7 @@ module rke_gather
   // a full beat from phase p ends step_rows rows and moves to p + step_rest,
   // or one row more and one key less when that passes the key length
   logic [6:0] step_rest;
-  logic [3:0] step_rows;
+  logic [5:0] step_rows;
   logic [3:0][6:0] step_length;
   logic [3:0][6:0] step_length_more;
 
@@ -158,6 +160,7 @@ module rke_gather
     if (build_active) begin
       row_layout <= |column_string;
       any_enabled <= |column_enable;
+      single_column <= !(|column_string) & ($countones(column_enable) == 1);
     end
   end
 
@@ -178,9 +181,12 @@ module rke_gather
       step_rest <= 7'd64;
       step_rows <= '0;
     end else if (build_active & (build_step <= 7'(BUILD_STEPS))) begin
-      if ((key_length != 6'd0) & (step_rest >= 7'(key_length)) & (step_rows <= 4'(MAX_ROWS))) begin
+      if ((key_length != 6'd0) & (8'(step_rest) >= 8'(key_length) * 8'd4)) begin
+        step_rest <= step_rest - 7'(key_length) * 7'd4;
+        step_rows <= step_rows + 6'd4;
+      end else if ((key_length != 6'd0) & (step_rest >= 7'(key_length))) begin
         step_rest <= step_rest - 7'(key_length);
-        step_rows <= step_rows + 4'd1;
+        step_rows <= step_rows + 6'd1;
       end
       for (int column = 0; column < 4; column++) begin
         logic [7:0] value;
@@ -259,7 +265,8 @@ module rke_gather
     input logic [3:0][5:0] gaps,
     input logic [5:0] key,
     input logic [6:0] rest,
-    input logic [3:0] step,
+    input logic [5:0] step,
+    input logic single,
     input logic [3:0][6:0] step_lengths,
     input logic [3:0][6:0] step_lengths_more,
     input logic [3:0][MAX_ROWS:1][6:0] length_multiples
@@ -267,19 +274,19 @@ module rke_gather
     phase_t result;
     logic [6:0] sum;
     logic wrap;
-    logic [4:0] rows;
+    logic [5:0] rows;
     logic [5:0] after;
     logic [7:0] need;
     sum = 7'(phase) + rest;
     wrap = sum >= 7'(key);
     after = wrap ? 6'(sum - 7'(key)) : 6'(sum);
-    rows = 5'(step) + 5'(wrap);
+    rows = step + 6'(wrap);
     result.phase = phase;
     result.next_phase = after;
-    result.full_rows = 6'(rows);
-    result.full_allowed = (rows != 5'd0) & (rows <= 5'(MAX_ROWS));
+    result.full_rows = rows;
+    result.full_allowed = (rows != 6'd0) & (rows <= (single ? 6'(BEAT_BYTES / 2) : 6'(MAX_ROWS)));
     for (int count = 1; count <= MAX_ROWS; count++) begin
-      result.rows_allowed[count] = (5'(count) <= rows);
+      result.rows_allowed[count] = (6'(count) <= rows);
     end
     for (int column = 0; column < 4; column++) begin
       result.next_sent[column] = sent_at(after, starts[column], lengths[column]);
@@ -288,7 +295,9 @@ module rke_gather
       result.next_gap_offset[column] = 8'(result.next_sent[column]) - 8'(after) + 8'(gaps[column]);
       need = 8'(wrap ? step_lengths_more[column] : step_lengths[column]) + 8'(result.next_sent[column]) - 8'(sent[column]);
       result.full_need[column] = 7'(need);
-      if (need > 8'(FIXED_ELEMENTS)) begin
+      if (single) begin
+        result.full_need[column] = (lengths[column] != 4'd0) ? 7'd64 : 7'd0;
+      end else if (need > 8'(FIXED_ELEMENTS)) begin
         result.full_allowed = 1'b0;
       end
       for (int count = 1; count <= MAX_ROWS; count++) begin
@@ -317,7 +326,8 @@ module rke_gather
   assign candidate_phase = build_active ? 6'd0 : current_phase.next_phase;
   assign candidate_sent = build_active ? '0 : current_phase.next_sent;
   assign full_candidate = phase_parameters(candidate_phase, candidate_sent, column_start, column_length, column_gap,
-                                           key_length, step_rest, step_rows, step_length, step_length_more, times_length);
+                                           key_length, step_rest, step_rows, single_column, step_length, step_length_more,
+                                           times_length);
 
   always_ff @(posedge clk) begin
     if (build_active & (build_step == 7'(BUILD_STEPS))) begin
@@ -325,10 +335,10 @@ module rke_gather
         step_length[column] <= 7'd127;
         step_length_more[column] <= 7'd127;
         for (int count = 1; count <= MAX_ROWS; count++) begin
-          if (step_rows == 4'(count)) begin
+          if (step_rows == 6'(count)) begin
             step_length[column] <= times_length[column][count];
           end
-          if (step_rows + 4'd1 == 4'(count)) begin
+          if (step_rows + 6'd1 == 6'(count)) begin
             step_length_more[column] <= times_length[column][count];
           end
         end
@@ -791,7 +801,8 @@ module rke_gather
       current_phase <= zero_candidate;
       current_phase_shift <= zero_shift;
       for (int column = 0; column < 4; column++) begin
-        current_keep[column] <= {{(ELEMENTS - FIXED_ELEMENTS){1'b0}}, {FIXED_ELEMENTS{column_enable[column]}}};
+        current_keep[column] <= {{(ELEMENTS - FIXED_ELEMENTS){single_column & column_enable[column]}}, {FIXED_ELEMENTS{column_enable[column]}}};
+        row_shift[column] <= '0;
       end
     end else if (fixed_go) begin
       current_phase <= full_ok ? full_candidate : zero_candidate;
