@@ -293,8 +293,9 @@ module rke_key_staging
       written_count <= key_tready ? written_taken : written_held;
       flight_valid <= key_tready ? issue_taken : issue_held;
       buffer_valid <= store;
-      beat_ready <= stored_hold < (INDEX_BITS+1)'(WORDS - 3);
-      staging_room <= stored_hold < (INDEX_BITS+1)'(WORDS - 64);
+      // a store counts as one word more, so it compares against one less
+      beat_ready <= stored_count < (INDEX_BITS+1)'(store ? WORDS - 4 : WORDS - 3);
+      staging_room <= stored_count < (INDEX_BITS+1)'(store ? WORDS - 65 : WORDS - 64);
     end
   end
 
