@@ -213,6 +213,7 @@ module rke_tb;
   int pause_max = 0;
   int gate_open = 0;
   bit sender_stop = 0;
+  bit sender_reset = 1;
   longint input_beats_taken = 0;
   longint first_input_cycle = -1;
   longint last_input_cycle = -1;
@@ -289,7 +290,7 @@ module rke_tb;
 
   // Sender: presents beats at the falling edge
   always @(negedge clk) begin
-    if (!rst_n || sender_stop) begin
+    if (sender_reset || sender_stop) begin
       current_valid = 0;
       pause_left = 0;
     end else if (!current_valid && send_queue.size() > 0 && send_queue[0].gate <= gate_open) begin
@@ -767,13 +768,21 @@ module rke_tb;
   task automatic core_reset_assert();
     @(negedge clk);
     rst_n = 0;
+    sender_reset = 1;
     monitor_ignore = 1;
     flush_expectations();
   endtask
 
-  task automatic core_reset_release();
+  // The sender is let go ahead of the falling edge that raises rst_n, so a waiting beat is offered from the first cycle
+  task automatic rst_n_rise();
+    @(clk_sample);
+    sender_reset = 0;
     @(negedge clk);
     rst_n = 1;
+  endtask
+
+  task automatic core_reset_release();
+    rst_n_rise();
     monitor_ignore = 0;
   endtask
 
@@ -1084,6 +1093,8 @@ module rke_tb;
     rate = real'(key_bytes) / real'(batch.last_key_cycle - batch.first_key_cycle + 1);
     $display("NOTE 256-byte strings in four columns: %0d key bytes in %0d cycles, %0.1f bytes a cycle", key_bytes,
              batch.last_key_cycle - batch.first_key_cycle + 1, rate);
+    $display("NOTE 256-byte strings in four columns: %0d input beats, rows complete at the input from cycle %0d to %0d",
+             batch.beats.size(), batch.input_cycle[0], batch.input_cycle[batch.rows - 1]);
     if (rate < 56.0) begin
       error($sformatf("256-byte strings in four columns: %0.1f key bytes a cycle, at least 56 expected", rate));
     end
@@ -1596,15 +1607,19 @@ module rke_tb;
     foreach (bad[i]) begin
       send_raw(bad[i]);
     end
-    for (int i = 0; i < 8; i++) begin
-      send_raw(raw_beat(0, KIND_VALUES, 64));
-    end
     status = 0;
     polls = 0;
     while (!status[STATUS_HALTED] && polls < 20) begin
       apb_read(ADDR_STATUS, status);
       polls++;
     end
+
+    // beats offered after HALTED must wait for ever
+    for (int i = 0; i < 8; i++) begin
+      send_raw(raw_beat(0, KIND_VALUES, 64));
+    end
+    wait_cycles(8);
+    apb_read(ADDR_STATUS, status);
     if ((status & ~ignore_mask & 32'h1FF) != ((32'h1 << status_bit) | (32'h1 << STATUS_HALTED))) begin
       error($sformatf("%s: STATUS %h, expected bit %0d and HALTED", name, status, status_bit));
     end
@@ -1715,7 +1730,7 @@ module rke_tb;
     // offsets that decrease within a slice
     one_column(column_config, 1, make_config(TYPE_STRING));
     offsets = '{100, 110, 105, 120};
-    bad = '{offsets_beat(1, offsets), raw_beat(1, KIND_BYTES, 20, 1, 1)};
+    bad = '{offsets_beat(1, offsets)};
     error_case("decreasing offsets", column_config, bad, STATUS_OFFSETS);
 
     // enabled columns with different row counts
@@ -1919,11 +1934,12 @@ module rke_tb;
   // Core reset with the stream checks at the specification's edge counts
   task automatic core_reset_checked(int length, string what, bit queue_beat = 0);
     int ready_at;
+    int valid_at;
     core_reset_assert();
     if (queue_beat) begin
       send_raw(raw_beat(0, KIND_VALUES, 64, 1, 1));
     end
-    for (int k = 1; k <= length; k++) begin
+    for (int k = 1; k < length; k++) begin
       @(clk_sample);
       if (k > RESET_READY_LOW_EDGE && in_tready) begin
         error($sformatf("%s: in_tready high after edge %0d of rst_n low", what, k - 1));
@@ -1935,11 +1951,14 @@ module rke_tb;
         break;
       end
     end
-    @(negedge clk);
-    rst_n = 1;
+    rst_n_rise();
     ready_at = -1;
+    valid_at = -1;
     for (int k = 1; k <= RESET_FIRST_BEAT_EDGE + 30; k++) begin
       @(clk_sample);
+      if (in_tvalid && valid_at < 0) begin
+        valid_at = k;
+      end
       if (!queue_beat && (key_tvalid || off_tvalid)) begin
         error($sformatf("%s: output valid at edge %0d after rst_n rose, with nothing sent", what, k));
         break;
@@ -1956,8 +1975,8 @@ module rke_tb;
       error($sformatf("%s: in_tready still low %0d edges after rst_n rose", what, RESET_FIRST_BEAT_EDGE + 30));
     end
     if (queue_beat && ready_at != RESET_FIRST_BEAT_EDGE) begin
-      error($sformatf("%s: beat offered from the first cycle after rst_n taken at edge %0d, expected %0d", what,
-                      ready_at, RESET_FIRST_BEAT_EDGE));
+      error($sformatf("%s: beat offered from edge %0d after rst_n rose taken at edge %0d, expected %0d", what,
+                      valid_at, ready_at, RESET_FIRST_BEAT_EDGE));
     end
     monitor_ignore = queue_beat;
   endtask
@@ -2107,8 +2126,7 @@ module rke_tb;
       core_reset_assert();
       wait_cycles(CORE_RESET_CYCLES - 1);
       #($urandom_range(9999) * 1ps);
-      @(negedge clk);
-      rst_n = 1;
+      rst_n_rise();
       monitor_ignore = 0;
       apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "first access after rst_n");
       apb_write(ADDR_COLUMN + 12'h8, 32'hFFFF_FF53);
