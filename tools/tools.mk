@@ -16,3 +16,12 @@ run_layout = REPORT_HOOK=tools/hooks/report.tcl laypnr -no_splash -no_init -thre
 # scripts that hold tool commands, inputs of every stage they run
 SYNTH_SCRIPTS = tools/tools.mk tools/synth.tcl
 LAYOUT_SCRIPTS = tools/tools.mk tools/hooks/report.tcl
+
+# eqcheck proves the routed partition's netlist equal to its RTL. Its test changes one gate of the
+# netlist and passes only when the proof then fails.
+.PHONY: equiv-column test-equiv-column
+equiv-column: $(BUILD)/$(COLUMN)/6_final.odb
+	bash tools/equiv.sh $(COLUMN) $(BUILD)/$(COLUMN)/6_final.v $(BUILD)/$(COLUMN)/equiv $(RTL_rke_column)
+
+test-equiv-column: $(BUILD)/$(COLUMN)/6_final.odb
+	bash tools/equiv.sh --mutate $(COLUMN) $(BUILD)/$(COLUMN)/6_final.v $(BUILD)/$(COLUMN)/equiv_mutant $(RTL_rke_column)
