@@ -448,6 +448,9 @@ module rke_gather
   logic [3:0][ELEMENTS-1:0] current_keep;
   logic [3:0][6:0] row_shift;
 
+  logic row_go;
+  logic row_drains;
+  logic [1:0] row_wait;
   logic row_start;
   logic row_chain;
   logic row_continue;
@@ -629,9 +632,6 @@ module rke_gather
   logic [5:0] partial_rows;
   logic [7:0] partial_end;
   logic fixed_go;
-  logic row_go;
-  logic row_drains;
-  logic [1:0] row_wait;
   logic empty_go;
   logic go;
   logic [6:0] beat_length;
