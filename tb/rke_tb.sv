@@ -32,7 +32,7 @@ module rke_tb;
   // edges counted from the first that samples the reset at its new level
   localparam int RESET_READY_LOW_EDGE = 3;
   localparam int RESET_VALID_LOW_EDGE = 4;
-  localparam int RESET_FIRST_BEAT_EDGE = 5;
+  localparam int RESET_FIRST_BEAT_EDGE = 6;
   localparam int APB_RESET_FROM_EDGE = 3;
 
   // clocks and resets
