@@ -313,19 +313,16 @@ module rke_gather
   phase_t current_phase;
   phase_t full_candidate;
   phase_t zero_candidate;
-  logic [5:0] candidate_phase;
-  logic [3:0][3:0] candidate_sent;
   logic [3:0][FIXED_ELEMENTS-1:0][6:0] shift;
   logic [3:0][FIXED_ELEMENTS-1:0][6:0] full_shift;
   logic [3:0][FIXED_ELEMENTS-1:0][6:0] zero_shift;
   logic [3:0][FIXED_ELEMENTS-1:0][6:0] current_phase_shift;
   logic [3:0][6:0] common_shift;
 
-  // The phase after a full beat is computed every cycle. At the end of a table
-  // build the same logic computes phase zero, which is then held.
-  assign candidate_phase = build_active ? 6'd0 : current_phase.next_phase;
-  assign candidate_sent = build_active ? '0 : current_phase.next_sent;
-  assign full_candidate = phase_parameters(candidate_phase, candidate_sent, column_start, column_length, column_gap,
+  // The phase after a full beat is computed every cycle. During a table build
+  // the phase record is cleared, so at its end the same logic computes phase
+  // zero, which is then held.
+  assign full_candidate = phase_parameters(current_phase.next_phase, current_phase.next_sent, column_start, column_length, column_gap,
                                            key_length, step_rest, step_rows, single_column, step_length, step_length_more,
                                            times_length);
 
@@ -797,7 +794,9 @@ module rke_gather
           end
         end
       end
-    end else if (build_active | !tables_ready) begin
+    end else if (build_active) begin
+      current_phase <= '0;
+    end else if (!tables_ready) begin
       current_phase <= zero_candidate;
       current_phase_shift <= zero_shift;
       for (int column = 0; column < 4; column++) begin
