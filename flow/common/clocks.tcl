@@ -77,7 +77,8 @@ proc nearest_pin {net x y} {
 # Hangs each SRAM clock pin on the register tree. A clock pin loads as much as fifty registers, so
 # each SRAM gets a leaf buffer of its own, fed from the nearest net that feeds leaves at about the
 # registers' depth. The buffer stands at that net's nearest pin, so that the feed keeps its load
-# and the buffer drives the way to the SRAM.
+# and the buffer drives the way to the SRAM. Where that pin is more than twice the reach away, the
+# buffer stands halfway, since 50 um of wire behind it slowed the SRAM's edge to 60 ps at typical.
 proc attach_sram_clocks {port pins buffer} {
   estimate_parasitics -placement
   set arrivals {}
@@ -123,6 +124,10 @@ proc attach_sram_clocks {port pins buffer} {
       }
     }
     lassign $best_place best_distance x y
+    if {$best_distance > 2 * $::sram_clock_reach * $::dbu} {
+      set x [expr {($x + $pin_x) / 2}]
+      set y [expr {($y + $pin_y) / 2}]
+    }
     $iterm connect $best
     insert_buffer -buffer_cell $buffer -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] \
       -location [list [to_microns $x] [to_microns $y]] -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
