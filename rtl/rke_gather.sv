@@ -377,6 +377,8 @@ module rke_gather
   logic [3:0] window_enable;
   logic batch_clear;
   logic [3:0][6:0] consume;
+  logic [3:0][6:0] window_used;
+  logic [3:0][3:0] window_first;
   logic [3:0][6:0] available;
   logic [3:0] ended;
   logic [3:0] column_truncated;
@@ -399,6 +401,8 @@ module rke_gather
       .seg_last(seg_last[column]),
       .seg_flag(seg_flag[column]),
       .consume(consume[column]),
+      .used(window_used[column]),
+      .first(window_first[column]),
       .available(available[column]),
       .ended(ended[column]),
       .truncated(column_truncated[column]),
@@ -726,21 +730,34 @@ module rke_gather
 
   assign go = fixed_go | row_go | empty_go;
 
-  // bytes taken from each window
+  // Bytes taken from each window, and the window's new start with them. The
+  // starts of every choice are summed from registers, so the beat decision
+  // only selects one.
   always_comb begin
     for (int column = 0; column < 4; column++) begin
+      logic taken;
       consume[column] = 7'd0;
-      if (fixed_go) begin
-        if (full_ok) begin
-          consume[column] = current_phase.full_need[column];
+      window_used[column] = 7'd0;
+      taken = 1'b0;
+      if (fixed_go & full_ok) begin
+        consume[column] = current_phase.full_need[column];
+        window_used[column] = 7'(window_first[column]) + current_phase.full_need[column];
+        taken = 1'b1;
+      end
+      for (int count = 1; count <= MAX_ROWS; count++) begin
+        if (fixed_go & rows_pick[count]) begin
+          consume[column] = consume[column] | current_phase.row_need[column][count];
+          window_used[column] = window_used[column] | (7'(window_first[column]) + current_phase.row_need[column][count]);
+          taken = 1'b1;
         end
-        for (int count = 1; count <= MAX_ROWS; count++) begin
-          if (rows_pick[count]) begin
-            consume[column] = consume[column] | current_phase.row_need[column][count];
-          end
-        end
-      end else if (row_go) begin
-        consume[column] = row_take[column];
+      end
+      if (row_go) begin
+        consume[column] = consume[column] | row_take[column];
+        window_used[column] = window_used[column] | (7'(window_first[column]) + row_take[column]);
+        taken = 1'b1;
+      end
+      if (!taken) begin
+        window_used[column] = 7'(window_first[column]);
       end
       window_enable[column] = column_enable[column] & tables_ready & !halted;
     end

@@ -18,8 +18,10 @@ module rke_gather_window
   input  logic seg_last,
   input  logic seg_flag,
 
-  // bytes taken by the beat that leaves this cycle
+  // bytes taken by the beat that leaves this cycle, and first plus them
   input  logic [6:0] consume,
+  input  logic [6:0] used,
+  output logic [3:0] first,
 
   output logic [6:0] available,
   output logic ended,
@@ -38,10 +40,8 @@ module rke_gather_window
   // the unsent bytes from its first word on.
   logic [WINDOW_BYTES-1:0][7:0] window;
   logic [6:0] fill;
-  logic [3:0] first;
 
   logic append;
-  logic [6:0] used;
   logic [2:0] drops;
   logic [LANES-1:0][7:0] rotated;
   logic [WINDOW_BYTES-1:0][7:0] shifted;
@@ -53,7 +53,6 @@ module rke_gather_window
   assign seg_ready = enable & !ended & (fill <= 7'(WINDOW_BYTES - LANES));
   assign append = seg_valid & seg_ready;
 
-  assign used = 7'(first) + consume;
   assign drops = used[6:4];
 
   // drop used words
