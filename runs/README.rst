@@ -112,6 +112,17 @@ violations once a level is routed.
      - 0
      - 5,187
      - partition_route.rst
+   * - Partition, SRAM leaf buffers halfway to far feeds
+     - 2a1febf
+     - rke_column
+     - detailed route
+     - +11.7
+     - 0
+     - +13.2
+     - 2
+     - 0
+     - 5,191
+     - partition_route.rst
    * - Top on the routed partition
      - fc3f39c
      - rke

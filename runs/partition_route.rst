@@ -166,6 +166,49 @@ electrical, parasitics, slack and clocks pass.
 The flow from synthesis to the views took 2 minutes with at most 1.09 GB (the clock tree 55 s,
 global route 11 s, detailed route 11 s, the GDS merge 15 s, the three views 16 s).
 
+At commit 2a1febf
+-----------------
+
+The partition's RTL changed in 3603e31 (output readies from states formed ahead, feed ready from a
+register). Routed at c6fc833 it met setup by 11.7 ps, but the offset staging SRAM, whose feed was
+50.3 um away, had a 60.3 ps clock edge at the typical corner, over the 60 ps limit. Its leaf buffer
+had stood at the feed and driven the whole way. Where the feed is more than 20 um away the buffer
+now stands halfway, and the largest slew on the tree fell to 38.8 ps at typical, with timing as
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (2a1febf)
+     - Routed
+     - Sign-off
+   * - Setup WNS, SS / TT / FF
+     - +11.7 ps / - / +138.6 ps
+     - +17.9 / +111.0 / +152.0 ps
+   * - Hold WNS, SS / TT / FF
+     - +34.5 ps / - / +13.2 ps
+     - +34.2 / +21.9 / +14.0 ps
+   * - Clock latency (mean, SS / TT / FF)
+     -
+     - 258.0 / 194.1 / 157.4 ps
+   * - Register skew, port registers from the mean
+     -
+     - 15.7 ps, 7.6 ps (limit 35.7 ps)
+   * - Clock slew at TT
+     - 38.8 ps on any pin of the tree
+     - 34.1 ps over 6,169 clock pins
+   * - Cells, cell area
+     - 38,785, 5,191 um2
+     - 38,785, 5,191 um2
+   * - Router violations
+     - 0
+     - 0
+
+Sign-off's placement, routing, parasitics, slack and clocks groups pass. Electrical passes too but
+for a pending row on the port buffers that nothing fails under any more. The netlist is proved
+equal to the RTL by ``make equiv-column`` (9 s), whose test sees the proof fail on a netlist with one
+gate changed. The stages from the clock tree to the views took 98 s with at most 1.17 GB.
+
 GDS
 ---
 
