@@ -145,3 +145,14 @@ violations once a level is routed.
      - not routed
      - 17,166
      - top_global_route.rst
+   * - Top at 2a1febf
+     - 2a1febf
+     - rke
+     - global route (stopped)
+     - -932.5
+     - -3,012.4
+     - -2.5
+     - 67,813
+     - not routed
+     - 18,862
+     - top_global_route.rst

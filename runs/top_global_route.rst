@@ -109,7 +109,16 @@ under the 10 ps margin.
      - 138,282
      - -253.5 ps / -876.0 ns
      - stopped on congestion, 76,203 edges
+   * - 2a1febf
+     - 131,229
+     - -219.8 ps / -600.2 ns
+     - -932.5 ps, 67,813 edges, 161,221 cells
 
-The clock tree took 253 s and 2.72 GB at fb92747. The top is not routed in detail, and
+The clock tree took 253 s and 2.72 GB at fb92747. At 2a1febf (99,533 cells after synthesis) the
+global route ran to its end in 230 s and 3.44 GB, but on its congested routes the repair grew the
+top to 161,221 cells, and the worst paths in the gather (``current_phase_shift``, ``beat_data``,
+``row_take``) and into the east partition's ``feed_data`` carry 0.8 to 1.1 ns of buffers over 30 to
+380 um. Hold then misses by 2.5 ps at FF. This is no layout to route in detail. The top needs the
+strip's congestion and the gather's logic depth taken down in the RTL or the floorplan first. The top is not routed in detail, and
 has no GDS or sign-off figures yet. Its SLVT share, 25.7% at the normal-effort global route, is
 close to the 25% limit.
