@@ -156,3 +156,25 @@ violations once a level is routed.
      - not routed
      - 18,862
      - top_global_route.rst
+   * - Integration, both levels placed
+     - aededc3
+     - rke_column
+     - placement
+     - -28.2
+     - -0.1
+     - +22.3
+     - 29
+     - not routed
+     - 4,945
+     - integration_placement.rst
+   * - Integration, both levels placed
+     - aededc3
+     - rke
+     - placement
+     - -969.8
+     - -1,806.9
+     - +22.5
+     - 136,154
+     - not routed
+     - 16,027
+     - integration_placement.rst
