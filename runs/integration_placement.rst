@@ -72,3 +72,19 @@ What was not run
 
 Clock tree, routing and sign-off of the top. The partition was routed as part of this run (its
 views), but its routed figures are in ``partition_route.rst``.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` on the same layouts:
+
+::
+
+    PASS floorplan/rke_column/utilization: 65.4% (4945 um2 of cells in 7567 um2 of core less 6 macros with 2.00 um halos), target 63.0 +- 3.0
+    PASS floorplan/rke_column/keepouts: 6 macros, each with 2.00 um kept free
+    PASS floorplan/rke_column/orientation: 6 macros with their pins facing 5.00 um of free core
+    PASS floorplan/rke/pins: 1477 ports on their edges and layers, in the order of constraints/rke.pins
+    PASS floorplan/rke/channels: channels of 10.37, 10.37, 10.37 um, at most 12.0 um
+    OPEN floorplan/rke/chains: chain 32 stops after 0 flops; ... [pending: the flow does not insert scan yet]
+
+Scan chains are not inserted yet, so the chain items stay open at both levels.
