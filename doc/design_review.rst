@@ -116,10 +116,11 @@ runs are made.
        broadcast and the gather wires.
      - The strip has three bands: port registers south, one row of mirrored
        SRAM pairs, slots and gather north. Crossings over the row use M5 and
-       M7. The fallback is a 110 um strip (block about 460 x 307 um) before
-       the outline is frozen.
-     - first top placement: congestion map, layout picture and overflow
-       figures in its run record
+       M7. The fallback is a 110 um strip before the outline is frozen. It
+       was taken, and the block is 429.408 x 285.120 um.
+     - first top placements: congestion maps and overflow figures in the run
+       records First placement of both levels, and Outline at 63% and the
+       strip at 110 um
    * - DR-10
      - low
      - Utilization read with the macros counted, as sign-off reports it, is
@@ -177,7 +178,7 @@ runs are made.
      - Ties go to the column that has sent the fewest bytes of its unfinished
        row, then to the lower column, so equal string columns take turns beat
        by beat.
-     - strings
+     - strings (listed as a miss at 17.6 key bytes a cycle)
    * - SR-3
      - medium
      - After a stall on the offset stream, keys of 16 to 31 bytes stay below

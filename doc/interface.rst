@@ -272,7 +272,7 @@ Bit    Field       Access  Reset  Meaning
 A commit takes effect once no beat of an earlier batch is left in the block
 (the gather has sent the previous batch's last key beat) and no batch is open
 at the ingress. The pending values are then copied to ``ACTIVE``, ``COMMIT``
-clears in the same cycle, and the gather rebuilds its layout tables (31
+clears in the same cycle, and the gather rebuilds its layout tables (32
 cycles) before the ingress takes the next batch's first beat. A commit
 therefore clears without waiting for the next batch's first beat. Batches with
 no commit pending run back to back. A commit with unchanged values still
@@ -512,12 +512,11 @@ from a register. Widths are for ``LANES`` = 16.
    * - ``seg_bytes``
      - out
      - 5
-     - valid bytes in the word, 0 to 16 (0 only for the last word of a batch
-       with no rows)
+     - valid bytes in the word, 0 to 16 (0 only on a word with ``seg_last``)
    * - ``seg_last``
      - out
      - 1
-     - the word holds the batch's last byte of this column
+     - the word ends the column's part of the batch
    * - ``seg_flag``
      - out
      - 1
@@ -555,7 +554,10 @@ Segments and lengths
 ``seg_*`` carries the column's encoded segments as one byte stream, up to
 ``LANES`` bytes a word. A word may be partly full at any time, but no complete
 segment byte is held back when the word could leave. Every batch ends with a
-word that has ``seg_last``, which is a zero-byte word for a batch with no rows.
+word that has ``seg_last``. A fixed-width column sets it on the word with its
+last byte. A string column may send its last bytes first and set it on the next
+word, which then holds no bytes. A batch with no rows gives one word with
+``seg_last`` and no bytes.
 A fixed-width column sends ``LANES`` bytes a cycle when the gather takes them,
 and a string column at most ``LANES`` bytes and one row a cycle.
 

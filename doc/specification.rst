@@ -407,8 +407,10 @@ The key stream carries the keys of a batch as one byte stream. A key beat is
 full (64 bytes) or partly full with ``key_tkeep`` contiguous from lane 0. A
 beat that is not full ends at the end of a key. It leaves partly full whenever
 a full beat cannot leave, so a paused sender never holds a finished key back.
-With a string column enabled, each key starts a new beat. No beat holds bytes
-of two batches. The beat that holds a batch's last key byte carries
+Fixed-width keys in which one column's share of a full beat is over 20 bytes
+also leave in partly full beats when a full beat could leave (see the gather
+below). With a string column enabled, each key starts a new beat. No beat holds
+bytes of two batches. The beat that holds a batch's last key byte carries
 ``key_tlast``, with ``key_tuser[0]`` set when the batch had a cut string or an
 offset overflow. An empty batch gives one key beat with ``key_tkeep`` = 0 and
 ``key_tlast``.
@@ -462,7 +464,9 @@ A string column gives at most ``LANES`` segment bytes and one row a cycle,
 because its offset staging and length FIFO take one access a cycle. With a
 string column enabled the gather moves one row a cycle at most and starts each
 key in a new beat, so keys shorter than 64 bytes leave at their own length per
-cycle.
+cycle. Long string keys fall well short of the 4 x ``LANES`` bytes a cycle
+that the plan asks for (see the bench's figures below), and this is a listed
+miss.
 
 The plan batch is 768 rows of four nullable INT64 columns. Each key is 36
 bytes, the batch is 27,648 bytes or 432 full beats, and the limit is 450
@@ -474,10 +478,23 @@ input is two slices per column (512 and 256 rows), 98 beats per column and 392
 in all, so the input bus is busy 91% of the 432 cycles. At each slice start the
 four columns' validity beats come one after another, and the partitions wait
 for their next values beat while the bus carries them. These two slice starts
-are where most of the 18 cycles go. Early simulations of the partitions, with
-an always-ready sink in place of the gather, give 444 cycles from the first
-segment word to the last, against 432 ideal, so the gather and key path may
-lose at most six more.
+are where most of the 18 cycles go. The bench measures 444 cycles from the
+first key beat to the last.
+
+The bench's figures, without back-pressure, are these:
+
+==================================  ===============  ==================
+Case                                Measured         Target
+==================================  ===============  ==================
+four INT8 columns, 1,024 rows       63.0 bytes a     64 bytes a cycle
+                                    cycle
+four INT16 columns, 1,024 rows      62.7 bytes a     64 bytes a cycle
+                                    cycle
+offsets of short keys               3.99 a cycle     4 a cycle
+plan batch (workload)               444 cycles       at most 450
+four columns of 256-byte strings    17.6 bytes a     64 bytes a cycle
+                                    cycle            (missed)
+==================================  ===============  ==================
 
 Latency
 -------
@@ -528,14 +545,9 @@ taken does not count.
 
 The stage counts are the budget, and with every worst case at once INT8 uses
 all 20 edges. The requirement is the sink edge of the last row, so a partition
-may spend its edges differently as long as the total holds. Early simulations
-of the partitions, with an always-ready sink in place of the gather, put the
-partition output word holding a beat's last byte at edges 10, 8, 11 and 8 for
-INT8, INT16, INT32 and INT64 alone, and at 11, 9, 8 and 10 in a mixed key.
-INT32 alone is then one edge over its stage budget, and with the top's six
-edges at most and the admission cycle it reaches 18. INT8 reaches 17, which
-leaves three edges of margin. The gather's own simulations of the plan
-workload gave at most five edges from a row's window write to the sink.
+may spend its edges differently as long as the total holds. The bench
+measures at most 18 edges over all its fixed-width rows (four INT8 columns)
+and at most 12 in the plan workload.
 
 A row whose columns arrive in different beats is counted from its last beat,
 and its earlier segments are already in the gather's windows, so the table's
@@ -597,13 +609,19 @@ An SRAM FIFO's flop head takes the data directly while the SRAM part is empty,
 so data only go through the SRAM under back-pressure or column skew. SRAM words
 are full ``LANES``-byte words. A partly full word only passes through the head.
 
+The segment stream marks the column's batch end with ``seg_last``. A
+fixed-width column sets it on the word that holds its last byte. A string
+column's end follows its last row through the escape stage and the compactor
+at least one cycle behind the last bytes. When those bytes have already left
+as a partly full word, the mark comes in the next word, which holds no bytes.
+
 Top ``rke``
 -----------
 
-The estimates are the plan's. Trial synthesis at the slow corner, with the
-units' own constraints, has given 46,027 cells for ``rke_gather`` (its four
-windows and expand networks included), 11,216 for ``rke_key_staging`` and
-3,612 for ``rke_offsets``, so the gather is three times its estimate.
+The estimates are the plan's. Trial synthesis of ``rke_gather`` alone gives
+64,123 cells (its four windows and expand networks included), four times its
+estimate. The whole top synthesizes
+to 100,515 cells (see Sizes under Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -637,26 +655,52 @@ Gather
 
 The gather works in one of two layouts, chosen by the active configuration.
 
+Each column has a byte window of 96 bytes (64 + 2 x ``LANES``) on its
+segment stream. It holds a beat's bytes at any offset in its first word and one
+more word, so a column can give a whole beat, and the words that a beat has
+used drop from the window as the beat leaves.
+
 With only fixed-width columns enabled (the fixed layout) each key is K bytes
-and column c owns the key bytes S_c to S_c + L_c - 1. The gather keeps a window
-of at least 64 + ``LANES`` bytes on each column's segment stream and the phase
-of the next output byte within a key. For each output lane it knows the owning
-column and whether the lane ends a row. These patterns are built once per
-configuration by a lane-serial generator (31 cycles) and shifted by the
-phase each beat. Lane j takes the byte of its column's window whose rank equals
-the count of that column's lanes below j, which is the inverse of the
-compactor. A beat leaves full when all 64 lanes' bytes are present. Otherwise it
-leaves with the lanes up to the last row end whose bytes are all present, and
-the phase returns to 0, or it does not leave. Up to 64 / K rows end in one
-beat. The window fill, availability check and consumption form a one-cycle
-loop, so everything that depends on the phase is computed one cycle ahead for
-the two possible next phases (after a full beat, and 0).
+and column c owns the key bytes S_c to S_c + L_c - 1. The gather keeps the
+phase of the next output byte within a key. For each output lane it knows the
+owning column and whether the lane ends a row. These patterns are built once
+per configuration by a serial table generator and shifted by the phase each
+beat. The build takes 32 cycles from a configuration change to a ready layout.
+Lane j takes the byte of its column's window whose rank equals the count of
+that column's lanes below j, which is the inverse of the compactor. The window
+fill, availability check and consumption form a one-cycle loop, so everything
+that depends on the phase is computed one cycle ahead for the two possible
+next phases (after a full beat, and 0).
+
+With two or more columns a beat takes at most 20 bytes from a column and ends
+at most 8 rows. A beat leaves full when all 64 lanes' bytes are present and
+within these limits. Otherwise it leaves with the most whole rows whose bytes
+are all present, and the phase returns to 0, or it does not leave. A single
+fixed-width column has no gaps between its rows, so it sends full 64-byte
+beats of up to 32 rows.
+
+The limits are a known deviation from the architecture plan, section Units and
+pipeline, which lets a beat leave partly full only when no further key byte is
+ready. Where one column's share of a full beat is over 20 bytes, no full beat
+can leave, and the keys go out in partly full beats of whole rows even when a
+full beat's bytes are present. INT64 with INT8 (a share of about 52 bytes) and
+two INT64 columns (32 bytes) are such keys. Each of those beats can still take
+as many rows as the widest column's partition gives in a cycle (two INT64 rows
+are 18 bytes against 16 a cycle), so we expect the limits to cost beats rather
+than rate. The bench does not measure the rate of these keys.
 
 With a string column enabled (the row layout) the gather moves one row at a
-time. String lengths come from the partitions' length streams, fixed-width
-lengths from the configuration, and a row's bytes go out only once all string
-lengths of the row are known. A beat ends at the row's end or after 64 bytes,
-so each key starts a new beat.
+time. String lengths come from the partitions' length streams, and each string
+column queues two of them. Fixed-width lengths come from the configuration. A
+row's bytes go out only once all string lengths of the row are known. A beat
+takes up to 64 bytes of the row from its columns and ends at the row's end or
+after 64 bytes, so each key starts a new beat. The next row is placed while the
+current one is sent, so a beat can leave every cycle, and a row of one beat
+every cycle. A string column's partition may mark its batch end in a word of
+no bytes after its last bytes (see Partition ``rke_column``). A row's last beat
+that would empty every window before all columns have ended therefore waits up
+to 3 cycles for that word, so that the beat that completes the batch carries
+its end.
 
 Fixed-layout offsets are generated at the output from the stride K and a row
 count, with no stored offsets. Row-layout offsets go through the offset FIFO.
@@ -1180,51 +1224,63 @@ effect once more than the APB side saw is harmless.
 Floorplan
 =========
 
-The outline below is the first plan's. It is corrected from the first
-synthesis and fixed at RTL freeze. The flow computes the partition's width from
-the synthesized cell area and snaps the sizes to the placement and track grids,
-so its figures differ from these by a fraction of a micron.
+The outline below is the one the flow builds now. It is not frozen yet, and it
+is fixed at RTL freeze. Until then the partition's width follows its
+synthesized cell area, and the flow snaps every size to the placement, track
+and row grids (0.432 um across, 2.16 um up).
 
 Sizes
 -----
 
-A partition is estimated at 65,000 cells. At an average of about 0.13 um2 per
-cell in ASAP7's 7.5-track library (flops 0.29 to 0.36 um2, two-input gates
-0.06 to 0.09 um2), that is about 8,500 um2 of standard cells. At the 63%
-starting utilization they need 13,490 um2 of core. The utilization is measured
-as logic standard-cell area over the core less the SRAM footprints and their
-halos, which is what the project's floorplan check reads.
+A partition synthesizes to about 33,000 to 35,000 cells, well under the 65,000
+of the plan's estimate, and about 36,000 after placement and 38,785 routed.
+``LANES`` is already 16, the top of its range, so the sizing rule keeps it
+there. The cells take about 4,700 um2 (about 0.14 um2 a cell in ASAP7's
+7.5-track library). At the 63% starting utilization they need about 7,460 um2
+of core. The utilization is measured as logic standard-cell area over the core
+less the SRAM footprints and their halos, which is what the project's
+floorplan check reads.
 
 The six SRAMs take 5 x 702.2 + 351.1 = 3,862 um2. Grown by their 2 um halos,
 as the floorplan check counts them, they take 5 x 20.72 x 46 + 12.36 x 46 =
-5,330 um2. The core is then 13,490 + 5,330 = 18,820 um2, and the outline adds
-a 1.08 um margin on each side. The SRAMs stand in two columns of three on the
-partition's west and east edges, 8 um above the core's south edge, so a column
-is 8 + 3 x 46 = 146 um tall, well inside the partition's height.
+5,330 um2. The core is then about 7,460 + 5,330 = 12,790 um2, and the outline
+adds a 1.08 um margin on each side. The SRAMs stand in two columns of three on
+the partition's west and east edges, 8.1 um above the core's south edge, so a
+column is 8.1 + 3 x 46 = 146.1 um tall, inside the partition's core height.
 
-The block is a rectangle of about 1.5:1 with its long side south. The top
-strip is 90.7 um, the north margin 2.2 um, the three channels 10.4 um and the
-west and east margins 4.3 um each. A partition of width w and height h then
-satisfies (w - 2.16) (h - 2.16) = 18,820 and 4 w + 39.7 = 1.5 (h + 92.9),
-which gives about 99 x 197 um and a block of about 435 x 290 um. The first plan
-takes 98 x 194 um and 430 x 287 um, 1.5% smaller, since the cell estimate is
-itself approximate. The flow fixes the partition's height at 194.4 um and
-computes its width from the synthesized cell area, so the outline follows the
-real cell count until RTL freeze.
+The block is a rectangle of about 1.5:1 with its long side south, and its
+width is set by the strip's SRAM row. The row holds nine pairs, each two
+16.72 um macros, a channel of at least 8 um and 3 um on either outer side,
+which is 9 x 47.44 = 426.96 um. With the 1.08 um margins and the grid the block
+is 429.408 um wide. At 1.5:1 it would be 286.3 um high. Less the 110.16 um strip
+and the 2.16 um north margin, that leaves 173.95 um, which the row grid takes
+down to a partition height of 172.800 um and a block height of 285.120 um. The
+partition's core is then 170.64 um high, and its 12,790 um2 give a width of
+about 75.0 um, or 77.328 um with the margins on the grid.
+
+Four partitions and three 10.368 um channels take 340.416 um, less than the
+SRAM row, so the partitions stand in the middle of the north edge with
+44.496 um beside them at each end. That room holds no cells, because rows kept
+there drew the top's cells away from the partitions.
 
 =========================  =========================================
-Item                       First plan
+Item                       As built
 =========================  =========================================
-block                      430 x 287 um, long side south
-partitions                 98 x 194 um each, four in a row along the
-                           north edge, all R0, at x = 4, 112, 220 and
-                           328 um, y = 90 to 284 um
-channels                   10 um (10.4 on the grid), plain, routing
-                           and supply only
-partition utilization      63% at start (8,500 um2 of cells)
-top strip                  south 90 um across the width, three bands
-fallback                   strip of 110 um, block about 460 x 307 um
+block                      429.408 x 285.120 um, long side south
+partitions                 77.328 x 172.800 um each, four in a row
+                           along the north edge, all R0, at
+                           x = 44.496, 132.192, 219.888 and
+                           307.584 um, y = 110.16 to 282.96 um
+channels                   10.368 um, plain, routing and supply only
+partition utilization      63% at start
+top strip                  south 110.16 um across the width, three
+                           bands
 =========================  =========================================
+
+The strip is the plan's fallback of 110 um. With the gather placed, the first
+strip of 90 um filled 65.6% of its rows and overflowed 87,923 gcell edges at
+global route, and the 110 um strip took the overflow down fifteen times (run
+record Outline at 63% and the strip at 110 um).
 
 Partition floorplan
 -------------------
@@ -1238,7 +1294,7 @@ strip for the wires from the pins to the logic. The macros on the west edge are
 mirrored (MY) so that their M4 pins face the logic, and those on the east edge
 are R0.
 
-The partition's 451 pins are on its south edge on M5, at about 0.2 um. The feed
+The partition's 451 pins are on its south edge on M5, at about 0.16 um. The feed
 bus, the configuration and the scan inputs are towards the west, ``clk``,
 ``rst_n`` and ``scan_en`` in the middle at a wider pitch, and the segment,
 length and fault outputs and the scan outputs towards the east. The feed pins
@@ -1248,7 +1304,8 @@ gather.
 Top strip
 ---------
 
-The strip is the south 90 um of the block, across its width, in three bands.
+The strip is the south 110.16 um of the block, across its width, in three
+bands.
 
 =============  ======  =====================================================
 Band           Height  Contents
@@ -1256,29 +1313,30 @@ Band           Height  Contents
 south          8 um    input register slice under the input pins, key and
                        offset output registers under their pins
 middle         46 um   one row of 18 SRAMs (42 um plus 2 um halos)
-north          36 um   the four beat slots, each under its partition, the
+north          56 um   the four beat slots, each under its partition, the
                        gather and packer under partitions 1 and 2, the
                        offsets unit and the rest of the top's logic
 =============  ======  =====================================================
 
 The SRAM row holds nine mirrored pairs at an even pitch, each pair's pins
-facing a shared channel of about 8 um. The key-staging macros pair up in name
+facing a shared channel of 7.776 um. The key-staging macros pair up in name
 order, so each pair is the low and high half of one architected bank
 (``g_group[g].g_macro[2b]`` and ``g_group[g].g_macro[2b+1]``). The halves share
-address and enables, which therefore run once down the channel. From west to
-east the pairs are group 0 banks 0 to 3, group 1 banks 0 to 3, and the
-offset-buffer pair at the east end, near the offset pins. The nine pairs share
-the core's width at about 47.6 um each, of which two macros and the channel
-take about 41 um and the rest is halo.
+address and enables, which therefore run once down the channel. The pairs
+that hold the same beat bytes in the two groups stand side by side, with the
+bytes running from the west as at the key pins. From west to east the pairs
+are bank 0 of group 0 and of group 1 (beat bytes 0 to 15), then bank 1 of both
+groups (bytes 16 to 31), bank 2 and bank 3, and the offset-buffer pair at the
+east end, near the offset pins. The nine pairs share the core's width at
+47.472 um each, of which two macros and the channel take 41.2 um and the rest,
+about 3 um on either side, is halo.
 
 The south band's registers are about 1,300 flops, about 480 um2 with scan
-flops in 3,400 um2. The top's planned 35,000 cells (about 4,550 um2) fit in the
-south and north bands (18,600 um2) at about 25%. Trial synthesis of the gather,
-the key staging and the offsets unit gives 60,900 cells for those three units
-alone, against 24,000 planned, so the top is estimated at about 70,000 cells
-(about 9,100 um2, near 50% of the bands). The low density is deliberate, since
-the strip's limit is wiring, and the first top placement's congestion map
-decides whether the strip keeps its 90 um.
+flops in 3,400 um2. The top synthesizes to 100,515 cells, well over the plan's
+estimate of 35,000, and the gather alone is 64,123 cells by trial synthesis.
+Placement and the clock tree's repair make it larger still (131,229 cells after
+the tree at commit 2a1febf, run record Top at global route). The strip's limit
+is wiring more than area, and the top does not yet route.
 
 About 1,300 signals cross the SRAM row (the input beat north to the slots, the
 packed key beats and offsets south to the staging and output registers). The
@@ -1287,9 +1345,8 @@ which give about 14,000 tracks over the row's length. East-west wiring in the
 north band (the beat broadcast to four slots and the segment streams into the
 gather) uses M4 and M6, and is estimated at about half of the band's
 horizontal tracks at the middle cut. This strip is the congestion risk of the
-block, so the first top placement is judged by its congestion map before
-anything else. If it overflows, the strip grows to about 110 um before the
-outline is frozen.
+block, and after the move to 110 um its congestion at global route is still
+open (run record Top at global route).
 
 Pins
 ----
