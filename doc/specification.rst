@@ -1313,9 +1313,9 @@ Band           Height  Contents
 south          8 um    input register slice under the input pins, key and
                        offset output registers under their pins
 middle         46 um   one row of 18 SRAMs (42 um plus 2 um halos)
-north          56 um   the four beat slots, each under its partition, the
-                       gather and packer under partitions 1 and 2, the
-                       offsets unit and the rest of the top's logic
+north          56 um   the four beat slots, the gather, the offsets unit
+                       and the rest of the top's logic, placed by the
+                       timing-driven placer without regions
 =============  ======  =====================================================
 
 The SRAM row holds nine mirrored pairs at an even pitch, each pair's pins
@@ -1356,8 +1356,9 @@ from west to east: input byte lanes 0 to 63 with their sideband (584 pins),
 key byte lanes 0 to 63 with their sideband (580), then the offset stream
 (147). Each byte's keep bit follows its eight data bits. The 1,311 pins are
 spread evenly from 1% to 99% of the edge, about 0.32 um apart, so the input
-pins lie under partitions 0 and 1, the key pins under partitions 2 and 3, and
-the offset pins at the east end. The west edge carries, on M4 and from south to
+input pins run from the west end of the edge to under partition 1, the key
+pins from there to under partition 3, and the offset pins lie at the east
+end. The west edge carries, on M4 and from south to
 north, APB with ``pclk`` and ``presetn`` beside the strip's south and middle
 bands, ``rst_n`` and ``clk`` level with its north band, and the scan ports
 beside the partitions.
