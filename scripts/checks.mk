@@ -44,3 +44,54 @@ endef
 test-check-floorplan:
 	$(call bad_floorplan,floorplan_bad,rke_column,)
 	$(call bad_floorplan,floorplan_bad_top,rke,PIN_FILE=tests/cases/floorplan_bad_top/pins.txt PARTITION_MASTER=fakeram7_256x32)
+
+# SLVT share of each level, on the final DEF where it is newer than the placed one
+.PHONY: check-vt check-vt-column check-vt-top test-check-vt
+
+check-vt: check-vt-column check-vt-top
+
+# $(1) level, $(2) settings of the check
+define vt_check
+	@mkdir -p $(BUILD)/checks
+	@def=$(BUILD)/$(1)/3_place.def; [ $(BUILD)/$(1)/6_final.def -nt $$def ] && def=$(BUILD)/$(1)/6_final.def; \
+	  LEVEL=$(1) DEF=$$def PLATFORM_DIR=$(PLATFORM_DIR) $(2) \
+	  $(CHECK_TOOL) scripts/check_vt.tcl > $(BUILD)/checks/vt_$(1).log 2>&1; \
+	  grep -E '^(PASS|FAIL|VT)' $(BUILD)/checks/vt_$(1).log || tail -20 $(BUILD)/checks/vt_$(1).log; \
+	  grep -q '^VT CHECK PASS' $(BUILD)/checks/vt_$(1).log
+endef
+
+check-vt-column: $(BUILD)/rke_column/3_place.odb
+	$(call vt_check,rke_column,)
+
+check-vt-top: $(BUILD)/rke/3_place.odb
+	$(call vt_check,rke,BLOCK_LEFS=$(BUILD)/rke_column/views/rke_column.lef)
+
+# The bad case must make the check fail, with every line that its expected.txt lists.
+test-check-vt:
+	@mkdir -p $(BUILD)/tests
+	@if LEVEL=rke_column DEF=tests/cases/vt_bad/vt_bad.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(CHECK_TOOL) scripts/check_vt.tcl > $(BUILD)/tests/vt_bad.log 2>&1; then \
+	  cat $(BUILD)/tests/vt_bad.log; echo "vt_bad: the check passed an SLVT share above its limit"; exit 1; fi
+	@grep -E '^(PASS|FAIL|VT)' $(BUILD)/tests/vt_bad.log
+	@while read -r line; do \
+	  grep -F -q "$$line" $(BUILD)/tests/vt_bad.log || { echo "vt_bad: no line '$$line'"; exit 1; }; \
+	done < tests/cases/vt_bad/expected.txt
+	@echo "vt_bad: the SLVT check fails as it must"
+
+# Four-state reset check of the top. Its bad case takes the reset off key_tvalid's register in a copy.
+.PHONY: xcheck test-xcheck
+
+xcheck:
+	@mkdir -p $(BUILD)/checks
+	@bash tools/xcheck.sh $(BUILD)/checks/xcheck $(RTL_rke)
+
+test-xcheck:
+	@mkdir -p $(BUILD)/tests
+	@if bash tools/xcheck.sh --patch tests/cases/xcheck_unreset/key_tvalid.patch $(BUILD)/tests/xcheck_unreset $(RTL_rke) \
+	    > $(BUILD)/tests/xcheck_unreset.log 2>&1; then \
+	  cat $(BUILD)/tests/xcheck_unreset.log; echo "xcheck_unreset: the reset check passed an output register without reset"; exit 1; fi
+	@cat $(BUILD)/tests/xcheck_unreset.log
+	@while read -r line; do \
+	  grep -F -q "$$line" $(BUILD)/tests/xcheck_unreset.log || { echo "xcheck_unreset: no line '$$line'"; exit 1; }; \
+	done < tests/cases/xcheck_unreset/expected.txt
+	@echo "xcheck_unreset: the reset check fails as it must"
