@@ -324,14 +324,24 @@ module rke_key_staging
     end
   end
 
+  // sideband reset so that no control output is unknown after reset
   always_ff @(posedge clk) begin
-    if (head_load) begin
+    if (!rst_n) begin
+      key_tlast <= 1'b0;
+      key_tuser <= 1'b0;
+      key_tkeep <= '0;
+    end else if (head_load) begin
       key_tlast <= head_source.last;
       key_tuser <= head_source.user;
-      key_tdata <= head_source.data;
       for (int lane = 0; lane < 64; lane++) begin
         key_tkeep[lane] <= 7'(lane) < head_source.bytes;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      key_tdata <= head_source.data;
     end
     if (arriving) begin
       prefetch <= prefetch_source;
