@@ -61,8 +61,6 @@ module rke_gather
   localparam int BUILD_STEPS = TABLE_ENTRIES;
 
   logic halted;
-  logic output_free;
-  logic offsets_free;
   logic all_ended;
   logic all_empty;
   logic running;
@@ -643,14 +641,17 @@ module rke_gather
   logic fault;
 
   // The staging takes every beat offered while its ready was high the cycle
-  // before, so the decision sees only registered flow control.
+  // before, so the decision sees only registered flow control. The decision
+  // and each window take their go-ahead from registers of their own, loaded
+  // with the tables' state and the fault of this cycle, so the table and
+  // fault flags stay out of the window loop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_free <= 1'b0;
-      offsets_free <= 1'b0;
+      running <= 1'b0;
+      window_enable <= '0;
     end else begin
-      output_free <= beat_ready;
-      offsets_free <= offsets_room;
+      running <= layout_ready & !halted & !fault & beat_ready & offsets_room;
+      window_enable <= column_enable & {4{layout_ready & !halted & !fault}};
     end
   end
 
@@ -696,8 +697,6 @@ module rke_gather
       partial_end = partial_end | (rows_last[count] ? times_key[count] : 8'd0);
     end
   end
-
-  assign running = tables_ready & !halted & output_free & offsets_free;
 
   assign fixed_go = running & !row_layout & any_enabled & (full_ok | rows_ok[1]);
   assign empty_go = running & all_ended & all_empty & (row_layout ? !row_active : (current_phase.phase == 6'd0));
@@ -759,7 +758,6 @@ module rke_gather
       if (!taken) begin
         window_used[column] = 7'(window_first[column]);
       end
-      window_enable[column] = column_enable[column] & tables_ready & !halted;
     end
   end
 

@@ -34,12 +34,18 @@ module rke_gather_window
   localparam int WINDOW_BYTES = ELEMENTS + 2 * LANES;
   localparam int WORDS = WINDOW_BYTES / LANES;
   localparam int REACH = ELEMENTS + LANES - 1;
+  localparam int GROUPS = (REACH + LANES - 1) / LANES;
 
   // The unsent bytes start at first, inside the window's first word. Words
   // that a beat used up drop as the beat leaves, so the register always holds
   // the unsent bytes from its first word on.
   logic [WINDOW_BYTES-1:0][7:0] window;
   logic [6:0] fill;
+
+  // The offset shift takes its own copies of the start, one per word of its
+  // outputs, so the start register that the beat decision loops through
+  // drives only the adders of the next start.
+  logic [GROUPS-1:0][3:0] offset;
 
   logic append;
   logic [2:0] drops;
@@ -106,12 +112,16 @@ module rke_gather_window
     if (!rst_n) begin
       fill <= '0;
       first <= '0;
+      offset <= '0;
       available <= '0;
       ended <= 1'b0;
       truncated <= 1'b0;
     end else begin
       fill <= fill - {drops, 4'd0} + (append ? 7'(seg_bytes) : 7'd0);
       first <= used[3:0];
+      for (int group = 0; group < GROUPS; group++) begin
+        offset[group] <= used[3:0];
+      end
       available <= available - consume + (append ? 7'(seg_bytes) : 7'd0);
       if (batch_clear) begin
         ended <= 1'b0;
@@ -130,8 +140,8 @@ module rke_gather_window
       moved[index] = window[index];
     end
     for (int bit_index = 3; bit_index >= 0; bit_index--) begin
-      if (first[bit_index]) begin
-        for (int index = 0; index < REACH; index++) begin
+      for (int index = 0; index < REACH; index++) begin
+        if (offset[index / LANES][bit_index]) begin
           moved[index] = (index + (1 << bit_index) < REACH) ? moved[(index + (1 << bit_index)) % REACH] : 8'd0;
         end
       end
