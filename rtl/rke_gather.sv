@@ -72,6 +72,7 @@ module rke_gather
   logic built_valid;
   logic tables_ready;
   logic build_active;
+  logic build_busy;
   logic [6:0] build_step;
 
   logic [3:0] column_enable;
@@ -108,7 +109,7 @@ module rke_gather
     return 4'd1 + (4'd1 << type_width_log2(column_type));
   endfunction
 
-  assign layout_ready = built_valid & !build_active & (column_config == built_config);
+  assign layout_ready = built_valid & !build_busy & (column_config == built_config);
 
   // Internal logic waits on a registered copy, off the configuration inputs
   always_ff @(posedge clk) begin
@@ -119,19 +120,24 @@ module rke_gather
     end
   end
 
+  // The build sequence runs on build_busy. build_active is its copy for the
+  // table registers, so their wide enable stays off the ready path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       built_valid <= 1'b0;
+      build_busy <= 1'b0;
       build_active <= 1'b0;
       build_step <= '0;
       built_config <= '0;
-    end else if (!build_active & (!built_valid | (column_config != built_config))) begin
+    end else if (!build_busy & (!built_valid | (column_config != built_config))) begin
+      build_busy <= 1'b1;
       build_active <= 1'b1;
       build_step <= '0;
       built_config <= column_config;
-    end else if (build_active) begin
+    end else if (build_busy) begin
       build_step <= build_step + 7'd1;
       if (build_step == 7'(BUILD_STEPS + 1)) begin
+        build_busy <= 1'b0;
         build_active <= 1'b0;
         built_valid <= 1'b1;
       end
@@ -225,13 +231,17 @@ module rke_gather
   // ---------------------------------------------------------------------------
   // fixed-width phase parameters
 
-  // The record of a phase carries what the lane shifts of the phase after a
-  // full beat need: per column the residue at which a row gap starts, and the
-  // lane offsets without and with that gap.
+  // The record of a phase carries the phases that three full beats in a row
+  // reach, the sent bytes per column at the next two, and what the lane
+  // shifts of the phase after a full beat need: per column the residue at
+  // which a row gap starts, and the lane offsets without and with that gap.
   typedef struct packed {
     logic [5:0] phase;
     logic [5:0] next_phase;
+    logic [5:0] second_phase;
+    logic [5:0] third_phase;
     logic [3:0][3:0] next_sent;
+    logic [3:0][3:0] second_sent;
     logic [3:0][3:0] next_threshold;
     logic [3:0][7:0] next_offset;
     logic [3:0][7:0] next_gap_offset;
@@ -252,12 +262,12 @@ module rke_gather
     return 4'(phase - start);
   endfunction
 
-  // Parameters of a phase whose sent bytes per column are already known, so a
-  // chain of full beats needs one phase computation a cycle. The next phase
-  // comes from the step constants, with no division.
-  function automatic phase_t phase_parameters(
-    input logic [5:0] phase,
-    input logic [3:0][3:0] sent,
+  // Record of the phase after a full beat. Its phase and sent counts are
+  // already in the record before it, so only the third phase ahead and the
+  // bytes sent there are new. The phase moves back past zero exactly when
+  // the beat ends one row more.
+  function automatic phase_t phase_after(
+    input phase_t previous,
     input logic [3:0][5:0] starts,
     input logic [3:0][3:0] lengths,
     input logic [3:0][5:0] gaps,
@@ -273,25 +283,27 @@ module rke_gather
     logic [6:0] sum;
     logic wrap;
     logic [5:0] rows;
-    logic [5:0] after;
     logic [7:0] need;
-    sum = 7'(phase) + rest;
-    wrap = sum >= 7'(key);
-    after = wrap ? 6'(sum - 7'(key)) : 6'(sum);
+    sum = 7'(previous.third_phase) + rest;
+    wrap = previous.second_phase < previous.next_phase;
     rows = step + 6'(wrap);
-    result.phase = phase;
-    result.next_phase = after;
+    result.phase = previous.next_phase;
+    result.next_phase = previous.second_phase;
+    result.second_phase = previous.third_phase;
+    result.third_phase = (sum >= 7'(key)) ? 6'(sum - 7'(key)) : 6'(sum);
+    result.next_sent = previous.second_sent;
     result.full_rows = rows;
     result.full_allowed = (rows != 6'd0) & (rows <= (single ? 6'(BEAT_BYTES / 2) : 6'(MAX_ROWS)));
     for (int count = 1; count <= MAX_ROWS; count++) begin
       result.rows_allowed[count] = (6'(count) <= rows);
     end
     for (int column = 0; column < 4; column++) begin
-      result.next_sent[column] = sent_at(after, starts[column], lengths[column]);
-      result.next_threshold[column] = lengths[column] - result.next_sent[column];
-      result.next_offset[column] = 8'(result.next_sent[column]) - 8'(after);
-      result.next_gap_offset[column] = 8'(result.next_sent[column]) - 8'(after) + 8'(gaps[column]);
-      need = 8'(wrap ? step_lengths_more[column] : step_lengths[column]) + 8'(result.next_sent[column]) - 8'(sent[column]);
+      result.second_sent[column] = sent_at(previous.third_phase, starts[column], lengths[column]);
+      result.next_threshold[column] = lengths[column] - previous.second_sent[column];
+      result.next_offset[column] = 8'(previous.second_sent[column]) - 8'(previous.second_phase);
+      result.next_gap_offset[column] = 8'(previous.second_sent[column]) - 8'(previous.second_phase) + 8'(gaps[column]);
+      need = 8'(wrap ? step_lengths_more[column] : step_lengths[column]) + 8'(previous.second_sent[column])
+           - 8'(previous.next_sent[column]);
       result.full_need[column] = 7'(need);
       if (single) begin
         result.full_need[column] = (lengths[column] != 4'd0) ? 7'd64 : 7'd0;
@@ -299,7 +311,7 @@ module rke_gather
         result.full_allowed = 1'b0;
       end
       for (int count = 1; count <= MAX_ROWS; count++) begin
-        result.row_need[column][count] = length_multiples[column][count] - 7'(sent[column]);
+        result.row_need[column][count] = length_multiples[column][count] - 7'(previous.next_sent[column]);
         if (result.row_need[column][count] > 7'(FIXED_ELEMENTS)) begin
           result.rows_allowed[count] = 1'b0;
         end
@@ -318,11 +330,11 @@ module rke_gather
   logic [3:0][6:0] common_shift;
 
   // The phase after a full beat is computed every cycle. During a table build
-  // the phase record is cleared, so at its end the same logic computes phase
-  // zero, which is then held.
-  assign full_candidate = phase_parameters(current_phase.next_phase, current_phase.next_sent, column_start, column_length, column_gap,
-                                           key_length, step_rest, step_rows, single_column, step_length, step_length_more,
-                                           times_length);
+  // the phase record is cleared, and the same logic then steps it twice from
+  // zero once the step constants are final, so that at the build's end it
+  // gives the record of phase zero, which is then held.
+  assign full_candidate = phase_after(current_phase, column_start, column_length, column_gap, key_length, step_rest, step_rows,
+                                      single_column, step_length, step_length_more, times_length);
 
   always_ff @(posedge clk) begin
     if (build_active & (build_step == 7'(BUILD_STEPS))) begin
@@ -491,7 +503,6 @@ module rke_gather
     return result;
   endfunction
 
-  assign continue_beat = row_beat_at(row_next_phase, row_start_at, row_end_at, row_total);
   assign first_beat = row_beat_at(15'd0, next_start, next_end, next_total);
 
   always_comb begin
@@ -605,14 +616,17 @@ module rke_gather
     end
   end
 
+  // The next beat of the row is prepared as the current one is taken
   always_ff @(posedge clk) begin
     if (row_load) begin
       row_start_at <= next_start;
       row_end_at <= next_end;
       row_total <= next_total;
       row_next_phase <= 15'd64;
+      continue_beat <= row_beat_at(15'd64, next_start, next_end, next_total);
     end else if (row_continue) begin
       row_next_phase <= row_next_phase + 15'd64;
+      continue_beat <= row_beat_at(row_next_phase + 15'd64, row_start_at, row_end_at, row_total);
     end
     if (row_load | row_continue) begin
       row_take <= load_beat.take;
@@ -810,7 +824,7 @@ module rke_gather
         end
       end
     end else if (build_active) begin
-      current_phase <= '0;
+      current_phase <= (build_step >= 7'(BUILD_STEPS - 1)) ? full_candidate : '0;
     end else if (!tables_ready) begin
       current_phase <= zero_candidate;
       current_phase_shift <= zero_shift;

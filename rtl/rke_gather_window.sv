@@ -50,28 +50,15 @@ module rke_gather_window
   logic append;
   logic [2:0] drops;
   logic [LANES-1:0][7:0] rotated;
-  logic [WINDOW_BYTES-1:0][7:0] shifted;
-  logic [WINDOW_BYTES-1:0][7:0] window_next;
   logic [LANES-1:0] low_mark;
   logic [LANES-1:0] high_mark;
-  logic [2:0] append_word;
+  logic [WINDOW_BYTES-1:0][7:0] appended;
+  logic [WINDOW_BYTES-1:0][7:0] window_next;
 
   assign seg_ready = enable & !ended & (fill <= 7'(WINDOW_BYTES - LANES));
   assign append = seg_valid & seg_ready;
 
   assign drops = used[6:4];
-
-  // drop used words
-  always_comb begin
-    for (int index = 0; index < WINDOW_BYTES; index++) begin
-      shifted[index] = 8'd0;
-      for (int word = 0; word < WORDS; word++) begin
-        if ((drops == 3'(word)) & (index + LANES * word < WINDOW_BYTES)) begin
-          shifted[index] = window[(index + LANES * word) % WINDOW_BYTES];
-        end
-      end
-    end
-  end
 
   // append at the fill point, rotated by its place in the word
   always_comb begin
@@ -83,7 +70,8 @@ module rke_gather_window
   end
 
   // The bytes to write are marked within their two words from the fill
-  // register, and only the word they land in after the drop waits for it
+  // register and written ahead of the word drop, so the beat decision only
+  // selects the drop.
   always_comb begin
     logic [4:0] append_end;
     append_end = 5'(fill[3:0]) + 5'(seg_bytes);
@@ -93,14 +81,24 @@ module rke_gather_window
     end
   end
 
-  assign append_word = fill[6:4] - drops;
-
   always_comb begin
     for (int index = 0; index < WINDOW_BYTES; index++) begin
       logic marked;
-      marked = ((append_word == 3'(index / LANES)) & low_mark[index % LANES])
-             | ((append_word + 3'd1 == 3'(index / LANES)) & high_mark[index % LANES]);
-      window_next[index] = marked ? rotated[index % LANES] : shifted[index];
+      marked = ((fill[6:4] == 3'(index / LANES)) & low_mark[index % LANES])
+             | ((fill[6:4] + 3'd1 == 3'(index / LANES)) & high_mark[index % LANES]);
+      appended[index] = marked ? rotated[index % LANES] : window[index];
+    end
+  end
+
+  // drop used words
+  always_comb begin
+    for (int index = 0; index < WINDOW_BYTES; index++) begin
+      window_next[index] = 8'd0;
+      for (int word = 0; word < WORDS; word++) begin
+        if ((drops == 3'(word)) & (index + LANES * word < WINDOW_BYTES)) begin
+          window_next[index] = appended[(index + LANES * word) % WINDOW_BYTES];
+        end
+      end
     end
   end
 
