@@ -57,8 +57,7 @@ module rke_gather
   localparam int ELEMENTS = BEAT_BYTES;
   localparam int FIXED_ELEMENTS = 20;
   localparam int MAX_ROWS = 8;
-  localparam int TABLE_ENTRIES = FIXED_ELEMENTS + 9;
-  localparam int BUILD_STEPS = TABLE_ENTRIES;
+  localparam int BUILD_STEPS = FIXED_ELEMENTS + 9;
 
   logic halted;
   logic all_ended;
@@ -86,7 +85,7 @@ module rke_gather
   logic [3:0][5:0] column_gap;
 
   // column c's u-th byte from a row start lands u + table[u] past that row start
-  logic [3:0][TABLE_ENTRIES-1:0][6:0] lane_table;
+  logic [3:0][FIXED_ELEMENTS-1:0][6:0] lane_table;
   logic [3:0][MAX_ROWS:1][6:0] times_length;
   logic [MAX_ROWS:0][7:0] times_key;
 
@@ -195,9 +194,9 @@ module rke_gather
       for (int column = 0; column < 4; column++) begin
         logic [7:0] value;
         value = (build_step == 7'd1) ? 8'(column_start[column]) : table_accumulator[column];
-        if (build_step <= 7'(TABLE_ENTRIES)) begin
-          lane_table[column][TABLE_ENTRIES-1] <= value[7] ? 7'd127 : value[6:0];
-          for (int entry = 0; entry < TABLE_ENTRIES - 1; entry++) begin
+        if (build_step <= 7'(FIXED_ELEMENTS)) begin
+          lane_table[column][FIXED_ELEMENTS-1] <= value[7] ? 7'd127 : value[6:0];
+          for (int entry = 0; entry < FIXED_ELEMENTS - 1; entry++) begin
             lane_table[column][entry] <= lane_table[column][entry + 1];
           end
         end
