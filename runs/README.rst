@@ -178,3 +178,14 @@ violations once a level is routed.
      - not routed
      - 16,027
      - integration_placement.rst
+   * - Whole sign-off run of the partition
+     - 2a1febf
+     - rke_column
+     - sign-off (SIGNOFF OPEN)
+     - +17.9
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 5,191
+     - partition_signoff.rst
