@@ -63,6 +63,8 @@ module rke_gather
   logic all_ended;
   logic all_empty;
   logic running;
+  logic fixed_running;
+  logic row_running;
 
   // ---------------------------------------------------------------------------
   // layout tables
@@ -455,7 +457,7 @@ module rke_gather
   logic [3:0][6:0] row_take;
   logic [6:0] row_beat_bytes;
   logic row_beat_end;
-  logic [3:0][ELEMENTS-1:0] current_keep;
+  logic [3:0][6:0] keep_limit;
   logic [3:0][6:0] row_shift;
 
   logic row_go;
@@ -654,30 +656,49 @@ module rke_gather
   logic fault;
 
   // The staging takes every beat offered while its ready was high the cycle
-  // before, so the decision sees only registered flow control. The decision
-  // and each window take their go-ahead from registers of their own, loaded
-  // with the tables' state and the fault of this cycle, so the table and
-  // fault flags stay out of the window loop.
+  // before, so the decision sees only registered flow control. The decision,
+  // once for each layout, and each window take their go-ahead from registers
+  // of their own, loaded with the tables' state and the fault of this cycle,
+  // so the table, layout and fault flags stay out of the window loop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
+      fixed_running <= 1'b0;
+      row_running <= 1'b0;
       window_enable <= '0;
     end else begin
       running <= layout_ready & !halted & !fault & beat_ready & offsets_room;
+      fixed_running <= layout_ready & !halted & !fault & beat_ready & offsets_room & !row_layout & any_enabled;
+      row_running <= layout_ready & !halted & !fault & beat_ready & offsets_room & row_layout;
       window_enable <= column_enable & {4{layout_ready & !halted & !fault}};
     end
   end
 
   always_comb begin
-    all_ended = any_enabled;
     all_empty = 1'b1;
     for (int column = 0; column < 4; column++) begin
-      if (column_enable[column] & !ended[column]) begin
-        all_ended = 1'b0;
-      end
       if (column_enable[column] & (available[column] != 7'd0)) begin
         all_empty = 1'b0;
       end
+    end
+  end
+
+  // The decision reads the batch end of every column from one register,
+  // loaded with the windows' end flags as they will be after this cycle, so
+  // the four flags stay off its paths. The configuration changes only while
+  // the decision is idle, and the register follows it a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      all_ended <= 1'b0;
+    end else begin
+      logic ends;
+      ends = any_enabled & !batch_clear;
+      for (int column = 0; column < 4; column++) begin
+        if (column_enable[column] & !ended[column] & !(seg_valid[column] & seg_ready[column] & seg_last[column])) begin
+          ends = 1'b0;
+        end
+      end
+      all_ended <= ends;
     end
   end
 
@@ -711,12 +732,12 @@ module rke_gather
     end
   end
 
-  assign fixed_go = running & !row_layout & any_enabled & (full_ok | rows_ok[1]);
+  assign fixed_go = fixed_running & (full_ok | rows_ok[1]);
   assign empty_go = running & all_ended & all_empty & (row_layout ? !row_active : (current_phase.phase == 6'd0));
 
   always_comb begin
     row_drains = row_beat_end & !all_ended;
-    row_go = running & row_layout & row_active;
+    row_go = row_running & row_active;
     for (int column = 0; column < 4; column++) begin
       if (available[column] < row_take[column]) begin
         row_go = 1'b0;
@@ -797,10 +818,19 @@ module rke_gather
 
   assign batch_clear = go & beat_is_last;
 
-  // lane shifts and kept elements of the beat come straight from registers
+  // Lane shifts of the beat come straight from registers. A column keeps its
+  // elements below a registered limit: the take of a string row's beat, or
+  // the fixed-width elements of an enabled column.
   assign shift = current_phase_shift;
   assign common_shift = row_shift;
-  assign keep = current_keep;
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      for (int element = 0; element < ELEMENTS; element++) begin
+        keep[column][element] = 7'(element) < keep_limit[column];
+      end
+    end
+  end
 
   // phase state: the next phase after a full beat, zero after a partial one.
   // A batch's last beat ends a row, so its next phase is zero either way.
@@ -808,7 +838,7 @@ module rke_gather
     if (!rst_n) begin
       current_phase <= '0;
       current_phase_shift <= '0;
-      current_keep <= '0;
+      keep_limit <= '0;
       row_shift <= '0;
     end else if (row_layout) begin
       if (row_load | row_continue) begin
@@ -817,9 +847,7 @@ module rke_gather
           for (int element = 0; element < FIXED_ELEMENTS; element++) begin
             current_phase_shift[column][element] <= load_beat.shift[column];
           end
-          for (int element = 0; element < ELEMENTS; element++) begin
-            current_keep[column][element] <= 7'(element) < load_beat.take[column];
-          end
+          keep_limit[column] <= load_beat.take[column];
         end
       end
     end else if (build_active) begin
@@ -828,7 +856,7 @@ module rke_gather
       current_phase <= zero_candidate;
       current_phase_shift <= zero_shift;
       for (int column = 0; column < 4; column++) begin
-        current_keep[column] <= {{(ELEMENTS - FIXED_ELEMENTS){single_column & column_enable[column]}}, {FIXED_ELEMENTS{column_enable[column]}}};
+        keep_limit[column] <= !column_enable[column] ? 7'd0 : single_column ? 7'(ELEMENTS) : 7'(FIXED_ELEMENTS);
         row_shift[column] <= '0;
       end
     end else if (fixed_go) begin

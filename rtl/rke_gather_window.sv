@@ -36,29 +36,39 @@ module rke_gather_window
   localparam int REACH = ELEMENTS + LANES - 1;
   localparam int GROUPS = (REACH + LANES - 1) / LANES;
 
-  // The unsent bytes start at first, inside the window's first word. Words
-  // that a beat used up drop as the beat leaves, so the register always holds
-  // the unsent bytes from its first word on.
+  // The window is a ring of words. The unsent bytes start at first, inside
+  // the head word, and a beat moves only the head, so the bytes never wait
+  // for the beat decision. fill counts the bytes from the head word's start.
   logic [WINDOW_BYTES-1:0][7:0] window;
   logic [6:0] fill;
+  logic [2:0] head;
 
-  // The offset shift takes its own copies of the start, one per word of its
-  // outputs, so the start register that the beat decision loops through
-  // drives only the adders of the next start.
+  // The reads take their own copies of the head, one-hot, and of the start,
+  // one per word of their outputs, so the registers that the beat decision
+  // loops through drive only the next head and start.
+  logic [GROUPS-1:0][WORDS-1:0] read_head;
   logic [GROUPS-1:0][3:0] offset;
 
+  // The append takes its own copy of the end flag, so the flag's loads
+  // at the partition and in the beat decision stay off the fill count.
+  logic ended_copy;
   logic append;
   logic [2:0] drops;
+  logic [2:0] head_next;
   logic [LANES-1:0][7:0] rotated;
-  logic [LANES-1:0] low_mark;
-  logic [LANES-1:0] high_mark;
-  logic [WINDOW_BYTES-1:0][7:0] appended;
   logic [WINDOW_BYTES-1:0][7:0] window_next;
 
+  function automatic logic [2:0] word_after(input logic [2:0] word, input logic [2:0] step);
+    logic [3:0] sum;
+    sum = 4'(word) + 4'(step);
+    return (sum >= 4'(WORDS)) ? 3'(sum - 4'(WORDS)) : 3'(sum);
+  endfunction
+
   assign seg_ready = enable & !ended & (fill <= 7'(WINDOW_BYTES - LANES));
-  assign append = seg_valid & seg_ready;
+  assign append = seg_valid & enable & !ended_copy & (fill <= 7'(WINDOW_BYTES - LANES));
 
   assign drops = used[6:4];
+  assign head_next = word_after(head, drops);
 
   // append at the fill point, rotated by its place in the word
   always_comb begin
@@ -69,36 +79,24 @@ module rke_gather_window
     end
   end
 
-  // The bytes to write are marked within their two words from the fill
-  // register and written ahead of the word drop, so the beat decision only
-  // selects the drop.
+  // Every cycle the word's worth of bytes from the fill point takes the
+  // segment data. No byte past the fill point is sent before an append has
+  // written it, so the segment's valid and byte count only move the fill.
+  // The write stops at the end of the ring, short of the head word.
   always_comb begin
-    logic [4:0] append_end;
-    append_end = 5'(fill[3:0]) + 5'(seg_bytes);
-    for (int lane = 0; lane < LANES; lane++) begin
-      low_mark[lane] = append & (5'(lane) >= 5'(fill[3:0])) & (5'(lane) < append_end);
-      high_mark[lane] = append & (5'(lane + LANES) < append_end);
-    end
-  end
-
-  always_comb begin
+    logic [2:0] low_word;
+    logic [2:0] high_word;
+    logic low_inside;
+    logic high_inside;
+    low_word = word_after(head, fill[6:4]);
+    high_word = word_after(head, fill[6:4] + 3'd1);
+    low_inside = fill[6:4] < 3'(WORDS);
+    high_inside = fill[6:4] + 3'd1 < 3'(WORDS);
     for (int index = 0; index < WINDOW_BYTES; index++) begin
       logic marked;
-      marked = ((fill[6:4] == 3'(index / LANES)) & low_mark[index % LANES])
-             | ((fill[6:4] + 3'd1 == 3'(index / LANES)) & high_mark[index % LANES]);
-      appended[index] = marked ? rotated[index % LANES] : window[index];
-    end
-  end
-
-  // drop used words
-  always_comb begin
-    for (int index = 0; index < WINDOW_BYTES; index++) begin
-      window_next[index] = 8'd0;
-      for (int word = 0; word < WORDS; word++) begin
-        if ((drops == 3'(word)) & (index + LANES * word < WINDOW_BYTES)) begin
-          window_next[index] = appended[(index + LANES * word) % WINDOW_BYTES];
-        end
-      end
+      marked = (low_inside & (low_word == 3'(index / LANES)) & (4'(index % LANES) >= fill[3:0]))
+             | (high_inside & (high_word == 3'(index / LANES)) & (4'(index % LANES) < fill[3:0]));
+      window_next[index] = marked ? rotated[index % LANES] : window[index];
     end
   end
 
@@ -111,31 +109,43 @@ module rke_gather_window
       fill <= '0;
       first <= '0;
       offset <= '0;
+      head <= '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        read_head[group] <= WORDS'(1);
+      end
       available <= '0;
       ended <= 1'b0;
+      ended_copy <= 1'b0;
       truncated <= 1'b0;
     end else begin
       fill <= fill - {drops, 4'd0} + (append ? 7'(seg_bytes) : 7'd0);
       first <= used[3:0];
+      head <= head_next;
       for (int group = 0; group < GROUPS; group++) begin
         offset[group] <= used[3:0];
+        read_head[group] <= WORDS'(1) << head_next;
       end
       available <= available - consume + (append ? 7'(seg_bytes) : 7'd0);
       if (batch_clear) begin
         ended <= 1'b0;
+        ended_copy <= 1'b0;
         truncated <= 1'b0;
       end else if (append & seg_last) begin
         ended <= 1'b1;
+        ended_copy <= 1'b1;
         truncated <= seg_flag;
       end
     end
   end
 
-  // unsent bytes from the start, shifted by their offset in the first word
+  // unsent bytes from the head word on, shifted by their offset in it
   always_comb begin
     logic [REACH-1:0][7:0] moved;
     for (int index = 0; index < REACH; index++) begin
-      moved[index] = window[index];
+      moved[index] = 8'd0;
+      for (int word = 0; word < WORDS; word++) begin
+        moved[index] = moved[index] | (read_head[index / LANES][word] ? window[(index + LANES * word) % WINDOW_BYTES] : 8'd0);
+      end
     end
     for (int bit_index = 3; bit_index >= 0; bit_index--) begin
       for (int index = 0; index < REACH; index++) begin
