@@ -189,3 +189,14 @@ violations once a level is routed.
      - 0
      - 5,191
      - partition_signoff.rst
+   * - Gather loops shortened, both levels placed
+     - 0c2254f
+     - rke
+     - placement
+     - -375.7
+     - -474.4
+     - +24.5
+     - 72,750
+     - not routed
+     - 13,306 (synthesis)
+     - integration_placement.rst

@@ -88,3 +88,46 @@ Floorplan check
     OPEN floorplan/rke/chains: chain 32 stops after 0 flops; ... [pending: the flow does not insert scan yet]
 
 Scan chains are not inserted yet, so the chain items stay open at both levels.
+
+After the gather's loop changes
+-------------------------------
+
+The gather's window start now drives only its adders, with its own copies for the offset shift,
+the phase record holds the phases three beats ahead, and each window became a ring of six words
+whose writes do not depend on the beat decision. The same build at commit 0c2254f, from an empty
+build folder (3 minutes 36 seconds), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (rke)
+     - aededc3
+     - 0c2254f
+   * - Cells after synthesis
+     - 99,939
+     - 101,638
+   * - SLVT share after synthesis / placed
+     - 27.5% / 7.6%
+     - 21.8% / 15.7%
+   * - Setup WNS / TNS
+     - -969.8 ps / -1,806.9 ns
+     - -375.7 ps / -474.4 ns
+   * - Global-route overflow after placement
+     - 136,154 edges, 16.9% of the die over 100%
+     - 72,750 edges, 16.4% of the die over 100%
+
+The partition is unchanged (-28.2 ps). The bench gives the same results (eleven runs pass,
+strings at 17.6 key bytes a cycle). The worst paths of the top are now:
+
+::
+
+    in_tdest[0] (input) -> u_ingress.take_rows_q[11]                              -375.7 ps
+    u_gather.g_column[2].u_window.available -> u_gather.g_column[0].u_window.fill -371.4 ps
+    u_column3 (feed_ready) -> u_ingress.in_ready_q                                -371.0 ps
+    u_gather.g_column[3].u_window.available -> u_gather.g_column[1].u_window.read_head  -370.9 ps
+
+Single placements of nearly equal RTL differed by 100 to 300 ps on these paths, so a difference
+under about 100 ps needs two runs to be trusted. The top still misses the -36 ps target. What is
+left is the beat decision of the gather (each window's fill and head depend on all four columns'
+availability in one cycle), the ingress's input and ``feed_ready`` paths across the strip, the
+expand network's area, and the crowded strip. The picture in the README is this placement.
