@@ -156,6 +156,11 @@ module rke_ingress
   logic [3:0][WORK_BITS-1:0] threshold_one_q;
   logic [3:0][WORK_BITS-1:0] threshold_two_q;
   logic head_new_q;
+  logic short_q;
+  logic short_rows_q;
+  logic [1:0] short_column_q;
+  logic [1:0] short_width_q;
+  logic [6:0] short_missing_q;
   logic correct_q;
   logic correct_rows_q;
   logic [1:0] correct_column_q;
@@ -477,7 +482,7 @@ module rke_ingress
   // sender's order picks next has at most PACE_BYTES of encoding left, so the
   // beat starts as the one before it finishes instead of queueing behind it.
   // Rows and work are counted at the take as for a full beat, and a short
-  // beat is corrected from the input register two cycles later.
+  // beat is corrected from the input register three cycles later.
   assign take_done_now = take_clear_q ? '0 : take_done_q;
 
   for (genvar c = 0; c < 4; c++) begin : g_pace_config
@@ -528,7 +533,9 @@ module rke_ingress
     assign take_end[c] = take && take_batch_end && in_tdest == 2'(c);
   end
 
-  // correction of a short values beat, two cycles after its take
+  // Correction of a short values beat, three cycles after its take. The
+  // missing bytes are counted in the cycle after the take, from the input
+  // register before it can reload, and turned into rows and work a cycle later.
   always_comb begin
     head_count = '0;
     for (int i = 0; i < BEAT_BYTES; i++) begin
@@ -541,19 +548,26 @@ module rke_ingress
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_new_q <= 1'b0;
+      short_q <= 1'b0;
+      short_rows_q <= 1'b0;
       correct_q <= 1'b0;
       correct_rows_q <= 1'b0;
     end else begin
       head_new_q <= take;
-      correct_q <= head_new_q && head_user_q[1:0] == KIND_VALUES;
-      correct_rows_q <= head_new_q && head_user_q[1:0] == KIND_VALUES && !head_batch_end;
+      short_q <= head_new_q && head_user_q[1:0] == KIND_VALUES;
+      short_rows_q <= head_new_q && head_user_q[1:0] == KIND_VALUES && !head_batch_end;
+      correct_q <= short_q;
+      correct_rows_q <= short_rows_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    correct_column_q <= head_dest_q;
-    correct_row_count_q <= ROW_BITS'(head_missing >> width_log2[head_dest_q]);
-    correct_work_q <= WORK_BITS'(head_missing) + WORK_BITS'(head_missing >> width_log2[head_dest_q]);
+    short_column_q <= head_dest_q;
+    short_width_q <= width_log2[head_dest_q];
+    short_missing_q <= head_missing;
+    correct_column_q <= short_column_q;
+    correct_row_count_q <= ROW_BITS'(short_missing_q >> short_width_q);
+    correct_work_q <= WORK_BITS'(short_missing_q) + WORK_BITS'(short_missing_q >> short_width_q);
   end
 
   // rows taken in the batch, cleared in the cycle after its last take
