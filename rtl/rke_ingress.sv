@@ -184,6 +184,14 @@ module rke_ingress
   logic [3:0][WORK_BITS-1:0] encoding_next;
   logic [3:0][WORK_BITS-1:0] work_less;
   logic [3:0][WORK_BITS-1:0] work_idle;
+  logic [3:0] idle_none;
+  logic [3:0][WORK_BITS-1:0] work_after_values;
+  logic [3:0][WORK_BITS-1:0] work_after_bitmap;
+  logic [3:0] within_one;
+  logic [3:0] within_two;
+  logic [3:0] within_bitmap;
+  logic [3:0] within_limit;
+  logic [3:0] within_one_bitmap;
   logic [1:0] pick_none;
   logic [3:0][1:0] pick_after;
   logic [3:0] pace_after;
@@ -619,15 +627,35 @@ module rke_ingress
   end
 
   // The encoder's drain in a cycle, at most LANES bytes, is registered with
-  // the work it drains, so the pacing starts from a register.
+  // the work it drains, so the pacing starts from a register. Each compare
+  // of the idle work against a threshold is one sum of registers, whose sign
+  // gives the answer, instead of a subtraction, a clamp and a compare in a row.
+  function automatic logic at_most(input logic [WORK_BITS-1:0] work, input logic [WORK_BITS-1:0] drain,
+                                   input logic [WORK_BITS-1:0] correction, input logic [WORK_BITS-1:0] added,
+                                   input logic [WORK_BITS-1:0] limit);
+    logic [WORK_BITS+1:0] sum;
+    sum = (WORK_BITS+2)'(work) - (WORK_BITS+2)'(drain) - (WORK_BITS+2)'(correction) + (WORK_BITS+2)'(added)
+        - (WORK_BITS+2)'(limit) - (WORK_BITS+2)'(1);
+    return sum[WORK_BITS+1];
+  endfunction
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
+      logic [WORK_BITS+1:0] idle_sum;
       encoding_next[c] = encoding_q[c] - encoding_drain_q[c] + handoff_q[c];
-      work_less[c] = encoding_drain_q[c];
-      if (correct_q && correct_column_q == 2'(c)) begin
-        work_less[c] = encoding_drain_q[c] + correct_work_q;
-      end
-      work_idle[c] = work_q[c] > work_less[c] ? work_q[c] - work_less[c] : '0;
+      work_less[c] = (correct_q && correct_column_q == 2'(c)) ? correct_work_q : '0;
+      idle_sum = (WORK_BITS+2)'(work_q[c]) - (WORK_BITS+2)'(encoding_drain_q[c]) - (WORK_BITS+2)'(work_less[c]);
+      idle_none[c] = idle_sum[WORK_BITS+1];
+      work_idle[c] = idle_none[c] ? '0 : idle_sum[WORK_BITS-1:0];
+      work_after_values[c] = idle_none[c] ? beat_work_q[c] : work_q[c] - encoding_drain_q[c] - work_less[c] + beat_work_q[c];
+      work_after_bitmap[c] = idle_none[c] ? WORK_BITS'(VALIDITY_WORK)
+                           : work_q[c] - encoding_drain_q[c] - work_less[c] + WORK_BITS'(VALIDITY_WORK);
+      within_one[c] = idle_none[c] | at_most(work_q[c], encoding_drain_q[c], work_less[c], '0, threshold_one_q[c]);
+      within_two[c] = idle_none[c] | at_most(work_q[c], encoding_drain_q[c], work_less[c], '0, threshold_two_q[c]);
+      within_bitmap[c] = idle_none[c] | at_most(work_q[c], encoding_drain_q[c], work_less[c], '0, threshold_bitmap_q[c]);
+      within_limit[c] = idle_none[c] | at_most(work_q[c], encoding_drain_q[c], work_less[c], '0, pace_limit_q[c]);
+      within_one_bitmap[c] = idle_none[c] ? (WORK_BITS'(VALIDITY_WORK) <= threshold_one_q[c])
+                           : at_most(work_q[c], encoding_drain_q[c], work_less[c], WORK_BITS'(VALIDITY_WORK), threshold_one_q[c]);
     end
   end
 
@@ -644,17 +672,17 @@ module rke_ingress
         encoding_q[c] <= encoding_next[c];
         encoding_drain_q[c] <= encoding_next[c] > WORK_BITS'(LANES) ? WORK_BITS'(LANES) : encoding_next[c];
         if (take_column[c]) begin
-          work_q[c] <= work_idle[c] + beat_work_q[c];
-          pace_base_q[c] <= pace_one_q[c] && work_idle[c] <= threshold_one_q[c];
-          pace_plus_q[c] <= pace_two_q[c] && work_idle[c] <= threshold_two_q[c];
+          work_q[c] <= work_after_values[c];
+          pace_base_q[c] <= pace_one_q[c] && within_one[c];
+          pace_plus_q[c] <= pace_two_q[c] && within_two[c];
         end else if (take_bitmap[c]) begin
-          work_q[c] <= work_idle[c] + WORK_BITS'(VALIDITY_WORK);
-          pace_base_q[c] <= work_idle[c] <= threshold_bitmap_q[c];
-          pace_plus_q[c] <= pace_one_q[c] && work_idle[c] + WORK_BITS'(VALIDITY_WORK) <= threshold_one_q[c];
+          work_q[c] <= work_after_bitmap[c];
+          pace_base_q[c] <= within_bitmap[c];
+          pace_plus_q[c] <= pace_one_q[c] && within_one_bitmap[c];
         end else begin
           work_q[c] <= work_idle[c];
-          pace_base_q[c] <= work_idle[c] <= pace_limit_q[c];
-          pace_plus_q[c] <= pace_one_q[c] && work_idle[c] <= threshold_one_q[c];
+          pace_base_q[c] <= within_limit[c];
+          pace_plus_q[c] <= pace_one_q[c] && within_one[c];
         end
       end
     end
