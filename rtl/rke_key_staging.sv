@@ -116,6 +116,19 @@ module rke_key_staging
   beat_t prefetch_source;
   logic head_from_prefetch;
 
+  // Copies of the read and head state for each 64-bit lane of the data path,
+  // so that no single flag drives the select and enable of 512 data flops
+  localparam int DATA_LANES = 8;
+  logic [DATA_LANES-1:0] flight_valid_lane;
+  logic [DATA_LANES-1:0] flight_group_lane;
+  logic [DATA_LANES-1:0] prefetch_valid_lane;
+  logic [DATA_LANES-1:0] key_tvalid_lane;
+  logic [DATA_LANES-1:0] head_load_lane;
+  logic [DATA_LANES-1:0] arriving_lane;
+  logic [DATA_LANES-1:0][63:0] sram_lane;
+  logic [DATA_LANES-1:0][63:0] head_data_lane;
+  logic [DATA_LANES-1:0][63:0] prefetch_data_lane;
+
   // Lanes past the byte count are cleared on the way in, so no stored or
   // prefetched beat needs its count again before the key register.
   always_comb begin
@@ -253,6 +266,20 @@ module rke_key_staging
     prefetch_load = arriving & (head_free ? prefetch_valid : 1'b1);
   end
 
+  // data path by lane, each lane on its own copies of the flags
+  always_comb begin
+    for (int lane = 0; lane < DATA_LANES; lane++) begin
+      sram_lane[lane] = group_read_data[flight_group_lane[lane]][64*lane +: 64];
+      if ((lane == DATA_LANES - 1) & (flight_side == SIDE_PARTIAL)) begin
+        sram_lane[lane][63:56] = 8'd0;
+      end
+      prefetch_data_lane[lane] = flight_valid_lane[lane] ? sram_lane[lane] : incoming.data[64*lane +: 64];
+      head_data_lane[lane] = prefetch_valid_lane[lane] ? prefetch.data[64*lane +: 64] : prefetch_data_lane[lane];
+      arriving_lane[lane] = flight_valid_lane[lane] | bypass;
+      head_load_lane[lane] = (!key_tvalid_lane[lane] | key_tready) & (prefetch_valid_lane[lane] | arriving_lane[lane]);
+    end
+  end
+
   // pointers
   // Each next state is formed for a sink that takes and for one that does
   // not, so the sink's ready only picks between registers' inputs.
@@ -340,12 +367,36 @@ module rke_key_staging
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      key_tdata <= head_source.data;
+    for (int lane = 0; lane < DATA_LANES; lane++) begin
+      if (head_load_lane[lane]) begin
+        key_tdata[64*lane +: 64] <= head_data_lane[lane];
+      end
+      if (arriving_lane[lane]) begin
+        prefetch.data[64*lane +: 64] <= prefetch_data_lane[lane];
+      end
     end
     if (arriving) begin
-      prefetch <= prefetch_source;
+      prefetch.bytes <= prefetch_source.bytes;
+      prefetch.last <= prefetch_source.last;
+      prefetch.user <= prefetch_source.user;
     end
+  end
+
+  // flag copies, loaded as the flags themselves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid_lane <= '0;
+      prefetch_valid_lane <= '0;
+      key_tvalid_lane <= '0;
+    end else begin
+      flight_valid_lane <= {DATA_LANES{key_tready ? issue_taken : issue_held}};
+      prefetch_valid_lane <= {DATA_LANES{prefetch_load | (prefetch_valid & !head_from_prefetch)}};
+      key_tvalid_lane <= {DATA_LANES{head_load | (key_tvalid & !take)}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_group_lane <= {DATA_LANES{read_index[0]}};
   end
 
 endmodule
