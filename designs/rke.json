@@ -19,6 +19,9 @@
     "rtl/rke_ingress.sv",
     "rtl/rke_gather_window.sv",
     "rtl/rke_gather_expand.sv",
+    "rtl/rke_gather_layout.sv",
+    "rtl/rke_gather_pieces.sv",
+    "rtl/rke_gather_packer.sv",
     "rtl/rke_gather.sv",
     "rtl/rke_offsets.sv",
     "rtl/rke_key_staging.sv",

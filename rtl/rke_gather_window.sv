@@ -1,12 +1,16 @@
-// Byte window on one partition's segment stream for the gather
+// Byte window of the gather on one partition's segment stream. The window is a
+// ring of four words, and a segment word is written at the fill point whenever
+// the ring has room for a whole word. The gather reads the first ELEMENTS unsent
+// bytes and hands back what it takes, already summed with the head's offset.
 module rke_gather_window
   import rke_pkg::*;
 #(
-  parameter int ELEMENTS = 64
+  parameter int ELEMENTS = 20
 ) (
   input  logic clk,
   input  logic rst_n,
 
+  // enable for the next cycle, and the end of the batch in the gather
   input  logic enable,
   input  logic batch_clear,
 
@@ -18,121 +22,117 @@ module rke_gather_window
   input  logic seg_last,
   input  logic seg_flag,
 
-  // bytes taken by the beat that leaves this cycle, and first plus them
-  input  logic [6:0] consume,
+  // bytes left after this cycle's take, and the head offset plus the take
+  input  logic [6:0] left,
   input  logic [6:0] used,
-  output logic [3:0] first,
 
+  output logic [3:0] first,
   output logic [6:0] available,
   output logic ended,
   output logic truncated,
   output logic [ELEMENTS-1:0][7:0] elements
 );
 
-  // The window holds a beat's bytes at any offset in its first word and one
-  // more word, so a column can give a whole beat.
-  localparam int WINDOW_BYTES = ELEMENTS + 2 * LANES;
-  localparam int WORDS = WINDOW_BYTES / LANES;
+  localparam int RING_BYTES = 64;
+  localparam int WORDS = RING_BYTES / LANES;
+  localparam int WORD_BITS = $clog2(LANES);
+  localparam int HEAD_BITS = $clog2(WORDS);
   localparam int REACH = ELEMENTS + LANES - 1;
   localparam int GROUPS = (REACH + LANES - 1) / LANES;
 
-  // The window is a ring of words. The unsent bytes start at first, inside
-  // the head word, and a beat moves only the head, so the bytes never wait
-  // for the beat decision. fill counts the bytes from the head word's start.
-  logic [WINDOW_BYTES-1:0][7:0] window;
+  // fill counts the bytes from the head word's start to the fill point
+  logic [RING_BYTES-1:0][7:0] ring;
   logic [6:0] fill;
-  logic [2:0] head;
+  logic [HEAD_BITS-1:0] head;
 
-  // The reads take their own copies of the head, one-hot, and of the start,
-  // one per word of their outputs, so the registers that the beat decision
-  // loops through drive only the next head and start.
+  // The reads take their own copies of the head, one-hot, and of the offset,
+  // one per word of their outputs, so the registers that the gather loops
+  // through drive only the next head and offset.
   logic [GROUPS-1:0][WORDS-1:0] read_head;
-  logic [GROUPS-1:0][3:0] offset;
+  logic [GROUPS-1:0][WORD_BITS-1:0] read_first;
 
-  // The append takes its own copy of the end flag, so the flag's loads
-  // at the partition and in the beat decision stay off the fill count.
-  logic ended_copy;
+  // write side copies
+  logic [WORDS-1:0] write_low;
+  logic [WORDS-1:0] write_high;
+  logic [WORD_BITS-1:0] write_offset;
+
   logic append;
-  logic [2:0] drops;
-  logic [2:0] head_next;
+  logic [6:0] append_bytes;
+  logic [HEAD_BITS:0] drops;
+  logic [6:0] append_limit;
+  logic room_next;
+  logic ended_next;
+  logic [6:0] fill_next;
+  logic [HEAD_BITS-1:0] head_next;
   logic [LANES-1:0][7:0] rotated;
-  logic [WINDOW_BYTES-1:0][7:0] window_next;
 
-  function automatic logic [2:0] word_after(input logic [2:0] word, input logic [2:0] step);
-    logic [3:0] sum;
-    sum = 4'(word) + 4'(step);
-    return (sum >= 4'(WORDS)) ? 3'(sum - 4'(WORDS)) : 3'(sum);
-  endfunction
+  assign append = seg_valid & seg_ready;
+  assign append_bytes = append ? 7'(seg_bytes) : 7'd0;
+  assign drops = used[6:WORD_BITS];
+  assign head_next = head + HEAD_BITS'(drops);
+  assign fill_next = fill - {drops, WORD_BITS'(0)} + append_bytes;
 
-  assign seg_ready = enable & !ended & (fill <= 7'(WINDOW_BYTES - LANES));
-  assign append = seg_valid & enable & !ended_copy & (fill <= 7'(WINDOW_BYTES - LANES));
+  // Room for a word next cycle. A word may wrap into the head word's sent
+  // bytes, so the ring holds up to RING_BYTES unsent bytes.
+  assign append_limit = 7'(RING_BYTES - LANES) - append_bytes;
+  assign room_next = left <= append_limit;
 
-  assign drops = used[6:4];
-  assign head_next = word_after(head, drops);
+  assign ended_next = !batch_clear & (ended | (append & seg_last));
 
   // append at the fill point, rotated by its place in the word
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [3:0] source;
-      source = 4'(lane) - fill[3:0];
+      logic [WORD_BITS-1:0] source;
+      source = WORD_BITS'(lane) - write_offset;
       rotated[lane] = seg_data[8*source +: 8];
     end
   end
 
-  // Every cycle the word's worth of bytes from the fill point takes the
-  // segment data. No byte past the fill point is sent before an append has
-  // written it, so the segment's valid and byte count only move the fill.
-  // The write stops at the end of the ring, short of the head word.
-  always_comb begin
-    logic [2:0] low_word;
-    logic [2:0] high_word;
-    logic low_inside;
-    logic high_inside;
-    low_word = word_after(head, fill[6:4]);
-    high_word = word_after(head, fill[6:4] + 3'd1);
-    low_inside = fill[6:4] < 3'(WORDS);
-    high_inside = fill[6:4] + 3'd1 < 3'(WORDS);
-    for (int index = 0; index < WINDOW_BYTES; index++) begin
-      logic marked;
-      marked = (low_inside & (low_word == 3'(index / LANES)) & (4'(index % LANES) >= fill[3:0]))
-             | (high_inside & (high_word == 3'(index / LANES)) & (4'(index % LANES) < fill[3:0]));
-      window_next[index] = marked ? rotated[index % LANES] : window[index];
-    end
-  end
-
+  // Every cycle with room the word's worth of bytes from the fill point takes
+  // the segment data. Bytes past the fill point are never read as unsent, so
+  // the segment's valid and byte count only move the fill.
   always_ff @(posedge clk) begin
-    window <= window_next;
+    for (int index = 0; index < RING_BYTES; index++) begin
+      if ((write_low[index / LANES] & (WORD_BITS'(index % LANES) >= write_offset))
+          | (write_high[index / LANES] & (WORD_BITS'(index % LANES) < write_offset))) begin
+        ring[index] <= rotated[index % LANES];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill <= '0;
       first <= '0;
-      offset <= '0;
       head <= '0;
+      available <= '0;
+      seg_ready <= 1'b0;
+      write_low <= '0;
+      write_high <= '0;
+      write_offset <= '0;
+      read_first <= '0;
       for (int group = 0; group < GROUPS; group++) begin
         read_head[group] <= WORDS'(1);
       end
-      available <= '0;
       ended <= 1'b0;
-      ended_copy <= 1'b0;
       truncated <= 1'b0;
     end else begin
-      fill <= fill - {drops, 4'd0} + (append ? 7'(seg_bytes) : 7'd0);
-      first <= used[3:0];
+      fill <= fill_next;
+      first <= used[WORD_BITS-1:0];
       head <= head_next;
+      available <= left + append_bytes;
+      seg_ready <= room_next & enable & !ended_next;
+      write_low <= room_next ? WORDS'(1) << HEAD_BITS'(head_next + HEAD_BITS'(fill_next[6:WORD_BITS])) : '0;
+      write_high <= room_next ? WORDS'(1) << HEAD_BITS'(head_next + HEAD_BITS'(fill_next[6:WORD_BITS]) + 1'b1) : '0;
+      write_offset <= fill_next[WORD_BITS-1:0];
       for (int group = 0; group < GROUPS; group++) begin
-        offset[group] <= used[3:0];
+        read_first[group] <= used[WORD_BITS-1:0];
         read_head[group] <= WORDS'(1) << head_next;
       end
-      available <= available - consume + (append ? 7'(seg_bytes) : 7'd0);
+      ended <= ended_next;
       if (batch_clear) begin
-        ended <= 1'b0;
-        ended_copy <= 1'b0;
         truncated <= 1'b0;
       end else if (append & seg_last) begin
-        ended <= 1'b1;
-        ended_copy <= 1'b1;
         truncated <= seg_flag;
       end
     end
@@ -144,12 +144,12 @@ module rke_gather_window
     for (int index = 0; index < REACH; index++) begin
       moved[index] = 8'd0;
       for (int word = 0; word < WORDS; word++) begin
-        moved[index] = moved[index] | (read_head[index / LANES][word] ? window[(index + LANES * word) % WINDOW_BYTES] : 8'd0);
+        moved[index] = moved[index] | (read_head[index / LANES][word] ? ring[(index + LANES * word) % RING_BYTES] : 8'd0);
       end
     end
-    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+    for (int bit_index = WORD_BITS - 1; bit_index >= 0; bit_index--) begin
       for (int index = 0; index < REACH; index++) begin
-        if (offset[index / LANES][bit_index]) begin
+        if (read_first[index / LANES][bit_index]) begin
           moved[index] = (index + (1 << bit_index) < REACH) ? moved[(index + (1 << bit_index)) % REACH] : 8'd0;
         end
       end

@@ -1,0 +1,199 @@
+// Layout tables of the gather, built by a short sequence at each configuration
+// change. A fixed-width chunk holds whole rows, so column c's element k always
+// lands on chunk lane (k / L_c) * K + S_c + (k mod L_c). The sequence walks k
+// one step a cycle and sends each column's shift to its expand network, and
+// tabulates the bytes that 1 to MAX_ROWS rows need from each column.
+module rke_gather_layout
+  import rke_pkg::*;
+#(
+  parameter int ELEMENTS = 20,
+  parameter int CHUNK_LANES = 80,
+  parameter int MAX_ROWS = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  column_config_t [3:0] column_config,
+  output logic layout_ready,
+  output logic tables_ready,
+  output logic build_active,
+
+  // configuration decode
+  output logic [3:0] column_enable,
+  output logic [3:0] column_string,
+  output logic [3:0][3:0] column_length,
+  output logic [5:0] key_length,
+  output logic row_layout,
+  output logic any_enabled,
+
+  // rows a fixed-width chunk may hold, and their bytes
+  output logic [MAX_ROWS:1] rows_allowed,
+  output logic [3:0][MAX_ROWS:1][5:0] rows_need,
+  output logic [MAX_ROWS:1][6:0] rows_bytes,
+
+  // expand tables
+  output logic table_load,
+  output logic [3:0][5:0] table_shift,
+  output logic keep_load,
+  output logic [3:0][5:0] keep_count
+);
+
+  localparam int BUILD_STEPS = ELEMENTS + 1;
+
+  column_config_t [3:0] built_config;
+  logic built_valid;
+  logic build_busy;
+  logic [5:0] build_step;
+  logic [3:0][5:0] column_start;
+  logic [3:0][5:0] column_gap;
+
+  // walk of the element lanes
+  logic [3:0][9:0] lane;
+  logic [3:0][3:0] residue;
+  logic [3:0][7:0] length_sum;
+  logic [7:0] key_sum;
+
+  function automatic logic [3:0] segment_length(input logic enable, input logic [3:0] column_type);
+    if (!enable | type_is_string(column_type)) begin
+      return 4'd0;
+    end
+    return 4'd1 + (4'd1 << type_width_log2(column_type));
+  endfunction
+
+  assign layout_ready = built_valid & !build_busy & (column_config == built_config);
+
+  // Internal logic waits on a registered copy, off the configuration inputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tables_ready <= 1'b0;
+    end else begin
+      tables_ready <= layout_ready;
+    end
+  end
+
+  // The sequence runs on build_busy. build_active is its copy for the table
+  // registers, so their wide enable stays off the ready path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      built_valid <= 1'b0;
+      build_busy <= 1'b0;
+      build_active <= 1'b0;
+      build_step <= '0;
+      built_config <= '0;
+    end else if (!build_busy & (!built_valid | (column_config != built_config))) begin
+      build_busy <= 1'b1;
+      build_active <= 1'b1;
+      build_step <= '0;
+      built_config <= column_config;
+    end else if (build_busy) begin
+      build_step <= build_step + 6'd1;
+      if (build_step == 6'(BUILD_STEPS)) begin
+        build_busy <= 1'b0;
+        build_active <= 1'b0;
+        built_valid <= 1'b1;
+      end
+    end
+  end
+
+  // static decode, loaded at the first step
+  always_ff @(posedge clk) begin
+    if (build_active & (build_step == 6'd0)) begin
+      logic [5:0] start;
+      start = 6'd0;
+      for (int column = 0; column < 4; column++) begin
+        column_enable[column] <= built_config[column].enable;
+        column_string[column] <= built_config[column].enable & type_is_string(built_config[column].column_type);
+        column_length[column] <= segment_length(built_config[column].enable, built_config[column].column_type);
+        column_start[column] <= start;
+        start = start + 6'(segment_length(built_config[column].enable, built_config[column].column_type));
+      end
+      key_length <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (build_active) begin
+      row_layout <= |column_string;
+      any_enabled <= |column_enable;
+    end
+  end
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      column_gap[column] = key_length - 6'(column_length[column]);
+    end
+  end
+
+  // Row multiples, one row count a step. A count is allowed while its chunk
+  // fits the chunk lanes and takes at most ELEMENTS bytes of any column; the
+  // largest allowed count sets how many elements a column keeps.
+  always_ff @(posedge clk) begin
+    if (build_active & (build_step == 6'd0)) begin
+      key_sum <= '0;
+      length_sum <= '0;
+      keep_count <= '0;
+    end else if (build_active & (build_step <= 6'(MAX_ROWS))) begin
+      logic [7:0] key_next;
+      logic [3:0][7:0] length_next;
+      logic allowed;
+      key_next = key_sum + 8'(key_length);
+      allowed = (key_length != 6'd0) & (key_next <= 8'(CHUNK_LANES));
+      for (int column = 0; column < 4; column++) begin
+        length_next[column] = length_sum[column] + 8'(column_length[column]);
+        if (length_next[column] > 8'(ELEMENTS)) begin
+          allowed = 1'b0;
+        end
+      end
+      for (int column = 0; column < 4; column++) begin
+        length_sum[column] <= length_next[column];
+        rows_need[column][MAX_ROWS] <= 6'(length_next[column]);
+        for (int rows = 1; rows < MAX_ROWS; rows++) begin
+          rows_need[column][rows] <= rows_need[column][rows + 1];
+        end
+        if (allowed) begin
+          keep_count[column] <= 6'(length_next[column]);
+        end
+      end
+      key_sum <= key_next;
+      rows_bytes[MAX_ROWS] <= 7'(key_next);
+      rows_allowed[MAX_ROWS] <= allowed;
+      for (int rows = 1; rows < MAX_ROWS; rows++) begin
+        rows_bytes[rows] <= rows_bytes[rows + 1];
+        rows_allowed[rows] <= rows_allowed[rows + 1];
+      end
+    end
+  end
+
+  // Element lanes, one element a step. Element k = step - 1 lands one lane
+  // after element k - 1, or a row gap further when it starts a row.
+  logic [3:0][9:0] lane_now;
+  logic [3:0][3:0] residue_now;
+  logic [5:0] element;
+
+  assign element = build_step - 6'd1;
+  assign table_load = build_active & (build_step >= 6'd1) & (build_step <= 6'(ELEMENTS));
+  assign keep_load = build_active & (build_step == 6'(BUILD_STEPS));
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      lane_now[column] = (build_step == 6'd1) ? 10'(column_start[column]) : lane[column];
+      residue_now[column] = (build_step == 6'd1) ? 4'd0 : residue[column];
+      table_shift[column] = 6'(lane_now[column] - 10'(element));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (build_active) begin
+      for (int column = 0; column < 4; column++) begin
+        if (residue_now[column] + 4'd1 >= column_length[column]) begin
+          residue[column] <= '0;
+          lane[column] <= lane_now[column] + 10'd1 + 10'(column_gap[column]);
+        end else begin
+          residue[column] <= residue_now[column] + 4'd1;
+          lane[column] <= lane_now[column] + 10'd1;
+        end
+      end
+    end
+  end
+
+endmodule
