@@ -54,6 +54,10 @@ module rke_gather
   localparam int CHUNK_LANES = 80;
   localparam int MAX_ROWS = 8;
 
+  // A window's take is 1 to MAX_ROWS fixed-width rows or a row piece
+  localparam int CHOICES = MAX_ROWS + 1;
+  localparam int PIECE = MAX_ROWS;
+
   logic halted;
   logic fault;
   logic all_ended;
@@ -111,7 +115,8 @@ module rke_gather
   // row pieces
 
   logic piece_load;
-  logic [3:0][5:0] next_take;
+  logic [3:0][ELEMENTS-1:0] next_keep;
+  logic [3:0][ELEMENTS-1:0] table_keep;
   logic [3:0][5:0] next_shift;
   logic piece_valid;
   logic [3:0][6:0] piece_take;
@@ -121,6 +126,24 @@ module rke_gather
   logic row_busy;
   logic bytes_ahead;
   logic row_go;
+  logic piece_run;
+  logic [3:0] common_select;
+  logic partial_allowed;
+
+  // The layout flag reaches the piece loads, the expand networks and the
+  // packer through copies of its own, since it has many loads.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      piece_run <= 1'b0;
+    end else begin
+      piece_run <= row_layout & layout_ready & !halted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    common_select <= {4{row_layout}};
+    partial_allowed <= !row_layout;
+  end
 
   rke_gather_pieces #(
     .ELEMENTS(ELEMENTS)
@@ -134,17 +157,17 @@ module rke_gather
     .len_ready(len_ready),
     .len_bytes(len_bytes),
     .tables_ready(tables_ready),
-    .run(row_layout & tables_ready & !halted),
+    .run(piece_run),
     .bytes_ahead(bytes_ahead),
     .taken(row_go),
     .load(piece_load),
-    .next_take(next_take),
+    .next_keep(next_keep),
     .next_shift(next_shift),
     .piece_valid(piece_valid),
     .piece_take(piece_take),
     .piece_bytes(piece_bytes),
     .piece_row_end(piece_row_end),
-    .piece_row_length(piece_row_length),
+    .row_length(piece_row_length),
     .row_busy(row_busy)
   );
 
@@ -153,20 +176,29 @@ module rke_gather
 
   logic batch_clear;
   logic [3:0] window_enable;
-  logic [3:0][6:0] window_left;
-  logic [3:0][6:0] window_used;
-  logic [3:0][3:0] window_first;
+  logic [3:0][CHOICES-1:0][5:0] window_take;
+  logic [CHOICES-1:0] window_choice;
+  logic [3:0][CHOICES-1:0] window_drains;
   logic [3:0][6:0] available;
   logic [3:0] ended;
   logic [3:0] column_truncated;
   logic [3:0][ELEMENTS-1:0][7:0] elements;
   logic [3:0][CHUNK_LANES-1:0][7:0] column_lanes;
 
-  assign window_enable = column_enable & {4{layout_ready & !halted & !fault}};
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      for (int element = 0; element < ELEMENTS; element++) begin
+        table_keep[column][element] = 6'(element) < table_keep_count[column];
+      end
+    end
+  end
+
+  assign window_enable = column_enable & {4{layout_ready & !halted}};
 
   for (genvar column = 0; column < 4; column++) begin : g_column
     rke_gather_window #(
-      .ELEMENTS(ELEMENTS)
+      .ELEMENTS(ELEMENTS),
+      .CHOICES(CHOICES)
     ) u_window (
       .clk(clk),
       .rst_n(rst_n),
@@ -178,9 +210,9 @@ module rke_gather
       .seg_bytes(seg_bytes[column]),
       .seg_last(seg_last[column]),
       .seg_flag(seg_flag[column]),
-      .left(window_left[column]),
-      .used(window_used[column]),
-      .first(window_first[column]),
+      .take(window_take[column]),
+      .choice(window_choice),
+      .drains(window_drains[column]),
       .available(available[column]),
       .ended(ended[column]),
       .truncated(column_truncated[column]),
@@ -194,10 +226,11 @@ module rke_gather
       .clk(clk),
       .table_load(table_load),
       .table_shift(table_shift[column]),
+      .common_select(common_select[column]),
       .common_load(piece_load),
       .common_shift(next_shift[column]),
       .keep_load(piece_load | table_keep_load),
-      .keep_count(piece_load ? next_take[column] : table_keep_count[column]),
+      .keep_mask(build_active ? table_keep[column] : next_keep[column]),
       .elements(elements[column]),
       .lanes(column_lanes[column])
     );
@@ -220,17 +253,18 @@ module rke_gather
   logic chunk_is_last;
 
   // The decision, once for each layout, takes its go-ahead from registers of
-  // its own, loaded with the tables' state and the fault of this cycle, so
-  // the table, layout and fault flags stay out of the window loop.
+  // its own, so the table and layout flags stay out of the window loop. A
+  // fault stops it two cycles later, and no chunk can be taken meanwhile,
+  // because the fault means that some column lacks the bytes of every take.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       fixed_running <= 1'b0;
       row_running <= 1'b0;
     end else begin
-      running <= layout_ready & !halted & !fault & offsets_room;
-      fixed_running <= layout_ready & !halted & !fault & offsets_room & !row_layout & any_enabled;
-      row_running <= layout_ready & !halted & !fault & offsets_room & row_layout;
+      running <= layout_ready & !halted & offsets_room;
+      fixed_running <= layout_ready & !halted & offsets_room & !row_layout & any_enabled;
+      row_running <= layout_ready & !halted & offsets_room & row_layout;
     end
   end
 
@@ -273,7 +307,7 @@ module rke_gather
         if (available[column] < 7'(rows_need[column][rows])) begin
           rows_ok[rows] = 1'b0;
         end
-        if (available[column] != 7'(rows_need[column][rows])) begin
+        if (!window_drains[column][rows - 1]) begin
           rows_drain[rows] = 1'b0;
         end
       end
@@ -296,7 +330,7 @@ module rke_gather
       if (available[column] < piece_take[column]) begin
         row_fits = 1'b0;
       end
-      if (column_enable[column] & (available[column] != piece_take[column])) begin
+      if (!window_drains[column][PIECE]) begin
         row_empties = 1'b0;
       end
     end
@@ -328,6 +362,8 @@ module rke_gather
   assign empty_go = running & all_ended & all_empty & packer_accept & !(row_layout & (piece_valid | row_busy));
   assign go = fixed_go | row_go | empty_go;
 
+  // The chunk that empties every window after all columns have ended
+  // completes the batch.
   always_comb begin
     chunk_is_last = 1'b0;
     if (fixed_go) begin
@@ -345,31 +381,18 @@ module rke_gather
 
   assign batch_clear = go & chunk_is_last;
 
-  // Bytes left in each window and its head offset after the take. Every
-  // choice is summed from registers, so the decision only selects one.
+  // the takes that each window works out ahead of the decision
   always_comb begin
     for (int column = 0; column < 4; column++) begin
-      logic taken;
-      window_left[column] = 7'd0;
-      window_used[column] = 7'd0;
-      taken = 1'b0;
       for (int rows = 1; rows <= MAX_ROWS; rows++) begin
-        if (fixed_go & rows_pick[rows]) begin
-          window_left[column] = window_left[column] | (available[column] - 7'(rows_need[column][rows]));
-          window_used[column] = window_used[column] | (7'(window_first[column]) + 7'(rows_need[column][rows]));
-          taken = 1'b1;
-        end
+        window_take[column][rows - 1] = rows_need[column][rows];
       end
-      if (row_go) begin
-        window_left[column] = window_left[column] | (available[column] - piece_take[column]);
-        window_used[column] = window_used[column] | (7'(window_first[column]) + piece_take[column]);
-        taken = 1'b1;
-      end
-      if (!taken) begin
-        window_left[column] = available[column];
-        window_used[column] = 7'(window_first[column]);
-      end
+      window_take[column][PIECE] = 6'(piece_take[column]);
     end
+    for (int rows = 1; rows <= MAX_ROWS; rows++) begin
+      window_choice[rows - 1] = fixed_go & rows_pick[rows];
+    end
+    window_choice[PIECE] = row_go;
   end
 
   // ---------------------------------------------------------------------------
@@ -445,7 +468,7 @@ module rke_gather
     .chunk_flush(chunk_flush),
     .chunk_last(chunk_last),
     .chunk_truncated(chunk_truncated),
-    .idle_flush(!row_layout & !fixed_go),
+    .idle_flush(partial_allowed & !fixed_go),
     .accept(packer_accept),
     .beat_ready(beat_ready),
     .beat_valid(beat_valid),

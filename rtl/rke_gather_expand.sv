@@ -1,9 +1,9 @@
 // Expand network of one column: element k moves up to chunk lane k + shift[k].
-// The shifts sit in registers, loaded one entry a cycle from the layout table
-// or all at once with the common shift of a row piece. Kept shifts never
+// The shifts come from a table, loaded one entry a cycle at a configuration
+// change, or from the common shift of a row piece. Kept shifts never
 // decrease with k, so a push network that takes the largest step first never
-// lands two elements on one lane. Dropped elements and empty lanes carry zero,
-// so the columns merge by OR.
+// lands two elements on one lane. Dropped elements move like the others but
+// carry zero, as do empty lanes, so the columns merge by OR.
 module rke_gather_expand #(
   parameter int ELEMENTS = 20,
   parameter int CHUNK_LANES = 80
@@ -14,39 +14,44 @@ module rke_gather_expand #(
   input  logic table_load,
   input  logic [5:0] table_shift,
 
-  // row piece: one shift for every element
+  // row pieces: one shift for every element
+  input  logic common_select,
   input  logic common_load,
   input  logic [5:0] common_shift,
 
-  // elements below keep_count are kept
+  // elements that are kept, a run from element 0
   input  logic keep_load,
-  input  logic [5:0] keep_count,
+  input  logic [ELEMENTS-1:0] keep_mask,
 
   input  logic [ELEMENTS-1:0][7:0] elements,
   output logic [CHUNK_LANES-1:0][7:0] lanes
 );
 
-  // Kept elements move less than 64 lanes, so the steps run from 32 down
+  // Kept elements move less than 64 lanes
   localparam int STAGES = 6;
+  localparam int DIGITS = STAGES / 2;
 
-  logic [ELEMENTS-1:0][STAGES-1:0] shift;
+  logic [ELEMENTS-1:0][STAGES-1:0] table_entry;
+  logic [STAGES-1:0] common;
   logic [ELEMENTS-1:0] keep;
 
+  // The layout flag is static while chunks are taken. Each element takes a
+  // copy of its own, so the flag drives no wide select ahead of the network.
+  logic [ELEMENTS-1:0] use_common;
+
   always_ff @(posedge clk) begin
-    if (common_load) begin
-      for (int element = 0; element < ELEMENTS; element++) begin
-        shift[element] <= common_shift;
-      end
-    end else if (table_load) begin
-      shift[ELEMENTS-1] <= table_shift;
+    if (table_load) begin
+      table_entry[ELEMENTS-1] <= table_shift;
       for (int element = 0; element < ELEMENTS - 1; element++) begin
-        shift[element] <= shift[element + 1];
+        table_entry[element] <= table_entry[element + 1];
       end
     end
+    if (common_load) begin
+      common <= common_shift;
+    end
+    use_common <= {ELEMENTS{common_select}};
     if (keep_load) begin
-      for (int element = 0; element < ELEMENTS; element++) begin
-        keep[element] <= 6'(element) < keep_count;
-      end
+      keep <= keep_mask;
     end
   end
 
@@ -58,17 +63,18 @@ module rke_gather_expand #(
     for (int lane = 0; lane < CHUNK_LANES; lane++) begin
       first_data[lane] = 8'd0;
       first_remaining[lane] = '0;
-      if ((lane < ELEMENTS) && keep[lane % ELEMENTS]) begin
-        first_data[lane] = elements[lane % ELEMENTS];
-        first_remaining[lane] = shift[lane % ELEMENTS];
+      if (lane < ELEMENTS) begin
+        first_data[lane] = keep[lane % ELEMENTS] ? elements[lane % ELEMENTS] : 8'd0;
+        first_remaining[lane] = use_common[lane % ELEMENTS] ? common : table_entry[lane % ELEMENTS];
       end
     end
   end
 
-  // steps of 32 down to 1, one block each
-  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    localparam int BIT = STAGES - 1 - stage;
-    localparam int STEP = 1 << BIT;
+  // Steps of 16, 4 and 1, two shift bits a block, so that a lane takes its
+  // byte from one of four lanes and the shift bits pass three blocks only.
+  for (genvar stage = 0; stage < DIGITS; stage++) begin : g_stage
+    localparam int LOW = 2 * (DIGITS - 1 - stage);
+    localparam int STEP = 1 << LOW;
     logic [CHUNK_LANES-1:0][7:0] data_in;
     logic [CHUNK_LANES-1:0][STAGES-1:0] remaining_in;
     logic [CHUNK_LANES-1:0][7:0] data;
@@ -87,18 +93,19 @@ module rke_gather_expand #(
 
     always_comb begin
       for (int lane = 0; lane < CHUNK_LANES; lane++) begin
-        logic stays;
-        logic arrives;
-        stays = !remaining_in[lane][BIT];
-        arrives = (lane >= STEP) && remaining_in[(lane + CHUNK_LANES - STEP) % CHUNK_LANES][BIT];
-        data[lane] = (stays ? data_in[lane] : 8'd0)
-                   | (arrives ? data_in[(lane + CHUNK_LANES - STEP) % CHUNK_LANES] : 8'd0);
-        remaining[lane] = (stays ? remaining_in[lane] : '0)
-                        | (arrives ? remaining_in[(lane + CHUNK_LANES - STEP) % CHUNK_LANES] : '0);
+        data[lane] = 8'd0;
+        remaining[lane] = '0;
+        for (int digit = 0; digit < 4; digit++) begin
+          if ((lane >= digit * STEP)
+              && (remaining_in[(lane + CHUNK_LANES - digit * STEP) % CHUNK_LANES][LOW +: 2] == 2'(digit))) begin
+            data[lane] = data[lane] | data_in[(lane + CHUNK_LANES - digit * STEP) % CHUNK_LANES];
+            remaining[lane] = remaining[lane] | remaining_in[(lane + CHUNK_LANES - digit * STEP) % CHUNK_LANES];
+          end
+        end
       end
     end
   end
 
-  assign lanes = g_stage[STAGES - 1].data;
+  assign lanes = g_stage[DIGITS - 1].data;
 
 endmodule

@@ -169,16 +169,25 @@ module rke_gather_layout
   logic [3:0][9:0] lane_now;
   logic [3:0][3:0] residue_now;
   logic [5:0] element;
+  logic walk_start;
+
+  always_ff @(posedge clk) begin
+    walk_start <= build_active & (build_step == 6'd0);
+  end
 
   assign element = build_step - 6'd1;
   assign table_load = build_active & (build_step >= 6'd1) & (build_step <= 6'(ELEMENTS));
   assign keep_load = build_active & (build_step == 6'(BUILD_STEPS));
 
+  // Shifts past the last lane stay at 63, so they never decrease with the
+  // element and the expand networks need not mask them.
   always_comb begin
     for (int column = 0; column < 4; column++) begin
-      lane_now[column] = (build_step == 6'd1) ? 10'(column_start[column]) : lane[column];
-      residue_now[column] = (build_step == 6'd1) ? 4'd0 : residue[column];
-      table_shift[column] = 6'(lane_now[column] - 10'(element));
+      logic [9:0] distance;
+      lane_now[column] = walk_start ? 10'(column_start[column]) : lane[column];
+      residue_now[column] = walk_start ? 4'd0 : residue[column];
+      distance = lane_now[column] - 10'(element);
+      table_shift[column] = (distance > 10'd63) ? 6'd63 : 6'(distance);
     end
   end
 

@@ -1,8 +1,9 @@
-// Packs the gather's chunks into 64-byte key beats. The accumulator holds occ
-// bytes, and each chunk is written behind them, shifted by occ. A full beat
-// leaves as soon as 64 bytes are held and the rest moves down by 64. A partly
-// full beat leaves at a flush (row or batch end) or when the gather takes no
-// chunk this cycle, so a finished key is never held back.
+// Packs the gather's chunks into 64-byte key beats. The accumulator keeps its
+// bytes from lane 0, and each chunk is written behind them. A full beat leaves
+// from the low 64 lanes as soon as they are filled, and the rest moves down by
+// 64 in the next cycle. A partly full beat leaves at a flush (row or batch
+// end) or when the gather takes no chunk this cycle, so a finished key is
+// never held back.
 module rke_gather_packer
   import rke_pkg::*;
 #(
@@ -35,25 +36,36 @@ module rke_gather_packer
 
   localparam int HOLD_BYTES = BEAT_BYTES + CHUNK_LANES;
 
+  // The held bytes start at lane 0. A beat leaves from the low lanes of the
+  // held register, and its bytes drop from the view of the next cycle.
   logic [HOLD_BYTES-1:0][7:0] held;
-  logic [HOLD_BYTES-1:0] held_mask;
-  logic [7:0] occupied;
+  logic [7:0] kept;
+  logic left_full;
   logic ready;
+
+  // Room before the end of the beat and of the beat after it, kept as
+  // registers so that the gather's decision compares only the chunk's bytes.
+  logic signed [8:0] room_one;
+  logic signed [8:0] room_two;
 
   // tail of a flushed chunk still to leave
   logic pending;
   logic pending_last;
   logic pending_truncated;
 
+  logic [6:0] arriving;
+  logic signed [8:0] arriving_signed;
+  logic [HOLD_BYTES-1:0][7:0] view;
   logic [7:0] total;
   logic flush_now;
   logic last_now;
   logic truncated_now;
   logic full;
+  logic fits_one;
   logic emit_full;
   logic emit_partial;
   logic hold_flush;
-  logic [7:0] occupied_next;
+  logic [7:0] kept_next;
   logic [HOLD_BYTES-1:0][7:0] shifted;
   logic [HOLD_BYTES-1:0][7:0] combined;
 
@@ -67,26 +79,49 @@ module rke_gather_packer
     end
   end
 
-  assign total = occupied + (chunk_valid ? 8'(chunk_bytes) : 8'd0);
+  always_comb begin
+    for (int lane = 0; lane < HOLD_BYTES; lane++) begin
+      if (left_full & (lane < CHUNK_LANES)) begin
+        view[lane] = held[(lane + BEAT_BYTES) % HOLD_BYTES];
+      end else begin
+        view[lane] = held[lane];
+      end
+    end
+  end
+
+  assign arriving = chunk_valid ? chunk_bytes : 7'd0;
+  assign arriving_signed = {2'b00, arriving};
+  assign total = kept + 8'(arriving);
+  assign full = arriving_signed >= room_one;
+  assign fits_one = arriving_signed <= room_one;
   assign flush_now = (chunk_valid & chunk_flush) | pending;
   assign last_now = (chunk_valid & chunk_flush) ? chunk_last : pending_last;
   assign truncated_now = (chunk_valid & chunk_flush) ? chunk_truncated : pending_truncated;
-  assign full = total >= 8'(BEAT_BYTES);
   assign emit_full = ready & full;
-  assign emit_partial = ready & !full & (flush_now | (idle_flush & (total != 8'd0)));
+  assign emit_partial = ready & !full & (flush_now | (idle_flush & ((kept != 8'd0) | (arriving != 7'd0))));
 
-  // A flush that cannot leave this cycle keeps the next chunk out
-  assign hold_flush = flush_now & !(ready & (total <= 8'(BEAT_BYTES)));
-  assign accept = !hold_flush & ((total < 8'(BEAT_BYTES)) | (ready & (total < 8'(2 * BEAT_BYTES))));
+  // A flush that cannot leave this cycle keeps the next chunk out. A chunk
+  // comes only with fewer than 64 bytes kept.
+  assign hold_flush = flush_now & !(ready & fits_one);
+  assign accept = !hold_flush & ((arriving_signed < room_one) | (ready & (arriving_signed < room_two)));
 
-  // chunk behind the held bytes
+  always_comb begin
+    kept_next = total;
+    if (emit_full) begin
+      kept_next = total - 8'(BEAT_BYTES);
+    end else if (emit_partial) begin
+      kept_next = 8'd0;
+    end
+  end
+
+  // chunk behind the kept bytes
   always_comb begin
     logic [HOLD_BYTES-1:0][7:0] moved;
     for (int lane = 0; lane < HOLD_BYTES; lane++) begin
       moved[lane] = (lane < CHUNK_LANES) ? chunk_data[lane % CHUNK_LANES] : 8'd0;
     end
-    for (int bit_index = 5; bit_index >= 0; bit_index--) begin
-      if (occupied[bit_index]) begin
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      if (kept[bit_index]) begin
         for (int lane = HOLD_BYTES - 1; lane >= 0; lane--) begin
           moved[lane] = (lane >= (1 << bit_index)) ? moved[lane - (1 << bit_index)] : 8'd0;
         end
@@ -97,42 +132,29 @@ module rke_gather_packer
 
   always_comb begin
     for (int lane = 0; lane < HOLD_BYTES; lane++) begin
-      combined[lane] = held_mask[lane] ? held[lane] : shifted[lane];
-    end
-  end
-
-  always_comb begin
-    occupied_next = total;
-    if (emit_full) begin
-      occupied_next = total - 8'(BEAT_BYTES);
-    end else if (emit_partial) begin
-      occupied_next = 8'd0;
+      combined[lane] = (8'(lane) < kept) ? view[lane] : shifted[lane];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < HOLD_BYTES; lane++) begin
-      if (emit_full & (lane < CHUNK_LANES)) begin
-        held[lane] <= combined[(lane + BEAT_BYTES) % HOLD_BYTES];
-      end else begin
-        held[lane] <= combined[lane];
-      end
-    end
+    held <= combined;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupied <= '0;
-      held_mask <= '0;
+      kept <= '0;
+      room_one <= 9'(BEAT_BYTES);
+      room_two <= 9'(2 * BEAT_BYTES);
+      left_full <= 1'b0;
       pending <= 1'b0;
       pending_last <= 1'b0;
       pending_truncated <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      occupied <= occupied_next;
-      for (int lane = 0; lane < HOLD_BYTES; lane++) begin
-        held_mask[lane] <= 8'(lane) < occupied_next;
-      end
+      kept <= kept_next;
+      room_one <= 9'(BEAT_BYTES) - $signed({1'b0, kept_next});
+      room_two <= 9'(2 * BEAT_BYTES) - $signed({1'b0, kept_next});
+      left_full <= emit_full;
       pending <= hold_flush;
       pending_last <= last_now;
       pending_truncated <= truncated_now;
@@ -140,15 +162,18 @@ module rke_gather_packer
     end
   end
 
-  // lanes past the byte count are cleared by the staging
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < BEAT_BYTES; lane++) begin
-      beat_data[8*lane +: 8] <= combined[lane];
-    end
     if (emit_full | emit_partial) begin
       beat_bytes <= emit_full ? 7'(BEAT_BYTES) : 7'(total);
       beat_last <= flush_now & last_now & (emit_partial | (total == 8'(BEAT_BYTES)));
       beat_truncated <= flush_now & last_now & truncated_now & (emit_partial | (total == 8'(BEAT_BYTES)));
+    end
+  end
+
+  // lanes past the byte count are cleared by the staging
+  always_comb begin
+    for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+      beat_data[8*lane +: 8] = held[lane];
     end
   end
 

@@ -29,7 +29,7 @@ module rke_gather_pieces
 
   // piece being loaded, to the expand networks
   output logic load,
-  output logic [3:0][5:0] next_take,
+  output logic [3:0][ELEMENTS-1:0] next_keep,
   output logic [3:0][5:0] next_shift,
 
   // current piece
@@ -37,28 +37,57 @@ module rke_gather_pieces
   output logic [3:0][6:0] piece_take,
   output logic [6:0] piece_bytes,
   output logic piece_row_end,
-  output logic [14:0] piece_row_length,
+  output logic [14:0] row_length,
   output logic row_busy
 );
 
   // Each string column queues two lengths, so one can be taken every cycle
-  // with a ready that only counts them.
+  // with a ready that only counts them. Each length keeps whether it is
+  // longer than ELEMENTS and its first part, so that a piece needs no
+  // compare of the full length.
   logic [3:0][1:0][SEGMENT_LENGTH_BITS-1:0] pending_length;
+  logic [3:0][1:0] pending_long;
+  logic [3:0][1:0][4:0] pending_part;
   logic [3:0][1:0] pending_count;
+  logic [3:0] pending_read;
+  logic [3:0] pending_write;
   logic lengths_ready;
 
-  // bytes of the row not yet in a piece
+  // A row in progress, with a copy for each column's source select
+  logic [3:0] source_busy;
+
+  // bytes of the row not yet in a piece, with the same two facts
   logic [3:0][SEGMENT_LENGTH_BITS-1:0] remaining;
-  logic [14:0] row_length;
+  logic [3:0] remaining_long;
+  logic [3:0][4:0] remaining_part;
+
+  // segment lengths of the current piece's row
+  logic [3:0][SEGMENT_LENGTH_BITS-1:0] row_segment;
 
   logic [3:0][SEGMENT_LENGTH_BITS-1:0] source;
+  logic [3:0] source_long;
+  logic [3:0][4:0] source_part;
   logic [3:0][SEGMENT_LENGTH_BITS-1:0] source_less;
+  logic [3:0] source_long_twice;
+  logic [3:0][4:0] source_part_after;
+  logic [4:0][6:0] prefix;
+  logic [3:0] fits;
+  logic [3:0][5:0] next_take;
   logic [3:0][SEGMENT_LENGTH_BITS-1:0] remaining_next;
-  logic [14:0] source_total;
+  logic [3:0] remaining_long_next;
+  logic [3:0][4:0] remaining_part_next;
   logic [6:0] next_bytes;
   logic next_row_end;
   logic next_valid;
   logic pop;
+
+  function automatic logic is_long(input logic [SEGMENT_LENGTH_BITS-1:0] length);
+    return length > SEGMENT_LENGTH_BITS'(ELEMENTS);
+  endfunction
+
+  function automatic logic [4:0] first_part(input logic [SEGMENT_LENGTH_BITS-1:0] length);
+    return is_long(length) ? 5'(ELEMENTS) : 5'(length);
+  endfunction
 
   always_comb begin
     lengths_ready = 1'b1;
@@ -72,62 +101,98 @@ module rke_gather_pieces
 
   // a new row takes the queued lengths, a row in progress what it has left
   always_comb begin
-    source_total = 15'd0;
     for (int column = 0; column < 4; column++) begin
-      if (row_busy) begin
+      if (source_busy[column]) begin
         source[column] = remaining[column];
+        source_long[column] = remaining_long[column];
+        source_part[column] = remaining_part[column];
       end else if (column_string[column]) begin
-        source[column] = pending_length[column][0];
+        source[column] = pending_length[column][pending_read[column]];
+        source_long[column] = pending_long[column][pending_read[column]];
+        source_part[column] = pending_part[column][pending_read[column]];
       end else begin
         source[column] = SEGMENT_LENGTH_BITS'(column_length[column]);
+        source_long[column] = 1'b0;
+        source_part[column] = 5'(column_length[column]);
       end
       source_less[column] = source[column] - SEGMENT_LENGTH_BITS'(ELEMENTS);
-      source_total = source_total + 15'(source[column]);
+      source_long_twice[column] = source[column] > SEGMENT_LENGTH_BITS'(2 * ELEMENTS);
+      source_part_after[column] = source_long_twice[column] ? 5'(ELEMENTS) : 5'(source_less[column]);
     end
   end
 
   // Columns in order: a column goes in whole when it fits, or with ELEMENTS
   // bytes when it is longer, and the piece ends at the first column that does
-  // not go in whole.
+  // not go in whole. The places are prefix sums of the parts, and only a part
+  // that could pass the beat's end is compared.
   always_comb begin
-    logic [6:0] placed;
-    logic stopped;
-    placed = 7'd0;
-    stopped = 1'b0;
-    next_row_end = 1'b1;
+    logic [6:0] sum;
+    sum = 7'd0;
     for (int column = 0; column < 4; column++) begin
-      logic long;
-      logic [6:0] part;
-      logic fits;
-      long = source[column] > SEGMENT_LENGTH_BITS'(ELEMENTS);
-      part = long ? 7'(ELEMENTS) : 7'(source[column]);
-      fits = !stopped & (placed + part <= 7'(BEAT_BYTES));
-      next_take[column] = fits ? 6'(part) : 6'd0;
-      next_shift[column] = 6'(placed);
-      if (!fits) begin
+      prefix[column] = sum;
+      sum = sum + 7'(source_part[column]);
+    end
+    prefix[4] = sum;
+  end
+
+  always_comb begin
+    logic long_before;
+    long_before = 1'b0;
+    next_row_end = 1'b1;
+    next_bytes = 7'd0;
+    for (int column = 0; column < 4; column++) begin
+      if ((column + 1) * ELEMENTS <= BEAT_BYTES) begin
+        fits[column] = !long_before;
+      end else begin
+        fits[column] = !long_before & (prefix[column + 1] <= 7'(BEAT_BYTES));
+      end
+      next_take[column] = fits[column] ? 6'(source_part[column]) : 6'd0;
+      for (int element = 0; element < ELEMENTS; element++) begin
+        next_keep[column][element] = fits[column] & (5'(element) < source_part[column]);
+      end
+      next_shift[column] = 6'(prefix[column]);
+      if (fits[column]) begin
+        next_bytes = prefix[column + 1];
+      end
+      if (!fits[column]) begin
         remaining_next[column] = source[column];
-      end else if (long) begin
+        remaining_long_next[column] = source_long[column];
+        remaining_part_next[column] = source_part[column];
+      end else if (source_long[column]) begin
         remaining_next[column] = source_less[column];
+        remaining_long_next[column] = source_long_twice[column];
+        remaining_part_next[column] = source_part_after[column];
       end else begin
         remaining_next[column] = '0;
+        remaining_long_next[column] = 1'b0;
+        remaining_part_next[column] = 5'd0;
       end
-      if (remaining_next[column] != '0) begin
+      if (source_long[column] | (!fits[column] & (source_part[column] != 5'd0))) begin
         next_row_end = 1'b0;
       end
-      placed = placed + (fits ? part : 7'd0);
-      stopped = stopped | !fits | long;
+      long_before = long_before | source_long[column];
     end
-    next_bytes = placed;
+  end
+
+  // key length of the current piece's row
+  always_comb begin
+    row_length = 15'd0;
+    for (int column = 0; column < 4; column++) begin
+      row_length = row_length + 15'(row_segment[column]);
+    end
   end
 
   assign next_valid = row_busy | (lengths_ready & bytes_ahead);
   assign load = run & next_valid & (!piece_valid | taken);
   assign pop = load & !row_busy;
 
-  // length queues
+  // Length queues. A taken length only moves the read pointer, so the
+  // decision's load drives no wide select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_count <= '0;
+      pending_read <= '0;
+      pending_write <= '0;
     end else begin
       for (int column = 0; column < 4; column++) begin
         logic push;
@@ -139,25 +204,22 @@ module rke_gather_pieces
         end else if (take & !push) begin
           pending_count[column] <= pending_count[column] - 2'd1;
         end
+        if (push) begin
+          pending_write[column] <= !pending_write[column];
+        end
+        if (take) begin
+          pending_read[column] <= !pending_read[column];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int column = 0; column < 4; column++) begin
-      logic push;
-      logic take;
-      push = len_valid[column] & len_ready[column];
-      take = pop & column_string[column];
-      if (take) begin
-        pending_length[column][0] <= pending_length[column][1];
-      end
-      if (push) begin
-        if ((pending_count[column] == 2'd0) | ((pending_count[column] == 2'd1) & take)) begin
-          pending_length[column][0] <= len_bytes[column];
-        end else begin
-          pending_length[column][1] <= len_bytes[column];
-        end
+      if (len_valid[column] & len_ready[column]) begin
+        pending_length[column][pending_write[column]] <= len_bytes[column];
+        pending_long[column][pending_write[column]] <= is_long(len_bytes[column]);
+        pending_part[column][pending_write[column]] <= first_part(len_bytes[column]);
       end
     end
   end
@@ -166,10 +228,12 @@ module rke_gather_pieces
   always_ff @(posedge clk) begin
     if (!rst_n | clear) begin
       row_busy <= 1'b0;
+      source_busy <= '0;
       piece_valid <= 1'b0;
     end else begin
       if (load) begin
         row_busy <= !next_row_end;
+        source_busy <= {4{!next_row_end}};
       end
       if (load) begin
         piece_valid <= 1'b1;
@@ -182,16 +246,15 @@ module rke_gather_pieces
   always_ff @(posedge clk) begin
     if (load) begin
       remaining <= remaining_next;
+      remaining_long <= remaining_long_next;
+      remaining_part <= remaining_part_next;
       for (int column = 0; column < 4; column++) begin
         piece_take[column] <= 7'(next_take[column]);
       end
       piece_bytes <= next_bytes;
       piece_row_end <= next_row_end;
       if (!row_busy) begin
-        row_length <= source_total;
-        piece_row_length <= source_total;
-      end else begin
-        piece_row_length <= row_length;
+        row_segment <= source;
       end
     end
   end

@@ -1,11 +1,13 @@
 // Byte window of the gather on one partition's segment stream. The window is a
 // ring of four words, and a segment word is written at the fill point whenever
 // the ring has room for a whole word. The gather reads the first ELEMENTS unsent
-// bytes and hands back what it takes, already summed with the head's offset.
+// bytes. Its decision selects one of a few takes, and the window works out the
+// state after each take in parallel, so the selection comes last.
 module rke_gather_window
   import rke_pkg::*;
 #(
-  parameter int ELEMENTS = 20
+  parameter int ELEMENTS = 20,
+  parameter int CHOICES = 9
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -22,11 +24,12 @@ module rke_gather_window
   input  logic seg_last,
   input  logic seg_flag,
 
-  // bytes left after this cycle's take, and the head offset plus the take
-  input  logic [6:0] left,
-  input  logic [6:0] used,
+  // byte counts the decision may take, and its choice, one-hot or none
+  input  logic [CHOICES-1:0][5:0] take,
+  input  logic [CHOICES-1:0] choice,
+  // the window holds exactly the bytes of each take
+  output logic [CHOICES-1:0] drains,
 
-  output logic [3:0] first,
   output logic [6:0] available,
   output logic ended,
   output logic truncated,
@@ -34,16 +37,19 @@ module rke_gather_window
 );
 
   localparam int RING_BYTES = 64;
+  localparam int RING_BITS = $clog2(RING_BYTES);
   localparam int WORDS = RING_BYTES / LANES;
   localparam int WORD_BITS = $clog2(LANES);
   localparam int HEAD_BITS = $clog2(WORDS);
   localparam int REACH = ELEMENTS + LANES - 1;
   localparam int GROUPS = (REACH + LANES - 1) / LANES;
 
-  // fill counts the bytes from the head word's start to the fill point
+  // The ring is written at the fill point and read from the head word's
+  // offset. Both are ring positions, so the fill moves only with appends.
   logic [RING_BYTES-1:0][7:0] ring;
-  logic [6:0] fill;
+  logic [RING_BITS-1:0] fill;
   logic [HEAD_BITS-1:0] head;
+  logic [WORD_BITS-1:0] first;
 
   // The reads take their own copies of the head, one-hot, and of the offset,
   // one per word of their outputs, so the registers that the gather loops
@@ -51,31 +57,72 @@ module rke_gather_window
   logic [GROUPS-1:0][WORDS-1:0] read_head;
   logic [GROUPS-1:0][WORD_BITS-1:0] read_first;
 
-  // write side copies
-  logic [WORDS-1:0] write_low;
-  logic [WORDS-1:0] write_high;
+  // write side: the word's bytes past the fill point, the rotation and the
+  // room from registers of their own
+  logic [RING_BYTES-1:0] write_place;
   logic [WORD_BITS-1:0] write_offset;
+  logic write_room;
 
   logic append;
   logic [6:0] append_bytes;
-  logic [HEAD_BITS:0] drops;
-  logic [6:0] append_limit;
+  logic [6:0] present;
+  logic [RING_BITS-1:0] fill_next;
+
+  // state after each take, and after none
+  logic [CHOICES:0][6:0] option_available;
+  logic [CHOICES:0] option_room;
+  logic [CHOICES:0] option_pick;
+  logic [5:0] taken;
+  logic [6:0] used;
+
+  logic [6:0] available_next;
   logic room_next;
-  logic ended_next;
-  logic [6:0] fill_next;
+  logic [WORD_BITS-1:0] first_next;
   logic [HEAD_BITS-1:0] head_next;
+  logic ended_next;
   logic [LANES-1:0][7:0] rotated;
 
   assign append = seg_valid & seg_ready;
   assign append_bytes = append ? 7'(seg_bytes) : 7'd0;
-  assign drops = used[6:WORD_BITS];
-  assign head_next = head + HEAD_BITS'(drops);
-  assign fill_next = fill - {drops, WORD_BITS'(0)} + append_bytes;
+  assign present = available + append_bytes;
+  assign fill_next = fill + RING_BITS'(append_bytes);
 
-  // Room for a word next cycle. A word may wrap into the head word's sent
-  // bytes, so the ring holds up to RING_BYTES unsent bytes.
-  assign append_limit = 7'(RING_BYTES - LANES) - append_bytes;
-  assign room_next = left <= append_limit;
+  // A word may wrap into the head word's sent bytes, so the ring has room for
+  // a word while it holds at most RING_BYTES - LANES unsent bytes.
+  always_comb begin
+    for (int option = 0; option <= CHOICES; option++) begin
+      logic [6:0] count;
+      count = (option < CHOICES) ? 7'(take[option % CHOICES]) : 7'd0;
+      option_available[option] = present - count;
+      option_room[option] = present - count <= 7'(RING_BYTES - LANES);
+    end
+    for (int option = 0; option < CHOICES; option++) begin
+      drains[option] = available == 7'(take[option]);
+    end
+    option_pick = {~(|choice), choice};
+  end
+
+  always_comb begin
+    available_next = 7'd0;
+    room_next = 1'b0;
+    taken = 6'd0;
+    for (int option = 0; option <= CHOICES; option++) begin
+      if (option_pick[option]) begin
+        available_next = available_next | option_available[option];
+        room_next = room_next | option_room[option];
+      end
+    end
+    for (int option = 0; option < CHOICES; option++) begin
+      if (choice[option]) begin
+        taken = taken | take[option];
+      end
+    end
+  end
+
+  // the head and its offset move by the bytes taken
+  assign used = 7'(first) + 7'(taken);
+  assign first_next = used[WORD_BITS-1:0];
+  assign head_next = head + HEAD_BITS'(used[6:WORD_BITS]);
 
   assign ended_next = !batch_clear & (ended | (append & seg_last));
 
@@ -93,8 +140,7 @@ module rke_gather_window
   // the segment's valid and byte count only move the fill.
   always_ff @(posedge clk) begin
     for (int index = 0; index < RING_BYTES; index++) begin
-      if ((write_low[index / LANES] & (WORD_BITS'(index % LANES) >= write_offset))
-          | (write_high[index / LANES] & (WORD_BITS'(index % LANES) < write_offset))) begin
+      if (write_room & write_place[index]) begin
         ring[index] <= rotated[index % LANES];
       end
     end
@@ -107,8 +153,8 @@ module rke_gather_window
       head <= '0;
       available <= '0;
       seg_ready <= 1'b0;
-      write_low <= '0;
-      write_high <= '0;
+      write_place <= '0;
+      write_room <= 1'b0;
       write_offset <= '0;
       read_first <= '0;
       for (int group = 0; group < GROUPS; group++) begin
@@ -118,15 +164,17 @@ module rke_gather_window
       truncated <= 1'b0;
     end else begin
       fill <= fill_next;
-      first <= used[WORD_BITS-1:0];
+      first <= first_next;
       head <= head_next;
-      available <= left + append_bytes;
+      available <= available_next;
       seg_ready <= room_next & enable & !ended_next;
-      write_low <= room_next ? WORDS'(1) << HEAD_BITS'(head_next + HEAD_BITS'(fill_next[6:WORD_BITS])) : '0;
-      write_high <= room_next ? WORDS'(1) << HEAD_BITS'(head_next + HEAD_BITS'(fill_next[6:WORD_BITS]) + 1'b1) : '0;
+      for (int index = 0; index < RING_BYTES; index++) begin
+        write_place[index] <= RING_BITS'(RING_BITS'(index) - fill_next) < RING_BITS'(LANES);
+      end
+      write_room <= room_next;
       write_offset <= fill_next[WORD_BITS-1:0];
       for (int group = 0; group < GROUPS; group++) begin
-        read_first[group] <= used[WORD_BITS-1:0];
+        read_first[group] <= first_next;
         read_head[group] <= WORDS'(1) << head_next;
       end
       ended <= ended_next;
