@@ -37,11 +37,16 @@ lib_options=()
 for lib in "${libs[@]}"; do
   lib_options+=(--lib "$lib")
 done
-gatesyn ref --top "$level" "${lib_options[@]}" -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" "$@" \
+# Scan is stitched in layout: the RTL ties scan_out low, so its reference drops the port, as does
+# the netlist's copy, and the proof holds scan_en at 0.
+gatesyn ref --top "$level" "${lib_options[@]}" -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" \
+  --remove-port scan_out "$@" \
   > "$folder/ref.log" 2>&1 || { tail -20 "$folder/ref.log"; echo "EQUIV FAIL $level: no reference"; exit 1; }
 
 # Fillers and taps have no pins and no function.
 grep -v -E '^ (FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_(L|SL) [^ ]+ \(\);$' "$netlist" > "$folder/in/net.v"
+grep -q -E '^ output (\[[0-9]+:0\] )?scan_out;$' "$folder/in/net.v" || { echo "EQUIV FAIL $level: no scan_out in $netlist"; exit 1; }
+perl -0pi -e 's/\n    scan_out,//; s/,\n    scan_out\)/)/; s/\n output (\[\d+:0\] )?scan_out;/\n wire $1scan_out;/' "$folder/in/net.v"
 if [ $mutate = 1 ]; then
   sed -i '0,/^ AND2x2_ASAP7_75t_L /s//  OR2x2_ASAP7_75t_L /' "$folder/in/net.v"
   grep -q '^  OR2x2_ASAP7_75t_L ' "$folder/in/net.v" || { echo "EQUIV FAIL $level: no AND2x2 to change"; exit 1; }
@@ -60,6 +65,7 @@ mode: replace
 golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
+constants: {scan_en: 0}
 threads: $threads
 budget_wall_s: 1800
 report_json: 'report.json'
