@@ -33,8 +33,9 @@ COLUMN_VIEWS := $(VIEWS)/$(COLUMN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)
 
 FLOW_SETUP := flow/common/libraries.tcl flow/common/setup.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_SETUP) flow/common/floorplan.tcl flow/common/procs.tcl \
-  flow/common/pdn.tcl flow/common/reports.tcl flow/common/plan.tcl
-PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/place.tcl flow/common/procs.tcl flow/common/reports.tcl
+  flow/common/pdn.tcl flow/common/reports.tcl flow/common/plan.tcl flow/common/scan.tcl
+PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/place.tcl flow/common/procs.tcl flow/common/reports.tcl \
+  flow/common/scan.tcl
 STAGE_SCRIPTS := $(FLOW_SETUP) flow/common/procs.tcl flow/common/clocks.tcl flow/common/reports.tcl
 CTS_SCRIPTS := $(STAGE_SCRIPTS) flow/common/cts.tcl
 GRT_SCRIPTS := $(STAGE_SCRIPTS) flow/common/global_route.tcl
@@ -215,6 +216,33 @@ early: $(BUILD)/$(COLUMN)/3_place.odb $(BUILD)/$(TOP)/3_place.odb
 early-signoff: early
 	signoff run signoff/$(COLUMN).toml --early $(BUILD)/$(COLUMN)/3_place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/3_place.def
+
+# Scan shift runs of the final netlists, through every chain that placement reported. The top's
+# partition chains run through the partition's netlist. The test cuts one flop out of a partition
+# chain in a copy of the netlist and passes only when that chain fails.
+.PHONY: scan-shift-column scan-shift-top test-scan-shift-column
+SCAN_REPORT = $(BUILD)/$(1)/reports/scan_chains.txt
+
+scan-shift-column: $(BUILD)/$(COLUMN)/6_final.odb
+	@bash tools/scan_shift.sh $(COLUMN) $(BUILD)/$(COLUMN)/6_final.v $(call SCAN_REPORT,$(COLUMN)) \
+	  $(BUILD)/checks/scan_shift_$(COLUMN)
+
+scan-shift-top: $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(COLUMN)/6_final.odb
+	@bash tools/scan_shift.sh $(TOP) $(BUILD)/$(TOP)/6_final.v $(call SCAN_REPORT,$(TOP)) \
+	  $(BUILD)/checks/scan_shift_$(TOP) $(BUILD)/$(COLUMN)/6_final.v $(call SCAN_REPORT,$(COLUMN))
+
+test-scan-shift-column: $(BUILD)/$(COLUMN)/6_final.odb
+	@mkdir -p $(BUILD)/tests
+	@tclsh tests/cases/scan_shift_broken/break_chain.tcl $(BUILD)/$(COLUMN)/6_final.v $(call SCAN_REPORT,$(COLUMN)) 3 \
+	  $(BUILD)/tests/scan_shift_broken.v
+	@if bash tools/scan_shift.sh $(COLUMN) $(BUILD)/tests/scan_shift_broken.v $(call SCAN_REPORT,$(COLUMN)) \
+	    $(BUILD)/tests/scan_shift_broken > $(BUILD)/tests/scan_shift_broken.log 2>&1; then \
+	  cat $(BUILD)/tests/scan_shift_broken.log; echo "scan_shift_broken: the shift check passed a cut chain"; exit 1; fi
+	@cat $(BUILD)/tests/scan_shift_broken.log
+	@while read -r line; do \
+	  grep -F -q "$$line" $(BUILD)/tests/scan_shift_broken.log || { echo "scan_shift_broken: no line '$$line'"; exit 1; }; \
+	done < tests/cases/scan_shift_broken/expected.txt
+	@echo "scan_shift_broken: the shift check fails as it must"
 
 # Pictures of the placed and routed layouts, drawn by OpenROAD from the DEF
 pictures: $(BUILD)/$(COLUMN)/reports/3_place.png $(BUILD)/$(TOP)/reports/3_place.png

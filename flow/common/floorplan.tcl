@@ -6,6 +6,11 @@ link_design $design
 read_constraints
 
 source $flow_dir/common/procs.tcl
+
+# Scan flops ahead of the outline, so that the start utilization counts them
+source $flow_dir/common/scan.tcl
+swap_scan_flops
+
 source $flow_dir/$design/setup.tcl
 source $flow_dir/$design/floorplan.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

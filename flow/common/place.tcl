@@ -13,6 +13,11 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_placement -timing_driven -density $placement_density \
   -pad_left $cell_padding -pad_right $cell_padding
 
+# Chains by location from the first placement
+source $flow_dir/common/scan.tcl
+stitch_scan_chains $results/reports/scan_chains.txt
+buffer_scan_enable
+
 # A buffer at every port that switches. Inputs under case analysis get none from buffer_ports,
 # so they get one here; inputs that drive nothing yet (scan before insertion) stay bare.
 estimate_parasitics -placement

@@ -1,0 +1,354 @@
+# Scan flops, chains stitched by location, and the scan enable's buffer tree
+
+# Chain ports of each level by clock, as the RTL declares them. The top's other scan ports run
+# through the partitions.
+set scan_chain_ports {
+  rke_column {clk {0 1 2 3 4 5 6 7}}
+  rke {clk {32 33 34 35 36 37 38} pclk {39}}
+}
+set scan_chain_limit 2000
+
+# A chain climbs the west half of its stripe and comes down the east half, row band by row band.
+set scan_band_height 4.32
+
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+
+proc scan_port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name in [$::block getName]"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc is_repeater_cell {master} {
+  return [expr {![$master isBlock] && [regexp {^(BUF|HB)} [$master getName]]}]
+}
+
+proc is_tie_cell {master} {
+  return [string match TIE* [$master getName]]
+}
+
+proc box_center {object} {
+  set box [$object getBBox]
+  return [list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Every DFFHQN takes the SDFH of its size and Vt, on the same nets. The SDFH has only QN, as the
+# DFFHQN, and no reset. Test pins stay open until the chains are stitched.
+proc swap_scan_flops {} {
+  set swapped 0
+  foreach inst [$::block getInsts] {
+    if {![regexp {^DFFHQN(x\d+_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> variant]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster SDFH$variant]
+    if {$master eq "NULL"} {
+      error "no scan flop SDFH$variant for [$inst getName]"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $::block $master $name]
+    foreach {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped for scan flops"
+}
+
+# The port that clocks a flop, back through buffers and clock gates
+proc scan_clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set hops 0} {$hops < 50 && $net ne "NULL"} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver [$driver getInst]
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "no clock port found for [$inst getName]"
+}
+
+# Units in rows of bands, each band walked in turn from the side the last one ended on
+proc serpentine {units upward} {
+  set bands {}
+  foreach unit $units {
+    dict lappend bands [expr {int([lindex $unit 1] / $::scan_band_height)}] $unit
+  }
+  set order [lsort -integer [dict keys $bands]]
+  if {!$upward} {
+    set order [lreverse $order]
+  }
+  set names {}
+  set eastward 1
+  foreach band $order {
+    set walk [lsort -real -index 0 [dict get $bands $band]]
+    if {!$eastward} {
+      set walk [lreverse $walk]
+    }
+    foreach unit $walk {
+      lappend names {*}[lindex $unit 2]
+    }
+    set eastward [expr {!$eastward}]
+  }
+  return $names
+}
+
+# A port's driver goes if it is only a tie or a buffer of one, as the RTL ties scan_out low.
+proc remove_tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![is_tie_cell $master] && ![is_repeater_cell $master]} {
+      error "[$net getName] is driven by [$inst getName], not by a tie"
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_tie_driver $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# Partition scan inputs that a net reaches, through the buffers that placement put in
+proc partition_scan_inputs {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} {
+      lappend found [list [$inst getName] $chain]
+    } elseif {[is_repeater_cell $master] && [$inst getFirstOutput] ne "NULL"} {
+      lappend found {*}[partition_scan_inputs [[$inst getFirstOutput] getNet]]
+    }
+  }
+  return $found
+}
+
+# Chains of each clock in stripes of equal flop counts, west to east in port order, and the
+# report of their order. A synchronizer's two stages stay together, first stage ahead, so the
+# first stage feeds its second stage alone and never ends a chain.
+proc stitch_scan_chains {report_file} {
+  set plan [dict get $::scan_chain_ports [$::block getName]]
+  set enable_net [scan_port_net scan_en]
+
+  set flops {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+      dict set flops [$inst getName] $inst
+    }
+  }
+
+  # units of one flop, or a synchronizer's two stages
+  set units {}
+  dict for {name inst} $flops {
+    set first [string map {.stage2 .stage1} $name]
+    set second [string map {.stage1 .stage2} $name]
+    if {$first ne $name && [dict exists $flops $first]} {
+      continue
+    }
+    if {$second ne $name && [dict exists $flops $second]} {
+      set names [list $name $second]
+    } else {
+      set names [list $name]
+    }
+    set clock [scan_clock_root $inst]
+    if {![dict exists $plan $clock]} {
+      error "$name is clocked by $clock, which has no chains"
+    }
+    dict lappend units $clock [list {*}[box_center $inst] $names]
+  }
+
+  set report [open $report_file w]
+  set lengths {}
+  dict for {clock ports} $plan {
+    set clock_units [lsort -real -index 0 [dict get $units $clock]]
+    set total 0
+    foreach unit $clock_units {
+      incr total [llength [lindex $unit 2]]
+    }
+    set count [llength $ports]
+    if {$total > $count * $::scan_chain_limit} {
+      puts "scan: $total flops on $clock overfill $count chains of $::scan_chain_limit"
+    }
+
+    # stripes of equal counts
+    set stripes {}
+    set stripe {}
+    set taken 0
+    foreach unit $clock_units {
+      lappend stripe $unit
+      incr taken [llength [lindex $unit 2]]
+      if {$taken >= double($total) * ([llength $stripes] + 1) / $count} {
+        lappend stripes $stripe
+        set stripe {}
+      }
+    }
+    if {[llength $stripe]} {
+      lappend stripes $stripe
+    }
+
+    if {[llength $stripes] != $count} {
+      error "$total flops on $clock fill [llength $stripes] of $count chains"
+    }
+    foreach port $ports stripe $stripes {
+      set middle [lindex [lsort -real [lmap unit $stripe {lindex $unit 0}]] [expr {[llength $stripe] / 2}]]
+      set west {}
+      set east {}
+      foreach unit $stripe {
+        if {[lindex $unit 0] < $middle} {
+          lappend west $unit
+        } else {
+          lappend east $unit
+        }
+      }
+      set order [concat [serpentine $west 1] [serpentine $east 0]]
+
+      # scan_in, each flop's QN to the next one's SI, the last QN to scan_out
+      set net [scan_port_net "scan_in\[$port\]"]
+      foreach name $order {
+        set inst [dict get $flops $name]
+        [$inst findITerm SI] connect $net
+        [$inst findITerm SE] connect $enable_net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $::block "scan_net_[incr ::scan_open_outputs]"]
+          $output connect $net
+        }
+      }
+      set bterm [$::block findBTerm "scan_out\[$port\]"]
+      set tied [$bterm getNet]
+      if {$tied ne "NULL"} {
+        $bterm disconnect
+        remove_tie_driver $tied
+      }
+      $bterm connect $net
+
+      # Every flop drives its successor from QN, so a chain inverts once a flop.
+      puts $report "chain $port clock $clock flops [llength $order] inversions [llength $order]"
+      foreach name $order {
+        puts $report "  $name"
+      }
+      lappend lengths [llength $order]
+    }
+  }
+
+  # scan ports that reach a partition's own chain
+  foreach bterm [$::block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> port] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach input [partition_scan_inputs [$bterm getNet]] {
+      puts $report "chain $port partition [lindex $input 0] chain [lindex $input 1]"
+    }
+  }
+  close $report
+  puts "scan: [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+}
+
+# Loads in groups of at most the fanout, cut across their longer side in proportion to the
+# groups that each side takes
+proc split_loads {loads fanout} {
+  set count [llength $loads]
+  if {$count <= $fanout} {
+    return [list $loads]
+  }
+  set groups [expr {($count + $fanout - 1) / $fanout}]
+  set cut [expr {round(double($count) * ($groups / 2) / $groups)}]
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $fanout] \
+    [split_loads [lrange $sorted $cut end] $fanout]]
+}
+
+# Buffer tree of the scan enable, built bottom up from the clusters of its loads
+proc buffer_scan_enable {} {
+  set root [scan_port_net scan_en]
+  set master [[ord::get_db] findMaster $::scan_enable_buffer]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[box_center $iterm]]
+    }
+  }
+  set sinks [llength $loads]
+  set level 0
+  set buffers 0
+  while {[llength $loads] > $::scan_enable_fanout} {
+    set next {}
+    set index 0
+    foreach group [split_loads $loads $::scan_enable_fanout] {
+      set name "scan_enable_buffer_${level}_$index"
+      set buffer [odb::dbInst_create $::block $master $name]
+      set net [odb::dbNet_create $::block "scan_enable_net_${level}_$index"]
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        lassign $load iterm load_x load_y
+        $iterm disconnect
+        $iterm connect $net
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $root
+      $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+      incr buffers
+    }
+    set loads $next
+    incr level
+  }
+  puts "scan: scan_en reaches $sinks pins through $buffers buffers in $level levels"
+}
