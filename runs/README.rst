@@ -200,3 +200,14 @@ violations once a level is routed.
      - not routed
      - 13,306 (synthesis)
      - integration_placement.rst
+   * - Scan inserted, partition routed
+     - ad4af0f
+     - rke_column
+     - detailed route, sign-off slack
+     - +20.3
+     - 0
+     - +10.7
+     - 12
+     - 0
+     - 5,751
+     - partition_scan.rst

@@ -1,0 +1,86 @@
+Scan insertion in the partition
+===============================
+
+We inserted scan with the flow at ad4af0f and took the partition through
+``make THREADS=4 route-column gds-column abstract-column`` (RTL as at fc34d3e, which has not
+changed the partition). The floorplan swaps each of the 6,169 DFFHQN flops for the SDFH of its size
+and Vt before the outline is sized, so the start utilization counts the scan flops. After the first
+global placement the chains are stitched by location and scan_en gets its buffer tree. We then ran
+the shift simulation, the equivalence proof and
+``signoff run signoff/rke_column.toml --only structure,crossings,slack``. Timing rests on the SRAMs'
+typical-only views, so its figures are estimates.
+
+Chains
+------
+
+Each chain takes a stripe of the die with an equal share of the flops, climbs its west half and
+comes down its east half in bands of 4.32 um, so it starts and ends near the south edge where the
+scan ports are. The ASAP7 scan flop has only QN, so every chain inverts once a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Chains, flops each
+     - 8, 771 to 772 (one clock, clk)
+   * - Chain wire between flops at placement
+     - 1,548 to 1,629 um a chain
+   * - scan_en loads, tree
+     - 6,175 pins (6,169 flops and 6 clock gates), 269 BUFx4 in 2 levels
+   * - Shift simulation of the routed netlist
+     - 8 of 8 chains PASS, 788 to 789 bits each, 0.9 s
+   * - Shift simulation with one chain cut (test)
+     - chain 3 FAIL, 379 of 789 bits wrong, as it must
+   * - Equivalence of the routed netlist, scan_en held at 0
+     - EQUIV PASS in 26 s, and the changed-gate test found unequal
+
+Before and after
+----------------
+
+The routed partition before scan is the one of the whole sign-off run at 2a1febf
+(partition_signoff.rst), and its flow figures are from the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without scan (2a1febf)
+     - With scan (ad4af0f)
+   * - Synthesized cell area, die
+     - 4,764 um2, 77.760 x 172.800 um
+     - 5,214 um2, 82.080 x 172.800 um
+   * - Placed utilization (floorplan check)
+     - 65.6%
+     - 65.2%
+   * - Placed WNS
+     - -28.2 ps
+     - -27.8 ps
+   * - Routed setup / hold in the flow
+     - +11.7 ps / +13.2 ps
+     - +17.6 ps / +11.0 ps
+   * - Sign-off setup / hold
+     - +17.9 ps / +14.0 ps
+     - +20.3 ps / +10.7 ps
+   * - Routed cells, cell area
+     - 38,785, 5,191 um2
+     - 39,976, 5,751 um2
+   * - Router violations
+     - 0
+     - 0
+
+Sign-off's worst hold is now a chain link at the fast corner,
+``u_segment_buffer.head_data[0][13]`` QN to ``head_data[1][3]`` SI, the same in both modes. The flow
+times those links in functional mode too, since the scan input's hold arcs do not depend on scan_en,
+so hold repair covers them with its 10 ps margin.
+
+::
+
+    PASS  structure    6 of 6 items passed, 22 s
+    PASS  crossings    2 of 2 items passed, 122 s
+    PASS  slack        36 of 36 items passed, 184 s
+    figures: period_ns=0.714 setup_slack_ns=0.020313 hold_slack_ns=0.010733
+
+The structure check's two rows for the constant scan_out and the unread scan_in left the pending
+list, as did both floorplan chains rows. The whole sign-off run was not repeated, so power, drop,
+DRC and LVS are as at 2a1febf.
