@@ -37,7 +37,7 @@ FLOORPLAN_SCRIPTS := $(FLOW_SETUP) flow/common/floorplan.tcl flow/common/procs.t
 PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/place.tcl flow/common/procs.tcl flow/common/reports.tcl \
   flow/common/scan.tcl
 STAGE_SCRIPTS := $(FLOW_SETUP) flow/common/procs.tcl flow/common/clocks.tcl flow/common/reports.tcl
-CTS_SCRIPTS := $(STAGE_SCRIPTS) flow/common/cts.tcl
+CTS_SCRIPTS := $(STAGE_SCRIPTS) flow/common/cts.tcl flow/common/clock_report.tcl
 GRT_SCRIPTS := $(STAGE_SCRIPTS) flow/common/global_route.tcl
 ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/common/route.tcl flow/common/clock_report.tcl
 
@@ -134,9 +134,12 @@ $(BUILD)/$(1)/keys/cts.key: FORCE $(BUILD)/$(1)/3_place.odb $$(SDC_$(1)) $$(LAYO
   $$(CTS_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(BLOCK_INPUTS_$(1))
 	$$(write_key)
 
+# The tree's clock-pin slew at the typical corner, as sign-off reads it, from a session of its own
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/keys/cts.key
 	$$(call run_stage,$(1),4_cts,env $$(call level_env,$(1)) CORNERS="$(REPAIR_CORNERS)" \
 	  $$(call run_layout,flow/common/cts.tcl,$(BUILD)/$(1)/logs/4_cts.log))
+	$$(call run_stage,$(1),4_clocks_typical,env $$(call level_env,$(1)) CORNERS=typical STAGE=4_cts \
+	  $$(call run_layout,flow/common/clock_report.tcl,$(BUILD)/$(1)/logs/4_clocks_typical.log))
 
 $(BUILD)/$(1)/keys/grt.key: KEY_SETTINGS = $$(call level_env,$(1)) CORNERS="$(REPAIR_CORNERS)"
 $(BUILD)/$(1)/keys/grt.key: FORCE $(BUILD)/$(1)/4_cts.odb $$(SDC_$(1)) $$(LAYOUT_SCRIPTS) \
@@ -159,7 +162,7 @@ $(BUILD)/$(1)/keys/route.key: FORCE $(BUILD)/$(1)/5_1_grt.odb $$(SDC_$(1)) $$(LA
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/keys/route.key
 	$$(call run_stage,$(1),5_2_route,env $$(call level_env,$(1)) CORNERS="$(REPAIR_CORNERS)" \
 	  $$(call run_layout,flow/common/route.tcl,$(BUILD)/$(1)/logs/5_2_route.log))
-	$$(call run_stage,$(1),6_clocks_typical,env $$(call level_env,$(1)) CORNERS=typical \
+	$$(call run_stage,$(1),6_clocks_typical,env $$(call level_env,$(1)) CORNERS=typical STAGE=6_final \
 	  $$(call run_layout,flow/common/clock_report.tcl,$(BUILD)/$(1)/logs/6_clocks_typical.log))
 	@ln -sf 6_final.def $(BUILD)/$(1)/final.def
 	@ln -sf 6_final.v $(BUILD)/$(1)/final.v

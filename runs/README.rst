@@ -211,3 +211,25 @@ violations once a level is routed.
      - 0
      - 5,751
      - partition_scan.rst
+   * - New gather, top placed
+     - fc34d3e
+     - rke
+     - placement
+     - -423.3
+     - -498.4
+     - +19.0
+     - 13,305
+     - not routed
+     - 13,332
+     - top_clock_tree.rst
+   * - New gather, top clock tree
+     - fc34d3e
+     - rke
+     - clock tree
+     - -190.5
+     - -185.8
+     - +10.0
+     -
+     - not routed
+     - 13,919
+     - top_clock_tree.rst

@@ -170,7 +170,121 @@ proc report_clocks {stage} {
         }
       }
     }
-    puts $file [format "%s largest %.1f ps at %s" $corner $worst $worst_pin]
+    puts $file [format "%s largest %.1f ps at %s" [expr {[llength $::corners] == 1 ? $::corners : $corner}] \
+      $worst $worst_pin]
+  }
+  close $file
+
+  if {[llength $::env(BLOCKS)] > 0} {
+    report_block_balance $stage
+  }
+}
+
+# Rising-edge clock tree delay of a hardened block at a slew, from its view: {early late}
+proc view_insertion {view slew} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set delays {}
+  foreach side {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"} $side]
+    if {![regexp $pattern $text -> template values]} {
+      error "no ${side}_clock_tree_path in $view"
+    }
+    if {![regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"} $template] $text -> index]} {
+      error "no template $template in $view"
+    }
+    set slews [split $index ,]
+    set values [split $values ,]
+    set at [expr {[llength $slews] - 2}]
+    for {set i 0} {$i < [llength $slews] - 1} {incr i} {
+      if {$slew <= [lindex $slews $i+1]} {
+        set at $i
+        break
+      }
+    }
+    lassign [lrange $slews $at $at+1] x0 x1
+    lassign [lrange $values $at $at+1] y0 y1
+    lappend delays [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  }
+  return $delays
+}
+
+# Midpoint of the early and late rising-edge arrival of a clock at a pin, empty where none arrives
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# A hardened block's registers sit its view's clock tree delay behind its clock pin. The tree is
+# balanced when the level's own registers and SRAMs arrive with them, at every corner.
+proc report_block_balance {stage} {
+  set blocks $::env(BLOCKS)
+  set block_pins {}
+  foreach block $blocks {
+    foreach inst [get_cells -quiet -filter "ref_name == $block" *] {
+      foreach pin [get_pins -of_objects $inst] {
+        if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
+          lappend block_pins $pin
+        }
+      }
+    }
+  }
+  set file [open $::results/reports/$stage.clock_balance.txt w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set view_corner [expr {[llength $::corners] == 1 ? $::corners : $corner}]
+    set inside_by_clock {}
+    foreach pin $block_pins {
+      foreach clock_object [all_clocks] {
+        set clock [get_name $clock_object]
+        set arrival [clock_arrival $pin $clock $corner]
+        if {$arrival ne ""} {
+          break
+        }
+      }
+      with_output_to_variable text [list report_slews -scenes $corner -digits 2 $pin]
+      regexp {\^ [0-9.]+:([0-9.]+)} $text -> slew
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      set view $::env(BLOCK_VIEWS)/${master}_$view_corner.lib
+      lassign [view_insertion $view $slew] early late
+      set inside [expr {$arrival + ($early + $late) / 2}]
+      puts $file [format "%s %s pin %.1f ps, view %.1f to %.1f ps at %.1f ps slew, registers about %.1f ps" \
+        $view_corner [get_full_name $pin] $arrival $early $late $slew $inside]
+      dict lappend inside_by_clock $clock $inside
+    }
+    dict for {clock insides} $inside_by_clock {
+      set registers {}
+      set srams {}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master in $blocks} {
+          continue
+        }
+        set arrival [clock_arrival $pin $clock $corner]
+        if {$arrival eq ""} {
+          continue
+        }
+        if {[string match fakeram* $master]} {
+          lappend srams $arrival
+        } else {
+          lappend registers $arrival
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+      set block_mean [expr {[tcl::mathop::+ {*}$insides] / [llength $insides]}]
+      puts $file [format "%s %s own registers %d, mean %.1f ps, %.1f to %.1f ps" $view_corner $clock \
+        [llength $registers] $mean [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
+      if {[llength $srams] > 0} {
+        puts $file [format "%s %s SRAM clocks %d, %.1f to %.1f ps" $view_corner $clock [llength $srams] \
+          [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
+      }
+      puts $file [format "%s %s blocks' registers about %.1f ps, own registers %+.1f ps from them" $view_corner $clock \
+        $block_mean [expr {$mean - $block_mean}]]
+    }
   }
   close $file
 }
