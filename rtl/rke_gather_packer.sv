@@ -2,8 +2,8 @@
 // bytes from lane 0, and each chunk is written behind them. A full beat leaves
 // from the low 64 lanes as soon as they are filled, and the rest moves down by
 // 64 in the next cycle. A partly full beat leaves at a flush (row or batch
-// end) or when the gather takes no chunk this cycle, so a finished key is
-// never held back.
+// end), when the gather takes no chunk this cycle, or when its bytes have
+// waited a cycle without a beat leaving, so a finished key is never held long.
 module rke_gather_packer
   import rke_pkg::*;
 #(
@@ -20,8 +20,10 @@ module rke_gather_packer
   input  logic chunk_last,
   input  logic chunk_truncated,
 
-  // no chunk is taken this cycle, so a partly full beat may leave
-  input  logic idle_flush,
+  // Partly full beats may leave between flushes (fixed-width rows), and the
+  // gather takes a chunk this cycle
+  input  logic partial_allowed,
+  input  logic taking,
   // a chunk taken this cycle will fit
   output logic accept,
 
@@ -41,6 +43,7 @@ module rke_gather_packer
   logic [HOLD_BYTES-1:0][7:0] held;
   logic [7:0] kept;
   logic left_full;
+  logic waited;
   logic ready;
 
   // Room before the end of the beat and of the beat after it, kept as
@@ -98,7 +101,7 @@ module rke_gather_packer
   assign last_now = (chunk_valid & chunk_flush) ? chunk_last : pending_last;
   assign truncated_now = (chunk_valid & chunk_flush) ? chunk_truncated : pending_truncated;
   assign emit_full = ready & full;
-  assign emit_partial = ready & !full & (flush_now | (idle_flush & ((kept != 8'd0) | (arriving != 7'd0))));
+  assign emit_partial = ready & !full & (flush_now | (partial_allowed & (!taking | waited) & ((kept != 8'd0) | (arriving != 7'd0))));
 
   // A flush that cannot leave this cycle keeps the next chunk out. A chunk
   // comes only with fewer than 64 bytes kept.
@@ -146,6 +149,7 @@ module rke_gather_packer
       room_one <= 9'(BEAT_BYTES);
       room_two <= 9'(2 * BEAT_BYTES);
       left_full <= 1'b0;
+      waited <= 1'b0;
       pending <= 1'b0;
       pending_last <= 1'b0;
       pending_truncated <= 1'b0;
@@ -155,6 +159,7 @@ module rke_gather_packer
       room_one <= 9'(BEAT_BYTES) - $signed({1'b0, kept_next});
       room_two <= 9'(2 * BEAT_BYTES) - $signed({1'b0, kept_next});
       left_full <= emit_full;
+      waited <= !emit_full & (kept_next != 8'd0);
       pending <= hold_flush;
       pending_last <= last_now;
       pending_truncated <= truncated_now;
