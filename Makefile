@@ -177,6 +177,16 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/keys/gds.key
 	  -rd gds_files="$$(abspath $$(GDS_FILES_$(1)))" -rd allow_empty='^fakeram' -rd copy_pins=$$(COPY_PINS_$(1)) \
 	  -rd out_file=$$(abspath $$@) -r flow/common/gds.py > $(BUILD)/$(1)/logs/6_gds.log 2>&1)
 	@ln -sf 6_final.gds $(BUILD)/$(1)/final.gds
+
+# Netlist and parasitics of a stage for flat timing: extracted once routed, estimated before
+.PRECIOUS: $(BUILD)/$(1)/keys/parasitics_%.key
+$(BUILD)/$(1)/keys/parasitics_%.key: FORCE $(BUILD)/$(1)/%.odb flow/common/parasitics.tcl $$(FLOW_SETUP) \
+  $$(LAYOUT_SCRIPTS) $$(SDC_$(1)) $$(BLOCK_INPUTS_$(1))
+	$$(write_key)
+
+$(BUILD)/$(1)/%.spef: $(BUILD)/$(1)/keys/parasitics_%.key
+	$$(call run_stage,$(1),$$*_parasitics,env $$(call level_env,$(1)) STAGE=$$* \
+	  $$(call run_layout,flow/common/parasitics.tcl,$(BUILD)/$(1)/logs/$$*_parasitics.log))
 endef
 
 # Layouts and abstracts that the GDS merge reads. The SRAMs have none in the kit and stay empty.
@@ -210,6 +220,53 @@ $(COLUMN_VIEWS) &: $(BUILD)/$(COLUMN)/keys/views.key
 	$(call view_session,slow)
 	$(call view_session,fast)
 	$(call view_session,typical)
+
+# Flat timing across the levels, one session for each mode and corner: the top's netlist with every
+# partition instance as the partition's own netlist and parasitics. Until the top is routed,
+# FLAT_TOP_STAGE names an earlier stage, whose parasitics are the flow's estimate.
+.PHONY: flat-timing test-flat-timing
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_TOP_STAGE ?= 6_final
+FLAT_DIR := $(BUILD)/checks/flat_timing
+flat_parasitics = $(if $(filter 6_final,$(1)),extracted,estimated from the $(1) layout)
+
+# $(1) mode, $(2) corner, $(3) output folder, $(4) SDC, $(5) top SPEF, $(6) partition SPEF, $(7) pending list
+flat_session = env MODE=$(1) CORNER=$(2) SDC=$(4) OUT_DIR=$(3) PENDING=$(7) \
+  TOP_NETLIST=$(BUILD)/$(TOP)/$(FLAT_TOP_STAGE).v TOP_SPEF=$(5) TOP_PARASITICS="$(call flat_parasitics,$(FLAT_TOP_STAGE))" \
+  BLOCK_NETLIST=$(BUILD)/$(COLUMN)/6_final.v BLOCK_SPEF=$(6) \
+  $(call run_layout,scripts/flat_timing.tcl,$(3).log)
+
+FLAT_INPUTS := $(BUILD)/$(TOP)/$(FLAT_TOP_STAGE).spef $(BUILD)/$(COLUMN)/6_final.spef
+
+# Every session runs, and the target fails if any of them does.
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call flat_session,$$mode,$$corner,$(FLAT_DIR)/$${mode}_$$corner,constraints/rke_$$mode.sdc,$(BUILD)/$(TOP)/$(FLAT_TOP_STAGE).spef,$(BUILD)/$(COLUMN)/6_final.spef,signoff/pending) || status=1; \
+	  grep -E '^(PASS|OPEN|FAIL|FLAT)' $(FLAT_DIR)/$${mode}_$$corner.log || tail -20 $(FLAT_DIR)/$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# Each bad case must make the check fail with every line that its expected.txt lists: a clock with
+# two nanoseconds of setup uncertainty, a partition SPEF that names none of the partition's nets,
+# and a partition SPEF that is not there.
+# $(1) case, $(2) SDC, $(3) partition SPEF
+define bad_flat_timing
+	@mkdir -p $(BUILD)/tests
+	@if $(call flat_session,func,slow,$(BUILD)/tests/$(1),$(2),$(BUILD)/$(TOP)/$(FLAT_TOP_STAGE).spef,$(3),/dev/null); then \
+	  cat $(BUILD)/tests/$(1).log; echo "$(1): flat timing passed a bad case"; exit 1; fi
+	@while read -r line; do \
+	  grep -F -q "$$line" $(BUILD)/tests/$(1).log || \
+	    { grep -E '^(PASS|FAIL|FLAT)' $(BUILD)/tests/$(1).log; echo "$(1): no line '$$line'"; exit 1; }; \
+	done < tests/cases/$(1)/expected.txt
+	@echo "$(1): flat timing fails as it must"
+endef
+
+test-flat-timing: $(FLAT_INPUTS)
+	$(call bad_flat_timing,flat_tight_clock,tests/cases/flat_tight_clock/rke_func.sdc,$(BUILD)/$(COLUMN)/6_final.spef)
+	$(call bad_flat_timing,flat_foreign_spef,constraints/rke_func.sdc,tests/cases/flat_foreign_spef/other.spef)
+	$(call bad_flat_timing,flat_missing_spef,constraints/rke_func.sdc,tests/cases/flat_missing_spef/absent.spef)
 
 # Placed layouts in DEF for the early sign-off run of each level
 early: $(BUILD)/$(COLUMN)/3_place.odb $(BUILD)/$(TOP)/3_place.odb

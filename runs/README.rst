@@ -233,3 +233,14 @@ violations once a level is routed.
      - not routed
      - 13,919
      - top_clock_tree.rst
+   * - Flat timing, top at its tree (estimated wires)
+     - fc34d3e
+     - rke over 4 rke_column
+     - flat, func SS / FF
+     - -184.5
+     - -212.2
+     - +5.5
+     -
+     - not routed
+     -
+     - flat_timing.rst

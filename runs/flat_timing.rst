@@ -1,0 +1,66 @@
+Flat timing across the levels
+=============================
+
+Sign-off times the top with the partition's Liberty view, so it never sees a path inside a
+partition against the top's own clock tree. ``make flat-timing`` times the block flat: the top's
+netlist, each of ``u_column0`` to ``u_column3`` as the partition's own routed netlist, the top's
+parasitics and the partition's extracted SPEF under each instance (``read_spef -path``), and the
+committed SDC of each mode, one session for each mode and corner (SS and FF). Each session writes
+its figures, its worst setup and hold paths and the parasitic annotation under
+``build/checks/flat_timing/MODE_CORNER/``, and fails on negative slack that ``signoff/pending``
+does not list (keys ``flat/MODE/CORNER/setup`` and ``hold``), on a file it can't read, and on any
+net with a load and a timed signal that has no parasitics. Spare outputs and constants (ties, case
+analysis) are left out of that count.
+
+The top is not routed yet, so the first runs take the top at its clock tree
+(``FLAT_TOP_STAGE=4_cts``), with the flow's estimate of its wires from the placement, and every
+figure is printed as an estimate. The kit has one set of extraction rules, so SS and FF read the
+same SPEF of each level. A session takes 6 to 8 s and 1.5 GB.
+
+At fc34d3e, partition routed, top after its tree
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS / TNS
+     - Hold WNS
+     - Top alone, same layout
+   * - func, SS
+     - -184.5 ps / -212.2 ns
+     - +5.5 ps
+     - -190.5 ps setup, +14.3 ps hold
+   * - func, FF
+     - +42.1 ps
+     - +8.3 ps
+     - +40.4 ps setup, +10.0 ps hold
+   * - shift, SS
+     - +145.4 ps
+     - +5.5 ps
+     -
+   * - shift, FF
+     - +414.3 ps
+     - +8.3 ps
+     -
+
+The worst setup paths are the top's own (``in_tvalid`` and ``in_tdest`` into the ingress's pacing
+registers). Hold is 2 to 9 ps below what the top reads alone. The worst hold paths are the input
+stream's ports into ``u_ingress.head_data_q``. In a flat session the partitions' registers count
+towards the mean clock arrival that the port budgets start from, and the register nearest that
+mean is one of ``u_column2``'s compactor registers, clocked at 503 ps early, while the top's
+capture register sees 579 ps late.
+
+Bad cases
+---------
+
+``make test-flat-timing`` runs the SS functional session on three bad inputs and passes only when
+each fails with the lines its ``expected.txt`` gives:
+
+::
+
+    flat_tight_clock   FAIL flat/func/slow/setup: WNS -2163.5 ps (2 ns of setup uncertainty)
+    flat_foreign_spef  FLAT TIMING FAIL flat/func/slow: 156820 loaded nets without full parasitics
+    flat_missing_spef  FLAT TIMING FAIL flat/func/slow: cannot read tests/cases/flat_missing_spef/absent.spef
+
+Not yet run: the routed top, which is what ``make flat-timing`` takes by default.
