@@ -268,6 +268,27 @@ test-flat-timing: $(FLAT_INPUTS)
 	$(call bad_flat_timing,flat_foreign_spef,constraints/rke_func.sdc,tests/cases/flat_foreign_spef/other.spef)
 	$(call bad_flat_timing,flat_missing_spef,constraints/rke_func.sdc,tests/cases/flat_missing_spef/absent.spef)
 
+# Sign-off of the whole design, outside CI: every level rebuilt from nothing to its GDS and signed off
+# into a folder of its own, the partition first, then the project's own checks in the same order.
+# Every step runs, and the target fails if any step does. Sign-off reads the layouts under build/,
+# as its configurations name them, and the top's run finds the partition's verdict in the
+# partition's folder under build/signoff.
+.PHONY: signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CHECKS := check-floorplan-column check-vt-column scan-shift-column check-floorplan-top check-vt-top scan-shift-top \
+  xcheck flat-timing
+
+signoff:
+	@[ "$(BUILD)" = build ] || { echo "signoff: sign-off reads build/, so run it with the default BUILD"; exit 1; }
+	$(MAKE) clean
+	@status=0; \
+	$(MAKE) THREADS=$(THREADS) gds-column abstract-column || status=1; \
+	signoff run signoff/$(COLUMN).toml -j $(THREADS) --out $(abspath $(SIGNOFF_OUT))/$(COLUMN) || status=1; \
+	$(MAKE) THREADS=$(THREADS) gds-top || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(abspath $(SIGNOFF_OUT))/$(TOP) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) THREADS=$(THREADS) $$check || status=1; done; \
+	exit $$status
+
 # Placed layouts in DEF for the early sign-off run of each level
 early: $(BUILD)/$(COLUMN)/3_place.odb $(BUILD)/$(TOP)/3_place.odb
 	@echo "signoff run signoff/$(COLUMN).toml --early $(BUILD)/$(COLUMN)/3_place.def"
