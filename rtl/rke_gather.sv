@@ -469,7 +469,6 @@ module rke_gather
     .chunk_last(chunk_last),
     .chunk_truncated(chunk_truncated),
     .partial_allowed(partial_allowed),
-    .taking(fixed_go),
     .accept(packer_accept),
     .beat_ready(beat_ready),
     .beat_valid(beat_valid),

@@ -38,7 +38,15 @@ module rke_gather_layout
   output logic [3:0][5:0] keep_count
 );
 
-  localparam int BUILD_STEPS = ELEMENTS + 1;
+  // Steps of the sequence: decode, then key length and starts, then gaps,
+  // then the row multiples and the element walk side by side, each step a
+  // plain register-to-register path.
+  localparam int STEP_DECODE = 0;
+  localparam int STEP_STARTS = 1;
+  localparam int STEP_GAPS = 2;
+  localparam int STEP_WALK = 3;
+  localparam int STEP_KEEP = STEP_WALK + ELEMENTS + 1;
+  localparam int BUILD_STEPS = STEP_KEEP + 1;
 
   column_config_t [3:0] built_config;
   logic built_valid;
@@ -95,19 +103,34 @@ module rke_gather_layout
     end
   end
 
-  // static decode, loaded at the first step
+  // static decode
   always_ff @(posedge clk) begin
-    if (build_active & (build_step == 6'd0)) begin
-      logic [5:0] start;
-      start = 6'd0;
+    if (build_active & (build_step == 6'(STEP_DECODE))) begin
       for (int column = 0; column < 4; column++) begin
         column_enable[column] <= built_config[column].enable;
         column_string[column] <= built_config[column].enable & type_is_string(built_config[column].column_type);
         column_length[column] <= segment_length(built_config[column].enable, built_config[column].column_type);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (build_active & (build_step == 6'(STEP_STARTS))) begin
+      logic [5:0] start;
+      start = 6'd0;
+      for (int column = 0; column < 4; column++) begin
         column_start[column] <= start;
-        start = start + 6'(segment_length(built_config[column].enable, built_config[column].column_type));
+        start = start + 6'(column_length[column]);
       end
       key_length <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (build_active & (build_step == 6'(STEP_GAPS))) begin
+      for (int column = 0; column < 4; column++) begin
+        column_gap[column] <= key_length - 6'(column_length[column]);
+      end
     end
   end
 
@@ -118,44 +141,37 @@ module rke_gather_layout
     end
   end
 
-  always_comb begin
-    for (int column = 0; column < 4; column++) begin
-      column_gap[column] = key_length - 6'(column_length[column]);
-    end
-  end
-
-  // Row multiples, one row count a step. A count is allowed while its chunk
-  // fits the chunk lanes and takes at most ELEMENTS bytes of any column; the
-  // largest allowed count sets how many elements a column keeps.
+  // Row multiples, one row count a step: the sums grow a step, and the step
+  // after judges them. A count is allowed while its chunk fits the chunk
+  // lanes and takes at most ELEMENTS bytes of any column; the largest allowed
+  // count sets how many elements a column keeps.
   always_ff @(posedge clk) begin
-    if (build_active & (build_step == 6'd0)) begin
-      key_sum <= '0;
-      length_sum <= '0;
-      keep_count <= '0;
-    end else if (build_active & (build_step <= 6'(MAX_ROWS))) begin
-      logic [7:0] key_next;
-      logic [3:0][7:0] length_next;
-      logic allowed;
-      key_next = key_sum + 8'(key_length);
-      allowed = (key_length != 6'd0) & (key_next <= 8'(CHUNK_LANES));
+    if (build_active & (build_step == 6'(STEP_GAPS))) begin
+      key_sum <= 8'(key_length);
       for (int column = 0; column < 4; column++) begin
-        length_next[column] = length_sum[column] + 8'(column_length[column]);
-        if (length_next[column] > 8'(ELEMENTS)) begin
+        length_sum[column] <= 8'(column_length[column]);
+      end
+      keep_count <= '0;
+    end else if (build_active & (build_step >= 6'(STEP_WALK)) & (build_step < 6'(STEP_WALK + MAX_ROWS))) begin
+      logic allowed;
+      allowed = (key_length != 6'd0) & (key_sum <= 8'(CHUNK_LANES));
+      for (int column = 0; column < 4; column++) begin
+        if (length_sum[column] > 8'(ELEMENTS)) begin
           allowed = 1'b0;
         end
       end
+      key_sum <= key_sum + 8'(key_length);
       for (int column = 0; column < 4; column++) begin
-        length_sum[column] <= length_next[column];
-        rows_need[column][MAX_ROWS] <= 6'(length_next[column]);
+        length_sum[column] <= length_sum[column] + 8'(column_length[column]);
+        rows_need[column][MAX_ROWS] <= 6'(length_sum[column]);
         for (int rows = 1; rows < MAX_ROWS; rows++) begin
           rows_need[column][rows] <= rows_need[column][rows + 1];
         end
         if (allowed) begin
-          keep_count[column] <= 6'(length_next[column]);
+          keep_count[column] <= 6'(length_sum[column]);
         end
       end
-      key_sum <= key_next;
-      rows_bytes[MAX_ROWS] <= 7'(key_next);
+      rows_bytes[MAX_ROWS] <= 7'(key_sum);
       rows_allowed[MAX_ROWS] <= allowed;
       for (int rows = 1; rows < MAX_ROWS; rows++) begin
         rows_bytes[rows] <= rows_bytes[rows + 1];
@@ -164,44 +180,48 @@ module rke_gather_layout
     end
   end
 
-  // Element lanes, one element a step. Element k = step - 1 lands one lane
-  // after element k - 1, or a row gap further when it starts a row.
-  logic [3:0][9:0] lane_now;
-  logic [3:0][3:0] residue_now;
+  // Element lanes, one element a step. Element k lands one lane after element
+  // k - 1, or a row gap further when it starts a row. Shifts past the last
+  // lane stay at 63, so they never decrease with the element and the expand
+  // networks need not mask them. The entries leave from registers.
   logic [5:0] element;
-  logic walk_start;
 
   always_ff @(posedge clk) begin
-    walk_start <= build_active & (build_step == 6'd0);
-  end
-
-  assign element = build_step - 6'd1;
-  assign table_load = build_active & (build_step >= 6'd1) & (build_step <= 6'(ELEMENTS));
-  assign keep_load = build_active & (build_step == 6'(BUILD_STEPS));
-
-  // Shifts past the last lane stay at 63, so they never decrease with the
-  // element and the expand networks need not mask them.
-  always_comb begin
-    for (int column = 0; column < 4; column++) begin
-      logic [9:0] distance;
-      lane_now[column] = walk_start ? 10'(column_start[column]) : lane[column];
-      residue_now[column] = walk_start ? 4'd0 : residue[column];
-      distance = lane_now[column] - 10'(element);
-      table_shift[column] = (distance > 10'd63) ? 6'd63 : 6'(distance);
+    if (build_active & (build_step == 6'(STEP_GAPS))) begin
+      element <= '0;
+      for (int column = 0; column < 4; column++) begin
+        lane[column] <= 10'(column_start[column]);
+        residue[column] <= '0;
+      end
+    end else if (build_active) begin
+      element <= element + 6'd1;
+      for (int column = 0; column < 4; column++) begin
+        if (residue[column] + 4'd1 >= column_length[column]) begin
+          residue[column] <= '0;
+          lane[column] <= lane[column] + 10'd1 + 10'(column_gap[column]);
+        end else begin
+          residue[column] <= residue[column] + 4'd1;
+          lane[column] <= lane[column] + 10'd1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (build_active) begin
-      for (int column = 0; column < 4; column++) begin
-        if (residue_now[column] + 4'd1 >= column_length[column]) begin
-          residue[column] <= '0;
-          lane[column] <= lane_now[column] + 10'd1 + 10'(column_gap[column]);
-        end else begin
-          residue[column] <= residue_now[column] + 4'd1;
-          lane[column] <= lane_now[column] + 10'd1;
-        end
-      end
+    if (!rst_n) begin
+      table_load <= 1'b0;
+      keep_load <= 1'b0;
+    end else begin
+      table_load <= build_active & (build_step >= 6'(STEP_WALK)) & (build_step < 6'(STEP_WALK + ELEMENTS));
+      keep_load <= build_active & (build_step == 6'(STEP_KEEP));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 4; column++) begin
+      logic [9:0] distance;
+      distance = lane[column] - 10'(element);
+      table_shift[column] <= (distance > 10'd63) ? 6'd63 : 6'(distance);
     end
   end
 

@@ -2,8 +2,8 @@
 // bytes from lane 0, and each chunk is written behind them. A full beat leaves
 // from the low 64 lanes as soon as they are filled, and the rest moves down by
 // 64 in the next cycle. A partly full beat leaves at a flush (row or batch
-// end), when the gather takes no chunk this cycle, or when its bytes have
-// waited a cycle without a beat leaving, so a finished key is never held long.
+// end), or when its bytes have waited a cycle without a beat leaving, so a
+// finished key is never held long.
 module rke_gather_packer
   import rke_pkg::*;
 #(
@@ -20,10 +20,8 @@ module rke_gather_packer
   input  logic chunk_last,
   input  logic chunk_truncated,
 
-  // Partly full beats may leave between flushes (fixed-width rows), and the
-  // gather takes a chunk this cycle
+  // partly full beats may leave between flushes (fixed-width rows)
   input  logic partial_allowed,
-  input  logic taking,
   // a chunk taken this cycle will fit
   output logic accept,
 
@@ -42,7 +40,13 @@ module rke_gather_packer
   // held register, and its bytes drop from the view of the next cycle.
   logic [HOLD_BYTES-1:0][7:0] held;
   logic [7:0] kept;
-  logic left_full;
+
+  // Copies of the kept count for the chunk's shift, one per group of
+  // lanes, and the lanes below it, so that no count bit drives a wide select
+  localparam int GROUPS = HOLD_BYTES / 16;
+  logic [GROUPS-1:0][5:0] place;
+  logic [GROUPS-1:0] drop_beat;
+  logic [HOLD_BYTES-1:0] held_mask;
   logic waited;
   logic ready;
 
@@ -84,7 +88,7 @@ module rke_gather_packer
 
   always_comb begin
     for (int lane = 0; lane < HOLD_BYTES; lane++) begin
-      if (left_full & (lane < CHUNK_LANES)) begin
+      if (drop_beat[lane / 16] & (lane < CHUNK_LANES)) begin
         view[lane] = held[(lane + BEAT_BYTES) % HOLD_BYTES];
       end else begin
         view[lane] = held[lane];
@@ -101,7 +105,7 @@ module rke_gather_packer
   assign last_now = (chunk_valid & chunk_flush) ? chunk_last : pending_last;
   assign truncated_now = (chunk_valid & chunk_flush) ? chunk_truncated : pending_truncated;
   assign emit_full = ready & full;
-  assign emit_partial = ready & !full & (flush_now | (partial_allowed & (!taking | waited) & ((kept != 8'd0) | (arriving != 7'd0))));
+  assign emit_partial = ready & !full & (flush_now | (partial_allowed & waited));
 
   // A flush that cannot leave this cycle keeps the next chunk out. A chunk
   // comes only with fewer than 64 bytes kept.
@@ -124,8 +128,8 @@ module rke_gather_packer
       moved[lane] = (lane < CHUNK_LANES) ? chunk_data[lane % CHUNK_LANES] : 8'd0;
     end
     for (int bit_index = 0; bit_index < 6; bit_index++) begin
-      if (kept[bit_index]) begin
-        for (int lane = HOLD_BYTES - 1; lane >= 0; lane--) begin
+      for (int lane = HOLD_BYTES - 1; lane >= 0; lane--) begin
+        if (place[lane / 16][bit_index]) begin
           moved[lane] = (lane >= (1 << bit_index)) ? moved[lane - (1 << bit_index)] : 8'd0;
         end
       end
@@ -135,7 +139,7 @@ module rke_gather_packer
 
   always_comb begin
     for (int lane = 0; lane < HOLD_BYTES; lane++) begin
-      combined[lane] = (8'(lane) < kept) ? view[lane] : shifted[lane];
+      combined[lane] = held_mask[lane] ? view[lane] : shifted[lane];
     end
   end
 
@@ -146,9 +150,11 @@ module rke_gather_packer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kept <= '0;
+      place <= '0;
+      drop_beat <= '0;
+      held_mask <= '0;
       room_one <= 9'(BEAT_BYTES);
       room_two <= 9'(2 * BEAT_BYTES);
-      left_full <= 1'b0;
       waited <= 1'b0;
       pending <= 1'b0;
       pending_last <= 1'b0;
@@ -156,9 +162,13 @@ module rke_gather_packer
       beat_valid <= 1'b0;
     end else begin
       kept <= kept_next;
+      place <= {GROUPS{kept_next[5:0]}};
+      drop_beat <= {GROUPS{emit_full}};
+      for (int lane = 0; lane < HOLD_BYTES; lane++) begin
+        held_mask[lane] <= 8'(lane) < kept_next;
+      end
       room_one <= 9'(BEAT_BYTES) - $signed({1'b0, kept_next});
       room_two <= 9'(2 * BEAT_BYTES) - $signed({1'b0, kept_next});
-      left_full <= emit_full;
       waited <= !emit_full & (kept_next != 8'd0);
       pending <= hold_flush;
       pending_last <= last_now;

@@ -70,10 +70,9 @@ module rke_gather_window
 
   // state after each take, and after none
   logic [CHOICES:0][6:0] option_available;
-  logic [CHOICES:0] option_room;
+  logic [CHOICES:0][WORD_BITS-1:0] option_first;
+  logic [CHOICES:0][HEAD_BITS-1:0] option_head;
   logic [CHOICES:0] option_pick;
-  logic [5:0] taken;
-  logic [6:0] used;
 
   logic [6:0] available_next;
   logic room_next;
@@ -88,13 +87,20 @@ module rke_gather_window
   assign fill_next = fill + RING_BITS'(append_bytes);
 
   // A word may wrap into the head word's sent bytes, so the ring has room for
-  // a word while it holds at most RING_BYTES - LANES unsent bytes.
+  // a word while it holds at most RING_BYTES - LANES unsent bytes. Room is
+  // judged before this cycle's take, which keeps the decision off the ready
+  // and the write enables, at the cost of a word that may wait a cycle.
+  assign room_next = present <= 7'(RING_BYTES - LANES);
+
   always_comb begin
     for (int option = 0; option <= CHOICES; option++) begin
       logic [6:0] count;
+      logic [6:0] used;
       count = (option < CHOICES) ? 7'(take[option % CHOICES]) : 7'd0;
+      used = 7'(first) + count;
       option_available[option] = present - count;
-      option_room[option] = present - count <= 7'(RING_BYTES - LANES);
+      option_first[option] = used[WORD_BITS-1:0];
+      option_head[option] = head + HEAD_BITS'(used[6:WORD_BITS]);
     end
     for (int option = 0; option < CHOICES; option++) begin
       drains[option] = available == 7'(take[option]);
@@ -104,27 +110,19 @@ module rke_gather_window
 
   always_comb begin
     available_next = 7'd0;
-    room_next = 1'b0;
-    taken = 6'd0;
+    first_next = '0;
+    head_next = '0;
     for (int option = 0; option <= CHOICES; option++) begin
       if (option_pick[option]) begin
         available_next = available_next | option_available[option];
-        room_next = room_next | option_room[option];
-      end
-    end
-    for (int option = 0; option < CHOICES; option++) begin
-      if (choice[option]) begin
-        taken = taken | take[option];
+        first_next = first_next | option_first[option];
+        head_next = head_next | option_head[option];
       end
     end
   end
 
-  // the head and its offset move by the bytes taken
-  assign used = 7'(first) + 7'(taken);
-  assign first_next = used[WORD_BITS-1:0];
-  assign head_next = head + HEAD_BITS'(used[6:WORD_BITS]);
-
-  assign ended_next = !batch_clear & (ended | (append & seg_last));
+  // The ready also waits a cycle at a batch end, to stay off the decision
+  assign ended_next = ended | (append & seg_last);
 
   // append at the fill point, rotated by its place in the word
   always_comb begin
@@ -177,7 +175,7 @@ module rke_gather_window
         read_first[group] <= first_next;
         read_head[group] <= WORDS'(1) << head_next;
       end
-      ended <= ended_next;
+      ended <= !batch_clear & ended_next;
       if (batch_clear) begin
         truncated <= 1'b0;
       end else if (append & seg_last) begin
