@@ -1,6 +1,6 @@
 // Packs the gather's chunks into 64-byte key beats. The accumulator keeps its
 // bytes from lane 0, and each chunk is written behind them. A full beat leaves
-// from the low 64 lanes as soon as they are filled, and the rest moves down by
+// with the low 64 lanes as soon as they are filled, and the rest moves down by
 // 64 in the next cycle. A partly full beat leaves at a flush (row or batch
 // end), or when its bytes have waited a cycle without a beat leaving, so a
 // finished key is never held long.
@@ -36,8 +36,8 @@ module rke_gather_packer
 
   localparam int HOLD_BYTES = BEAT_BYTES + CHUNK_LANES;
 
-  // The held bytes start at lane 0. A beat leaves from the low lanes of the
-  // held register, and its bytes drop from the view of the next cycle.
+  // The held bytes start at lane 0. A beat takes the low lanes, and its bytes
+  // drop from the view of the next cycle.
   logic [HOLD_BYTES-1:0][7:0] held;
   logic [7:0] kept;
 
@@ -185,10 +185,12 @@ module rke_gather_packer
     end
   end
 
-  // lanes past the byte count are cleared by the staging
-  always_comb begin
+  // The beat has a register of its own beside the held bytes, so that the
+  // held bytes and their shift can stay together while the beat's lanes
+  // spread out to the staging. Lanes past the byte count are cleared there.
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < BEAT_BYTES; lane++) begin
-      beat_data[8*lane +: 8] = held[lane];
+      beat_data[8*lane +: 8] <= combined[lane];
     end
   end
 

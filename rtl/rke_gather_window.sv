@@ -66,6 +66,13 @@ module rke_gather_window
   logic append;
   logic [6:0] append_bytes;
   logic [6:0] present;
+
+  // The decision reads the count and the end flag, and the ready works from
+  // copies of its own, so that the decision's loop stays apart from the
+  // registers at the partition's port.
+  logic [6:0] local_count;
+  logic local_ended;
+  logic local_ended_next;
   logic [RING_BITS-1:0] fill_next;
 
   // state after each take, and after none
@@ -90,7 +97,7 @@ module rke_gather_window
   // a word while it holds at most RING_BYTES - LANES unsent bytes. Room is
   // judged before this cycle's take, which keeps the decision off the ready
   // and the write enables, at the cost of a word that may wait a cycle.
-  assign room_next = present <= 7'(RING_BYTES - LANES);
+  assign room_next = local_count + append_bytes <= 7'(RING_BYTES - LANES);
 
   always_comb begin
     for (int option = 0; option <= CHOICES; option++) begin
@@ -123,6 +130,7 @@ module rke_gather_window
 
   // The ready also waits a cycle at a batch end, to stay off the decision
   assign ended_next = ended | (append & seg_last);
+  assign local_ended_next = local_ended | (append & seg_last);
 
   // append at the fill point, rotated by its place in the word
   always_comb begin
@@ -150,6 +158,8 @@ module rke_gather_window
       first <= '0;
       head <= '0;
       available <= '0;
+      local_count <= '0;
+      local_ended <= 1'b0;
       seg_ready <= 1'b0;
       write_place <= '0;
       write_room <= 1'b0;
@@ -165,7 +175,8 @@ module rke_gather_window
       first <= first_next;
       head <= head_next;
       available <= available_next;
-      seg_ready <= room_next & enable & !ended_next;
+      local_count <= available_next;
+      seg_ready <= room_next & enable & !local_ended_next;
       for (int index = 0; index < RING_BYTES; index++) begin
         write_place[index] <= RING_BITS'(RING_BITS'(index) - fill_next) < RING_BITS'(LANES);
       end
@@ -176,6 +187,7 @@ module rke_gather_window
         read_head[group] <= WORDS'(1) << head_next;
       end
       ended <= !batch_clear & ended_next;
+      local_ended <= !batch_clear & local_ended_next;
       if (batch_clear) begin
         truncated <= 1'b0;
       end else if (append & seg_last) begin
