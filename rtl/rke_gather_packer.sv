@@ -2,8 +2,8 @@
 // bytes from lane 0, and each chunk is written behind them. A full beat leaves
 // with the low 64 lanes as soon as they are filled, and the rest moves down by
 // 64 in the next cycle. A partly full beat leaves at a flush (row or batch
-// end), or when its bytes have waited a cycle without a beat leaving, so a
-// finished key is never held long.
+// end), or in the fixed-width layout once its bytes have waited a cycle, so a
+// row never waits in the packer for more than one cycle.
 module rke_gather_packer
   import rke_pkg::*;
 #(
@@ -169,7 +169,7 @@ module rke_gather_packer
       end
       room_one <= 9'(BEAT_BYTES) - $signed({1'b0, kept_next});
       room_two <= 9'(2 * BEAT_BYTES) - $signed({1'b0, kept_next});
-      waited <= !emit_full & (kept_next != 8'd0);
+      waited <= kept_next != 8'd0;
       pending <= hold_flush;
       pending_last <= last_now;
       pending_truncated <= truncated_now;
