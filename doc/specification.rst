@@ -405,11 +405,10 @@ Output streams
 
 The key stream carries the keys of a batch as one byte stream. A key beat is
 full (64 bytes) or partly full with ``key_tkeep`` contiguous from lane 0. A
-beat that is not full ends at the end of a key. It leaves partly full whenever
-a full beat cannot leave, so a paused sender never holds a finished key back.
-Fixed-width keys in which one column's share of a full beat is over 20 bytes
-also leave in partly full beats when a full beat could leave (see the gather
-below). With a string column enabled, each key starts a new beat. No beat holds
+beat that is not full ends at the end of a key. A fixed-width key's bytes wait
+at most one cycle for their beat to fill, and then leave in a partly full beat,
+so a paused sender never holds a finished key back (see the gather below).
+With a string column enabled, each key starts a new beat. No beat holds
 bytes of two batches. The beat that holds a batch's last key byte carries
 ``key_tlast``, with ``key_tuser[0]`` set when the batch had a cut string or an
 offset overflow. An empty batch gives one key beat with ``key_tkeep`` = 0 and
@@ -478,21 +477,21 @@ input is two slices per column (512 and 256 rows), 98 beats per column and 392
 in all, so the input bus is busy 91% of the 432 cycles. At each slice start the
 four columns' validity beats come one after another, and the partitions wait
 for their next values beat while the bus carries them. These two slice starts
-are where most of the 18 cycles go. The bench measures 444 cycles from the
+are where most of the 18 cycles go. The bench measures 446 cycles from the
 first key beat to the last.
 
-The bench's figures, without back-pressure, are these:
+The bench's figures at commit 01eeaf1, without back-pressure, are these:
 
 ==================================  ===============  ==================
 Case                                Measured         Target
 ==================================  ===============  ==================
 four INT8 columns, 1,024 rows       63.0 bytes a     64 bytes a cycle
                                     cycle
-four INT16 columns, 1,024 rows      62.7 bytes a     64 bytes a cycle
+four INT16 columns, 1,024 rows      62.4 bytes a     64 bytes a cycle
                                     cycle
 offsets of short keys               3.99 a cycle     4 a cycle
-plan batch (workload)               444 cycles       at most 450
-four columns of 256-byte strings    17.6 bytes a     64 bytes a cycle
+plan batch (workload)               446 cycles       at most 450
+four columns of 256-byte strings    15.0 bytes a     64 bytes a cycle
                                     cycle            (missed)
 ==================================  ===============  ==================
 
@@ -523,31 +522,37 @@ compaction                                      11    9      8      8
 fill-pointer append                             12    10     9      9
 partition output register                       13    11     10     10
 gather window                                   14    12     11     11
-beat register (expand, merge and pack)          15    13     12     12
-output register (key staging head)              16    14     13     13
-beat taken by the sink                          17    15     14     14
-row cut by a full beat, or waiting for a        19    17     16     16
-column (up to two more)
-with one admission cycle                        20    18     17     17
+chunk register (expand and merge)               15    13     12     12
+beat register (packer)                          16    14     13     13
+output register (key staging head)              17    15     14     14
+beat taken by the sink                          18    16     15     15
+row held a cycle in the packer or cut by a      20    18     17     17
+full beat, or waiting for a column (up to two
+more)
+with one admission cycle                        21    19     18     18
 ==============================================  ====  =====  =====  =====
 
 The encoder rows are 64 rows x 2 bytes / 16 = 8 cycles for INT8, 32 x 3 / 16 =
 6 for INT16, 16 x 5 / 16 = 5 for INT32, and 8 x 9 / 16 = 4.5, rounded up to 5,
-for INT64. The gather expands, merges and packs in one stage, so the top adds
-four edges after the partition output register when the row fits its key beat.
-A row that a full beat cuts, or whose beat waits for another column's bytes,
-leaves up to two edges later. Admission adds at most one cycle. The ingress
+for INT64. The gather expands and merges in one stage and packs in the next,
+so the top adds five edges after the partition output register when the row
+leaves in the beat that its chunk completes. A row that waits a cycle in the
+packer or that a full beat cuts leaves one edge later, since any bytes that
+the packer has held for a cycle go out in the next beat, and a row whose chunk
+waits for another column's bytes leaves up to one edge later again. Admission
+adds at most one cycle. The ingress
 takes a beat only when every row in it can still leave in time. Its partition
 must be able to start encoding the beat at most one cycle later than an idle
 partition would, and the key and offset paths must have room for its rows.
 Otherwise the ingress holds ``in_tready`` low, and the wait before the beat is
 taken does not count.
 
-The stage counts are the budget, and with every worst case at once INT8 uses
-all 20 edges. The requirement is the sink edge of the last row, so a partition
-may spend its edges differently as long as the total holds. The bench
-measures at most 18 edges over all its fixed-width rows (four INT8 columns)
-and at most 12 in the plan workload.
+The stage counts are the budget. The packer's edge leaves INT8 one edge over
+the limit when every worst case meets at once (21 edges), while the other
+widths keep at least two edges in hand. The requirement is the sink edge of
+the last row, so a partition may spend its edges differently as long as the
+total holds. The bench measures at most 19 edges over all its fixed-width rows
+(four INT8 columns) and at most 16 in the plan workload, at commit 01eeaf1.
 
 A row whose columns arrive in different beats is counted from its last beat,
 and its earlier segments are already in the gather's windows, so the table's
@@ -619,9 +624,11 @@ Top ``rke``
 -----------
 
 The estimates are the plan's. Trial synthesis of ``rke_gather`` alone gives
-64,123 cells (its four windows and expand networks included), four times its
-estimate. The whole top synthesizes
-to 100,515 cells (see Sizes under Floorplan).
+53,950 cells at commit 01eeaf1 (its four windows and expand networks
+included), more than three times its estimate. The four windows take about
+17,300 cells, the four expand networks about 19,400, the packer about 10,600,
+and the layout tables and row pieces about 3,700. The whole top synthesizes
+to 85,320 cells at commit abaa87e (see Sizes under Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -635,8 +642,8 @@ to 100,515 cells (see Sizes under Floorplan).
        feed, admission, batch tracking, the lead check, commit, halting
      - 9,000
    * - ``rke_gather``
-     - a byte window on each partition's segment stream, merge of each row's
-       segments in column order, 64-byte rotator and beat packer
+     - a byte window on each partition's segment stream, whole rows or row
+       pieces taken into chunks, expand networks, beat packer
      - 15,000
    * - ``rke_offsets``
      - running prefix sum of key lengths, four offsets a beat, offset FIFO in
@@ -653,59 +660,99 @@ to 100,515 cells (see Sizes under Floorplan).
 Gather
 ------
 
-The gather works in one of two layouts, chosen by the active configuration.
+The gather keeps a byte window on each partition's segment stream and takes
+one chunk of key bytes from the windows each cycle. An expand network per
+column puts the chunk's bytes on its lanes, and a packer joins the chunks into
+key beats. The chunk is whole fixed-width rows or a piece of one row, by the
+layout that the active configuration chooses.
 
-Each column has a byte window of 96 bytes (64 + 2 x ``LANES``) on its
-segment stream. It holds a beat's bytes at any offset in its first word and one
-more word, so a column can give a whole beat, and the words that a beat has
-used drop from the window as the beat leaves.
+Each window is a ring of four words of ``LANES`` bytes (64 bytes). A segment
+word is written at the fill point, rotated by its place in the word, and may
+wrap into the head word's bytes that have already left. The window takes a
+word while it holds at most 48 bytes before this cycle's take, so the ready to
+the partition and the ring's write enables come from registers and never wait
+for the decision. The gather reads the first 20 unsent bytes of each window,
+its elements. The decision reads each window's count of unsent bytes, and each
+window works out its next count and head for every take the decision may
+choose, so that the decision only selects one. This one-cycle loop holds the
+count compares and the selection, and no other logic.
 
 With only fixed-width columns enabled (the fixed layout) each key is K bytes
-and column c owns the key bytes S_c to S_c + L_c - 1. The gather keeps the
-phase of the next output byte within a key. For each output lane it knows the
-owning column and whether the lane ends a row. These patterns are built once
-per configuration by a serial table generator and shifted by the phase each
-beat. The build takes 32 cycles from a configuration change to a ready layout.
-Lane j takes the byte of its column's window whose rank equals the count of
-that column's lanes below j, which is the inverse of the compactor. The window
-fill, availability check and consumption form a one-cycle loop, so everything
-that depends on the phase is computed one cycle ahead for the two possible
-next phases (after a full beat, and 0).
+and column c owns the key bytes S_c to S_c + L_c - 1. A chunk holds whole rows
+only, so every window's head stays at a row boundary of its column, and element
+k of column c always goes to chunk lane (k / L_c) K + S_c + (k mod L_c). A chunk
+takes the most rows, up to G_max, whose bytes every window holds. G_max is the
+smallest of 8, 80 / K and 20 / L_c over the enabled columns, rounded down, so a
+chunk is at most 80 bytes and takes at most 20 bytes from a column. Twenty
+bytes keep up with a partition for every width, as the table shows.
 
-With two or more columns a beat takes at most 20 bytes from a column and ends
-at most 8 rows. A beat leaves full when all 64 lanes' bytes are present and
-within these limits. Otherwise it leaves with the most whole rows whose bytes
-are all present, and the phase returns to 0, or it does not leave. A single
-fixed-width column has no gaps between its rows, so it sends full 64-byte
-beats of up to 32 rows.
+=====================  ====  =====  ============  ======================
+Key                    K     G_max  Chunk bytes   Rows a cycle needed at
+                                                  16 bytes a column
+=====================  ====  =====  ============  ======================
+four INT8              8     8      64            8
+four INT16             12    6      72            5.3
+four INT32             20    4      80            3.2
+four INT64             36    2      72            1.78
+one INT8               2     8      16            8
+one INT32              5     4      20            3.2
+one INT64              9     2      18            1.78
+=====================  ====  =====  ============  ======================
 
-The limits are a known deviation from the architecture plan, section Units and
-pipeline, which lets a beat leave partly full only when no further key byte is
-ready. Where one column's share of a full beat is over 20 bytes, no full beat
-can leave, and the keys go out in partly full beats of whole rows even when a
-full beat's bytes are present. INT64 with INT8 (a share of about 52 bytes) and
-two INT64 columns (32 bytes) are such keys. Each of those beats can still take
-as many rows as the widest column's partition gives in a cycle (two INT64 rows
-are 18 bytes against 16 a cycle), so we expect the limits to cost beats rather
-than rate. The bench does not measure the rate of these keys.
+The layout tables are built by a short sequence after a configuration change:
+the segment lengths, then the key length and starts, then the row gaps, and
+then one element's lane a cycle for each column beside the bytes that 1 to 8
+rows need from each column. Each step is a plain register-to-register path.
+The build takes 27 cycles from a configuration change to a ready layout, and
+the ingress waits for it at a commit.
 
 With a string column enabled (the row layout) the gather moves one row at a
 time. String lengths come from the partitions' length streams, and each string
 column queues two of them. Fixed-width lengths come from the configuration. A
-row's bytes go out only once all string lengths of the row are known. A beat
-takes up to 64 bytes of the row from its columns and ends at the row's end or
-after 64 bytes, so each key starts a new beat. The next row is placed while the
-current one is sent, so a beat can leave every cycle, and a row of one beat
-every cycle. A string column's partition may mark its batch end in a word of
-no bytes after its last bytes (see Partition ``rke_column``). A row's last beat
-that would empty every window before all columns have ended therefore waits up
-to 3 cycles for that word, so that the beat that completes the batch carries
-its end.
+row is cut into pieces of at most 64 key bytes. Going through the columns in
+order, a piece takes a column's remaining bytes whole when they are at most 20,
+or 20 of them when there are more, and ends at the first column that it does
+not take whole. Each column's part of a piece is one run of bytes that lands
+at one place in the chunk. A row starts only once the lengths of all its string
+segments are known and every window holds a byte of it, so a length that
+arrives early from the next batch cannot start a row. The next piece is formed
+from registers while the current one waits, so a piece can leave every cycle,
+and a row of one piece every cycle. A string column's partition may mark its
+batch end in a word of no bytes after its last bytes (see Partition
+``rke_column``). A row's last piece that would empty every window before all
+columns have ended therefore waits up to 3 cycles for that word, so that the
+chunk that completes the batch carries its end.
 
-Fixed-layout offsets are generated at the output from the stride K and a row
-count, with no stored offsets. Row-layout offsets go through the offset FIFO.
-The gather starts no beat while the offsets unit has no room for four more
-beats of rows. A batch ends where each enabled column's segment stream marks
+Each column's expand network moves element k up to chunk lane k + s_k, where
+the shifts never decrease with k and stay below 64. It takes two shift bits a
+step (steps of 16, 4 and 1), so that a lane takes its byte from one of four
+lanes and the shift bits pass three steps only. In the fixed layout the shifts
+come from the table, and in the row layout every element of a column takes the
+piece's one shift for that column. Elements past the take carry zero, and the
+four columns merge by OR into the chunk register.
+
+The packer holds up to 143 bytes from lane 0 and writes each chunk behind
+them. A full beat leaves as soon as 64 bytes are held, and the rest moves down
+by 64. In the fixed layout any bytes that have waited a cycle leave in the next
+beat, full or not, so a row spends at most one cycle in the packer, also when
+a full beat has cut it. In the row layout a beat leaves partly full only at the
+end of a row, so each key starts a new beat and a beat starts 64 bytes after
+the one before it within a key. The chunk that completes a batch flushes the
+packer, and the beat that holds its last byte carries ``key_tlast``. The
+decision takes no chunk while the packer would keep 64 bytes or more after
+this cycle's beat.
+
+The partly full beats after a cycle's wait are a known deviation from the
+architecture plan, section Units and pipeline, which lets a beat leave partly
+full only when no further key byte is ready. They bound a row's time in the
+packer. At the full rate of four columns nearly every beat is full, and the
+bench's rates above are measured with them.
+
+The gather reports the rows that each chunk ends to the offsets unit, from the
+chunk register. Fixed-layout offsets are generated at the output from the
+stride K and a row count, with no stored offsets. Row-layout offsets go through
+the offset FIFO. The gather takes no chunk while the offsets unit has no room
+for more rows. A batch ends where each enabled column's segment stream marks
 its last word, and the gather counts the batch's key bytes in 33 bits to detect
 an offset overflow.
 
@@ -1332,8 +1379,9 @@ east end, near the offset pins. The nine pairs share the core's width at
 about 3 um on either side, is halo.
 
 The south band's registers are about 1,300 flops, about 480 um2 with scan
-flops in 3,400 um2. The top synthesizes to 100,515 cells, well over the plan's
-estimate of 35,000, and the gather alone is 64,123 cells by trial synthesis.
+flops in 3,400 um2. The top synthesizes to 85,320 cells at commit abaa87e, well
+over the plan's estimate of 35,000, and the gather alone is 53,950 cells by
+trial synthesis at commit 01eeaf1.
 Placement and the clock tree's repair make it larger still (131,229 cells after
 the tree at commit 2a1febf, run record Top at global route). The strip's limit
 is wiring more than area, and the top does not yet route.
