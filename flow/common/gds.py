@@ -24,8 +24,11 @@ if top is None:
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
+# A partition's GDS holds the kit's cells again, so a cell read twice is replaced, not doubled.
+library_options = pya.LoadLayoutOptions()
+library_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for library in globals()["gds_files"].split():
-    layout.read(library)
+    layout.read(library, library_options)
 
 # Cells that may stay empty: SRAMs, whose kit ships no layout
 allowed = re.compile(globals().get("allow_empty", "^$"))

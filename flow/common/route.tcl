@@ -44,4 +44,14 @@ report_clocks 6_final
 set file [open $results/reports/6_final.summary.txt a]
 puts $file "wiring_faults $wiring_faults"
 puts $file "router_violations $drc_count"
+
+# Static drop of each supply at the slow corner, with the tool's default activity and sources on the
+# level's top supply layer, as a first look ahead of sign-off's own
+foreach net {VDD VSS} {
+  with_output_to_variable drop [list analyze_power_grid -net $net -corner [lindex $corners 0]]
+  if {![regexp {Percentage drop\s*:\s*([0-9.]+)} $drop -> percent]} {
+    error "no drop figure for $net"
+  }
+  puts $file "ir_drop_${net}_pct $percent"
+}
 close $file
