@@ -58,8 +58,8 @@ proc group {label entries} {
 }
 
 # the three streams on the south edge in the neighbor's order, control on the west edge
-set input_stream [concat [byte_lanes in_tdata in_tkeep 64] {in_tvalid in_tready in_tlast in_tdest[0:1] in_tuser[0:2]}]
-set key_stream [concat [byte_lanes key_tdata key_tkeep 64] {key_tvalid key_tready key_tlast key_tuser[0]}]
+set input_stream [concat {in_tvalid in_tready in_tlast in_tdest[0:1] in_tuser[0:2]} [byte_lanes in_tdata in_tkeep 64]]
+set key_stream [concat {key_tvalid key_tready key_tlast key_tuser[0]} [byte_lanes key_tdata key_tkeep 64]]
 set offset_stream [concat [byte_lanes off_tdata off_tkeep 16] {off_tvalid off_tready off_tlast}]
 set apb {pclk presetn paddr[0:11] psel penable pwrite pwdata[0:31] prdata[0:31] pready pslverr}
 set core {rst_n clk}
