@@ -455,7 +455,7 @@ module rke_gather
   // ---------------------------------------------------------------------------
   // packer
 
-  logic beat_truncated;
+  logic chunk_user;
 
   rke_gather_packer #(
     .CHUNK_LANES(CHUNK_LANES)
@@ -467,7 +467,7 @@ module rke_gather
     .chunk_bytes(chunk_bytes),
     .chunk_flush(chunk_flush),
     .chunk_last(chunk_last),
-    .chunk_truncated(chunk_truncated),
+    .chunk_user(chunk_user),
     .partial_allowed(partial_allowed),
     .accept(packer_accept),
     .beat_ready(beat_ready),
@@ -475,7 +475,7 @@ module rke_gather
     .beat_data(beat_data),
     .beat_bytes(beat_bytes),
     .beat_last(beat_last),
-    .beat_truncated(beat_truncated)
+    .beat_user(beat_user)
   );
 
   // ---------------------------------------------------------------------------
@@ -483,7 +483,7 @@ module rke_gather
 
   logic [32:0] batch_bytes;
   logic [32:0] batch_sum;
-  logic beat_overflow;
+  logic chunk_overflow;
 
   // A column that has ended without the bytes of the row being taken, while
   // another column still has bytes, has fewer rows than the others.
@@ -519,18 +519,21 @@ module rke_gather
       if (fault) begin
         halted <= 1'b1;
       end
-      if (beat_valid) begin
-        batch_bytes <= beat_last ? 33'd0 : batch_sum;
+      if (chunk_valid) begin
+        batch_bytes <= chunk_last ? 33'd0 : batch_sum;
       end
     end
   end
 
-  // key bytes of the batch so far, counted from the beat register
-  assign batch_sum = batch_bytes + 33'(beat_bytes);
-  assign beat_overflow = beat_last & batch_sum[32];
-  assign beat_user = beat_truncated | beat_overflow;
-  assign batch_done = beat_valid & beat_last;
-  assign truncated = batch_done & beat_truncated;
-  assign overflow = batch_done & beat_overflow;
+  // key bytes of the batch so far, counted from the chunk register
+  assign batch_sum = batch_bytes + 33'(chunk_bytes);
+  assign chunk_overflow = chunk_last & batch_sum[32];
+  assign chunk_user = chunk_truncated | chunk_overflow;
+
+  // The batch is done once its last chunk reaches the packer, which sends
+  // that chunk's bytes before any byte of a later batch.
+  assign batch_done = chunk_valid & chunk_last;
+  assign truncated = batch_done & chunk_truncated;
+  assign overflow = batch_done & chunk_overflow;
 
 endmodule

@@ -18,7 +18,7 @@ module rke_gather_packer
   input  logic [6:0] chunk_bytes,
   input  logic chunk_flush,
   input  logic chunk_last,
-  input  logic chunk_truncated,
+  input  logic chunk_user,
 
   // partly full beats may leave between flushes (fixed-width rows)
   input  logic partial_allowed,
@@ -31,7 +31,7 @@ module rke_gather_packer
   output logic [BEAT_BYTES*8-1:0] beat_data,
   output logic [$clog2(BEAT_BYTES+1)-1:0] beat_bytes,
   output logic beat_last,
-  output logic beat_truncated
+  output logic beat_user
 );
 
   localparam int HOLD_BYTES = BEAT_BYTES + CHUNK_LANES;
@@ -58,7 +58,7 @@ module rke_gather_packer
   // tail of a flushed chunk still to leave
   logic pending;
   logic pending_last;
-  logic pending_truncated;
+  logic pending_user;
 
   logic [6:0] arriving;
   logic signed [8:0] arriving_signed;
@@ -66,7 +66,7 @@ module rke_gather_packer
   logic [7:0] total;
   logic flush_now;
   logic last_now;
-  logic truncated_now;
+  logic user_now;
   logic full;
   logic fits_one;
   logic emit_full;
@@ -103,7 +103,7 @@ module rke_gather_packer
   assign fits_one = arriving_signed <= room_one;
   assign flush_now = (chunk_valid & chunk_flush) | pending;
   assign last_now = (chunk_valid & chunk_flush) ? chunk_last : pending_last;
-  assign truncated_now = (chunk_valid & chunk_flush) ? chunk_truncated : pending_truncated;
+  assign user_now = (chunk_valid & chunk_flush) ? chunk_user : pending_user;
   assign emit_full = ready & full;
   assign emit_partial = ready & !full & (flush_now | (partial_allowed & waited));
 
@@ -158,7 +158,7 @@ module rke_gather_packer
       waited <= 1'b0;
       pending <= 1'b0;
       pending_last <= 1'b0;
-      pending_truncated <= 1'b0;
+      pending_user <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
       kept <= kept_next;
@@ -172,7 +172,7 @@ module rke_gather_packer
       waited <= kept_next != 8'd0;
       pending <= hold_flush;
       pending_last <= last_now;
-      pending_truncated <= truncated_now;
+      pending_user <= user_now;
       beat_valid <= emit_full | emit_partial;
     end
   end
@@ -181,7 +181,7 @@ module rke_gather_packer
     if (emit_full | emit_partial) begin
       beat_bytes <= emit_full ? 7'(BEAT_BYTES) : 7'(total);
       beat_last <= flush_now & last_now & (emit_partial | (total == 8'(BEAT_BYTES)));
-      beat_truncated <= flush_now & last_now & truncated_now & (emit_partial | (total == 8'(BEAT_BYTES)));
+      beat_user <= flush_now & last_now & user_now & (emit_partial | (total == 8'(BEAT_BYTES)));
     end
   end
 
