@@ -244,3 +244,25 @@ violations once a level is routed.
      - not routed
      -
      - flat_timing.rst
+   * - Top global route, density 0.55
+     - fc34d3e
+     - rke
+     - global route (stopped)
+     - -208.2
+     - -215.3
+     - +10.9
+     - 5,242
+     - not routed
+     - about 14,800
+     - top_global_route.rst
+   * - Top global route, density 0.50
+     - cae346e
+     - rke
+     - global route (stopped)
+     - -791.3
+     - -1,179.5
+     - +2.7
+     - 32,051
+     - not routed
+     - 16,849
+     - top_global_route.rst

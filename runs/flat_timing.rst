@@ -51,6 +51,38 @@ towards the mean clock arrival that the port budgets start from, and the registe
 mean is one of ``u_column2``'s compactor registers, clocked at 503 ps early, while the top's
 capture register sees 579 ps late.
 
+At cae346e, with scan at both levels
+------------------------------------
+
+The same run after scan insertion and the gather's second design (top at density 0.50):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS / TNS
+     - Hold WNS
+     - Top alone, same layout
+   * - func, SS
+     - -230.5 ps / -237.8 ns
+     - +13.7 ps
+     - -234.0 ps setup
+   * - func, FF
+     - +10.2 ps
+     - +0.8 ps
+     - +0.8 ps hold
+   * - shift, SS
+     - +87.4 ps
+     - +13.7 ps
+     -
+   * - shift, FF
+     - +375.7 ps
+     - +0.8 ps
+     -
+
+Hold at FF is down to 0.8 ps in both views of the top after the tree, under the 10 ps margin that
+the flow's hold repair aims at.
+
 Bad cases
 ---------
 

@@ -122,3 +122,80 @@ top to 161,221 cells, and the worst paths in the gather (``current_phase_shift``
 strip's congestion and the gather's logic depth taken down in the RTL or the floorplan first. The top is not routed in detail, and
 has no GDS or sign-off figures yet. Its SLVT share, 25.7% at the normal-effort global route, is
 close to the 25% limit.
+
+The gather's second design
+--------------------------
+
+The gather's second design landed at fc34d3e, and scan insertion with further gather changes
+followed. We built the top to its global route on each, with the routed partition's views
+(``make BUILD=... THREADS=4 .../rke/5_1_grt.odb``), and tried the placement density and the
+global router's layer adjustments. The congestion figure that the router gives as a share of the
+die above what detailed routing can fill does not depend on the adjustments, so it compares runs
+with different settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit, settings
+     - Placed WNS, die over 100%
+     - WNS after the tree
+     - Global route WNS / TNS
+     - Edges over, die over 100%
+     - Cells
+   * - fc34d3e, density 0.70
+     - -423.3 ps, 5.7%
+     - -190.5 ps
+     - -321.2 ps / -412.0 ns
+     - 11,375, 4.9%
+     - 124,844
+   * - fc34d3e, density 0.55
+     - -387.7 ps, 3.1%
+     - -184.6 ps
+     - -208.2 ps / -215.3 ns
+     - 5,242, 3.0%
+     - 120,556
+   * - 84dc445 (scan), density 0.55
+     - -515.1 ps, 7.4%
+     - -167.9 ps
+     - -712.4 ps / -1,004.9 ns
+     - 26,463, 7.2%
+     - 131,859
+   * - 84dc445, density 0.50, cell padding 2
+     - -531.5 ps, 8.1%
+     - -225.5 ps
+     - -520.8 ps / -478.4 ns
+     - 35,890, 7.6%
+     - 128,185
+   * - cae346e, density 0.50
+     - -421.3 ps, 8.2%
+     - -234.0 ps
+     - -791.3 ps / -1,179.5 ns
+     - 32,051, 7.4%
+     - 134,631
+   * - cae346e, density 0.50, adjustments M2 0.4, M3 0.25, M4 0.2, M5 0.15, M6 0.2, M7 0.15
+     - -456.5 ps, 9.0%
+     - -157.2 ps
+     - -520.6 ps / -818.9 ns
+     - 44,378, 7.4%
+     - 130,605
+
+At fc34d3e a density of 0.55 halved the crowded area and took 113 ps off the global route's WNS,
+so the top now places at 0.50 (cae346e). Wider cell padding and layer adjustments that move
+routes off M2 change nothing that counts: the die over 100% stays at 7.4 to 7.6%, and the WNS
+moves within what single placements of the same netlist differ by. The adjustments stay at the
+stock 0.25.
+
+The crowding is in one place. At cae346e the router's first pass lists 12,292 gcell edges over
+capacity, and 31,312 of their 37,149 tracks of overflow are horizontal, in the north band (y 55 to 110 um) between
+x = 200 and 300 um, under the two middle partitions, where the gather collects each partition's
+segment stream and the ingress fans the beat slots out. The SRAM row and the south band carry
+about 9%. M2, M4 and M6, the top's only horizontal layers, are the ones over. The worst paths at
+the global route cross that area with 0.5 to 0.9 ns of buffers (``u_gather.chunk_data`` from the
+window read heads, ``u_column3/feed_data`` from ``u_ingress.slot_data_q``, the packer's
+``room_two``).
+
+None of these layouts has the global route free of overflow or timing near, so none went on to
+detailed routing. The route stage, the top's grid (M7 straps on the partitions' M6 pins, 889 to
+953 via arrays on each partition, M8 and M9 with resistance for the drop analysis) and the GDS
+merge with the partition's GDS (tried on the top's clock tree layout) are in place for the gather
+that follows.
