@@ -266,3 +266,14 @@ violations once a level is routed.
      - not routed
      - 16,849
      - top_global_route.rst
+   * - Scan inserted, top routed on the scan partition
+     - ad4af0f
+     - rke
+     - detailed route
+     - -362.5
+     - -424.1
+     - -8.8
+     - 32,484
+     - 1,310
+     - 16,264
+     - partition_scan.rst

@@ -1,5 +1,5 @@
-Scan insertion in the partition
-===============================
+Scan insertion in both levels
+=============================
 
 We inserted scan with the flow at ad4af0f and took the partition through
 ``make THREADS=4 route-column gds-column abstract-column`` (RTL as at fc34d3e, which has not
@@ -84,3 +84,28 @@ so hold repair covers them with its 10 ps margin.
 The structure check's two rows for the constant scan_out and the unread scan_in left the pending
 list, as did both floorplan chains rows. The whole sign-off run was not repeated, so power, drop,
 DRC and LVS are as at 2a1febf.
+
+The top
+-------
+
+The same flow at ad4af0f (RTL of 7d2a3c1) took the top through ``make THREADS=4 route-top`` on that
+partition. Its 12,794 flops became scan flops. The seven clk chains hold 1,819 to 1,820 flops and
+chain 39 holds the 60 flops on pclk. The synchronizers' two stages stay next to each other in their
+chains. scan_en reaches 12,798 pins (the top's flops and clock gates, and the four partitions)
+through 557 buffers in two levels. The router ended with 1,310 violations and the top misses setup
+by 362.5 ps, which is the gather's and not scan's, but its netlist is complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on the routed top
+     - Result
+   * - Floorplan check, chains
+     - PASS, 40 chains, the top's own of 60 to 1,820 flops
+   * - Shift simulation, with the partition's netlist
+     - 40 of 40 chains PASS (32 through the partitions), 5.5 s
+   * - Sign-off structure
+     - scan ports pass; 24 unread inputs from ``pwdata[10]`` on fail
+   * - Sign-off crossings
+     - both APB synchronizers and the reset pass; the shift-mode entry for the reset pins matches
+       nothing, since sign-off does not search a mode that only shifts chains
