@@ -136,7 +136,7 @@ module rke_gather
     if (!rst_n) begin
       piece_run <= 1'b0;
     end else begin
-      piece_run <= row_layout & layout_ready & !halted;
+      piece_run <= row_layout & tables_ready & !halted;
     end
   end
 
@@ -193,7 +193,7 @@ module rke_gather
     end
   end
 
-  assign window_enable = column_enable & {4{layout_ready & !halted}};
+  assign window_enable = column_enable & {4{tables_ready & !halted}};
 
   for (genvar column = 0; column < 4; column++) begin : g_column
     rke_gather_window #(
@@ -262,9 +262,9 @@ module rke_gather
       fixed_running <= 1'b0;
       row_running <= 1'b0;
     end else begin
-      running <= layout_ready & !halted & offsets_room;
-      fixed_running <= layout_ready & !halted & offsets_room & !row_layout & any_enabled;
-      row_running <= layout_ready & !halted & offsets_room & row_layout;
+      running <= tables_ready & !halted & offsets_room;
+      fixed_running <= tables_ready & !halted & offsets_room & !row_layout & any_enabled;
+      row_running <= tables_ready & !halted & offsets_room & row_layout;
     end
   end
 
@@ -483,6 +483,8 @@ module rke_gather
 
   logic [32:0] batch_bytes;
   logic [32:0] batch_sum;
+  logic batch_high_ones;
+  logic batch_low_carry;
   logic chunk_overflow;
 
   // A column that has ended without the bytes of the row being taken, while
@@ -514,6 +516,9 @@ module rke_gather
       halted <= 1'b0;
       fault_rows <= 1'b0;
       batch_bytes <= '0;
+      batch_high_ones <= 1'b0;
+      truncated <= 1'b0;
+      overflow <= 1'b0;
     end else begin
       fault_rows <= fault;
       if (fault) begin
@@ -521,19 +526,23 @@ module rke_gather
       end
       if (chunk_valid) begin
         batch_bytes <= chunk_last ? 33'd0 : batch_sum;
+        batch_high_ones <= !chunk_last & (&batch_sum[31:7]);
       end
+      truncated <= batch_done & chunk_truncated;
+      overflow <= batch_done & chunk_overflow;
     end
   end
 
-  // key bytes of the batch so far, counted from the chunk register
+  // Key bytes of the batch so far, counted from the chunk register. A chunk
+  // adds at most 80 bytes, so the sum passes 2^32 only from a count whose
+  // bits 31 to 7 are all ones, which a register keeps.
   assign batch_sum = batch_bytes + 33'(chunk_bytes);
-  assign chunk_overflow = chunk_last & batch_sum[32];
+  assign batch_low_carry = 8'(batch_bytes[6:0]) + 8'(chunk_bytes) > 8'd127;
+  assign chunk_overflow = chunk_last & (batch_bytes[32] | (batch_high_ones & batch_low_carry));
   assign chunk_user = chunk_truncated | chunk_overflow;
 
   // The batch is done once its last chunk reaches the packer, which sends
   // that chunk's bytes before any byte of a later batch.
   assign batch_done = chunk_valid & chunk_last;
-  assign truncated = batch_done & chunk_truncated;
-  assign overflow = batch_done & chunk_overflow;
 
 endmodule
