@@ -5,10 +5,11 @@ set core_margin 1.08
 
 # The top's south strip: port registers, one row of SRAM pairs, beat slots and gather. The north
 # band took the plan's fallback of 20 um more once the gather was placed and overflowed the
-# first 36 um.
+# first 36 um, and 20 um more again with the block at the plan's fallback size, once the second
+# gather still overflowed the global route under the middle partitions.
 set south_band 8.0
 set sram_band 46.0
-set north_band 56.0
+set north_band 76.0
 set strip_height [expr {$south_band + $sram_band + $north_band}]
 
 # The strip's SRAM row: eight key staging pairs and the offset pair, each pair's pins facing a
@@ -16,8 +17,12 @@ set strip_height [expr {$south_band + $sram_band + $north_band}]
 set sram_pairs 9
 set least_pair_channel 8.0
 set pair_outer 3.0
-set least_block_width [expr {2 * $core_margin + $sram_pairs * (2 * [lindex [master_size fakeram_256x64] 0] \
+set sram_row_width [expr {2 * $core_margin + $sram_pairs * (2 * [lindex [master_size fakeram_256x64] 0] \
   + $least_pair_channel + 2 * $pair_outer)}]
+
+# The plan's fallback block is about 460 um wide, which the row would not need.
+set fallback_block_width 460.0
+set least_block_width [expr {max($sram_row_width, $fallback_block_width)}]
 
 # Plain channels between the partitions, and the margins round them
 set channel 10.368
