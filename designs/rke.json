@@ -22,6 +22,7 @@
     "rtl/rke_gather_layout.sv",
     "rtl/rke_gather_pieces.sv",
     "rtl/rke_gather_packer.sv",
+    "rtl/rke_gather_choice.sv",
     "rtl/rke_gather.sv",
     "rtl/rke_offsets.sv",
     "rtl/rke_key_staging.sv",

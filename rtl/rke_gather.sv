@@ -177,8 +177,7 @@ module rke_gather
   logic batch_clear;
   logic [3:0] window_enable;
   logic [3:0][CHOICES-1:0][5:0] window_take;
-  logic [CHOICES-1:0] window_choice;
-  logic [3:0][CHOICES-1:0] window_drains;
+  logic [3:0][CHOICES-1:0] window_choice;
   logic [3:0][6:0] available;
   logic [3:0] ended;
   logic [3:0] column_truncated;
@@ -211,8 +210,7 @@ module rke_gather
       .seg_last(seg_last[column]),
       .seg_flag(seg_flag[column]),
       .take(window_take[column]),
-      .choice(window_choice),
-      .drains(window_drains[column]),
+      .choice(window_choice[column]),
       .available(available[column]),
       .ended(ended[column]),
       .truncated(column_truncated[column]),
@@ -240,17 +238,31 @@ module rke_gather
   // chunk decision
 
   logic packer_accept;
-  logic [MAX_ROWS+1:1] rows_ok;
   logic [MAX_ROWS:1] rows_pick;
   logic [MAX_ROWS:1] rows_drain;
   logic fixed_go;
   logic empty_go;
   logic go;
-  logic row_fits;
   logic row_empties;
   logic row_drains;
   logic [1:0] row_wait;
   logic chunk_is_last;
+
+  // packer state read by the decision
+  logic packer_pending;
+  logic packer_ready;
+  logic signed [8:0] packer_room_one;
+  logic signed [8:0] packer_room_two;
+
+  // chunk register
+  logic chunk_valid;
+  logic [CHUNK_LANES-1:0][7:0] chunk_data;
+  logic [6:0] chunk_bytes;
+  logic chunk_flush;
+  logic chunk_last;
+  logic chunk_truncated;
+  logic [5:0] chunk_rows;
+  logic [14:0] chunk_row_length;
 
   // The decision, once for each layout, takes its go-ahead from registers of
   // its own, so the table and layout flags stay out of the window loop. A
@@ -296,47 +308,37 @@ module rke_gather
     end
   end
 
-  // Whole rows: the most rows whose bytes every window holds. Needs grow
-  // with the row count, so the counts that fit form a run from one.
-  always_comb begin
-    rows_ok[MAX_ROWS+1] = 1'b0;
-    for (int rows = 1; rows <= MAX_ROWS; rows++) begin
-      rows_ok[rows] = rows_allowed[rows];
-      rows_drain[rows] = 1'b1;
-      for (int column = 0; column < 4; column++) begin
-        if (available[column] < 7'(rows_need[column][rows])) begin
-          rows_ok[rows] = 1'b0;
-        end
-        if (!window_drains[column][rows - 1]) begin
-          rows_drain[rows] = 1'b0;
-        end
-      end
-    end
-    for (int rows = 1; rows <= MAX_ROWS; rows++) begin
-      rows_pick[rows] = rows_ok[rows] & !rows_ok[rows + 1];
-    end
-  end
-
-  assign fixed_go = fixed_running & rows_ok[1] & packer_accept;
-
-  // One piece of a row. A row's last piece that would empty every window
-  // before all columns have ended waits up to three cycles, because a
-  // partition may mark its batch end in a word of no bytes after its last
-  // bytes, and the chunk that completes a batch carries its end.
-  always_comb begin
-    row_fits = 1'b1;
-    row_empties = 1'b1;
-    for (int column = 0; column < 4; column++) begin
-      if (available[column] < piece_take[column]) begin
-        row_fits = 1'b0;
-      end
-      if (!window_drains[column][PIECE]) begin
-        row_empties = 1'b0;
-      end
-    end
-    row_drains = piece_row_end & row_empties & !all_ended;
-    row_go = row_running & piece_valid & row_fits & packer_accept & (!row_drains | (row_wait == 2'd3));
-  end
+  // The decision for the chunk register and the packer. Each window has a
+  // copy of its own beside it (g_column), which reaches the same choice
+  // from the same registers.
+  rke_gather_choice #(
+    .MAX_ROWS(MAX_ROWS)
+  ) u_choice (
+    .fixed_running(fixed_running),
+    .row_running(row_running),
+    .available(available),
+    .rows_allowed(rows_allowed),
+    .rows_need(rows_need),
+    .piece_valid(piece_valid),
+    .piece_take(piece_take),
+    .piece_row_end(piece_row_end),
+    .all_ended(all_ended),
+    .row_wait(row_wait),
+    .chunk_valid(chunk_valid),
+    .chunk_bytes(chunk_bytes),
+    .chunk_flush(chunk_flush),
+    .pending(packer_pending),
+    .ready(packer_ready),
+    .room_one(packer_room_one),
+    .room_two(packer_room_two),
+    .accept(packer_accept),
+    .fixed_go(fixed_go),
+    .rows_pick(rows_pick),
+    .rows_drain(rows_drain),
+    .row_go(row_go),
+    .row_empties(row_empties),
+    .row_drains(row_drains)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n | row_go | !piece_valid) begin
@@ -389,23 +391,61 @@ module rke_gather
       end
       window_take[column][PIECE] = 6'(piece_take[column]);
     end
-    for (int rows = 1; rows <= MAX_ROWS; rows++) begin
-      window_choice[rows - 1] = fixed_go & rows_pick[rows];
+  end
+
+  // The copies' choices are kept apart, so that each is built from the
+  // registers up and can stand beside its window.
+  for (genvar column = 0; column < 4; column++) begin : g_choice
+    (* dont_touch *) logic fixed_go_copy;
+    (* dont_touch *) logic [MAX_ROWS:1] rows_pick_copy;
+    (* dont_touch *) logic row_go_copy;
+    // the copy's other outputs repeat the gather's own
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic accept_copy;
+    logic [MAX_ROWS:1] rows_drain_copy;
+    logic row_empties_copy;
+    logic row_drains_copy;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    rke_gather_choice #(
+      .MAX_ROWS(MAX_ROWS)
+    ) u_choice (
+      .fixed_running(fixed_running),
+      .row_running(row_running),
+      .available(available),
+      .rows_allowed(rows_allowed),
+      .rows_need(rows_need),
+      .piece_valid(piece_valid),
+      .piece_take(piece_take),
+      .piece_row_end(piece_row_end),
+      .all_ended(all_ended),
+      .row_wait(row_wait),
+      .chunk_valid(chunk_valid),
+      .chunk_bytes(chunk_bytes),
+      .chunk_flush(chunk_flush),
+      .pending(packer_pending),
+      .ready(packer_ready),
+      .room_one(packer_room_one),
+      .room_two(packer_room_two),
+      .accept(accept_copy),
+      .fixed_go(fixed_go_copy),
+      .rows_pick(rows_pick_copy),
+      .rows_drain(rows_drain_copy),
+      .row_go(row_go_copy),
+      .row_empties(row_empties_copy),
+      .row_drains(row_drains_copy)
+    );
+
+    always_comb begin
+      for (int rows = 1; rows <= MAX_ROWS; rows++) begin
+        window_choice[column][rows - 1] = fixed_go_copy & rows_pick_copy[rows];
+      end
+      window_choice[column][PIECE] = row_go_copy;
     end
-    window_choice[PIECE] = row_go;
   end
 
   // ---------------------------------------------------------------------------
   // chunk register
-
-  logic chunk_valid;
-  logic [CHUNK_LANES-1:0][7:0] chunk_data;
-  logic [6:0] chunk_bytes;
-  logic chunk_flush;
-  logic chunk_last;
-  logic chunk_truncated;
-  logic [5:0] chunk_rows;
-  logic [14:0] chunk_row_length;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -469,7 +509,10 @@ module rke_gather
     .chunk_last(chunk_last),
     .chunk_user(chunk_user),
     .partial_allowed(partial_allowed),
-    .accept(packer_accept),
+    .pending(packer_pending),
+    .ready(packer_ready),
+    .room_one(packer_room_one),
+    .room_two(packer_room_two),
     .beat_ready(beat_ready),
     .beat_valid(beat_valid),
     .beat_data(beat_data),

@@ -22,8 +22,12 @@ module rke_gather_packer
 
   // partly full beats may leave between flushes (fixed-width rows)
   input  logic partial_allowed,
-  // a chunk taken this cycle will fit
-  output logic accept,
+
+  // state that the gather's decision reads to know whether a chunk fits
+  output logic pending,
+  output logic ready,
+  output logic signed [8:0] room_one,
+  output logic signed [8:0] room_two,
 
   // key beats to the staging
   input  logic beat_ready,
@@ -48,15 +52,10 @@ module rke_gather_packer
   logic [GROUPS-1:0] drop_beat;
   logic [HOLD_BYTES-1:0] held_mask;
   logic waited;
-  logic ready;
 
-  // Room before the end of the beat and of the beat after it, kept as
-  // registers so that the gather's decision compares only the chunk's bytes.
-  logic signed [8:0] room_one;
-  logic signed [8:0] room_two;
-
-  // tail of a flushed chunk still to leave
-  logic pending;
+  // Room before the end of the beat and of the beat after it are kept as
+  // registers, so that the gather's decision compares only the chunk's bytes.
+  // pending marks the tail of a flushed chunk still to leave.
   logic pending_last;
   logic pending_user;
 
@@ -107,10 +106,8 @@ module rke_gather_packer
   assign emit_full = ready & full;
   assign emit_partial = ready & !full & (flush_now | (partial_allowed & waited));
 
-  // A flush that cannot leave this cycle keeps the next chunk out. A chunk
-  // comes only with fewer than 64 bytes kept.
+  // a flush that cannot leave this cycle stays pending
   assign hold_flush = flush_now & !(ready & fits_one);
-  assign accept = !hold_flush & ((arriving_signed < room_one) | (ready & (arriving_signed < room_two)));
 
   always_comb begin
     kept_next = total;

@@ -27,8 +27,6 @@ module rke_gather_window
   // byte counts the decision may take, and its choice, one-hot or none
   input  logic [CHOICES-1:0][5:0] take,
   input  logic [CHOICES-1:0] choice,
-  // the window holds exactly the bytes of each take
-  output logic [CHOICES-1:0] drains,
 
   output logic [6:0] available,
   output logic ended,
@@ -108,9 +106,6 @@ module rke_gather_window
       option_available[option] = present - count;
       option_first[option] = used[WORD_BITS-1:0];
       option_head[option] = head + HEAD_BITS'(used[6:WORD_BITS]);
-    end
-    for (int option = 0; option < CHOICES; option++) begin
-      drains[option] = available == 7'(take[option]);
     end
     option_pick = {~(|choice), choice};
   end
