@@ -10,12 +10,15 @@ LAYOUT_VERSION = $(shell laypnr --version 2>/dev/null | head -1)
 run_synthesis = SDC_SOURCE_DIR=/opt/signoff gatesyn tools/synth.tcl > $(1) 2>&1
 
 # $(call run_layout,SCRIPT,LOG)
-# Stage reports end with the hook's own account of the failing paths.
-run_layout = REPORT_HOOK=tools/hooks/report.tcl laypnr -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+# Stage reports end with the hook's own account of the failing paths. The stages source laypnr's own
+# commands (repair effort, clock tree and routed repair, extraction rules, wiring trace) from the hooks.
+run_layout = REPORT_HOOK=tools/hooks/report.tcl STAGE_HOOKS=tools/hooks \
+  laypnr -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
 # scripts that hold tool commands, inputs of every stage they run
 SYNTH_SCRIPTS = tools/tools.mk tools/synth.tcl
-LAYOUT_SCRIPTS = tools/tools.mk tools/hooks/report.tcl
+LAYOUT_SCRIPTS = tools/tools.mk tools/hooks/report.tcl tools/hooks/effort.tcl tools/hooks/clock_tree.tcl \
+  tools/hooks/route_start.tcl tools/hooks/route_repair.tcl tools/hooks/route_check.tcl
 
 # eqcheck proves the routed partition's netlist equal to its RTL. Its test changes one gate of the
 # netlist and passes only when the proof then fails.
