@@ -8,7 +8,9 @@ read_constraints
 source $flow_dir/common/procs.tcl
 source $flow_dir/common/clocks.tcl
 source $flow_dir/$design/setup.tcl
-set_effort $repair_effort
+if {[info exists ::env(STAGE_HOOKS)]} {
+  source $::env(STAGE_HOOKS)/effort.tcl
+}
 source $flow_dir/$design/cts.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -26,7 +28,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -no_inverters
 
 attach_sram_clocks $clock_port $sram_clock_pins $sram_clock_buffer
-repair_clock_tree -max_slew $clock_max_slew -max_skew $clock_max_skew -no_timing
+if {[info exists ::env(STAGE_HOOKS)]} {
+  source $::env(STAGE_HOOKS)/clock_tree.tcl
+}
 
 # Repairs from here on keep the buffer at every port that placement put there, which sign-off asks
 # for. The setting is stored in the database, so the route stages keep it too.

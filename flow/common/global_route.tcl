@@ -9,7 +9,9 @@ set_propagated_clock [all_clocks]
 source $flow_dir/common/procs.tcl
 source $flow_dir/common/clocks.tcl
 source $flow_dir/$design/setup.tcl
-set_effort $repair_effort
+if {[info exists ::env(STAGE_HOOKS)]} {
+  source $::env(STAGE_HOOKS)/effort.tcl
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 

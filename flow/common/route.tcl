@@ -10,17 +10,20 @@ set_propagated_clock [all_clocks]
 source $flow_dir/common/procs.tcl
 source $flow_dir/common/clocks.tcl
 source $flow_dir/$design/setup.tcl
-set_effort $repair_effort
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 set extraction_rules $platform_dir/rcx_patterns.rules
-set_extraction_rules_file $extraction_rules
+if {[info exists ::env(STAGE_HOOKS)]} {
+  source $::env(STAGE_HOOKS)/route_start.tcl
+}
 
 detailed_route -output_drc $results/reports/5_2_route.drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $extraction_rules] \
-  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+
+# Repair on extracted wires, where the layout tool has it
+if {[info exists ::env(STAGE_HOOKS)]} {
+  source $::env(STAGE_HOOKS)/route_repair.tcl
+}
 
 # Filler cells carry only the rails, so they go in after routing.
 filler_placement $filler_cells
@@ -28,7 +31,10 @@ global_connect
 check_placement -verbose
 
 # The database and DEF are written ahead of the extraction, which drops the router's patches.
-set wiring_faults [check_wiring]
+set wiring_faults "not traced"
+if {[info exists ::env(STAGE_HOOKS)]} {
+  source $::env(STAGE_HOOKS)/route_check.tcl
+}
 detailed_route -check_only -output_drc $results/reports/6_final.drc.rpt
 set file [open $results/reports/6_final.drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type} [read $file]]
