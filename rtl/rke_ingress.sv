@@ -139,13 +139,31 @@ module rke_ingress
   logic ready_open;
 
   // pacing by the sender's order
-  logic [3:0][ROW_BITS-1:0] take_rows_q;
+  logic [3:0][ROW_BITS-1:0] take_rows;
   logic [3:0] take_done_q;
-  logic [3:0][WORK_BITS-1:0] work_q;
+  logic [3:0][WORK_BITS-1:0] work;
   logic [3:0][WORK_BITS-1:0] encoding_q;
   logic [3:0][WORK_BITS-1:0] handoff_q;
-  logic [3:0] pace_base_q;
-  logic [3:0] pace_plus_q;
+  logic [3:0] pace_base;
+  logic [3:0] pace_plus;
+
+  // Each pacing register is kept as its three candidates, for a values
+  // beat, a validity beat or neither taken in that column, beside the kind
+  // of take, so the input beat's valid, column and kind only load two flags
+  // and the choice is made from registers in the next cycle.
+  logic [3:0] took_values_q;
+  logic [3:0] took_bitmap_q;
+  logic [3:0][WORK_BITS-1:0] work_values_q;
+  logic [3:0][WORK_BITS-1:0] work_bitmap_q;
+  logic [3:0][WORK_BITS-1:0] work_other_q;
+  logic [3:0] pace_base_values_q;
+  logic [3:0] pace_base_bitmap_q;
+  logic [3:0] pace_base_other_q;
+  logic [3:0] pace_plus_values_q;
+  logic [3:0] pace_plus_bitmap_q;
+  logic [3:0] pace_plus_other_q;
+  logic [3:0][ROW_BITS-1:0] take_rows_values_q;
+  logic [3:0][ROW_BITS-1:0] take_rows_other_q;
   logic pace_off_q;
   logic [3:0][ROW_BITS-1:0] beat_rows_q;
   logic [3:0][WORK_BITS-1:0] beat_work_q;
@@ -588,20 +606,25 @@ module rke_ingress
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_take_rows
-    assign take_rows_now[c] = take_clear_q ? '0 : take_rows_q[c];
+    assign take_rows[c] = took_values_q[c] ? take_rows_values_q[c] : take_rows_other_q[c];
+    assign take_rows_now[c] = take_clear_q ? '0 : take_rows[c];
     assign take_open_held[c] = enabled[c] && !take_done_q[c];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        take_rows_q[c] <= '0;
+        took_values_q[c] <= 1'b0;
+        took_bitmap_q[c] <= 1'b0;
+        take_rows_values_q[c] <= '0;
+        take_rows_other_q[c] <= '0;
         take_done_q[c] <= 1'b0;
       end else begin
-        if (take_column[c]) begin
-          take_rows_q[c] <= take_rows_now[c] + beat_rows_q[c];
-        end else if (correct_rows_q && correct_column_q == 2'(c) && !take_clear_q) begin
-          take_rows_q[c] <= take_rows_now[c] - correct_row_count_q;
+        took_values_q[c] <= take_column[c];
+        took_bitmap_q[c] <= take_bitmap[c];
+        take_rows_values_q[c] <= take_rows_now[c] + beat_rows_q[c];
+        if (correct_rows_q && correct_column_q == 2'(c) && !take_clear_q) begin
+          take_rows_other_q[c] <= take_rows_now[c] - correct_row_count_q;
         end else begin
-          take_rows_q[c] <= take_rows_now[c];
+          take_rows_other_q[c] <= take_rows_now[c];
         end
         take_done_q[c] <= take_end[c] || (take_done_q[c] && !take_clear_q);
       end
@@ -644,46 +667,66 @@ module rke_ingress
       logic [WORK_BITS+1:0] idle_sum;
       encoding_next[c] = encoding_q[c] - encoding_drain_q[c] + handoff_q[c];
       work_less[c] = (correct_q && correct_column_q == 2'(c)) ? correct_work_q : '0;
-      idle_sum = (WORK_BITS+2)'(work_q[c]) - (WORK_BITS+2)'(encoding_drain_q[c]) - (WORK_BITS+2)'(work_less[c]);
+      idle_sum = (WORK_BITS+2)'(work[c]) - (WORK_BITS+2)'(encoding_drain_q[c]) - (WORK_BITS+2)'(work_less[c]);
       idle_none[c] = idle_sum[WORK_BITS+1];
       work_idle[c] = idle_none[c] ? '0 : idle_sum[WORK_BITS-1:0];
-      work_after_values[c] = idle_none[c] ? beat_work_q[c] : work_q[c] - encoding_drain_q[c] - work_less[c] + beat_work_q[c];
+      work_after_values[c] = idle_none[c] ? beat_work_q[c] : work[c] - encoding_drain_q[c] - work_less[c] + beat_work_q[c];
       work_after_bitmap[c] = idle_none[c] ? WORK_BITS'(VALIDITY_WORK)
-                           : work_q[c] - encoding_drain_q[c] - work_less[c] + WORK_BITS'(VALIDITY_WORK);
-      within_one[c] = idle_none[c] | at_most(work_q[c], encoding_drain_q[c], work_less[c], '0, threshold_one_q[c]);
-      within_two[c] = idle_none[c] | at_most(work_q[c], encoding_drain_q[c], work_less[c], '0, threshold_two_q[c]);
-      within_bitmap[c] = idle_none[c] | at_most(work_q[c], encoding_drain_q[c], work_less[c], '0, threshold_bitmap_q[c]);
-      within_limit[c] = idle_none[c] | at_most(work_q[c], encoding_drain_q[c], work_less[c], '0, pace_limit_q[c]);
+                           : work[c] - encoding_drain_q[c] - work_less[c] + WORK_BITS'(VALIDITY_WORK);
+      within_one[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less[c], '0, threshold_one_q[c]);
+      within_two[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less[c], '0, threshold_two_q[c]);
+      within_bitmap[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less[c], '0, threshold_bitmap_q[c]);
+      within_limit[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less[c], '0, pace_limit_q[c]);
       within_one_bitmap[c] = idle_none[c] ? (WORK_BITS'(VALIDITY_WORK) <= threshold_one_q[c])
-                           : at_most(work_q[c], encoding_drain_q[c], work_less[c], WORK_BITS'(VALIDITY_WORK), threshold_one_q[c]);
+                           : at_most(work[c], encoding_drain_q[c], work_less[c], WORK_BITS'(VALIDITY_WORK), threshold_one_q[c]);
     end
   end
 
-  // pace bits for the next cycle, the take selects among precomputed compares
+  // pace bits for the next cycle, as candidates that the registered take selects
+  for (genvar c = 0; c < 4; c++) begin : g_pace_select
+    always_comb begin
+      if (took_values_q[c]) begin
+        work[c] = work_values_q[c];
+        pace_base[c] = pace_base_values_q[c];
+        pace_plus[c] = pace_plus_values_q[c];
+      end else if (took_bitmap_q[c]) begin
+        work[c] = work_bitmap_q[c];
+        pace_base[c] = pace_base_bitmap_q[c];
+        pace_plus[c] = pace_plus_bitmap_q[c];
+      end else begin
+        work[c] = work_other_q[c];
+        pace_base[c] = pace_base_other_q[c];
+        pace_plus[c] = pace_plus_other_q[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      work_q <= '0;
       encoding_q <= '0;
       encoding_drain_q <= '0;
-      pace_base_q <= '1;
-      pace_plus_q <= '0;
+      work_values_q <= '0;
+      work_bitmap_q <= '0;
+      work_other_q <= '0;
+      pace_base_values_q <= '1;
+      pace_base_bitmap_q <= '1;
+      pace_base_other_q <= '1;
+      pace_plus_values_q <= '0;
+      pace_plus_bitmap_q <= '0;
+      pace_plus_other_q <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         encoding_q[c] <= encoding_next[c];
         encoding_drain_q[c] <= encoding_next[c] > WORK_BITS'(LANES) ? WORK_BITS'(LANES) : encoding_next[c];
-        if (take_column[c]) begin
-          work_q[c] <= work_after_values[c];
-          pace_base_q[c] <= pace_one_q[c] && within_one[c];
-          pace_plus_q[c] <= pace_two_q[c] && within_two[c];
-        end else if (take_bitmap[c]) begin
-          work_q[c] <= work_after_bitmap[c];
-          pace_base_q[c] <= within_bitmap[c];
-          pace_plus_q[c] <= pace_one_q[c] && within_one_bitmap[c];
-        end else begin
-          work_q[c] <= work_idle[c];
-          pace_base_q[c] <= within_limit[c];
-          pace_plus_q[c] <= pace_one_q[c] && within_one[c];
-        end
+        work_values_q[c] <= work_after_values[c];
+        pace_base_values_q[c] <= pace_one_q[c] && within_one[c];
+        pace_plus_values_q[c] <= pace_two_q[c] && within_two[c];
+        work_bitmap_q[c] <= work_after_bitmap[c];
+        pace_base_bitmap_q[c] <= within_bitmap[c];
+        pace_plus_bitmap_q[c] <= pace_one_q[c] && within_one_bitmap[c];
+        work_other_q[c] <= work_idle[c];
+        pace_base_other_q[c] <= within_limit[c];
+        pace_plus_other_q[c] <= pace_one_q[c] && within_one[c];
       end
     end
   end
@@ -695,14 +738,14 @@ module rke_ingress
   always_comb begin
     logic [3:0][ROW_BITS-1:0] rows_after;
     logic [3:0][ROW_BITS-1:0] rows_cleared;
-    pick_none = take_clear_q ? next_column('0, enabled) : next_column(take_rows_q, take_open_held);
+    pick_none = take_clear_q ? next_column('0, enabled) : next_column(take_rows, take_open_held);
     for (int d = 0; d < 4; d++) begin
-      rows_after = take_rows_q;
-      rows_after[d] = take_rows_q[d] + beat_rows_q[d];
+      rows_after = take_rows;
+      rows_after[d] = take_rows[d] + beat_rows_q[d];
       rows_cleared = '0;
       rows_cleared[d] = beat_rows_q[d];
       pick_after[d] = take_clear_q ? next_column(rows_cleared, enabled) : next_column(rows_after, take_open_held);
-      pace_after[d] = pick_after[d] == 2'(d) ? pace_plus_q[d] : pace_base_q[pick_after[d]];
+      pace_after[d] = pick_after[d] == 2'(d) ? pace_plus[d] : pace_base[pick_after[d]];
     end
   end
 
@@ -712,10 +755,10 @@ module rke_ingress
   for (genvar c = 0; c < 4; c++) begin : g_slot_next
     assign slot_empty_next[c] = slot_accept[c] && !slot_load[c];
     assign ready_take_values[c] = (pace_off_q || pace_after[c]) && (!enabled[c] || slot_empty_next[c]);
-    assign ready_take_other[c] = (pace_off_q || pace_base_q[c]) && (!enabled[c] || slot_empty_next[c]);
+    assign ready_take_other[c] = (pace_off_q || pace_base[c]) && (!enabled[c] || slot_empty_next[c]);
   end
 
-  assign ready_idle = (pace_off_q || pace_base_q[pick_none]) && (!head_valid_q || head_leave || !head_enabled || slot_empty_next[head_dest_q]);
+  assign ready_idle = (pace_off_q || pace_base[pick_none]) && (!head_valid_q || head_leave || !head_enabled || slot_empty_next[head_dest_q]);
 
   always_comb begin
     if (!take) begin
