@@ -177,7 +177,7 @@ module rke_gather
   logic batch_clear;
   logic [3:0] window_enable;
   logic [3:0][CHOICES-1:0][5:0] window_take;
-  logic [3:0][CHOICES-1:0] window_choice;
+  logic [CHOICES-1:0] window_choice;
   logic [3:0][6:0] available;
   logic [3:0] ended;
   logic [3:0] column_truncated;
@@ -210,7 +210,7 @@ module rke_gather
       .seg_last(seg_last[column]),
       .seg_flag(seg_flag[column]),
       .take(window_take[column]),
-      .choice(window_choice[column]),
+      .choice(window_choice),
       .available(available[column]),
       .ended(ended[column]),
       .truncated(column_truncated[column]),
@@ -308,9 +308,7 @@ module rke_gather
     end
   end
 
-  // The decision for the chunk register and the packer. Each window has a
-  // copy of its own beside it (g_column), which reaches the same choice
-  // from the same registers.
+  // one decision for the windows, the chunk register and the packer
   rke_gather_choice #(
     .MAX_ROWS(MAX_ROWS)
   ) u_choice (
@@ -393,55 +391,11 @@ module rke_gather
     end
   end
 
-  // The copies' choices are kept apart, so that each is built from the
-  // registers up and can stand beside its window.
-  for (genvar column = 0; column < 4; column++) begin : g_choice
-    (* dont_touch *) logic fixed_go_copy;
-    (* dont_touch *) logic [MAX_ROWS:1] rows_pick_copy;
-    (* dont_touch *) logic row_go_copy;
-    // the copy's other outputs repeat the gather's own
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic accept_copy;
-    logic [MAX_ROWS:1] rows_drain_copy;
-    logic row_empties_copy;
-    logic row_drains_copy;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    rke_gather_choice #(
-      .MAX_ROWS(MAX_ROWS)
-    ) u_choice (
-      .fixed_running(fixed_running),
-      .row_running(row_running),
-      .available(available),
-      .rows_allowed(rows_allowed),
-      .rows_need(rows_need),
-      .piece_valid(piece_valid),
-      .piece_take(piece_take),
-      .piece_row_end(piece_row_end),
-      .all_ended(all_ended),
-      .row_wait(row_wait),
-      .chunk_valid(chunk_valid),
-      .chunk_bytes(chunk_bytes),
-      .chunk_flush(chunk_flush),
-      .pending(packer_pending),
-      .ready(packer_ready),
-      .room_one(packer_room_one),
-      .room_two(packer_room_two),
-      .accept(accept_copy),
-      .fixed_go(fixed_go_copy),
-      .rows_pick(rows_pick_copy),
-      .rows_drain(rows_drain_copy),
-      .row_go(row_go_copy),
-      .row_empties(row_empties_copy),
-      .row_drains(row_drains_copy)
-    );
-
-    always_comb begin
-      for (int rows = 1; rows <= MAX_ROWS; rows++) begin
-        window_choice[column][rows - 1] = fixed_go_copy & rows_pick_copy[rows];
-      end
-      window_choice[column][PIECE] = row_go_copy;
+  always_comb begin
+    for (int rows = 1; rows <= MAX_ROWS; rows++) begin
+      window_choice[rows - 1] = fixed_go & rows_pick[rows];
     end
+    window_choice[PIECE] = row_go;
   end
 
   // ---------------------------------------------------------------------------

@@ -1,8 +1,7 @@
 // The gather's decision for one cycle: the most whole fixed-width rows whose
 // bytes every window holds, or the current row piece, if the packer can take
-// the chunk. It reads registers only. The gather keeps one copy for its chunk
-// register and one beside each window, so that a window's next state never
-// waits for a choice made across the strip.
+// the chunk. It reads registers only, and each window has its next state
+// ready for every choice.
 module rke_gather_choice #(
   parameter int MAX_ROWS = 8
 ) (
