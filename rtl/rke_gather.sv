@@ -248,11 +248,10 @@ module rke_gather
   logic [1:0] row_wait;
   logic chunk_is_last;
 
-  // packer state read by the decision
-  logic packer_pending;
-  logic packer_ready;
-  logic signed [8:0] packer_room_one;
-  logic signed [8:0] packer_room_two;
+  // packer state after this cycle
+  logic packer_pending_next;
+  logic signed [8:0] packer_room_one_next;
+  logic signed [8:0] packer_room_two_next;
 
   // chunk register
   logic chunk_valid;
@@ -322,13 +321,6 @@ module rke_gather
     .piece_row_end(piece_row_end),
     .all_ended(all_ended),
     .row_wait(row_wait),
-    .chunk_valid(chunk_valid),
-    .chunk_bytes(chunk_bytes),
-    .chunk_flush(chunk_flush),
-    .pending(packer_pending),
-    .ready(packer_ready),
-    .room_one(packer_room_one),
-    .room_two(packer_room_two),
     .accept(packer_accept),
     .fixed_go(fixed_go),
     .rows_pick(rows_pick),
@@ -380,6 +372,53 @@ module rke_gather
   end
 
   assign batch_clear = go & chunk_is_last;
+
+  // Room in the packer for the next cycle's chunk. The packer's state after
+  // this cycle is known, so the room is worked out for every chunk that the
+  // decision may take now and registered with the one it takes. A flush
+  // that cannot leave keeps the next chunk out, and so do 64 bytes kept.
+  function automatic logic packer_fits(
+    input logic valid,
+    input logic [6:0] bytes,
+    input logic flush,
+    input logic ready,
+    input logic pending,
+    input logic signed [8:0] room_one,
+    input logic signed [8:0] room_two
+  );
+    logic signed [8:0] arriving;
+    logic flush_now;
+    arriving = valid ? $signed({2'b00, bytes}) : 9'sd0;
+    flush_now = (valid & flush) | pending;
+    return !(flush_now & !(ready & (arriving <= room_one)))
+         & ((arriving < room_one) | (ready & (arriving < room_two)));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packer_accept <= 1'b1;
+    end else begin
+      logic fits;
+      fits = packer_fits(1'b0, 7'd0, 1'b0, beat_ready, packer_pending_next, packer_room_one_next, packer_room_two_next);
+      if (fixed_go) begin
+        fits = 1'b0;
+        for (int rows = 1; rows <= MAX_ROWS; rows++) begin
+          if (rows_pick[rows]
+              & packer_fits(1'b1, rows_bytes[rows], all_ended & rows_drain[rows], beat_ready,
+                            packer_pending_next, packer_room_one_next, packer_room_two_next)) begin
+            fits = 1'b1;
+          end
+        end
+      end else if (row_go) begin
+        fits = packer_fits(1'b1, piece_bytes, piece_row_end, beat_ready,
+                           packer_pending_next, packer_room_one_next, packer_room_two_next);
+      end else if (empty_go) begin
+        fits = packer_fits(1'b1, 7'd0, 1'b1, beat_ready,
+                           packer_pending_next, packer_room_one_next, packer_room_two_next);
+      end
+      packer_accept <= fits;
+    end
+  end
 
   // the takes that each window works out ahead of the decision
   always_comb begin
@@ -463,10 +502,9 @@ module rke_gather
     .chunk_last(chunk_last),
     .chunk_user(chunk_user),
     .partial_allowed(partial_allowed),
-    .pending(packer_pending),
-    .ready(packer_ready),
-    .room_one(packer_room_one),
-    .room_two(packer_room_two),
+    .pending_next(packer_pending_next),
+    .room_one_next(packer_room_one_next),
+    .room_two_next(packer_room_two_next),
     .beat_ready(beat_ready),
     .beat_valid(beat_valid),
     .beat_data(beat_data),

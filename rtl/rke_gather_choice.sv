@@ -1,7 +1,7 @@
 // The gather's decision for one cycle: the most whole fixed-width rows whose
 // bytes every window holds, or the current row piece, if the packer can take
-// the chunk. It reads registers only, and each window has its next state
-// ready for every choice.
+// the chunk. It reads registers only, the packer's room included, and each
+// window has its next state ready for every choice.
 module rke_gather_choice #(
   parameter int MAX_ROWS = 8
 ) (
@@ -21,16 +21,9 @@ module rke_gather_choice #(
   input  logic all_ended,
   input  logic [1:0] row_wait,
 
-  // packer state
-  input  logic chunk_valid,
-  input  logic [6:0] chunk_bytes,
-  input  logic chunk_flush,
-  input  logic pending,
-  input  logic ready,
-  input  logic signed [8:0] room_one,
-  input  logic signed [8:0] room_two,
+  // the packer can take a chunk
+  input  logic accept,
 
-  output logic accept,
   output logic fixed_go,
   output logic [MAX_ROWS:1] rows_pick,
   output logic [MAX_ROWS:1] rows_drain,
@@ -41,15 +34,6 @@ module rke_gather_choice #(
 
   logic [MAX_ROWS+1:1] rows_ok;
   logic row_fits;
-  logic signed [8:0] arriving;
-  logic flush_now;
-
-  // Room in the packer for a chunk taken now. A flush that cannot leave this
-  // cycle keeps the chunk out, and so do 64 bytes kept after this cycle.
-  assign arriving = chunk_valid ? $signed({2'b00, chunk_bytes}) : 9'sd0;
-  assign flush_now = (chunk_valid & chunk_flush) | pending;
-  assign accept = !(flush_now & !(ready & (arriving <= room_one)))
-                & ((arriving < room_one) | (ready & (arriving < room_two)));
 
   // Whole rows: the most rows whose bytes every window holds. Needs grow
   // with the row count, so the counts that fit form a run from one.

@@ -23,11 +23,11 @@ module rke_gather_packer
   // partly full beats may leave between flushes (fixed-width rows)
   input  logic partial_allowed,
 
-  // state that the gather's decision reads to know whether a chunk fits
-  output logic pending,
-  output logic ready,
-  output logic signed [8:0] room_one,
-  output logic signed [8:0] room_two,
+  // state after this cycle, from which the gather works out whether the
+  // chunk that it takes this cycle will fit in the next
+  output logic pending_next,
+  output logic signed [8:0] room_one_next,
+  output logic signed [8:0] room_two_next,
 
   // key beats to the staging
   input  logic beat_ready,
@@ -52,10 +52,12 @@ module rke_gather_packer
   logic [GROUPS-1:0] drop_beat;
   logic [HOLD_BYTES-1:0] held_mask;
   logic waited;
+  logic ready;
+  logic pending;
+  logic signed [8:0] room_one;
 
-  // Room before the end of the beat and of the beat after it are kept as
-  // registers, so that the gather's decision compares only the chunk's bytes.
-  // pending marks the tail of a flushed chunk still to leave.
+  // Room before the end of the beat is kept as a register, and pending marks
+  // the tail of a flushed chunk still to leave.
   logic pending_last;
   logic pending_user;
 
@@ -108,6 +110,9 @@ module rke_gather_packer
 
   // a flush that cannot leave this cycle stays pending
   assign hold_flush = flush_now & !(ready & fits_one);
+  assign pending_next = hold_flush;
+  assign room_one_next = 9'(BEAT_BYTES) - $signed({1'b0, kept_next});
+  assign room_two_next = 9'(2 * BEAT_BYTES) - $signed({1'b0, kept_next});
 
   always_comb begin
     kept_next = total;
@@ -151,7 +156,6 @@ module rke_gather_packer
       drop_beat <= '0;
       held_mask <= '0;
       room_one <= 9'(BEAT_BYTES);
-      room_two <= 9'(2 * BEAT_BYTES);
       waited <= 1'b0;
       pending <= 1'b0;
       pending_last <= 1'b0;
@@ -164,8 +168,7 @@ module rke_gather_packer
       for (int lane = 0; lane < HOLD_BYTES; lane++) begin
         held_mask[lane] <= 8'(lane) < kept_next;
       end
-      room_one <= 9'(BEAT_BYTES) - $signed({1'b0, kept_next});
-      room_two <= 9'(2 * BEAT_BYTES) - $signed({1'b0, kept_next});
+      room_one <= room_one_next;
       waited <= kept_next != 8'd0;
       pending <= hold_flush;
       pending_last <= last_now;
