@@ -176,7 +176,7 @@ module rke_gather
 
   logic batch_clear;
   logic [3:0] window_enable;
-  logic [3:0][CHOICES-1:0][5:0] window_take;
+  logic [3:0][MAX_ROWS-1:0][5:0] window_take;
   logic [CHOICES-1:0] window_choice;
   logic [3:0][6:0] available;
   logic [3:0] ended;
@@ -209,7 +209,8 @@ module rke_gather
       .seg_bytes(seg_bytes[column]),
       .seg_last(seg_last[column]),
       .seg_flag(seg_flag[column]),
-      .take(window_take[column]),
+      .row_take(window_take[column]),
+      .piece_take(6'(piece_take[column])),
       .choice(window_choice),
       .available(available[column]),
       .ended(ended[column]),
@@ -426,7 +427,6 @@ module rke_gather
       for (int rows = 1; rows <= MAX_ROWS; rows++) begin
         window_take[column][rows - 1] = rows_need[column][rows];
       end
-      window_take[column][PIECE] = 6'(piece_take[column]);
     end
   end
 
@@ -520,6 +520,7 @@ module rke_gather
   logic [32:0] batch_sum;
   logic batch_high_ones;
   logic batch_low_carry;
+  logic batch_high_ones_less;
   logic chunk_overflow;
 
   // A column that has ended without the bytes of the row being taken, while
@@ -561,7 +562,7 @@ module rke_gather
       end
       if (chunk_valid) begin
         batch_bytes <= chunk_last ? 33'd0 : batch_sum;
-        batch_high_ones <= !chunk_last & (&batch_sum[31:7]);
+        batch_high_ones <= !chunk_last & (batch_low_carry ? batch_high_ones_less : (&batch_bytes[31:7]));
       end
       truncated <= batch_done & chunk_truncated;
       overflow <= batch_done & chunk_overflow;
@@ -571,7 +572,8 @@ module rke_gather
   // Key bytes of the batch so far, counted from the chunk register. A chunk
   // adds at most 80 bytes, so the sum passes 2^32 only from a count whose
   // bits 31 to 7 are all ones, which a register keeps.
-  assign batch_sum = batch_bytes + 33'(chunk_bytes);
+  assign batch_sum = {batch_bytes[32:7] + 26'(batch_low_carry), 7'(batch_bytes[6:0] + chunk_bytes)};
+  assign batch_high_ones_less = (&batch_bytes[31:8]) & !batch_bytes[7];
   assign batch_low_carry = 8'(batch_bytes[6:0]) + 8'(chunk_bytes) > 8'd127;
   assign chunk_overflow = chunk_last & (batch_bytes[32] | (batch_high_ones & batch_low_carry));
   assign chunk_user = chunk_truncated | chunk_overflow;

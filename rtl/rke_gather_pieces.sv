@@ -89,11 +89,21 @@ module rke_gather_pieces
     return is_long(length) ? 5'(ELEMENTS) : 5'(length);
   endfunction
 
+  // The layout is static while rows are cut, and the pieces read copies of
+  // their own beside them.
+  logic [3:0] string_copy;
+  logic [3:0][3:0] length_copy;
+
+  always_ff @(posedge clk) begin
+    string_copy <= column_string;
+    length_copy <= column_length;
+  end
+
   always_comb begin
     lengths_ready = 1'b1;
     for (int column = 0; column < 4; column++) begin
-      len_ready[column] = column_string[column] & tables_ready & (pending_count[column] != 2'd2);
-      if (column_string[column] & (pending_count[column] == 2'd0)) begin
+      len_ready[column] = string_copy[column] & tables_ready & (pending_count[column] != 2'd2);
+      if (string_copy[column] & (pending_count[column] == 2'd0)) begin
         lengths_ready = 1'b0;
       end
     end
@@ -106,14 +116,14 @@ module rke_gather_pieces
         source[column] = remaining[column];
         source_long[column] = remaining_long[column];
         source_part[column] = remaining_part[column];
-      end else if (column_string[column]) begin
+      end else if (string_copy[column]) begin
         source[column] = pending_length[column][pending_read[column]];
         source_long[column] = pending_long[column][pending_read[column]];
         source_part[column] = pending_part[column][pending_read[column]];
       end else begin
-        source[column] = SEGMENT_LENGTH_BITS'(column_length[column]);
+        source[column] = SEGMENT_LENGTH_BITS'(length_copy[column]);
         source_long[column] = 1'b0;
-        source_part[column] = 5'(column_length[column]);
+        source_part[column] = 5'(length_copy[column]);
       end
       source_less[column] = source[column] - SEGMENT_LENGTH_BITS'(ELEMENTS);
       source_long_twice[column] = source[column] > SEGMENT_LENGTH_BITS'(2 * ELEMENTS);
@@ -198,7 +208,7 @@ module rke_gather_pieces
         logic push;
         logic take;
         push = len_valid[column] & len_ready[column];
-        take = pop & column_string[column];
+        take = pop & string_copy[column];
         if (push & !take) begin
           pending_count[column] <= pending_count[column] + 2'd1;
         end else if (take & !push) begin

@@ -24,8 +24,10 @@ module rke_gather_window
   input  logic seg_last,
   input  logic seg_flag,
 
-  // byte counts the decision may take, and its choice, one-hot or none
-  input  logic [CHOICES-1:0][5:0] take,
+  // byte counts the decision may take: rows, static while chunks are
+  // taken, and the row piece; and the decision's choice, one-hot or none
+  input  logic [CHOICES-2:0][5:0] row_take,
+  input  logic [5:0] piece_take,
   input  logic [CHOICES-1:0] choice,
 
   output logic [6:0] available,
@@ -97,11 +99,24 @@ module rke_gather_window
   // and the write enables, at the cost of a word that may wait a cycle.
   assign room_next = local_count + append_bytes <= 7'(RING_BYTES - LANES);
 
+  // the row takes from copies of their own beside the window
+  logic [CHOICES-2:0][5:0] row_take_copy;
+
+  always_ff @(posedge clk) begin
+    row_take_copy <= row_take;
+  end
+
   always_comb begin
     for (int option = 0; option <= CHOICES; option++) begin
       logic [6:0] count;
       logic [6:0] used;
-      count = (option < CHOICES) ? 7'(take[option % CHOICES]) : 7'd0;
+      if (option < CHOICES - 1) begin
+        count = 7'(row_take_copy[option % (CHOICES - 1)]);
+      end else if (option == CHOICES - 1) begin
+        count = 7'(piece_take);
+      end else begin
+        count = 7'd0;
+      end
       used = 7'(first) + count;
       option_available[option] = present - count;
       option_first[option] = used[WORD_BITS-1:0];
