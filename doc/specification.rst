@@ -624,11 +624,11 @@ Top ``rke``
 -----------
 
 The estimates are the plan's. Trial synthesis of ``rke_gather`` alone gives
-53,592 cells at commit f570e1d (its four windows and expand networks
+56,968 cells at commit bf702d1 (its four windows and expand networks
 included), more than three times its estimate. The four windows take about
-17,000 cells, the four expand networks about 19,400, the packer about 10,700,
-and the layout tables, row pieces and decision about 4,300. The whole top synthesizes
-to 84,965 cells at commit f570e1d (see Sizes under Floorplan).
+17,200 cells, the four expand networks about 19,400, the packer about 10,700,
+and the layout tables, row pieces, decision and chunk register about 9,700. The whole top synthesizes
+to 86,001 cells at commit bf702d1 (see Sizes under Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -672,10 +672,11 @@ wrap into the head word's bytes that have already left. The window takes a
 word while it holds at most 48 bytes before this cycle's take, so the ready to
 the partition and the ring's write enables come from registers and never wait
 for the decision. The gather reads the first 20 unsent bytes of each window,
-its elements. The decision reads each window's count of unsent bytes and the
-packer's registered room, and each window works out its next count and head
-for every take the decision may choose, so that the decision only selects
-one. This one-cycle loop holds the count compares and the selection, and no
+its elements. The decision reads each window's count of unsent bytes and a
+registered flag that the packer has room, and each window works out its next
+count and head for every take the decision may choose, so that the decision
+only selects one. The room flag is likewise worked out for every chunk the
+decision may take and registered with the one it takes. This one-cycle loop holds the count compares and the selection, and no
 other logic. The ready keeps a copy of the count of its own, so that the loop
 does not reach the registers at the partition's port.
 
@@ -1381,9 +1382,9 @@ east end, near the offset pins. The nine pairs share the core's width at
 about 3 um on either side, is halo.
 
 The south band's registers are about 1,300 flops, about 480 um2 with scan
-flops in 3,400 um2. The top synthesizes to 84,965 cells at commit f570e1d, well
-over the plan's estimate of 35,000, and the gather alone is 53,592 cells by
-trial synthesis at commit f570e1d.
+flops in 3,400 um2. The top synthesizes to 86,001 cells at commit bf702d1, well
+over the plan's estimate of 35,000, and the gather alone is 56,968 cells by
+trial synthesis at commit bf702d1.
 Placement and the clock tree's repair make it larger still (131,229 cells after
 the tree at commit 2a1febf, run record Top at global route). The strip's limit
 is wiring more than area, and the top does not yet route.
