@@ -277,3 +277,25 @@ violations once a level is routed.
      - 1,310
      - 16,264
      - partition_scan.rst
+   * - First routed top
+     - e3be5ab
+     - rke
+     - routed
+     - -120.8
+     - -60.7
+     - +2.4
+     - 191 (global route)
+     - 0
+     - 15,986
+     - top_route.rst
+   * - Flat timing, routed levels
+     - e3be5ab
+     - rke over 4 rke_column
+     - flat, func SS / FF
+     - -101.9
+     - -67.2
+     - +2.4
+     -
+     - 0
+     -
+     - top_route.rst

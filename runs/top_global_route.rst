@@ -178,6 +178,18 @@ with different settings.
      - -520.6 ps / -818.9 ns
      - 44,378, 7.4%
      - 130,605
+   * - aa19b31, density 0.50, denser M7, M8 and M9 straps
+     - -525.8 ps, 8.2%
+     - -143.6 ps
+     - -473.8 ps / -705.7 ns
+     - 38,689, 8.2%
+     - 127,635
+   * - e3be5ab, block 460.08 x 306.72 um, north band 76 um
+     - -440.7 ps, 0.4%
+     - -114.6 ps
+     - -161.5 ps / -91.1 ns
+     - 191, 0.1%
+     - 120,731
 
 At fc34d3e a density of 0.55 halved the crowded area and took 113 ps off the global route's WNS,
 so the top now places at 0.50 (cae346e). Wider cell padding and layer adjustments that move
@@ -194,8 +206,16 @@ the global route cross that area with 0.5 to 0.9 ns of buffers (``u_gather.chunk
 window read heads, ``u_column3/feed_data`` from ``u_ingress.slot_data_q``, the packer's
 ``room_two``).
 
-None of these layouts has the global route free of overflow or timing near, so none went on to
-detailed routing. The route stage, the top's grid (M7 straps on the partitions' M6 pins, 889 to
+The block then took the plan's fallback size (a284cb9), 460.08 x 306.72 um with a north band of
+76 um. At e3be5ab the global route ends with 191 edges over, on M4, M2 and M6 under the middle
+partitions, 0.1% of the die over what detailed routing can fill, and -161.5 ps. The worst path is
+the east partition's ``scan_out`` to the block's ``scan_out`` pin on the west edge; register paths
+miss by up to 129 ps (``u_column3/feed_data`` from ``u_ingress.slot_data_q``, the gather's
+``chunk_data``, the ingress's pacing registers from ``in_tuser``). The tree stays level with the
+partitions (-1.3 ps at SS, -6.9 ps at FF) with 41.5 ps of typical clock slew.
+
+None of the layouts before e3be5ab had the global route free of overflow or timing near, so none
+of them went on to detailed routing. The route stage, the top's grid (M7 straps on the partitions' M6 pins, 889 to
 953 via arrays on each partition, M8 and M9 with resistance for the drop analysis) and the GDS
 merge with the partition's GDS (tried on the top's clock tree layout) are in place for the gather
 that follows.
