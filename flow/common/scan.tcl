@@ -11,8 +11,11 @@ set scan_chain_limit 2000
 # A chain climbs the west half of its stripe and comes down the east half, row band by row band.
 set scan_band_height 4.32
 
-set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
+set scan_enable_buffer BUFx12_ASAP7_75t_L
 set scan_enable_fanout 24
+set scan_enable_upper_fanout 8
+set scan_enable_reach 80
 
 proc scan_port_net {name} {
   set bterm [$::block findBTerm $name]
@@ -308,10 +311,44 @@ proc split_loads {loads fanout} {
     [split_loads [lrange $sorted $cut end] $fanout]]
 }
 
-# Buffer tree of the scan enable, built bottom up from the clusters of its loads
+# A buffer at a given place that drives a group of loads from a net of its own, with its input on
+# the scan enable's root net until the next level takes it. A load beyond the reach gets repeaters.
+proc drive_group {group master name x y root} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block "${name}_net"]
+  set index 0
+  foreach load $group {
+    set iterm [lindex [repeat_load $load $x $y "${name}_repeater_[incr index]" $root] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $root
+  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# Repeaters on the line from a load back to its driver's place, one for every reach of wire.
+# Returns the load that the driver then takes.
+proc repeat_load {load x y name root} {
+  lassign $load -> load_x load_y
+  set repeaters [expr {int(ceil((abs($x - $load_x) + abs($y - $load_y)) / $::scan_enable_reach)) - 1}]
+  set master [[ord::get_db] findMaster $::scan_enable_buffer]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set share [expr {double($index) / ($repeaters + 1)}]
+    set load [drive_group [list $load] $master "${name}_$index" \
+      [expr {$load_x + $share * ($x - $load_x)}] [expr {$load_y + $share * ($y - $load_y)}] $root]
+    incr ::scan_enable_repeaters
+  }
+  return $load
+}
+
+# Buffer tree of the scan enable, built bottom up from the clusters of its loads. Above the leaves
+# strong buffers drive only a few others each, and repeaters carry every long wire, the port's to
+# the root too, since repair leaves the net alone under case analysis.
 proc buffer_scan_enable {} {
   set root [scan_port_net scan_en]
-  set master [[ord::get_db] findMaster $::scan_enable_buffer]
   set loads {}
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal]} {
@@ -319,36 +356,32 @@ proc buffer_scan_enable {} {
     }
   }
   set sinks [llength $loads]
+  set ::scan_enable_repeaters 0
+  set fanout $::scan_enable_fanout
   set level 0
   set buffers 0
-  while {[llength $loads] > $::scan_enable_fanout} {
+  while 1 {
+    set groups [split_loads $loads $fanout]
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? $::scan_enable_leaf_buffer : $::scan_enable_buffer}]]
     set next {}
     set index 0
-    foreach group [split_loads $loads $::scan_enable_fanout] {
-      set name "scan_enable_buffer_${level}_$index"
-      set buffer [odb::dbInst_create $::block $master $name]
-      set net [odb::dbNet_create $::block "scan_enable_net_${level}_$index"]
-      set x 0.0
-      set y 0.0
-      foreach load $group {
-        lassign $load iterm load_x load_y
-        $iterm disconnect
-        $iterm connect $net
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-      }
-      set x [expr {$x / [llength $group]}]
-      set y [expr {$y / [llength $group]}]
-      [$buffer findITerm Y] connect $net
-      [$buffer findITerm A] connect $root
-      $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-      $buffer setPlacementStatus PLACED
-      lappend next [list [$buffer findITerm A] $x $y]
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      lappend next [drive_group $group $master "scan_enable_buffer_${level}_$index" $x $y $root]
       incr index
       incr buffers
     }
     set loads $next
+    set fanout $::scan_enable_upper_fanout
     incr level
+    if {[llength $groups] == 1} {
+      break
+    }
   }
-  puts "scan: scan_en reaches $sinks pins through $buffers buffers in $level levels"
+
+  # the port's wire to the root
+  lassign [box_center [$::block findBTerm scan_en]] port_x port_y
+  repeat_load [lindex $loads 0] $port_x $port_y scan_enable_port_repeater $root
+  puts "scan: scan_en reaches $sinks pins through $buffers buffers in $level levels and $::scan_enable_repeaters repeaters"
 }
