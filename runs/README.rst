@@ -299,3 +299,14 @@ violations once a level is routed.
      - 0
      -
      - top_route.rst
+   * - Scan enable's tree with repeaters, partition routed
+     - 37c0a51
+     - rke_column
+     - detailed route, sign-off slack
+     - +19.3
+     - 0
+     - +10.5
+     - 18
+     - 0
+     - 5,756
+     - partition_scan.rst

@@ -85,6 +85,44 @@ The structure check's two rows for the constant scan_out and the unread scan_in 
 list, as did both floorplan chains rows. The whole sign-off run was not repeated, so power, drop,
 DRC and LVS are as at 2a1febf.
 
+Scan enable's tree
+------------------
+
+The first tree (ad4af0f) had BUFx4 at every level and the port's buffer at the south edge drove
+the second level across the die. Sign-off's electrical check, run later on that layout, failed on
+that wire: 6 pins over the 320 ps slew limit, the worst ``scan_enable_buffer_1_8/A`` at 368 ps at
+the slow corner. The flow's repair never sees it, because the SDC holds scan_en at a constant. At
+37c0a51 the leaves keep BUFx4 with 24 loads, every level above takes BUFx12 with at most 8, and
+each wire longer than 80 um gets repeaters on the line to its driver, the port's wire to the root
+as well. At the top's placement, with scan_en's case analysis lifted, the worst input of the tree
+fell from 453 ps (a root at the middle of the die fed from the west edge) to 109 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed partition
+     - ad4af0f
+     - 37c0a51
+   * - scan_en tree
+     - 269 buffers, 2 levels
+     - 297 buffers, 4 levels, 2 repeaters
+   * - Sign-off electrical
+     - FAIL, 6 pins over 320 ps, worst 368 ps
+     - PASS, 13 of 13 items
+   * - Sign-off setup / hold
+     - +20.3 ps / +10.7 ps
+     - +19.3 ps / +10.5 ps
+   * - Routed cells, cell area
+     - 39,976, 5,751 um2
+     - 40,119, 5,756 um2
+   * - Shift simulation, cut-chain test, equivalence
+     - PASS, fails as it must, PASS
+     - PASS, fails as it must, PASS
+
+At 37c0a51 sign-off's structure (6 of 6), crossings (2 of 2), electrical (13 of 13) and slack
+(36 of 36) pass, and the worst hold is again a chain link at the fast corner,
+``u_segment_buffer.head_data[0][61]`` QN to ``head_data[2][81]`` SI, at +10.5 ps.
+
 The top
 -------
 
