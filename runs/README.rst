@@ -310,3 +310,14 @@ violations once a level is routed.
      - 0
      - 5,756
      - partition_scan.rst
+   * - Top placement, regions under the partitions
+     - bf702d1
+     - rke
+     - placement
+     - -592.8
+     - -813.3
+     - +32.6
+     - 52,047
+     - not routed
+     - 15,469
+     - top_regions.rst
