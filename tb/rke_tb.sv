@@ -737,10 +737,16 @@ module rke_tb;
   endtask
 
   // Pending configuration of every column, then COMMIT
-  // A pending write must not reach a batch queued earlier, so wait until the last queued batch has started
+  // A pending write must not reach a batch queued earlier, so wait until the last queued batch has started.
+  // The interface leaves a COLUMN write free while COMMIT reads 1, so software waits for the earlier commit.
   task automatic configure(column_config_t column_config[4]);
+    bit [31:0] control;
     while (last_queued != null && !last_queued.started && !monitor_ignore) begin
       @(clk_sample);
+    end
+    control = 32'd1;
+    while (control[0] && !monitor_ignore) begin
+      apb_read(ADDR_CONTROL, control);
     end
     for (int c = 0; c < 4; c++) begin
       apb_write(ADDR_COLUMN + 12'(4 * c), {24'd0, column_config[c]});
