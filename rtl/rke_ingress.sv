@@ -150,9 +150,11 @@ module rke_ingress
   // Each pacing register is kept as its three candidates, for a values
   // beat, a validity beat or neither taken in that column, beside the kind
   // of take, so the input beat's valid, column and kind only load two flags
-  // and the choice is made from registers in the next cycle.
+  // and the choice is made from registers in the next cycle. The row counts
+  // take their own copy of the values flag.
   logic [3:0] took_values_q;
   logic [3:0] took_bitmap_q;
+  logic [3:0] took_rows_q;
   logic [3:0][WORK_BITS-1:0] work_values_q;
   logic [3:0][WORK_BITS-1:0] work_bitmap_q;
   logic [3:0][WORK_BITS-1:0] work_other_q;
@@ -606,7 +608,7 @@ module rke_ingress
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_take_rows
-    assign take_rows[c] = took_values_q[c] ? take_rows_values_q[c] : take_rows_other_q[c];
+    assign take_rows[c] = took_rows_q[c] ? take_rows_values_q[c] : take_rows_other_q[c];
     assign take_rows_now[c] = take_clear_q ? '0 : take_rows[c];
     assign take_open_held[c] = enabled[c] && !take_done_q[c];
 
@@ -614,12 +616,14 @@ module rke_ingress
       if (!reset_n) begin
         took_values_q[c] <= 1'b0;
         took_bitmap_q[c] <= 1'b0;
+        took_rows_q[c] <= 1'b0;
         take_rows_values_q[c] <= '0;
         take_rows_other_q[c] <= '0;
         take_done_q[c] <= 1'b0;
       end else begin
         took_values_q[c] <= take_column[c];
         took_bitmap_q[c] <= take_bitmap[c];
+        took_rows_q[c] <= take_column[c];
         take_rows_values_q[c] <= take_rows_now[c] + beat_rows_q[c];
         if (correct_rows_q && correct_column_q == 2'(c) && !take_clear_q) begin
           take_rows_other_q[c] <= take_rows_now[c] - correct_row_count_q;

@@ -111,6 +111,9 @@ module rke_offsets
 
   logic output_free;
   logic spare_valid;
+  logic [3:0] spare_valid_lane;
+  logic [3:0] off_tvalid_lane;
+  logic [3:0] output_load_lane;
   logic [127:0] spare_data;
   logic [15:0] spare_keep;
   logic spare_last;
@@ -477,11 +480,35 @@ module rke_offsets
 
   // Output register and its spare. The spare copies every beat while it is
   // empty, and the output register loads whenever it may, so the sink's ready
-  // reaches only the output register's enable and the spare's valid bit.
+  // reaches only the output register's enable and the spare's valid bit. Each
+  // offset lane of the output register loads on its own copies of the two
+  // valid bits, so the ready drives four enables rather than all 145.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      off_tvalid_lane <= '0;
+      spare_valid_lane <= '0;
+    end else if (!off_tvalid | off_tready) begin
+      off_tvalid_lane <= {4{spare_valid | emit}};
+      spare_valid_lane <= '0;
+    end else if (emit) begin
+      spare_valid_lane <= '1;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      output_load_lane[lane] = !off_tvalid_lane[lane] | off_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (output_load_lane[lane]) begin
+        off_tdata[32*lane +: 32] <= spare_valid_lane[lane] ? spare_data[32*lane +: 32] : emit_data[32*lane +: 32];
+        off_tkeep[4*lane +: 4] <= spare_valid_lane[lane] ? spare_keep[4*lane +: 4] : emit_keep[4*lane +: 4];
+      end
+    end
     if (!off_tvalid | off_tready) begin
-      off_tdata <= spare_valid ? spare_data : emit_data;
-      off_tkeep <= spare_valid ? spare_keep : emit_keep;
       off_tlast <= spare_valid ? spare_last : emit_last;
     end
     if (!spare_valid) begin
