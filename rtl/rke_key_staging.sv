@@ -128,6 +128,7 @@ module rke_key_staging
   logic [DATA_LANES-1:0][63:0] sram_lane;
   logic [DATA_LANES-1:0][63:0] head_data_lane;
   logic [DATA_LANES-1:0][63:0] prefetch_data_lane;
+  logic [DATA_LANES-1:0][COUNT_BITS-1:0] bytes_lane;
 
   // Lanes past the byte count are cleared on the way in, so no stored or
   // prefetched beat needs its count again before the key register.
@@ -356,12 +357,33 @@ module rke_key_staging
     if (!rst_n) begin
       key_tlast <= 1'b0;
       key_tuser <= 1'b0;
-      key_tkeep <= '0;
     end else if (head_load) begin
       key_tlast <= head_source.last;
       key_tuser <= head_source.user;
-      for (int lane = 0; lane < 64; lane++) begin
-        key_tkeep[lane] <= 7'(lane) < head_source.bytes;
+    end
+  end
+
+  // keep bits by lane, on the lane's own flags like its data
+  always_comb begin
+    for (int lane = 0; lane < DATA_LANES; lane++) begin
+      if (prefetch_valid_lane[lane]) begin
+        bytes_lane[lane] = prefetch.bytes;
+      end else if (flight_valid_lane[lane]) begin
+        bytes_lane[lane] = from_sram.bytes;
+      end else begin
+        bytes_lane[lane] = incoming.bytes;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < DATA_LANES; lane++) begin
+      if (!rst_n) begin
+        key_tkeep[8*lane +: 8] <= '0;
+      end else if (head_load_lane[lane]) begin
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          key_tkeep[8*lane + bit_index] <= 7'(8 * lane + bit_index) < bytes_lane[lane];
+        end
       end
     end
   end
