@@ -52,9 +52,9 @@ overrides, so a change of ``LANES`` is a change of the package.
      - longest string the block accepts
 
 Only ``LANES`` = 16 meets both of the block's performance targets. The INT8
-latency budget (see Latency below) is ``2 + ceil(128 / LANES) + 10`` cycles in
-the worst case, which is 20 at ``LANES`` = 16 and 21 at 15, against 20
-allowed. The plan batch (768 rows of four nullable INT64 columns) needs 6,912
+latency budget (see Latency below) is ``2 + ceil(128 / LANES) + 11`` cycles in
+the worst case, which is 21 at ``LANES`` = 16 (the bench measures 19) and 22 at
+15, against 20 allowed. The plan batch (768 rows of four nullable INT64 columns) needs 6,912
 segment bytes from each partition, which takes 432 cycles at 16 lanes and 461
 at 15, against 450 allowed.
 
@@ -1274,63 +1274,67 @@ effect once more than the APB side saw is harmless.
 Floorplan
 =========
 
-The outline below is the one the flow builds now. It is not frozen yet, and it
-is fixed at RTL freeze. Until then the partition's width follows its
-synthesized cell area, and the flow snaps every size to the placement, track
-and row grids (0.432 um across, 2.16 um up).
+The outline is frozen with the RTL (see RTL freeze below). The flow snaps every
+size to the placement, track and row grids (0.432 um across, 2.16 um up).
 
 Sizes
 -----
 
-A partition synthesizes to about 33,000 to 35,000 cells, well under the 65,000
-of the plan's estimate, and about 36,000 after placement and 38,785 routed.
-``LANES`` is already 16, the top of its range, so the sizing rule keeps it
-there. The cells take about 4,700 um2 (about 0.14 um2 a cell in ASAP7's
-7.5-track library). At the 63% starting utilization they need about 7,460 um2
-of core. The utilization is measured as logic standard-cell area over the core
-less the SRAM footprints and their halos, which is what the project's
-floorplan check reads.
+A partition synthesizes to 34,328 cells, well under the 65,000 of the plan's
+estimate, and about 39,000 once placed and routed. ``LANES`` is already 16,
+the top of its range, so the sizing rule keeps it there. The flow swaps every
+flop for its scan twin before it sizes the outline, so the cells take
+5,214 um2. The utilization is measured as logic standard-cell area over the
+core less the SRAM footprints and their halos, which is what the project's
+floorplan check reads. At the 63% starting utilization the cells need about
+8,280 um2 of core.
 
 The six SRAMs take 5 x 702.2 + 351.1 = 3,862 um2. Grown by their 2 um halos,
-as the floorplan check counts them, they take 5 x 20.72 x 46 + 12.36 x 46 =
-5,330 um2. The core is then about 7,460 + 5,330 = 12,790 um2, and the outline
-adds a 1.08 um margin on each side. The SRAMs stand in two columns of three on
-the partition's west and east edges, 8.1 um above the core's south edge, so a
-column is 8.1 + 3 x 46 = 146.1 um tall, inside the partition's core height.
+as the floorplan check counts them, they take 5,334 um2. The SRAMs stand in
+two columns of three on the partition's west and east edges, 8.1 um above the
+core's south edge, so a column is 8.1 + 3 x 46 = 146.1 um tall, inside the
+partition's core height.
 
-The block is a rectangle of about 1.5:1 with its long side south, and its
-width is set by the strip's SRAM row. The row holds nine pairs, each two
-16.72 um macros, a channel of at least 8 um and 3 um on either outer side,
-which is 9 x 47.44 = 426.96 um. With the 1.08 um margins and the grid the block
-is 429.408 um wide. At 1.5:1 it would be 286.3 um high. Less the 110.16 um strip
-and the 2.16 um north margin, that leaves 173.95 um, which the row grid takes
-down to a partition height of 172.800 um and a block height of 285.120 um. The
-partition's core is then 170.64 um high, and its 12,790 um2 give a width of
-about 75.0 um, or 77.328 um with the margins on the grid.
+The block is a rectangle of 1.5:1 with its long side south. The strip's SRAM
+row alone needs 429.408 um (nine pairs, each two 16.72 um macros, a channel of
+at least 8 um and 3 um on either outer side, with the 1.08 um margins). The
+plan's fallback for a crowded strip is a block of about 460 x 307 um, and the
+block takes it, 460.080 um wide on the grid and 306.720 um high at 1.5:1. The
+strip is 8 + 46 + 76 = 130 um, which the row grid takes up to 131.76 um. Less
+the strip and the 2.16 um north margin, 172.800 um are left for the
+partitions. The partition's core is then 170.64 um high, and the 8,280 um2 of
+cells at 63% and the 5,334 um2 of SRAMs give a core 79.92 um wide, or
+82.080 um with the margins. The start utilization comes out at 62.8%.
 
-Four partitions and three 10.368 um channels take 340.416 um, less than the
-SRAM row, so the partitions stand in the middle of the north edge with
-44.496 um beside them at each end. That room holds no cells, because rows kept
-there drew the top's cells away from the partitions.
+Four partitions and three 10.368 um channels take 359.424 um, so the
+partitions stand in the middle of the north edge with 50.112 um beside them at
+the west end and 50.544 um at the east end. That room holds no cells, because
+rows kept there drew the top's cells away from the partitions.
 
 =========================  =========================================
-Item                       As built
+Item                       Frozen outline
 =========================  =========================================
-block                      429.408 x 285.120 um, long side south
-partitions                 77.328 x 172.800 um each, four in a row
+block                      460.080 x 306.720 um, 1.5:1, long side
+                           south
+partitions                 82.080 x 172.800 um each, four in a row
                            along the north edge, all R0, at
-                           x = 44.496, 132.192, 219.888 and
-                           307.584 um, y = 110.16 to 282.96 um
+                           x = 50.112, 142.560, 235.008 and
+                           327.456 um, y = 131.76 to 304.56 um
 channels                   10.368 um, plain, routing and supply only
-partition utilization      63% at start
-top strip                  south 110.16 um across the width, three
+partition utilization      63% at start (62.8% as built)
+top strip                  south 131.76 um across the width, three
                            bands
 =========================  =========================================
 
-The strip is the plan's fallback of 110 um. With the gather placed, the first
-strip of 90 um filled 65.6% of its rows and overflowed 87,923 gcell edges at
-global route, and the 110 um strip took the overflow down fifteen times (run
-record Outline at 63% and the strip at 110 um).
+The strip grew twice. With the gather placed, the first strip of 90 um
+overflowed 87,923 gcell edges at global route, and 110 um took the overflow
+down fifteen times on a block of 429.408 x 285.120 um (run record Outline at
+63% and the strip at 110 um). With the gather's second design that block still
+left 7.4% of the die over what detailed routing can fill, almost all of it
+horizontal in the north band under the middle partitions. The plan's fallback
+block, with the north band 20 um taller, ends the global route with 84 crowded
+gcell edges and routes with no router violation (run records Top placement
+with the second gather and Top at global route).
 
 Partition floorplan
 -------------------
@@ -1354,7 +1358,7 @@ gather.
 Top strip
 ---------
 
-The strip is the south 110.16 um of the block, across its width, in three
+The strip is the south 131.76 um of the block, across its width, in three
 bands.
 
 =============  ======  =====================================================
@@ -1363,13 +1367,13 @@ Band           Height  Contents
 south          8 um    input register slice under the input pins, key and
                        offset output registers under their pins
 middle         46 um   one row of 18 SRAMs (42 um plus 2 um halos)
-north          56 um   the four beat slots, the gather, the offsets unit
+north          76 um   the four beat slots, the gather, the offsets unit
                        and the rest of the top's logic, placed by the
                        timing-driven placer without regions
 =============  ======  =====================================================
 
 The SRAM row holds nine mirrored pairs at an even pitch, each pair's pins
-facing a shared channel of 7.776 um. The key-staging macros pair up in name
+facing a shared channel of 11.23 um. The key-staging macros pair up in name
 order, so each pair is the low and high half of one architected bank
 (``g_group[g].g_macro[2b]`` and ``g_group[g].g_macro[2b+1]``). The halves share
 address and enables, which therefore run once down the channel. The pairs
@@ -1378,16 +1382,15 @@ bytes running from the west as at the key pins. From west to east the pairs
 are bank 0 of group 0 and of group 1 (beat bytes 0 to 15), then bank 1 of both
 groups (bytes 16 to 31), bank 2 and bank 3, and the offset-buffer pair at the
 east end, near the offset pins. The nine pairs share the core's width at
-47.472 um each, of which two macros and the channel take 41.2 um and the rest,
-about 3 um on either side, is halo.
+about 50.9 um each, of which two macros and the channel take 44.7 um and the
+rest, about 3 um on either side, is halo.
 
 The south band's registers are about 1,300 flops, about 480 um2 with scan
 flops in 3,400 um2. The top synthesizes to 86,001 cells at commit bf702d1, well
 over the plan's estimate of 35,000, and the gather alone is 56,968 cells by
 trial synthesis at commit bf702d1.
-Placement and the clock tree's repair make it larger still (131,229 cells after
-the tree at commit 2a1febf, run record Top at global route). The strip's limit
-is wiring more than area, and the top does not yet route.
+Placement, the clock tree and repair make it larger still (122,142 cells
+routed at commit ce0d3bf). The strip's limit is wiring more than area.
 
 About 1,300 signals cross the SRAM row (the input beat north to the slots, the
 packed key beats and offsets south to the staging and output registers). The
@@ -1396,8 +1399,7 @@ which give about 14,000 tracks over the row's length. East-west wiring in the
 north band (the beat broadcast to four slots and the segment streams into the
 gather) uses M4 and M6, and is estimated at about half of the band's
 horizontal tracks at the middle cut. This strip is the congestion risk of the
-block, and after the move to 110 um its congestion at global route is still
-open (run record Top at global route).
+block, and it was the reason for both steps of its growth.
 
 Pins
 ----
@@ -1504,3 +1506,22 @@ short_keys          keys of 8 to 31 bytes (four INT8, four INT16, two INT16
 
 OVERFLOW needs 4 GiB of keys in one batch, which is 67 million cycles at full
 rate, so no bench run reaches it and it is not covered by simulation.
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that adds this section, together with the
+outline under Floorplan: the block at 460.080 x 306.720 um and each partition
+at 82.080 x 172.800 um. A later change to the RTL or the outline needs a
+reason from a report, a review finding or a failing test, written in its
+commit. The freeze leaves these known gaps, each listed in the project's
+pending list:
+
+* Four columns of 256-byte strings give 15.0 key bytes a cycle against the
+  4 x ``LANES`` = 64 of the plan. Each partition's segment port carries
+  ``LANES`` bytes a cycle and a key takes its columns' segments in order, so
+  the top would need about 224 bytes of window a column to keep all four
+  ports busy, about four times the gather's windows.
+* The worst case of the latency table for four INT8 columns counts 21 edges
+  against the 20-cycle limit, one edge for the gather's chunk register. The
+  bench measures at most 19.
