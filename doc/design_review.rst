@@ -116,11 +116,14 @@ runs are made.
        broadcast and the gather wires.
      - The strip has three bands: port registers south, one row of mirrored
        SRAM pairs, slots and gather north. Crossings over the row use M5 and
-       M7. The fallback is a 110 um strip before the outline is frozen. It
-       was taken, and the block is 429.408 x 285.120 um.
+       M7. The fallback is a 110 um strip and a block of about 460 x 307 um
+       before the outline is frozen. Both were taken: the block is frozen at
+       460.080 x 306.720 um with a 131.76 um strip, whose global route ends
+       with 84 crowded gcell edges.
      - first top placements: congestion maps and overflow figures in the run
-       records First placement of both levels, and Outline at 63% and the
-       strip at 110 um
+       records First placement of both levels, Outline at 63% and the strip
+       at 110 um, and Top placement with the second gather; the routed top
+       in the run record First routed top
    * - DR-10
      - low
      - Utilization read with the macros counted, as sign-off reports it, is
