@@ -147,3 +147,18 @@ by 362.5 ps, which is the gather's and not scan's, but its netlist is complete.
    * - Sign-off crossings
      - both APB synchronizers and the reset pass; the shift-mode entry for the reset pins matches
        nothing, since sign-off does not search a mode that only shifts chains
+
+At 37c0a51 (RTL of bf702d1) the top routed with no router violations and its 13,886 clk flops fill
+the seven chains to 1,983 and 1,984 flops, 16 short of the 2,000 limit. The shift simulation passed
+on all 40 chains again (5.8 s). Sign-off's electrical check then failed on the scan outputs alone:
+25 of them leave at up to 148 ps of slew against the 80 ps that the SDC sets on every output
+(``scan_out[36]`` worst). The pin file places the scan ports on the west edge beside the
+partitions, up to 274 um high, while the top has rows only in the strip, whose cells end at
+129 um. No buffer can stand near those pins, so the last 140 um or more of each wire hangs on the
+port buffer. Repeaters from the scan step did not change that at placement (391 ps before and
+after at ``scan_out[39]``), and we left them out. The scan ports need pins beside the strip, or
+rows along the west edge beside the partitions.
+
+::
+
+    fail slew/func/SS: 25 pins over; worst scan_out[36] 0.148 ns (at most 0.08), scan_out[37] 0.1432 ns
