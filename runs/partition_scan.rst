@@ -155,8 +155,8 @@ on all 40 chains again (5.8 s). Sign-off's electrical check then failed on the s
 (``scan_out[36]`` worst). The pin file places the scan ports on the west edge beside the
 partitions, up to 274 um high, while the top has rows only in the strip, whose cells end at
 129 um. No buffer can stand near those pins, so the last 140 um or more of each wire hangs on the
-port buffer. Repeaters from the scan step did not change that at placement (391 ps before and
-after at ``scan_out[39]``), and we left them out. The scan ports need pins beside the strip, or
+port buffer. Repeaters from the scan step did not change that at placement (391 ps
+with them at ``scan_out[39]``, 386 ps without), and we left them out. The scan ports need pins beside the strip, or
 rows along the west edge beside the partitions.
 
 ::
