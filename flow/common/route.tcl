@@ -52,7 +52,10 @@ puts $file "wiring_faults $wiring_faults"
 puts $file "router_violations $drc_count"
 
 # Static drop of each supply at the slow corner, with the tool's default activity and sources on the
-# level's top supply layer, as a first look ahead of sign-off's own
+# level's top supply layer, as a first look ahead of sign-off's own. The platform gives M8 and M9 no
+# resistance, which stops the analysis, so they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 foreach net {VDD VSS} {
   with_output_to_variable drop [list analyze_power_grid -net $net -corner [lindex $corners 0]]
   if {![regexp {Percentage drop\s*:\s*([0-9.]+)} $drop -> percent]} {

@@ -24,8 +24,3 @@ set repair_effort high
 
 # Rows are filled once the routes stand.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-
-# The platform gives M8 and M9 no resistance, which stops the grid's drop analysis. These are the
-# extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
