@@ -72,4 +72,4 @@ write_pin_file $here/rke.pins [list \
     [group "offset stream" $offset_stream]] \
   west M4 0.02 0.18 [group "APB, in the strip's south and middle bands" $apb] \
   west M4 0.22 0.28 [group "core clock and reset, level with the strip's north band" $core] \
-  west M4 0.34 0.96 [group "scan, beside the partitions" $scan]]
+  west M4 0.30 0.42 [group "scan, level with the strip's north band" $scan]]

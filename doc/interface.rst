@@ -184,7 +184,8 @@ included, while ``tvalid`` is high and the beat has not been taken.
      - out
      - 40
      - ``clk`` or ``pclk``
-     - chain outputs, as ``scan_in``, tied low until scan insertion
+     - chain outputs, as ``scan_in``. The RTL ties them low, and the flow
+       stitches the chains in layout
 
 Input stream
 ------------
@@ -460,7 +461,8 @@ from a register. Widths are for ``LANES`` = 16.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8 each
-     - the partition's eight chains, ``scan_out`` tied low until insertion
+     - the partition's eight chains, ``scan_out`` tied low in the RTL and
+       driven by the chains that the flow stitches in layout
    * - ``column_config``
      - in
      - 8

@@ -1118,7 +1118,13 @@ domain. Each partition has 8 chains (``scan_in[8c+7:8c]``), and the top has 7
 chains in the ``clk`` domain and one in the ``pclk`` domain
 (``scan_in[39:32]``, chain 39 on ``pclk``). ASAP7's scan flop has only a QN
 output, so chains invert. A chain never ends on a synchronizer's first stage.
-Until scan insertion, ``scan_out`` is tied low.
+The RTL ties ``scan_out`` low. The flow swaps every flop for its scan twin
+before it sizes the partition's outline and stitches the chains by location
+after the first global placement, so the RTL and the layout share the ports.
+The partition's chains hold 771 or 772 flops, and the top's seven ``clk``
+chains hold up to 1,984 flops, 16 under the limit, so the top has room for
+about 110 more ``clk`` flops before it needs another chain (run record
+Partition with scan).
 
 Reset structure
 ---------------
@@ -1419,7 +1425,9 @@ the ingress's pacing registers, against 120 um with it first (top placement
 at 78255d2, run record Top placement with the second gather). The west edge carries, on M4 and from south to
 north, APB with ``pclk`` and ``presetn`` beside the strip's south and middle
 bands, ``rst_n`` and ``clk`` level with its north band, and the scan ports
-beside the partitions.
+above them, still level with the north band. Beside the partitions the top has
+no rows for a buffer, so scan pins there left 25 scan outputs at up to 148 ps
+of slew against the 80 ps limit (top at 37c0a51).
 
 Layers
 ------

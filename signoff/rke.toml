@@ -80,12 +80,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and enter only their two-flop synchronizers, which have no reset of their own"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift every flop takes its chain input, so the reset synchronizers shift as plain chain stages"
-
 # APB handshake levels
 [[crossing]]
 scheme = "synchroniser"
@@ -114,3 +108,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement, while the RTL ties scan_out low"
+
+# APB write data above the registers' widths
+[[allow]]
+what = "unread_input"
+names = ["pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "every writable register field lies in bits 7 to 0 (COLUMN, CONTROL and STATUS), so the upper 24 bits of the 32-bit APB write data are never stored"
