@@ -1124,7 +1124,7 @@ after the first global placement, so the RTL and the layout share the ports.
 The partition's chains hold 771 or 772 flops, and the top's seven ``clk``
 chains hold up to 1,984 flops, 16 under the limit, so the top has room for
 about 110 more ``clk`` flops before it needs another chain (run record
-Partition with scan).
+Scan insertion in both levels).
 
 Reset structure
 ---------------
