@@ -91,5 +91,26 @@ Flat, the worst path is again a scan output: the last flop of a chain in ``u_col
 the block's ``scan_out[27]``. ``make test-flat-timing`` fails as it must on all three bad cases
 with the routed top as well.
 
-Nothing of this went through sign-off's full run. The top is not signed off: setup misses by
-about 100 ps, hold has 2.4 ps at FF, and the drop estimate is over the top's 2.0% share.
+Sign-off's routed checks on this layout (``signoff run signoff/rke.toml --only
+routing,slack,macros,grid,constrained,exceptions,clocks``, 47 minutes, with the build folder as the
+project's ``build``):
+
+::
+
+    FAIL  grid         7 of 8 items passed     nothing fails under the pending row rke:grid: remove the row
+    FAIL  macros       11 of 12 items passed   nothing fails under the pending row rke:macros: remove the row
+    OPEN  slack        34 of 36 items passed
+          fail setup/func/SS: -0.093094 ns, u_ingress.slot_data_q[1761]/QN to u_column3/feed_data[225]
+          fail output_setup/func/SS: -0.093943 ns, u_column3/scan_out[3] to scan_out[27]
+    FAIL  exceptions   3 of 4 items passed     (the pending row rke:exceptions only)
+    FAIL  clocks       16 of 17 items passed   (the pending row rke:clocks only)
+    FAIL  constrained  19 of 20 items passed   (the pending row rke:constrained only)
+    FAIL  routing      6 of 7 items passed     (the pending row rke:routing only)
+    figures: setup_slack_ns=-0.093943 hold_slack_ns=0.001884 wire_length_um=1.3432e+06
+
+Every one of these checks passes on the layout itself; each fails only on its pending row, which
+says that the top is not routed and must now go. Sign-off reads setup 27 ps better than the flow
+(-93.9 against -120.8 ps) and hold 0.5 ps worse (+1.9 against +2.4 ps at FF). The rest of sign-off
+(DRC, LVS, power, drop, the bench-dependent checks) was not run. The top is not signed off: setup
+misses by about 94 ps, hold has 1.9 ps at FF, and the flow's drop estimate is over the top's 2.0%
+share.
