@@ -321,3 +321,14 @@ violations once a level is routed.
      - not routed
      - 15,469
      - top_regions.rst
+   * - Routed top after the gather's later changes
+     - a14d38e
+     - rke
+     - routed
+     - -244.0
+     - -452.9
+     - +4.2
+     - 3,583 (global route)
+     - 0
+     - 17,465
+     - top_route.rst

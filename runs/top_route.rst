@@ -114,3 +114,15 @@ says that the top is not routed and must now go. Sign-off reads setup 27 ps bett
 (DRC, LVS, power, drop, the bench-dependent checks) was not run. The top is not signed off: setup
 misses by about 94 ps, hold has 1.9 ps at FF, and the flow's drop estimate is over the top's 2.0%
 share.
+
+At a14d38e
+----------
+
+After M8 and M9 took their resistance in the route stage instead of the level settings (8f5a578),
+we ran the top again from synthesis to routing at a14d38e, with the gather's later changes, to see
+the route stage take the top with the change. It did: no router violation, no wiring fault, a
+static drop of 2.26% on VDD and 2.21% on VSS. The layout itself is worse than at e3be5ab: the
+global route ended with 3,583 edges over, 1.3% of the die over 100%, at -367.4 ps, and the routed
+top misses setup by 244.0 ps (TNS -452.9 ns) with hold at +4.2 ps, 139,045 cells. The worst paths
+are the feed bus from ``u_ingress.slot_data_q`` into ``u_column3`` and ``u_column2`` and the
+gather's ``chunk_data`` and packer.
