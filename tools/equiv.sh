@@ -2,6 +2,7 @@
 # eqcheck proof of a level's final netlist against its RTL, through gatesyn's reference.
 # Usage: tools/equiv.sh [--mutate] LEVEL NETLIST FOLDER RTL...
 # With --mutate, one AND2 of the netlist becomes an OR2 and the proof must fail.
+# EQUIV_BOXES names modules kept as black boxes (hardened partitions), EQUIV_CLOCKS the clocks.
 set -euo pipefail
 
 mutate=0
@@ -15,6 +16,8 @@ folder=$3
 shift 3
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 threads=${THREADS:-4}
+boxes=${EQUIV_BOXES:-}
+clocks=${EQUIV_CLOCKS:-clk}
 
 # eqcheck refuses paths through links and inputs in its own folder.
 mkdir -p "$folder/in"
@@ -39,8 +42,12 @@ for lib in "${libs[@]}"; do
 done
 # Scan is stitched in layout: the RTL ties scan_out low, so its reference drops the port, as does
 # the netlist's copy, and the proof holds scan_en at 0.
-gatesyn ref --top "$level" "${lib_options[@]}" -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" \
-  --remove-port scan_out "$@" \
+box_options=()
+for box in $boxes; do
+  box_options+=(--blackbox "$box")
+done
+gatesyn ref --top "$level" "${lib_options[@]}" "${box_options[@]}" -o "$folder/in/ref.v" \
+  --findings "$folder/in/findings.txt" --remove-port scan_out "$@" \
   > "$folder/ref.log" 2>&1 || { tail -20 "$folder/ref.log"; echo "EQUIV FAIL $level: no reference"; exit 1; }
 
 # Fillers and taps have no pins and no function.
@@ -52,8 +59,14 @@ if [ $mutate = 1 ]; then
   grep -q '^  OR2x2_ASAP7_75t_L ' "$folder/in/net.v" || { echo "EQUIV FAIL $level: no AND2x2 to change"; exit 1; }
 fi
 
-# The reference's x values (findings of kind x) may take any value in the netlist.
+# The reference's x values (findings of kind x) may take any value in the netlist. With two clocks
+# the crossings between them are left to sign-off's crossing check.
 quoted=$(printf "'%s', " "${libs[@]}")
+clock_list=$(printf "'%s', " $clocks)
+control_rule=""
+if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
+  control_rule="control_rule: off"
+fi
 cat > "$folder/job.yaml" << EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -64,7 +77,8 @@ liberty_files: [${quoted%, }]
 mode: replace
 golden_x: dont_care
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]
+$control_rule
 constants: {scan_en: 0}
 threads: $threads
 budget_wall_s: 1800

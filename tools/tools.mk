@@ -28,3 +28,13 @@ equiv-column: $(BUILD)/$(COLUMN)/6_final.odb
 
 test-equiv-column: $(BUILD)/$(COLUMN)/6_final.odb
 	bash tools/equiv.sh --mutate $(COLUMN) $(BUILD)/$(COLUMN)/6_final.v $(BUILD)/$(COLUMN)/equiv_mutant $(RTL_rke_column)
+
+# The top keeps its partitions as black boxes, proved apart, and has two clocks.
+.PHONY: equiv-top test-equiv-top
+equiv-top: $(BUILD)/$(TOP)/6_final.odb
+	EQUIV_BOXES=$(COLUMN) EQUIV_CLOCKS="clk pclk" bash tools/equiv.sh $(TOP) $(BUILD)/$(TOP)/6_final.v \
+	  $(BUILD)/$(TOP)/equiv $(RTL_rke)
+
+test-equiv-top: $(BUILD)/$(TOP)/6_final.odb
+	EQUIV_BOXES=$(COLUMN) EQUIV_CLOCKS="clk pclk" bash tools/equiv.sh --mutate $(TOP) $(BUILD)/$(TOP)/6_final.v \
+	  $(BUILD)/$(TOP)/equiv_mutant $(RTL_rke)
