@@ -1,6 +1,6 @@
 # Top placement settings
 
-set placement_density 0.50
+set placement_density 0.35
 set cell_padding 1
 set slew_margin 10
 set cap_margin 10
