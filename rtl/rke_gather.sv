@@ -156,7 +156,7 @@ module rke_gather
     .len_valid(len_valid),
     .len_ready(len_ready),
     .len_bytes(len_bytes),
-    .layout_ready(layout_ready),
+    .tables_ready(tables_ready),
     .run(piece_run),
     .bytes_ahead(bytes_ahead),
     .taken(row_go),
@@ -308,16 +308,6 @@ module rke_gather
     end
   end
 
-  // The row needs are static while chunks are taken, and the decision reads
-  // copies of its own beside it, apart from those of the windows.
-  logic [MAX_ROWS:1] choice_allowed;
-  logic [3:0][MAX_ROWS:1][5:0] choice_need;
-
-  always_ff @(posedge clk) begin
-    choice_allowed <= rows_allowed;
-    choice_need <= rows_need;
-  end
-
   // one decision for the windows, the chunk register and the packer
   rke_gather_choice #(
     .MAX_ROWS(MAX_ROWS)
@@ -325,8 +315,8 @@ module rke_gather
     .fixed_running(fixed_running),
     .row_running(row_running),
     .available(available),
-    .rows_allowed(choice_allowed),
-    .rows_need(choice_need),
+    .rows_allowed(rows_allowed),
+    .rows_need(rows_need),
     .piece_valid(piece_valid),
     .piece_take(piece_take),
     .piece_row_end(piece_row_end),

@@ -21,8 +21,8 @@ module rke_gather_pieces
   output logic [3:0] len_ready,
   input  logic [3:0][SEGMENT_LENGTH_BITS-1:0] len_bytes,
 
-  // layout ready, a piece may load, a new row's bytes have begun, the piece is taken
-  input  logic layout_ready,
+  // layout built, a piece may load, a new row's bytes have begun, the piece is taken
+  input  logic tables_ready,
   input  logic run,
   input  logic bytes_ahead,
   input  logic taken,
@@ -49,11 +49,8 @@ module rke_gather_pieces
   logic [3:0][1:0] pending_long;
   logic [3:0][1:0][4:0] pending_part;
   logic [3:0][1:0] pending_count;
-  logic [3:0][1:0] pending_count_next;
   logic [3:0] pending_read;
   logic [3:0] pending_write;
-  logic [3:0] push_ready;
-  logic [3:0] push;
   logic lengths_ready;
 
   // A row in progress, with a copy for each column's source select
@@ -64,10 +61,8 @@ module rke_gather_pieces
   logic [3:0] remaining_long;
   logic [3:0][4:0] remaining_part;
 
-  // Lengths that a new row takes. Their sum is split over two cycles, so
-  // the pairs are registered as a row starts.
-  logic [3:0][SEGMENT_LENGTH_BITS-1:0] start_source;
-  logic [1:0][13:0] row_pair;
+  // segment lengths of the current piece's row
+  logic [3:0][SEGMENT_LENGTH_BITS-1:0] row_segment;
 
   logic [3:0][SEGMENT_LENGTH_BITS-1:0] source;
   logic [3:0] source_long;
@@ -107,6 +102,7 @@ module rke_gather_pieces
   always_comb begin
     lengths_ready = 1'b1;
     for (int column = 0; column < 4; column++) begin
+      len_ready[column] = string_copy[column] & tables_ready & (pending_count[column] != 2'd2);
       if (string_copy[column] & (pending_count[column] == 2'd0)) begin
         lengths_ready = 1'b0;
       end
@@ -114,16 +110,6 @@ module rke_gather_pieces
   end
 
   // a new row takes the queued lengths, a row in progress what it has left
-  always_comb begin
-    for (int column = 0; column < 4; column++) begin
-      if (string_copy[column]) begin
-        start_source[column] = pending_length[column][pending_read[column]];
-      end else begin
-        start_source[column] = SEGMENT_LENGTH_BITS'(length_copy[column]);
-      end
-    end
-  end
-
   always_comb begin
     for (int column = 0; column < 4; column++) begin
       if (source_busy[column]) begin
@@ -199,7 +185,12 @@ module rke_gather_pieces
   end
 
   // key length of the current piece's row
-  assign row_length = 15'(row_pair[0]) + 15'(row_pair[1]);
+  always_comb begin
+    row_length = 15'd0;
+    for (int column = 0; column < 4; column++) begin
+      row_length = row_length + 15'(row_segment[column]);
+    end
+  end
 
   assign next_valid = row_busy | (lengths_ready & bytes_ahead);
   assign load = run & next_valid & (!piece_valid | taken);
@@ -207,38 +198,26 @@ module rke_gather_pieces
 
   // Length queues. A taken length only moves the read pointer, so the
   // decision's load drives no wide select.
-  always_comb begin
-    for (int column = 0; column < 4; column++) begin
-      logic take;
-      push[column] = len_valid[column] & push_ready[column];
-      take = pop & string_copy[column];
-      pending_count_next[column] = pending_count[column];
-      if (push[column] & !take) begin
-        pending_count_next[column] = pending_count[column] + 2'd1;
-      end else if (take & !push[column]) begin
-        pending_count_next[column] = pending_count[column] - 2'd1;
-      end
-    end
-  end
-
-  // The ready to the partition and its copy for the queue both come from
-  // registers, loaded with the layout and the count of the next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_count <= '0;
       pending_read <= '0;
       pending_write <= '0;
-      len_ready <= '0;
-      push_ready <= '0;
     end else begin
       for (int column = 0; column < 4; column++) begin
-        pending_count[column] <= pending_count_next[column];
-        len_ready[column] <= column_string[column] & layout_ready & (pending_count_next[column] != 2'd2);
-        push_ready[column] <= column_string[column] & layout_ready & (pending_count_next[column] != 2'd2);
-        if (push[column]) begin
+        logic push;
+        logic take;
+        push = len_valid[column] & len_ready[column];
+        take = pop & string_copy[column];
+        if (push & !take) begin
+          pending_count[column] <= pending_count[column] + 2'd1;
+        end else if (take & !push) begin
+          pending_count[column] <= pending_count[column] - 2'd1;
+        end
+        if (push) begin
           pending_write[column] <= !pending_write[column];
         end
-        if (pop & string_copy[column]) begin
+        if (take) begin
           pending_read[column] <= !pending_read[column];
         end
       end
@@ -247,7 +226,7 @@ module rke_gather_pieces
 
   always_ff @(posedge clk) begin
     for (int column = 0; column < 4; column++) begin
-      if (push[column]) begin
+      if (len_valid[column] & len_ready[column]) begin
         pending_length[column][pending_write[column]] <= len_bytes[column];
         pending_long[column][pending_write[column]] <= is_long(len_bytes[column]);
         pending_part[column][pending_write[column]] <= first_part(len_bytes[column]);
@@ -285,8 +264,7 @@ module rke_gather_pieces
       piece_bytes <= next_bytes;
       piece_row_end <= next_row_end;
       if (!row_busy) begin
-        row_pair[0] <= 14'(start_source[0]) + 14'(start_source[1]);
-        row_pair[1] <= 14'(start_source[2]) + 14'(start_source[3]);
+        row_segment <= source;
       end
     end
   end

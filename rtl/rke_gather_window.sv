@@ -63,61 +63,41 @@ module rke_gather_window
   logic [WORD_BITS-1:0] write_offset;
   logic write_room;
 
-  // The port's ready drives the partition alone, and the appends work from
-  // a copy of their own beside the ring.
-  logic write_ready;
-
   logic append;
-  logic signed [7:0] space;
-  logic room_without;
-  logic room_with;
-  logic [RING_BITS-1:0] fill_with;
-  logic [WORDS-1:0] word_with;
-  logic [WORDS-1:0] word_after;
-  logic [LANES-1:0] offset_with;
-  logic [RING_BYTES-1:0] place_with;
+  logic [6:0] append_bytes;
+  logic [6:0] present;
 
-  // The decision reads the count and the end flag, and the ready and the
-  // window's own sums work from copies of their own, so that the decision's
-  // loop stays apart from the registers at the partition's port.
+  // The decision reads the count and the end flag, and the ready works from
+  // copies of its own, so that the decision's loop stays apart from the
+  // registers at the partition's port.
   logic [6:0] local_count;
   logic local_ended;
   logic local_ended_next;
   logic [RING_BITS-1:0] fill_next;
 
-  // state after each take, and after none, with and without an append
+  // state after each take, and after none
   logic [CHOICES:0][6:0] option_available;
-  logic [CHOICES:0][6:0] option_appended;
   logic [CHOICES:0][WORD_BITS-1:0] option_first;
   logic [CHOICES:0][HEAD_BITS-1:0] option_head;
-  logic [CHOICES:0][WORDS-1:0] option_head_select;
   logic [CHOICES:0] option_pick;
 
   logic [6:0] available_next;
-  logic [6:0] available_kept;
-  logic [6:0] available_appended;
-  logic [WORDS-1:0] head_select_next;
   logic room_next;
   logic [WORD_BITS-1:0] first_next;
   logic [HEAD_BITS-1:0] head_next;
   logic ended_next;
   logic [LANES-1:0][7:0] rotated;
 
-  // The segment's valid comes late from the partition, so every sum that
-  // an append changes is formed both ways from registers and the byte
-  // count, and the valid only selects.
-  assign append = seg_valid & write_ready;
-  assign fill_with = fill + RING_BITS'(seg_bytes);
-  assign fill_next = append ? fill_with : fill;
+  assign append = seg_valid & seg_ready;
+  assign append_bytes = append ? 7'(seg_bytes) : 7'd0;
+  assign present = available + append_bytes;
+  assign fill_next = fill + RING_BITS'(append_bytes);
 
   // A word may wrap into the head word's sent bytes, so the ring has room for
   // a word while it holds at most RING_BYTES - LANES unsent bytes. Room is
   // judged before this cycle's take, which keeps the decision off the ready
   // and the write enables, at the cost of a word that may wait a cycle.
-  assign space = $signed(8'(RING_BYTES - LANES)) - $signed({1'b0, local_count});
-  assign room_without = local_count <= 7'(RING_BYTES - LANES);
-  assign room_with = $signed({3'b000, seg_bytes}) <= space;
-  assign room_next = append ? room_with : room_without;
+  assign room_next = local_count + append_bytes <= 7'(RING_BYTES - LANES);
 
   // the row takes from copies of their own beside the window
   logic [CHOICES-2:0][5:0] row_take_copy;
@@ -138,33 +118,25 @@ module rke_gather_window
         count = 7'd0;
       end
       used = 7'(first) + count;
-      option_available[option] = local_count - count;
-      option_appended[option] = option_available[option] + 7'(seg_bytes);
+      option_available[option] = present - count;
       option_first[option] = used[WORD_BITS-1:0];
       option_head[option] = head + HEAD_BITS'(used[6:WORD_BITS]);
-      option_head_select[option] = WORDS'(1) << option_head[option];
     end
     option_pick = {~(|choice), choice};
   end
 
   always_comb begin
-    available_kept = 7'd0;
-    available_appended = 7'd0;
+    available_next = 7'd0;
     first_next = '0;
     head_next = '0;
-    head_select_next = '0;
     for (int option = 0; option <= CHOICES; option++) begin
       if (option_pick[option]) begin
-        available_kept = available_kept | option_available[option];
-        available_appended = available_appended | option_appended[option];
+        available_next = available_next | option_available[option];
         first_next = first_next | option_first[option];
         head_next = head_next | option_head[option];
-        head_select_next = head_select_next | option_head_select[option];
       end
     end
   end
-
-  assign available_next = append ? available_appended : available_kept;
 
   // The ready also waits a cycle at a batch end, to stay off the decision
   assign ended_next = ended | (append & seg_last);
@@ -176,20 +148,6 @@ module rke_gather_window
       logic [WORD_BITS-1:0] source;
       source = WORD_BITS'(lane) - write_offset;
       rotated[lane] = seg_data[8*source +: 8];
-    end
-  end
-
-  // Write places after an append: the fill word from its offset on, and
-  // the next word below it. Without an append they stay as they are.
-  always_comb begin
-    word_with = WORDS'(1) << fill_with[RING_BITS-1:WORD_BITS];
-    word_after = {word_with[WORDS-2:0], word_with[WORDS-1]};
-    for (int lane = 0; lane < LANES; lane++) begin
-      offset_with[lane] = WORD_BITS'(lane) >= fill_with[WORD_BITS-1:0];
-    end
-    for (int index = 0; index < RING_BYTES; index++) begin
-      place_with[index] = (word_with[index / LANES] & offset_with[index % LANES])
-                        | (word_after[index / LANES] & !offset_with[index % LANES]);
     end
   end
 
@@ -213,8 +171,7 @@ module rke_gather_window
       local_count <= '0;
       local_ended <= 1'b0;
       seg_ready <= 1'b0;
-      write_ready <= 1'b0;
-      write_place <= RING_BYTES'({LANES{1'b1}});
+      write_place <= '0;
       write_room <= 1'b0;
       write_offset <= '0;
       read_first <= '0;
@@ -230,13 +187,14 @@ module rke_gather_window
       available <= available_next;
       local_count <= available_next;
       seg_ready <= room_next & enable & !local_ended_next;
-      write_ready <= room_next & enable & !local_ended_next;
-      write_place <= append ? place_with : write_place;
+      for (int index = 0; index < RING_BYTES; index++) begin
+        write_place[index] <= RING_BITS'(RING_BITS'(index) - fill_next) < RING_BITS'(LANES);
+      end
       write_room <= room_next;
       write_offset <= fill_next[WORD_BITS-1:0];
       for (int group = 0; group < GROUPS; group++) begin
         read_first[group] <= first_next;
-        read_head[group] <= head_select_next;
+        read_head[group] <= WORDS'(1) << head_next;
       end
       ended <= !batch_clear & ended_next;
       local_ended <= !batch_clear & local_ended_next;
