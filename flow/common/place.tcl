@@ -38,6 +38,10 @@ foreach port [all_inputs -no_clocks] {
   incr index
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# A level may repair setup here already, ahead of its clock tree
+if {[info exists place_repair_timing] && $place_repair_timing} {
+  repair_timing -setup -setup_margin 0
+}
 detailed_placement
 foreach room $hold_buffer_rooms {
   odb::dbBlockage_destroy $room

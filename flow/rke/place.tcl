@@ -1,6 +1,9 @@
 # Top placement settings
 
 set placement_density 0.35
+
+# setup repair at placement, ahead of the clock tree
+set place_repair_timing 1
 set cell_padding 1
 set slew_margin 10
 set cap_margin 10
