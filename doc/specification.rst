@@ -1126,9 +1126,10 @@ The RTL ties ``scan_out`` low. The flow swaps every flop for its scan twin
 before it sizes the partition's outline and stitches the chains by location
 after the first global placement, so the RTL and the layout share the ports.
 The partition's chains hold 771 or 772 flops, and the top's seven ``clk``
-chains hold up to 1,984 flops, 16 under the limit, so the top has room for
-about 110 more ``clk`` flops before it needs another chain (run record
-Scan insertion in both levels).
+chains hold up to 1,986 flops at commit df0f968, 14 under the limit, so the
+top has room for about 100 more ``clk`` flops before it needs another chain
+(run records Scan insertion in both levels and Top timing after the first
+routed pass).
 
 Reset structure
 ---------------

@@ -332,3 +332,69 @@ violations once a level is routed.
      - 0
      - 17,465
      - top_route.rst
+   * - Fallback outline, global route
+     - aa19b31
+     - rke
+     - global route
+     - -152.7
+     - -111.9
+     - +5.6
+     - 84 (global route)
+     - not routed
+     - 15,900
+     - top_outline.rst
+   * - Routed top, density 0.50
+     - ce0d3bf
+     - rke
+     - routed
+     - -92.0
+     - -45.3
+     - +3.5
+     - 84 (placement 1,398)
+     - 0
+     - 15,983
+     - top_closure.rst
+   * - Routed top, density 0.50
+     - 6ac40a7
+     - rke
+     - routed
+     - -392.1
+     - -586.5
+     - +2.6
+     - 3,941 (global route)
+     - 0
+     - 17,464
+     - top_closure.rst
+   * - Routed top, density 0.35
+     - 6ac40a7 netlist
+     - rke
+     - routed
+     - -33.7
+     - -8.0
+     - +6.3
+     - 62 (global route)
+     - 0
+     - 16,683
+     - top_closure.rst
+   * - Pass of record, both levels
+     - df0f968
+     - rke
+     - routed
+     - -97.2
+     - -114.7
+     - +9.9
+     - 71 (global route)
+     - 0
+     - 16,288
+     - top_closure.rst
+   * - Pass of record, both levels
+     - df0f968
+     - rke_column
+     - routed
+     - +14.6
+     - 0
+     - +11.0
+     - 18 (global route)
+     - 0
+     - 5,756
+     - top_closure.rst

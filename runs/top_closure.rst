@@ -1,0 +1,138 @@
+Top timing after the first routed pass
+======================================
+
+Once the top routed on the fallback outline, each run below built both levels from an export of
+the commit named, in an empty build folder, with ``make THREADS=4 route-top gds-top`` (about 12
+minutes for the partition and 10 for the top). Figures are the flow's own at SS with 5% derates,
+on extracted wires once routed, and rest on typical-only SRAM views and the partition's Liberty
+view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit, setting
+     - Placed
+     - Clock tree
+     - Global route, crowded edges
+     - Routed WNS / TNS
+     - Hold, FF
+   * - ce0d3bf, density 0.50
+     - -447.8 ps
+     - -110.7 ps
+     - -128.0 ps
+     - -92.0 ps / -45.3 ns
+     - +3.5 ps
+   * - 6ac40a7, density 0.50
+     - -351.5 ps
+     - -73.5 ps
+     - -485.9 ps, 3,941 edges
+     - -392.1 ps / -586.5 ns
+     - +2.6 ps
+   * - 6ac40a7 netlist, density 0.40
+     - -300.3 ps
+     - -55.9 ps
+     - -112.4 ps, 168 edges
+     - not routed
+     -
+   * - 6ac40a7 netlist, density 0.35
+     - -316.3 ps
+     - -41.1 ps
+     - -69.0 ps, 62 edges
+     - -33.7 ps / -8.0 ns
+     - +6.3 ps
+   * - df0f968, density 0.35 and setup repair at placement
+     - -102.6 ps
+     - -55.3 ps
+     - -224.3 ps, 71 edges
+     - -97.2 ps / -114.7 ns
+     - +9.9 ps
+
+Between ce0d3bf and 6ac40a7 the top grew by 2,000 synthesized cells (85,931 to 87,914: copies of
+the gather's and the staging's control flags, and the gather's window counts formed both with and
+without an append) and its placement went from 1,398 to 16,097 tracks of overflow. The crowding
+sat in one block, x = 160 to 260 um and y = 70 to 130 um in 20 x 10 um bins of the congestion
+report, where the placer gathered the gather's windows, decision and packer under the middle
+partitions at the 0.50 density. At the global route its paths took 500 to 800 ps of buffers
+with detours up to 38 times their distance (``u_gather.u_pieces.piece_take``), and the routed
+top lost 300 ps. At 0.35 the same netlist spreads over the north band, the global route ends
+with 62 crowded edges and the routed top misses by 33.7 ps on 53 endpoints. The flow now places
+the top at 0.35 (commit 1925013).
+
+The worst routed paths at 0.35 are the beat slots into the east partition's feed (290 um from
+the slot registers to ``u_column3/feed_valid``, -33.7 ps), the key staging from ``key_tready``
+(-32.1 ps), the gather's chunk register from the window read heads (-27.3 ps), and the ingress's
+admission registers from the east partition's ``feed_ready`` (-27.3 ps, 385 um):
+
+::
+
+    slack   endpoint                              start                          gates  buffers  um
+    -33.7   u_column3/feed_valid                  u_ingress.slot_valid_q           1      10     292
+    -33.6   u_column3/feed_data                   u_ingress.slot_data_q            1       9     280
+    -32.1   u_key_staging.key_tdata               key_tready                       3       9      52
+    -27.3   u_gather.chunk_data                   u_gather...u_window.read_head   13       4     177
+    -27.3   u_ingress.in_ready_q                  u_column3/clk                   10       5     385
+    -26.1   u_gather.packer_accept                u_gather.chunk_bytes            19       4     118
+    -25.7   u_gather.g_column[0].u_window.available  u_column0/clk                11       7     377
+
+The static drop by the flow's own estimate (SS, default activity, sources on the top straps) rose
+with the spread from 2.51% / 2.29% (VDD / VSS, ce0d3bf) to 3.15% / 3.45%, against the top's
+2.0% share.
+
+The pass of record
+------------------
+
+Commit df0f968 adds setup repair to the top's placement (the placed top at 0.35 went from -316.3
+to -50.5 ps on the netlist of 6ac40a7) and carries the gather as at 0e57377, since the gather's
+later timing changes lost more at the top than they gained (commit 7a091c5). Its build, in an
+empty folder, took 157 s for the partition and 760 s for the top in CI's order. The top routes
+with no router violation and no wiring fault, but misses setup by 97.2 ps on 100 endpoints; a
+single layout of the same netlist differs from the next by 50 to 100 ps here, and this one lands
+at the poor end. Its worst paths:
+
+::
+
+    slack   endpoint                              start                          gates  buffers  um
+    -97.2   u_column3/feed_data                   u_ingress.slot_data_q            1      12    314
+    -89.2   u_gather.chunk_data                   u_gather...u_window.read_head   13       8    191
+    -89.1   u_gather.u_packer.held                u_gather.chunk_data              7       9    292
+    -88.4   u_gather.u_layout.column_length       u_gather.u_layout.built_config   6      12    361
+    -88.4   u_key_staging.buffer_data             u_key_staging.flight_valid       5      15    215
+    -88.0   u_ingress.outstanding_q               u_gather.chunk_last              8      15    378
+    -86.9   u_gather.g_column[0].u_window.available  u_column0/clk                14       7    352
+
+The paths cross 200 to 380 um of the north band with up to 15 buffers. The beat slot registers
+sit between the input pins at the west end and the partition they feed, and the gather's
+registers spread over the band, so the next step is locality: a register stage at the partition
+ports for the slots and the segment streams (one cycle of latency, which the bench's 19-cycle
+worst row can take) and the chunk register split from the window reads.
+
+Flat timing on both routed levels (``make flat-timing``, extracted parasitics, each partition by
+its own netlist and SPEF) agrees with the top's own figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - func
+     - -98.3 ps / -128.7 ns
+     - +27.8 ps
+     - +124.1 ps
+     - +9.9 ps
+   * - shift
+     - +115.2 ps
+     - +27.8 ps
+     - +385.8 ps
+     - +9.9 ps
+
+The worst flat paths end in ``u_column3/u_feed.data1`` (the east partition's feed register,
+-98.3 ps), the gather's chunk register and packer, and ``scan_out[26]``, which a partition chain
+reaches across the block even with no outside share in the functional mode.
+
+On the same build every scan chain shifts (``make scan-shift-column scan-shift-top``: 8 chains of
+771 or 772 flops in the partition, 40 at the top, the seven ``clk`` chains of 1,985 or 1,986
+flops), and the floorplan, SLVT (3.0% of the partition's routed cells and 8.9% of the top's) and
+reset checks pass.
