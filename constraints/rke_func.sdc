@@ -65,20 +65,20 @@ set_output_delay {*}$apb_edge -max 5000 $apb_out
 set_output_delay {*}$apb_edge -min 0 $apb_out
 
 # Scan ports, with chain 39 in the APB domain. With scan off they carry nothing of the function, so
-# they keep a bound of one period with no share outside; shift mode gives them a fifth outside.
+# they keep nearly a whole period on chip, with 1% of it outside; shift mode gives them a fifth.
 set scan_core_in {}
 set scan_core_out {}
 for {set chain 0} {$chain < 39} {incr chain} {
   lappend scan_core_in [get_ports "scan_in\[$chain\]"]
   lappend scan_core_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_edge -max 0 $scan_core_in
+set_input_delay {*}$core_edge -max 10 $scan_core_in
 set_input_delay {*}$core_edge -min 0 $scan_core_in
-set_output_delay {*}$core_edge -max 0 $scan_core_out
+set_output_delay {*}$core_edge -max 10 $scan_core_out
 set_output_delay {*}$core_edge -min 0 $scan_core_out
-set_input_delay {*}$apb_edge -max 0 [get_ports {scan_in[39]}]
+set_input_delay {*}$apb_edge -max 100 [get_ports {scan_in[39]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$apb_edge -max 0 [get_ports {scan_out[39]}]
+set_output_delay {*}$apb_edge -max 100 [get_ports {scan_out[39]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[39]}]
 
 # resets

@@ -1101,7 +1101,7 @@ the clock at the output register to the pin. Both registers therefore sit in
 the strip's south band at the pins. APB has 5 ns of input and output delay,
 leaving 4.7 ns on ``pclk``. The scan ports have a fifth of their chain clock's
 period outside in ``shift`` mode. In ``func`` mode they carry nothing of the
-function, so they keep one period on chip with no share outside. With a fifth
+function, so they keep nearly one period on chip, with 1% of it outside. With a fifth
 outside in ``func`` mode too, a partition chain's end crossing the die to its
 west-edge pin missed by 93.9 ps at sign-off (top at e3be5ab). A clock-domain crossing is a two-flop synchronizer
 or data held stable by the sending side while its qualifying level passes a

@@ -40,7 +40,7 @@ lib = { slow = "build/rke_column/views/rke_column_slow.lib", typical = "build/rk
 name = ["clk", "pclk", "rst_n", "presetn", "scan_en"]
 driver = "BUFx4_ASAP7_75t_L"
 
-# scan ports, a fifth of their chain clock's period outside in shift, none with scan off, where they
+# scan ports, a fifth of their chain clock's period outside in shift, 1% with scan off, where they
 # carry nothing of the function
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -53,8 +53,8 @@ load_ff = 10
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0.0, 0.0]
-output_pct = [0.0, 0.0]
+input_pct = [0.0, 1.0]
+output_pct = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
