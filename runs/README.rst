@@ -398,3 +398,25 @@ violations once a level is routed.
      - 0
      - 5,756
      - top_closure.rst
+   * - Whole sign-off, both modes
+     - df0f968
+     - rke_column
+     - sign-off
+     - +19.3
+     - 0
+     - +10.5
+     - 18 (global route)
+     - 0
+     - 5,756
+     - full_signoff.rst
+   * - Whole sign-off, both modes
+     - df0f968
+     - rke
+     - sign-off
+     - -98.8
+     - -94.4
+     - +9.9
+     - 71 (global route)
+     - 0
+     - 16,288
+     - full_signoff.rst
