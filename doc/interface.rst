@@ -271,10 +271,10 @@ Bit    Field       Access  Reset  Meaning
 =====  ==========  ======  =====  =====================================================
 
 A commit takes effect once no beat of an earlier batch is left in the block
-(the gather has sent the previous batch's last key beat) and no batch is open
-at the ingress. The pending values are then copied to ``ACTIVE``, ``COMMIT``
-clears in the same cycle, and the gather rebuilds its layout tables (32
-cycles) before the ingress takes the next batch's first beat. A commit
+(the gather has taken the previous batch's last bytes into its packer) and no
+batch is open at the ingress. The pending values are then copied to ``ACTIVE``,
+``COMMIT`` clears in the same cycle, and the gather rebuilds its layout tables
+(27 cycles) before the ingress takes the next batch's first beat. A commit
 therefore clears without waiting for the next batch's first beat. Batches with
 no commit pending run back to back. A commit with unchanged values still
 drains the block, but the tables need no rebuild. After a fatal error, a pending
@@ -330,10 +330,11 @@ a KIND error.
 BATCHES
 -------
 
-``BATCHES`` counts batches whose last key beat has left the gather for the key
-staging, empty batches included, modulo 2^32. It can run ahead of the key port
-by the beats held in the key staging, so it equals the number of batches the
-sink has seen once the key stream is drained. A batch stopped by a fatal error
+``BATCHES`` counts batches whose last bytes have reached the gather's packer,
+one cycle before their last key beat leaves the gather for the key staging,
+empty batches included, modulo 2^32. It can run ahead of the key port by the
+beats held in the packer and the key staging, so it equals the number of
+batches the sink has seen once the key stream is drained. A batch stopped by a fatal error
 is not counted.
 
 Where requests meet
