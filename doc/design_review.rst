@@ -181,7 +181,7 @@ runs are made.
      - Ties go to the column that has sent the fewest bytes of its unfinished
        row, then to the lower column, so equal string columns take turns beat
        by beat.
-     - strings (listed as a miss at 17.6 key bytes a cycle)
+     - strings (listed as a miss at 15.0 key bytes a cycle at df0f968)
    * - SR-3
      - medium
      - After a stall on the offset stream, keys of 16 to 31 bytes stay below
