@@ -420,3 +420,14 @@ violations once a level is routed.
      - 0
      - 16,288
      - full_signoff.rst
+   * - CI build, landing candidate
+     - 99507c4
+     - rke
+     - routed
+     - -29.5
+     - -7.5
+     - +10.1
+     - see the stage reports
+     - 0
+     - see the stage reports
+     - top_closure.rst

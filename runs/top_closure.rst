@@ -136,3 +136,15 @@ On the same build every scan chain shifts (``make scan-shift-column scan-shift-t
 771 or 772 flops in the partition, 40 at the top, the seven ``clk`` chains of 1,985 or 1,986
 flops), and the floorplan, SLVT (3.0% of the partition's routed cells and 8.9% of the top's) and
 reset checks pass.
+
+CI's build of the landing candidate
+-----------------------------------
+
+CI's dry run on a clean clone at commit 99507c4, which differs from df0f968 in the scan ports'
+functional budget (1% of the period outside, commit c67c8ef) and in documents, built the top at
+-70.4 ps placed (TNS -14.6 ns) and -29.5 ps routed (TNS -7.5 ns), with hold at +10.1 ps and no
+router violation. Sign-off's routed slack check there reads -30.7 ps at SS on 601 of 30,174
+endpoints (TNS -4.7 ns), worst from ``u_column0/seg_valid`` into the gather's window count, and
+the scan outputs pass. The same flow at nearly the same netlist thus lands between -30 and -100
+ps, which is the spread that single layouts of this top show.
+
