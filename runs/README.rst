@@ -427,7 +427,7 @@ violations once a level is routed.
      - -29.5
      - -7.5
      - +10.1
-     - see the stage reports
+     - 102 (global route)
      - 0
-     - see the stage reports
+     - 16,430
      - top_closure.rst

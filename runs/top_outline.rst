@@ -58,7 +58,7 @@ crowded strip is a block of about 460 x 307 um. At 460.08 um wide and 1.5:1 the 
      - -172.9 ps
      - -152.7 ps / -111.9 ns
      - 84 edges
-     - see the stage reports
+     - 116,067
 
 The global route of the larger block ends with 84 crowded gcell edges (the router's final report:
 M2 23, M4 39, M6 20, M7 2), where the smaller one stopped the make. The worst paths at its global
