@@ -72,7 +72,7 @@ gds-top: $(BUILD)/$(TOP)/6_final.gds
 # hash changes, so a stage redoes on content and never on dates alone.
 define write_key
 	@mkdir -p $$(readlink -m $(@D))
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(KEY_SETTINGS)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) | cut -c1-64; echo '$(subst $(BUILD),BUILD,$(KEY_SETTINGS))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D:%/keys=%) $(basename $(@F)): inputs changed"; fi
 endef
 
