@@ -53,6 +53,10 @@ module rke_ingress
   localparam int CHUNKS = (BEAT_BYTES + CHUNK_BYTES - 1) / CHUNK_BYTES;
   localparam int PADDED_BYTES = CHUNKS * CHUNK_BYTES;
   localparam int REMAINING_BITS = $clog2(CHUNKS);
+  localparam int GROUP_BYTES = 4;
+  localparam int GROUPS = PADDED_BYTES / GROUP_BYTES;
+  localparam int CHUNK_GROUPS = CHUNK_BYTES / GROUP_BYTES;
+  localparam int GROUP_COUNT_BITS = $clog2(GROUP_BYTES + 1);
   localparam int OUTSTANDING_BITS = 5;
   localparam int OUTSTANDING_LIMIT = 16;
   localparam int PAIRS = 6;
@@ -60,6 +64,10 @@ module rke_ingress
   localparam int WORK_BITS = 10;
   localparam int PACE_BYTES = 6 * LANES;
   localparam int VALIDITY_WORK = CHUNKS * LANES;
+  localparam int HANDOFF_BITS = CHUNK_COUNT_BITS + 1;
+  localparam int DRAIN_BITS = $clog2(LANES + 1);
+  localparam int LESS_BITS = $clog2(2 * BEAT_BYTES + 1);
+  localparam int WORK_LOW_BITS = WORK_BITS / 2;
 
   // column pairs of the lead check
   localparam logic [1:0] PAIR_FIRST [PAIRS] = '{2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd2};
@@ -74,7 +82,8 @@ module rke_ingress
   logic in_ready_q;
   logic head_valid_q;
   logic [BEAT_BYTES*8-1:0] head_data_q;
-  logic [BEAT_BYTES-1:0] head_keep_q;
+  logic [GROUPS-1:0][GROUP_COUNT_BITS-1:0] head_group_bytes_q;
+  logic [CHUNKS-1:0] head_chunk_kept_q;
   logic head_last_q;
   logic [1:0] head_dest_q;
   logic [2:0] head_user_q;
@@ -104,46 +113,52 @@ module rke_ingress
   logic take;
   logic [3:0] enabled;
   logic head_enabled;
+  logic head_offer;
+  logic head_admit_taken;
+  logic head_admit_held;
   logic head_admit;
   logic head_drop;
   logic head_leave;
   logic [3:0] slot_taken;
-  logic [3:0] slot_freeing;
   logic [3:0] slot_accept;
+  logic [3:0] slot_accept_taken;
   logic [3:0] slot_load;
 
   // admitted beat
-  logic [PADDED_BYTES-1:0] head_keep_padded;
+  logic [PADDED_BYTES-1:0] in_keep_padded;
+  logic head_validity;
   logic [PADDED_BYTES*8-1:0] head_data_padded;
   logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] head_chunk_bytes;
   logic [REMAINING_BITS-1:0] head_remaining;
   logic head_batch_end;
   logic [3:0] done_after;
+  logic batch_complete_admitted;
   logic batch_complete;
-  logic slice_complete;
   logic head_lead;
 
   // next state
+  logic apply_held;
   logic apply;
-  commit_state_t commit_state_laid;
-  commit_state_t commit_state_wait;
-  logic batch_open_next;
+  logic signed [3:0] lead_difference_admitted [PAIRS];
+  logic [OUTSTANDING_BITS-1:0] outstanding_admitted;
+  logic [OUTSTANDING_BITS-1:0] outstanding_held;
   logic halted_next;
-  logic commit_hold_laid;
-  logic commit_hold_wait;
-  logic admit_enable_laid;
-  logic admit_enable_wait;
-  logic outstanding_open;
+  logic [1:0] admit_enable_laid;
+  logic [1:0] admit_enable_wait;
   logic admit_enable_next;
+  logic [3:0] slot_empty_taken;
+  logic [3:0] slot_empty_held;
   logic [3:0] slot_empty_next;
+  logic head_slot_open;
   logic ready_open;
 
   // pacing by the sender's order
   logic [3:0][ROW_BITS-1:0] take_rows;
   logic [3:0] take_done_q;
   logic [3:0][WORK_BITS-1:0] work;
-  logic [3:0][WORK_BITS-1:0] encoding_q;
-  logic [3:0][WORK_BITS-1:0] handoff_q;
+  logic [3:0][WORK_BITS-1:0] encoding_rest_q;
+  logic [3:0][HANDOFF_BITS-1:0] handoff_q;
+  logic [3:0][WORK_BITS-1:0] handoff_less_q;
   logic [3:0] pace_base;
   logic [3:0] pace_plus;
 
@@ -181,11 +196,10 @@ module rke_ingress
   logic [1:0] short_column_q;
   logic [1:0] short_width_q;
   logic [6:0] short_missing_q;
-  logic correct_q;
   logic correct_rows_q;
   logic [1:0] correct_column_q;
   logic [ROW_BITS-1:0] correct_row_count_q;
-  logic [WORK_BITS-1:0] correct_work_q;
+  logic [3:0][LESS_BITS-1:0] work_less_q;
   logic [3:0][1:0] width_log2;
   logic take_clear_q;
   logic [3:0][ROW_BITS-1:0] take_rows_now;
@@ -200,9 +214,10 @@ module rke_ingress
   logic [3:0] take_end;
   logic [6:0] head_count;
   logic [6:0] head_missing;
-  logic [3:0][WORK_BITS-1:0] encoding_drain_q;
+  logic [3:0][DRAIN_BITS-1:0] encoding_drain_q;
   logic [3:0][WORK_BITS-1:0] encoding_next;
-  logic [3:0][WORK_BITS-1:0] work_less;
+  logic [3:0][WORK_BITS-1:0] encoding_less;
+  logic [3:0] encoding_full;
   logic [3:0][WORK_BITS-1:0] work_idle;
   logic [3:0] idle_none;
   logic [3:0][WORK_BITS-1:0] work_after_values;
@@ -219,12 +234,12 @@ module rke_ingress
   logic [3:0] ready_take_other;
   logic ready_idle;
 
-  // bytes set in one chunk of a contiguous keep
-  function automatic logic [CHUNK_COUNT_BITS-1:0] count_bytes(input logic [CHUNK_BYTES-1:0] keep);
-    logic [CHUNK_COUNT_BITS-1:0] count;
+  // bytes set in one group of the keep
+  function automatic logic [GROUP_COUNT_BITS-1:0] count_bytes(input logic [GROUP_BYTES-1:0] keep);
+    logic [GROUP_COUNT_BITS-1:0] count;
     count = '0;
-    for (int i = 0; i < CHUNK_BYTES; i++) begin
-      count = count + CHUNK_COUNT_BITS'(keep[i]);
+    for (int i = 0; i < GROUP_BYTES; i++) begin
+      count = count + GROUP_COUNT_BITS'(keep[i]);
     end
     return count;
   endfunction
@@ -264,16 +279,21 @@ module rke_ingress
     assign enabled[c] = active_q[c].enable;
   end
 
+  // The partitions' ready comes late, so the admission is formed for a
+  // partition that takes its chunk and for one that does not, and every
+  // register that the admission changes only picks between two next states.
   assign head_enabled = enabled[head_dest_q];
-  assign head_admit = head_valid_q && admit_enable_q && head_enabled && slot_accept[head_dest_q];
+  assign head_offer = head_valid_q && admit_enable_q && head_enabled;
+  assign head_admit_taken = head_offer && slot_accept_taken[head_dest_q];
+  assign head_admit_held = head_offer && !slot_valid_q[head_dest_q];
+  assign head_admit = feed_ready[head_dest_q] ? head_admit_taken : head_admit_held;
   assign head_drop = head_valid_q && admit_enable_q && !head_enabled;
   assign head_leave = head_admit || head_drop;
 
   for (genvar c = 0; c < 4; c++) begin : g_slot_handshake
     assign slot_taken[c] = slot_valid_q[c] && feed_ready[c];
-    assign slot_freeing[c] = slot_taken[c] && slot_remaining_q[c] == '0;
-    assign slot_accept[c] = !slot_valid_q[c] || slot_freeing[c];
-    assign slot_load[c] = head_admit && head_dest_q == 2'(c);
+    assign slot_accept_taken[c] = !slot_valid_q[c] || slot_remaining_q[c] == '0;
+    assign slot_accept[c] = feed_ready[c] ? slot_accept_taken[c] : !slot_valid_q[c];
   end
 
   // input register
@@ -288,11 +308,20 @@ module rke_ingress
   end
 
   // The data load on in_tready alone: the register is empty or leaving then,
-  // and a cycle without in_tvalid loads nothing that is ever read.
+  // and a cycle without in_tvalid loads nothing that is ever read. The keep
+  // is held as byte counts of groups of four, which the input has time for,
+  // so the chunk and short-beat counts behind the register are short sums.
+  assign in_keep_padded = PADDED_BYTES'(in_tkeep);
+
   always_ff @(posedge clk) begin
     if (in_ready_q) begin
       head_data_q <= in_tdata;
-      head_keep_q <= in_tkeep;
+      for (int g = 0; g < GROUPS; g++) begin
+        head_group_bytes_q[g] <= count_bytes(in_keep_padded[g*GROUP_BYTES +: GROUP_BYTES]);
+      end
+      for (int j = 0; j < CHUNKS; j++) begin
+        head_chunk_kept_q[j] <= in_keep_padded[j*CHUNK_BYTES];
+      end
       head_last_q <= in_tlast;
       head_dest_q <= in_tdest;
       head_user_q <= in_tuser;
@@ -300,16 +329,24 @@ module rke_ingress
   end
 
   // chunks of the admitted beat, a validity beat always fills every chunk
-  assign head_keep_padded = PADDED_BYTES'(head_user_q[1:0] == KIND_VALIDITY ? {BEAT_BYTES{1'b1}} : head_keep_q);
+  assign head_validity = head_user_q[1:0] == KIND_VALIDITY;
   assign head_data_padded = (PADDED_BYTES*8)'(head_data_q);
 
   always_comb begin
     head_remaining = '0;
     for (int j = 0; j < CHUNKS; j++) begin
-      head_chunk_bytes[j] = count_bytes(head_keep_padded[j*CHUNK_BYTES +: CHUNK_BYTES]);
+      logic [CHUNK_COUNT_BITS-1:0] kept;
+      logic [CHUNK_COUNT_BITS-1:0] full;
+      kept = '0;
+      full = '0;
+      for (int g = j * CHUNK_GROUPS; g < (j + 1) * CHUNK_GROUPS; g++) begin
+        kept = kept + CHUNK_COUNT_BITS'(head_group_bytes_q[g]);
+        full = full + CHUNK_COUNT_BITS'(g * GROUP_BYTES < BEAT_BYTES ? GROUP_BYTES : 0);
+      end
+      head_chunk_bytes[j] = head_validity ? full : kept;
     end
     for (int j = 1; j < CHUNKS; j++) begin
-      head_remaining = head_remaining + REMAINING_BITS'(head_keep_padded[j*CHUNK_BYTES]);
+      head_remaining = head_remaining + REMAINING_BITS'(head_validity || head_chunk_kept_q[j]);
     end
   end
 
@@ -330,10 +367,11 @@ module rke_ingress
     logic [REMAINING_BITS-1:0] remaining_taken;
     logic [REMAINING_BITS-1:0] remaining_held;
 
-    assign offer = head_valid_q && admit_enable_q && head_enabled && head_dest_q == 2'(c);
-    assign load_taken = offer && (!slot_valid_q[c] || slot_remaining_q[c] == '0);
+    assign offer = head_offer && head_dest_q == 2'(c);
+    assign load_taken = offer && slot_accept_taken[c];
     assign load_held = offer && !slot_valid_q[c];
     assign shift_taken = slot_valid_q[c] && slot_remaining_q[c] != '0;
+    assign slot_load[c] = feed_ready[c] ? load_taken : load_held;
 
     always_comb begin
       valid_taken = load_taken || shift_taken;
@@ -386,33 +424,39 @@ module rke_ingress
   // batch tracking
   assign head_batch_end = head_last_q && head_user_q[2];
   assign done_after = column_done_q | (4'(head_batch_end) << head_dest_q);
-  assign batch_complete = head_admit && head_batch_end && (done_after | ~enabled) == 4'b1111;
-  assign slice_complete = head_admit && head_last_q;
+  assign batch_complete_admitted = head_batch_end && (done_after | ~enabled) == 4'b1111;
+  assign batch_complete = head_admit && batch_complete_admitted;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       batch_open_q <= 1'b0;
       column_done_q <= '0;
-    end else begin
-      batch_open_q <= batch_open_next;
-      if (batch_complete) begin
-        column_done_q <= '0;
-      end else if (head_admit) begin
-        column_done_q <= done_after;
-      end
+    end else if (head_admit) begin
+      batch_open_q <= !batch_complete_admitted;
+      column_done_q <= batch_complete_admitted ? '0 : done_after;
     end
   end
 
-  assign batch_open_next = batch_complete ? 1'b0 : (batch_open_q || head_admit);
-
   // batches admitted and not yet out of the gather
+  always_comb begin
+    outstanding_admitted = outstanding_q;
+    outstanding_held = outstanding_q;
+    if (batch_complete_admitted && !batch_done) begin
+      outstanding_admitted = outstanding_q + 1'b1;
+    end
+    if (batch_done && !batch_complete_admitted) begin
+      outstanding_admitted = outstanding_q - 1'b1;
+    end
+    if (batch_done) begin
+      outstanding_held = outstanding_q - 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       outstanding_q <= '0;
-    end else if (batch_complete && !batch_done) begin
-      outstanding_q <= outstanding_q + 1'b1;
-    end else if (batch_done && !batch_complete) begin
-      outstanding_q <= outstanding_q - 1'b1;
+    end else begin
+      outstanding_q <= head_admit ? outstanding_admitted : outstanding_held;
     end
   end
 
@@ -430,14 +474,25 @@ module rke_ingress
   end
 
   // the differences saturate, since a lead past seven is flagged long before
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      lead_difference_admitted[p] = lead_difference_q[p];
+      if (batch_complete_admitted) begin
+        lead_difference_admitted[p] = '0;
+      end else if (head_last_q && head_dest_q == PAIR_FIRST[p] && lead_difference_q[p] != 4'sd7) begin
+        lead_difference_admitted[p] = lead_difference_q[p] + 4'sd1;
+      end else if (head_last_q && head_dest_q == PAIR_SECOND[p] && lead_difference_q[p] != -4'sd7) begin
+        lead_difference_admitted[p] = lead_difference_q[p] - 4'sd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) begin
-      if (!reset_n || batch_complete) begin
+      if (!reset_n) begin
         lead_difference_q[p] <= '0;
-      end else if (slice_complete && head_dest_q == PAIR_FIRST[p] && lead_difference_q[p] != 4'sd7) begin
-        lead_difference_q[p] <= lead_difference_q[p] + 4'sd1;
-      end else if (slice_complete && head_dest_q == PAIR_SECOND[p] && lead_difference_q[p] != -4'sd7) begin
-        lead_difference_q[p] <= lead_difference_q[p] - 4'sd1;
+      end else if (head_admit) begin
+        lead_difference_q[p] <= lead_difference_admitted[p];
       end
     end
   end
@@ -457,29 +512,19 @@ module rke_ingress
   assign kind_fault = kind_fault_q;
 
   // commit at a batch start, once the earlier batches have left the gather
-  assign apply = commit_state_q == COMMIT_IDLE && commit_pending && !batch_open_q && !head_admit && outstanding_q == '0;
-
-  // The gather's layout_ready comes late, so the next state is formed for a
-  // layout that is ready and for one that is not, and it only picks one.
-  always_comb begin
-    commit_state_laid = commit_state_q;
-    commit_state_wait = commit_state_q;
-    if (apply) begin
-      commit_state_laid = COMMIT_LAYOUT;
-      commit_state_wait = COMMIT_LAYOUT;
-    end else if (commit_state_q == COMMIT_LAYOUT) begin
-      commit_state_laid = COMMIT_IDLE;
-    end
-  end
+  assign apply_held = commit_state_q == COMMIT_IDLE && commit_pending && !batch_open_q && outstanding_q == '0;
+  assign apply = apply_held && !head_admit;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       commit_state_q <= COMMIT_IDLE;
       active_q <= '0;
     end else begin
-      commit_state_q <= layout_ready ? commit_state_laid : commit_state_wait;
       if (apply) begin
+        commit_state_q <= COMMIT_LAYOUT;
         active_q <= pending_config;
+      end else if (layout_ready) begin
+        commit_state_q <= COMMIT_IDLE;
       end
     end
   end
@@ -487,14 +532,34 @@ module rke_ingress
   assign commit_done = apply;
   assign active_config = active_q;
 
-  // admission for the next cycle
+  // Admission for the next cycle, indexed by whether the head beat is
+  // admitted. The gather's layout_ready also comes late, so each is formed
+  // for a layout that is ready and for one that is not.
   assign halted_next = halted_q || halted || head_drop;
-  assign commit_hold_laid = !batch_open_next && ((commit_pending && !apply) || commit_state_laid != COMMIT_IDLE);
-  assign commit_hold_wait = !batch_open_next && ((commit_pending && !apply) || commit_state_wait != COMMIT_IDLE);
-  assign outstanding_open = batch_open_next || outstanding_q < OUTSTANDING_BITS'(OUTSTANDING_LIMIT);
-  assign admit_enable_laid = !halted_next && !commit_hold_laid && staging_room && offsets_room && outstanding_open;
-  assign admit_enable_wait = !halted_next && !commit_hold_wait && staging_room && offsets_room && outstanding_open;
-  assign admit_enable_next = layout_ready ? admit_enable_laid : admit_enable_wait;
+
+  always_comb begin
+    for (int admitted = 0; admitted < 2; admitted++) begin
+      logic batch_open_next;
+      logic apply_next;
+      logic layout_laid;
+      logic layout_wait;
+      logic hold_laid;
+      logic hold_wait;
+      logic outstanding_open;
+      batch_open_next = admitted == 1 ? !batch_complete_admitted : batch_open_q;
+      apply_next = admitted == 0 && apply_held;
+      layout_laid = apply_next;
+      layout_wait = apply_next || commit_state_q == COMMIT_LAYOUT;
+      hold_laid = !batch_open_next && ((commit_pending && !apply_next) || layout_laid);
+      hold_wait = !batch_open_next && ((commit_pending && !apply_next) || layout_wait);
+      outstanding_open = batch_open_next || outstanding_q < OUTSTANDING_BITS'(OUTSTANDING_LIMIT);
+      admit_enable_laid[admitted] = !halted_next && !hold_laid && staging_room && offsets_room && outstanding_open;
+      admit_enable_wait[admitted] = !halted_next && !hold_wait && staging_room && offsets_room && outstanding_open;
+    end
+  end
+
+  assign admit_enable_next = head_admit ? (layout_ready ? admit_enable_laid[1] : admit_enable_wait[1])
+                           : (layout_ready ? admit_enable_laid[0] : admit_enable_wait[0]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -566,8 +631,8 @@ module rke_ingress
   // register before it can reload, and turned into rows and work a cycle later.
   always_comb begin
     head_count = '0;
-    for (int i = 0; i < BEAT_BYTES; i++) begin
-      head_count = head_count + 7'(head_keep_q[i]);
+    for (int g = 0; g < GROUPS; g++) begin
+      head_count = head_count + 7'(head_group_bytes_q[g]);
     end
   end
 
@@ -578,13 +643,11 @@ module rke_ingress
       head_new_q <= 1'b0;
       short_q <= 1'b0;
       short_rows_q <= 1'b0;
-      correct_q <= 1'b0;
       correct_rows_q <= 1'b0;
     end else begin
       head_new_q <= take;
       short_q <= head_new_q && head_user_q[1:0] == KIND_VALUES;
       short_rows_q <= head_new_q && head_user_q[1:0] == KIND_VALUES && !head_batch_end;
-      correct_q <= short_q;
       correct_rows_q <= short_rows_q;
     end
   end
@@ -595,7 +658,17 @@ module rke_ingress
     short_missing_q <= head_missing;
     correct_column_q <= short_column_q;
     correct_row_count_q <= ROW_BITS'(short_missing_q >> short_width_q);
-    correct_work_q <= WORK_BITS'(short_missing_q) + WORK_BITS'(short_missing_q >> short_width_q);
+  end
+
+  // the work correction, kept per column so the pacing reads it from a register
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!reset_n || !short_q || short_column_q != 2'(c)) begin
+        work_less_q[c] <= '0;
+      end else begin
+        work_less_q[c] <= LESS_BITS'(short_missing_q) + LESS_BITS'(short_missing_q >> short_width_q);
+      end
+    end
   end
 
   // rows taken in the batch, cleared in the cycle after its last take
@@ -639,22 +712,37 @@ module rke_ingress
   // encoder is estimated to be through it. Handed-over chunks leave at LANES
   // bytes a cycle, and a partition slower than that holds its chunks back in
   // the slot, where they still count in full.
+  // The handoff is also kept less one cycle's drain, for the encoder's rest.
   for (genvar c = 0; c < 4; c++) begin : g_handoff
-    always_ff @(posedge clk) begin
-      if (!reset_n || !slot_taken[c]) begin
-        handoff_q[c] <= '0;
+    logic [HANDOFF_BITS-1:0] handoff;
+
+    always_comb begin
+      if (!slot_taken[c]) begin
+        handoff = '0;
       end else if (slot_kind_q[c] == KIND_VALIDITY) begin
-        handoff_q[c] <= WORK_BITS'(LANES);
+        handoff = HANDOFF_BITS'(LANES);
       end else if (slot_kind_q[c] == KIND_VALUES) begin
-        handoff_q[c] <= WORK_BITS'(slot_bytes_q[c][0]) + WORK_BITS'(slot_bytes_q[c][0] >> width_log2[c]);
+        handoff = HANDOFF_BITS'(slot_bytes_q[c][0]) + HANDOFF_BITS'(slot_bytes_q[c][0] >> width_log2[c]);
       end else begin
+        handoff = '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
         handoff_q[c] <= '0;
+        handoff_less_q[c] <= '0;
+      end else begin
+        handoff_q[c] <= handoff;
+        handoff_less_q[c] <= WORK_BITS'(handoff) - WORK_BITS'(LANES);
       end
     end
   end
 
   // The encoder's drain in a cycle, at most LANES bytes, is registered with
-  // the work it drains, so the pacing starts from a register. Each compare
+  // the work left after it, so the pacing starts from a register and the next
+  // total is one sum. Both sums are carry-select, since synthesis builds
+  // ripple adders and this loop closes in one cycle. Each compare
   // of the idle work against a threshold is one sum of registers, whose sign
   // gives the answer, instead of a subtraction, a clamp and a compare in a row.
   function automatic logic at_most(input logic [WORK_BITS-1:0] work, input logic [WORK_BITS-1:0] drain,
@@ -666,23 +754,35 @@ module rke_ingress
     return sum[WORK_BITS+1];
   endfunction
 
+  function automatic logic [WORK_BITS-1:0] add_work(input logic [WORK_BITS-1:0] first, input logic [WORK_BITS-1:0] second);
+    logic [WORK_LOW_BITS:0] low;
+    logic [WORK_BITS-WORK_LOW_BITS-1:0] high;
+    logic [WORK_BITS-WORK_LOW_BITS-1:0] high_carry;
+    low = (WORK_LOW_BITS+1)'(first[WORK_LOW_BITS-1:0]) + (WORK_LOW_BITS+1)'(second[WORK_LOW_BITS-1:0]);
+    high = first[WORK_BITS-1:WORK_LOW_BITS] + second[WORK_BITS-1:WORK_LOW_BITS];
+    high_carry = first[WORK_BITS-1:WORK_LOW_BITS] + second[WORK_BITS-1:WORK_LOW_BITS] + 1'b1;
+    return {low[WORK_LOW_BITS] ? high_carry : high, low[WORK_LOW_BITS-1:0]};
+  endfunction
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic [WORK_BITS+1:0] idle_sum;
-      encoding_next[c] = encoding_q[c] - encoding_drain_q[c] + handoff_q[c];
-      work_less[c] = (correct_q && correct_column_q == 2'(c)) ? correct_work_q : '0;
-      idle_sum = (WORK_BITS+2)'(work[c]) - (WORK_BITS+2)'(encoding_drain_q[c]) - (WORK_BITS+2)'(work_less[c]);
+      encoding_next[c] = add_work(encoding_rest_q[c], WORK_BITS'(handoff_q[c]));
+      encoding_less[c] = add_work(encoding_rest_q[c], handoff_less_q[c]);
+      encoding_full[c] = encoding_next[c] > WORK_BITS'(LANES);
+      idle_sum = (WORK_BITS+2)'(work[c]) - (WORK_BITS+2)'(encoding_drain_q[c]) - (WORK_BITS+2)'(work_less_q[c]);
       idle_none[c] = idle_sum[WORK_BITS+1];
       work_idle[c] = idle_none[c] ? '0 : idle_sum[WORK_BITS-1:0];
-      work_after_values[c] = idle_none[c] ? beat_work_q[c] : work[c] - encoding_drain_q[c] - work_less[c] + beat_work_q[c];
+      work_after_values[c] = idle_none[c] ? beat_work_q[c]
+                           : work[c] - WORK_BITS'(encoding_drain_q[c]) - WORK_BITS'(work_less_q[c]) + beat_work_q[c];
       work_after_bitmap[c] = idle_none[c] ? WORK_BITS'(VALIDITY_WORK)
-                           : work[c] - encoding_drain_q[c] - work_less[c] + WORK_BITS'(VALIDITY_WORK);
-      within_one[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less[c], '0, threshold_one_q[c]);
-      within_two[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less[c], '0, threshold_two_q[c]);
-      within_bitmap[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less[c], '0, threshold_bitmap_q[c]);
-      within_limit[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less[c], '0, pace_limit_q[c]);
+                           : work[c] - WORK_BITS'(encoding_drain_q[c]) - WORK_BITS'(work_less_q[c]) + WORK_BITS'(VALIDITY_WORK);
+      within_one[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less_q[c], '0, threshold_one_q[c]);
+      within_two[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less_q[c], '0, threshold_two_q[c]);
+      within_bitmap[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less_q[c], '0, threshold_bitmap_q[c]);
+      within_limit[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less_q[c], '0, pace_limit_q[c]);
       within_one_bitmap[c] = idle_none[c] ? (WORK_BITS'(VALIDITY_WORK) <= threshold_one_q[c])
-                           : at_most(work[c], encoding_drain_q[c], work_less[c], WORK_BITS'(VALIDITY_WORK), threshold_one_q[c]);
+                           : at_most(work[c], encoding_drain_q[c], work_less_q[c], WORK_BITS'(VALIDITY_WORK), threshold_one_q[c]);
     end
   end
 
@@ -707,7 +807,7 @@ module rke_ingress
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      encoding_q <= '0;
+      encoding_rest_q <= '0;
       encoding_drain_q <= '0;
       work_values_q <= '0;
       work_bitmap_q <= '0;
@@ -720,8 +820,8 @@ module rke_ingress
       pace_plus_other_q <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        encoding_q[c] <= encoding_next[c];
-        encoding_drain_q[c] <= encoding_next[c] > WORK_BITS'(LANES) ? WORK_BITS'(LANES) : encoding_next[c];
+        encoding_rest_q[c] <= encoding_full[c] ? encoding_less[c] : '0;
+        encoding_drain_q[c] <= encoding_full[c] ? DRAIN_BITS'(LANES) : DRAIN_BITS'(encoding_next[c]);
         work_values_q[c] <= work_after_values[c];
         pace_base_values_q[c] <= pace_one_q[c] && within_one[c];
         pace_plus_values_q[c] <= pace_two_q[c] && within_two[c];
@@ -757,12 +857,16 @@ module rke_ingress
   // or its beat surely leaves. Every case is prepared from registers, and the
   // beat on the input only selects among them.
   for (genvar c = 0; c < 4; c++) begin : g_slot_next
-    assign slot_empty_next[c] = slot_accept[c] && !slot_load[c];
+    assign slot_empty_taken[c] = slot_accept_taken[c] && !(head_offer && head_dest_q == 2'(c));
+    assign slot_empty_held[c] = !slot_valid_q[c] && !(head_offer && head_dest_q == 2'(c));
+    assign slot_empty_next[c] = feed_ready[c] ? slot_empty_taken[c] : slot_empty_held[c];
     assign ready_take_values[c] = (pace_off_q || pace_after[c]) && (!enabled[c] || slot_empty_next[c]);
     assign ready_take_other[c] = (pace_off_q || pace_base[c]) && (!enabled[c] || slot_empty_next[c]);
   end
 
-  assign ready_idle = (pace_off_q || pace_base[pick_none]) && (!head_valid_q || head_leave || !head_enabled || slot_empty_next[head_dest_q]);
+  // the input register is free next cycle when its beat leaves or may leave
+  assign head_slot_open = !head_valid_q || !head_enabled || slot_accept[head_dest_q];
+  assign ready_idle = (pace_off_q || pace_base[pick_none]) && head_slot_open;
 
   always_comb begin
     if (!take) begin
@@ -779,7 +883,7 @@ module rke_ingress
     if (!reset_early_n || !reset_n) begin
       in_ready_q <= 1'b0;
     end else begin
-      in_ready_q <= ready_open && (layout_ready ? admit_enable_laid : admit_enable_wait);
+      in_ready_q <= ready_open && admit_enable_next;
     end
   end
 
