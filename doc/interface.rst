@@ -582,7 +582,7 @@ a share of the 714 ps period.
    * - Ports
      - Time taken outside the partition
    * - ``feed_*`` inputs, ``column_config``, ``rst_n`` (from top registers)
-     - 286 ps (40%) before they arrive
+     - 357 ps (50%) before they arrive
    * - ``seg_ready``, ``len_ready`` (from top logic)
      - 357 ps (50%) before they arrive
    * - ``seg_*``, ``len_*`` and ``fault`` outputs (to top registers)
