@@ -275,6 +275,8 @@ test-flat-timing: $(FLAT_INPUTS)
 # partition's folder under build/signoff.
 .PHONY: signoff
 SIGNOFF_OUT := $(BUILD)/signoff
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS :=
 SIGNOFF_CHECKS := check-floorplan-column check-vt-column scan-shift-column check-floorplan-top check-vt-top scan-shift-top \
   xcheck flat-timing
 
@@ -283,9 +285,9 @@ signoff:
 	$(MAKE) clean
 	@status=0; \
 	$(MAKE) THREADS=$(THREADS) gds-column abstract-column || status=1; \
-	signoff run signoff/$(COLUMN).toml -j $(THREADS) --out $(abspath $(SIGNOFF_OUT))/$(COLUMN) || status=1; \
+	signoff run signoff/$(COLUMN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(abspath $(SIGNOFF_OUT))/$(COLUMN) || status=1; \
 	$(MAKE) THREADS=$(THREADS) gds-top || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(abspath $(SIGNOFF_OUT))/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(abspath $(SIGNOFF_OUT))/$(TOP) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) THREADS=$(THREADS) $$check || status=1; done; \
 	exit $$status
 
