@@ -45,6 +45,15 @@ module rke_apb
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
   localparam logic [11:0] ADDRESS_BATCHES = 12'h00C;
 
+  // bits of the decoded address, one for each register
+  localparam int SELECT_ID = 0;
+  localparam int SELECT_CONTROL = 1;
+  localparam int SELECT_STATUS = 2;
+  localparam int SELECT_BATCHES = 3;
+  localparam int SELECT_COLUMN = 4;
+  localparam int SELECT_ACTIVE = 8;
+  localparam int SELECT_BITS = 12;
+
   // STATUS bits
   localparam int STATUS_LEAD = 0;
   localparam int STATUS_KIND = 1;
@@ -57,7 +66,8 @@ module rke_apb
 
   // APB side
   logic request_q;
-  logic [11:0] address_q;
+  logic [SELECT_BITS-1:0] address_decoded;
+  logic [SELECT_BITS-1:0] address_q;
   logic [7:0] write_data_q;
   logic write_q;
   logic ready_q;
@@ -88,9 +98,6 @@ module rke_apb
   logic select_batches;
   logic [3:0] select_column;
   logic [3:0] select_active;
-  logic address_valid;
-  logic type_valid;
-  logic column_write_bad;
   logic decode_error;
   logic register_write;
   logic [31:0] read_value;
@@ -126,10 +133,24 @@ module rke_apb
     end
   end
 
-  // access held for the core side
+  // The access is held for the core side with its address decoded, so the
+  // core side's read select and write enables need no compare. A COLUMN write
+  // with a type above 10 decodes to no register, which ends it with pslverr.
+  always_comb begin
+    address_decoded = '0;
+    address_decoded[SELECT_ID] = paddr == ADDRESS_ID;
+    address_decoded[SELECT_CONTROL] = paddr == ADDRESS_CONTROL;
+    address_decoded[SELECT_STATUS] = paddr == ADDRESS_STATUS;
+    address_decoded[SELECT_BATCHES] = paddr == ADDRESS_BATCHES;
+    for (int c = 0; c < 4; c++) begin
+      address_decoded[SELECT_COLUMN + c] = (paddr == 12'h010 + 12'(4 * c)) && !(pwrite && !type_is_valid(pwdata[7:4]));
+      address_decoded[SELECT_ACTIVE + c] = paddr == 12'h020 + 12'(4 * c);
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (start) begin
-      address_q <= paddr;
+      address_q <= address_decoded;
       write_data_q <= pwdata;
       write_q <= pwrite;
     end
@@ -161,21 +182,15 @@ module rke_apb
     acknowledge_q <= request_sync;
   end
 
-  // address decode
-  assign select_id = address_q == ADDRESS_ID;
-  assign select_control = address_q == ADDRESS_CONTROL;
-  assign select_status = address_q == ADDRESS_STATUS;
-  assign select_batches = address_q == ADDRESS_BATCHES;
+  // register selects
+  assign select_id = address_q[SELECT_ID];
+  assign select_control = address_q[SELECT_CONTROL];
+  assign select_status = address_q[SELECT_STATUS];
+  assign select_batches = address_q[SELECT_BATCHES];
+  assign select_column = address_q[SELECT_COLUMN +: 4];
+  assign select_active = address_q[SELECT_ACTIVE +: 4];
 
-  for (genvar c = 0; c < 4; c++) begin : g_select
-    assign select_column[c] = address_q == 12'h010 + 12'(4 * c);
-    assign select_active[c] = address_q == 12'h020 + 12'(4 * c);
-  end
-
-  assign address_valid = select_id || select_control || select_status || select_batches || (|select_column) || (|select_active);
-  assign type_valid = type_is_valid(write_data_q[7:4]);
-  assign column_write_bad = write_q && (|select_column) && !type_valid;
-  assign decode_error = !address_valid || column_write_bad;
+  assign decode_error = address_q == '0;
   assign register_write = access && reset_n && write_q && !decode_error;
 
   // read data
@@ -204,11 +219,12 @@ module rke_apb
     end
   end
 
-  // response, written only as the acknowledge rises
+  // Response, written only as the acknowledge rises. An access that selects
+  // no register reads 0 from the selects alone.
   always_ff @(posedge clk) begin
     if (access) begin
       response_error_q <= !reset_n || decode_error;
-      response_data_q <= (reset_n && !write_q && !decode_error) ? read_value : '0;
+      response_data_q <= (reset_n && !write_q) ? read_value : '0;
     end
   end
 
