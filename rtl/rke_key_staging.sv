@@ -69,13 +69,10 @@ module rke_key_staging
   logic [1:0] side_flags [WORDS];
 
   logic [BEAT_BYTES-1:0] incoming_keep;
-  logic take;
   logic accept;
   logic sram_empty;
   logic readable;
   logic read_candidate;
-  logic issue_taken;
-  logic issue_held;
   logic [1:0] occupancy;
   logic bypass;
   logic store;
@@ -94,13 +91,34 @@ module rke_key_staging
   logic [INDEX_BITS:0] written_issue;
   logic [INDEX_BITS:0] written_hold;
 
-  // next queue state for a sink that takes, and for one that does not
-  logic [INDEX_BITS-1:0] read_index_taken;
-  logic [INDEX_BITS-1:0] read_index_held;
-  logic [INDEX_BITS:0] stored_taken;
-  logic [INDEX_BITS:0] stored_held;
-  logic [INDEX_BITS:0] written_taken;
-  logic [INDEX_BITS:0] written_held;
+  // Next state for a sink that takes and for one that stalls, formed from
+  // registers with the reset folded in. They are kept as nets, so that
+  // synthesis leaves the sink's ready as the last input of one gate before
+  // each register rather than folding it into the logic that forms them.
+  // Each pair is ordered (an issue or a load for a stalled sink is one for a
+  // taking sink too, and a valid bit that a taking sink leaves is left by a
+  // stalled one too), so that gate reads the ready in one polarity.
+  (* keep *) logic issue_taken;
+  (* keep *) logic issue_held;
+  (* keep *) logic key_tvalid_lane_held;
+  (* keep *) logic key_tvalid_lane_drop;
+  (* keep *) logic prefetch_valid_held;
+  (* keep *) logic prefetch_valid_drop;
+  (* keep *) logic head_load_taken;
+  (* keep *) logic head_load_held;
+  (* keep *) logic head_last_loaded;
+  (* keep *) logic head_user_loaded;
+  (* keep *) logic [INDEX_BITS-1:0] read_index_on_issue;
+  (* keep *) logic [INDEX_BITS-1:0] read_index_on_idle;
+  (* keep *) logic [INDEX_BITS:0] stored_on_issue;
+  (* keep *) logic [INDEX_BITS:0] stored_on_idle;
+  (* keep *) logic [INDEX_BITS:0] written_on_issue;
+  (* keep *) logic [INDEX_BITS:0] written_on_idle;
+  logic take;
+  logic flight_valid_next;
+  logic prefetch_valid_next;
+  // Each pointer has its own gate behind the sink's ready
+  (* dont_touch *) logic [2:0] pointer_move;
 
   logic [1:0] group_enable;
   logic [1:0] group_write;
@@ -108,13 +126,10 @@ module rke_key_staging
   logic [1:0][BEAT_BYTES*8-1:0] group_write_data;
   logic [1:0][BEAT_BYTES*8-1:0] group_read_data;
 
-  logic head_free;
   logic arriving;
   logic head_load;
-  beat_t head_source;
-  logic prefetch_load;
-  beat_t prefetch_source;
-  logic head_from_prefetch;
+  logic head_last;
+  logic head_user;
 
   // Copies of the read and head state for each 64-bit lane of the data path,
   // so that no single flag drives the select and enable of 512 data flops
@@ -123,10 +138,23 @@ module rke_key_staging
   logic [DATA_LANES-1:0] flight_group_lane;
   logic [DATA_LANES-1:0] prefetch_valid_lane;
   logic [DATA_LANES-1:0] key_tvalid_lane;
-  logic [DATA_LANES-1:0] head_load_lane;
   logic [DATA_LANES-1:0] arriving_lane;
+  (* keep *) logic [DATA_LANES-1:0] lane_load_taken;
+  (* keep *) logic [DATA_LANES-1:0] lane_load_held;
+  (* keep *) logic [DATA_LANES-1:0] lane_keep_held;
+  // Each flag copy, each byte of the key register and each keep bit has a
+  // gate of its own behind the sink's ready, so that the ready is its last
+  // input and no shared select runs across the lanes. The keep bits have
+  // their own because layout puts them by the key stream's pins, and the
+  // data bytes towards the SRAM.
+  (* dont_touch *) logic [DATA_LANES-1:0] flight_valid_lane_next;
+  (* dont_touch *) logic [DATA_LANES-1:0] prefetch_valid_lane_next;
+  (* dont_touch *) logic [DATA_LANES-1:0] key_tvalid_lane_next;
+  (* dont_touch *) logic [BEAT_BYTES-1:0] head_load_byte;
+  (* dont_touch *) logic [BEAT_BYTES-1:0] head_load_keep;
   logic [DATA_LANES-1:0][63:0] sram_lane;
-  logic [DATA_LANES-1:0][63:0] head_data_lane;
+  (* keep *) logic [DATA_LANES-1:0][63:0] head_data_lane;
+  (* keep *) logic [BEAT_BYTES-1:0] head_keep;
   logic [DATA_LANES-1:0][63:0] prefetch_data_lane;
   logic [DATA_LANES-1:0][COUNT_BITS-1:0] bytes_lane;
 
@@ -142,7 +170,6 @@ module rke_key_staging
   assign incoming.last = beat_last;
   assign incoming.user = beat_user;
 
-  assign take = key_tvalid & key_tready;
   // The gather offers a beat only after a cycle of ready, and every offered
   // beat is taken; ready keeps room for the one that may follow it.
   assign accept = beat_valid;
@@ -156,8 +183,8 @@ module rke_key_staging
   // its word finds a free register one cycle later
   assign read_candidate = readable & !(buffer_valid & (buffer_index[0] == read_index[0]));
   assign occupancy = 2'(key_tvalid) + 2'(prefetch_valid) + 2'(flight_valid);
-  assign issue_taken = read_candidate & ((occupancy <= 2'd1) | ((occupancy == 2'd2) & key_tvalid));
-  assign issue_held = read_candidate & (occupancy <= 2'd1);
+  assign issue_taken = rst_n & read_candidate & ((occupancy <= 2'd1) | ((occupancy == 2'd2) & key_tvalid));
+  assign issue_held = rst_n & read_candidate & (occupancy <= 2'd1);
 
   // A beat bypasses only into a free prefetch register, so the choice needs
   // no knowledge of this cycle's take
@@ -257,15 +284,26 @@ module rke_key_staging
   // whether the head loads. A beat arrives only while the prefetch register
   // is empty, so that register takes every arriving beat and its valid bit
   // alone says whether the beat stays there.
-  always_comb begin
-    head_free = !key_tvalid | take;
-    arriving = flight_valid | bypass;
-    head_source = prefetch_valid ? prefetch : (flight_valid ? from_sram : incoming);
-    prefetch_source = flight_valid ? from_sram : incoming;
-    head_from_prefetch = head_free & prefetch_valid;
-    head_load = head_free & (prefetch_valid | arriving);
-    prefetch_load = arriving & (head_free ? prefetch_valid : 1'b1);
-  end
+  assign arriving = flight_valid | bypass;
+  assign head_last = prefetch_valid ? prefetch.last : (flight_valid ? from_sram.last : incoming.last);
+  assign head_user = prefetch_valid ? prefetch.user : (flight_valid ? from_sram.user : incoming.user);
+
+  // Head state for a sink that takes, which frees the head, and for one that
+  // stalls, which frees it only while it is empty. The reset loads 0 into
+  // the last and user bits.
+  assign head_load_taken = prefetch_valid | arriving;
+  assign head_load_held = !rst_n | (!key_tvalid & (prefetch_valid | arriving));
+  assign head_last_loaded = rst_n & head_last;
+  assign head_user_loaded = rst_n & head_user;
+  assign key_tvalid_lane_held = rst_n & (key_tvalid | prefetch_valid | arriving);
+  assign key_tvalid_lane_drop = !(prefetch_valid | arriving);
+  assign prefetch_valid_held = rst_n & (key_tvalid ? (prefetch_valid | arriving) : (prefetch_valid & arriving));
+  assign prefetch_valid_drop = !(prefetch_valid & arriving);
+
+  assign head_load = head_load_held | (key_tready & head_load_taken);
+  assign take = key_tvalid & key_tready;
+  assign flight_valid_next = issue_held | (key_tready & issue_taken);
+  assign prefetch_valid_next = prefetch_valid_held & !(key_tready & prefetch_valid_drop);
 
   // data path by lane, each lane on its own copies of the flags
   always_comb begin
@@ -277,13 +315,27 @@ module rke_key_staging
       prefetch_data_lane[lane] = flight_valid_lane[lane] ? sram_lane[lane] : incoming.data[64*lane +: 64];
       head_data_lane[lane] = prefetch_valid_lane[lane] ? prefetch.data[64*lane +: 64] : prefetch_data_lane[lane];
       arriving_lane[lane] = flight_valid_lane[lane] | bypass;
-      head_load_lane[lane] = (!key_tvalid_lane[lane] | key_tready) & (prefetch_valid_lane[lane] | arriving_lane[lane]);
+      lane_load_taken[lane] = prefetch_valid_lane[lane] | arriving_lane[lane];
+      lane_load_held[lane] = !key_tvalid_lane[lane] & (prefetch_valid_lane[lane] | arriving_lane[lane]);
+      lane_keep_held[lane] = !rst_n | lane_load_held[lane];
+    end
+  end
+
+  always_comb begin
+    for (int byte_index = 0; byte_index < BEAT_BYTES; byte_index++) begin
+      head_load_byte[byte_index] = lane_load_held[byte_index / 8] | (key_tready & lane_load_taken[byte_index / 8]);
+      head_load_keep[byte_index] = lane_keep_held[byte_index / 8] | (key_tready & lane_load_taken[byte_index / 8]);
+    end
+    for (int lane = 0; lane < DATA_LANES; lane++) begin
+      flight_valid_lane_next[lane] = issue_held | (key_tready & issue_taken);
+      prefetch_valid_lane_next[lane] = prefetch_valid_held & !(key_tready & prefetch_valid_drop);
+      key_tvalid_lane_next[lane] = key_tvalid_lane_held & !(key_tready & key_tvalid_lane_drop);
     end
   end
 
   // pointers
-  // Each next state is formed for a sink that takes and for one that does
-  // not, so the sink's ready only picks between registers' inputs.
+  // Each pointer is formed with a read issued and without one, so the sink's
+  // ready only decides between them.
   assign read_up = read_index + 1'b1;
   assign stored_up = stored_count + 1'b1;
   assign stored_down = stored_count - 1'b1;
@@ -295,31 +347,53 @@ module rke_key_staging
   assign written_issue = buffer_drain ? written_count : written_down;
   assign written_hold = buffer_drain ? written_up : written_count;
 
-  assign read_index_taken = issue_taken ? read_up : read_index;
-  assign read_index_held = issue_held ? read_up : read_index;
-  assign stored_taken = issue_taken ? stored_issue : stored_hold;
-  assign stored_held = issue_held ? stored_issue : stored_hold;
-  assign written_taken = issue_taken ? written_issue : written_hold;
-  assign written_held = issue_held ? written_issue : written_hold;
+  assign read_index_on_issue = rst_n ? read_up : '0;
+  assign read_index_on_idle = rst_n ? read_index : '0;
+  assign stored_on_issue = rst_n ? stored_issue : '0;
+  assign stored_on_idle = rst_n ? stored_hold : '0;
+  assign written_on_issue = rst_n ? written_issue : '0;
+  assign written_on_idle = rst_n ? written_hold : '0;
+
+  always_comb begin
+    for (int pointer = 0; pointer < 3; pointer++) begin
+      pointer_move[pointer] = issue_held | (key_tready & issue_taken);
+    end
+  end
+
+  // The reset is folded into the next states of these registers, and the
+  // last and user bits load 0 in it.
+  always_ff @(posedge clk) begin
+    read_index <= pointer_move[0] ? read_index_on_issue : read_index_on_idle;
+    stored_count <= pointer_move[1] ? stored_on_issue : stored_on_idle;
+    written_count <= pointer_move[2] ? written_on_issue : written_on_idle;
+    flight_valid <= flight_valid_next;
+    if (head_load) begin
+      key_tlast <= head_last_loaded;
+      key_tuser <= head_user_loaded;
+    end
+  end
+
+  // head register is the key stream's output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_tvalid <= 1'b0;
+      prefetch_valid <= 1'b0;
+    end else begin
+      key_tvalid <= head_load | (key_tvalid & !take);
+      prefetch_valid <= prefetch_valid_next;
+    end
+  end
 
   // Ready and room leave out this cycle's read, which can only free a word,
   // so they stay off the sink's ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocate_index <= '0;
-      read_index <= '0;
-      stored_count <= '0;
-      written_count <= '0;
-      flight_valid <= 1'b0;
       buffer_valid <= 1'b0;
       beat_ready <= 1'b0;
       staging_room <= 1'b0;
     end else begin
       allocate_index <= allocate_index + INDEX_BITS'(store);
-      read_index <= key_tready ? read_index_taken : read_index_held;
-      stored_count <= key_tready ? stored_taken : stored_held;
-      written_count <= key_tready ? written_taken : written_held;
-      flight_valid <= key_tready ? issue_taken : issue_held;
       buffer_valid <= store;
       // a store counts as one word more, so it compares against one less
       beat_ready <= stored_count < (INDEX_BITS+1)'(store ? WORDS - 4 : WORDS - 3);
@@ -341,28 +415,6 @@ module rke_key_staging
     end
   end
 
-  // head register is the key stream's output register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      key_tvalid <= 1'b0;
-      prefetch_valid <= 1'b0;
-    end else begin
-      key_tvalid <= head_load | (key_tvalid & !take);
-      prefetch_valid <= prefetch_load | (prefetch_valid & !head_from_prefetch);
-    end
-  end
-
-  // sideband reset so that no control output is unknown after reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      key_tlast <= 1'b0;
-      key_tuser <= 1'b0;
-    end else if (head_load) begin
-      key_tlast <= head_source.last;
-      key_tuser <= head_source.user;
-    end
-  end
-
   // keep bits by lane, on the lane's own flags like its data
   always_comb begin
     for (int lane = 0; lane < DATA_LANES; lane++) begin
@@ -376,45 +428,40 @@ module rke_key_staging
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < DATA_LANES; lane++) begin
-      if (!rst_n) begin
-        key_tkeep[8*lane +: 8] <= '0;
-      end else if (head_load_lane[lane]) begin
-        for (int bit_index = 0; bit_index < 8; bit_index++) begin
-          key_tkeep[8*lane + bit_index] <= 7'(8 * lane + bit_index) < bytes_lane[lane];
-        end
-      end
+  always_comb begin
+    for (int byte_index = 0; byte_index < BEAT_BYTES; byte_index++) begin
+      head_keep[byte_index] = rst_n & (7'(byte_index) < bytes_lane[byte_index / 8]);
     end
   end
 
+  // Key register by byte. The keep bits load 0 in reset, so that no control
+  // output is unknown.
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < DATA_LANES; lane++) begin
-      if (head_load_lane[lane]) begin
-        key_tdata[64*lane +: 64] <= head_data_lane[lane];
+    for (int byte_index = 0; byte_index < BEAT_BYTES; byte_index++) begin
+      if (head_load_keep[byte_index]) begin
+        key_tkeep[byte_index] <= head_keep[byte_index];
       end
+      if (head_load_byte[byte_index]) begin
+        key_tdata[8*byte_index +: 8] <= head_data_lane[byte_index / 8][8*(byte_index % 8) +: 8];
+      end
+    end
+    for (int lane = 0; lane < DATA_LANES; lane++) begin
       if (arriving_lane[lane]) begin
         prefetch.data[64*lane +: 64] <= prefetch_data_lane[lane];
       end
     end
     if (arriving) begin
-      prefetch.bytes <= prefetch_source.bytes;
-      prefetch.last <= prefetch_source.last;
-      prefetch.user <= prefetch_source.user;
+      prefetch.bytes <= flight_valid ? from_sram.bytes : incoming.bytes;
+      prefetch.last <= flight_valid ? from_sram.last : incoming.last;
+      prefetch.user <= flight_valid ? from_sram.user : incoming.user;
     end
   end
 
   // flag copies, loaded as the flags themselves
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flight_valid_lane <= '0;
-      prefetch_valid_lane <= '0;
-      key_tvalid_lane <= '0;
-    end else begin
-      flight_valid_lane <= {DATA_LANES{key_tready ? issue_taken : issue_held}};
-      prefetch_valid_lane <= {DATA_LANES{prefetch_load | (prefetch_valid & !head_from_prefetch)}};
-      key_tvalid_lane <= {DATA_LANES{head_load | (key_tvalid & !take)}};
-    end
+    flight_valid_lane <= flight_valid_lane_next;
+    prefetch_valid_lane <= prefetch_valid_lane_next;
+    key_tvalid_lane <= key_tvalid_lane_next;
   end
 
   always_ff @(posedge clk) begin
