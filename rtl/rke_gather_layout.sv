@@ -53,11 +53,13 @@ module rke_gather_layout
   logic build_busy;
   logic [5:0] build_step;
   logic [3:0][5:0] column_start;
-  logic [3:0][5:0] column_gap;
 
-  // walk of the element lanes
+  // walk of the element lanes: the lane step at a row's end, and whether
+  // the element just reached ends a row
   logic [3:0][9:0] lane;
+  logic [3:0][9:0] row_step;
   logic [3:0][3:0] residue;
+  logic [3:0] row_end;
   logic [3:0][7:0] length_sum;
   logic [7:0] key_sum;
 
@@ -127,14 +129,6 @@ module rke_gather_layout
   end
 
   always_ff @(posedge clk) begin
-    if (build_active & (build_step == 6'(STEP_GAPS))) begin
-      for (int column = 0; column < 4; column++) begin
-        column_gap[column] <= key_length - 6'(column_length[column]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (build_active) begin
       row_layout <= |column_string;
       any_enabled <= |column_enable;
@@ -183,7 +177,8 @@ module rke_gather_layout
   // Element lanes, one element a step. Element k lands one lane after element
   // k - 1, or a row gap further when it starts a row. Shifts past the last
   // lane stay at 63, so they never decrease with the element and the expand
-  // networks need not mask them. The entries leave from registers.
+  // networks need not mask them. The entries leave from registers, and the
+  // row end is known a step ahead, so a step only selects one of two sums.
   logic [5:0] element;
 
   always_ff @(posedge clk) begin
@@ -191,16 +186,20 @@ module rke_gather_layout
       element <= '0;
       for (int column = 0; column < 4; column++) begin
         lane[column] <= 10'(column_start[column]);
+        row_step[column] <= 10'(key_length) - 10'(column_length[column]) + 10'd1;
         residue[column] <= '0;
+        row_end[column] <= column_length[column] <= 4'd1;
       end
     end else if (build_active) begin
       element <= element + 6'd1;
       for (int column = 0; column < 4; column++) begin
-        if (residue[column] + 4'd1 >= column_length[column]) begin
+        if (row_end[column]) begin
           residue[column] <= '0;
-          lane[column] <= lane[column] + 10'd1 + 10'(column_gap[column]);
+          row_end[column] <= column_length[column] <= 4'd1;
+          lane[column] <= lane[column] + row_step[column];
         end else begin
           residue[column] <= residue[column] + 4'd1;
+          row_end[column] <= residue[column] + 4'd2 >= column_length[column];
           lane[column] <= lane[column] + 10'd1;
         end
       end
