@@ -43,6 +43,7 @@ module rke_gather_window
   localparam int HEAD_BITS = $clog2(WORDS);
   localparam int REACH = ELEMENTS + LANES - 1;
   localparam int GROUPS = (REACH + LANES - 1) / LANES;
+  localparam int ROOM = RING_BYTES - LANES;
 
   // The ring is written at the fill point and read from the head word's
   // offset. Both are ring positions, so the fill moves only with appends.
@@ -67,10 +68,11 @@ module rke_gather_window
   logic [6:0] append_bytes;
   logic [6:0] present;
 
-  // The decision reads the count and the end flag, and the ready works from
-  // copies of its own, so that the decision's loop stays apart from the
-  // registers at the partition's port.
+  // The decision reads the count and the end flag, and the next state and
+  // the ready work from copies of their own, so that the decision's loop
+  // stays apart from the registers at the partition's port.
   logic [6:0] local_count;
+  logic [6:0] ready_count;
   logic local_ended;
   logic local_ended_next;
   logic [RING_BITS-1:0] fill_next;
@@ -82,6 +84,10 @@ module rke_gather_window
   logic [CHOICES:0] option_pick;
 
   logic [6:0] available_next;
+  logic room_empty;
+  logic room_wide;
+  logic [6:0] room_left;
+  logic room_word;
   logic room_next;
   logic [WORD_BITS-1:0] first_next;
   logic [HEAD_BITS-1:0] head_next;
@@ -94,10 +100,17 @@ module rke_gather_window
   assign fill_next = fill + RING_BITS'(append_bytes);
 
   // A word may wrap into the head word's sent bytes, so the ring has room for
-  // a word while it holds at most RING_BYTES - LANES unsent bytes. Room is
-  // judged before this cycle's take, which keeps the decision off the ready
-  // and the write enables, at the cost of a word that may wait a cycle.
-  assign room_next = local_count + append_bytes <= 7'(RING_BYTES - LANES);
+  // a word while it holds at most ROOM unsent bytes. Room is judged before
+  // this cycle's take, which keeps the decision off the ready and the write
+  // enables, at the cost of a word that may wait a cycle. The count is
+  // compared first, and the word's valid and byte count meet the compares
+  // last. A word carries at most LANES bytes, so a full word has the low
+  // count bits clear.
+  assign room_empty = ready_count <= 7'(ROOM);
+  assign room_wide = ready_count <= 7'(ROOM - LANES);
+  assign room_left = 7'(ROOM) - ready_count;
+  assign room_word = room_wide | (room_empty & !seg_bytes[WORD_BITS] & (seg_bytes[WORD_BITS-1:0] <= room_left[WORD_BITS-1:0]));
+  assign room_next = append ? room_word : room_empty;
 
   // the row takes from copies of their own beside the window
   logic [CHOICES-2:0][5:0] row_take_copy;
@@ -169,6 +182,7 @@ module rke_gather_window
       head <= '0;
       available <= '0;
       local_count <= '0;
+      ready_count <= '0;
       local_ended <= 1'b0;
       seg_ready <= 1'b0;
       write_place <= '0;
@@ -186,6 +200,7 @@ module rke_gather_window
       head <= head_next;
       available <= available_next;
       local_count <= available_next;
+      ready_count <= available_next;
       seg_ready <= room_next & enable & !local_ended_next;
       for (int index = 0; index < RING_BYTES; index++) begin
         write_place[index] <= RING_BITS'(RING_BITS'(index) - fill_next) < RING_BITS'(LANES);
