@@ -61,8 +61,8 @@ module rke_gather_pieces
   logic [3:0] remaining_long;
   logic [3:0][4:0] remaining_part;
 
-  // segment lengths of the current piece's row
-  logic [3:0][SEGMENT_LENGTH_BITS-1:0] row_segment;
+  // segment lengths of the current piece's row, summed in pairs at its load
+  logic [1:0][SEGMENT_LENGTH_BITS:0] row_pair;
 
   logic [3:0][SEGMENT_LENGTH_BITS-1:0] source;
   logic [3:0] source_long;
@@ -185,12 +185,7 @@ module rke_gather_pieces
   end
 
   // key length of the current piece's row
-  always_comb begin
-    row_length = 15'd0;
-    for (int column = 0; column < 4; column++) begin
-      row_length = row_length + 15'(row_segment[column]);
-    end
-  end
+  assign row_length = 15'(row_pair[0]) + 15'(row_pair[1]);
 
   assign next_valid = row_busy | (lengths_ready & bytes_ahead);
   assign load = run & next_valid & (!piece_valid | taken);
@@ -264,7 +259,8 @@ module rke_gather_pieces
       piece_bytes <= next_bytes;
       piece_row_end <= next_row_end;
       if (!row_busy) begin
-        row_segment <= source;
+        row_pair[0] <= (SEGMENT_LENGTH_BITS + 1)'(source[0]) + (SEGMENT_LENGTH_BITS + 1)'(source[1]);
+        row_pair[1] <= (SEGMENT_LENGTH_BITS + 1)'(source[2]) + (SEGMENT_LENGTH_BITS + 1)'(source[3]);
       end
     end
   end
