@@ -128,7 +128,7 @@ module rke_apb
         request_q <= 1'b0;
       end
       if (finish) begin
-        read_data_q <= response_data_q;
+        read_data_q <= response_error_q ? '0 : response_data_q;
       end
     end
   end
@@ -220,11 +220,13 @@ module rke_apb
   end
 
   // Response, written only as the acknowledge rises. An access that selects
-  // no register reads 0 from the selects alone.
+  // no register reads 0 from the selects alone, and the APB side clears the
+  // data of an access that ends with an error, so the core reset stays off
+  // the read data.
   always_ff @(posedge clk) begin
     if (access) begin
       response_error_q <= !reset_n || decode_error;
-      response_data_q <= (reset_n && !write_q) ? read_value : '0;
+      response_data_q <= !write_q ? read_value : '0;
     end
   end
 
