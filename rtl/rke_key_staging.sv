@@ -57,6 +57,16 @@ module rke_key_staging
   logic flight_valid;
   logic [1:0] flight_side;
 
+  // The side flags are read a cycle ahead, at both words that the read
+  // pointer can hold in the next cycle: one of them has an odd address and
+  // the other an even one. Copies of the pointer's pair address and of the
+  // pointer plus one read the two halves of the array, so the pointer itself
+  // drives neither.
+  logic [INDEX_BITS-2:0] side_pair;
+  logic [INDEX_BITS-1:0] side_index_next;
+  logic [1:0] side_odd;
+  logic [1:0] side_even;
+
   logic buffer_valid;
   logic [INDEX_BITS-1:0] buffer_index;
   logic [BEAT_BYTES*8-1:0] buffer_data;
@@ -114,11 +124,13 @@ module rke_key_staging
   (* keep *) logic [INDEX_BITS:0] stored_on_idle;
   (* keep *) logic [INDEX_BITS:0] written_on_issue;
   (* keep *) logic [INDEX_BITS:0] written_on_idle;
+  (* keep *) logic [INDEX_BITS-1:0] side_next_on_issue;
+  (* keep *) logic [INDEX_BITS-1:0] side_next_on_idle;
   logic take;
   logic flight_valid_next;
   logic prefetch_valid_next;
   // Each pointer has its own gate behind the sink's ready
-  (* dont_touch *) logic [2:0] pointer_move;
+  (* dont_touch *) logic [3:0] pointer_move;
 
   logic [1:0] group_enable;
   logic [1:0] group_write;
@@ -263,6 +275,20 @@ module rke_key_staging
     end
   end
 
+  // A flag written in this cycle is read from the write buffer
+  always_ff @(posedge clk) begin
+    if (buffer_drain & (buffer_index == {side_pair, 1'b1})) begin
+      side_odd <= buffer_side;
+    end else begin
+      side_odd <= side_flags[{side_pair, 1'b1}];
+    end
+    if (buffer_drain & (buffer_index == {side_index_next[INDEX_BITS-1:1], 1'b0})) begin
+      side_even <= buffer_side;
+    end else begin
+      side_even <= side_flags[{side_index_next[INDEX_BITS-1:1], 1'b0}];
+    end
+  end
+
   // word read back; its flags were read with the SRAM word
   always_comb begin
     logic [1:0] side;
@@ -353,9 +379,11 @@ module rke_key_staging
   assign stored_on_idle = rst_n ? stored_hold : '0;
   assign written_on_issue = rst_n ? written_issue : '0;
   assign written_on_idle = rst_n ? written_hold : '0;
+  assign side_next_on_issue = rst_n ? side_index_next + 1'b1 : INDEX_BITS'(1);
+  assign side_next_on_idle = rst_n ? side_index_next : INDEX_BITS'(1);
 
   always_comb begin
-    for (int pointer = 0; pointer < 3; pointer++) begin
+    for (int pointer = 0; pointer < 4; pointer++) begin
       pointer_move[pointer] = issue_held | (key_tready & issue_taken);
     end
   end
@@ -366,6 +394,8 @@ module rke_key_staging
     read_index <= pointer_move[0] ? read_index_on_issue : read_index_on_idle;
     stored_count <= pointer_move[1] ? stored_on_issue : stored_on_idle;
     written_count <= pointer_move[2] ? written_on_issue : written_on_idle;
+    side_pair <= pointer_move[3] ? read_index_on_issue[INDEX_BITS-1:1] : read_index_on_idle[INDEX_BITS-1:1];
+    side_index_next <= pointer_move[3] ? side_next_on_issue : side_next_on_idle;
     flight_valid <= flight_valid_next;
     if (head_load) begin
       key_tlast <= head_last_loaded;
@@ -404,7 +434,7 @@ module rke_key_staging
   // Read-side registers that matter only after an issued read load every cycle
   always_ff @(posedge clk) begin
     flight_group <= read_index[0];
-    flight_side <= side_flags[read_index];
+    flight_side <= read_index[0] ? side_odd : side_even;
     if (store) begin
       buffer_index <= allocate_index;
       buffer_data <= incoming.data;
