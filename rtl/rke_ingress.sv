@@ -68,6 +68,8 @@ module rke_ingress
   localparam int DRAIN_BITS = $clog2(LANES + 1);
   localparam int LESS_BITS = $clog2(2 * BEAT_BYTES + 1);
   localparam int WORK_LOW_BITS = WORK_BITS / 2;
+  localparam int PACE_SUM_BITS = WORK_BITS + 2;
+  localparam int FAST_BITS = 16;
 
   // column pairs of the lead check
   localparam logic [1:0] PAIR_FIRST [PAIRS] = '{2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd2};
@@ -83,7 +85,7 @@ module rke_ingress
   logic head_valid_q;
   logic [BEAT_BYTES*8-1:0] head_data_q;
   logic [GROUPS-1:0][GROUP_COUNT_BITS-1:0] head_group_bytes_q;
-  logic [CHUNKS-1:0] head_chunk_kept_q;
+  logic [CHUNKS-1:0] head_chunk_first_q;
   logic head_last_q;
   logic [1:0] head_dest_q;
   logic [2:0] head_user_q;
@@ -103,9 +105,12 @@ module rke_ingress
   logic halted_q;
   logic batch_open_q;
   logic [3:0] column_done_q;
-  logic [OUTSTANDING_BITS-1:0] outstanding_q;
+  logic head_admitted_q;
+  logic [OUTSTANDING_BITS-1:0] outstanding_admitted_q;
+  logic [OUTSTANDING_BITS-1:0] outstanding_held_q;
   commit_state_t commit_state_q;
   logic signed [3:0] lead_difference_q [PAIRS];
+  logic signed [3:0] lead_difference_admitted_q [PAIRS];
   logic lead_fault_q;
   logic kind_fault_q;
 
@@ -139,6 +144,8 @@ module rke_ingress
   // next state
   logic apply_held;
   logic apply;
+  logic [OUTSTANDING_BITS-1:0] outstanding;
+  logic signed [3:0] lead_difference [PAIRS];
   logic signed [3:0] lead_difference_admitted [PAIRS];
   logic [OUTSTANDING_BITS-1:0] outstanding_admitted;
   logic [OUTSTANDING_BITS-1:0] outstanding_held;
@@ -189,13 +196,15 @@ module rke_ingress
   logic [3:0] pace_one_q;
   logic [3:0] pace_two_q;
   logic [3:0][WORK_BITS-1:0] threshold_one_q;
+  logic [3:0][PACE_SUM_BITS-1:0] threshold_one_bitmap_q;
   logic [3:0][WORK_BITS-1:0] threshold_two_q;
   logic head_new_q;
   logic short_q;
   logic short_rows_q;
   logic [1:0] short_column_q;
   logic [1:0] short_width_q;
-  logic [6:0] short_missing_q;
+  logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] short_chunk_missing_q;
+  logic [6:0] short_missing;
   logic correct_rows_q;
   logic [1:0] correct_column_q;
   logic [ROW_BITS-1:0] correct_row_count_q;
@@ -212,8 +221,8 @@ module rke_ingress
   logic [3:0] take_column;
   logic [3:0] take_bitmap;
   logic [3:0] take_end;
-  logic [6:0] head_count;
-  logic [6:0] head_missing;
+  logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] head_kept;
+  logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] chunk_full;
   logic [3:0][DRAIN_BITS-1:0] encoding_drain_q;
   logic [3:0][WORK_BITS-1:0] encoding_next;
   logic [3:0][WORK_BITS-1:0] encoding_less;
@@ -243,6 +252,40 @@ module rke_ingress
     end
     return count;
   endfunction
+
+  // Sums on the pick and pacing paths have a parallel-prefix carry network.
+  // Synthesis estimates time to spare on these paths and builds ripple
+  // adders there, which miss the clock once placed.
+  function automatic logic [FAST_BITS-1:0] add_fast(input logic [FAST_BITS-1:0] first,
+                                                    input logic [FAST_BITS-1:0] second,
+                                                    input logic carry_in);
+    logic [FAST_BITS-1:0] propagate;
+    logic [FAST_BITS-1:0] group_generate;
+    logic [FAST_BITS-1:0] group_propagate;
+    propagate = first ^ second;
+    group_generate = first & second;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int span = 1; span < FAST_BITS; span = span * 2) begin
+      group_generate = group_generate | (group_propagate & (group_generate << span));
+      group_propagate = group_propagate & (group_propagate << span);
+    end
+    return propagate ^ {group_generate[FAST_BITS-2:0], carry_in};
+  endfunction
+
+  // three words through one carry-save row, with a carry into each row
+  function automatic logic [FAST_BITS-1:0] add_three(input logic [FAST_BITS-1:0] first,
+                                                     input logic [FAST_BITS-1:0] second,
+                                                     input logic [FAST_BITS-1:0] third,
+                                                     input logic save_carry_in,
+                                                     input logic carry_in);
+    logic [FAST_BITS-1:0] partial;
+    logic [FAST_BITS-1:0] carries;
+    partial = first ^ second ^ third;
+    carries = (first & second) | (first & third) | (second & third);
+    return add_fast(partial, {carries[FAST_BITS-2:0], save_carry_in}, carry_in);
+  endfunction
+
 
   // first open column with the fewest rows, ties to the lower column
   function automatic logic [1:0] next_column(input logic [3:0][ROW_BITS-1:0] rows, input logic [3:0] open);
@@ -320,7 +363,7 @@ module rke_ingress
         head_group_bytes_q[g] <= count_bytes(in_keep_padded[g*GROUP_BYTES +: GROUP_BYTES]);
       end
       for (int j = 0; j < CHUNKS; j++) begin
-        head_chunk_kept_q[j] <= in_keep_padded[j*CHUNK_BYTES];
+        head_chunk_first_q[j] <= in_keep_padded[j*CHUNK_BYTES];
       end
       head_last_q <= in_tlast;
       head_dest_q <= in_tdest;
@@ -335,18 +378,16 @@ module rke_ingress
   always_comb begin
     head_remaining = '0;
     for (int j = 0; j < CHUNKS; j++) begin
-      logic [CHUNK_COUNT_BITS-1:0] kept;
-      logic [CHUNK_COUNT_BITS-1:0] full;
-      kept = '0;
-      full = '0;
+      head_kept[j] = '0;
+      chunk_full[j] = '0;
       for (int g = j * CHUNK_GROUPS; g < (j + 1) * CHUNK_GROUPS; g++) begin
-        kept = kept + CHUNK_COUNT_BITS'(head_group_bytes_q[g]);
-        full = full + CHUNK_COUNT_BITS'(g * GROUP_BYTES < BEAT_BYTES ? GROUP_BYTES : 0);
+        head_kept[j] = head_kept[j] + CHUNK_COUNT_BITS'(head_group_bytes_q[g]);
+        chunk_full[j] = chunk_full[j] + CHUNK_COUNT_BITS'(g * GROUP_BYTES < BEAT_BYTES ? GROUP_BYTES : 0);
       end
-      head_chunk_bytes[j] = head_validity ? full : kept;
+      head_chunk_bytes[j] = head_validity ? chunk_full[j] : head_kept[j];
     end
     for (int j = 1; j < CHUNKS; j++) begin
-      head_remaining = head_remaining + REMAINING_BITS'(head_validity || head_chunk_kept_q[j]);
+      head_remaining = head_remaining + REMAINING_BITS'(head_validity || head_chunk_first_q[j]);
     end
   end
 
@@ -437,26 +478,41 @@ module rke_ingress
     end
   end
 
-  // batches admitted and not yet out of the gather
+  // Batches admitted and not yet out of the gather. The count and the lead
+  // differences keep both next values, for a head beat admitted and for one
+  // not, and the admission picks between them a cycle later, so the late
+  // ready of the partitions loads one flag instead of the counts.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_admitted_q <= 1'b0;
+    end else begin
+      head_admitted_q <= head_admit;
+    end
+  end
+
+  assign outstanding = head_admitted_q ? outstanding_admitted_q : outstanding_held_q;
+
   always_comb begin
-    outstanding_admitted = outstanding_q;
-    outstanding_held = outstanding_q;
+    outstanding_admitted = outstanding;
+    outstanding_held = outstanding;
     if (batch_complete_admitted && !batch_done) begin
-      outstanding_admitted = outstanding_q + 1'b1;
+      outstanding_admitted = outstanding + 1'b1;
     end
     if (batch_done && !batch_complete_admitted) begin
-      outstanding_admitted = outstanding_q - 1'b1;
+      outstanding_admitted = outstanding - 1'b1;
     end
     if (batch_done) begin
-      outstanding_held = outstanding_q - 1'b1;
+      outstanding_held = outstanding - 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      outstanding_q <= '0;
+      outstanding_admitted_q <= '0;
+      outstanding_held_q <= '0;
     end else begin
-      outstanding_q <= head_admit ? outstanding_admitted : outstanding_held;
+      outstanding_admitted_q <= outstanding_admitted;
+      outstanding_held_q <= outstanding_held;
     end
   end
 
@@ -464,10 +520,10 @@ module rke_ingress
   always_comb begin
     head_lead = 1'b0;
     for (int p = 0; p < PAIRS; p++) begin
-      if (head_dest_q == PAIR_FIRST[p] && enabled[PAIR_SECOND[p]] && !column_done_q[PAIR_SECOND[p]] && lead_difference_q[p] >= 4'sd2) begin
+      if (head_dest_q == PAIR_FIRST[p] && enabled[PAIR_SECOND[p]] && !column_done_q[PAIR_SECOND[p]] && lead_difference[p] >= 4'sd2) begin
         head_lead = 1'b1;
       end
-      if (head_dest_q == PAIR_SECOND[p] && enabled[PAIR_FIRST[p]] && !column_done_q[PAIR_FIRST[p]] && lead_difference_q[p] <= -4'sd2) begin
+      if (head_dest_q == PAIR_SECOND[p] && enabled[PAIR_FIRST[p]] && !column_done_q[PAIR_FIRST[p]] && lead_difference[p] <= -4'sd2) begin
         head_lead = 1'b1;
       end
     end
@@ -476,13 +532,14 @@ module rke_ingress
   // the differences saturate, since a lead past seven is flagged long before
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
-      lead_difference_admitted[p] = lead_difference_q[p];
+      lead_difference[p] = head_admitted_q ? lead_difference_admitted_q[p] : lead_difference_q[p];
+      lead_difference_admitted[p] = lead_difference[p];
       if (batch_complete_admitted) begin
         lead_difference_admitted[p] = '0;
-      end else if (head_last_q && head_dest_q == PAIR_FIRST[p] && lead_difference_q[p] != 4'sd7) begin
-        lead_difference_admitted[p] = lead_difference_q[p] + 4'sd1;
-      end else if (head_last_q && head_dest_q == PAIR_SECOND[p] && lead_difference_q[p] != -4'sd7) begin
-        lead_difference_admitted[p] = lead_difference_q[p] - 4'sd1;
+      end else if (head_last_q && head_dest_q == PAIR_FIRST[p] && lead_difference[p] != 4'sd7) begin
+        lead_difference_admitted[p] = lead_difference[p] + 4'sd1;
+      end else if (head_last_q && head_dest_q == PAIR_SECOND[p] && lead_difference[p] != -4'sd7) begin
+        lead_difference_admitted[p] = lead_difference[p] - 4'sd1;
       end
     end
   end
@@ -491,8 +548,10 @@ module rke_ingress
     for (int p = 0; p < PAIRS; p++) begin
       if (!reset_n) begin
         lead_difference_q[p] <= '0;
-      end else if (head_admit) begin
-        lead_difference_q[p] <= lead_difference_admitted[p];
+        lead_difference_admitted_q[p] <= '0;
+      end else begin
+        lead_difference_q[p] <= lead_difference[p];
+        lead_difference_admitted_q[p] <= lead_difference_admitted[p];
       end
     end
   end
@@ -512,7 +571,7 @@ module rke_ingress
   assign kind_fault = kind_fault_q;
 
   // commit at a batch start, once the earlier batches have left the gather
-  assign apply_held = commit_state_q == COMMIT_IDLE && commit_pending && !batch_open_q && outstanding_q == '0;
+  assign apply_held = commit_state_q == COMMIT_IDLE && commit_pending && !batch_open_q && outstanding == '0;
   assign apply = apply_held && !head_admit;
 
   always_ff @(posedge clk) begin
@@ -552,7 +611,7 @@ module rke_ingress
       layout_wait = apply_next || commit_state_q == COMMIT_LAYOUT;
       hold_laid = !batch_open_next && ((commit_pending && !apply_next) || layout_laid);
       hold_wait = !batch_open_next && ((commit_pending && !apply_next) || layout_wait);
-      outstanding_open = batch_open_next || outstanding_q < OUTSTANDING_BITS'(OUTSTANDING_LIMIT);
+      outstanding_open = batch_open_next || outstanding < OUTSTANDING_BITS'(OUTSTANDING_LIMIT);
       admit_enable_laid[admitted] = !halted_next && !hold_laid && staging_room && offsets_room && outstanding_open;
       admit_enable_wait[admitted] = !halted_next && !hold_wait && staging_room && offsets_room && outstanding_open;
     end
@@ -595,11 +654,15 @@ module rke_ingress
         pace_limit_q[c] <= WORK_BITS'(PACE_BYTES - LANES);
         pace_one_q[c] <= PACE_BYTES - LANES >= BEAT_BYTES + (BEAT_BYTES >> width_log2[c]);
         threshold_one_q[c] <= WORK_BITS'(PACE_BYTES - LANES - BEAT_BYTES - (BEAT_BYTES >> width_log2[c]));
+        threshold_one_bitmap_q[c] <= PACE_SUM_BITS'(WORK_BITS'(PACE_BYTES - LANES - BEAT_BYTES - (BEAT_BYTES >> width_log2[c])))
+                                   - PACE_SUM_BITS'(VALIDITY_WORK);
         threshold_bitmap_q[c] <= WORK_BITS'(PACE_BYTES - LANES - VALIDITY_WORK);
       end else begin
         pace_limit_q[c] <= WORK_BITS'(PACE_BYTES);
         pace_one_q[c] <= 1'b1;
         threshold_one_q[c] <= WORK_BITS'(PACE_BYTES - BEAT_BYTES - (BEAT_BYTES >> width_log2[c]));
+        threshold_one_bitmap_q[c] <= PACE_SUM_BITS'(WORK_BITS'(PACE_BYTES - BEAT_BYTES - (BEAT_BYTES >> width_log2[c])))
+                                   - PACE_SUM_BITS'(VALIDITY_WORK);
         threshold_bitmap_q[c] <= WORK_BITS'(PACE_BYTES - VALIDITY_WORK);
       end
       pace_two_q[c] <= PACE_BYTES >= 2 * (BEAT_BYTES + (BEAT_BYTES >> width_log2[c]));
@@ -627,16 +690,15 @@ module rke_ingress
   end
 
   // Correction of a short values beat, three cycles after its take. The
-  // missing bytes are counted in the cycle after the take, from the input
-  // register before it can reload, and turned into rows and work a cycle later.
+  // missing bytes of each chunk are registered in the cycle after the take,
+  // from the input register before it can reload, and added up and turned
+  // into rows and work a cycle later.
   always_comb begin
-    head_count = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      head_count = head_count + 7'(head_group_bytes_q[g]);
+    short_missing = '0;
+    for (int j = 0; j < CHUNKS; j++) begin
+      short_missing = short_missing + 7'(short_chunk_missing_q[j]);
     end
   end
-
-  assign head_missing = 7'(BEAT_BYTES) - head_count;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -655,9 +717,11 @@ module rke_ingress
   always_ff @(posedge clk) begin
     short_column_q <= head_dest_q;
     short_width_q <= width_log2[head_dest_q];
-    short_missing_q <= head_missing;
+    for (int j = 0; j < CHUNKS; j++) begin
+      short_chunk_missing_q[j] <= chunk_full[j] - head_kept[j];
+    end
     correct_column_q <= short_column_q;
-    correct_row_count_q <= ROW_BITS'(short_missing_q >> short_width_q);
+    correct_row_count_q <= ROW_BITS'(short_missing >> short_width_q);
   end
 
   // the work correction, kept per column so the pacing reads it from a register
@@ -666,7 +730,7 @@ module rke_ingress
       if (!reset_n || !short_q || short_column_q != 2'(c)) begin
         work_less_q[c] <= '0;
       end else begin
-        work_less_q[c] <= LESS_BITS'(short_missing_q) + LESS_BITS'(short_missing_q >> short_width_q);
+        work_less_q[c] <= LESS_BITS'(short_missing) + LESS_BITS'(short_missing >> short_width_q);
       end
     end
   end
@@ -742,16 +806,22 @@ module rke_ingress
   // The encoder's drain in a cycle, at most LANES bytes, is registered with
   // the work left after it, so the pacing starts from a register and the next
   // total is one sum. Both sums are carry-select, since synthesis builds
-  // ripple adders and this loop closes in one cycle. Each compare
-  // of the idle work against a threshold is one sum of registers, whose sign
-  // gives the answer, instead of a subtraction, a clamp and a compare in a row.
-  function automatic logic at_most(input logic [WORK_BITS-1:0] work, input logic [WORK_BITS-1:0] drain,
-                                   input logic [WORK_BITS-1:0] correction, input logic [WORK_BITS-1:0] added,
-                                   input logic [WORK_BITS-1:0] limit);
-    logic [WORK_BITS+1:0] sum;
-    sum = (WORK_BITS+2)'(work) - (WORK_BITS+2)'(drain) - (WORK_BITS+2)'(correction) + (WORK_BITS+2)'(added)
-        - (WORK_BITS+2)'(limit) - (WORK_BITS+2)'(1);
-    return sum[WORK_BITS+1];
+  // ripple adders and this loop closes in one cycle. Each compare of the idle
+  // work against a threshold is one sum of registers, whose sign gives the
+  // answer, instead of a subtraction, a clamp and a compare in a row. The
+  // work less drain and correction is one carry-save row that every sum
+  // shares, with the two carries of the negations.
+  function automatic logic [PACE_SUM_BITS-1:0] work_plus(input logic [PACE_SUM_BITS-1:0] partial,
+                                                         input logic [PACE_SUM_BITS-1:0] carries,
+                                                         input logic [PACE_SUM_BITS-1:0] added);
+    return PACE_SUM_BITS'(add_three(FAST_BITS'(partial), FAST_BITS'(carries), FAST_BITS'(added), 1'b1, 1'b0));
+  endfunction
+
+  function automatic logic at_most(input logic [PACE_SUM_BITS-1:0] partial, input logic [PACE_SUM_BITS-1:0] carries,
+                                   input logic [PACE_SUM_BITS-1:0] limit);
+    logic [PACE_SUM_BITS-1:0] sum;
+    sum = work_plus(partial, carries, ~limit);
+    return sum[PACE_SUM_BITS-1];
   endfunction
 
   function automatic logic [WORK_BITS-1:0] add_work(input logic [WORK_BITS-1:0] first, input logic [WORK_BITS-1:0] second);
@@ -766,23 +836,31 @@ module rke_ingress
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [WORK_BITS+1:0] idle_sum;
+      logic [PACE_SUM_BITS-1:0] work_partial;
+      logic [PACE_SUM_BITS-1:0] work_carries;
+      logic [PACE_SUM_BITS-1:0] work_generate;
+      logic [PACE_SUM_BITS-1:0] idle_sum;
       encoding_next[c] = add_work(encoding_rest_q[c], WORK_BITS'(handoff_q[c]));
       encoding_less[c] = add_work(encoding_rest_q[c], handoff_less_q[c]);
       encoding_full[c] = encoding_next[c] > WORK_BITS'(LANES);
-      idle_sum = (WORK_BITS+2)'(work[c]) - (WORK_BITS+2)'(encoding_drain_q[c]) - (WORK_BITS+2)'(work_less_q[c]);
-      idle_none[c] = idle_sum[WORK_BITS+1];
+      work_partial = PACE_SUM_BITS'(work[c]) ^ ~PACE_SUM_BITS'(encoding_drain_q[c]) ^ ~PACE_SUM_BITS'(work_less_q[c]);
+      work_generate = (PACE_SUM_BITS'(work[c]) & ~PACE_SUM_BITS'(encoding_drain_q[c]))
+               | (PACE_SUM_BITS'(work[c]) & ~PACE_SUM_BITS'(work_less_q[c]))
+               | (~PACE_SUM_BITS'(encoding_drain_q[c]) & ~PACE_SUM_BITS'(work_less_q[c]));
+      work_carries = {work_generate[PACE_SUM_BITS-2:0], 1'b1};
+      idle_sum = work_plus(work_partial, work_carries, '0);
+      idle_none[c] = idle_sum[PACE_SUM_BITS-1];
       work_idle[c] = idle_none[c] ? '0 : idle_sum[WORK_BITS-1:0];
       work_after_values[c] = idle_none[c] ? beat_work_q[c]
-                           : work[c] - WORK_BITS'(encoding_drain_q[c]) - WORK_BITS'(work_less_q[c]) + beat_work_q[c];
+                           : WORK_BITS'(work_plus(work_partial, work_carries, PACE_SUM_BITS'(beat_work_q[c])));
       work_after_bitmap[c] = idle_none[c] ? WORK_BITS'(VALIDITY_WORK)
-                           : work[c] - WORK_BITS'(encoding_drain_q[c]) - WORK_BITS'(work_less_q[c]) + WORK_BITS'(VALIDITY_WORK);
-      within_one[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less_q[c], '0, threshold_one_q[c]);
-      within_two[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less_q[c], '0, threshold_two_q[c]);
-      within_bitmap[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less_q[c], '0, threshold_bitmap_q[c]);
-      within_limit[c] = idle_none[c] | at_most(work[c], encoding_drain_q[c], work_less_q[c], '0, pace_limit_q[c]);
+                           : WORK_BITS'(work_plus(work_partial, work_carries, PACE_SUM_BITS'(VALIDITY_WORK)));
+      within_one[c] = idle_none[c] | at_most(work_partial, work_carries, PACE_SUM_BITS'(threshold_one_q[c]));
+      within_two[c] = idle_none[c] | at_most(work_partial, work_carries, PACE_SUM_BITS'(threshold_two_q[c]));
+      within_bitmap[c] = idle_none[c] | at_most(work_partial, work_carries, PACE_SUM_BITS'(threshold_bitmap_q[c]));
+      within_limit[c] = idle_none[c] | at_most(work_partial, work_carries, PACE_SUM_BITS'(pace_limit_q[c]));
       within_one_bitmap[c] = idle_none[c] ? (WORK_BITS'(VALIDITY_WORK) <= threshold_one_q[c])
-                           : at_most(work[c], encoding_drain_q[c], work_less_q[c], WORK_BITS'(VALIDITY_WORK), threshold_one_q[c]);
+                           : at_most(work_partial, work_carries, threshold_one_bitmap_q[c]);
     end
   end
 
