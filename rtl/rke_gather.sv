@@ -127,11 +127,10 @@ module rke_gather
   logic bytes_ahead;
   logic row_go;
   logic piece_run;
-  logic [3:0] common_select;
   logic partial_allowed;
 
-  // The layout flag reaches the piece loads, the expand networks and the
-  // packer through copies of its own, since it has many loads.
+  // The layout flag reaches the piece loads and the packer through copies
+  // of its own, since it has many loads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       piece_run <= 1'b0;
@@ -141,7 +140,6 @@ module rke_gather
   end
 
   always_ff @(posedge clk) begin
-    common_select <= {4{row_layout}};
     partial_allowed <= !row_layout;
   end
 
@@ -225,7 +223,6 @@ module rke_gather
       .clk(clk),
       .table_load(table_load),
       .table_shift(table_shift[column]),
-      .common_select(common_select[column]),
       .common_load(piece_load),
       .common_shift(next_shift[column]),
       .keep_load(piece_load | table_keep_load),

@@ -1,9 +1,10 @@
 // Expand network of one column: element k moves up to chunk lane k + shift[k].
 // The shifts come from a table, loaded one entry a cycle at a configuration
-// change, or from the common shift of a row piece. Kept shifts never
-// decrease with k, so a push network that takes the largest step first never
-// lands two elements on one lane. Dropped elements move like the others but
-// carry zero, as do empty lanes, so the columns merge by OR.
+// change, and in the row layout each piece writes its common shift into every
+// entry. Kept shifts never decrease with k, so a push network that takes the
+// largest step first never lands two elements on one lane. Dropped elements
+// move like the others but carry zero, as do empty lanes, so the columns merge
+// by OR.
 module rke_gather_expand #(
   parameter int ELEMENTS = 20,
   parameter int CHUNK_LANES = 80
@@ -15,7 +16,6 @@ module rke_gather_expand #(
   input  logic [5:0] table_shift,
 
   // row pieces: one shift for every element
-  input  logic common_select,
   input  logic common_load,
   input  logic [5:0] common_shift,
 
@@ -32,24 +32,20 @@ module rke_gather_expand #(
   localparam int DIGITS = STAGES / 2;
 
   logic [ELEMENTS-1:0][STAGES-1:0] table_entry;
-  logic [STAGES-1:0] common;
   logic [ELEMENTS-1:0] keep;
 
-  // The layout flag is static while chunks are taken. Each element takes a
-  // copy of its own, so the flag drives no wide select ahead of the network.
-  logic [ELEMENTS-1:0] use_common;
-
+  // Pieces load only in the row layout, and a configuration change builds
+  // the table again, so the piece's shift may take the table's registers and
+  // the network reads no select ahead of its first step.
   always_ff @(posedge clk) begin
     if (table_load) begin
       table_entry[ELEMENTS-1] <= table_shift;
       for (int element = 0; element < ELEMENTS - 1; element++) begin
         table_entry[element] <= table_entry[element + 1];
       end
+    end else if (common_load) begin
+      table_entry <= {ELEMENTS{common_shift}};
     end
-    if (common_load) begin
-      common <= common_shift;
-    end
-    use_common <= {ELEMENTS{common_select}};
     if (keep_load) begin
       keep <= keep_mask;
     end
@@ -65,7 +61,7 @@ module rke_gather_expand #(
       first_remaining[lane] = '0;
       if (lane < ELEMENTS) begin
         first_data[lane] = keep[lane % ELEMENTS] ? elements[lane % ELEMENTS] : 8'd0;
-        first_remaining[lane] = use_common[lane % ELEMENTS] ? common : table_entry[lane % ELEMENTS];
+        first_remaining[lane] = table_entry[lane % ELEMENTS];
       end
     end
   end
