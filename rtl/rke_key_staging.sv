@@ -156,13 +156,15 @@ module rke_key_staging
   (* keep *) logic [DATA_LANES-1:0] lane_keep_held;
   // Each flag copy, each byte of the key register and each keep bit has a
   // gate of its own behind the sink's ready, so that the ready is its last
-  // input and no shared select runs across the lanes. The keep bits have
-  // their own because layout puts them by the key stream's pins, and the
-  // data bytes towards the SRAM.
+  // input and no shared select runs across the lanes; a data byte also has
+  // its own hold gate, so no inverter follows. The keep bits have their own
+  // because layout puts them by the key stream's pins, and the data bytes
+  // towards the SRAM.
   (* dont_touch *) logic [DATA_LANES-1:0] flight_valid_lane_next;
   (* dont_touch *) logic [DATA_LANES-1:0] prefetch_valid_lane_next;
   (* dont_touch *) logic [DATA_LANES-1:0] key_tvalid_lane_next;
   (* dont_touch *) logic [BEAT_BYTES-1:0] head_load_byte;
+  (* dont_touch *) logic [BEAT_BYTES-1:0] head_hold_byte;
   (* dont_touch *) logic [BEAT_BYTES-1:0] head_load_keep;
   logic [DATA_LANES-1:0][63:0] sram_lane;
   (* keep *) logic [DATA_LANES-1:0][63:0] head_data_lane;
@@ -350,6 +352,7 @@ module rke_key_staging
   always_comb begin
     for (int byte_index = 0; byte_index < BEAT_BYTES; byte_index++) begin
       head_load_byte[byte_index] = lane_load_held[byte_index / 8] | (key_tready & lane_load_taken[byte_index / 8]);
+      head_hold_byte[byte_index] = !(lane_load_held[byte_index / 8] | (key_tready & lane_load_taken[byte_index / 8]));
       head_load_keep[byte_index] = lane_keep_held[byte_index / 8] | (key_tready & lane_load_taken[byte_index / 8]);
     end
     for (int lane = 0; lane < DATA_LANES; lane++) begin
@@ -471,9 +474,8 @@ module rke_key_staging
       if (head_load_keep[byte_index]) begin
         key_tkeep[byte_index] <= head_keep[byte_index];
       end
-      if (head_load_byte[byte_index]) begin
-        key_tdata[8*byte_index +: 8] <= head_data_lane[byte_index / 8][8*(byte_index % 8) +: 8];
-      end
+      key_tdata[8*byte_index +: 8] <= ({8{head_load_byte[byte_index]}} & head_data_lane[byte_index / 8][8*(byte_index % 8) +: 8])
+                                    | ({8{head_hold_byte[byte_index]}} & key_tdata[8*byte_index +: 8]);
     end
     for (int lane = 0; lane < DATA_LANES; lane++) begin
       if (arriving_lane[lane]) begin
