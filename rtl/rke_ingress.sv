@@ -138,7 +138,6 @@ module rke_ingress
   logic head_batch_end;
   logic [3:0] done_after;
   logic batch_complete_admitted;
-  logic batch_complete;
   logic head_lead;
 
   // next state
@@ -253,7 +252,7 @@ module rke_ingress
     return count;
   endfunction
 
-  // Sums on the pick and pacing paths have a parallel-prefix carry network.
+  // Sums on the pacing paths have a parallel-prefix carry network.
   // Synthesis estimates time to spare on these paths and builds ripple
   // adders there, which miss the clock once placed.
   function automatic logic [FAST_BITS-1:0] add_fast(input logic [FAST_BITS-1:0] first,
@@ -466,7 +465,6 @@ module rke_ingress
   assign head_batch_end = head_last_q && head_user_q[2];
   assign done_after = column_done_q | (4'(head_batch_end) << head_dest_q);
   assign batch_complete_admitted = head_batch_end && (done_after | ~enabled) == 4'b1111;
-  assign batch_complete = head_admit && batch_complete_admitted;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
