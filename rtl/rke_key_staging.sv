@@ -64,6 +64,9 @@ module rke_key_staging
   // drives neither.
   logic [INDEX_BITS-2:0] side_pair;
   logic [INDEX_BITS-1:0] side_index_next;
+  // second copies of their low bits for the upper half of the array
+  logic [INDEX_BITS-3:0] side_pair_upper;
+  logic [INDEX_BITS-3:0] side_index_next_upper;
   logic [1:0] side_odd;
   logic [1:0] side_even;
 
@@ -130,7 +133,7 @@ module rke_key_staging
   logic flight_valid_next;
   logic prefetch_valid_next;
   // Each pointer has its own gate behind the sink's ready
-  (* dont_touch *) logic [3:0] pointer_move;
+  (* dont_touch *) logic [4:0] pointer_move;
 
   logic [1:0] group_enable;
   logic [1:0] group_write;
@@ -282,12 +285,14 @@ module rke_key_staging
     if (buffer_drain & (buffer_index == {side_pair, 1'b1})) begin
       side_odd <= buffer_side;
     end else begin
-      side_odd <= side_flags[{side_pair, 1'b1}];
+      side_odd <= side_pair[INDEX_BITS-2] ? side_flags[{1'b1, side_pair_upper, 1'b1}]
+                                          : side_flags[{1'b0, side_pair[INDEX_BITS-3:0], 1'b1}];
     end
     if (buffer_drain & (buffer_index == {side_index_next[INDEX_BITS-1:1], 1'b0})) begin
       side_even <= buffer_side;
     end else begin
-      side_even <= side_flags[{side_index_next[INDEX_BITS-1:1], 1'b0}];
+      side_even <= side_index_next[INDEX_BITS-1] ? side_flags[{1'b1, side_index_next_upper, 1'b0}]
+                                                  : side_flags[{1'b0, side_index_next[INDEX_BITS-2:1], 1'b0}];
     end
   end
 
@@ -386,7 +391,7 @@ module rke_key_staging
   assign side_next_on_idle = rst_n ? side_index_next : INDEX_BITS'(1);
 
   always_comb begin
-    for (int pointer = 0; pointer < 4; pointer++) begin
+    for (int pointer = 0; pointer < 5; pointer++) begin
       pointer_move[pointer] = issue_held | (key_tready & issue_taken);
     end
   end
@@ -399,6 +404,8 @@ module rke_key_staging
     written_count <= pointer_move[2] ? written_on_issue : written_on_idle;
     side_pair <= pointer_move[3] ? read_index_on_issue[INDEX_BITS-1:1] : read_index_on_idle[INDEX_BITS-1:1];
     side_index_next <= pointer_move[3] ? side_next_on_issue : side_next_on_idle;
+    side_pair_upper <= pointer_move[4] ? read_index_on_issue[INDEX_BITS-2:1] : read_index_on_idle[INDEX_BITS-2:1];
+    side_index_next_upper <= pointer_move[4] ? side_next_on_issue[INDEX_BITS-2:1] : side_next_on_idle[INDEX_BITS-2:1];
     flight_valid <= flight_valid_next;
     if (head_load) begin
       key_tlast <= head_last_loaded;
