@@ -53,7 +53,7 @@ module rke_ingress
   localparam int CHUNKS = (BEAT_BYTES + CHUNK_BYTES - 1) / CHUNK_BYTES;
   localparam int PADDED_BYTES = CHUNKS * CHUNK_BYTES;
   localparam int REMAINING_BITS = $clog2(CHUNKS);
-  localparam int GROUP_BYTES = 8;
+  localparam int GROUP_BYTES = 4;
   localparam int GROUPS = PADDED_BYTES / GROUP_BYTES;
   localparam int CHUNK_GROUPS = CHUNK_BYTES / GROUP_BYTES;
   localparam int GROUP_COUNT_BITS = $clog2(GROUP_BYTES + 1);
@@ -351,7 +351,7 @@ module rke_ingress
 
   // The data load on in_tready alone: the register is empty or leaving then,
   // and a cycle without in_tvalid loads nothing that is ever read. The keep
-  // is held as byte counts of groups of eight, which the input has time for,
+  // is held as byte counts of groups of four, which the input has time for,
   // so the chunk and short-beat counts behind the register are short sums.
   assign in_keep_padded = PADDED_BYTES'(in_tkeep);
 
