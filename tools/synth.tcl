@@ -23,6 +23,17 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 
+# A floorplan of the die, where the flow gives one, for a rough layout of the logic
+if {[info exists ::env(SYNTH_FLOORPLAN)]} {
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  foreach block $::env(BLOCKS) {
+    read_lef $::env(BLOCK_VIEWS)/$block.lef
+  }
+  read_def $::env(SYNTH_FLOORPLAN)
+}
+
 # Hardened partitions stay instances, timed by their views.
 set blackboxes {}
 foreach block $::env(BLOCKS) {
