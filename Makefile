@@ -105,11 +105,12 @@ define level_rules
 $(BUILD)/$(1)/keys/%.key: KEY_SETTINGS = $$(call level_env,$(1))
 
 $(BUILD)/$(1)/keys/synth.key: FORCE designs/$(1).json $$(RTL_$(1)) $$(SDC_$(1)) $$(SYNTH_SCRIPTS) flow/common/libraries.tcl \
-  $$(BLOCK_LIBS_$(1))
+  $$(BLOCK_LIBS_$(1)) $$(SYNTH_PLAN_$(1))
 	$$(write_key)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/keys/synth.key
-	$$(call run_stage,$(1),1_synth,env $$(call level_env,$(1)) $$(call run_synthesis,$(BUILD)/$(1)/logs/1_synth.log))
+	$$(call run_stage,$(1),1_synth,env $$(call level_env,$(1)) $$(if $$(SYNTH_PLAN_$(1)),SYNTH_FLOORPLAN=$$(SYNTH_PLAN_$(1))) \
+	  $$(call run_synthesis,$(BUILD)/$(1)/logs/1_synth.log))
 
 $(BUILD)/$(1)/keys/floorplan.key: FORCE $(BUILD)/$(1)/1_synth.v $$(SDC_$(1)) $$(LAYOUT_SCRIPTS) \
   $$(FLOORPLAN_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
@@ -202,8 +203,32 @@ LEF_FILES_rke := $(KIT_LEFS) $(VIEWS)/$(COLUMN).lef
 COPY_PINS_rke_column := 1
 COPY_PINS_rke := 0
 
+# The top's synthesis lays its logic out roughly in the die, round the SRAMs and partitions and towards
+# the pins, and gives paths over long wires faster logic. The die, pins and macros come from the
+# floorplan of a first synthesis without that layout, in a folder of its own.
+PLAN := $(BUILD)/$(TOP)/plan
+SYNTH_PLAN_rke := $(PLAN)/2_floorplan.def
+plan_env = $(call level_env,$(TOP)) RESULTS_DIR=$(PLAN) NETLIST=$(PLAN)/1_synth.v
+
 $(eval $(call level_rules,$(COLUMN)))
 $(eval $(call level_rules,$(TOP)))
+
+
+$(PLAN)/keys/%.key: KEY_SETTINGS = $(plan_env)
+$(PLAN)/keys/synth.key: FORCE designs/$(TOP).json $(RTL_rke) $(SDC_rke) $(SYNTH_SCRIPTS) flow/common/libraries.tcl \
+  $(BLOCK_LIBS_rke)
+	$(write_key)
+
+$(PLAN)/1_synth.v: $(PLAN)/keys/synth.key
+	$(call run_stage,$(TOP)/plan,1_synth,env $(plan_env) $(call run_synthesis,$(PLAN)/logs/1_synth.log))
+
+$(PLAN)/keys/floorplan.key: FORCE $(PLAN)/1_synth.v $(SDC_rke) $(LAYOUT_SCRIPTS) $(FLOORPLAN_SCRIPTS) \
+  flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl $(BLOCK_INPUTS_rke) $(PIN_INPUTS_rke)
+	$(write_key)
+
+$(PLAN)/2_floorplan.def: $(PLAN)/keys/floorplan.key
+	$(call run_stage,$(TOP)/plan,2_floorplan,env $(plan_env) \
+	  $(call run_layout,flow/common/floorplan.tcl,$(PLAN)/logs/2_floorplan.log))
 
 # Views of the routed partition for the top: its LEF, and each corner's Liberty from a session of its
 # own. Their SDC sets no driving cell, which would count the clock port's driver into every arc and
