@@ -60,6 +60,21 @@ module rke_gather
 
   logic halted;
   logic fault;
+
+  // fixed-width path outputs, joined with the string path's at the ports
+  logic [3:0] window_seg_ready;
+  logic [3:0] piece_len_ready;
+  logic fixed_beat_valid;
+  logic [BEAT_BYTES*8-1:0] fixed_beat_data;
+  logic [$clog2(BEAT_BYTES+1)-1:0] fixed_beat_bytes;
+  logic fixed_beat_last;
+  logic fixed_beat_user;
+  logic fixed_row_valid;
+  logic fixed_batch_done;
+  logic fixed_truncated;
+  logic fixed_overflow;
+  logic fixed_idle;
+  logic fixed_fault_rows;
   logic all_ended;
   logic all_empty;
   logic running;
@@ -154,7 +169,7 @@ module rke_gather
     .column_string(column_string),
     .column_length(column_length),
     .len_valid(len_valid),
-    .len_ready(len_ready),
+    .len_ready(piece_len_ready),
     .len_bytes(len_bytes),
     .tables_ready(tables_ready),
     .run(piece_run),
@@ -192,7 +207,7 @@ module rke_gather
     end
   end
 
-  assign window_enable = column_enable & {4{tables_ready & !halted}};
+  assign window_enable = column_enable & {4{tables_ready & !halted & !row_layout}};
 
   for (genvar column = 0; column < 4; column++) begin : g_column
     rke_gather_window #(
@@ -204,7 +219,7 @@ module rke_gather
       .enable(window_enable[column]),
       .batch_clear(batch_clear),
       .seg_valid(seg_valid[column]),
-      .seg_ready(seg_ready[column]),
+      .seg_ready(window_seg_ready[column]),
       .seg_data(seg_data[column]),
       .seg_bytes(seg_bytes[column]),
       .seg_last(seg_last[column]),
@@ -300,7 +315,7 @@ module rke_gather
       logic ends;
       ends = any_enabled & !batch_clear;
       for (int column = 0; column < 4; column++) begin
-        if (column_enable[column] & !ended[column] & !(seg_valid[column] & seg_ready[column] & seg_last[column])) begin
+        if (column_enable[column] & !ended[column] & !(seg_valid[column] & window_seg_ready[column] & seg_last[column])) begin
           ends = 1'b0;
         end
       end
@@ -480,10 +495,7 @@ module rke_gather
     end
   end
 
-  assign row_valid = chunk_valid & ((chunk_rows != 6'd0) | chunk_last);
-  assign row_count = chunk_rows;
-  assign row_length = chunk_row_length;
-  assign row_batch_end = chunk_last;
+  assign fixed_row_valid = chunk_valid & ((chunk_rows != 6'd0) | chunk_last);
 
   // ---------------------------------------------------------------------------
   // packer
@@ -506,11 +518,11 @@ module rke_gather
     .room_one_next(packer_room_one_next),
     .room_two_next(packer_room_two_next),
     .beat_ready(beat_ready),
-    .beat_valid(beat_valid),
-    .beat_data(beat_data),
-    .beat_bytes(beat_bytes),
-    .beat_last(beat_last),
-    .beat_user(beat_user)
+    .beat_valid(fixed_beat_valid),
+    .beat_data(fixed_beat_data),
+    .beat_bytes(fixed_beat_bytes),
+    .beat_last(fixed_beat_last),
+    .beat_user(fixed_beat_user)
   );
 
   // ---------------------------------------------------------------------------
@@ -550,13 +562,13 @@ module rke_gather
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       halted <= 1'b0;
-      fault_rows <= 1'b0;
+      fixed_fault_rows <= 1'b0;
       batch_bytes <= '0;
       batch_high_ones <= 1'b0;
-      truncated <= 1'b0;
-      overflow <= 1'b0;
+      fixed_truncated <= 1'b0;
+      fixed_overflow <= 1'b0;
     end else begin
-      fault_rows <= fault;
+      fixed_fault_rows <= fault;
       if (fault) begin
         halted <= 1'b1;
       end
@@ -564,8 +576,8 @@ module rke_gather
         batch_bytes <= chunk_last ? 33'd0 : batch_sum;
         batch_high_ones <= !chunk_last & (batch_low_carry ? batch_high_ones_less : (&batch_bytes[31:7]));
       end
-      truncated <= batch_done & chunk_truncated;
-      overflow <= batch_done & chunk_overflow;
+      fixed_truncated <= fixed_batch_done & chunk_truncated;
+      fixed_overflow <= fixed_batch_done & chunk_overflow;
     end
   end
 
@@ -580,6 +592,101 @@ module rke_gather
 
   // The batch is done once its last chunk reaches the packer, which sends
   // that chunk's bytes before any byte of a later batch.
-  assign batch_done = chunk_valid & chunk_last;
+  assign fixed_batch_done = chunk_valid & chunk_last;
+
+  // ---------------------------------------------------------------------------
+  // string path
+
+  logic [3:0] string_seg_ready;
+  logic [3:0] string_len_ready;
+  logic string_beat_valid;
+  logic [7:0] string_beat_select;
+  logic [BEAT_BYTES*8-1:0] string_beat_data;
+  logic [$clog2(BEAT_BYTES+1)-1:0] string_beat_bytes;
+  logic string_beat_last;
+  logic string_beat_user;
+  logic string_row_valid;
+  logic [5:0] string_row_count;
+  logic [14:0] string_row_length;
+  logic string_row_batch_end;
+  logic string_batch_done;
+  logic string_fault_rows;
+  logic string_truncated;
+  logic string_overflow;
+
+  // A string batch starts only once the packer has sent every fixed-width byte
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fixed_idle <= 1'b0;
+    end else begin
+      fixed_idle <= !packer_pending_next & (packer_room_one_next == 9'(BEAT_BYTES)) & !go;
+    end
+  end
+
+  rke_gather_string u_string (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tables_ready(tables_ready),
+    .build_active(build_active),
+    .row_layout(row_layout),
+    .any_enabled(any_enabled),
+    .column_enable(column_enable),
+    .column_string(column_string),
+    .column_length(column_length),
+    .fixed_idle(fixed_idle),
+    .seg_valid(seg_valid),
+    .seg_ready(string_seg_ready),
+    .seg_data(seg_data),
+    .seg_bytes(seg_bytes),
+    .seg_last(seg_last),
+    .seg_flag(seg_flag),
+    .len_valid(len_valid),
+    .len_ready(string_len_ready),
+    .len_bytes(len_bytes),
+    .beat_valid(string_beat_valid),
+    .beat_select(string_beat_select),
+    .beat_ready(beat_ready),
+    .beat_data(string_beat_data),
+    .beat_bytes(string_beat_bytes),
+    .beat_last(string_beat_last),
+    .beat_user(string_beat_user),
+    .row_valid(string_row_valid),
+    .row_count(string_row_count),
+    .row_length(string_row_length),
+    .row_batch_end(string_row_batch_end),
+    .offsets_room(offsets_room),
+    .batch_done(string_batch_done),
+    .fault_rows(string_fault_rows),
+    .truncated(string_truncated),
+    .overflow(string_overflow)
+  );
+
+  // ---------------------------------------------------------------------------
+  // ports of both paths
+
+  assign seg_ready = window_seg_ready | string_seg_ready;
+  assign len_ready = string_len_ready;
+
+  // The paths never offer a beat or a row in the same cycle
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      beat_data[64*lane +: 64] = string_beat_select[lane] ? string_beat_data[64*lane +: 64] : fixed_beat_data[64*lane +: 64];
+    end
+  end
+
+  assign beat_valid = fixed_beat_valid | string_beat_valid;
+  assign beat_bytes = string_beat_valid ? string_beat_bytes : fixed_beat_bytes;
+  assign beat_last = string_beat_valid ? string_beat_last : fixed_beat_last;
+  assign beat_user = string_beat_valid ? string_beat_user : fixed_beat_user;
+
+  assign row_valid = fixed_row_valid | string_row_valid;
+  assign row_count = string_row_valid ? string_row_count : chunk_rows;
+  assign row_length = string_row_valid ? string_row_length : chunk_row_length;
+  assign row_batch_end = string_row_valid ? string_row_batch_end : chunk_last;
+
+  assign batch_done = fixed_batch_done | string_batch_done;
+  assign fault_rows = fixed_fault_rows | string_fault_rows;
+  assign truncated = fixed_truncated | string_truncated;
+  assign overflow = fixed_overflow | string_overflow;
 
 endmodule

@@ -1,0 +1,271 @@
+// Byte ring of one column in the gather's string path. Segment words pass an
+// input register and are appended at the fill point, byte-packed. A word
+// counts for the decision as soon as it is taken, because the read stage
+// comes a cycle after the decision and sees the word by then. The read
+// stage rotates the ring so that lane j of the beat sees the column's byte for
+// key byte 64 b + j, and keeps only the lanes that the beat plan gives the
+// column. Bytes are released to the writer once their beat has left.
+module rke_gather_ring
+  import rke_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic clear,
+
+  // the column takes words, and the end of the batch in the gather
+  input  logic enable,
+  input  logic batch_clear,
+
+  // segment stream of the partition
+  input  logic seg_valid,
+  output logic seg_ready,
+  input  logic [LANES*8-1:0] seg_data,
+  input  logic [SEG_COUNT_BITS-1:0] seg_bytes,
+  input  logic seg_last,
+  input  logic seg_flag,
+
+  // the decision takes the plan's bytes and loads the read stage
+  input  logic take,
+  input  logic [6:0] take_bytes,
+  input  logic load,
+  input  logic [7:0] load_rotation,
+  input  logic [6:0] load_low,
+  input  logic [6:0] load_high,
+
+  // the read stage's beat leaves
+  input  logic advance,
+
+  output logic [8:0] available,
+  output logic ended,
+  output logic ending,
+  output logic truncated,
+  output logic [BEAT_BYTES-1:0][7:0] lanes
+);
+
+  localparam int RING_BYTES = 256;
+  localparam int WORDS = RING_BYTES / LANES;
+  localparam int WORD_BITS = $clog2(LANES);
+  localparam int FILL_BITS = $clog2(RING_BYTES);
+
+  // A word is written over LANES ring bytes from the fill point, so the
+  // writer waits while fewer than LANES bytes are free.
+  localparam int READY_LIMIT = RING_BYTES - LANES;
+
+  // Lanes of the rotation steps (64, 16, 4 and 1 bytes) and their select
+  // copies, one for each group of 16 lanes.
+  localparam int GROUP = 16;
+  localparam int FIRST_LANES = BEAT_BYTES + 63;
+  localparam int SECOND_LANES = BEAT_BYTES + 15;
+  localparam int THIRD_LANES = BEAT_BYTES + 3;
+  localparam int FIRST_GROUPS = (FIRST_LANES + GROUP - 1) / GROUP;
+  localparam int SECOND_GROUPS = (SECOND_LANES + GROUP - 1) / GROUP;
+  localparam int THIRD_GROUPS = (THIRD_LANES + GROUP - 1) / GROUP;
+  localparam int FOURTH_GROUPS = BEAT_BYTES / GROUP;
+
+  logic [RING_BYTES-1:0][7:0] ring;
+
+  // input register
+  logic accept;
+  logic in_valid;
+  logic [LANES-1:0][7:0] in_data;
+  logic [SEG_COUNT_BITS-1:0] in_bytes;
+
+  // write side, placed from registers of its own
+  logic [FILL_BITS-1:0] fill;
+  logic [FILL_BITS-1:0] fill_next;
+  logic [WORDS-1:0] write_valid;
+  logic [WORDS-1:0] place_word;
+  logic [LANES-1:0] place_lane;
+  logic [WORD_BITS-1:0] write_offset;
+  logic [LANES-1:0][7:0] rotated;
+
+  // Bytes held for the writer, input register included, until their beat
+  // leaves; and bytes in the ring that the decision has not taken.
+  logic [8:0] occupied;
+  logic [8:0] occupied_next;
+  logic [8:0] release_bytes;
+  logic [8:0] arriving;
+
+  // read stage
+  logic [FIRST_GROUPS-1:0][3:0] select_first;
+  logic [SECOND_GROUPS-1:0][3:0] select_second;
+  logic [THIRD_GROUPS-1:0][3:0] select_third;
+  logic [FOURTH_GROUPS-1:0][3:0] select_fourth;
+  logic [BEAT_BYTES-1:0] keep;
+
+  // ---------------------------------------------------------------------------
+  // input register
+
+  assign accept = seg_valid & seg_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | clear) begin
+      in_valid <= 1'b0;
+      write_valid <= '0;
+    end else begin
+      in_valid <= accept;
+      write_valid <= {WORDS{accept}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      in_data <= seg_data;
+      in_bytes <= seg_bytes;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // ready and release
+
+  assign occupied_next = occupied + (accept ? 9'(seg_bytes) : 9'd0) - (advance ? release_bytes : 9'd0);
+
+  // The ready also waits at a batch end until the gather completes the batch
+  always_ff @(posedge clk) begin
+    if (!rst_n | clear) begin
+      occupied <= '0;
+      seg_ready <= 1'b0;
+    end else begin
+      occupied <= occupied_next;
+      seg_ready <= (occupied_next <= 9'(READY_LIMIT)) & enable & !ended & !ending;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // append at the fill point
+
+  assign fill_next = fill + (in_valid ? FILL_BITS'(in_bytes) : '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | clear) begin
+      fill <= '0;
+      place_word <= WORDS'(1);
+      place_lane <= '1;
+      write_offset <= '0;
+    end else begin
+      fill <= fill_next;
+      place_word <= WORDS'(1) << fill_next[FILL_BITS-1:WORD_BITS];
+      for (int lane = 0; lane < LANES; lane++) begin
+        place_lane[lane] <= WORD_BITS'(lane) >= fill_next[WORD_BITS-1:0];
+      end
+      write_offset <= fill_next[WORD_BITS-1:0];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [WORD_BITS-1:0] source;
+      source = WORD_BITS'(lane) - write_offset;
+      rotated[lane] = in_data[source];
+    end
+  end
+
+  // A word covers the fill word from the fill point and the next word below
+  // it. Bytes past the word's count are never read as taken bytes.
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < WORDS; word++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (write_valid[word]
+            & ((place_word[word] & place_lane[lane]) | (place_word[(word + WORDS - 1) % WORDS] & !place_lane[lane]))) begin
+          ring[LANES * word + lane] <= rotated[lane];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // bytes for the decision, batch end
+
+  assign arriving = accept ? 9'(seg_bytes) : 9'd0;
+  assign ending = accept & seg_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | clear) begin
+      available <= '0;
+      ended <= 1'b0;
+      truncated <= 1'b0;
+    end else begin
+      logic [8:0] present;
+      present = available + arriving;
+      if (take) begin
+        available <= present - 9'(take_bytes);
+      end else begin
+        available <= present;
+      end
+      ended <= !batch_clear & (ended | ending);
+      if (batch_clear) begin
+        truncated <= 1'b0;
+      end else if (ending) begin
+        truncated <= seg_flag;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // read stage
+
+  function automatic logic [3:0] step_select(input logic [1:0] step);
+    return 4'(1) << step;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | clear) begin
+      release_bytes <= '0;
+      keep <= '0;
+    end else if (load) begin
+      release_bytes <= take ? 9'(take_bytes) : 9'd0;
+      for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+        keep[lane] <= take & (7'(lane) >= load_low) & (7'(lane) < load_high);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      select_first <= {FIRST_GROUPS{step_select(load_rotation[7:6])}};
+      select_second <= {SECOND_GROUPS{step_select(load_rotation[5:4])}};
+      select_third <= {THIRD_GROUPS{step_select(load_rotation[3:2])}};
+      select_fourth <= {FOURTH_GROUPS{step_select(load_rotation[1:0])}};
+    end
+  end
+
+  // rotation in steps of 64, 16, 4 and 1 bytes, one-hot selects
+  always_comb begin
+    logic [FIRST_LANES-1:0][7:0] first;
+    logic [SECOND_LANES-1:0][7:0] second;
+    logic [THIRD_LANES-1:0][7:0] third;
+    for (int index = 0; index < FIRST_LANES; index++) begin
+      first[index] = 8'd0;
+      for (int step = 0; step < 4; step++) begin
+        if (select_first[index / GROUP][step]) begin
+          first[index] = first[index] | ring[(index + 64 * step) % RING_BYTES];
+        end
+      end
+    end
+    for (int index = 0; index < SECOND_LANES; index++) begin
+      second[index] = 8'd0;
+      for (int step = 0; step < 4; step++) begin
+        if (select_second[index / GROUP][step]) begin
+          second[index] = second[index] | first[index + 16 * step];
+        end
+      end
+    end
+    for (int index = 0; index < THIRD_LANES; index++) begin
+      third[index] = 8'd0;
+      for (int step = 0; step < 4; step++) begin
+        if (select_third[index / GROUP][step]) begin
+          third[index] = third[index] | second[index + 4 * step];
+        end
+      end
+    end
+    for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+      lanes[lane] = 8'd0;
+      for (int step = 0; step < 4; step++) begin
+        if (select_fourth[lane / GROUP][step] & keep[lane]) begin
+          lanes[lane] = lanes[lane] | third[lane + step];
+        end
+      end
+    end
+  end
+
+endmodule
