@@ -279,6 +279,7 @@ module rke
   rke_gather u_gather (
     .clk(clk),
     .rst_n(reset_top_n),
+    .scan_en(scan_en),
     .column_config(active_config),
     .layout_ready(layout_ready),
     .seg_valid(seg_valid),

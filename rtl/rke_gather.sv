@@ -8,6 +8,7 @@ module rke_gather
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // active configuration, stable while the gather holds a batch
   input  column_config_t [3:0] column_config,
@@ -626,6 +627,7 @@ module rke_gather
   rke_gather_string u_string (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .tables_ready(tables_ready),
     .build_active(build_active),
     .row_layout(row_layout),
@@ -675,9 +677,9 @@ module rke_gather
   end
 
   assign beat_valid = fixed_beat_valid | string_beat_valid;
-  assign beat_bytes = string_beat_valid ? string_beat_bytes : fixed_beat_bytes;
-  assign beat_last = string_beat_valid ? string_beat_last : fixed_beat_last;
-  assign beat_user = string_beat_valid ? string_beat_user : fixed_beat_user;
+  assign beat_bytes = string_beat_select[0] ? string_beat_bytes : fixed_beat_bytes;
+  assign beat_last = string_beat_select[0] ? string_beat_last : fixed_beat_last;
+  assign beat_user = string_beat_select[0] ? string_beat_user : fixed_beat_user;
 
   assign row_valid = fixed_row_valid | string_row_valid;
   assign row_count = string_row_valid ? string_row_count : chunk_rows;

@@ -70,10 +70,8 @@ module rke_gather_plan
   // ---------------------------------------------------------------------------
   // length queues, two lengths a string column
 
-  logic [3:0][1:0][SEGMENT_LENGTH_BITS-1:0] pending_length;
   logic [3:0][1:0] pending_count;
-  logic [3:0] pending_read;
-  logic [3:0] pending_write;
+  logic [3:0][SEGMENT_LENGTH_BITS-1:0] pending_head;
   logic lengths_ready;
   logic take_row;
 
@@ -87,38 +85,20 @@ module rke_gather_plan
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n | clear) begin
-      pending_count <= '0;
-      pending_read <= '0;
-      pending_write <= '0;
-    end else begin
-      for (int column = 0; column < 4; column++) begin
-        logic push;
-        logic pop_length;
-        push = len_valid[column] & len_ready[column];
-        pop_length = take_row & column_string[column];
-        if (push & !pop_length) begin
-          pending_count[column] <= pending_count[column] + 2'd1;
-        end else if (pop_length & !push) begin
-          pending_count[column] <= pending_count[column] - 2'd1;
-        end
-        if (push) begin
-          pending_write[column] <= !pending_write[column];
-        end
-        if (pop_length) begin
-          pending_read[column] <= !pending_read[column];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < 4; column++) begin
-      if (len_valid[column] & len_ready[column]) begin
-        pending_length[column][pending_write[column]] <= len_bytes[column];
-      end
-    end
+  for (genvar column = 0; column < 4; column++) begin : g_lengths
+    rke_gather_queue #(
+      .WIDTH(SEGMENT_LENGTH_BITS),
+      .DEPTH(2)
+    ) u_lengths (
+      .clk(clk),
+      .rst_n(rst_n),
+      .clear(clear),
+      .push(len_valid[column] & len_ready[column]),
+      .push_data(len_bytes[column]),
+      .pop(take_row & column_string[column]),
+      .count(pending_count[column]),
+      .head(pending_head[column])
+    );
   end
 
   // ---------------------------------------------------------------------------
@@ -141,7 +121,7 @@ module rke_gather_plan
   always_comb begin
     for (int column = 0; column < 4; column++) begin
       if (column_string[column]) begin
-        segment[column] = pending_length[column][pending_read[column]];
+        segment[column] = pending_head[column];
       end else begin
         segment[column] = SEGMENT_LENGTH_BITS'(column_length[column]);
       end

@@ -11,6 +11,7 @@ module rke_gather_ring
   input  logic clk,
   input  logic rst_n,
   input  logic clear,
+  input  logic scan_en,
 
   // the column takes words, and the end of the batch in the gather
   input  logic enable,
@@ -62,7 +63,10 @@ module rke_gather_ring
   localparam int THIRD_GROUPS = (THIRD_LANES + GROUP - 1) / GROUP;
   localparam int FOURTH_GROUPS = BEAT_BYTES / GROUP;
 
-  logic [RING_BYTES-1:0][7:0] ring;
+  // The ring holds the complement of its bytes. Its flops give the
+  // complement of their state, so the rotation and the held value both read
+  // them without an inverter.
+  logic [RING_BYTES-1:0][7:0] ring_inverted;
 
   // input register
   logic accept;
@@ -85,6 +89,9 @@ module rke_gather_ring
   logic [8:0] occupied_next;
   logic [8:0] release_bytes;
   logic [8:0] arriving;
+  logic [8:0] occupied_kept;
+  logic [8:0] room_kept;
+  logic [8:0] available_kept;
 
   // read stage
   logic [FIRST_GROUPS-1:0][3:0] select_first;
@@ -108,17 +115,21 @@ module rke_gather_ring
     end
   end
 
+  // words past the valid are never written
   always_ff @(posedge clk) begin
-    if (accept) begin
-      in_data <= seg_data;
-      in_bytes <= seg_bytes;
-    end
+    in_data <= seg_data;
+    in_bytes <= seg_bytes;
   end
 
   // ---------------------------------------------------------------------------
   // ready and release
 
-  assign occupied_next = occupied + (accept ? 9'(seg_bytes) : 9'd0) - (advance ? release_bytes : 9'd0);
+  // The port's word comes late, so everything else is worked out first and
+  // the word's bytes only add or compare at the end.
+  assign arriving = accept ? 9'(seg_bytes) : 9'd0;
+  assign occupied_kept = occupied - (advance ? release_bytes : 9'd0);
+  assign room_kept = 9'(READY_LIMIT) - occupied_kept;
+  assign occupied_next = occupied_kept + arriving;
 
   // The ready also waits at a batch end until the gather completes the batch
   always_ff @(posedge clk) begin
@@ -127,7 +138,7 @@ module rke_gather_ring
       seg_ready <= 1'b0;
     end else begin
       occupied <= occupied_next;
-      seg_ready <= (occupied_next <= 9'(READY_LIMIT)) & enable & !ended & !ending;
+      seg_ready <= !room_kept[8] & (arriving <= room_kept) & enable & !ended & !ending;
     end
   end
 
@@ -161,23 +172,36 @@ module rke_gather_ring
   end
 
   // A word covers the fill word from the fill point and the next word below
-  // it. Bytes past the word's count are never read as taken bytes.
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < WORDS; word++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (write_valid[word]
-            & ((place_word[word] & place_lane[lane]) | (place_word[(word + WORDS - 1) % WORDS] & !place_lane[lane]))) begin
-          ring[LANES * word + lane] <= rotated[lane];
-        end
+  // it. Bytes past the word's count are never read as taken bytes. Each ring
+  // byte has a clock gate of its own, which holds it with no select on its
+  // flops.
+  for (genvar word = 0; word < WORDS; word++) begin : g_word
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic byte_clk;
+
+      rke_clock_gate u_gate (
+        .clk(clk),
+        .enable(write_valid[word]
+                & ((place_word[word] & place_lane[lane]) | (place_word[(word + WORDS - 1) % WORDS] & !place_lane[lane]))),
+        .scan_en(scan_en),
+        .gated_clk(byte_clk)
+      );
+
+      logic [7:0] stored;
+
+      always_ff @(posedge byte_clk) begin
+        stored <= ~rotated[lane];
       end
+
+      assign ring_inverted[LANES * word + lane] = stored;
     end
   end
 
   // ---------------------------------------------------------------------------
   // bytes for the decision, batch end
 
-  assign arriving = accept ? 9'(seg_bytes) : 9'd0;
   assign ending = accept & seg_last;
+  assign available_kept = take ? available - 9'(take_bytes) : available;
 
   always_ff @(posedge clk) begin
     if (!rst_n | clear) begin
@@ -185,13 +209,7 @@ module rke_gather_ring
       ended <= 1'b0;
       truncated <= 1'b0;
     end else begin
-      logic [8:0] present;
-      present = available + arriving;
-      if (take) begin
-        available <= present - 9'(take_bytes);
-      end else begin
-        available <= present;
-      end
+      available <= available_kept + arriving;
       ended <= !batch_clear & (ended | ending);
       if (batch_clear) begin
         truncated <= 1'b0;
@@ -238,7 +256,7 @@ module rke_gather_ring
       first[index] = 8'd0;
       for (int step = 0; step < 4; step++) begin
         if (select_first[index / GROUP][step]) begin
-          first[index] = first[index] | ring[(index + 64 * step) % RING_BYTES];
+          first[index] = first[index] | ~ring_inverted[(index + 64 * step) % RING_BYTES];
         end
       end
     end

@@ -9,6 +9,7 @@ module rke_gather_string
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // layout
   input  logic tables_ready,
@@ -64,7 +65,22 @@ module rke_gather_string
   logic ring_clear;
   logic [3:0] ring_enable;
 
-  // The layout flags reach the rings and the plan through copies of their own
+  // The layout reaches the rings and the plan through copies of their own.
+  // It is static while the path runs.
+  logic layout_rows;
+  logic layout_any;
+  logic [3:0] enable_copy;
+  logic [3:0] string_copy;
+  logic [3:0][3:0] length_copy;
+
+  always_ff @(posedge clk) begin
+    layout_rows <= row_layout;
+    layout_any <= any_enabled;
+    enable_copy <= column_enable;
+    string_copy <= column_string;
+    length_copy <= column_length;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -72,9 +88,9 @@ module rke_gather_string
       ring_enable <= '0;
       ring_clear <= 1'b1;
     end else begin
-      active <= tables_ready & !halted & offsets_room & row_layout & fixed_idle;
-      plan_run <= tables_ready & !halted & row_layout;
-      ring_enable <= column_enable & {4{tables_ready & !halted & row_layout}};
+      active <= tables_ready & !halted & offsets_room & layout_rows & fixed_idle;
+      plan_run <= tables_ready & !halted & layout_rows;
+      ring_enable <= enable_copy & {4{tables_ready & !halted & layout_rows}};
       ring_clear <= build_active;
     end
   end
@@ -101,9 +117,9 @@ module rke_gather_string
     .clear(ring_clear),
     .run(plan_run),
     .lengths_enable(tables_ready),
-    .column_enable(column_enable),
-    .column_string(column_string),
-    .column_length(column_length),
+    .column_enable(enable_copy),
+    .column_string(string_copy),
+    .column_length(length_copy),
     .len_valid(len_valid),
     .len_ready(len_ready),
     .len_bytes(len_bytes),
@@ -135,6 +151,7 @@ module rke_gather_string
       .clk(clk),
       .rst_n(rst_n),
       .clear(ring_clear),
+      .scan_en(scan_en),
       .enable(ring_enable[column]),
       .batch_clear(batch_clear),
       .seg_valid(seg_valid[column]),
@@ -201,9 +218,9 @@ module rke_gather_string
       all_ended <= 1'b0;
     end else begin
       logic ends;
-      ends = any_enabled & row_layout & !batch_clear;
+      ends = layout_any & layout_rows & !batch_clear;
       for (int column = 0; column < 4; column++) begin
-        if (column_enable[column] & !ended[column] & !ending[column]) begin
+        if (enable_copy[column] & !ended[column] & !ending[column]) begin
           ends = 1'b0;
         end
       end
@@ -268,6 +285,8 @@ module rke_gather_string
   logic [6:0] read_bytes;
   logic read_last;
   logic read_truncated;
+  logic read_overflow;
+  logic [6:0] go_bytes;
   logic [BEAT_BYTES-1:0][7:0] merged;
 
   // The staging takes every beat offered while its beat_ready was high the
@@ -294,9 +313,10 @@ module rke_gather_string
 
   always_ff @(posedge clk) begin
     if (go) begin
-      read_bytes <= row_go ? plan_bytes : 7'd0;
+      read_bytes <= go_bytes;
       read_last <= chunk_is_last;
-      read_truncated <= chunk_is_last & (|(column_truncated & column_enable));
+      read_truncated <= chunk_is_last & (|(column_truncated & enable_copy));
+      read_overflow <= chunk_is_last & (batch_bytes[32] | (batch_high_ones & batch_low_carry));
     end
   end
 
@@ -314,7 +334,6 @@ module rke_gather_string
   logic batch_high_ones;
   logic batch_low_carry;
   logic batch_high_ones_less;
-  logic read_overflow;
 
   assign batch_done = read_advance & read_last;
 
@@ -328,13 +347,12 @@ module rke_gather_string
     end
   end
 
+  // The gather's ports read the beat only with its valid, so it loads every cycle
   always_ff @(posedge clk) begin
-    if (read_advance) begin
-      beat_data <= merged;
-      beat_bytes <= read_bytes;
-      beat_last <= read_last;
-      beat_user <= read_last & (read_truncated | read_overflow);
-    end
+    beat_data <= merged;
+    beat_bytes <= read_bytes;
+    beat_last <= read_last;
+    beat_user <= read_last & (read_truncated | read_overflow);
   end
 
   // A column that has ended without the bytes of the head plan, while
@@ -343,12 +361,12 @@ module rke_gather_string
     logic short_column;
     short_column = 1'b0;
     for (int column = 0; column < 4; column++) begin
-      if (column_enable[column] & ended[column] & plan_valid
+      if (enable_copy[column] & ended[column] & plan_valid
           & ((available[column] < 9'(plan_take[column])) | (plan_first[column] & (available[column] == 9'd0)))) begin
         short_column = 1'b1;
       end
     end
-    fault = tables_ready & !halted & any_enabled & row_layout
+    fault = tables_ready & !halted & layout_any & layout_rows
           & ((short_column & !all_empty) | (all_ended & all_empty & row_busy));
   end
 
@@ -365,21 +383,21 @@ module rke_gather_string
       if (fault) begin
         halted <= 1'b1;
       end
-      if (read_advance) begin
-        batch_bytes <= read_last ? 33'd0 : batch_sum;
-        batch_high_ones <= !read_last & (batch_low_carry ? batch_high_ones_less : (&batch_bytes[31:7]));
+      if (go) begin
+        batch_bytes <= chunk_is_last ? 33'd0 : batch_sum;
+        batch_high_ones <= !chunk_is_last & (batch_low_carry ? batch_high_ones_less : (&batch_bytes[31:7]));
       end
       truncated <= batch_done & read_truncated;
       overflow <= batch_done & read_overflow;
     end
   end
 
-  // Key bytes of the batch so far, counted at the read stage. A beat adds
+  // Key bytes of the batch so far, counted as beats are taken. A beat adds
   // at most 64 bytes, so the sum passes 2^32 only from a count whose bits 31
   // to 7 are all ones, which a register keeps.
-  assign batch_sum = {batch_bytes[32:7] + 26'(batch_low_carry), 7'(batch_bytes[6:0] + read_bytes)};
+  assign go_bytes = row_go ? plan_bytes : 7'd0;
+  assign batch_sum = {batch_bytes[32:7] + 26'(batch_low_carry), 7'(batch_bytes[6:0] + go_bytes)};
   assign batch_high_ones_less = (&batch_bytes[31:8]) & !batch_bytes[7];
-  assign batch_low_carry = 8'(batch_bytes[6:0]) + 8'(read_bytes) > 8'd127;
-  assign read_overflow = read_last & (batch_bytes[32] | (batch_high_ones & batch_low_carry));
+  assign batch_low_carry = 8'(batch_bytes[6:0]) + 8'(go_bytes) > 8'd127;
 
 endmodule
