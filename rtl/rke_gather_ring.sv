@@ -53,8 +53,8 @@ module rke_gather_ring
   localparam int READY_LIMIT = RING_BYTES - LANES;
 
   // Lanes of the rotation steps (64, 16, 4 and 1 bytes) and their select
-  // copies, one for each group of 16 lanes.
-  localparam int GROUP = 16;
+  // copies, one for each group of 8 lanes.
+  localparam int GROUP = 8;
   localparam int FIRST_LANES = BEAT_BYTES + 63;
   localparam int SECOND_LANES = BEAT_BYTES + 15;
   localparam int THIRD_LANES = BEAT_BYTES + 3;
@@ -89,8 +89,11 @@ module rke_gather_ring
   logic [8:0] occupied_next;
   logic [8:0] release_bytes;
   logic [8:0] arriving;
-  logic [8:0] occupied_kept;
-  logic [8:0] room_kept;
+  logic [8:0] occupied_released;
+  logic [8:0] room_held;
+  logic [8:0] room_released;
+  logic fits_held;
+  logic fits_released;
   logic [8:0] available_kept;
 
   // read stage
@@ -124,12 +127,16 @@ module rke_gather_ring
   // ---------------------------------------------------------------------------
   // ready and release
 
-  // The port's word comes late, so everything else is worked out first and
-  // the word's bytes only add or compare at the end.
+  // The port's word and the beat's advance come late, so the counts are
+  // worked out for both advances from registers, and the word's bytes only
+  // add or compare at the end.
   assign arriving = accept ? 9'(seg_bytes) : 9'd0;
-  assign occupied_kept = occupied - (advance ? release_bytes : 9'd0);
-  assign room_kept = 9'(READY_LIMIT) - occupied_kept;
-  assign occupied_next = occupied_kept + arriving;
+  assign occupied_released = occupied - release_bytes;
+  assign room_held = 9'(READY_LIMIT) - occupied;
+  assign room_released = 9'(READY_LIMIT) - occupied_released;
+  assign fits_held = !room_held[8] & (arriving <= room_held);
+  assign fits_released = !room_released[8] & (arriving <= room_released);
+  assign occupied_next = advance ? occupied_released + arriving : occupied + arriving;
 
   // The ready also waits at a batch end until the gather completes the batch
   always_ff @(posedge clk) begin
@@ -138,7 +145,7 @@ module rke_gather_ring
       seg_ready <= 1'b0;
     end else begin
       occupied <= occupied_next;
-      seg_ready <= !room_kept[8] & (arriving <= room_kept) & enable & !ended & !ending;
+      seg_ready <= (advance ? fits_released : fits_held) & enable & !ended & !ending;
     end
   end
 

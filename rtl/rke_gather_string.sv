@@ -166,7 +166,7 @@ module rke_gather_string
       .load_rotation(plan_rotation[column]),
       .load_low(plan_low[column]),
       .load_high(plan_high[column]),
-      .advance(read_advance),
+      .advance(ring_advance[column]),
       .available(available[column]),
       .ended(ended[column]),
       .ending(ending[column]),
@@ -188,6 +188,9 @@ module rke_gather_string
   logic read_valid;
   logic read_free;
   logic ready;
+  logic [3:0] ring_ready;
+  logic [3:0] ring_read_valid;
+  logic [3:0] ring_advance;
   logic chunk_is_last;
   logic fault;
 
@@ -291,23 +294,30 @@ module rke_gather_string
 
   // The staging takes every beat offered while its beat_ready was high the
   // cycle before, so a beat leaves only on a registered copy of ready.
+  // The rings take copies of their own of both flags.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
+      ring_ready <= '0;
     end else begin
       ready <= beat_ready;
+      ring_ready <= {4{beat_ready}};
     end
   end
 
   assign read_advance = read_valid & ready;
+  assign ring_advance = ring_read_valid & ring_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n | ring_clear) begin
       read_valid <= 1'b0;
+      ring_read_valid <= '0;
     end else if (go) begin
       read_valid <= 1'b1;
+      ring_read_valid <= '1;
     end else if (read_advance) begin
       read_valid <= 1'b0;
+      ring_read_valid <= '0;
     end
   end
 
