@@ -271,8 +271,9 @@ Bit    Field       Access  Reset  Meaning
 =====  ==========  ======  =====  =====================================================
 
 A commit takes effect once no beat of an earlier batch is left in the block
-(the gather has taken the previous batch's last bytes into its packer) and no
-batch is open at the ingress. The pending values are then copied to ``ACTIVE``,
+(the gather has taken the previous batch's last bytes into its packer, or
+with a string column into its beat register) and no batch is open at the
+ingress. The pending values are then copied to ``ACTIVE``,
 ``COMMIT`` clears in the same cycle, and the gather rebuilds its layout tables
 (27 cycles) before the ingress takes the next batch's first beat. A commit
 therefore clears without waiting for the next batch's first beat. Batches with
@@ -330,8 +331,9 @@ a KIND error.
 BATCHES
 -------
 
-``BATCHES`` counts batches whose last bytes have reached the gather's packer,
-one cycle before their last key beat leaves the gather for the key staging,
+``BATCHES`` counts batches whose last bytes have reached the gather's packer
+(with a string column, its beat register), one cycle before their last key
+beat leaves the gather for the key staging,
 empty batches included, modulo 2^32. It can run ahead of the key port by the
 beats held in the packer and the key staging, so it equals the number of
 batches the sink has seen once the key stream is drained. A batch stopped by a fatal error

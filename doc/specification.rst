@@ -461,11 +461,11 @@ the enabled columns, and 4 x K bytes a cycle. A single enabled column gives
 
 A string column gives at most ``LANES`` segment bytes and one row a cycle,
 because its offset staging and length FIFO take one access a cycle. With a
-string column enabled the gather moves one row a cycle at most and starts each
-key in a new beat, so keys shorter than 64 bytes leave at their own length per
-cycle. Long string keys fall well short of the 4 x ``LANES`` bytes a cycle
-that the plan asks for (see the bench's figures below), and this is a listed
-miss.
+string column enabled the gather sends one key beat a cycle at most and starts
+each key in a new beat, so a key of K bytes takes ceil(K / 64) cycles and keys
+shorter than 64 bytes leave at their own length per cycle. Four columns of
+256-byte strings give keys of 1,036 bytes in 17 beats, which is 60.9 bytes a
+cycle, and the bench's strings run asks for at least 56.
 
 The plan batch is 768 rows of four nullable INT64 columns. Each key is 36
 bytes, the batch is 27,648 bytes or 432 full beats, and the limit is 450
@@ -491,9 +491,12 @@ four INT16 columns, 1,024 rows      62.4 bytes a     64 bytes a cycle
                                     cycle
 offsets of short keys               3.99 a cycle     4 a cycle
 plan batch (workload)               446 cycles       at most 450
-four columns of 256-byte strings    15.0 bytes a     64 bytes a cycle
-                                    cycle            (missed)
+four columns of 256-byte strings    60.9 bytes a     at least 56 bytes
+                                    cycle            a cycle
 ==================================  ===============  ==================
+
+The strings row is measured at commit 76ad351, which added the gather's string
+path. It was 15.0 bytes a cycle before.
 
 Latency
 -------
@@ -628,7 +631,10 @@ The estimates are the plan's. Trial synthesis of ``rke_gather`` alone gives
 included), more than three times its estimate. The four windows take about
 17,200 cells, the four expand networks about 19,400, the packer about 10,700,
 and the layout tables, row pieces, decision and chunk register about 9,700. The whole top synthesizes
-to 86,001 cells at commit bf702d1 (see Sizes under Floorplan).
+to 86,001 cells at commit bf702d1 (see Sizes under Floorplan). The gather's
+string path adds about 50,000, and the top synthesizes to 136,139 cells at
+commit 76ad351 against 86,068 at 99507c4, most of the difference in the four
+256-byte rings and their rotations.
 
 .. list-table::
    :header-rows: 1
@@ -642,8 +648,9 @@ to 86,001 cells at commit bf702d1 (see Sizes under Floorplan).
        feed, admission, batch tracking, the lead check, commit, halting
      - 9,000
    * - ``rke_gather``
-     - a byte window on each partition's segment stream, whole rows or row
-       pieces taken into chunks, expand networks, beat packer
+     - a byte window on each partition's segment stream, whole rows taken
+       into chunks, expand networks, beat packer, and a string path with a
+       256-byte ring on each segment stream
      - 15,000
    * - ``rke_offsets``
      - running prefix sum of key lengths, four offsets a beat, offset FIFO in
@@ -663,8 +670,10 @@ Gather
 The gather keeps a byte window on each partition's segment stream and takes
 one chunk of key bytes from the windows each cycle. An expand network per
 column puts the chunk's bytes on its lanes, and a packer joins the chunks into
-key beats. The chunk is whole fixed-width rows or a piece of one row, by the
-layout that the active configuration chooses.
+key beats. This fixed path serves the fixed layout, in which only fixed-width
+columns are enabled and a chunk is whole rows. With a string column enabled
+(the row layout) a string path with larger windows of its own takes the
+segment and length streams instead and sends one key beat a cycle.
 
 Each window is a ring of four words of ``LANES`` bytes (64 bytes). A segment
 word is written at the fill point, rotated by its place in the word, and may
@@ -709,38 +718,18 @@ rows need from each column. Each step is a plain register-to-register path.
 The build takes 27 cycles from a configuration change to a ready layout, and
 the ingress waits for it at a commit.
 
-With a string column enabled (the row layout) the gather moves one row at a
-time. String lengths come from the partitions' length streams, and each string
-column queues two of them. Fixed-width lengths come from the configuration. A
-row is cut into pieces of at most 64 key bytes. Going through the columns in
-order, a piece takes a column's remaining bytes whole when they are at most 20,
-or 20 of them when there are more, and ends at the first column that it does
-not take whole. Each column's part of a piece is one run of bytes that lands
-at one place in the chunk. A row starts only once the lengths of all its string
-segments are known and every window holds a byte of it, so a length that
-arrives early from the next batch cannot start a row. The next piece is formed
-from registers while the current one waits, so a piece can leave every cycle,
-and a row of one piece every cycle. A string column's partition may mark its
-batch end in a word of no bytes after its last bytes (see Partition
-``rke_column``). A row's last piece that would empty every window before all
-columns have ended therefore waits up to 3 cycles for that word, so that the
-chunk that completes the batch carries its end.
-
 Each column's expand network moves element k up to chunk lane k + s_k, where
 the shifts never decrease with k and stay below 64. It takes two shift bits a
 step (steps of 16, 4 and 1), so that a lane takes its byte from one of four
-lanes and the shift bits pass three steps only. In the fixed layout the shifts
-come from the table, and in the row layout every element of a column takes the
-piece's one shift for that column. Elements past the take carry zero, and the
-four columns merge by OR into the chunk register.
+lanes and the shift bits pass three steps only. The shifts come from the
+table. Elements past the take carry zero, and the four columns merge by OR
+into the chunk register.
 
 The packer holds up to 143 bytes from lane 0 and writes each chunk behind
 them. A full beat leaves as soon as 64 bytes are held, and the rest moves down
-by 64. In the fixed layout any bytes that have waited a cycle leave in the next
-beat, full or not, so a row spends at most one cycle in the packer, also when
-a full beat has cut it. In the row layout a beat leaves partly full only at the
-end of a row, so each key starts a new beat and a beat starts 64 bytes after
-the one before it within a key. The chunk that completes a batch flushes the
+by 64. Any bytes that have waited a cycle leave in the next beat, full or not,
+so a row spends at most one cycle in the packer, also when a full beat has cut
+it. The chunk that completes a batch flushes the
 packer, and the beat that holds its last byte carries ``key_tlast``. The
 decision takes no chunk while the packer would keep 64 bytes or more after
 this cycle's beat.
@@ -751,13 +740,60 @@ full only when no further key byte is ready. They bound a row's time in the
 packer. At the full rate of four columns nearly every beat is full, and the
 bench's rates above are measured with them.
 
-The gather reports the rows that each chunk ends to the offsets unit, from the
-chunk register. Fixed-layout offsets are generated at the output from the
-stride K and a row count, with no stored offsets. Row-layout offsets go through
-the offset FIFO. The gather takes no chunk while the offsets unit has no room
-for more rows. A batch ends where each enabled column's segment stream marks
-its last word, and the gather counts the batch's key bytes in 33 bits to detect
-an offset overflow.
+In the row layout the string path keeps a ring of 256 bytes on each
+partition's segment stream. A segment word passes an input register and is
+appended at the ring's fill point, right behind the bytes before it. The ring
+takes a word while it holds at most 240 bytes, counting the input register
+and the bytes of a beat that has not left yet, so its ready comes from a
+register. Each ring byte has a clock gate of its own, and the ring keeps the
+complement of its bytes, so that its flops need neither a hold select nor an
+inverter.
+
+Beat b of a key holds key bytes 64b to 64b + 63. The string path plans every
+beat from the segment lengths alone. String lengths come from the partitions'
+length streams, two queued per string column, and fixed-width lengths from the
+configuration. A row's lengths give the start S_c and end E_c of each column's
+segment in the key. Column c's part of beat b lands on the lanes from
+max(S_c - 64b, 0) up to min(E_c - 64b, 64), and the plan also gives the ring
+position of the column's byte for lane 0. A beat therefore takes up to 64
+bytes of one column and runs on into the columns that follow it in the same
+beat. For example, a key of 259 bytes in each of four columns leaves in 17
+beats, of which beat 4 takes bytes 256 to 258 of column 0 and bytes 0 to 60
+of column 1.
+
+Plans wait in a queue of two. The decision compares each ring's count of
+bytes not yet taken with the head plan's bytes for that column, and takes the
+beat when every ring holds them and the read stage is free. This one-cycle
+loop holds registered counts, their compares and the selection of the next
+count. A ring counts a word as soon as it takes it, because the read stage
+reads the ring a cycle after the decision, and the word is in the ring by
+then. A row's first beat also needs a byte of the row in every enabled column,
+so that lengths that arrive early from the next batch cannot start a row.
+
+The read stage rotates each ring in steps of 64, 16, 4 and 1 bytes, keeps the
+lanes of its column, and merges the four columns by OR into the beat register.
+A beat leaves only on a registered copy of the staging's ready, as the
+packer's beats do, and its bytes go back to the ring's writer once it has
+left. At 17 beats a 1,036-byte key, each partition must deliver 259 bytes
+every 17 cycles, 95% of its port's rate, so a column's ring must hold nearly
+all that its partition delivers while the other columns' segments leave. This
+sets the ring at 256 bytes.
+
+A string column's partition may mark its batch end in a word of no bytes after
+its last bytes (see Partition ``rke_column``). A row's last beat that would
+empty every ring before all columns have ended therefore waits up to 3 cycles
+for that word, so that the beat that completes the batch carries its end. A
+string batch starts only once the packer holds no byte of the fixed layout.
+The gather reports a string batch done as its last beat moves to the beat
+register, one cycle before that beat leaves for the key staging.
+
+The gather reports the rows that each chunk or beat ends to the offsets unit,
+from the chunk register or the string path's row register. Fixed-layout offsets
+are generated at the output from the stride K and a row count, with no stored
+offsets. Row-layout offsets go through the offset FIFO. The gather takes no
+chunk or beat while the offsets unit has no room for more rows. A batch ends
+where each enabled column's segment stream marks its last word, and the gather
+counts the batch's key bytes in 33 bits to detect an offset overflow.
 
 Memories
 ========
@@ -1534,7 +1570,9 @@ pending list:
   4 x ``LANES`` = 64 of the plan. Each partition's segment port carries
   ``LANES`` bytes a cycle and a key takes its columns' segments in order, so
   the top would need about 224 bytes of window a column to keep all four
-  ports busy, about four times the gather's windows.
+  ports busy, about four times the gather's windows. The string path of the
+  gather (commit 7215f27, the strings run failing before it) closes this gap
+  at 60.9 key bytes a cycle.
 * The worst case of the latency table for four INT8 columns counts 21 edges
   against the 20-cycle limit, one edge for the gather's chunk register. The
   bench measures at most 19.
