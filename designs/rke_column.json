@@ -33,6 +33,10 @@
       "rtl/rke_gather_pieces.sv",
       "rtl/rke_gather_packer.sv",
       "rtl/rke_gather_choice.sv",
+      "rtl/rke_gather_queue.sv",
+      "rtl/rke_gather_ring.sv",
+      "rtl/rke_gather_plan.sv",
+      "rtl/rke_gather_string.sv",
       "rtl/rke_gather.sv",
       "rtl/rke_offsets.sv",
       "rtl/rke_key_staging.sv",
