@@ -614,6 +614,7 @@ module rke_gather
   logic string_fault_rows;
   logic string_truncated;
   logic string_overflow;
+  logic rows_from_string;
 
   // A string batch starts only once the packer has sent every fixed-width byte
   always_ff @(posedge clk) begin
@@ -681,10 +682,16 @@ module rke_gather
   assign beat_last = string_beat_select[0] ? string_beat_last : fixed_beat_last;
   assign beat_user = string_beat_select[0] ? string_beat_user : fixed_beat_user;
 
+  // The rows of one layout have all left before the layout changes, so a
+  // copy of the layout flag selects them.
+  always_ff @(posedge clk) begin
+    rows_from_string <= row_layout;
+  end
+
   assign row_valid = fixed_row_valid | string_row_valid;
-  assign row_count = string_row_valid ? string_row_count : chunk_rows;
-  assign row_length = string_row_valid ? string_row_length : chunk_row_length;
-  assign row_batch_end = string_row_valid ? string_row_batch_end : chunk_last;
+  assign row_count = rows_from_string ? string_row_count : chunk_rows;
+  assign row_length = rows_from_string ? string_row_length : chunk_row_length;
+  assign row_batch_end = rows_from_string ? string_row_batch_end : chunk_last;
 
   assign batch_done = fixed_batch_done | string_batch_done;
   assign fault_rows = fixed_fault_rows | string_fault_rows;

@@ -60,7 +60,6 @@ module rke_gather_plan
     logic [3:0][6:0] take;
     logic [3:0] first;
     logic [3:0][7:0] rotation;
-    logic [3:0][6:0] low;
     logic [3:0][6:0] high;
     logic [6:0] bytes;
     logic row_end;
@@ -233,9 +232,10 @@ module rke_gather_plan
     edges[3] = row_head.third_end;
     edges[4] = row_head.key_length;
     for (int column = 0; column < 4; column++) begin
-      plan_in.low[column] = beat_lane(edges[column], beat);
+      logic [6:0] low;
+      low = beat_lane(edges[column], beat);
       plan_in.high[column] = beat_lane(edges[column + 1], beat);
-      plan_in.take[column] = plan_in.high[column] - plan_in.low[column];
+      plan_in.take[column] = plan_in.high[column] - low;
       plan_in.first[column] = (beat == 8'd0) & column_enable[column] & (plan_in.take[column] == 7'd0);
       plan_in.rotation[column] = row_head.origin[column] + {beat[1:0], 6'd0};
     end
@@ -262,7 +262,8 @@ module rke_gather_plan
   assign plan_take = plan_head.take;
   assign plan_first = plan_head.first;
   assign plan_rotation = plan_head.rotation;
-  assign plan_low = plan_head.low;
+  // a column's lanes start where the column before it ends
+  assign plan_low = {plan_head.high[2:0], 7'd0};
   assign plan_high = plan_head.high;
   assign plan_bytes = plan_head.bytes;
   assign plan_row_end = plan_head.row_end;

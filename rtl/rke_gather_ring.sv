@@ -53,8 +53,8 @@ module rke_gather_ring
   localparam int READY_LIMIT = RING_BYTES - LANES;
 
   // Lanes of the rotation steps (64, 16, 4 and 1 bytes) and their select
-  // copies, one for each group of 8 lanes.
-  localparam int GROUP = 8;
+  // copies, one for each group of 16 lanes.
+  localparam int GROUP = 16;
   localparam int FIRST_LANES = BEAT_BYTES + 63;
   localparam int SECOND_LANES = BEAT_BYTES + 15;
   localparam int THIRD_LANES = BEAT_BYTES + 3;
@@ -83,15 +83,13 @@ module rke_gather_ring
   logic [WORD_BITS-1:0] write_offset;
   logic [LANES-1:0][7:0] rotated;
 
-  // Bytes held for the writer, input register included, until their beat
-  // leaves; and bytes in the ring that the decision has not taken.
-  logic [8:0] occupied;
-  logic [8:0] occupied_next;
+  // Room for the writer below READY_LIMIT held bytes, which count the input
+  // register and every byte until its beat leaves; and bytes in the ring
+  // that the decision has not taken.
+  logic [9:0] room;
+  logic [9:0] room_released;
   logic [8:0] release_bytes;
   logic [8:0] arriving;
-  logic [8:0] occupied_released;
-  logic [8:0] room_held;
-  logic [8:0] room_released;
   logic fits_held;
   logic fits_released;
   logic [8:0] available_kept;
@@ -131,20 +129,17 @@ module rke_gather_ring
   // worked out for both advances from registers, and the word's bytes only
   // add or compare at the end.
   assign arriving = accept ? 9'(seg_bytes) : 9'd0;
-  assign occupied_released = occupied - release_bytes;
-  assign room_held = 9'(READY_LIMIT) - occupied;
-  assign room_released = 9'(READY_LIMIT) - occupied_released;
-  assign fits_held = !room_held[8] & (arriving <= room_held);
-  assign fits_released = !room_released[8] & (arriving <= room_released);
-  assign occupied_next = advance ? occupied_released + arriving : occupied + arriving;
+  assign room_released = room + 10'(release_bytes);
+  assign fits_held = !room[9] & (arriving <= room[8:0]);
+  assign fits_released = !room_released[9] & (arriving <= room_released[8:0]);
 
   // The ready also waits at a batch end until the gather completes the batch
   always_ff @(posedge clk) begin
     if (!rst_n | clear) begin
-      occupied <= '0;
+      room <= 10'(READY_LIMIT);
       seg_ready <= 1'b0;
     end else begin
-      occupied <= occupied_next;
+      room <= (advance ? room_released : room) - 10'(arriving);
       seg_ready <= (advance ? fits_released : fits_held) & enable & !ended & !ending;
     end
   end

@@ -290,7 +290,7 @@ module rke_gather_string
   logic read_truncated;
   logic read_overflow;
   logic [6:0] go_bytes;
-  logic [BEAT_BYTES-1:0][7:0] merged;
+  logic [3:0][BEAT_BYTES-1:0][7:0] beat_lanes;
 
   // The staging takes every beat offered while its beat_ready was high the
   // cycle before, so a beat leaves only on a registered copy of ready.
@@ -330,11 +330,6 @@ module rke_gather_string
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < BEAT_BYTES; lane++) begin
-      merged[lane] = lanes[0][lane] | lanes[1][lane] | lanes[2][lane] | lanes[3][lane];
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // faults and batch flags
@@ -347,6 +342,12 @@ module rke_gather_string
 
   assign batch_done = read_advance & read_last;
 
+  always_comb begin
+    for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+      beat_data[8*lane +: 8] = beat_lanes[0][lane] | beat_lanes[1][lane] | beat_lanes[2][lane] | beat_lanes[3][lane];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -357,9 +358,12 @@ module rke_gather_string
     end
   end
 
-  // The gather's ports read the beat only with its valid, so it loads every cycle
+  // The gather's ports read the beat only with its valid, so it loads every
+  // cycle. Each column has a beat register of its own beside its ring, and
+  // the four merge by OR after them, which keeps the merge and the distance
+  // between the rings out of the rotations' cycle.
   always_ff @(posedge clk) begin
-    beat_data <= merged;
+    beat_lanes <= lanes;
     beat_bytes <= read_bytes;
     beat_last <= read_last;
     beat_user <= read_last & (read_truncated | read_overflow);
