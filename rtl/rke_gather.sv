@@ -601,7 +601,7 @@ module rke_gather
   logic [3:0] string_seg_ready;
   logic [3:0] string_len_ready;
   logic string_beat_valid;
-  logic [7:0] string_beat_select;
+  logic [BEAT_BYTES-1:0] string_beat_select;
   logic [BEAT_BYTES*8-1:0] string_beat_data;
   logic [$clog2(BEAT_BYTES+1)-1:0] string_beat_bytes;
   logic string_beat_last;
@@ -672,8 +672,8 @@ module rke_gather
 
   // The paths never offer a beat or a row in the same cycle
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      beat_data[64*lane +: 64] = string_beat_select[lane] ? string_beat_data[64*lane +: 64] : fixed_beat_data[64*lane +: 64];
+    for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+      beat_data[8*lane +: 8] = string_beat_select[lane] ? string_beat_data[8*lane +: 8] : fixed_beat_data[8*lane +: 8];
     end
   end
 

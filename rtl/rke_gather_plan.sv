@@ -77,9 +77,26 @@ module rke_gather_plan
   always_comb begin
     lengths_ready = 1'b1;
     for (int column = 0; column < 4; column++) begin
-      len_ready[column] = column_string[column] & lengths_enable & (pending_count[column] != 2'd2);
       if (column_string[column] & (pending_count[column] == 2'd0)) begin
         lengths_ready = 1'b0;
+      end
+    end
+  end
+
+  // The ready leaves from a register, loaded with the queue's room after
+  // this cycle's push and pop.
+  always_ff @(posedge clk) begin
+    if (!rst_n | clear) begin
+      len_ready <= '0;
+    end else begin
+      for (int column = 0; column < 4; column++) begin
+        logic push;
+        logic pop_length;
+        logic full;
+        push = len_valid[column] & len_ready[column];
+        pop_length = take_row & column_string[column];
+        full = (pending_count[column] == 2'd2) ? !pop_length : ((pending_count[column] == 2'd1) & push & !pop_length);
+        len_ready[column] <= column_string[column] & lengths_enable & !full;
       end
     end
   end

@@ -83,15 +83,16 @@ module rke_gather_ring
   logic [WORD_BITS-1:0] write_offset;
   logic [LANES-1:0][7:0] rotated;
 
-  // Room for the writer below READY_LIMIT held bytes, which count the input
-  // register and every byte until its beat leaves; and bytes in the ring
-  // that the decision has not taken.
+  // Room for the writer below READY_LIMIT held bytes, which count every
+  // byte in the ring until its beat leaves; and bytes in the ring that the
+  // decision has not taken.
   logic [9:0] room;
+  logic [9:0] room_held;
   logic [9:0] room_released;
   logic [8:0] release_bytes;
   logic [8:0] arriving;
-  logic fits_held;
-  logic fits_released;
+  logic [8:0] written;
+  logic [3:0] fits;
   logic [8:0] available_kept;
 
   // read stage
@@ -125,13 +126,17 @@ module rke_gather_ring
   // ---------------------------------------------------------------------------
   // ready and release
 
-  // The port's word and the beat's advance come late, so the counts are
-  // worked out for both advances from registers, and the word's bytes only
-  // add or compare at the end.
-  assign arriving = accept ? 9'(seg_bytes) : 9'd0;
-  assign room_released = room + 10'(release_bytes);
-  assign fits_held = !room[9] & (arriving <= room[8:0]);
-  assign fits_released = !room_released[9] & (arriving <= room_released[8:0]);
+  // The room counts a word once it leaves the input register, and the
+  // ready counts a word that the port takes now as a full one. The port's
+  // valid and the beat's advance come late, so every case is worked out
+  // from registers and they only select.
+  assign written = in_valid ? 9'(in_bytes) : 9'd0;
+  assign room_held = room - 10'(written);
+  assign room_released = room + 10'(release_bytes) - 10'(written);
+  assign fits[0] = !room_held[9];
+  assign fits[1] = !room_held[9] & (room_held[8:0] >= 9'(LANES));
+  assign fits[2] = !room_released[9];
+  assign fits[3] = !room_released[9] & (room_released[8:0] >= 9'(LANES));
 
   // The ready also waits at a batch end until the gather completes the batch
   always_ff @(posedge clk) begin
@@ -139,8 +144,8 @@ module rke_gather_ring
       room <= 10'(READY_LIMIT);
       seg_ready <= 1'b0;
     end else begin
-      room <= (advance ? room_released : room) - 10'(arriving);
-      seg_ready <= (advance ? fits_released : fits_held) & enable & !ended & !ending;
+      room <= advance ? room_released : room_held;
+      seg_ready <= fits[{advance, accept}] & enable & !ended & !ending;
     end
   end
 
@@ -202,6 +207,7 @@ module rke_gather_ring
   // ---------------------------------------------------------------------------
   // bytes for the decision, batch end
 
+  assign arriving = accept ? 9'(seg_bytes) : 9'd0;
   assign ending = accept & seg_last;
   assign available_kept = take ? available - 9'(take_bytes) : available;
 

@@ -36,9 +36,9 @@ module rke_gather_string
   output logic [3:0] len_ready,
   input  logic [3:0][SEGMENT_LENGTH_BITS-1:0] len_bytes,
 
-  // key beats, with copies of the valid for the gather's output select
+  // key beats, with a copy of the valid for each lane of the gather's output select
   output logic beat_valid,
-  output logic [7:0] beat_select,
+  output logic [BEAT_BYTES-1:0] beat_select,
   input  logic beat_ready,
   output logic [BEAT_BYTES*8-1:0] beat_data,
   output logic [$clog2(BEAT_BYTES+1)-1:0] beat_bytes,
@@ -354,7 +354,7 @@ module rke_gather_string
       beat_select <= '0;
     end else begin
       beat_valid <= read_advance;
-      beat_select <= {8{read_advance}};
+      beat_select <= {BEAT_BYTES{read_advance}};
     end
   end
 
