@@ -743,9 +743,9 @@ bench's rates above are measured with them.
 In the row layout the string path keeps a ring of 256 bytes on each
 partition's segment stream. A segment word passes an input register and is
 appended at the ring's fill point, right behind the bytes before it. The ring
-takes a word while it holds at most 240 bytes, counting the input register
-and the bytes of a beat that has not left yet, so its ready comes from a
-register. Each ring byte has a clock gate of its own, and the ring keeps the
+takes a word while it holds at most 240 bytes, counting the input register,
+the bytes of a beat that has not left yet and a word that the port passes in
+this cycle as 16 bytes, so its ready comes from a register. Each ring byte has a clock gate of its own, and the ring keeps the
 complement of its bytes, so that its flops need neither a hold select nor an
 inverter.
 
@@ -770,11 +770,12 @@ reads the ring a cycle after the decision, and the word is in the ring by
 then. A row's first beat also needs a byte of the row in every enabled column,
 so that lengths that arrive early from the next batch cannot start a row.
 
-The read stage rotates each ring in steps of 64, 16, 4 and 1 bytes, keeps the
-lanes of its column, and merges the four columns by OR into the beat register.
-A beat leaves only on a registered copy of the staging's ready, as the
-packer's beats do, and its bytes go back to the ring's writer once it has
-left. At 17 beats a 1,036-byte key, each partition must deliver 259 bytes
+The read stage rotates each ring in steps of 64, 16, 4 and 1 bytes and keeps
+the lanes of its column in a beat register beside the ring. The four beat
+registers merge by OR on the way to the key staging, so the merge and the
+distance between the rings stay out of the rotation's cycle. A beat leaves
+only on a registered copy of the staging's ready, as the packer's beats do,
+and its bytes go back to the ring's writer once it has left. At 17 beats a 1,036-byte key, each partition must deliver 259 bytes
 every 17 cycles, 95% of its port's rate, so a column's ring must hold nearly
 all that its partition delivers while the other columns' segments leave. This
 sets the ring at 256 bytes.
