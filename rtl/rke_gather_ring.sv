@@ -64,8 +64,8 @@ module rke_gather_ring
   localparam int FOURTH_GROUPS = BEAT_BYTES / GROUP;
 
   // The ring holds the complement of its bytes. Its flops give the
-  // complement of their state, so the rotation and the held value both read
-  // them without an inverter.
+  // complement of their state, so the rotation reads them without an
+  // inverter.
   logic [RING_BYTES-1:0][7:0] ring_inverted;
 
   // input register
@@ -117,7 +117,7 @@ module rke_gather_ring
     end
   end
 
-  // words past the valid are never written
+  // The data load every cycle, and only a valid word is written to the ring
   always_ff @(posedge clk) begin
     in_data <= seg_data;
     in_bytes <= seg_bytes;
@@ -178,10 +178,10 @@ module rke_gather_ring
     end
   end
 
-  // A word covers the fill word from the fill point and the next word below
-  // it. Bytes past the word's count are never read as taken bytes. Each ring
-  // byte has a clock gate of its own, which holds it with no select on its
-  // flops.
+  // A word covers the fill word from the fill point on and the start of the
+  // next word. Bytes past the word's count are never read as taken bytes.
+  // Each ring byte has a clock gate of its own, which holds it with no select
+  // on its flops.
   for (genvar word = 0; word < WORDS; word++) begin : g_word
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       logic byte_clk;
