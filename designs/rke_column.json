@@ -30,7 +30,6 @@
       "rtl/rke_gather_window.sv",
       "rtl/rke_gather_expand.sv",
       "rtl/rke_gather_layout.sv",
-      "rtl/rke_gather_pieces.sv",
       "rtl/rke_gather_packer.sv",
       "rtl/rke_gather_choice.sv",
       "rtl/rke_gather_queue.sv",

@@ -1,8 +1,9 @@
 // Merges the four partitions' segment streams into keys packed in 64-byte beats.
-// Each cycle a decision takes a chunk from the column windows: whole rows of a
-// fixed-width key, whose bytes land on lanes fixed by the configuration, or a
-// piece of one row when a string column is enabled. Per-column expand networks
-// place the chunk's bytes, and the packer joins the chunks into key beats.
+// With only fixed-width columns enabled, each cycle a decision takes whole rows
+// from the column windows, whose bytes land on lanes fixed by the configuration.
+// Per-column expand networks place the chunk's bytes, and the packer joins the
+// chunks into key beats. With a string column enabled, the string path takes
+// the segment and length streams instead.
 module rke_gather
   import rke_pkg::*;
 (
@@ -55,16 +56,14 @@ module rke_gather
   localparam int CHUNK_LANES = 80;
   localparam int MAX_ROWS = 8;
 
-  // A window's take is 1 to MAX_ROWS fixed-width rows or a row piece
-  localparam int CHOICES = MAX_ROWS + 1;
-  localparam int PIECE = MAX_ROWS;
+  // A window's take is 1 to MAX_ROWS fixed-width rows
+  localparam int CHOICES = MAX_ROWS;
 
   logic halted;
   logic fault;
 
   // fixed-width path outputs, joined with the string path's at the ports
   logic [3:0] window_seg_ready;
-  logic [3:0] piece_len_ready;
   logic fixed_beat_valid;
   logic [BEAT_BYTES*8-1:0] fixed_beat_data;
   logic [$clog2(BEAT_BYTES+1)-1:0] fixed_beat_bytes;
@@ -80,7 +79,6 @@ module rke_gather
   logic all_empty;
   logic running;
   logic fixed_running;
-  logic row_running;
 
   // ---------------------------------------------------------------------------
   // layout tables
@@ -128,66 +126,6 @@ module rke_gather
   );
 
   // ---------------------------------------------------------------------------
-  // row pieces
-
-  logic piece_load;
-  logic [3:0][ELEMENTS-1:0] next_keep;
-  logic [3:0][ELEMENTS-1:0] table_keep;
-  logic [3:0][5:0] next_shift;
-  logic piece_valid;
-  logic [3:0][6:0] piece_take;
-  logic [6:0] piece_bytes;
-  logic piece_row_end;
-  logic [14:0] piece_row_length;
-  logic row_busy;
-  logic bytes_ahead;
-  logic row_go;
-  logic piece_run;
-  logic [3:0] common_select;
-  logic partial_allowed;
-
-  // The layout flag reaches the piece loads, the expand networks and the
-  // packer through copies of its own, since it has many loads.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      piece_run <= 1'b0;
-    end else begin
-      piece_run <= row_layout & tables_ready & !halted;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    common_select <= {4{row_layout}};
-    partial_allowed <= !row_layout;
-  end
-
-  rke_gather_pieces #(
-    .ELEMENTS(ELEMENTS)
-  ) u_pieces (
-    .clk(clk),
-    .rst_n(rst_n),
-    .clear(build_active),
-    .column_string(column_string),
-    .column_length(column_length),
-    .len_valid(len_valid),
-    .len_ready(piece_len_ready),
-    .len_bytes(len_bytes),
-    .tables_ready(tables_ready),
-    .run(piece_run),
-    .bytes_ahead(bytes_ahead),
-    .taken(row_go),
-    .load(piece_load),
-    .next_keep(next_keep),
-    .next_shift(next_shift),
-    .piece_valid(piece_valid),
-    .piece_take(piece_take),
-    .piece_bytes(piece_bytes),
-    .piece_row_end(piece_row_end),
-    .row_length(piece_row_length),
-    .row_busy(row_busy)
-  );
-
-  // ---------------------------------------------------------------------------
   // column windows and expand networks
 
   logic batch_clear;
@@ -199,6 +137,7 @@ module rke_gather
   logic [3:0] column_truncated;
   logic [3:0][ELEMENTS-1:0][7:0] elements;
   logic [3:0][CHUNK_LANES-1:0][7:0] column_lanes;
+  logic [3:0][ELEMENTS-1:0] table_keep;
 
   always_comb begin
     for (int column = 0; column < 4; column++) begin
@@ -208,6 +147,7 @@ module rke_gather
     end
   end
 
+  // the string path owns the segment streams in the row layout
   assign window_enable = column_enable & {4{tables_ready & !halted & !row_layout}};
 
   for (genvar column = 0; column < 4; column++) begin : g_column
@@ -226,7 +166,6 @@ module rke_gather
       .seg_last(seg_last[column]),
       .seg_flag(seg_flag[column]),
       .row_take(window_take[column]),
-      .piece_take(6'(piece_take[column])),
       .choice(window_choice),
       .available(available[column]),
       .ended(ended[column]),
@@ -241,11 +180,8 @@ module rke_gather
       .clk(clk),
       .table_load(table_load),
       .table_shift(table_shift[column]),
-      .common_select(common_select[column]),
-      .common_load(piece_load),
-      .common_shift(next_shift[column]),
-      .keep_load(piece_load | table_keep_load),
-      .keep_mask(build_active ? table_keep[column] : next_keep[column]),
+      .keep_load(table_keep_load),
+      .keep_mask(table_keep[column]),
       .elements(elements[column]),
       .lanes(column_lanes[column])
     );
@@ -260,9 +196,6 @@ module rke_gather
   logic fixed_go;
   logic empty_go;
   logic go;
-  logic row_empties;
-  logic row_drains;
-  logic [1:0] row_wait;
   logic chunk_is_last;
 
   // packer state after this cycle
@@ -274,25 +207,22 @@ module rke_gather
   logic chunk_valid;
   logic [CHUNK_LANES-1:0][7:0] chunk_data;
   logic [6:0] chunk_bytes;
-  logic chunk_flush;
   logic chunk_last;
   logic chunk_truncated;
   logic [5:0] chunk_rows;
   logic [14:0] chunk_row_length;
 
-  // The decision, once for each layout, takes its go-ahead from registers of
-  // its own, so the table and layout flags stay out of the window loop. A
+  // The decision takes its go-ahead from registers of its own, so the
+  // table and layout flags stay out of the window loop. A
   // fault stops it two cycles later, and no chunk can be taken meanwhile,
   // because the fault means that some column lacks the bytes of every take.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       fixed_running <= 1'b0;
-      row_running <= 1'b0;
     end else begin
       running <= tables_ready & !halted & offsets_room;
       fixed_running <= tables_ready & !halted & offsets_room & !row_layout & any_enabled;
-      row_running <= tables_ready & !halted & offsets_room & row_layout;
     end
   end
 
@@ -329,47 +259,18 @@ module rke_gather
     .MAX_ROWS(MAX_ROWS)
   ) u_choice (
     .fixed_running(fixed_running),
-    .row_running(row_running),
     .available(available),
     .rows_allowed(rows_allowed),
     .rows_need(rows_need),
-    .piece_valid(piece_valid),
-    .piece_take(piece_take),
-    .piece_row_end(piece_row_end),
-    .all_ended(all_ended),
-    .row_wait(row_wait),
     .accept(packer_accept),
     .fixed_go(fixed_go),
     .rows_pick(rows_pick),
-    .rows_drain(rows_drain),
-    .row_go(row_go),
-    .row_empties(row_empties),
-    .row_drains(row_drains)
+    .rows_drain(rows_drain)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n | row_go | !piece_valid) begin
-      row_wait <= '0;
-    end else if (row_drains & (row_wait != 2'd3)) begin
-      row_wait <= row_wait + 2'd1;
-    end
-  end
-
-  // Every row has a byte in each column, so a row starts only once each
-  // window holds a byte past the current piece. A length that arrives early
-  // from the next batch then cannot start a row.
-  always_comb begin
-    bytes_ahead = 1'b1;
-    for (int column = 0; column < 4; column++) begin
-      if (column_enable[column] & (available[column] <= (piece_valid ? piece_take[column] : 7'd0))) begin
-        bytes_ahead = 1'b0;
-      end
-    end
-  end
-
   // an empty batch gives one chunk of no bytes
-  assign empty_go = running & all_ended & all_empty & packer_accept & !(row_layout & (piece_valid | row_busy));
-  assign go = fixed_go | row_go | empty_go;
+  assign empty_go = running & all_ended & all_empty & packer_accept;
+  assign go = fixed_go | empty_go;
 
   // The chunk that empties every window after all columns have ended
   // completes the batch.
@@ -381,8 +282,6 @@ module rke_gather
           chunk_is_last = all_ended;
         end
       end
-    end else if (row_go) begin
-      chunk_is_last = all_ended & piece_row_end & row_empties;
     end else if (empty_go) begin
       chunk_is_last = 1'b1;
     end
@@ -426,9 +325,6 @@ module rke_gather
             fits = 1'b1;
           end
         end
-      end else if (row_go) begin
-        fits = packer_fits(1'b1, piece_bytes, piece_row_end, beat_ready,
-                           packer_pending_next, packer_room_one_next, packer_room_two_next);
       end else if (empty_go) begin
         fits = packer_fits(1'b1, 7'd0, 1'b1, beat_ready,
                            packer_pending_next, packer_room_one_next, packer_room_two_next);
@@ -450,7 +346,6 @@ module rke_gather
     for (int rows = 1; rows <= MAX_ROWS; rows++) begin
       window_choice[rows - 1] = fixed_go & rows_pick[rows];
     end
-    window_choice[PIECE] = row_go;
   end
 
   // ---------------------------------------------------------------------------
@@ -483,16 +378,11 @@ module rke_gather
           rows = rows | 6'(count);
         end
       end
-      if (row_go) begin
-        bytes = piece_bytes;
-        rows = 6'(piece_row_end);
-      end
       chunk_bytes <= bytes;
       chunk_rows <= rows;
-      chunk_flush <= chunk_is_last | (row_go & piece_row_end);
       chunk_last <= chunk_is_last;
       chunk_truncated <= chunk_is_last & (|(column_truncated & column_enable));
-      chunk_row_length <= row_layout ? piece_row_length : 15'(key_length);
+      chunk_row_length <= 15'(key_length);
     end
   end
 
@@ -511,10 +401,9 @@ module rke_gather
     .chunk_valid(chunk_valid),
     .chunk_data(chunk_data),
     .chunk_bytes(chunk_bytes),
-    .chunk_flush(chunk_flush),
+    .chunk_flush(chunk_last),
     .chunk_last(chunk_last),
     .chunk_user(chunk_user),
-    .partial_allowed(partial_allowed),
     .pending_next(packer_pending_next),
     .room_one_next(packer_room_one_next),
     .room_two_next(packer_room_two_next),
@@ -547,17 +436,11 @@ module rke_gather
       if (column_enable[column] & (available[column] != 7'd0)) begin
         bytes_held = 1'b1;
       end
-      if (column_enable[column] & ended[column]) begin
-        if (!row_layout & (available[column] < 7'(column_length[column]))) begin
-          short_column = 1'b1;
-        end
-        if (row_layout & piece_valid & (available[column] < piece_take[column])) begin
-          short_column = 1'b1;
-        end
+      if (column_enable[column] & ended[column] & (available[column] < 7'(column_length[column]))) begin
+        short_column = 1'b1;
       end
     end
-    fault = tables_ready & !halted & any_enabled & ((short_column & bytes_held)
-          | (all_ended & all_empty & row_layout & (piece_valid | row_busy)));
+    fault = tables_ready & !halted & any_enabled & short_column & bytes_held;
   end
 
   always_ff @(posedge clk) begin

@@ -1,9 +1,9 @@
 // Expand network of one column: element k moves up to chunk lane k + shift[k].
 // The shifts come from a table, loaded one entry a cycle at a configuration
-// change, or from the common shift of a row piece. Kept shifts never
-// decrease with k, so a push network that takes the largest step first never
-// lands two elements on one lane. Dropped elements move like the others but
-// carry zero, as do empty lanes, so the columns merge by OR.
+// change. Kept shifts never decrease with k, so a push network that takes the
+// largest step first never lands two elements on one lane. Dropped elements
+// move like the others but carry zero, as do empty lanes, so the columns
+// merge by OR.
 module rke_gather_expand #(
   parameter int ELEMENTS = 20,
   parameter int CHUNK_LANES = 80
@@ -13,11 +13,6 @@ module rke_gather_expand #(
   // table entries, shifted in from the top
   input  logic table_load,
   input  logic [5:0] table_shift,
-
-  // row pieces: one shift for every element
-  input  logic common_select,
-  input  logic common_load,
-  input  logic [5:0] common_shift,
 
   // elements that are kept, a run from element 0
   input  logic keep_load,
@@ -32,12 +27,7 @@ module rke_gather_expand #(
   localparam int DIGITS = STAGES / 2;
 
   logic [ELEMENTS-1:0][STAGES-1:0] table_entry;
-  logic [STAGES-1:0] common;
   logic [ELEMENTS-1:0] keep;
-
-  // The layout flag is static while chunks are taken. Each element takes a
-  // copy of its own, so the flag drives no wide select ahead of the network.
-  logic [ELEMENTS-1:0] use_common;
 
   always_ff @(posedge clk) begin
     if (table_load) begin
@@ -46,10 +36,6 @@ module rke_gather_expand #(
         table_entry[element] <= table_entry[element + 1];
       end
     end
-    if (common_load) begin
-      common <= common_shift;
-    end
-    use_common <= {ELEMENTS{common_select}};
     if (keep_load) begin
       keep <= keep_mask;
     end
@@ -65,7 +51,7 @@ module rke_gather_expand #(
       first_remaining[lane] = '0;
       if (lane < ELEMENTS) begin
         first_data[lane] = keep[lane % ELEMENTS] ? elements[lane % ELEMENTS] : 8'd0;
-        first_remaining[lane] = use_common[lane % ELEMENTS] ? common : table_entry[lane % ELEMENTS];
+        first_remaining[lane] = table_entry[lane % ELEMENTS];
       end
     end
   end

@@ -1,9 +1,9 @@
 // Packs the gather's chunks into 64-byte key beats. The accumulator keeps its
 // bytes from lane 0, and each chunk is written behind them. A full beat leaves
 // with the low 64 lanes as soon as they are filled, and the rest moves down by
-// 64 in the next cycle. A partly full beat leaves at a flush (row or batch
-// end), or in the fixed-width layout once its bytes have waited a cycle, so a
-// row never waits in the packer for more than one cycle.
+// 64 in the next cycle. A partly full beat leaves at a flush (the batch's
+// end), or once its bytes have waited a cycle, so a row never waits in the
+// packer for more than one cycle.
 module rke_gather_packer
   import rke_pkg::*;
 #(
@@ -19,9 +19,6 @@ module rke_gather_packer
   input  logic chunk_flush,
   input  logic chunk_last,
   input  logic chunk_user,
-
-  // partly full beats may leave between flushes (fixed-width rows)
-  input  logic partial_allowed,
 
   // state after this cycle, from which the gather works out whether the
   // chunk that it takes this cycle will fit in the next
@@ -106,7 +103,7 @@ module rke_gather_packer
   assign last_now = (chunk_valid & chunk_flush) ? chunk_last : pending_last;
   assign user_now = (chunk_valid & chunk_flush) ? chunk_user : pending_user;
   assign emit_full = ready & full;
-  assign emit_partial = ready & !full & (flush_now | (partial_allowed & waited));
+  assign emit_partial = ready & !full & (flush_now | waited);
 
   // a flush that cannot leave this cycle stays pending
   assign hold_flush = flush_now & !(ready & fits_one);

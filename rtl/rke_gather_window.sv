@@ -7,7 +7,7 @@ module rke_gather_window
   import rke_pkg::*;
 #(
   parameter int ELEMENTS = 20,
-  parameter int CHOICES = 9
+  parameter int CHOICES = 8
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -24,10 +24,9 @@ module rke_gather_window
   input  logic seg_last,
   input  logic seg_flag,
 
-  // byte counts the decision may take: rows, static while chunks are
-  // taken, and the row piece; and the decision's choice, one-hot or none
-  input  logic [CHOICES-2:0][5:0] row_take,
-  input  logic [5:0] piece_take,
+  // byte counts of the rows the decision may take, static while chunks
+  // are taken, and the decision's choice, one-hot or none
+  input  logic [CHOICES-1:0][5:0] row_take,
   input  logic [CHOICES-1:0] choice,
 
   output logic [6:0] available,
@@ -100,7 +99,7 @@ module rke_gather_window
   assign room_next = local_count + append_bytes <= 7'(RING_BYTES - LANES);
 
   // the row takes from copies of their own beside the window
-  logic [CHOICES-2:0][5:0] row_take_copy;
+  logic [CHOICES-1:0][5:0] row_take_copy;
 
   always_ff @(posedge clk) begin
     row_take_copy <= row_take;
@@ -110,10 +109,8 @@ module rke_gather_window
     for (int option = 0; option <= CHOICES; option++) begin
       logic [6:0] count;
       logic [6:0] used;
-      if (option < CHOICES - 1) begin
-        count = 7'(row_take_copy[option % (CHOICES - 1)]);
-      end else if (option == CHOICES - 1) begin
-        count = 7'(piece_take);
+      if (option < CHOICES) begin
+        count = 7'(row_take_copy[option % CHOICES]);
       end else begin
         count = 7'd0;
       end
