@@ -1,13 +1,15 @@
 // Merges the four partitions' segment streams into keys packed in 64-byte beats.
-// Each cycle a decision takes a chunk from the column windows: whole rows of a
-// fixed-width key, whose bytes land on lanes fixed by the configuration, or a
-// piece of one row when a string column is enabled. Per-column expand networks
-// place the chunk's bytes, and the packer joins the chunks into key beats.
+// With only fixed-width columns enabled, each cycle a decision takes whole rows
+// from the column windows, whose bytes land on lanes fixed by the configuration.
+// Per-column expand networks place the chunk's bytes, and the packer joins the
+// chunks into key beats. With a string column enabled, the string path takes
+// the segment and length streams instead.
 module rke_gather
   import rke_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // active configuration, stable while the gather holds a batch
   input  column_config_t [3:0] column_config,
@@ -54,17 +56,29 @@ module rke_gather
   localparam int CHUNK_LANES = 80;
   localparam int MAX_ROWS = 8;
 
-  // A window's take is 1 to MAX_ROWS fixed-width rows or a row piece
-  localparam int CHOICES = MAX_ROWS + 1;
-  localparam int PIECE = MAX_ROWS;
+  // A window's take is 1 to MAX_ROWS fixed-width rows
+  localparam int CHOICES = MAX_ROWS;
 
   logic halted;
   logic fault;
+
+  // fixed-width path outputs, joined with the string path's at the ports
+  logic [3:0] window_seg_ready;
+  logic fixed_beat_valid;
+  logic [BEAT_BYTES*8-1:0] fixed_beat_data;
+  logic [$clog2(BEAT_BYTES+1)-1:0] fixed_beat_bytes;
+  logic fixed_beat_last;
+  logic fixed_beat_user;
+  logic fixed_row_valid;
+  logic fixed_batch_done;
+  logic fixed_truncated;
+  logic fixed_overflow;
+  logic fixed_idle;
+  logic fixed_fault_rows;
   logic all_ended;
   logic all_empty;
   logic running;
   logic fixed_running;
-  logic row_running;
 
   // ---------------------------------------------------------------------------
   // layout tables
@@ -112,64 +126,6 @@ module rke_gather
   );
 
   // ---------------------------------------------------------------------------
-  // row pieces
-
-  logic piece_load;
-  logic [3:0][ELEMENTS-1:0] next_keep;
-  logic [3:0][ELEMENTS-1:0] table_keep;
-  logic [3:0][5:0] next_shift;
-  logic piece_valid;
-  logic [3:0][6:0] piece_take;
-  logic [6:0] piece_bytes;
-  logic piece_row_end;
-  logic [14:0] piece_row_length;
-  logic row_busy;
-  logic bytes_ahead;
-  logic row_go;
-  logic piece_run;
-  logic partial_allowed;
-
-  // The layout flag reaches the piece loads and the packer through copies
-  // of its own, since it has many loads.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      piece_run <= 1'b0;
-    end else begin
-      piece_run <= row_layout & tables_ready & !halted;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    partial_allowed <= !row_layout;
-  end
-
-  rke_gather_pieces #(
-    .ELEMENTS(ELEMENTS)
-  ) u_pieces (
-    .clk(clk),
-    .rst_n(rst_n),
-    .clear(build_active),
-    .column_string(column_string),
-    .column_length(column_length),
-    .len_valid(len_valid),
-    .len_ready(len_ready),
-    .len_bytes(len_bytes),
-    .tables_ready(tables_ready),
-    .run(piece_run),
-    .bytes_ahead(bytes_ahead),
-    .taken(row_go),
-    .load(piece_load),
-    .next_keep(next_keep),
-    .next_shift(next_shift),
-    .piece_valid(piece_valid),
-    .piece_take(piece_take),
-    .piece_bytes(piece_bytes),
-    .piece_row_end(piece_row_end),
-    .row_length(piece_row_length),
-    .row_busy(row_busy)
-  );
-
-  // ---------------------------------------------------------------------------
   // column windows and expand networks
 
   logic batch_clear;
@@ -181,6 +137,7 @@ module rke_gather
   logic [3:0] column_truncated;
   logic [3:0][ELEMENTS-1:0][7:0] elements;
   logic [3:0][CHUNK_LANES-1:0][7:0] column_lanes;
+  logic [3:0][ELEMENTS-1:0] table_keep;
 
   always_comb begin
     for (int column = 0; column < 4; column++) begin
@@ -190,7 +147,8 @@ module rke_gather
     end
   end
 
-  assign window_enable = column_enable & {4{tables_ready & !halted}};
+  // the string path owns the segment streams in the row layout
+  assign window_enable = column_enable & {4{tables_ready & !halted & !row_layout}};
 
   for (genvar column = 0; column < 4; column++) begin : g_column
     rke_gather_window #(
@@ -202,13 +160,12 @@ module rke_gather
       .enable(window_enable[column]),
       .batch_clear(batch_clear),
       .seg_valid(seg_valid[column]),
-      .seg_ready(seg_ready[column]),
+      .seg_ready(window_seg_ready[column]),
       .seg_data(seg_data[column]),
       .seg_bytes(seg_bytes[column]),
       .seg_last(seg_last[column]),
       .seg_flag(seg_flag[column]),
       .row_take(window_take[column]),
-      .piece_take(6'(piece_take[column])),
       .choice(window_choice),
       .available(available[column]),
       .ended(ended[column]),
@@ -223,10 +180,8 @@ module rke_gather
       .clk(clk),
       .table_load(table_load),
       .table_shift(table_shift[column]),
-      .common_load(piece_load),
-      .common_shift(next_shift[column]),
-      .keep_load(piece_load | table_keep_load),
-      .keep_mask(build_active ? table_keep[column] : next_keep[column]),
+      .keep_load(table_keep_load),
+      .keep_mask(table_keep[column]),
       .elements(elements[column]),
       .lanes(column_lanes[column])
     );
@@ -241,9 +196,6 @@ module rke_gather
   logic fixed_go;
   logic empty_go;
   logic go;
-  logic row_empties;
-  logic row_drains;
-  logic [1:0] row_wait;
   logic chunk_is_last;
 
   // packer state after this cycle
@@ -255,25 +207,22 @@ module rke_gather
   logic chunk_valid;
   logic [CHUNK_LANES-1:0][7:0] chunk_data;
   logic [6:0] chunk_bytes;
-  logic chunk_flush;
   logic chunk_last;
   logic chunk_truncated;
   logic [5:0] chunk_rows;
   logic [14:0] chunk_row_length;
 
-  // The decision, once for each layout, takes its go-ahead from registers of
-  // its own, so the table and layout flags stay out of the window loop. A
+  // The decision takes its go-ahead from registers of its own, so the
+  // table and layout flags stay out of the window loop. A
   // fault stops it two cycles later, and no chunk can be taken meanwhile,
   // because the fault means that some column lacks the bytes of every take.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       fixed_running <= 1'b0;
-      row_running <= 1'b0;
     end else begin
       running <= tables_ready & !halted & offsets_room;
       fixed_running <= tables_ready & !halted & offsets_room & !row_layout & any_enabled;
-      row_running <= tables_ready & !halted & offsets_room & row_layout;
     end
   end
 
@@ -297,7 +246,7 @@ module rke_gather
       logic ends;
       ends = any_enabled & !batch_clear;
       for (int column = 0; column < 4; column++) begin
-        if (column_enable[column] & !ended[column] & !(seg_valid[column] & seg_ready[column] & seg_last[column])) begin
+        if (column_enable[column] & !ended[column] & !(seg_valid[column] & window_seg_ready[column] & seg_last[column])) begin
           ends = 1'b0;
         end
       end
@@ -310,47 +259,18 @@ module rke_gather
     .MAX_ROWS(MAX_ROWS)
   ) u_choice (
     .fixed_running(fixed_running),
-    .row_running(row_running),
     .available(available),
     .rows_allowed(rows_allowed),
     .rows_need(rows_need),
-    .piece_valid(piece_valid),
-    .piece_take(piece_take),
-    .piece_row_end(piece_row_end),
-    .all_ended(all_ended),
-    .row_wait(row_wait),
     .accept(packer_accept),
     .fixed_go(fixed_go),
     .rows_pick(rows_pick),
-    .rows_drain(rows_drain),
-    .row_go(row_go),
-    .row_empties(row_empties),
-    .row_drains(row_drains)
+    .rows_drain(rows_drain)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n | row_go | !piece_valid) begin
-      row_wait <= '0;
-    end else if (row_drains & (row_wait != 2'd3)) begin
-      row_wait <= row_wait + 2'd1;
-    end
-  end
-
-  // Every row has a byte in each column, so a row starts only once each
-  // window holds a byte past the current piece. A length that arrives early
-  // from the next batch then cannot start a row.
-  always_comb begin
-    bytes_ahead = 1'b1;
-    for (int column = 0; column < 4; column++) begin
-      if (column_enable[column] & (available[column] <= (piece_valid ? piece_take[column] : 7'd0))) begin
-        bytes_ahead = 1'b0;
-      end
-    end
-  end
-
   // an empty batch gives one chunk of no bytes
-  assign empty_go = running & all_ended & all_empty & packer_accept & !(row_layout & (piece_valid | row_busy));
-  assign go = fixed_go | row_go | empty_go;
+  assign empty_go = running & all_ended & all_empty & packer_accept;
+  assign go = fixed_go | empty_go;
 
   // The chunk that empties every window after all columns have ended
   // completes the batch.
@@ -362,8 +282,6 @@ module rke_gather
           chunk_is_last = all_ended;
         end
       end
-    end else if (row_go) begin
-      chunk_is_last = all_ended & piece_row_end & row_empties;
     end else if (empty_go) begin
       chunk_is_last = 1'b1;
     end
@@ -407,9 +325,6 @@ module rke_gather
             fits = 1'b1;
           end
         end
-      end else if (row_go) begin
-        fits = packer_fits(1'b1, piece_bytes, piece_row_end, beat_ready,
-                           packer_pending_next, packer_room_one_next, packer_room_two_next);
       end else if (empty_go) begin
         fits = packer_fits(1'b1, 7'd0, 1'b1, beat_ready,
                            packer_pending_next, packer_room_one_next, packer_room_two_next);
@@ -431,7 +346,6 @@ module rke_gather
     for (int rows = 1; rows <= MAX_ROWS; rows++) begin
       window_choice[rows - 1] = fixed_go & rows_pick[rows];
     end
-    window_choice[PIECE] = row_go;
   end
 
   // ---------------------------------------------------------------------------
@@ -464,23 +378,15 @@ module rke_gather
           rows = rows | 6'(count);
         end
       end
-      if (row_go) begin
-        bytes = piece_bytes;
-        rows = 6'(piece_row_end);
-      end
       chunk_bytes <= bytes;
       chunk_rows <= rows;
-      chunk_flush <= chunk_is_last | (row_go & piece_row_end);
       chunk_last <= chunk_is_last;
       chunk_truncated <= chunk_is_last & (|(column_truncated & column_enable));
-      chunk_row_length <= row_layout ? piece_row_length : 15'(key_length);
+      chunk_row_length <= 15'(key_length);
     end
   end
 
-  assign row_valid = chunk_valid & ((chunk_rows != 6'd0) | chunk_last);
-  assign row_count = chunk_rows;
-  assign row_length = chunk_row_length;
-  assign row_batch_end = chunk_last;
+  assign fixed_row_valid = chunk_valid & ((chunk_rows != 6'd0) | chunk_last);
 
   // ---------------------------------------------------------------------------
   // packer
@@ -495,19 +401,18 @@ module rke_gather
     .chunk_valid(chunk_valid),
     .chunk_data(chunk_data),
     .chunk_bytes(chunk_bytes),
-    .chunk_flush(chunk_flush),
+    .chunk_flush(chunk_last),
     .chunk_last(chunk_last),
     .chunk_user(chunk_user),
-    .partial_allowed(partial_allowed),
     .pending_next(packer_pending_next),
     .room_one_next(packer_room_one_next),
     .room_two_next(packer_room_two_next),
     .beat_ready(beat_ready),
-    .beat_valid(beat_valid),
-    .beat_data(beat_data),
-    .beat_bytes(beat_bytes),
-    .beat_last(beat_last),
-    .beat_user(beat_user)
+    .beat_valid(fixed_beat_valid),
+    .beat_data(fixed_beat_data),
+    .beat_bytes(fixed_beat_bytes),
+    .beat_last(fixed_beat_last),
+    .beat_user(fixed_beat_user)
   );
 
   // ---------------------------------------------------------------------------
@@ -531,29 +436,23 @@ module rke_gather
       if (column_enable[column] & (available[column] != 7'd0)) begin
         bytes_held = 1'b1;
       end
-      if (column_enable[column] & ended[column]) begin
-        if (!row_layout & (available[column] < 7'(column_length[column]))) begin
-          short_column = 1'b1;
-        end
-        if (row_layout & piece_valid & (available[column] < piece_take[column])) begin
-          short_column = 1'b1;
-        end
+      if (column_enable[column] & ended[column] & (available[column] < 7'(column_length[column]))) begin
+        short_column = 1'b1;
       end
     end
-    fault = tables_ready & !halted & any_enabled & ((short_column & bytes_held)
-          | (all_ended & all_empty & row_layout & (piece_valid | row_busy)));
+    fault = tables_ready & !halted & any_enabled & short_column & bytes_held;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       halted <= 1'b0;
-      fault_rows <= 1'b0;
+      fixed_fault_rows <= 1'b0;
       batch_bytes <= '0;
       batch_high_ones <= 1'b0;
-      truncated <= 1'b0;
-      overflow <= 1'b0;
+      fixed_truncated <= 1'b0;
+      fixed_overflow <= 1'b0;
     end else begin
-      fault_rows <= fault;
+      fixed_fault_rows <= fault;
       if (fault) begin
         halted <= 1'b1;
       end
@@ -561,8 +460,8 @@ module rke_gather
         batch_bytes <= chunk_last ? 33'd0 : batch_sum;
         batch_high_ones <= !chunk_last & (batch_low_carry ? batch_high_ones_less : (&batch_bytes[31:7]));
       end
-      truncated <= batch_done & chunk_truncated;
-      overflow <= batch_done & chunk_overflow;
+      fixed_truncated <= fixed_batch_done & chunk_truncated;
+      fixed_overflow <= fixed_batch_done & chunk_overflow;
     end
   end
 
@@ -577,6 +476,109 @@ module rke_gather
 
   // The batch is done once its last chunk reaches the packer, which sends
   // that chunk's bytes before any byte of a later batch.
-  assign batch_done = chunk_valid & chunk_last;
+  assign fixed_batch_done = chunk_valid & chunk_last;
+
+  // ---------------------------------------------------------------------------
+  // string path
+
+  logic [3:0] string_seg_ready;
+  logic [3:0] string_len_ready;
+  logic string_beat_valid;
+  logic [BEAT_BYTES-1:0] string_beat_select;
+  logic [BEAT_BYTES*8-1:0] string_beat_data;
+  logic [$clog2(BEAT_BYTES+1)-1:0] string_beat_bytes;
+  logic string_beat_last;
+  logic string_beat_user;
+  logic string_row_valid;
+  logic [5:0] string_row_count;
+  logic [14:0] string_row_length;
+  logic string_row_batch_end;
+  logic string_batch_done;
+  logic string_fault_rows;
+  logic string_truncated;
+  logic string_overflow;
+  logic rows_from_string;
+
+  // A string batch starts only once the packer has sent every fixed-width byte
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fixed_idle <= 1'b0;
+    end else begin
+      fixed_idle <= !packer_pending_next & (packer_room_one_next == 9'(BEAT_BYTES)) & !go;
+    end
+  end
+
+  rke_gather_string u_string (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .tables_ready(tables_ready),
+    .build_active(build_active),
+    .row_layout(row_layout),
+    .any_enabled(any_enabled),
+    .column_enable(column_enable),
+    .column_string(column_string),
+    .column_length(column_length),
+    .fixed_idle(fixed_idle),
+    .seg_valid(seg_valid),
+    .seg_ready(string_seg_ready),
+    .seg_data(seg_data),
+    .seg_bytes(seg_bytes),
+    .seg_last(seg_last),
+    .seg_flag(seg_flag),
+    .len_valid(len_valid),
+    .len_ready(string_len_ready),
+    .len_bytes(len_bytes),
+    .beat_valid(string_beat_valid),
+    .beat_select(string_beat_select),
+    .beat_ready(beat_ready),
+    .beat_data(string_beat_data),
+    .beat_bytes(string_beat_bytes),
+    .beat_last(string_beat_last),
+    .beat_user(string_beat_user),
+    .row_valid(string_row_valid),
+    .row_count(string_row_count),
+    .row_length(string_row_length),
+    .row_batch_end(string_row_batch_end),
+    .offsets_room(offsets_room),
+    .batch_done(string_batch_done),
+    .fault_rows(string_fault_rows),
+    .truncated(string_truncated),
+    .overflow(string_overflow)
+  );
+
+  // ---------------------------------------------------------------------------
+  // ports of both paths
+
+  assign seg_ready = window_seg_ready | string_seg_ready;
+  assign len_ready = string_len_ready;
+
+  // The paths never offer a beat or a row in the same cycle
+  always_comb begin
+    for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+      beat_data[8*lane +: 8] = string_beat_select[lane] ? string_beat_data[8*lane +: 8] : fixed_beat_data[8*lane +: 8];
+    end
+  end
+
+  assign beat_valid = fixed_beat_valid | string_beat_valid;
+  assign beat_bytes = string_beat_select[0] ? string_beat_bytes : fixed_beat_bytes;
+  assign beat_last = string_beat_select[0] ? string_beat_last : fixed_beat_last;
+  assign beat_user = string_beat_select[0] ? string_beat_user : fixed_beat_user;
+
+  // The rows of one layout have all left before the layout changes, so a
+  // copy of the layout flag selects them.
+  always_ff @(posedge clk) begin
+    rows_from_string <= row_layout;
+  end
+
+  assign row_valid = fixed_row_valid | string_row_valid;
+  assign row_count = rows_from_string ? string_row_count : chunk_rows;
+  assign row_length = rows_from_string ? string_row_length : chunk_row_length;
+  assign row_batch_end = rows_from_string ? string_row_batch_end : chunk_last;
+
+  assign batch_done = fixed_batch_done | string_batch_done;
+  assign fault_rows = fixed_fault_rows | string_fault_rows;
+  assign truncated = fixed_truncated | string_truncated;
+  assign overflow = fixed_overflow | string_overflow;
 
 endmodule

@@ -1,10 +1,9 @@
 // Expand network of one column: element k moves up to chunk lane k + shift[k].
 // The shifts come from a table, loaded one entry a cycle at a configuration
-// change, and in the row layout each piece writes its common shift into every
-// entry. Kept shifts never decrease with k, so a push network that takes the
+// change. Kept shifts never decrease with k, so a push network that takes the
 // largest step first never lands two elements on one lane. Dropped elements
-// move like the others but carry zero, as do empty lanes, so the columns merge
-// by OR.
+// move like the others but carry zero, as do empty lanes, so the columns
+// merge by OR.
 module rke_gather_expand #(
   parameter int ELEMENTS = 20,
   parameter int CHUNK_LANES = 80
@@ -14,10 +13,6 @@ module rke_gather_expand #(
   // table entries, shifted in from the top
   input  logic table_load,
   input  logic [5:0] table_shift,
-
-  // row pieces: one shift for every element
-  input  logic common_load,
-  input  logic [5:0] common_shift,
 
   // elements that are kept, a run from element 0
   input  logic keep_load,
@@ -34,17 +29,12 @@ module rke_gather_expand #(
   logic [ELEMENTS-1:0][STAGES-1:0] table_entry;
   logic [ELEMENTS-1:0] keep;
 
-  // Pieces load only in the row layout, and a configuration change builds
-  // the table again, so the piece's shift may take the table's registers and
-  // the network reads no select ahead of its first step.
   always_ff @(posedge clk) begin
     if (table_load) begin
       table_entry[ELEMENTS-1] <= table_shift;
       for (int element = 0; element < ELEMENTS - 1; element++) begin
         table_entry[element] <= table_entry[element + 1];
       end
-    end else if (common_load) begin
-      table_entry <= {ELEMENTS{common_shift}};
     end
     if (keep_load) begin
       keep <= keep_mask;
