@@ -1025,6 +1025,23 @@ module rke_tb;
       simple_batch(column_config, 128, 0, 0, 0, 0);
     end
     wait_drained(4000, "back-to-back INT8");
+
+    // short batches of 1 to 12 rows back to back, so that the batch's last chunk takes every row
+    // count from one to the most a chunk holds: one INT32 column, then four INT16 columns
+    one_column(column_config, 1, make_config(TYPE_INT32, 1));
+    configure(column_config);
+    for (int rows = 1; rows <= 12; rows++) begin
+      simple_batch(column_config, rows, 20, 0, 0, 0);
+    end
+    wait_drained(4000, "short INT32 batches");
+    for (int c = 0; c < 4; c++) begin
+      column_config[c] = make_config(TYPE_INT16, c[1], c[0], 0);
+    end
+    configure(column_config);
+    for (int rows = 1; rows <= 12; rows++) begin
+      simple_batch(column_config, rows, 20, 0, 0, 0);
+    end
+    wait_drained(4000, "short INT16 batches");
     pause_percent = 30;
     pause_max = 12;
     column_config[0] = make_config(TYPE_INT64, 1);
@@ -1138,6 +1155,24 @@ module rke_tb;
     batch.set_rows(40);
     send_batch(batch);
     wait_drained(4000, "string slices without bytes");
+
+    // Slices of a nullable string column without string bytes, of three sizes. The column encodes a
+    // row a cycle, so the next two slices' validity and offsets arrive while the first is encoded.
+    column_config[0] = '0;
+    column_config[1] = make_config(TYPE_STRING, 1, 0, 1);
+    column_config[2] = make_config(TYPE_INT16, 0, 1, 0);
+    column_config[3] = '0;
+    configure(column_config);
+    batch = new_batch(column_config);
+    for (int r = 0; r < 1000; r++) begin
+      bit [7:0] no_bytes[$];
+      batch.add_string(1, no_bytes, $urandom_range(1));
+      batch.add_fixed(2, $urandom());
+    end
+    batch.set_rows(1000);
+    batch.slice_rows = '{400, 300, 300};
+    send_batch(batch);
+    wait_drained(4000, "string slices without bytes, staged ahead");
     expect_status(0, "strings before truncation");
 
     // truncation: 4,093 bytes fit exactly, longer strings are cut at whole escapes
@@ -1260,6 +1295,27 @@ module rke_tb;
     key_ready_percent = 30;
     offset_ready_percent = 30;
     wait_drained(12000, "both held");
+
+    // String keys of one length (105 and 258 bytes) while the offsets are held: the rows pile up
+    // in one run of that length, whose offsets then leave four a beat
+    all_disabled(column_config);
+    column_config[0] = make_config(TYPE_STRING, 0, 0, 0);
+    column_config[2] = make_config(TYPE_INT32, 1, 1, 0);
+    configure(column_config);
+    key_ready_percent = 100;
+    for (int i = 0; i < 2; i++) begin
+      rke_batch batch;
+      offset_ready_percent = 0;
+      batch = new_batch(column_config);
+      batch.add_random_rows(i == 0 ? 120 : 60, 10, i == 0 ? 97 : 250, i == 0 ? 97 : 250, 0);
+      send_batch(batch);
+      wait_cycles(200);
+      offset_ready_percent = 100;
+      wait_drained(4000, "keys of one length with the offsets held");
+      if (batch.key_length[0] != (i == 0 ? 105 : 258)) begin
+        error($sformatf("keys of one length: %0d bytes, not as planned", batch.key_length[0]));
+      end
+    end
     key_ready_percent = 100;
     offset_ready_percent = 100;
     expect_status(0, "backpressure");
