@@ -44,10 +44,10 @@ set_input_delay {*}$core_edge -min 0 $from_logic
 
 # partition registers to the top
 # Segments, lengths and faults leave from the partition's output registers and enter the gather's window
-# fill and the ingress, so the top takes 60% of the period (428 ps) and the partition keeps the clock to
+# fill and the ingress, so the top takes 70% of the period (500 ps) and the partition keeps the clock to
 # output and its pin buffers.
 set to_registers [get_ports {seg_valid seg_data[*] seg_bytes[*] seg_last seg_flag len_valid len_bytes[*] fault[*]}]
-set_output_delay {*}$core_edge -max 428 $to_registers
+set_output_delay {*}$core_edge -max 500 $to_registers
 set_output_delay {*}$core_edge -min 0 $to_registers
 
 # handshake to the top's logic

@@ -588,7 +588,7 @@ a share of the 714 ps period.
    * - ``seg_ready``, ``len_ready`` (from top logic)
      - 357 ps (50%) before they arrive
    * - ``seg_*``, ``len_*`` and ``fault`` outputs (to top registers)
-     - 428 ps (60%) after they leave
+     - 500 ps (70%) after they leave
    * - ``feed_ready`` (to top logic)
      - 357 ps (50%) after it leaves
 

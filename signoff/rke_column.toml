@@ -45,7 +45,7 @@ driver = "BUFx4_ASAP7_75t_L"
 # partition registers to the top
 [[timing.port]]
 name = ["seg_valid", "seg_data*", "seg_bytes*", "seg_last", "seg_flag", "len_valid", "len_bytes*", "fault*"]
-output_pct = [0.0, 60.0]
+output_pct = [0.0, 70.0]
 load_ff = 10
 
 # handshake to the ingress's logic
