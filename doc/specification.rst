@@ -1155,18 +1155,18 @@ in shift. Each gate is also held open while the reset of its domain is
 asserted, so a synchronous reset reaches the flops behind a gate.
 
 Scan chains hold at most 2,000 flops each, within one level and one clock
-domain. Each partition has 8 chains (``scan_in[8c+7:8c]``), and the top has 7
+domain. Each partition has 8 chains (``scan_in[8c+7:8c]``), and the top has 15
 chains in the ``clk`` domain and one in the ``pclk`` domain
-(``scan_in[39:32]``, chain 39 on ``pclk``). ASAP7's scan flop has only a QN
+(``scan_in[47:32]``, chain 47 on ``pclk``). ASAP7's scan flop has only a QN
 output, so chains invert. A chain never ends on a synchronizer's first stage.
 The RTL ties ``scan_out`` low. The flow swaps every flop for its scan twin
 before it sizes the partition's outline and stitches the chains by location
 after the first global placement, so the RTL and the layout share the ports.
-The partition's chains hold 771 or 772 flops, and the top's seven ``clk``
-chains hold up to 1,986 flops at commit df0f968, 14 under the limit, so the
-top has room for about 100 more ``clk`` flops before it needs another chain
-(run records Scan insertion in both levels and Top timing after the first
-routed pass).
+The partition's chains hold 771 or 772 flops. The top had seven ``clk``
+chains of up to 1,986 flops at commit df0f968. The gather's string path adds
+about 12,300 ``clk`` flops, which overfilled seven chains at 3,756 flops, so
+the top now has fifteen ``clk`` chains of about 1,750 (run records Scan
+insertion in both levels and Top timing after the first routed pass).
 
 Reset structure
 ---------------
