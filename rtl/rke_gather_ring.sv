@@ -87,12 +87,12 @@ module rke_gather_ring
   // byte in the ring until its beat leaves; and bytes in the ring that the
   // decision has not taken.
   logic [9:0] room;
-  logic [9:0] room_held;
-  logic [9:0] room_released;
+  logic [3:0][9:0] room_option;
+  logic [3:0][1:0] fits_option;
+  logic [9:0] room_next;
+  logic [1:0] fits;
   logic [8:0] release_bytes;
   logic [8:0] arriving;
-  logic [8:0] written;
-  logic [3:0] fits;
   logic [8:0] available_kept;
 
   // read stage
@@ -127,16 +127,26 @@ module rke_gather_ring
   // ready and release
 
   // The room counts a word once it leaves the input register, and the
-  // ready counts a word that the port takes now as a full one. The port's
-  // valid and the beat's advance come late, so every case is worked out
-  // from registers and they only select.
-  assign written = in_valid ? 9'(in_bytes) : 9'd0;
-  assign room_held = room - 10'(written);
-  assign room_released = room + 10'(release_bytes) - 10'(written);
-  assign fits[0] = !room_held[9];
-  assign fits[1] = !room_held[9] & (room_held[8:0] >= 9'(LANES));
-  assign fits[2] = !room_released[9];
-  assign fits[3] = !room_released[9] & (room_released[8:0] >= 9'(LANES));
+  // ready counts a word that the port takes now as a full one. The input
+  // register's valid, the beat's advance and the port's valid come late, so
+  // the room and its compares are worked out from registers for each of
+  // them, which then only select.
+  always_comb begin
+    for (int option = 0; option < 4; option++) begin
+      room_option[option] = room;
+      if (option[0]) begin
+        room_option[option] = room_option[option] - 10'(in_bytes);
+      end
+      if (option[1]) begin
+        room_option[option] = room_option[option] + 10'(release_bytes);
+      end
+      fits_option[option][0] = !room_option[option][9];
+      fits_option[option][1] = !room_option[option][9] & (room_option[option][8:0] >= 9'(LANES));
+    end
+  end
+
+  assign room_next = room_option[{advance, in_valid}];
+  assign fits = fits_option[{advance, in_valid}];
 
   // The ready also waits at a batch end until the gather completes the batch
   always_ff @(posedge clk) begin
@@ -144,8 +154,8 @@ module rke_gather_ring
       room <= 10'(READY_LIMIT);
       seg_ready <= 1'b0;
     end else begin
-      room <= advance ? room_released : room_held;
-      seg_ready <= fits[{advance, accept}] & enable & !ended & !ending;
+      room <= room_next;
+      seg_ready <= fits[accept] & enable & !ended & !ending;
     end
   end
 
