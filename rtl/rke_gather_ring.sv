@@ -87,10 +87,15 @@ module rke_gather_ring
   // byte in the ring until its beat leaves; and bytes in the ring that the
   // decision has not taken.
   logic [9:0] room;
-  logic [3:0][9:0] room_option;
-  logic [3:0][1:0] fits_option;
-  logic [9:0] room_next;
-  logic [1:0] fits;
+  logic [9:0] room_released;
+  logic [8:0] written;
+  logic [9:0] room_held_written;
+  logic [9:0] room_released_written;
+  logic [9:0] room_twice_written;
+  logic [9:0] room_held_taken;
+  logic [9:0] room_released_taken;
+  logic [1:0][2:0] fits_option;
+  logic [2:0] fits;
   logic [8:0] release_bytes;
   logic [8:0] arriving;
   logic [8:0] available_kept;
@@ -117,52 +122,70 @@ module rke_gather_ring
     end
   end
 
-  // The data load every cycle, and only a valid word is written to the ring
+  // The data load every cycle, and only a valid word is written to the
+  // ring. The byte count is zero without a word, so the counts add it as it
+  // stands.
   always_ff @(posedge clk) begin
     in_data <= seg_data;
-    in_bytes <= seg_bytes;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | clear) begin
+      in_bytes <= '0;
+    end else begin
+      in_bytes <= accept ? seg_bytes : '0;
+    end
   end
 
   // ---------------------------------------------------------------------------
   // ready and release
 
-  // The room counts a word once it leaves the input register, and the
-  // ready counts a word that the port takes now as a full one. The input
-  // register's valid, the beat's advance and the port's valid come late, so
-  // the room and its compares are worked out from registers for each of
-  // them, which then only select.
+  // The room counts a word once it leaves the input register, and a second
+  // register keeps the room that the read stage's beat leaves behind it
+  // (room_released, the room plus release_bytes). Both are worked out from
+  // registers for each case, and the beat's advance and the decision only
+  // select. The ready counts the word in the input register and a word that
+  // the port takes now as full ones, so it only compares either room
+  // against 0, 16 or 32 bytes.
+  assign written = 9'(in_bytes);
+  assign room_held_written = room - 10'(written);
+  assign room_released_written = room_released - 10'(written);
+  assign room_twice_written = room_released + 10'(release_bytes) - 10'(written);
+  assign room_held_taken = room - 10'(written) + 10'(take_bytes);
+  assign room_released_taken = room_released - 10'(written) + 10'(take_bytes);
+
   always_comb begin
-    for (int option = 0; option < 4; option++) begin
-      room_option[option] = room;
-      if (option[0]) begin
-        room_option[option] = room_option[option] - 10'(in_bytes);
-      end
-      if (option[1]) begin
-        room_option[option] = room_option[option] + 10'(release_bytes);
-      end
-      fits_option[option][0] = !room_option[option][9];
-      fits_option[option][1] = !room_option[option][9] & (room_option[option][8:0] >= 9'(LANES));
+    for (int words = 0; words < 3; words++) begin
+      fits_option[0][words] = !room[9] & (room[8:0] >= 9'(words * LANES));
+      fits_option[1][words] = !room_released[9] & (room_released[8:0] >= 9'(words * LANES));
     end
   end
 
-  assign room_next = room_option[{advance, in_valid}];
-  assign fits = fits_option[{advance, in_valid}];
+  assign fits = fits_option[advance];
 
   // The ready also waits at a batch end until the gather completes the batch
   always_ff @(posedge clk) begin
     if (!rst_n | clear) begin
       room <= 10'(READY_LIMIT);
+      room_released <= 10'(READY_LIMIT);
       seg_ready <= 1'b0;
     end else begin
-      room <= room_next;
-      seg_ready <= fits[accept] & enable & !ended & !ending;
+      room <= advance ? room_released_written : room_held_written;
+      if (load & take) begin
+        room_released <= advance ? room_released_taken : room_held_taken;
+      end else if (load) begin
+        room_released <= advance ? room_released_written : room_held_written;
+      end else begin
+        room_released <= advance ? room_twice_written : room_released_written;
+      end
+      seg_ready <= fits[2'(in_valid) + 2'(accept)] & enable & !ended & !ending;
     end
   end
 
   // ---------------------------------------------------------------------------
   // append at the fill point
 
-  assign fill_next = fill + (in_valid ? FILL_BITS'(in_bytes) : '0);
+  assign fill_next = fill + FILL_BITS'(in_bytes);
 
   always_ff @(posedge clk) begin
     if (!rst_n | clear) begin
