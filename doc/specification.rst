@@ -743,9 +743,10 @@ bench's rates above are measured with them.
 In the row layout the string path keeps a ring of 256 bytes on each
 partition's segment stream. A segment word passes an input register and is
 appended at the ring's fill point, right behind the bytes before it. The ring
-takes a word while it holds at most 240 bytes, counting the input register,
-the bytes of a beat that has not left yet and a word that the port passes in
-this cycle as 16 bytes, so its ready comes from a register. Each ring byte has a clock gate of its own, and the ring keeps the
+takes a word while it holds at most 240 bytes, counting the bytes of a beat
+that has not left yet, and the word in the input register and a word that the
+port passes in this cycle as 16 bytes each, so its ready comes from a
+register. Each ring byte has a clock gate of its own, and the ring keeps the
 complement of its bytes, so that its flops need neither a hold select nor an
 inverter.
 
