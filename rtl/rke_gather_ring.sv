@@ -91,12 +91,11 @@ module rke_gather_ring
   logic [8:0] written;
   logic [9:0] room_held_written;
   logic [9:0] room_released_written;
-  logic [9:0] room_twice_written;
+  logic [SEG_COUNT_BITS-1:0] in_count;
   logic [9:0] room_held_taken;
   logic [9:0] room_released_taken;
   logic [1:0][2:0] fits_option;
   logic [2:0] fits;
-  logic [8:0] release_bytes;
   logic [8:0] arriving;
   logic [8:0] available_kept;
 
@@ -129,11 +128,14 @@ module rke_gather_ring
     in_data <= seg_data;
   end
 
+  // The rooms take a copy of the byte count of their own
   always_ff @(posedge clk) begin
     if (!rst_n | clear) begin
       in_bytes <= '0;
+      in_count <= '0;
     end else begin
       in_bytes <= accept ? seg_bytes : '0;
+      in_count <= accept ? seg_bytes : '0;
     end
   end
 
@@ -142,15 +144,15 @@ module rke_gather_ring
 
   // The room counts a word once it leaves the input register, and a second
   // register keeps the room that the read stage's beat leaves behind it
-  // (room_released, the room plus release_bytes). Both are worked out from
-  // registers for each case, and the beat's advance and the decision only
-  // select. The ready counts the word in the input register and a word that
-  // the port takes now as full ones, so it only compares either room
-  // against 0, 16 or 32 bytes.
-  assign written = 9'(in_bytes);
+  // (room_released, the room plus the beat's bytes), which only matters
+  // while the read stage holds a beat. Both are worked out from registers for each
+  // case, and the beat's advance and the decision only select. The ready
+  // counts the word in the input register and a word that the port takes
+  // now as full ones, so it only compares either room against 0, 16 or 32
+  // bytes.
+  assign written = 9'(in_count);
   assign room_held_written = room - 10'(written);
   assign room_released_written = room_released - 10'(written);
-  assign room_twice_written = room_released + 10'(release_bytes) - 10'(written);
   assign room_held_taken = room - 10'(written) + 10'(take_bytes);
   assign room_released_taken = room_released - 10'(written) + 10'(take_bytes);
 
@@ -176,7 +178,7 @@ module rke_gather_ring
       end else if (load) begin
         room_released <= advance ? room_released_written : room_held_written;
       end else begin
-        room_released <= advance ? room_twice_written : room_released_written;
+        room_released <= room_released_written;
       end
       seg_ready <= fits[2'(in_valid) + 2'(accept)] & enable & !ended & !ending;
     end
@@ -269,10 +271,8 @@ module rke_gather_ring
 
   always_ff @(posedge clk) begin
     if (!rst_n | clear) begin
-      release_bytes <= '0;
       keep <= '0;
     end else if (load) begin
-      release_bytes <= take ? 9'(take_bytes) : 9'd0;
       for (int lane = 0; lane < BEAT_BYTES; lane++) begin
         keep[lane] <= take & (7'(lane) >= load_low) & (7'(lane) < load_high);
       end
