@@ -1042,6 +1042,18 @@ module rke_tb;
       simple_batch(column_config, rows, 20, 0, 0, 0);
     end
     wait_drained(4000, "short INT16 batches");
+
+    // Batches of 64 rows and of one row in turn, back to back: each one-row batch reaches the gather
+    // while the batch ahead of it still holds the column windows
+    all_disabled(column_config);
+    column_config[0] = make_config(TYPE_INT64);
+    column_config[3] = make_config(TYPE_INT8);
+    configure(column_config);
+    for (int i = 0; i < 4; i++) begin
+      simple_batch(column_config, 64, 0, 0, 0, 0);
+      simple_batch(column_config, 1, 0, 0, 0, 0);
+    end
+    wait_drained(4000, "batches of 64 rows and of one row in turn");
     pause_percent = 30;
     pause_max = 12;
     column_config[0] = make_config(TYPE_INT64, 1);
