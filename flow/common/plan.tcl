@@ -6,10 +6,12 @@ set core_margin 1.08
 # The top's south strip: port registers, one row of SRAM pairs, beat slots and gather. The north
 # band took the plan's fallback of 20 um more once the gather was placed and overflowed the
 # first 36 um, and 20 um more again with the block at the plan's fallback size, once the second
-# gather still overflowed the global route under the middle partitions.
+# gather still overflowed the global route under the middle partitions. The string path's rings
+# took 30 um more, since at 76 um the placement needed a density of 0.74 and the global route
+# stopped with 19% of the die over what detailed routing can fill.
 set south_band 8.0
 set sram_band 46.0
-set north_band 76.0
+set north_band 106.0
 set strip_height [expr {$south_band + $sram_band + $north_band}]
 
 # The strip's SRAM row: eight key staging pairs and the offset pair, each pair's pins facing a
@@ -20,8 +22,9 @@ set pair_outer 3.0
 set sram_row_width [expr {2 * $core_margin + $sram_pairs * (2 * [lindex [master_size fakeram_256x64] 0] \
   + $least_pair_channel + 2 * $pair_outer)}]
 
-# The plan's fallback block is about 460 um wide, which the row would not need.
-set fallback_block_width 460.0
+# The plan's fallback block is about 460 um wide, which the row would not need. With the taller
+# strip the partitions keep their height only in a block 500 um wide, still at 1.5:1.
+set fallback_block_width 500.0
 set least_block_width [expr {max($sram_row_width, $fallback_block_width)}]
 
 # Plain channels between the partitions, and the margins round them
