@@ -1333,10 +1333,10 @@ A partition synthesizes to 34,328 cells, well under the 65,000 of the plan's
 estimate, and about 39,000 once placed and routed. ``LANES`` is already 16,
 the top of its range, so the sizing rule keeps it there. The flow swaps every
 flop for its scan twin before it sizes the outline, so the cells take
-5,214 um2. The utilization is measured as logic standard-cell area over the
+5,248 um2. The utilization is measured as logic standard-cell area over the
 core less the SRAM footprints and their halos, which is what the project's
 floorplan check reads. At the 63% starting utilization the cells need about
-8,280 um2 of core.
+8,330 um2 of core.
 
 The six SRAMs take 5 x 702.2 + 351.1 = 3,862 um2. Grown by their 2 um halos,
 as the floorplan check counts them, they take 5,334 um2. The SRAMs stand in
@@ -1347,31 +1347,33 @@ partition's core height.
 The block is a rectangle of 1.5:1 with its long side south. The strip's SRAM
 row alone needs 429.408 um (nine pairs, each two 16.72 um macros, a channel of
 at least 8 um and 3 um on either outer side, with the 1.08 um margins). The
-plan's fallback for a crowded strip is a block of about 460 x 307 um, and the
-block takes it, 460.080 um wide on the grid and 306.720 um high at 1.5:1. The
-strip is 8 + 46 + 76 = 130 um, which the row grid takes up to 131.76 um. Less
-the strip and the 2.16 um north margin, 172.800 um are left for the
-partitions. The partition's core is then 170.64 um high, and the 8,280 um2 of
-cells at 63% and the 5,334 um2 of SRAMs give a core 79.92 um wide, or
-82.080 um with the margins. The start utilization comes out at 62.8%.
+plan's fallback for a crowded strip is a block of about 460 x 307 um, which
+the block took first. The gather's string path then needed a taller strip, and
+the block is now 500.256 um wide on the grid and 332.640 um high at 1.5:1. The
+strip is 8 + 46 + 106 = 160 um, which the row grid takes up to 162.0 um. Less
+the strip and the 2.16 um north margin, 168.480 um are left for the
+partitions. The partition's core is then 166.32 um high, and the 8,330 um2 of
+cells at 63% and the 5,334 um2 of SRAMs give a core 82.16 um wide, or
+84.672 um on the grid with the margins. The start utilization comes out at
+62.6%.
 
-Four partitions and three 10.368 um channels take 359.424 um, so the
-partitions stand in the middle of the north edge with 50.112 um beside them at
-the west end and 50.544 um at the east end. That room holds no cells, because
-rows kept there drew the top's cells away from the partitions.
+Four partitions and three 10.368 um channels take 369.792 um, so the
+partitions stand in the middle of the north edge with 65.232 um beside them at
+each end. That room holds no cells, because rows kept there drew the top's
+cells away from the partitions.
 
 =========================  =========================================
 Item                       Frozen outline
 =========================  =========================================
-block                      460.080 x 306.720 um, 1.5:1, long side
+block                      500.256 x 332.640 um, 1.5:1, long side
                            south
-partitions                 82.080 x 172.800 um each, four in a row
+partitions                 84.672 x 168.480 um each, four in a row
                            along the north edge, all R0, at
-                           x = 50.112, 142.560, 235.008 and
-                           327.456 um, y = 131.76 to 304.56 um
+                           x = 65.232, 160.272, 255.312 and
+                           350.352 um, y = 162.00 to 330.48 um
 channels                   10.368 um, plain, routing and supply only
-partition utilization      63% at start (62.8% as built)
-top strip                  south 131.76 um across the width, three
+partition utilization      63% at start (62.6% as built)
+top strip                  south 162.0 um across the width, three
                            bands
 =========================  =========================================
 
@@ -1383,7 +1385,13 @@ left 7.4% of the die over what detailed routing can fill, almost all of it
 horizontal in the north band under the middle partitions. The plan's fallback
 block, with the north band 20 um taller, ends the global route with 84 crowded
 gcell edges and routes with no router violation (run records Top placement
-with the second gather and Top at global route).
+with the second gather and Top at global route). The string path added about
+47,000 cells to the top. On that block its placement then needed a density of
+0.74 and the global route stopped with 19% of the die over what detailed
+routing can fill, so the north band grew by 30 um more and the block to
+500.256 x 332.640 um, where the placement needs 0.50 and the global route ends
+with a few hundred crowded gcells (run record Top timing after the first routed
+pass).
 
 Partition floorplan
 -------------------
@@ -1407,7 +1415,7 @@ gather.
 Top strip
 ---------
 
-The strip is the south 131.76 um of the block, across its width, in three
+The strip is the south 162.0 um of the block, across its width, in three
 bands.
 
 =============  ======  =====================================================
@@ -1416,7 +1424,7 @@ Band           Height  Contents
 south          8 um    input register slice under the input pins, key and
                        offset output registers under their pins
 middle         46 um   one row of 18 SRAMs (42 um plus 2 um halos)
-north          76 um   the four beat slots, the gather, the offsets unit
+north          106 um  the four beat slots, the gather, the offsets unit
                        and the rest of the top's logic, placed by the
                        timing-driven placer without regions
 =============  ======  =====================================================
@@ -1562,19 +1570,16 @@ RTL freeze
 ==========
 
 The RTL is frozen from the commit that adds this section, together with the
-outline under Floorplan: the block at 460.080 x 306.720 um and each partition
-at 82.080 x 172.800 um. A later change to the RTL or the outline needs a
+outline under Floorplan. A later change to the RTL or the outline needs a
 reason from a report, a review finding or a failing test, written in its
-commit. The freeze leaves these known gaps, each listed in the project's
-pending list:
+commit. Two such changes followed. The strings run failed at 15.0 key bytes a
+cycle, and the gather's string path (commit 7215f27, merged at c1a5bc3) takes
+it to 60.9. Its rings then overfilled the top's seven ``clk`` scan chains and
+the strip, so the top has fifteen ``clk`` chains (3cff673) and the block grew
+from 460.080 x 306.720 um to 500.256 x 332.640 um, with partitions of
+84.672 x 168.480 um in place of 82.080 x 172.800 um (4df915b). One known gap
+in the design remains:
 
-* Four columns of 256-byte strings give 15.0 key bytes a cycle against the
-  4 x ``LANES`` = 64 of the plan. Each partition's segment port carries
-  ``LANES`` bytes a cycle and a key takes its columns' segments in order, so
-  the top would need about 224 bytes of window a column to keep all four
-  ports busy, about four times the gather's windows. The string path of the
-  gather (commit 7215f27, the strings run failing before it) closes this gap
-  at 60.9 key bytes a cycle.
 * The worst case of the latency table for four INT8 columns counts 21 edges
   against the 20-cycle limit, one edge for the gather's chunk register. The
   bench measures at most 19.
