@@ -325,6 +325,12 @@ early-signoff: early
 	signoff run signoff/$(COLUMN).toml --early $(BUILD)/$(COLUMN)/3_place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/3_place.def
 
+# A listed miss of the design: back-to-back short batches leave rows over the 20-cycle bound.
+# The case's patch extends a copy of the bench's latency run; the target fails while any row is late.
+.PHONY: latency-back-to-back
+latency-back-to-back:
+	@bash scripts/latency_case.sh tests/cases/latency_back_to_back $(BUILD)/tests/latency_back_to_back
+
 # Scan shift runs of the final netlists, through every chain that placement reported. The top's
 # partition chains run through the partition's netlist. The test cuts one flop out of a partition
 # chain in a copy of the netlist and passes only when that chain fails.
