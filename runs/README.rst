@@ -431,3 +431,47 @@ violations once a level is routed.
      - 0
      - 16,430
      - top_closure.rst
+   * - String path, old outline
+     - c1a5bc3
+     - rke
+     - routed
+     - -111.3
+     - -81.7
+     - n/a
+     - 2,036 (global route)
+     - not read
+     - not kept
+     - top_closure.rst
+   * - Fifteen scan chains, old outline
+     - 27d2246
+     - rke
+     - global route
+     - not reached
+     - not reached
+     - n/a
+     - stopped, 19% of the die over capacity
+     - not routed
+     - 25,999 (placed)
+     - top_closure.rst
+   * - Pass of record, grown outline
+     - 4df915b
+     - rke_column
+     - routed
+     - +10.1
+     - 0
+     - +11.0
+     - 8 (global route)
+     - 0
+     - 5,796
+     - top_closure.rst
+   * - Pass of record, grown outline
+     - 4df915b
+     - rke
+     - routed
+     - -83.5
+     - -30.6
+     - +5.5
+     - 243 (global route)
+     - 0
+     - 27,149
+     - top_closure.rst

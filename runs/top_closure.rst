@@ -148,3 +148,158 @@ endpoints (TNS -4.7 ns), worst from ``u_column0/seg_valid`` into the gather's wi
 the scan outputs pass. The same flow at nearly the same netlist thus lands between -30 and -100
 ps, which is the spread that single layouts of this top show.
 
+
+Closure with the string path
+----------------------------
+
+The builds below each ran the flow from an export of the commit named, in a folder of their own,
+at ``THREADS=4``. A placement of one netlist repeats exactly, but a small change anywhere moves the
+top's worst slack by 30 to 50 ps, so each change was judged on its own paths and, where it mattered,
+over several placer seeds.
+
+Port budgets of the partition. The top's worst placed paths at 99507c4 ran from a beat slot into
+the east partition's feed pins (-46.7 ps over 242 um) and from a partition's ``seg_valid`` into the
+gather's window counts (-53.9 ps over 330 um). The partition gave the top 40% of the period before
+its feed pins and took 40% after its segment outputs while using far less of it. With half the
+period outside the feed pins (077064a) the encoder's setup at those pins fell from about 130 to under
+40 ps and ``feed_ready`` left 70 ps sooner. With 70% outside the segment outputs (c9e459f) the
+view's clock to ``seg_valid`` fell from 417 to 363 ps. The partition meets both at +10.1 ps routed,
+and with setup repair at its placement it places at +0.7 ps.
+
+Synthesis in the die (ef19b20, 03c4754). Synthesis had no idea where the logic would stand and built
+area-lean logic for paths that then crossed 300 um. Given the die of a first floorplan, it builds
+those paths faster. On the netlist of 89531e2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placer seed
+     - Synthesis as before
+     - Synthesis in the die
+   * - 1
+     - -93.3 ps / -36.5 ns
+     - -41.2 ps / -5.6 ns
+   * - 2
+     - -62.5 ps / -14.4 ns
+     - -53.8 ps / -16.9 ns
+   * - 3
+     - -78.2 ps / -22.9 ns
+     - -54.9 ps / -9.9 ns
+
+Units. The ingress, gather, key staging and APB took shallower logic on their own paths (commits
+e16bbe8 to b7a1ed4): the key staging's paths from ``key_tready`` from -23.2 to about +50 ps, the
+APB read data from -9.6 to over +100 ps, the encoder drain from -40.3 to over 0, the gather's window
+ready from -38.3 to +30.7 ps. ``u_ingress.in_ready_q`` stays at 20 to 27 gates and about 550 ps of
+logic, and is among the worst paths of every build.
+
+Tried and not kept. Each was placed, and those that looked better at placement went on to the global
+route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Placed
+     - Global route
+     - Why not kept
+   * - weight 4 on the nets to the partitions' feed pins
+     - -38.4 ps (-70.4 without)
+     - -275.9 ps, 2,824 crowded gcells
+     - the slots moved under the partitions into the gather's area, and its nets took detours of up to 3.6 times
+   * - weight 2 on the same nets
+     - -76.5 ps
+     - -221.6 ps
+     - as above
+   * - high effort at placement, with or without more area per period
+     - -101.8 and -170.9 ps (-93.3 without)
+     - not run
+     - worse at placement
+   * - starting places from unit boxes
+     - -63.0 and -61.4 ps over two draws (-62.5 and -93.3 without, two seeds)
+     - not run
+     - no better than another seed
+   * - wide rules for long late nets at the global route
+     - as before
+     - -190.3 ps, unchanged
+     - no effect
+   * - nets over 100 um kept to M5 to M7
+     - as before
+     - -175.9 ps (-190.3 without)
+     - little gain, and only 282 nets qualify once buffered
+
+The string path (merged at c1a5bc3, ``string_rate.rst``) added about 47,000 cells and 12,300 flops
+to the top. On the outline frozen at the RTL freeze the placement then had to fill 74% of its free
+area, and the layouts went as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Placed
+     - Clock tree
+     - Global route
+     - Routed
+   * - c1a5bc3
+     - -33.9 ps / -1.7 ns
+     - -50.6 ps
+     - -190.3 ps, 2,036 crowded gcells
+     - -111.3 ps / -81.7 ns
+   * - c1a5bc3 with the partition's 70% output budget
+     - +1.8 ps / 0
+     - -35.2 ps
+     - -338.1 ps, 3,807 crowded gcells
+     - -271.1 ps / -256.6 ns
+   * - 27d2246 (fifteen scan chains, ring timing)
+     - -137.7 ps / -110.7 ns, 81,284 crowded gcells at placement
+     - -51.8 ps
+     - stopped: 19% of the die over what detailed routing can fill (GRT-0232)
+     - not routed
+
+The top no longer fits its outline, whatever its placed slack. With the north band 30 um taller and
+the block 500.256 x 332.640 um (4df915b), the placement needs a density of 0.50 and the same
+netlist builds as follows (commit 4df915b, the pass of record, build at ``THREADS=4`` from an empty
+folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed
+     - Global route
+     - Routed WNS / TNS
+     - Hold, FF
+     - Cells, SLVT
+   * - rke_column
+     - 35,069
+     - +0.7 ps
+     - 8 crowded gcells
+     - +10.1 ps / 0
+     - +11.0 ps
+     - 40,957, 8.4%
+   * - rke
+     - 133,149
+     - -104.1 ps / -26.7 ns
+     - -143.8 ps, 243 crowded gcells
+     - -83.5 ps / -30.6 ns
+     - +5.5 ps
+     - 191,508, 9.5%
+
+Both levels route with no router violation and no wiring fault. The top's sixteen chains hold 60
+to 1,755 flops. Its worst routed paths are the beat slots into the east partition, the window counts
+from the west partition, and logic-deep paths of the gather and the ingress:
+
+::
+
+    slack   endpoint                                  start                                  gates  buffers  um
+    -83.5   u_column3/feed_slice_end                  u_ingress.slot_last_q                    2      15    321
+    -70.1   u_gather.chunk_data                       u_gather...u_window.read_head           13       6    158
+    -62.6   u_gather.g_column[0].u_window.available   u_column0/clk                           13      12    380
+    -59.0   u_ingress.in_ready_q                      u_ingress.took_rows_q                   21       1    143
+    -47.2   u_column3/feed_data                       u_ingress.slot_data_q                    1      16    301
+    -46.5   u_key_staging.key_tkeep                   u_key_staging...u_sram                   8       6    166
+    -44.9   u_gather.packer_accept                    u_gather.chunk_bytes                    18       4     66
+
+What is left is placement and logic depth at the top. The beat slots for the east partitions still
+sit near the input register at the west end, and ``in_ready_q`` needs its row compares a cycle
+ahead. Neither was done in this pass.
