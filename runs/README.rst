@@ -437,7 +437,7 @@ violations once a level is routed.
      - routed
      - -111.3
      - -81.7
-     - n/a
+     - +10.0
      - 2,036 (global route)
      - not read
      - not kept
