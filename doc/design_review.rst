@@ -62,7 +62,9 @@ runs are made.
        it at most one cycle later than an idle one, and the key and offset
        paths have room for its rows.
      - workload, ``FIGURE key_latency_cycles`` at most 20, and latency
-       (single-column runs)
+       (single-column runs). Back-to-back batches of one full INT64 beat or
+       of 13 INT32 rows with no nullable column still leave rows 21 to 26
+       cycles after their beat: a listed miss, ``make latency-back-to-back``
    * - DR-05
      - high
      - A toggle handshake between APB and the core breaks under a one-sided
@@ -181,7 +183,8 @@ runs are made.
      - Ties go to the column that has sent the fewest bytes of its unfinished
        row, then to the lower column, so equal string columns take turns beat
        by beat.
-     - strings (listed as a miss at 15.0 key bytes a cycle at df0f968)
+     - strings (15.0 key bytes a cycle at df0f968, 60.9 with the gather's
+       string path at c1a5bc3, which passes)
    * - SR-3
      - medium
      - After a stall on the offset stream, keys of 16 to 31 bytes stay below
