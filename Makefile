@@ -360,7 +360,10 @@ test-scan-shift-column: $(BUILD)/$(COLUMN)/6_final.odb
 
 # Pictures of the placed and routed layouts, drawn by OpenROAD from the DEF
 pictures: $(BUILD)/$(COLUMN)/reports/3_place.png $(BUILD)/$(TOP)/reports/3_place.png
-route-pictures: $(BUILD)/$(COLUMN)/reports/6_final.png
+route-pictures: $(BUILD)/$(COLUMN)/reports/6_final.png $(BUILD)/$(TOP)/reports/6_final.png
+# um a pixel: the routed top at 0.3 would take nearly 2 MB
+route_resolution_rke_column := 0.3
+route_resolution_rke := 0.5
 
 picture = DESIGN=$(1) STAGE=$(2) RESOLUTION=$(3) RESULTS_DIR=$(BUILD)/$(1) BLOCKS="$(BLOCKS_$(1))" BLOCK_VIEWS=$(VIEWS) \
   QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads 1 -exit flow/common/picture.tcl \
@@ -370,7 +373,7 @@ $(BUILD)/%/reports/3_place.png: $(BUILD)/%/3_place.odb flow/common/picture.tcl
 	$(call picture,$*,3_place,0.1)
 
 $(BUILD)/%/reports/6_final.png: $(BUILD)/%/6_final.odb flow/common/picture.tcl
-	$(call picture,$*,6_final,0.3)
+	$(call picture,$*,6_final,$(route_resolution_$*))
 
 versions:
 	@echo "synthesis: $(SYNTH_VERSION)"
