@@ -1,15 +1,15 @@
 name,figure,value
 rke_column,bench_batch_cycles,446
 rke_column,bench_key_latency_cycles,16
-rke_column,cell_area_um2,5755.78
-rke_column,core_area_um2,13637.5
-rke_column,die_area_um2,14183.4
+rke_column,cell_area_um2,5796.26
+rke_column,core_area_um2,13723.4
+rke_column,die_area_um2,14265.5
 rke_column,excepted_endpoints,0
 rke_column,exceptions,2
-rke_column,hold_slack_ns,0.010513
+rke_column,hold_slack_ns,0.010959
 rke_column,period_ns,0.714
-rke_column,power_mw,30.1888
-rke_column,setup_slack_ns,0.019319
-rke_column,synth_cells,34328
+rke_column,power_mw,30.1193
+rke_column,setup_slack_ns,0.011009
+rke_column,synth_cells,35069
 rke_column,timed_endpoints,25824
-rke_column,wire_length_um,285403
+rke_column,wire_length_um,276076
