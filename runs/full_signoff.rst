@@ -101,3 +101,92 @@ the partition's Liberty view, and flat timing on both routed netlists reads -98.
 The static drop that sign-off reads, 0.79% with its sources on every M9 pin shape, is well under
 the flow's own estimate of 3.87%, which puts its sources elsewhere on the top straps. The plan asks
 for the drop from the block's pins, so sign-off's figure is the one that counts here.
+
+Sign-off at 4df915b
+===================
+
+Both levels were built at commit 4df915b in an empty folder (``make THREADS=4 route-column
+gds-column abstract-column route-top gds-top``, 22 minutes), which the string path, the partition's
+port budgets, the top's sixteen scan chains and the grown outline had changed since df0f968. The
+partition was signed off in full, both modes, with ``signoff run signoff/rke_column.toml -j 2
+--record`` (35 minutes). The lock check has nothing to compare outside the project's own checkout,
+where CI runs it.
+
+Partition
+---------
+
+SIGNOFF PASS: 26 checks pass, and lock, frozen, antenna, rebuilt, levels, goals, faults and record
+have nothing to judge (record because this run wrote its row of ``runs/signoff.csv``). The bench,
+coverage, mutant and gate-level checks run on all twelve runs for the first time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, func SS / shift SS
+     - +11.0 ps / +2,820.6 ps
+   * - Hold, FF (both modes)
+     - +11.0 ps
+   * - Clock slew at typical, skew, latency
+     - 33.1 ps, 16.8 ps, 260.8 ps
+   * - Static drop
+     - 0.26% (1.0% allowed)
+   * - Power, plan workload
+     - 30.1 mW, of which 23.4 mW in the SRAMs
+   * - Coverage, lines / branches
+     - 100.0% / 99.7%
+   * - Mutants caught, all / control
+     - 100% / 100%
+   * - Gate-level simulation
+     - every run on both netlists from three random starts and from all ones
+   * - DRC, LVS
+     - pass, pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins)
+   * - Cells synthesized / placed and routed
+     - 35,069 / 40,957
+
+Top
+---
+
+The top was signed off at the same build in both modes with ``signoff run signoff/rke.toml -j 2
+--record`` limited to its logic, layout, timing and project checks. DRC was left out, since the deck
+takes most of a run at the top and the routed top misses setup anyway; it last ran on the top at
+df0f968 (above). The function checks were left out here because they ran on their own: design, bench
+and coverage in CI's dry run at 62eb85d, mutants at ffb1763, and gate-level simulation on the
+netlists of c1a5bc3, whose RTL differs from 4df915b in the scan chain count and the string path's
+ring timing.
+
+SIGNOFF FAIL with the pending list of the run's own checkout. 18 checks pass. The slack check is
+open on its pending row. The size check fails on 132,810 cells against 105,000, now a pending row
+(the string path). The levels check found the partition's passing run and failed only on its stale
+pending row, and the record check wrote the top's first row of ``runs/signoff.csv`` and failed only
+on its stale row; both rows are gone. The goals check has no bench figures in a run without the
+bench, and errs. The run took 2 hours 49 minutes at ``-j 2``, of which the constraint audits of both
+modes took about 75 minutes and the routing check's tiles the rest after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result at 4df915b
+   * - slack
+     - setup -86.4 ps at SS in func mode on 924 of 56,015 endpoints (TNS -21.0 ns), worst
+       ``u_ingress.slot_last_q[3]`` to ``u_column3/feed_slice_end``; hold and every other mode and
+       corner pass, open
+   * - size
+     - 132,810 cells against 105,000 (1.5 times the 70,000 planned), open
+   * - structure, equiv, rtl, crossings, lvs, grid, power, placement, macros, electrical,
+       parasitics, corners, ir
+     - pass
+   * - routing
+     - pass, 6 of 6, after its tiles' edge markers were checked again and left out
+   * - clocks, sdc, constrained, exceptions
+     - pass (clock slew 39.1 ps, skew 40.4 ps, latency 518.2 ps)
+   * - levels, record
+     - pass but for their stale pending rows (removed)
+   * - goals
+     - error: no bench figures in this run
+
+Figures of the run: hold +4.6 ps at FF, shift setup +148.5 ps, static drop 0.45% (2.0% allowed),
+power 260.4 mW in the plan workload, 113,646 timed endpoints, 191,508 placed cells, 2.07 m of
+signal wire, no router violation.

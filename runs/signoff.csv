@@ -13,3 +13,16 @@ rke_column,setup_slack_ns,0.011009
 rke_column,synth_cells,35069
 rke_column,timed_endpoints,25824
 rke_column,wire_length_um,276076
+rke,cell_area_um2,27149
+rke,core_area_um2,79077.7
+rke,die_area_um2,166405
+rke,excepted_endpoints,440
+rke,exceptions,18
+rke,hold_slack_ns,0.004576
+rke,max_delays_ns,0.714
+rke,period_ns,0.714
+rke,power_mw,260.438
+rke,setup_slack_ns,-0.086449
+rke,synth_cells,133149
+rke,timed_endpoints,113646
+rke,wire_length_um,2.06502e+06
