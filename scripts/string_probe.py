@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Segment bytes that the four partitions deliver when the gather's windows never hold them back.
 
-Works on a copy of rtl/ and tb/ in TREE, which it edits: every seg_ready and len_ready is tied high in
+Works on a copy of rtl/, tb/ and designs/ in TREE, which it edits: every seg_ready and len_ready is tied high in
 rke.sv, a counter prints each column's segment bytes every 200 cycles, and the bench's strings run
 keeps only its four columns of 256-byte strings. Keys are then lost, so the run fails by design; only
 the partitions' rate is read. Exits 1 if an edit finds nothing to change or no count is printed.
 """
 
 import argparse
+import json
 import pathlib
 import re
 import subprocess
@@ -56,8 +57,7 @@ def main():
         sys.exit("string_probe: the strings run has changed")
     bench.write_text(text[:start] + text[end:])
 
-    sources = ["rtl/rke_pkg.sv"] + sorted(str(p.relative_to(args.tree)) for p in (args.tree / "rtl").glob("*.sv")
-                                          if p.name != "rke_pkg.sv")
+    sources = json.loads((args.tree / "designs" / "rke.json").read_text())["files"]
     sources += sorted(str(p.relative_to(args.tree)) for p in (args.tree / "tb" / "models").glob("*.sv"))
     sources += ["tb/rke_model_pkg.sv", "tb/rke_tb.sv"]
     subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-j", "4", "--top-module", "rke_tb",
