@@ -18,7 +18,7 @@ run_layout = REPORT_HOOK=tools/hooks/report.tcl STAGE_HOOKS=tools/hooks \
 # scripts that hold tool commands, inputs of every stage they run
 SYNTH_SCRIPTS = tools/tools.mk tools/synth.tcl
 LAYOUT_SCRIPTS = tools/tools.mk tools/hooks/report.tcl tools/hooks/effort.tcl tools/hooks/clock_tree.tcl \
-  tools/hooks/route_start.tcl tools/hooks/route_repair.tcl tools/hooks/route_check.tcl
+  tools/hooks/estimates.tcl tools/hooks/route_start.tcl tools/hooks/route_repair.tcl tools/hooks/route_check.tcl
 
 # eqcheck proves the routed partition's netlist equal to its RTL. Its test changes one gate of the
 # netlist and passes only when the proof then fails.
