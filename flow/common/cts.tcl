@@ -9,6 +9,7 @@ source $flow_dir/common/procs.tcl
 source $flow_dir/common/clocks.tcl
 source $flow_dir/$design/setup.tcl
 if {[info exists ::env(STAGE_HOOKS)]} {
+  source $::env(STAGE_HOOKS)/estimates.tcl
   source $::env(STAGE_HOOKS)/effort.tcl
 }
 source $flow_dir/$design/cts.tcl

@@ -3,6 +3,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 set lef_dir $platform_dir/lef
 set lib_dir $platform_dir/lib/NLDM
+set extraction_rules $platform_dir/rcx_patterns.rules
 
 # LVT first, SLVT where timing needs it
 set cell_vts {LVT SLVT}

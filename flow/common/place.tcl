@@ -10,6 +10,10 @@ source $flow_dir/$design/place.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
+if {[info exists ::env(STAGE_HOOKS)]} {
+  source $::env(STAGE_HOOKS)/estimates.tcl
+}
+
 global_placement -timing_driven -density $placement_density \
   -pad_left $cell_padding -pad_right $cell_padding
 

@@ -12,7 +12,6 @@ source $flow_dir/common/clocks.tcl
 source $flow_dir/$design/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
-set extraction_rules $platform_dir/rcx_patterns.rules
 if {[info exists ::env(STAGE_HOOKS)]} {
   source $::env(STAGE_HOOKS)/route_start.tcl
 }
