@@ -24,7 +24,9 @@ module rke_gather_expand #(
 
   // Kept elements move less than 64 lanes
   localparam int STAGES = 6;
-  localparam int DIGITS = STAGES / 2;
+  localparam int DIGIT_BITS = 3;
+  localparam int DIGITS = STAGES / DIGIT_BITS;
+  localparam int VALUES = 1 << DIGIT_BITS;
 
   logic [ELEMENTS-1:0][STAGES-1:0] table_entry;
   logic [ELEMENTS-1:0] keep;
@@ -41,28 +43,33 @@ module rke_gather_expand #(
     end
   end
 
-  // elements at their own lanes
+  // Elements at their own lanes. The first step drops the elements past the
+  // keep count in its own select, so that the element bytes pass no mask.
   logic [CHUNK_LANES-1:0][7:0] first_data;
   logic [CHUNK_LANES-1:0][STAGES-1:0] first_remaining;
+  logic [CHUNK_LANES-1:0] first_live;
 
   always_comb begin
     for (int lane = 0; lane < CHUNK_LANES; lane++) begin
       first_data[lane] = 8'd0;
       first_remaining[lane] = '0;
+      first_live[lane] = 1'b0;
       if (lane < ELEMENTS) begin
-        first_data[lane] = keep[lane % ELEMENTS] ? elements[lane % ELEMENTS] : 8'd0;
+        first_data[lane] = elements[lane % ELEMENTS];
         first_remaining[lane] = table_entry[lane % ELEMENTS];
+        first_live[lane] = keep[lane % ELEMENTS];
       end
     end
   end
 
-  // Steps of 16, 4 and 1, two shift bits a block, so that a lane takes its
-  // byte from one of four lanes and the shift bits pass three blocks only.
+  // Steps of 8 and 1, three shift bits a step, so that a lane takes its byte
+  // from one of eight lanes and the shift bits pass two steps only.
   for (genvar stage = 0; stage < DIGITS; stage++) begin : g_stage
-    localparam int LOW = 2 * (DIGITS - 1 - stage);
+    localparam int LOW = DIGIT_BITS * (DIGITS - 1 - stage);
     localparam int STEP = 1 << LOW;
     logic [CHUNK_LANES-1:0][7:0] data_in;
     logic [CHUNK_LANES-1:0][STAGES-1:0] remaining_in;
+    logic [CHUNK_LANES-1:0] live_in;
     logic [CHUNK_LANES-1:0][7:0] data;
     // the last step leaves no shift behind
     /* verilator lint_off UNUSEDSIGNAL */
@@ -72,19 +79,23 @@ module rke_gather_expand #(
     if (stage == 0) begin : g_from_elements
       assign data_in = first_data;
       assign remaining_in = first_remaining;
+      assign live_in = first_live;
     end else begin : g_from_stage
       assign data_in = g_stage[stage - 1].data;
       assign remaining_in = g_stage[stage - 1].remaining;
+      assign live_in = '1;
     end
 
     always_comb begin
       for (int lane = 0; lane < CHUNK_LANES; lane++) begin
         data[lane] = 8'd0;
         remaining[lane] = '0;
-        for (int digit = 0; digit < 4; digit++) begin
+        for (int digit = 0; digit < VALUES; digit++) begin
           if ((lane >= digit * STEP)
-              && (remaining_in[(lane + CHUNK_LANES - digit * STEP) % CHUNK_LANES][LOW +: 2] == 2'(digit))) begin
-            data[lane] = data[lane] | data_in[(lane + CHUNK_LANES - digit * STEP) % CHUNK_LANES];
+              && (remaining_in[(lane + CHUNK_LANES - digit * STEP) % CHUNK_LANES][LOW +: DIGIT_BITS] == DIGIT_BITS'(digit))) begin
+            if (live_in[(lane + CHUNK_LANES - digit * STEP) % CHUNK_LANES]) begin
+              data[lane] = data[lane] | data_in[(lane + CHUNK_LANES - digit * STEP) % CHUNK_LANES];
+            end
             remaining[lane] = remaining[lane] | remaining_in[(lane + CHUNK_LANES - digit * STEP) % CHUNK_LANES];
           end
         end

@@ -37,25 +37,35 @@ module rke_gather_window
 
   localparam int RING_BYTES = 64;
   localparam int RING_BITS = $clog2(RING_BYTES);
-  localparam int WORDS = RING_BYTES / LANES;
   localparam int WORD_BITS = $clog2(LANES);
-  localparam int HEAD_BITS = $clog2(WORDS);
-  localparam int REACH = ELEMENTS + LANES - 1;
-  localparam int GROUPS = (REACH + LANES - 1) / LANES;
   localparam int ROOM = RING_BYTES - LANES;
 
-  // The ring is written at the fill point and read from the head word's
-  // offset. Both are ring positions, so the fill moves only with appends.
+  // The read moves the ring down by the high and then the low three bits of
+  // the head, so that a byte passes two selects of eight inputs. REACH bytes
+  // from the high step leave room for the low one.
+  localparam int LOW_BITS = RING_BITS / 2;
+  localparam int HIGH_BITS = RING_BITS - LOW_BITS;
+  localparam int HIGH_VALUES = 1 << HIGH_BITS;
+  localparam int LOW_VALUES = 1 << LOW_BITS;
+  localparam int STEP = LOW_VALUES;
+  localparam int REACH = ELEMENTS + STEP - 1;
+
+  // one copy of the read selects for every few read bytes
+  localparam int HIGH_SPAN = 4;
+  localparam int HIGH_COPIES = (REACH + HIGH_SPAN - 1) / HIGH_SPAN;
+  localparam int LOW_SPAN = 10;
+  localparam int LOW_COPIES = (ELEMENTS + LOW_SPAN - 1) / LOW_SPAN;
+
+  // The ring is written at the fill point and read from the head. Both are
+  // ring positions, so the fill moves only with appends.
   logic [RING_BYTES-1:0][7:0] ring;
   logic [RING_BITS-1:0] fill;
-  logic [HEAD_BITS-1:0] head;
-  logic [WORD_BITS-1:0] first;
+  logic [RING_BITS-1:0] head;
 
-  // The reads take their own copies of the head, one-hot, and of the offset,
-  // one per word of their outputs, so the registers that the gather loops
-  // through drive only the next head and offset.
-  logic [GROUPS-1:0][WORDS-1:0] read_head;
-  logic [GROUPS-1:0][WORD_BITS-1:0] read_first;
+  // The reads select by one-hot copies of the head's high and low bits, so
+  // the registers that the gather loops through drive only the next head.
+  logic [HIGH_COPIES-1:0][HIGH_VALUES-1:0] read_high;
+  logic [LOW_COPIES-1:0][LOW_VALUES-1:0] read_low;
 
   // write side: the word's bytes past the fill point, the rotation and the
   // room from registers of their own
@@ -70,7 +80,6 @@ module rke_gather_window
   // The decision reads the count and the end flag, and the next state and
   // the ready work from copies of their own, so that the decision's loop
   // stays apart from the registers at the partition's port.
-  logic [6:0] local_count;
   logic [6:0] ready_count;
   logic local_ended;
   logic local_ended_next;
@@ -78,8 +87,9 @@ module rke_gather_window
 
   // state after each take, and after none
   logic [CHOICES:0][6:0] option_available;
-  logic [CHOICES:0][WORD_BITS-1:0] option_first;
-  logic [CHOICES:0][HEAD_BITS-1:0] option_head;
+  logic [CHOICES:0][RING_BITS-1:0] option_head;
+  logic [CHOICES:0][HIGH_VALUES-1:0] option_high;
+  logic [CHOICES:0][LOW_VALUES-1:0] option_low;
   logic [CHOICES:0] option_pick;
 
   logic [6:0] available_next;
@@ -88,8 +98,9 @@ module rke_gather_window
   logic [6:0] room_left;
   logic room_word;
   logic room_next;
-  logic [WORD_BITS-1:0] first_next;
-  logic [HEAD_BITS-1:0] head_next;
+  logic [RING_BITS-1:0] head_next;
+  logic [HIGH_VALUES-1:0] high_next;
+  logic [LOW_VALUES-1:0] low_next;
   logic ended_next;
   logic [LANES-1:0][7:0] rotated;
 
@@ -121,29 +132,30 @@ module rke_gather_window
   always_comb begin
     for (int option = 0; option <= CHOICES; option++) begin
       logic [6:0] count;
-      logic [6:0] used;
       if (option < CHOICES) begin
         count = 7'(row_take_copy[option % CHOICES]);
       end else begin
         count = 7'd0;
       end
-      used = 7'(first) + count;
       option_available[option] = present - count;
-      option_first[option] = used[WORD_BITS-1:0];
-      option_head[option] = head + HEAD_BITS'(used[6:WORD_BITS]);
+      option_head[option] = head + RING_BITS'(count);
+      option_high[option] = HIGH_VALUES'(1) << option_head[option][RING_BITS-1:LOW_BITS];
+      option_low[option] = LOW_VALUES'(1) << option_head[option][LOW_BITS-1:0];
     end
     option_pick = {~(|choice), choice};
   end
 
   always_comb begin
     available_next = 7'd0;
-    first_next = '0;
     head_next = '0;
+    high_next = '0;
+    low_next = '0;
     for (int option = 0; option <= CHOICES; option++) begin
       if (option_pick[option]) begin
         available_next = available_next | option_available[option];
-        first_next = first_next | option_first[option];
         head_next = head_next | option_head[option];
+        high_next = high_next | option_high[option];
+        low_next = low_next | option_low[option];
       end
     end
   end
@@ -175,28 +187,26 @@ module rke_gather_window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill <= '0;
-      first <= '0;
       head <= '0;
       available <= '0;
-      local_count <= '0;
       ready_count <= '0;
       local_ended <= 1'b0;
       seg_ready <= 1'b0;
       write_place <= '0;
       write_room <= 1'b0;
       write_offset <= '0;
-      read_first <= '0;
-      for (int group = 0; group < GROUPS; group++) begin
-        read_head[group] <= WORDS'(1);
+      for (int copy = 0; copy < HIGH_COPIES; copy++) begin
+        read_high[copy] <= HIGH_VALUES'(1);
+      end
+      for (int copy = 0; copy < LOW_COPIES; copy++) begin
+        read_low[copy] <= LOW_VALUES'(1);
       end
       ended <= 1'b0;
       truncated <= 1'b0;
     end else begin
       fill <= fill_next;
-      first <= first_next;
       head <= head_next;
       available <= available_next;
-      local_count <= available_next;
       ready_count <= available_next;
       seg_ready <= room_next & enable & !local_ended_next;
       for (int index = 0; index < RING_BYTES; index++) begin
@@ -204,9 +214,11 @@ module rke_gather_window
       end
       write_room <= room_next;
       write_offset <= fill_next[WORD_BITS-1:0];
-      for (int group = 0; group < GROUPS; group++) begin
-        read_first[group] <= first_next;
-        read_head[group] <= WORDS'(1) << head_next;
+      for (int copy = 0; copy < HIGH_COPIES; copy++) begin
+        read_high[copy] <= high_next;
+      end
+      for (int copy = 0; copy < LOW_COPIES; copy++) begin
+        read_low[copy] <= low_next;
       end
       ended <= !batch_clear & ended_next;
       local_ended <= !batch_clear & local_ended_next;
@@ -218,24 +230,24 @@ module rke_gather_window
     end
   end
 
-  // unsent bytes from the head word on, shifted by their offset in it
+  // unsent bytes from the head on
   always_comb begin
     logic [REACH-1:0][7:0] moved;
     for (int index = 0; index < REACH; index++) begin
       moved[index] = 8'd0;
-      for (int word = 0; word < WORDS; word++) begin
-        moved[index] = moved[index] | (read_head[index / LANES][word] ? ring[(index + LANES * word) % RING_BYTES] : 8'd0);
-      end
-    end
-    for (int bit_index = WORD_BITS - 1; bit_index >= 0; bit_index--) begin
-      for (int index = 0; index < REACH; index++) begin
-        if (read_first[index / LANES][bit_index]) begin
-          moved[index] = (index + (1 << bit_index) < REACH) ? moved[(index + (1 << bit_index)) % REACH] : 8'd0;
+      for (int value = 0; value < HIGH_VALUES; value++) begin
+        if (read_high[index / HIGH_SPAN][value]) begin
+          moved[index] = moved[index] | ring[(index + STEP * value) % RING_BYTES];
         end
       end
     end
     for (int element = 0; element < ELEMENTS; element++) begin
-      elements[element] = moved[element];
+      elements[element] = 8'd0;
+      for (int value = 0; value < LOW_VALUES; value++) begin
+        if (read_low[element / LOW_SPAN][value]) begin
+          elements[element] = elements[element] | moved[(element + value) % REACH];
+        end
+      end
     end
   end
 
