@@ -166,6 +166,7 @@ module rke_gather
       .seg_last(seg_last[column]),
       .seg_flag(seg_flag[column]),
       .row_take(window_take[column]),
+      .take(fixed_go),
       .choice(window_choice),
       .available(available[column]),
       .ended(ended[column]),
@@ -342,9 +343,11 @@ module rke_gather
     end
   end
 
+  // The pick goes to the windows as it is, and each window applies the
+  // go-ahead in its last select.
   always_comb begin
     for (int rows = 1; rows <= MAX_ROWS; rows++) begin
-      window_choice[rows - 1] = fixed_go & rows_pick[rows];
+      window_choice[rows - 1] = rows_pick[rows];
     end
   end
 

@@ -25,8 +25,9 @@ module rke_gather_window
   input  logic seg_flag,
 
   // byte counts of the rows the decision may take, static while chunks
-  // are taken, and the decision's choice, one-hot or none
+  // are taken, and the decision's choice, one-hot, used only with take
   input  logic [CHOICES-1:0][5:0] row_take,
+  input  logic take,
   input  logic [CHOICES-1:0] choice,
 
   output logic [6:0] available,
@@ -75,7 +76,6 @@ module rke_gather_window
 
   logic append;
   logic [6:0] append_bytes;
-  logic [6:0] present;
 
   // The decision reads the count and the end flag, and the next state and
   // the ready work from copies of their own, so that the decision's loop
@@ -90,7 +90,6 @@ module rke_gather_window
   logic [CHOICES:0][RING_BITS-1:0] option_head;
   logic [CHOICES:0][HIGH_VALUES-1:0] option_high;
   logic [CHOICES:0][LOW_VALUES-1:0] option_low;
-  logic [CHOICES:0] option_pick;
 
   logic [6:0] available_next;
   logic room_empty;
@@ -106,7 +105,6 @@ module rke_gather_window
 
   assign append = seg_valid & seg_ready;
   assign append_bytes = append ? 7'(seg_bytes) : 7'd0;
-  assign present = available + append_bytes;
   assign fill_next = fill + RING_BITS'(append_bytes);
 
   // A word may wrap into the head word's sent bytes, so the ring has room for
@@ -129,33 +127,43 @@ module rke_gather_window
     row_take_copy <= row_take;
   end
 
+  // The count after each take is worked out from registers first, and the
+  // word's valid and byte count meet it last, in one adder and a select.
   always_comb begin
     for (int option = 0; option <= CHOICES; option++) begin
       logic [6:0] count;
+      logic [6:0] left;
       if (option < CHOICES) begin
         count = 7'(row_take_copy[option % CHOICES]);
       end else begin
         count = 7'd0;
       end
-      option_available[option] = present - count;
+      left = available - count;
+      option_available[option] = append ? left + 7'(seg_bytes) : left;
       option_head[option] = head + RING_BITS'(count);
       option_high[option] = HIGH_VALUES'(1) << option_head[option][RING_BITS-1:LOW_BITS];
       option_low[option] = LOW_VALUES'(1) << option_head[option][LOW_BITS-1:0];
     end
-    option_pick = {~(|choice), choice};
   end
 
+  // no take selects the last option
   always_comb begin
-    available_next = 7'd0;
-    head_next = '0;
-    high_next = '0;
-    low_next = '0;
-    for (int option = 0; option <= CHOICES; option++) begin
-      if (option_pick[option]) begin
-        available_next = available_next | option_available[option];
-        head_next = head_next | option_head[option];
-        high_next = high_next | option_high[option];
-        low_next = low_next | option_low[option];
+    available_next = option_available[CHOICES];
+    head_next = option_head[CHOICES];
+    high_next = option_high[CHOICES];
+    low_next = option_low[CHOICES];
+    if (take) begin
+      available_next = 7'd0;
+      head_next = '0;
+      high_next = '0;
+      low_next = '0;
+      for (int option = 0; option < CHOICES; option++) begin
+        if (choice[option]) begin
+          available_next = available_next | option_available[option];
+          head_next = head_next | option_head[option];
+          high_next = high_next | option_high[option];
+          low_next = low_next | option_low[option];
+        end
       end
     end
   end
