@@ -88,6 +88,7 @@ module rke_gather
   logic [3:0] column_enable;
   logic [3:0] column_string;
   logic [3:0][3:0] column_length;
+  logic [3:0][3:0] fault_length;
   logic [5:0] key_length;
   logic row_layout;
   logic any_enabled;
@@ -113,6 +114,7 @@ module rke_gather
     .column_enable(column_enable),
     .column_string(column_string),
     .column_length(column_length),
+    .fault_length(fault_length),
     .key_length(key_length),
     .row_layout(row_layout),
     .any_enabled(any_enabled),
@@ -439,7 +441,7 @@ module rke_gather
       if (column_enable[column] & (available[column] != 7'd0)) begin
         bytes_held = 1'b1;
       end
-      if (column_enable[column] & ended[column] & (available[column] < 7'(column_length[column]))) begin
+      if (column_enable[column] & ended[column] & (available[column] < 7'(fault_length[column]))) begin
         short_column = 1'b1;
       end
     end

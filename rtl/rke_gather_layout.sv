@@ -22,6 +22,7 @@ module rke_gather_layout
   output logic [3:0] column_enable,
   output logic [3:0] column_string,
   output logic [3:0][3:0] column_length,
+  output logic [3:0][3:0] fault_length,
   output logic [5:0] key_length,
   output logic row_layout,
   output logic any_enabled,
@@ -105,13 +106,15 @@ module rke_gather_layout
     end
   end
 
-  // static decode
+  // Static decode. The fault check takes a copy of the lengths, away from
+  // their wide load in the sequence and the string path.
   always_ff @(posedge clk) begin
     if (build_active & (build_step == 6'(STEP_DECODE))) begin
       for (int column = 0; column < 4; column++) begin
         column_enable[column] <= built_config[column].enable;
         column_string[column] <= built_config[column].enable & type_is_string(built_config[column].column_type);
         column_length[column] <= segment_length(built_config[column].enable, built_config[column].column_type);
+        fault_length[column] <= segment_length(built_config[column].enable, built_config[column].column_type);
       end
     end
   end
