@@ -53,15 +53,18 @@ module rke_gather_ring
   localparam int READY_LIMIT = RING_BYTES - LANES;
 
   // Lanes of the rotation steps (64, 16, 4 and 1 bytes) and their select
-  // copies, one for each group of 16 lanes.
-  localparam int GROUP = 16;
+  // copies. The first two steps take a copy for each group of 8 lanes,
+  // because their selects start the read cycle and their buffer trees add to
+  // the whole of it. The later steps take one for each 16 lanes.
+  localparam int EARLY_GROUP = 8;
+  localparam int LATE_GROUP = 16;
   localparam int FIRST_LANES = BEAT_BYTES + 63;
   localparam int SECOND_LANES = BEAT_BYTES + 15;
   localparam int THIRD_LANES = BEAT_BYTES + 3;
-  localparam int FIRST_GROUPS = (FIRST_LANES + GROUP - 1) / GROUP;
-  localparam int SECOND_GROUPS = (SECOND_LANES + GROUP - 1) / GROUP;
-  localparam int THIRD_GROUPS = (THIRD_LANES + GROUP - 1) / GROUP;
-  localparam int FOURTH_GROUPS = BEAT_BYTES / GROUP;
+  localparam int FIRST_GROUPS = (FIRST_LANES + EARLY_GROUP - 1) / EARLY_GROUP;
+  localparam int SECOND_GROUPS = (SECOND_LANES + EARLY_GROUP - 1) / EARLY_GROUP;
+  localparam int THIRD_GROUPS = (THIRD_LANES + LATE_GROUP - 1) / LATE_GROUP;
+  localparam int FOURTH_GROUPS = BEAT_BYTES / LATE_GROUP;
 
   // The ring holds the complement of its bytes. Its flops give the
   // complement of their state, so the rotation reads them without an
@@ -296,7 +299,7 @@ module rke_gather_ring
     for (int index = 0; index < FIRST_LANES; index++) begin
       first[index] = 8'd0;
       for (int step = 0; step < 4; step++) begin
-        if (select_first[index / GROUP][step]) begin
+        if (select_first[index / EARLY_GROUP][step]) begin
           first[index] = first[index] | ~ring_inverted[(index + 64 * step) % RING_BYTES];
         end
       end
@@ -304,7 +307,7 @@ module rke_gather_ring
     for (int index = 0; index < SECOND_LANES; index++) begin
       second[index] = 8'd0;
       for (int step = 0; step < 4; step++) begin
-        if (select_second[index / GROUP][step]) begin
+        if (select_second[index / EARLY_GROUP][step]) begin
           second[index] = second[index] | first[index + 16 * step];
         end
       end
@@ -312,7 +315,7 @@ module rke_gather_ring
     for (int index = 0; index < THIRD_LANES; index++) begin
       third[index] = 8'd0;
       for (int step = 0; step < 4; step++) begin
-        if (select_third[index / GROUP][step]) begin
+        if (select_third[index / LATE_GROUP][step]) begin
           third[index] = third[index] | second[index + 4 * step];
         end
       end
@@ -320,7 +323,7 @@ module rke_gather_ring
     for (int lane = 0; lane < BEAT_BYTES; lane++) begin
       lanes[lane] = 8'd0;
       for (int step = 0; step < 4; step++) begin
-        if (select_fourth[lane / GROUP][step] & keep[lane]) begin
+        if (select_fourth[lane / LATE_GROUP][step] & keep[lane]) begin
           lanes[lane] = lanes[lane] | third[lane + step];
         end
       end

@@ -111,6 +111,8 @@ module rke_key_staging
   // Each pair is ordered (an issue or a load for a stalled sink is one for a
   // taking sink too, and a valid bit that a taking sink leaves is left by a
   // stalled one too), so that gate reads the ready in one polarity.
+  (* keep *) logic read_taken;
+  (* keep *) logic read_held;
   (* keep *) logic issue_taken;
   (* keep *) logic issue_held;
   (* keep *) logic key_tvalid_lane_held;
@@ -137,7 +139,11 @@ module rke_key_staging
 
   logic [1:0] group_enable;
   logic [1:0] group_write;
-  logic [1:0][7:0] group_address;
+  // Each couple of macros, which the floorplan keeps side by side, has a copy
+  // of its group's address, because a group's couples lie far apart in the
+  // SRAM row.
+  localparam int COUPLES = 4;
+  logic [1:0][COUPLES-1:0][7:0] group_address;
   logic [1:0][BEAT_BYTES*8-1:0] group_write_data;
   logic [1:0][BEAT_BYTES*8-1:0] group_read_data;
 
@@ -166,17 +172,29 @@ module rke_key_staging
   (* dont_touch *) logic [DATA_LANES-1:0] flight_valid_lane_next;
   (* dont_touch *) logic [DATA_LANES-1:0] prefetch_valid_lane_next;
   (* dont_touch *) logic [DATA_LANES-1:0] key_tvalid_lane_next;
-  (* dont_touch *) logic [BEAT_BYTES-1:0] head_load_byte;
   (* dont_touch *) logic [BEAT_BYTES-1:0] head_hold_byte;
   (* dont_touch *) logic [BEAT_BYTES-1:0] head_load_keep;
   logic [DATA_LANES-1:0][63:0] sram_lane;
-  (* keep *) logic [DATA_LANES-1:0][63:0] head_data_lane;
+  // A data byte loads from the prefetch register or from the arriving word in
+  // the key register's own AND-OR, with a load gate for each source, so an
+  // arriving beat, which comes from the far side of the SRAM row, meets only
+  // the word's select and that gate. Both registers take a beat unmasked,
+  // and a source's gate stays off for the bytes past its beat's count, which
+  // load 0.
+  (* keep *) logic [BEAT_BYTES-1:0] prefetch_pass;
+  (* keep *) logic [BEAT_BYTES-1:0] arriving_pass;
+  (* keep *) logic [BEAT_BYTES-1:0] prefetch_load_taken;
+  (* keep *) logic [BEAT_BYTES-1:0] prefetch_load_held;
+  (* keep *) logic [BEAT_BYTES-1:0] arriving_load_taken;
+  (* keep *) logic [BEAT_BYTES-1:0] arriving_load_held;
+  (* dont_touch *) logic [BEAT_BYTES-1:0] head_load_prefetch;
+  (* dont_touch *) logic [BEAT_BYTES-1:0] head_load_arriving;
   (* keep *) logic [BEAT_BYTES-1:0] head_keep;
   logic [DATA_LANES-1:0][63:0] prefetch_data_lane;
   logic [DATA_LANES-1:0][COUNT_BITS-1:0] bytes_lane;
 
-  // Lanes past the byte count are cleared on the way in, so no stored or
-  // prefetched beat needs its count again before the key register.
+  // Lanes past the byte count are cleared on the way to the write buffer, so
+  // no beat read back from the SRAM needs its count again.
   always_comb begin
     for (int lane = 0; lane < BEAT_BYTES; lane++) begin
       incoming_keep[lane] = 7'(lane) < beat_bytes;
@@ -200,8 +218,13 @@ module rke_key_staging
   // its word finds a free register one cycle later
   assign read_candidate = readable & !(buffer_valid & (buffer_index[0] == read_index[0]));
   assign occupancy = 2'(key_tvalid) + 2'(prefetch_valid) + 2'(flight_valid);
-  assign issue_taken = rst_n & read_candidate & ((occupancy <= 2'd1) | ((occupancy == 2'd2) & key_tvalid));
-  assign issue_held = rst_n & read_candidate & (occupancy <= 2'd1);
+  assign read_taken = read_candidate & ((occupancy <= 2'd1) | ((occupancy == 2'd2) & key_tvalid));
+  assign read_held = read_candidate & (occupancy <= 2'd1);
+
+  // The pointers fold the reset into both of their next states, so their
+  // moves leave it out and the far reset meets them only at that choice.
+  assign issue_taken = rst_n & read_taken;
+  assign issue_held = rst_n & read_held;
 
   // A beat bypasses only into a free prefetch register, so the choice needs
   // no knowledge of this cycle's take
@@ -250,12 +273,14 @@ module rke_key_staging
   // read again in the next cycle, so this needs no knowledge of the read.
   always_ff @(posedge clk) begin
     for (int group = 0; group < 2; group++) begin
-      if (store & (allocate_index[0] == 1'(group))) begin
-        group_address[group] <= allocate_index[INDEX_BITS-1:1];
-      end else if (group == 0) begin
-        group_address[group] <= read_index[INDEX_BITS-1:1] + 8'(read_index[0]);
-      end else begin
-        group_address[group] <= read_index[INDEX_BITS-1:1];
+      for (int couple = 0; couple < COUPLES; couple++) begin
+        if (store & (allocate_index[0] == 1'(group))) begin
+          group_address[group][couple] <= allocate_index[INDEX_BITS-1:1];
+        end else if (group == 0) begin
+          group_address[group][couple] <= read_index[INDEX_BITS-1:1] + 8'(read_index[0]);
+        end else begin
+          group_address[group][couple] <= read_index[INDEX_BITS-1:1];
+        end
       end
     end
   end
@@ -266,7 +291,7 @@ module rke_key_staging
         .clk(clk),
         .enable(group_enable[group]),
         .write(group_write[group]),
-        .address(group_address[group]),
+        .address(group_address[group][macro / 2]),
         .write_data(group_write_data[group][64*macro +: 64]),
         .read_data(group_read_data[group][64*macro +: 64])
       );
@@ -345,8 +370,7 @@ module rke_key_staging
       if ((lane == DATA_LANES - 1) & (flight_side == SIDE_PARTIAL)) begin
         sram_lane[lane][63:56] = 8'd0;
       end
-      prefetch_data_lane[lane] = flight_valid_lane[lane] ? sram_lane[lane] : incoming.data[64*lane +: 64];
-      head_data_lane[lane] = prefetch_valid_lane[lane] ? prefetch.data[64*lane +: 64] : prefetch_data_lane[lane];
+      prefetch_data_lane[lane] = flight_valid_lane[lane] ? sram_lane[lane] : beat_data[64*lane +: 64];
       arriving_lane[lane] = flight_valid_lane[lane] | bypass;
       lane_load_taken[lane] = prefetch_valid_lane[lane] | arriving_lane[lane];
       lane_load_held[lane] = !key_tvalid_lane[lane] & (prefetch_valid_lane[lane] | arriving_lane[lane]);
@@ -356,9 +380,17 @@ module rke_key_staging
 
   always_comb begin
     for (int byte_index = 0; byte_index < BEAT_BYTES; byte_index++) begin
-      head_load_byte[byte_index] = lane_load_held[byte_index / 8] | (key_tready & lane_load_taken[byte_index / 8]);
       head_hold_byte[byte_index] = !(lane_load_held[byte_index / 8] | (key_tready & lane_load_taken[byte_index / 8]));
       head_load_keep[byte_index] = lane_keep_held[byte_index / 8] | (key_tready & lane_load_taken[byte_index / 8]);
+      prefetch_pass[byte_index] = 7'(byte_index) < prefetch.bytes;
+      arriving_pass[byte_index] = flight_valid_lane[byte_index / 8] | incoming_keep[byte_index];
+      prefetch_load_taken[byte_index] = prefetch_valid_lane[byte_index / 8] & prefetch_pass[byte_index];
+      prefetch_load_held[byte_index] = !key_tvalid_lane[byte_index / 8] & prefetch_load_taken[byte_index];
+      arriving_load_taken[byte_index] = !prefetch_valid_lane[byte_index / 8] & arriving_lane[byte_index / 8]
+                                      & arriving_pass[byte_index];
+      arriving_load_held[byte_index] = !key_tvalid_lane[byte_index / 8] & arriving_load_taken[byte_index];
+      head_load_prefetch[byte_index] = prefetch_load_held[byte_index] | (key_tready & prefetch_load_taken[byte_index]);
+      head_load_arriving[byte_index] = arriving_load_held[byte_index] | (key_tready & arriving_load_taken[byte_index]);
     end
     for (int lane = 0; lane < DATA_LANES; lane++) begin
       flight_valid_lane_next[lane] = issue_held | (key_tready & issue_taken);
@@ -392,7 +424,7 @@ module rke_key_staging
 
   always_comb begin
     for (int pointer = 0; pointer < 5; pointer++) begin
-      pointer_move[pointer] = issue_held | (key_tready & issue_taken);
+      pointer_move[pointer] = read_held | (key_tready & read_taken);
     end
   end
 
@@ -481,7 +513,8 @@ module rke_key_staging
       if (head_load_keep[byte_index]) begin
         key_tkeep[byte_index] <= head_keep[byte_index];
       end
-      key_tdata[8*byte_index +: 8] <= ({8{head_load_byte[byte_index]}} & head_data_lane[byte_index / 8][8*(byte_index % 8) +: 8])
+      key_tdata[8*byte_index +: 8] <= ({8{head_load_prefetch[byte_index]}} & prefetch.data[8*byte_index +: 8])
+                                    | ({8{head_load_arriving[byte_index]}} & prefetch_data_lane[byte_index / 8][8*(byte_index % 8) +: 8])
                                     | ({8{head_hold_byte[byte_index]}} & key_tdata[8*byte_index +: 8]);
     end
     for (int lane = 0; lane < DATA_LANES; lane++) begin

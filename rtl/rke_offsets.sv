@@ -108,6 +108,9 @@ module rke_offsets
   logic flush_pending;
   logic [HELD_BITS-1:0] offsets_held;
   logic [HELD_BITS-1:0] runs_held;
+  (* keep *) logic [HELD_BITS-1:0] runs_held_up;
+  (* keep *) logic [HELD_BITS-1:0] runs_held_down;
+  (* keep *) logic [31:0] base_next;
 
   logic output_free;
   logic spare_valid;
@@ -376,10 +379,31 @@ module rke_offsets
   assign load_count = (load_from_tail & tail_merge) ? tail_sum : load_run.count;
   assign load_end = (load_from_tail & tail_merge) ? incoming.batch_end : load_run.batch_end;
 
+  // The base is formed without the reset, which comes from far and meets it
+  // only at its register.
+  always_comb begin
+    base_next = base;
+    if (generate_step) begin
+      if (batch_done) begin
+        base_next = '0;
+      end else if (produce != 3'd0) begin
+        base_next = produced[2'(produce - 3'd1)];
+      end
+    end
+  end
+
+  // The run count steps from registers, so the push, which waits on the
+  // compare of the gather's row length, and the load only select.
+  assign runs_held_up = runs_held + HELD_BITS'(1);
+  assign runs_held_down = runs_held - HELD_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    base <= rst_n ? base_next : '0;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      base <= '0;
       fresh <= 1'b1;
       held_count <= '0;
       flush_pending <= 1'b0;
@@ -397,10 +421,8 @@ module rke_offsets
 
       if (generate_step) begin
         if (batch_done) begin
-          base <= '0;
           fresh <= 1'b1;
         end else if (produce != 3'd0) begin
-          base <= produced[2'(produce - 3'd1)];
           fresh <= 1'b0;
         end
       end
@@ -429,7 +451,11 @@ module rke_offsets
       offsets_held <= offsets_held
                     + (row_valid ? HELD_BITS'(row_count) : '0)
                     - (generate_step ? HELD_BITS'(produce) - HELD_BITS'(fresh) : '0);
-      runs_held <= runs_held + HELD_BITS'(tail_push) - HELD_BITS'(queue_load);
+      if (tail_push & !queue_load) begin
+        runs_held <= runs_held_up;
+      end else if (!tail_push & queue_load) begin
+        runs_held <= runs_held_down;
+      end
       offsets_room <= (offsets_held < HELD_BITS'(HELD_LIMIT)) & (runs_held < HELD_BITS'(RUN_LIMIT));
     end
   end
