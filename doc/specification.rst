@@ -681,10 +681,13 @@ wrap into the head word's bytes that have already left. The window takes a
 word while it holds at most 48 bytes before this cycle's take, so the ready to
 the partition and the ring's write enables come from registers and never wait
 for the decision. The gather reads the first 20 unsent bytes of each window,
-its elements. The decision reads each window's count of unsent bytes and a
+its elements. The read moves the ring down by the head's high three bits and
+then by its low three bits, two selects of eight bytes whose one-hot selects
+are register copies of the head. The decision reads each window's count of unsent bytes and a
 registered flag that the packer has room, and each window works out its next
 count and head for every take the decision may choose, so that the decision
-only selects one. The room flag is likewise worked out for every chunk the
+only selects one. The partition's segment word is added to those counts last,
+so its valid and byte count pass one adder and the selection. The room flag is likewise worked out for every chunk the
 decision may take and registered with the one it takes. This one-cycle loop holds the count compares and the selection, and no
 other logic. The ready keeps a copy of the count of its own, so that the loop
 does not reach the registers at the partition's port.
@@ -719,9 +722,9 @@ The build takes 27 cycles from a configuration change to a ready layout, and
 the ingress waits for it at a commit.
 
 Each column's expand network moves element k up to chunk lane k + s_k, where
-the shifts never decrease with k and stay below 64. It takes two shift bits a
-step (steps of 16, 4 and 1), so that a lane takes its byte from one of four
-lanes and the shift bits pass three steps only. The shifts come from the
+the shifts never decrease with k and stay below 64. It takes three shift bits
+a step (steps of 8 and 1), so that a lane takes its byte from one of eight
+lanes and the shift bits pass two steps only. The shifts come from the
 table. Elements past the take carry zero, and the four columns merge by OR
 into the chunk register.
 
@@ -1583,3 +1586,7 @@ in the design remains:
 * The worst case of the latency table for four INT8 columns counts 21 edges
   against the 20-cycle limit, one edge for the gather's chunk register. The
   bench measures at most 19.
+
+The top's placed timing at 4df915b (-104.1 ps against the plan's -36 ps) led
+to shorter paths in the gather's fixed-width path, with every cycle as before
+(commits a2138ce, 81d8ec0, 9a048f4 and 381a5ea).
