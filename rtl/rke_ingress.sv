@@ -53,7 +53,7 @@ module rke_ingress
   localparam int CHUNKS = (BEAT_BYTES + CHUNK_BYTES - 1) / CHUNK_BYTES;
   localparam int PADDED_BYTES = CHUNKS * CHUNK_BYTES;
   localparam int REMAINING_BITS = $clog2(CHUNKS);
-  localparam int GROUP_BYTES = 4;
+  localparam int GROUP_BYTES = 8;
   localparam int GROUPS = PADDED_BYTES / GROUP_BYTES;
   localparam int CHUNK_GROUPS = CHUNK_BYTES / GROUP_BYTES;
   localparam int GROUP_COUNT_BITS = $clog2(GROUP_BYTES + 1);
@@ -159,7 +159,6 @@ module rke_ingress
   logic ready_open;
 
   // pacing by the sender's order
-  logic [3:0][ROW_BITS-1:0] take_rows;
   logic [3:0] take_done_q;
   logic [3:0][WORK_BITS-1:0] work;
   logic [3:0][WORK_BITS-1:0] encoding_rest_q;
@@ -171,11 +170,9 @@ module rke_ingress
   // Each pacing register is kept as its three candidates, for a values
   // beat, a validity beat or neither taken in that column, beside the kind
   // of take, so the input beat's valid, column and kind only load two flags
-  // and the choice is made from registers in the next cycle. The row counts
-  // take their own copy of the values flag.
+  // and the choice is made from registers in the next cycle.
   logic [3:0] took_values_q;
   logic [3:0] took_bitmap_q;
-  logic [3:0] took_rows_q;
   logic [3:0][WORK_BITS-1:0] work_values_q;
   logic [3:0][WORK_BITS-1:0] work_bitmap_q;
   logic [3:0][WORK_BITS-1:0] work_other_q;
@@ -185,10 +182,11 @@ module rke_ingress
   logic [3:0] pace_plus_values_q;
   logic [3:0] pace_plus_bitmap_q;
   logic [3:0] pace_plus_other_q;
-  logic [3:0][ROW_BITS-1:0] take_rows_values_q;
-  logic [3:0][ROW_BITS-1:0] take_rows_other_q;
+  logic [ROW_BITS-1:0] row_difference_q [PAIRS];
   logic pace_off_q;
-  logic [3:0][ROW_BITS-1:0] beat_rows_q;
+  logic [3:0][ROW_BITS-1:0] beat_row_bit_q;
+  logic [3:0][ROW_BITS-1:0] beat_carry_q;
+  logic [3:0][3:0] width_select_q;
   logic [3:0][WORK_BITS-1:0] beat_work_q;
   logic [3:0][WORK_BITS-1:0] pace_limit_q;
   logic [3:0][WORK_BITS-1:0] threshold_bitmap_q;
@@ -204,14 +202,18 @@ module rke_ingress
   logic [1:0] short_width_q;
   logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] short_chunk_missing_q;
   logic [6:0] short_missing;
-  logic correct_rows_q;
-  logic [1:0] correct_column_q;
+  logic [PAIRS-1:0] correct_first_q;
+  logic [PAIRS-1:0] correct_second_q;
   logic [ROW_BITS-1:0] correct_row_count_q;
   logic [3:0][LESS_BITS-1:0] work_less_q;
   logic [3:0][1:0] width_log2;
   logic take_clear_q;
-  logic [3:0][ROW_BITS-1:0] take_rows_now;
-  logic [3:0] take_open_held;
+  logic [3:0] take_open;
+  logic [ROW_BITS-1:0] row_corrected [PAIRS];
+  logic [ROW_BITS-1:0] row_after_second [PAIRS];
+  logic [ROW_BITS-1:0] row_after_first [PAIRS];
+  logic [PAIRS-1:0] order_negative [3];
+  logic [PAIRS-1:0] order_nonzero [3];
   logic [3:0] take_done_now;
   logic [3:0] take_end_others;
   logic take_values;
@@ -242,13 +244,26 @@ module rke_ingress
   logic [3:0] ready_take_other;
   logic ready_idle;
 
-  // bytes set in one group of the keep
+  // Bytes set in one group of eight keep bits, as a tree of full adders
+  // four gates deep, since a chain of sums missed the input's budget.
   function automatic logic [GROUP_COUNT_BITS-1:0] count_bytes(input logic [GROUP_BYTES-1:0] keep);
+    logic [2:0] ones;
+    logic [2:0] twos;
+    logic carry_two;
+    logic carry_four;
     logic [GROUP_COUNT_BITS-1:0] count;
-    count = '0;
-    for (int i = 0; i < GROUP_BYTES; i++) begin
-      count = count + GROUP_COUNT_BITS'(keep[i]);
-    end
+    ones[0] = keep[0] ^ keep[1] ^ keep[2];
+    twos[0] = (keep[0] & keep[1]) | (keep[0] & keep[2]) | (keep[1] & keep[2]);
+    ones[1] = keep[3] ^ keep[4] ^ keep[5];
+    twos[1] = (keep[3] & keep[4]) | (keep[3] & keep[5]) | (keep[4] & keep[5]);
+    ones[2] = keep[6] ^ keep[7];
+    twos[2] = keep[6] & keep[7];
+    carry_two = (ones[0] & ones[1]) | (ones[0] & ones[2]) | (ones[1] & ones[2]);
+    carry_four = (twos[0] & twos[1]) | (twos[0] & twos[2]) | (twos[1] & twos[2]);
+    count[0] = ^ones;
+    count[1] = ^twos ^ carry_two;
+    count[2] = carry_four ^ ((^twos) & carry_two);
+    count[3] = carry_four & (^twos) & carry_two;
     return count;
   endfunction
 
@@ -285,24 +300,62 @@ module rke_ingress
     return add_fast(partial, {carries[FAST_BITS-2:0], save_carry_in}, carry_in);
   endfunction
 
+  // Bytes kept in a chunk, as its group counts through carry-save rows and
+  // one parallel-prefix sum. As plain sums, synthesis chained them into one
+  // ripple adder, which missed the clock to the slots once placed.
+  function automatic logic [CHUNK_COUNT_BITS-1:0] chunk_count(input logic [CHUNK_GROUPS-1:0][GROUP_COUNT_BITS-1:0] groups);
+    logic [CHUNK_COUNT_BITS-1:0] partial;
+    logic [CHUNK_COUNT_BITS-1:0] carries;
+    logic [CHUNK_COUNT_BITS-1:0] added;
+    logic [CHUNK_COUNT_BITS-1:0] saved;
+    partial = CHUNK_COUNT_BITS'(groups[0]);
+    carries = CHUNK_COUNT_BITS'(groups[1]);
+    for (int g = 2; g < CHUNK_GROUPS; g++) begin
+      added = CHUNK_COUNT_BITS'(groups[g]);
+      saved = (partial & carries) | (partial & added) | (carries & added);
+      partial = partial ^ carries ^ added;
+      carries = saved << 1;
+    end
+    return CHUNK_COUNT_BITS'(add_fast(FAST_BITS'(partial), FAST_BITS'(carries), 1'b0));
+  endfunction
 
-  // first open column with the fewest rows, ties to the lower column
-  function automatic logic [1:0] next_column(input logic [3:0][ROW_BITS-1:0] rows, input logic [3:0] open);
+  // A beat's row count is a power of two, so a sum with it only carries
+  // through the bits from the beat's bit up, and needs no adder. The run of
+  // the carry is a parallel prefix, since synthesis would chain it.
+  function automatic logic [ROW_BITS-1:0] carry_run(input logic [ROW_BITS-1:0] propagate);
+    logic [ROW_BITS-1:0] run;
+    run = propagate;
+    for (int span = 1; span < ROW_BITS; span = span * 2) begin
+      run = run & ((run << span) | ROW_BITS'((1 << span) - 1));
+    end
+    return {run[ROW_BITS-2:0], 1'b1};
+  endfunction
+
+  function automatic logic [ROW_BITS-1:0] plus_beat(input logic [ROW_BITS-1:0] value,
+                                                    input logic [ROW_BITS-1:0] carry_bits);
+    return value ^ (carry_bits & carry_run(value | ~carry_bits));
+  endfunction
+
+  function automatic logic [ROW_BITS-1:0] minus_beat(input logic [ROW_BITS-1:0] value,
+                                                     input logic [ROW_BITS-1:0] carry_bits);
+    return value ^ (carry_bits & carry_run(~value | ~carry_bits));
+  endfunction
+
+  // First open column with the fewest rows, ties to the lower column. Each
+  // pair's rows are compared by the sign and zero test of their difference,
+  // the second column's rows less the first's.
+  function automatic logic [1:0] next_column(input logic [PAIRS-1:0] negative,
+                                             input logic [PAIRS-1:0] nonzero,
+                                             input logic [3:0] open);
     logic [3:0] first;
     logic [1:0] column;
-    logic [ROW_BITS-1:0] difference;
-    for (int c = 0; c < 4; c++) begin
-      first[c] = open[c];
-      for (int d = 0; d < 4; d++) begin
-        difference = rows[c] - rows[d];
-        if (d != c && open[d]) begin
-          if (d < c && !difference[ROW_BITS-1]) begin
-            first[c] = 1'b0;
-          end
-          if (d > c && !difference[ROW_BITS-1] && difference != '0) begin
-            first[c] = 1'b0;
-          end
-        end
+    first = open;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (open[PAIR_FIRST[p]] && !negative[p]) begin
+        first[PAIR_SECOND[p]] = 1'b0;
+      end
+      if (open[PAIR_SECOND[p]] && negative[p] && nonzero[p]) begin
+        first[PAIR_FIRST[p]] = 1'b0;
       end
     end
     column = 2'd0;
@@ -351,7 +404,7 @@ module rke_ingress
 
   // The data load on in_tready alone: the register is empty or leaving then,
   // and a cycle without in_tvalid loads nothing that is ever read. The keep
-  // is held as byte counts of groups of four, which the input has time for,
+  // is held as byte counts of groups of eight, which the input has time for,
   // so the chunk and short-beat counts behind the register are short sums.
   assign in_keep_padded = PADDED_BYTES'(in_tkeep);
 
@@ -377,10 +430,9 @@ module rke_ingress
   always_comb begin
     head_remaining = '0;
     for (int j = 0; j < CHUNKS; j++) begin
-      head_kept[j] = '0;
+      head_kept[j] = chunk_count(head_group_bytes_q[j*CHUNK_GROUPS +: CHUNK_GROUPS]);
       chunk_full[j] = '0;
       for (int g = j * CHUNK_GROUPS; g < (j + 1) * CHUNK_GROUPS; g++) begin
-        head_kept[j] = head_kept[j] + CHUNK_COUNT_BITS'(head_group_bytes_q[g]);
         chunk_full[j] = chunk_full[j] + CHUNK_COUNT_BITS'(g * GROUP_BYTES < BEAT_BYTES ? GROUP_BYTES : 0);
       end
       head_chunk_bytes[j] = head_validity ? chunk_full[j] : head_kept[j];
@@ -646,7 +698,9 @@ module rke_ingress
   // taken as soon as the one before it.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      beat_rows_q[c] <= ROW_BITS'(BEAT_BYTES >> width_log2[c]);
+      beat_row_bit_q[c] <= ROW_BITS'(BEAT_BYTES >> width_log2[c]);
+      beat_carry_q[c] <= ~(ROW_BITS'(BEAT_BYTES >> width_log2[c]) - 1'b1);
+      width_select_q[c] <= 4'b0001 << width_log2[c];
       beat_work_q[c] <= WORK_BITS'(BEAT_BYTES + (BEAT_BYTES >> width_log2[c]));
       if (BEAT_BYTES + (BEAT_BYTES >> width_log2[c]) >= PACE_BYTES) begin
         pace_limit_q[c] <= WORK_BITS'(PACE_BYTES - LANES);
@@ -703,12 +757,16 @@ module rke_ingress
       head_new_q <= 1'b0;
       short_q <= 1'b0;
       short_rows_q <= 1'b0;
-      correct_rows_q <= 1'b0;
+      correct_first_q <= '0;
+      correct_second_q <= '0;
     end else begin
       head_new_q <= take;
       short_q <= head_new_q && head_user_q[1:0] == KIND_VALUES;
       short_rows_q <= head_new_q && head_user_q[1:0] == KIND_VALUES && !head_batch_end;
-      correct_rows_q <= short_rows_q;
+      for (int p = 0; p < PAIRS; p++) begin
+        correct_first_q[p] <= short_rows_q && short_column_q == PAIR_FIRST[p];
+        correct_second_q[p] <= short_rows_q && short_column_q == PAIR_SECOND[p];
+      end
     end
   end
 
@@ -718,7 +776,6 @@ module rke_ingress
     for (int j = 0; j < CHUNKS; j++) begin
       short_chunk_missing_q[j] <= chunk_full[j] - head_kept[j];
     end
-    correct_column_q <= short_column_q;
     correct_row_count_q <= ROW_BITS'(short_missing >> short_width_q);
   end
 
@@ -742,30 +799,60 @@ module rke_ingress
     end
   end
 
-  for (genvar c = 0; c < 4; c++) begin : g_take_rows
-    assign take_rows[c] = took_rows_q[c] ? take_rows_values_q[c] : take_rows_other_q[c];
-    assign take_rows_now[c] = take_clear_q ? '0 : take_rows[c];
-    assign take_open_held[c] = enabled[c] && !take_done_q[c];
+  for (genvar c = 0; c < 4; c++) begin : g_take_done
+    assign take_open[c] = enabled[c] && !take_done_now[c];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         took_values_q[c] <= 1'b0;
         took_bitmap_q[c] <= 1'b0;
-        took_rows_q[c] <= 1'b0;
-        take_rows_values_q[c] <= '0;
-        take_rows_other_q[c] <= '0;
         take_done_q[c] <= 1'b0;
       end else begin
         took_values_q[c] <= take_column[c];
         took_bitmap_q[c] <= take_bitmap[c];
-        took_rows_q[c] <= take_column[c];
-        take_rows_values_q[c] <= take_rows_now[c] + beat_rows_q[c];
-        if (correct_rows_q && correct_column_q == 2'(c) && !take_clear_q) begin
-          take_rows_other_q[c] <= take_rows_now[c] - correct_row_count_q;
-        end else begin
-          take_rows_other_q[c] <= take_rows_now[c];
-        end
         take_done_q[c] <= take_end[c] || (take_done_q[c] && !take_clear_q);
+      end
+    end
+  end
+
+  // Rows taken in the batch, kept as the difference of each pair of columns,
+  // the second column's rows less the first's. A values beat counts as full
+  // at its take and drops a correction of its column in the same cycle.
+  // Every difference counts as zero in the cycle after the batch's last take,
+  // which only selects the results, off the sums.
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [ROW_BITS-1:0] correction;
+      logic [ROW_BITS-1:0] sum;
+      logic [ROW_BITS-1:0] first_base;
+      logic [ROW_BITS-1:0] second_base;
+      correction = correct_first_q[p] || correct_second_q[p] ? correct_row_count_q : '0;
+      correction = correct_second_q[p] ? ~correction : correction;
+      sum = ROW_BITS'(add_fast(FAST_BITS'(row_difference_q[p]), FAST_BITS'(correction), correct_second_q[p]));
+      first_base = correct_first_q[p] ? row_difference_q[p] : sum;
+      second_base = correct_second_q[p] ? row_difference_q[p] : sum;
+      if (take_clear_q) begin
+        row_corrected[p] = '0;
+        row_after_second[p] = beat_row_bit_q[PAIR_SECOND[p]];
+        row_after_first[p] = beat_carry_q[PAIR_FIRST[p]];
+      end else begin
+        row_corrected[p] = sum;
+        row_after_second[p] = plus_beat(second_base, beat_carry_q[PAIR_SECOND[p]]);
+        row_after_first[p] = minus_beat(first_base, beat_carry_q[PAIR_FIRST[p]]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PAIRS; p++) begin
+      if (!reset_n) begin
+        row_difference_q[p] <= '0;
+      end else if (take_column[PAIR_SECOND[p]]) begin
+        row_difference_q[p] <= row_after_second[p];
+      end else if (take_column[PAIR_FIRST[p]]) begin
+        row_difference_q[p] <= row_after_first[p];
+      end else begin
+        row_difference_q[p] <= row_corrected[p];
       end
     end
   end
@@ -911,20 +998,60 @@ module rke_ingress
     end
   end
 
-  // The column after the beat on the input, for each column it may be from.
-  // Each pick is formed for the batch going on and for one just cleared,
-  // where every count is zero and every enabled column is open, and the
-  // clear only selects between them.
+  // Pair orders for the picks, with the rows as they stand, after a beat of
+  // the pair's second column and after one of its first. The sign and zero
+  // test after a beat are tests of the difference's bits from the beat's bit
+  // up, formed for each width and selected by the column's width, so every
+  // order is a short reduction of registers. In the cycle after a batch's
+  // last take they are those of zero differences.
   always_comb begin
-    logic [3:0][ROW_BITS-1:0] rows_after;
-    logic [3:0][ROW_BITS-1:0] rows_cleared;
-    pick_none = take_clear_q ? next_column('0, enabled) : next_column(take_rows, take_open_held);
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [ROW_BITS-2:0] low;
+      logic negative;
+      logic [3:0] carry_out;
+      logic [3:0] zero_after_second;
+      logic [3:0] borrow_out;
+      logic [3:0] zero_after_first;
+      low = row_difference_q[p][ROW_BITS-2:0];
+      negative = row_difference_q[p][ROW_BITS-1];
+      for (int w = 0; w < 4; w++) begin
+        logic [ROW_BITS-2:0] beat_bit;
+        logic [ROW_BITS-2:0] carry_bits;
+        beat_bit = (ROW_BITS-1)'(BEAT_BYTES >> w);
+        carry_bits = ~(beat_bit - 1'b1);
+        carry_out[w] = &(low | ~carry_bits);
+        zero_after_second[w] = low == carry_bits;
+        borrow_out[w] = (low & carry_bits) == '0;
+        zero_after_first[w] = low == beat_bit;
+      end
+      order_negative[0][p] = !take_clear_q && negative;
+      order_nonzero[0][p] = !take_clear_q && low != '0;
+      order_negative[1][p] = !take_clear_q && (negative ^ (|(carry_out & width_select_q[PAIR_SECOND[p]])));
+      order_nonzero[1][p] = take_clear_q || !(|(zero_after_second & width_select_q[PAIR_SECOND[p]]));
+      order_negative[2][p] = take_clear_q || (negative ^ (|(borrow_out & width_select_q[PAIR_FIRST[p]])));
+      order_nonzero[2][p] = take_clear_q || !(|(zero_after_first & width_select_q[PAIR_FIRST[p]]));
+    end
+  end
+
+  // the column after the beat on the input, for each column it may be from
+  always_comb begin
+    pick_none = next_column(order_negative[0], order_nonzero[0], take_open);
     for (int d = 0; d < 4; d++) begin
-      rows_after = take_rows;
-      rows_after[d] = take_rows[d] + beat_rows_q[d];
-      rows_cleared = '0;
-      rows_cleared[d] = beat_rows_q[d];
-      pick_after[d] = take_clear_q ? next_column(rows_cleared, enabled) : next_column(rows_after, take_open_held);
+      logic [PAIRS-1:0] negative;
+      logic [PAIRS-1:0] nonzero;
+      for (int p = 0; p < PAIRS; p++) begin
+        if (PAIR_SECOND[p] == 2'(d)) begin
+          negative[p] = order_negative[1][p];
+          nonzero[p] = order_nonzero[1][p];
+        end else if (PAIR_FIRST[p] == 2'(d)) begin
+          negative[p] = order_negative[2][p];
+          nonzero[p] = order_nonzero[2][p];
+        end else begin
+          negative[p] = order_negative[0][p];
+          nonzero[p] = order_nonzero[0][p];
+        end
+      end
+      pick_after[d] = next_column(negative, nonzero, take_open);
       pace_after[d] = pick_after[d] == 2'(d) ? pace_plus[d] : pace_base[pick_after[d]];
     end
   end
