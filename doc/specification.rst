@@ -1590,3 +1590,6 @@ in the design remains:
 The top's placed timing at 4df915b (-104.1 ps against the plan's -36 ps) led
 to shorter paths in the gather's fixed-width path, with every cycle as before
 (commits a2138ce, 81d8ec0, 9a048f4 and 381a5ea).
+The ingress picks the next column from registered row differences and sums
+each chunk's byte count by carry-save rows for the same reason, with every
+cycle as before (5b8f26a).
