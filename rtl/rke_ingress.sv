@@ -63,10 +63,11 @@ module rke_ingress
   localparam int ROW_BITS = 13;
   localparam int WORK_BITS = 10;
   localparam int PACE_BYTES = 6 * LANES;
+  localparam int BATCH_END_WORK = 3 * LANES;
   localparam int VALIDITY_WORK = CHUNKS * LANES;
-  localparam int HANDOFF_BITS = CHUNK_COUNT_BITS + 1;
+  localparam int HANDOFF_BITS = $clog2(2 * CHUNK_BYTES + BATCH_END_WORK + 1);
   localparam int DRAIN_BITS = $clog2(LANES + 1);
-  localparam int LESS_BITS = $clog2(2 * BEAT_BYTES + 1);
+  localparam int CORRECTION_BITS = $clog2(2 * BEAT_BYTES + 1) + 1;
   localparam int WORK_LOW_BITS = WORK_BITS / 2;
   localparam int PACE_SUM_BITS = WORK_BITS + 2;
   localparam int FAST_BITS = 16;
@@ -197,6 +198,7 @@ module rke_ingress
   logic [3:0][WORK_BITS-1:0] threshold_two_q;
   logic head_new_q;
   logic short_q;
+  logic short_end_q;
   logic short_rows_q;
   logic [1:0] short_column_q;
   logic [1:0] short_width_q;
@@ -205,7 +207,7 @@ module rke_ingress
   logic [PAIRS-1:0] correct_first_q;
   logic [PAIRS-1:0] correct_second_q;
   logic [ROW_BITS-1:0] correct_row_count_q;
-  logic [3:0][LESS_BITS-1:0] work_less_q;
+  logic [3:0][CORRECTION_BITS-1:0] work_correction_q;
   logic [3:0][1:0] width_log2;
   logic take_clear_q;
   logic [3:0] take_open;
@@ -685,6 +687,12 @@ module rke_ingress
   // beat starts as the one before it finishes instead of queueing behind it.
   // Rows and work are counted at the take as for a full beat, and a short
   // beat is corrected from the input register three cycles later.
+  // A batch's last beat counts BATCH_END_WORK more, added at its correction
+  // and handed over with its last chunk. The gather takes no segment for two
+  // cycles after a batch's last one, and the partition's last partial word
+  // then waits until its segment buffer has drained, about three cycles in
+  // all. Without it, back-to-back batches of one beat wait in the input
+  // register and the slot after their take, which counts in their latency.
   assign take_done_now = take_clear_q ? '0 : take_done_q;
 
   for (genvar c = 0; c < 4; c++) begin : g_pace_config
@@ -756,12 +764,14 @@ module rke_ingress
     if (!reset_n) begin
       head_new_q <= 1'b0;
       short_q <= 1'b0;
+      short_end_q <= 1'b0;
       short_rows_q <= 1'b0;
       correct_first_q <= '0;
       correct_second_q <= '0;
     end else begin
       head_new_q <= take;
       short_q <= head_new_q && head_user_q[1:0] == KIND_VALUES;
+      short_end_q <= head_new_q && head_user_q[1:0] == KIND_VALUES && head_batch_end;
       short_rows_q <= head_new_q && head_user_q[1:0] == KIND_VALUES && !head_batch_end;
       for (int p = 0; p < PAIRS; p++) begin
         correct_first_q[p] <= short_rows_q && short_column_q == PAIR_FIRST[p];
@@ -779,13 +789,16 @@ module rke_ingress
     correct_row_count_q <= ROW_BITS'(short_missing >> short_width_q);
   end
 
-  // the work correction, kept per column so the pacing reads it from a register
+  // The work correction, kept per column so the pacing reads it from a
+  // register. It holds the work that a short beat lacks, less BATCH_END_WORK
+  // for a batch's last beat.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       if (!reset_n || !short_q || short_column_q != 2'(c)) begin
-        work_less_q[c] <= '0;
+        work_correction_q[c] <= '0;
       end else begin
-        work_less_q[c] <= LESS_BITS'(short_missing) + LESS_BITS'(short_missing >> short_width_q);
+        work_correction_q[c] <= CORRECTION_BITS'(add_three(FAST_BITS'(short_missing), FAST_BITS'(short_missing >> short_width_q),
+                                                           short_end_q ? FAST_BITS'(-BATCH_END_WORK) : '0, 1'b0, 1'b0));
       end
     end
   end
@@ -871,7 +884,8 @@ module rke_ingress
       end else if (slot_kind_q[c] == KIND_VALIDITY) begin
         handoff = HANDOFF_BITS'(LANES);
       end else if (slot_kind_q[c] == KIND_VALUES) begin
-        handoff = HANDOFF_BITS'(slot_bytes_q[c][0]) + HANDOFF_BITS'(slot_bytes_q[c][0] >> width_log2[c]);
+        handoff = HANDOFF_BITS'(slot_bytes_q[c][0]) + HANDOFF_BITS'(slot_bytes_q[c][0] >> width_log2[c])
+                + (feed_batch_end[c] ? HANDOFF_BITS'(BATCH_END_WORK) : '0);
       end else begin
         handoff = '0;
       end
@@ -928,10 +942,10 @@ module rke_ingress
       encoding_next[c] = add_work(encoding_rest_q[c], WORK_BITS'(handoff_q[c]));
       encoding_less[c] = add_work(encoding_rest_q[c], handoff_less_q[c]);
       encoding_full[c] = encoding_next[c] > WORK_BITS'(LANES);
-      work_partial = PACE_SUM_BITS'(work[c]) ^ ~PACE_SUM_BITS'(encoding_drain_q[c]) ^ ~PACE_SUM_BITS'(work_less_q[c]);
+      work_partial = PACE_SUM_BITS'(work[c]) ^ ~PACE_SUM_BITS'(encoding_drain_q[c]) ^ ~PACE_SUM_BITS'($signed(work_correction_q[c]));
       work_generate = (PACE_SUM_BITS'(work[c]) & ~PACE_SUM_BITS'(encoding_drain_q[c]))
-               | (PACE_SUM_BITS'(work[c]) & ~PACE_SUM_BITS'(work_less_q[c]))
-               | (~PACE_SUM_BITS'(encoding_drain_q[c]) & ~PACE_SUM_BITS'(work_less_q[c]));
+               | (PACE_SUM_BITS'(work[c]) & ~PACE_SUM_BITS'($signed(work_correction_q[c])))
+               | (~PACE_SUM_BITS'(encoding_drain_q[c]) & ~PACE_SUM_BITS'($signed(work_correction_q[c])));
       work_carries = {work_generate[PACE_SUM_BITS-2:0], 1'b1};
       idle_sum = work_plus(work_partial, work_carries, '0);
       idle_none[c] = idle_sum[PACE_SUM_BITS-1];
