@@ -325,7 +325,7 @@ early-signoff: early
 	signoff run signoff/$(COLUMN).toml --early $(BUILD)/$(COLUMN)/3_place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/3_place.def
 
-# A listed miss of the design: back-to-back short batches leave rows over the 20-cycle bound.
+# Back-to-back short batches of one fixed-width column, each row held to the 20-cycle bound.
 # The case's patch extends a copy of the bench's latency run; the target fails while any row is late.
 .PHONY: latency-back-to-back
 latency-back-to-back:

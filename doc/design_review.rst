@@ -63,8 +63,8 @@ runs are made.
        paths have room for its rows.
      - workload, ``FIGURE key_latency_cycles`` at most 20, and latency
        (single-column runs). Back-to-back batches of one full INT64 beat or
-       of 13 INT32 rows with no nullable column still leave rows 21 to 26
-       cycles after their beat: a listed miss, ``make latency-back-to-back``
+       of 13 INT32 rows with no nullable column leave rows at most 19
+       cycles after their beat since 306a42b, ``make latency-back-to-back``
    * - DR-05
      - high
      - A toggle handshake between APB and the core breaks under a one-sided
