@@ -1593,3 +1593,6 @@ to shorter paths in the gather's fixed-width path, with every cycle as before
 The ingress picks the next column from registered row differences and sums
 each chunk's byte count by carry-save rows for the same reason, with every
 cycle as before (5b8f26a).
+The back-to-back short batches of the latency case left rows up to 26 cycles
+after their beat, so the ingress counts three cycles of work more for a
+batch's last beat (306a42b).
