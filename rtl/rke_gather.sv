@@ -134,6 +134,7 @@ module rke_gather
   logic [3:0] window_enable;
   logic [3:0][MAX_ROWS-1:0][5:0] window_take;
   logic [CHOICES-1:0] window_choice;
+  logic fixed_go;
   logic [3:0][6:0] available;
   logic [3:0] ended;
   logic [3:0] column_truncated;
@@ -196,7 +197,6 @@ module rke_gather
   logic packer_accept;
   logic [MAX_ROWS:1] rows_pick;
   logic [MAX_ROWS:1] rows_drain;
-  logic fixed_go;
   logic empty_go;
   logic go;
   logic chunk_is_last;
