@@ -76,6 +76,7 @@ module rke_gather_window
 
   logic append;
   logic [6:0] append_bytes;
+  logic [6:0] present;
 
   // The decision reads the count and the end flag, and the next state and
   // the ready work from copies of their own, so that the decision's loop
@@ -105,6 +106,7 @@ module rke_gather_window
 
   assign append = seg_valid & seg_ready;
   assign append_bytes = append ? 7'(seg_bytes) : 7'd0;
+  assign present = available + append_bytes;
   assign fill_next = fill + RING_BITS'(append_bytes);
 
   // A word may wrap into the head word's sent bytes, so the ring has room for
@@ -127,19 +129,15 @@ module rke_gather_window
     row_take_copy <= row_take;
   end
 
-  // The count after each take is worked out from registers first, and the
-  // word's valid and byte count meet it last, in one adder and a select.
   always_comb begin
     for (int option = 0; option <= CHOICES; option++) begin
       logic [6:0] count;
-      logic [6:0] left;
       if (option < CHOICES) begin
         count = 7'(row_take_copy[option % CHOICES]);
       end else begin
         count = 7'd0;
       end
-      left = available - count;
-      option_available[option] = append ? left + 7'(seg_bytes) : left;
+      option_available[option] = present - count;
       option_head[option] = head + RING_BITS'(count);
       option_high[option] = HIGH_VALUES'(1) << option_head[option][RING_BITS-1:LOW_BITS];
       option_low[option] = LOW_VALUES'(1) << option_head[option][LOW_BITS-1:0];
