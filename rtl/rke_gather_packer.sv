@@ -42,14 +42,12 @@ module rke_gather_packer
   logic [HOLD_BYTES-1:0][7:0] held;
   logic [7:0] kept;
 
-  // Copies of the kept count for the chunk's shift, its two-bit digits
-  // one-hot, one copy for each group of eight lanes, and of the lanes below
-  // it, so that no count bit drives a wide select
+  // Copies of the kept count for the chunk's shift, one for each group of
+  // eight lanes, and of the lanes below it, so that no count bit drives a
+  // wide select
   localparam int GROUPS = HOLD_BYTES / 16;
   localparam int PLACE_GROUPS = HOLD_BYTES / 8;
-  localparam int DIGITS = 3;
-  logic [PLACE_GROUPS-1:0][DIGITS-1:0][3:0] place;
-  logic [DIGITS-1:0][3:0] place_next;
+  logic [PLACE_GROUPS-1:0][5:0] place;
   logic [GROUPS-1:0] drop_beat;
   logic [HOLD_BYTES-1:0] held_mask;
   logic waited;
@@ -124,28 +122,17 @@ module rke_gather_packer
     end
   end
 
-  always_comb begin
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      place_next[digit] = 4'(1) << kept_next[2*digit +: 2];
-    end
-  end
-
-  // chunk behind the kept bytes, in steps of 1, 4 and 16 lanes
+  // chunk behind the kept bytes
   always_comb begin
     logic [HOLD_BYTES-1:0][7:0] moved;
     for (int lane = 0; lane < HOLD_BYTES; lane++) begin
       moved[lane] = (lane < CHUNK_LANES) ? chunk_data[lane % CHUNK_LANES] : 8'd0;
     end
-    for (int digit = 0; digit < DIGITS; digit++) begin
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
       for (int lane = HOLD_BYTES - 1; lane >= 0; lane--) begin
-        logic [7:0] value;
-        value = 8'd0;
-        for (int step = 0; step < 4; step++) begin
-          if ((lane >= (step << (2 * digit))) && place[lane / 8][digit][step]) begin
-            value = value | moved[(lane + HOLD_BYTES - (step << (2 * digit))) % HOLD_BYTES];
-          end
+        if (place[lane / 8][bit_index]) begin
+          moved[lane] = (lane >= (1 << bit_index)) ? moved[lane - (1 << bit_index)] : 8'd0;
         end
-        moved[lane] = value;
       end
     end
     shifted = moved;
@@ -164,11 +151,7 @@ module rke_gather_packer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kept <= '0;
-      for (int group = 0; group < PLACE_GROUPS; group++) begin
-        for (int digit = 0; digit < DIGITS; digit++) begin
-          place[group][digit] <= 4'(1);
-        end
-      end
+      place <= '0;
       drop_beat <= '0;
       held_mask <= '0;
       room_one <= 9'(BEAT_BYTES);
@@ -179,7 +162,7 @@ module rke_gather_packer
       beat_valid <= 1'b0;
     end else begin
       kept <= kept_next;
-      place <= {PLACE_GROUPS{place_next}};
+      place <= {PLACE_GROUPS{kept_next[5:0]}};
       drop_beat <= {GROUPS{emit_full}};
       for (int lane = 0; lane < HOLD_BYTES; lane++) begin
         held_mask[lane] <= 8'(lane) < kept_next;
