@@ -230,29 +230,51 @@ module rke_gather_plan
 
   // Column c's bytes are key bytes start to end - 1. The beat holds key
   // bytes 64 beat to 64 beat + 63, and a position's lane is clamped to the
-  // beat, which needs only its high part against the beat.
-  function automatic logic [6:0] beat_lane(input logic [14:0] position, input logic [7:0] beat_index);
-    if (position[14:6] < {1'b0, beat_index}) begin
-      return 7'd0;
-    end
-    if (position[14:6] == {1'b0, beat_index}) begin
-      return 7'(position[5:0]);
-    end
-    return 7'(BEAT_BYTES);
-  endfunction
-
+  // beat, which needs only its high part against the beat. A lane is then 0,
+  // the position's low bits or 64.
+  //
+  // A column's take is its end lane less its start lane. The differences
+  // with the start's low bits are formed from the row alone, so the compares
+  // with the beat only select the take: the end lane itself for a start
+  // before the beat, the end lane less 64 (bit 6 flipped) for one after it.
   always_comb begin
     logic [4:0][14:0] edges;
+    logic [4:0] passed;
+    logic [4:0] in_beat;
+    logic [4:0][6:0] lane;
     edges[0] = '0;
     edges[1] = 15'(row_head.first_end);
     edges[2] = 15'(row_head.second_end);
     edges[3] = row_head.third_end;
     edges[4] = row_head.key_length;
+    for (int edge_index = 0; edge_index < 5; edge_index++) begin
+      passed[edge_index] = edges[edge_index][14:6] < {1'b0, beat};
+      in_beat[edge_index] = edges[edge_index][14:6] == {1'b0, beat};
+      if (passed[edge_index]) begin
+        lane[edge_index] = 7'd0;
+      end else if (in_beat[edge_index]) begin
+        lane[edge_index] = 7'(edges[edge_index][5:0]);
+      end else begin
+        lane[edge_index] = 7'(BEAT_BYTES);
+      end
+    end
     for (int column = 0; column < 4; column++) begin
-      logic [6:0] low;
-      low = beat_lane(edges[column], beat);
-      plan_in.high[column] = beat_lane(edges[column + 1], beat);
-      plan_in.take[column] = plan_in.high[column] - low;
+      logic [6:0] start_low;
+      logic [6:0] end_low;
+      start_low = 7'(edges[column][5:0]);
+      end_low = 7'(edges[column + 1][5:0]);
+      plan_in.high[column] = lane[column + 1];
+      if (passed[column]) begin
+        plan_in.take[column] = lane[column + 1];
+      end else if (!in_beat[column]) begin
+        plan_in.take[column] = lane[column + 1] ^ 7'(BEAT_BYTES);
+      end else if (passed[column + 1]) begin
+        plan_in.take[column] = 7'd0 - start_low;
+      end else if (in_beat[column + 1]) begin
+        plan_in.take[column] = end_low - start_low;
+      end else begin
+        plan_in.take[column] = 7'(BEAT_BYTES) - start_low;
+      end
       plan_in.first[column] = (beat == 8'd0) & column_enable[column] & (plan_in.take[column] == 7'd0);
       plan_in.rotation[column] = row_head.origin[column] + {beat[1:0], 6'd0};
     end

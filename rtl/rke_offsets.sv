@@ -56,6 +56,12 @@ module rke_offsets
   logic current_merge;
   logic [HELD_BITS-1:0] tail_sum;
   logic [HELD_BITS-1:0] step_count;
+  logic [HELD_BITS-1:0] step_rest;
+  logic step_last;
+  logic [6:0] tail_low_sum;
+  logic [6:0] merged_low_sum;
+  (* keep *) logic [HELD_BITS-7:0] tail_high_next;
+  (* keep *) logic [HELD_BITS-7:0] merged_high_next;
   logic [HELD_BITS-1:0] merged_count;
 
   // pairing register, SRAM words and flop queue, in that order towards the output
@@ -155,10 +161,21 @@ module rke_offsets
   assign tail_merge = row_valid & tail_valid & !tail_run.batch_end & (tail_run.length == row_length);
   assign tail_push = row_valid & tail_valid & !tail_merge;
 
-  // sums ahead of the merge choices
-  assign tail_sum = tail_run.count + incoming.count;
-  assign step_count = current_count - (generate_step ? HELD_BITS'(produce) - HELD_BITS'(fresh) : '0);
-  assign merged_count = step_count + incoming.count;
+  // Sums ahead of the merge choices. A row count has six bits, so only the
+  // low six bits add it, and their carry selects the high part or the high
+  // part plus one, which are formed from the counts alone.
+  assign tail_low_sum = 7'(tail_run.count[5:0]) + 7'(incoming.count[5:0]);
+  assign tail_high_next = tail_run.count[HELD_BITS-1:6] + 1'b1;
+  assign tail_sum = {tail_low_sum[6] ? tail_high_next : tail_run.count[HELD_BITS-1:6], tail_low_sum[5:0]};
+
+  // A step takes the run's offsets up to 4 less the fresh one, so what is
+  // left after it comes from the count alone, and the step only selects it.
+  assign step_last = current_count <= (fresh ? HELD_BITS'(3) : HELD_BITS'(4));
+  assign step_rest = fresh ? current_count - HELD_BITS'(3) : current_count - HELD_BITS'(4);
+  assign step_count = !generate_step ? current_count : (step_last ? '0 : step_rest);
+  assign merged_low_sum = 7'(step_count[5:0]) + 7'(incoming.count[5:0]);
+  assign merged_high_next = step_count[HELD_BITS-1:6] + 1'b1;
+  assign merged_count = {merged_low_sum[6] ? merged_high_next : step_count[HELD_BITS-1:6], merged_low_sum[5:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
