@@ -686,8 +686,7 @@ then by its low three bits, two selects of eight bytes whose one-hot selects
 are register copies of the head. The decision reads each window's count of unsent bytes and a
 registered flag that the packer has room, and each window works out its next
 count and head for every take the decision may choose, so that the decision
-only selects one. The partition's segment word is added to those counts last,
-so its valid and byte count pass one adder and the selection. The room flag is likewise worked out for every chunk the
+only selects one. The room flag is likewise worked out for every chunk the
 decision may take and registered with the one it takes. This one-cycle loop holds the count compares and the selection, and no
 other logic. The ready keeps a copy of the count of its own, so that the loop
 does not reach the registers at the partition's port.
@@ -1589,7 +1588,8 @@ in the design remains:
 
 The top's placed timing at 4df915b (-104.1 ps against the plan's -36 ps) led
 to shorter paths in the gather's fixed-width path, with every cycle as before
-(commits a2138ce, 81d8ec0, 9a048f4 and 381a5ea).
+(commits a2138ce to aa45c61: the window read and expand network, the fault
+check's copy of the segment lengths, and the packer's copies of its count).
 The ingress picks the next column from registered row differences and sums
 each chunk's byte count by carry-save rows for the same reason, with every
 cycle as before (5b8f26a).
