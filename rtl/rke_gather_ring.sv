@@ -99,8 +99,8 @@ module rke_gather_ring
   logic [9:0] room_released_taken;
   logic [1:0][2:0] fits_option;
   logic [2:0] fits;
-  logic [8:0] arriving;
   logic [8:0] available_kept;
+  (* keep *) logic [8:0] available_filled;
 
   // read stage
   logic [FIRST_GROUPS-1:0][3:0] select_first;
@@ -245,9 +245,11 @@ module rke_gather_ring
   // ---------------------------------------------------------------------------
   // bytes for the decision, batch end
 
-  assign arriving = accept ? 9'(seg_bytes) : 9'd0;
   assign ending = accept & seg_last;
   assign available_kept = take ? available - 9'(take_bytes) : available;
+
+  // The port's word is added as it stands, and its valid only selects the sum
+  assign available_filled = available_kept + 9'(seg_bytes);
 
   always_ff @(posedge clk) begin
     if (!rst_n | clear) begin
@@ -255,7 +257,7 @@ module rke_gather_ring
       ended <= 1'b0;
       truncated <= 1'b0;
     end else begin
-      available <= available_kept + arriving;
+      available <= accept ? available_filled : available_kept;
       ended <= !batch_clear & (ended | ending);
       if (batch_clear) begin
         truncated <= 1'b0;
