@@ -475,3 +475,36 @@ violations once a level is routed.
      - 0
      - 27,149
      - top_closure.rst
+   * - Estimates by the extraction rules
+     - e45e975
+     - rke_column
+     - routed
+     - +7.0
+     - 0
+     - +9.2
+     - 25 (global route)
+     - 0
+     - 5,808
+     - top_closure.rst
+   * - Estimates by the extraction rules
+     - e45e975
+     - rke
+     - placement
+     - -25.1
+     - -0.45
+     - +21.2
+     - 512
+     - not routed
+     - 25,669
+     - top_closure.rst
+   * - Estimates by the extraction rules
+     - e45e975
+     - rke
+     - routed
+     - -26.4
+     - -3.9
+     - +8.7
+     - 206 (global route)
+     - 0
+     - 26,718
+     - top_closure.rst

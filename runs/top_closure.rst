@@ -303,3 +303,98 @@ from the west partition, and logic-deep paths of the gather and the ingress:
 What is left is placement and logic depth at the top. The beat slots for the east partitions still
 sit near the input register at the west end, and ``in_ready_q`` needs its row compares a cycle
 ahead. Neither was done in this pass.
+
+Estimates by the extraction rules
+---------------------------------
+
+Up to the detailed route stage the flow estimated every wire with the platform's one average
+value, 32 ohm and 0.173 fF a micron, while the detailed route stage and sign-off extract with the
+platform's rules. The average prices a long wire as a low-metal one. On the placed top of 4df915b
+the path from ``u_ingress.slot_data_q[1753]`` to ``u_column3/feed_data[217]`` (272 um) took eight
+BUFx2 cells about 35 um apart, 46 ps each, and its failing-path report gave 1,353 ps a millimetre
+where the best layers allow 363. The same estimates loaded the logic: ``u_ingress.in_ready_q``
+read 524 ps for its 20 gates.
+
+From commit e45e975 placement, the clock tree and the global route estimate by the extraction
+rules, as the detailed route stage does. The RTL is that of 4df915b, both levels built from an
+empty folder at ``THREADS=4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, estimates
+     - Placed
+     - Clock tree
+     - Global route
+     - Routed WNS / TNS
+     - Hold, FF
+     - Cell area, routed
+   * - rke_column, average value (4df915b)
+     - +0.7 ps
+     - -7.0 ps
+     - 8 crowded gcells
+     - +10.1 ps / 0
+     - +11.0 ps
+     - 5,796 um2
+   * - rke_column, extraction rules (e45e975)
+     - +0.2 ps
+     - -5.3 ps
+     - +3.4 ps, 25 crowded gcells
+     - +7.0 ps / 0
+     - +9.2 ps
+     - 5,808 um2
+   * - rke, average value (4df915b)
+     - -104.1 ps / -26.7 ns
+     - -51.8 ps
+     - -143.8 ps, 243 crowded gcells
+     - -83.5 ps / -30.6 ns
+     - +5.5 ps
+     - 27,149 um2
+   * - rke, extraction rules (e45e975)
+     - -25.1 ps / -0.45 ns
+     - -25.9 ps
+     - -44.3 ps, 206 crowded gcells
+     - -26.4 ps / -3.9 ns
+     - +8.7 ps
+     - 26,718 um2
+
+Both levels route with no router violation and no wiring fault, and a second build of the same
+commit repeats every figure. Sign-off's slack check on that routed top (``--only slack``, 42
+minutes at ``-j 4``) reads setup -30.9 ps at SS on 387 of 56,015 endpoints (TNS -3.03 ns), worst
+from ``u_ingress.slot_valid_q[3]`` to ``u_column3/feed_valid``, and hold +8.3 ps, within 5 ps of
+the flow's own figures. Its DRC check (``--only drc``, 51 minutes) passes on the GDS of the same
+build, the first top DRC run on the grown outline. It ran the deck on 347 of the die's 1,734
+windows, which is how sign-off samples a die of this size. The placed top now foretells the routed one within 2 ps, where the
+average value read 20 ps worse than the route. The top's worst routed paths at e45e975:
+
+::
+
+    slack   endpoint                                  start                                  gates  buffers  um
+    -26.4   u_key_staging.key_tdata                   key_tready                               3       9     94
+    -22.6   u_gather.chunk_data                       u_gather...u_window.read_head           15       4    107
+    -21.8   u_column3/feed_valid                      u_ingress.slot_valid_q                   1      11    346
+    -18.8   u_column3/feed_slice_end                  u_ingress.slot_remaining_q               1      11    309
+    -14.7   u_gather.g_column[0].u_window.available   u_column0/clk                           14       6    348
+    -14.0   u_gather.packer_accept                    u_gather.chunk_valid                    17       4     61
+
+Tried and not kept, the first two on the average value at 4df915b and the third on the routed top
+of e45e975:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Result
+     - Why not kept
+   * - beat slots (data and end flags, 514 registers a partition) in a region 12 um deep under
+       each partition's feed pins
+     - placed -93.6 ps / -97.8 ns, wire 23% longer, 47,511 crowded gcells
+       at placement
+     - each slot's upper half feeds its lower half through the load select, which the placer
+       left near the ingress, so the data crossed the band twice
+   * - the same with each slot's own select logic in its region (1,030 gates a partition)
+     - placed -247.3 ps / -200.6 ns
+     - the regions packed their cells and walled off the band under the partitions
+   * - a second routed repair on the routed top with every extra round and any gain accepted
+     - -26.4 ps, unchanged (its fourth round was undone)
+     - no gain; what is left needs the RTL or the placement
