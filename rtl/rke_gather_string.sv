@@ -145,6 +145,7 @@ module rke_gather_string
   logic [3:0] ending;
   logic [3:0] column_truncated;
   logic [3:0][BEAT_BYTES-1:0][7:0] lanes;
+  logic [3:0] ring_advance;
 
   for (genvar column = 0; column < 4; column++) begin : g_column
     rke_gather_ring u_ring (
@@ -190,7 +191,6 @@ module rke_gather_string
   logic ready;
   logic [3:0] ring_ready;
   logic [3:0] ring_read_valid;
-  logic [3:0] ring_advance;
   logic chunk_is_last;
   logic fault;
 
@@ -321,6 +321,10 @@ module rke_gather_string
     end
   end
 
+  logic [32:0] batch_bytes;
+  logic batch_high_ones;
+  logic batch_low_carry;
+
   always_ff @(posedge clk) begin
     if (go) begin
       read_bytes <= go_bytes;
@@ -334,10 +338,7 @@ module rke_gather_string
   // ---------------------------------------------------------------------------
   // faults and batch flags
 
-  logic [32:0] batch_bytes;
   logic [32:0] batch_sum;
-  logic batch_high_ones;
-  logic batch_low_carry;
   logic batch_high_ones_less;
 
   assign batch_done = read_advance & read_last;
