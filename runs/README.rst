@@ -508,3 +508,25 @@ violations once a level is routed.
      - 0
      - 26,718
      - top_closure.rst
+   * - Placed top closed
+     - 3b092d9
+     - rke
+     - placement
+     - -8.7
+     - -0.02
+     - +19.6
+     - 370
+     - not routed
+     - 26,186
+     - top_closure.rst
+   * - Placed top closed
+     - 3b092d9
+     - rke
+     - routed
+     - -48.9
+     - -4.1
+     - +12.0
+     - 248 (global route)
+     - 0
+     - 27,663
+     - top_closure.rst

@@ -398,3 +398,92 @@ of e45e975:
    * - a second routed repair on the routed top with every extra round and any gain accepted
      - -26.4 ps, unchanged (its fourth round was undone)
      - no gain; what is left needs the RTL or the placement
+
+Closure of the placed top
+-------------------------
+
+With the estimates of e45e975 the worst placed paths of the top were logic: the ingress's next-column
+pick (``in_ready_q``, 20 gates), the gather's window reads into ``chunk_data`` (17 gates), the packer,
+the string path's beat lanes and the key staging's load of ``key_tdata``. The commits from 5b8f26a to
+3b092d9 shorten them, each with its paths before and after in its message:
+
+- ingress (5b8f26a): the next-column pick reads one registered row difference for each pair of
+  columns, and a chunk's byte count is a carry-save row and a parallel-prefix sum;
+- gather (a2138ce, 9a048f4, 28ecf91, aa45c61): the window reads its bytes in two selects of eight
+  from one-hot copies of its head, the fault check reads its own copy of the segment lengths, and the
+  packer's kept count has a copy for every eight lanes;
+- string path, key staging and offsets (97df0fb, 32b1466, 7e1adcc): copies of the rings' first
+  rotation selects, one AND-OR a key byte, an SRAM address register for each couple of key staging
+  banks, counts stepped from registers, and the reset taken at the last gate.
+
+The same commits carry the ingress's batch-end work (306a42b), which closes the back-to-back latency
+miss (``make latency-back-to-back``, worst row 19 cycles, 23 and 26 before). Every bench run passes
+with the figures of 4df915b, except the latency run's worst row, now 16 cycles (19 before).
+
+Two of the gather's commits (81d8ec0 and 381a5ea) were later taken back in part, since synthesis
+built the new count as the same ripple adder and the packer's four-input steps cost 2,000 cells.
+81d8ec0, 9a048f4 and 381a5ea read a port of the windows ahead of its declaration, which the simulator
+accepted and synthesis left undriven. The top's mutant check found it, because every fixed-width
+run failed on the mutants' netlist, and 28ecf91 mends it. The figures in those three commit messages
+come from that netlist and do not stand.
+
+The build of 3b092d9 (the top on the partition built at e45e975, whose inputs are unchanged since,
+``THREADS=4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS / TNS
+     - Hold
+     - Other
+   * - synthesis
+     -
+     -
+     - 136,084 cells (133,149 at 4df915b)
+   * - placement
+     - -8.7 ps / -0.02 ns, 4 registers miss
+     - +19.6 ps
+     - 182,415 cells, 8.0% SLVT
+   * - clock tree
+     - -34.4 ps / -4.4 ns
+     - +5.1 ps
+     -
+   * - global route
+     - -60.7 ps / -10.6 ns
+     - +10.0 ps
+     - 248 crowded gcells
+   * - routed
+     - -48.9 ps / -4.1 ns
+     - +12.0 ps
+     - 0 router violations, 0 wiring faults, 198,107 cells, 7.0% SLVT
+
+The placed top meets the -36 ps target, and so does the partition (+0.2 ps). The routed top misses
+setup by more than at e45e975 (-26.4 ps). Its worst routed paths:
+
+::
+
+    slack   endpoint                              start                                  gates  buffers  um
+    -48.9   u_key_staging.read_index              key_tready                               3       9    244
+    -48.9   u_key_staging.side_pair               key_tready                               3       9    243
+    -42.0   u_key_staging.side_index_next         key_tready                               3       9    243
+    -37.4   u_key_staging.stored_count            key_tready                               4       8    156
+    -27.4   u_gather.chunk_data                   u_gather...u_window.read_high           10       7    131
+    -19.3   u_gather.packer_accept                u_gather.chunk_valid                    18       3     45
+    -18.3   u_ingress.work_values_q               u_ingress.took_values_q                 16       4      7
+    -16.6   u_column3/feed_data                   u_ingress.slot_data_q                    1      12    298
+
+``key_tready`` now loads a gate in front of every byte of the key register besides the staging's
+pointers, so its buffer tree reaches the pointers 240 um away through nine buffers, against 94 um
+and three gates into ``key_tdata`` at e45e975. A register stage for the ready (a skid buffer at the
+key port) or a smaller load on it is the next step; neither is made here.
+
+A placement of this top changes by tens of picoseconds with small changes of the netlist. Between
+7894abf (-17.1 ps, TNS -0.59 ns) and 5b8f26a (-125.0 ps, TNS -52.7 ns) only the ingress changed, and
+three placer seeds of the netlist of 306a42b gave -124.2, -78.0 and -111.6 ps. Where the string
+path's rings and the fixed-width windows swap sides of the band, the window reads cross 440 um to
+the chunk register. Two ways to hold the units in place were tried on the netlist of 5b8f26a and
+not kept: regions for each partition's window and ring (3,562 cells each) in the band's upper half
+(-389.9 ps, the placer packed each region apart) and starting places in unit boxes (-96.3 ps, and
+eleven minutes of placement in place of one). The later netlists (7e1adcc and on) place in the good
+arrangement again.
