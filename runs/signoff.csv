@@ -1,18 +1,4 @@
 name,figure,value
-rke_column,bench_batch_cycles,446
-rke_column,bench_key_latency_cycles,16
-rke_column,cell_area_um2,5796.26
-rke_column,core_area_um2,13723.4
-rke_column,die_area_um2,14265.5
-rke_column,excepted_endpoints,0
-rke_column,exceptions,2
-rke_column,hold_slack_ns,0.010959
-rke_column,period_ns,0.714
-rke_column,power_mw,30.1193
-rke_column,setup_slack_ns,0.011009
-rke_column,synth_cells,35069
-rke_column,timed_endpoints,25824
-rke_column,wire_length_um,276076
 rke,cell_area_um2,27149
 rke,core_area_um2,79077.7
 rke,die_area_um2,166405
@@ -26,3 +12,17 @@ rke,setup_slack_ns,-0.086449
 rke,synth_cells,133149
 rke,timed_endpoints,113646
 rke,wire_length_um,2.06502e+06
+rke_column,bench_batch_cycles,446
+rke_column,bench_key_latency_cycles,16
+rke_column,cell_area_um2,5807.87
+rke_column,core_area_um2,13723.4
+rke_column,die_area_um2,14265.5
+rke_column,excepted_endpoints,0
+rke_column,exceptions,2
+rke_column,hold_slack_ns,0.010806
+rke_column,period_ns,0.714
+rke_column,power_mw,30.2894
+rke_column,setup_slack_ns,0.001632
+rke_column,synth_cells,35069
+rke_column,timed_endpoints,25824
+rke_column,wire_length_um,275847
