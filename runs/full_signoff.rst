@@ -190,3 +190,46 @@ modes took about 75 minutes and the routing check's tiles the rest after them.
 Figures of the run: hold +4.6 ps at FF, shift setup +148.5 ps, static drop 0.45% (2.0% allowed),
 power 260.4 mW in the plan workload, 113,646 timed endpoints, 191,508 placed cells, 2.07 m of
 signal wire, no router violation.
+
+The partition on the extraction-rule estimates
+----------------------------------------------
+
+Once the flow estimated its wires by the extraction rules (e45e975), the partition's layout changed,
+and its whole run was repeated on it: ``signoff run signoff/rke_column.toml -j 4 --record`` from the
+sources of 3b092d9, whose partition RTL, constraints and flow are those of e45e975. It took 17
+minutes and ends in SIGNOFF PASS with 26 checks passed and the record row renewed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4df915b
+     - e45e975 layout
+   * - setup, func SS
+     - +11.0 ps
+     - +1.6 ps, worst ``feed_valid`` to ``u_feed.g_validity[0].bits[144]``
+   * - hold, func FF
+     - +11.0 ps
+     - +10.8 ps
+   * - static drop
+     - 0.26%
+     - 0.18% (1.0% allowed)
+   * - power, plan workload
+     - 30.1 mW
+     - 30.3 mW
+   * - clock slew / skew / latency at SS
+     - 33.1 ps / not read / not read
+     - 31.8 ps / 22.5 ps / 263.8 ps
+   * - coverage, lines / branches
+     - 100% / 99.7%
+     - 100% / 99.7%
+   * - mutants, all / control
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 19 of 20 (one proved equivalent, one set aside)
+   * - cell area, wire, router violations
+     - 5,796 um2, 276,076 um, 0
+     - 5,808 um2, 275,847 um, 0
+
+The setup figure comes from a port path: the partition's ``feed_valid`` budget (half the period
+outside) reaches the feed's validity bits through the encoder's select, and the flow's own figure
+for the same layout was +7.0 ps.
