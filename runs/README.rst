@@ -530,3 +530,14 @@ violations once a level is routed.
      - 0
      - 27,663
      - top_closure.rst
+   * - Whole sign-off, both modes
+     - e45e975 layout, 3b092d9 sources
+     - rke_column
+     - sign-off
+     - +1.6
+     - 0
+     - +10.8
+     - 25 (global route)
+     - 0
+     - 5,808
+     - full_signoff.rst
