@@ -1574,7 +1574,7 @@ RTL freeze
 The RTL is frozen from the commit that adds this section, together with the
 outline under Floorplan. A later change to the RTL or the outline needs a
 reason from a report, a review finding or a failing test, written in its
-commit. Two such changes followed. The strings run failed at 15.0 key bytes a
+commit. The changes that followed are listed here. The strings run failed at 15.0 key bytes a
 cycle, and the gather's string path (commit 7215f27, merged at c1a5bc3) takes
 it to 60.9. Its rings then overfilled the top's seven ``clk`` scan chains and
 the strip, so the top has fifteen ``clk`` chains (3cff673) and the block grew
@@ -1584,7 +1584,7 @@ in the design remains:
 
 * The worst case of the latency table for four INT8 columns counts 21 edges
   against the 20-cycle limit, one edge for the gather's chunk register. The
-  bench measures at most 19.
+  bench measures at most 16 (3b092d9).
 
 The top's placed timing at 4df915b (-104.1 ps against the plan's -36 ps) led
 to shorter paths in the gather's fixed-width path, with every cycle as before
@@ -1592,7 +1592,12 @@ to shorter paths in the gather's fixed-width path, with every cycle as before
 check's copy of the segment lengths, and the packer's copies of its count).
 The ingress picks the next column from registered row differences and sums
 each chunk's byte count by carry-save rows for the same reason, with every
-cycle as before (5b8f26a).
+cycle as before (5b8f26a). The string path, the key staging and the offsets
+took shorter paths for the same reason, with every cycle as before (97df0fb,
+32b1466, 7e1adcc: copies of the rings' rotation selects, one AND-OR a key
+byte, an address register for each couple of key staging banks, counts
+stepped from registers), and the string path declares four of its signals
+ahead of their first use (3b092d9, the same netlist).
 The back-to-back short batches of the latency case left rows up to 26 cycles
 after their beat, so the ingress counts three cycles of work more for a
 batch's last beat (306a42b).
