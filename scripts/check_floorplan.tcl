@@ -616,7 +616,9 @@ proc is_repeater {master} {
       incr outputs
     }
   }
-  return [expr {![$master isBlock] && $inputs == 1 && $outputs == 1 && [string match {[BIH]*} [$master getName]]}]
+  # Repair also drives data with the clock inverters (CKINVDC), so they count as repeaters too.
+  set name [$master getName]
+  return [expr {![$master isBlock] && $inputs == 1 && $outputs == 1 && ([string match {[BIH]*} $name] || [string match CKINVDC* $name])}]
 }
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
