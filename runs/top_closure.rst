@@ -476,7 +476,10 @@ setup by more than at e45e975 (-26.4 ps). Its worst routed paths:
 ``key_tready`` now loads a gate in front of every byte of the key register besides the staging's
 pointers, so its buffer tree reaches the pointers 240 um away through nine buffers, against 94 um
 and three gates into ``key_tdata`` at e45e975. A register stage for the ready (a skid buffer at the
-key port) or a smaller load on it is the next step; neither is made here.
+key port) or a smaller load on it is the next step; neither is made here. Clock skew alone would
+not close them: on the same routed top the pointers' own outgoing paths leave +81.7 ps
+(``read_index``), +62.8 ps (``stored_count``), +19.7 ps (``side_index_next``) and -0.8 ps
+(``side_pair``).
 
 A placement of this top changes by tens of picoseconds with small changes of the netlist. Between
 7894abf (-17.1 ps, TNS -0.59 ns) and 5b8f26a (-125.0 ps, TNS -52.7 ns) only the ingress changed, and
