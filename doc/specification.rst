@@ -555,7 +555,9 @@ the limit when every worst case meets at once (21 edges), while the other
 widths keep at least two edges in hand. The requirement is the sink edge of
 the last row, so a partition may spend its edges differently as long as the
 total holds. The bench measures at most 19 edges over all its fixed-width rows
-(four INT8 columns) and at most 16 in the plan workload, at commit 01eeaf1.
+(four INT8 columns) and at most 16 in the plan workload, at commit 01eeaf1, and
+at most 16 in every run at 3b092d9, once the ingress counts a batch's last beat
+as more work (306a42b).
 
 A row whose columns arrive in different beats is counted from its last beat,
 and its earlier segments are already in the gather's windows, so the table's

@@ -459,7 +459,11 @@ The build of 3b092d9 (the top on the partition built at e45e975, whose inputs ar
      - 0 router violations, 0 wiring faults, 198,107 cells, 7.0% SLVT
 
 The placed top meets the -36 ps target, and so does the partition (+0.2 ps). The routed top misses
-setup by more than at e45e975 (-26.4 ps). Its worst routed paths:
+setup by more than at e45e975 (-26.4 ps). CI's dry run built the same layout from a clean clone
+(the same netlist and DEF, byte for byte) and its sign-off checks read setup -46.2 ps at SS on 240
+of 57,064 endpoints (TNS -2.73 ns), hold +8.3 ps at FF and shift setup +139.5 ps, with routing,
+macro and grid checks passing. Flat timing across both levels reads -42.8 ps at SS (TNS -3.55 ns),
+and passes at FF and in the shift mode. Its worst routed paths:
 
 ::
 
