@@ -616,9 +616,9 @@ proc is_repeater {master} {
       incr outputs
     }
   }
-  # Repair also drives data with the clock inverters (CKINVDC), so they count as repeaters too.
-  set name [$master getName]
-  return [expr {![$master isBlock] && $inputs == 1 && $outputs == 1 && ([string match {[BIH]*} $name] || [string match CKINVDC* $name])}]
+  # Every cell of one input and one output passes the chain on: buffers, inverters, delay cells, and
+  # the clock inverters that repair also puts on data nets.
+  return [expr {![$master isBlock] && $inputs == 1 && $outputs == 1}]
 }
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
