@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 if {[info exists ::env(STAGE_HOOKS)]} {
   source $::env(STAGE_HOOKS)/route_start.tcl
+  source $::env(STAGE_HOOKS)/estimates.tcl
 }
 
 detailed_route -output_drc $results/reports/5_2_route.drc.rpt \
