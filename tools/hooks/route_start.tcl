@@ -1,3 +1,2 @@
-# laypnr's repair effort, and its estimates foretell extraction by the platform's rules
+# laypnr's repair effort
 set_effort $repair_effort
-set_extraction_rules_file $extraction_rules
