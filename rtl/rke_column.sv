@@ -141,6 +141,7 @@ module rke_column
   logic fixed_last;
   logic buffer_ready;
   logic buffer_partial_ok;
+  logic buffer_short_ok;
 
   rke_fixed_encoder u_fixed_encoder (
     .enable(!is_string),
@@ -166,7 +167,8 @@ module rke_column
     .word_bytes(fixed_bytes),
     .word_last(fixed_last),
     .word_ready(buffer_ready),
-    .word_partial_ok(buffer_partial_ok)
+    .word_partial_ok(buffer_partial_ok),
+    .word_short_ok(buffer_short_ok)
   );
 
   // string path
@@ -282,6 +284,7 @@ module rke_column
     .in_valid(buffer_valid),
     .in_ready(buffer_ready),
     .in_partial_ok(buffer_partial_ok),
+    .in_short_ok(buffer_short_ok),
     .in_data(buffer_data),
     .in_bytes(buffer_bytes),
     .in_last(buffer_last),

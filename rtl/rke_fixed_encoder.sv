@@ -4,7 +4,8 @@
 // segment bytes into words of LANES bytes, straight into the segment buffer: a word takes the next
 // bytes of the first chunk and runs on into the second, so the stream leaves at LANES bytes a cycle
 // whatever the segment length. A partial word (a chunk not yet arrived, or a batch's last word) waits
-// until the segment buffer can pass it straight to its output.
+// until the segment buffer can pass it straight to its output, and one that does not end the batch
+// also until a cycle has passed without a word.
 module rke_fixed_encoder
   import rke_pkg::*;
 (
@@ -35,7 +36,8 @@ module rke_fixed_encoder
   output logic [SEG_COUNT_BITS-1:0] word_bytes,
   output logic word_last,
   input  logic word_ready,
-  input  logic word_partial_ok
+  input  logic word_partial_ok,
+  input  logic word_short_ok
 );
 
   localparam int EXPANDED_BYTES = 2 * CHUNK_BYTES;
@@ -143,7 +145,7 @@ module rke_fixed_encoder
     end
   end
 
-  assign word_valid = enable && have_word && (piece_complete || word_partial_ok);
+  assign word_valid = enable && have_word && (piece_complete || word_short_ok || (piece_last && word_partial_ok));
   assign produce = word_valid && word_ready;
 
   // what the word used up

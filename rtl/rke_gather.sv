@@ -205,6 +205,8 @@ module rke_gather
   logic packer_ready;
   logic packer_pending;
   logic packer_waited;
+  logic packer_flowing;
+  logic packer_send_partial;
   logic [7:0] packer_total;
   logic packer_flush_now;
   logic packer_full;
@@ -311,11 +313,13 @@ module rke_gather
   assign packer_hold_flush = packer_flush_now & !(packer_ready & (packer_total <= 8'(BEAT_BYTES)));
   assign packer_accept = !packer_hold_flush & (!packer_full | (packer_ready & (packer_total < 8'(2 * BEAT_BYTES))));
 
+  assign packer_send_partial = packer_flush_now | packer_waited | (chunk_valid & packer_flowing);
+
   always_comb begin
     packer_kept_next = packer_total;
     if (packer_ready & packer_full) begin
       packer_kept_next = packer_total - 8'(BEAT_BYTES);
-    end else if (packer_ready & (packer_flush_now | packer_waited)) begin
+    end else if (packer_ready & packer_send_partial) begin
       packer_kept_next = 8'd0;
     end
   end
@@ -328,7 +332,7 @@ module rke_gather
       sum = packer_total + 8'(rows_bytes[rows]);
       if (packer_ready & packer_full) begin
         packer_option_total[rows] = sum - 8'(BEAT_BYTES);
-      end else if (packer_ready & (packer_flush_now | packer_waited)) begin
+      end else if (packer_ready & packer_send_partial) begin
         packer_option_total[rows] = 8'(rows_bytes[rows]);
       end else begin
         packer_option_total[rows] = sum;
@@ -350,11 +354,13 @@ module rke_gather
       packer_ready <= 1'b0;
       packer_pending <= 1'b0;
       packer_waited <= 1'b0;
+      packer_flowing <= 1'b0;
       packer_total <= '0;
     end else begin
       packer_ready <= beat_ready;
       packer_pending <= packer_hold_flush;
       packer_waited <= packer_kept_next != 8'd0;
+      packer_flowing <= packer_ready & (packer_full | packer_send_partial);
       packer_total <= packer_total_next;
     end
   end

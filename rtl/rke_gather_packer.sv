@@ -2,8 +2,9 @@
 // bytes from lane 0, and each chunk is written behind them. A full beat leaves
 // with the low 64 lanes as soon as they are filled, and the rest moves down by
 // 64 in the next cycle. A partly full beat leaves at a flush (the batch's
-// end), or once its bytes have waited a cycle, so a row never waits in the
-// packer for more than one cycle.
+// end), once its bytes have waited a cycle, or with a chunk that arrives right
+// behind a beat, so a row never waits in the packer for more than one cycle
+// and a stream of chunks never leaves a cycle without a beat.
 module rke_gather_packer
   import rke_pkg::*;
 #(
@@ -45,6 +46,7 @@ module rke_gather_packer
   logic [GROUPS-1:0] drop_beat;
   logic [HOLD_BYTES-1:0] held_mask;
   logic waited;
+  logic flowing;
   logic ready;
   logic pending;
   logic signed [8:0] room_one;
@@ -99,8 +101,12 @@ module rke_gather_packer
   assign flush_now = (chunk_valid & chunk_flush) | pending;
   assign last_now = (chunk_valid & chunk_flush) ? chunk_last : pending_last;
   assign user_now = (chunk_valid & chunk_flush) ? chunk_user : pending_user;
+
+  // A chunk right behind a beat leaves at once, even partly full. Held for the
+  // next chunk, it would leave a cycle without a beat, which the key stream
+  // cannot make up while the partitions run at its rate.
   assign emit_full = ready & full;
-  assign emit_partial = ready & !full & (flush_now | waited);
+  assign emit_partial = ready & !full & (flush_now | waited | (chunk_valid & flowing));
 
   // a flush that cannot leave this cycle stays pending
   assign hold_flush = flush_now & !(ready & fits_one);
@@ -149,6 +155,7 @@ module rke_gather_packer
       held_mask <= '0;
       room_one <= 9'(BEAT_BYTES);
       waited <= 1'b0;
+      flowing <= 1'b0;
       pending <= 1'b0;
       pending_last <= 1'b0;
       pending_user <= 1'b0;
@@ -162,6 +169,7 @@ module rke_gather_packer
       end
       room_one <= room_one_next;
       waited <= kept_next != 8'd0;
+      flowing <= emit_full | emit_partial;
       pending <= hold_flush;
       pending_last <= last_now;
       pending_user <= user_now;

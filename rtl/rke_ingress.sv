@@ -3,10 +3,10 @@
 // freeing, and the slot feeds the partition one chunk of 2 x LANES bytes at a
 // time. in_tready is a register, raised only when the input register will be
 // free and, for fixed-width columns, when the partition that the sender's
-// order picks next is about to finish its work and the offset stream keeps
-// up with the rows, so a taken beat starts on time and its rows leave without
-// waiting inside. The unit also tracks batch ends, applies a commit
-// at a batch start, checks the sender's lead and halts on faults.
+// order picks next is about to finish its work and the offset and key
+// streams keep up with the rows, so a taken beat starts on time and its rows
+// leave without waiting inside. The unit also tracks batch ends, applies a
+// commit at a batch start, checks the sender's lead and halts on faults.
 module rke_ingress
   import rke_pkg::*;
 (
@@ -77,6 +77,7 @@ module rke_ingress
   localparam int PAIR_STEP_BITS = 8;
   localparam int RATE_LIMIT = 1024 - 160 - 2 * BEAT_BYTES;
   localparam int RATE_BITS = ROW_BITS + 1;
+  localparam int KEY_CYCLES = 16;
 
   // column pairs of the lead check
   localparam logic [1:0] PAIR_FIRST [PAIRS] = '{2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd2};
@@ -264,6 +265,11 @@ module rke_ingress
   logic rate_hold_q;
   logic [3:0] rate_below;
   logic rate_open_q;
+
+  // pacing by the key stream
+  logic [1:0] width_widest_q;
+  logic [RATE_BITS-1:0] key_limit_q;
+  logic [3:0] key_open_q;
 
   // Bytes set in one group of eight keep bits, as a tree of full adders
   // four gates deep, since a chain of sums missed the input's budget.
@@ -1167,11 +1173,48 @@ module rke_ingress
     assign rate_below[c] = enabled[c] && $signed(rows_ahead_q[c]) < $signed(RATE_BITS'(RATE_LIMIT));
   end
 
+  // Pacing by the key stream. A column's count less the offsets unit's
+  // backlog is the rows that it has taken less the rows that have reached
+  // the gather's chunk register. The input also closes while the fewest of
+  // these are KEY_CYCLES of the widest column's encoding, so rows wait
+  // outside whenever the gather falls behind the partitions. The limit in
+  // rows is KEY_CYCLES x LANES bytes over the widest segment, by width.
+  always_ff @(posedge clk) begin
+    logic [1:0] widest;
+    widest = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (enabled[c] && width_log2[c] > widest) begin
+        widest = width_log2[c];
+      end
+    end
+    width_widest_q <= widest;
+    case (width_widest_q)
+      2'd0: key_limit_q <= RATE_BITS'((KEY_CYCLES * LANES + 1) / 2);
+      2'd1: key_limit_q <= RATE_BITS'((KEY_CYCLES * LANES + 2) / 3);
+      2'd2: key_limit_q <= RATE_BITS'((KEY_CYCLES * LANES + 4) / 5);
+      default: key_limit_q <= RATE_BITS'((KEY_CYCLES * LANES + 8) / 9);
+    endcase
+  end
+
+  // each column's count less the backlog and the limit, as one carry-save
+  // row into the prefix sum, whose sign opens the column
+  for (genvar c = 0; c < 4; c++) begin : g_key
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        key_open_q[c] <= 1'b1;
+      end else begin
+        logic [FAST_BITS-1:0] ahead;
+        ahead = add_three(FAST_BITS'($signed(rows_ahead_q[c])), ~FAST_BITS'(backlog_q), ~FAST_BITS'(key_limit_q), 1'b1, 1'b1);
+        key_open_q[c] <= enabled[c] && ahead[FAST_BITS-1];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rate_open_q <= 1'b0;
     end else begin
-      rate_open_q <= pace_off_q || enabled == '0 || rate_below != '0;
+      rate_open_q <= pace_off_q || enabled == '0 || (rate_below != '0 && key_open_q != '0);
     end
   end
 

@@ -1,9 +1,12 @@
 // The segment buffer is a FIFO of LANES-byte words in two SRAM banks, with a flop head of three
 // words whose first entry is the partition's output register. While the SRAM path is empty the words
-// pass straight to the head. Consecutive SRAM words alternate banks, so a streaming write and read
+// pass straight to the head, and a staged word with no older word left in the SRAM moves to the head
+// from its staging register. Consecutive SRAM words alternate banks, so a streaming write and read
 // meet in one bank only when out of step, and then the write waits one cycle in the write buffer.
 // Only complete words enter the SRAM; partial and last words are sent only while they go to the head,
-// which the registered partial_ok promises.
+// which the registered partial_ok promises. A partial word that does not end the batch also waits for
+// a cycle without a word (short_ok), so that a column whose next chunk is a cycle away keeps its words
+// in step with the other columns'. Words out of step cost the gather its full rate.
 module rke_segment_buffer
   import rke_pkg::*;
 (
@@ -13,6 +16,7 @@ module rke_segment_buffer
   input  logic in_valid,
   output logic in_ready,
   output logic in_partial_ok,
+  output logic in_short_ok,
   input  logic [LANES*8-1:0] in_data,
   input  logic [SEG_COUNT_BITS-1:0] in_bytes,
   input  logic in_last,
@@ -66,6 +70,13 @@ module rke_segment_buffer
   logic issue_taken;
   logic partial_held;
   logic partial_taken;
+  logic forward;
+  logic oldest;
+  logic [2:0] forward_count_held;
+  logic [2:0] forward_count_taken;
+  logic forward_held;
+  logic forward_taken;
+  logic push_in;
 
   // Words for the SRAM wait in a staging register, and one that meets the read in its bank moves on
   // to the write buffer. The buffered word's bank is never the one read in the next cycle, because
@@ -126,7 +137,7 @@ module rke_segment_buffer
   end
 
   assign tail_next = tail + POINTER_BITS'(to_sram);
-  assign read_pointer_next = read_pointer + POINTER_BITS'(read_issue);
+  assign read_pointer_next = read_pointer + POINTER_BITS'(read_issue || forward);
   assign stored_next = tail_next - read_pointer_next;
   assign bypass_next = stored_next == '0 && !read_issue;
   assign pending_next = 2'(to_sram) + 2'(staged_valid && !staged_write);
@@ -141,6 +152,17 @@ module rke_segment_buffer
   assign partial_held = bypass_next && head_count_held <= 2'd1;
   assign partial_taken = bypass_next && head_count_taken <= 2'd1;
 
+  // The oldest unread word, with no read on its way, moves from the staging register to the head in
+  // the next cycle and skips the SRAM, so a column that streams off the bypass loses one edge instead
+  // of three and returns to the bypass in its first cycle without a word. Its SRAM copy is written but
+  // never read. A word for the SRAM never enters the head in its own cycle, so these head counts leave
+  // the input out and come from registers.
+  assign oldest = !read_issue && (forward ? tail == read_pointer + 1'b1 : tail == read_pointer);
+  assign forward_count_held = 3'(head_count) + 3'(read_inflight || forward);
+  assign forward_count_taken = seg_valid ? forward_count_held - 3'd1 : forward_count_held;
+  assign forward_held = to_sram && oldest && forward_count_held <= 3'd2;
+  assign forward_taken = to_sram && oldest && forward_count_taken <= 3'd2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= '0;
@@ -152,6 +174,8 @@ module rke_segment_buffer
       bypass <= 1'b1;
       in_partial_ok <= 1'b0;
       read_issue <= 1'b0;
+      forward <= 1'b0;
+      in_short_ok <= 1'b0;
     end else begin
       tail <= tail_next;
       read_pointer <= read_pointer_next;
@@ -162,6 +186,8 @@ module rke_segment_buffer
       bypass <= bypass_next;
       in_partial_ok <= seg_ready ? partial_taken : partial_held;
       read_issue <= seg_ready ? issue_taken : issue_held;
+      forward <= seg_ready ? forward_taken : forward_held;
+      in_short_ok <= !take && (seg_ready ? partial_taken : partial_held);
     end
   end
 
@@ -180,20 +206,18 @@ module rke_segment_buffer
   end
 
   // head queue
-  assign push = to_head || read_inflight;
+  assign push = to_head || read_inflight || forward;
+
+  // The three sources are one-hot when a word is pushed, so the select is one AND-OR level.
+  assign push_in = !read_inflight && !forward;
 
   always_comb begin
-    if (read_inflight) begin
-      push_data = bank_read_data[read_bank];
-      push_bytes = SEG_COUNT_BITS'(LANES);
-      push_last = 1'b0;
-      push_flag = 1'b0;
-    end else begin
-      push_data = in_data;
-      push_bytes = in_bytes;
-      push_last = in_last;
-      push_flag = in_flag;
-    end
+    push_data = ({WORD_BITS{read_inflight}} & bank_read_data[read_bank])
+              | ({WORD_BITS{forward}} & staged_data)
+              | ({WORD_BITS{push_in}} & in_data);
+    push_bytes = push_in ? in_bytes : SEG_COUNT_BITS'(LANES);
+    push_last = push_in && in_last;
+    push_flag = push_in && in_flag;
   end
 
   always_ff @(posedge clk) begin

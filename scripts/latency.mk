@@ -5,14 +5,18 @@
 latency-offset-rate:
 	@bash scripts/latency_case.sh tests/cases/latency_offset_rate $(BUILD)/tests/latency_offset_rate
 
-# A listed miss: four INT8 columns whose rows wait in a segment buffer's SRAM path for a word shared
-# with the next beat leave up to 21 cycles after their beat, so this target fails. It is not in CI.
+# Four INT8 columns whose rows share a segment word with the next beat while other columns' beats
+# are late
 .PHONY: latency-shared-word
 latency-shared-word:
 	@bash scripts/latency_case.sh tests/cases/latency_shared_word $(BUILD)/tests/latency_shared_word
 
-# A listed miss: four INT32 columns after a 77-row first slice, where the gather takes fewer key bytes
-# a cycle than the partitions give, leave rows up to 41 cycles after their beat. It is not in CI.
+# Four INT32 columns after a 77-row first slice, whose segment words are out of step
 .PHONY: latency-gather-rate
 latency-gather-rate:
 	@bash scripts/latency_case.sh tests/cases/latency_gather_rate $(BUILD)/tests/latency_gather_rate
+
+# Four INT64 columns with one late beat, where the ingress paces the input by the key stream
+.PHONY: latency-key-pacing
+latency-key-pacing:
+	@bash scripts/latency_case.sh tests/cases/latency_key_pacing $(BUILD)/tests/latency_key_pacing
