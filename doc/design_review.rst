@@ -54,14 +54,14 @@ runs are made.
        with every term at once). The offset stream's
        limit of four rows a cycle for keys under 16 bytes is stated.
      - latency (INT8, INT16, INT32, INT64, FLOAT32, FLOAT64, alone and
-       mixed, 20 cycles on every row, and the table's worst INT8 case, 17
-       cycles at c281aa8), short_keys (offset rate). The terms were traced
-       through the RTL (specification, Latency) and do not exclude each
-       other: ``make latency-shared-word`` reaches the budget's 21 cycles
-       with four INT8 columns at 10c42e8 (fails, a listed miss). The other
-       widths are not bounded either: ``make latency-gather-rate`` leaves
-       four INT32 rows up to 41 cycles after their beat (fails, a listed
-       miss)
+       mixed, 20 cycles on every row, and the table's worst INT8 case, 16
+       cycles at dad5e90), short_keys (offset rate). The terms were traced
+       through the RTL (specification, Latency) and the table gives at most
+       20 edges for every width (INT8 20) since dad5e90. At 10c42e8 they did
+       not exclude each other: ``make latency-shared-word`` reached 21
+       cycles with four INT8 columns, and ``make latency-gather-rate`` left
+       four INT32 rows up to 41 cycles after their beat. Both pass at
+       dad5e90 (16 and 15, in CI and ``make signoff``)
    * - DR-04
      - high
      - Under sustained load the input offers 64 bytes a cycle while the
@@ -81,12 +81,18 @@ runs are made.
        at the encoders' rate; since 546d5a2 the admission paces the input
        to the offset stream and the batch's rows leave at most 15 cycles
        after their beat, ``make latency-offset-rate`` (passes, in CI).
-       The admission does not count a segment buffer's SRAM path, nor a
+       The admission counted neither a segment buffer's SRAM path, nor a
        word that waits for the column's next beat, nor a gather that takes
-       fewer key bytes a cycle than the partitions give, so rows can still
-       wait inside: ``make latency-shared-word`` leaves four INT8 rows 21
-       cycles after their beat and ``make latency-gather-rate`` four INT32
-       rows up to 41 at 10c42e8 (both fail, listed misses)
+       fewer key bytes a cycle than the partitions give, so rows waited
+       inside: ``make latency-shared-word`` left four INT8 rows 21 cycles
+       after their beat and ``make latency-gather-rate`` four INT32 rows up
+       to 41 at 10c42e8. Since dad5e90 the segment buffer forwards from its
+       staging register, the packer loses no cycle behind a beat, and the
+       ingress also closes while the rows taken and not yet gathered reach
+       16 cycles of encoding (a new admission rule, specification, Latency):
+       both cases pass (16 and 15), and ``make latency-key-pacing`` holds
+       four INT64 columns with a late beat at 20 cycles (44 without that
+       rule). All five latency targets run in CI and ``make signoff``
    * - DR-05
      - high
      - A toggle handshake between APB and the core breaks under a one-sided

@@ -453,11 +453,16 @@ INT32      20    3.2                4               64
 INT64      36    1.78               4               64
 =========  ====  =================  ==============  ===================
 
-The table's 64 key bytes a cycle for INT32 is not met in every batch. After a
-77-row first slice with columns 0 and 3 nullable, the gather sends 10 key beats
-in every 11 cycles, about 58 bytes a cycle, and the rows that it leaves wait in
-the segment buffers (``make latency-gather-rate``, see Latency). That is a
-listed miss of the latency limit and of this table's INT32 line.
+The table's 64 key bytes a cycle for four columns of INT16 or wider holds
+while the columns' segment words are in step. At commit 10c42e8, after a
+77-row first slice of four INT32 columns with columns 0 and 3 nullable, the
+gather sent 10 key beats in every 11 cycles, about 58 bytes a cycle
+(``make latency-gather-rate``, see Latency). Since dad5e90 the packer sends a
+chunk that arrives right behind a beat at once and that batch's keys leave at
+the input's rate. After a late beat the words can still come out of step, and
+the gather then sends about 61 bytes a cycle while the ingress holds the input
+back (``make latency-key-pacing``: 882 cycles for a 1,500-row batch of four
+INT64 columns, 854 at 10c42e8).
 
 For four INT8 columns, about the first 1,300 rows of a batch leave at 8 rows
 a cycle while the offset stream falls behind, after which the ingress takes
@@ -517,8 +522,11 @@ takes the key beat holding the row's last byte.
 A partition encodes ``LANES`` segment bytes a cycle, so the last row of a full
 values beat leaves the encoder 2 + ceil(64 (w + 1) / ``LANES``) edges after the
 beat is taken. The table counts the last row of a full beat, which is the
-worst row of that width. UINT and FLOAT types take the edges of the integer
-type of the same width.
+worst row of that width, along the fixed-width path as the RTL has it: the
+fixed encoder cuts its words straight into the segment buffer, whose head is
+the partition output register (compaction and the fill pointer belong to the
+string path). UINT and FLOAT types take the edges of the integer type of the
+same width.
 
 ==============================================  ====  =====  =====  =====
 Register holding the beat's last row (edge)     INT8  INT16  INT32  INT64
@@ -526,36 +534,84 @@ Register holding the beat's last row (edge)     INT8  INT16  INT32  INT64
 input register slice, beat taken                0     0      0      0
 beat slot under the partition                   1     1      1      1
 first chunk in the partition's feed register    2     2      2      2
-encoder output, first bytes of the beat         3     3      3      3
-encoder output, beat's last row                 10    8      7      7
-compaction                                      11    9      8      8
-fill-pointer append                             12    10     9      9
-partition output register                       13    11     10     10
-gather window                                   14    12     11     11
-chunk register (expand and merge)               15    13     12     12
-beat register (packer)                          16    14     13     13
-output register (key staging)                   17    15     14     14
-beat taken by the sink                          18    16     15     15
-row held a cycle in the packer or cut by a      20    18     17     17
+partition output register, first bytes          3     3      3      3
+partition output register, beat's last row      10    8      7      7
+gather window                                   11    9      8      8
+chunk register (expand and merge)               12    10     9      9
+beat register (packer)                          13    11     10     10
+output register (key staging)                   14    12     11     11
+beat taken by the sink                          15    13     12     12
+row held a cycle in the packer or cut by a      17    15     14     14
 full beat, or waiting for a column (up to two
 more)
-with one admission cycle                        21    19     18     18
+segment buffer off its bypass, word moved to    18    16     15     15
+the head from the staging register (one more)
+partial word after a cycle without a word       19    17     16     16
+(one more)
+with one admission cycle                        20    18     17     17
 ==============================================  ====  =====  =====  =====
 
 The encoder rows are 64 rows x 2 bytes / 16 = 8 cycles for INT8, 32 x 3 / 16 =
 6 for INT16, 16 x 5 / 16 = 5 for INT32, and 8 x 9 / 16 = 4.5, rounded up to 5,
-for INT64. The gather expands and merges in one stage and packs in the next,
-so the top adds five edges after the partition output register when the row
-leaves in the beat that its chunk completes. A row that waits a cycle in the
-packer or that a full beat cuts leaves one edge later, since any bytes that
-the packer has held for a cycle go out in the next beat, and a row whose chunk
-waits for another column's bytes leaves up to one edge later again. Admission
-adds at most one cycle. The ingress
-takes a beat only when every row in it can still leave in time. Its partition
-must be able to start encoding the beat at most one cycle later than an idle
-partition would, and the key and offset paths must have room for its rows.
-Otherwise the ingress holds ``in_tready`` low, and the wait before the beat is
-taken does not count.
+for INT64. The window holds a row one edge after the partition output
+register, the gather expands and merges in one stage and packs in the next,
+and without back-pressure the key staging's skid and prefetch registers stay
+empty, so each beat reaches the output register one edge after the beat
+register. An idle partition's last INT8 row is therefore taken by the sink at
+edge 15.
+
+The lines below the sink's edge add the delays that the path can meet, each
+at its most, and all at once. They are a budget from the terms traced through
+the RTL and checked by the directed cases below, not a proof that no other
+delay exists. A row that waits a cycle in the packer or that a
+full beat cuts leaves one edge later, since any bytes that the packer has held
+for a cycle go out in the next beat, and a row whose chunk waits for another
+column's bytes leaves up to one edge later again. An INT8 chunk holds at most
+64 bytes, and the packer takes one only while it holds fewer than 128, so it
+never keeps a whole beat. The packer sends a chunk that arrives in the cycle
+after a beat at once, full or not, since a cycle without a beat is never made
+up while the partitions run at the key stream's rate.
+
+A column that runs ahead of another fills its window, which takes a word only
+while it holds at most 48 unsent bytes, and then the head of its segment
+buffer, and its next words go to the SRAM. A word read back from the SRAM
+reaches the head three edges later than through the bypass, but the oldest
+staged word, once no older word is left in the SRAM and no read is on its
+way, moves to the head straight from the staging register, one edge later
+than the bypass, and the column's first cycle without a word brings the
+buffer back to the bypass. A streaming column whose window has room again
+therefore costs its rows one edge. The encoder's words run on across beats, so
+a beat's last rows can share a word with the next beat's first rows. A partial
+word leaves only through the bypass with at most one word in the head
+(``in_partial_ok``), and one that does not end the batch only after a cycle
+without a word (``in_short_ok``), so that a column whose next chunk is a cycle
+away keeps its words in step with the other columns'. When the column's next
+beat is late, the shared word leaves a cycle after the encoder runs out of
+full words, one edge more, rather than with that beat.
+
+Admission adds at most one cycle. The ingress takes a beat only when every row
+in it can still leave in time. Its partition must be able to start encoding
+the beat at most one cycle later than an idle partition would, and the key and
+offset paths must have room for its rows. Otherwise the ingress holds
+``in_tready`` low, and the wait before the beat is taken does not count. The
+table's last line is at most 20 for every width: 20 edges for INT8, 18 for
+INT16, 17 for INT32 and INT64.
+
+The table holds while the gather keeps up with the partitions. Four columns
+of INT16 or wider need the whole key stream, so the partitions, the windows
+and the packer run without slack, and the gather keeps its rate only while
+the columns' words are in step. Words can still come out of step after a late
+beat, and the gather then falls below 64 bytes a cycle, so that rows would
+wait in the segment buffers longer than the table's terms. The ingress
+therefore also counts, for each column, the rows that it has taken less the
+rows that have reached the gather's chunk register, which is its count for
+the offset stream (below) less the offsets unit's backlog. While the fewest of
+these are 16 cycles of the widest enabled column's encoding or more (128 rows
+for INT8, 86 for INT16, 52 for INT32, 29 for INT64), ``in_tready`` is low, and
+the rows wait before the input instead of inside the block. Normal streams
+reached at most 14 cycles of encoding in the searches below. This pacing
+bounds the rows' wait by measurement, not by a derivation: the limit of 16 cycles is the one at which
+every search below stays within 20, and no bound has been derived with it.
 
 With only fixed-width columns enabled, the ingress also counts for each column
 the rows that it has taken less the offsets that the offsets unit has
@@ -568,85 +624,68 @@ unit's limit, and once the offset stream sets the rate, rows wait before the
 input instead of inside the block. The row layout gives at most one row a
 cycle and is not paced in this way.
 
-The stage counts are a budget, and its last line adds every term at once. For
-INT8 that sum is 21 edges, one over the limit, while the other widths keep at
-least two edges in hand. The requirement is the sink edge of the last row, so a
-partition may spend its edges differently as long as the total holds, and the
-stages take fewer edges than the budget gives them. In the bench's batches of
-four INT8 columns without pauses, no row leaves later than 16 edges after its
-beat. A sender's pauses can still take four INT8 columns to 21 edges, as the
-trace below shows.
+Directed cases check the table's terms, each a batch added to a copy of the
+bench's latency run by a make target that fails on any fixed-width row over 20
+cycles. All five pass at commit dad5e90 and run in CI and in ``make signoff``.
 
-The bench's latency run builds the case that the last line names. Four INT8
-columns have validity beats in columns 1 and 3, and an 8-row first slice makes
-rows finish out of step with the key beats, so that rows can be cut by full
-beats and held in the packer. Each values beat of column 1 comes 3 cycles late,
-so the rows of the other columns wait for that column, and a second batch
-follows at once, so the ingress admits beats while the first batch drains. Its
-worst row leaves 17 edges after its last input beat at commit c281aa8, three
-under the limit. Over all its runs the bench measures at most 17 edges (this
-case) and at most 16 in the plan workload, at c281aa8.
+* The bench's latency run builds the case that the table's last line names.
+  Four INT8 columns have validity beats in columns 1 and 3, and an 8-row first
+  slice makes rows finish out of step with the key beats, so that rows can be
+  cut by full beats and held in the packer. Each values beat of column 1 comes
+  3 cycles late, so the rows of the other columns wait for that column, and a
+  second batch follows at once, so the ingress admits beats while the first
+  batch drains. Over all its batches the latency run's worst row leaves 16
+  edges after its last input beat at dad5e90 (17 at c281aa8), and the plan
+  workload's 14 (16 at c281aa8).
+* ``make latency-shared-word``: four INT8 columns, column 3 nullable, slices
+  of 69, 236 and 487 rows, and six of column 1's values beats late by 1 to 5
+  cycles, so that the other columns run through their SRAM path and rows 493
+  to 496 share a word with column 2's next beat. At commit 10c42e8 these rows
+  left 21 edges after their last input beat: column 2's word waited for
+  column 2's next beat until edge 12 and then took the SRAM path to the window
+  at edge 16. At dad5e90 the word enters the buffer as a partial word at edge 11, after the
+  column's first cycle without a word, and no row of the run is over 16.
+* ``make latency-gather-rate``: 1,024 rows of four INT32 columns, columns 0
+  and 3 nullable, with a first slice of 77 rows, after which column 3's words
+  are a byte out of step. At 10c42e8 the gather took a one-row chunk whenever
+  column 3's window held one row, the packer then went a cycle without a beat,
+  and the gather sent 10 key beats in 11 cycles, so rows waited up to 41
+  cycles. At dad5e90 the packer sends that chunk at once, the batch's keys leave
+  as fast as its beats arrive, and its worst row leaves after 15 cycles.
+* ``make latency-key-pacing``: four INT64 columns in slices of 70, 443, 512
+  and 475 rows, with beat 250 late by 5 cycles, after which the columns' words
+  are out of step and the gather sends about 61 key bytes a cycle. Its rows
+  leave within 20 cycles at dad5e90, at the limit, and the batch takes 882
+  cycles from its first key beat to its last (854 at 10c42e8, where the words
+  stay in step in this batch). Without the key-stream pacing, and with the
+  rest of the change, 687 rows are over 20 and the latency grows to 44 cycles.
+  The case is above the table's INT64 line (17), which counts no gather below
+  its rate.
+* ``make latency-back-to-back`` (batches of one full INT64 beat or of 13 INT32
+  rows back to back, at most 18 at dad5e90) and ``make latency-offset-rate``
+  (below).
 
-Traced through the RTL, the fixed-width path of an idle partition is shorter
-than the budget. The fixed encoder cuts its words straight into the segment
-buffer, whose head is the partition output register, so the first word of a
-full INT8 beat is there at edge 3 and the word with its last row at edge 10
-(compaction and the fill pointer belong to the string path). The window holds
-that row at edge 11, the chunk register at 12, the packer's beat register at 13
-and the key staging's output register at 14, and the sink takes it at 15.
-Without back-pressure the key staging's skid and prefetch registers stay empty,
-so each beat reaches the output register one edge after the beat register. An
-INT8 chunk holds at most 64 bytes, and the packer takes one only while it holds
-fewer than 128, so it never keeps a whole beat and a row leaves it at most one
-edge late.
+A search of random traffic on a copy of the bench with the RTL of dad5e90 (the
+copy, its generators and its scripts are not part of the repository, so these
+figures cannot be rebuilt from it) found these worst rows (edges after the row's last input beat; 10c42e8 in brackets):
 
-The same trace shows two delays that the budget leaves out, both in the
-segment buffer:
+=====================================================  ======================
+Search                                                 INT8 / INT16 / INT32 /
+                                                       INT64
+=====================================================  ======================
+no pauses, 1,024 rows, 16 sets of nullable columns x   18 / 15 / 16 / 14
+15 first slices                                        (18 / 18 / 45 / 19)
+no pauses, 2,000 rows, random first slices and         18 / 17 / 15 / 15
+nullable columns, 80 batches a width                   (18 / 33 / 66 / 19)
+random sender pauses on random columns, 100 to 1,500   18 / 16 / 16 / 15
+rows, 300 / 200 / 200 / 300 batches                    (INT8 21)
+3,000 rows, pauses in the first 50 to 450 beats, 150   - / - / 16 / 15
+batches of INT32 and of INT64                          (94 and 79)
+=====================================================  ======================
 
-* When a column runs ahead of another, its window fills and its ready falls,
-  since the window takes a word only while it holds at most 48 unsent bytes.
-  The buffer's head then fills with three words, and the next word goes
-  through the SRAM (staging register, write, registered read issue, read in
-  flight), which brings it to the head three edges later than the bypass.
-  The buffer returns to the bypass only when its SRAM is empty and no read is
-  issued, so a column that keeps streaming keeps the three edges after the
-  wait that caused them has ended.
-* The encoder's words run on across beats, so a beat's last rows can share a
-  word with the next beat's first rows. A partial word leaves only while the
-  buffer bypasses its SRAM with at most one word in its head
-  (``in_partial_ok``). On the SRAM path the shared word waits for the column's
-  next beat, which the interleave order sends after the other columns' beats,
-  so a late beat of another column holds it back.
-
-``make latency-shared-word`` builds such a case: four INT8 columns, column 3
-nullable, slices of 69, 236 and 487 rows, and six of column 1's values beats
-late by 1 to 5 cycles. At commit 10c42e8 rows 493 to 496 leave 21 edges after
-their last input beat. Column 2's word of these rows waits for column 2's next
-beat until edge 12, passes the SRAM path to reach the window at edge 16, and
-the packer holds the rows for a cycle. The rest of the batch leaves within 19
-edges. The terms therefore do not exclude each other for INT8, and four INT8
-columns miss the limit by one edge in this case, a listed miss (see RTL
-freeze). No bound has been derived with the two delays. A search of random
-four-INT8 traffic with sender pauses on a copy of the bench, about 36 million
-rows and another 10,000 batches of 200 to 1,100 rows with random slices and
-nullable columns, found no row over 21 edges.
-
-The other widths' lines were not traced. A like search with random widths
-found rows over 20 cycles with four INT16, INT32 and INT64 columns and in mixed
-keys, and one cause needs no pauses at all. ``make latency-gather-rate`` sends
-1,024 rows of four INT32 columns, columns 0 and 3 nullable, with a first slice
-of 77 rows. Four INT32 columns need the whole key stream, but after that slice
-the gather sends only 10 key beats in every 11 cycles (a chunk of one row while
-column 3's window holds one row, then a packer cycle without a beat), about 58
-bytes a cycle. The admission counts only the encoders' work, so the rows that
-the gather leaves wait in the segment buffers, each longer than the one before:
-at commit 10c42e8 row 236 is the first over the limit and row 1,004 leaves
-after 41 cycles. Over 240 batches of 1,024 rows without pauses (each set of
-nullable columns with first slices of 1 to 101 rows), 28 of the four-INT32
-batches left rows over 20 cycles, up to 45, each with a nullable column, while
-four INT8, INT16 and INT64 columns left at most 18, 18 and 19. The table's
-other lines are therefore no bound either, and this case is a listed miss as
-well.
+In 150 sequences of ten mixed-width batches with pauses the worst row is 20
+cycles (eight sequences reach 20; 34 at 10c42e8). With a pacing limit of 14
+cycles two of these sequences reach 21 and 22, which is why the limit is 16.
 
 Long batches of short keys are where the offset stream sets the rate. Four
 INT8 columns give 8 rows a cycle and the offset stream takes 4. In one batch
@@ -717,6 +756,12 @@ but it goes through the same two stages to keep one path for both types.
 An SRAM FIFO's flop head takes the data directly while the SRAM part is empty,
 so data only go through the SRAM under back-pressure or column skew. SRAM words
 are full ``LANES``-byte words. A partly full word only passes through the head.
+In the segment buffer the oldest staged word, with no older word in the SRAM
+and no read on its way, moves to the head from the staging register in the
+next cycle (its SRAM copy is written and never read), and the first cycle
+without a word brings the buffer back to the bypass. A partly full word that
+does not end the batch waits for a cycle without a word, so a column whose
+next chunk is a cycle away keeps its words in step with the other columns'.
 
 The segment stream marks the column's batch end with ``seg_last``. A
 fixed-width column sets it on the word that holds its last byte. A string
@@ -847,7 +892,9 @@ The packer holds up to 143 bytes from lane 0 and writes each chunk behind
 them. A full beat leaves as soon as 64 bytes are held, and the rest moves down
 by 64. Any bytes that have waited a cycle leave in the next beat, full or not,
 so a row spends at most one cycle in the packer, also when a full beat has cut
-it. The chunk that completes a batch flushes the
+it. A chunk that arrives in the cycle after a beat leaves at once, full or
+not, so a stream of chunks leaves no cycle without a beat; the first chunk of
+a stream still waits a cycle. The chunk that completes a batch flushes the
 packer, and the beat that holds its last byte carries ``key_tlast``. The
 decision takes no chunk while the packer would keep 64 bytes or more after
 this cycle's beat.
@@ -1803,17 +1850,19 @@ cycle, and the gather's string path (commit 7215f27, merged at c1a5bc3) takes
 it to 60.9. Its rings then overfilled the top's seven ``clk`` scan chains and
 the strip, so the top has fifteen ``clk`` chains (3cff673) and the block grew
 from 460.080 x 306.720 um to 500.256 x 332.640 um, with partitions of
-84.672 x 168.480 um in place of 82.080 x 172.800 um (4df915b). One known gap
-in the design remains:
+84.672 x 168.480 um in place of 82.080 x 172.800 um (4df915b).
 
-* Fixed-width rows miss the 20-cycle latency limit (see Latency). The latency
-  table's budget counts 21 edges for four INT8 columns, and
-  ``make latency-shared-word`` reaches 21 at 10c42e8, where a row waits in a
-  segment buffer's SRAM path for a word that it shares with the next beat.
-  With four INT32 columns after a 77-row slice the gather falls behind the
-  partitions, and ``make latency-gather-rate`` leaves rows up to 41 cycles
-  after their beat at 10c42e8. Both targets fail while the misses stand. The
-  bench's own runs measure at most 17 (c281aa8).
+Fixed-width rows missed the 20-cycle latency limit at 10c42e8 (see Latency):
+the latency table's budget counted 21 edges for four INT8 columns,
+``make latency-shared-word`` reached 21, where a row waited in a segment
+buffer's SRAM path for a word that it shared with the next beat, and
+``make latency-gather-rate`` left four INT32 rows up to 41 cycles after their
+beat, where the gather fell behind the partitions. The segment buffer now
+moves the oldest staged word to the head from its staging register, a partial
+word that does not end a batch waits for a cycle without a word, the packer
+sends a chunk that arrives behind a beat at once, and the ingress paces the
+input by the key stream (dad5e90). Both cases pass, with the new
+``make latency-key-pacing``.
 
 The top's placed timing at 4df915b (-104.1 ps against the plan's -36 ps) led
 to shorter paths in the gather's fixed-width path, with every cycle as before
