@@ -618,3 +618,69 @@ violations once a level is routed.
      - 0
      - 28,036
      - top_setup_classes.rst
+   * - Latency closure
+     - dad5e90
+     - rke_column
+     - placement
+     - -2.8
+     - -0.014
+     - +9.2
+     12
+     - not routed
+     - 5,531
+     - latency_closure.rst
+   * - Latency closure
+     - dad5e90
+     - rke_column
+     - global route
+     - +2.3
+     - 0
+     - +10.1
+     - 14
+     - not routed
+     - 5,739
+     - latency_closure.rst
+   * - Latency closure
+     - dad5e90
+     - rke_column
+     - routed, after the ECO stage
+     - +7.7
+     - 0
+     - +11.8
+     - 14 (global route)
+     - 0
+     - 5,796
+     - latency_closure.rst
+   * - Latency closure
+     - dad5e90
+     - rke
+     - placement
+     - -9.5
+     - -0.056
+     - +19.2
+     - 832
+     - not routed
+     - 26,782
+     - latency_closure.rst
+   * - Latency closure
+     - dad5e90
+     - rke
+     - global route
+     - -39.7
+     - -3.682
+     - +10.0
+     - 457
+     - not routed
+     - 27,922
+     - latency_closure.rst
+   * - Latency closure
+     - dad5e90
+     - rke
+     - routed, after the ECO stage
+     - +2.0
+     - 0
+     - +10.2
+     - 457 (global route)
+     - 0
+     - 28,325
+     - latency_closure.rst
