@@ -9,8 +9,9 @@ was fixed as below, and the fixes are part of the specification. A second
 review of the fixed plan found five more cases (SR-1 to SR-5). No requirement
 was eased. The mutant check's survivors at 3b092d9 follow as MS-1 to MS-5, each
 with the reason that it changes no output or the test that now catches it. At
-109647f the top's check leaves MS-1, MS-2 and MS-4 (27 of 30 and 20 of 20
-caught), and the partition's catches every mutant it draws. Bench runs are named by their ``+test`` name. The table records the
+109647f, and again at e35fdd4 with the latency change of dad5e90, the top's
+check leaves MS-1, MS-2 and MS-4 (27 of 30 and 20 of 20 caught), and the
+partition's catches every mutant it draws (30 of 30 and 20 of 20 at e35fdd4). Bench runs are named by their ``+test`` name. The table records the
 fix and where it is covered, and the results go into the run records as the
 runs are made.
 
@@ -267,7 +268,12 @@ runs are made.
        word staged, which passes the compare with either count. In a copy of
        the RTL with a monitor, the backpressure, strings and workload runs at
        dac47bc meet this case 7,796 times, never with fewer than 2 words
-       counted, and no run gives the two counts different reads.
+       counted, and no run gives the two counts different reads. Since
+       dad5e90 a staged word can also move to the head from the staging
+       register, but only as the oldest unread word with no read issued. A
+       word that meets the read of r has r's bank and is at least r + 2, so
+       it is not the oldest while r + 1 is unread, and the argument stands;
+       the monitor run was not repeated at dad5e90.
      - sign-off's mutant check at the top (survivor, within the bar)
    * - MS-5
      - note

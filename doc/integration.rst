@@ -372,14 +372,14 @@ placement stage lists each chain's flops in order in
      - ``scan_in[46:32]``, ``scan_out[46:32]``
      - clk
      - top
-     - 1,858 or 1,859
+     - 1,859 or 1,860
    * - 47
      - ``scan_in[47]``, ``scan_out[47]``
      - pclk
      - top, APB side of the slave
      - 60
 
-The chain lengths are those of the build of b848fc2, in which
+The chain lengths are those of the build of e35fdd4, in which
 ``make scan-shift-column scan-shift-top`` shifted every chain of both routed
 netlists (README, Targets against measured results). In shift, ``scan_en`` is
 1, ``clk`` and ``pclk`` run at 100 MHz, and every clock gate is open. ASAP7's
@@ -432,36 +432,22 @@ together, in both modes at the slow and fast corners.
 Known limits and listed misses
 ==============================
 
-The misses that ``signoff/pending`` lists, both of the 20-cycle latency limit
-of fixed-width rows:
+``signoff/pending`` lists nothing. Two latency cases missed the 20-cycle
+limit of fixed-width rows at 10c42e8 (``make latency-shared-word``, 21 cycles
+with four INT8 columns and a late column, and ``make latency-gather-rate``, up
+to 41 cycles with four INT32 columns after a 77-row first slice); since
+dad5e90 both pass (16 and 15 cycles) and run in CI and ``make signoff``
+(specification, Latency).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 40 20 18
-
-   * - Row
-     - Figure
-     - Test
-     - Commit
-   * - ``latency/shared_segment_word``
-     - four INT8 columns, six of one column's values beats 1 to 5 cycles
-       late: rows 493 to 496 of a 792-row batch leave 21 cycles after their
-       last input beat; a row waits in a segment buffer's SRAM path for a
-       word that it shares with the next beat
-     - ``make latency-shared-word``
-     - 10c42e8
-   * - ``latency/gather_rate``
-     - four INT32 columns, columns 0 and 3 nullable, a 77-row first slice,
-       no pauses: 707 of 1,024 rows over 20 cycles, worst 41; the gather
-       sends 10 key beats in 11 cycles (about 58 key bytes a cycle, not the
-       64 of the specification's throughput table) and the admission counts
-       only the encoders' work
-     - ``make latency-gather-rate``
-     - 10c42e8
-
-A sort engine that counts on 20 cycles for every fixed-width row cannot count
-on it with these mixes until they are mended (specification, Latency). The
-bench's own runs measure at most 17 cycles.
+What a sort engine may count on: the latency table gives at most 20 edges
+for every fixed-width type, and the directed cases and the bench hold it. It
+is a budget of traced terms, not a proof. Where a late beat leaves the
+columns' segment words out of step, the gather sends fewer than 64 key bytes
+a cycle and the ingress holds ``in_tready`` low while the rows taken and not
+yet gathered reach 16 cycles of encoding; that bound is measured, not
+derived, and its case (``make latency-key-pacing``, four INT64 columns) sits
+at 20 cycles, the limit. Such a batch also takes a few percent longer (882
+cycles for 1,500 rows of four INT64 columns, against 854 at 10c42e8).
 
 Other known limits:
 
