@@ -166,13 +166,13 @@ that.
      - Run record
      - Commit
    * - top, mean latency of its registers, skew, clock-pin slew
-     - 550.8 ps, 32.1 ps, 31.5 ps
-     - Sign-off of both levels at b848fc2
-     - b848fc2
+     - 561.2 ps, 31.4 ps, 31.6 ps
+     - Sign-off of both levels at e35fdd4
+     - e35fdd4
    * - partition, latency, skew, clock-pin slew at SS
-     - 263.8 ps, 22.5 ps, 31.8 ps
-     - Sign-off of both levels at b848fc2
-     - b848fc2
+     - 280.1 ps, 13.4 ps, 29.3 ps
+     - Sign-off of both levels at e35fdd4
+     - e35fdd4
 
 Resets
 ======
@@ -321,27 +321,27 @@ power).
      - Run record
      - Commit
    * - partition static drop, VDD / VSS
-     - 0.18% / 0.15%
+     - 0.24% / 0.20%
      - 1.0%
-     - Sign-off of both levels at b848fc2
-     - b848fc2
+     - Sign-off of both levels at e35fdd4
+     - e35fdd4
    * - top static drop, VDD / VSS
-     - 0.50% / 0.57%
+     - 0.40% / 0.39%
      - 2.0%
-     - Sign-off of both levels at b848fc2
-     - b848fc2
+     - Sign-off of both levels at e35fdd4
+     - e35fdd4
    * - partition power, plan workload
      - 30.3 mW
      -
-     - Sign-off of both levels at b848fc2
-     - b848fc2
+     - Sign-off of both levels at e35fdd4
+     - e35fdd4
    * - top power, plan workload
-     - 266.6 mW
+     - 268.5 mW
      -
-     - Sign-off of both levels at b848fc2
-     - b848fc2
+     - Sign-off of both levels at e35fdd4
+     - e35fdd4
 
-The two drops together are 0.69% on VDD and 0.72% on VSS, of the 3%. The top's record does not split
+The two drops together are 0.64% on VDD and 0.59% on VSS, of the 3%. The top's record does not split
 its power between the top's own cells, its SRAMs and the partitions.
 
 Scan

@@ -1779,13 +1779,15 @@ drop at 63.7 mW, where sign-off read 0.18% at 30.3 mW.
 =====================  ==========  =========  ================================
 Level                  Drop        Share      Run, commit
 =====================  ==========  =========  ================================
-partition              0.18%       1.0%       partition's whole sign-off run,
-                                              layout of e45e975
-top                    0.45%       2.0%       top's sign-off run at 4df915b
-sum on one rail        0.63%       3.0%
+partition              0.24% VDD,   1.0%       ``make signoff``, e35fdd4
+                       0.20% VSS
+top                    0.40% VDD,   2.0%       ``make signoff``, e35fdd4
+                       0.39% VSS
+sum on one rail        0.64% VDD,   3.0%
+                       0.59% VSS
 =====================  ==========  =========  ================================
 
-Both figures are sign-off's worst rail. The sum holds for a cell in a
+Both levels' figures are sign-off's, each rail on its own. The sum holds for a cell in a
 partition, whose rail sees the top's drop at the partition pins and the
 partition's own drop below them. The SRAMs count at their Liberty energy, about
 3.8 mW each, which is 22.6 mW per partition (six macros) and 67.8 mW in the
