@@ -432,7 +432,22 @@ together, in both modes at the slow and fast corners.
 Known limits and listed misses
 ==============================
 
-``signoff/pending`` lists nothing. Two latency cases missed the 20-cycle
+``signoff/pending`` lists one miss. Flat timing across both levels
+(``make flat-timing``) misses setup at SS in the functional mode on two key
+stream outputs of the layouts of e35fdd4: ``key_tdata[113]`` by 14.6 ps and
+``key_tdata[120]`` by 13.3 ps, each from its key staging output register
+through eight buffers to the pin. The top's own sign-off passes the same
+ports (its worst path +1.8 ps). The two runs count the port budgets from
+different clock arrivals: the SDC takes the mean arrival over the registers
+that the session holds, which at the top is 561.2 ps over the top's own
+registers and in the flat run 521.7 ps (``u_column2``'s ``count_slots[89]``),
+since there the partitions' registers count too. An integrator who takes the
+budgets below from the top's registers, as this document states them, meets
+sign-off's figures; one who takes them from the whole copy's registers loses
+up to 14.6 ps on these two ports. All other flat figures pass (func FF hold
++10.2 ps; shift SS setup +145.7 ps, FF hold +10.2 ps).
+
+Two latency cases missed the 20-cycle
 limit of fixed-width rows at 10c42e8 (``make latency-shared-word``, 21 cycles
 with four INT8 columns and a late column, and ``make latency-gather-rate``, up
 to 41 cycles with four INT32 columns after a 77-row first slice); since
