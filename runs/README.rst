@@ -684,3 +684,25 @@ violations once a level is routed.
      - 0
      - 28,325
      - latency_closure.rst
+   * - Whole sign-off, both modes
+     - e35fdd4
+     - rke_column
+     - sign-off
+     - +9.5
+     - 0
+     - +11.6
+     - 14 (global route)
+     - 0
+     - 5,796
+     - full_signoff.rst
+   * - Whole sign-off, both modes
+     - e35fdd4
+     - rke
+     - sign-off
+     - +1.8
+     - 0
+     - +4.5
+     - 457 (global route)
+     - 0
+     - 28,325
+     - full_signoff.rst

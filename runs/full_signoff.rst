@@ -462,3 +462,160 @@ The end of each run's summary (sign-off's own lines, the times counted from the 
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       15 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS rke: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Sign-off of both levels at e35fdd4
+==================================
+
+``make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran from a clean clone of e35fdd4,
+end to end in one go, in 4 hours 29 minutes. It emptied the build folder, built the partition to GDS
+with its views (4 minutes), signed it off in full (7 min), built the top to GDS
+(22 minutes), signed it off in full (3 h 45 min) and ran the checks that follow sign-off: the
+floorplan, SLVT and pin checks and scan shift of both levels (the partition's 8 chains of 771 or
+772 flops; the top's 15 clk chains of 1,859 or 1,860 flops and one pclk chain of 60), the five
+latency cases, the reset X check and flat timing, all passing but flat timing (below), whose error ended the
+run. The flow ran at four threads and
+sign-off's checks twelve at a time. The routed DEFs of both levels are the same files as those of
+the build in the run record Latency closure at dad5e90 (``latency_closure.rst``). The RTL is that
+of dad5e90.
+
+Partition: SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults, record not applicable; the record
+written, and the record check compares nothing in a run that writes it).
+
+Top: SIGNOFF PASS, 29 checks passed (frozen, antenna, rebuilt, faults, record not applicable). The levels check reads
+the partition's SIGNOFF PASS from the partition's run of the same ``make signoff``.
+
+Release runs on the same build, with four checks at a time, each with its own output folder:
+
+* ``signoff run signoff/rke_column.toml --release``, started once the partition's record was
+  written: SIGNOFF PASS, 29 checks, the record check comparing 14
+  figures, in 18 min.
+* ``signoff run signoff/rke.toml --release``, started in the same checkout five minutes after the
+  top's run of ``make signoff``, so that its record check, its last, would read the record that
+  this run writes: stopped after 3 hours 28 minutes, with 21 checks finished and passing (the last of
+  them macros, at 2 hours 30 minutes) and its constraint audit of the functional mode running. A guard ended
+  it when the machine's free memory fell under 1.5 GB (the two runs' own processes held about 15
+  and 13 GB and their audits 6.4 GB each), so that the record run could finish. It was not run
+  again in this session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rke_column
+     - rke
+   * - Setup, func SS / TT / FF
+     - +9.5 / +77.8 / +98.1 ps
+     - +1.8 / +119.4 / +166.2 ps
+   * - Setup, shift SS / TT / FF
+     - +2,824.1 / +2,863.8 / +2,884.1 ps
+     - +155.7 / +323.7 / +417.4 ps
+   * - Hold, SS / TT / FF (both modes)
+     - +28.9 / +17.5 / +11.6 ps
+     - +18.2 / +11.1 / +4.5 ps
+   * - Clock latency, skew, clock-pin slew
+     - 280.1 ps, 13.4 ps, 29.3 ps
+     - 561.2 ps, 31.4 ps, 31.6 ps
+   * - Static drop, VDD / VSS
+     - 0.24% / 0.20% (1.0% allowed)
+     - 0.40% / 0.39% (2.0% allowed)
+   * - Power, plan workload
+     - 30.3 mW
+     - 268.5 mW
+   * - Cells synthesized / placed and routed
+     - 34,914 / 40,578
+     - 139,596 / 202,220
+   * - Signal wire, router violations, DRC
+     - 0.28 m, 0, 0
+     - 2.13 m, 0, 0
+   * - Line / branch coverage
+     - 100.0% / 99.7%
+     - 99.7% / 98.7%
+   * - Mutants caught, all / control
+     - 30 of 30 and 20 of 20
+     - 27 of 30 and 20 of 20
+
+The two drops add to 0.64% on VDD (0.24% + 0.40%) and 0.59% on VSS
+(0.20% + 0.39%), of the 3% that a rail may lose. Flat timing across both levels
+(``make flat-timing`` in this run): func SS setup -14.6 ps (two key stream outputs, listed), func FF hold +10.2 ps; shift SS setup +145.7 ps, FF hold +10.2 ps. The two failing endpoints are ``key_tdata[113]`` (-14.6
+ps) and ``key_tdata[120]`` (-13.3 ps), output ports fed from the key staging's output registers
+through eight buffers; the top's sign-off passes them. In the flat run the SDC's mean clock arrival,
+from which the port budgets count, is taken over the partitions' registers too and lands on
+``u_column2``'s ``count_slots[89]`` at 521.7 ps, where the top's sign-off takes 561.2 ps over its
+own registers, so the flat run gives the ports 40 ps less. ``signoff/pending`` lists the miss
+(``flat/func/slow/setup``). With that row, ``make flat-timing`` on the same build reports the item
+as open and ends without an error; every other item passes.
+
+The end of each run's summary (sign-off's own lines, the times counted from the run's start):
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 17 s
+  PASS  grid         7 of 7 items passed, 25 s
+  PASS  size         2 of 2 items passed, 26 s
+  PASS  structure    6 of 6 items passed, 32 s
+  PASS  design       14 of 14 items passed, 34 s
+  PASS  crossings    2 of 2 items passed, 71 s
+  PASS  macros       11 of 11 items passed, 88 s
+  PASS  equiv        6 of 6 items passed, 89 s
+  PASS  parasitics   3 of 3 items passed, 113 s
+  PASS  electrical   13 of 13 items passed, 113 s
+  PASS  slack        36 of 36 items passed, 115 s
+  PASS  corners      11 of 11 items passed, 117 s
+  PASS  lvs          7 of 7 items passed, 136 s
+  PASS  coverage     3 of 3 items passed, 176 s
+  PASS  routing      6 of 6 items passed, 316 s
+  PASS  bench        15 of 15 items passed, 323 s
+  PASS  drc          3 of 3 items passed, 357 s
+  PASS  exceptions   3 of 3 items passed, 370 s
+  PASS  clocks       10 of 10 items passed, 370 s
+  PASS  constrained  19 of 19 items passed, 370 s
+  PASS  sdc          20 of 20 items passed, 371 s
+  PASS  gatesim      24 of 24 items passed, 373 s
+  PASS  power        3 of 3 items passed, 425 s
+  PASS  rtl          7 of 7 items passed, 431 s
+  PASS  mutants      2 of 2 items passed, 434 s
+  PASS  ir           2 of 2 items passed, 463 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS rke_column: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 56 s
+  PASS  design       14 of 14 items passed, 72 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        16 of 16 items passed, 113 s
+  PASS  structure    7 of 7 items passed, 119 s
+  PASS  coverage     3 of 3 items passed, 270 s
+  PASS  equiv        6 of 6 items passed, 307 s
+  PASS  rtl          6 of 6 items passed, 476 s
+  PASS  gatesim      24 of 24 items passed, 679 s
+  PASS  mutants      2 of 2 items passed, 828 s
+  PASS  grid         7 of 7 items passed, 1685 s
+  PASS  placement    4 of 4 items passed, 2230 s
+  PASS  macros       11 of 11 items passed, 3277 s
+  PASS  crossings    7 of 7 items passed, 3721 s
+  PASS  electrical   13 of 13 items passed, 4248 s
+  PASS  parasitics   3 of 3 items passed, 4254 s
+  PASS  slack        36 of 36 items passed, 4259 s
+  PASS  corners      11 of 11 items passed, 4259 s
+  PASS  power        4 of 4 items passed, 4548 s
+  PASS  drc          3 of 3 items passed, 6046 s
+  PASS  lvs          7 of 7 items passed, 8714 s
+  PASS  exceptions   3 of 3 items passed, 12392 s
+  PASS  constrained  19 of 19 items passed, 12393 s
+  PASS  clocks       16 of 16 items passed, 12393 s
+  PASS  sdc          21 of 21 items passed, 12394 s
+  PASS  ir           2 of 2 items passed, 12564 s
+  PASS  routing      6 of 6 items passed, 13545 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS rke: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
