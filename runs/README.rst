@@ -625,7 +625,7 @@ violations once a level is routed.
      - -2.8
      - -0.014
      - +9.2
-     12
+     - 12
      - not routed
      - 5,531
      - latency_closure.rst
