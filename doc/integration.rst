@@ -165,11 +165,11 @@ that.
      - Value
      - Run record
      - Commit
-   * - top, mean latency of its registers, skew, clock-pin slew
+   * - top, mean latency of its registers and skew at SS, clock-pin slew at TT
      - 561.2 ps, 31.4 ps, 31.6 ps
      - Sign-off of both levels at e35fdd4
      - e35fdd4
-   * - partition, latency, skew, clock-pin slew at SS
+   * - partition, latency and skew at SS, clock-pin slew at TT
      - 280.1 ps, 13.4 ps, 29.3 ps
      - Sign-off of both levels at e35fdd4
      - e35fdd4
