@@ -432,7 +432,7 @@ together, in both modes at the slow and fast corners.
 Known limits and listed misses
 ==============================
 
-``signoff/pending`` lists one miss. Flat timing across both levels
+``signoff/pending`` lists two misses. Flat timing across both levels
 (``make flat-timing``) misses setup at SS in the functional mode on two key
 stream outputs of the layouts of e35fdd4: ``key_tdata[113]`` by 14.6 ps and
 ``key_tdata[120]`` by 13.3 ps, each from its key staging output register
@@ -462,7 +462,9 @@ a cycle and the ingress holds ``in_tready`` low while the rows taken and not
 yet gathered reach 16 cycles of encoding; that bound is measured, not
 derived, and its case (``make latency-key-pacing``, four INT64 columns) sits
 at 20 cycles, the limit. Such a batch also takes a few percent longer (882
-cycles for 1,500 rows of four INT64 columns, against 854 at 10c42e8).
+cycles for 1,500 rows of four INT64 columns, against 854 at 10c42e8). Its key
+rate, about 61 bytes a cycle against the throughput table's 64, is the second
+listed miss.
 
 Other known limits:
 
