@@ -14,11 +14,12 @@ The ports and registers are specified in the interface document, and the
 function, resets and floorplan in the specification. These notes give what a
 copy needs from the chip and what it assumes at its boundary.
 
-The design is not signed off. The routed top misses setup at the slow corner
-by tens of picoseconds (see Known limits and listed misses). Timing and power
-figures rest on the SRAMs' typical-only views and are estimates. Each figure
-below names the run record and the commit it comes from, and the figures
-that later runs will renew stand in tables with those two columns.
+The design is not signed off. Both levels' sign-off passes, but flat timing
+across both levels misses setup at SS in the functional mode by 14.6 ps on
+``key_tdata[113]`` (TNS -0.028 ns, see Known limits and listed misses). Timing
+and power figures rest on the SRAMs' typical-only views and are estimates.
+Each figure below names the run record and the commit it comes from, and the
+figures that later runs will renew stand in tables with those two columns.
 
 Each copy on the chip
 =====================
@@ -38,14 +39,14 @@ Each copy on the chip
        budget below assumes that. The sender keeps to the interleave rule
        (specification, Input framing), for which the throughput is stated.
    * - Key and offset streams
-     - Its sort engine as the sink of both streams, taking them
-       concurrently. The block holds up to 32 KB of keys and 1,024 offsets
-       ahead of the sink, and a sink that stops one stream until the other
-       has sent more can stall both (interface, Where requests meet). A
-       fixed-width row leaves as a complete key at most 20 cycles after its
-       last input beat when neither stream is back-pressured, though the
-       specification's worst case counts 21 (see Known limits and listed
-       misses).
+     - Its sort engine as the sink of both streams, taking them concurrently.
+       Keys never wait for offsets while fewer than 736 offsets are held in
+       the block, and offsets never wait for keys while fewer than 448 key
+       beats are held, whatever their fill. A sink that stops one stream until
+       the other has sent more can stall both (interface, Where requests
+       meet). A fixed-width row leaves as a complete key at most 20 cycles
+       after its last input beat, for rows taken while no output stream has
+       been stalled since the block last held no row.
    * - Clocks
      - ``clk`` from the DDR5-5600 controller clock, and ``pclk`` at 100 MHz
        (see Clocks).

@@ -81,7 +81,8 @@ included, while ``tvalid`` is high and the beat has not been taken.
      - out
      - 64
      - ``clk``
-     - bytes present, contiguous from lane 0, 0 only for an empty batch
+     - bytes present, contiguous from lane 0, 0 only on a beat with
+       ``key_tlast`` (see Key and offset streams)
    * - ``key_tvalid``
      - out
      - 1
@@ -96,7 +97,7 @@ included, while ``tvalid`` is high and the beat has not been taken.
      - out
      - 1
      - ``clk``
-     - beat holds the batch's last key byte
+     - beat ends the batch
    * - ``key_tuser``
      - out
      - 1
@@ -127,7 +128,7 @@ included, while ``tvalid`` is high and the beat has not been taken.
      - out
      - 1
      - ``clk``
-     - beat holds the batch's last offset
+     - beat ends the batch
    * - ``pclk``
      - in
      - 1
@@ -200,8 +201,9 @@ hold:
 * no commit is being applied at a batch boundary (``COMMIT`` pending before
   the next batch's first beat, or the gather rebuilding its tables),
 * the key staging and the offsets unit have room,
-* fewer than 16 finished batches are still inside the block, which matters
-  only for many empty or very short batches,
+* fewer than 16 batches whose input has ended and whose last key bytes have
+  not reached the gather's packer (with a string column, its beat register),
+  which matters only for many empty or very short batches,
 * the input register is empty or its beat is sure to move to its slot,
 * with only fixed-width columns enabled, the partition that the interleave
   rule picks next is close enough to the end of its current work to start the
@@ -213,8 +215,11 @@ hold:
 
 A sender that follows the interleave order therefore has its beats taken when
 their partition can start them. A sender that does not is still served
-correctly, only later. A beat for a disabled column is dropped, raises KIND
-and halts the block, and ``in_tready`` is low from the cycle after it.
+correctly, only later, while each column's lead fits its segment buffer (8 KB
+of segments). A larger lead, flagged or not, can stop the block until
+``rst_n``. A beat for a disabled column is dropped, raises KIND and halts the
+block, and ``in_tready`` is low from the second cycle after it, so one more
+beat may be taken.
 
 Key and offset streams
 ----------------------
@@ -223,8 +228,13 @@ A key beat is full or ends at the end of a key. With a string column enabled,
 every key starts a new beat. A beat never holds bytes of two batches, and an
 offset beat never holds offsets of two batches. A batch of n rows gives the
 key bytes of its n keys and n + 1 offsets, the first 0. An offset beat holds
-one to four offsets and any beat may be partly full, so a sink takes the
+up to four offsets and any beat may be partly full, so a sink takes the
 offsets in order by ``off_tkeep``. ``off_tkeep`` is set in groups of four bits.
+The beat with a batch's last key byte carries ``key_tlast`` and the one with
+its last offset ``off_tlast``. An empty batch gives one key beat with
+``key_tkeep`` = 0. A batch whose last slices have no rows may instead end with
+a key beat of ``key_tkeep`` = 0 and an offset beat of ``off_tkeep`` = 0 that
+carry ``key_tlast`` and ``off_tlast``.
 
 APB
 ---
@@ -240,7 +250,9 @@ seen high. ``pready`` is a register, high for one cycle with ``prdata`` and
 part of the interface. Only ``pwdata[7:0]`` is used. An access ends with
 ``pslverr`` at an address that is not in the map, on a write to a ``COLUMN``
 register with a type above 10, and while the core domain is in reset. An
-access with ``pslverr`` has no effect and reads 0.
+access with ``pslverr`` has no effect and reads 0. An address that is not a
+multiple of 4 is not in the map. ``pclk`` may stop while no APB access is in
+progress.
 
 Registers
 =========
@@ -339,9 +351,11 @@ BATCHES
 (with a string column, its beat register), one cycle before their last key
 beat leaves the gather for the key staging,
 empty batches included, modulo 2^32. It can run ahead of the key port by the
-beats held in the packer and the key staging, so it equals the number of
-batches the sink has seen once the key stream is drained. A batch stopped by a fatal error
-is not counted.
+beats held in the packer and the key staging. Without a fatal error it
+equals the number of batches the sink has seen once the key stream is
+drained. After a fatal error it counts at least the batches whose
+``key_tlast`` left before the offending beat was taken, and a batch that ends
+after that beat may or may not be counted.
 
 Where requests meet
 ===================
@@ -387,10 +401,11 @@ one resource, with the outcome, or the statement that the order is free.
      - The read returns the count before the increment. Seen from APB, either
        value is possible.
    * - key stream against offset stream
-     - Independent and in no fixed order. Keys never wait for offsets and
-       offsets never wait for keys, up to 32 KB of keys and 1,024 offsets held
-       in the block. A sink that stops one stream until the other has sent
-       more than that can stall both.
+     - Independent and in no fixed order. Keys never wait for offsets while
+       fewer than 736 offsets are held in the block, and offsets never wait
+       for keys while fewer than 448 key beats are held, whatever their fill.
+       A sink that stops one stream until the other has sent more than that
+       can stall both.
    * - four columns on one input stream
      - One beat at a time, in the order the sender chooses. The interleave
        rule is part of the interface. A beat that cannot enter its partition
@@ -398,11 +413,13 @@ one resource, with the outcome, or the statement that the order is free.
        until it can be.
    * - input stream against full key or offset paths
      - ``in_tready`` falls. No beat is taken that cannot leave within the
-       latency bound when neither output stream is back-pressured.
+       latency bound, for rows taken while no output stream has been stalled
+       since the block last held no row.
    * - fatal error against beats taken after the offending beat
      - Those beats may or may not be encoded, and the output beats after the
        error are not specified beyond the specification, section Errors.
-       ``in_tready`` falls within a few cycles and stays low until ``rst_n``.
+       ``in_tready`` falls in the cycle that the specification, section
+       Errors, gives for the detecting unit and stays low until ``rst_n``.
    * - ``rst_n`` against an APB access in flight
      - The access always completes and is never replayed. One whose request
        the core side sees while in reset ends with ``pslverr`` and no effect.

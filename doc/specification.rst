@@ -52,11 +52,13 @@ overrides, so a change of ``LANES`` is a change of the package.
      - longest string the block accepts
 
 Only ``LANES`` = 16 meets both of the block's performance targets. The INT8
-latency budget (see Latency below) is ``2 + ceil(128 / LANES) + 11`` cycles in
-the worst case, which is 21 at ``LANES`` = 16 (the bench measures at most 17) and 22 at
-15, against 20 allowed. The plan batch (768 rows of four nullable INT64 columns) needs 6,912
+latency budget (see Latency below) is ``2 + ceil(128 / LANES) + 10`` cycles in
+the worst case, which is 20 at ``LANES`` = 16 and 21 at 15, against 20 allowed.
+The plan batch (768 rows of four nullable INT64 columns) needs 6,912
 segment bytes from each partition, which takes 432 cycles at 16 lanes and 461
-at 15, against 450 allowed.
+at 15, against 450 allowed. Below 16 lanes four fixed-width columns give at
+most 4 x ``LANES`` key bytes a cycle, and neither the 20-cycle limit nor the
+plan batch's 450 cycles holds (the INT8 budget is 28 cycles at 8 lanes).
 
 Encoding
 ========
@@ -412,24 +414,30 @@ With a string column enabled, each key starts a new beat. No beat holds
 bytes of two batches. The beat that holds a batch's last key byte carries
 ``key_tlast``, with ``key_tuser[0]`` set when the batch had a cut string or an
 offset overflow. An empty batch gives one key beat with ``key_tkeep`` = 0 and
-``key_tlast``.
+``key_tlast``. A batch whose last slices have no rows may instead end with a
+key beat of ``key_tkeep`` = 0 and an offset beat of ``off_tkeep`` = 0 that
+carry ``key_tlast`` and ``off_tlast``.
 
 The offset stream carries four offsets a beat, offset k of the beat in
 ``off_tdata[32k+31:32k]`` with four ``off_tkeep`` bits each, contiguous from
-lane 0. A beat holds one to four offsets of one batch, and the batch's last
+lane 0. A beat holds up to four offsets of one batch, and the batch's last
 offset beat carries ``off_tlast``. An empty batch gives one beat with the
 single offset 0.
 
-The two streams are independent. Keys never wait for their offsets, and either
-stream may run ahead of the other. The block holds up to 32 KB of keys and
-1,024 offsets ahead of the sink, so a sink must take both streams
-concurrently.
+The two streams are independent, and either stream may run ahead of the
+other. Keys never wait for offsets while fewer than 736 offsets are held in
+the block, and offsets never wait for keys while fewer than 448 key beats are
+held, whatever their fill, so a sink must take both streams concurrently.
 
 Throughput and latency
 ======================
 
 Throughput
 ----------
+
+A rate in key bytes a cycle is a batch's key bytes over the cycles from its
+first key beat to its last, inclusive, so the cycles before its first key beat
+are not counted.
 
 A partition produces ``LANES`` segment bytes a cycle, so four fixed-width
 columns give 4 x ``LANES`` = 64 key bytes a cycle. The offset stream gives four
@@ -477,7 +485,8 @@ string column enabled the gather sends one key beat a cycle at most and starts
 each key in a new beat, so a key of K bytes takes ceil(K / 64) cycles and keys
 shorter than 64 bytes leave at their own length per cycle. Four columns of
 256-byte strings give keys of 1,036 bytes in 17 beats, which is 60.9 bytes a
-cycle, and the bench's strings run asks for at least 56.
+cycle, short of the 64 that the requirements ask for. The bench's strings run
+asks for at least 60.
 
 The plan batch is 768 rows of four nullable INT64 columns. Each key is 36
 bytes, the batch is 27,648 bytes or 432 full beats, and the limit is 450
@@ -503,8 +512,8 @@ four INT16 columns, 1,024 rows      62.4 bytes a     64 bytes a cycle
                                     cycle
 offsets of short keys               3.99 a cycle     4 a cycle
 plan batch (workload)               446 cycles       at most 450
-four columns of 256-byte strings    60.9 bytes a     at least 56 bytes
-                                    cycle            a cycle
+four columns of 256-byte strings    60.9 bytes a     64 bytes a cycle
+                                    cycle, missed
 ==================================  ===============  ==================
 
 The strings row is measured at commit 76ad351, which added the gather's string
@@ -514,19 +523,20 @@ Latency
 -------
 
 A fixed-width row must leave as a complete key at most 20 cycles after its
-last input beat is taken, when neither output stream is back-pressured. The
-count runs from the clock edge that takes the row's last input beat (the latest
-beat of any enabled column that carries the row) to the edge at which the sink
-takes the key beat holding the row's last byte.
+last input beat is taken, for rows taken while no output stream has been
+stalled since the block last held no row. The count runs from the clock edge
+that takes the row's last input beat (the latest beat of any enabled column
+that carries the row) to the edge at which the sink takes the key beat holding
+the row's last byte.
 
 A partition encodes ``LANES`` segment bytes a cycle, so the last row of a full
-values beat leaves the encoder 2 + ceil(64 (w + 1) / ``LANES``) edges after the
-beat is taken. The table counts the last row of a full beat, which is the
-worst row of that width, along the fixed-width path as the RTL has it: the
-fixed encoder cuts its words straight into the segment buffer, whose head is
-the partition output register (compaction and the fill pointer belong to the
-string path). UINT and FLOAT types take the edges of the integer type of the
-same width.
+values beat leaves the encoder 2 + ceil((64 / w)(w + 1) / ``LANES``) edges
+after the beat is taken. The table counts the last row of a full beat, which
+is the worst row of that width, along the fixed-width path as the RTL has it:
+the fixed encoder cuts its words straight into the segment buffer, whose head
+is the partition output register (compaction and the fill pointer belong to
+the string path). UINT and FLOAT types take the edges of the integer type of
+the same width.
 
 ==============================================  ====  =====  =====  =====
 Register holding the beat's last row (edge)     INT8  INT16  INT32  INT64
@@ -1267,12 +1277,19 @@ clocks are never gated.
 Errors
 ======
 
-Fatal errors set their ``STATUS`` bit and ``STATUS.HALTED``. ``in_tready``
-then falls within a few cycles and stays low. Beats taken after the offending
-one may or may not be encoded, and the key and offset beats that follow the
-error are not specified, except that no beat of a later batch is sent and both
-streams go idle once the block's staging is empty. Only ``rst_n`` recovers the
-block. Non-fatal errors set a sticky ``STATUS`` bit and the batch goes on.
+Fatal errors set their ``STATUS`` bit and ``STATUS.HALTED``. ``in_tready`` is
+low from the second cycle after a beat for a disabled column is taken. For the
+other fatal errors it is low from the fifth cycle after the partition feed or
+string encoder checks the offending chunk (the feed in the cycle after it
+takes the chunk, the string encoder as it meets the chunk at the head of its
+queue), and from the fourth cycle after the gather meets the row at which the
+row counts differ. A unit reaches the offending beat only after the beats
+ahead of it, those of earlier batches included. ``in_tready`` then stays low.
+Beats taken after the offending one may or may not be encoded and may set
+further fatal bits, and the key and offset beats that follow the error are not
+specified, except that no beat of a later batch is sent and both streams go
+idle once the block's staging is empty. Only ``rst_n`` recovers the block.
+Non-fatal errors set a sticky ``STATUS`` bit and the batch goes on.
 
 .. list-table::
    :header-rows: 1
@@ -1342,8 +1359,10 @@ block. Non-fatal errors set a sticky ``STATUS`` bit and the batch goes on.
      - normal operation
      - none
      - the rows complete before the pause leave in partly full beats. The beat
-       that completes the last row carries ``key_tlast``, and no key beat
-       with ``key_tlast`` and no bytes is sent for a batch with rows
+       that completes the last row carries ``key_tlast``. A batch whose last
+       slices have no rows may instead end with a key beat of ``key_tkeep``
+       = 0 and an offset beat of ``off_tkeep`` = 0 that carry ``key_tlast``
+       and ``off_tlast``
 
 The segment buffer holds 8 KB, so the lead that is tolerated depends on the
 column types. Four INT8 columns of 2,048 rows sent one column after another
