@@ -1243,8 +1243,8 @@ fixed-width row to the 20-cycle bound.
      - ``make latency-back-to-back``, 3b092d9
      - README, Targets against measured results
    * - four columns of 256-byte strings, key bytes a cycle
-     - at least 56
-     - 60.9
+     - 64 (bench floor 60)
+     - 60.9, missed
      - ``strings``, 3b092d9
      - README, Targets against measured results. Run record String rate
        gives 99,456 bytes in 1,632 cycles at c1a5bc3

@@ -520,6 +520,47 @@ package rke_model_pkg;
       beats[beats.size() - 1].rows_done = rows;
     endfunction
 
+    // Beats in a given order of columns, each column's own beats in slice order; 0 when the order does not use
+    // every beat exactly once
+    function bit column_sequence(int columns[$]);
+      int next[4];
+      int rows_now[4];
+      beats.delete();
+      for (int c = 0; c < 4; c++) begin
+        next[c] = 0;
+        rows_now[c] = enabled(c) ? 0 : rows;
+        if (enabled(c)) begin
+          frame_column(c);
+        end
+      end
+      foreach (columns[i]) begin
+        int c;
+        int done;
+        beat_t beat;
+        c = columns[i];
+        if (c < 0 || c > 3 || !enabled(c) || next[c] >= column_beats[c].size()) begin
+          return 0;
+        end
+        beat = column_beats[c][next[c]];
+        next[c]++;
+        rows_now[c] = (next[c] == column_beats[c].size()) ? rows : beat.column_rows;
+        done = rows;
+        for (int k = 0; k < 4; k++) begin
+          if (rows_now[k] < done) begin
+            done = rows_now[k];
+          end
+        end
+        beat.rows_done = done;
+        beats.push_back(beat);
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (enabled(c) && next[c] != column_beats[c].size()) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
   endclass
 
 endpackage

@@ -26,6 +26,22 @@ module rke_tb;
   localparam int BATCH_CYCLES_LIMIT = 450;
   localparam int SHORT_BEHIND_FULL_LATENCY = 8;
 
+  // a batch of the rule_break run that has not left after this long is stuck
+  localparam int RULE_BREAK_HANG_CYCLES = 2000;
+
+  // floor of the strings run's four columns of 256-byte strings, key bytes a cycle
+  localparam real STRING_KEY_RATE_FLOOR = 60.0;
+
+  // cycles after the first key beat that a batch of slices may take beyond its beat count
+  localparam int INT32_BATCH_START_ALLOWANCE = 8;
+  localparam int INT8_BATCH_START_ALLOWANCE = 4;
+
+  // Edges from the one that takes a batch's last beat to in_tready low, when that beat reveals a fatal error. The
+  // partition feed's other KIND checks take 8 and the string path's ROWS check, with a fixed-width column ending
+  // first, takes 34.
+  localparam int SHORT_BYTES_HALT_EDGES = 10;
+  localparam int ROWS_HALT_EDGES = 34;
+
   // minimum reset lengths
   localparam int CORE_RESET_CYCLES = 64;
   localparam int APB_RESET_CYCLES = 4;
@@ -193,7 +209,7 @@ module rke_tb;
     forever begin
       @(clk_sample);
       if (cycle > watchdog_cycles) begin
-        $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
+        $display("BENCH FAIL %s: watchdog at cycle %0d, %s", test_name, cycle, pending_detail());
         $finish;
       end
     end
@@ -595,21 +611,26 @@ module rke_tb;
       @(clk_sample);
     end
     if (send_queue.size() > 0 || current_valid || key_expect.size() > 0 || offset_expect.size() > 0) begin
-      string detail;
-      detail = $sformatf("%s: not drained after %0d cycles: %0d beats unsent", what, limit,
-                         send_queue.size() + current_valid);
-      if (key_expect.size() > 0) begin
-        detail = {detail, $sformatf(", batch %0d keys at byte %0d of %0d", key_expect[0].id, key_position,
-                                    key_expect[0].key.size())};
-      end
-      if (offset_expect.size() > 0) begin
-        detail = {detail, $sformatf(", batch %0d offsets at %0d of %0d", offset_expect[0].id, offset_position,
-                                    offset_expect[0].rows + 1)};
-      end
-      error(detail);
+      error($sformatf("%s: not drained after %0d cycles: %s", what, limit, pending_detail()));
       wait_cycles(100);
     end
   endtask
+
+  // What is still owed, for a hang
+  function automatic string pending_detail();
+    string detail;
+    detail = $sformatf("%0d beats unsent, %0d input beats taken, the last at cycle %0d, in_tready %0d",
+                       send_queue.size() + current_valid, input_beats_taken, last_input_cycle, in_tready);
+    if (key_expect.size() > 0) begin
+      detail = {detail, $sformatf(", batch %0d keys at byte %0d of %0d", key_expect[0].id, key_position,
+                                  key_expect[0].key.size())};
+    end
+    if (offset_expect.size() > 0) begin
+      detail = {detail, $sformatf(", batch %0d offsets at %0d of %0d", offset_expect[0].id, offset_position,
+                                  offset_expect[0].rows + 1)};
+    end
+    return detail;
+  endfunction
 
   task automatic wait_sent(int limit = 20000);
     longint start;
@@ -1167,12 +1188,14 @@ module rke_tb;
     wait_drained(8000, "256-byte strings");
     key_bytes = batch.key.size();
     rate = real'(key_bytes) / real'(batch.last_key_cycle - batch.first_key_cycle + 1);
-    $display("NOTE 256-byte strings in four columns: %0d key bytes in %0d cycles, %0.1f bytes a cycle", key_bytes,
-             batch.last_key_cycle - batch.first_key_cycle + 1, rate);
+    $display("NOTE 256-byte strings in four columns: %0d key bytes in %0d cycles, %0.2f key bytes a cycle %s",
+             key_bytes, batch.last_key_cycle - batch.first_key_cycle + 1, rate,
+             $sformatf("(at least %0.0f)", STRING_KEY_RATE_FLOOR));
     $display("NOTE 256-byte strings in four columns: %0d input beats, rows complete at the input from cycle %0d to %0d",
              batch.beats.size(), batch.input_cycle[0], batch.input_cycle[batch.rows - 1]);
-    if (rate < 56.0) begin
-      error($sformatf("256-byte strings in four columns: %0.1f key bytes a cycle, at least 56 expected", rate));
+    if (rate < STRING_KEY_RATE_FLOOR) begin
+      error($sformatf("256-byte strings in four columns: %0.2f key bytes a cycle, at least %0.0f expected", rate,
+                      STRING_KEY_RATE_FLOOR));
     end
 
     // a string slice with no string bytes, and a batch with none at all
@@ -1516,6 +1539,46 @@ module rke_tb;
     simple_batch(column_config, 100, 10, 0, 8, 0);
     wait_drained(4000, "after the rule break");
     expect_status(0, "rule_break");
+
+    // Column 0 up to two slices of 13 rows ahead of column 1, which is less than LEAD needs. Each slice of a
+    // column is a full and a 40-byte values beat, so column 0 holds a partly full segment word while it waits.
+    all_disabled(column_config);
+    column_config[0] = make_config(TYPE_INT64);
+    column_config[1] = make_config(TYPE_INT64);
+    configure(column_config);
+    batch = new_batch(column_config);
+    batch.add_random_rows(39, 0);
+    batch.slice_rows = '{13, 13, 13};
+    if (!batch.column_sequence('{0, 0, 0, 0, 1, 1, 0, 0, 1, 1, 1, 1})) begin
+      error("two slices ahead without LEAD: the beat order does not fit the slices");
+    end
+    send_batch(batch);
+    wait_drained(RULE_BREAK_HANG_CYCLES, "two slices ahead without LEAD");
+    expect_status(0, "two slices ahead without LEAD");
+    recover_after_hang("two slices ahead without LEAD");
+
+    // four INT8 columns column after column in 16 one-beat slices of 4 rows
+    for (int c = 0; c < 4; c++) begin
+      column_config[c] = make_config(TYPE_INT8);
+    end
+    configure(column_config);
+    batch = new_batch(column_config);
+    batch.add_random_rows(64, 0);
+    batch.slice_rows = '{4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4};
+    batch.column_order();
+    send_batch(batch);
+    wait_drained(RULE_BREAK_HANG_CYCLES, "four INT8 columns column after column");
+    expect_status(32'h1 << STATUS_LEAD, "four INT8 columns column after column");
+    clear_status();
+  endtask
+
+  // With +keep_going a run goes on after a hang, so rst_n first clears the stuck batch
+  task automatic recover_after_hang(string what);
+    if (send_queue.size() > 0 || current_valid || key_expect.size() > 0 || offset_expect.size() > 0) begin
+      note($sformatf("%s: core reset to clear the stuck batch", what));
+      core_reset_pulse();
+      wait_cycles(RESET_FIRST_BEAT_EDGE);
+    end
   endtask
 
   // IEEE total order, worked without the encoding's bit tricks; 0 for pairs it leaves unordered
@@ -1768,6 +1831,57 @@ module rke_tb;
     note($sformatf("%s: STATUS %h", name, status));
   endtask
 
+  // A fatal error in a batch's last beat, with no beat offered after it. STATUS must hold the error and HALTED,
+  // and in_tready must be low from at most bound edges after the edge that takes that beat.
+  task automatic halt_timing_case(string name, column_config_t column_config[4], beat_t bad[$], int status_bit,
+                                  int bound, string beat_name);
+    bit [31:0] status;
+    longint taken;
+    longint last_ready;
+    longint last_output;
+    int ready_edge;
+    int idle_edge;
+    core_reset_pulse();
+    wait_cycles(RESET_FIRST_BEAT_EDGE);
+    expect_status(0, {name, ": after reset"});
+    configure(column_config);
+    monitor_ignore = 1;
+    foreach (bad[i]) begin
+      send_raw(bad[i]);
+    end
+    wait_sent(400);
+    taken = last_input_cycle;
+    last_ready = -1;
+    last_output = -1;
+    while (cycle < taken + bound + 200) begin
+      @(clk_sample);
+      if (in_tready) begin
+        last_ready = cycle;
+      end
+      if (key_tvalid || off_tvalid) begin
+        last_output = cycle;
+      end
+    end
+    ready_edge = (last_ready < taken) ? 0 : int'(last_ready - taken + 1);
+    idle_edge = (last_output < taken) ? 0 : int'(last_output - taken + 1);
+    if (ready_edge > bound) begin
+      error($sformatf("%s: in_tready high %0d edges after the edge that took %s, low from edge %0d at the latest %s",
+                      name, ready_edge - 1, beat_name, bound, $sformatf("(outputs idle from edge %0d)", idle_edge)));
+    end else begin
+      note($sformatf("%s: in_tready low from edge %0d after the edge that took %s, at most %0d %s", name, ready_edge,
+                     beat_name, bound, $sformatf("(outputs idle from edge %0d)", idle_edge)));
+    end
+    if (key_tvalid || off_tvalid) begin
+      error($sformatf("%s: output stream still active %0d cycles after %s", name, cycle - taken, beat_name));
+    end
+    apb_read(ADDR_STATUS, status);
+    if ((status & 32'h1FF) != ((32'h1 << status_bit) | (32'h1 << STATUS_HALTED))) begin
+      error($sformatf("%s: STATUS %h, expected bit %0d and HALTED", name, status, status_bit));
+    end
+    apb_expect(ADDR_BATCHES, 0, 32'hFFFF_FFFF, {name, ": BATCHES"});
+    note($sformatf("%s: STATUS %h", name, status));
+  endtask
+
   task automatic run_errors();
     column_config_t column_config[4];
     beat_t bad[$];
@@ -1864,6 +1978,25 @@ module rke_tb;
       bad.push_back(raw_beat(3, KIND_BYTES, 64, i == 1023, i == 1023, 8'h41));
     end
     error_case("string of 65,536 bytes", column_config, bad, STATUS_LONG_STRING, 32'h1 << STATUS_TRUNCATED);
+
+    // a string slice whose last bytes beat ends short of the offsets, with nothing sent after it
+    one_column(column_config, 0, make_config(TYPE_STRING));
+    offsets = '{0, 25, 51, 78, 106};
+    bad = '{offsets_beat(0, offsets), raw_beat(0, KIND_BYTES, 64), raw_beat(0, KIND_BYTES, 20, 1, 1)};
+    halt_timing_case("bytes short of the offsets, nothing after", column_config, bad, STATUS_KIND,
+                     SHORT_BYTES_HALT_EDGES, "the short bytes beat");
+
+    // a string column that ends its batch at row 9 and a fixed-width column that goes on
+    all_disabled(column_config);
+    column_config[0] = make_config(TYPE_STRING);
+    column_config[1] = make_config(TYPE_INT8);
+    offsets.delete();
+    for (int k = 0; k <= 10; k++) begin
+      offsets.push_back(k);
+    end
+    bad = '{offsets_beat(0, offsets), raw_beat(0, KIND_BYTES, 10, 1, 1, 8'h61), raw_beat(1, KIND_VALUES, 12, 1, 1)};
+    halt_timing_case("string column ends first", column_config, bad, STATUS_ROWS, ROWS_HALT_EDGES,
+                     "the INT8 values beat");
 
     // recovery after the last one
     core_reset_pulse();
@@ -2023,8 +2156,45 @@ module rke_tb;
     short_key_batch(column_config, 1024, "30-byte keys after an offset stall", 200);
     one_column(column_config, 0, make_config(TYPE_INT8));
     short_key_batch(column_config, 1024, "one INT8 column");
+
+    // validity beats at every slice start of four nullable columns
+    for (int c = 0; c < 4; c++) begin
+      column_config[c] = make_config(TYPE_INT32, 1, c[0], c[1]);
+    end
+    slice_start_batch(column_config, 4096, INT32_BATCH_START_ALLOWANCE, "four nullable INT32 columns");
+    for (int c = 0; c < 4; c++) begin
+      column_config[c] = make_config(TYPE_INT8, 1, c[1], c[0]);
+    end
+    slice_start_batch(column_config, 1024, INT8_BATCH_START_ALLOWANCE, "four nullable INT8 columns");
     expect_status(0, "short_keys");
     print_latencies();
+  endtask
+
+  // A validity beat takes no encoder cycle, so a batch of full slices leaves in its beat count of cycles, counted
+  // from its first key beat to its last, plus an allowance for the batch start
+  task automatic slice_start_batch(column_config_t column_config[4], int rows, int allowance, string what);
+    rke_batch batch;
+    longint key_cycles;
+    int key_beats;
+    real rate;
+    configure(column_config);
+    batch = new_batch(column_config);
+    batch.add_random_rows(rows, 10);
+    send_batch(batch);
+    wait_drained(8000, what);
+    if (batch.last_key_cycle < 0) begin
+      return;
+    end
+    key_cycles = batch.last_key_cycle - batch.first_key_cycle + 1;
+    key_beats = (batch.key.size() + 63) / 64;
+    rate = real'(batch.key.size()) / real'(key_cycles);
+    $display("NOTE %s, %0d rows in slices of %0d: %0d key beats in %0d cycles, %0.2f key bytes a cycle %s", what,
+             rows, SLICE_ROWS, key_beats, key_cycles, rate, $sformatf("(at most %0d cycles)", key_beats + allowance));
+    if (key_cycles > key_beats + allowance) begin
+      error($sformatf("%s: %0d key beats took %0d cycles from the first to the last, at most %0d allowed %s", what,
+                      key_beats, key_cycles, key_beats + allowance,
+                      $sformatf("(%0.2f key bytes a cycle, 64 expected)", rate)));
+    end
   endtask
 
   // Background APB transfer, for resets that land inside one
