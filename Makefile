@@ -303,11 +303,12 @@ flat-timing: $(FLAT_INPUTS)
 
 # Each bad case must make the check fail with every line that its expected.txt lists: a clock with
 # two nanoseconds of setup uncertainty, a partition SPEF that names none of the partition's nets,
-# and a partition SPEF that is not there.
-# $(1) case, $(2) SDC, $(3) partition SPEF
+# a partition SPEF that is not there, and the tight clock against pending rows that it is worse
+# than, names too few endpoints for, or cannot be read.
+# $(1) case, $(2) SDC, $(3) partition SPEF, $(4) pending list
 define bad_flat_timing
 	@mkdir -p $(BUILD)/tests
-	@if $(call flat_session,func,slow,$(BUILD)/tests/$(1),$(2),$(BUILD)/$(TOP)/$(FLAT_TOP_STAGE).spef,$(3),/dev/null); then \
+	@if $(call flat_session,func,slow,$(BUILD)/tests/$(1),$(2),$(BUILD)/$(TOP)/$(FLAT_TOP_STAGE).spef,$(3),$(or $(4),/dev/null)); then \
 	  cat $(BUILD)/tests/$(1).log; echo "$(1): flat timing passed a bad case"; exit 1; fi
 	@while read -r line; do \
 	  grep -F -q "$$line" $(BUILD)/tests/$(1).log || \
@@ -320,6 +321,9 @@ test-flat-timing: $(FLAT_INPUTS)
 	$(call bad_flat_timing,flat_tight_clock,tests/cases/flat_tight_clock/rke_func.sdc,$(BUILD)/$(COLUMN)/6_final.spef)
 	$(call bad_flat_timing,flat_foreign_spef,constraints/rke_func.sdc,tests/cases/flat_foreign_spef/other.spef)
 	$(call bad_flat_timing,flat_missing_spef,constraints/rke_func.sdc,tests/cases/flat_missing_spef/absent.spef)
+	$(call bad_flat_timing,flat_worse_row,tests/cases/flat_tight_clock/rke_func.sdc,$(BUILD)/$(COLUMN)/6_final.spef,tests/cases/flat_worse_row/pending)
+	$(call bad_flat_timing,flat_unnamed_endpoints,tests/cases/flat_tight_clock/rke_func.sdc,$(BUILD)/$(COLUMN)/6_final.spef,tests/cases/flat_unnamed_endpoints/pending)
+	$(call bad_flat_timing,flat_unread_row,tests/cases/flat_tight_clock/rke_func.sdc,$(BUILD)/$(COLUMN)/6_final.spef,tests/cases/flat_unread_row/pending)
 
 # Sign-off of the whole design, outside CI: every level rebuilt from nothing to its GDS and signed off
 # into a folder of its own, the partition first, then the project's own checks in the same order.

@@ -120,6 +120,20 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_c
 report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > $out_dir/setup_endpoints.txt
 report_checks -path_delay min -group_path_count 200 -sort_by_slack -format end > $out_dir/hold_endpoints.txt
 
+# every failing endpoint of each check, for the comparison with a pending row
+proc failing_endpoints {delay} {
+  with_output_to_variable text {report_checks -path_delay $delay -slack_max -0.0001 -group_path_count 1000000 \
+    -endpoint_path_count 1 -format end}
+  set names {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s.*\s-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+set failing [dict create setup [failing_endpoints max] hold [failing_endpoints min]]
+
 set summary [open $out_dir/summary.txt w]
 puts $summary "mode $mode"
 puts $summary "corner $corner"
@@ -154,8 +168,40 @@ foreach {check wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_t
   } elseif {$wns >= 0} {
     puts "PASS $item: $text"
   } elseif {[dict exists $pending $item]} {
-    puts "OPEN $item: $text \[pending: [dict get $pending $item]\]"
-    incr open
+    # A pending row holds the miss to its figure: WNS and TNS no worse, and no failing endpoint that
+    # it does not name.
+    set reason [dict get $pending $item]
+    set endpoints [dict get $failing $check]
+    if {![regexp {WNS (-?[0-9.]+) ps} $reason -> row_wns] || ![regexp {TNS (-?[0-9.]+) ns} $reason -> row_tns] ||
+        ![regexp {endpoints ([^:;]+)[:;]} $reason -> row_names]} {
+      puts "FAIL $item: $text, and its pending row gives no 'WNS X ps', 'TNS Y ns' and 'endpoints A, B:' to hold it to"
+      incr failed
+    } elseif {[llength $endpoints] == 0} {
+      puts "FAIL $item: $text, but no failing endpoint was read from the report"
+      incr failed
+    } else {
+      set row_names [lmap name [split $row_names ,] {string trim $name}]
+      set unnamed {}
+      foreach name $endpoints {
+        if {$name ni $row_names} {
+          lappend unnamed $name
+        }
+      }
+      if {$wns < $row_wns - 0.05} {
+        puts "FAIL $item: $text, worse than its pending row's WNS $row_wns ps"
+        incr failed
+      } elseif {$tns / 1000.0 < $row_tns - 0.0005} {
+        puts "FAIL $item: $text, worse than its pending row's TNS $row_tns ns"
+        incr failed
+      } elseif {[llength $unnamed] > 0} {
+        puts "FAIL $item: $text, with [llength $unnamed] failing endpoints that its pending row does not name, such as\
+          [join [lrange $unnamed 0 4] {, }]"
+        incr failed
+      } else {
+        puts "OPEN $item: $text on [llength $endpoints] endpoints, within its pending row \[pending: $reason\]"
+        incr open
+      }
+    }
   } else {
     puts "FAIL $item: $text"
     incr failed
