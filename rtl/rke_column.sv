@@ -84,6 +84,9 @@ module rke_column
   logic [LENGTH_BITS-1:0] segment_length;
   logic fixed_advance;
   logic fixed_draw;
+  logic fixed_merge;
+  logic [LANES*8-1:0] fixed_data;
+  logic [SEG_COUNT_BITS-1:0] fixed_bytes;
   logic [1:0] string_consume;
   logic [SLICE_ROWS-1:0] pending_validity;
   logic pending_full;
@@ -126,6 +129,9 @@ module rke_column
     .chunk_consume(chunk_consume),
     .chunk_advance(fixed_advance),
     .chunk_draw(fixed_draw),
+    .chunk_merge(fixed_merge),
+    .chunk_merge_data(fixed_data),
+    .chunk_merge_bytes(fixed_bytes),
     .pending_validity(pending_validity),
     .pending_full(pending_full),
     .pending_take(pending_take),
@@ -136,8 +142,6 @@ module rke_column
 
   // fixed-width path
   logic fixed_valid;
-  logic [LANES*8-1:0] fixed_data;
-  logic [SEG_COUNT_BITS-1:0] fixed_bytes;
   logic fixed_last;
   logic buffer_ready;
   logic buffer_partial_ok;
@@ -162,6 +166,7 @@ module rke_column
     .chunk_consume(fixed_consume),
     .chunk_advance(fixed_advance),
     .chunk_draw(fixed_draw),
+    .chunk_merge(fixed_merge),
     .word_valid(fixed_valid),
     .word_data(fixed_data),
     .word_bytes(fixed_bytes),

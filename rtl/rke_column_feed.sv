@@ -45,6 +45,9 @@ module rke_column_feed
   input  logic [1:0] chunk_consume,
   input  logic chunk_advance,
   input  logic chunk_draw,
+  input  logic chunk_merge,
+  input  logic [LANES*8-1:0] chunk_merge_data,
+  input  logic [SEG_COUNT_BITS-1:0] chunk_merge_bytes,
 
   // string validity, handed over whole
   output logic [SLICE_ROWS-1:0] pending_validity,
@@ -348,7 +351,8 @@ module rke_column_feed
   // Chunks arrive in entry 1 and move on to entry 0 once entry 0 is used up, or empty and a word has
   // been drawn from entry 1 alone. A fixed-width word that ran into entry 1 took what entry 0 lacked
   // of a word, so entry 1 moves in less that many bytes (none after a batch's last chunk, or for
-  // strings, whose encoder keeps its own byte pointer).
+  // strings, whose encoder keeps its own byte pointer). A partial word that waits with all of entry 1
+  // in it is merged into entry 0 instead, and entry 1 is free for the chunk that completes it.
   assign move = entry_valid[1] && !chunk_consume[1] && (chunk_consume[0] || (!entry_valid[0] && (is_string || chunk_draw)));
 
   always_comb begin
@@ -362,13 +366,17 @@ module rke_column_feed
   end
 
   logic [1:0] entry_valid_next;
+  logic entry0_kept;
+  logic [LENGTH_BITS-1:0] length0_kept;
   logic [LENGTH_BITS-1:0] length0_next;
+
+  assign entry0_kept = move || (entry_valid[0] && !chunk_consume[0]);
 
   always_comb begin
     if (!rst_n) begin
       entry_valid_next = 2'b00;
     end else begin
-      entry_valid_next[0] = move || (entry_valid[0] && !chunk_consume[0]);
+      entry_valid_next[0] = entry0_kept || chunk_merge;
       entry_valid_next[1] = to_queue || (entry_valid[1] && !move && !chunk_consume[1]);
     end
   end
@@ -387,27 +395,33 @@ module rke_column_feed
   );
 
   // For fixed-width columns entry 0 is kept aligned to its next unread byte: it moves down a word
-  // after each word.
+  // after each word. A merged entry is shorter than a word, so its bytes above the word are unused.
   always_ff @(posedge clk) begin
-    if (move) begin
-      data0 <= data1 >> {chunk_used, 3'b000};
+    if (move || chunk_merge) begin
       zeros0 <= zeros1;
       kind0 <= kind1;
       slice_end0 <= slice_end1;
       batch_end0 <= batch_end1;
+    end
+    if (move) begin
+      data0 <= data1 >> {chunk_used, 3'b000};
     end else if (chunk_advance) begin
       data0 <= data0 >> (LANES * 8);
+    end else if (chunk_merge) begin
+      data0[LANES*8-1:0] <= chunk_merge_data;
     end
   end
 
   always_comb begin
-    length0_next = length0;
+    length0_kept = length0;
     if (move) begin
-      length0_next = length1 - LENGTH_BITS'(chunk_used);
+      length0_kept = length1 - LENGTH_BITS'(chunk_used);
     end else if (chunk_advance) begin
-      length0_next = length0 - LENGTH_BITS'(LANES);
+      length0_kept = length0 - LENGTH_BITS'(LANES);
     end
   end
+
+  assign length0_next = chunk_merge ? LENGTH_BITS'(chunk_merge_bytes) : length0_kept;
 
   always_ff @(posedge clk) begin
     length0 <= length0_next;
@@ -417,8 +431,8 @@ module rke_column_feed
   // the ingress sees it straight from a register. A validity chunk is taken
   // when a string column's previous bitmap has gone; any other chunk when
   // entry 1 will be free and, for fixed-width columns, entry 0 will hold
-  // less than two words. Nothing is taken while the partition is in reset,
-  // nor in the first cycle after.
+  // less than two words, which a merged entry always does. Nothing is taken
+  // while the partition is in reset, nor in the first cycle after.
   logic validity_expected;
 
   assign validity_expected = (nullable_next && !validity_seen_next) || validity_chunks_next != '0;
@@ -429,7 +443,7 @@ module rke_column_feed
     end else if (validity_expected) begin
       feed_ready <= !(string_next && pending_full_next);
     end else begin
-      feed_ready <= !entry_valid_next[1] && (string_next || !entry_valid_next[0] || length0_next < LENGTH_BITS'(2 * LANES));
+      feed_ready <= !entry_valid_next[1] && (string_next || chunk_merge || !entry0_kept || length0_kept < LENGTH_BITS'(2 * LANES));
     end
   end
 

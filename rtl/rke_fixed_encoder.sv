@@ -5,7 +5,8 @@
 // bytes of the first chunk and runs on into the second, so the stream leaves at LANES bytes a cycle
 // whatever the segment length. A partial word (a chunk not yet arrived, or a batch's last word) waits
 // until the segment buffer can pass it straight to its output, and one that does not end the batch
-// also until a cycle has passed without a word.
+// also until a cycle has passed without a word. While a partial word waits, a second chunk that it
+// takes whole is merged into the first entry, so the queue takes the chunk that completes the word.
 module rke_fixed_encoder
   import rke_pkg::*;
 (
@@ -30,6 +31,7 @@ module rke_fixed_encoder
   output logic [1:0] chunk_consume,
   output logic chunk_advance,
   output logic chunk_draw,
+  output logic chunk_merge,
 
   output logic word_valid,
   output logic [LANES*8-1:0] word_data,
@@ -107,6 +109,7 @@ module rke_fixed_encoder
   logic full_from_first;
   logic span;
   logic next_done;
+  logic next_short;
   logic skip_empty;
   logic have_word;
   logic piece_complete;
@@ -122,6 +125,7 @@ module rke_fixed_encoder
   assign full_from_first = chunk_valid[0] && rest >= LENGTH_BITS'(LANES);
   assign span = !full_from_first && chunk_valid[1] && !(chunk_valid[0] && chunk_batch_end[0]);
   assign next_done = span && chunk_length1 <= room;
+  assign next_short = span && chunk_length1 < room;
   assign from_next = !span ? '0 : next_done ? chunk_length1 : room;
   assign skip_empty = chunk_valid[0] && rest == '0 && !chunk_batch_end[0];
   assign have_word = chunk_valid[0] ? !skip_empty : chunk_valid[1];
@@ -148,9 +152,14 @@ module rke_fixed_encoder
   assign word_valid = enable && have_word && (piece_complete || word_short_ok || (piece_last && word_partial_ok));
   assign produce = word_valid && word_ready;
 
+  // A waiting partial word that takes the second chunk whole becomes the first entry. Otherwise both
+  // entries stay full while the segment buffer holds partial words back, the next chunk never enters,
+  // and the column stops with room in its buffer.
+  assign chunk_merge = enable && next_short && !produce;
+
   // what the word used up
   assign chunk_consume[0] = (produce && chunk_valid[0] && !(full_from_first && rest != LENGTH_BITS'(LANES))) || (enable && skip_empty);
-  assign chunk_consume[1] = produce && next_done;
+  assign chunk_consume[1] = (produce && next_done) || chunk_merge;
   assign chunk_advance = produce && full_from_first && rest != LENGTH_BITS'(LANES);
   assign chunk_draw = produce && !chunk_valid[0];
 
