@@ -1280,10 +1280,10 @@ Errors
 Fatal errors set their ``STATUS`` bit and ``STATUS.HALTED``. ``in_tready`` is
 low from the second cycle after a beat for a disabled column is taken. For the
 other fatal errors it is low from the fifth cycle after the partition feed or
-string encoder checks the offending chunk (the feed in the cycle after it
-takes the chunk, the string encoder as it meets the chunk at the head of its
-queue), and from the fourth cycle after the gather meets the row at which the
-row counts differ. A unit reaches the offending beat only after the beats
+string encoder checks the offending chunk or row (the feed in the cycle after
+it takes the chunk, the string encoder as it meets the chunk at the head of its
+queue or the row that lacks bytes), and from the fourth cycle after the gather
+meets the row at which the row counts differ. A unit reaches the offending beat only after the beats
 ahead of it, those of earlier batches included. ``in_tready`` then stays low.
 Beats taken after the offending one may or may not be encoded and may set
 further fatal bits, and the key and offset beats that follow the error are not
@@ -1313,9 +1313,14 @@ Non-fatal errors set a sticky ``STATUS`` bit and the batch goes on.
      - KIND
      - fatal
    * - values beat whose byte count is not a multiple of the width, slice of
-       more than 512 rows, more than 513 offsets in a slice, a string slice
-       whose bytes beats carry more or fewer bytes than its offsets span
+       more than 512 rows, more than 513 offsets in a slice
      - partition feed
+     - KIND
+     - fatal
+   * - a string slice whose bytes beats carry more or fewer bytes than its
+       offsets span
+     - partition string encoder, at the row that lacks bytes once the
+       slice's bytes have ended, or at the slice's end with bytes left
      - KIND
      - fatal
    * - offsets that decrease within a slice

@@ -371,13 +371,18 @@ module rke_gather_string
   end
 
   // A column that has ended without the bytes of the head plan, while
-  // another column still has bytes, has fewer rows than the others.
+  // another column still has bytes, has fewer rows than the others. So has
+  // a column that has ended with no bytes left between rows, because an
+  // ended string column gives no length for a further plan.
   always_comb begin
     logic short_column;
     short_column = 1'b0;
     for (int column = 0; column < 4; column++) begin
       if (enable_copy[column] & ended[column] & plan_valid
           & ((available[column] < 9'(plan_take[column])) | (plan_first[column] & (available[column] == 9'd0)))) begin
+        short_column = 1'b1;
+      end
+      if (enable_copy[column] & ended[column] & !row_busy & (available[column] == 9'd0)) begin
         short_column = 1'b1;
       end
     end

@@ -86,6 +86,7 @@ module rke_string_encoder
   logic [1:0] descriptor_count;
   logic [ROW_BITS-1:0] descriptor_rows [2];
   logic [1:0] descriptor_batch_end;
+  logic [1:0] descriptor_no_bytes;
   logic descriptor_push;
   logic descriptor_pop;
   logic [ROW_BITS-1:0] slice_rows;
@@ -309,14 +310,17 @@ module rke_string_encoder
     if (descriptor_pop) begin
       descriptor_rows[0] <= descriptor_rows[1];
       descriptor_batch_end[0] <= descriptor_batch_end[1];
+      descriptor_no_bytes[0] <= descriptor_no_bytes[1];
     end
     if (descriptor_push) begin
       if (descriptor_count - 2'(descriptor_pop) == 2'd0) begin
         descriptor_rows[0] <= slice_rows;
         descriptor_batch_end[0] <= slice_batch_end;
+        descriptor_no_bytes[0] <= close_pending;
       end else begin
         descriptor_rows[1] <= slice_rows;
         descriptor_batch_end[1] <= slice_batch_end;
+        descriptor_no_bytes[1] <= close_pending;
       end
     end
   end
@@ -369,7 +373,12 @@ module rke_string_encoder
   logic last_row;
   logic batch_token;
   logic bytes_pop;
+  logic bytes_ended;
+  logic bytes_over;
   logic bytes_missing;
+  logic bytes_left;
+  logic kind_found;
+  logic fault_reported;
 
   assign slice_ready = enable && descriptor_count != '0 && (validity_loaded || !nullable);
   assign slice_done = slice_ready && !row_active && rows_done == descriptor_rows[0];
@@ -390,7 +399,14 @@ module rke_string_encoder
   assign bytes_pop = advance && bytes_head && take != '0 && LENGTH_BITS'(take) >= chunk_rest;
   assign taken_second = LENGTH_BITS'(take) - chunk_rest;
   assign second_pop = bytes_pop && span && taken_second == chunk_length1;
-  assign bytes_missing = in_row && current_length != '0 && chunk_valid0 && chunk_kind0 != KIND_BYTES;
+
+  // A slice's bytes are over once its last bytes chunk has been taken, and from the start for a slice
+  // that ends on its offsets. A window takes a chunk of the second entry whole only when it holds
+  // fewer than LANES bytes, so that chunk is always the slice's last.
+  assign bytes_over = bytes_ended || descriptor_no_bytes[0];
+  assign bytes_missing = in_row && current_length != '0 && (bytes_over || (chunk_valid0 && chunk_kind0 != KIND_BYTES));
+  assign bytes_left = slice_done && !bytes_over;
+  assign kind_found = advance && (bytes_missing || bytes_left);
 
   assign chunk_consume = {second_pop, intake_pop || bytes_pop};
   assign lengths_pop = advance && row_end && (lane == 2'd3 || last_row);
@@ -406,9 +422,14 @@ module rke_string_encoder
       rows_done <= '0;
       byte_pointer <= '0;
       batch_end_seen <= 1'b0;
+      bytes_ended <= 1'b0;
+      fault_reported <= 1'b0;
       fault_kind <= 1'b0;
     end else begin
-      fault_kind <= advance && (bytes_missing || (slice_done && byte_pointer != '0));
+      // A row that lacks bytes stays stuck, so the row stage reports it once. It reports nothing after
+      // a fault of the offsets, whose lengths no longer match the bytes.
+      fault_kind <= kind_found && !fault_reported;
+      fault_reported <= fault_reported || kind_found || fault_offsets || fault_long_string;
       if (pending_take) begin
         validity_loaded <= 1'b1;
       end else if (descriptor_pop) begin
@@ -421,6 +442,11 @@ module rke_string_encoder
           batch_end_seen <= 1'b0;
         end else if ((bytes_pop && chunk_batch_end0) || (second_pop && chunk_batch_end1)) begin
           batch_end_seen <= 1'b1;
+        end
+        if (slice_done) begin
+          bytes_ended <= 1'b0;
+        end else if ((bytes_pop && chunk_slice_end0) || second_pop) begin
+          bytes_ended <= 1'b1;
         end
         if (in_row) begin
           row_active <= !row_end;
