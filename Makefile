@@ -94,7 +94,8 @@ endef
 
 # Environment of a level's stages
 level_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" SDC_FILE=$(SDC_$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v \
-  BLOCKS="$(BLOCKS_$(1))" BLOCK_VIEWS=$(VIEWS) BLOCK_LIBS="$(BLOCK_LIBS_$(1))" CORNERS="$(CORNERS)"
+  BLOCKS="$(BLOCKS_$(1))" BLOCK_VIEWS=$(VIEWS) BLOCK_LIBS="$(BLOCK_LIBS_$(1))" CORNERS="$(CORNERS)" \
+  STREAM_OUTPUT_MARGIN=$(STREAM_OUTPUT_MARGIN_$(1))
 
 # Placement times the slow corner. From the clock tree on, setup and hold are repaired at the slow
 # and fast corners together.
@@ -106,6 +107,10 @@ BLOCK_LIBS_rke := $(VIEWS)/$(COLUMN)_slow.lib
 BLOCK_INPUTS_rke := $(COLUMN_VIEWS)
 PIN_INPUTS_rke := $(PIN_FILE)
 # The partition's floorplan places its ports from its pin file, so the file is an input of the stage.
+# The top's layout closes its stream outputs 45 ps inside their budget, for flat timing (the
+# specification, Clocks and budgets).
+STREAM_OUTPUT_MARGIN_rke := 45
+STREAM_OUTPUT_MARGIN_rke_column := 0
 PIN_INPUTS_rke_column := constraints/rke_column.pins
 
 # $(1) level

@@ -35,23 +35,28 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set apb_edge [at_mean_arrival pclk]
 
+# Flat timing counts the port budgets from the mean arrival over the partitions' registers as well,
+# which comes about 40 ps before the top's own, so the layout closes the stream outputs inside
+# their budget by stream_output_margin. Sign-off, flat timing and the hand-off read the budget itself.
+set stream_margin [expr {[info exists ::stream_output_margin] ? $::stream_output_margin : 0}]
+
 # input stream, neighbor adjacent
 set stream_in [get_ports {in_tdata[*] in_tkeep[*] in_tvalid in_tlast in_tdest[*] in_tuser[*]}]
 set_input_delay {*}$core_edge -max 290 $stream_in
 set_input_delay {*}$core_edge -min 0 $stream_in
-set_output_delay {*}$core_edge -max 290 [get_ports in_tready]
+set_output_delay {*}$core_edge -max [expr {290 + $stream_margin}] [get_ports in_tready]
 set_output_delay {*}$core_edge -min 0 [get_ports in_tready]
 
 # key stream
 set key_out [get_ports {key_tdata[*] key_tkeep[*] key_tvalid key_tlast key_tuser[*]}]
-set_output_delay {*}$core_edge -max 320 $key_out
+set_output_delay {*}$core_edge -max [expr {320 + $stream_margin}] $key_out
 set_output_delay {*}$core_edge -min 0 $key_out
 set_input_delay {*}$core_edge -max 320 [get_ports key_tready]
 set_input_delay {*}$core_edge -min 0 [get_ports key_tready]
 
 # offset stream
 set offset_out [get_ports {off_tdata[*] off_tkeep[*] off_tvalid off_tlast}]
-set_output_delay {*}$core_edge -max 320 $offset_out
+set_output_delay {*}$core_edge -max [expr {320 + $stream_margin}] $offset_out
 set_output_delay {*}$core_edge -min 0 $offset_out
 set_input_delay {*}$core_edge -max 320 [get_ports off_tready]
 set_input_delay {*}$core_edge -min 0 [get_ports off_tready]

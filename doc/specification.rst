@@ -1398,7 +1398,11 @@ The input stream has 290 ps of input delay (the neighbor is adjacent), which
 leaves 714 - 290 - 21 = 403 ps from the pin to the input register slice. The
 key and offset streams have 320 ps of output delay, which leaves 373 ps from
 the clock at the output register to the pin. Both registers therefore sit in
-the strip's south band at the pins. APB has 5 ns of input and output delay,
+the strip's south band at the pins. The top's layout closes these outputs
+45 ps inside their budget, because flat timing counts the budget from the mean
+clock arrival over the partitions' registers as well, which came 39.5 ps before
+the top's own (521.7 against 561.2 ps at SS, layout of e35fdd4). Sign-off and
+the hand-off constraints keep the budget itself. APB has 5 ns of input and output delay,
 leaving 4.7 ns on ``pclk``. The scan ports have a fifth of their chain clock's
 period outside in ``shift`` mode. In ``func`` mode they carry nothing of the
 function, so they keep nearly one period on chip, with 1% of it outside. With a fifth

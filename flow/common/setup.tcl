@@ -32,6 +32,7 @@ foreach block $::env(BLOCKS) {
 }
 
 proc read_constraints {} {
+  set ::stream_output_margin [expr {[info exists ::env(STREAM_OUTPUT_MARGIN)] ? $::env(STREAM_OUTPUT_MARGIN) : 0}]
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::layout_dont_use_cells
