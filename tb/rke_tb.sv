@@ -37,9 +37,10 @@ module rke_tb;
   localparam int INT8_BATCH_START_ALLOWANCE = 4;
 
   // Edges from the one that takes a batch's last beat to in_tready low, when that beat reveals a fatal error. The
-  // partition feed's other KIND checks take 8 and the string path's ROWS check, with a fixed-width column ending
-  // first, takes 34.
-  localparam int SHORT_BYTES_HALT_EDGES = 10;
+  // partition feed's other KIND checks take 8. The string encoder finds the short slice only at the row that lacks
+  // bytes, after encoding the 78 bytes of rows 0 to 2 (17 edges), and the string path's ROWS check, with a
+  // fixed-width column ending first, takes 34.
+  localparam int SHORT_BYTES_HALT_EDGES = 20;
   localparam int ROWS_HALT_EDGES = 34;
 
   // minimum reset lengths
@@ -1565,7 +1566,17 @@ module rke_tb;
     batch = new_batch(column_config);
     batch.add_random_rows(64, 0);
     batch.slice_rows = '{4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4};
-    batch.column_order();
+    begin
+      int order[$];
+      for (int c = 0; c < 4; c++) begin
+        for (int beat = 0; beat < 16; beat++) begin
+          order.push_back(c);
+        end
+      end
+      if (!batch.column_sequence(order)) begin
+        error("four INT8 columns column after column: the beat order does not fit the slices");
+      end
+    end
     send_batch(batch);
     wait_drained(RULE_BREAK_HANG_CYCLES, "four INT8 columns column after column");
     expect_status(32'h1 << STATUS_LEAD, "four INT8 columns column after column");
