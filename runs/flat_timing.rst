@@ -96,3 +96,61 @@ each fails with the lines its ``expected.txt`` gives:
     flat_missing_spef  FLAT TIMING FAIL flat/func/slow: cannot read tests/cases/flat_missing_spef/absent.spef
 
 Not yet run: the routed top, which is what ``make flat-timing`` takes by default.
+
+Stream output margin
+--------------------
+
+On the layouts of e35fdd4 flat timing missed setup at SS in the functional mode on two key
+stream outputs, ``key_tdata[113]`` by 14.6 ps and ``key_tdata[120]`` by 13.3 ps (TNS -0.028 ns),
+while the top's own sign-off passed at +1.8 ps. Both paths run from a key staging output
+register through eight buffers to the pin. The constraints count the port budgets from the mean
+clock arrival at the registers. In the top's own timing that mean is over the top's registers
+(561.2 ps at SS), in the flat run over every register of the copy, the partitions' included
+(521.7 ps), so the flat run gives every output 39.5 ps less.
+
+The fix is in the layout, not in the check. The functional constraints add
+``stream_output_margin`` to the output delays of the key and offset streams and ``in_tready``,
+and the flow sets it from the level's ``STREAM_OUTPUT_MARGIN``, 45 ps at the top and 0 in the
+partition. Sign-off, flat timing and the hand-off constraints leave it unset and read the budget
+itself. Both runs below are of the RTL of bd98026, from an empty build folder at four threads;
+the first repeats the layouts of e35fdd4 exactly (1,031 ECO swaps, +2.0 ps in the flow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without the margin
+     - With 45 ps
+   * - Top, placed / tree / global route WNS (flow, SS)
+     - -9.5 / +5.2 / -39.7 ps
+     - -28.1 / -0.9 / -57.9 ps
+   * - Top, ECO swaps LVT to SLVT, final WNS (flow)
+     - 1,031, +2.0 ps
+     - 2,145, +2.3 ps (45 ps inside the stream budgets)
+   * - Top, routed cells, SLVT share
+     - 202,220, 7.6%
+     - 195,949, 7.8%
+   * - Flat, func SS setup
+     - -14.6 ps on ``key_tdata[113]``, TNS -0.028 ns
+     - +0.9 ps on ``u_ingress.head_group_bytes_q[0]``, no stream output among the
+       worst 200 endpoints
+   * - Flat, func FF hold / shift SS setup / shift FF hold
+     - +10.2 / +145.7 / +10.2 ps
+     - +9.0 / +143.8 / +9.0 ps
+
+Pending rows held to their figure
+---------------------------------
+
+A pending row of flat timing now gives its figure as ``WNS X ps, TNS Y ns, on endpoints A, B;``,
+and the check fails when the run is worse than either figure, when an endpoint fails that the
+row does not name, or when the row has no figure. On the layouts of e35fdd4 the row
+``WNS -14.6 ps, TNS -0.028 ns, on endpoints key_tdata[113], key_tdata[120]`` read OPEN on its two
+endpoints, and the same row naming only ``key_tdata[113]`` failed on ``key_tdata[120]``.
+``make test-flat-timing`` adds three bad cases, each with the tight-clock constraints, and all six
+cases failed as they must on the layouts with the margin:
+
+::
+
+    flat_worse_row          worse than its pending row's WNS -14.6 ps
+    flat_unnamed_endpoints  failing endpoints that its pending row does not name
+    flat_unread_row         its pending row gives no 'WNS X ps', 'TNS Y ns' and 'endpoints A, B:'
