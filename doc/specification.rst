@@ -449,6 +449,17 @@ rows a cycle. The input stream delivers 64 bytes a
 cycle, more than any column mix needs, and a validity beat takes no encoder
 cycle because the partition's validity register is double-buffered.
 
+A validity beat does hold its column's beat slot in the ingress for two cycles
+(two chunks into the partition), and the values beat that the interleave rule
+sends right behind it waits in the input register with ``in_tready`` low for
+every column. At each slice start of nullable columns the partitions therefore
+run dry for a few cycles. Four nullable INT32 columns of 4,096 rows in 512-row
+slices take 1,350 cycles from the first key beat to the last (60.7 key bytes a
+cycle, against 1,280 cycles without validity beats), and four nullable INT8
+columns of 1,024 rows take 136 against 128. The bench's ``short_keys`` run holds
+both to the table's 64 bytes a cycle, with 8 and 4 cycles for the batch start,
+and fails, a listed miss.
+
 With four fixed-width columns of width w, the key is K = 4 (w + 1) bytes:
 
 =========  ====  =================  ==============  ===================
@@ -514,10 +525,13 @@ offsets of short keys               3.99 a cycle     4 a cycle
 plan batch (workload)               446 cycles       at most 450
 four columns of 256-byte strings    60.9 bytes a     64 bytes a cycle
                                     cycle, missed
+four nullable INT32 columns, 4,096  60.7 bytes a     64 bytes a cycle
+rows in 512-row slices              cycle, missed
 ==================================  ===============  ==================
 
 The strings row is measured at commit 76ad351, which added the gather's string
-path. It was 15.0 bytes a cycle before.
+path. It was 15.0 bytes a cycle before. The nullable INT32 row is measured at
+commit 32e16f5.
 
 Latency
 -------
@@ -1282,7 +1296,8 @@ low from the second cycle after a beat for a disabled column is taken. For the
 other fatal errors it is low from the fifth cycle after the partition feed or
 string encoder checks the offending chunk or row (the feed in the cycle after
 it takes the chunk, the string encoder as it meets the chunk at the head of its
-queue or the row that lacks bytes), and from the fourth cycle after the gather
+queue, or as it is at the row that lacks bytes once the slice's last bytes chunk
+has been taken), and from the fourth cycle after the gather
 meets the row at which the row counts differ. A unit reaches the offending beat only after the beats
 ahead of it, those of earlier batches included. ``in_tready`` then stays low.
 Beats taken after the offending one may or may not be encoded and may set
