@@ -706,3 +706,25 @@ violations once a level is routed.
      - 0
      - 28,325
      - full_signoff.rst
+   * - Whole sign-off, both modes
+     - 32e16f5
+     - rke_column
+     - sign-off
+     - +3.6
+     - 0
+     - +9.8
+     - 6 (global route)
+     - 0
+     - 5,766
+     - full_signoff.rst
+   * - Whole sign-off, both modes
+     - 32e16f5
+     - rke
+     - sign-off
+     - +7.6
+     - 0
+     - +10.8
+     - 1,230 (global route)
+     - 0
+     - 28,793
+     - full_signoff.rst

@@ -619,3 +619,71 @@ The end of each run's summary (sign-off's own lines, the times counted from the 
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       15 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS rke: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Sign-off of both levels at 32e16f5
+==================================
+
+``make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran from a clean clone of 32e16f5,
+end to end in one go, in 7 hours 19 minutes. It emptied the build folder, built the partition to GDS with
+its views, signed it off in full, built the top to GDS (about 35 minutes), signed it off in full
+(about 6 hours 50 minutes, most of it the constraint audits of both modes) and ran the checks that follow sign-off: the floorplan, SLVT and pin checks and scan
+shift of both levels, the five latency cases, the reset X check and flat timing. The flow ran at
+four threads and sign-off's checks twelve at a time. The RTL carries the mends of a partly full
+segment word that stopped its column (130dc50) and of KIND and ROWS raised late (88a8101), and the
+top's layout closes its stream outputs 45 ps inside their budget (3e7ed45, run record Flat timing).
+
+Partition: the run in ``make signoff`` ended in SIGNOFF FAIL on its die area goal (14,338 um2
+against 14,266), which ``signoff/pending`` did not list. The flow sizes the partition's outline
+from its cells at 63% start utilization, and the 35,460 synthesized cells (34,914 at e35fdd4) took
+it one 0.432 um step wider, to 85.104 um. With the row added (0c5d4fd), the partition's run was
+repeated on the same build, into the same folder, while the top's flow ran:
+``signoff run signoff/rke_column.toml -j 4 --record``, SIGNOFF OPEN, 23 checks passed, open the
+bench's ``short_keys`` run, gate-level simulation of that run, coverage, mutants and the goal.
+
+Top: SIGNOFF OPEN, 24 checks passed; open the bench's short_keys run, its gate-level simulation, coverage, mutants, and levels (the partition's OPEN verdict, which sign-off marks as listed at the block's level).
+
+The open items of both levels come from one failing bench run. ``short_keys`` holds four nullable
+INT32 columns of 4,096 rows in 512-row slices to 64 key bytes a cycle (1,288 cycles) and four
+nullable INT8 columns of 1,024 rows to 132 cycles. They take 1,350 and 136, because a validity beat
+holds its column's beat slot for two cycles. The run fails the same way on both netlists from every
+start, and sign-off measures coverage and judges mutants only when every run passes, so neither is
+measured on this RTL. The other eleven runs pass on the RTL and on both netlists from every start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rke_column
+     - rke
+   * - Setup, func SS / TT / FF
+     - +3.6 / +73.8 / +95.4 ps
+     - +7.6 / +112.9 / +167.1 ps
+   * - Setup, shift SS / TT / FF
+     - +2,818.0 / +2,859.8 / +2,881.4 ps
+     - +144.7 / +314.3 / +406.4 ps
+   * - Hold, SS / TT / FF (both modes)
+     - +26.2 / +15.4 / +9.8 ps
+     - +29.7 / +17.2 / +10.8 ps
+   * - Clock latency at SS, skew at SS, clock-pin slew at TT
+     - 265.5 ps, 11.3 ps, 33.4 ps
+     - 560.4 ps, 13.8 ps, 32.4 ps
+   * - Static drop, VDD / VSS
+     - 0.20% / 0.19% (1.0% allowed)
+     - 0.60% / 0.57% (2.0% allowed)
+   * - Power, plan workload
+     - 30.2 mW
+     - 267.1 mW
+   * - Cells synthesized / placed and routed
+     - 35,460 / 40,479
+     - 138,053 / 205,881
+   * - Signal wire, router violations, DRC
+     - 0.28 m, 0, 0
+     - 2.18 m, 0, 0
+   * - Die
+     - 85.104 x 168.480 um (goal 14,266 um2, missed)
+     - 500.256 x 332.640 um (goal 166,406 um2, met)
+
+Flat timing across both levels (make flat-timing in this run) passes every mode and corner: func SS setup +9.8 ps, FF hold +10.0 ps; shift SS setup +135.0 ps, FF hold +10.0 ps. The top's routed database met setup at +8.7 ps in the flow's terms, 45 ps inside the stream budgets, so the ECO stage chose no edit at either level.
+
+The checks after sign-off all pass: floorplan, SLVT (8.2% and 8.7%) and pin checks of both levels, scan shift of every chain, the five latency cases (worst rows 18, 16, 16, 15 and 20 cycles), the reset X check and flat timing.
+
