@@ -14,11 +14,13 @@ The ports and registers are specified in the interface document, and the
 function, resets and floorplan in the specification. These notes give what a
 copy needs from the chip and what it assumes at its boundary.
 
-The design is not signed off. Both levels' sign-off passes, but flat timing
-across both levels misses setup at SS in the functional mode by 14.6 ps on
-``key_tdata[113]`` (TNS -0.028 ns, see Known limits and listed misses). Timing
-and power figures rest on the SRAMs' typical-only views and are estimates.
-Each figure below names the run record and the commit it comes from, and the
+The design is not signed off. Both levels' sign-off runs at 32e16f5 end in
+SIGNOFF OPEN: the bench misses the key rate with nullable columns (60.7 key
+bytes a cycle for four nullable INT32 columns against 64), and the
+partition's outline is one 0.432 um step wider than the frozen one (see
+Known limits and listed misses). Flat timing across both levels passes.
+Timing and power figures rest on the SRAMs' typical-only views and are
+estimates. Each figure below names the run record and the commit it comes from, and the
 figures that later runs will renew stand in tables with those two columns.
 
 Each copy on the chip
@@ -167,13 +169,13 @@ that.
      - Run record
      - Commit
    * - top, mean latency of its registers and skew at SS, clock-pin slew at TT
-     - 561.2 ps, 31.4 ps, 31.6 ps
-     - Sign-off of both levels at e35fdd4
-     - e35fdd4
+     - 560.4 ps, 13.8 ps, 32.4 ps
+     - Sign-off of both levels at 32e16f5
+     - 32e16f5
    * - partition, latency and skew at SS, clock-pin slew at TT
-     - 280.1 ps, 13.4 ps, 29.3 ps
-     - Sign-off of both levels at e35fdd4
-     - e35fdd4
+     - 265.5 ps, 11.3 ps, 33.4 ps
+     - Sign-off of both levels at 32e16f5
+     - 32e16f5
 
 Resets
 ======
@@ -322,27 +324,27 @@ power).
      - Run record
      - Commit
    * - partition static drop, VDD / VSS
-     - 0.24% / 0.20%
+     - 0.20% / 0.19%
      - 1.0%
-     - Sign-off of both levels at e35fdd4
-     - e35fdd4
+     - Sign-off of both levels at 32e16f5
+     - 32e16f5
    * - top static drop, VDD / VSS
-     - 0.40% / 0.39%
+     - 0.60% / 0.57%
      - 2.0%
-     - Sign-off of both levels at e35fdd4
-     - e35fdd4
+     - Sign-off of both levels at 32e16f5
+     - 32e16f5
    * - partition power, plan workload
-     - 30.3 mW
+     - 30.2 mW
      -
-     - Sign-off of both levels at e35fdd4
-     - e35fdd4
+     - Sign-off of both levels at 32e16f5
+     - 32e16f5
    * - top power, plan workload
-     - 268.5 mW
+     - 267.1 mW
      -
-     - Sign-off of both levels at e35fdd4
-     - e35fdd4
+     - Sign-off of both levels at 32e16f5
+     - 32e16f5
 
-The two drops together are 0.64% on VDD and 0.59% on VSS, of the 3%. The top's record does not split
+The two drops together are 0.80% on VDD and 0.76% on VSS, of the 3%. The top's record does not split
 its power between the top's own cells, its SRAMs and the partitions.
 
 Scan
@@ -433,47 +435,49 @@ together, in both modes at the slow and fast corners.
 Known limits and listed misses
 ==============================
 
-``signoff/pending`` lists two misses. Flat timing across both levels
-(``make flat-timing``) misses setup at SS in the functional mode on two key
-stream outputs of the layouts of e35fdd4: ``key_tdata[113]`` by 14.6 ps and
-``key_tdata[120]`` by 13.3 ps, each from its key staging output register
-through eight buffers to the pin. The top's own sign-off passes the same
-ports (its worst path +1.8 ps). The two runs count the port budgets from
-different clock arrivals: the SDC takes the mean arrival over the registers
-that the session holds, which at the top is 561.2 ps over the top's own
-registers and in the flat run 521.7 ps (``u_column2``'s ``count_slots[89]``),
-since there the partitions' registers count too. An integrator who takes the
-budgets below from the top's registers, as this document states them, meets
-sign-off's figures; one who takes them from the whole copy's registers loses
-up to 14.6 ps on these two ports. All other flat figures pass (func FF hold
-+10.2 ps; shift SS setup +145.7 ps, FF hold +10.2 ps).
+``signoff/pending`` lists four misses.
 
-Two latency cases missed the 20-cycle
-limit of fixed-width rows at 10c42e8 (``make latency-shared-word``, 21 cycles
-with four INT8 columns and a late column, and ``make latency-gather-rate``, up
-to 41 cycles with four INT32 columns after a 77-row first slice); since
-dad5e90 both pass (16 and 15 cycles) and run in CI and ``make signoff``
-(specification, Latency).
+* Key rate with nullable columns. A validity beat holds its column's beat
+  slot in the ingress for two cycles, so the values beat behind it waits in
+  the input register with ``in_tready`` low, and the partitions run dry for
+  a few cycles at each slice start. Four nullable INT32 columns of 4,096
+  rows in 512-row slices take 1,350 cycles from the first key beat to the
+  last (60.7 key bytes a cycle), and four nullable INT8 columns of 1,024
+  rows take 136 cycles against 128. A sort engine that needs the full rate
+  sends columns that are not nullable, or longer slices. The bench's
+  ``short_keys`` run fails on it, so coverage and mutants are not measured
+  on this RTL.
+* Key rate after a late beat. Where a late beat leaves the columns' segment
+  words out of step, the gather sends about 61 key bytes a cycle (882 cycles
+  for 1,500 rows of four INT64 columns, 854 at 10c42e8), and the ingress
+  holds ``in_tready`` low while the rows taken and not yet gathered reach 16
+  cycles of encoding. That bound is measured, not derived, and its case
+  (``make latency-key-pacing``) sits at 20 cycles, the limit. The latency
+  table gives at most 20 edges for every fixed-width type as a budget of
+  traced terms, not a proof.
+* String keys. Four columns of 256-byte strings leave 60.9 key bytes a
+  cycle, because with a string column every key starts a beat and a
+  1,036-byte key takes 17.
+* Partition outline. The flow sizes the partition from its cells at 63%
+  start utilization, and the RTL of 32e16f5 gave 85.104 x 168.480 um against
+  the frozen 84.672 x 168.480 um. The top's outline, 500.256 x 332.640 um, is
+  set by the strip's SRAM row and does not move.
 
-What a sort engine may count on: the latency table gives at most 20 edges
-for every fixed-width type, and the directed cases and the bench hold it. It
-is a budget of traced terms, not a proof. Where a late beat leaves the
-columns' segment words out of step, the gather sends fewer than 64 key bytes
-a cycle and the ingress holds ``in_tready`` low while the rows taken and not
-yet gathered reach 16 cycles of encoding; that bound is measured, not
-derived, and its case (``make latency-key-pacing``, four INT64 columns) sits
-at 20 cycles, the limit. Such a batch also takes a few percent longer (882
-cycles for 1,500 rows of four INT64 columns, against 854 at 10c42e8). Its key
-rate, about 61 bytes a cycle against the throughput table's 64, is the second
-listed miss.
+The top's layout closes the key and offset stream outputs and ``in_tready``
+45 ps inside their budgets. Flat timing counts the budgets from the mean clock
+arrival over every register of the copy, the partitions' included, which
+came 39.5 ps before the top's own registers on the layouts of e35fdd4. With
+the margin, flat timing passes at every mode and corner, so an integrator may
+count the budgets below from either mean.
 
 Other known limits:
 
 * A placement of the top moves by tens of picoseconds with small changes of
   the netlist or the placer's seed; the flow keeps the draw that met timing
   (run record Top setup by class).
-* Three mutants survive at the top, each argued to change no output
-  (design review, MS-1, MS-2 and MS-4).
+* Three mutants survived at the top at e35fdd4, each argued to change no
+  output (design review, MS-1, MS-2 and MS-4). Mutants are not judged at
+  32e16f5, where a bench run fails.
 * ``STATUS.OVERFLOW`` needs 4 GiB of keys in one batch, so no simulation
   reaches it, and the bench does not model metastability at the
   synchronizers.
