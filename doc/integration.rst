@@ -444,7 +444,7 @@ Known limits and listed misses
   rows in 512-row slices take 1,350 cycles from the first key beat to the
   last (60.7 key bytes a cycle), and four nullable INT8 columns of 1,024
   rows take 136 cycles against 128. A sort engine that needs the full rate
-  sends columns that are not nullable, or longer slices. The bench's
+  configures its columns as not nullable. The bench's
   ``short_keys`` run fails on it, so coverage and mutants are not measured
   on this RTL.
 * Key rate after a late beat. Where a late beat leaves the columns' segment
