@@ -75,11 +75,12 @@ eco-top: $(BUILD)/$(TOP)/5_3_eco.edits
 gds-top: $(BUILD)/$(TOP)/6_final.gds
 
 # A stage's key is the hash of its inputs' contents and settings. It is rewritten only when that
-# hash changes, so a stage redoes on content and never on dates alone.
+# hash changes, so a stage redoes on content and never on dates alone. The new hash goes to a file of
+# the shell's own and is renamed into place, so that make runs side by side can read the same key.
 define write_key
-	@mkdir -p $$(readlink -m $(@D))
-	@{ sha256sum $(filter-out FORCE,$^) | cut -c1-64; echo '$(subst $(BUILD),BUILD,$(KEY_SETTINGS))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D:%/keys=%) $(basename $(@F)): inputs changed"; fi
+	@mkdir -p $$(readlink -m $(@D)); new=$@.new.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^) | cut -c1-64; echo '$(subst $(BUILD),BUILD,$(KEY_SETTINGS))'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@D:%/keys=%) $(basename $(@F)): inputs changed"; fi
 endef
 
 # Runs one stage and keeps its time and peak memory beside the log.
