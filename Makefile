@@ -40,7 +40,7 @@ PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/place.tcl flow/common/procs.tcl flow/
   flow/common/scan.tcl
 STAGE_SCRIPTS := $(FLOW_SETUP) flow/common/procs.tcl flow/common/clocks.tcl flow/common/reports.tcl
 CTS_SCRIPTS := $(STAGE_SCRIPTS) flow/common/cts.tcl flow/common/clock_report.tcl
-GRT_SCRIPTS := $(STAGE_SCRIPTS) flow/common/global_route.tcl
+GRT_SCRIPTS := $(STAGE_SCRIPTS) flow/common/global_route.tcl tools/hooks/crosstalk.tcl
 ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/common/route.tcl
 ECO_SCRIPTS := $(STAGE_SCRIPTS) flow/common/eco.tcl flow/common/eco_edits.tcl
 FINAL_SCRIPTS := $(STAGE_SCRIPTS) flow/common/final.tcl flow/common/eco_edits.tcl flow/common/clock_report.tcl

@@ -12,6 +12,7 @@ source $flow_dir/$design/setup.tcl
 if {[info exists ::env(STAGE_HOOKS)]} {
   source $::env(STAGE_HOOKS)/estimates.tcl
   source $::env(STAGE_HOOKS)/effort.tcl
+  source $::env(STAGE_HOOKS)/crosstalk.tcl
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
