@@ -14,33 +14,40 @@ if {[llength $segment_srams] != 4 || [llength $staging_srams] != 1 || [llength $
 set west_column [concat [lrange $segment_srams 0 1] $staging_srams]
 set east_column [concat [lrange $segment_srams 2 3] $length_srams]
 
-# Core area: standard cells fill 63% of the core less the SRAMs and their halos.
-set start_utilization 0.63
+# The outline is frozen at 84.672 x 168.480 um (specification, Floorplan), sized once from the
+# cells at 63% start utilization. The cells' start utilization on it is reported, and the floorplan
+# stops above the 66% that the floorplan check allows.
+set frozen_width 84.672
+set max_start_utilization 0.66
 set sram_area 0.0
 foreach sram [concat $west_column $east_column] {
   lassign [master_size [[[$block findInst $sram] getMaster] getName]] width height
   set sram_area [expr {$sram_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
 }
 set cell_area [standard_cell_area]
-set core_area [expr {$cell_area / $start_utilization + $sram_area}]
 
-# Width from the cells at the fixed height, and never narrower than the two SRAM columns with a
-# logic channel of the same width between them
+# The SRAM columns need a core three SRAMs wide, with a logic channel of an SRAM's width between
 set column_base 8.1
 set sram_width [expr {[lindex [master_size fakeram_256x64] 0] + 2 * $macro_halo}]
 set sram_pitch [expr {[lindex [master_size fakeram_256x64] 1] + 2 * $macro_halo}]
 set die_height $partition_height
+set die_width $frozen_width
 set core_height [expr {$die_height - 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
 if {$column_base + 3 * $sram_pitch > $core_height} {
   error "SRAM columns of [expr {$column_base + 3 * $sram_pitch}] um do not fit a core of $core_height um"
 }
-set core_width [expr {max($core_area / $core_height, 3 * $sram_width)}]
-set die_width [snap_up [expr {$core_width + 2 * $core_margin}] $x_grid]
-set core_width [expr {$die_width - 2 * $core_margin}]
-puts [format "partition: start utilization %.1f%%" \
-  [expr {100 * $cell_area / ($core_width * $core_height - $sram_area)}]]
+if {3 * $sram_width > $core_width} {
+  error "SRAM columns and their channel of [expr {3 * $sram_width}] um do not fit a core of $core_width um"
+}
+set start_utilization [expr {$cell_area / ($core_width * $core_height - $sram_area)}]
+puts [format "partition: start utilization %.1f%%" [expr {100 * $start_utilization}]]
 puts [format "partition: cells %.0f um2, SRAMs with halos %.0f um2, die %.3f x %.3f um" \
   $cell_area $sram_area $die_width $die_height]
+if {$start_utilization > $max_start_utilization} {
+  error [format "cells fill %.1f%% of the frozen outline's core, above %.0f%%" \
+    [expr {100 * $start_utilization}] [expr {100 * $max_start_utilization}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
