@@ -20,3 +20,9 @@ latency-gather-rate:
 .PHONY: latency-key-pacing
 latency-key-pacing:
 	@bash scripts/latency_case.sh tests/cases/latency_key_pacing $(BUILD)/tests/latency_key_pacing
+
+# A nullable INT64 or INT32 column beside three nullable INT8 columns, whose beats are taken as fast
+# as the ingress paces them
+.PHONY: latency-nullable-pace
+latency-nullable-pace:
+	@bash scripts/latency_case.sh tests/cases/latency_nullable_pace $(BUILD)/tests/latency_nullable_pace
