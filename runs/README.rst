@@ -728,3 +728,58 @@ violations once a level is routed.
      - 0
      - 28,793
      - full_signoff.rst
+   * - Frozen partition outline, crosstalk cures on
+     - e58f3e7
+     - rke_column
+     - routed
+     - +10.6
+     - 0
+     - +11.1
+     - 10 (global route)
+     - 0
+     - 5,804
+     - outline_crosstalk.rst
+   * - Frozen partition outline, crosstalk cures on
+     - e58f3e7
+     - rke
+     - routed
+     - -31.7
+     - -0.032
+     - +3.5
+     - 542 (global route)
+     - 0
+     - 28,063
+     - outline_crosstalk.rst
+   * - Frozen partition outline, crosstalk cures off
+     - d5d1765
+     - rke
+     - routed
+     - +18.1
+     - 0
+     - +12.4
+     - 505 (global route)
+     - 0
+     - 27,449
+     - outline_crosstalk.rst
+   * - Beat queues
+     - eafc037
+     - rke_column
+     - routed
+     - +10.5
+     - 0
+     - +10.8
+     - 17 (global route)
+     - 0
+     - 5,781
+     - validity_rate.rst
+   * - Beat queues
+     - eafc037
+     - rke
+     - routed
+     - +11.9
+     - 0
+     - +12.0
+     - 487 (global route)
+     - 0
+     - 28,441
+     - validity_rate.rst
