@@ -783,3 +783,14 @@ violations once a level is routed.
      - 0
      - 28,441
      - validity_rate.rst
+   * - Whole sign-off, both modes
+     - d5d1765
+     - rke_column
+     - sign-off
+     - +19.7
+     - 0
+     - +10.8
+     - 10 (global route)
+     - 0
+     - 5,804
+     - outline_crosstalk.rst

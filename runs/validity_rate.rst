@@ -1,0 +1,148 @@
+Validity beats at the key rate
+==============================
+
+Four nullable INT32 columns of 4,096 rows in 512-row slices took 1,350 cycles from the first key
+beat to the last at 32e16f5 (60.7 key bytes a cycle), against the 1,288 that the bench's
+``short_keys`` run allows, and four nullable INT8 columns of 1,024 rows took 136 against 132. A
+validity beat held its column's beat slot for two cycles (two chunks into the partition), and the
+values beat behind it waited in the input register with ``in_tready`` low for every column, so
+the four columns' slice start took about 16 cycles instead of 8 and every partition ran dry.
+Commit eafc037 gave each column a queue of two beats and met that rate, and the next commit took
+it out again, since it let rows of nullable wide columns leave up to 27 cycles after their beat
+(Latency, below).
+
+Bench variants
+--------------
+
+Each variant ran the bench's ``short_keys`` and latency runs in the simulator, on the RTL of
+d5d1765 with the change named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Four nullable INT32, cycles
+     - Latency run, worst row
+   * - none (d5d1765)
+     - 1,350
+     - 16
+   * - a queue of two beats for each column
+     - 1,301
+     -
+   * - and pacing 3 x LANES looser for nullable INT32 and wider
+     - 1,292
+     - 17
+   * - and the partition feed taking chunks while its first entry holds fewer than four words,
+       pacing 5 or 6 x LANES looser
+     - 1,290 / 1,289
+     - 19
+   * - pacing 8 x LANES looser for every nullable wide column
+     - 1,287
+     - 21 (a single nullable INT64 column), over the limit
+   * - pacing 2 x LANES looser for each nullable column enabled (eafc037)
+     - 1,287
+     - 19
+   * - the same without the deeper partition feed
+     - 1,294
+     -
+
+The queue alone leaves the slice start two feed cycles short, since a validity beat's two chunks
+still pass the feed ahead of the first values beat; the looser pacing and the deeper feed give
+the encoders that much work in hand. Pacing by the number of nullable columns keeps a single
+nullable INT64 column at its old pace, where 8 x LANES sent one of its rows over the limit.
+
+Timing
+------
+
+The first queue placed the slots' data behind a multiplexer on the partition's late
+``feed_ready``, and the top placed at -90.0 ps (on the 85.104 um partition outline, where
+d5d1765's RTL placed at -2.7 ps). In eafc037 each slot and second place is a
+register behind its own clock gate, whose enable carries ``feed_ready``, so the slot alone drives
+the feed and no data bit is selected by the ready. Both levels built from eafc037 at four
+threads, with the frozen outline and the repair's crosstalk cures off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, stage
+     - Setup WNS / TNS at SS
+     - Hold at FF
+     - Cells
+   * - partition, routed
+     - +10.5 ps / 0
+     - +10.8 ps
+     - 40,560
+   * - top, placement
+     - -55.7 ps / -35.33 ns
+     - +20.9 ps (ideal clocks)
+     - 187,588 (141,223 synthesized)
+   * - top, clock tree
+     - -102.9 ps / -28.10 ns
+     - +0.7 ps
+     - 200,427
+   * - top, global route
+     - +12.8 ps / 0
+     - +10.0 ps
+     - 191,618
+   * - top, routed, no ECO edit
+     - +11.9 ps / 0
+     - +12.0 ps
+     - 198,055
+
+The placement's worst paths were in the gather, which the change does not touch, and the slots
+for columns 2 and 3 sat next to the input register rather than towards their partitions. The
+global route stage's repair, without the crosstalk cures, closed the gap. The global route left
+487 gcell edges over the adjusted capacity, all with free tracks, and the router ended with no
+violation.
+
+Latency
+-------
+
+The bench's runs and the five latency cases passed at eafc037 (the latency run's worst row 20
+cycles, the plan workload's 18 and 433 cycles, key pacing 20), and in CI's steps on a clean clone
+coverage (lines and branches 100.0% and 99.7% in the partition, 98.7% and 97.6% at the top) and
+mutants (30 of 30 and 20 of 20; 27 of 30 and 20 of 20) passed. The partition's whole sign-off run
+on that build passed all but DRC and LVS, which found no GDS since the run started before the
+flow had written it. A search aimed at the looser pacing then found
+rows far over the limit. With one nullable column of INT32 or wider beside three nullable INT8
+columns, the INT8 columns need one input beat for every eight of an INT64 column's, so the input
+is free in most cycles and the wide column's beats are taken as fast as its pace allows. With
+four nullable columns that pace lets 224 bytes of its encoding, 14 encoder cycles, stand ahead
+of a beat, against 96 for a column that is not nullable, and the latency table counts none of
+it. The worst row of a 2,048-row batch of a nullable INT64 column beside three nullable INT8
+columns left 27 cycles after its beat (25 for INT32); the same batches leave within 17 and 18
+cycles on the RTL before the change. By the number of nullable columns (INT64 or INT32 beside
+three INT8, eafc037 against d5d1765):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nullable columns
+     - INT64 beside three INT8
+     - INT32 beside three INT8
+   * - 1
+     - 16 / 16
+     - 16 / 16
+   * - 2
+     - 19 / 18
+     - 19 / 19
+   * - 3
+     - 21 / 18
+     - 22 / 19
+   * - 4
+     - 27 / 17
+     - 25 / 18
+
+Four nullable INT64 columns, in 43 slicing patterns, 168 patterns with a late column and 216
+variants of the key-pacing case, never went over 20, since their beats fill the input. Of 300
+random mixed-width batches, 33 went over 20 (at most 25); the same batches stayed within 17 at
+d5d1765. These searches ran on a copy of the bench that is not in the repository. The 2,048-row
+batches are kept as ``make latency-nullable-pace`` (in CI and ``make signoff``), which fails at
+eafc037 with 1,287 rows over 20 cycles and passes at d5d1765's RTL with worst rows of 17 and 18.
+
+Since the requirements bound every fixed-width row at 20 cycles, the beat queues, the looser
+pacing and the deeper partition feed were taken out again, and the validity-beat rate stays a
+listed miss (1,350 cycles against 1,288). A mend has to give the slice start its validity chunks
+without letting a column queue more encoding ahead of a beat than the latency table counts: for
+example, pacing looser only while every enabled column's beats fill the input, or feeding the
+validity chunks beside the values chunks rather than ahead of them.
