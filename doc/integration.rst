@@ -14,14 +14,17 @@ The ports and registers are specified in the interface document, and the
 function, resets and floorplan in the specification. These notes give what a
 copy needs from the chip and what it assumes at its boundary.
 
-The design is not signed off. Both levels' sign-off runs at 32e16f5 end in
-SIGNOFF OPEN: the bench misses the key rate with nullable columns (60.7 key
-bytes a cycle for four nullable INT32 columns against 64), and the
-partition's outline is one 0.432 um step wider than the frozen one (see
-Known limits and listed misses). Flat timing across both levels passes.
-Timing and power figures rest on the SRAMs' typical-only views and are
-estimates. Each figure below names the run record and the commit it comes from, and the
-figures that later runs will renew stand in tables with those two columns.
+The design is not signed off. The bench misses the key rate with nullable
+columns (60.7 key bytes a cycle for four nullable INT32 columns against 64),
+and the top's whole sign-off run has not been repeated on the layouts of
+d5d1765, where the partition stands on its frozen outline. On those layouts
+both levels close timing, the partition's whole sign-off run ends in SIGNOFF
+OPEN on the key-rate items alone, and flat timing across both levels passes;
+the top's power, drop, DRC and LVS figures below come from the previous
+layouts of 32e16f5 (see Known limits and listed misses). Timing and power
+figures rest on the SRAMs' typical-only views and are estimates. Each figure
+below names the run record and the commit it comes from, and the figures
+that later runs will renew stand in tables with those two columns.
 
 Each copy on the chip
 =====================
@@ -435,7 +438,7 @@ together, in both modes at the slow and fast corners.
 Known limits and listed misses
 ==============================
 
-``signoff/pending`` lists four misses.
+``signoff/pending`` lists three misses.
 
 * Key rate with nullable columns. A validity beat holds its column's beat
   slot in the ingress for two cycles, so the values beat behind it waits in
@@ -446,7 +449,9 @@ Known limits and listed misses
   rows take 136 cycles against 128. A sort engine that needs the full rate
   configures its columns as not nullable. The bench's
   ``short_keys`` run fails on it, so coverage and mutants are not measured
-  on this RTL.
+  on this RTL. A queue of two beats for each column met the rate but let
+  rows of a nullable wide column beside nullable INT8 columns leave up to
+  27 cycles after their beat, so it is not in the design.
 * Key rate after a late beat. Where a late beat leaves the columns' segment
   words out of step, the gather sends about 61 key bytes a cycle (882 cycles
   for 1,500 rows of four INT64 columns, 854 at 10c42e8), and the ingress
@@ -458,10 +463,6 @@ Known limits and listed misses
 * String keys. Four columns of 256-byte strings leave 60.9 key bytes a
   cycle, because with a string column every key starts a beat and a
   1,036-byte key takes 17.
-* Partition outline. The flow sizes the partition from its cells at 63%
-  start utilization, and the RTL of 32e16f5 gave 85.104 x 168.480 um against
-  the frozen 84.672 x 168.480 um. The top's outline, 500.256 x 332.640 um, is
-  set by the strip's SRAM row and does not move.
 
 The top's layout closes the key and offset stream outputs and ``in_tready``
 45 ps inside their budgets. Flat timing counts the budgets from the mean clock
@@ -473,8 +474,10 @@ count the budgets below from either mean.
 Other known limits:
 
 * A placement of the top moves by tens of picoseconds with small changes of
-  the netlist or the placer's seed; the flow keeps the draw that met timing
-  (run record Top setup by class).
+  the netlist or the placer's seed. With the router's crosstalk cures off
+  (d5d1765), two placement seeds of the same netlist ended the global route
+  at +16.1 and +16.3 ps (run record The frozen partition outline and the
+  repair's crosstalk cures).
 * Three mutants survived at the top at e35fdd4, each argued to change no
   output (design review, MS-1, MS-2 and MS-4). Mutants are not judged at
   32e16f5, where a bench run fails.

@@ -458,7 +458,9 @@ slices take 1,350 cycles from the first key beat to the last (60.7 key bytes a
 cycle, against 1,280 cycles without validity beats), and four nullable INT8
 columns of 1,024 rows take 136 against 128. The bench's ``short_keys`` run holds
 both to the table's 64 bytes a cycle, with 8 and 4 cycles for the batch start,
-and fails, a listed miss.
+and fails, a listed miss. A queue of two beats for each column with looser
+pacing of nullable wide columns met the rate but broke the latency limit
+(run record Validity beats at the key rate).
 
 With four fixed-width columns of width w, the key is K = 4 (w + 1) bytes:
 
@@ -650,7 +652,8 @@ cycle and is not paced in this way.
 
 Directed cases check the table's terms, each a batch added to a copy of the
 bench's latency run by a make target that fails on any fixed-width row over 20
-cycles. All five pass at commit dad5e90 and run in CI and in ``make signoff``.
+cycles. The first five pass at commit dad5e90, the sixth at 0c1dd7e, and all
+six run in CI and in ``make signoff``.
 
 * The bench's latency run builds the case that the table's last line names.
   Four INT8 columns have validity beats in columns 1 and 3, and an 8-row first
@@ -688,6 +691,14 @@ cycles. All five pass at commit dad5e90 and run in CI and in ``make signoff``.
 * ``make latency-back-to-back`` (batches of one full INT64 beat or of 13 INT32
   rows back to back, at most 18 at dad5e90) and ``make latency-offset-rate``
   (below).
+* ``make latency-nullable-pace``: 2,048 rows of a nullable INT64 column and
+  then of a nullable INT32 column, each beside three nullable INT8 columns in
+  512-row slices. The INT8 columns leave the input free in most cycles, so
+  the wide column's beats are taken as fast as its pacing allows. Its worst
+  rows leave after 17 and 18 cycles at 0c1dd7e. The case failed at eafc037,
+  whose ingress paced nullable wide columns looser for each nullable column
+  enabled, with rows up to 27 cycles after their beat (run record Validity
+  beats at the key rate).
 
 A search of random traffic on a copy of the bench with the RTL of dad5e90 (the
 copy, its generators and its scripts are not part of the repository, so these
@@ -1645,7 +1656,9 @@ the strip and the 2.16 um north margin, 168.480 um are left for the
 partitions. The partition's core is then 166.32 um high, and the 8,330 um2 of
 cells at 63% and the 5,334 um2 of SRAMs give a core 82.16 um wide, or
 84.672 um on the grid with the margins. The start utilization comes out at
-62.6%.
+62.6%. The outline stays frozen: the partition's floorplan takes the frozen
+width and stops if the cells would fill more than 66% of the core, and at
+d5d1765 they fill 63.0% at the start.
 
 Four partitions and three 10.368 um channels take 369.792 um, so the
 partitions stand in the middle of the north edge with 65.232 um beside them at
@@ -1662,7 +1675,7 @@ partitions                 84.672 x 168.480 um each, four in a row
                            x = 65.232, 160.272, 255.312 and
                            350.352 um, y = 162.00 to 330.48 um
 channels                   10.368 um, plain, routing and supply only
-partition utilization      63% at start (62.6% as built)
+partition utilization      63% at start (63.0% at d5d1765)
 top strip                  south 162.0 um across the width, three
                            bands
 =========================  =========================================
@@ -1929,3 +1942,5 @@ key staging's read pointer and counts, 240 um and nine buffers from the pin.
 The key staging now runs on registered state behind a skid register, and the
 ready reaches only the key stream's output register and the skid's valid bit,
 with every cycle of an unstalled stream as before (dac47bc).
+The partition's outline, which the flow had sized from the cells to 85.104 um
+at 32e16f5, is held at the frozen 84.672 um again (d5d1765).
