@@ -142,6 +142,7 @@ module rke
     .clk(clk),
     .reset_n(reset_top_n),
     .reset_early_n(reset_early_n),
+    .scan_en(scan_en),
     .in_tdata(in_tdata),
     .in_tkeep(in_tkeep),
     .in_tvalid(in_tvalid),

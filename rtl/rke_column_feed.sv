@@ -84,8 +84,9 @@ module rke_column_feed
 
   // A validity chunk can only come at the slice start or after the first half of the bitmap, so it
   // is taken without a queue entry. String validity waits for the encoder to take the previous
-  // bitmap. Fixed-width chunks are taken only when the encoder will reach them within a cycle, so a
-  // beat waits in the ingress slot and not behind a full queue, which keeps the latency budget.
+  // bitmap. Fixed-width chunks are taken only when the encoder will reach them within a cycle, or
+  // within three for a nullable column of INT32 or wider, so a beat waits in the ingress slot and
+  // not behind a full queue, which keeps the latency budget.
   assign validity_next = expect_validity || validity_second;
 
   assign accept = feed_valid && feed_ready;
@@ -433,9 +434,15 @@ module rke_column_feed
   // entry 1 will be free and, for fixed-width columns, entry 0 will hold
   // less than two words, which a merged entry always does. Nothing is taken
   // while the partition is in reset, nor in the first cycle after.
+  // A nullable column of INT32 or wider takes its chunk while entry 0 holds
+  // less than four words. Its slot is then free when the next validity beat
+  // arrives, and the chunks taken ahead keep the encoder busy while the
+  // validity chunks pass.
   logic validity_expected;
+  logic [LENGTH_BITS-1:0] entry0_room;
 
   assign validity_expected = (nullable_next && !validity_seen_next) || validity_chunks_next != '0;
+  assign entry0_room = nullable && width_log2 >= 2'd2 ? LENGTH_BITS'(4 * LANES) : LENGTH_BITS'(2 * LANES);
 
   always_ff @(posedge clk) begin
     if (!rst_n || halted_next || stopped_next) begin
@@ -443,7 +450,7 @@ module rke_column_feed
     end else if (validity_expected) begin
       feed_ready <= !(string_next && pending_full_next);
     end else begin
-      feed_ready <= !entry_valid_next[1] && (string_next || chunk_merge || !entry0_kept || length0_kept < LENGTH_BITS'(2 * LANES));
+      feed_ready <= !entry_valid_next[1] && (string_next || chunk_merge || !entry0_kept || length0_kept < entry0_room);
     end
   end
 

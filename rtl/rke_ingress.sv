@@ -1,18 +1,19 @@
 // Input stream front end of the block. A beat is taken into the input
-// register, moves into the beat slot of its column once that slot is free or
-// freeing, and the slot feeds the partition one chunk of 2 x LANES bytes at a
-// time. in_tready is a register, raised only when the input register will be
-// free and, for fixed-width columns, when the partition that the sender's
-// order picks next is about to finish its work and the offset and key
-// streams keep up with the rows, so a taken beat starts on time and its rows
-// leave without waiting inside. The unit also tracks batch ends, applies a
-// commit at a batch start, checks the sender's lead and halts on faults.
+// register and moves into its column's queue of two beats, whose slot feeds
+// the partition one chunk of 2 x LANES bytes at a time. in_tready is a
+// register, raised only when the input register will be free and, for
+// fixed-width columns, when the partition that the sender's order picks next
+// is about to finish its work and the offset and key streams keep up with the
+// rows, so a taken beat starts on time and its rows leave without waiting
+// inside. The unit also tracks batch ends, applies a commit at a batch start,
+// checks the sender's lead and halts on faults.
 module rke_ingress
   import rke_pkg::*;
 (
   input  logic clk,
   input  logic reset_n,
   input  logic reset_early_n,
+  input  logic scan_en,
 
   // input stream
   input  logic [BEAT_BYTES*8-1:0] in_tdata,
@@ -66,6 +67,7 @@ module rke_ingress
   localparam int ROW_BITS = 13;
   localparam int WORK_BITS = 10;
   localparam int PACE_BYTES = 6 * LANES;
+  localparam int SLICE_START_BYTES = 2 * LANES;
   localparam int BATCH_END_WORK = 3 * LANES;
   localparam int VALIDITY_WORK = CHUNKS * LANES;
   localparam int HANDOFF_BITS = $clog2(2 * CHUNK_BYTES + BATCH_END_WORK + 1);
@@ -106,6 +108,13 @@ module rke_ingress
   logic [3:0][1:0] slot_kind_q;
   logic [3:0] slot_last_q;
   logic [3:0] slot_batch_end_q;
+  logic [3:0] behind_valid_q;
+  logic [3:0][PADDED_BYTES*8-1:0] behind_data_q;
+  logic [3:0][CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] behind_bytes_q;
+  logic [3:0][REMAINING_BITS-1:0] behind_remaining_q;
+  logic [3:0][1:0] behind_kind_q;
+  logic [3:0] behind_last_q;
+  logic [3:0] behind_batch_end_q;
 
   // control state
   column_config_t [3:0] active_q;
@@ -133,9 +142,10 @@ module rke_ingress
   logic head_drop;
   logic head_leave;
   logic [3:0] slot_taken;
+  logic [3:0] slot_free_taken;
   logic [3:0] slot_accept;
   logic [3:0] slot_accept_taken;
-  logic [3:0] slot_load;
+  logic [3:0] slot_accept_held;
 
   // admitted beat
   logic [PADDED_BYTES-1:0] in_keep_padded;
@@ -160,9 +170,9 @@ module rke_ingress
   logic [1:0] admit_enable_laid;
   logic [1:0] admit_enable_wait;
   logic admit_enable_next;
-  logic [3:0] slot_empty_taken;
-  logic [3:0] slot_empty_held;
-  logic [3:0] slot_empty_next;
+  logic [3:0] queue_room_taken;
+  logic [3:0] queue_room_held;
+  logic [3:0] queue_room_next;
   logic head_slot_open;
   logic ready_open;
 
@@ -385,15 +395,20 @@ module rke_ingress
   assign head_enabled = enabled[head_dest_q];
   assign head_offer = head_valid_q && admit_enable_q && head_enabled;
   assign head_admit_taken = head_offer && slot_accept_taken[head_dest_q];
-  assign head_admit_held = head_offer && !slot_valid_q[head_dest_q];
+  assign head_admit_held = head_offer && slot_accept_held[head_dest_q];
   assign head_admit = feed_ready[head_dest_q] ? head_admit_taken : head_admit_held;
   assign head_drop = head_valid_q && admit_enable_q && !head_enabled;
   assign head_leave = head_admit || head_drop;
 
+  // A column's queue takes the head beat while its second place is empty or
+  // its slot sends the last chunk of a beat. The second place is only ever
+  // filled behind a full slot.
   for (genvar c = 0; c < 4; c++) begin : g_slot_handshake
     assign slot_taken[c] = slot_valid_q[c] && feed_ready[c];
-    assign slot_accept_taken[c] = !slot_valid_q[c] || slot_remaining_q[c] == '0;
-    assign slot_accept[c] = feed_ready[c] ? slot_accept_taken[c] : !slot_valid_q[c];
+    assign slot_free_taken[c] = !slot_valid_q[c] || slot_remaining_q[c] == '0;
+    assign slot_accept_taken[c] = slot_free_taken[c] || !behind_valid_q[c];
+    assign slot_accept_held[c] = !behind_valid_q[c];
+    assign slot_accept[c] = feed_ready[c] ? slot_accept_taken[c] : slot_accept_held[c];
   end
 
   // input register
@@ -447,48 +462,65 @@ module rke_ingress
     end
   end
 
-  // Beat slots, the current chunk always sits at the bottom. Each slot's
-  // next state is formed for a partition that takes its chunk and for one
-  // that does not, so the partition's ready only picks between them.
+  // Beat queues. The slot holds the beat being fed with its current chunk at
+  // the bottom, and the second place holds the next beat of the column. The
+  // slot refills from the second place, or from the input register when that
+  // is empty, so feed_data comes straight from the slot's register. The
+  // slot's contents change only while it is empty or its chunk is taken, so
+  // the partition's late ready enables one clock gate per slot instead of
+  // selecting every data bit.
   for (genvar c = 0; c < 4; c++) begin : g_slot
     logic offer;
-    logic load_taken;
-    logic load_held;
-    logic shift_taken;
     logic valid_taken;
     logic valid_held;
-    logic [PADDED_BYTES*8-1:0] data_taken;
-    logic [PADDED_BYTES*8-1:0] data_held;
-    logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] bytes_taken;
-    logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] bytes_held;
-    logic [REMAINING_BITS-1:0] remaining_taken;
-    logic [REMAINING_BITS-1:0] remaining_held;
+    logic [PADDED_BYTES*8-1:0] data_next;
+    logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] bytes_next;
+    logic [REMAINING_BITS-1:0] remaining_next;
+    logic [1:0] kind_next;
+    logic last_next;
+    logic batch_end_next;
+    logic slot_load;
+    logic slot_clk;
+    logic behind_taken;
+    logic behind_held;
+    logic behind_load;
+    logic behind_clk;
+    logic [PADDED_BYTES*8-1:0] data_q;
+    logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] bytes_q;
+    logic [REMAINING_BITS-1:0] remaining_q;
+    logic [1:0] kind_q;
+    logic last_q;
+    logic batch_end_q;
+    logic [PADDED_BYTES*8-1:0] behind_data;
+    logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] behind_bytes;
+    logic [REMAINING_BITS-1:0] behind_remaining;
+    logic [1:0] behind_kind;
+    logic behind_last;
+    logic behind_batch_end;
 
     assign offer = head_offer && head_dest_q == 2'(c);
-    assign load_taken = offer && slot_accept_taken[c];
-    assign load_held = offer && !slot_valid_q[c];
-    assign shift_taken = slot_valid_q[c] && slot_remaining_q[c] != '0;
-    assign slot_load[c] = feed_ready[c] ? load_taken : load_held;
 
+    // the beat that enters the slot when it is free
     always_comb begin
-      valid_taken = load_taken || shift_taken;
-      valid_held = load_held || slot_valid_q[c];
-      data_held = load_held ? head_data_padded : slot_data_q[c];
-      bytes_held = load_held ? head_chunk_bytes : slot_bytes_q[c];
-      remaining_held = load_held ? head_remaining : slot_remaining_q[c];
-      data_taken = slot_data_q[c];
-      bytes_taken = slot_bytes_q[c];
-      remaining_taken = slot_remaining_q[c];
-      if (load_taken) begin
-        data_taken = head_data_padded;
-        bytes_taken = head_chunk_bytes;
-        remaining_taken = head_remaining;
-      end else if (shift_taken) begin
-        data_taken = slot_data_q[c] >> (CHUNK_BYTES * 8);
-        bytes_taken = slot_bytes_q[c] >> CHUNK_COUNT_BITS;
-        remaining_taken = slot_remaining_q[c] - 1'b1;
+      if (behind_valid_q[c]) begin
+        data_next = behind_data_q[c];
+        bytes_next = behind_bytes_q[c];
+        remaining_next = behind_remaining_q[c];
+        kind_next = behind_kind_q[c];
+        last_next = behind_last_q[c];
+        batch_end_next = behind_batch_end_q[c];
+      end else begin
+        data_next = head_data_padded;
+        bytes_next = head_chunk_bytes;
+        remaining_next = head_remaining;
+        kind_next = head_user_q[1:0];
+        last_next = head_last_q;
+        batch_end_next = head_batch_end;
       end
     end
+
+    assign valid_taken = !slot_free_taken[c] || behind_valid_q[c] || offer;
+    assign valid_held = slot_valid_q[c] || offer;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -498,16 +530,78 @@ module rke_ingress
       end
     end
 
-    always_ff @(posedge clk) begin
-      slot_data_q[c] <= feed_ready[c] ? data_taken : data_held;
-      slot_bytes_q[c] <= feed_ready[c] ? bytes_taken : bytes_held;
-      slot_remaining_q[c] <= feed_ready[c] ? remaining_taken : remaining_held;
-      if (slot_load[c]) begin
-        slot_kind_q[c] <= head_user_q[1:0];
-        slot_last_q[c] <= head_last_q;
-        slot_batch_end_q[c] <= head_batch_end;
+    // An empty slot loads whatever is offered, since its valid stays low
+    // when nothing is.
+    assign slot_load = feed_ready[c] || !slot_valid_q[c];
+
+    rke_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_load),
+      .scan_en(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (slot_free_taken[c]) begin
+        data_q <= data_next;
+        bytes_q <= bytes_next;
+        remaining_q <= remaining_next;
+        kind_q <= kind_next;
+        last_q <= last_next;
+        batch_end_q <= batch_end_next;
+      end else begin
+        data_q <= data_q >> (CHUNK_BYTES * 8);
+        bytes_q <= bytes_q >> CHUNK_COUNT_BITS;
+        remaining_q <= remaining_q - 1'b1;
       end
     end
+
+    assign slot_data_q[c] = data_q;
+    assign slot_bytes_q[c] = bytes_q;
+    assign slot_remaining_q[c] = remaining_q;
+    assign slot_kind_q[c] = kind_q;
+    assign slot_last_q[c] = last_q;
+    assign slot_batch_end_q[c] = batch_end_q;
+
+    // second place
+    assign behind_taken = slot_free_taken[c] ? behind_valid_q[c] && offer : behind_valid_q[c] || offer;
+    assign behind_held = behind_valid_q[c] || (slot_valid_q[c] && offer);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        behind_valid_q[c] <= 1'b0;
+      end else begin
+        behind_valid_q[c] <= feed_ready[c] ? behind_taken : behind_held;
+      end
+    end
+
+    // The second place loads whenever a beat is offered and it is empty or
+    // moving on, so the late ready enables one clock gate and no data mux.
+    // A beat that goes to the slot instead leaves the place marked empty.
+    assign behind_load = offer && (!behind_valid_q[c] || (feed_ready[c] && slot_free_taken[c]));
+
+    rke_clock_gate u_behind_gate (
+      .clk(clk),
+      .enable(behind_load),
+      .scan_en(scan_en),
+      .gated_clk(behind_clk)
+    );
+
+    always_ff @(posedge behind_clk) begin
+      behind_data <= head_data_padded;
+      behind_bytes <= head_chunk_bytes;
+      behind_remaining <= head_remaining;
+      behind_kind <= head_user_q[1:0];
+      behind_last <= head_last_q;
+      behind_batch_end <= head_batch_end;
+    end
+
+    assign behind_data_q[c] = behind_data;
+    assign behind_bytes_q[c] = behind_bytes;
+    assign behind_remaining_q[c] = behind_remaining;
+    assign behind_kind_q[c] = behind_kind;
+    assign behind_last_q[c] = behind_last;
+    assign behind_batch_end_q[c] = behind_batch_end;
 
     assign feed_valid[c] = slot_valid_q[c];
     assign feed_data[c] = slot_data_q[c][CHUNK_BYTES*8-1:0];
@@ -704,32 +798,57 @@ module rke_ingress
   end
 
   // Per-column constants, registered since the active configuration only
-  // changes under a commit hold. A column whose beat holds at least
-  // PACE_BYTES of work paces one cycle tighter, or its next beat would be
-  // taken as soon as the one before it.
+  // changes under a commit hold. A column whose beat holds at least its pace
+  // of work paces one cycle tighter, or its next beat would be taken as soon
+  // as the one before it.
+  // While every enabled column is INT32 or wider, a nullable column paces
+  // SLICE_START_BYTES looser for each nullable column enabled. At a slice
+  // start every nullable column's validity beat then takes an input cycle
+  // that the beats need, and its two chunks take the feed ahead of the first
+  // values beat, while the encoders run on. The extra work keeps them busy
+  // through those cycles. Beside a narrower column the input is idle most
+  // cycles, a wide column's beats would be taken as fast as the looser pace
+  // allows, and its rows would leave up to 27 cycles after their beat, so
+  // those mixes keep the plain pace.
   always_ff @(posedge clk) begin
+    logic all_wide;
+    all_wide = 1'b1;
+    for (int d = 0; d < 4; d++) begin
+      if (active_q[d].enable && (width_log2[d] < 2'd2 || type_is_string(active_q[d].column_type))) begin
+        all_wide = 1'b0;
+      end
+    end
     for (int c = 0; c < 4; c++) begin
+      int pace;
+      int beat_work;
+      pace = PACE_BYTES;
+      if (active_q[c].nullable && all_wide) begin
+        for (int d = 0; d < 4; d++) begin
+          if (active_q[d].enable && active_q[d].nullable) begin
+            pace = pace + SLICE_START_BYTES;
+          end
+        end
+      end
+      beat_work = BEAT_BYTES + (BEAT_BYTES >> width_log2[c]);
       beat_row_bit_q[c] <= ROW_BITS'(BEAT_BYTES >> width_log2[c]);
       beat_carry_q[c] <= ~(ROW_BITS'(BEAT_BYTES >> width_log2[c]) - 1'b1);
       width_select_q[c] <= 4'b0001 << width_log2[c];
-      beat_work_q[c] <= WORK_BITS'(BEAT_BYTES + (BEAT_BYTES >> width_log2[c]));
-      if (BEAT_BYTES + (BEAT_BYTES >> width_log2[c]) >= PACE_BYTES) begin
-        pace_limit_q[c] <= WORK_BITS'(PACE_BYTES - LANES);
-        pace_one_q[c] <= PACE_BYTES - LANES >= BEAT_BYTES + (BEAT_BYTES >> width_log2[c]);
-        threshold_one_q[c] <= WORK_BITS'(PACE_BYTES - LANES - BEAT_BYTES - (BEAT_BYTES >> width_log2[c]));
-        threshold_one_bitmap_q[c] <= PACE_SUM_BITS'(WORK_BITS'(PACE_BYTES - LANES - BEAT_BYTES - (BEAT_BYTES >> width_log2[c])))
-                                   - PACE_SUM_BITS'(VALIDITY_WORK);
-        threshold_bitmap_q[c] <= WORK_BITS'(PACE_BYTES - LANES - VALIDITY_WORK);
+      beat_work_q[c] <= WORK_BITS'(beat_work);
+      if (beat_work >= pace) begin
+        pace_limit_q[c] <= WORK_BITS'(pace - LANES);
+        pace_one_q[c] <= pace - LANES >= beat_work;
+        threshold_one_q[c] <= WORK_BITS'(pace - LANES - beat_work);
+        threshold_one_bitmap_q[c] <= PACE_SUM_BITS'(WORK_BITS'(pace - LANES - beat_work)) - PACE_SUM_BITS'(VALIDITY_WORK);
+        threshold_bitmap_q[c] <= WORK_BITS'(pace - LANES - VALIDITY_WORK);
       end else begin
-        pace_limit_q[c] <= WORK_BITS'(PACE_BYTES);
+        pace_limit_q[c] <= WORK_BITS'(pace);
         pace_one_q[c] <= 1'b1;
-        threshold_one_q[c] <= WORK_BITS'(PACE_BYTES - BEAT_BYTES - (BEAT_BYTES >> width_log2[c]));
-        threshold_one_bitmap_q[c] <= PACE_SUM_BITS'(WORK_BITS'(PACE_BYTES - BEAT_BYTES - (BEAT_BYTES >> width_log2[c])))
-                                   - PACE_SUM_BITS'(VALIDITY_WORK);
-        threshold_bitmap_q[c] <= WORK_BITS'(PACE_BYTES - VALIDITY_WORK);
+        threshold_one_q[c] <= WORK_BITS'(pace - beat_work);
+        threshold_one_bitmap_q[c] <= PACE_SUM_BITS'(WORK_BITS'(pace - beat_work)) - PACE_SUM_BITS'(VALIDITY_WORK);
+        threshold_bitmap_q[c] <= WORK_BITS'(pace - VALIDITY_WORK);
       end
-      pace_two_q[c] <= PACE_BYTES >= 2 * (BEAT_BYTES + (BEAT_BYTES >> width_log2[c]));
-      threshold_two_q[c] <= WORK_BITS'(PACE_BYTES - 2 * (BEAT_BYTES + (BEAT_BYTES >> width_log2[c])));
+      pace_two_q[c] <= pace >= 2 * beat_work;
+      threshold_two_q[c] <= WORK_BITS'(pace - 2 * beat_work);
     end
   end
 
@@ -1091,11 +1210,14 @@ module rke_ingress
   // or its beat surely leaves. Every case is prepared from registers, and the
   // beat on the input only selects among them.
   for (genvar c = 0; c < 4; c++) begin : g_slot_next
-    assign slot_empty_taken[c] = slot_accept_taken[c] && !(head_offer && head_dest_q == 2'(c));
-    assign slot_empty_held[c] = !slot_valid_q[c] && !(head_offer && head_dest_q == 2'(c));
-    assign slot_empty_next[c] = feed_ready[c] ? slot_empty_taken[c] : slot_empty_held[c];
-    assign ready_take_values[c] = (pace_off_q || pace_after[c]) && (!enabled[c] || slot_empty_next[c]);
-    assign ready_take_other[c] = (pace_off_q || pace_base[c]) && (!enabled[c] || slot_empty_next[c]);
+    logic offer;
+    assign offer = head_offer && head_dest_q == 2'(c);
+    assign queue_room_taken[c] = offer ? !slot_valid_q[c] || (!behind_valid_q[c] && slot_remaining_q[c] == '0)
+                                       : slot_accept_taken[c];
+    assign queue_room_held[c] = offer ? !slot_valid_q[c] : !behind_valid_q[c];
+    assign queue_room_next[c] = feed_ready[c] ? queue_room_taken[c] : queue_room_held[c];
+    assign ready_take_values[c] = (pace_off_q || pace_after[c]) && (!enabled[c] || queue_room_next[c]);
+    assign ready_take_other[c] = (pace_off_q || pace_base[c]) && (!enabled[c] || queue_room_next[c]);
   end
 
   // the input register is free next cycle when its beat leaves or may leave
