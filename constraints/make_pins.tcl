@@ -84,7 +84,7 @@ set core_margin 1.08
 set partition_edge [expr {2 * $core_margin / $partition_width}]
 set feed_side {
   column_config[0:7]
-  feed_batch_end feed_beat_end feed_bytes[0:5]
+  feed_ahead feed_batch_end feed_beat_end feed_bytes[0:5]
   feed_data[0:255]
   feed_kind[0:1] feed_ready feed_slice_end feed_valid
   scan_in[0:7]

@@ -67,6 +67,7 @@ module rke
   logic [3:0] feed_beat_end;
   logic [3:0] feed_slice_end;
   logic [3:0] feed_batch_end;
+  logic [3:0] feed_ahead;
 
   // segment and length streams
   logic [3:0] seg_valid;
@@ -169,6 +170,7 @@ module rke
     .feed_beat_end(feed_beat_end),
     .feed_slice_end(feed_slice_end),
     .feed_batch_end(feed_batch_end),
+    .feed_ahead(feed_ahead),
     .lead_fault(lead_fault),
     .kind_fault(kind_fault)
   );
@@ -188,6 +190,7 @@ module rke
     .feed_beat_end(feed_beat_end[0]),
     .feed_slice_end(feed_slice_end[0]),
     .feed_batch_end(feed_batch_end[0]),
+    .feed_ahead(feed_ahead[0]),
     .seg_valid(seg_valid[0]),
     .seg_ready(seg_ready[0]),
     .seg_data(seg_data[0]),
@@ -215,6 +218,7 @@ module rke
     .feed_beat_end(feed_beat_end[1]),
     .feed_slice_end(feed_slice_end[1]),
     .feed_batch_end(feed_batch_end[1]),
+    .feed_ahead(feed_ahead[1]),
     .seg_valid(seg_valid[1]),
     .seg_ready(seg_ready[1]),
     .seg_data(seg_data[1]),
@@ -242,6 +246,7 @@ module rke
     .feed_beat_end(feed_beat_end[2]),
     .feed_slice_end(feed_slice_end[2]),
     .feed_batch_end(feed_batch_end[2]),
+    .feed_ahead(feed_ahead[2]),
     .seg_valid(seg_valid[2]),
     .seg_ready(seg_ready[2]),
     .seg_data(seg_data[2]),
@@ -269,6 +274,7 @@ module rke
     .feed_beat_end(feed_beat_end[3]),
     .feed_slice_end(feed_slice_end[3]),
     .feed_batch_end(feed_batch_end[3]),
+    .feed_ahead(feed_ahead[3]),
     .seg_valid(seg_valid[3]),
     .seg_ready(seg_ready[3]),
     .seg_data(seg_data[3]),

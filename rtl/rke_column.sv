@@ -22,6 +22,7 @@ module rke_column
   input  logic feed_beat_end,
   input  logic feed_slice_end,
   input  logic feed_batch_end,
+  input  logic feed_ahead,
 
   // encoded segment bytes to the gather
   output logic seg_valid,
@@ -50,8 +51,11 @@ module rke_column
 
   // The configuration only changes between batches, ahead of the first chunk, so a local copy keeps
   // the ingress's configuration wires off every path inside.
+  logic feed_ahead_q;
+
   always_ff @(posedge clk) begin
     config_q <= column_config;
+    feed_ahead_q <= feed_ahead;
   end
 
   // The column type's decodes are registered beside the copy, so no path starts with the decode.
@@ -115,6 +119,7 @@ module rke_column
     .feed_beat_end(feed_beat_end),
     .feed_slice_end(feed_slice_end),
     .feed_batch_end(feed_batch_end),
+    .feed_ahead(feed_ahead_q),
     .chunk_valid(chunk_valid),
     .chunk_data0(chunk_data0),
     .chunk_head1(chunk_head1),

@@ -29,6 +29,7 @@ module rke_column_feed
   input  logic feed_beat_end,
   input  logic feed_slice_end,
   input  logic feed_batch_end,
+  input  logic feed_ahead,
 
   // chunk queue
   output logic [1:0] chunk_valid,
@@ -85,8 +86,8 @@ module rke_column_feed
   // A validity chunk can only come at the slice start or after the first half of the bitmap, so it
   // is taken without a queue entry. String validity waits for the encoder to take the previous
   // bitmap. Fixed-width chunks are taken only when the encoder will reach them within a cycle, or
-  // within three for a nullable column of INT32 or wider, so a beat waits in the ingress slot and
-  // not behind a full queue, which keeps the latency budget.
+  // within three with feed_ahead, so a beat waits in the ingress slot and not behind a full queue,
+  // which keeps the latency budget.
   assign validity_next = expect_validity || validity_second;
 
   assign accept = feed_valid && feed_ready;
@@ -434,15 +435,16 @@ module rke_column_feed
   // entry 1 will be free and, for fixed-width columns, entry 0 will hold
   // less than two words, which a merged entry always does. Nothing is taken
   // while the partition is in reset, nor in the first cycle after.
-  // A nullable column of INT32 or wider takes its chunk while entry 0 holds
-  // less than four words. Its slot is then free when the next validity beat
-  // arrives, and the chunks taken ahead keep the encoder busy while the
-  // validity chunks pass.
+  // With feed_ahead, which the ingress sets for a nullable column while
+  // every enabled column is INT32 or wider, a chunk is taken while entry 0
+  // holds less than four words. The ingress slot is then free when the next
+  // validity beat arrives, and the chunks taken ahead keep the encoder busy
+  // while the validity chunks pass.
   logic validity_expected;
   logic [LENGTH_BITS-1:0] entry0_room;
 
   assign validity_expected = (nullable_next && !validity_seen_next) || validity_chunks_next != '0;
-  assign entry0_room = nullable && width_log2 >= 2'd2 ? LENGTH_BITS'(4 * LANES) : LENGTH_BITS'(2 * LANES);
+  assign entry0_room = feed_ahead ? LENGTH_BITS'(4 * LANES) : LENGTH_BITS'(2 * LANES);
 
   always_ff @(posedge clk) begin
     if (!rst_n || halted_next || stopped_next) begin

@@ -48,6 +48,7 @@ module rke_ingress
   output logic [3:0] feed_beat_end,
   output logic [3:0] feed_slice_end,
   output logic [3:0] feed_batch_end,
+  output logic [3:0] feed_ahead,
 
   // status events
   output logic lead_fault,
@@ -143,6 +144,9 @@ module rke_ingress
   logic head_leave;
   logic [3:0] slot_taken;
   logic [3:0] slot_free_taken;
+  logic [3:0] behind_room;
+  logic all_wide_q;
+  logic [3:0] feed_ahead_q;
   logic [3:0] slot_accept;
   logic [3:0] slot_accept_taken;
   logic [3:0] slot_accept_held;
@@ -400,14 +404,18 @@ module rke_ingress
   assign head_drop = head_valid_q && admit_enable_q && !head_enabled;
   assign head_leave = head_admit || head_drop;
 
-  // A column's queue takes the head beat while its second place is empty or
-  // its slot sends the last chunk of a beat. The second place is only ever
-  // filled behind a full slot.
+  // While every enabled column is INT32 or wider, a column's queue takes the
+  // head beat while its second place is empty or its slot sends the last
+  // chunk of a beat. In other mixes the second place only takes the beat
+  // behind a validity beat, and any other beat waits for a free slot, so
+  // their pacing and latency are those of a single slot. The second place is
+  // only ever filled behind a full slot.
   for (genvar c = 0; c < 4; c++) begin : g_slot_handshake
     assign slot_taken[c] = slot_valid_q[c] && feed_ready[c];
     assign slot_free_taken[c] = !slot_valid_q[c] || slot_remaining_q[c] == '0;
-    assign slot_accept_taken[c] = slot_free_taken[c] || !behind_valid_q[c];
-    assign slot_accept_held[c] = !behind_valid_q[c];
+    assign behind_room[c] = !behind_valid_q[c] && slot_valid_q[c] && (all_wide_q || slot_kind_q[c] == KIND_VALIDITY);
+    assign slot_accept_taken[c] = slot_free_taken[c] ? !behind_valid_q[c] || all_wide_q : behind_room[c];
+    assign slot_accept_held[c] = !slot_valid_q[c] || behind_room[c];
     assign slot_accept[c] = feed_ready[c] ? slot_accept_taken[c] : slot_accept_held[c];
   end
 
@@ -564,8 +572,9 @@ module rke_ingress
     assign slot_batch_end_q[c] = batch_end_q;
 
     // second place
-    assign behind_taken = slot_free_taken[c] ? behind_valid_q[c] && offer : behind_valid_q[c] || offer;
-    assign behind_held = behind_valid_q[c] || (slot_valid_q[c] && offer);
+    assign behind_taken = slot_free_taken[c] ? behind_valid_q[c] && offer && all_wide_q
+                                             : behind_valid_q[c] || (offer && behind_room[c]);
+    assign behind_held = behind_valid_q[c] || (offer && behind_room[c]);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -610,6 +619,7 @@ module rke_ingress
     assign feed_beat_end[c] = slot_remaining_q[c] == '0;
     assign feed_slice_end[c] = slot_remaining_q[c] == '0 && slot_last_q[c];
     assign feed_batch_end[c] = slot_remaining_q[c] == '0 && slot_batch_end_q[c];
+    assign feed_ahead[c] = feed_ahead_q[c];
   end
 
   // batch tracking
@@ -806,10 +816,11 @@ module rke_ingress
   // start every nullable column's validity beat then takes an input cycle
   // that the beats need, and its two chunks take the feed ahead of the first
   // values beat, while the encoders run on. The extra work keeps them busy
-  // through those cycles. Beside a narrower column the input is idle most
+  // through those cycles, and feed_ahead lets the column's partition hold
+  // two words more of them. Beside a narrower column the input is idle most
   // cycles, a wide column's beats would be taken as fast as the looser pace
   // allows, and its rows would leave up to 27 cycles after their beat, so
-  // those mixes keep the plain pace.
+  // those mixes keep the plain pace and the plain partition feed.
   always_ff @(posedge clk) begin
     logic all_wide;
     all_wide = 1'b1;
@@ -818,9 +829,11 @@ module rke_ingress
         all_wide = 1'b0;
       end
     end
+    all_wide_q <= all_wide;
     for (int c = 0; c < 4; c++) begin
       int pace;
       int beat_work;
+      feed_ahead_q[c] <= active_q[c].nullable && all_wide;
       pace = PACE_BYTES;
       if (active_q[c].nullable && all_wide) begin
         for (int d = 0; d < 4; d++) begin
@@ -1212,9 +1225,10 @@ module rke_ingress
   for (genvar c = 0; c < 4; c++) begin : g_slot_next
     logic offer;
     assign offer = head_offer && head_dest_q == 2'(c);
-    assign queue_room_taken[c] = offer ? !slot_valid_q[c] || (!behind_valid_q[c] && slot_remaining_q[c] == '0)
-                                       : slot_accept_taken[c];
-    assign queue_room_held[c] = offer ? !slot_valid_q[c] : !behind_valid_q[c];
+    assign queue_room_taken[c] = offer ? (!slot_valid_q[c] || (!behind_valid_q[c] && slot_remaining_q[c] == '0))
+                                         && (all_wide_q || head_validity)
+                                       : slot_free_taken[c] ? !behind_valid_q[c] || all_wide_q : behind_room[c];
+    assign queue_room_held[c] = offer ? !slot_valid_q[c] && (all_wide_q || head_validity) : !slot_valid_q[c] || behind_room[c];
     assign queue_room_next[c] = feed_ready[c] ? queue_room_taken[c] : queue_room_held[c];
     assign ready_take_values[c] = (pace_off_q || pace_after[c]) && (!enabled[c] || queue_room_next[c]);
     assign ready_take_other[c] = (pace_off_q || pace_base[c]) && (!enabled[c] || queue_room_next[c]);
