@@ -26,3 +26,8 @@ latency-key-pacing:
 .PHONY: latency-nullable-pace
 latency-nullable-pace:
 	@bash scripts/latency_case.sh tests/cases/latency_nullable_pace $(BUILD)/tests/latency_nullable_pace
+
+# A seeded search of mixed fixed-width keys, mostly nullable, in 512-row and shorter slices
+.PHONY: latency-mixed-search
+latency-mixed-search:
+	@bash scripts/latency_case.sh tests/cases/latency_mixed_search $(BUILD)/tests/latency_mixed_search
