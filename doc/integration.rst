@@ -440,18 +440,16 @@ Known limits and listed misses
 
 ``signoff/pending`` lists three misses.
 
-* Key rate with nullable columns. A validity beat holds its column's beat
-  slot in the ingress for two cycles, so the values beat behind it waits in
-  the input register with ``in_tready`` low, and the partitions run dry for
-  a few cycles at each slice start. Four nullable INT32 columns of 4,096
-  rows in 512-row slices take 1,350 cycles from the first key beat to the
-  last (60.7 key bytes a cycle), and four nullable INT8 columns of 1,024
-  rows take 136 cycles against 128. A sort engine that needs the full rate
-  configures its columns as not nullable. The bench's
-  ``short_keys`` run fails on it, so coverage and mutants are not measured
-  on this RTL. A queue of two beats for each column met the rate but let
-  rows of a nullable wide column beside nullable INT8 columns leave up to
-  27 cycles after their beat, so it is not in the design.
+* Key rate with nullable columns beside narrower ones. While every enabled
+  column is INT32 or wider, validity beats cost about one key cycle a slice
+  start (four nullable INT32 columns of 4,096 rows take 1,287 cycles against
+  1,280, the batch start included). With a column narrower than INT32
+  enabled the ingress keeps the plain pace for the latency bound, and
+  nullable columns lose about 2.5 to 3 key cycles at each slice start: a
+  nullable INT64 column beside three nullable INT8 columns takes 1,160
+  cycles for 2,048 rows against 1,150 without validity beats. A sort engine
+  that needs the full rate in such a mix configures its columns as not
+  nullable.
 * Key rate after a late beat. Where a late beat leaves the columns' segment
   words out of step, the gather sends about 61 key bytes a cycle (882 cycles
   for 1,500 rows of four INT64 columns, 854 at 10c42e8), and the ingress

@@ -523,6 +523,10 @@ from a register. Widths are for ``LANES`` = 16.
      - in
      - 1
      - the beat had ``in_tuser[2]``, only with ``feed_beat_end``
+   * - ``feed_ahead``
+     - in
+     - 1
+     - the feed may take chunks until its first entry holds four words
    * - ``seg_valid``
      - out
      - 1
@@ -572,7 +576,9 @@ The ingress splits each input beat into chunks. Chunk 0 holds beat bytes 0 to
 validity beat always gives two chunks of 32 bytes. ``feed_kind``,
 ``feed_slice_end`` and ``feed_batch_end`` describe the beat the chunk belongs
 to. A chunk is taken in a cycle with both ``feed_valid`` and ``feed_ready``.
-``column_config`` is stable while the partition holds any beat of a batch.
+``column_config`` and ``feed_ahead`` are stable while the partition holds any
+beat of a batch. The ingress sets ``feed_ahead`` for a nullable column while
+every enabled column is INT32 or wider (specification, Throughput).
 
 Segments and lengths
 --------------------

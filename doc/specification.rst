@@ -449,18 +449,35 @@ rows a cycle. The input stream delivers 64 bytes a
 cycle, more than any column mix needs, and a validity beat takes no encoder
 cycle because the partition's validity register is double-buffered.
 
-A validity beat does hold its column's beat slot in the ingress for two cycles
-(two chunks into the partition), and the values beat that the interleave rule
-sends right behind it waits in the input register with ``in_tready`` low for
-every column. At each slice start of nullable columns the partitions therefore
-run dry for a few cycles. Four nullable INT32 columns of 4,096 rows in 512-row
-slices take 1,350 cycles from the first key beat to the last (60.7 key bytes a
-cycle, against 1,280 cycles without validity beats), and four nullable INT8
-columns of 1,024 rows take 136 against 128. The bench's ``short_keys`` run holds
-both to the table's 64 bytes a cycle, with 8 and 4 cycles for the batch start,
-and fails, a listed miss. A queue of two beats for each column with looser
-pacing of nullable wide columns met the rate but broke the latency limit
-(run record Validity beats at the key rate).
+A validity beat takes its column's beat slot in the ingress for two cycles
+(two chunks into the partition), and each column therefore has a queue of two
+beats: the values beat that the interleave rule sends right behind a validity
+beat waits in the queue's second place, not in the input register, and
+``in_tready`` stays up for the other columns. While every enabled column is
+INT32 or wider, the input is busy in most cycles and each nullable column's
+validity beat takes an input cycle that the beats need at a slice start, so
+the ingress then paces a nullable column 2 x ``LANES`` bytes looser for each
+nullable column enabled, the queue takes any beat while its second place is
+free, and the partition feed takes chunks until its first entry holds four
+words (``feed_ahead``). The encoders then have work in hand while the slice
+start passes. Four nullable INT32 columns of 4,096 rows in 512-row slices
+take 1,287 cycles from the first key beat to the last at 186c61d (63.65 key
+bytes a cycle, 1,280 without validity beats), and four nullable INT8 columns
+of 1,024 rows take 130 against 128. The bench's ``short_keys`` run holds both
+to the table's 64 bytes a cycle, with 8 and 4 cycles for the batch start.
+
+With a column narrower than INT32 enabled, the input is idle in most cycles,
+and the looser pace would let a wide column's rows leave up to 27 cycles
+after their beat (``make latency-nullable-pace``), so those mixes keep the
+plain pace and the plain partition feed, and their second place only takes
+the beat behind a validity beat. They lose about 2.5 to 3 key cycles at each
+slice start: a nullable INT64 column and three nullable INT8 columns of 2,048
+rows take 1,160 cycles against 1,150 without validity beats, and four
+nullable INT16 columns of 2,048 rows 393 against 384 while the offset stream
+is behind (``make rate-validity``). This is a listed miss, since the latency
+bound holds every row. Where the ingress paces for the slice starts, about
+one cycle a slice start remains (1,287 cycles for the four INT32 columns'
+eight slices) (run record Validity beats at the key rate).
 
 With four fixed-width columns of width w, the key is K = 4 (w + 1) bytes:
 
@@ -652,8 +669,9 @@ cycle and is not paced in this way.
 
 Directed cases check the table's terms, each a batch added to a copy of the
 bench's latency run by a make target that fails on any fixed-width row over 20
-cycles. The first five pass at commit dad5e90, the sixth at 0c1dd7e, and all
-six run in CI and in ``make signoff``.
+cycles. The first five pass at commit dad5e90, the sixth at 0c1dd7e, all of
+them and the seeded search at 186c61d, and all seven run in CI and in
+``make signoff``.
 
 * The bench's latency run builds the case that the table's last line names.
   Four INT8 columns have validity beats in columns 1 and 3, and an 8-row first
@@ -695,10 +713,17 @@ six run in CI and in ``make signoff``.
   then of a nullable INT32 column, each beside three nullable INT8 columns in
   512-row slices. The INT8 columns leave the input free in most cycles, so
   the wide column's beats are taken as fast as its pacing allows. Its worst
-  rows leave after 17 and 18 cycles at 0c1dd7e. The case failed at eafc037,
-  whose ingress paced nullable wide columns looser for each nullable column
-  enabled, with rows up to 27 cycles after their beat (run record Validity
-  beats at the key rate).
+  rows leave after 17 and 18 cycles at 0c1dd7e, 19 and 18 at 186c61d. The
+  case failed at eafc037, whose ingress paced nullable wide columns looser for
+  each nullable column enabled, with rows up to 27 cycles after their beat
+  (run record Validity beats at the key rate).
+* ``make latency-mixed-search``: 300 batches of random fixed-width keys from a
+  seeded generator, each column enabled with a chance of three in four, of any
+  fixed width, nullable in four columns of five, in 512-row and shorter
+  slices. Its worst row leaves after 20 cycles at 186c61d (19 at efe4032).
+  It failed at eafc037 with 1,296 rows over 20 (worst 26) and at 4effb7a,
+  whose deeper partition feed for nullable wide columns beside narrower ones
+  sent three rows to 21.
 
 A search of random traffic on a copy of the bench with the RTL of dad5e90 (the
 copy, its generators and its scripts are not part of the repository, so these

@@ -783,6 +783,28 @@ violations once a level is routed.
      - 0
      - 28,441
      - validity_rate.rst
+   * - Validity mend by the column mix
+     - 186c61d
+     - rke_column
+     - routed
+     - +4.9
+     - 0
+     - +11.0
+     - 46 (global route)
+     - 0
+     - 5,800
+     - validity_rate.rst
+   * - Validity mend by the column mix
+     - 186c61d
+     - rke
+     - routed
+     - +3.9
+     - 0
+     - +12.2
+     - 946 (global route)
+     - 0
+     - 28,620
+     - validity_rate.rst
    * - Whole sign-off, both modes
      - d5d1765
      - rke_column

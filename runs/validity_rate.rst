@@ -9,7 +9,9 @@ values beat behind it waited in the input register with ``in_tready`` low for ev
 the four columns' slice start took about 16 cycles instead of 8 and every partition ran dry.
 Commit eafc037 gave each column a queue of two beats and met that rate, and the next commit took
 it out again, since it let rows of nullable wide columns leave up to 27 cycles after their beat
-(Latency, below).
+(Latency, below). Commit 186c61d brings the queues back and paces looser only while every enabled
+column is INT32 or wider, which meets the rate there and keeps every row within 20 cycles (The
+mend by the column mix, at the end).
 
 Bench variants
 --------------
@@ -146,3 +148,170 @@ listed miss (1,350 cycles against 1,288). A mend has to give the slice start its
 without letting a column queue more encoding ahead of a beat than the latency table counts: for
 example, pacing looser only while every enabled column's beats fill the input, or feeding the
 validity chunks beside the values chunks rather than ahead of them.
+
+The mend by the column mix
+--------------------------
+
+The bench variants below ran the bench's ``short_keys`` run, its latency run with the six latency
+cases and the first version of the seeded search (``make latency-mixed-search``) added, and pairs
+of batches sent once with and once without validity beats, on a copy of the bench with the RTL of
+efe4032 (the same as d5d1765's) and the change named. The search column gives the worst row and
+the rows over 20 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Four nullable INT32, cycles
+     - Nullable INT64 / INT32 beside three nullable INT8, worst row
+     - Search
+   * - the beat queues of eafc037
+     - 1,287
+     - 27 / 25
+     - 26, 1,296 rows
+   * - the queues, looser pace only for a column's last 1 to 8 beats of a full slice and its next
+       slice's first
+     - 1,293 to 1,301
+     - 18 to 27
+     -
+   * - the queues, looser pace and deeper partition feed only while every enabled column is INT32
+       or wider, the deeper feed for every nullable wide column (4effb7a)
+     - 1,287
+     - 19 / 18
+     - 21, 3 rows
+   * - and the second place only behind a validity beat in other mixes
+     - 1,294
+     - 19 / 18
+     - 21, 2 rows
+   * - without the deeper partition feed, pace 2, 3 or 4 x ``LANES`` looser
+     - 1,294
+     - 19 / 18
+     - 20 / 21 / 21
+   * - the deeper partition feed by ``feed_ahead``, only while every enabled column is INT32 or
+       wider (186c61d)
+     - 1,287
+     - 19 / 18
+     - 20, none over
+
+Pacing looser only near a slice end built the work in hand (the ingress's estimate reached 208
+bytes), but the interleave order lets a round of beats gain at most one cycle, and the
+partition's feed holds too little of that work while the validity chunks pass. The key stream
+then carried 13 beats of 60 and 16 bytes after the slice starts, and rows of the last beats of a
+slice waited for the extra work. Without the deeper partition feed the four INT32 columns take
+1,294 cycles at any pace. The deeper feed beside a narrower column, where the pace stays plain,
+sent rows to 21 cycles in the search, so the ingress now tells the partition by a port of its
+own, ``feed_ahead``, when its feed may take chunks ahead, and the queue's second place takes a
+beat in those mixes only behind a validity beat, as one slot would.
+
+Cycles from the first key beat to the last, on the same copy of the bench at 186c61d, each
+configuration once without and once with validity beats (512-row slices):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Columns, nullable
+     - Rows
+     - Without validity beats
+     - With, 186c61d
+     - With, d5d1765
+   * - four INT32
+     - 4,096
+     - 1,280
+     - 1,287
+     - 1,350
+   * - four INT64
+     - 2,048
+     - 1,152
+     - 1,155
+     - 1,186
+   * - four INT64, two of them nullable
+     - 2,048
+     - 1,152
+     - 1,155
+     - 1,167
+   * - two INT64 and two INT32
+     - 2,048
+     - 1,150
+     - 1,154
+     - 1,184
+   * - three INT64 alone
+     - 2,048
+     - 1,151
+     - 1,151
+     - 1,173
+   * - two INT64 alone
+     - 2,048
+     - 1,151
+     - 1,153
+     - 1,160
+   * - four INT16
+     - 4,096
+     - 853
+     - 852
+     - 852
+   * - four INT8
+     - 2,048
+     - 336
+     - 335
+     - 335
+   * - INT64 and three INT8
+     - 2,048
+     - 1,150
+     - 1,160
+     - 1,184
+   * - INT32 and three INT8
+     - 2,048
+     - 638
+     - 647
+     - 668
+   * - two INT64 and two INT16
+     - 2,048
+     - 1,150
+     - 1,160
+     - 1,184
+
+The mixes with a column narrower than INT32 keep a loss of about 2.5 cycles a slice start, since
+they keep the plain pace for the latency bound. It is listed in ``signoff/pending`` and the
+specification's Throughput section. The table's 4,096-row INT16 batch leaves at the offset
+stream's rate with or without validity beats. ``make rate-validity`` now sends these pairs
+(2,048 rows of four INT16 columns, which lose 9 cycles while the offset stream is behind, and
+listed) and fails when a configuration of columns all INT32 or wider loses more than 8.
+
+Both levels were built from 186c61d at four threads (the partition with its new ``feed_ahead``
+pin on the feed side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, stage
+     - Setup WNS / TNS at SS
+     - Hold at FF
+     - Cells
+   * - partition, placement
+     - -9.3 ps / -0.19 ns
+     - +8.5 ps (ideal clocks)
+     - 38,051
+   * - partition, routed
+     - +4.9 ps / 0
+     - +11.0 ps
+     - 40,908
+   * - top, placement
+     - -95.8 ps / -36.11 ns
+     - +19.9 ps (ideal clocks)
+     - 189,450 (141,539 synthesized)
+   * - top, clock tree
+     - -140.3 ps / -52.70 ns
+     - +2.4 ps
+     - 200,476
+   * - top, global route
+     - -23.7 ps / -0.23 ns
+     - +10.0 ps
+     - 192,058
+   * - top, routed, no ECO edit
+     - +3.9 ps / 0
+     - +12.2 ps
+     - 199,029
+
+The partition's cells fill 63.2% of its frozen outline at the floorplan. The top's global route
+left 946 gcell edges over the adjusted capacity (505 at d5d1765), and the router ended with no
+violation at both levels.
