@@ -315,3 +315,9 @@ pin on the feed side):
 The partition's cells fill 63.2% of its frozen outline at the floorplan. The top's global route
 left 946 gcell edges over the adjusted capacity (505 at d5d1765), and the router ended with no
 violation at both levels.
+
+.. image:: rke_column_feed_ahead.png
+   :width: 320
+   :alt: The routed partition of 186c61d on its frozen outline
+
+The routed partition of 186c61d. The README shows the routed top of the same build.
