@@ -321,3 +321,26 @@ violation at both levels.
    :alt: The routed partition of 186c61d on its frozen outline
 
 The routed partition of 186c61d. The README shows the routed top of the same build.
+
+Sign-off of the partition
+-------------------------
+
+``signoff run signoff/rke_column.toml -j 4 --record`` on that build, both modes, wrote the
+partition's row of ``runs/signoff.csv``. An excerpt of its summary:
+
+::
+
+  PASS  slack        36 of 36 items passed, 486 s
+  PASS  bench        15 of 15 items passed, 1129 s
+  PASS  coverage     3 of 3 items passed, 1209 s
+  PASS  power        3 of 3 items passed, 1285 s
+  PASS  drc          3 of 3 items passed, 1368 s
+  PASS  gatesim      24 of 24 items passed, 1374 s
+  PASS  ir           2 of 2 items passed, 1409 s
+  PASS  mutants      2 of 2 items passed, 1524 s
+  SIGNOFF PASS rke_column: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +11.8 ps at SS in func (``feed_kind[1]`` to the feed's entry 1 clock gate), hold
++10.2 ps, clock slew 32.9 ps at TT, static drop 0.21% (VSS), 30.4 mW on the workload at TT, lines
+and branches 100.0% and 99.7%, mutants 30 of 30 and 20 of 20 in the control set, 35,532 cells after
+synthesis and a die of 14,266 um2.
