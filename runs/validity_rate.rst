@@ -277,6 +277,14 @@ stream's rate with or without validity beats. ``make rate-validity`` now sends t
 (2,048 rows of four INT16 columns, which lose 9 cycles while the offset stream is behind, and
 listed) and fails when a configuration of columns all INT32 or wider loses more than 8.
 
+With ``LANES`` set to 8 in the package (not the block's build), the same copy of the bench gives
+four nullable INT32 columns 2,594 cycles against 2,559 without validity beats at 186c61d (31.6 key
+bytes a cycle against 32.0; 2,657 at d5d1765), and four nullable INT8 columns of 2,048 rows 529
+against 511 (565 at d5d1765). The pace and the partition's feed depth are sized in ``LANES``
+bytes, but at 8 lanes a slice start costs about 4 cycles still. That build also leaves rows of
+four INT8 columns 21 cycles after their beat at d5d1765 and at 186c61d alike, so the 20-cycle
+latency table holds for 16 lanes only, and these figures were not pursued further.
+
 Both levels were built from 186c61d at four threads (the partition with its new ``feed_ahead``
 pin on the feed side):
 
