@@ -65,7 +65,7 @@ set key_stream [concat {key_tvalid key_tready key_tlast key_tuser[0]} [byte_lane
 set offset_stream [concat [byte_lanes off_tdata off_tkeep 16] {off_tvalid off_tready off_tlast}]
 set apb {pclk presetn paddr[0:11] psel penable pwrite pwdata[0:31] prdata[0:31] pready pslverr}
 set core {rst_n clk}
-set scan {scan_en scan_in[0:47] scan_out[0:47]}
+set scan {scan_en scan_in[0:48] scan_out[0:48]}
 
 write_pin_file $folder/rke.pins [list \
   south M5 0.01 0.99 [concat \

@@ -354,7 +354,7 @@ module rke
     .key_tuser(key_tuser)
   );
 
-  // the top's own chains, scan_in[32 +: 16], are joined at scan insertion
+  // the top's own chains, scan_in[32 +: 17], are joined at scan insertion
   assign scan_out[4*COLUMN_SCAN_CHAINS +: TOP_SCAN_CHAINS] = '0;
 
 endmodule

@@ -4,7 +4,7 @@
 # through the partitions.
 set scan_chain_ports {
   rke_column {clk {0 1 2 3 4 5 6 7}}
-  rke {clk {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46} pclk {47}}
+  rke {clk {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47} pclk {48}}
 }
 set scan_chain_limit 2000
 
@@ -221,7 +221,7 @@ proc stitch_scan_chains {report_file} {
     }
     set count [llength $ports]
     if {$total > $count * $::scan_chain_limit} {
-      puts "scan: $total flops on $clock overfill $count chains of $::scan_chain_limit"
+      error "scan: $total flops on $clock overfill $count chains of $::scan_chain_limit"
     }
 
     # stripes of equal counts
