@@ -107,7 +107,7 @@ pins on the west edge on M4.
      - 73.2 to 93.1 um
    * - scan
      - west
-     - ``scan_en``, ``scan_in[0:47]``, ``scan_out[0:47]``
+     - ``scan_en``, ``scan_in[0:48]``, ``scan_out[0:48]``
      - 99.8 to 139.7 um
 
 The order is the neighbor's, west to east in the block's own frame. A
@@ -249,9 +249,9 @@ Ports                                  Clock  func        shift       Kind
 ``paddr``, ``psel``, ``penable``,      pclk   5,000 ps    5,000 ps    input delay
 ``pwrite``, ``pwdata``
 ``prdata``, ``pready``, ``pslverr``    pclk   5,000 ps    5,000 ps    output delay
-``scan_in[46:0]``, ``scan_out[46:0]``  clk    10 ps       2,000 ps    input, output
+``scan_in[47:0]``, ``scan_out[47:0]``  clk    10 ps       2,000 ps    input, output
                                                                       delay
-``scan_in[47]``, ``scan_out[47]``      pclk   100 ps      2,000 ps    input, output
+``scan_in[48]``, ``scan_out[48]``      pclk   100 ps      2,000 ps    input, output
                                                                       delay
 ``rst_n``, ``presetn``                 none   714 ps      714 ps      maximum delay
                                                                       to the
@@ -353,7 +353,7 @@ its power between the top's own cells, its SRAMs and the partitions.
 Scan
 ====
 
-Each copy has 48 scan chains, each within one level and one clock domain, and
+Each copy has 49 scan chains, each within one level and one clock domain, and
 at most 2,000 flops a chain. The RTL ties ``scan_out`` low. The flow swaps
 every flop for its scan twin and stitches the chains by location after the
 first global placement, so only the routed netlists hold the chains. The
@@ -373,21 +373,21 @@ placement stage lists each chain's flops in order in
      - ``scan_in[8c+7:8c]``, ``scan_out[8c+7:8c]``
      - clk
      - partition c (``u_column0`` to ``u_column3``), 8 chains in each
-     - 771 or 772
-   * - 32 to 46
-     - ``scan_in[46:32]``, ``scan_out[46:32]``
+     - 772
+   * - 32 to 47
+     - ``scan_in[47:32]``, ``scan_out[47:32]``
      - clk
      - top
-     - 1,859 or 1,860
-   * - 47
-     - ``scan_in[47]``, ``scan_out[47]``
+     - 1,876 or 1,877
+   * - 48
+     - ``scan_in[48]``, ``scan_out[48]``
      - pclk
      - top, APB side of the slave
      - 60
 
-The chain lengths are those of the build of e35fdd4, in which
-``make scan-shift-column scan-shift-top`` shifted every chain of both routed
-netlists (README, Targets against measured results). In shift, ``scan_en`` is
+The chain lengths are those of the build of cc49c2c, whose routed netlists
+``make scan-shift-column scan-shift-top`` shifted through every chain in CI's
+steps (README, Targets against measured results). In shift, ``scan_en`` is
 1, ``clk`` and ``pclk`` run at 100 MHz, and every clock gate is open. ASAP7's
 scan flop has only a QN output, so a chain inverts at every flop. The project
 simulates shifting through every chain. It makes no capture patterns and no
@@ -476,9 +476,9 @@ Other known limits:
   (d5d1765), two placement seeds of the same netlist ended the global route
   at +16.1 and +16.3 ps (run record The frozen partition outline and the
   repair's crosstalk cures).
-* Three mutants survived at the top at e35fdd4, each argued to change no
-  output (design review, MS-1, MS-2 and MS-4). Mutants are not judged at
-  32e16f5, where a bench run fails.
+* Three mutants survived at the top in CI's steps at cc49c2c (27 of 30
+  caught, 20 of 20 in the control set), the same three as at e35fdd4, each
+  argued to change no output (design review, MS-1, MS-2 and MS-4).
 * ``STATUS.OVERFLOW`` needs 4 GiB of keys in one batch, so no simulation
   reaches it, and the bench does not model metastability at the
   synchronizers.

@@ -177,13 +177,13 @@ included, while ``tvalid`` is high and the beat has not been taken.
      - 0 in func, 1 in shift
    * - ``scan_in``
      - in
-     - 48
+     - 49
      - ``clk`` or ``pclk``
-     - chain inputs. Bits 8c + 7 to 8c go to partition c, bits 46 to 32 are
-       the top's ``clk`` chains and bit 47 its ``pclk`` chain
+     - chain inputs. Bits 8c + 7 to 8c go to partition c, bits 47 to 32 are
+       the top's ``clk`` chains and bit 48 its ``pclk`` chain
    * - ``scan_out``
      - out
-     - 48
+     - 49
      - ``clk`` or ``pclk``
      - chain outputs, as ``scan_in``. The RTL ties them low, and the flow
        stitches the chains in layout

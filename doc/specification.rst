@@ -1473,18 +1473,22 @@ in shift. Each gate is also held open while the reset of its domain is
 asserted, so a synchronous reset reaches the flops behind a gate.
 
 Scan chains hold at most 2,000 flops each, within one level and one clock
-domain. Each partition has 8 chains (``scan_in[8c+7:8c]``), and the top has 15
+domain. Each partition has 8 chains (``scan_in[8c+7:8c]``), and the top has 16
 chains in the ``clk`` domain and one in the ``pclk`` domain
-(``scan_in[47:32]``, chain 47 on ``pclk``). ASAP7's scan flop has only a QN
+(``scan_in[48:32]``, chain 48 on ``pclk``). ASAP7's scan flop has only a QN
 output, so chains invert. A chain never ends on a synchronizer's first stage.
 The RTL ties ``scan_out`` low. The flow swaps every flop for its scan twin
 before it sizes the partition's outline and stitches the chains by location
 after the first global placement, so the RTL and the layout share the ports.
-The partition's chains hold 771 or 772 flops. The top had seven ``clk``
+The partition's chains hold 772 flops each. The top had seven ``clk``
 chains of up to 1,986 flops at commit df0f968. The gather's string path adds
 about 12,300 ``clk`` flops, which overfilled seven chains at 3,756 flops, so
-the top now has fifteen ``clk`` chains of about 1,750 (run records Scan
-insertion in both levels and Top timing after the first routed pass).
+the top had fifteen ``clk`` chains of about 1,750 (run records Scan
+insertion in both levels and Top timing after the first routed pass). The
+beat queues of the ingress (specification, Throughput) brought the top's
+``clk`` flops to 30,019, over fifteen chains of 2,000, so at commit cc49c2c
+the top has sixteen ``clk`` chains of 1,876 or 1,877 flops and its ``pclk``
+chain of 60 moves to port 48.
 
 Reset structure
 ---------------
