@@ -816,3 +816,14 @@ violations once a level is routed.
      - 0
      - 5,804
      - outline_crosstalk.rst
+   * - Sixteen top clk chains
+     - cc49c2c
+     - rke
+     - routed
+     - +10.8
+     - 0
+     - +12.1
+     - 1,067 (global route)
+     - 0
+     - 28,958
+     - scan_chains_overfill.rst
