@@ -151,7 +151,13 @@ it stood when this record was written:
   PASS  grid         7 of 7 items passed, 11330 s
 
 Lock, size, design, structure, RTL and parasitics passed too, and antenna is not applicable. The
-constraint audit, clocks, power, IR drop, LVS, levels, goals, faults, placement, macros and routing
+constraint audit's run ended:
+
+::
+
+  PASS  sdc          21 of 21 items passed, 15622 s
+
+In the second run, clocks, power, IR drop, LVS, levels, goals, faults, placement, macros and routing
 had not ended; the audit of one mode at SS takes close to two hours at this size, one mode at a
 time. Placement passed in CI's early run on the placed DEF, and routing, grid and macros in CI's
 routed checks. So the top is not signed off at cc49c2c, and no figure of its power or drop from
