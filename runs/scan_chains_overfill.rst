@@ -78,10 +78,10 @@ top ran from synthesis to GDS:
      - 199,867
 
 At 186c61d the same stages read -95.8 ps placed, -140.3 after the tree, -23.7 at global route and
-+3.9 routed; the chain count moves the stitch and the scan ports' wires, and the difference is
-within the spread seen between runs of this top. The global route left 1,067 gcell edges over the
++3.9 routed. The chain count moves the stitch and the scan ports' wires; no run separated that
+from other causes of the difference. The global route left 1,067 gcell edges over the
 adjusted capacity (946 at 186c61d), and detailed routing ended with no violation. The top's cells
-fill 46.9% of its rows, 9.7% of the cell area is SLVT, and the flow's own drop analysis reads
+fill 46.9% of its rows, 9.7% of its cells are SLVT, and the flow's own drop analysis reads
 1.51% on VDD and 1.53% on VSS. The placement stage's chain report gives sixteen ``clk`` chains of
 1,876 or 1,877 flops, the ``pclk`` chain of 60 and the partitions' chains of 772.
 
@@ -136,7 +136,8 @@ Two runs of selected checks on the project's build of cc49c2c: ``signoff run sig
 --only sdc -j 4`` for the constraint audit, and one with ``-j 4`` for the other checks except the
 bench, coverage and mutants, which CI's steps ran. A first try of the second run at ``-j 6``,
 beside CI's steps, ran the machine out of memory and was stopped by the kernel after its
-equivalence check; it was started again alone at ``-j 4``. An excerpt of the second run's log as
+equivalence check; it was started again at ``-j 4``, beside the constraint audit's run and
+CI's last step. An excerpt of the second run's log as
 it stood when this record was written:
 
 ::
