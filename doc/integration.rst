@@ -14,16 +14,13 @@ The ports and registers are specified in the interface document, and the
 function, resets and floorplan in the specification. These notes give what a
 copy needs from the chip and what it assumes at its boundary.
 
-The design is not signed off. The bench misses the key rate with nullable
-columns (60.7 key bytes a cycle for four nullable INT32 columns against 64),
-and the top's whole sign-off run has not been repeated on the layouts of
-d5d1765, where the partition stands on its frozen outline. On those layouts
-both levels close timing, the partition's whole sign-off run ends in SIGNOFF
-OPEN on the key-rate items alone, and flat timing across both levels passes;
-the top's power, drop, DRC and LVS figures below come from the previous
-layouts of 32e16f5 (see Known limits and listed misses). Timing and power
-figures rest on the SRAMs' typical-only views and are estimates. Each figure
-below names the run record and the commit it comes from, and the figures
+The partition is signed off, and the block as a whole is not: the top's
+sign-off has run in parts on the layouts of cc49c2c and not as one whole run,
+and three throughput misses are listed (four columns of 256-byte strings,
+the key rate after a late beat, and validity beats beside a column narrower
+than INT32). Flat timing across both levels passes on those layouts. Timing
+and power figures rest on the SRAMs' typical-only views and are estimates.
+Each figure below names the run record and the commit it comes from, and the figures
 that later runs will renew stand in tables with those two columns.
 
 Each copy on the chip
@@ -62,7 +59,7 @@ Each copy on the chip
      - A select of its own on an APB3 bus. A copy decodes 12 address bits
        (interface, Registers). ``ID`` reads 0x524B4501 in both copies.
    * - Scan
-     - ``scan_en``, 48 chain inputs and 48 chain outputs (see Scan).
+     - ``scan_en``, 49 chain inputs and 49 chain outputs (see Scan).
    * - Supply
      - ``VDD`` and ``VSS`` landed on the block's M9 straps (see Supply and
        power grid).

@@ -215,8 +215,8 @@ hold:
 
 A sender that follows the interleave order therefore has its beats taken when
 their partition can start them. A sender that does not is still served
-correctly, only later, while each column's lead fits its segment buffer (8 KB
-of segments). A larger lead, flagged or not, can stop the block until
+correctly, only later, while each column's lead fits its segment buffer (512 words
+of ``LANES`` bytes, 8 KB at 16 lanes). A larger lead, flagged or not, can stop the block until
 ``rst_n``. A beat for a disabled column is dropped, raises KIND and halts the
 block, and ``in_tready`` is low from the second cycle after it, so one more
 beat may be taken.

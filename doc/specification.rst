@@ -56,8 +56,8 @@ latency budget (see Latency below) is ``2 + ceil(128 / LANES) + 10`` cycles in
 the worst case, which is 20 at ``LANES`` = 16 and 21 at 15, against 20 allowed.
 The plan batch (768 rows of four nullable INT64 columns) needs 6,912
 segment bytes from each partition, which takes 432 cycles at 16 lanes and 461
-at 15, against 450 allowed. Below 16 lanes four fixed-width columns give at
-most 4 x ``LANES`` key bytes a cycle, and neither the 20-cycle limit nor the
+at 15, against 450 allowed. Below 16 lanes four fixed-width columns give
+4 x ``LANES`` key bytes a cycle, and neither the 20-cycle limit nor the
 plan batch's 450 cycles holds (the INT8 budget is 28 cycles at 8 lanes).
 
 Encoding
