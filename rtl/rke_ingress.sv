@@ -146,6 +146,7 @@ module rke_ingress
   logic [3:0] slot_free_taken;
   logic [3:0] behind_room;
   logic all_wide_q;
+  logic validity_queue_q;
   logic [3:0] feed_ahead_q;
   logic [3:0] slot_accept;
   logic [3:0] slot_accept_taken;
@@ -406,14 +407,17 @@ module rke_ingress
 
   // While every enabled column is INT32 or wider, a column's queue takes the
   // head beat while its second place is empty or its slot sends the last
-  // chunk of a beat. In other mixes the second place only takes the beat
-  // behind a validity beat, and any other beat waits for a free slot, so
-  // their pacing and latency are those of a single slot. The second place is
+  // chunk of a beat. In other mixes of one width, or with a string column,
+  // the second place only takes the beat behind a validity beat. Beside
+  // columns of other widths it takes nothing, since a values beat queued
+  // behind a validity beat kept the input open while that column's rows
+  // waited for the validity chunks, and after a pause of one column rows
+  // of the others then left 21 cycles after their beat. The second place is
   // only ever filled behind a full slot.
   for (genvar c = 0; c < 4; c++) begin : g_slot_handshake
     assign slot_taken[c] = slot_valid_q[c] && feed_ready[c];
     assign slot_free_taken[c] = !slot_valid_q[c] || slot_remaining_q[c] == '0;
-    assign behind_room[c] = !behind_valid_q[c] && slot_valid_q[c] && (all_wide_q || slot_kind_q[c] == KIND_VALIDITY);
+    assign behind_room[c] = !behind_valid_q[c] && slot_valid_q[c] && (all_wide_q || (validity_queue_q && slot_kind_q[c] == KIND_VALIDITY));
     assign slot_accept_taken[c] = slot_free_taken[c] ? !behind_valid_q[c] || all_wide_q : behind_room[c];
     assign slot_accept_held[c] = !slot_valid_q[c] || behind_room[c];
     assign slot_accept[c] = feed_ready[c] ? slot_accept_taken[c] : slot_accept_held[c];
@@ -811,31 +815,46 @@ module rke_ingress
   // changes under a commit hold. A column whose beat holds at least its pace
   // of work paces one cycle tighter, or its next beat would be taken as soon
   // as the one before it.
-  // While every enabled column is INT32 or wider, a nullable column paces
-  // SLICE_START_BYTES looser for each nullable column enabled. At a slice
-  // start every nullable column's validity beat then takes an input cycle
-  // that the beats need, and its two chunks take the feed ahead of the first
-  // values beat, while the encoders run on. The extra work keeps them busy
-  // through those cycles, and feed_ahead lets the column's partition hold
-  // two words more of them. Beside a narrower column the input is idle most
-  // cycles, a wide column's beats would be taken as fast as the looser pace
-  // allows, and its rows would leave up to 27 cycles after their beat, so
-  // those mixes keep the plain pace and the plain partition feed.
+  // While every enabled column has one width of INT32 or wider, a nullable
+  // column paces SLICE_START_BYTES looser for each nullable column enabled.
+  // At a slice start every nullable column's validity beat then takes an
+  // input cycle that the beats need, and its two chunks take the feed ahead
+  // of the first values beat, while the encoders run on. The extra work
+  // keeps them busy through those cycles. The input is busy in most cycles
+  // then, so the pace rarely holds a beat. Beside a column of another width
+  // the input is idle in many cycles, the slowest column's beats would be
+  // taken as fast as the looser pace allows, and its rows would leave 21
+  // cycles after their beat (27 beside INT8 columns), so those mixes keep
+  // the plain pace. While every enabled column is INT32 or wider,
+  // feed_ahead lets a nullable column's partition hold two words more.
   always_ff @(posedge clk) begin
     logic all_wide;
+    logic one_width;
+    logic any_string;
     all_wide = 1'b1;
+    one_width = 1'b1;
+    any_string = 1'b0;
     for (int d = 0; d < 4; d++) begin
       if (active_q[d].enable && (width_log2[d] < 2'd2 || type_is_string(active_q[d].column_type))) begin
         all_wide = 1'b0;
       end
+      if (active_q[d].enable && type_is_string(active_q[d].column_type)) begin
+        any_string = 1'b1;
+      end
+      for (int e = 0; e < 4; e++) begin
+        if (active_q[d].enable && active_q[e].enable && width_log2[d] != width_log2[e]) begin
+          one_width = 1'b0;
+        end
+      end
     end
     all_wide_q <= all_wide;
+    validity_queue_q <= one_width || any_string;
     for (int c = 0; c < 4; c++) begin
       int pace;
       int beat_work;
       feed_ahead_q[c] <= active_q[c].nullable && all_wide;
       pace = PACE_BYTES;
-      if (active_q[c].nullable && all_wide) begin
+      if (active_q[c].nullable && all_wide && one_width) begin
         for (int d = 0; d < 4; d++) begin
           if (active_q[d].enable && active_q[d].nullable) begin
             pace = pace + SLICE_START_BYTES;
@@ -1226,9 +1245,9 @@ module rke_ingress
     logic offer;
     assign offer = head_offer && head_dest_q == 2'(c);
     assign queue_room_taken[c] = offer ? (!slot_valid_q[c] || (!behind_valid_q[c] && slot_remaining_q[c] == '0))
-                                         && (all_wide_q || head_validity)
+                                         && (all_wide_q || (validity_queue_q && head_validity))
                                        : slot_free_taken[c] ? !behind_valid_q[c] || all_wide_q : behind_room[c];
-    assign queue_room_held[c] = offer ? !slot_valid_q[c] && (all_wide_q || head_validity) : !slot_valid_q[c] || behind_room[c];
+    assign queue_room_held[c] = offer ? !slot_valid_q[c] && (all_wide_q || (validity_queue_q && head_validity)) : !slot_valid_q[c] || behind_room[c];
     assign queue_room_next[c] = feed_ready[c] ? queue_room_taken[c] : queue_room_held[c];
     assign ready_take_values[c] = (pace_off_q || pace_after[c]) && (!enabled[c] || queue_room_next[c]);
     assign ready_take_other[c] = (pace_off_q || pace_base[c]) && (!enabled[c] || queue_room_next[c]);
