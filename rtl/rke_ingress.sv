@@ -145,6 +145,12 @@ module rke_ingress
   logic [3:0] slot_taken;
   logic [3:0] slot_free_taken;
   logic [3:0] behind_room;
+  logic [3:0] validity_next_q;
+  logic short_head;
+  logic short_first_q;
+  logic short_second_q;
+  logic [3:0] tied_now;
+  logic [3:0] tied_q;
   logic all_wide_q;
   logic validity_queue_q;
   logic [3:0] feed_ahead_q;
@@ -409,15 +415,16 @@ module rke_ingress
   // head beat while its second place is empty or its slot sends the last
   // chunk of a beat. In other mixes of one width, or with a string column,
   // the second place only takes the beat behind a validity beat. Beside
-  // columns of other widths it takes nothing, since a values beat queued
-  // behind a validity beat kept the input open while that column's rows
-  // waited for the validity chunks, and after a pause of one column rows
-  // of the others then left 21 cycles after their beat. The second place is
-  // only ever filled behind a full slot.
+  // columns of other widths it takes that beat only while its rows cannot be
+  // complete before two more beats (tied_q), since a values beat queued
+  // behind a validity beat keeps the input open while its rows wait for the
+  // validity chunks, and after a pause of that column another column's rows
+  // then left 21 cycles after their beat. The second place is only ever
+  // filled behind a full slot.
   for (genvar c = 0; c < 4; c++) begin : g_slot_handshake
     assign slot_taken[c] = slot_valid_q[c] && feed_ready[c];
     assign slot_free_taken[c] = !slot_valid_q[c] || slot_remaining_q[c] == '0;
-    assign behind_room[c] = !behind_valid_q[c] && slot_valid_q[c] && (all_wide_q || (validity_queue_q && slot_kind_q[c] == KIND_VALIDITY));
+    assign behind_room[c] = !behind_valid_q[c] && slot_valid_q[c] && (all_wide_q || ((validity_queue_q || tied_q[c]) && slot_kind_q[c] == KIND_VALIDITY));
     assign slot_accept_taken[c] = slot_free_taken[c] ? !behind_valid_q[c] || all_wide_q : behind_room[c];
     assign slot_accept_held[c] = !slot_valid_q[c] || behind_room[c];
     assign slot_accept[c] = feed_ready[c] ? slot_accept_taken[c] : slot_accept_held[c];
@@ -1002,6 +1009,75 @@ module rke_ingress
     end
   end
 
+  // a nullable column's validity beat comes next
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!reset_n) begin
+        validity_next_q[c] <= 1'b0;
+      end else if (apply) begin
+        validity_next_q[c] <= pending_config[c].nullable;
+      end else if (take && in_tdest == 2'(c)) begin
+        validity_next_q[c] <= in_tuser[1:0] != KIND_VALIDITY && in_tlast && active_q[c].nullable;
+      end
+    end
+  end
+
+  // A short values beat counts as full in the row differences until its
+  // correction three cycles on, so no tie is trusted while one is on its way.
+  always_comb begin
+    short_head = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (g * GROUP_BYTES < BEAT_BYTES && head_group_bytes_q[g] != GROUP_COUNT_BITS'(GROUP_BYTES)) begin
+        short_head = 1'b1;
+      end
+    end
+    short_head = short_head && head_new_q && head_user_q[1:0] == KIND_VALUES;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      short_first_q <= 1'b0;
+      short_second_q <= 1'b0;
+    end else begin
+      short_first_q <= short_head;
+      short_second_q <= short_first_q;
+    end
+  end
+
+  // Open columns at the same row count as this one have not sent its next
+  // rows, and the interleave rule sends their beats next, one each or two
+  // with a validity beat. With two or more of them to come, the values beat
+  // behind this column's validity beat completes no row before the validity
+  // chunks have passed, so it may wait in the second place. The answer is
+  // held while the validity beat is in the slot, so the queue's room stays
+  // as predicted.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [2:0] beats;
+      beats = '0;
+      for (int p = 0; p < PAIRS; p++) begin
+        if (PAIR_FIRST[p] == 2'(c) || PAIR_SECOND[p] == 2'(c)) begin
+          logic [1:0] other;
+          other = PAIR_FIRST[p] == 2'(c) ? PAIR_SECOND[p] : PAIR_FIRST[p];
+          if (take_open[other] && row_difference_q[p] == '0) begin
+            beats = beats + 3'(1) + 3'(validity_next_q[other]);
+          end
+        end
+      end
+      tied_now[c] = beats >= 3'd2 && !take_clear_q && !short_head && !short_first_q && !short_second_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!reset_n) begin
+        tied_q[c] <= 1'b0;
+      end else if (head_offer && head_dest_q == 2'(c) && head_validity) begin
+        tied_q[c] <= tied_now[c];
+      end
+    end
+  end
+
   // Rows taken in the batch, kept as the difference of each pair of columns,
   // the second column's rows less the first's. A values beat counts as full
   // at its take and drops a correction of its column in the same cycle.
@@ -1245,9 +1321,9 @@ module rke_ingress
     logic offer;
     assign offer = head_offer && head_dest_q == 2'(c);
     assign queue_room_taken[c] = offer ? (!slot_valid_q[c] || (!behind_valid_q[c] && slot_remaining_q[c] == '0))
-                                         && (all_wide_q || (validity_queue_q && head_validity))
+                                         && (all_wide_q || ((validity_queue_q || tied_now[c]) && head_validity))
                                        : slot_free_taken[c] ? !behind_valid_q[c] || all_wide_q : behind_room[c];
-    assign queue_room_held[c] = offer ? !slot_valid_q[c] && (all_wide_q || (validity_queue_q && head_validity)) : !slot_valid_q[c] || behind_room[c];
+    assign queue_room_held[c] = offer ? !slot_valid_q[c] && (all_wide_q || ((validity_queue_q || tied_now[c]) && head_validity)) : !slot_valid_q[c] || behind_room[c];
     assign queue_room_next[c] = feed_ready[c] ? queue_room_taken[c] : queue_room_held[c];
     assign ready_take_values[c] = (pace_off_q || pace_after[c]) && (!enabled[c] || queue_room_next[c]);
     assign ready_take_other[c] = (pace_off_q || pace_base[c]) && (!enabled[c] || queue_room_next[c]);
