@@ -27,7 +27,21 @@ latency-key-pacing:
 latency-nullable-pace:
 	@bash scripts/latency_case.sh tests/cases/latency_nullable_pace $(BUILD)/tests/latency_nullable_pace
 
-# A seeded search of mixed fixed-width keys, mostly nullable, in 512-row and shorter slices
+# Two seeded searches of mixed fixed-width keys, mostly nullable: one in 512-row and shorter slices,
+# one of wide mixes and of one column's sender pauses
 .PHONY: latency-mixed-search
 latency-mixed-search:
 	@bash scripts/latency_case.sh tests/cases/latency_mixed_search $(BUILD)/tests/latency_mixed_search
+
+# Nullable INT64, INT32 and INT32 columns in slices of 173, 100 and 260 rows, with the input idle in many
+# cycles
+.PHONY: latency-wide-mix
+latency-wide-mix:
+	@bash scripts/latency_case.sh tests/cases/latency_wide_mix $(BUILD)/tests/latency_wide_mix
+
+# An INT32 column and a nullable INT8 column, the sender idle for 0 to 8 cycles before the second
+# slice's validity beat
+.PHONY: latency-sender-pause
+latency-sender-pause:
+	@bash scripts/latency_case.sh tests/cases/latency_sender_pause $(BUILD)/tests/latency_sender_pause
+

@@ -1,6 +1,20 @@
 # Rate cases. The target extends a copy of the bench with its case's patch and fails while validity beats
-# cost the key stream more than the batch start allows.
+# cost the key stream more than the batch start allows, unless the pending list holds the miss to its
+# figure.
 
-.PHONY: rate-validity
+.PHONY: rate-validity test-rate-validity
 rate-validity:
 	@bash scripts/rate_case.sh tests/cases/rate_validity $(BUILD)/tests/rate_validity
+
+# The judge on a run's figure lines against a pending row that is worse than one figure, stale for
+# another and silent on a third: it must fail with every line that expected.txt lists.
+test-rate-validity:
+	@mkdir -p $(BUILD)/tests
+	@if bash scripts/rate_judge.sh tests/cases/rate_judge_cases/figures.txt tests/cases/rate_judge_cases/pending \
+	    > $(BUILD)/tests/rate_judge_cases.log 2>&1; then \
+	  cat $(BUILD)/tests/rate_judge_cases.log; echo "rate_judge_cases: the judge passed a bad case"; exit 1; fi
+	@while read -r line; do \
+	  grep -F -q "$$line" $(BUILD)/tests/rate_judge_cases.log || \
+	    { cat $(BUILD)/tests/rate_judge_cases.log; echo "rate_judge_cases: no line '$$line'"; exit 1; }; \
+	done < tests/cases/rate_judge_cases/expected.txt
+	@echo "rate_judge_cases: the rate judge fails as it must"
