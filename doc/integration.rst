@@ -437,16 +437,15 @@ Known limits and listed misses
 
 ``signoff/pending`` lists three misses.
 
-* Key rate with nullable columns beside narrower ones. While every enabled
-  column is INT32 or wider, validity beats cost about one key cycle a slice
-  start (four nullable INT32 columns of 4,096 rows take 1,287 cycles against
-  1,280, the batch start included). With a column narrower than INT32
-  enabled the ingress keeps the plain pace for the latency bound, and
-  nullable columns lose about 2.5 to 3 key cycles at each slice start: a
-  nullable INT64 column beside three nullable INT8 columns takes 1,160
-  cycles for 2,048 rows against 1,150 without validity beats. A sort engine
-  that needs the full rate in such a mix configures its columns as not
-  nullable.
+* Key cycles lost to validity beats. A validity beat takes an input cycle
+  and two cycles of its column's beat slot, and at each slice start the
+  encoders cannot always ride through them within the latency bound. Four
+  nullable INT32 columns lose about 1.7 key cycles a slice start (16,384 rows
+  in 5,175 cycles against 5,120, 63.3 key bytes a cycle), and a nullable
+  INT64 column beside three nullable INT8 columns about 4.5 (4,096 rows in
+  2,338 cycles against 2,302). A sort engine that needs the full rate
+  configures its columns as not nullable. The figures of every mix are in
+  the specification, section Throughput.
 * Key rate after a late beat. Where a late beat leaves the columns' segment
   words out of step, the gather sends about 61 key bytes a cycle (882 cycles
   for 1,500 rows of four INT64 columns, 854 at 10c42e8), and the ingress

@@ -450,34 +450,66 @@ cycle, more than any column mix needs, and a validity beat takes no encoder
 cycle because the partition's validity register is double-buffered.
 
 A validity beat takes its column's beat slot in the ingress for two cycles
-(two chunks into the partition), and each column therefore has a queue of two
-beats: the values beat that the interleave rule sends right behind a validity
-beat waits in the queue's second place, not in the input register, and
-``in_tready`` stays up for the other columns. While every enabled column is
-INT32 or wider, the input is busy in most cycles and each nullable column's
-validity beat takes an input cycle that the beats need at a slice start, so
-the ingress then paces a nullable column 2 x ``LANES`` bytes looser for each
-nullable column enabled, the queue takes any beat while its second place is
-free, and the partition feed takes chunks until its first entry holds four
-words (``feed_ahead``). The encoders then have work in hand while the slice
-start passes. Four nullable INT32 columns of 4,096 rows in 512-row slices
-take 1,287 cycles from the first key beat to the last at 186c61d (63.65 key
-bytes a cycle, 1,280 without validity beats), and four nullable INT8 columns
-of 1,024 rows take 130 against 128. The bench's ``short_keys`` run holds both
-to the table's 64 bytes a cycle, with 8 and 4 cycles for the batch start.
+(two chunks into the partition), and each column has a queue of two beats.
+While every enabled column is INT32 or wider, the queue takes any beat while
+its second place is free, and a nullable column's partition takes chunks
+until its first entry holds four words (``feed_ahead``). While the enabled
+columns also have one width, the input is busy in most cycles and each
+nullable column's validity beat takes an input cycle that the beats need at a
+slice start, so the ingress paces a nullable column 2 x ``LANES`` bytes
+looser for each nullable column enabled, and the encoders have work in hand
+while the slice start passes. In mixes of one width narrower than INT32, and
+in mixes with a string column, the second place takes only the values beat
+that the interleave rule sends right behind a validity beat, so ``in_tready``
+stays up for the other columns.
 
-With a column narrower than INT32 enabled, the input is idle in most cycles,
-and the looser pace would let a wide column's rows leave up to 27 cycles
-after their beat (``make latency-nullable-pace``), so those mixes keep the
-plain pace and the plain partition feed, and their second place only takes
-the beat behind a validity beat. They lose about 2.5 to 3 key cycles at each
-slice start: a nullable INT64 column and three nullable INT8 columns of 2,048
-rows take 1,160 cycles against 1,150 without validity beats, and four
-nullable INT16 columns of 2,048 rows 393 against 384 while the offset stream
-is behind (``make rate-validity``). This is a listed miss, since the latency
-bound holds every row. Where the ingress paces for the slice starts, about
-one cycle a slice start remains (1,287 cycles for the four INT32 columns'
-eight slices) (run record Validity beats at the key rate).
+Beside a column of another width the ingress keeps the plain pace. There the
+input is idle in many cycles, and the looser pace let the slowest column's
+beats be taken so far ahead of its encoder that its rows left 21 cycles after
+their last beat (``make latency-wide-mix``). In those mixes the second place
+takes the values beat behind a validity beat only while other open columns
+stand at the same row count and still have two or more beats to send (one
+each, two with a validity beat), since none of its rows is complete before
+they are taken and the two validity chunks have passed by then. A values beat
+queued behind its validity beat otherwise keeps the input open while its
+rows wait for the validity chunks, and after a pause of that column another
+column's rows left 21 cycles after their beat (``make latency-sender-pause``).
+
+Validity beats therefore still cost key cycles at slice starts, a listed miss
+of the specification. ``make rate-validity`` sends the same rows with and
+without nullable columns in 512-row slices and gives, at commit 98249fb,
+these cycles from the first key beat to the last:
+
+=======================================  ======  ============  ========  =====
+Columns, all nullable                    Rows    Not nullable  Nullable  Lost
+=======================================  ======  ============  ========  =====
+four INT32                               4,096   1,280         1,287     7
+four INT32                               16,384  5,120         5,175     55
+four INT64                               2,048   1,152         1,155     3
+four INT16                               2,048   384           393       9
+four INT8                                2,048   336           335       -1
+two INT64, two INT32                     2,048   1,150         1,160     10
+INT64, three INT8                        2,048   1,150         1,166     16
+INT64, three INT8                        4,096   2,302         2,338     36
+INT32, three INT8                        2,048   638           650       12
+two INT64, two INT16                     2,048   1,150         1,166     16
+=======================================  ======  ============  ========  =====
+
+Four nullable INT32 columns lose about 1.7 cycles at each slice start, 63.3
+key bytes a cycle over 16,384 rows, since the last column's first values beat
+of a slice comes four input cycles later than without validity beats and two
+more behind its validity chunks. A nullable INT64 column beside three
+nullable INT8 columns loses about 4.5 cycles at each slice start after the
+first, since the last column to send its first values beat of the slice has
+no tied column left and waits outside while its validity chunks pass, and
+the slowest column waits behind it. Four INT8 columns are paced by the offset
+stream at 2,048 rows, so their loss does not show there. The bench's
+``short_keys`` run holds four nullable INT32 columns of 4,096 rows and four
+nullable INT8 columns of 1,024 rows to the table's 64 bytes a cycle with 8 and
+4 cycles for the batch start, and they take 1,287 and 130 cycles at 98249fb. The pending row
+``throughput/validity_beats`` holds every configuration over the 8 cycles
+allowed for a batch start to its figure (run record Validity beats and the
+latency bound).
 
 With four fixed-width columns of width w, the key is K = 4 (w + 1) bytes:
 
@@ -544,13 +576,15 @@ offsets of short keys               3.99 a cycle     4 a cycle
 plan batch (workload)               446 cycles       at most 450
 four columns of 256-byte strings    60.9 bytes a     64 bytes a cycle
                                     cycle, missed
-four nullable INT32 columns, 4,096  60.7 bytes a     64 bytes a cycle
-rows in 512-row slices              cycle, missed
+four nullable INT32 columns,        63.65 bytes a    64 bytes a cycle
+4,096 rows in 512-row slices        cycle, missed
+the same, 16,384 rows               63.3 bytes a     64 bytes a cycle
+                                    cycle, missed
 ==================================  ===============  ==================
 
 The strings row is measured at commit 76ad351, which added the gather's string
-path. It was 15.0 bytes a cycle before. The nullable INT32 row is measured at
-commit 32e16f5.
+path. It was 15.0 bytes a cycle before. The nullable INT32 rows are measured at
+commit 98249fb.
 
 Latency
 -------
@@ -669,8 +703,7 @@ cycle and is not paced in this way.
 
 Directed cases check the table's terms, each a batch added to a copy of the
 bench's latency run by a make target that fails on any fixed-width row over 20
-cycles. The first five pass at commit dad5e90, the sixth at 0c1dd7e, all of
-them and the seeded search at 186c61d, and all seven run in CI and in
+cycles. All nine pass at commit 98249fb, and all of them run in CI and in
 ``make signoff``.
 
 * The bench's latency run builds the case that the table's last line names.
@@ -713,17 +746,29 @@ them and the seeded search at 186c61d, and all seven run in CI and in
   then of a nullable INT32 column, each beside three nullable INT8 columns in
   512-row slices. The INT8 columns leave the input free in most cycles, so
   the wide column's beats are taken as fast as its pacing allows. Its worst
-  rows leave after 17 and 18 cycles at 0c1dd7e, 19 and 18 at 186c61d. The
+  rows leave after 17 and 18 cycles at 0c1dd7e and at 98249fb. The
   case failed at eafc037, whose ingress paced nullable wide columns looser for
   each nullable column enabled, with rows up to 27 cycles after their beat
   (run record Validity beats at the key rate).
-* ``make latency-mixed-search``: 300 batches of random fixed-width keys from a
-  seeded generator, each column enabled with a chance of three in four, of any
-  fixed width, nullable in four columns of five, in 512-row and shorter
-  slices. Its worst row leaves after 20 cycles at 186c61d (19 at efe4032).
-  It failed at eafc037 with 1,296 rows over 20 (worst 26) and at 4effb7a,
-  whose deeper partition feed for nullable wide columns beside narrower ones
-  sent three rows to 21.
+* ``make latency-mixed-search``: two seeded searches of random fixed-width
+  keys. The first sends 300 batches, each column enabled with a chance of
+  three in four, of any fixed width, nullable in four columns of five, in
+  512-row and shorter slices. The second sends 150 batches of 65 to 1,024
+  rows: wide mixes of INT32 and wider columns of several widths, the same
+  with sender pauses of one column, and any mix with pauses of one column,
+  most of them before its validity beats. The worst rows leave after 19 and
+  20 cycles at 98249fb. At e9aa2b6 the second search had rows at up to 23
+  cycles in 15 of its batches.
+* ``make latency-wide-mix``: nullable INT64, INT32 and INT32 columns of 346
+  rows in slices of 173, 100 and 260 rows. The input is idle in many cycles,
+  so the INT64 column's beats are taken as early as its pace allows. The
+  worst row leaves after 17 cycles at 98249fb, and after 21 at e9aa2b6, whose
+  ingress paced the nullable columns of this mix looser.
+* ``make latency-sender-pause``: an INT32 column and a nullable INT8 column of
+  540 rows in slices of 333 and 207, with the sender idle for 0 to 8 cycles
+  before the INT8 column's second validity beat. The worst row leaves after
+  19 cycles at 98249fb, and after 21 at e9aa2b6 for 6 idle cycles or more,
+  whose ingress queued the values beat behind the validity beat.
 
 A search of random traffic on a copy of the bench with the RTL of dad5e90 (the
 copy, its generators and its scripts are not part of the repository, so these
