@@ -15,10 +15,10 @@ function, resets and floorplan in the specification. These notes give what a
 copy needs from the chip and what it assumes at its boundary.
 
 The partition is signed off, and the block as a whole is not: the top's
-sign-off has run in parts on the layouts of cc49c2c and not as one whole run,
-and three throughput misses are listed (four columns of 256-byte strings,
-the key rate after a late beat, and validity beats beside a column narrower
-than INT32). Flat timing across both levels passes on those layouts. Timing
+sign-off has run in parts on the layout of 98249fb and not as one whole run,
+and three throughput misses are listed (key cycles lost to validity beats at
+slice starts, four columns of 256-byte strings, and the key rate after a late
+beat). Flat timing across both levels passes on the layouts of 98249fb. Timing
 and power figures rest on the SRAMs' typical-only views and are estimates.
 Each figure below names the run record and the commit it comes from, and the figures
 that later runs will renew stand in tables with those two columns.
@@ -382,7 +382,7 @@ placement stage lists each chain's flops in order in
      - top, APB side of the slave
      - 60
 
-The chain lengths are those of the build of cc49c2c, whose routed netlists
+The chain lengths are those of the build of 98249fb, whose routed netlists
 ``make scan-shift-column scan-shift-top`` shifted through every chain in CI's
 steps (README, Targets against measured results). In shift, ``scan_en`` is
 1, ``clk`` and ``pclk`` run at 100 MHz, and every clock gate is open. ASAP7's
@@ -472,7 +472,7 @@ Other known limits:
   (d5d1765), two placement seeds of the same netlist ended the global route
   at +16.1 and +16.3 ps (run record The frozen partition outline and the
   repair's crosstalk cures).
-* Three mutants survived at the top in CI's steps at cc49c2c (27 of 30
+* Three mutants survived at the top in CI's steps at 77bc453 (27 of 30
   caught, 20 of 20 in the control set), the same three as at e35fdd4, each
   argued to change no output (design review, MS-1, MS-2 and MS-4).
 * ``STATUS.OVERFLOW`` needs 4 GiB of keys in one batch, so no simulation

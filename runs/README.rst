@@ -827,3 +827,14 @@ violations once a level is routed.
      - 0
      - 28,958
      - scan_chains_overfill.rst
+   * - Validity beats within the latency bound
+     - 98249fb
+     - rke
+     - routed
+     - +10.8
+     - 0
+     - +11.9
+     - 924 (global route)
+     - 0
+     - 28,457
+     - validity_latency.rst
