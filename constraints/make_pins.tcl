@@ -65,7 +65,7 @@ set key_stream [concat {key_tvalid key_tready key_tlast key_tuser[0]} [byte_lane
 set offset_stream [concat [byte_lanes off_tdata off_tkeep 16] {off_tvalid off_tready off_tlast}]
 set apb {pclk presetn paddr[0:11] psel penable pwrite pwdata[0:31] prdata[0:31] pready pslverr}
 set core {rst_n clk}
-set scan {scan_en scan_in[0:48] scan_out[0:48]}
+set scan {scan_en scan_in[0:49] scan_out[0:49]}
 
 write_pin_file $folder/rke.pins [list \
   south M5 0.01 0.99 [concat \
@@ -86,7 +86,7 @@ set feed_side {
   column_config[0:7]
   feed_ahead feed_batch_end feed_beat_end feed_bytes[0:5]
   feed_data[0:255]
-  feed_kind[0:1] feed_ready feed_slice_end feed_valid
+  feed_kind[0:1] feed_ready feed_slice_end feed_valid feed_validity[0:31]
   scan_in[0:7]
 }
 set middle {clk rst_n scan_en}

@@ -35,7 +35,7 @@ set core_edge [at_mean_arrival clk]
 # and the strip wire take half the period (357 ps), and the partition keeps the other half for its
 # encoder. At 40% outside, the top's slots missed by up to 47 ps at placement over 240 to 300 um of
 # strip, while the encoder's feed paths had 40 ps to spare.
-set from_registers [get_ports {rst_n column_config[*] feed_valid feed_data[*] feed_bytes[*] feed_kind[*] feed_beat_end feed_slice_end feed_batch_end feed_ahead}]
+set from_registers [get_ports {rst_n column_config[*] feed_valid feed_data[*] feed_bytes[*] feed_kind[*] feed_beat_end feed_slice_end feed_batch_end feed_ahead feed_validity[*]}]
 set_input_delay {*}$core_edge -max 357 $from_registers
 set_input_delay {*}$core_edge -min 0 $from_registers
 

@@ -32,7 +32,7 @@ set core_edge [at_mean_arrival clk]
 # top registers to the partition
 # Beat slot, active configuration and reset tree are top registers in the strip. Their clock to output
 # and the strip wire take half the period (357 ps), and the partition keeps the other half.
-set from_registers [get_ports {rst_n column_config[*] feed_valid feed_data[*] feed_bytes[*] feed_kind[*] feed_beat_end feed_slice_end feed_batch_end feed_ahead}]
+set from_registers [get_ports {rst_n column_config[*] feed_valid feed_data[*] feed_bytes[*] feed_kind[*] feed_beat_end feed_slice_end feed_batch_end feed_ahead feed_validity[*]}]
 set_input_delay {*}$core_edge -max 357 $from_registers
 set_input_delay {*}$core_edge -min 0 $from_registers
 

@@ -63,11 +63,11 @@ set_input_delay {*}$apb_edge -min 0 $apb_in
 set_output_delay {*}$apb_edge -max 5000 $apb_out
 set_output_delay {*}$apb_edge -min 0 $apb_out
 
-# Scan ports, with chain 48 in the APB domain. With scan off they carry nothing of the function, so
+# Scan ports, with chain 49 in the APB domain. With scan off they carry nothing of the function, so
 # they keep nearly a whole period on chip, with 1% of it outside; shift mode gives them a fifth.
 set scan_core_in {}
 set scan_core_out {}
-for {set chain 0} {$chain < 48} {incr chain} {
+for {set chain 0} {$chain < 49} {incr chain} {
   lappend scan_core_in [get_ports "scan_in\[$chain\]"]
   lappend scan_core_out [get_ports "scan_out\[$chain\]"]
 }
@@ -75,10 +75,10 @@ set_input_delay {*}$core_edge -max 10 $scan_core_in
 set_input_delay {*}$core_edge -min 0 $scan_core_in
 set_output_delay {*}$core_edge -max 10 $scan_core_out
 set_output_delay {*}$core_edge -min 0 $scan_core_out
-set_input_delay {*}$apb_edge -max 100 [get_ports {scan_in[48]}]
-set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[48]}]
-set_output_delay {*}$apb_edge -max 100 [get_ports {scan_out[48]}]
-set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[48]}]
+set_input_delay {*}$apb_edge -max 100 [get_ports {scan_in[49]}]
+set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[49]}]
+set_output_delay {*}$apb_edge -max 100 [get_ports {scan_out[49]}]
+set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[49]}]
 
 # resets
 # rst_n is asynchronous at the pin and enters only its two-flop synchronizer, so it has no hold check

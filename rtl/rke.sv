@@ -62,6 +62,7 @@ module rke
   logic [3:0] feed_valid;
   logic [3:0] feed_ready;
   logic [3:0][CHUNK_BYTES*8-1:0] feed_data;
+  logic [3:0][CHUNK_BYTES-1:0] feed_validity;
   logic [3:0][CHUNK_COUNT_BITS-1:0] feed_bytes;
   logic [3:0][1:0] feed_kind;
   logic [3:0] feed_beat_end;
@@ -165,6 +166,7 @@ module rke
     .feed_valid(feed_valid),
     .feed_ready(feed_ready),
     .feed_data(feed_data),
+    .feed_validity(feed_validity),
     .feed_bytes(feed_bytes),
     .feed_kind(feed_kind),
     .feed_beat_end(feed_beat_end),
@@ -185,6 +187,7 @@ module rke
     .feed_valid(feed_valid[0]),
     .feed_ready(feed_ready[0]),
     .feed_data(feed_data[0]),
+    .feed_validity(feed_validity[0]),
     .feed_bytes(feed_bytes[0]),
     .feed_kind(feed_kind[0]),
     .feed_beat_end(feed_beat_end[0]),
@@ -213,6 +216,7 @@ module rke
     .feed_valid(feed_valid[1]),
     .feed_ready(feed_ready[1]),
     .feed_data(feed_data[1]),
+    .feed_validity(feed_validity[1]),
     .feed_bytes(feed_bytes[1]),
     .feed_kind(feed_kind[1]),
     .feed_beat_end(feed_beat_end[1]),
@@ -241,6 +245,7 @@ module rke
     .feed_valid(feed_valid[2]),
     .feed_ready(feed_ready[2]),
     .feed_data(feed_data[2]),
+    .feed_validity(feed_validity[2]),
     .feed_bytes(feed_bytes[2]),
     .feed_kind(feed_kind[2]),
     .feed_beat_end(feed_beat_end[2]),
@@ -269,6 +274,7 @@ module rke
     .feed_valid(feed_valid[3]),
     .feed_ready(feed_ready[3]),
     .feed_data(feed_data[3]),
+    .feed_validity(feed_validity[3]),
     .feed_bytes(feed_bytes[3]),
     .feed_kind(feed_kind[3]),
     .feed_beat_end(feed_beat_end[3]),

@@ -1,5 +1,7 @@
-// The feed takes the ingress chunks, checks each against its place in the slice and keeps the
-// slice's validity bitmap, so a validity beat costs the encoders no cycle. Its queue holds one beat,
+// The feed takes the ingress chunks and checks each against its place in the slice. A fixed-width
+// chunk arrives with the validity bits of its rows beside it, since the ingress keeps a fixed-width
+// column's validity bitmap, so a validity beat never takes a feed cycle. A string column's bitmap
+// arrives as two validity chunks and is kept here for the string encoder. The queue holds one beat,
 // two chunks, entry 0 first: fixed-width chunks as the whole segments that the fixed encoder expands
 // them into on the way in, string chunks raw with a zero flag per byte.
 module rke_column_feed
@@ -24,6 +26,7 @@ module rke_column_feed
   input  logic feed_valid,
   output logic feed_ready,
   input  logic [CHUNK_BYTES*8-1:0] feed_data,
+  input  logic [CHUNK_BYTES-1:0] feed_validity,
   input  logic [CHUNK_COUNT_BITS-1:0] feed_bytes,
   input  logic [1:0] feed_kind,
   input  logic feed_beat_end,
@@ -75,7 +78,7 @@ module rke_column_feed
   logic validity_second;
   logic stopped;
 
-  assign expect_validity = nullable && !slice_validity_seen;
+  assign expect_validity = nullable && is_string && !slice_validity_seen;
 
   // queue state
   logic [1:0] entry_valid;
@@ -83,9 +86,9 @@ module rke_column_feed
   logic chunk_ok;
   logic to_queue;
 
-  // A validity chunk can only come at the slice start or after the first half of the bitmap, so it
-  // is taken without a queue entry. String validity waits for the encoder to take the previous
-  // bitmap. Fixed-width chunks are taken only when the encoder will reach them within a cycle, or
+  // A validity chunk, only ever a string column's, can only come at the slice start or after the
+  // first half of the bitmap, so it is taken without a queue entry. It waits for the encoder to take
+  // the previous bitmap. Fixed-width chunks are taken only when the encoder will reach them within a cycle, or
   // within three with feed_ahead, so a beat waits in the ingress slot and not behind a full queue,
   // which keeps the latency budget.
   assign validity_next = expect_validity || validity_second;
@@ -252,21 +255,8 @@ module rke_column_feed
     end
   end
 
-  // validity bitmap
+  // a string column's validity bitmap
   logic [SLICE_ROWS-1:0] validity;
-  logic validity_shift;
-  logic [SLICE_ROWS-1:0] validity_shifted;
-
-  assign validity_shift = to_queue && !is_string && nullable;
-
-  always_comb begin
-    case (width_log2)
-      2'd0: validity_shifted = validity >> CHUNK_BYTES;
-      2'd1: validity_shifted = validity >> (CHUNK_BYTES / 2);
-      2'd2: validity_shifted = validity >> (CHUNK_BYTES / 4);
-      default: validity_shifted = validity >> (CHUNK_BYTES / 8);
-    endcase
-  end
 
   for (genvar part = 0; part < VALIDITY_CHUNKS; part++) begin : g_validity
     logic load;
@@ -278,17 +268,13 @@ module rke_column_feed
 
     rke_clock_gate u_gate (
       .clk(clk),
-      .enable(load || validity_shift),
+      .enable(load),
       .scan_en(scan_en),
       .gated_clk(gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      if (load) begin
-        bits <= feed_data;
-      end else begin
-        bits <= validity_shifted[part*VALIDITY_PART_BITS +: VALIDITY_PART_BITS];
-      end
+      bits <= feed_data;
     end
 
     assign validity[part*VALIDITY_PART_BITS +: VALIDITY_PART_BITS] = bits;
@@ -314,7 +300,7 @@ module rke_column_feed
   end
 
   // validity of the chunk's rows, for the fixed-width expansion
-  assign row_valid = nullable ? validity[CHUNK_BYTES-1:0] : '1;
+  assign row_valid = nullable ? feed_validity : '1;
 
   // entry contents
   logic [EXPANDED_BYTES*8-1:0] entry_data_in;
@@ -431,19 +417,16 @@ module rke_column_feed
 
   // Ready is registered from the next state of everything it depends on, so
   // the ingress sees it straight from a register. A validity chunk is taken
-  // when a string column's previous bitmap has gone; any other chunk when
+  // when the string column's previous bitmap has gone; any other chunk when
   // entry 1 will be free and, for fixed-width columns, entry 0 will hold
   // less than two words, which a merged entry always does. Nothing is taken
   // while the partition is in reset, nor in the first cycle after.
-  // With feed_ahead, which the ingress sets for a nullable column while
-  // every enabled column is INT32 or wider, a chunk is taken while entry 0
-  // holds less than four words. The ingress slot is then free when the next
-  // validity beat arrives, and the chunks taken ahead keep the encoder busy
-  // while the validity chunks pass.
+  // With feed_ahead a chunk is taken while entry 0 holds less than four
+  // words.
   logic validity_expected;
   logic [LENGTH_BITS-1:0] entry0_room;
 
-  assign validity_expected = (nullable_next && !validity_seen_next) || validity_chunks_next != '0;
+  assign validity_expected = (nullable_next && string_next && !validity_seen_next) || validity_chunks_next != '0;
   assign entry0_room = feed_ahead ? LENGTH_BITS'(4 * LANES) : LENGTH_BITS'(2 * LANES);
 
   always_ff @(posedge clk) begin

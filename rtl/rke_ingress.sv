@@ -1,12 +1,16 @@
 // Input stream front end of the block. A beat is taken into the input
 // register and moves into its column's queue of two beats, whose slot feeds
-// the partition one chunk of 2 x LANES bytes at a time. in_tready is a
+// the partition one chunk of 2 x LANES bytes at a time. A fixed-width
+// column's validity beat goes into the column's bitmap register instead, and
+// each values beat takes its rows' bits from there, so the bits travel beside
+// the chunks and a validity beat never takes a feed cycle. in_tready is a
 // register, raised only when the input register will be free and, for
 // fixed-width columns, when the partition that the sender's order picks next
 // is about to finish its work and the offset and key streams keep up with the
 // rows, so a taken beat starts on time and its rows leave without waiting
 // inside. The unit also tracks batch ends, applies a commit at a batch start,
-// checks the sender's lead and halts on faults.
+// checks the sender's lead and a fixed-width column's slice order, and halts
+// on faults.
 module rke_ingress
   import rke_pkg::*;
 (
@@ -43,6 +47,7 @@ module rke_ingress
   output logic [3:0] feed_valid,
   input  logic [3:0] feed_ready,
   output logic [3:0][CHUNK_BYTES*8-1:0] feed_data,
+  output logic [3:0][CHUNK_BYTES-1:0] feed_validity,
   output logic [3:0][CHUNK_COUNT_BITS-1:0] feed_bytes,
   output logic [3:0][1:0] feed_kind,
   output logic [3:0] feed_beat_end,
@@ -70,7 +75,6 @@ module rke_ingress
   localparam int PACE_BYTES = 6 * LANES;
   localparam int SLICE_START_BYTES = 2 * LANES;
   localparam int BATCH_END_WORK = 3 * LANES;
-  localparam int VALIDITY_WORK = CHUNKS * LANES;
   localparam int HANDOFF_BITS = $clog2(2 * CHUNK_BYTES + BATCH_END_WORK + 1);
   localparam int DRAIN_BITS = $clog2(LANES + 1);
   localparam int CORRECTION_BITS = $clog2(2 * BEAT_BYTES + 1) + 1;
@@ -109,6 +113,7 @@ module rke_ingress
   logic [3:0][1:0] slot_kind_q;
   logic [3:0] slot_last_q;
   logic [3:0] slot_batch_end_q;
+  logic [3:0][BEAT_BYTES-1:0] slot_bits_q;
   logic [3:0] behind_valid_q;
   logic [3:0][PADDED_BYTES*8-1:0] behind_data_q;
   logic [3:0][CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] behind_bytes_q;
@@ -116,6 +121,13 @@ module rke_ingress
   logic [3:0][1:0] behind_kind_q;
   logic [3:0] behind_last_q;
   logic [3:0] behind_batch_end_q;
+  logic [3:0][BEAT_BYTES-1:0] behind_bits_q;
+
+  // fixed-width validity bitmaps
+  logic [3:0][BEAT_BYTES*8-1:0] bitmap_q;
+  logic [3:0] column_string_q;
+  logic [3:0] bitmap_due_q;
+  logic head_order_fault;
 
   // control state
   column_config_t [3:0] active_q;
@@ -146,13 +158,7 @@ module rke_ingress
   logic [3:0] slot_free_taken;
   logic [3:0] behind_room;
   logic [3:0] validity_next_q;
-  logic short_head;
-  logic short_first_q;
-  logic short_second_q;
-  logic [3:0] tied_now;
-  logic [3:0] tied_q;
   logic all_wide_q;
-  logic validity_queue_q;
   logic [3:0] feed_ahead_q;
   logic [3:0] slot_accept;
   logic [3:0] slot_accept_taken;
@@ -161,6 +167,8 @@ module rke_ingress
   // admitted beat
   logic [PADDED_BYTES-1:0] in_keep_padded;
   logic head_validity;
+  logic head_bitmap;
+  logic [3:0] slot_offer;
   logic [PADDED_BYTES*8-1:0] head_data_padded;
   logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] head_chunk_bytes;
   logic [REMAINING_BITS-1:0] head_remaining;
@@ -196,21 +204,17 @@ module rke_ingress
   logic [3:0] pace_base;
   logic [3:0] pace_plus;
 
-  // Each pacing register is kept as its three candidates, for a values
-  // beat, a validity beat or neither taken in that column, beside the kind
-  // of take, so the input beat's valid, column and kind only load two flags
-  // and the choice is made from registers in the next cycle.
+  // Each pacing register is kept as its two candidates, for a values beat
+  // or none taken in that column, beside the kind of take, so the input
+  // beat's valid, column and kind only load two flags and the choice is made
+  // from registers in the next cycle. A validity beat adds no work.
   logic [3:0] took_values_q;
-  logic [3:0] took_bitmap_q;
   logic [3:0] took_neither_q;
   logic [3:0][WORK_BITS-1:0] work_values_q;
-  logic [3:0][WORK_BITS-1:0] work_bitmap_q;
   logic [3:0][WORK_BITS-1:0] work_other_q;
   logic [3:0] pace_base_values_q;
-  logic [3:0] pace_base_bitmap_q;
   logic [3:0] pace_base_other_q;
   logic [3:0] pace_plus_values_q;
-  logic [3:0] pace_plus_bitmap_q;
   logic [3:0] pace_plus_other_q;
   logic [ROW_BITS-1:0] row_difference_q [PAIRS];
   logic pace_off_q;
@@ -219,11 +223,16 @@ module rke_ingress
   logic [3:0][3:0] width_select_q;
   logic [3:0][WORK_BITS-1:0] beat_work_q;
   logic [3:0][WORK_BITS-1:0] pace_limit_q;
-  logic [3:0][WORK_BITS-1:0] threshold_bitmap_q;
+  logic [3:0][WORK_BITS-1:0] limit_start_q;
+  logic short_head;
+  logic short_first_q;
+  logic short_second_q;
+  logic [3:0][1:0] tied_bitmaps;
+  logic head_tied_q;
+  logic [3:0] behind_room_next;
   logic [3:0] pace_one_q;
   logic [3:0] pace_two_q;
   logic [3:0][WORK_BITS-1:0] threshold_one_q;
-  logic [3:0][PACE_SUM_BITS-1:0] threshold_one_bitmap_q;
   logic [3:0][WORK_BITS-1:0] threshold_two_q;
   logic head_new_q;
   logic short_q;
@@ -253,7 +262,6 @@ module rke_ingress
   logic take_batch_end;
   logic take_batch_complete;
   logic [3:0] take_column;
-  logic [3:0] take_bitmap;
   logic [3:0] take_end;
   logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] head_kept;
   logic [CHUNKS-1:0][CHUNK_COUNT_BITS-1:0] chunk_full;
@@ -264,12 +272,9 @@ module rke_ingress
   logic [3:0][WORK_BITS-1:0] work_idle;
   logic [3:0] idle_none;
   logic [3:0][WORK_BITS-1:0] work_after_values;
-  logic [3:0][WORK_BITS-1:0] work_after_bitmap;
   logic [3:0] within_one;
   logic [3:0] within_two;
-  logic [3:0] within_bitmap;
   logic [3:0] within_limit;
-  logic [3:0] within_one_bitmap;
   logic [1:0] pick_none;
   logic [3:0][1:0] pick_after;
   logic [3:0] pace_after;
@@ -403,28 +408,31 @@ module rke_ingress
   // The partitions' ready comes late, so the admission is formed for a
   // partition that takes its chunk and for one that does not, and every
   // register that the admission changes only picks between two next states.
+  // A fixed-width column's validity beat goes to its bitmap register and is
+  // admitted whenever it is offered. A beat out of a fixed-width column's
+  // slice order is dropped like one for a disabled column.
   assign head_enabled = enabled[head_dest_q];
-  assign head_offer = head_valid_q && admit_enable_q && head_enabled;
-  assign head_admit_taken = head_offer && slot_accept_taken[head_dest_q];
-  assign head_admit_held = head_offer && slot_accept_held[head_dest_q];
+  assign head_bitmap = head_validity && !column_string_q[head_dest_q];
+  assign head_offer = head_valid_q && admit_enable_q && head_enabled && !head_order_fault;
+  assign head_admit_taken = head_offer && (head_bitmap || slot_accept_taken[head_dest_q]);
+  assign head_admit_held = head_offer && (head_bitmap || slot_accept_held[head_dest_q]);
   assign head_admit = feed_ready[head_dest_q] ? head_admit_taken : head_admit_held;
-  assign head_drop = head_valid_q && admit_enable_q && !head_enabled;
+  assign head_drop = head_valid_q && admit_enable_q && (!head_enabled || head_order_fault);
   assign head_leave = head_admit || head_drop;
 
   // While every enabled column is INT32 or wider, a column's queue takes the
   // head beat while its second place is empty or its slot sends the last
-  // chunk of a beat. In other mixes of one width, or with a string column,
-  // the second place only takes the beat behind a validity beat. Beside
-  // columns of other widths it takes that beat only while its rows cannot be
-  // complete before two more beats (tied_q), since a values beat queued
-  // behind a validity beat keeps the input open while its rows wait for the
-  // validity chunks, and after a pause of that column another column's rows
-  // then left 21 cycles after their beat. The second place is only ever
-  // filled behind a full slot.
+  // chunk of a beat. Otherwise the second place only takes the beat behind a
+  // string column's validity beat, or a values beat taken at a slice start
+  // while other columns at its row count still send their validity beats
+  // (head_tied_q), so that it does not hold the input for them. The second
+  // place is only ever filled behind a full slot.
   for (genvar c = 0; c < 4; c++) begin : g_slot_handshake
     assign slot_taken[c] = slot_valid_q[c] && feed_ready[c];
     assign slot_free_taken[c] = !slot_valid_q[c] || slot_remaining_q[c] == '0;
-    assign behind_room[c] = !behind_valid_q[c] && slot_valid_q[c] && (all_wide_q || ((validity_queue_q || tied_q[c]) && slot_kind_q[c] == KIND_VALIDITY));
+    assign behind_room[c] = !behind_valid_q[c] && slot_valid_q[c] && (all_wide_q || slot_kind_q[c] == KIND_VALIDITY || head_tied_q);
+    assign behind_room_next[c] = !behind_valid_q[c] && slot_valid_q[c] && (all_wide_q || slot_kind_q[c] == KIND_VALIDITY
+                                                                          || (!column_string_q[c] && tied_bitmaps[c] != '0));
     assign slot_accept_taken[c] = slot_free_taken[c] ? !behind_valid_q[c] || all_wide_q : behind_room[c];
     assign slot_accept_held[c] = !slot_valid_q[c] || behind_room[c];
     assign slot_accept[c] = feed_ready[c] ? slot_accept_taken[c] : slot_accept_held[c];
@@ -462,7 +470,43 @@ module rke_ingress
     end
   end
 
-  // chunks of the admitted beat, a validity beat always fills every chunk
+  // the tie at the take, before the beat's own rows are counted
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_tied_q <= 1'b0;
+    end else if (in_ready_q) begin
+      head_tied_q <= !column_string_q[in_tdest] && tied_bitmaps[in_tdest] != '0;
+    end
+  end
+
+  // A fixed-width column's slice order, checked as the beat is offered: a
+  // nullable column's slice starts with its validity beat, which never ends
+  // a slice, and no other validity beat comes. The partition checks the
+  // rest. A commit sets the order of the batch after it, ahead of its first
+  // admission.
+  assign head_order_fault = !column_string_q[head_dest_q] && (head_validity ? !bitmap_due_q[head_dest_q] || head_last_q
+                                                                          : bitmap_due_q[head_dest_q]);
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!reset_n) begin
+        bitmap_due_q[c] <= 1'b0;
+      end else if (apply) begin
+        bitmap_due_q[c] <= pending_config[c].nullable;
+      end else if (head_admit && head_dest_q == 2'(c)) begin
+        bitmap_due_q[c] <= !head_validity && head_last_q && active_q[c].nullable;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      column_string_q[c] <= type_is_string(active_q[c].column_type);
+    end
+  end
+
+  // chunks of the admitted beat, a string column's validity beat always fills
+  // every chunk
   assign head_validity = head_user_q[1:0] == KIND_VALIDITY;
   assign head_data_padded = (PADDED_BYTES*8)'(head_data_q);
 
@@ -482,7 +526,9 @@ module rke_ingress
   end
 
   // Beat queues. The slot holds the beat being fed with its current chunk at
-  // the bottom, and the second place holds the next beat of the column. The
+  // the bottom, and the second place holds the next beat of the column. Each
+  // holds the validity bits of its beat's rows, the current chunk's at the
+  // bottom. The
   // slot refills from the second place, or from the input register when that
   // is empty, so feed_data comes straight from the slot's register. The
   // slot's contents change only while it is empty or its chunk is taken, so
@@ -498,6 +544,15 @@ module rke_ingress
     logic [1:0] kind_next;
     logic last_next;
     logic batch_end_next;
+    logic [BEAT_BYTES-1:0] bits_next;
+    logic [BEAT_BYTES-1:0] bits_q;
+    logic [BEAT_BYTES-1:0] behind_bits;
+    logic [BEAT_BYTES-1:0] chunk_bits_shifted;
+    logic [BEAT_BYTES-1:0] beat_bits_shifted;
+    logic [BEAT_BYTES*8-1:0] bitmap;
+    logic bitmap_load;
+    logic bitmap_shift;
+    logic bitmap_clk;
     logic slot_load;
     logic slot_clk;
     logic behind_taken;
@@ -517,7 +572,49 @@ module rke_ingress
     logic behind_last;
     logic behind_batch_end;
 
-    assign offer = head_offer && head_dest_q == 2'(c);
+    assign offer = head_offer && head_dest_q == 2'(c) && !head_bitmap;
+    assign slot_offer[c] = offer;
+
+    // The validity bitmap loads with the column's validity beat and moves on
+    // by a beat's rows as each values beat is admitted, so its bottom bits
+    // are those of the next values beat. A values beat is never admitted
+    // before its slice's validity beat, and both wait in the one input
+    // register, so the next slice's bitmap never meets the last one's rows.
+    assign bitmap_load = head_offer && head_dest_q == 2'(c) && head_bitmap;
+    assign bitmap_shift = head_admit && head_dest_q == 2'(c) && head_user_q[1:0] == KIND_VALUES;
+
+    rke_clock_gate u_bitmap_gate (
+      .clk(clk),
+      .enable(bitmap_load || bitmap_shift),
+      .scan_en(scan_en),
+      .gated_clk(bitmap_clk)
+    );
+
+    always_ff @(posedge bitmap_clk) begin
+      if (bitmap_load) begin
+        bitmap <= head_data_q;
+      end else begin
+        case (width_log2[c])
+          2'd0: bitmap <= bitmap >> BEAT_BYTES;
+          2'd1: bitmap <= bitmap >> (BEAT_BYTES / 2);
+          2'd2: bitmap <= bitmap >> (BEAT_BYTES / 4);
+          default: bitmap <= bitmap >> (BEAT_BYTES / 8);
+        endcase
+      end
+    end
+
+    assign bitmap_q[c] = bitmap;
+
+    always_comb begin
+      case (width_log2[c])
+        2'd0: chunk_bits_shifted = bits_q >> CHUNK_BYTES;
+        2'd1: chunk_bits_shifted = bits_q >> (CHUNK_BYTES / 2);
+        2'd2: chunk_bits_shifted = bits_q >> (CHUNK_BYTES / 4);
+        default: chunk_bits_shifted = bits_q >> (CHUNK_BYTES / 8);
+      endcase
+    end
+
+    assign beat_bits_shifted = bitmap_q[c][BEAT_BYTES-1:0];
 
     // the beat that enters the slot when it is free
     always_comb begin
@@ -528,6 +625,7 @@ module rke_ingress
         kind_next = behind_kind_q[c];
         last_next = behind_last_q[c];
         batch_end_next = behind_batch_end_q[c];
+        bits_next = behind_bits_q[c];
       end else begin
         data_next = head_data_padded;
         bytes_next = head_chunk_bytes;
@@ -535,6 +633,7 @@ module rke_ingress
         kind_next = head_user_q[1:0];
         last_next = head_last_q;
         batch_end_next = head_batch_end;
+        bits_next = beat_bits_shifted;
       end
     end
 
@@ -568,10 +667,12 @@ module rke_ingress
         kind_q <= kind_next;
         last_q <= last_next;
         batch_end_q <= batch_end_next;
+        bits_q <= bits_next;
       end else begin
         data_q <= data_q >> (CHUNK_BYTES * 8);
         bytes_q <= bytes_q >> CHUNK_COUNT_BITS;
         remaining_q <= remaining_q - 1'b1;
+        bits_q <= chunk_bits_shifted;
       end
     end
 
@@ -581,6 +682,7 @@ module rke_ingress
     assign slot_kind_q[c] = kind_q;
     assign slot_last_q[c] = last_q;
     assign slot_batch_end_q[c] = batch_end_q;
+    assign slot_bits_q[c] = bits_q;
 
     // second place
     assign behind_taken = slot_free_taken[c] ? behind_valid_q[c] && offer && all_wide_q
@@ -614,6 +716,7 @@ module rke_ingress
       behind_kind <= head_user_q[1:0];
       behind_last <= head_last_q;
       behind_batch_end <= head_batch_end;
+      behind_bits <= beat_bits_shifted;
     end
 
     assign behind_data_q[c] = behind_data;
@@ -622,9 +725,11 @@ module rke_ingress
     assign behind_kind_q[c] = behind_kind;
     assign behind_last_q[c] = behind_last;
     assign behind_batch_end_q[c] = behind_batch_end;
+    assign behind_bits_q[c] = behind_bits;
 
     assign feed_valid[c] = slot_valid_q[c];
     assign feed_data[c] = slot_data_q[c][CHUNK_BYTES*8-1:0];
+    assign feed_validity[c] = slot_bits_q[c][CHUNK_BYTES-1:0];
     assign feed_bytes[c] = slot_bytes_q[c][0];
     assign feed_kind[c] = slot_kind_q[c];
     assign feed_beat_end[c] = slot_remaining_q[c] == '0;
@@ -811,6 +916,7 @@ module rke_ingress
   // then waits until its segment buffer has drained, about three cycles in
   // all. Without it, back-to-back batches of one beat wait in the input
   // register and the slot after their take, which counts in their latency.
+  // A validity beat adds no work and is taken without pacing.
   assign take_done_now = take_clear_q ? '0 : take_done_q;
 
   for (genvar c = 0; c < 4; c++) begin : g_pace_config
@@ -837,16 +943,11 @@ module rke_ingress
   always_ff @(posedge clk) begin
     logic all_wide;
     logic one_width;
-    logic any_string;
     all_wide = 1'b1;
     one_width = 1'b1;
-    any_string = 1'b0;
     for (int d = 0; d < 4; d++) begin
       if (active_q[d].enable && (width_log2[d] < 2'd2 || type_is_string(active_q[d].column_type))) begin
         all_wide = 1'b0;
-      end
-      if (active_q[d].enable && type_is_string(active_q[d].column_type)) begin
-        any_string = 1'b1;
       end
       for (int e = 0; e < 4; e++) begin
         if (active_q[d].enable && active_q[e].enable && width_log2[d] != width_log2[e]) begin
@@ -855,7 +956,6 @@ module rke_ingress
       end
     end
     all_wide_q <= all_wide;
-    validity_queue_q <= one_width || any_string;
     for (int c = 0; c < 4; c++) begin
       int pace;
       int beat_work;
@@ -877,14 +977,10 @@ module rke_ingress
         pace_limit_q[c] <= WORK_BITS'(pace - LANES);
         pace_one_q[c] <= pace - LANES >= beat_work;
         threshold_one_q[c] <= WORK_BITS'(pace - LANES - beat_work);
-        threshold_one_bitmap_q[c] <= PACE_SUM_BITS'(WORK_BITS'(pace - LANES - beat_work)) - PACE_SUM_BITS'(VALIDITY_WORK);
-        threshold_bitmap_q[c] <= WORK_BITS'(pace - LANES - VALIDITY_WORK);
       end else begin
         pace_limit_q[c] <= WORK_BITS'(pace);
         pace_one_q[c] <= 1'b1;
         threshold_one_q[c] <= WORK_BITS'(pace - beat_work);
-        threshold_one_bitmap_q[c] <= PACE_SUM_BITS'(WORK_BITS'(pace - beat_work)) - PACE_SUM_BITS'(VALIDITY_WORK);
-        threshold_bitmap_q[c] <= WORK_BITS'(pace - VALIDITY_WORK);
       end
       pace_two_q[c] <= pace >= 2 * beat_work;
       threshold_two_q[c] <= WORK_BITS'(pace - 2 * beat_work);
@@ -906,7 +1002,6 @@ module rke_ingress
 
   for (genvar c = 0; c < 4; c++) begin : g_take_column
     assign take_column[c] = take && take_values && in_tdest == 2'(c);
-    assign take_bitmap[c] = take && in_tuser[1:0] == KIND_VALIDITY && in_tdest == 2'(c);
     assign take_end[c] = take && take_batch_end && in_tdest == 2'(c);
   end
 
@@ -997,13 +1092,11 @@ module rke_ingress
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         took_values_q[c] <= 1'b0;
-        took_bitmap_q[c] <= 1'b0;
         took_neither_q[c] <= 1'b1;
         take_done_q[c] <= 1'b0;
       end else begin
         took_values_q[c] <= take_column[c];
-        took_bitmap_q[c] <= take_bitmap[c];
-        took_neither_q[c] <= !take_column[c] && !take_bitmap[c];
+        took_neither_q[c] <= !take_column[c];
         take_done_q[c] <= take_end[c] || (take_done_q[c] && !take_clear_q);
       end
     end
@@ -1044,37 +1137,35 @@ module rke_ingress
     end
   end
 
-  // Open columns at the same row count as this one have not sent its next
-  // rows, and the interleave rule sends their beats next, one each or two
-  // with a validity beat. With two or more of them to come, the values beat
-  // behind this column's validity beat completes no row before the validity
-  // chunks have passed, so it may wait in the second place. The answer is
-  // held while the validity beat is in the slot, so the queue's room stays
-  // as predicted.
+  // Slice starts. Open columns at the same row count as this one have not
+  // sent its next rows, and those that are nullable send a validity beat
+  // first, an input cycle each, before any of this column's next rows is
+  // complete. So this column's next values beat may be taken with one
+  // cycle's drain, LANES bytes, more work in hand for each of them, and the
+  // rows still leave within the plain pace of their last beat. This takes
+  // the validity beats' input cycles off the slowest column at a slice
+  // start.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [2:0] beats;
-      beats = '0;
+      tied_bitmaps[c] = '0;
       for (int p = 0; p < PAIRS; p++) begin
         if (PAIR_FIRST[p] == 2'(c) || PAIR_SECOND[p] == 2'(c)) begin
           logic [1:0] other;
           other = PAIR_FIRST[p] == 2'(c) ? PAIR_SECOND[p] : PAIR_FIRST[p];
-          if (take_open[other] && row_difference_q[p] == '0) begin
-            beats = beats + 3'(1) + 3'(validity_next_q[other]);
+          if (take_open[other] && validity_next_q[other] && row_difference_q[p] == '0) begin
+            tied_bitmaps[c] = tied_bitmaps[c] + 2'd1;
           end
         end
       end
-      tied_now[c] = beats >= 3'd2 && !take_clear_q && !short_head && !short_first_q && !short_second_q;
+      if (take_clear_q || short_head || short_first_q || short_second_q) begin
+        tied_bitmaps[c] = '0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (!reset_n) begin
-        tied_q[c] <= 1'b0;
-      end else if (head_offer && head_dest_q == 2'(c) && head_validity) begin
-        tied_q[c] <= tied_now[c];
-      end
+      limit_start_q[c] <= pace_limit_q[c] + WORK_BITS'(tied_bitmaps[c]) * WORK_BITS'(LANES);
     end
   end
 
@@ -1198,30 +1289,21 @@ module rke_ingress
       work_idle[c] = idle_none[c] ? '0 : idle_sum[WORK_BITS-1:0];
       work_after_values[c] = idle_none[c] ? beat_work_q[c]
                            : WORK_BITS'(work_plus(work_partial, work_carries, PACE_SUM_BITS'(beat_work_q[c])));
-      work_after_bitmap[c] = idle_none[c] ? WORK_BITS'(VALIDITY_WORK)
-                           : WORK_BITS'(work_plus(work_partial, work_carries, PACE_SUM_BITS'(VALIDITY_WORK)));
       within_one[c] = idle_none[c] | at_most(work_partial, work_carries, PACE_SUM_BITS'(threshold_one_q[c]));
       within_two[c] = idle_none[c] | at_most(work_partial, work_carries, PACE_SUM_BITS'(threshold_two_q[c]));
-      within_bitmap[c] = idle_none[c] | at_most(work_partial, work_carries, PACE_SUM_BITS'(threshold_bitmap_q[c]));
-      within_limit[c] = idle_none[c] | at_most(work_partial, work_carries, PACE_SUM_BITS'(pace_limit_q[c]));
-      within_one_bitmap[c] = idle_none[c] ? (WORK_BITS'(VALIDITY_WORK) <= threshold_one_q[c])
-                           : at_most(work_partial, work_carries, threshold_one_bitmap_q[c]);
+      within_limit[c] = idle_none[c] | at_most(work_partial, work_carries, PACE_SUM_BITS'(limit_start_q[c]));
     end
   end
 
   // Pace bits for the next cycle, as candidates that the registered take
-  // selects. A beat is of one kind, so the three take flags are one-hot and
-  // select without a decode.
+  // selects. The two take flags are one-hot and select without a decode.
   for (genvar c = 0; c < 4; c++) begin : g_pace_select
     always_comb begin
       work[c] = ({WORK_BITS{took_values_q[c]}} & work_values_q[c])
-              | ({WORK_BITS{took_bitmap_q[c]}} & work_bitmap_q[c])
               | ({WORK_BITS{took_neither_q[c]}} & work_other_q[c]);
       pace_base[c] = (took_values_q[c] && pace_base_values_q[c])
-                   || (took_bitmap_q[c] && pace_base_bitmap_q[c])
                    || (took_neither_q[c] && pace_base_other_q[c]);
       pace_plus[c] = (took_values_q[c] && pace_plus_values_q[c])
-                   || (took_bitmap_q[c] && pace_plus_bitmap_q[c])
                    || (took_neither_q[c] && pace_plus_other_q[c]);
     end
   end
@@ -1231,13 +1313,10 @@ module rke_ingress
       encoding_rest_q <= '0;
       encoding_drain_q <= '0;
       work_values_q <= '0;
-      work_bitmap_q <= '0;
       work_other_q <= '0;
       pace_base_values_q <= '1;
-      pace_base_bitmap_q <= '1;
       pace_base_other_q <= '1;
       pace_plus_values_q <= '0;
-      pace_plus_bitmap_q <= '0;
       pace_plus_other_q <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
@@ -1246,9 +1325,6 @@ module rke_ingress
         work_values_q[c] <= work_after_values[c];
         pace_base_values_q[c] <= pace_one_q[c] && within_one[c];
         pace_plus_values_q[c] <= pace_two_q[c] && within_two[c];
-        work_bitmap_q[c] <= work_after_bitmap[c];
-        pace_base_bitmap_q[c] <= within_bitmap[c];
-        pace_plus_bitmap_q[c] <= pace_one_q[c] && within_one_bitmap[c];
         work_other_q[c] <= work_idle[c];
         pace_base_other_q[c] <= within_limit[c];
         pace_plus_other_q[c] <= pace_one_q[c] && within_one[c];
@@ -1310,7 +1386,8 @@ module rke_ingress
         end
       end
       pick_after[d] = next_column(negative, nonzero, take_open);
-      pace_after[d] = pick_after[d] == 2'(d) ? pace_plus[d] : pace_base[pick_after[d]];
+      pace_after[d] = pick_after[d] == 2'(d) ? pace_plus[d] || (in_tlast && active_q[d].nullable)
+                                             : pace_base[pick_after[d]] || validity_next_q[pick_after[d]];
     end
   end
 
@@ -1319,19 +1396,20 @@ module rke_ingress
   // beat on the input only selects among them.
   for (genvar c = 0; c < 4; c++) begin : g_slot_next
     logic offer;
-    assign offer = head_offer && head_dest_q == 2'(c);
+    assign offer = slot_offer[c];
     assign queue_room_taken[c] = offer ? (!slot_valid_q[c] || (!behind_valid_q[c] && slot_remaining_q[c] == '0))
-                                         && (all_wide_q || ((validity_queue_q || tied_now[c]) && head_validity))
-                                       : slot_free_taken[c] ? !behind_valid_q[c] || all_wide_q : behind_room[c];
-    assign queue_room_held[c] = offer ? !slot_valid_q[c] && (all_wide_q || ((validity_queue_q || tied_now[c]) && head_validity)) : !slot_valid_q[c] || behind_room[c];
+                                         && (all_wide_q || head_validity)
+                                       : slot_free_taken[c] ? !behind_valid_q[c] || all_wide_q : behind_room_next[c];
+    assign queue_room_held[c] = offer ? !slot_valid_q[c] && (all_wide_q || head_validity) : !slot_valid_q[c] || behind_room_next[c];
     assign queue_room_next[c] = feed_ready[c] ? queue_room_taken[c] : queue_room_held[c];
     assign ready_take_values[c] = (pace_off_q || pace_after[c]) && (!enabled[c] || queue_room_next[c]);
-    assign ready_take_other[c] = (pace_off_q || pace_base[c]) && (!enabled[c] || queue_room_next[c]);
+    // a fixed-width column's validity beat leaves for its bitmap and needs no queue room
+    assign ready_take_other[c] = (pace_off_q || pace_base[c]) && (!enabled[c] || !column_string_q[c] || queue_room_next[c]);
   end
 
   // the input register is free next cycle when its beat leaves or may leave
-  assign head_slot_open = !head_valid_q || !head_enabled || slot_accept[head_dest_q];
-  assign ready_idle = (pace_off_q || pace_base[pick_none]) && head_slot_open;
+  assign head_slot_open = !head_valid_q || !head_enabled || head_bitmap || head_order_fault || slot_accept[head_dest_q];
+  assign ready_idle = (pace_off_q || pace_base[pick_none] || validity_next_q[pick_none]) && head_slot_open;
 
   always_comb begin
     if (!take) begin

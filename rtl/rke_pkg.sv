@@ -18,7 +18,7 @@ package rke_pkg;
 
   // scan chains, each within one level and one clock domain
   localparam int COLUMN_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 17;
+  localparam int TOP_SCAN_CHAINS = 18;
   localparam int SCAN_CHAINS = 4 * COLUMN_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // buffer kinds on in_tuser[1:0]

@@ -32,7 +32,7 @@ driver = "BUFx4_ASAP7_75t_L"
 
 # top registers to the partition
 [[timing.port]]
-name = ["rst_n", "column_config*", "feed_valid", "feed_data*", "feed_bytes*", "feed_kind*", "feed_beat_end", "feed_slice_end", "feed_batch_end", "feed_ahead"]
+name = ["rst_n", "column_config*", "feed_valid", "feed_data*", "feed_bytes*", "feed_kind*", "feed_beat_end", "feed_slice_end", "feed_batch_end", "feed_ahead", "feed_validity*"]
 input_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
 

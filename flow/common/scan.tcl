@@ -4,7 +4,7 @@
 # through the partitions.
 set scan_chain_ports {
   rke_column {clk {0 1 2 3 4 5 6 7}}
-  rke {clk {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47} pclk {48}}
+  rke {clk {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47 48} pclk {49}}
 }
 set scan_chain_limit 2000
 
