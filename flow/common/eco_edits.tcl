@@ -112,6 +112,44 @@ proc choose_vt_swaps {setup_margin_ps hold_margin_ps rounds max_paths} {
   return $edits
 }
 
+# Swaps to SLVT the LVT driver of each output port whose slew at its worst corner lies within
+# margin_ps of the port's slew limit, or over it. A port whose driver has no SLVT twin is listed and
+# left. Returns the edits as lines.
+proc choose_port_slew_swaps {margin_ps} {
+  set edits {}
+  set limit [sta::max_slew_check_limit]
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    set slew [get_property $port slew_max]
+    if {$slew < $limit - $margin_ps} {
+      continue
+    }
+    set net [[$::block findBTerm $name] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      puts [format "eco: port %s slew %.1f ps against %.1f ps has no cell driver" $name $slew $limit]
+      continue
+    }
+    set from [[$driver getMaster] getName]
+    set to [slvt_twin $from]
+    if {$to eq "" || [$driver isDoNotTouch]} {
+      puts [format "eco: port %s slew %.1f ps against %.1f ps, driver %s (%s) not swapped" $name $slew $limit \
+        [$driver getName] $from]
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster $to]
+    puts [format "eco: port %s slew %.1f ps against %.1f ps, driver %s %s -> %s, now %.1f ps" $name $slew $limit \
+      [$driver getName] $from $to [get_property $port slew_max]]
+    lappend edits "swap [$driver getName] $from $to"
+  }
+  return $edits
+}
+
 proc write_eco_edits {file_name edits header} {
   set file [open $file_name w]
   puts $file "# ECO edits of [[ord::get_db_block] getName], written by the ECO stage: $header"
