@@ -228,7 +228,7 @@ module rke_ingress
   logic short_first_q;
   logic short_second_q;
   logic [3:0][1:0] tied_bitmaps;
-  logic head_tied_q;
+  logic [3:0] head_tied_q;
   logic [3:0] behind_room_next;
   logic [3:0] pace_one_q;
   logic [3:0] pace_two_q;
@@ -430,7 +430,7 @@ module rke_ingress
   for (genvar c = 0; c < 4; c++) begin : g_slot_handshake
     assign slot_taken[c] = slot_valid_q[c] && feed_ready[c];
     assign slot_free_taken[c] = !slot_valid_q[c] || slot_remaining_q[c] == '0;
-    assign behind_room[c] = !behind_valid_q[c] && slot_valid_q[c] && (all_wide_q || slot_kind_q[c] == KIND_VALIDITY || head_tied_q);
+    assign behind_room[c] = !behind_valid_q[c] && slot_valid_q[c] && (all_wide_q || slot_kind_q[c] == KIND_VALIDITY || head_tied_q[c]);
     assign behind_room_next[c] = !behind_valid_q[c] && slot_valid_q[c] && (all_wide_q || slot_kind_q[c] == KIND_VALIDITY
                                                                           || (!column_string_q[c] && tied_bitmaps[c] != '0));
     assign slot_accept_taken[c] = slot_free_taken[c] ? !behind_valid_q[c] || all_wide_q : behind_room[c];
@@ -470,12 +470,15 @@ module rke_ingress
     end
   end
 
-  // the tie at the take, before the beat's own rows are counted
+  // the tie of each column at the take, before the beat's own rows are
+  // counted, so the beat's column only selects it afterwards
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      head_tied_q <= 1'b0;
-    end else if (in_ready_q) begin
-      head_tied_q <= !column_string_q[in_tdest] && tied_bitmaps[in_tdest] != '0;
+    for (int c = 0; c < 4; c++) begin
+      if (!reset_n) begin
+        head_tied_q[c] <= 1'b0;
+      end else if (in_ready_q) begin
+        head_tied_q[c] <= !column_string_q[c] && tied_bitmaps[c] != '0;
+      end
     end
   end
 
@@ -551,7 +554,7 @@ module rke_ingress
     logic [BEAT_BYTES-1:0] beat_bits_shifted;
     logic [BEAT_BYTES*8-1:0] bitmap;
     logic bitmap_load;
-    logic bitmap_shift;
+    logic bitmap_shift_q;
     logic bitmap_clk;
     logic slot_load;
     logic slot_clk;
@@ -576,16 +579,25 @@ module rke_ingress
     assign slot_offer[c] = offer;
 
     // The validity bitmap loads with the column's validity beat and moves on
-    // by a beat's rows as each values beat is admitted, so its bottom bits
-    // are those of the next values beat. A values beat is never admitted
-    // before its slice's validity beat, and both wait in the one input
-    // register, so the next slice's bitmap never meets the last one's rows.
+    // by a beat's rows in the cycle after each values beat is admitted, so
+    // the partitions' late ready only loads a flag. Until it has moved, a
+    // beat takes its bits from above the last beat's. A values beat is never
+    // admitted before its slice's validity beat, and both wait in the one
+    // input register, so the next slice's bitmap never meets the last one's
+    // rows.
     assign bitmap_load = head_offer && head_dest_q == 2'(c) && head_bitmap;
-    assign bitmap_shift = head_admit && head_dest_q == 2'(c) && head_user_q[1:0] == KIND_VALUES;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        bitmap_shift_q <= 1'b0;
+      end else begin
+        bitmap_shift_q <= head_admit && head_dest_q == 2'(c) && head_user_q[1:0] == KIND_VALUES;
+      end
+    end
 
     rke_clock_gate u_bitmap_gate (
       .clk(clk),
-      .enable(bitmap_load || bitmap_shift),
+      .enable(bitmap_load || bitmap_shift_q),
       .scan_en(scan_en),
       .gated_clk(bitmap_clk)
     );
@@ -614,7 +626,18 @@ module rke_ingress
       endcase
     end
 
-    assign beat_bits_shifted = bitmap_q[c][BEAT_BYTES-1:0];
+    always_comb begin
+      if (!bitmap_shift_q) begin
+        beat_bits_shifted = bitmap_q[c][BEAT_BYTES-1:0];
+      end else begin
+        case (width_log2[c])
+          2'd0: beat_bits_shifted = bitmap_q[c][BEAT_BYTES +: BEAT_BYTES];
+          2'd1: beat_bits_shifted = bitmap_q[c][BEAT_BYTES / 2 +: BEAT_BYTES];
+          2'd2: beat_bits_shifted = bitmap_q[c][BEAT_BYTES / 4 +: BEAT_BYTES];
+          default: beat_bits_shifted = bitmap_q[c][BEAT_BYTES / 8 +: BEAT_BYTES];
+        endcase
+      end
+    end
 
     // the beat that enters the slot when it is free
     always_comb begin
