@@ -59,7 +59,7 @@ Each copy on the chip
      - A select of its own on an APB3 bus. A copy decodes 12 address bits
        (interface, Registers). ``ID`` reads 0x524B4501 in both copies.
    * - Scan
-     - ``scan_en``, 49 chain inputs and 49 chain outputs (see Scan).
+     - ``scan_en``, 50 chain inputs and 50 chain outputs (see Scan).
    * - Supply
      - ``VDD`` and ``VSS`` landed on the block's M9 straps (see Supply and
        power grid).
@@ -104,7 +104,7 @@ pins on the west edge on M4.
      - 73.2 to 93.1 um
    * - scan
      - west
-     - ``scan_en``, ``scan_in[0:48]``, ``scan_out[0:48]``
+     - ``scan_en``, ``scan_in[0:49]``, ``scan_out[0:49]``
      - 99.8 to 139.7 um
 
 The order is the neighbor's, west to east in the block's own frame. A
@@ -246,9 +246,9 @@ Ports                                  Clock  func        shift       Kind
 ``paddr``, ``psel``, ``penable``,      pclk   5,000 ps    5,000 ps    input delay
 ``pwrite``, ``pwdata``
 ``prdata``, ``pready``, ``pslverr``    pclk   5,000 ps    5,000 ps    output delay
-``scan_in[47:0]``, ``scan_out[47:0]``  clk    10 ps       2,000 ps    input, output
+``scan_in[48:0]``, ``scan_out[48:0]``  clk    10 ps       2,000 ps    input, output
                                                                       delay
-``scan_in[48]``, ``scan_out[48]``      pclk   100 ps      2,000 ps    input, output
+``scan_in[49]``, ``scan_out[49]``      pclk   100 ps      2,000 ps    input, output
                                                                       delay
 ``rst_n``, ``presetn``                 none   714 ps      714 ps      maximum delay
                                                                       to the
@@ -350,7 +350,7 @@ its power between the top's own cells, its SRAMs and the partitions.
 Scan
 ====
 
-Each copy has 49 scan chains, each within one level and one clock domain, and
+Each copy has 50 scan chains, each within one level and one clock domain, and
 at most 2,000 flops a chain. The RTL ties ``scan_out`` low. The flow swaps
 every flop for its scan twin and stitches the chains by location after the
 first global placement, so only the routed netlists hold the chains. The
@@ -371,13 +371,13 @@ placement stage lists each chain's flops in order in
      - clk
      - partition c (``u_column0`` to ``u_column3``), 8 chains in each
      - 772
-   * - 32 to 47
-     - ``scan_in[47:32]``, ``scan_out[47:32]``
+   * - 32 to 48
+     - ``scan_in[48:32]``, ``scan_out[48:32]``
      - clk
      - top
-     - 1,876 or 1,877
-   * - 48
-     - ``scan_in[48]``, ``scan_out[48]``
+     - 1,911 or 1,912
+   * - 49
+     - ``scan_in[49]``, ``scan_out[49]``
      - pclk
      - top, APB side of the slave
      - 60

@@ -177,13 +177,13 @@ included, while ``tvalid`` is high and the beat has not been taken.
      - 0 in func, 1 in shift
    * - ``scan_in``
      - in
-     - 49
+     - 50
      - ``clk`` or ``pclk``
-     - chain inputs. Bits 8c + 7 to 8c go to partition c, bits 47 to 32 are
-       the top's ``clk`` chains and bit 48 its ``pclk`` chain
+     - chain inputs. Bits 8c + 7 to 8c go to partition c, bits 48 to 32 are
+       the top's ``clk`` chains and bit 49 its ``pclk`` chain
    * - ``scan_out``
      - out
-     - 49
+     - 50
      - ``clk`` or ``pclk``
      - chain outputs, as ``scan_in``. The RTL ties them low, and the flow
        stitches the chains in layout
@@ -503,6 +503,12 @@ from a register. Widths are for ``LANES`` = 16.
      - in
      - 256
      - chunk bytes, byte 0 in bits 7:0 holds the chunk's first byte
+   * - ``feed_validity``
+     - in
+     - 32
+     - for a fixed-width values chunk, bit i is the validity of the chunk's
+       row i (the rows of the chunk's bytes in order); the partition reads it
+       only for a nullable column
    * - ``feed_bytes``
      - in
      - 6
@@ -573,7 +579,11 @@ Feed
 
 The ingress splits each input beat into chunks. Chunk 0 holds beat bytes 0 to
 31 and chunk 1 holds bytes 32 to 63, only if the beat has more than 32 bytes. A
-validity beat always gives two chunks of 32 bytes. ``feed_kind``,
+validity beat, which only a string column sends through the feed, always
+gives two chunks of 32 bytes. The ingress keeps a fixed-width column's validity
+bitmap itself and sends each values chunk with its rows' bits on
+``feed_validity``, so no validity chunk comes for a fixed-width column and one
+is a KIND fault there. ``feed_kind``,
 ``feed_slice_end`` and ``feed_batch_end`` describe the beat the chunk belongs
 to. A chunk is taken in a cycle with both ``feed_valid`` and ``feed_ready``.
 ``column_config`` and ``feed_ahead`` are stable while the partition holds any

@@ -447,69 +447,61 @@ margin of 160), and the ingress paces its input to keep the backlog under that
 limit (see Latency), so below 16 key bytes a row the sustained rate is four
 rows a cycle. The input stream delivers 64 bytes a
 cycle, more than any column mix needs, and a validity beat takes no encoder
-cycle because the partition's validity register is double-buffered.
+cycle and no feed cycle.
 
-A validity beat takes its column's beat slot in the ingress for two cycles
-(two chunks into the partition), and each column has a queue of two beats.
-While every enabled column is INT32 or wider, the queue takes any beat while
-its second place is free, and a nullable column's partition takes chunks
-until its first entry holds four words (``feed_ahead``). While the enabled
-columns also have one width, the input is busy in most cycles and each
-nullable column's validity beat takes an input cycle that the beats need at a
-slice start, so the ingress paces a nullable column 2 x ``LANES`` bytes
-looser for each nullable column enabled, and the encoders have work in hand
-while the slice start passes. In mixes of one width narrower than INT32, and
-in mixes with a string column, the second place takes only the values beat
-that the interleave rule sends right behind a validity beat, so ``in_tready``
-stays up for the other columns.
+The ingress keeps a 512-bit validity bitmap for each fixed-width column. A
+nullable column's validity beat goes into it in the cycle that it is offered,
+each values beat takes its rows' bits from the bottom of it as it is admitted,
+and the bits go to the partition beside each chunk (``feed_validity``). Only a
+string column's validity beat passes its beat slot, as two chunks into the
+partition's own bitmap register. A validity beat adds no work to its
+partition and is taken without pacing, so it costs only its input cycle.
 
-Beside a column of another width the ingress keeps the plain pace. There the
-input is idle in many cycles, and the looser pace let the slowest column's
-beats be taken so far ahead of its encoder that its rows left 21 cycles after
-their last beat (``make latency-wide-mix``). In those mixes the second place
-takes the values beat behind a validity beat only while other open columns
-stand at the same row count and still have two or more beats to send (one
-each, two with a validity beat), since none of its rows is complete before
-they are taken and the two validity chunks have passed by then. A values beat
-queued behind its validity beat otherwise keeps the input open while its
-rows wait for the validity chunks, and after a pause of that column another
-column's rows left 21 cycles after their beat (``make latency-sender-pause``).
+That input cycle still delays the other columns at a slice start: with four
+nullable columns the interleave rule sends eight beats where four would do,
+before the last column's first values beat. So when open columns share a
+column's row count and those still have their validity beats to send, none of
+the column's next rows is complete before those beats have been taken, and
+the ingress takes its values beat with ``LANES`` bytes more work in hand for
+each of them, and lets it wait in the second place of its queue behind a full
+slot. Its rows still leave within the plain pace of their last beat. The
+short-beat correction voids a tie, as in the row order. While every enabled
+column is INT32 or wider the queue takes any beat while its second place is
+free, a nullable column's partition takes chunks until its first entry holds
+four words (``feed_ahead``), and in mixes of one such width a nullable column
+paces 2 x ``LANES`` bytes looser for each nullable column enabled.
 
-Validity beats therefore still cost key cycles at slice starts, a listed miss
-of the specification. ``make rate-validity`` sends the same rows with and
-without nullable columns in 512-row slices and gives, at commit 98249fb,
-these cycles from the first key beat to the last:
+``make rate-validity`` sends the same rows with and without nullable columns
+in 512-row slices and gives, at commit bec7369, these cycles from the first
+key beat to the last:
 
 =======================================  ======  ============  ========  =====
 Columns, all nullable                    Rows    Not nullable  Nullable  Lost
 =======================================  ======  ============  ========  =====
-four INT32                               4,096   1,280         1,287     7
-four INT32                               16,384  5,120         5,175     55
-four INT64                               2,048   1,152         1,155     3
-four INT16                               2,048   384           393       9
+four INT32                               4,096   1,280         1,280     0
+four INT32                               16,384  5,120         5,120     0
+four INT64                               2,048   1,152         1,152     0
+four INT16                               2,048   384           390       6
 four INT8                                2,048   336           335       -1
-two INT64, two INT32                     2,048   1,150         1,160     10
-INT64, three INT8                        2,048   1,150         1,166     16
-INT64, three INT8                        4,096   2,302         2,338     36
-INT32, three INT8                        2,048   638           650       12
-two INT64, two INT16                     2,048   1,150         1,166     16
+two INT64, two INT32                     2,048   1,150         1,154     4
+INT64, three INT8                        2,048   1,150         1,154     4
+INT64, three INT8                        4,096   2,302         2,310     8
+INT32, three INT8                        2,048   638           638       0
+two INT64, two INT16                     2,048   1,150         1,154     4
 =======================================  ======  ============  ========  =====
 
-Four nullable INT32 columns lose about 1.7 cycles at each slice start, 63.3
-key bytes a cycle over 16,384 rows, since the last column's first values beat
-of a slice comes four input cycles later than without validity beats and two
-more behind its validity chunks. A nullable INT64 column beside three
-nullable INT8 columns loses about 4.5 cycles at each slice start after the
-first, since the last column to send its first values beat of the slice has
-no tied column left and waits outside while its validity chunks pass, and
-the slowest column waits behind it. Four INT8 columns are paced by the offset
-stream at 2,048 rows, so their loss does not show there. The bench's
-``short_keys`` run holds four nullable INT32 columns of 4,096 rows and four
-nullable INT8 columns of 1,024 rows to the table's 64 bytes a cycle with 8 and
-4 cycles for the batch start, and they take 1,287 and 130 cycles at 98249fb. The pending row
-``throughput/validity_beats`` holds every configuration over the 8 cycles
-allowed for a batch start to its figure (run record Validity beats and the
-latency bound).
+Every configuration is within the 8 cycles that the case allows for a batch
+start. A weakness remains in the nullable INT64 column beside three nullable
+INT8 columns: it loses about one cycle at each slice start after the first (8
+cycles at 4,096 rows, 4 at 2,048). Its cause was not traced on this RTL; on
+the variant before the second-place rule, the pace's allowance for the tied
+columns' validity beats took effect two cycles after the tie formed.
+Four INT8 columns are paced by the offset stream at 2,048 rows, so their loss
+does not show there. The bench's ``short_keys`` run holds four nullable INT32
+columns of 4,096 rows and four nullable INT8 columns of 1,024 rows to the
+table's 64 bytes a cycle with 8 and 4 cycles for the batch start, and they
+take 1,280 and 128 cycles at bec7369 (run record Validity bits beside the
+chunks).
 
 With four fixed-width columns of width w, the key is K = 4 (w + 1) bytes:
 
@@ -558,10 +550,9 @@ the four partitions and the gather (1.78 rows a cycle) run at full rate from
 the first key to the last and may lose at most 18 cycles over the batch. The
 input is two slices per column (512 and 256 rows), 98 beats per column and 392
 in all, so the input bus is busy 91% of the 432 cycles. At each slice start the
-four columns' validity beats come one after another, and the partitions wait
-for their next values beat while the bus carries them. These two slice starts
-are where most of the 18 cycles go. The bench measures 446 cycles from the
-first key beat to the last.
+four columns' validity beats come one after another while the partitions run
+on the work in hand. The bench measures 432 cycles from the first key beat to
+the last at bec7369 (446 at 01eeaf1, while validity beats passed the feed).
 
 The bench's figures at commit 01eeaf1, without back-pressure, are these:
 
@@ -576,15 +567,15 @@ offsets of short keys               3.99 a cycle     4 a cycle
 plan batch (workload)               446 cycles       at most 450
 four columns of 256-byte strings    60.9 bytes a     64 bytes a cycle
                                     cycle, missed
-four nullable INT32 columns,        63.65 bytes a    64 bytes a cycle
-4,096 rows in 512-row slices        cycle, missed
-the same, 16,384 rows               63.3 bytes a     64 bytes a cycle
-                                    cycle, missed
+four nullable INT32 columns,        64.0 bytes a     64 bytes a cycle
+4,096 rows in 512-row slices        cycle
+the same, 16,384 rows               64.0 bytes a     64 bytes a cycle
+                                    cycle
 ==================================  ===============  ==================
 
 The strings row is measured at commit 76ad351, which added the gather's string
 path. It was 15.0 bytes a cycle before. The nullable INT32 rows are measured at
-commit 98249fb.
+commit bec7369 (63.65 and 63.3 bytes a cycle at 98249fb).
 
 Latency
 -------
@@ -703,7 +694,7 @@ cycle and is not paced in this way.
 
 Directed cases check the table's terms, each a batch added to a copy of the
 bench's latency run by a make target that fails on any fixed-width row over 20
-cycles. All nine pass at commit 98249fb, and all of them run in CI and in
+cycles. All nine pass at commit bec7369, and all of them run in CI and in
 ``make signoff``.
 
 * The bench's latency run builds the case that the table's last line names.
@@ -746,7 +737,8 @@ cycles. All nine pass at commit 98249fb, and all of them run in CI and in
   then of a nullable INT32 column, each beside three nullable INT8 columns in
   512-row slices. The INT8 columns leave the input free in most cycles, so
   the wide column's beats are taken as fast as its pacing allows. Its worst
-  rows leave after 17 and 18 cycles at 0c1dd7e and at 98249fb. The
+  rows leave after 17 and 18 cycles at 0c1dd7e and at 98249fb (18 over the
+  whole run at bec7369). The
   case failed at eafc037, whose ingress paced nullable wide columns looser for
   each nullable column enabled, with rows up to 27 cycles after their beat
   (run record Validity beats at the key rate).
@@ -756,19 +748,20 @@ cycles. All nine pass at commit 98249fb, and all of them run in CI and in
   512-row and shorter slices. The second sends 150 batches of 65 to 1,024
   rows: wide mixes of INT32 and wider columns of several widths, the same
   with sender pauses of one column, and any mix with pauses of one column,
-  most of them before its validity beats. The worst rows leave after 19 and
-  20 cycles at 98249fb. At e9aa2b6 the second search had rows at up to 23
-  cycles in 15 of its batches.
+  most of them before its validity beats. The worst rows leave after 20 and
+  20 cycles at bec7369 (19 and 20 at 98249fb). At e9aa2b6 the second search
+  had rows at up to 23 cycles in 15 of its batches.
 * ``make latency-wide-mix``: nullable INT64, INT32 and INT32 columns of 346
   rows in slices of 173, 100 and 260 rows. The input is idle in many cycles,
   so the INT64 column's beats are taken as early as its pace allows. The
-  worst row leaves after 17 cycles at 98249fb, and after 21 at e9aa2b6, whose
-  ingress paced the nullable columns of this mix looser.
+  worst row leaves after 17 cycles at 98249fb and 16 at bec7369, and after 21 at
+  e9aa2b6, whose ingress paced the nullable columns of this mix looser.
 * ``make latency-sender-pause``: an INT32 column and a nullable INT8 column of
   540 rows in slices of 333 and 207, with the sender idle for 0 to 8 cycles
   before the INT8 column's second validity beat. The worst row leaves after
-  19 cycles at 98249fb, and after 21 at e9aa2b6 for 6 idle cycles or more,
-  whose ingress queued the values beat behind the validity beat.
+  20 cycles at bec7369, at the limit (19 at 98249fb), and after 21 at e9aa2b6
+  for 6 idle cycles or more, whose ingress queued the values beat behind the
+  validity beat.
 
 A search of random traffic on a copy of the bench with the RTL of dad5e90 (the
 copy, its generators and its scripts are not part of the repository, so these
@@ -1373,7 +1366,8 @@ Errors
 ======
 
 Fatal errors set their ``STATUS`` bit and ``STATUS.HALTED``. ``in_tready`` is
-low from the second cycle after a beat for a disabled column is taken. For the
+low from the second cycle after a beat for a disabled column, or a fixed-width
+column's beat out of its slice order, is taken. For the
 other fatal errors it is low from the fifth cycle after the partition feed or
 string encoder checks the offending chunk or row (the feed in the cycle after
 it takes the chunk, the string encoder as it meets the chunk at the head of its
@@ -1400,11 +1394,17 @@ Non-fatal errors set a sticky ``STATUS`` bit and the batch goes on.
      - ingress, as the beat is admitted
      - KIND
      - fatal
-   * - a beat whose buffer kind the slice order does not allow at that point
-       (for example offsets or bytes for a fixed-width column, values for a
-       string column, a validity beat for a column that is not nullable, or a
-       values, offsets or bytes beat where a nullable column's slice must start
-       with its validity beat)
+   * - a validity beat of a fixed-width column that is not nullable, or
+       anywhere but at the start of a nullable slice, or with ``in_tlast``;
+       a values beat where a nullable fixed-width column's slice must start
+       with its validity beat
+     - ingress, as the beat is admitted
+     - KIND
+     - fatal
+   * - any other beat whose buffer kind the slice order does not allow at that
+       point (for example offsets or bytes for a fixed-width column, values
+       for a string column, or offsets or bytes where a nullable string
+       column's slice must start with its validity beat)
      - partition feed
      - KIND
      - fatal
@@ -1518,9 +1518,9 @@ in shift. Each gate is also held open while the reset of its domain is
 asserted, so a synchronous reset reaches the flops behind a gate.
 
 Scan chains hold at most 2,000 flops each, within one level and one clock
-domain. Each partition has 8 chains (``scan_in[8c+7:8c]``), and the top has 16
+domain. Each partition has 8 chains (``scan_in[8c+7:8c]``), and the top has 17
 chains in the ``clk`` domain and one in the ``pclk`` domain
-(``scan_in[48:32]``, chain 48 on ``pclk``). ASAP7's scan flop has only a QN
+(``scan_in[49:32]``, chain 49 on ``pclk``). ASAP7's scan flop has only a QN
 output, so chains invert. A chain never ends on a synchronizer's first stage.
 The RTL ties ``scan_out`` low. The flow swaps every flop for its scan twin
 before it sizes the partition's outline and stitches the chains by location
@@ -1532,8 +1532,12 @@ the top had fifteen ``clk`` chains of about 1,750 (run records Scan
 insertion in both levels and Top timing after the first routed pass). The
 beat queues of the ingress (specification, Throughput) brought the top's
 ``clk`` flops to 30,019, over fifteen chains of 2,000, so at commit cc49c2c
-the top has sixteen ``clk`` chains of 1,876 or 1,877 flops and its ``pclk``
-chain of 60 moves to port 48.
+the top had sixteen ``clk`` chains of 1,876 or 1,877 flops and its ``pclk``
+chain of 60 moved to port 48. The fixed-width columns' validity bitmaps in the
+ingress and the validity bits of its beat queues add 2,560 ``clk`` flops, 32,493
+in all, over sixteen chains of 2,000, so at commit bec7369 the top has seventeen
+``clk`` chains of 1,911 or 1,912 flops and its ``pclk`` chain of 60 moves to
+port 49.
 
 Reset structure
 ---------------
