@@ -1069,8 +1069,12 @@ module rke_ingress
   end
 
   // What a beat of either column of a pair adds to the pair's difference,
-  // with the other column's correction of the same cycle, registered with
-  // the correction flags, so the difference after a take is one sum.
+  // with either column's correction of the same cycle, registered with the
+  // correction flags, so the difference after a take is one sum. A column's
+  // own correction can meet its next values beat, three cycles after a short
+  // last beat of a slice, since the validity beat between them takes a
+  // single cycle; a correction lost there left the rows counted in error
+  // and the sender's order mispredicted for the rest of the batch.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) begin
       logic first_next;
@@ -1080,9 +1084,11 @@ module rke_ingress
       second_next = reset_n && short_rows_q && short_column_q == PAIR_SECOND[p];
       count_next = PAIR_STEP_BITS'(short_missing >> short_width_q);
       pair_more_q[p] <= (first_next && !second_next ? count_next : '0)
-                      + PAIR_STEP_BITS'(BEAT_BYTES >> width_log2[PAIR_SECOND[p]]);
+                      + PAIR_STEP_BITS'(BEAT_BYTES >> width_log2[PAIR_SECOND[p]])
+                      - (second_next && !first_next ? count_next : '0);
       pair_less_q[p] <= (second_next && !first_next ? count_next : '0)
-                      + PAIR_STEP_BITS'(BEAT_BYTES >> width_log2[PAIR_FIRST[p]]);
+                      + PAIR_STEP_BITS'(BEAT_BYTES >> width_log2[PAIR_FIRST[p]])
+                      - (first_next && !second_next ? count_next : '0);
     end
   end
 
