@@ -472,7 +472,7 @@ four words (``feed_ahead``), and in mixes of one such width a nullable column
 paces 2 x ``LANES`` bytes looser for each nullable column enabled.
 
 ``make rate-validity`` sends the same rows with and without nullable columns
-in 512-row slices and gives, at commit bec7369, these cycles from the first
+in 512-row slices and gives, at commit 4acf2d8, these cycles from the first
 key beat to the last:
 
 =======================================  ======  ============  ========  =====
@@ -500,7 +500,7 @@ Four INT8 columns are paced by the offset stream at 2,048 rows, so their loss
 does not show there. The bench's ``short_keys`` run holds four nullable INT32
 columns of 4,096 rows and four nullable INT8 columns of 1,024 rows to the
 table's 64 bytes a cycle with 8 and 4 cycles for the batch start, and they
-take 1,280 and 128 cycles at bec7369 (run record Validity bits beside the
+take 1,280 and 128 cycles at 4acf2d8 (run record Validity bits beside the
 chunks).
 
 With four fixed-width columns of width w, the key is K = 4 (w + 1) bytes:
@@ -552,7 +552,7 @@ input is two slices per column (512 and 256 rows), 98 beats per column and 392
 in all, so the input bus is busy 91% of the 432 cycles. At each slice start the
 four columns' validity beats come one after another while the partitions run
 on the work in hand. The bench measures 432 cycles from the first key beat to
-the last at bec7369 (446 at 01eeaf1, while validity beats passed the feed).
+the last at 4acf2d8 (446 at 01eeaf1, while validity beats passed the feed).
 
 The bench's figures at commit 01eeaf1, without back-pressure, are these:
 
@@ -575,7 +575,7 @@ the same, 16,384 rows               64.0 bytes a     64 bytes a cycle
 
 The strings row is measured at commit 76ad351, which added the gather's string
 path. It was 15.0 bytes a cycle before. The nullable INT32 rows are measured at
-commit bec7369 (63.65 and 63.3 bytes a cycle at 98249fb).
+commit 4acf2d8 (63.65 and 63.3 bytes a cycle at 98249fb).
 
 Latency
 -------
@@ -694,7 +694,7 @@ cycle and is not paced in this way.
 
 Directed cases check the table's terms, each a batch added to a copy of the
 bench's latency run by a make target that fails on any fixed-width row over 20
-cycles. All nine pass at commit bec7369, and all of them run in CI and in
+cycles. All nine pass at commit 4acf2d8, and all of them run in CI and in
 ``make signoff``.
 
 * The bench's latency run builds the case that the table's last line names.
@@ -737,29 +737,34 @@ cycles. All nine pass at commit bec7369, and all of them run in CI and in
   then of a nullable INT32 column, each beside three nullable INT8 columns in
   512-row slices. The INT8 columns leave the input free in most cycles, so
   the wide column's beats are taken as fast as its pacing allows. Its worst
-  rows leave after 17 and 18 cycles at 0c1dd7e and at 98249fb (18 over the
-  whole run at bec7369). The
+  rows leave after 17 and 18 cycles at 0c1dd7e and at 98249fb, and after 18
+  and 18 at 4acf2d8. The
   case failed at eafc037, whose ingress paced nullable wide columns looser for
   each nullable column enabled, with rows up to 27 cycles after their beat
   (run record Validity beats at the key rate).
-* ``make latency-mixed-search``: two seeded searches of random fixed-width
+* ``make latency-mixed-search``: three seeded searches of random fixed-width
   keys. The first sends 300 batches, each column enabled with a chance of
   three in four, of any fixed width, nullable in four columns of five, in
   512-row and shorter slices. The second sends 150 batches of 65 to 1,024
   rows: wide mixes of INT32 and wider columns of several widths, the same
   with sender pauses of one column, and any mix with pauses of one column,
-  most of them before its validity beats. The worst rows leave after 20 and
-  20 cycles at bec7369 (19 and 20 at 98249fb). At e9aa2b6 the second search
-  had rows at up to 23 cycles in 15 of its batches.
+  most of them before its validity beats. The third draws as the first from
+  another seed. The worst rows of the first two leave after 19 and 20 cycles
+  at 4acf2d8, as at 98249fb. At e9aa2b6 the second search had rows at up to
+  23 cycles in 15 of its batches. At bec7369 the third search left 11 rows of
+  one batch at 21 cycles, where a short beat's row correction was dropped
+  when the same column's next values beat came in the cycle that it landed
+  (mended in 4acf2d8).
 * ``make latency-wide-mix``: nullable INT64, INT32 and INT32 columns of 346
   rows in slices of 173, 100 and 260 rows. The input is idle in many cycles,
   so the INT64 column's beats are taken as early as its pace allows. The
-  worst row leaves after 17 cycles at 98249fb and 16 at bec7369, and after 21 at
+  worst row leaves after 17 cycles at 98249fb and 16 at 4acf2d8, and after 21 at
   e9aa2b6, whose ingress paced the nullable columns of this mix looser.
 * ``make latency-sender-pause``: an INT32 column and a nullable INT8 column of
   540 rows in slices of 333 and 207, with the sender idle for 0 to 8 cycles
   before the INT8 column's second validity beat. The worst row leaves after
-  20 cycles at bec7369, at the limit (19 at 98249fb), and after 21 at e9aa2b6
+  15 to 20 cycles at 4acf2d8, 20 for 6 to 8 idle cycles
+  (19 at 98249fb), and after 21 at e9aa2b6
   for 6 idle cycles or more, whose ingress queued the values beat behind the
   validity beat.
 

@@ -838,3 +838,14 @@ violations once a level is routed.
      - 0
      - 28,457
      - validity_latency.rst
+   * - Validity bits beside the chunks
+     - 4acf2d8
+     - rke
+     - routed
+     - +10.3
+     - 0
+     - +12.3
+     - 860 (global route)
+     - 0
+     - 30,787
+     - validity_bits.rst
