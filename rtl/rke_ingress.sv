@@ -954,8 +954,7 @@ module rke_ingress
   // While every enabled column has one width of INT32 or wider, a nullable
   // column paces SLICE_START_BYTES looser for each nullable column enabled.
   // At a slice start every nullable column's validity beat then takes an
-  // input cycle that the beats need, and its two chunks take the feed ahead
-  // of the first values beat, while the encoders run on. The extra work
+  // input cycle that the beats need, while the encoders run on. The extra work
   // keeps them busy through those cycles. The input is busy in most cycles
   // then, so the pace rarely holds a beat. Beside a column of another width
   // the input is idle in many cycles, the slowest column's beats would be
