@@ -84,7 +84,9 @@ module rke_ingress
   localparam int PAIR_STEP_BITS = 8;
   localparam int RATE_LIMIT = 1024 - 160 - 2 * BEAT_BYTES;
   localparam int RATE_BITS = ROW_BITS + 1;
-  localparam int KEY_CYCLES = 16;
+  // Below 16 lanes a beat is more cycles of encoding, and 16 cycles of it in
+  // hand would not cover a slice start's validity beats.
+  localparam int KEY_CYCLES = LANES < 16 ? 20 : 16;
 
   // column pairs of the lead check
   localparam logic [1:0] PAIR_FIRST [PAIRS] = '{2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd2};
@@ -223,7 +225,10 @@ module rke_ingress
   logic [3:0][3:0] width_select_q;
   logic [3:0][WORK_BITS-1:0] beat_work_q;
   logic [3:0][WORK_BITS-1:0] pace_limit_q;
-  logic [3:0][WORK_BITS-1:0] limit_start_q;
+  logic [3:0][3:0][WORK_BITS-1:0] limit_tied_q;
+  logic [3:0][PACE_SUM_BITS-1:0] threshold_end_q;
+  logic [3:0] slice_end_open_q;
+  logic [3:0] within_end;
   logic short_head;
   logic short_first_q;
   logic short_second_q;
@@ -1191,9 +1196,36 @@ module rke_ingress
     end
   end
 
+  // The limit for each count of tied columns is kept apart, and the count
+  // only selects among the compares, so the tie opens the pace in the cycle
+  // that it forms.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      limit_start_q[c] <= pace_limit_q[c] + WORK_BITS'(tied_bitmaps[c]) * WORK_BITS'(LANES);
+      for (int k = 0; k < 4; k++) begin
+        limit_tied_q[c][k] <= pace_limit_q[c] + WORK_BITS'(k * LANES);
+      end
+    end
+  end
+
+  // The same allowance from the take of a nullable column's last values
+  // beat of the slice, while other columns wait with their validity beats.
+  // Its next values beat comes after its own validity beat, and from the tie
+  // alone it would be taken two cycles late, so the other columns' first
+  // beats of the slice, and the keys that need them, would come late too.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      logic [PACE_SUM_BITS-1:0] waiting;
+      logic [PACE_SUM_BITS-1:0] threshold;
+      waiting = '0;
+      for (int d = 0; d < 4; d++) begin
+        if (d != c && take_open[d] && validity_next_q[d]) begin
+          waiting = waiting + PACE_SUM_BITS'(LANES);
+        end
+      end
+      threshold = PACE_SUM_BITS'(pace_limit_q[c]) + waiting - PACE_SUM_BITS'(beat_work_q[c]);
+      threshold_end_q[c] <= threshold;
+      slice_end_open_q[c] <= waiting != '0 && !threshold[PACE_SUM_BITS-1] && active_q[c].nullable
+                             && !column_string_q[c];
     end
   end
 
@@ -1304,6 +1336,7 @@ module rke_ingress
       logic [PACE_SUM_BITS-1:0] work_carries;
       logic [PACE_SUM_BITS-1:0] work_generate;
       logic [PACE_SUM_BITS-1:0] idle_sum;
+      logic [3:0] within_tied;
       encoding_next[c] = add_work(encoding_rest_q[c], WORK_BITS'(handoff_q[c]));
       encoding_less[c] = add_work(encoding_rest_q[c], handoff_less_q[c]);
       encoding_full[c] = encoding_next[c] > WORK_BITS'(LANES);
@@ -1319,7 +1352,11 @@ module rke_ingress
                            : WORK_BITS'(work_plus(work_partial, work_carries, PACE_SUM_BITS'(beat_work_q[c])));
       within_one[c] = idle_none[c] | at_most(work_partial, work_carries, PACE_SUM_BITS'(threshold_one_q[c]));
       within_two[c] = idle_none[c] | at_most(work_partial, work_carries, PACE_SUM_BITS'(threshold_two_q[c]));
-      within_limit[c] = idle_none[c] | at_most(work_partial, work_carries, PACE_SUM_BITS'(limit_start_q[c]));
+      for (int k = 0; k < 4; k++) begin
+        within_tied[k] = at_most(work_partial, work_carries, PACE_SUM_BITS'(limit_tied_q[c][k]));
+      end
+      within_limit[c] = idle_none[c] | within_tied[tied_bitmaps[c]];
+      within_end[c] = idle_none[c] | at_most(work_partial, work_carries, threshold_end_q[c]);
     end
   end
 
@@ -1351,7 +1388,7 @@ module rke_ingress
         encoding_rest_q[c] <= encoding_full[c] ? encoding_less[c] : '0;
         encoding_drain_q[c] <= encoding_full[c] ? DRAIN_BITS'(LANES) : DRAIN_BITS'(encoding_next[c]);
         work_values_q[c] <= work_after_values[c];
-        pace_base_values_q[c] <= pace_one_q[c] && within_one[c];
+        pace_base_values_q[c] <= (pace_one_q[c] && within_one[c]) || (slice_end_open_q[c] && in_tlast && within_end[c]);
         pace_plus_values_q[c] <= pace_two_q[c] && within_two[c];
         work_other_q[c] <= work_idle[c];
         pace_base_other_q[c] <= within_limit[c];
