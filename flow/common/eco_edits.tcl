@@ -5,6 +5,15 @@
 # the routed wires stay as they are and no new routing is needed.
 
 # The SLVT twin of an LVT master, or "" where the kit has none
+# A cell kept from repair by do-not-touch, such as a scan port's repeater, keeps its mark. The swap
+# keeps its size, pins and place, so the mark is lifted only for the swap.
+proc swap_flavour {inst master_name} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
+  $inst setDoNotTouch $kept
+}
+
 proc slvt_twin {master_name} {
   if {![regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_SL} twin]} {
     return ""
@@ -137,12 +146,12 @@ proc choose_port_slew_swaps {margin_ps} {
     }
     set from [[$driver getMaster] getName]
     set to [slvt_twin $from]
-    if {$to eq "" || [$driver isDoNotTouch]} {
-      puts [format "eco: port %s slew %.1f ps against %.1f ps, driver %s (%s) not swapped" $name $slew $limit \
+    if {$to eq ""} {
+      puts [format "eco: port %s slew %.1f ps against %.1f ps, driver %s (%s) has no SLVT twin" $name $slew $limit \
         [$driver getName] $from]
       continue
     }
-    $driver swapMaster [[ord::get_db] findMaster $to]
+    swap_flavour $driver $to
     puts [format "eco: port %s slew %.1f ps against %.1f ps, driver %s %s -> %s, now %.1f ps" $name $slew $limit \
       [$driver getName] $from $to [get_property $port slew_max]]
     lappend edits "swap [$driver getName] $from $to"
@@ -181,11 +190,10 @@ proc apply_eco_edits {file_name} {
     if {[[$inst getMaster] getName] ne $from} {
       error "eco: $name is a [[$inst getMaster] getName], not a $from"
     }
-    set master [[ord::get_db] findMaster $to]
-    if {$master eq "NULL"} {
+    if {[[ord::get_db] findMaster $to] eq "NULL"} {
       error "eco: no master $to"
     }
-    $inst swapMaster $master
+    swap_flavour $inst $to
     incr count
   }
   close $file
