@@ -4,13 +4,14 @@
 
 .PHONY: rate-validity test-rate-validity
 rate-validity:
-	@bash scripts/rate_case.sh tests/cases/rate_validity $(BUILD)/tests/rate_validity
+	@bash scripts/rate_case.sh tests/cases/rate_validity $(BUILD)/tests/rate_validity throughput/validity_beats
 
 # The judge on a run's figure lines against a pending row that is worse than one figure, stale for
 # another and silent on a third: it must fail with every line that expected.txt lists.
 test-rate-validity:
 	@mkdir -p $(BUILD)/tests
 	@if bash scripts/rate_judge.sh tests/cases/rate_judge_cases/figures.txt tests/cases/rate_judge_cases/pending \
+	    tests/cases/rate_judge_cases/configurations throughput/validity_beats \
 	    > $(BUILD)/tests/rate_judge_cases.log 2>&1; then \
 	  cat $(BUILD)/tests/rate_judge_cases.log; echo "rate_judge_cases: the judge passed a bad case"; exit 1; fi
 	@while read -r line; do \

@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# Runs the bench's rate_validity run from a case's patch and judges its figures with scripts/rate_judge.sh
-# against the pending list.
-# Usage: scripts/rate_case.sh CASE_FOLDER WORK_FOLDER [PENDING_FILE]
+# Runs the bench's rate_validity run from a case's patch and judges the figures of the configurations
+# that the case's configurations file lists with scripts/rate_judge.sh, against the pending row ROW_KEY.
+# Usage: scripts/rate_case.sh CASE_FOLDER WORK_FOLDER ROW_KEY [PENDING_FILE]
 set -euo pipefail
 case_dir=$1
 work=$2
-pending=$(realpath -m "${3:-signoff/pending}")
+row_key=$3
+pending=$(realpath -m "${4:-signoff/pending}")
+configurations=$(realpath -m "$case_dir/configurations")
 judge=$(realpath scripts/rate_judge.sh)
 rm -rf "$work"
 mkdir -p "$work"
@@ -21,4 +23,4 @@ if ! grep -q '^BENCH \(PASS\|FAIL\)' run.log; then
   exit 1
 fi
 
-exec bash "$judge" "$PWD/run.log" "$pending"
+exec bash "$judge" "$PWD/run.log" "$pending" "$configurations" "$row_key"

@@ -1,18 +1,22 @@
 #!/usr/bin/env bash
 # Judges the figure lines of a rate_validity run: a nullable batch may lose at most the cycles allowed
 # for the batch start against the same rows with no column nullable. A configuration over that is a
-# listed miss only while the pending row throughput/validity_beats names it with a loss at least as
-# large; a listed configuration that meets the allowance, or a figure that is worse than its entry, fails.
-# Usage: scripts/rate_judge.sh RUN_LOG PENDING_FILE
+# listed miss only while the pending row ROW_KEY names it with a loss at least as large; a listed
+# configuration that meets the allowance, or a figure that is worse than its entry, fails.
+# CONFIGURATIONS_FILE names the run's configurations, one a line.
+# Usage: scripts/rate_judge.sh RUN_LOG PENDING_FILE CONFIGURATIONS_FILE ROW_KEY
 set -euo pipefail
 log=$1
 pending_file=$2
+configurations_file=$3
+row_key=$4
 limit=8
-row_key=throughput/validity_beats
-configurations="four_int32 four_int32_long four_int64 four_int16 four_int8 two_int64_two_int32
-  four_int64_two_nullable three_int64 two_int64 int64_three_int8 int64_three_int8_long int32_three_int8
-  two_int64_two_int16"
 
+configurations=$(grep -v '^[[:space:]]*$' "$configurations_file" 2> /dev/null || true)
+if [ -z "$configurations" ]; then
+  echo "RATE CASE FAIL: no configuration list in $configurations_file"
+  exit 1
+fi
 if [ ! -f "$log" ]; then
   echo "RATE CASE FAIL: no run log $log"
   exit 1
