@@ -1,10 +1,15 @@
-# Rate cases. The target extends a copy of the bench with its case's patch and fails while validity beats
+# Rate cases. Each target extends a copy of the bench with its case's patch and fails while validity beats
 # cost the key stream more than the batch start allows, unless the pending list holds the miss to its
 # figure.
 
-.PHONY: rate-validity test-rate-validity
+.PHONY: rate-validity rate-validity-lanes8 test-rate-validity
 rate-validity:
 	@bash scripts/rate_case.sh tests/cases/rate_validity $(BUILD)/tests/rate_validity throughput/validity_beats
+
+# The same judgement with the copy's package at 8 lanes, the smallest that the specification accepts
+rate-validity-lanes8:
+	@bash scripts/rate_case.sh tests/cases/rate_validity_lanes8 $(BUILD)/tests/rate_validity_lanes8 \
+	  throughput/validity_beats_lanes8
 
 # The judge on a run's figure lines against a pending row that is worse than one figure, stale for
 # another and silent on a third: it must fail with every line that expected.txt lists.
