@@ -956,11 +956,13 @@ module rke_ingress
   // changes under a commit hold. A column whose beat holds at least its pace
   // of work paces one cycle tighter, or its next beat would be taken as soon
   // as the one before it.
-  // While every enabled column has one width of INT32 or wider, a nullable
+  // While every enabled column has one width of INT32 or wider, every
   // column paces SLICE_START_BYTES looser for each nullable column enabled.
   // At a slice start every nullable column's validity beat then takes an
   // input cycle that the beats need, while the encoders run on. The extra work
-  // keeps them busy through those cycles. The input is busy in most cycles
+  // keeps them busy through those cycles, the columns that send no validity
+  // beat too, whose words would otherwise come late to the gather and leave
+  // part-filled key beats. The input is busy in most cycles
   // then, so the pace rarely holds a beat. Beside a column of another width
   // the input is idle in many cycles, the slowest column's beats would be
   // taken as fast as the looser pace allows, and its rows would leave 21
@@ -988,7 +990,7 @@ module rke_ingress
       int beat_work;
       feed_ahead_q[c] <= active_q[c].nullable && all_wide;
       pace = PACE_BYTES;
-      if (active_q[c].nullable && all_wide && one_width) begin
+      if (all_wide && one_width) begin
         for (int d = 0; d < 4; d++) begin
           if (active_q[d].enable && active_q[d].nullable) begin
             pace = pace + SLICE_START_BYTES;
