@@ -52,7 +52,7 @@ MEASURE = /usr/bin/time -f '%e s, %M kB' -o
 
 .PHONY: all column top synth-column floorplan-column place-column cts-column route-column gds-column \
   abstract-column eco-column eco-top synth-top floorplan-top place-top cts-top route-top gds-top early early-signoff pictures \
-  route-pictures versions clean FORCE
+  route-pictures gds-pictures versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-column place-top
@@ -417,6 +417,13 @@ $(BUILD)/%/reports/3_place.png: $(BUILD)/%/3_place.odb flow/common/picture.tcl
 
 $(BUILD)/%/reports/6_final.png: $(BUILD)/%/6_final.odb flow/common/picture.tcl
 	$(call picture,$*,6_final,$(route_resolution_$*))
+
+# The routed pictures from the final GDS, drawn by KLayout: the OpenROAD build that draws the ones
+# above cannot read the databases of the flow's newer router.
+gds-pictures: $(BUILD)/$(COLUMN)/reports/6_final_gds.png $(BUILD)/$(TOP)/reports/6_final_gds.png
+
+$(BUILD)/%/reports/6_final_gds.png: $(BUILD)/%/6_final.gds scripts/picture_gds.py
+	$(or $(PYTHON_EXE),python3) scripts/picture_gds.py $< $@ 1400
 
 versions:
 	@echo "synthesis: $(SYNTH_VERSION)"
