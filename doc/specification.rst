@@ -459,49 +459,70 @@ partition and is taken without pacing, so it costs only its input cycle.
 
 That input cycle still delays the other columns at a slice start: with four
 nullable columns the interleave rule sends eight beats where four would do,
-before the last column's first values beat. So when open columns share a
-column's row count and those still have their validity beats to send, none of
-the column's next rows is complete before those beats have been taken, and
-the ingress takes its values beat with ``LANES`` bytes more work in hand for
-each of them, and lets it wait in the second place of its queue behind a full
-slot. Its rows still leave within the plain pace of their last beat. The
-short-beat correction voids a tie, as in the row order. While every enabled
-column is INT32 or wider the queue takes any beat while its second place is
-free, a nullable column's partition takes chunks until its first entry holds
-four words (``feed_ahead``), and in mixes of one such width a nullable column
-paces 2 x ``LANES`` bytes looser for each nullable column enabled.
+before the last column's first values beat. The partitions must therefore hold
+enough work to run through those cycles, and the ingress gives it to them in
+three ways.
+
+* When open columns share a column's row count and those still have their
+  validity beats to send, none of the column's next rows is complete before
+  those beats have been taken. The ingress takes the column's values beat
+  with ``LANES`` bytes more work in hand for each of them, from the cycle in
+  which the tie forms, and lets it wait in the second place of its queue
+  behind a full slot. Its rows still leave within the plain pace of their
+  last beat. The short-beat correction voids a tie, as in the row order.
+* A nullable column whose last values beat of a slice is taken while other
+  columns wait with their validity beats gets the same allowance for its next
+  values beat, which follows its own validity beat.
+* While every enabled column has one width of INT32 or wider, every column
+  paces 2 x ``LANES`` bytes looser for each nullable column enabled, the queue
+  takes any beat while its second place is free, and a nullable column's
+  partition takes chunks until its first entry holds four words
+  (``feed_ahead``).
+
+Below 16 lanes the key-stream pacing (see Latency) keeps 20 cycles of encoding
+in hand instead of 16, because 16 cycles of a column at 8 lanes are too few
+rows to cover a slice start's validity beats.
 
 ``make rate-validity`` sends the same rows with and without nullable columns
-in 512-row slices and gives, at commit 4acf2d8, these cycles from the first
+in 512-row slices and gives, at commit 2fb636c, these cycles from the first
 key beat to the last:
 
-=======================================  ======  ============  ========  =====
-Columns, all nullable                    Rows    Not nullable  Nullable  Lost
-=======================================  ======  ============  ========  =====
-four INT32                               4,096   1,280         1,280     0
-four INT32                               16,384  5,120         5,120     0
-four INT64                               2,048   1,152         1,152     0
-four INT16                               2,048   384           390       6
-four INT8                                2,048   336           335       -1
-two INT64, two INT32                     2,048   1,150         1,154     4
-INT64, three INT8                        2,048   1,150         1,154     4
-INT64, three INT8                        4,096   2,302         2,310     8
-INT32, three INT8                        2,048   638           638       0
-two INT64, two INT16                     2,048   1,150         1,154     4
-=======================================  ======  ============  ========  =====
+==========================================  ======  ============  ========  =====
+Columns, nullable columns                   Rows    Not nullable  Nullable  Lost
+==========================================  ======  ============  ========  =====
+four INT32, all                             4,096   1,280         1,280     0
+four INT32, all                             16,384  5,120         5,120     0
+four INT64, all                             2,048   1,152         1,152     0
+four INT16, all                             2,048   384           390       6
+four INT8, all                              2,048   336           335       -1
+two INT64, two INT32, all                   2,048   1,150         1,151     1
+two INT64, two INT32, all                   16,384  9,214         9,215     1
+four INT64, columns 0 and 2                 2,048   1,152         1,152     0
+four INT64, columns 0 and 2                 16,384  9,216         9,216     0
+four INT64, column 3                        16,384  9,216         9,216     0
+four INT32, columns 1 and 2                 16,384  5,120         5,120     0
+three INT64, all                            2,048   1,151         1,151     0
+two INT64, all                              2,048   1,151         1,151     0
+INT64, three INT8, all                      2,048   1,150         1,151     1
+INT64, three INT8, all                      4,096   2,302         2,303     1
+INT64, three INT8, all                      16,384  9,214         9,215     1
+INT32, three INT8, all                      2,048   638           638       0
+two INT64, two INT16, all                   2,048   1,150         1,151     1
+two INT64, two INT16, all                   16,384  9,214         9,215     1
+==========================================  ======  ============  ========  =====
 
 Every configuration is within the 8 cycles that the case allows for a batch
-start. A weakness remains in the nullable INT64 column beside three nullable
-INT8 columns: it loses about one cycle at each slice start after the first (8
-cycles at 4,096 rows, 4 at 2,048). Its cause was not traced on this RTL; on
-the variant before the second-place rule, the pace's allowance for the tied
-columns' validity beats took effect two cycles after the tie formed.
-Four INT8 columns are paced by the offset stream at 2,048 rows, so their loss
-does not show there. The bench's ``short_keys`` run holds four nullable INT32
-columns of 4,096 rows and four nullable INT8 columns of 1,024 rows to the
-table's 64 bytes a cycle with 8 and 4 cycles for the batch start, and they
-take 1,280 and 128 cycles at 4acf2d8 (run record Validity bits beside the
-chunks).
+start, and the batches of 16,384 rows lose at most one cycle, so a
+validity beat costs no key cycle after the batch start. ``make
+rate-validity-lanes8`` sends four nullable INT32, INT16 and INT64 columns of
+16,384 rows with ``LANES`` = 8, and they lose none (10,239, 6,143 and 18,430 cycles with
+and without validity beats). Four INT8
+columns are paced by the offset stream, so their loss does not show. The
+bench's ``short_keys`` run holds four nullable INT32 columns of 4,096 rows and
+four nullable INT8 columns of 1,024 rows to the table's 64 bytes a cycle with
+8 and 4 cycles for the batch start, and they take 1,280 and 128 cycles at
+2fb636c (run record Validity beats at slice starts). The four INT16 columns'
+6 cycles come at the batch start, since 16,384 rows of them lose none.
 
 With four fixed-width columns of width w, the key is K = 4 (w + 1) bytes:
 
@@ -552,7 +573,7 @@ input is two slices per column (512 and 256 rows), 98 beats per column and 392
 in all, so the input bus is busy 91% of the 432 cycles. At each slice start the
 four columns' validity beats come one after another while the partitions run
 on the work in hand. The bench measures 432 cycles from the first key beat to
-the last at 4acf2d8 (446 at 01eeaf1, while validity beats passed the feed).
+the last at 2fb636c (446 at 01eeaf1, while validity beats passed the feed).
 
 The bench's figures at commit 01eeaf1, without back-pressure, are these:
 
@@ -575,7 +596,7 @@ the same, 16,384 rows               64.0 bytes a     64 bytes a cycle
 
 The strings row is measured at commit 76ad351, which added the gather's string
 path. It was 15.0 bytes a cycle before. The nullable INT32 rows are measured at
-commit 4acf2d8 (63.65 and 63.3 bytes a cycle at 98249fb).
+commit 2fb636c (63.65 and 63.3 bytes a cycle at 98249fb).
 
 Latency
 -------
@@ -675,7 +696,8 @@ therefore also counts, for each column, the rows that it has taken less the
 rows that have reached the gather's chunk register, which is its count for
 the offset stream (below) less the offsets unit's backlog. While the fewest of
 these are 16 cycles of the widest enabled column's encoding or more (128 rows
-for INT8, 86 for INT16, 52 for INT32, 29 for INT64), ``in_tready`` is low, and
+for INT8, 86 for INT16, 52 for INT32, 29 for INT64, and 20 cycles below 16
+lanes, see Throughput), ``in_tready`` is low, and
 the rows wait before the input instead of inside the block. Normal streams
 reached at most 14 cycles of encoding in the searches below. This pacing
 bounds the rows' wait by measurement, not by a derivation: the limit of 16 cycles is the one at which
@@ -694,7 +716,7 @@ cycle and is not paced in this way.
 
 Directed cases check the table's terms, each a batch added to a copy of the
 bench's latency run by a make target that fails on any fixed-width row over 20
-cycles. All nine pass at commit 4acf2d8, and all of them run in CI and in
+cycles. All nine pass at commit 2fb636c, and all of them run in CI and in
 ``make signoff``.
 
 * The bench's latency run builds the case that the table's last line names.
@@ -738,7 +760,7 @@ cycles. All nine pass at commit 4acf2d8, and all of them run in CI and in
   512-row slices. The INT8 columns leave the input free in most cycles, so
   the wide column's beats are taken as fast as its pacing allows. Its worst
   rows leave after 17 and 18 cycles at 0c1dd7e and at 98249fb, and after 18
-  and 18 at 4acf2d8. The
+  and 18 at 2fb636c. The
   case failed at eafc037, whose ingress paced nullable wide columns looser for
   each nullable column enabled, with rows up to 27 cycles after their beat
   (run record Validity beats at the key rate).
@@ -749,8 +771,8 @@ cycles. All nine pass at commit 4acf2d8, and all of them run in CI and in
   rows: wide mixes of INT32 and wider columns of several widths, the same
   with sender pauses of one column, and any mix with pauses of one column,
   most of them before its validity beats. The third draws as the first from
-  another seed. The worst rows of the first two leave after 19 and 20 cycles
-  at 4acf2d8, as at 98249fb. At e9aa2b6 the second search had rows at up to
+  another seed. The worst rows of the three leave after 19, 20 and 19 cycles
+  at 2fb636c (the first two as at 98249fb). At e9aa2b6 the second search had rows at up to
   23 cycles in 15 of its batches. At bec7369 the third search left 11 rows of
   one batch at 21 cycles, where a short beat's row correction was dropped
   when the same column's next values beat came in the cycle that it landed
@@ -758,12 +780,12 @@ cycles. All nine pass at commit 4acf2d8, and all of them run in CI and in
 * ``make latency-wide-mix``: nullable INT64, INT32 and INT32 columns of 346
   rows in slices of 173, 100 and 260 rows. The input is idle in many cycles,
   so the INT64 column's beats are taken as early as its pace allows. The
-  worst row leaves after 17 cycles at 98249fb and 16 at 4acf2d8, and after 21 at
+  worst row leaves after 17 cycles at 98249fb and 16 at 2fb636c, and after 21 at
   e9aa2b6, whose ingress paced the nullable columns of this mix looser.
 * ``make latency-sender-pause``: an INT32 column and a nullable INT8 column of
   540 rows in slices of 333 and 207, with the sender idle for 0 to 8 cycles
   before the INT8 column's second validity beat. The worst row leaves after
-  15 to 20 cycles at 4acf2d8, 20 for 6 to 8 idle cycles
+  15 to 20 cycles at 2fb636c, 20 for 6 to 8 idle cycles
   (19 at 98249fb), and after 21 at e9aa2b6
   for 6 idle cycles or more, whose ingress queued the values beat behind the
   validity beat.
