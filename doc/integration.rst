@@ -14,11 +14,12 @@ The ports and registers are specified in the interface document, and the
 function, resets and floorplan in the specification. These notes give what a
 copy needs from the chip and what it assumes at its boundary.
 
-The partition is signed off, and the block as a whole is not: the top's
-sign-off has run in parts on the layout of 98249fb and not as one whole run,
-and three throughput misses are listed (key cycles lost to validity beats at
-slice starts, four columns of 256-byte strings, and the key rate after a late
-beat). Flat timing across both levels passes on the layouts of 98249fb. Timing
+The partition is signed off: its whole sign-off run gave SIGNOFF PASS on the
+layout that the current RTL builds. The block as a whole is not signed off,
+because its whole sign-off run on the layout of 2fb636c was 1 hour 27 minutes in when this README was written, with 12 checks passed (lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, crossings and power), none failed, and placement, macros, grid, routing, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults and record not ended, and ``make signoff`` has not run end to end since 32e16f5.
+``signoff/pending`` lists two throughput misses, four columns of 256-byte
+strings and the key rate after a late beat. Flat timing across both levels passes
+on the layouts of 2fb636c at every mode and corner. Timing
 and power figures rest on the SRAMs' typical-only views and are estimates.
 Each figure below names the run record and the commit it comes from, and the figures
 that later runs will renew stand in tables with those two columns.
@@ -435,22 +436,13 @@ together, in both modes at the slow and fast corners.
 Known limits and listed misses
 ==============================
 
-``signoff/pending`` lists three misses.
+``signoff/pending`` lists two misses.
 
-* Key cycles lost to validity beats. A validity beat takes an input cycle
-  and two cycles of its column's beat slot, and at each slice start the
-  encoders cannot always ride through them within the latency bound. Four
-  nullable INT32 columns lose about 1.7 key cycles a slice start (16,384 rows
-  in 5,175 cycles against 5,120, 63.3 key bytes a cycle), and a nullable
-  INT64 column beside three nullable INT8 columns about 4.5 (4,096 rows in
-  2,338 cycles against 2,302). A sort engine that needs the full rate
-  configures its columns as not nullable. The figures of every mix are in
-  the specification, section Throughput.
 * Key rate after a late beat. Where a late beat leaves the columns' segment
   words out of step, the gather sends about 61 key bytes a cycle (882 cycles
   for 1,500 rows of four INT64 columns, 854 at 10c42e8), and the ingress
   holds ``in_tready`` low while the rows taken and not yet gathered reach 16
-  cycles of encoding. That bound is measured, not derived, and its case
+  cycles of encoding at 16 lanes. That bound is measured, not derived, and its case
   (``make latency-key-pacing``) sits at 20 cycles, the limit. The latency
   table gives at most 20 edges for every fixed-width type as a budget of
   traced terms, not a proof.

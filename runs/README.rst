@@ -849,3 +849,25 @@ violations once a level is routed.
      - 0
      - 30,787
      - validity_bits.rst
+   * - Validity beats at slice starts: tie allowance without delay, 8 lanes
+     - 8ba94cd
+     - rke
+     - routed
+     - +10.4
+     - 0
+     - +12.2
+     - 1,365 (global route)
+     - 0
+     - 31,015
+     - validity_slice_start.rst
+   * - Validity beats at slice starts: looser pace on every column of a one-width mix
+     - 2fb636c
+     - rke
+     - routed
+     - +10.5
+     - 0
+     - +12.2
+     - 1,066 (global route)
+     - 0
+     - 30,879
+     - validity_slice_start.rst
