@@ -137,7 +137,19 @@ Flat timing across both levels on the layouts of 2fb636c (``make flat-timing``) 
 and corner: func SS setup +10.3 ps, FF hold +11.0 ps, shift SS setup +101.0 ps, FF hold +11.0 ps.
 
 The top's whole sign-off run (``signoff run signoff/rke.toml -j 5``) started on the layout of
-2fb636c; it was 1 hour 27 minutes in when this record was written, with 12 checks passed (lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, crossings and power), none failed, and placement, macros, grid, routing, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults and record not ended. So the top is not signed off at 2fb636c.
+2fb636c; it was 2 hours 8 minutes in when this record was written, with 19 checks passed (lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, crossings, power, grid, placement, parasitics, macros, slack, corners and ir), 1 failed (electrical), and routing, drc, lvs, clocks, sdc, constrained, exceptions, levels, goals, faults and record not ended. So the top is not signed off at 2fb636c.
+
+The top's electrical check failed one item::
+
+  FAIL  electrical   12 of 13 items passed, 6617 s
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: pwrite
+
+In the routed netlist ``pwrite`` drives an AND3 and a BUFx3 (``rebuffer1483``). The placement
+stage puts a BUFx4 on every input port that switches, and a timing repair after it rebuffered the
+net and left the port buffer out. The flow's own reports do not look for this, and the top of
+4acf2d8 was not run through this check. The mend, keeping the port buffers from repair or
+restoring them before the global route, changes the top's layout, so it was not made at this
+landing. The miss stands in ``signoff/pending``.
 
 The picture ``rke_routed.png`` is the routed top of 2fb636c, drawn from its GDS by ``make
 gds-pictures`` with M2 to M7.
