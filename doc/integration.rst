@@ -16,7 +16,7 @@ copy needs from the chip and what it assumes at its boundary.
 
 The partition is signed off: its whole sign-off run gave SIGNOFF PASS on the
 layout that the current RTL builds. The block as a whole is not signed off,
-because its whole sign-off run on the layout of 2fb636c was 2 hours 8 minutes in when this README was written, with 19 checks passed (lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, crossings, power, grid, placement, parasitics, macros, slack, corners and ir), 1 failed (electrical), and routing, drc, lvs, clocks, sdc, constrained, exceptions, levels, goals, faults and record not ended, and ``make signoff`` has not run end to end since 32e16f5.
+because its whole sign-off run on the layout of 2fb636c was 2 hours 42 minutes in when this README was written, with 19 checks passed (lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, crossings, power, grid, placement, parasitics, macros, slack, corners and ir), 1 failed (electrical), and routing, drc, lvs, clocks, sdc, constrained, exceptions, levels, goals, faults and record not ended, and ``make signoff`` has not run end to end since 32e16f5.
 ``signoff/pending`` lists two throughput misses, four columns of 256-byte
 strings and the key rate after a late beat, and the top's input port
 ``pwrite`` without its port buffer. Flat timing across both levels passes

@@ -137,7 +137,7 @@ Flat timing across both levels on the layouts of 2fb636c (``make flat-timing``) 
 and corner: func SS setup +10.3 ps, FF hold +11.0 ps, shift SS setup +101.0 ps, FF hold +11.0 ps.
 
 The top's whole sign-off run (``signoff run signoff/rke.toml -j 5``) started on the layout of
-2fb636c; it was 2 hours 8 minutes in when this record was written, with 19 checks passed (lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, crossings, power, grid, placement, parasitics, macros, slack, corners and ir), 1 failed (electrical), and routing, drc, lvs, clocks, sdc, constrained, exceptions, levels, goals, faults and record not ended. So the top is not signed off at 2fb636c.
+2fb636c; it was 2 hours 42 minutes in when this record was written, with 19 checks passed (lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, crossings, power, grid, placement, parasitics, macros, slack, corners and ir), 1 failed (electrical), and routing, drc, lvs, clocks, sdc, constrained, exceptions, levels, goals, faults and record not ended. So the top is not signed off at 2fb636c.
 
 The top's electrical check failed one item::
 
