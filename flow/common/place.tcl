@@ -34,6 +34,30 @@ source $flow_dir/common/scan.tcl
 stitch_scan_chains $results/reports/scan_chains.txt
 buffer_scan_enable
 
+# Marks each port's own buffer and the wire between it and the port do-not-touch
+proc keep_port_buffers {port_buffer} {
+  set count 0
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set bterm [$::block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[[$inst getMaster] getName] ne $port_buffer} {
+      continue
+    }
+    $net setDoNotTouch 1
+    $inst setDoNotTouch 1
+    incr count
+  }
+  puts "place: $count port buffers and their port wires kept from the repairs"
+}
+
 # A buffer at every port that switches. Inputs under case analysis get none from buffer_ports,
 # so they get one here; inputs that drive nothing yet (scan before insertion) stay bare.
 estimate_parasitics -placement
@@ -52,6 +76,11 @@ foreach port [all_inputs -no_clocks] {
   insert_buffer -buffer_cell $port_buffer -net [$net getName] \
     -buffer_name port_buffer_$index -net_name port_net_$index
   incr index
+}
+# A level may hold each port's buffer and the wire between it and the port out of the repairs
+# from here on, so that no timing repair takes the buffer away or buffers the port's wire again
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  keep_port_buffers $port_buffer
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # A level may repair setup here already, ahead of its clock tree

@@ -105,3 +105,8 @@ if {!$hold_feed_registers} {
   set placement_anchors {}
   puts "place: feed registers left free"
 }
+
+# The port buffers and their port wires are do-not-touch from the first repair on. On the layout
+# of 2fb636c the placement stage's timing repair took the buffer of the input pwrite away and
+# rebuffered the port's wire, and the routed top had that port without its own buffer.
+set keep_port_buffers 1
