@@ -871,3 +871,14 @@ violations once a level is routed.
      - 0
      - 30,879
      - validity_slice_start.rst
+   * - Port buffers kept from the repairs
+     - 80da2af
+     - rke
+     - routed
+     - +11.2
+     - 0
+     - +12.0
+     - 1,107 (global route)
+     - 0
+     - 30,765
+     - top_port_buffers.rst

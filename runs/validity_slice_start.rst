@@ -147,19 +147,19 @@ The top's electrical check failed one item::
 In the routed netlist ``pwrite`` drives an AND3 and a BUFx3 (``rebuffer1483``). The placement
 stage puts a BUFx4 on every input port that switches, and a timing repair after it rebuffered the
 net and left the port buffer out. The flow's own reports do not look for this, and the top of
-4acf2d8 was not run through this check. The mend, keeping the port buffers from repair or
-restoring them before the global route, changes the top's layout, so it was not made at this
-landing. The miss stands in ``signoff/pending``.
+4acf2d8 was not run through this check. The mend, keeping the port buffers from repair, changes
+the top's layout; it came in 80da2af, and the run record Port buffers and the top's sign-off holds
+the top rebuilt with it and its whole sign-off run.
 
-The picture ``rke_routed.png`` is the routed top of 2fb636c, drawn from its GDS by ``make
-gds-pictures`` with M2 to M7.
+The routed top of 2fb636c was drawn from its GDS by ``make gds-pictures`` with M2 to M7; the
+picture ``rke_routed.png`` now shows the routed top of 80da2af.
 
 Not done
 --------
 
-* The top's whole sign-off run had not ended at the time of this record (above), and ``make
-  signoff`` has not run end to end. It took 7 hours 19 minutes at 32e16f5, more than was left
-  after the RTL change and the new top layout.
+* The top's whole sign-off run on the layout of 2fb636c had not ended at the time of this record
+  (above). The top's whole sign-off on the RTL of 2fb636c was run on the layout of 80da2af (run
+  record Port buffers and the top's sign-off).
 * The rate cases measure configurations chosen by hand. The other mixes named above ran on copies
   of the bench only, and the random latency searches do not measure the rate.
 * At 8 lanes, which the design does not build, rows are held only to the INT8 row's budget of 28
