@@ -16,11 +16,10 @@ copy needs from the chip and what it assumes at its boundary.
 
 The partition is signed off: its whole sign-off run gave SIGNOFF PASS on the
 layout that the current RTL builds. The block as a whole is not signed off,
-because its whole sign-off run on the layout of 2fb636c was 2 hours 42 minutes in when this README was written, with 19 checks passed (lock, design, size, structure, bench, coverage, equiv, rtl, gatesim, mutants, crossings, power, grid, placement, parasitics, macros, slack, corners and ir), 1 failed (electrical), and routing, drc, lvs, clocks, sdc, constrained, exceptions, levels, goals, faults and record not ended, and ``make signoff`` has not run end to end since 32e16f5.
+because its whole sign-off run (``signoff run signoff/rke.toml -j 10 --record``) on the layout of 80da2af, at bd966e2, was 3 hours 55 minutes in when this was written, with 21 checks passed (lock, size, design, bench, structure, coverage, equiv, placement, rtl, gatesim, mutants, drc, crossings, grid, lvs, electrical, parasitics, slack, corners, macros and power), none failed, and ir, routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record not ended (the constraint audit of the shift mode had ended, 1 hour 40 minutes, and that of the func mode was running), and ``make signoff`` has not run end to end since 32e16f5.
 ``signoff/pending`` lists two throughput misses, four columns of 256-byte
-strings and the key rate after a late beat, and the top's input port
-``pwrite`` without its port buffer. Flat timing across both levels passes
-on the layouts of 2fb636c at every mode and corner. Timing
+strings and the key rate after a late beat. Flat timing across both levels
+passes on the layouts of bd966e2 at every mode and corner. Timing
 and power figures rest on the SRAMs' typical-only views and are estimates.
 Each figure below names the run record and the commit it comes from, and the figures
 that later runs will renew stand in tables with those two columns.
@@ -437,12 +436,8 @@ together, in both modes at the slow and fast corners.
 Known limits and listed misses
 ==============================
 
-``signoff/pending`` lists three misses.
+``signoff/pending`` lists two misses.
 
-* Port ``pwrite`` without a port buffer. On the routed top of 2fb636c the
-  input drives an AND3 and a BUFx3 directly instead of one BUFx4, so its
-  input load differs from the other APB inputs' and the top's electrical
-  check fails. A new top layout with the port buffer kept is the mend.
 * Key rate after a late beat. Where a late beat leaves the columns' segment
   words out of step, the gather sends about 61 key bytes a cycle (882 cycles
   for 1,500 rows of four INT64 columns, 854 at 10c42e8), and the ingress
