@@ -40,17 +40,17 @@ Rate figures
 Cycles from the first key beat to the last, 16,384 rows in 32 slices of 512 rows, every
 configuration also sent with no column nullable:
 
-==========================================  =====  ============  ========================  =========
+==========================================  =====  ============  =========================  =========
 Configuration, nullable columns             Lanes  Not nullable  Nullable, before the mend  2fb636c
-==========================================  =====  ============  ========================  =========
-two INT64, two INT16, all                   16     9,214         9,246 (374ff32)           9,215
-two INT64, two INT32, all                   16     9,214         9,246 (374ff32)           9,215
-INT64, three INT8, all                      16     9,214         9,246 (374ff32)           9,215
-four INT64, columns 0 and 2                 16     9,216         9,247 (0b5b502)           9,216
-four INT32, all                             8      10,239        10,301 (374ff32)          10,239
-four INT16, all                             8      6,143         6,205 (374ff32)           6,143
-four INT64, all                             8      18,430        18,523 (374ff32)          18,430
-==========================================  =====  ============  ========================  =========
+==========================================  =====  ============  =========================  =========
+two INT64, two INT16, all                   16     9,214         9,246 (374ff32)            9,215
+two INT64, two INT32, all                   16     9,214         9,246 (374ff32)            9,215
+INT64, three INT8, all                      16     9,214         9,246 (374ff32)            9,215
+four INT64, columns 0 and 2                 16     9,216         9,247 (0b5b502)            9,216
+four INT32, all                             8      10,239        10,301 (374ff32)           10,239
+four INT16, all                             8      6,143         6,205 (374ff32)            6,143
+four INT64, all                             8      18,430        18,523 (374ff32)           18,430
+==========================================  =====  ============  =========================  =========
 
 At 2fb636c every configuration of both rate cases passes, with at most 6 cycles lost at a batch
 start (four INT16 columns at 2,048 rows, which lose none at 16,384 rows in a copy of the run at
