@@ -142,5 +142,10 @@ Not done
   than the time between a layout and a landing here. Its parts ran on one build instead: the
   partition's whole run (layout of 4acf2d8, unchanged files), the top's flow, the top's whole run
   as above, and the checks that follow sign-off.
+* The mend is a second mechanism beside one that the flow already had: the clock tree stage sets
+  the repair's own ``set_opt_config -keep_port_buffers 1``, which the database stores for the
+  later stages. Setting that once, in the placement stage ahead of its first repair and for both
+  levels, would keep the port buffers by one mechanism and drop the do-not-touch marks (which
+  also fix the port buffers' size). It changes both levels' layouts, so it was not made here.
 * The port-buffer probe above is a one-off script, not a project check; sign-off's electrical
   check judges the item.
