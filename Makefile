@@ -25,6 +25,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/latency.mk
 include scripts/rate.mk
+include scripts/strings.mk
 include scripts/handoff_checks.mk
 
 export FLOW_DIR := flow
@@ -346,7 +347,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CHECKS := check-floorplan-column check-vt-column check-pins-column scan-shift-column check-floorplan-top check-vt-top \
   check-pins-top scan-shift-top latency-back-to-back latency-offset-rate latency-shared-word \
   latency-gather-rate latency-key-pacing latency-nullable-pace latency-mixed-search latency-wide-mix \
-  latency-sender-pause rate-validity rate-validity-lanes8 xcheck flat-timing
+  latency-sender-pause rate-validity rate-validity-lanes8 strings-lanes8 xcheck flat-timing
 
 signoff:
 	@[ "$(BUILD)" = build ] || { echo "signoff: sign-off reads build/, so run it with the default BUILD"; exit 1; }

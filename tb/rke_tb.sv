@@ -1142,7 +1142,39 @@ module rke_tb;
     end
   endfunction
 
-  // Strings: escapes, full slices, the interleave rule's worst case, throughput, empty slices, truncation
+  // Column 1's rows 0 to 19 null or empty beside 500-byte strings in column 2, one slice
+  task automatic rows_without_bytes_batch(bit nullable, string what);
+    column_config_t column_config[4];
+    rke_batch batch;
+    bit [7:0] bytes[$];
+    bit [7:0] long_string[$];
+    column_config[0] = make_config(TYPE_INT32);
+    column_config[1] = make_config(TYPE_STRING, nullable);
+    column_config[2] = make_config(TYPE_STRING);
+    column_config[3] = '0;
+    configure(column_config);
+    for (int i = 0; i < 500; i++) begin
+      long_string.push_back(8'h41 + 8'(i % 8));
+    end
+    batch = new_batch(column_config);
+    for (int r = 0; r < 24; r++) begin
+      batch.add_fixed(0, r);
+      bytes.delete();
+      if (r >= 20) begin
+        random_bytes(bytes, 8, 0);
+      end
+      batch.add_string(1, bytes, r >= 20 || !nullable);
+      batch.add_string(2, long_string);
+    end
+    batch.set_rows(24);
+    send_batch(batch);
+    wait_drained(2000, what);
+    expect_status(0, what);
+    recover_after_hang(what);
+  endtask
+
+  // Strings: escapes, full slices, the interleave rule's worst case, throughput, empty slices, truncation, rows
+  // without bytes beside long strings
   task automatic run_strings();
     column_config_t column_config[4];
     rke_batch batch;
@@ -1317,6 +1349,10 @@ module rke_tb;
     send_batch(batch);
     wait_drained(4000, "after truncation");
     expect_status(0, "strings");
+
+    // null rows, then empty strings, beside long strings
+    rows_without_bytes_batch(1, "null rows beside 500-byte strings");
+    rows_without_bytes_batch(0, "empty strings beside 500-byte strings");
   endtask
 
   // Both output streams stalled at random, alone and together, then held for long
