@@ -209,6 +209,7 @@ module rke_column
     .descending(config_q.descending),
     .nulls_last(config_q.nulls_last),
     .enable(is_string),
+    .halted(halted),
     .advance(advance),
     .chunk_valid0(chunk_valid[0]),
     .chunk_data0(chunk_data0),

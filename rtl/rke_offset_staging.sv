@@ -12,6 +12,7 @@ module rke_offset_staging (
 
   output logic head_valid,
   output logic [63:0] head_data,
+  output logic empty,
   input  logic pop
 );
 
@@ -85,5 +86,6 @@ module rke_offset_staging (
 
   assign head_valid = head_count != '0;
   assign head_data = entry[0];
+  assign empty = head_count == '0 && stored == '0 && !read_inflight;
 
 endmodule

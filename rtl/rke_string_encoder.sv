@@ -3,7 +3,10 @@
 // word, and at most two slices are staged, so the next slice's offsets load while this one's bytes are
 // encoded. The row stage then takes one row and up to LANES string bytes a cycle, and the escape stage
 // lays out marker, bytes with their escape slots and terminator for the compactor, cutting the segment
-// at 4,096 bytes and sending each row's segment length to the length FIFO.
+// at 4,096 bytes and sending each row's segment length to the length FIFO. Rows that need no bytes
+// (null or empty) at the front of a slice start as soon as their lengths are in, before the slice
+// closes on its first bytes chunk, because the interleave rule counts them as delivered by their
+// offsets alone and the other columns' segment buffers may be waiting on them.
 module rke_string_encoder
   import rke_pkg::*;
 (
@@ -14,6 +17,7 @@ module rke_string_encoder
   input  logic descending,
   input  logic nulls_last,
   input  logic enable,
+  input  logic halted,
   input  logic advance,
 
   // queue head
@@ -77,6 +81,7 @@ module rke_string_encoder
   logic bytes_head;
   logic lengths_valid;
   logic [63:0] lengths_word;
+  logic lengths_empty;
   logic lengths_pop;
 
   assign offsets_head = enable && chunk_valid0 && chunk_kind0 == KIND_OFFSETS;
@@ -295,6 +300,7 @@ module rke_string_encoder
     .push_data(staging_word),
     .head_valid(lengths_valid),
     .head_data(lengths_word),
+    .empty(lengths_empty),
     .pop(lengths_pop)
   );
 
@@ -382,10 +388,25 @@ module rke_string_encoder
 
   assign slice_ready = enable && descriptor_count != '0 && (validity_loaded || !nullable);
   assign slice_done = slice_ready && !row_active && rows_done == descriptor_rows[0];
-  assign start_row = slice_ready && !row_active && rows_done != descriptor_rows[0] && lengths_valid;
+
+  // open slice
+  // While the slice still loads its offsets, only rows without bytes start. Their lengths come from
+  // the staging, or from the packing word once the staging has run dry. After a fatal error the open
+  // slice starts no more rows, so the outputs go idle.
+  logic open_ready;
+  logic head_in_pack;
+  logic [15:0] head_length;
+  logic open_start;
+
+  assign open_ready = enable && !halted && descriptor_count == '0 && slice_open && (validity_loaded || !nullable);
+  assign head_in_pack = open_ready && lengths_empty && 3'(lane) < pack_count;
+  assign head_length = head_in_pack ? pack[lane] : lengths_word[lane*16 +: 16];
+  assign open_start = open_ready && (lengths_valid || head_in_pack) && head_length == '0;
+
+  assign start_row = !row_active && ((slice_ready && rows_done != descriptor_rows[0] && lengths_valid) || open_start);
   assign in_row = row_active || start_row;
   assign row_null = nullable && !active_validity[0];
-  assign current_length = row_active ? row_remaining : lengths_word[lane*16 +: 16];
+  assign current_length = row_active ? row_remaining : head_length;
   assign chunk_rest = chunk_length0 - LENGTH_BITS'(byte_pointer);
   // A window runs on into the second chunk when that holds more bytes of the slice.
   assign span = bytes_head && chunk_rest < LENGTH_BITS'(LANES) && chunk_valid1 && chunk_kind1 == KIND_BYTES;
@@ -394,7 +415,7 @@ module rke_string_encoder
   assign available = !bytes_head ? '0 : chunk_rest >= LENGTH_BITS'(LANES) ? SEG_COUNT_BITS'(LANES) : SEG_COUNT_BITS'(chunk_rest + second_available);
   assign take = !in_row ? '0 : current_length < 16'(available) ? SEG_COUNT_BITS'(current_length) : available;
   assign row_end = in_row && current_length == 16'(take);
-  assign last_row = rows_done + 1'b1 == descriptor_rows[0];
+  assign last_row = descriptor_count != '0 && rows_done + 1'b1 == descriptor_rows[0];
   assign batch_token = slice_done && (descriptor_batch_end[0] || batch_end_seen);
   assign bytes_pop = advance && bytes_head && take != '0 && LENGTH_BITS'(take) >= chunk_rest;
   assign taken_second = LENGTH_BITS'(take) - chunk_rest;
