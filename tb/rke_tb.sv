@@ -1142,12 +1142,14 @@ module rke_tb;
     end
   endfunction
 
-  // Column 1's rows 0 to 19 null or empty beside 500-byte strings in column 2, one slice
-  task automatic rows_without_bytes_batch(bit nullable, string what);
+  // Column 1's first 20 rows of a 24-row slice null or empty beside 500-byte strings in column 2. With
+  // lead_rows, a slice of that many rows of 8 bytes goes first.
+  task automatic rows_without_bytes_batch(bit nullable, string what, int lead_rows = 0, int limit = 2000);
     column_config_t column_config[4];
     rke_batch batch;
     bit [7:0] bytes[$];
     bit [7:0] long_string[$];
+    longint start;
     column_config[0] = make_config(TYPE_INT32);
     column_config[1] = make_config(TYPE_STRING, nullable);
     column_config[2] = make_config(TYPE_STRING);
@@ -1157,18 +1159,25 @@ module rke_tb;
       long_string.push_back(8'h41 + 8'(i % 8));
     end
     batch = new_batch(column_config);
-    for (int r = 0; r < 24; r++) begin
+    for (int r = 0; r < lead_rows + 24; r++) begin
       batch.add_fixed(0, r);
       bytes.delete();
-      if (r >= 20) begin
+      if (r < lead_rows || r >= lead_rows + 20) begin
         random_bytes(bytes, 8, 0);
       end
-      batch.add_string(1, bytes, r >= 20 || !nullable);
+      batch.add_string(1, bytes, bytes.size() > 0 || !nullable);
       batch.add_string(2, long_string);
     end
-    batch.set_rows(24);
+    batch.set_rows(lead_rows + 24);
+    if (lead_rows > 0) begin
+      batch.slice_rows = '{lead_rows, 24};
+    end
     send_batch(batch);
-    wait_drained(2000, what);
+    start = cycle;
+    wait_drained(limit, what);
+    if (key_expect.size() == 0 && offset_expect.size() == 0) begin
+      note($sformatf("%s: drained %0d cycles after queueing", what, cycle - start));
+    end
     expect_status(0, what);
     recover_after_hang(what);
   endtask
@@ -1353,6 +1362,9 @@ module rke_tb;
     // null rows, then empty strings, beside long strings
     rows_without_bytes_batch(1, "null rows beside 500-byte strings");
     rows_without_bytes_batch(0, "empty strings beside 500-byte strings");
+
+    // null rows at a second slice's start
+    rows_without_bytes_batch(1, "null rows at a second slice's start", 8, 3000);
   endtask
 
   // Both output streams stalled at random, alone and together, then held for long
