@@ -16,15 +16,15 @@ rke,timed_endpoints,119902
 rke,wire_length_um,2.17829e+06
 rke_column,bench_batch_cycles,432
 rke_column,bench_key_latency_cycles,18
-rke_column,cell_area_um2,5689.15
+rke_column,cell_area_um2,5558.51
 rke_column,core_area_um2,13723.4
 rke_column,die_area_um2,14265.5
 rke_column,excepted_endpoints,0
 rke_column,exceptions,2
-rke_column,hold_slack_ns,0.010781
+rke_column,hold_slack_ns,0.010666
 rke_column,period_ns,0.714
-rke_column,power_mw,30.1901
-rke_column,setup_slack_ns,0.000674
-rke_column,synth_cells,32600
+rke_column,power_mw,30.0228
+rke_column,setup_slack_ns,0.01595
+rke_column,synth_cells,32755
 rke_column,timed_endpoints,25852
-rke_column,wire_length_um,266848
+rke_column,wire_length_um,268369
