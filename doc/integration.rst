@@ -15,11 +15,15 @@ function, resets and floorplan in the specification. These notes give what a
 copy needs from the chip and what it assumes at its boundary.
 
 The partition is signed off: its whole sign-off run gave SIGNOFF PASS on the
-layout that the current RTL builds. The block as a whole is not signed off,
-because its whole sign-off run (``signoff run signoff/rke.toml -j 10 --record``) on the layout of 80da2af, at bd966e2, was 3 hours 55 minutes in when this was written, with 21 checks passed (lock, size, design, bench, structure, coverage, equiv, placement, rtl, gatesim, mutants, drc, crossings, grid, lvs, electrical, parasitics, slack, corners, macros and power), none failed, and ir, routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record not ended (the constraint audit of the shift mode had ended, 1 hour 40 minutes, and that of the func mode was running), and ``make signoff`` has not run end to end since 32e16f5.
+layout of 4c07cdb, which the current RTL builds. The block as a whole is not
+signed off, because no whole sign-off run of the top has run on that layout.
+Its checks ran in partial runs, and every one that ended passed, but the
+routed constraint audits, clocks, power, ir, levels, goals and faults did not
+end on that layout, so the top's clock, drop and power figures below are
+those of 32e16f5.
 ``signoff/pending`` lists two throughput misses, four columns of 256-byte
 strings and the key rate after a late beat. Flat timing across both levels
-passes on the layouts of bd966e2 at every mode and corner. Timing
+passes on the layouts of 4c07cdb at every mode and corner. Timing
 and power figures rest on the SRAMs' typical-only views and are estimates.
 Each figure below names the run record and the commit it comes from, and the figures
 that later runs will renew stand in tables with those two columns.
@@ -174,9 +178,9 @@ that.
      - Sign-off of both levels at 32e16f5
      - 32e16f5
    * - partition, latency and skew at SS, clock-pin slew at TT
-     - 265.5 ps, 11.3 ps, 33.4 ps
-     - Sign-off of both levels at 32e16f5
-     - 32e16f5
+     - 240.5 ps, 14.0 ps, 32.9 ps
+     - Rows without bytes beside long strings
+     - 4c07cdb
 
 Resets
 ======
@@ -325,20 +329,20 @@ power).
      - Run record
      - Commit
    * - partition static drop, VDD / VSS
-     - 0.20% / 0.19%
+     - 0.17% / 0.18%
      - 1.0%
-     - Sign-off of both levels at 32e16f5
-     - 32e16f5
+     - Rows without bytes beside long strings
+     - 4c07cdb
    * - top static drop, VDD / VSS
      - 0.60% / 0.57%
      - 2.0%
      - Sign-off of both levels at 32e16f5
      - 32e16f5
    * - partition power, plan workload
-     - 30.2 mW
+     - 30.0 mW
      -
-     - Sign-off of both levels at 32e16f5
-     - 32e16f5
+     - Rows without bytes beside long strings
+     - 4c07cdb
    * - top power, plan workload
      - 267.1 mW
      -
@@ -376,16 +380,17 @@ placement stage lists each chain's flops in order in
      - ``scan_in[48:32]``, ``scan_out[48:32]``
      - clk
      - top
-     - 1,911 or 1,912
+     - 1,921 or 1,922
    * - 49
      - ``scan_in[49]``, ``scan_out[49]``
      - pclk
      - top, APB side of the slave
      - 60
 
-The chain lengths are those of the build of 98249fb, whose routed netlists
-``make scan-shift-column scan-shift-top`` shifted through every chain in CI's
-steps (README, Targets against measured results). In shift, ``scan_en`` is
+The chain lengths are those of the layout of 4c07cdb, as its placement stage
+lists them, and ``make scan-shift-column scan-shift-top`` shifted through
+every chain of its routed netlists in CI's steps (README, Targets against
+measured results). In shift, ``scan_en`` is
 1, ``clk`` and ``pclk`` run at 100 MHz, and every clock gate is open. ASAP7's
 scan flop has only a QN output, so a chain inverts at every flop. The project
 simulates shifting through every chain. It makes no capture patterns and no

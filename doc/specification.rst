@@ -1153,7 +1153,11 @@ The gather cannot start a string row before the row's whole segment has been
 encoded, because it needs the length first. The segment buffer therefore holds
 two of the longest segments, one being gathered and the next being encoded. The
 offset staging holds two slices of lengths, so the next slice's offsets load
-while this slice's bytes are encoded.
+while this slice's bytes are encoded. Rows without bytes (null or empty) at the
+start of a slice are encoded as soon as their lengths are in, ahead of the
+slice's first bytes beat, because the interleave rule counts them as delivered
+by their offsets alone and another column's segment buffer may be waiting for
+them.
 
 Rebank record
 -------------
@@ -1552,19 +1556,8 @@ output, so chains invert. A chain never ends on a synchronizer's first stage.
 The RTL ties ``scan_out`` low. The flow swaps every flop for its scan twin
 before it sizes the partition's outline and stitches the chains by location
 after the first global placement, so the RTL and the layout share the ports.
-The partition's chains hold 772 flops each. The top had seven ``clk``
-chains of up to 1,986 flops at commit df0f968. The gather's string path adds
-about 12,300 ``clk`` flops, which overfilled seven chains at 3,756 flops, so
-the top had fifteen ``clk`` chains of about 1,750 (run records Scan
-insertion in both levels and Top timing after the first routed pass). The
-beat queues of the ingress (specification, Throughput) brought the top's
-``clk`` flops to 30,019, over fifteen chains of 2,000, so at commit cc49c2c
-the top had sixteen ``clk`` chains of 1,876 or 1,877 flops and its ``pclk``
-chain of 60 moved to port 48. The fixed-width columns' validity bitmaps in the
-ingress and the validity bits of its beat queues add 2,560 ``clk`` flops, 32,493
-in all, over sixteen chains of 2,000, so at commit bec7369 the top has seventeen
-``clk`` chains of 1,911 or 1,912 flops and its ``pclk`` chain of 60 moves to
-port 49.
+The chain lengths of the current layout are in the integration notes, section
+Scan.
 
 Reset structure
 ---------------
@@ -1975,7 +1968,8 @@ latency             worst row of INT8, INT16, INT32, INT64, FLOAT32 and
                     order and in single-column runs, and short first slices
 strings             long strings against INT64, full 512-row slices back to
                     back, four long string columns, 0x00 bytes, cuts at
-                    4,096 bytes, slices without string bytes
+                    4,096 bytes, slices without string bytes, null and
+                    empty rows beside 500-byte strings
 backpressure        random stalls on both output streams, then full rate
 config_change       type, order and null placement changed between batches
                     through COMMIT, and writes against a batch in flight
@@ -2049,3 +2043,8 @@ ready reaches only the key stream's output register and the skid's valid bit,
 with every cycle of an unstalled stream as before (dac47bc).
 The partition's outline, which the flow had sized from the cells to 85.104 um
 at 32e16f5, is held at the frozen 84.672 um again (d5d1765).
+A string slice that started with null or empty rows held them until its first
+bytes beat, so beside a column of long strings the block could stop taking
+beats for good (the strings run's rows without bytes and ``make
+strings-lanes8``). The string encoder now encodes such rows as soon as their
+lengths are in (4c07cdb).
