@@ -882,3 +882,25 @@ violations once a level is routed.
      - 0
      - 30,765
      - top_port_buffers.rst
+   * - Rows without bytes beside long strings
+     - 4c07cdb
+     - rke_column
+     - routed
+     - +13.1
+     - 0
+     - +11.0
+     - 35 (global route)
+     - 0
+     - 5,558.5
+     - string_rows_without_bytes.rst
+   * - Rows without bytes beside long strings
+     - 4c07cdb
+     - rke
+     - routed
+     - +6.8
+     - 0
+     - +12.1
+     - 774 (global route)
+     - 0
+     - 30,813.5
+     - string_rows_without_bytes.rst

@@ -1,0 +1,162 @@
+Rows without bytes beside long strings
+======================================
+
+A string column whose slice started with null or empty rows hung the block beside a column of long
+strings. With an INT32 column, a nullable string column whose rows 0 to 19 are null and a column
+of 500-byte strings, 24 rows in one slice in the interleave order, ``in_tready`` fell for good once
+column 2 was 204 bytes into its row 17, and no key or offset left. Empty strings in place of the
+nulls did the same, and at 8 lanes two rows without bytes beside two cut strings were enough.
+
+Cause and fix
+-------------
+
+The string encoder turns a slice's offsets into lengths and closes the slice into a descriptor
+when the slice's first bytes chunk reaches the head of the column's queue. Until then no row of
+the slice reached the row stage, so column 1 gave the gather no segment for its null rows. The
+interleave rule counts those rows as delivered by their offsets alone, so it sent column 2's
+strings up to row 19 before column 1's bytes beat. The gather could not start row 0 without
+column 1's segment, and column 2's segment buffer filled at row 17.
+
+In 4c07cdb the row stage takes rows of length 0 of the slice that is still loading its offsets,
+while no closed slice is queued ahead of it. It reads their lengths from the offset staging, or
+from the word being packed once the staging has run dry (the staging now gives an empty flag). A
+row with bytes still waits for the slice to close, so a row that lacks bytes is found as before.
+After a fatal error the open slice starts no more rows, which keeps the outputs of the errors
+run's slice of too many offsets idle after ``HALTED``, as the specification asks (section Errors).
+
+Tests
+-----
+
+The bench's strings run ends with the 24-row batch, once with the nulls and once with empty
+strings, each within 2,000 cycles, and then with 20 null rows at the start of a second slice, after
+an 8-row slice with bytes, within 3,000 cycles. ``make strings-lanes8`` sends the 8-lane form
+(four string columns, five rows in one slice, two rows without bytes in column 1 beside two
+strings of 4,500 and 5,000 bytes in column 3), null and empty, each within 4,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - bench of c3caa0d, RTL of a6861c7 (before the mend)
+     - bench of c3caa0d, RTL of 4c07cdb
+   * - strings run, nulls / empty strings
+     - BENCH FAIL: not drained after 2000 cycles, ``in_tready`` 0, keys at byte 0 of 12,256 and of
+       12,296
+     - BENCH PASS: drained 817 and 815 cycles after queueing
+   * - strings run, nulls at a second slice's start
+     - not drained after 3000 cycles, keys at byte 4,152 of 16,408 (the first slice's 8 rows),
+       offsets at 8 of 33
+     - drained 1,085 cycles after queueing
+   * - ``make strings-lanes8``
+     - STRINGS CASE FAIL: not drained after 4000 cycles
+     - STRINGS CASE PASS
+
+At 4c07cdb every other bench run passes, with the plan batch in 432 cycles, the worst fixed-width
+row at 18 cycles and four 256-byte string columns at 60.94 key bytes a cycle, as before. The
+errors run's slice of too many offsets kept the key stream busy for over 200 cycles after
+``HALTED`` until the open slice stopped starting rows after a fatal error.
+
+Layout
+------
+
+Both levels were built again from synthesis at four threads on the RTL of 4c07cdb. The
+partition's flow took about 7 minutes (clock tree 161 s, global route 26 s, detailed route 25 s) and
+the top's about an hour beside other runs on the machine (clock tree 1,811 s, global route 915 s,
+detailed route 130 s, final stage 344 s). Neither ECO stage made an edit::
+
+  eco: routed level at setup 13.1 ps, hold 11.0 ps          (partition)
+  eco: routed level at setup 6.8 ps, hold 12.1 ps           (top)
+  eco: 0 edits written to build/rke/5_3_eco.edits
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, flow's figures
+     - partition 4c07cdb
+     - top 80da2af
+     - top 4c07cdb
+   * - Setup at SS / hold at FF
+     - +13.1 / +11.0 ps
+     - +11.2 / +12.0 ps
+     - +6.8 / +12.1 ps
+   * - Global route overflow (gcell edges)
+     - 35
+     - 1,107
+     - 774
+   * - Router violations
+     - 0
+     - 0
+     - 0
+   * - Cells, SLVT share
+     - 38,450, 8.3%
+     - 213,324, 8.4%
+     - 213,619, 8.5%
+   * - Cell area
+     - 5,558.5 um2
+     - 30,765 um2
+     - 30,813.5 um2
+
+The partition before the mend (its sources of 4acf2d8, built again at bc497e7) routed at setup
++1.3 ps and hold +11.0 ps in the flow's terms. Its sign-off run at 4acf2d8 gave +0.7 ps of setup.
+The top's worst setup path after the clock tree (-127.0 ps, against -93.2 ps at 4acf2d8) ran
+from a partition's ``feed_ready`` output to the ingress's ``bitmap_due_q``, and the global
+route's repair closed it as on earlier layouts. The scan chains keep their lengths: 8 chains of
+772 flops in each partition, 17 ``clk`` chains of 1,921 or 1,922 flops and the ``pclk`` chain of
+60 at the top. The picture ``rke_routed_string_rows.png`` is the routed top of 4c07cdb, drawn
+from its GDS by ``make gds-pictures`` with M2 to M7.
+
+Sign-off
+--------
+
+The partition's whole run (``signoff run signoff/rke_column.toml --record``) on the layout of
+4c07cdb gave SIGNOFF PASS with 28 checks passed and the record renewed. The same run at 5fdac04,
+which adds the second-slice batch to the bench and holds the renewed record, gave SIGNOFF PASS
+with 29 checks passed, the record check among them. Setup is +15.95 ps (func SS), hold +10.67 ps
+(func FF), line and branch coverage 100% and 99.72%, mutants 30 of 30 and 20 of 20, static drop
+0.174% on VDD and 0.177% on VSS, and power 30.02 mW on the plan workload. The end of that run::
+
+  PASS  ir           2 of 2 items passed, 2029 s
+  PASS  clocks       10 of 10 items passed, 2084 s
+  PASS  drc          3 of 3 items passed, 2170 s
+  PASS  gatesim      24 of 24 items passed, 2181 s
+  PASS  mutants      2 of 2 items passed, 2384 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS rke_column: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No whole run of the top ran on this layout, since it takes about 7 hours. The top's checks ran
+in partial runs (``signoff run signoff/rke.toml --only ...``, each with its own output folder)
+at c3caa0d, whose sign-off inputs equal 4c07cdb's but for the bench's added batch,
+beside CI's steps on a clean clone of 4c07cdb:
+
+======================================  ===========================================  ==============
+Checks                                  Result                                       Run
+======================================  ===========================================  ==============
+lock, design, bench, coverage           passed; coverage 98.79% and 98.05%           CI's steps
+mutants                                 passed, 27 of 30 and 20 of 20                CI's steps
+routing, macros, grid                   passed                                       CI's steps
+sdc, constrained, exceptions            passed on the placed layout (early run)      CI's steps
+size, structure, equiv, crossings,      passed                                       partial run
+rtl, placement, gatesim, lvs
+drc                                     passed, on 347 of the die's 1,734 windows    partial run
+electrical, parasitics, corners         passed (electrical 13 of 13)                 partial run
+slack                                   not ended                                    partial run
+======================================  ===========================================  ==============
+
+
+Not run to an end on this layout: the constraint audits of the routed layout (sdc, constrained
+and exceptions, about 1 hour 40 minutes a mode at the top), clocks, power, ir, levels, goals,
+faults and record. The partial run that held clocks, power, ir, levels, goals and faults was in
+the func mode's constraint audit when this record was written, 3 hours after its start. The
+top's clock, drop and power figures in the integration notes therefore still come from the
+whole runs at 32e16f5.
+
+CI's steps on the clean clone passed 47 of 48. The top's slack step, which times the six modes
+and corners one after another, had not ended when the run approached CI's time limit beside the
+partial runs above, and was stopped. The slack check's own partial run had not ended either when
+this record was written, so the top's slack on this layout comes from flat timing in CI's steps
+and from the flow::
+
+  PASS flat/func/slow/setup: WNS 8.3 ps, TNS 0.000 ns (extracted parasitics at both levels)
+  PASS flat/func/fast/hold: WNS 11.0 ps, TNS 0.000 ns (extracted parasitics at both levels)
+  PASS flat/shift/slow/setup: WNS 116.9 ps, TNS 0.000 ns (extracted parasitics at both levels)
