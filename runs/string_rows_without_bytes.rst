@@ -21,8 +21,8 @@ In 4c07cdb the row stage takes rows of length 0 of the slice that is still loadi
 while no closed slice is queued ahead of it. It reads their lengths from the offset staging, or
 from the word being packed once the staging has run dry (the staging now gives an empty flag). A
 row with bytes still waits for the slice to close, so a row that lacks bytes is found as before.
-After a fatal error the open slice starts no more rows, which keeps the outputs of the errors
-run's slice of too many offsets idle after ``HALTED``, as the specification asks (section Errors).
+After a fatal error the open slice starts no more rows, so the outputs go idle soon after
+``HALTED`` (specification, Errors).
 
 Tests
 -----
@@ -52,9 +52,10 @@ strings of 4,500 and 5,000 bytes in column 3), null and empty, each within 4,000
      - STRINGS CASE PASS
 
 At 4c07cdb every other bench run passes, with the plan batch in 432 cycles, the worst fixed-width
-row at 18 cycles and four 256-byte string columns at 60.94 key bytes a cycle, as before. The
-errors run's slice of too many offsets kept the key stream busy for over 200 cycles after
-``HALTED`` until the open slice stopped starting rows after a fatal error.
+row at 18 cycles and four 256-byte string columns at 60.94 key bytes a cycle, as before. A first
+form of the mend, without the stop after a fatal error, failed the errors run: its slice of 640
+zero offsets went on encoding empty rows after the error ("too many offsets: output stream still
+active 200 cycles after HALTED").
 
 Layout
 ------
