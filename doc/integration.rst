@@ -18,8 +18,8 @@ The partition is signed off: its whole sign-off run gave SIGNOFF PASS on the
 layout of 4c07cdb, which the current RTL builds. The block as a whole is not
 signed off, because no whole sign-off run of the top has run on that layout.
 Its checks ran in partial runs, and every one that ended passed, but the
-routed constraint audits, clocks, power, ir, levels, goals and faults did not
-end on that layout, so the top's clock, drop and power figures below are
+routed constraint audits, slack, clocks, power, ir, levels, goals and faults
+did not end on that layout, so the top's clock, drop and power figures below are
 those of 32e16f5.
 ``signoff/pending`` lists two throughput misses, four columns of 256-byte
 strings and the key rate after a late beat. Flat timing across both levels
