@@ -334,10 +334,12 @@ test-flat-timing: $(FLAT_INPUTS)
 	$(call bad_flat_timing,flat_unread_row,tests/cases/flat_tight_clock/rke_func.sdc,$(BUILD)/$(COLUMN)/6_final.spef,tests/cases/flat_unread_row/pending)
 
 # Sign-off of the whole design, outside CI: every level rebuilt from nothing to its GDS and signed off
-# into a folder of its own, the partition first, then the project's own checks in the same order.
-# Every step runs, and the target fails if any step does. Sign-off reads the layouts under build/,
-# as its configurations name them, and the top's run finds the partition's verdict in the
-# partition's folder under build/signoff.
+# into a folder of its own, and the project's own checks. The partition's sign-off runs beside the
+# top's flow, which needs only the partition's views, and the project's checks run beside the top's
+# sign-off, which waits for the partition's verdict. Each sign-off run's console output goes to
+# NAME.console.log beside its folder and is printed when the run ends. Every step runs, and the
+# target fails if any step does. Sign-off reads the layouts under build/, as its configurations name
+# them, and the top's run finds the partition's verdict in the partition's folder under build/signoff.
 .PHONY: signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 # --record renews runs/signoff.csv from a whole run. Sign-off's checks run SIGNOFF_JOBS at a time; the
@@ -348,16 +350,25 @@ SIGNOFF_CHECKS := check-floorplan-column check-vt-column check-pins-column scan-
   check-pins-top scan-shift-top latency-back-to-back latency-offset-rate latency-shared-word \
   latency-gather-rate latency-key-pacing latency-nullable-pace latency-mixed-search latency-wide-mix \
   latency-sender-pause rate-validity rate-validity-lanes8 strings-lanes8 xcheck flat-timing
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(abspath $(SIGNOFF_OUT))/$(1) \
+  > $(abspath $(SIGNOFF_OUT))/$(1).console.log 2>&1
 
 signoff:
 	@[ "$(BUILD)" = build ] || { echo "signoff: sign-off reads build/, so run it with the default BUILD"; exit 1; }
 	$(MAKE) clean
+	mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	$(MAKE) THREADS=$(THREADS) gds-column abstract-column || status=1; \
-	signoff run signoff/$(COLUMN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(abspath $(SIGNOFF_OUT))/$(COLUMN) || status=1; \
+	echo "sign-off of $(COLUMN) beside the flow of $(TOP)"; \
+	( $(call signoff_level,$(COLUMN)) ) & column=$$!; \
 	$(MAKE) THREADS=$(THREADS) gds-top || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(abspath $(SIGNOFF_OUT))/$(TOP) || status=1; \
+	wait $$column || status=1; \
+	cat $(SIGNOFF_OUT)/$(COLUMN).console.log; \
+	echo "sign-off of $(TOP) beside the project's checks"; \
+	( $(call signoff_level,$(TOP)) ) & top=$$!; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) THREADS=$(THREADS) $$check || status=1; done; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_OUT)/$(TOP).console.log; \
 	exit $$status
 
 # Placed layouts in DEF for the early sign-off run of each level
