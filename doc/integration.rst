@@ -16,13 +16,14 @@ copy needs from the chip and what it assumes at its boundary.
 
 The partition is signed off: its whole sign-off run gave SIGNOFF PASS on the
 layout of 4c07cdb, which the current RTL builds. The block as a whole is not
-signed off, because no whole sign-off run of the top has run on that layout.
-Its checks ran in partial runs, and every one that ended passed, but the
-routed constraint audits, slack, clocks, power, ir, levels, goals and faults
-did not end on that layout, so the top's clock, drop and power figures below are
-those of 32e16f5.
+signed off. The top's whole sign-off run on that layout passed every check
+that ended, slack among them (setup +0.8 ps at func SS, hold +8.7 ps at FF),
+but it does not end within a session here, and its routed constraint audits,
+clocks, ir, levels, goals and faults did not end. Its power check passed, but
+the figure is written only at a run's end, so the top's clock, drop and power
+figures below are those of 32e16f5.
 ``signoff/pending`` lists two throughput misses, four columns of 256-byte
-strings and the key rate after a late beat. Flat timing across both levels
+strings and the key rate after a late beat, and the top's whole run. Flat timing across both levels
 passes on the layouts of 4c07cdb at every mode and corner. Timing
 and power figures rest on the SRAMs' typical-only views and are estimates.
 Each figure below names the run record and the commit it comes from, and the figures

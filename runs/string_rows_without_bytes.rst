@@ -125,10 +125,64 @@ with 29 checks passed, the record check among them. Setup is +15.95 ps (func SS)
   PASS  record       16 of 16 items passed, 0 s
   SIGNOFF PASS rke_column: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-No whole run of the top ran on this layout, since it takes about 7 hours. The top's checks ran
-in partial runs (``signoff run signoff/rke.toml --only ...``, each with its own output folder)
-at c3caa0d, whose sign-off inputs equal 4c07cdb's but for the bench's added batch,
-beside CI's steps on a clean clone of 4c07cdb:
+The partition's whole run was repeated at 632aafe (``-j 4``), after its output folder, which the
+top's levels check reads, had been emptied by a sign-off run started in error and stopped. It gave
+SIGNOFF PASS with 29 checks passed, the record check among them.
+
+The top's whole run (``signoff run signoff/rke.toml -j 12 --record``) ran on the layout of
+4c07cdb at 632aafe, whose sign-off inputs equal 4c07cdb's but for the bench's added batch, with
+nothing else on the machine but the partition's sign-off runs from 19 to 96 minutes in. It was
+stopped unfinished at the landing, 5 hours 15 minutes in. Every check that ended passed::
+
+  PASS  gatesim      24 of 24 items passed, 1438 s
+  PASS  mutants      2 of 2 items passed, 1476 s
+  PASS  grid         7 of 7 items passed, 4532 s
+  PASS  drc          3 of 3 items passed, 8096 s
+        note: the deck ran on 347 of the die's 1734 windows; --seed draws others
+  PASS  power        4 of 4 items passed, 8609 s
+  PASS  lvs          7 of 7 items passed, 11736 s
+  PASS  macros       11 of 11 items passed, 11751 s
+  PASS  crossings    7 of 7 items passed, 12155 s
+  PASS  electrical   13 of 13 items passed, 13578 s
+  PASS  parasitics   3 of 3 items passed, 13600 s
+  PASS  slack        36 of 36 items passed, 13613 s
+        note: timed by the project's Liberty views as given, not flat: rke_column
+  PASS  corners      11 of 11 items passed, 13614 s
+
+The lines before these passed lock, size, design, structure, bench, coverage, equiv, placement
+and rtl; rebuilt, frozen and antenna were not applicable. 21 checks passed and none failed. The
+worst slacks in the slack check's reports:
+
+=========  ==================  ==================
+Corner     Setup, func/shift   Hold, both modes
+=========  ==================  ==================
+SS         +0.8 / +133.3 ps    +28.6 ps
+TT         +100.5 / +305.7 ps  +15.6 ps
+FF         +151.6 / +401.0 ps  +8.7 ps
+=========  ==================  ==================
+
+The worst setup path at func SS runs from a partition's output, timed by the partition's slow
+view, to the ingress's ``active_q[20]``; flat timing, with each partition's own netlist and
+parasitics, gives +8.3 ps at the same mode and corner.
+
+Where the time went: sign-off timed the six modes and corners one after another, each in a
+single-threaded session of 22 to 28 minutes, from 13 minutes in to 3 hours 47 minutes. It then
+began the func mode's routed constraint audit, one single-threaded session that takes the ports
+one by one. It had covered 188 of the about 1,490 ports that the constraints time 48 minutes
+after its start, 273 after 56 minutes and 532 after 82 minutes (6 to 10 a minute), and the
+shift mode's audit, the second rail's drop and the routing check's tiles waited behind it, with
+one of the machine's 15 cores busy. At that rate each audit takes about 3 hours, and the whole
+run about 10 to 11, more than a session's eight hours. The row ``whole_run/rke`` in
+``signoff/pending`` lists this with a ``tool:`` reason. Not ended on this layout: routing, sdc,
+constrained, exceptions, clocks, ir, levels, goals, faults and record. Routing passed in CI's
+steps, and sdc, constrained and exceptions in CI's early run on the placed layout, with the same
+constraints. The power check passed, but sign-off writes its figure only at a run's end, so the
+top's clock, drop and power figures in the integration notes still come from the whole runs at
+32e16f5.
+
+Before that run, the top's checks ran in partial runs (``signoff run signoff/rke.toml --only
+...``, each with its own output folder) at c3caa0d, beside CI's steps on a clean clone of
+4c07cdb:
 
 ======================================  ===========================================  ==============
 Checks                                  Result                                       Run
@@ -144,19 +198,12 @@ electrical, parasitics, corners         passed (electrical 13 of 13)            
 slack                                   not ended                                    partial run
 ======================================  ===========================================  ==============
 
-
-Not run to an end on this layout: the constraint audits of the routed layout (sdc, constrained
-and exceptions, about 1 hour 40 minutes a mode at the top), clocks, power, ir, levels, goals,
-faults and record. The partial run that held clocks, power, ir, levels, goals and faults was in
-the func mode's constraint audit when this record was written, 3 hours after its start. The
-top's clock, drop and power figures in the integration notes therefore still come from the
-whole runs at 32e16f5.
-
-CI's steps on the clean clone passed 47 of 48. The top's slack step, which times the six modes
+CI's steps on that clean clone passed 47 of 48. The top's slack step, which times the six modes
 and corners one after another, had not ended when the run approached CI's time limit beside the
-partial runs above, and was stopped. The slack check's own partial run had not ended either when
-this record was written, so the top's slack on this layout comes from flat timing in CI's steps
-and from the flow::
+partial runs above, and was stopped. In CI's own run of 632aafe every step but that one passed by
+8,504 s, and the slack step, started after the top's flow at 5,285 s, was still running when
+CI's watchdog stopped the run at 10,219 s. The step has since left CI, whose timing of the routed
+top is flat timing across both levels::
 
   PASS flat/func/slow/setup: WNS 8.3 ps, TNS 0.000 ns (extracted parasitics at both levels)
   PASS flat/func/fast/hold: WNS 11.0 ps, TNS 0.000 ns (extracted parasitics at both levels)
