@@ -22,8 +22,8 @@ but it does not end within a session here, and its routed constraint audits,
 clocks, ir, levels, goals and faults did not end. Its power check passed, but
 the figure is written only at a run's end, so the top's clock, drop and power
 figures below are those of 32e16f5.
-``signoff/pending`` lists two throughput misses, four columns of 256-byte
-strings and the key rate after a late beat, and the top's whole run. Flat timing across both levels
+``signoff/pending`` lists the top's whole run and two throughput misses, four
+columns of 256-byte strings and the key rate after a late beat. Flat timing across both levels
 passes on the layouts of 4c07cdb at every mode and corner. Timing
 and power figures rest on the SRAMs' typical-only views and are estimates.
 Each figure below names the run record and the commit it comes from, and the figures
